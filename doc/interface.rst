@@ -1,0 +1,406 @@
+Interface
+=========
+
+This page gives what can be seen at the pins of ``dpsd_chip``: the ports, the
+host link and its packets, the state and history words, and the outcome
+wherever two requests can meet on one address or resource. Every multi-byte
+field is sent most significant byte first, and every byte high nibble first.
+Widths are in bits unless stated.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Side
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - west
+     - own
+     - core clock, 143.22 MHz; scan shift clock (20 MHz) in test mode
+   * - ``rst_n``
+     - in
+     - west
+     - async
+     - chip reset, low active, at least 400 ns
+   * - ``pps``
+     - in
+     - west
+     - async
+     - 1PPS; its rising edge latches the block counter
+   * - ``rhcp_clk``
+     - in
+     - west
+     - own
+     - RHCP forwarded sample clock, 20.46 MHz
+   * - ``rhcp_i[3:0]``, ``rhcp_q[3:0]``
+     - in
+     - west
+     - ``rhcp_clk``
+     - RHCP sample codes, captured on the rising edge
+   * - ``lhcp_clk``
+     - in
+     - east
+     - own
+     - LHCP forwarded sample clock, 20.46 MHz
+   * - ``lhcp_i[3:0]``, ``lhcp_q[3:0]``
+     - in
+     - east
+     - ``lhcp_clk``
+     - LHCP sample codes, captured on the rising edge
+   * - ``bist_status``
+     - out
+     - east
+     - ``clk_div4``
+     - high after a passing BIST run until the next run or reset
+   * - ``spare_e``
+     - in
+     - east
+     - async
+     - general-purpose input, reported in STATUS
+   * - ``host_rx_clk``
+     - in
+     - south
+     - own
+     - host receive clock, up to 50 MHz
+   * - ``host_rx_d[3:0]``, ``host_rx_frame``
+     - in
+     - south
+     - ``host_rx_clk``
+     - receive nibbles and frame, sampled on the rising edge
+   * - ``host_tx_clk``
+     - out
+     - south
+     - ``clk_div4``
+     - forwarded ``clk_div4`` (35.805 MHz), same polarity
+   * - ``host_tx_d[3:0]``, ``host_tx_frame``
+     - out
+     - south
+     - ``clk_div4``
+     - report nibbles and frame, launched on the rising edge of
+       ``host_tx_clk``, sampled by the host on the next rising edge
+   * - ``alarm``
+     - out
+     - north
+     - ``clk_div4``
+     - spoofing alarm
+   * - ``irq``
+     - out
+     - north
+     - ``clk_div4``
+     - report interrupt
+   * - ``test_mode``
+     - in
+     - north
+     - static
+     - 1: scan and test clocking; 0 in the application
+   * - ``scan_en``
+     - in
+     - north
+     - ``clk_core``
+     - scan shift enable
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - in, out
+     - north
+     - ``clk_core``
+     - the three scan chains
+   * - ``spare_n``
+     - in
+     - north
+     - async
+     - general-purpose input, reported in STATUS
+
+The east and north sides each have one further site, nearest the north-east
+corner, that holds an unconnected analog pad reserved for the next revision's
+sensors. Its lead is not connected.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Min (ns)
+     - Max (ns)
+   * - ``rhcp_i``, ``rhcp_q``
+     - rising ``rhcp_clk``
+     - 2 (input delay)
+     - 22 (input delay)
+   * - ``lhcp_i``, ``lhcp_q``
+     - rising ``lhcp_clk``
+     - 2
+     - 22
+   * - ``host_rx_d``, ``host_rx_frame``
+     - rising ``host_rx_clk``
+     - 1
+     - 9
+   * - ``host_tx_d``, ``host_tx_frame``, ``alarm``, ``irq``, ``bist_status``
+     - rising ``host_tx_clk``, 10 pF load
+     - 0 (output delay)
+     - 12 (output delay)
+
+Host receive link
+-----------------
+
+The host holds ``host_rx_frame`` high for exactly the nibbles of one packet
+and sends one nibble on each rising edge of ``host_rx_clk``. Between packets
+``host_rx_frame`` stays low for at least two clocks. The first byte is the
+packet type, and its payload length is fixed by the type. A packet with an
+unknown type, or whose frame ends after more or fewer nibbles than its type
+needs, is discarded and counts as a receive error. A channel number of 24 or
+more is rejected with a REJECT report. The receive FIFO holds 32 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Payload bytes
+     - Fields, in order
+   * - 0x01
+     - ASSIGN
+     - 29
+     - channel (1), start block (3), PRN (2, bits 9:0), G1 (2, bits 9:0), G2
+       (2, bits 9:0), code chip (2, 0 to 1022), code fraction (4, bits 27:0),
+       code rate (4, bits 28:0, at most 2^28), carrier phase (4), carrier
+       rate (4, signed), elevation (1, degrees 0 to 90)
+   * - 0x02
+     - DISABLE
+     - 1
+     - channel
+   * - 0x03
+     - ELEVATION
+     - 2
+     - channel, elevation (degrees 0 to 90)
+   * - 0x04
+     - THRESHOLD
+     - 2
+     - bin (0 to 7), threshold (signed, 1/16 octave)
+   * - 0x05
+     - COMMON
+     - 4
+     - ratio window WR, phase window WP, minimum channels MC, SNR multiple M
+       (bits 3:0)
+   * - 0x06
+     - BIST_START
+     - 0
+     -
+   * - 0x07
+     - SOFT_RESET
+     - 1
+     - bit 0 resets the RHCP ingest, bit 1 the LHCP ingest
+   * - 0x08
+     - STATUS_REQUEST
+     - 0
+     - also clears ``irq``
+
+G1 and G2 are the generator state whose output is the chip before the prompt
+chip of the start block's first sample (see the code generator in
+:doc:`plan`). The fields of an ASSIGN are written into the state words below.
+
+Report link
+-----------
+
+``host_tx_frame`` is high for exactly the nibbles of one report, one nibble
+a ``clk_div4`` cycle, and low for at least two cycles between reports. The
+first byte is the report type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Bytes after type
+     - Fields, in order
+   * - 0x81
+     - STATUS
+     - 22
+     - block count (3), enable mask (4, bit = channel), flags (1), dropped
+       samples (2), lost blocks (2), receive errors (1), rejects (1), sweep
+       cycles (2), loop update cycles (2), loop wait cycles (2), BIST cycles
+       (2)
+   * - 0x82
+     - CHANNEL
+     - 7
+     - channel (1), ratio ``lr`` (1, signed), phase ``ph`` (1), flags (1),
+       block count (3)
+   * - 0x83
+     - ALARM
+     - 4
+     - alarm (1, bit 0), block count (3)
+   * - 0x84
+     - BIST
+     - 5
+     - result (1, bit 0 pass), failing macros (2, bits 8:0), BIST cycles (2)
+   * - 0x85
+     - REJECT
+     - 2
+     - packet type, channel (0 for packets without one)
+   * - 0x86
+     - PPS
+     - 4
+     - block count latched at the ``pps`` edge (3), cycles since that frame
+       started (1, saturating at 255)
+   * - 0x87
+     - INGEST
+     - 4
+     - ports reset (1, bit 0 RHCP, bit 1 LHCP), block count (3)
+
+STATUS flags: bit 0 ``alarm``, bit 1 ``bist_status``, bit 2 BIST running,
+bit 3 ``spare_e``, bit 4 ``spare_n``, bit 5 LHCP paired. CHANNEL flags: bit 0
+judged, bit 1 spoofed, bit 2 common, bit 3 not tracking. Failing macros: bits
+0 to 2 ``u_state0`` to ``u_state2``, 3 ``u_acc_r0``, 4 ``u_acc_r1``, 5
+``u_acc_l0``, 6 ``u_acc_l1``, 7 ``u_hist_r``, 8 ``u_hist_l``. Counters
+saturate at their largest value and clear only at reset. The sweep, loop
+update and loop wait figures are the worst seen since reset.
+
+Reports wait in a queue of one entry per kind and leave in this priority
+order: BIST, ALARM, REJECT, INGEST, PPS, STATUS, CHANNEL. The test engine
+holds a CHANNEL report until it is taken, so no judgement is lost. ``irq``
+rises when an ALARM, BIST, REJECT or INGEST report starts and falls when a
+STATUS_REQUEST is executed.
+
+State words
+-----------
+
+Channel ``ch`` has its lower words at address ``ch`` and its upper words at
+address ``32 + ch`` of ``u_state0``, ``u_state1`` and ``u_state2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Lower word field
+     - Writer while enabled
+   * - ``u_state0``
+     - 31:0
+     - carrier phase
+     - ``corr``
+   * - ``u_state0``
+     - 63:32
+     - carrier rate
+     - loop engine
+   * - ``u_state1``
+     - 27:0
+     - code fraction
+     - ``corr``
+   * - ``u_state1``
+     - 37:28
+     - code chip
+     - ``corr``
+   * - ``u_state1``
+     - 47:38
+     - G1
+     - ``corr``
+   * - ``u_state1``
+     - 57:48
+     - G2
+     - ``corr``
+   * - ``u_state2``
+     - 28:0
+     - code rate
+     - loop engine
+   * - ``u_state2``
+     - 38:29
+     - PRN
+     - none
+   * - ``u_state2``
+     - 46:39
+     - epoch count
+     - ``corr``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Upper word field (loop engine)
+   * - ``u_state0``
+     - 31:0
+     - carrier rate (copy used by the filter)
+   * - ``u_state0``
+     - 60:32
+     - code rate (copy used by the filter)
+   * - ``u_state1``
+     - 19:0
+     - ``ec_prev``
+   * - ``u_state1``
+     - 39:20
+     - ``ed_prev``
+   * - ``u_state1``
+     - 55:40
+     - cross-polar estimate ``φ``
+   * - ``u_state1``
+     - 63:56
+     - noise count ``n``
+   * - ``u_state2``
+     - 31:0
+     - ``NR``
+   * - ``u_state2``
+     - 63:32
+     - ``NL``
+
+Unlisted bits are written as 0. An ASSIGN writes every lower field from the
+packet, with the epoch count 0, and the upper word with both rate copies from
+the packet and every other field 0.
+
+History words
+-------------
+
+Word ``ch·8 + (e mod 8)`` of ``u_hist_r`` holds the rounded RHCP prompt of
+the epoch that brought the epoch count to ``e``, as ``{Q[15:0], I[15:0]}``.
+``u_hist_l`` holds the LHCP prompt of the same epoch at the same address.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ASSIGN to a channel that is enabled, waiting for its start block, or
+       waiting for a disable
+     - rejected with REJECT; the channel is unchanged
+   * - ASSIGN to a disabled channel whose loop update is still in flight
+     - held until the update lands (at most 112 cycles); later packets wait
+       behind it
+   * - DISABLE and the channel's own slot in the same frame
+     - the slot runs; the disable takes effect at the next frame boundary,
+       and every later write-back or loop update for the channel is discarded
+   * - DISABLE of a channel waiting for its start block
+     - the pending start is cancelled at once
+   * - two ASSIGNs to one channel
+     - the second is rejected
+   * - ELEVATION, THRESHOLD or COMMON during tracking
+     - applied at once; used from the next judgement on
+   * - slot read of a channel whose loop update has not landed
+     - the slot waits (counted in loop wait cycles); the new rates are used
+       from that block
+   * - ``corr`` write-back and loop update to the same lower word
+     - disjoint bit masks; both land
+   * - history write and test engine read of the same channel
+     - cannot meet, because a judgement ends within one block and the next
+       epoch of that channel is at least 1,023 samples later
+   * - BIST_START during tracking
+     - taken at the next frame boundary (at once when no frame runs);
+       channels disabled afterwards; ``alarm`` frozen during the run
+   * - ASSIGN, DISABLE, SOFT_RESET or BIST_START during a BIST run
+     - rejected with REJECT
+   * - STATUS_REQUEST, ELEVATION, THRESHOLD, COMMON during a BIST run
+     - executed
+   * - SOFT_RESET of RHCP during tracking
+     - every channel disabled at once, fresh counts cleared, INGEST report
+   * - SOFT_RESET of LHCP during tracking
+     - channels keep tracking; LHCP samples count as zero until pairing
+       resumes; the zero-filled samples are counted
+   * - two reports due at once
+     - sent in the priority order above, none lost

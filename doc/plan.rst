@@ -1,0 +1,718 @@
+MACTRA-PSD specification
+========================
+
+MACTRA-PSD is a dual-polarization GNSS spoofing discriminator. It correlates
+the right-hand (RHCP) and left-hand (LHCP) circular ports of one antenna
+against the GPS L1 C/A codes, tracks each channel with a carrier loop, a code
+loop and a cross-polar phase loop, and tests the cross-polar power ratio and
+phase of every channel for the common signature of a single transmitting
+antenna. A genuine constellation arrives from many directions, so its channels
+show ratios that follow elevation and phases that differ. A spoofer radiates
+all its signals from one antenna, so they share one ratio and one phase.
+
+The chip is built on IHP SG13G2 as a full chip in a QFN-64 package: a 64-pad
+ring, nine SRAM macros, one hardened partition (``corr``) and about 31,000
+standard cells, clocked at 143.22 MHz. Port and packet details are in
+:doc:`interface`. The review of this plan is kept in :doc:`design_review`.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Top module
+     - Contents
+   * - ``chip``
+     - ``dpsd_chip``
+     - pad ring, ``dpsd_core`` (instance ``u_core``) with the nine SRAMs and
+       every unit below except the array
+   * - ``corr``
+     - ``dpsd_corr``
+     - the correlator array, instance ``u_core/u_corr``, hardened once
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - ``clk_rst``
+     - ``u_clk_rst``
+     - test clock muxes, ``clk_div4``, reset synchronizers, soft reset stretchers
+   * - ``ingest``
+     - ``u_ingest_r``, ``u_ingest_l``
+     - sample capture, asynchronous FIFO, pairing and slips, block buffer
+   * - ``sched``
+     - ``u_sched``
+     - frames, slots, channel lifecycle, state port arbitration
+   * - ``chan_state``
+     - ``u_chan_state``
+     - ``u_state0`` to ``u_state2``, read registers, masked writes
+   * - ``accum``
+     - ``u_accum_r``, ``u_accum_l``
+     - ``u_acc_*0``, ``u_acc_*1``, one-cycle update, dump, rounding
+   * - ``history``
+     - ``u_history``
+     - ``u_hist_r``, ``u_hist_l``
+   * - ``loop_eng``
+     - ``u_loop``
+     - discriminators and filters of the three loops, noise powers
+   * - ``test_eng``
+     - ``u_test``
+     - per-channel ratio and phase test, common-mode test, ``alarm``
+   * - ``host_rx``
+     - ``u_host_rx``
+     - receive framer, asynchronous FIFO, packet decode
+   * - ``host_tx``
+     - ``u_host_tx``
+     - report queue, transmit serializer, ``irq``
+   * - ``bist_ctrl``
+     - ``u_bist``
+     - March C- on all nine macros through their BIST ports
+   * - ``pps_tag``
+     - ``u_pps``
+     - 1PPS synchronizer and block-counter time tag
+   * - ``dpsd_corr``
+     - ``u_corr``
+     - ``corr_nco``, ``corr_code``, ``corr_lane`` (``LANES`` instances),
+       ``corr_sum``
+
+SRAMs, clock gates, synchronizers and clock muxes sit behind the wrappers
+``sram_sp64x64``, ``sram_dp256x32``, ``icg``, ``sync2`` and ``clk_mux``.
+Constants shared by several units are in the package ``dpsd_pkg``.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``LANES`` sets the sample lanes (3 to 5). A channel block holds 7·LANES
+samples of each port, processed in 7 cycles at LANES samples a cycle. The chip
+has 6·LANES channels. A frame processes one block for every channel: its slots
+take 42·LANES cycles. At 143.22 MHz and 20.46 Msps one sample lasts exactly 7
+core cycles, so one block arrives every 49·LANES cycles and the frame tail
+leaves 7·LANES cycles for dump transfers, configuration writes and clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Channels
+     - Block samples
+     - Slot cycles
+     - Block period (cycles)
+   * - 3
+     - 18
+     - 21
+     - 126
+     - 147
+   * - 4
+     - 24
+     - 28
+     - 168
+     - 196
+   * - 5
+     - 30
+     - 35
+     - 210
+     - 245
+
+The design is built with ``LANES`` = 4. Every memory fits five lanes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - func, bist
+     - shift
+   * - ``clk_core``
+     - pad ``clk_core``
+     - 6.982 ns
+     - 50 ns
+   * - ``clk_rhcp``
+     - pad ``rhcp_clk``
+     - 48.875 ns, asynchronous
+     - replaced by ``clk_core``
+   * - ``clk_lhcp``
+     - pad ``lhcp_clk``
+     - 48.875 ns, asynchronous
+     - replaced by ``clk_core``
+   * - ``clk_hrx``
+     - pad ``host_rx_clk``
+     - 20 ns (at most 50 MHz), asynchronous
+     - replaced by ``clk_core``
+   * - ``clk_div4``
+     - ``clk_core``/4 at the clock mux after the divider
+     - 27.928 ns
+     - replaced by ``clk_core``
+   * - ``clk_htx``
+     - pad ``host_tx_clk``, forwarded ``clk_div4``
+     - 27.928 ns
+     - not defined
+
+Each sample port clocks its capture register and the write side of its FIFO
+on its own forwarded clock, and the host receive framer runs on
+``host_rx_clk``. Every other register is on ``clk_core`` or on ``clk_div4``,
+which is derived from it by a two-bit counter and is timed against it, not
+synchronized. The report serializer and the registers behind ``host_tx_d``,
+``host_tx_frame``, ``alarm``, ``irq`` and ``bist_status`` are clocked by
+``clk_div4``. ``host_tx_clk`` is ``clk_div4`` forwarded with the same
+polarity, and the host samples on its rising edge.
+
+Uncertainty is 210 ps for setup and 50 ps for hold on every clock in every
+mode. Setup is signed off at slow_1p08V_125C and hold at slow_1p08V_125C and
+fast_1p32V_m40C, both with 5% on-chip variation.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Timed
+   * - func
+     - 0
+     - 0
+     - functional paths at 6.982 ns, BIST controller idle but timed
+   * - shift
+     - 1
+     - free
+     - every register on ``clk_core`` at 50 ns: shift and slow capture
+   * - bist
+     - 0
+     - 0
+     - BIST controller to the macros' BIST pins, read data to the comparators
+
+``corr`` has the modes func and shift. With ``test_mode`` high every domain
+clock is muxed to ``clk_core``, the reset synchronizers are bypassed (each
+domain reset follows ``rst_n`` directly) and the clock gates are opened by
+``scan_en``. The three scan chains shift at 20 MHz through the ``clk_core``
+pad, their lengths within 2% of each other, and each passes once through
+``corr`` with a lockup latch at both crossings.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a ``sync2`` in each
+domain (``clk_core``, ``clk_rhcp``, ``clk_lhcp``, ``clk_hrx``). ``clk_div4``
+registers use the ``clk_core`` reset. Each ingest domain can also be reset
+alone by a SOFT_RESET packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 400 ns with ``clk_core``, both sample clocks and ``host_rx_clk``
+       running (eight sample periods)
+     - every register, enables, fresh-epoch counts, configuration registers
+       to their reset values, the receive FIFO, the report queue
+   * - SOFT_RESET of RHCP ingest
+     - 64 ``clk_core`` cycles (447 ns), generated on chip
+     - RHCP capture register, FIFO and block buffer; every channel is
+       disabled at once and its fresh-epoch count cleared; an INGEST report
+       is sent
+   * - SOFT_RESET of LHCP ingest
+     - 64 ``clk_core`` cycles, generated on chip
+     - LHCP capture register, FIFO and its half of the block buffer; channels
+       keep tracking with LHCP samples counted as zero until pairing resumes
+
+The soft reset is held for 64 core cycles, which covers nine sample periods:
+two for the write-side synchronizer to see the assertion, two for the release,
+and the FIFO's pointer synchronizers in both directions. While an ingest
+domain is in reset its FIFO write side accepts no sample, and the core side
+reads nothing from it. The receive framer accepts no nibble while
+``clk_hrx`` is in reset, and the receive FIFO is read only when the core is out
+of reset.
+
+A reset of an RHCP ingest loses an unknown number of reference samples. No
+counter in the chip knows how many, so every code replica would be off by that
+amount. The chip therefore disables every channel when the RHCP ingest is
+reset, and the host must reassign them. An LHCP reset keeps the time
+reference, so the channels continue with LHCP counted as zero.
+
+Data flow and number formats
+----------------------------
+
+Samples
+~~~~~~~
+
+Each port delivers a 4-bit I and a 4-bit Q code on the rising edge of its
+forwarded clock at 20.46 Msps. A code ``c`` (0 to 15) stands for the odd level
+``2c - 15`` (-15 to +15), so the quantizer has no zero and no bias. A sample
+that is counted as zero (a port in reset, a lost block) contributes 0 to every
+sum.
+
+Ingest, pairing and blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ingest captures the nibbles in its own domain and writes them into an
+8-entry asynchronous FIFO with Gray pointers and ``sync2`` synchronizers. The
+core side reads one RHCP sample whenever one is available. RHCP is the time
+reference: every RHCP sample read is paired with one LHCP sample.
+
+The LHCP ingest keeps its FIFO occupancy, as seen by the core, near two
+entries. For each RHCP sample:
+
+* occupancy 0: the last LHCP sample is repeated, and the repeat counter
+  increments;
+* occupancy 1 to 4: one LHCP sample is read;
+* occupancy 5 or more: two are read and the first is dropped, and the drop
+  counter increments.
+
+Sample numbering starts at reset. The capture register of a port loads on
+every rising edge of its clock once the domain is out of reset, and writes
+the FIFO on the next edge. The domain leaves reset at the second rising edge
+after ``rst_n`` (or the soft reset) is released, so sample 0 is the value at
+the third rising edge of ``rhcp_clk``, provided ``rst_n`` rises at least 5 ns
+away from a rising edge. Block ``b`` holds RHCP samples ``7·LANES·b`` to
+``7·LANES·b + 7·LANES - 1`` and is processed in the frame whose block count is
+``b``.
+
+The LHCP occupancy is evaluated in the cycle in which the RHCP sample is read.
+Pairing starts with the first RHCP sample for which it is at least two, and
+that sample is paired with the oldest LHCP sample in the FIFO. Both FIFOs have
+the same synchronizer latency, so with the two sample clocks in phase, LHCP
+sample ``k`` is paired with RHCP sample ``k + 1`` and RHCP sample 0 with a
+zero. After a reset of either port the pairing restarts. Until the LHCP occupancy
+first reaches two, LHCP samples are counted as zero, and each zero sample
+increments the LHCP zero-fill counter. Dropped, repeated and zero-filled
+samples are all counted in ``dropped_samples`` of the STATUS report. With the
+sample clocks at equal nominal rates, no sample is dropped or repeated.
+
+Pairs are written into a double block buffer of 7·LANES pairs. When the write
+half is full it is handed to the scheduler as the next block, and the writer
+continues in the other half. If the other half is still in use by a frame,
+the block is lost: its samples are discarded, the lost-block counter
+increments and the scheduler still runs a frame for it with both ports counted
+as zero, so that every NCO and code generator advances by exactly one block
+for every block of RHCP time.
+
+Frames and slots
+~~~~~~~~~~~~~~~~
+
+A frame starts when a block is ready, or a lost block is pending, and the
+previous frame has ended. A frame runs one slot of 7 cycles for each channel
+in channel order (slot index equal to channel number), idle for a channel that
+is not enabled. The slots of a frame therefore always span 42·LANES cycles,
+unless a slot waits for a loop update (below). A free-running 16-bit block
+counter counts frames. It is latched at each rising edge of ``pps`` and
+reported in the PPS report.
+
+Before channel ``k``'s slot, its lower state words are read from the three
+state macros. In slot cycle ``j`` (0 to 6) ``corr`` takes samples ``LANES·j``
+to ``LANES·j + LANES - 1`` of both ports. The sums and the updated state leave
+``corr`` a fixed number of cycles (``CORR_LATENCY`` in ``dpsd_pkg``) after the
+slot's first cycle. The accumulators then add the sums, and the updated
+carrier phase, code phase, generator state and epoch count are written back to
+the lower words.
+
+The frame tail, after the last slot, carries configuration writes, channel
+clears, disables and any dump transfer that the slots leave, and ends when the
+next block is ready. While no frame is running (no RHCP samples arrive, or
+between frames), every cycle counts as a frame boundary for BIST start,
+disables and host writes, so configuration and BIST need only ``clk_core`` and
+``host_rx_clk``.
+
+State port arbitration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The three state macros are addressed together as one 192-bit word with a bit
+mask. Each access takes one cycle. In order of priority:
+
+1. the slot read of the next channel's lower words, at a fixed cycle of each
+   slot;
+2. the write-back of a channel's lower words from ``corr``, at a fixed cycle;
+3. loop engine reads of an upper word and writes of upper and lower words;
+4. host assignment writes (two cycles: lower and upper words);
+5. test engine reads of an upper word (noise powers).
+
+In a 7-cycle slot the first two take two cycles and the loop engine at most
+three, which leaves two for the host and the test engine even when every
+channel reaches an epoch in the same frame.
+
+Correlator
+~~~~~~~~~~
+
+The carrier of both ports is wiped off with the RHCP carrier NCO alone. The
+LHCP wipeoff has no cross-polar correction, so the history keeps the raw
+cross-polar phase for the test engine.
+
+Carrier NCO
+   32-bit phase ``p`` and 32-bit signed rate ``r``, in units of 2^-32 cycle
+   and 2^-32 cycle per sample. Sample ``n`` of the block (0 to 7·LANES - 1)
+   uses ``p + n·r`` (modulo 2^32), and the block writes back ``p + 7·LANES·r``.
+   The top three bits ``k`` of the phase select the carrier table entry.
+
+Carrier table
+   Entry ``k`` is the carrier at angle ``2π(k + 0.5)/8``.
+
+   ===  ===  ===  ===  ===  ===  ===  ===  ===
+   k    0    1    2    3    4    5    6    7
+   cos  2    1    -1   -2   -2   -1   1    2
+   sin  1    2    2    1    -1   -2   -2   -1
+   ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+Wipeoff
+   With sample ``I + jQ``: ``I' = I·cos + Q·sin`` and ``Q' = Q·cos - I·sin``
+   (multiplication by ``e^-jθ``). ``|I'|`` and ``|Q'|`` are at most 45.
+
+Code generator
+   G1 and G2 are 10-bit shift registers, stage 1 to 10 in bits 0 to 9. A step
+   shifts every stage up by one and puts the feedback into stage 1: G1
+   feedback is stage 3 xor stage 10, G2 feedback is stages 2, 3, 6, 8, 9 and
+   10 xored. The chip value is G1 stage 10 xor G2 stage 10, and chip 0
+   correlates as +1, chip 1 as -1. The PRN of a channel is the G2 state at
+   code chip 0 (G1 is then all ones). The stored G1 and G2 are the generator
+   state whose output is the chip before the prompt chip of the block's first
+   sample.
+
+Code NCO
+   Code phase is a 10-bit chip index (0 to 1022) and a 28-bit fraction; the
+   rate is a 29-bit unsigned value in units of 2^-28 chip per sample, at most
+   2^28 (one chip per sample). Sample ``n`` has phase ``P + n·R``. Its prompt
+   chip is ``floor(P_n)``, its early chip is ``floor(P_n + 0.5)`` and its late
+   chip ``floor(P_n - 0.5)``, with chip indices taken modulo 1023.
+
+Epoch
+   An epoch is the first sample whose prompt chip index wraps from 1022 to 0.
+   At most one falls in a block because the rate is at most one chip per
+   sample. The sums of samples before it form set A, the sums from it on form
+   set B. A block without an epoch puts every sample into set A. The 8-bit
+   epoch count increments at each epoch.
+
+Correlation
+   Each lane multiplies ``I'`` and ``Q'`` by the early, prompt and late chip
+   values. ``corr_sum`` adds the lanes and the 7 cycles of the slot into
+   twelve sums a port (E, P, L for I and Q, sets A and B). A sum is a 13-bit
+   signed value (at most 35·45 = 1,575 in magnitude at five lanes).
+
+Accumulators
+~~~~~~~~~~~~
+
+Each port has two 64x64 macros. Word ``ch`` of ``u_acc_*0`` holds the early,
+prompt and late I sums and word ``ch`` of ``u_acc_*1`` the Q sums, each a
+20-bit two's-complement value (bits 19:0, 39:20 and 59:40; bits 63:60 are 0).
+The update is one cycle: the word is read, its registered read data plus the
+block's set A sums is saturated to ±(2^19 - 1), and the write-data select
+chooses that sum or, at an epoch, the set B sums. The select and the adder
+feed ``A_DIN`` of the same macro in the cycle after the read data is
+registered.
+
+At an epoch the closing sums (the old word plus set A, saturated) form the
+dump, and the word restarts from set B. The first block after an enable does
+not read the word: it writes set A (or set B at an epoch) directly, so the
+macro is never read before it has been written.
+
+The first epoch after an enable closes a partial epoch. Its dump is discarded:
+it goes neither to the loop engine nor to the history, and the fresh-epoch
+count does not move. Every later dump is a full epoch.
+
+Rounding
+   A 20-bit sum ``x`` becomes ``(x + 8) >> 4`` (arithmetic shift) and is then
+   clamped to ±32,767. So +524,287 gives 32,767 (not -32,768), 524,279 gives
+   32,767, 524,280 gives 32,767, and -524,287 gives -32,767.
+
+History
+~~~~~~~
+
+Each port has one two-port 256x32 macro. At each dump, the rounded prompt
+pair ``{Q[15:0], I[15:0]}`` of each port is written through port B to word
+``ch·8 + (e mod 8)``, where ``e`` is the epoch count after the epoch. Port A
+is read by the test engine. The fresh-epoch count of the channel (a
+saturating count to 8 in flip-flops) increments at each history write.
+
+Loop engine
+~~~~~~~~~~~
+
+The loop engine takes one dump every 7 cycles, so that all channels can reach
+an epoch in one frame. For each dump it reads the channel's upper state word,
+computes the three loops and the noise powers, and writes the new rates into
+the lower word and the filter state into the upper word. Both writes land
+within 112 cycles of the channel's last accumulation. A loop-pending bit per
+channel is set at the dump and cleared by the last write. The scheduler waits
+before the slot read of a channel whose bit is set, and counts the wait cycles.
+Results for a channel that is no longer enabled are discarded, and its
+pending bit is still cleared.
+
+Inputs, from the dump: RHCP early, prompt and late (``REI``, ``REQ``, ``RPI``,
+``RPQ``, ``RLI``, ``RLQ``, 20-bit) and LHCP prompt (``LPI``, ``LPQ``). The
+16-bit rounded prompts are ``ri``, ``rq``, ``li``, ``lq``. ``sat20`` clamps to
+±(2^19 - 1). A gain ``2^s`` is a left shift for ``s`` ≥ 0 and an arithmetic
+right shift by ``-s`` otherwise. The shifts are constants in ``dpsd_pkg``
+(``CARR_KP``, ``CARR_KI``, ``CODE_KP``, ``CODE_KI``, ``XPOL_K``).
+
+Carrier loop (Costas PLL)
+   ``ec = sat20(RPI >= 0 ? RPQ : -RPQ)``.
+   ``carrier_rate += ((ec - ec_prev)·2^CARR_KP) + (ec·2^CARR_KI)``, modulo
+   2^32. ``ec_prev = ec``.
+
+Code loop (noncoherent early minus late)
+   ``ed = sat20((|REI| + |REQ|) - (|RLI| + |RLQ|))``.
+   ``code_rate += ((ed - ed_prev)·2^CODE_KP) + (ed·2^CODE_KI)``, clamped to
+   0 to 2^28. ``ed_prev = ed``.
+
+Cross-polar loop
+   ``xi = li·ri + lq·rq`` and ``xq = lq·ri - li·rq`` (``L·R*``). The estimate
+   ``φ`` is 16 bits in units of 2^-16 cycle. With ``c`` and ``s`` from the
+   16-entry table ``round(127·cos(2π·m/16))``, ``round(127·sin(2π·m/16))`` at
+   ``m = φ[15:12]``, ``ex = xq·c - xi·s`` and ``φ += sat16(ex·2^XPOL_K)``,
+   modulo 2^16, where ``sat16`` clamps to ±32,767. The loop filters the phase
+   of ``L·R*`` and does not steer the wipeoff.
+
+Noise powers
+   ``nr = rq²``. ``nl = sat16((lq·c - li·s) >> 7)²``, the LHCP prompt's arm
+   in quadrature to the cross-polar estimate. With the noise count ``n``
+   (saturating at 255) and ``t = min(8, floor(log2(n + 1)))``:
+   ``NR += (nr - NR) >> t`` and ``NL += (nl - NL) >> t`` (arithmetic shift of
+   the difference), then ``n += 1``. ``NR`` and ``NL`` are 32-bit per-arm
+   noise powers in squared rounded-prompt units, so ``n = 0`` takes the first
+   value and the average then widens to 256 epochs.
+
+The assignment write initializes the upper word with the assigned carrier and
+code rates and zero filter state, so a channel starts from the host's rates.
+When the last write of a dump lands, the loop engine signals the test engine
+with the channel number.
+
+Test engine
+~~~~~~~~~~~
+
+A channel is judged when its loop update has landed, its fresh-epoch count is
+8 and its noise count ``n`` has reached ``NOISE_SETTLE`` (32). Requests queue
+as one bit per channel and are served in channel order. For a judgement the
+test engine reads the channel's upper state word (``NR``, ``NL``) and its
+eight history words of each port, and forms, over the eight epochs,
+
+* ``PR = Σ(ri² + rq²)``, ``PL = Σ(li² + lq²)``,
+* ``XI = Σ(li·ri + lq·rq)``, ``XQ = Σ(lq·ri - li·rq)``,
+* ``SR = PR - 16·NR`` and ``SL = PL - 16·NL`` (signal powers over 8 epochs,
+  two arms each).
+
+Tracking check
+   The channel is judged only if ``SR > M·16·NR``, with ``M`` the SNR
+   multiple of the COMMON packet (reset value 2). Otherwise it is reported as
+   not tracking, its previous decision is withdrawn and it takes no part in
+   the common-mode test. This keeps a channel that has lost its satellite, or
+   whose RHCP is zero, from being judged on noise.
+
+Ratio
+   ``lr = L2(max(SL, 1)) - L2(SR)``, clamped to -128 to 127, in units of 1/16
+   octave (0.188 dB). ``L2(x) = 16·b + f``, with ``b`` the position of the
+   leading one of ``x`` and ``f`` the four bits below it.
+
+Phase
+   ``ph`` is the angle of ``XI + jXQ`` in units of 1/256 cycle, by a 12-step
+   CORDIC. Let ``k = max(0, bits(max(|XI|, |XQ|)) - 15)`` and ``x = XI >> k``,
+   ``y = XQ >> k``. If ``x < 0``, then ``x, y = -x, -y`` and ``z = 32768``,
+   else ``z = 0``. For ``i`` = 0 to 11: if ``y > 0`` then ``x, y = x + (y >>
+   i), y - (x >> i)`` and ``z += a_i``, else ``x, y = x - (y >> i), y + (x >>
+   i)`` and ``z -= a_i``, with ``a`` = 8192, 4836, 2555, 1297, 651, 326, 163,
+   81, 41, 20, 10, 5 (units 2^-16 cycle). ``ph = ((z + 128) >> 8) mod 256``.
+
+Channel test
+   The elevation bin is ``floor(elevation/12)`` (0 to 7 for 0 to 90 degrees).
+   The channel is flagged as spoofed if ``lr > T[bin]``, with ``T`` the eight
+   thresholds of the THRESHOLD packets (reset value 0).
+
+Common-mode test
+   Each judged channel keeps ``lr``, ``ph`` and its flags until its next
+   judgement, a failed tracking check, or a disable. After judging channel
+   ``c``, the engine counts the judged channels ``j`` (``c`` included) with
+   ``|lr_j - lr_c| ≤ WR`` and ``|ph_j - ph_c| ≤ WP`` (phase difference taken
+   modulo 256 as a signed value). If the count is at least ``MC``, channel
+   ``c`` is flagged as common. Elevation plays no part. Reset values: ``WR`` =
+   8 (1.5 dB), ``WP`` = 8 (11 degrees), ``MC`` = 4.
+
+Alarm
+   ``alarm`` is high while any judged channel is flagged as spoofed or
+   common. It is low until the first decision. Every change of ``alarm``
+   sends an ALARM report and raises ``irq``. Each judgement sends a CHANNEL
+   report, and each failed tracking check a CHANNEL report with the
+   not-tracking flag.
+
+Channel lifecycle and field owners
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Written by
+   * - enable, fresh-epoch count, start pending
+     - flip-flops, reset by ``rst_n``, set by the host, cleared at reassignment
+   * - carrier and code phase, G1 and G2 state, chip and epoch counts
+     - ``corr`` while enabled, the host while disabled
+   * - carrier and code rate, loop-filter state, cross-polar estimate, noise
+     - the loop engine while enabled, the host while disabled
+   * - PRN
+     - the host
+   * - elevation
+     - the host, at any time (a register in the test engine)
+
+An ASSIGN packet names the block number at which the channel starts. It is
+accepted only for a channel that is disabled with no disable pending; one for
+an enabled channel is rejected with a REJECT report, because its fields belong
+to ``corr`` and the loop engine. If the channel's loop-pending bit is still set
+the write is held until it clears, which takes at most 112 cycles. The
+assignment writes the lower and upper state words, clears the fresh-epoch and
+noise state, and arms the channel. The scheduler enables it at the frame whose
+block number equals the start block, so the host can hand over code and
+carrier phase to a fraction of a sample. Its first block then does not read
+its accumulator words.
+
+A DISABLE takes effect at the next frame boundary. The correlator and the
+loop engine discard results for a channel that is not enabled, and a disable
+clears the channel's decision in the test engine. ELEVATION, THRESHOLD and
+COMMON packets apply at once, whatever the channels are doing.
+
+Receive packets are executed in order. Only an ASSIGN can wait (for a
+loop-pending bit, at most 112 cycles), so the 32-byte receive FIFO covers any
+wait at the highest host clock rate.
+
+BIST
+----
+
+``bist_ctrl`` runs March C- on all nine macros in parallel: ⇕(w0), ⇑(r0, w1),
+⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0), ⇕(r0), with all-zero and all-one words. The
+history macros are tested through port A and then port B. A 64-word macro
+takes 640 operations and a 256-word port 2,560, so the run takes about 5,200
+cycles, within the 10,000 allowed. Read data is compared after the functional
+read register, so no gate sits between a read port and its first register.
+
+A BIST_START packet is taken at a frame boundary: slots stop, the loop engine
+and test engine drain, and the test engine and ``alarm`` are frozen. The
+functional ``MEN`` of every macro is held low from one cycle before
+``BIST_EN`` changes to one cycle after, and ``BIST_EN`` covers both ports of
+each history macro for the whole run. Afterwards every channel is disabled and
+its fresh-epoch count cleared, because the macros hold test patterns.
+``bist_status`` is high only after a passing run, and a BIST report gives the
+result, the failing macros and the cycle count.
+
+Loop update window
+------------------
+
+With ``LANES`` = 4, a channel's last accumulation (its accumulator write)
+comes ``CORR_LATENCY`` + 2 cycles after its slot starts. Its next slot read
+comes one frame later, at least 196 cycles on. The loop engine needs one
+state read, the filter pipeline (with two-stage multipliers) and two writes,
+each waiting at most one slot for the port. The 112-cycle bound is therefore
+met with every channel at an epoch in one frame, at any lane count, and the
+loop-pending bit covers back-to-back frames and stalls.
+
+Throughput figures
+------------------
+
+The chip counts what the throughput goals need and reports it in the STATUS
+packet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+   * - ``sweep_cycles``
+     - worst cycles from the first to the last lane cycle of a frame
+   * - ``loop_update_cycles``
+     - worst cycles from a channel's last accumulation to its last state write
+   * - ``dropped_samples``
+     - samples dropped, repeated or zero-filled by the pairing, and samples of
+       lost blocks
+   * - ``bist_cycles``
+     - cycles of the last March C- run
+
+Floorplan
+---------
+
+The core is square. Its side is derived from the area at 53% utilization,
+where utilization counts the standard cells of both levels with scan, clock
+tree, repair and hold buffers but without fill, decap or taps, plus the SRAMs,
+over the whole core including the keep-out:
+
+   side = sqrt((cells + hold buffers + macros) / 0.53)
+
+The first estimate, with 620,000 µm² of cells, 21,000 µm² of hold buffers and
+546,000 µm² of macros, is 1,500 µm. The pad ring (180 µm), bond pads (70 µm),
+seal ring and core margin add about 355 µm a side, so the die is about 2.2 mm.
+The outline is set at RTL freeze from the first routed pass, with its growth.
+
+* ``corr`` is a horizontal band across the core (about 1,300 × 240 µm), RHCP
+  entering at its west end and LHCP at its east end. State enters at its north
+  edge and the sums leave at its south edge, RHCP in the west half and LHCP in
+  the east half.
+* The strips lie horizontal with their pin edges toward the band: the state
+  strips north of it, the accumulator and history strips south of it. Each
+  stack is staggered west and east, so that each strip's pin edge faces a bay
+  beside the previous strip. Facing edges keep 40 µm of halo, and the strip
+  next to the band has a 40 µm register row besides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (from the south edge of a 1,500 µm core)
+     - Height (µm)
+     - y (µm)
+   * - ``u_hist_r`` (west) and ``u_hist_l`` (east), with halo
+     - 137 + 40
+     - 0 to 177
+   * - ``u_acc_l1`` (east), ``u_acc_r1`` (west), ``u_acc_l0`` (east),
+       ``u_acc_r0`` (west), each with halo
+     - 4 × 104
+     - 177 to 593
+   * - register row
+     - 40
+     - 593 to 633
+   * - ``corr`` band with halos
+     - 280
+     - 633 to 913
+   * - register row
+     - 40
+     - 913 to 953
+   * - ``u_state0`` (west), ``u_state1`` (east), ``u_state2`` (west), each
+       with halo
+     - 3 × 104
+     - 953 to 1,265
+   * - loop engine, configuration, BIST controller
+     - 235
+     - 1,265 to 1,500
+
+* The north-east keep-out is 1/5 of the core width by 1/5 of its height in the
+  corner, with no cells and no routing below TopMetal1. It holds the next
+  revision's process monitor and temperature sensor.
+* The ingest logic sits at each end of the band near its port's pads, the test
+  engine and host link in the south bays, and BIST pipeline registers in each
+  stack.
+* About 300 top-level nets cross the band (the 160-bit dump, host
+  configuration to the state logic, BIST and test control) on Metal4 over
+  ``corr``, which routes on Metal1 to Metal3.
+* Grid: Metal1 rails, Metal5 horizontal stripes, TopMetal1 and TopMetal2
+  stripes and the ring. Metal5 straps cross each SRAM's Metal4 supply pins.
+  ``corr`` has Metal1 rails, sparse Metal4 stripes and Metal5 supply pins,
+  crossed by the top's TopMetal1 stripes. Static IR drop is shared 2% to
+  ``chip`` and 1% to ``corr``.
+
+Timing budgets
+--------------
+
+At the slow corner and 6.982 ns:
+
+* SRAM read to the first register: access 5.15 to 5.39 ns, 5.66 ns with
+  on-chip variation, plus 0.21 ns uncertainty and about 0.15 ns setup, which
+  leaves about 0.9 ns for skew and wire. The read register sits beside the
+  pins, and the macro clocks arrive 0.3 to 0.5 ns ahead of the logic.
+* Accumulator update in one cycle: the read register, a 20-bit saturating add
+  and the write-data select into ``A_DIN`` (setup -0.4 to -0.9 ns), about 3 ns
+  of logic at most.
+* Hold into the macros is about 1.05 ns at the slow corner and 0.34 ns at the
+  fast one. The early macro clock covers part of it and hold buffers the rest.
+* Everything else is register to register with at most about 5.5 ns of logic.
+  Multipliers in the loop and test engines are pipelined in two stages, and
+  scan muxes add about 0.2 ns to each path.

@@ -1,0 +1,32 @@
+package dpsd_pkg;
+
+    // array size
+    localparam int LANES = 4;
+    localparam int CHANNELS = 6 * LANES;
+    localparam int BLOCK_SAMPLES = 7 * LANES;
+    localparam int SLOT_CYCLES = 7;
+    localparam int CH_W = 5;
+
+    // number formats
+    localparam int SUM_W = 13;
+    localparam int ACC_W = 20;
+    localparam int PROMPT_W = 16;
+    localparam int BLOCK_COUNT_W = 24;
+
+    // pipeline alignment between units
+    localparam int CORR_LATENCY = 12;
+    localparam int STATE_READ_LATENCY = 2;
+    localparam int HIST_READ_LATENCY = 2;
+
+    // loop gains as powers of two, negative for a right shift
+    localparam int CARR_KP = 8;
+    localparam int CARR_KI = 4;
+    localparam int CODE_KP = 6;
+    localparam int CODE_KI = 0;
+    localparam int XPOL_K = -14;
+
+    // test engine and resets
+    localparam int NOISE_SETTLE = 32;
+    localparam int SOFT_RESET_CYCLES = 64;
+
+endpackage
