@@ -487,7 +487,7 @@ Test engine
 ~~~~~~~~~~~
 
 A channel is judged when its loop update has landed, its fresh-epoch count is
-8 and its noise count ``n`` has reached ``NOISE_SETTLE`` (32). Requests queue
+8 and its noise count ``n`` has reached ``NOISE_SETTLE`` (16). Requests queue
 as one bit per channel and are served in channel order. For a judgement the
 test engine reads the channel's upper state word (``NR``, ``NL``) and its
 eight history words of each port, and forms, over the eight epochs,

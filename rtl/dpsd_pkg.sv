@@ -26,7 +26,7 @@ package dpsd_pkg;
     localparam int XPOL_K = -14;
 
     // test engine and resets
-    localparam int NOISE_SETTLE = 32;
+    localparam int NOISE_SETTLE = 16;
     localparam int SOFT_RESET_CYCLES = 64;
 
 endpackage
