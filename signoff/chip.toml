@@ -1,0 +1,88 @@
+include = "signoff/chip.limits.toml"
+design = "designs/chip.json"
+
+[files]
+synth = "build/chip/synth.v"
+def = "build/chip/final.def"
+gds = "build/chip/final.gds"
+
+# pads
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/chip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chip_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/chip_bist.sdc"]
+
+# memories and the correlator partition
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "dpsd_corr"
+lef = "build/corr/dpsd_corr.lef"
+gds = "build/corr/final.gds"
+lib = { slow = "build/corr/dpsd_corr_slow.lib", typical = "build/corr/dpsd_corr_typ.lib", fast = "build/corr/dpsd_corr_fast.lib" }
+
+# asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset, asserted at once and released through a sync2 in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester changes rst_n only while clk_core is stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps", "spare_e", "spare_n"]
+reason = "outside pins with no clock, each caught by a sync2 on clk_core"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and scan_out is tied low in the RTL"
+
+# shift-mode budgets at the tester, against clk_core at its pin
+[[timing.port]]
+name = ["scan_en", "scan_in*", "rhcp_i*", "rhcp_q*", "lhcp_i*", "lhcp_q*", "host_rx_d*", "host_rx_frame"]
+modes = ["shift"]
+input_ns = [5.0, 15.0]
+
+[[timing.port]]
+name = ["scan_out*", "host_tx_d*", "host_tx_frame", "alarm", "irq", "bist_status"]
+modes = ["shift"]
+output_ns = [0.0, 15.0]
+load_ff = 10000.0
+
+# output pads into the board load
+[[timing.macro_pin]]
+name = ["u_pad_host_tx_clk/pad", "u_pad_host_tx_d*/pad", "u_pad_host_tx_frame/pad", "u_pad_alarm/pad", "u_pad_irq/pad", "u_pad_bist_status/pad", "u_pad_scan_out*/pad"]
+reason = "the output pads drive a 10 pF board load, above the 2.1 pF and 1.2 ns limits of their Liberty view, which their delay tables cover up to 15 pF"
