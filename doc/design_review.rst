@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row gives the failing case, its severity, the fix now in
+:doc:`plan`, and the testbench run, assertion or layout run that covers it.
+Runs are named by their plusargs (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the cross-polar loop locked, LHCP was wiped with the RHCP carrier
+       plus the loop's offset, so every LHCP prompt came out near 0° against
+       RHCP and the common-phase test always passed.
+     - high
+     - LHCP is wiped with the RHCP carrier alone. The cross-polar loop only
+       filters the phase of L·R*.
+     - ``xpol``: two satellites with different cross-polar phases report the
+       model's phases
+   * - R2
+     - At 45 dB-Hz with -25 dB leakage the eight-epoch prompt powers give
+       -14.7 dB, because noise is equal on both ports, while a spoofer
+       through -20 dB leakage gives -13.9 dB. The ratio measured C/N0.
+     - high
+     - The loop engine keeps a noise power per port and channel from the
+       quadrature arms, and the test engine subtracts it before the ratio.
+     - ``cn0``: genuine satellites at 38 and 50 dB-Hz pass, a spoofer at the
+       same C/N0 raises ``alarm``
+   * - R3
+     - A disable and a new assignment could land between a slot's state read
+       and its write-back, or before a loop update in flight, which then
+       restored the old satellite's rates.
+     - high
+     - Field owners, disable at a frame boundary, results discarded for a
+       disabled channel, ASSIGN held while the loop-pending bit is set, clear
+       on enable.
+     - ``reassign``: a tracking channel reassigned with a dump in flight
+       locks to the new signal and reports no old history
+   * - R4
+     - Nothing wrote the macros before the first frame, so enables read X and
+       ``alarm`` and ``irq`` were unknown after reset.
+     - high
+     - Enables and fresh-epoch counts in flip-flops reset by ``rst_n``, first
+       block of a channel does not read its accumulator, judgement after
+       eight fresh epochs.
+     - four-state simulation after reset; every case run checks ``alarm``
+       and ``irq`` low until the first decision
+   * - R5
+     - A BIST start during tracking let dumps write history words under test
+       and let the test engine read March patterns, the single-antenna
+       signature.
+     - high
+     - BIST taken at a frame boundary, slots stopped, engines drained and
+       frozen, ``MEN`` guarded around ``BIST_EN``, channels disabled
+       afterwards.
+     - ``bist``: BIST with every channel tracking passes and ``alarm`` does
+       not rise
+   * - R6
+     - Metal5 runs east to west, so a ``corr`` band blocking Metal1 to Metal4
+       left no vertical layer for the top's 300 crossing nets.
+     - high
+     - ``corr`` routes on Metal1 to Metal3 with sparse Metal4 stripes, and
+       the top crosses on Metal4.
+     - the top's global route without overflow, and the layer check of the
+       floorplan script on ``corr``
+   * - R7
+     - A soft reset of LHCP flushed a block with no frame for it, so every
+       replica fell 28 samples behind and lost lock.
+     - medium
+     - RHCP is the time reference, slips are taken on LHCP, and every block
+       runs a frame with a lost port's samples counted as zero.
+     - ``lhcp_reset``: RHCP channels keep lock and LHCP recovers
+   * - R8
+     - (524,287 + 8) >> 4 = 32,768 is -32,768 in 16 bits.
+     - medium
+     - Clamp to ±32,767 after rounding.
+     - the model's unit test and the accumulator unit test at +524,287,
+       524,279, 524,280 and -524,287
+   * - R9
+     - With back-to-back frames at three lanes, or with packed slots, a
+       channel's next state read came before its loop update's 112-cycle
+       limit.
+     - medium
+     - Fixed slots (slot index equal to channel number) and a loop-pending
+       bit that stalls the state read until the update has landed.
+     - ``workload`` reports ``loop_update_cycles`` at most 112 with every
+       channel at an epoch in one frame; an assertion in ``sched`` shows no
+       state read with an update pending
+   * - R10
+     - Assignments were applied in the tail of an arbitrary frame, so a
+       channel's first block was uncertain by 28 samples.
+     - medium
+     - A free-running block counter, latched at 1PPS and reported, and a
+       start block in the ASSIGN packet.
+     - ``handover``: the prompt peak is within the model's tolerance from the
+       first epoch
+   * - R11
+     - The north stack needed 667 µm above a band centred in a 1,480 µm core,
+       which left 620 µm.
+     - medium
+     - The history strips move to the south edge, side by side, and the band
+       sits at y 633 to 913 µm.
+     - the floorplan script places every macro inside the core, outside the
+       keep-out and without overlap; the floorplan check passes
+   * - R12
+     - Sizing the core from synthesized cells and macros alone gave exactly
+       53%, and hold cells, tree and repair then pushed it over.
+     - medium
+     - Utilization is measured on the final layout, and the outline is set at
+       RTL freeze from the first routed pass with its growth.
+     - the utilization check on the final routed chip
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An elevation write to a tracking channel was held behind a later
+       disable in the receive FIFO. With no ready pin the link blocked for
+       good and the FIFO overflowed.
+     - high
+     - ELEVATION is a test-engine register written at once. ASSIGN to an
+       enabled channel is rejected and reported. Only an ASSIGN to a disabled
+       channel with a loop update in flight waits, at most 112 cycles, which
+       the 32-byte FIFO covers.
+     - ``config``: ELEVATION while tracking, then BIST_START and
+       STATUS_REQUEST are executed; REJECT for ASSIGN to an enabled channel
+   * - S2
+     - Resetting the RHCP ingest lost an unknown number of reference samples,
+       so every code replica was several chips off while the channels stayed
+       enabled and were judged on invalid prompts.
+     - high
+     - An RHCP ingest reset disables every channel at once, clears its
+       fresh-epoch count and sends an INGEST report. Zero-filled continuation
+       is kept for LHCP resets and lost blocks.
+     - ``rhcp_reset``
+   * - S3
+     - A channel whose satellite is blocked still dumps every epoch. After
+       noise subtraction its ratio can reach +8 dB and raise ``alarm`` with
+       no spoofer present.
+     - high
+     - A channel is judged only while its noise-corrected RHCP power exceeds
+       the configured multiple of its noise power. Otherwise it is reported
+       as not tracking and leaves the common-mode test.
+     - ``lost_satellite``
+   * - S4
+     - After an assignment the long-run noise estimate had not settled, so a
+       38 dB-Hz satellite with -15 dB leakage measured about -8 dB and could
+       cross its threshold.
+     - medium
+     - The noise average uses an adaptive shift (a running mean that widens
+       to 256 epochs), and a channel is judged only after 16 noise epochs as
+       well as eight fresh epochs.
+     - ``cn0``, ``workload``: no alarm from genuine satellites after
+       assignment
+   * - S5
+     - With no RHCP clock no frame boundary ever came, so BIST start and
+       disables never executed.
+     - medium
+     - While no frame runs, every cycle counts as a frame boundary for BIST
+       start, disables and host writes.
+     - ``bist``: BIST with both sample clocks stopped
