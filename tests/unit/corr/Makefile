@@ -1,0 +1,23 @@
+ROOT := $(abspath ../../..)
+LANES ?= 4
+SEED ?= 1
+BUILD := $(ROOT)/build/unit_corr/lanes$(LANES)
+RTL := $(ROOT)/rtl
+SOURCES := $(BUILD)/dpsd_pkg.sv $(sort $(wildcard $(RTL)/corr_*.sv)) $(RTL)/dpsd_corr.sv
+
+.PHONY: test lint
+
+test: $(BUILD)/obj/Vcorr_tb corr_golden.py
+	python3 corr_golden.py --lanes $(LANES) --seed $(SEED) --stimulus $(BUILD)/stimulus.hex --expected $(BUILD)/expected.hex > $(BUILD)/cycles.txt
+	$(BUILD)/obj/Vcorr_tb +stimulus=$(BUILD)/stimulus.hex +expected=$(BUILD)/expected.hex +cycles=$$(cat $(BUILD)/cycles.txt)
+
+lint: $(BUILD)/dpsd_pkg.sv
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module dpsd_corr $(SOURCES)
+
+# the package with another lane count
+$(BUILD)/dpsd_pkg.sv: $(RTL)/dpsd_pkg.sv
+	mkdir -p $(BUILD)
+	sed 's/LANES = [0-9]*;/LANES = $(LANES);/' $< > $@
+
+$(BUILD)/obj/Vcorr_tb: $(SOURCES) corr_tb.sv
+	verilator --binary -j 4 --top-module corr_tb -Mdir $(BUILD)/obj $(SOURCES) corr_tb.sv
