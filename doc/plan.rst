@@ -387,8 +387,11 @@ Epoch
    An epoch is the first sample whose prompt chip index wraps from 1022 to 0.
    At most one falls in a block because the rate is at most one chip per
    sample. The sums of samples before it form set A, the sums from it on form
-   set B. A block without an epoch puts every sample into set A. The 8-bit
-   epoch count increments at each epoch.
+   set B. A block without an epoch puts every sample into set A. When the
+   wrap falls exactly on a block boundary (the phase written back reaches
+   chip 1023), the epoch belongs to the block that ends there, with an empty
+   set B, because the next block starts from a stored chip index of 0 and
+   cannot see the wrap. The 8-bit epoch count increments at each epoch.
 
 Correlation
    Each lane multiplies ``I'`` and ``Q'`` by the early, prompt and late chip
