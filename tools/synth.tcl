@@ -1,0 +1,35 @@
+set top $::env(TOP)
+set results $::env(RESULTS)
+set_thread_count $::env(THREADS)
+
+# libraries
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+
+# pads, clock gates and scan cells are placed by hand or by the scan step
+set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# registers stay as written, so that sign-off can pair them with the RTL
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_flatten_separator /
+
+read_rtl -top $top {*}$::env(SOURCES)
+read_sdc $::env(SDC_FILE)
+
+# Pads stay even where nothing reads them yet, as on the scan ports, whose chains the layout stitches.
+set pads [get_cells -quiet -hierarchical -filter {ref_name =~ sg13g2_IOPad*} *]
+if {[llength $pads] > 0} {
+    set_dont_touch $pads
+}
+
+synthesize -effort high -stages $results/stages
+report_results
+report_results > $results/synth_results.txt
+report_cell_usage -flat > $results/synth_cells.txt
+report_estimate > $results/synth_estimate.txt
+write_netlist $results/synth.v
