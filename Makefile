@@ -1,0 +1,178 @@
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+.PHONY: all corr-place corr-views chip-place ci-flow signoff clean FORCE
+
+all: chip-place
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+THREADS := 8
+BUILD := build
+CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IO_LIB := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(BUILD)/kit/sg13g2_io_analog.lib
+IO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+SRAM_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# The analog pad has only a placeholder view, whose other cells would replace the delays of the real
+# pads. A run-time copy keeps that one cell.
+$(BUILD)/kit/sg13g2_io_analog.lib: $(PLATFORM_DIR)/lib/sg13g2_io_dummy.lib
+	mkdir -p $(@D)
+	awk '/^ *cell *\(/ { started = 1; inside = /sg13g2_IOPadAnalog/ } \
+	     !started || inside { print; depth += gsub(/{/, "{") - gsub(/}/, "}") } \
+	     END { if (depth > 0) print "}" }' $< > $@
+
+# sources
+RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(EXTRA_RTL)
+PACKAGE := rtl/dpsd_pkg.sv
+CONSTRAINTS ?= constraints
+
+# corr, the hardened band
+CORR := $(BUILD)/corr
+corr_TOP := dpsd_corr
+corr_SOURCES = $(PACKAGE) $(foreach file,$(RTL_FILES),$(if $(filter corr_%,$(notdir $(file))),$(file))) \
+	$(filter %/dpsd_corr.sv,$(RTL_FILES))
+corr_SDC := $(CONSTRAINTS)/corr_func.sdc
+corr_CONSTRAINTS = $(wildcard $(CONSTRAINTS)/corr_*)
+corr_LEFS :=
+corr_LIBS := $(CELL_LIB)
+corr_FLOORPLAN_INPUTS :=
+corr_SCAN_ENABLE := scan_en
+corr_SCAN_IN := scan_in[%d]
+corr_SCAN_OUT := scan_out[%d]
+corr_PLACE_DENSITY := 0.60
+corr_PORT_BUFFERS := 1
+CORR_VIEWS := $(CORR)/dpsd_corr.lef $(CORR)/dpsd_corr_slow.lib $(CORR)/dpsd_corr_typ.lib $(CORR)/dpsd_corr_fast.lib
+
+# chip, with the pad ring, the memories and corr as a block
+CHIP := $(BUILD)/chip
+chip_TOP := dpsd_chip
+chip_SOURCES = $(PACKAGE) $(filter-out $(corr_SOURCES),$(RTL_FILES))
+chip_SDC := $(CONSTRAINTS)/chip_func.sdc
+chip_CONSTRAINTS = $(wildcard $(CONSTRAINTS)/chip_*)
+chip_LEFS := $(IO_LEFS) $(SRAM_LEFS) $(CORR)/dpsd_corr.lef
+chip_LIBS := $(CELL_LIB) $(IO_LIB) $(SRAM_LIBS) $(CORR)/dpsd_corr_slow.lib
+chip_FLOORPLAN_INPUTS := flow/pads.csv $(CORR_VIEWS) $(CORR)/reports/cell_area.txt $(CORR)/reports/scan_chains.txt
+chip_SCAN_ENABLE := u_pad_scan_en/p2c
+chip_SCAN_IN := u_pad_scan_in%d/p2c
+chip_SCAN_OUT := u_pad_scan_out%d/c2p
+chip_PLACE_DENSITY := 0.60
+chip_PORT_BUFFERS := 0
+
+# what every stage of a level sees
+environment = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) LEVEL=$(1) TOP=$($(1)_TOP) \
+	RESULTS=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) LIBS='$($(1)_LIBS)' MACRO_LEFS='$($(1)_LEFS)' \
+	PARTITION_AREA=$(CORR)/reports/cell_area.txt PARTITION_CHAINS=$(CORR)/reports/scan_chains.txt \
+	SCAN_ENABLE='$($(1)_SCAN_ENABLE)' SCAN_IN='$($(1)_SCAN_IN)' SCAN_OUT='$($(1)_SCAN_OUT)' \
+	PLACE_DENSITY=$($(1)_PLACE_DENSITY) PORT_BUFFERS=$($(1)_PORT_BUFFERS)
+layout = env $(call environment,$(1)) $(3) $(LAYOUT) -log $(BUILD)/$(1)/logs/$(2).log flow/$(2).tcl
+
+# A stage reruns only when the content of its inputs changes: its stamp holds their hash and is
+# rewritten only when that differs.
+define stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# synthesis
+$(BUILD)/%/synth.stamp: tools/synth.tcl $$($$*_SOURCES) $$($$*_CONSTRAINTS) $$($$*_LIBS) FORCE
+	$(call stamp,$($*_SOURCES))
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	env $(call environment,$*) SOURCES='$($*_SOURCES)' $(SYNTHESIS) 2> $(BUILD)/$*/logs/synth.log
+
+# floorplan
+$(BUILD)/%/1_floorplan.stamp: flow/common.tcl flow/$$*_floorplan.tcl $(BUILD)/%/synth.v $$($$*_CONSTRAINTS) \
+		$$($$*_FLOORPLAN_INPUTS) FORCE
+	$(call stamp)
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.stamp
+	$(call layout,$*,$*_floorplan)
+$(CORR)/reports/cell_area.txt: $(CORR)/1_floorplan.odb ;
+$(CORR)/reports/scan_chains.txt: $(CORR)/5_stitch.odb ;
+
+# scan flops
+$(BUILD)/%/2_scan.stamp: flow/common.tcl flow/scan_swap.tcl $(BUILD)/%/1_floorplan.odb FORCE
+	$(call stamp,$($*_SCAN_ENABLE) $($*_SCAN_IN) $($*_SCAN_OUT))
+$(BUILD)/%/2_scan.odb: $(BUILD)/%/2_scan.stamp
+	$(call layout,$*,scan_swap)
+
+# power grid
+$(BUILD)/%/3_pdn.stamp: flow/common.tcl flow/$$*_pdn.tcl $(BUILD)/%/2_scan.odb FORCE
+	$(call stamp)
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp
+	$(call layout,$*,$*_pdn)
+
+# first placement, for the order of the scan chains
+$(BUILD)/%/4_gpl.stamp: flow/common.tcl flow/global_place.tcl $(BUILD)/%/3_pdn.odb FORCE
+	$(call stamp,$($*_PLACE_DENSITY) $($*_PORT_BUFFERS))
+$(BUILD)/%/4_gpl.odb: $(BUILD)/%/4_gpl.stamp
+	$(call layout,$*,global_place)
+
+# scan chains
+$(BUILD)/%/5_stitch.stamp: flow/common.tcl flow/scan_stitch.tcl $(BUILD)/%/4_gpl.odb FORCE
+	$(call stamp,$($*_SCAN_ENABLE) $($*_SCAN_IN) $($*_SCAN_OUT))
+$(BUILD)/%/5_stitch.odb: $(BUILD)/%/5_stitch.stamp
+	$(call layout,$*,scan_stitch)
+
+# placement
+$(BUILD)/%/6_place.stamp: flow/common.tcl flow/place.tcl $(BUILD)/%/5_stitch.odb FORCE
+	$(call stamp,$($*_PLACE_DENSITY) $($*_PORT_BUFFERS))
+$(BUILD)/%/6_place.odb: $(BUILD)/%/6_place.stamp
+	$(call layout,$*,place)
+$(BUILD)/%/place.def: $(BUILD)/%/6_place.odb ;
+
+# placed timing
+$(BUILD)/%/place_timing.stamp: flow/common.tcl flow/timing.tcl $(BUILD)/%/6_place.odb $$($$*_CONSTRAINTS) FORCE
+	$(call stamp)
+$(BUILD)/%/reports/place_timing.rpt: $(BUILD)/%/place_timing.stamp
+	$(call layout,$*,timing)
+
+# views of corr for the top, the timing one corner a session
+$(CORR)/abstract.stamp: flow/common.tcl flow/corr_abstract.tcl $(CORR)/6_place.odb FORCE
+	$(call stamp)
+$(CORR)/dpsd_corr.lef: $(CORR)/abstract.stamp
+	$(call layout,corr,corr_abstract)
+
+CORNER_LIBS_slow := $(CELL_LIB)
+CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+$(CORR)/timing_model_%.stamp: flow/common.tcl flow/corr_timing_model.tcl $(CORR)/6_place.odb $$(corr_CONSTRAINTS) \
+		$$(CORNER_LIBS_$$*) FORCE
+	$(call stamp)
+$(CORR)/dpsd_corr_%.lib: $(CORR)/timing_model_%.stamp
+	$(call layout,corr,corr_timing_model,CORNER=$* LIBS='$(CORNER_LIBS_$*)')
+
+# checks of the placed block for CI, and its equivalence with the RTL
+$(BUILD)/%/reports/checks.txt: flow/common.tcl flow/checks.tcl $(BUILD)/%/6_place.odb $$($$*_CONSTRAINTS)
+	$(call layout,$*,checks) > $@.part
+	mv $@.part $@
+$(CORR)/reports/equivalence.txt: tools/equivalence_netlist.tcl tools/equivalence.yaml $(CORR)/6_place.odb $$(corr_SOURCES)
+	$(check_equivalence)
+	tail -5 $(CORR)/logs/equivalence.log > $@
+
+# picture of the placed chip
+runs/chip_place.png: flow/picture.tcl $(CHIP)/place.def
+	env $(call environment,chip) IMAGE=$@ $(PICTURE) flow/picture.tcl
+
+# targets
+corr-place: $(CORR)/place.def $(CORR)/reports/place_timing.rpt
+corr-views: $(CORR_VIEWS)
+ci-flow: $(CORR)/place.def $(CORR)/reports/checks.txt $(CORR)/reports/equivalence.txt
+chip-place: $(CHIP)/place.def $(CHIP)/reports/place_timing.rpt
+
+# Clock tree, routing, fill and the GDS are not in the flow yet, so no layout can be signed off.
+signoff: corr-place corr-views chip-place
+	@echo "signoff: the flow ends at placement; clock tree, routing and GDS are not built yet" >&2
+	@false
+
+clean:
+	rm -rf $(CORR) $(CHIP) $(BUILD)/kit
+
+# a session on a level's settings, for a script of one's own: make chip-session SCRIPT=file.tcl
+%-session:
+	env $(call environment,$*) $(LAYOUT) $(SCRIPT)

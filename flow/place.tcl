@@ -1,0 +1,20 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 5_stitch
+
+# buffers at the ports of a block, and one tie cell for each tied pin
+if {$::env(PORT_BUFFERS)} {
+    buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+}
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+write_db $results/6_place.odb
+write_def $results/place.def

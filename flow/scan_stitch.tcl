@@ -1,0 +1,244 @@
+source [file dirname [info script]]/common.tcl
+
+load_stage 4_gpl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count 3
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# a port or an instance pin, as the flow's settings name it
+proc scan_terminal {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm ne "NULL"} {
+        return $bterm
+    }
+    return [$::block findITerm $name]
+}
+
+proc net_of_output {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "scan_[string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# move a sink off its present net, and drop a tie cell that is left without loads
+proc rewire_sink {terminal net} {
+    set old [$terminal getNet]
+    if {$old ne "NULL"} {
+        $terminal disconnect
+        set loads 0
+        set ties {}
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} {
+                if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend ties [$iterm getInst]
+                }
+            } else {
+                incr loads
+            }
+        }
+        if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+            foreach tie $ties {
+                odb::dbInst_destroy $tie
+            }
+            odb::dbNet_destroy $old
+        }
+    }
+    $terminal connect $net
+}
+
+# Cells are taken in strips across the given axis, the direction turning in every strip, so that each link
+# of the chain is short.
+proc serpentine {insts axis strip} {
+    set along [expr {$axis eq "x" ? 1 : 0}]
+    set across [expr {1 - $along}]
+    set keyed {}
+    foreach inst $insts {
+        set place [location $inst]
+        set band [expr {int(floor([lindex $place $across] / $strip))}]
+        set position [lindex $place $along]
+        if {$band % 2} {
+            set position [expr {-$position}]
+        }
+        lappend keyed [list $band $position $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# A chain must not end on the first stage of a synchronizer, so such a flop moves back until another
+# flop closes the chain.
+proc close_chain {flops} {
+    set last [expr {[llength $flops] - 1}]
+    set index $last
+    while {$index > 0 && [string match */stage1* [[lindex $flops $index] getName]]} {
+        incr index -1
+    }
+    if {$index < $last} {
+        set closing [lindex $flops $index]
+        set flops [lreplace $flops $index $index]
+        lappend flops $closing
+    }
+    return $flops
+}
+
+proc link_flops {source flops} {
+    set net $source
+    foreach flop $flops {
+        rewire_sink [$flop findITerm SCD] $net
+        set net [net_of_output [$flop findITerm Q]]
+    }
+    return $net
+}
+
+# negative-level latch on the launching clock, which holds the shifted bit for half a cycle
+proc lockup_latch {name data clock location} {
+    set latch [odb::dbInst_create $::block [$::db findMaster sg13g2_dllrq_1] $name]
+    set tie [odb::dbInst_create $::block [$::db findMaster sg13g2_tiehi] ${name}_tie]
+    set tie_net [odb::dbNet_create $::block ${name}_tie]
+    [$tie findITerm L_HI] connect $tie_net
+    [$latch findITerm RESET_B] connect $tie_net
+    [$latch findITerm D] connect $data
+    [$latch findITerm GATE_N] connect $clock
+    foreach cell [list $latch $tie] {
+        $cell setLocation [ord::microns_to_dbu [lindex $location 0]] [ord::microns_to_dbu [lindex $location 1]]
+        $cell setPlacementStatus PLACED
+    }
+    return [net_of_output [$latch findITerm Q]]
+}
+
+# scan flops, and the hardened block that each chain passes once
+set flops {}
+set partition NULL
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_sdf* [$master getName]]} {
+        lappend flops $inst
+    } elseif {[$master isBlock] && [$inst findITerm scan_in\[0\]] ne "NULL"} {
+        set partition $inst
+    }
+}
+
+# Chains take columns of flops. Where a chain also passes the block, the block's own chain lengths are
+# counted in, so that the full chains come out equal.
+set partition_lengths [lrepeat $chain_count 0]
+if {$partition ne "NULL"} {
+    set lengths_file [open $::env(PARTITION_CHAINS)]
+    gets $lengths_file
+    while {[gets $lengths_file line] >= 0} {
+        lset partition_lengths [lindex $line 0] [lindex $line 1]
+    }
+    close $lengths_file
+}
+set total [expr {[llength $flops] + [tcl::mathop::+ {*}$partition_lengths]}]
+set counts {}
+set taken 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set share [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+    set count [expr {$chain < $chain_count - 1 ? $share - [lindex $partition_lengths $chain] : [llength $flops] - $taken}]
+    lappend counts $count
+    incr taken $count
+}
+set columns {}
+set by_x [lmap item [lsort -real -index 0 [lmap flop $flops {list [lindex [location $flop] 0] $flop}]] {lindex $item 1}]
+set first 0
+foreach count $counts {
+    lappend columns [lrange $by_x $first [expr {$first + $count - 1}]]
+    incr first $count
+}
+
+set report [open $results/reports/scan_chains.txt w]
+puts $report "chain length flops first last"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set column [lindex $columns $chain]
+    set scan_in [scan_terminal [format $::env(SCAN_IN) $chain]]
+    set scan_out [scan_terminal [format $::env(SCAN_OUT) $chain]]
+    set source [expr {[$scan_in getObjectType] eq "dbBTerm" ? [$scan_in getNet] : [net_of_output $scan_in]}]
+
+    if {$partition eq "NULL"} {
+        set ordered [close_chain [serpentine $column x 20.0]]
+        set tail [link_flops $source $ordered]
+    } else {
+        # the flops above the block lead into it, those below follow it
+        set block_y [lindex [location $partition] 1]
+        set upper {}
+        set lower {}
+        foreach flop $column {
+            if {[lindex [location $flop] 1] > $block_y} {
+                lappend upper $flop
+            } else {
+                lappend lower $flop
+            }
+        }
+        set upper [lreverse [serpentine $upper y 40.0]]
+        set lower [close_chain [lreverse [serpentine $lower y 40.0]]]
+        set ordered [concat $upper $lower]
+
+        set entry [link_flops $source $upper]
+        set launch_clock [[[lindex $upper end] findITerm CLK] getNet]
+        set pin_in [$partition findITerm scan_in\[$chain\]]
+        set pin_out [$partition findITerm scan_out\[$chain\]]
+        rewire_sink $pin_in [lockup_latch scan_lockup_in$chain $entry $launch_clock [location [lindex $upper end]]]
+        set block_clock [[$partition findITerm clk] getNet]
+        set exit [lockup_latch scan_lockup_out$chain [net_of_output $pin_out] $block_clock [location [lindex $lower 0]]]
+        set tail [link_flops $exit $lower]
+    }
+    rewire_sink $scan_out $tail
+    set length [expr {[llength $ordered] + [lindex $partition_lengths $chain]}]
+    puts $report "$chain $length [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
+}
+close $report
+
+# scan enable tree
+# Each buffer drives at most eight pins that lie together, the kit's fanout limit, level by level up to
+# the source. The constraints hold scan_en constant in functional mode, so repair does not buffer it.
+proc split_by_location {iterms limit} {
+    set count [llength $iterms]
+    if {$count <= $limit} {
+        return [list $iterms]
+    }
+    set keyed [lmap iterm $iterms {concat [location [$iterm getInst]] [list $iterm]}]
+    set xs [lmap item $keyed {lindex $item 0}]
+    set ys [lmap item $keyed {lindex $item 1}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap item [lsort -real -index [expr {$span_x >= $span_y ? 0 : 1}] $keyed] {lindex $item 2}]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set cut [expr {round(double($count) * ($groups / 2) / $groups)}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+                   [split_by_location [lrange $sorted $cut end] $limit]]
+}
+
+set enable_net [[scan_terminal $::env(SCAN_ENABLE)] getNet]
+set loads [lmap iterm [$enable_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set level 0
+while {[llength $loads] > 8} {
+    set inputs {}
+    set index 0
+    foreach group [split_by_location $loads 8] {
+        set xs [lmap iterm $group {lindex [location [$iterm getInst]] 0}]
+        set ys [lmap iterm $group {lindex [location [$iterm getInst]] 1}]
+        set center [list [expr {[tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0}] \
+                         [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $group {sta::db_to_sta_pin $iterm}] \
+                        -location $center -buffer_name scan_enable_${level}_$index -net_name scan_enable_${level}_$index]
+        lappend inputs [[sta::sta_to_db_inst $buffer] findITerm A]
+        incr index
+    }
+    puts "scan enable tree: level $level, $index buffers"
+    set loads $inputs
+    incr level
+}
+
+write_db $results/5_stitch.odb
