@@ -3,6 +3,11 @@ source [file dirname [info script]]/common.tcl
 load_stage 2_scan
 set block [ord::get_db_block]
 
+proc min_width {box} {
+    lassign $box x0 y0 x1 y1
+    return [expr {min($x1 - $x0, $y1 - $y0)}]
+}
+
 # supply nets of cells, pads, memories and the band
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -67,5 +72,41 @@ pdngen
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
+
+# TopMetal2 lines wider than 5 um need 5 um to a line that runs beside them for over 50 um (TM2.bR)
+set wide 5.0
+set beside 50.0
+set lines {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                lappend lines [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+            }
+        }
+    }
+}
+set too_close 0
+foreach first $lines {
+    foreach second $lines {
+        lassign $first ax0 ay0 ax1 ay1
+        lassign $second bx0 by0 bx1 by1
+        if {[min_width $first] <= $wide && [min_width $second] <= $wide} {
+            continue
+        }
+        set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+        set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+        set run_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+        set run_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+        if {($gap_y > 0 && $gap_y < $wide && $run_x > $beside) || ($gap_x > 0 && $gap_x < $wide && $run_y > $beside)} {
+            puts "TopMetal2 too close: $first and $second"
+            incr too_close
+        }
+    }
+}
+if {$too_close > 0} {
+    error "$too_close TopMetal2 pairs closer than $wide um"
+}
+puts "TopMetal2: [llength $lines] lines checked for spacing"
 
 write_db $results/3_pdn.odb
