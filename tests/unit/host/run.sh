@@ -1,0 +1,26 @@
+#!/bin/sh
+# Builds and runs the unit tests of the host link, BIST, clocks and resets, and the 1PPS tag.
+# Usage: tests/unit/host/run.sh [test ...]
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+here=$root/tests/unit/host
+build=$root/build/unit_host
+rtl=$root/rtl
+tests=${*:-"clk_rst"}
+
+common="$rtl/dpsd_pkg.sv $rtl/sync2.sv $rtl/clk_mux.sv $here/sg13g2_mux2_2.sv"
+sources_clk_rst="$rtl/reset_sync.sv $rtl/reset_stretch.sv $rtl/clk_rst.sv"
+
+failed=0
+for test in $tests; do
+    eval sources=\$sources_$test
+    mkdir -p "$build/$test"
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+        --top-module "${test}_tb" -Mdir "$build/$test" $common $sources "$here/${test}_tb.sv" \
+        > "$build/$test/build.log" 2>&1 || { echo "FAIL $test: build, see $build/$test/build.log"; failed=1; continue; }
+    "$build/$test/V${test}_tb" > "$build/$test/run.log" 2>&1 || true
+    result=$(grep -E '^(PASS|FAIL)' "$build/$test/run.log" | tail -n 1)
+    echo "${result:-FAIL $test: no result, see $build/$test/run.log}"
+    case $result in PASS*) ;; *) failed=1 ;; esac
+done
+exit $failed
