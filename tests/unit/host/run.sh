@@ -6,12 +6,13 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/host
 build=$root/build/unit_host
 rtl=$root/rtl
-tests=${*:-"clk_rst pps_tag host_rx"}
+tests=${*:-"clk_rst pps_tag host_rx host_tx"}
 
 common="$rtl/dpsd_pkg.sv $rtl/sync2.sv $rtl/clk_mux.sv $here/sg13g2_mux2_2.sv"
 sources_clk_rst="$rtl/reset_sync.sv $rtl/reset_stretch.sv $rtl/clk_rst.sv"
 sources_pps_tag="$rtl/pps_tag.sv"
 sources_host_rx="$rtl/byte_fifo_async.sv $rtl/host_rx.sv"
+sources_host_tx="$sources_clk_rst $rtl/host_tx.sv"
 
 failed=0
 for test in $tests; do
