@@ -6,13 +6,17 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/host
 build=$root/build/unit_host
 rtl=$root/rtl
-tests=${*:-"clk_rst pps_tag host_rx host_tx"}
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+tests=${*:-"clk_rst pps_tag host_rx host_tx bist_ctrl"}
 
 common="$rtl/dpsd_pkg.sv $rtl/sync2.sv $rtl/clk_mux.sv $here/sg13g2_mux2_2.sv"
 sources_clk_rst="$rtl/reset_sync.sv $rtl/reset_stretch.sv $rtl/clk_rst.sv"
-sources_pps_tag="$rtl/pps_tag.sv"
 sources_host_rx="$rtl/byte_fifo_async.sv $rtl/host_rx.sv"
 sources_host_tx="$sources_clk_rst $rtl/host_tx.sv"
+sources_pps_tag="$rtl/pps_tag.sv"
+sources_bist_ctrl="$rtl/bist_march.sv $rtl/bist_ctrl.sv $rtl/sram_sp64x64.sv $rtl/sram_dp256x32.sv
+    $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+    $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
 failed=0
 for test in $tests; do
