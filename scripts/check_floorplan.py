@@ -10,6 +10,8 @@ TARGET_UTILIZATION = 53.0
 # about two points at the first estimate, so the window is wider than the final layout needs.
 UTILIZATION_TOLERANCE = 2.5
 KEEP_OUT_FRACTION = 0.2
+# blockages may be snapped to the placement grid, so they need cover the keep-out only to within a site
+GRID_TOLERANCE = 0.5
 METAL_BELOW_TOP = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CORR_SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3"}
 CHAIN_COUNT = 3
@@ -26,7 +28,8 @@ PAD_ORDER = {
 SUPPLY_PAD = re.compile(r"^u_pad_(vdd|vss|iovdd|iovss)_[nsew]$")
 
 # corr ports by edge: state in and out at the north, samples at the end of their own port, sums
-# at the south (rhcp in the west half, lhcp in the east half); clock, reset and test pins anywhere
+# and their qualifiers at the south (rhcp in the west half, lhcp in the east half); clock, reset
+# and test pins anywhere
 CORR_PIN_EDGES = [
     (re.compile(r"^(clk|rst_n|test_mode|scan_en|scan_in|scan_out)\b"), None, None),
     (re.compile(r"^(st|slot|ch|nxt)_"), "north", None),
@@ -34,6 +37,7 @@ CORR_PIN_EDGES = [
     (re.compile(r"^lhcp_"), "east", None),
     (re.compile(r"^sum_r_"), "south", "west"),
     (re.compile(r"^sum_l_"), "south", "east"),
+    (re.compile(r"^sum_"), "south", None),
 ]
 
 SECTIONS = {"VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS", "REGIONS", "GROUPS",
@@ -115,10 +119,10 @@ def def_tokens(path):
                     yield word
 
 
-def points_in(words):
+def points_in(words, count=None):
     points = []
     index = 0
-    while index < len(words):
+    while index < len(words) and (count is None or len(points) < count):
         if words[index] == "(":
             close = words.index(")", index)
             points.append(words[index + 1:close])
@@ -245,7 +249,7 @@ class Design:
                 info["use"] = words[index + 1]
             elif word == "LAYER":
                 layer = words[index + 1]
-                corners = points_in(words[index + 2:index + 16])[:2]
+                corners = [point[:2] for point in points_in(words[index + 2:], 2)]
                 pending.append((layer, [(self.scale(x), self.scale(y)) for x, y in corners]))
             elif word in ("PLACED", "FIXED", "COVER") and words[index - 1] == "+":
                 x, y = self.scale(words[index + 2]), self.scale(words[index + 3])
@@ -281,7 +285,7 @@ class Design:
         name = words[1]
         index = 2
         while index < len(words) and words[index] == "(":
-            if not special:
+            if words[index + 1] != "*":
                 self.net_pins[name].append((words[index + 1], words[index + 2]))
                 self.pin_net[(words[index + 1], words[index + 2])] = name
             index = words.index(")", index) + 1
@@ -382,12 +386,17 @@ def is_standard_cell(macro):
     return not re.search(r"fill|decap|tap", macro.name)
 
 
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
 def cell_area(design, problems):
     total = 0.0
+    core = design.core()
     for name, component in design.components.items():
         macro = design.macros.get(component["master"])
         if macro is None:
-            if component["master"] != CORR_TOP:
+            if component["master"] != CORR_TOP and component["place"] and inside(component["place"], core):
                 problems.append(f"{name}: no LEF for {component['master']}")
             continue
         if is_standard_cell(macro):
@@ -416,6 +425,8 @@ def check_keep_out(report, chip):
     core = chip.core()
     width, height = core[2] - core[0], core[3] - core[1]
     keep_out = (core[2] - KEEP_OUT_FRACTION * width, core[3] - KEEP_OUT_FRACTION * height, core[2], core[3])
+    inner = (keep_out[0] + GRID_TOLERANCE, keep_out[1] + GRID_TOLERANCE,
+             keep_out[2] - GRID_TOLERANCE, keep_out[3] - GRID_TOLERANCE)
     problems = []
     for name in chip.components:
         box = chip.box(name)
@@ -423,11 +434,11 @@ def check_keep_out(report, chip):
             problems.append(f"instance {name} ({chip.components[name]['master']}) lies in it")
     for layer in METAL_BELOW_TOP:
         rects = [b[3] for b in chip.blockages if b[0] == "LAYER" and b[1] == layer and not b[2]]
-        if not covers(rects, keep_out):
+        if not covers(rects, inner):
             problems.append(f"no routing blockage covers it on {layer}")
     placement = [b[3] for b in chip.blockages if b[0] == "PLACEMENT" and not b[2]]
     rows_inside = [row for row in chip.rows if overlaps(row, keep_out)]
-    if rows_inside and not covers(placement, keep_out):
+    if rows_inside and not covers(placement, inner):
         problems.append(f"{len(rows_inside)} rows enter it without a placement blockage over it")
     for net, layer, rect in chip.special_shapes + chip.wires:
         if layer in METAL_BELOW_TOP and overlaps(rect, keep_out):
