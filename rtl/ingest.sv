@@ -1,0 +1,225 @@
+module ingest
+    import dpsd_pkg::*;
+#(
+    parameter bit REFERENCE = 1'b0
+) (
+    input  logic                             clk_sample,
+    input  logic                             rst_sample_n,
+    input  logic [3:0]                       sample_i,
+    input  logic [3:0]                       sample_q,
+    input  logic                             clk,
+    input  logic                             rst_n,
+    input  logic                             port_reset,
+    input  logic                             pair_reset,
+    output logic                             sample_strobe,
+    input  logic                             pair_strobe,
+    input  logic [$clog2(BLOCK_SAMPLES)-1:0] pair_index,
+    input  logic                             pair_half,
+    output logic                             slip,
+    output logic                             paired,
+    input  logic                             feed_load,
+    input  logic                             feed_valid,
+    input  logic [2:0]                       feed_group,
+    input  logic                             feed_half,
+    output logic [LANES*8-1:0]               lane_sample,
+    output logic                             lane_valid
+);
+
+    localparam int DEPTH = 8;
+
+    function automatic logic [3:0] to_gray(input logic [3:0] count);
+        return count ^ (count >> 1);
+    endfunction
+
+    function automatic logic [3:0] from_gray(input logic [3:0] gray);
+        logic [3:0] count;
+        count[3] = gray[3];
+        for (int b = 2; b >= 0; b--) begin
+            count[b] = count[b + 1] ^ gray[b];
+        end
+        return count;
+    endfunction
+
+    // capture
+    logic [7:0] capture;
+    logic       capture_valid;
+
+    always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+        if (!rst_sample_n) begin
+            capture <= '0;
+            capture_valid <= 1'b0;
+        end else begin
+            capture <= {sample_q, sample_i};
+            capture_valid <= 1'b1;
+        end
+    end
+
+    // fifo write side
+    logic [7:0] fifo_data [DEPTH];
+    logic [3:0] write_count;
+    logic [3:0] write_gray;
+    logic [3:0] read_gray_sample;
+    logic       fifo_full;
+    logic       fifo_write;
+
+    assign fifo_full = (write_count ^ from_gray(read_gray_sample)) == 4'b1000;
+    assign fifo_write = capture_valid && !fifo_full;
+
+    always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+        if (!rst_sample_n) begin
+            for (int i = 0; i < DEPTH; i++) begin
+                fifo_data[i] <= '0;
+            end
+            write_count <= '0;
+            write_gray <= '0;
+        end else if (fifo_write) begin
+            fifo_data[write_count[2:0]] <= capture;
+            write_count <= write_count + 4'd1;
+            write_gray <= to_gray(write_count + 4'd1);
+        end
+    end
+
+    // pointer synchronizers
+    logic [3:0] write_gray_core;
+    logic [3:0] read_gray;
+
+    for (genvar b = 0; b < 4; b++) begin : g_write_sync
+        sync2 u_sync (
+            .clk  (clk),
+            .rst_n(rst_n),
+            .d    (write_gray[b]),
+            .q    (write_gray_core[b])
+        );
+    end
+
+    for (genvar b = 0; b < 4; b++) begin : g_read_sync
+        sync2 u_sync (
+            .clk  (clk_sample),
+            .rst_n(rst_sample_n),
+            .d    (read_gray[b]),
+            .q    (read_gray_sample[b])
+        );
+    end
+
+    // occupancy as seen by the core, nothing while the port is in reset
+    logic [3:0] read_count;
+    logic [3:0] occupancy;
+    logic       empty;
+    logic       at_least_two;
+    logic       over_four;
+
+    assign occupancy = port_reset ? 4'd0 : from_gray(write_gray_core) - read_count;
+    assign empty = occupancy == 4'd0;
+    assign at_least_two = occupancy >= 4'd2;
+    assign over_four = occupancy >= 4'd5;
+
+    // the reference port reads one sample whenever one is there
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_strobe <= 1'b0;
+        end else begin
+            sample_strobe <= REFERENCE && !port_reset && !empty && !sample_strobe;
+        end
+    end
+
+    // pairing with the reference
+    logic       paired_flag;
+    logic       pairing;
+    logic       pairing_start;
+    logic       take_first;
+    logic       take_second;
+    logic       repeat_last;
+    logic       zero_fill;
+    logic [2:0] take_slot;
+    logic [7:0] last_sample;
+    logic [7:0] pair_data;
+
+    assign pairing = REFERENCE || (paired_flag && !pair_reset);
+    assign pairing_start = !REFERENCE && !paired_flag && !pair_reset && at_least_two;
+    assign take_first = pair_strobe && (REFERENCE || pairing_start || (pairing && !empty && !over_four));
+    assign take_second = pair_strobe && !REFERENCE && pairing && over_four;
+    assign repeat_last = pair_strobe && !REFERENCE && pairing && empty;
+    assign zero_fill = pair_strobe && !pairing && !pairing_start;
+    assign take_slot = read_count[2:0] + {2'b0, take_second};
+    assign pair_data = (take_first || take_second) ? fifo_data[take_slot] : last_sample;
+    assign paired = pairing;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            paired_flag <= 1'b0;
+            read_count <= '0;
+            read_gray <= '0;
+            last_sample <= '0;
+            slip <= 1'b0;
+        end else begin
+            if (pair_reset) begin
+                paired_flag <= 1'b0;
+            end else if (pairing_start && pair_strobe) begin
+                paired_flag <= 1'b1;
+            end
+            if (port_reset) begin
+                read_count <= '0;
+                read_gray <= '0;
+            end else if (take_first || take_second) begin
+                read_count <= read_count + {2'b0, take_second, take_first};
+                read_gray <= to_gray(read_count + {2'b0, take_second, take_first});
+            end
+            if (take_first || take_second) begin
+                last_sample <= pair_data;
+            end
+            slip <= take_second || repeat_last || zero_fill;
+        end
+    end
+
+    // double block buffer
+    logic [7:0]               block_data [2][BLOCK_SAMPLES];
+    logic [BLOCK_SAMPLES-1:0] block_valid [2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int h = 0; h < 2; h++) begin
+                for (int s = 0; s < BLOCK_SAMPLES; s++) begin
+                    block_data[h][s] <= '0;
+                end
+            end
+        end else if (pair_strobe) begin
+            block_data[pair_half][pair_index] <= pair_data;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            block_valid[0] <= '0;
+            block_valid[1] <= '0;
+        end else if (port_reset) begin
+            block_valid[0] <= '0;
+            block_valid[1] <= '0;
+        end else if (pair_strobe) begin
+            block_valid[pair_half][pair_index] <= !zero_fill;
+        end
+    end
+
+    // lane feed, one group of LANES samples per slot cycle
+    logic [LANES*8-1:0] group_data [SLOT_CYCLES];
+    logic [LANES-1:0]   group_valid [SLOT_CYCLES];
+
+    always_comb begin
+        for (int g = 0; g < SLOT_CYCLES; g++) begin
+            for (int l = 0; l < LANES; l++) begin
+                group_data[g][8*l +: 8] = block_data[feed_half][LANES*g + l];
+                group_valid[g][l] = block_valid[feed_half][LANES*g + l];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_sample <= '0;
+            lane_valid <= 1'b0;
+        end else if (feed_load) begin
+            lane_sample <= group_data[feed_group];
+            lane_valid <= feed_valid && (REFERENCE || &group_valid[feed_group]);
+        end
+    end
+
+endmodule
