@@ -1,0 +1,32 @@
+# Unit tests of the datapath: make -C tests/unit/datapath [accum ingest sched]
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/unit_datapath
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+VERILATOR := verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+             --timescale 1ns/1ps -Mdir
+
+RTL = $(addprefix $(ROOT)/rtl/,$(1))
+
+accum_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv sram_sp64x64.sv accum.sv accum_rhcp.sv) $(SRAM_MODELS)
+ingest_SOURCES := $(call RTL,dpsd_pkg.sv sync2.sv ingest.sv)
+sched_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv sync2.sv sram_sp64x64.sv sram_dp256x32.sv ingest.sv \
+                   sched.sv chan_state.sv accum.sv accum_rhcp.sv accum_lhcp.sv history.sv) $(SRAM_MODELS)
+
+TESTS := accum ingest sched
+
+.PHONY: all $(TESTS)
+all: $(TESTS)
+
+# a run passes on its PASS line, with no failed assertion
+$(TESTS): %: $(BUILD)/%/sim
+	-$< > $(BUILD)/$*.log 2>&1
+	grep '^PASS\|^FAIL\|%Error\|Assertion' $(BUILD)/$*.log
+	grep -q '^PASS' $(BUILD)/$*.log && ! grep -q '%Error\|Assertion' $(BUILD)/$*.log
+
+.SECONDEXPANSION:
+$(BUILD)/%/sim: %_tb.sv $$($$*_SOURCES)
+	$(VERILATOR) $(BUILD)/$* -o sim --top-module $*_tb $($*_SOURCES) $< >$(BUILD)/$*_build.log

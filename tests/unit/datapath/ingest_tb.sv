@@ -1,0 +1,271 @@
+module ingest_tb;
+    import dpsd_pkg::*;
+
+    localparam int INDEX_W = $clog2(BLOCK_SAMPLES);
+
+    logic clk = 1'b0;
+    logic clk_r = 1'b0;
+    logic clk_l = 1'b0;
+    logic rst_n = 1'b0;
+    real  period_l = 48.875;
+
+    always #3.491 clk = ~clk;
+    always #24.4375 clk_r = ~clk_r;
+    always #(period_l / 2.0) clk_l = ~clk_l;
+
+    // reset release through a two-stage synchronizer in each domain, as clk_rst does it
+    logic [1:0] sync_core;
+    logic [1:0] sync_r;
+    logic [1:0] sync_l;
+    logic       port_reset_l = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) sync_core <= !rst_n ? 2'b00 : {sync_core[0], 1'b1};
+    always_ff @(posedge clk_r or negedge rst_n) sync_r <= !rst_n ? 2'b00 : {sync_r[0], 1'b1};
+    always_ff @(posedge clk_l or negedge rst_n) begin
+        if (!rst_n) begin
+            sync_l <= 2'b00;
+        end else begin
+            sync_l <= port_reset_l ? 2'b00 : {sync_l[0], 1'b1};
+        end
+    end
+
+    // sample values count the rising edges after the reset release
+    logic [7:0] value_r = '0;
+    logic [7:0] value_l = '0;
+
+    always @(negedge clk_r) value_r <= rst_n ? value_r + 8'd1 : 8'd0;
+    always @(negedge clk_l) value_l <= (rst_n && !port_reset_l) ? value_l + 8'd1 : 8'd0;
+
+    logic                     pair_strobe;
+    logic                     strobe_l;
+    logic [INDEX_W-1:0]       pair_index = '0;
+    logic                     pair_half = 1'b0;
+    logic                     slip_r;
+    logic                     slip_l;
+    logic                     paired_r;
+    logic                     paired_l;
+    logic                     feed_load = 1'b0;
+    logic [2:0]               feed_group = '0;
+    logic                     feed_half = 1'b0;
+    logic [LANES*8-1:0]       sample_r;
+    logic [LANES*8-1:0]       sample_l;
+    logic                     valid_r;
+    logic                     valid_l;
+    logic                     port_reset_core = 1'b0;
+
+    ingest #(.REFERENCE(1'b1)) u_ingest_r (
+        .clk_sample   (clk_r),
+        .rst_sample_n (sync_r[1]),
+        .sample_i     (value_r[3:0]),
+        .sample_q     (value_r[7:4]),
+        .clk          (clk),
+        .rst_n        (sync_core[1]),
+        .port_reset   (1'b0),
+        .pair_reset   (port_reset_core),
+        .sample_strobe(pair_strobe),
+        .pair_strobe  (pair_strobe),
+        .pair_index   (pair_index),
+        .pair_half    (pair_half),
+        .slip         (slip_r),
+        .paired       (paired_r),
+        .feed_load    (feed_load),
+        .feed_valid   (1'b1),
+        .feed_group   (feed_group),
+        .feed_half    (feed_half),
+        .lane_sample  (sample_r),
+        .lane_valid   (valid_r)
+    );
+
+    ingest #(.REFERENCE(1'b0)) u_ingest_l (
+        .clk_sample   (clk_l),
+        .rst_sample_n (sync_l[1]),
+        .sample_i     (value_l[3:0]),
+        .sample_q     (value_l[7:4]),
+        .clk          (clk),
+        .rst_n        (sync_core[1]),
+        .port_reset   (port_reset_core),
+        .pair_reset   (port_reset_core),
+        .sample_strobe(strobe_l),
+        .pair_strobe  (pair_strobe),
+        .pair_index   (pair_index),
+        .pair_half    (pair_half),
+        .slip         (slip_l),
+        .paired       (paired_l),
+        .feed_load    (feed_load),
+        .feed_valid   (1'b1),
+        .feed_group   (feed_group),
+        .feed_half    (feed_half),
+        .lane_sample  (sample_l),
+        .lane_valid   (valid_l)
+    );
+
+    // block position as the scheduler keeps it
+    logic block_done = 1'b0;
+
+    always_ff @(posedge clk) begin
+        block_done <= 1'b0;
+        if (pair_strobe) begin
+            if (pair_index == INDEX_W'(BLOCK_SAMPLES - 1)) begin
+                pair_index <= '0;
+                pair_half <= !pair_half;
+                block_done <= 1'b1;
+            end else begin
+                pair_index <= pair_index + INDEX_W'(1);
+            end
+        end
+    end
+
+    int errors = 0;
+    int slips = 0;
+    int drops = 0;
+    int repeats = 0;
+    int zeros = 0;
+    int blocks = 0;
+    int last_l = -1;
+    int last_r = -1;
+
+    always_ff @(posedge clk) begin
+        if (slip_l) begin
+            slips <= slips + 1;
+        end
+        if (slip_r) begin
+            $display("FAIL reference port slipped");
+            errors <= errors + 1;
+        end
+    end
+
+    // read a finished half back through the lane feed and check the pairs
+    task automatic check_block(input bit half, input bit in_phase);
+        logic [7:0] r;
+        logic [7:0] l;
+        for (int g = 0; g < SLOT_CYCLES; g++) begin
+            @(negedge clk);
+            feed_load = 1'b1;
+            feed_half = half;
+            feed_group = 3'(g);
+            @(negedge clk);
+            feed_load = 1'b0;
+            for (int s = 0; s < LANES; s++) begin
+                r = sample_r[8*s +: 8];
+                l = sample_l[8*s +: 8];
+                if (last_r >= 0 && int'(r) != (last_r + 1) % 256) begin
+                    $display("FAIL rhcp sample %0d after %0d", r, last_r);
+                    errors++;
+                end
+                last_r = r;
+                if (!valid_l) begin
+                    zeros++;
+                end else begin
+                    if (in_phase && l != r - 8'd1) begin
+                        $display("FAIL lhcp %0d paired with rhcp %0d", l, r);
+                        errors++;
+                    end
+                    if (last_l >= 0) begin
+                        if (int'(l) == (last_l + 2) % 256) begin
+                            drops++;
+                        end else if (int'(l) == last_l) begin
+                            repeats++;
+                        end else if (int'(l) != (last_l + 1) % 256) begin
+                            $display("FAIL lhcp sample %0d after %0d", l, last_l);
+                            errors++;
+                        end
+                    end
+                    last_l = l;
+                end
+            end
+        end
+        blocks++;
+    endtask
+
+    task automatic run_blocks(input int count, input bit in_phase);
+        for (int b = 0; b < count; b++) begin
+            @(posedge block_done);
+            check_block(!pair_half, in_phase);
+        end
+    endtask
+
+    task automatic restart(input real lhcp_period);
+        rst_n = 1'b0;
+        period_l = lhcp_period;
+        last_l = -1;
+        last_r = -1;
+        pair_index = '0;
+        pair_half = 1'b0;
+        #200;
+        slips = 0;
+        zeros = 0;
+        drops = 0;
+        repeats = 0;
+        // release between two rising edges of the sample clocks
+        @(posedge clk_r);
+        #12;
+        rst_n = 1'b1;
+    endtask
+
+    initial begin
+        // in-phase clocks: rhcp sample 0 (edge 3) pairs with a zero, lhcp k with rhcp k + 1
+        restart(48.875);
+        @(posedge block_done);
+        check_block(1'b0, 1'b1);
+        if (sample_r[7:0] != 8'd3 + 8'd24) begin
+            $display("FAIL block 0 ends with rhcp value %0d", sample_r[7:0]);
+            errors++;
+        end
+        run_blocks(20, 1'b1);
+        if (slips != 1 || zeros != 4) begin
+            $display("FAIL in phase: %0d slips, %0d zero lanes", slips, zeros);
+            errors++;
+        end
+        $display("in phase: %0d blocks, %0d slip", blocks, slips);
+
+        // lhcp 0.4% fast: one sample dropped about every 250, besides the zero fill at the start
+        restart(48.68);
+        run_blocks(60, 1'b0);
+        if (drops < 4 || repeats != 0 || slips < drops + 1 || slips > drops + 3) begin
+            $display("FAIL fast lhcp: %0d drops, %0d repeats, %0d slips", drops, repeats, slips);
+            errors++;
+        end
+        $display("fast lhcp: %0d drops, %0d slips", drops, slips);
+
+        // lhcp 0.4% slow: samples repeated
+        restart(49.07);
+        run_blocks(60, 1'b0);
+        if (repeats < 4 || drops != 0 || slips < repeats + 1 || slips > repeats + 3) begin
+            $display("FAIL slow lhcp: %0d repeats, %0d drops, %0d slips", repeats, drops, slips);
+            errors++;
+        end
+        $display("slow lhcp: %0d repeats, %0d slips", repeats, slips);
+
+        // lhcp soft reset in mid-traffic: zero-filled until pairing resumes
+        restart(48.875);
+        run_blocks(4, 1'b1);
+        @(negedge clk);
+        port_reset_core = 1'b1;
+        port_reset_l = 1'b1;
+        repeat (64) @(negedge clk);
+        port_reset_core = 1'b0;
+        port_reset_l = 1'b0;
+        slips = 0;
+        last_l = -1;
+        run_blocks(6, 1'b0);
+        if (!paired_l || slips < 2 || slips > 12) begin
+            $display("FAIL lhcp reset: paired %0d, %0d zero-filled", paired_l, slips);
+            errors++;
+        end
+        $display("lhcp reset: %0d zero-filled samples", slips);
+
+        if (errors == 0) begin
+            $display("PASS ingest: %0d blocks", blocks);
+        end else begin
+            $display("FAIL ingest: %0d errors", errors);
+        end
+        $finish;
+    end
+
+    initial begin
+        #2ms;
+        $display("FAIL ingest: timeout");
+        $finish;
+    end
+
+endmodule
