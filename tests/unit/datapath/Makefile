@@ -1,4 +1,4 @@
-# Unit tests of the datapath: make -C tests/unit/datapath [accum ingest sched]
+# Unit tests of the datapath and a chip-level smoke run: make -C tests/unit/datapath [accum ingest sched smoke]
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_datapath
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -16,7 +16,22 @@ ingest_SOURCES := $(call RTL,dpsd_pkg.sv sync2.sv ingest.sv)
 sched_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv sync2.sv sram_sp64x64.sv sram_dp256x32.sv ingest.sv \
                    sched.sv chan_state.sv accum.sv accum_rhcp.sv accum_lhcp.sv history.sv) $(SRAM_MODELS)
 
-TESTS := accum ingest sched
+ALL_RTL := $(ROOT)/rtl/dpsd_pkg.sv $(filter-out %/dpsd_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
+
+# the chip runs with pad and cell models made from the kit's Liberty by the testbench's script
+smoke_SOURCES := $(BUILD)/smoke/pads.v $(BUILD)/smoke/cells.v $(SRAM_MODELS) $(ALL_RTL)
+
+$(BUILD)/smoke/pads.v: $(ALL_RTL)
+	mkdir -p $(@D)
+	python3 $(ROOT)/tb/cell_models.py $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+		$$(grep -ho '\bsg13g2_IOPad[A-Za-z0-9_]*' $^ | sort -u) > $@
+
+$(BUILD)/smoke/cells.v: $(ALL_RTL)
+	mkdir -p $(@D)
+	python3 $(ROOT)/tb/cell_models.py $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		$$(grep -ho '\bsg13g2_[A-Za-z0-9_]*' $^ | grep -v IOPad | sort -u) > $@
+
+TESTS := accum ingest sched smoke
 
 .PHONY: all $(TESTS)
 all: $(TESTS)
