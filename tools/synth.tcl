@@ -10,7 +10,7 @@ foreach lib $::env(LIBS) {
 }
 
 # pads, clock gates and scan cells are placed by hand or by the scan step
-set_dont_use {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+set_dont_use -quiet {sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdf* sg13g2_dl* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # registers stay as written, so that sign-off can pair them with the RTL
 set_register_policy keep
@@ -19,12 +19,12 @@ set_design_rules -same_polarity
 set_flatten_separator /
 
 read_rtl -top $top {*}$::env(SOURCES)
-read_sdc $::env(SDC_FILE)
+# the constraints source the sign-off helper for port budgets
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Pads stay even where nothing reads them yet, as on the scan ports, whose chains the layout stitches.
-set pads [get_cells -quiet -hierarchical -filter {ref_name =~ sg13g2_IOPad*} *]
-if {[llength $pads] > 0} {
-    set_dont_touch $pads
+if {[llength [get_lib_cells -quiet sg13g2_IOPad*]] > 0} {
+    set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_IOPad*} *]
 }
 
 synthesize -effort high -stages $results/stages
