@@ -5,6 +5,7 @@ estimate_parasitics -placement
 
 set report $results/reports/place_timing.rpt
 report_design_area > $report
+report_cell_usage >> $report
 report_worst_slack -max -digits 3 >> $report
 report_wns -digits 3 >> $report
 report_tns -digits 3 >> $report
