@@ -1,0 +1,311 @@
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import dpsd_model as model  # noqa: E402
+import signals  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+
+def test_package_gains():
+    package = model.read_package()
+    for name in ("CARR_KP", "CARR_KI", "CODE_KP", "CODE_KI", "XPOL_K", "NOISE_SETTLE"):
+        assert name in package
+    assert package["CHANNELS"] == 24
+    assert package["BLOCK_SAMPLES"] == 28
+
+
+@pytest.mark.parametrize("value, rounded", [(524287, 32767), (524279, 32767), (524280, 32767), (-524287, -32767),
+                                            (0, 0), (7, 0), (8, 1), (-8, 0), (-9, -1)])
+def test_rounding(value, rounded):
+    assert model.round_prompt(value) == rounded
+
+
+@pytest.mark.parametrize("value, code", [(1, 0), (2, 16), (3, 24), (16, 64), (17, 65), (31, 79), (32, 80),
+                                         (1 << 20, 320), ((1 << 20) + (1 << 19), 328)])
+def test_log2(value, code):
+    assert model.log2_code(value) == code
+
+
+def test_cordic_axes():
+    assert model.cordic_phase(1000, 0) == 0
+    assert model.cordic_phase(0, 1000) == 64
+    assert model.cordic_phase(-1000, 0) == 128
+    assert model.cordic_phase(0, -1000) == 192
+    assert model.cordic_phase(5000, 5000) == 32
+
+
+@pytest.mark.parametrize("radius", [20000, 3_000_000, 10 ** 10])
+def test_cordic_known_angles(radius):
+    for k in range(256):
+        angle = 2 * math.pi * k / 256
+        xi = round(radius * math.cos(angle))
+        xq = round(radius * math.sin(angle))
+        assert model.cordic_phase(xi, xq) == k
+
+
+def test_cordic_small_vectors():
+    for k in range(0, 256, 7):
+        angle = 2 * math.pi * k / 256
+        phase = model.cordic_phase(round(300 * math.cos(angle)), round(300 * math.sin(angle)))
+        assert (phase - k + 128) % 256 - 128 in (-1, 0, 1)
+
+
+# first ten chips of the C/A codes, in the usual octal notation
+FIRST_CHIPS = {1: 0o1440, 2: 0o1620, 3: 0o1710, 4: 0o1744, 5: 0o1133, 6: 0o1455, 7: 0o1131, 8: 0o1454,
+               9: 0o1626, 10: 0o1504, 17: 0o1156, 24: 0o1706, 31: 0o1625, 32: 0o1712}
+
+
+@pytest.mark.parametrize("prn", sorted(FIRST_CHIPS))
+def test_code_generator_first_chips(prn):
+    chips = model.generator_code(0x3FF, model.prn_state(prn), 10)
+    assert int("".join(map(str, chips)), 2) == FIRST_CHIPS[prn]
+
+
+@pytest.mark.parametrize("prn", [1, 2, 19, 32])
+def test_code_generator_sequence(prn):
+    chips = model.generator_code(0x3FF, model.prn_state(prn))
+    assert chips == model.selector_code(prn)
+    assert sum(chips) == 512
+    g1, g2 = model.generator_state(model.prn_state(prn), 1022)
+    assert model.generator_code(g1, g2, 2) == [chips[1022], chips[0]]
+
+
+def test_gold_cross_correlation():
+    one = 1 - 2 * np.array(model.generator_code(0x3FF, model.prn_state(3)))
+    other = 1 - 2 * np.array(model.generator_code(0x3FF, model.prn_state(11)))
+    values = {int(np.dot(one, np.roll(other, shift))) for shift in range(1023)}
+    assert values <= {-65, -1, 63}
+
+
+def test_carrier_table():
+    for k in range(8):
+        cos, sin = model.CARRIER_COS[k], model.CARRIER_SIN[k]
+        assert cos * cos + sin * sin == 5
+        error = math.atan2(sin, cos) - 2 * math.pi * (k + 0.5) / 8
+        assert abs((error + math.pi) % (2 * math.pi) - math.pi) < math.radians(4.1)
+
+
+def test_carrier_wipeoff():
+    # a carrier that the NCO follows exactly comes out near angle zero
+    rate = int(0.013 * 2 ** 32)
+    phase = int(0.3 * 2 ** 32)
+    total = 0
+    for n in range(1023):
+        angle = 2 * math.pi * ((phase + n * rate) % 2 ** 32) / 2 ** 32
+        i, q = round(9 * math.cos(angle)), round(9 * math.sin(angle))
+        k = ((phase + n * rate) % 2 ** 32) >> 29
+        total += complex(i * model.CARRIER_COS[k] + q * model.CARRIER_SIN[k],
+                         q * model.CARRIER_COS[k] - i * model.CARRIER_SIN[k])
+    assert abs(math.degrees(np.angle(total))) < 2
+    assert abs(total) > 0.95 * 1023 * 9 * math.sqrt(5)
+
+
+def reference_block(state, rhcp, lhcp):
+    """One block per sample, the generator stepped one chip at a time."""
+    carrier, carrier_rate, code, code_rate, g1, g2, previous_chip = state
+    chip_of = lambda g: ((g[0] >> 9) ^ (g[1] >> 9)) & 1  # noqa: E731
+    step = lambda g: (model.lfsr_step(g[0], model.G1_TAPS), model.lfsr_step(g[1], model.G2_TAPS))  # noqa: E731
+    before = (g1, g2)
+    current = step(before)
+    after = step(current)
+    sums = [[0] * 8, [0] * 8]
+    epoch = None
+    floor = code >> 28
+    for n in range(model.BLOCK):
+        unwrapped = code + n * code_rate
+        if n and (unwrapped >> 28) != floor:
+            before, current, after = current, after, step(after)
+        floor = unwrapped >> 28
+        chip = (unwrapped % model.CODE_MODULUS) >> 28
+        if epoch is None and chip < previous_chip:
+            epoch = n
+        previous_chip = chip
+        early = after if ((unwrapped + (1 << 27)) >> 28) > floor else current
+        late = before if ((unwrapped - (1 << 27)) >> 28) < floor else current
+        k = ((carrier + n * carrier_rate) & model.MASK32) >> 29
+        cos, sin = model.CARRIER_COS[k], model.CARRIER_SIN[k]
+        (ri, rq), (li, lq) = rhcp[n], lhcp[n]
+        wiped = (ri * cos + rq * sin, rq * cos - ri * sin, li * cos + lq * sin, lq * cos - li * sin)
+        values = [1 - 2 * chip_of(g) for g in (early, current, late)]
+        products = (wiped[0] * values[0], wiped[1] * values[0], wiped[0] * values[1], wiped[1] * values[1],
+                    wiped[0] * values[2], wiped[1] * values[2], wiped[2] * values[1], wiped[3] * values[1])
+        target = sums[1] if epoch is not None else sums[0]
+        for i, value in enumerate(products):
+            target[i] += value
+    final = code + model.BLOCK * code_rate
+    stored = current if (final >> 28) != floor else before
+    return sums, epoch, ((carrier + model.BLOCK * carrier_rate) & model.MASK32, final % model.CODE_MODULUS, stored)
+
+
+def test_block_against_reference():
+    generator = np.random.default_rng(7)
+    epochs = 0
+    for trial in range(300):
+        prn = model.prn_state(int(generator.integers(1, 33)))
+        chip = int(generator.integers(0, 1023))
+        if trial % 3 == 0:
+            chip = 1022 - int(generator.integers(0, 25))
+        code_rate = model.CODE_ONE - int(generator.integers(0, 1 << 22)) if trial % 5 else model.CODE_ONE
+        code = (chip << 28) | int(generator.integers(0, model.CODE_ONE))
+        g1, g2 = model.generator_state(prn, chip - 1)
+        carrier = int(generator.integers(0, 1 << 32))
+        carrier_rate = int(generator.integers(-(1 << 22), 1 << 22))
+        assignment = model.Assignment(0, 0, prn, g1, g2, chip, code & (model.CODE_ONE - 1), code_rate, carrier,
+                                      carrier_rate, 0)
+        channel = model.Channel.assign(assignment)
+        codes = generator.integers(0, 16, size=(model.BLOCK + 1, 4))
+        streams = model.Streams(codes)
+        rhcp = list(zip(streams.ri[:model.BLOCK].tolist(), streams.rq[:model.BLOCK].tolist()))
+        lhcp = list(zip(streams.li[:model.BLOCK].tolist(), streams.lq[:model.BLOCK].tolist()))
+        sums, epoch, written = reference_block(
+            (carrier, carrier_rate & model.MASK32, code, code_rate, g1, g2, channel.previous_chip), rhcp, lhcp)
+
+        taken, epoch_block, closing = model.correlate(channel, streams, 0, 1)
+        assert taken == 1
+        if epoch is None:
+            assert closing is None
+            assert channel.accumulators == sums[0]
+        else:
+            epochs += 1
+            assert closing == sums[0]
+            assert channel.accumulators == sums[1]
+        assert (channel.carrier_phase, channel.code_phase) == written[:2]
+        g1_state = model.G1_SEQUENCE.states[channel.generator.g1]
+        g2_state = model.G2_SEQUENCE.states[channel.generator.g2]
+        assert (g1_state, g2_state) == written[2]
+    assert epochs > 50
+
+
+def test_blocks_in_one_call():
+    generator = np.random.default_rng(8)
+    codes = generator.integers(0, 16, size=(40 * model.BLOCK, 4))
+    streams = model.Streams(codes)
+    prn = model.prn_state(9)
+    g1, g2 = model.generator_state(prn, 99)
+    assignment = model.Assignment(0, 0, prn, g1, g2, 100, 12345, model.CODE_ONE - 70000, 5, 880000, 0)
+    whole = model.Channel.assign(assignment)
+    single = model.Channel.assign(assignment)
+    taken, epoch_block, closing = model.correlate(whole, streams, 0, 40)
+    frame = 0
+    while frame < taken:
+        _, block_epoch, block_closing = model.correlate(single, streams, frame * model.BLOCK, 1)
+        frame += 1
+    assert block_closing == closing and epoch_block == frame - 1
+    assert whole.accumulators == single.accumulators
+    assert (whole.code_phase, whole.carrier_phase, whole.previous_chip) == \
+        (single.code_phase, single.carrier_phase, single.previous_chip)
+
+
+def single_channel(cn0, seed, length=26000):
+    generator = np.random.default_rng(seed)
+    satellite = signals.genuine(12, cn0, generator.uniform(-4000, 4000), signals.fast_code_rate(generator),
+                                generator.uniform(0, 1023), generator.uniform(), 30, 90)
+    codes = signals.synthesize([satellite], length, seed)
+    assignment = signals.handover(satellite, 0, 6, code_error=0.1, doppler_error=25, carrier_error=0.02)
+    frames = model.FrameMap()
+    dumps = model.run_episode(assignment, 6, length // model.BLOCK, model.Streams(codes), frames, model.Gains(),
+                              model.Ending())
+    return satellite, frames, dumps
+
+
+@pytest.mark.parametrize("cn0, seed", [(38, 1), (38, 2), (50, 3)])
+def test_closed_loop_keeps_lock(cn0, seed):
+    satellite, frames, dumps = single_channel(cn0, seed)
+    assert len(dumps) >= 22
+    engine = model.TestEngine()
+    engine.multiple = 1
+    for dump in dumps[2:]:
+        sample = frames.first_sample(dump.frame + 1)
+        code_error = (dump.code_phase / model.CODE_ONE - satellite.code_at(sample) + 511.5) % 1023 - 511.5
+        carrier_error = (dump.carrier_phase / 2 ** 32 - satellite.carrier_at(sample) + 0.25) % 0.5 - 0.25
+        assert abs(code_error) < 0.3
+        assert abs(carrier_error) < 45 / 360
+        if dump.judgeable:
+            assert engine.judge(dump)[3] & model.JUDGED
+
+
+def sky_case(spoofer, seed=21, length=24024):
+    generator = np.random.default_rng(seed)
+    satellites = []
+    for k, (prn, elevation) in enumerate(((3, 30), (8, 45), (15, 55), (22, 70), (27, 80))):
+        arguments = (prn, 45, generator.uniform(-4000, 4000), signals.fast_code_rate(generator),
+                     generator.uniform(0, 1023), generator.uniform(), elevation)
+        if spoofer:
+            satellites.append(signals.spoofed(*arguments, -3.0, 0.6))
+        else:
+            satellites.append(signals.genuine(*arguments, 72 * k + 10))
+    codes = signals.synthesize(satellites, length, seed)
+    packets = [model.Packet(8, model.threshold_packet(b, t)) for b, t in enumerate((-4, -15, -27, -28, -28, -28, -28,
+                                                                                     -28))]
+    packets.append(model.Packet(8, model.common_packet(8, 8, 4, 2)))
+    for channel, satellite in enumerate(satellites):
+        assignment = signals.handover(satellite, channel, 12 + 2 * channel, code_error=0.05)
+        packets.append(model.Packet(20 + 30 * channel, assignment.packet()))
+    return model.Chip(codes, packets).run()
+
+
+def test_spoofer_raises_alarm():
+    result = sky_case(spoofer=True)
+    assert result.alarm_ever and result.alarm_final
+    assert result.first_decision is not None
+    assert result.alarms[0][0] >= 1
+    assert sum(1 for r in result.reports if r[4] & model.COMMON) > len(result.reports) // 2
+
+
+def test_genuine_sky_raises_no_alarm():
+    result = sky_case(spoofer=False)
+    assert len(result.reports) > 20
+    assert all(r[4] == model.JUDGED for r in result.reports)
+    assert not result.alarm_ever
+
+
+def test_assign_rejected_while_channel_busy():
+    codes = np.full((2500, 4), 8)
+    prn = model.prn_state(4)
+
+    def assign(start):
+        return model.Assignment(3, start, prn, *model.generator_state(prn, 9), 10, 0, model.CODE_ONE, 0, 0, 40)
+
+    packets = [model.Packet(8, assign(20).packet()), model.Packet(100, assign(30).packet()),
+               model.Packet(900, assign(40).packet()), model.Packet(950, model.disable_packet(3)),
+               model.Packet(1000, assign(60).packet()), model.Packet(1100, model.disable_packet(3)),
+               model.Packet(1150, assign(70).packet())]
+    result = model.Chip(codes, packets).run()
+    assert [index for index, _, _ in result.rejects] == [1, 2]
+    assert [episode.packet for episode in result.episodes] == [0, 4, 6]
+    assert result.episodes[1].stop == result.episodes[1].start
+
+
+def read_expect(path):
+    expected = {"reports": []}
+    for line in path.read_text().splitlines():
+        if not line or line.startswith("#"):
+            continue
+        words = line.split()
+        if words[0] == "CHANNEL":
+            expected["reports"].append(tuple(int(w) for w in words[1:]))
+        else:
+            expected[words[0]] = int(words[1])
+    return expected
+
+
+@pytest.mark.parametrize("folder", sorted(p for p in CASES.iterdir() if (p / "expect.txt").exists()),
+                         ids=lambda p: p.name)
+def test_committed_case(folder):
+    codes = model.read_samples(folder / "samples.hex")
+    packets = model.read_host(folder / "host.txt")
+    expected = read_expect(folder / "expect.txt")
+    result = model.Chip(codes, packets).run()
+    assert expected["END"] == len(codes) and len(codes) % model.BLOCK == 0
+    assert [r[1:] for r in result.reports] == expected["reports"]
+    assert expected["ALARM_FINAL"] == int(result.alarm_final)
+    assert expected["ALARM_EVER"] == int(result.alarm_ever)
+    assert expected["FIRST_DECISION"] == result.first_decision
