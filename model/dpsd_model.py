@@ -474,13 +474,13 @@ def correlate(channel, streams, first_sample, blocks):
     # code NCO and epoch
     unwrapped = channel.code_phase + n * channel.code_rate
     chip = (unwrapped % CODE_MODULUS) >> 28
-    previous = np.empty_like(chip)
-    previous[0] = channel.previous_chip
-    previous[1:] = chip[:-1]
-    epochs = np.nonzero(chip < previous)[0]
+    # the epoch is the first sample whose phase has passed chip 1023; a wrap on a
+    # block boundary belongs to the block that ends there, with an empty set B
+    passed = np.nonzero(channel.code_phase + (n + 1) * channel.code_rate >= CODE_MODULUS)[0]
     epoch_block = None
-    if len(epochs):
-        epoch_block = int(epochs[0]) // BLOCK
+    if len(passed):
+        split = int(passed[0]) + 1
+        epoch_block = (split - 1) // BLOCK
         blocks = epoch_block + 1
         count = blocks * BLOCK
 
@@ -509,7 +509,6 @@ def correlate(channel, streams, first_sample, blocks):
                 accumulators = [saturate(a + int(s), ACC_MAX) for a, s in zip(accumulators, block_sums[:, b])]
     closing = None
     if epoch_block is not None:
-        split = int(epochs[0])
         set_a = products[:, epoch_block * BLOCK:split].sum(axis=1)
         set_b = products[:, split:count].sum(axis=1)
         closing = [saturate(a + int(s), ACC_MAX) for a, s in zip(accumulators, set_a)]

@@ -125,7 +125,7 @@ def reference_block(state, rhcp, lhcp):
             before, current, after = current, after, step(after)
         floor = unwrapped >> 28
         chip = (unwrapped % model.CODE_MODULUS) >> 28
-        if epoch is None and chip < previous_chip:
+        if epoch is None and n and chip < previous_chip:
             epoch = n
         previous_chip = chip
         early = after if ((unwrapped + (1 << 27)) >> 28) > floor else current
@@ -141,6 +141,8 @@ def reference_block(state, rhcp, lhcp):
         for i, value in enumerate(products):
             target[i] += value
     final = code + model.BLOCK * code_rate
+    if epoch is None and final >= model.CODE_MODULUS:
+        epoch = model.BLOCK
     stored = current if (final >> 28) != floor else before
     return sums, epoch, ((carrier + model.BLOCK * carrier_rate) & model.MASK32, final % model.CODE_MODULUS, stored)
 
