@@ -304,8 +304,9 @@ A frame starts when a block is ready, or a lost block is pending, and the
 previous frame has ended. A frame runs one slot of 7 cycles for each channel
 in channel order (slot index equal to channel number), idle for a channel that
 is not enabled. The slots of a frame therefore always span 42·LANES cycles,
-unless a slot waits for a loop update (below). A free-running 16-bit block
-counter counts frames. It is latched at each rising edge of ``pps`` and
+unless a slot waits for a loop update (below). A free-running 24-bit block
+counter counts frames, one for every block of RHCP time, including lost
+blocks and the blocks that arrive during a BIST run. It is latched at each rising edge of ``pps`` and
 reported in the PPS report.
 
 Before channel ``k``'s slot, its lower state words are read from the three
@@ -474,7 +475,8 @@ Cross-polar loop
 
 Noise powers
    ``nr = rq²``. ``nl = sat16((lq·c - li·s) >> 7)²``, the LHCP prompt's arm
-   in quadrature to the cross-polar estimate. With the noise count ``n``
+   in quadrature to the cross-polar estimate, with ``c`` and ``s`` taken from
+   the estimate before this dump's update. With the noise count ``n``
    (saturating at 255) and ``t = min(8, floor(log2(n + 1)))``:
    ``NR += (nr - NR) >> t`` and ``NL += (nl - NL) >> t`` (arithmetic shift of
    the difference), then ``n += 1``. ``NR`` and ``NL`` are 32-bit per-arm
@@ -503,14 +505,15 @@ eight history words of each port, and forms, over the eight epochs,
 Tracking check
    The channel is judged only if ``SR > M·16·NR``, with ``M`` the SNR
    multiple of the COMMON packet (reset value 2). Otherwise it is reported as
-   not tracking, its previous decision is withdrawn and it takes no part in
+   not tracking (with ``lr`` and ``ph`` sent as 0), its previous decision is withdrawn and it takes no part in
    the common-mode test. This keeps a channel that has lost its satellite, or
    whose RHCP is zero, from being judged on noise.
 
 Ratio
    ``lr = L2(max(SL, 1)) - L2(SR)``, clamped to -128 to 127, in units of 1/16
    octave (0.188 dB). ``L2(x) = 16·b + f``, with ``b`` the position of the
-   leading one of ``x`` and ``f`` the four bits below it.
+   leading one of ``x`` and ``f`` the four bits below it (zeros fill in below
+   bit 0 when ``b`` is less than 4).
 
 Phase
    ``ph`` is the angle of ``XI + jXQ`` in units of 1/256 cycle, by a 12-step
