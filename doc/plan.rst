@@ -455,6 +455,26 @@ Inputs, from the dump: RHCP early, prompt and late (``REI``, ``REQ``, ``RPI``,
 right shift by ``-s`` otherwise. The shifts are constants in ``dpsd_pkg``
 (``CARR_KP``, ``CARR_KI``, ``CODE_KP``, ``CODE_KI``, ``XPOL_K``).
 
+.. list-table::
+   :header-rows: 1
+
+   * - ``CARR_KP``
+     - ``CARR_KI``
+     - ``CODE_KP``
+     - ``CODE_KI``
+     - ``XPOL_K``
+   * - 6
+     - 3
+     - 3
+     - -1
+     - -9
+
+With these gains the reference model holds every channel locked from 38 to
+50 dB-Hz with the handed-over Doppler within 30 Hz and code phase within 0.2
+chip. The cross-polar step scales with the product of both prompt amplitudes,
+so it settles within 16 epochs only while the LHCP prompt is at least about
+38 dB-Hz, and more slowly below.
+
 Carrier loop (Costas PLL)
    ``ec = sat20(RPI >= 0 ? RPQ : -RPQ)``.
    ``carrier_rate += ((ec - ec_prev)·2^CARR_KP) + (ec·2^CARR_KI)``, modulo
