@@ -254,7 +254,7 @@ module dpsd_core
     logic                      reject_valid;
     logic                      reject_ready;
     logic [7:0]                reject_type;
-    logic [CH_W-1:0]           reject_ch;
+    logic [7:0]                reject_ch;
     logic                      ingest_valid;
     logic                      ingest_ready;
     logic [1:0]                ingest_ports;
@@ -709,7 +709,7 @@ module dpsd_core
         .reject_valid      (reject_valid),
         .reject_ready      (reject_ready),
         .reject_type       (reject_type),
-        .reject_ch         (reject_ch),
+        .reject_ch         (reject_ch[CH_W-1:0]),
         .pps_valid         (pps_valid),
         .pps_ready         (pps_ready),
         .pps_block         (pps_block),
@@ -726,10 +726,12 @@ module dpsd_core
         .bist_status_pin   (bist_status)
     );
 
-    // left open on purpose: scan until stitching, the follower's strobe, the reference's pairing flag and the
-    // controller's run level, which the scheduler's own bist state covers
+    // Left open on purpose: scan until stitching, the follower's strobe, the reference's pairing flag, the
+    // controller's run level (the scheduler's own bist state covers it) and the upper bits of a rejected
+    // channel number, which the report link takes as five bits.
     logic unused_signals;
 
-    assign unused_signals = ^{scan_in, corr_scan_out, sample_strobe_l, paired_r, bist_running, cfg_elev[7]};
+    assign unused_signals = ^{scan_in, corr_scan_out, sample_strobe_l, paired_r, bist_running, cfg_elev[7],
+                              reject_ch[7:CH_W]};
 
 endmodule

@@ -82,7 +82,7 @@ module sched
     output logic                             reject_valid,
     input  logic                             reject_ready,
     output logic [7:0]                       reject_type,
-    output logic [CH_W-1:0]                  reject_ch,
+    output logic [7:0]                       reject_ch,
     output logic                             ingest_valid,
     input  logic                             ingest_ready,
     output logic [1:0]                       ingest_ports,
@@ -463,7 +463,7 @@ module sched
             if (reject_issue) begin
                 reject_valid <= 1'b1;
                 reject_type <= cmd_type;
-                reject_ch <= (is_assign || is_disable || is_elevation) ? cmd_ch : '0;
+                reject_ch <= (is_assign || is_disable || is_elevation) ? cmd_channel : '0;
                 if (rejects != 8'hff) begin
                     rejects <= rejects + 8'd1;
                 end

@@ -113,7 +113,7 @@ module sched_tb;
     logic                     soft_reset_l;
     logic                     reject_valid;
     logic [7:0]               reject_type;
-    logic [CH_W-1:0]          reject_ch;
+    logic [7:0]               reject_ch;
     logic                     ingest_valid;
     logic [1:0]               ingest_ports;
     logic                     bist_start;
