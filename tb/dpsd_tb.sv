@@ -1,0 +1,877 @@
+`timescale 1ns/1ps
+
+module dpsd_tb;
+
+    import dpsd_tb_pkg::*;
+    import decision_model_pkg::*;
+    import test_case_pkg::*;
+    import chip_model_pkg::*;
+
+    logic       clk_core;
+    logic       rst_n;
+    logic       pps;
+    logic       host_rx_clk;
+    logic       spare_e;
+    logic       spare_n;
+    logic       test_mode;
+    logic       scan_en;
+    logic [2:0] scan_in;
+    wire  [2:0] scan_out;
+    wire        rhcp_clk;
+    wire  [3:0] rhcp_i;
+    wire  [3:0] rhcp_q;
+    wire        lhcp_clk;
+    wire  [3:0] lhcp_i;
+    wire  [3:0] lhcp_q;
+    wire  [3:0] host_rx_d;
+    wire        host_rx_frame;
+    wire        host_tx_clk;
+    wire  [3:0] host_tx_d;
+    wire        host_tx_frame;
+    wire        alarm;
+    wire        irq;
+    wire        bist_status;
+
+    dpsd_chip dut (
+        .clk_core     (clk_core),
+        .rst_n        (rst_n),
+        .pps          (pps),
+        .rhcp_clk     (rhcp_clk),
+        .rhcp_i       (rhcp_i),
+        .rhcp_q       (rhcp_q),
+        .lhcp_clk     (lhcp_clk),
+        .lhcp_i       (lhcp_i),
+        .lhcp_q       (lhcp_q),
+        .bist_status  (bist_status),
+        .spare_e      (spare_e),
+        .host_rx_clk  (host_rx_clk),
+        .host_rx_d    (host_rx_d),
+        .host_rx_frame(host_rx_frame),
+        .host_tx_clk  (host_tx_clk),
+        .host_tx_d    (host_tx_d),
+        .host_tx_frame(host_tx_frame),
+        .alarm        (alarm),
+        .irq          (irq),
+        .test_mode    (test_mode),
+        .scan_en      (scan_en),
+        .scan_in      (scan_in),
+        .scan_out     (scan_out),
+        .spare_n      (spare_n)
+    );
+
+    sample_source u_samples (
+        .rst_n   (rst_n),
+        .rhcp_clk(rhcp_clk),
+        .rhcp_i  (rhcp_i),
+        .rhcp_q  (rhcp_q),
+        .lhcp_clk(lhcp_clk),
+        .lhcp_i  (lhcp_i),
+        .lhcp_q  (lhcp_q)
+    );
+
+    host_sender u_host (
+        .host_rx_clk  (host_rx_clk),
+        .host_rx_d    (host_rx_d),
+        .host_rx_frame(host_rx_frame)
+    );
+
+    report_monitor u_reports (
+        .rst_n        (rst_n),
+        .host_tx_clk  (host_tx_clk),
+        .host_tx_d    (host_tx_d),
+        .host_tx_frame(host_tx_frame),
+        .alarm        (alarm),
+        .irq          (irq),
+        .bist_status  (bist_status)
+    );
+
+    string test_name;
+    int seed;
+    real period_ns = 6.982;
+    real watchdog_us = 20000.0;
+    int errors;
+
+    // clocks
+
+    bit clocks_started;
+    realtime host_phase;
+
+    initial begin
+        clk_core = 1'b0;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        if (period_ns < 1.0) period_ns = 6.982;
+        forever #(period_ns / 2.0) clk_core = ~clk_core;
+    end
+
+    initial begin
+        host_rx_clk = 1'b0;
+        wait (clocks_started);
+        #(host_phase);
+        forever #10.0 host_rx_clk = ~host_rx_clk;
+    end
+
+    // first rising edge of host_rx_clk after a given time
+    function automatic realtime host_edge_after(realtime at);
+        realtime rise = host_phase + 10.0;
+        if (at >= rise) rise += 20.0 * ($floor((at - rise) / 20.0) + 1);
+        return rise;
+    endfunction
+
+    function automatic void fail(string message);
+        errors++;
+        $display("ERROR %t: %s", $realtime, message);
+    endfunction
+
+    initial begin
+        void'($value$plusargs("watchdog_us=%f", watchdog_us));
+        #(watchdog_us * 1000.0);
+        $display("ERROR %t: watchdog", $realtime);
+        $display("BENCH FAIL watchdog");
+        $finish;
+    end
+
+    chip_model chip = new();
+    test_case active;
+    realtime release_time;
+
+    function automatic void report_problems();
+        foreach (chip.problems[i]) fail(chip.problems[i]);
+        chip.problems.delete();
+    endfunction
+
+    function automatic void forget_chip();
+        chip.forget();
+        u_reports.alarm_ever = 0;
+    endfunction
+
+    task automatic send(bytes_t packet);
+        bit clears_irq = packet.size() == 1 && packet[0] == PKT_STATUS_REQUEST;
+        if (clears_irq) u_reports.irq_clear_until = 1.0e15;
+        u_host.send(packet);
+        if (clears_irq) u_reports.irq_clear_until = u_host.last_end + 3000.0;
+        if (!u_host.aborted) chip.note_packet(packet, u_host.last_end);
+    endtask
+
+    // Calls send so that the first nibble is taken at the given rising edge of host_rx_clk
+    // after rst_n rises. The receive domain leaves reset at the second edge.
+    task automatic send_after_release(bytes_t packet, int edge_number);
+        realtime launch = host_edge_after(release_time);
+        launch += 20.0 * (edge_number - 2);
+        if (launch - 5.0 > $realtime) #(launch - 5.0 - $realtime);
+        send(packet);
+    endtask
+
+    // reports taken by a background process
+
+    always begin
+        report item;
+        #100;
+        item = u_reports.log.take(REP_CHANNEL);
+        while (item != null) begin
+            chip.channel_report(item, active, current_block());
+            item = u_reports.log.take(REP_CHANNEL);
+        end
+        item = u_reports.log.take(REP_ALARM);
+        while (item != null) begin
+            chip.alarm_reports.push_back(item.body[0][0]);
+            item = u_reports.log.take(REP_ALARM);
+        end
+        item = u_reports.log.take(REP_BIST);
+        while (item != null) begin
+            chip.bist_report(item);
+            item = u_reports.log.take(REP_BIST);
+        end
+        report_problems();
+    end
+
+    // samples the chip has taken since rst_n, and the block that they fill
+    function automatic int samples_taken();
+        if (u_samples.finished()) return u_samples.lines.size() + 8;
+        return u_samples.index < 0 ? 0 : u_samples.index;
+    endfunction
+
+    function automatic int current_block();
+        return samples_taken() / BLOCK_SAMPLES;
+    endfunction
+
+    task automatic wait_report(byte unsigned kind, realtime timeout, output report item, input string context_text);
+        realtime limit = $realtime + timeout;
+        item = u_reports.log.take(kind);
+        while (item == null && $realtime < limit) begin
+            #50;
+            item = u_reports.log.take(kind);
+        end
+        if (item == null) fail($sformatf("%s: no %s report within %0.1f us", context_text, report_name(kind), timeout / 1000.0));
+    endtask
+
+    task automatic wait_bist(realtime timeout, output report item, input string context_text);
+        realtime limit = $realtime + timeout;
+        while (chip.bist_reports.size() == 0 && $realtime < limit) #100;
+        item = chip.bist_reports.size() > 0 ? chip.bist_reports.pop_front() : null;
+        if (item == null) fail($sformatf("%s: no BIST report within %0.1f us", context_text, timeout / 1000.0));
+    endtask
+
+    // resets
+
+    task automatic start_clocks();
+        u_samples.running = 1;
+        clocks_started = 1;
+    endtask
+
+    task automatic assert_reset();
+        rst_n = 1'b0;
+        u_host.abort = 1;
+        forget_chip();
+        fork
+            begin
+                #50;
+                if (!rst_n && (alarm !== 1'b0 || irq !== 1'b0 || bist_status !== 1'b0 || host_tx_frame !== 1'b0))
+                    fail($sformatf("rst_n asserted and alarm %b irq %b bist_status %b host_tx_frame %b",
+                                   alarm, irq, bist_status, host_tx_frame));
+            end
+        join_none
+    endtask
+
+    // releases rst_n in the middle of a sample period, at least the given time from now
+    task automatic release_reset(realtime hold);
+        realtime at = u_samples.next_middle(hold);
+        #(at - $realtime);
+        rst_n = 1'b1;
+        release_time = $realtime;
+    endtask
+
+    // rst_n low for exactly the given length, ending in the middle of a sample period
+    task automatic pulse_reset(realtime length);
+        realtime at = u_samples.next_middle(length);
+        #(at - length - $realtime);
+        assert_reset();
+        #(length);
+        rst_n = 1'b1;
+        release_time = $realtime;
+    endtask
+
+    task automatic power_up();
+        rst_n = 1'b0;
+        forget_chip();
+        start_clocks();
+        #500;
+        release_reset(0.0);
+    endtask
+
+    // STATUS
+
+    task automatic request_status(output status result, input string context_text);
+        report item;
+        realtime sent;
+        send({PKT_STATUS_REQUEST});
+        sent = u_host.last_end;
+        wait_report(REP_STATUS, 5000.0, item, context_text);
+        result = null;
+        if (item == null) return;
+        chip.status_due--;
+        result = new(item);
+        chip.check_status(result, context_text, samples_taken(), alarm, bist_status, spare_e, spare_n);
+        if (irq && !u_reports.log.irq_report_since(sent)) fail({context_text, ": irq still high after STATUS_REQUEST"});
+    endtask
+
+    task automatic expect_quiet(realtime duration, string context_text);
+        #(duration);
+        u_reports.log.unclaimed(context_text, chip.problems);
+        foreach (chip.bist_reports[i])
+            chip.problems.push_back($sformatf("%s: unexpected BIST report %s", context_text, chip.bist_reports[i].text()));
+        chip.bist_reports.delete();
+        report_problems();
+    endtask
+
+    // every REJECT in order, with the packet type and channel
+    task automatic take_rejects(string context_text);
+        report item;
+        while (chip.rejects_due.size() > 0) begin
+            int due;
+            due = chip.rejects_due.pop_front();
+            wait_report(REP_REJECT, 5000.0, item, context_text);
+            if (item != null && item.get(0, 2) != due)
+                fail($sformatf("%s: %s, expected REJECT %04x", context_text, item.text(), due));
+        end
+    endtask
+
+    // directed packets
+
+    function automatic bytes_t test_assign(int channel, int start);
+        int prn = channel + 1;
+        return assign_packet(channel, start, prn, 10'h3ff, prn, 17 * channel, 0, 28'h0cccccc,
+                             32'h1000_0000 * channel, 1000 * channel - 9000, 15 + 3 * channel);
+    endfunction
+
+    task automatic wait_block(int block);
+        while (current_block() < block) #1000;
+    endtask
+
+    task automatic pulse_pps();
+        pps = 1'b1;
+        #1000;
+        pps = 1'b0;
+    endtask
+
+    // case runs
+
+    bit packets_done;
+
+    task automatic send_case_packets(test_case item);
+        foreach (item.packets[i]) begin
+            while (u_samples.index < item.packets[i].index) #10;
+            send(item.packets[i].packet);
+        end
+        packets_done = 1;
+    endtask
+
+    // no decision can exist before the block of the first judgement is complete
+    task automatic watch_first_decision(test_case item);
+        int limit = (item.first_decision / BLOCK_SAMPLES + 1) * BLOCK_SAMPLES;
+        bit irq_allowed = 0;
+        if (item.first_decision < 0) return;
+        while (u_samples.index < limit && !u_samples.finished()) begin
+            @(negedge host_tx_clk);
+            if (!rst_n) continue;
+            irq_allowed = u_reports.log.irq_report_since(0.0, 0);
+            if (alarm !== 1'b0) begin
+                fail($sformatf("%s: alarm high at sample %0d, first decision at sample %0d",
+                               item.name, u_samples.index, item.first_decision));
+                break;
+            end
+            if (irq !== 1'b0 && !irq_allowed) begin
+                fail($sformatf("%s: irq high at sample %0d, first decision at sample %0d",
+                               item.name, u_samples.index, item.first_decision));
+                break;
+            end
+        end
+    endtask
+
+    task automatic run_case(string name, output status final_status);
+        test_case item = new(name);
+        report report_item;
+        int pps_index;
+        int first_block;
+        realtime pps_time;
+        final_status = null;
+        if (!item.load()) begin
+            foreach (item.problems[i]) fail({name, ": ", item.problems[i]});
+            return;
+        end
+        $display("%t case %s: %0d samples, %0d packets", $realtime, name, item.end_count, item.packets.size());
+        u_samples.lines = item.samples;
+        u_samples.from_lines = 1;
+        u_samples.stop_after_lines = 1;
+        if (rst_n === 1'b1) assert_reset();
+        power_up();
+        active = item;
+        packets_done = 0;
+        pps_index = item.end_count / 2;
+        fork
+            send_case_packets(item);
+            watch_first_decision(item);
+            if (test_name == "workload") begin
+                while (u_samples.index < pps_index) #10;
+                pps_time = $realtime;
+                pulse_pps();
+            end
+        join_none
+
+        while (!(u_samples.finished() && packets_done)) #100;
+        #50000;
+        active = null;
+
+        // judgements
+        begin
+            string lines[$];
+            item.missing(lines);
+            foreach (lines[i]) fail(lines[i]);
+        end
+        if (item.alarm_final >= 0 && alarm !== item.alarm_final[0])
+            fail($sformatf("%s: alarm %b after the drain, expected %0d", name, alarm, item.alarm_final));
+        if (item.alarm_ever >= 0 && u_reports.alarm_ever != item.alarm_ever[0])
+            fail($sformatf("%s: alarm %s, expected ALARM_EVER %0d", name,
+                           u_reports.alarm_ever ? "rose" : "never rose", item.alarm_ever));
+        if (u_reports.alarm_changes.size() != 0)
+            fail($sformatf("%s: %0d changes of alarm without an ALARM report", name, u_reports.alarm_changes.size()));
+        if (!chip.alarm_reports_match())
+            fail($sformatf("%s: ALARM reports %p, the CHANNEL reports give %p", name, chip.alarm_reports,
+                           chip.decisions.alarm_changes));
+        first_block = item.first_decision / BLOCK_SAMPLES;
+        report_item = u_reports.log.first(REP_CHANNEL);
+        if (report_item != null && item.first_decision >= 0
+            && (report_item.get(4, 3) < first_block || report_item.get(4, 3) > first_block + 2))
+            fail($sformatf("%s: first CHANNEL report at block %0d, FIRST_DECISION gives block %0d",
+                           name, report_item.get(4, 3), first_block));
+
+        // reports the packets asked for
+        take_rejects(name);
+        while (chip.status_due > 0) begin
+            wait_report(REP_STATUS, 1000.0, report_item, name);
+            chip.status_due--;
+        end
+        while (chip.ingest_due + chip.ingest_optional > 0) begin
+            report_item = u_reports.log.take(REP_INGEST);
+            if (report_item == null) break;
+            if (report_item.body[0][0]) chip.ingest_due--;
+            else chip.ingest_optional--;
+        end
+        if (chip.ingest_due > 0)
+            fail($sformatf("%s: %0d INGEST reports missing after a SOFT_RESET of RHCP", name, chip.ingest_due));
+        chip.ingest_due = 0;
+        chip.ingest_optional = 0;
+        foreach (chip.bist_reports[i]) chip.check_bist(chip.bist_reports[i], name);
+        chip.bist_reports.delete();
+        if (test_name == "workload") begin
+            wait_report(REP_PPS, 1000.0, report_item, name);
+            if (report_item != null) begin
+                int latched = int'(report_item.get(0, 3));
+                int expected = (pps_index + 1) / BLOCK_SAMPLES;
+                if (latched < expected - 2 || latched > expected + 1 || report_item.body[3] > 210)
+                    fail($sformatf("%s: %s, pps rose at sample %0d (block %0d)", name, report_item.text(), pps_index, expected));
+            end
+        end
+        expect_quiet(0.0, name);
+
+        request_status(final_status, name);
+        if (final_status != null && !final_status.flags[STATUS_LHCP_PAIRED])
+            fail($sformatf("%s: STATUS %s, LHCP not paired", name, final_status.text()));
+        expect_quiet(0.0, name);
+    endtask
+
+    // tests
+
+    task automatic test_workload();
+        status result;
+        int lanes;
+        int block_samples;
+        int channels;
+        run_case("workload", result);
+        if (result == null) return;
+        channels = chip.decisions.channels_with_judgement();
+        lanes = $countones(result.enable_mask) / 6;
+        block_samples = 7 * lanes;
+        if (channels != CHANNELS) fail($sformatf("workload: %0d channels judged, %0d expected", channels, CHANNELS));
+        if (block_samples * result.block_count > samples_taken()
+            || block_samples * (result.block_count + 2) < samples_taken())
+            fail($sformatf("workload: %0d blocks of %0d samples for %0d samples", result.block_count, block_samples,
+                           samples_taken()));
+        if (result.sweep_cycles < 6 * block_samples - 1 || result.sweep_cycles > 6 * block_samples + result.loop_wait_cycles)
+            fail($sformatf("workload: sweep cycles %0d, slots of %0d channels and %0d wait cycles", result.sweep_cycles,
+                           6 * lanes, result.loop_wait_cycles));
+        if (result.loop_update_cycles == 0) fail("workload: no loop update measured");
+        if (result.lost_blocks != 0 || result.dropped_samples > 1)
+            fail($sformatf("workload: %0d lost blocks, %0d dropped samples", result.lost_blocks, result.dropped_samples));
+        $display("FIGURE sweep_cycles %0d", result.sweep_cycles);
+        $display("FIGURE block_samples %0d", block_samples);
+        $display("FIGURE dropped_samples %0d", result.dropped_samples);
+        $display("FIGURE loop_update_cycles %0d", result.loop_update_cycles);
+        $display("FIGURE channels %0d", channels);
+    endtask
+
+    task automatic test_case_run(string name);
+        status result;
+        run_case(name, result);
+        if (result == null) return;
+        case (name)
+            "rhcp_reset":
+                if (result.enable_mask != 0) fail($sformatf("rhcp_reset: enable mask %06x", result.enable_mask));
+            "lhcp_reset":
+                if (result.dropped_samples < 2) fail($sformatf("lhcp_reset: %0d dropped samples", result.dropped_samples));
+            "lost_satellite": begin
+                if (!u_reports.log.any_flag(REP_CHANNEL, 3, CHANNEL_NOT_TRACKING)) fail("lost_satellite: no CHANNEL report with the not-tracking flag");
+            end
+            default: ;
+        endcase
+    endtask
+
+    task automatic test_bist();
+        status result;
+        report item;
+        bit alarm_before;
+        test_case tracking = new("bist_tracking");
+        if (tracking.load() && !tracking.has_packet(PKT_BIST_START))
+            fail("bist_tracking: host.txt has no BIST_START");
+        run_case("bist_tracking", result);
+        if (result == null) begin
+            u_samples.from_lines = 0;
+            power_up();
+        end else begin
+            if (chip.bist_cycles == 0) fail("bist_tracking: no BIST report");
+            else $display("FIGURE bist_cycles %0d", chip.bist_cycles);
+            if (bist_status !== 1'b1) fail("bist_tracking: bist_status low after the run");
+            if (result.enable_mask != 0) fail($sformatf("bist_tracking: enable mask %06x after BIST", result.enable_mask));
+            if (u_reports.alarm_ever) fail("bist_tracking: alarm rose");
+        end
+
+        // again with both sample clocks stopped
+        u_samples.stop_after_lines = 1;
+        u_samples.running = 0;
+        #2000;
+        alarm_before = alarm;
+        send({PKT_BIST_START});
+        #1000;
+        if (bist_status !== 1'b0) fail("BIST without sample clocks: bist_status still high during the run");
+        request_status(result, "STATUS during BIST");
+        send(test_assign(4, 100));
+        send(disable_packet(4));
+        send(soft_reset_packet(1));
+        send({PKT_BIST_START});
+        send(elevation_packet(4, 60));
+        send(threshold_packet(2, -5));
+        send(common_packet(6, 10, 3, 2));
+        take_rejects("BIST without sample clocks");
+        if (alarm !== alarm_before) fail("alarm changed during BIST");
+        wait_bist(100000.0, item, "BIST without sample clocks");
+        chip.check_bist(item, "BIST without sample clocks");
+        if (alarm !== alarm_before) fail("alarm changed during BIST");
+        #1000;
+        if (bist_status !== 1'b1) fail("BIST without sample clocks: bist_status low after the run");
+        request_status(result, "STATUS after BIST without sample clocks");
+        if (item != null) $display("%t BIST without sample clocks: %0d cycles", $realtime, chip.bist_cycles);
+
+        // the rejected ASSIGN left channel 4 free
+        send(test_assign(4, 100));
+        send(test_assign(4, 100));
+        take_rejects("ASSIGN after BIST");
+        request_status(result, "STATUS after ASSIGN");
+        expect_quiet(2000.0, "after BIST");
+    endtask
+
+    task automatic test_config();
+        status result;
+        report item;
+        int start;
+        bytes_t packet;
+        u_samples.from_lines = 0;
+        power_up();
+        expect_quiet(3000.0, "after reset");
+        request_status(result, "first STATUS");
+        chip.check_fresh(result, "first STATUS");
+
+        // ASSIGN waiting for its start block, then out-of-range channels
+        start = current_block() + 20;
+        send(test_assign(3, start));
+        send(test_assign(3, start));
+        send(test_assign(24, start));
+        send(test_assign(31, start));
+        send(test_assign(255, start));
+        send(disable_packet(24));
+        send(elevation_packet(24, 10));
+        take_rejects("ASSIGN waiting and channel 24 and above");
+        if (irq !== 1'b1) fail("irq low after REJECT");
+        request_status(result, "STATUS after REJECT");
+
+        // DISABLE cancels a pending start at once
+        send(test_assign(5, start));
+        send(disable_packet(5));
+        send(test_assign(5, start + 2));
+        send(disable_packet(5));
+        take_rejects("DISABLE of a pending start");
+
+        // ASSIGN to an enabled channel
+        wait_block(start + 1);
+        request_status(result, "STATUS with channel 3 enabled");
+        send(test_assign(3, start + 40));
+        take_rejects("ASSIGN to an enabled channel");
+
+        // ELEVATION while tracking does not block later packets
+        send(elevation_packet(3, 80));
+        request_status(result, "STATUS behind ELEVATION");
+        send(elevation_packet(3, 10));
+        send({PKT_BIST_START});
+        wait_bist(100000.0, item, "BIST_START behind ELEVATION");
+        chip.check_bist(item, "BIST_START behind ELEVATION");
+        request_status(result, "STATUS after BIST");
+
+        // bad packets are counted and otherwise ignored
+        start = current_block() + 4;
+        send(test_assign(9, start));
+        wait_block(start + 1);
+        send({PKT_BIST_START, 8'h00});
+        packet = test_assign(7, start);
+        void'(packet.pop_back());
+        send(packet);
+        send({PKT_STATUS_REQUEST, 8'h00});
+        send({PKT_DISABLE, 8'd9, 8'h00});
+        send({PKT_ELEVATION, 8'd9});
+        send({PKT_SOFT_RESET, 8'h01, 8'h00});
+        send({PKT_COMMON, 8'd1, 8'd1, 8'd1});
+        send({8'h00});
+        send({8'h09});
+        send({8'h7f, 8'h01});
+        send({8'h81});
+        send({8'hff, 8'h01, 8'h02});
+        begin
+            logic [3:0] odd[$] = {4'h0, 4'h8, 4'h0};
+            logic [3:0] single[$] = {4'h8};
+            u_host.send_nibbles(odd);
+            u_host.send_nibbles(single);
+            chip.expected_receive_errors += 2;
+        end
+        expect_quiet(3000.0, "bad packets");
+        request_status(result, "STATUS after bad packets");
+
+        // counters saturate at 255
+        for (int i = 0; i < 260; i++) begin
+            send(disable_packet(30));
+            take_rejects("REJECT count");
+        end
+        for (int i = 0; i < 260; i++) send({8'h00});
+        request_status(result, "STATUS with saturated counters");
+
+        // THRESHOLD and COMMON give no report
+        send(threshold_packet(0, -20));
+        send(threshold_packet(7, 100));
+        send(common_packet(4, 4, 2, 3));
+        expect_quiet(2000.0, "THRESHOLD and COMMON");
+
+        // PPS with samples running and with the sample clocks stopped
+        begin
+            int block = current_block();
+            pulse_pps();
+            wait_report(REP_PPS, 5000.0, item, "PPS");
+            if (item != null && (item.get(0, 3) < block - 1 || item.get(0, 3) > block + 2 || item.body[3] > 210))
+                fail($sformatf("PPS: %s at block %0d", item.text(), block));
+        end
+        u_samples.running = 0;
+        #5000;
+        begin
+            pulse_pps();
+            wait_report(REP_PPS, 5000.0, item, "PPS without samples");
+            request_status(result, "STATUS without samples");
+            if (item != null && result != null && (item.get(0, 3) + 1 < result.block_count || item.get(0, 3) > result.block_count || item.body[3] != 255))
+                fail($sformatf("PPS without samples: %s, block count %0d", item.text(), result.block_count));
+        end
+
+        // spare inputs
+        spare_e = ~spare_e;
+        spare_n = ~spare_n;
+        #1000;
+        request_status(result, "STATUS after spare inputs change");
+        expect_quiet(1000.0, "end of config");
+    endtask
+
+    // resets
+
+    task automatic status_after_release(string context_text, int edge_number);
+        status result;
+        send_after_release({PKT_STATUS_REQUEST}, edge_number);
+        begin
+            report item;
+            wait_report(REP_STATUS, 5000.0, item, context_text);
+            if (item != null) begin
+                chip.status_due--;
+                result = new(item);
+                chip.check_status(result, context_text, samples_taken(), alarm, bist_status, spare_e, spare_n);
+                chip.check_fresh(result, context_text);
+            end
+        end
+        expect_quiet(500.0, context_text);
+    endtask
+
+    task automatic enable_channels(longint unsigned mask, string context_text);
+        status result;
+        int start = current_block() + 3;
+        for (int ch = 0; ch < CHANNELS; ch++) if (mask[ch]) send(test_assign(ch, start));
+        wait_block(start + 2);
+        request_status(result, context_text);
+    endtask
+
+    task automatic test_resets();
+        status result;
+        status later;
+        report item;
+        int dropped;
+        int block;
+        u_samples.from_lines = 0;
+        spare_e = 1'($urandom);
+        spare_n = 1'($urandom);
+        host_phase = ($urandom % 20000) / 1000.0;
+        u_samples.low_time = 24.438 + ($urandom % 20000) / 1000.0;
+        rst_n = 1'b0;
+        start_clocks();
+        #600;
+        u_samples.low_time = 24.438;
+
+        // a packet that starts while the receive domain is in reset is not taken
+        release_reset(0.0);
+        send_after_release(disable_packet(8), 1);
+        expect_quiet(3000.0, "packet started in reset");
+        chip.expected_receive_errors = -1;
+        request_status(result, "power-up");
+        if (result != null && result.receive_errors > 1) fail("power-up: more than one receive error");
+        chip.expected_receive_errors = result != null ? result.receive_errors : 0;
+
+        // rst_n alone in mid-traffic, with a packet at the first edge after it
+        enable_channels(24'h00000f, "four channels before rst_n");
+        fork
+            send(test_assign(10, current_block() + 2));
+        join_none
+        #300;
+        pulse_reset(400.0);
+        status_after_release("rst_n in mid-traffic", 3);
+        result = null;
+        #10000;
+        request_status(result, "10 us after rst_n");
+
+        // SOFT_RESET of LHCP alone
+        enable_channels(24'h0000f0, "four channels before LHCP reset");
+        request_status(result, "before LHCP reset");
+        dropped = result != null ? result.dropped_samples : 0;
+        send(soft_reset_packet(2));
+        #5000;
+        request_status(result, "after LHCP reset");
+        if (result != null && (result.dropped_samples <= dropped || result.dropped_samples > dropped + 64
+                               || !result.flags[STATUS_LHCP_PAIRED]))
+            fail($sformatf("after LHCP reset: STATUS %s, %0d dropped before", result.text(), dropped));
+        if (result != null && result.enable_mask != 24'h0000f0) fail("after LHCP reset: channels disabled");
+        item = u_reports.log.take(REP_INGEST);
+        if (item != null && item.body[0] != 8'h02) fail($sformatf("after LHCP reset: %s", item.text()));
+
+        // SOFT_RESET of RHCP alone
+        send(soft_reset_packet(1));
+        wait_report(REP_INGEST, 5000.0, item, "RHCP reset");
+        if (item != null && item.body[0] != 8'h01) fail($sformatf("RHCP reset: %s", item.text()));
+        chip.ingest_due = 0;
+        request_status(result, "after RHCP reset");
+        #10000;
+        request_status(later, "10 us after RHCP reset");
+        if (result != null && later != null
+            && (later.block_count - result.block_count < 5 || later.block_count - result.block_count > 9))
+            fail($sformatf("after RHCP reset: block count %0d, then %0d 10 us later", result.block_count, later.block_count));
+        enable_channels(24'h000004, "channel 2 after RHCP reset");
+
+        // both soft resets together
+        send(soft_reset_packet(3));
+        wait_report(REP_INGEST, 5000.0, item, "RHCP and LHCP reset");
+        if (item != null && item.body[0][0] != 1'b1) fail($sformatf("RHCP and LHCP reset: %s", item.text()));
+        chip.ingest_due = 0;
+        #5000;
+        request_status(result, "after RHCP and LHCP reset");
+
+        // rst_n during a soft reset
+        enable_channels(24'h000300, "two channels before a soft reset under rst_n");
+        send(soft_reset_packet(3));
+        #(100 + $urandom % 300);
+        assert_reset();
+        release_reset(400.0);
+        void'(u_reports.log.take(REP_INGEST));
+        status_after_release("rst_n during a soft reset", 3);
+
+        // rst_n in each core cycle of a sample period
+        for (int cycle = 0; cycle < 7; cycle++) begin
+            string where;
+            where = $sformatf("rst_n at core cycle %0d of a sample", cycle);
+            @(posedge rhcp_clk);
+            #(cycle * period_ns + ($urandom % 1000) * period_ns / 1000.0);
+            assert_reset();
+            release_reset(400.0);
+            status_after_release(where, 3 + cycle % 2);
+            block = current_block();
+            wait_block(block + 4);
+            request_status(result, {where, ", four blocks later"});
+        end
+
+        // rst_n at the receive link's edges just after release
+        for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+            string where;
+            where = $sformatf("STATUS_REQUEST at edge %0d after rst_n", edge_number);
+            pulse_reset(400.0);
+            send_after_release({PKT_STATUS_REQUEST}, edge_number);
+            chip.status_due = 0;
+            expect_quiet(3000.0, where);
+            chip.expected_receive_errors = -1;
+            request_status(result, where);
+            if (result != null && result.receive_errors > 1) fail({where, ": more than one receive error"});
+            chip.expected_receive_errors = result != null ? result.receive_errors : 0;
+        end
+
+        // rst_n in each nibble of an ASSIGN
+        for (int nibble = 0; nibble < 60; nibble++) begin
+            string where;
+            int first;
+            where = $sformatf("rst_n in nibble %0d of ASSIGN", nibble);
+            first = u_host.nibbles_sent;
+            fork
+                send(test_assign(nibble % CHANNELS, current_block() + 3));
+            join_none
+            while (u_host.nibbles_sent <= first + nibble) #1;
+            #($urandom % 20);
+            assert_reset();
+            release_reset(400.0);
+            status_after_release(where, 3);
+            if (nibble % 10 == 9) begin
+                wait_block(8);
+                request_status(result, {where, ", five blocks later"});
+            end
+        end
+        expect_quiet(2000.0, "end of resets");
+    endtask
+
+    // After rst_n every control output is known; with +no_reset they are not.
+    task automatic test_xprop();
+        u_samples.from_lines = 0;
+        if ($test$plusargs("no_reset")) begin
+            rst_n = 1'b1;
+            start_clocks();
+            #500;
+        end else begin
+            power_up();
+        end
+        fork
+            forever begin
+                @(negedge clk_core);
+                if ($realtime > 1500.0 && ^{host_tx_clk, host_tx_d, host_tx_frame, alarm, irq, bist_status, scan_out} === 1'bx) begin
+                    fail($sformatf("unknown output: host_tx_clk %b host_tx_d %b host_tx_frame %b alarm %b irq %b bist_status %b scan_out %b",
+                                   host_tx_clk, host_tx_d, host_tx_frame, alarm, irq, bist_status, scan_out));
+                    break;
+                end
+            end
+        join_none
+        #1000;
+        send({PKT_STATUS_REQUEST});
+        send(test_assign(1, 10));
+        send(test_assign(30, 10));
+        send(elevation_packet(1, 40));
+        #20000;
+    endtask
+
+    initial begin
+        rst_n = 1'b0;
+        pps = 1'b0;
+        spare_e = 1'b1;
+        spare_n = 1'b0;
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        scan_in = 3'b000;
+        host_phase = 3.0;
+        $timeformat(-9, 1, " ns", 0);
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+        $display("test %s seed %0d clk_core %0.3f ns", test_name, seed, period_ns);
+
+        case (test_name)
+            "workload": test_workload();
+            "bist": test_bist();
+            "config": test_config();
+            "resets": test_resets();
+            "xprop": test_xprop();
+            "cn0": begin
+                test_case_run("cn0_genuine");
+                test_case_run("cn0_spoof");
+            end
+            default: test_case_run(test_name);
+        endcase
+
+        expect_quiet(0.0, "end of run");
+        errors += u_reports.errors;
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
