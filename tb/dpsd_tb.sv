@@ -830,10 +830,14 @@ module dpsd_tb;
             end
         join_none
         #1000;
-        send({PKT_STATUS_REQUEST});
+        begin
+            status result;
+            request_status(result, "STATUS");
+        end
         send(test_assign(1, 10));
         send(test_assign(30, 10));
         send(elevation_packet(1, 40));
+        take_rejects("REJECT");
         #20000;
     endtask
 

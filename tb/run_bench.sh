@@ -5,29 +5,13 @@ cd "$(dirname "$0")/.."
 
 build=build/tb/verilator
 mkdir -p "$build/logs"
-kit=${PDK_ROOT:?}/ihp-sg13g2/libs.ref
 period=$(python3 -c 'import json; print(json.load(open("designs/chip.json"))["clocks"][0]["period_ns"])')
 
-# design, with the package first
-rtl=${RTL_FILES:-"rtl/dpsd_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/dpsd_pkg.sv$')"}
-
-# kit models: SRAMs as they are, pads and standard cells from their Liberty functions
-cells=$(grep -ho '\bsg13g2_[A-Za-z0-9_]*' $rtl | grep -v '^sg13g2_IOPad' | sort -u || true)
-pads=$(grep -ho '\bsg13g2_IOPad[A-Za-z0-9_]*' $rtl | sort -u)
-python3 tb/cell_models.py "$kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib" $pads > "$build/pads.v"
-models="$build/pads.v"
-for macro in RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
-             RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do
-    models="$models $kit/sg13g2_sram/verilog/$macro.v"
-done
-if [ -n "$cells" ]; then
-    python3 tb/cell_models.py "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" $cells > "$build/cells.v"
-    models="$models $build/cells.v"
-fi
+tb/sources.sh "$build"
 
 verilator --binary --timing -j 4 --top-module dpsd_tb -Mdir "$build/obj" -o Vdpsd_tb \
     +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
-    $models $rtl $(cat tb/bench.f) > "$build/logs/build.log" 2>&1 || {
+    -f "$build/sources.f" > "$build/logs/build.log" 2>&1 || {
     tail -40 "$build/logs/build.log"
     exit 1
 }
