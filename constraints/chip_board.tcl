@@ -4,6 +4,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# the reserved analog pads have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
+
 # board edges at the input pads
 set_input_transition 1.0 [all_inputs]
 
