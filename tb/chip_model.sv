@@ -128,15 +128,15 @@ package chip_model_pkg;
         function void bist_report(report item);
             bist_reports.push_back(item);
             bist_running = 0;
+            check_bist(item);
         endfunction
 
-        function void check_bist(report item, string context_text);
-            if (item == null) return;
+        function void check_bist(report item);
             if (item.body[0] != 8'h01 || item.get(1, 2) != 0)
-                problems.push_back($sformatf("%s: BIST failed: %s", context_text, item.text()));
+                problems.push_back($sformatf("BIST failed: %s", item.text()));
             bist_cycles = int'(item.get(3, 2));
             if (bist_cycles == 0 || bist_cycles >= BIST_LIMIT)
-                problems.push_back($sformatf("%s: BIST cycles %0d, limit %0d", context_text, bist_cycles, BIST_LIMIT));
+                problems.push_back($sformatf("BIST cycles %0d, limit %0d", bist_cycles, BIST_LIMIT));
         endfunction
 
         // The mask may differ only for a channel whose start block is next to the block count.

@@ -195,6 +195,12 @@ package dpsd_tb_pkg;
             return null;
         endfunction
 
+        function int count(byte unsigned kind);
+            int total = 0;
+            foreach (items[i]) total += items[i].kind == kind;
+            return total;
+        endfunction
+
         function report first(byte unsigned kind);
             foreach (items[i]) if (items[i].kind == kind) return items[i];
             return null;
