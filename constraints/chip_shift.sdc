@@ -13,9 +13,10 @@ set tester_inputs [get_ports {scan_en scan_in[*] rhcp_i[*] rhcp_q[*] lhcp_i[*] l
 set_input_delay -clock clk_core -max 15.0 $tester_inputs
 set_input_delay -clock clk_core -min 5.0 $tester_inputs
 
-# tester strobes, 15 ns before the next rising edge; host_tx_clk carries clk_core here
+# tester strobes, 10 ns before the next rising edge; host_tx_clk carries clk_core here,
+# so its falling edge must also be out by then
 set tester_outputs [get_ports {scan_out[*] host_tx_clk host_tx_d[*] host_tx_frame alarm irq bist_status}]
-set_output_delay -clock clk_core -max 15.0 $tester_outputs
+set_output_delay -clock clk_core -max 10.0 $tester_outputs
 set_output_delay -clock clk_core -min 0.0 $tester_outputs
 
 # asynchronous inputs

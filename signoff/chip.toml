@@ -79,7 +79,7 @@ input_ns = [5.0, 15.0]
 [[timing.port]]
 name = ["scan_out*", "host_tx_clk", "host_tx_d*", "host_tx_frame", "alarm", "irq", "bist_status"]
 modes = ["shift"]
-output_ns = [0.0, 15.0]
+output_ns = [0.0, 10.0]
 load_ff = 10000.0
 
 # output pads into the board load
