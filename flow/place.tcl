@@ -11,8 +11,13 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Legalizing moves cells enough to undo part of the repair, so the paths are repaired on the legal
+# placement and legalized again.
 estimate_parasitics -placement
 repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -158,45 +158,102 @@ foreach count $counts {
     incr first $count
 }
 
+# Each chain keeps the flops of one clock domain together and puts a lockup latch where it passes from
+# one domain to the next. The other domains are entered from the core clock's domain and left back into
+# it, since the constraints bound only crossings to and from the core clock: a scan link between two of
+# the asynchronous domains would be timed as if they were one clock.
+proc domain_of {flop} {
+    set clocks [get_property [sta::db_to_sta_pin [$flop findITerm CLK]] clocks]
+    return [join [lsort [lmap clock $clocks {get_name $clock}]] +]
+}
+proc clock_net {flop} {
+    return [[$flop findITerm CLK] getNet]
+}
+proc link_segments {chain tail segments} {
+    global lockups last_flop
+    set previous ""
+    foreach segment $segments {
+        lassign $segment domain flops
+        if {[llength $flops] == 0} {
+            continue
+        }
+        if {$previous ne "" && $domain ne $previous} {
+            set tail [lockup_latch scan_lockup_${chain}_$lockups $tail [clock_net $last_flop] [location $last_flop]]
+            incr lockups
+        }
+        set tail [link_flops $tail $flops]
+        set last_flop [lindex $flops end]
+        set previous $domain
+    }
+    return $tail
+}
+proc slices {items count} {
+    set result {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend result [lrange $items [expr {$index * [llength $items] / $count}] [expr {($index + 1) * [llength $items] / $count - 1}]]
+    }
+    return $result
+}
+
 set report [open $results/reports/scan_chains.txt w]
-puts $report "chain length flops first last"
+puts $report "chain length flops lockups first last"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set column [lindex $columns $chain]
     set scan_in [scan_terminal [format $::env(SCAN_IN) $chain]]
     set scan_out [scan_terminal [format $::env(SCAN_OUT) $chain]]
-    set source [expr {[$scan_in getObjectType] eq "dbBTerm" ? [$scan_in getNet] : [net_of_output $scan_in]}]
+    set tail [expr {[$scan_in getObjectType] eq "dbBTerm" ? [$scan_in getNet] : [net_of_output $scan_in]}]
+    set lockups 0
 
+    set domains {}
+    foreach flop [lindex $columns $chain] {
+        dict lappend domains [domain_of $flop] $flop
+    }
+    set main clk_core
+    if {![dict exists $domains $main]} {
+        set main [lindex [dict keys $domains] 0]
+    }
+    set others [lsort [lmap domain [dict keys $domains] {expr {$domain eq $main ? [continue] : $domain}}]]
+    set flops [dict get $domains $main]
+
+    # the flops above the block lead into it, those below follow it
     if {$partition eq "NULL"} {
-        set ordered [close_chain [serpentine $column x 20.0]]
-        set tail [link_flops $source $ordered]
+        set leading [serpentine $flops x 20.0]
+        set following {}
     } else {
-        # the flops above the block lead into it, those below follow it
         set block_y [lindex [location $partition] 1]
-        set upper {}
-        set lower {}
-        foreach flop $column {
-            if {[lindex [location $flop] 1] > $block_y} {
-                lappend upper $flop
-            } else {
-                lappend lower $flop
-            }
-        }
-        set upper [lreverse [serpentine $upper y 40.0]]
-        set lower [close_chain [lreverse [serpentine $lower y 40.0]]]
-        set ordered [concat $upper $lower]
+        set upper [lmap flop $flops {expr {[lindex [location $flop] 1] > $block_y ? $flop : [continue]}}]
+        set lower [lmap flop $flops {expr {[lindex [location $flop] 1] > $block_y ? [continue] : $flop}}]
+        set leading [lreverse [serpentine $upper y 40.0]]
+        set following [lreverse [serpentine $lower y 40.0]]
+    }
+    if {[llength $following] > 0} {
+        set following [close_chain $following]
+    } else {
+        set leading [close_chain $leading]
+    }
 
-        set entry [link_flops $source $upper]
-        set launch_clock [[[lindex $upper end] findITerm CLK] getNet]
+    set segments {}
+    foreach piece [slices $leading [expr {[llength $others] + 1}]] domain [concat $others [list {}]] {
+        lappend segments [list $main $piece]
+        if {$domain ne ""} {
+            lappend segments [list $domain [serpentine [dict get $domains $domain] y 40.0]]
+        }
+    }
+    set tail [link_segments $chain $tail $segments]
+
+    if {$partition ne "NULL"} {
         set pin_in [$partition findITerm scan_in\[$chain\]]
         set pin_out [$partition findITerm scan_out\[$chain\]]
-        rewire_sink $pin_in [lockup_latch scan_lockup_in$chain $entry $launch_clock [location [lindex $upper end]]]
+        rewire_sink $pin_in [lockup_latch scan_lockup_in$chain $tail [clock_net $last_flop] [location $last_flop]]
         set block_clock [[$partition findITerm clk] getNet]
-        set exit [lockup_latch scan_lockup_out$chain [net_of_output $pin_out] $block_clock [location [lindex $lower 0]]]
-        set tail [link_flops $exit $lower]
+        set tail [lockup_latch scan_lockup_out$chain [net_of_output $pin_out] $block_clock [location [lindex $following 0]]]
+        set tail [link_flops $tail $following]
+        incr lockups 2
     }
     rewire_sink $scan_out $tail
+
+    set ordered [concat {*}[lmap segment $segments {lindex $segment 1}] $following]
     set length [expr {[llength $ordered] + [lindex $partition_lengths $chain]}]
-    puts $report "$chain $length [llength $ordered] [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
+    puts $report "$chain $length [llength $ordered] $lockups [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
 }
 close $report
 
