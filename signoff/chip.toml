@@ -70,6 +70,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and scan_out is tied low in the RTL"
 
+# scan outputs drive the same board load as the other outputs
+[[timing.port]]
+name = ["scan_out*"]
+load_ff = 10000.0
+
 # shift-mode budgets at the tester, against clk_core at its pin
 [[timing.port]]
 name = ["scan_en", "scan_in*", "rhcp_i*", "rhcp_q*", "lhcp_i*", "lhcp_q*", "host_rx_d*", "host_rx_frame"]
@@ -80,7 +85,6 @@ input_ns = [5.0, 15.0]
 name = ["scan_out*", "host_tx_clk", "host_tx_d*", "host_tx_frame", "alarm", "irq", "bist_status"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
-load_ff = 10000.0
 
 # output pads into the board load
 [[timing.macro_pin]]
