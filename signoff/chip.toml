@@ -6,7 +6,12 @@ synth = "build/chip/synth.v"
 def = "build/chip/final.def"
 gds = "build/chip/final.gds"
 
-# pads
+# the kit's cells and its pad ring
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"]
+
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
@@ -32,12 +37,17 @@ sdc = ["constraints/chip_shift.sdc"]
 name = "bist"
 sdc = ["constraints/chip_bist.sdc"]
 
-# memories and the correlator partition
+# memories, bond pads and the correlator partition
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 
 [[macro]]
 name = "dpsd_corr"
@@ -62,6 +72,29 @@ reason = "test mode bypasses the reset synchronizers, and the tester changes rst
 scheme = "synchroniser"
 from = ["pps", "spare_e", "spare_n"]
 reason = "outside pins with no clock, each caught by a sync2 on clk_core"
+
+# sample and host receive fifos
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_ingest_r/write_gray", "u_core/u_ingest_l/write_gray", "u_core/u_host_rx/u_fifo/write_gray"]
+reason = "Gray write pointers of the asynchronous fifos, each bit caught by a sync2 on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_ingest_r/read_gray", "u_core/u_ingest_l/read_gray", "u_core/u_host_rx/u_fifo/read_gray"]
+reason = "Gray read pointers of the asynchronous fifos, each bit caught by a sync2 in the writer's domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core/u_ingest_r/fifo_data*", "u_core/u_ingest_l/fifo_data*", "u_core/u_host_rx/u_fifo/words*"]
+reason = "fifo words, read on clk_core only once the synchronized write pointer shows them written"
+
+# soft resets of the sample ports
+[[crossing]]
+scheme = "reset"
+from = ["u_core/u_clk_rst/u_rhcp_stretch/hold", "u_core/u_clk_rst/u_lhcp_stretch/hold"]
+modes = ["func", "bist"]
+reason = "soft reset of one sample port, held 64 core cycles and released through that domain's sync2"
 
 # scan
 [[inserted]]
