@@ -56,7 +56,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to
 # sampled by sync2 stages in the receive domain
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_hrx]
 
-# scan data is held low outside test mode, and scan_en = 0 deselects it in every register
+# scan_en = 0 deselects the scan data in every register, so the scan inputs start no
+# functional path and are set to a constant here
 set_case_analysis 0 [get_ports {scan_in[*]}]
 set_output_delay -clock clk_core 0.0 [get_ports {scan_out[*]}]
 # scan_out follows the last register of its chain and is read only while shifting
