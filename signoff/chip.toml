@@ -108,6 +108,11 @@ reason = "the scan chains are stitched after global placement, and scan_out is t
 name = ["scan_out*"]
 load_ff = 10000.0
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "sg13g2_dllrq_1 lockup latches, one where a chain passes between clock domains and one at each end of its pass through corr"
+
 # shift-mode budgets at the tester, against clk_core at its pin
 [[timing.port]]
 name = ["scan_en", "scan_in*", "rhcp_i*", "rhcp_q*", "lhcp_i*", "lhcp_q*", "host_rx_d*", "host_rx_frame"]
