@@ -179,6 +179,7 @@ module sched
     logic [3:0]               fresh_count [CHANNELS];
     logic [BLOCK_COUNT_W-1:0] start_block [CHANNELS];
     logic [7:0]               dump_stamp [CHANNELS];
+    logic [CHANNELS-1:0]      start_late;
     logic [CHANNELS-1:0]      start_match;
     logic [CHANNELS-1:0]      start_fire;
     logic [CHANNELS-1:0]      cancel;
@@ -270,10 +271,10 @@ module sched
     assign release_half = release_due && !frame_lost;
 
     // a slot read waits while the channel's loop update is in flight
-    assign slot_wait = frame_state == FRAME_SLOTS && seq_phase == 3'd0 && !slot_hold
-                       && pick(enable, seq_ch) && pick(loop_pending, seq_ch);
-    assign gnt_slot = frame_state == FRAME_SLOTS && seq_phase == 3'd0 && !slot_hold
-                      && pick(enable, seq_ch) && !pick(loop_pending, seq_ch);
+    assign slot_wait = frame_state == FRAME_SLOTS && seq_phase == 3'd0 && pick(enable, seq_ch)
+                       && pick(loop_pending, seq_ch);
+    assign gnt_slot = frame_state == FRAME_SLOTS && seq_phase == 3'd0 && pick(enable, seq_ch)
+                      && !pick(loop_pending, seq_ch);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -384,6 +385,7 @@ module sched
     logic            assign_check;
     logic            assign_done;
     logic            disable_all;
+    logic            bist_take;
     logic            gnt_host;
     logic            bist_finish;
 
@@ -408,7 +410,7 @@ module sched
     assign reject_issue = reject_needed && !reject_valid;
 
     // a report of the same kind still waiting holds the packet back, so no report is lost
-    assign report_stall = is_soft && cmd_payload[1:0] != 2'b00 && ingest_valid;
+    assign report_stall = is_soft && cmd_payload[0] && ingest_valid;
     assign simple_done = cmd_valid && !reject_needed && !is_assign && !report_stall;
     assign assign_check = cmd_valid && is_assign && !reject_needed && assign_state == ASSIGN_IDLE
                           && !pick(loop_pending, cmd_ch);
@@ -421,8 +423,8 @@ module sched
     assign status_req = simple_done && is_status;
     assign soft_reset_r = simple_done && is_soft && cmd_payload[0];
     assign soft_reset_l = simple_done && is_soft && cmd_payload[1];
-    assign disable_all = soft_reset_r || bist_finish;
-    assign chan_clear_all = disable_all;
+    assign disable_all = soft_reset_r || bist_take;
+    assign chan_clear_all = soft_reset_r || bist_finish;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -470,7 +472,7 @@ module sched
             end else if (reject_ready) begin
                 reject_valid <= 1'b0;
             end
-            if (simple_done && is_soft && cmd_payload[1:0] != 2'b00) begin
+            if (soft_reset_r) begin
                 ingest_valid <= 1'b1;
                 ingest_ports <= cmd_payload[1:0];
             end else if (ingest_ready) begin
@@ -489,7 +491,8 @@ module sched
         end
     end
 
-    // bist: slots stop at a frame boundary, the engines drain, then the controller runs
+    // BIST: at a frame boundary every channel is disabled, so slots stop and the engines drain, then the
+    // controller runs. The test engine's decisions are frozen meanwhile and cleared only afterwards.
     logic [4:0] pipe_timer;
     logic       write_back_pending;
     logic       drained;
@@ -497,6 +500,7 @@ module sched
     assign drained = pipe_timer == '0 && !write_back_pending && loop_idle && test_idle && loop_pending == '0;
     assign bist_busy = bist_state != BIST_IDLE;
     assign bist_start = bist_state == BIST_DRAIN && drained;
+    assign bist_take = bist_state == BIST_BOUNDARY && frame_state != FRAME_SLOTS;
     assign bist_finish = bist_state == BIST_RUN && bist_done;
     assign test_freeze = slot_hold;
 
@@ -518,7 +522,7 @@ module sched
                     end
                 end
                 BIST_BOUNDARY: begin
-                    if (frame_state != FRAME_SLOTS) begin
+                    if (bist_take) begin
                         bist_state <= BIST_DRAIN;
                         slot_hold <= 1'b1;
                     end
@@ -690,6 +694,12 @@ module sched
     assign assign_carr_phase = field(cmd_payload, 20, 4);
     assign assign_carr_rate = field(cmd_payload, 24, 4);
 
+    // A start block that the frames have already reached arms the channel for the next frame boundary
+    // instead of the block counter's next pass.
+    logic [BLOCK_COUNT_W-1:0] start_distance;
+
+    assign start_distance = assign_start - (frames_started ? block_count + BLOCK_COUNT_W'(1) : '0);
+
     assign assign_lower = {17'b0, 8'b0, assign_prn, assign_code_rate,
                            6'b0, assign_g2, assign_g1, assign_chip, assign_frac,
                            assign_carr_rate, assign_carr_phase};
@@ -740,7 +750,8 @@ module sched
     // channel lifecycle
     always_comb begin
         for (int c = 0; c < CHANNELS; c++) begin
-            start_match[c] = frame_state == FRAME_START && start_pending[c] && start_block[c] == block_count;
+            start_match[c] = start_pending[c] && ((frame_state == FRAME_START && start_block[c] == block_count)
+                                                 || (frame_state != FRAME_SLOTS && start_late[c]));
         end
     end
 
@@ -814,18 +825,20 @@ module sched
             for (int c = 0; c < CHANNELS; c++) begin
                 fresh_count[c] <= '0;
                 start_block[c] <= '0;
+                start_late[c] <= 1'b0;
                 dump_stamp[c] <= '0;
             end
         end else begin
             cycle_count <= cycle_count + 8'd1;
             for (int c = 0; c < CHANNELS; c++) begin
-                if (disable_all || arm[c]) begin
+                if (chan_clear_all || arm[c]) begin
                     fresh_count[c] <= '0;
                 end else if (dump_fire && stage3_ch == CH_W'(c) && fresh_count[c] != 4'd8) begin
                     fresh_count[c] <= fresh_count[c] + 4'd1;
                 end
                 if (arm[c]) begin
                     start_block[c] <= assign_start;
+                    start_late[c] <= start_distance[BLOCK_COUNT_W-1];
                 end
                 if (dump_fire && stage3_ch == CH_W'(c)) begin
                     dump_stamp[c] <= cycle_count;

@@ -585,7 +585,7 @@ module sched_tb;
             errors++;
         end
 
-        // bist while tracking, then every channel disabled; an assignment meanwhile is rejected
+        // bist while tracking: every channel disabled when it is taken, an assignment meanwhile rejected
         send(8'h06, '0);
         send(8'h01, assign_packet(2, 0, 0));
         if (rejects != 8'd2) begin
@@ -617,6 +617,14 @@ module sched_tb;
         if (chan_enable != '0 || !ingest_valid || ingest_ports != 2'b01) begin
             $display("FAIL rhcp reset: enables %h, ingest report %0d ports %0d", chan_enable, ingest_valid,
                      ingest_ports);
+            errors++;
+        end
+
+        // a start block already passed starts the channel at the next frame boundary
+        assign_channel(4, int'(block_count) - 5, 0);
+        repeat (2 * SLOT_CYCLES * CHANNELS) @(posedge clk);
+        if (!chan_enable[4]) begin
+            $display("FAIL channel with a past start block not enabled");
             errors++;
         end
 

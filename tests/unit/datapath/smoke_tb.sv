@@ -215,6 +215,7 @@ module smoke_tb;
         logic [7:0] none [];
         logic [7:0] one [];
         int start;
+        int dropped;
         one = new[1];
 
         #500;
@@ -258,12 +259,14 @@ module smoke_tb;
         pps = 1'b0;
         expect_report(8'h86, body);
 
-        // LHCP soft reset: an INGEST report, channels keep running
+        // LHCP soft reset: channels keep running, the zero-filled samples are counted
+        dropped = s.dropped;
         one[0] = 8'h02;
         send(8'h07, one, 1);
-        expect_report(8'h87, body);
-        if (body[1] != 8'h02) begin
-            fail("INGEST ports");
+        #2us;
+        status(s);
+        if (s.enables != 32'h0000_0204 || s.dropped <= dropped || !s.flags[5]) begin
+            fail("STATUS after LHCP reset");
         end
 
         // BIST while tracking: pass, bist_status high, every channel disabled
@@ -287,6 +290,18 @@ module smoke_tb;
         status(s);
         if (s.enables != 32'h0000_0200) begin
             fail("no channel after BIST");
+        end
+
+        // RHCP soft reset: every channel disabled and an INGEST report
+        one[0] = 8'h01;
+        send(8'h07, one, 1);
+        expect_report(8'h87, body);
+        if (body[1] != 8'h01) begin
+            fail("INGEST ports");
+        end
+        status(s);
+        if (s.enables != 0) begin
+            fail("channels left after RHCP reset");
         end
 
         if (errors == 0) begin
