@@ -164,7 +164,8 @@ package chip_model_pkg;
                 problems.push_back($sformatf("%s: receive errors, expected %0d", where, expected_receive_errors));
             if (result.rejects != (expected_rejects > 255 ? 255 : expected_rejects))
                 problems.push_back($sformatf("%s: rejects, expected %0d", where, expected_rejects));
-            if (result.bist_cycles != bist_cycles)
+            // the count of a run in progress is not fixed by the interface
+            if (!bist_running && result.bist_cycles != bist_cycles)
                 problems.push_back($sformatf("%s: BIST cycles, expected %0d", where, bist_cycles));
             if (result.loop_update_cycles > LOOP_UPDATE_LIMIT)
                 problems.push_back($sformatf("%s: loop update cycles above %0d", where, LOOP_UPDATE_LIMIT));

@@ -161,6 +161,22 @@ module dpsd_tb;
         send(packet);
     endtask
 
+    // releases rst_n like release_reset, with a packet whose first nibble is taken at the given
+    // edge after the release, which may come before the receive domain leaves reset
+    task automatic release_with_packet(realtime hold, bytes_t packet, int edge_number);
+        realtime at = u_samples.next_middle(hold);
+        realtime launch = host_edge_after(at) + 20.0 * (edge_number - 2);
+        fork
+            begin
+                #(launch - 5.0 - $realtime);
+                send(packet);
+            end
+        join_none
+        #(at - $realtime);
+        rst_n = 1'b1;
+        release_time = $realtime;
+    endtask
+
     // reports taken by a background process
 
     always begin
@@ -343,18 +359,18 @@ module dpsd_tb;
     // no decision can exist before the block of the first judgement is complete
     task automatic watch_first_decision(test_case item);
         int limit = (item.first_decision / BLOCK_SAMPLES + 1) * BLOCK_SAMPLES;
-        bit irq_allowed = 0;
         if (item.first_decision < 0) return;
+        u_reports.other_irq_report = 0;
         while (u_samples.index < limit && !u_samples.finished()) begin
             @(negedge host_tx_clk);
             if (!rst_n) continue;
-            irq_allowed = u_reports.log.irq_report_since(0.0, 0);
+            if (irq === 1'b1) repeat (4) @(negedge host_tx_clk);
             if (alarm !== 1'b0) begin
                 fail($sformatf("%s: alarm high at sample %0d, first decision at sample %0d",
                                item.name, u_samples.index, item.first_decision));
                 break;
             end
-            if (irq !== 1'b0 && !irq_allowed) begin
+            if (irq !== 1'b0 && !u_reports.other_irq_report) begin
                 fail($sformatf("%s: irq high at sample %0d, first decision at sample %0d",
                                item.name, u_samples.index, item.first_decision));
                 break;
@@ -704,8 +720,8 @@ module dpsd_tb;
         u_samples.low_time = 24.438;
 
         // a packet that starts while the receive domain is in reset is not taken
-        release_reset(0.0);
-        send_after_release(disable_packet(8), 1);
+        release_with_packet(50.0, disable_packet(8), 1);
+        #1000;
         expect_quiet(3000.0, "packet started in reset");
         chip.expected_receive_errors = -1;
         request_status(result, "power-up");
@@ -782,12 +798,13 @@ module dpsd_tb;
             request_status(result, {where, ", four blocks later"});
         end
 
-        // rst_n at the receive link's edges just after release
+        // packets that start while the receive domain is still in reset
         for (int edge_number = 1; edge_number <= 2; edge_number++) begin
             string where;
             where = $sformatf("STATUS_REQUEST at edge %0d after rst_n", edge_number);
-            pulse_reset(400.0);
-            send_after_release({PKT_STATUS_REQUEST}, edge_number);
+            assert_reset();
+            release_with_packet(400.0, {PKT_STATUS_REQUEST}, edge_number);
+            #1000;
             chip.status_due = 0;
             expect_quiet(3000.0, where);
             chip.expected_receive_errors = -1;
@@ -851,7 +868,7 @@ module dpsd_tb;
     endtask
 
     initial begin
-        rst_n = 1'b0;
+        rst_n = 1'b1;
         pps = 1'b0;
         spare_e = 1'b1;
         spare_n = 1'b0;
@@ -863,6 +880,10 @@ module dpsd_tb;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
         $display("test %s seed %0d clk_core %0.3f ns", test_name, seed, period_ns);
+
+        // rst_n falls once at the start, so that every register with an asynchronous reset
+        // sees its edge whatever its start value
+        #1;
 
         case (test_name)
             "workload": test_workload();

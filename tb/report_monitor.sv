@@ -20,10 +20,14 @@ module report_monitor
     // alarm pin changes not yet matched by an ALARM report
     bit alarm_changes[$];
     bit alarm_ever;
-    bit alarm_seen;
+    bit other_irq_report;
 
     // set by the testbench while a STATUS_REQUEST may clear irq
     realtime irq_clear_until;
+
+    // nothing is judged before the first release of rst_n
+    bit released;
+    always @(posedge rst_n) released = 1;
 
     initial verbose = $test$plusargs("verbose");
 
@@ -66,7 +70,7 @@ module report_monitor
     // rising edge, and the falling edge sees the nibble that the host takes at the next rising edge.
     always @(negedge host_tx_clk) begin
         cycle++;
-        if (rst_n === 1'b1) begin
+        if (rst_n === 1'b1 && released) begin
             if (^{host_tx_d, host_tx_frame, alarm, irq, bist_status} === 1'bx)
                 fail($sformatf("unknown output: host_tx_d %b host_tx_frame %b alarm %b irq %b bist_status %b",
                                host_tx_d, host_tx_frame, alarm, irq, bist_status));
@@ -81,11 +85,15 @@ module report_monitor
                 if (gap < 2) fail($sformatf("frame low for %0d cycles between reports", gap));
                 in_frame = 1;
                 frame_start = $realtime;
+                if (verbose) $display("%t report link: frame rises", $realtime);
                 frame_cycle = cycle;
                 nibbles.delete();
             end
             nibbles.push_back(host_tx_d);
-            if (nibbles.size() == 2 && raises_irq({nibbles[0], nibbles[1]})) irq_report_cycle = frame_cycle;
+            if (nibbles.size() == 2 && raises_irq({nibbles[0], nibbles[1]})) begin
+                irq_report_cycle = frame_cycle;
+                if ({nibbles[0], nibbles[1]} != REP_ALARM) other_irq_report = 1;
+            end
         end else begin
             if (in_frame) finish_report();
             in_frame = 0;
