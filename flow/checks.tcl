@@ -17,7 +17,7 @@ foreach line [split $messages \n] {
 # every endpoint is timed
 source $platform/setRC.tcl
 utl::redirectStringBegin
-check_setup -unconstrained_endpoints
+check_setup -verbose -unconstrained_endpoints
 set unconstrained [string trim [utl::redirectStringEnd]]
 if {$unconstrained ne ""} {
     lappend failures "timing: $unconstrained"

@@ -21,5 +21,8 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# supplies of the cells added since the grid: scan enable buffers, lockup latches, tie and repair cells
+global_connect
+
 write_db $results/6_place.odb
 write_def $results/place.def
