@@ -357,24 +357,48 @@ class Design:
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
+        self.pending = pending
         self.passed = 0
         self.failed = 0
+        self.opened = 0
+        self.passing = set()
 
     def check(self, name, problems, detail):
-        if problems:
+        key = f"floorplan/{name}"
+        if problems and key in self.pending:
+            self.opened += 1
+            print(f"OPEN {name}: {detail} ({self.pending.pop(key)})")
+        elif problems:
             self.failed += 1
             print(f"FAIL {name}: {detail}")
-            for problem in problems[:20]:
-                print(f"     {problem}")
-            if len(problems) > 20:
-                print(f"     and {len(problems) - 20} more")
         else:
             self.passed += 1
+            self.passing.add(name)
             print(f"PASS {name}: {detail}")
+        for problem in problems[:20]:
+            print(f"     {problem}")
+        if len(problems) > 20:
+            print(f"     and {len(problems) - 20} more")
 
     def skip(self, name, reason):
         print(f"SKIP {name}: {reason}")
+
+    def stale(self):
+        for key in sorted(set(self.pending) & {f"floorplan/{name}" for name in self.passing}):
+            self.failed += 1
+            print(f"FAIL {key}: the pending row lists a check that passes, so it must go")
+
+
+def read_pending(path):
+    rows = {}
+    if path and os.path.exists(path):
+        with open(path) as stream:
+            for line in stream:
+                words = line.split(None, 1)
+                if words and not words[0].startswith("#") and words[0].startswith("floorplan/"):
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def is_standard_cell(macro):
@@ -549,7 +573,7 @@ def check_corr_pins(report, corr):
             problems.append(f"pin {name} lies on the {side} edge, not the {edge}")
         if half is not None and (half == "west") != west:
             problems.append(f"pin {name} lies outside the {half} half")
-    report.check("corr pins", problems, f"{count} signal pins lie on their interface's edge, on Metal1 to Metal3")
+    report.check("corr-pins", problems, f"{count} signal pins lie on their interface's edge, on Metal1 to Metal3")
 
 
 def check_corr_layers(report, corr):
@@ -559,9 +583,9 @@ def check_corr_layers(report, corr):
         if high:
             problems.append(f"net {net} uses {' '.join(sorted(high))}")
     if not corr.wires:
-        report.skip("corr routing", "no signal is routed yet")
+        report.skip("corr-routing", "no signal is routed yet")
         return
-    report.check("corr routing", problems, "signal nets use Metal1 to Metal3")
+    report.check("corr-routing", problems, "signal nets use Metal1 to Metal3")
 
 PASS_THROUGH = [
     (re.compile(r"^sg13g2_(buf|dlygate)"), "A", ["X"]),
@@ -647,10 +671,10 @@ def check_scan(report, chip, corr):
         corr_chains = {index: flops for index, (flops, _) in corr_lengths.items()}
         lengths = chains(chip, corr_chains)
     except ValueError as error:
-        report.check("scan chains", [str(error)], "three chains from scan_in to scan_out")
+        report.check("scan-chains", [str(error)], "three chains from scan_in to scan_out")
         return
     if not any(flops for flops, _ in lengths.values()):
-        report.skip("scan chains", "the chains are not stitched yet")
+        report.skip("scan-chains", "the chains are not stitched yet")
         return
     problems = [f"chain {index} ends before scan_out[{index}] after {flops} registers"
                 for index, (flops, end) in lengths.items() if end is None]
@@ -658,7 +682,7 @@ def check_scan(report, chip, corr):
     spread = (max(counts) - min(counts)) / max(counts)
     if spread > CHAIN_SPREAD:
         problems.append(f"the longest chain is {100 * spread:.1f}% longer than the shortest")
-    report.check("scan chains", problems,
+    report.check("scan-chains", problems,
                  f"lengths {' '.join(str(c) for c in counts)} (corr {' '.join(str(c) for c in corr_chains.values())}), "
                  f"within {100 * CHAIN_SPREAD:.0f}%")
 
@@ -679,6 +703,8 @@ def main():
     parser.add_argument("--chip", help="DEF of the chip", default=None)
     parser.add_argument("--corr", help="DEF of the corr partition", default=None)
     parser.add_argument("--lef", action="append", help="LEF files, in place of the kit's")
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(__file__), "..", "signoff", "pending"),
+                        help="list of open items, whose floorplan/CHECK rows let those checks fail")
     arguments = parser.parse_args()
     if not arguments.chip and not arguments.corr:
         parser.error("name --chip, --corr or both")
@@ -687,7 +713,7 @@ def main():
             parser.error(f"{path} does not exist")
 
     macros, site_height = read_lef(arguments.lef or default_lefs())
-    report = Report()
+    report = Report(read_pending(arguments.pending))
     corr = Design(arguments.corr, macros, site_height) if arguments.corr else None
     if corr is not None and corr.die is not None:
         block = macros.setdefault(CORR_TOP, Macro(CORR_TOP))
@@ -707,9 +733,10 @@ def main():
         check_scan(report, chip, corr)
     else:
         report.skip("utilization", "needs the DEFs of both levels")
-        report.skip("scan chains", "needs the DEFs of both levels")
+        report.skip("scan-chains", "needs the DEFs of both levels")
 
-    print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
+    report.stale()
+    print(f"check_floorplan: {report.passed} passed, {report.failed} failed, {report.opened} open")
     return 1 if report.failed else 0
 
 

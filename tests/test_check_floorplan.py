@@ -9,9 +9,10 @@ CASES = ROOT / "tests" / "cases"
 SCRIPT = ROOT / "scripts" / "check_floorplan.py"
 
 
-def run(chip, corr):
+def run(chip, corr, pending="/dev/null"):
     result = subprocess.run(
-        [sys.executable, str(SCRIPT), "--chip", str(chip), "--corr", str(corr), "--lef", str(CASES / "cells.lef")],
+        [sys.executable, str(SCRIPT), "--chip", str(chip), "--corr", str(corr), "--lef", str(CASES / "cells.lef"),
+         "--pending", str(pending)],
         capture_output=True, text=True, check=False)
     return result.returncode, result.stdout
 
@@ -23,13 +24,13 @@ def failed_checks(output):
 def test_good_layout_passes():
     code, output = run(CASES / "floorplan_chip.def", CASES / "floorplan_corr.def")
     assert code == 0, output
-    assert "7 passed, 0 failed" in output
+    assert "7 passed, 0 failed, 0 open" in output
 
 
 def test_broken_layout_fails():
     code, output = run(CASES / "floorplan_chip_broken.def", CASES / "floorplan_corr_broken.def")
     assert code == 1, output
-    assert failed_checks(output) == {"corr pins", "corr routing", "keep-out", "pads", "macros", "scan chains"}
+    assert failed_checks(output) == {"corr-pins", "corr-routing", "keep-out", "pads", "macros", "scan-chains"}
     assert "u_core/stray_buf" in output
     assert "net VDD has Metal5 inside it" in output
     assert "west side runs pps rst_n clk_core" in output
@@ -88,4 +89,20 @@ def test_unstitched_chains_are_skipped(tmp_path):
     corr.write_text(corr_text)
     code, output = run(chip, corr)
     assert code == 0, output
-    assert "SKIP scan chains: the chains are not stitched yet" in output
+    assert "SKIP scan-chains: the chains are not stitched yet" in output
+
+
+def test_pending_row_opens_its_failure_and_must_go_once_it_passes(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("floorplan/pads          pad table still in review\n"
+                       "floorplan/macros        no longer failing\n")
+    chip = tmp_path / "chip.def"
+    chip.write_text(CHIP_FAULTS["output pad on the west side"][0]((CASES / "floorplan_chip.def").read_text()))
+    code, output = run(chip, CASES / "floorplan_corr.def", pending)
+    assert "OPEN pads:" in output and "(pad table still in review)" in output
+    assert "FAIL floorplan/macros: the pending row lists a check that passes" in output
+    assert code == 1
+    pending.write_text("floorplan/pads          pad table still in review\n")
+    code, output = run(chip, CASES / "floorplan_corr.def", pending)
+    assert code == 0, output
+    assert "6 passed, 0 failed, 1 open" in output
