@@ -1,6 +1,13 @@
 source [file dirname [info script]]/common.tcl
 
 load_stage 5_stitch
+set block [ord::get_db_block]
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
 
 # buffers at the ports of a block, and one tie cell for each tied pin
 if {$::env(PORT_BUFFERS)} {
@@ -10,6 +17,63 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# scan enable tree
+# The timing-driven placement buffers scan_en itself and takes out the buffers of any earlier tree.
+# Every net of the enable network that still drives more than eight pins, the kit's fanout limit,
+# gets a tree here, each buffer driving pins that lie together.
+proc split_by_location {iterms limit} {
+    set count [llength $iterms]
+    if {$count <= $limit} {
+        return [list $iterms]
+    }
+    set keyed [lmap iterm $iterms {concat [location [$iterm getInst]] [list $iterm]}]
+    set xs [lmap item $keyed {lindex $item 0}]
+    set ys [lmap item $keyed {lindex $item 1}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap item [lsort -real -index [expr {$span_x >= $span_y ? 0 : 1}] $keyed] {lindex $item 2}]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set cut [expr {round(double($count) * ($groups / 2) / $groups)}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+                   [split_by_location [lrange $sorted $cut end] $limit]]
+}
+proc loads_of {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+set enable_source [$block findBTerm $::env(SCAN_ENABLE)]
+if {$enable_source eq "NULL"} {
+    set enable_source [$block findITerm $::env(SCAN_ENABLE)]
+}
+set nets [list [$enable_source getNet]]
+set added 0
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set loads [loads_of $net]
+    while {[llength $loads] > 8} {
+        set inputs {}
+        foreach group [split_by_location $loads 8] {
+            set xs [lmap iterm $group {lindex [location [$iterm getInst]] 0}]
+            set ys [lmap iterm $group {lindex [location [$iterm getInst]] 1}]
+            set center [list [expr {[tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0}] \
+                             [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]]
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $group {sta::db_to_sta_pin $iterm}] \
+                            -location $center -buffer_name scan_enable_$added -net_name scan_enable_$added]
+            lappend inputs [[sta::sta_to_db_inst $buffer] findITerm A]
+            incr added
+        }
+        set loads $inputs
+    }
+    foreach iterm $loads {
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            lappend nets [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+}
+puts "scan enable tree: $added buffers added to the placer's"
 
 # Legalizing moves cells enough to undo part of the repair, so the paths are repaired on the legal
 # placement and legalized again.

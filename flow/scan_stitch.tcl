@@ -257,45 +257,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report
 
-# scan enable tree
-# Each buffer drives at most eight pins that lie together, the kit's fanout limit, level by level up to
-# the source. The constraints hold scan_en constant in functional mode, so repair does not buffer it.
-proc split_by_location {iterms limit} {
-    set count [llength $iterms]
-    if {$count <= $limit} {
-        return [list $iterms]
-    }
-    set keyed [lmap iterm $iterms {concat [location [$iterm getInst]] [list $iterm]}]
-    set xs [lmap item $keyed {lindex $item 0}]
-    set ys [lmap item $keyed {lindex $item 1}]
-    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lmap item [lsort -real -index [expr {$span_x >= $span_y ? 0 : 1}] $keyed] {lindex $item 2}]
-    set groups [expr {($count + $limit - 1) / $limit}]
-    set cut [expr {round(double($count) * ($groups / 2) / $groups)}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-                   [split_by_location [lrange $sorted $cut end] $limit]]
-}
-
-set enable_net [[scan_terminal $::env(SCAN_ENABLE)] getNet]
-set loads [lmap iterm [$enable_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set level 0
-while {[llength $loads] > 8} {
-    set inputs {}
-    set index 0
-    foreach group [split_by_location $loads 8] {
-        set xs [lmap iterm $group {lindex [location [$iterm getInst]] 0}]
-        set ys [lmap iterm $group {lindex [location [$iterm getInst]] 1}]
-        set center [list [expr {[tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0}] \
-                         [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]]
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap iterm $group {sta::db_to_sta_pin $iterm}] \
-                        -location $center -buffer_name scan_enable_${level}_$index -net_name scan_enable_${level}_$index]
-        lappend inputs [[sta::sta_to_db_inst $buffer] findITerm A]
-        incr index
-    }
-    puts "scan enable tree: level $level, $index buffers"
-    set loads $inputs
-    incr level
-}
-
 write_db $results/5_stitch.odb
