@@ -279,14 +279,16 @@ module dpsd_tb;
     task automatic request_status(output status result, input string context_text);
         report item;
         realtime sent;
+        int samples;
         send({PKT_STATUS_REQUEST});
         sent = u_host.last_end;
+        samples = samples_taken();
         wait_report(REP_STATUS, 5000.0, item, context_text);
         result = null;
         if (item == null) return;
         chip.status_due--;
         result = new(item);
-        chip.check_status(result, context_text, samples_taken(), alarm, bist_status, spare_e, spare_n);
+        chip.check_status(result, context_text, samples, alarm, bist_status, spare_e, spare_n);
         if (irq && !u_reports.log.irq_report_since(sent)) fail({context_text, ": irq still high after STATUS_REQUEST"});
     endtask
 
