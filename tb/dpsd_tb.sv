@@ -175,6 +175,7 @@ module dpsd_tb;
         #(at - $realtime);
         rst_n = 1'b1;
         release_time = $realtime;
+        if (u_host.verbose) $display("%t rst_n released", $realtime);
     endtask
 
     // reports taken by a background process
@@ -254,6 +255,7 @@ module dpsd_tb;
         #(at - $realtime);
         rst_n = 1'b1;
         release_time = $realtime;
+        if (u_host.verbose) $display("%t rst_n released", $realtime);
     endtask
 
     // rst_n low for exactly the given length, ending in the middle of a sample period
@@ -264,6 +266,7 @@ module dpsd_tb;
         #(length);
         rst_n = 1'b1;
         release_time = $realtime;
+        if (u_host.verbose) $display("%t rst_n released", $realtime);
     endtask
 
     task automatic power_up();
