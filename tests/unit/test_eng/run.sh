@@ -1,0 +1,10 @@
+#!/bin/bash
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=$root/build/unit_test_eng
+mkdir -p "$out"
+python3 "$here/gen_vectors.py" "$out/vectors.txt"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_test_eng \
+    -Mdir "$out/obj" "$root/rtl/dpsd_pkg.sv" "$root/rtl/test_eng.sv" "$here/tb_test_eng.sv" > "$out/build.log"
+cd "$out" && ./obj/Vtb_test_eng | tail -20
