@@ -98,7 +98,8 @@
   "model": "model/dpsd_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "dpsd_corr"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
