@@ -7,12 +7,12 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(RESULTS)/place.def
 
-# cells, macros and their straps, and the ring
+# macros and the density of the placed cells, without the supply grid
 set options {}
 foreach {control visible} {
-    Layers/* false Layers/Metal4 true Layers/Metal5 true Layers/TopMetal2 true
-    Instances/* true Misc/Instances/Names false Misc/Instances/Pins false
+    Layers/* false Layers/Metal4 true Nets/Power false Nets/Ground false
+    Instances/* true Misc/Instances/Names false Misc/Instances/Pins false {Heat Maps/Placement Density} true
 } {
     lappend options -display_option [list $control $visible]
 }
-save_image -width 600 {*}$options [file normalize $::env(IMAGE)]
+save_image -width 440 {*}$options [file normalize $::env(IMAGE)]

@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is a run of the flow that decided something, oldest first. Timing is
+at the slow corner (slow_1p08V_125C) with 5% on-chip variation and 0.21 ns of
+setup uncertainty, on placement with estimated wires and ideal clocks, scan
+flops and clock gates in. The memories are timed by the kit's Liberty, and the
+top times ``corr`` by the view written from its own placement. Hold, global
+route overflow and DRC are measured only once the flow builds the clock tree
+and routes, which it does not do yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - cells, without buffers
+     - cell area (um2)
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+   * - `corr_place_1 <corr_place_1.rst>`_
+     - corr
+     - placement
+     - 8,481, 7,306
+     - 137,259
+     - +0.483
+     - 0
+     - not run
+     - 0 (Metal2 and Metal3 only)
+     - not run
