@@ -348,7 +348,7 @@ module dpsd_tb;
 
     // a STATUS after each BIST and INGEST report shows every channel disabled
     task automatic status_after_disables(test_case item);
-        int seen = 0;
+        int seen = u_reports.log.count(REP_BIST) + u_reports.log.count(REP_INGEST);
         while (!u_samples.finished()) begin
             int count;
             status result;
@@ -435,7 +435,7 @@ module dpsd_tb;
             fail($sformatf("%s: ALARM reports %p, the CHANNEL reports give %p", name, chip.alarm_reports,
                            chip.decisions.alarm_changes));
         first_block = item.first_decision / BLOCK_SAMPLES;
-        report_item = u_reports.log.first(REP_CHANNEL);
+        report_item = u_reports.log.first(REP_CHANNEL, release_time);
         if (report_item != null && item.first_decision >= 0
             && (report_item.get(4, 3) < first_block || report_item.get(4, 3) > first_block + 2))
             fail($sformatf("%s: first CHANNEL report at block %0d, FIRST_DECISION gives block %0d",

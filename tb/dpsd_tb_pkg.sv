@@ -201,8 +201,8 @@ package dpsd_tb_pkg;
             return total;
         endfunction
 
-        function report first(byte unsigned kind);
-            foreach (items[i]) if (items[i].kind == kind) return items[i];
+        function report first(byte unsigned kind, realtime after);
+            foreach (items[i]) if (items[i].kind == kind && items[i].start > after) return items[i];
             return null;
         endfunction
 

@@ -39,7 +39,9 @@ run() {
     "$build/obj/Vdpsd_tb" $plusargs +period_ns=$period > "$log" 2>&1 || true
     end=$(date +%s.%N)
     local result=FAIL
-    if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+    # the simulator's own summary lines follow $finish
+    if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
+        && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
         result=PASS
     fi
     printf '%-70s %s %6.1f s\n' "$name" "$result" "$(echo "$end - $start" | bc)" > "$log.result"
