@@ -1,0 +1,642 @@
+module loop_eng
+    import dpsd_pkg::*;
+(
+    input  logic                clk,
+    input  logic                rst_n,
+    input  logic                dump_valid,
+    input  logic [CH_W-1:0]     dump_ch,
+    input  logic [119:0]        dump_r,
+    input  logic [39:0]         dump_l,
+    input  logic [CHANNELS-1:0] chan_enable,
+    output logic                st_req,
+    output logic                st_write,
+    output logic                st_upper,
+    output logic [CH_W-1:0]     st_ch,
+    output logic [191:0]        st_wdata,
+    output logic [191:0]        st_wmask,
+    input  logic                st_gnt,
+    input  logic [191:0]        st_rdata,
+    input  logic                st_rvalid,
+    output logic                done_valid,
+    output logic [CH_W-1:0]     done_ch,
+    output logic                done_judge,
+    output logic                idle
+);
+
+    localparam int QUEUE_DEPTH = 2;
+    localparam int JOB_STEPS = 11;
+    localparam int CODE_W = 34 + (CODE_KP > 0 ? CODE_KP : 0) + (CODE_KI > 0 ? CODE_KI : 0);
+    localparam int EX_W = 40 + (XPOL_K > 0 ? XPOL_K : 0);
+    localparam logic [191:0] LOWER_MASK = {35'b0, {29{1'b1}}, 64'b0, {32{1'b1}}, 32'b0};
+
+    // gain of 2^shift, a right shift when negative
+    function automatic logic signed [63:0] gain(input logic signed [63:0] value, input int shift);
+        if (shift >= 0) begin
+            return value <<< shift;
+        end
+        return value >>> (-shift);
+    endfunction
+
+    function automatic logic signed [15:0] round_prompt(input logic signed [19:0] sum);
+        logic signed [20:0] biased;
+        logic signed [16:0] shifted;
+        biased = 21'(sum) + 21'sd8;
+        shifted = 17'(biased >>> 4);
+        if (shifted > 17'sd32767) begin
+            return 16'sd32767;
+        end
+        if (shifted < -17'sd32767) begin
+            return -16'sd32767;
+        end
+        return 16'(shifted);
+    endfunction
+
+    function automatic logic signed [19:0] sat20(input logic signed [21:0] value);
+        if (value > 22'sd524287) begin
+            return 20'sd524287;
+        end
+        if (value < -22'sd524287) begin
+            return -20'sd524287;
+        end
+        return 20'(value);
+    endfunction
+
+    function automatic logic [19:0] magnitude(input logic signed [19:0] value);
+        return value[19] ? 20'(-value) : 20'(value);
+    endfunction
+
+    // round(127 cos(2 pi m / 16)), and the sine is the cosine four sectors back
+    function automatic logic signed [7:0] cosine(input logic [3:0] m);
+        case (m)
+            4'd0: return 8'sd127;
+            4'd1, 4'd15: return 8'sd117;
+            4'd2, 4'd14: return 8'sd90;
+            4'd3, 4'd13: return 8'sd49;
+            4'd4, 4'd12: return 8'sd0;
+            4'd5, 4'd11: return -8'sd49;
+            4'd6, 4'd10: return -8'sd90;
+            4'd7, 4'd9: return -8'sd117;
+            default: return -8'sd127;
+        endcase
+    endfunction
+
+    function automatic logic [3:0] noise_shift(input logic [7:0] count);
+        logic [8:0] next;
+        next = 9'(count) + 9'd1;
+        for (int bit_index = 8; bit_index >= 0; bit_index--) begin
+            if (next[bit_index]) begin
+                return 4'(bit_index);
+            end
+        end
+        return 4'd0;
+    endfunction
+
+    // dump fields
+    logic signed [19:0] early_i;
+    logic signed [19:0] early_q;
+    logic signed [19:0] prompt_i;
+    logic signed [19:0] prompt_q;
+    logic signed [19:0] late_i;
+    logic signed [19:0] late_q;
+    logic signed [19:0] lhcp_i;
+    logic signed [19:0] lhcp_q;
+    logic signed [20:0] carrier_arm;
+    logic signed [21:0] code_error;
+    logic signed [19:0] new_ec;
+    logic signed [19:0] new_ed;
+
+    assign early_i = dump_r[19:0];
+    assign early_q = dump_r[39:20];
+    assign prompt_i = dump_r[59:40];
+    assign prompt_q = dump_r[79:60];
+    assign late_i = dump_r[99:80];
+    assign late_q = dump_r[119:100];
+    assign lhcp_i = dump_l[19:0];
+    assign lhcp_q = dump_l[39:20];
+
+    assign carrier_arm = prompt_i[19] ? -21'(prompt_q) : 21'(prompt_q);
+    assign code_error = 22'(magnitude(early_i)) + 22'(magnitude(early_q)) - 22'(magnitude(late_i)) - 22'(magnitude(late_q));
+    assign new_ec = sat20(22'(carrier_arm));
+    assign new_ed = sat20(code_error);
+
+    // dump queue
+    logic [CH_W-1:0]    queue_ch [QUEUE_DEPTH];
+    logic signed [19:0] queue_ec [QUEUE_DEPTH];
+    logic signed [19:0] queue_ed [QUEUE_DEPTH];
+    logic signed [15:0] queue_ri [QUEUE_DEPTH];
+    logic signed [15:0] queue_rq [QUEUE_DEPTH];
+    logic signed [15:0] queue_li [QUEUE_DEPTH];
+    logic signed [15:0] queue_lq [QUEUE_DEPTH];
+    localparam int SLOT_W = $clog2(QUEUE_DEPTH);
+    localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
+    localparam logic [SLOT_W-1:0] LAST_SLOT = SLOT_W'(QUEUE_DEPTH - 1);
+
+    logic [SLOT_W-1:0]  write_slot;
+    logic [SLOT_W-1:0]  read_slot;
+    logic [SLOT_W-1:0]  reading_slot;
+    logic [SLOT_W-1:0]  head_slot;
+    logic [COUNT_W-1:0] queued;
+    logic [COUNT_W-1:0] unread;
+
+    // one bit per step of each job in flight
+    logic [JOB_STEPS-1:0] job;
+    logic                 job_start;
+    logic                 pop;
+
+    assign pop = job[4];
+
+    // upper word read, held until its job takes it at step 3
+    logic                     staged_full;
+    logic                     staged_reserved;
+    logic [31:0]              staged_carr;
+    logic signed [20:0]       staged_dc;
+    logic signed [CODE_W-1:0] staged_code;
+    logic signed [20:0]       staged_dd;
+    logic [15:0]              staged_phi;
+    logic [7:0]               staged_count;
+    logic [3:0]               staged_shift;
+    logic [31:0]              staged_nr;
+    logic [31:0]              staged_nl;
+
+    // A job starts seven cycles after the last at the earliest. Each multiplier and work register
+    // is used within seven steps of its job, so two jobs in flight never share one.
+    assign job_start = (staged_full || st_rvalid) && !(|job[5:0]);
+
+    // request selection
+    logic slot_free;
+    logic pick_lower;
+    logic pick_upper;
+    logic pick_read;
+    logic want_read;
+    logic drop_lower;
+    logic drop_upper;
+    logic upper_granted;
+    logic lower_granted;
+
+    // result words
+    logic                 result_full;
+    logic                 result_raised;
+    logic [CH_W-1:0]      result_ch;
+    logic [31:0]          result_carr;
+    logic [28:0]          result_code;
+    logic signed [19:0]   result_ec;
+    logic signed [19:0]   result_ed;
+    logic [15:0]          result_phi;
+    logic [7:0]           result_count;
+    logic [31:0]          result_nr;
+    logic [31:0]          result_nl;
+    logic                 lower_full;
+    logic                 lower_raised;
+    logic                 lower_live;
+    logic                 lower_enabled;
+    logic [CH_W-1:0]      lower_ch;
+    logic [31:0]          lower_carr;
+    logic [28:0]          lower_code;
+
+    assign slot_free = !st_req || st_gnt;
+    assign lower_enabled = lower_live && chan_enable[lower_ch];
+    assign drop_lower = lower_full && !lower_raised && !lower_enabled;
+    assign pick_lower = slot_free && !want_read && lower_full && !lower_raised && lower_enabled;
+    assign drop_upper = result_full && !result_raised && !lower_full && !chan_enable[result_ch];
+    // the next read may leave at step 0, because its data lands after step 3, the last use of the staged word
+    assign want_read = (unread != '0 || dump_valid) && (!staged_reserved || job[0]);
+    assign pick_upper = slot_free && !want_read && !pick_lower && result_full && !result_raised && !lower_full && chan_enable[result_ch];
+    assign pick_read = slot_free && want_read;
+    assign upper_granted = st_gnt && st_write && st_upper;
+    assign lower_granted = st_gnt && st_write && !st_upper;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            st_req <= 1'b0;
+            st_write <= 1'b0;
+            st_upper <= 1'b0;
+            st_ch <= '0;
+        end else if (slot_free) begin
+            st_req <= pick_lower || pick_upper || pick_read;
+            st_write <= pick_lower || pick_upper;
+            st_upper <= !pick_lower;
+            if (pick_lower) begin
+                st_ch <= lower_ch;
+            end else if (pick_upper) begin
+                st_ch <= result_ch;
+            end else if (unread == '0) begin
+                st_ch <= dump_ch;
+            end else begin
+                st_ch <= queue_ch[read_slot];
+            end
+        end
+    end
+
+    // the lower write takes only the two rate fields
+    always_comb begin
+        st_wdata = {result_nl, result_nr, result_count, result_phi, result_ed, result_ec, 3'b0, result_code, result_carr};
+        if (!st_upper) begin
+            st_wdata[63:32] = lower_carr;
+            st_wdata[156:128] = lower_code;
+        end
+    end
+
+    assign st_wmask = LOWER_MASK | {192{st_upper}};
+
+    // queue
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+                queue_ch[slot] <= '0;
+                queue_ec[slot] <= '0;
+                queue_ed[slot] <= '0;
+                queue_ri[slot] <= '0;
+                queue_rq[slot] <= '0;
+                queue_li[slot] <= '0;
+                queue_lq[slot] <= '0;
+            end
+        end else if (dump_valid) begin
+            queue_ch[write_slot] <= dump_ch;
+            queue_ec[write_slot] <= new_ec;
+            queue_ed[write_slot] <= new_ed;
+            queue_ri[write_slot] <= round_prompt(prompt_i);
+            queue_rq[write_slot] <= round_prompt(prompt_q);
+            queue_li[write_slot] <= round_prompt(lhcp_i);
+            queue_lq[write_slot] <= round_prompt(lhcp_q);
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_slot <= '0;
+            read_slot <= '0;
+            reading_slot <= '0;
+            head_slot <= '0;
+            queued <= '0;
+            unread <= '0;
+        end else begin
+            if (dump_valid) begin
+                write_slot <= write_slot == LAST_SLOT ? '0 : write_slot + 1'b1;
+            end
+            if (pick_read) begin
+                reading_slot <= read_slot;
+                read_slot <= read_slot == LAST_SLOT ? '0 : read_slot + 1'b1;
+            end
+            if (pop) begin
+                head_slot <= head_slot == LAST_SLOT ? '0 : head_slot + 1'b1;
+            end
+            queued <= queued + COUNT_W'(dump_valid) - COUNT_W'(pop);
+            unread <= unread + COUNT_W'(dump_valid) - COUNT_W'(pick_read);
+        end
+    end
+
+    // staged read data, with the rate sums begun
+    logic [31:0]        read_carr;
+    logic [28:0]        read_code;
+    logic signed [19:0] read_ec_prev;
+    logic signed [19:0] read_ed_prev;
+    logic signed [19:0] reading_ec;
+    logic signed [19:0] reading_ed;
+
+    logic unused_read_bits;
+
+    assign unused_read_bits = ^st_rdata[63:61];
+    assign read_carr = st_rdata[31:0];
+    assign read_code = st_rdata[60:32];
+    assign read_ec_prev = st_rdata[83:64];
+    assign read_ed_prev = st_rdata[103:84];
+    assign reading_ec = queue_ec[reading_slot];
+    assign reading_ed = queue_ed[reading_slot];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            staged_reserved <= 1'b0;
+            staged_full <= 1'b0;
+        end else begin
+            if (pick_read) begin
+                staged_reserved <= 1'b1;
+            end else if (job[0]) begin
+                staged_reserved <= 1'b0;
+            end
+            staged_full <= (staged_full || st_rvalid) && !job_start;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            staged_carr <= '0;
+            staged_dc <= '0;
+            staged_code <= '0;
+            staged_dd <= '0;
+            staged_phi <= '0;
+            staged_count <= '0;
+            staged_shift <= '0;
+            staged_nr <= '0;
+            staged_nl <= '0;
+        end else if (st_rvalid) begin
+            staged_carr <= read_carr + 32'(gain(64'(reading_ec), CARR_KI));
+            staged_dc <= 21'(reading_ec) - 21'(read_ec_prev);
+            staged_code <= CODE_W'(read_code) + CODE_W'(gain(64'(reading_ed), CODE_KI));
+            staged_dd <= 21'(reading_ed) - 21'(read_ed_prev);
+            staged_phi <= st_rdata[119:104];
+            staged_count <= &st_rdata[127:120] ? 8'd255 : st_rdata[127:120] + 8'd1;
+            staged_shift <= noise_shift(st_rdata[127:120]);
+            staged_nr <= st_rdata[159:128];
+            staged_nl <= st_rdata[191:160];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job <= '0;
+        end else begin
+            job <= {job[JOB_STEPS-2:0], job_start};
+        end
+    end
+
+    // job step 3: rates final, fields taken from the staged word and the queue head
+    logic [CH_W-1:0]          job_ch;
+    logic [31:0]              job_carr;
+    logic [28:0]              job_code;
+    logic signed [19:0]       job_ec;
+    logic signed [19:0]       job_ed;
+    logic [15:0]              job_phi;
+    logic [7:0]               job_count;
+    logic [3:0]               job_shift;
+    logic [31:0]              job_nr;
+    logic [31:0]              job_nl;
+    logic signed [CODE_W-1:0] code_sum;
+
+    assign code_sum = staged_code + CODE_W'(gain(64'(staged_dd), CODE_KP));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job_ch <= '0;
+            job_carr <= '0;
+            job_code <= '0;
+            job_ec <= '0;
+            job_ed <= '0;
+            job_phi <= '0;
+            job_count <= '0;
+            job_shift <= '0;
+            job_nr <= '0;
+            job_nl <= '0;
+        end else if (job[3]) begin
+            job_ch <= queue_ch[head_slot];
+            job_carr <= staged_carr + 32'(gain(64'(staged_dc), CARR_KP));
+            if (code_sum < 0) begin
+                job_code <= '0;
+            end else if (code_sum > CODE_W'(2 ** 28)) begin
+                job_code <= 29'(2 ** 28);
+            end else begin
+                job_code <= 29'(code_sum);
+            end
+            job_ec <= queue_ec[head_slot];
+            job_ed <= queue_ed[head_slot];
+            job_phi <= staged_phi;
+            job_count <= staged_count;
+            job_shift <= staged_shift;
+            job_nr <= staged_nr;
+            job_nl <= staged_nl;
+        end
+    end
+
+    // multipliers: prompt products, then the rotation by the cross-polar estimate
+    logic [3:0]         estimate_sector;
+    logic signed [7:0]  estimate_cos;
+    logic signed [7:0]  estimate_sin;
+    logic signed [15:0] ri;
+    logic signed [15:0] rq;
+    logic signed [15:0] li;
+    logic signed [15:0] lq;
+    logic signed [15:0] x_a;
+    logic signed [15:0] x_b;
+    logic signed [31:0] x_product;
+    logic signed [16:0] y_a;
+    logic signed [7:0]  y_b;
+    logic signed [24:0] y_product;
+    logic signed [31:0] cross_sum;
+    logic signed [31:0] cross_q;
+    logic signed [39:0] rotation;
+    logic signed [15:0] lhcp_arm;
+    logic signed [15:0] phi_step;
+    logic signed [33:0] nr_step;
+    logic signed [33:0] nl_step;
+
+    assign ri = queue_ri[head_slot];
+    assign rq = queue_rq[head_slot];
+    assign li = queue_li[head_slot];
+    assign lq = queue_lq[head_slot];
+    assign estimate_cos = cosine(estimate_sector);
+    assign estimate_sin = cosine(estimate_sector - 4'd4);
+
+    always_comb begin
+        x_a = lhcp_arm;
+        x_b = lhcp_arm;
+        if (job[0]) begin
+            x_a = lq;
+            x_b = ri;
+        end else if (job[1]) begin
+            x_a = li;
+            x_b = rq;
+        end else if (job[2]) begin
+            x_a = li;
+            x_b = ri;
+        end else if (job[3]) begin
+            x_a = lq;
+            x_b = rq;
+        end else if (job[4]) begin
+            x_a = rq;
+            x_b = rq;
+        end
+    end
+
+    // the 32-bit cross products enter in an unsigned low and a signed high half
+    always_comb begin
+        y_a = 17'($signed(cross_sum[31:16]));
+        y_b = estimate_sin;
+        if (job[2]) begin
+            y_a = 17'(lq);
+            y_b = estimate_cos;
+        end else if (job[3]) begin
+            y_a = 17'(li);
+        end else if (job[4]) begin
+            y_a = {1'b0, cross_q[15:0]};
+            y_b = estimate_cos;
+        end else if (job[5]) begin
+            y_a = 17'($signed(cross_q[31:16]));
+            y_b = estimate_cos;
+        end else if (job[6]) begin
+            y_a = {1'b0, cross_sum[15:0]};
+        end
+    end
+
+    mul_pipe #(
+        .A_W(16),
+        .B_W(16)
+    ) u_mul_prompt (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .a    (x_a),
+        .b    (x_b),
+        .p    (x_product)
+    );
+
+    mul_pipe #(
+        .A_W(17),
+        .B_W(8)
+    ) u_mul_rotate (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .a    (y_a),
+        .b    (y_b),
+        .p    (y_product)
+    );
+
+    // products land two steps after their operands
+    logic signed [24:0] arm_difference;
+    logic signed [17:0] arm_shifted;
+    logic signed [EX_W-1:0] error_scaled;
+    logic signed [39:0] rotation_error;
+
+    logic signed [33:0] noise_difference;
+
+    // the same subtraction serves NR at step 6 and NL at step 8
+    assign noise_difference = 34'(x_product) - $signed({2'b00, job[8] ? job_nl : job_nr});
+    assign arm_difference = 25'(rotation) - y_product;
+    assign arm_shifted = 18'(arm_difference >>> 7);
+    assign rotation_error = rotation - (40'(y_product) <<< 16);
+    assign error_scaled = EX_W'(gain(64'(rotation_error), XPOL_K));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            estimate_sector <= '0;
+            cross_sum <= '0;
+            cross_q <= '0;
+            rotation <= '0;
+            lhcp_arm <= '0;
+            phi_step <= '0;
+            nr_step <= '0;
+            nl_step <= '0;
+        end else begin
+            if (job[0]) begin
+                estimate_sector <= staged_phi[15:12];
+            end
+            if (job[2] || job[4]) begin
+                cross_sum <= x_product;
+            end else if (job[5]) begin
+                cross_sum <= cross_sum + x_product;
+            end
+            if (job[3]) begin
+                cross_q <= cross_sum - x_product;
+            end
+            if (job[4] || job[6]) begin
+                rotation <= 40'(y_product);
+            end else if (job[7]) begin
+                rotation <= rotation + (40'(y_product) <<< 16);
+            end else if (job[8]) begin
+                rotation <= rotation - 40'(y_product);
+            end
+            if (job[5]) begin
+                if (arm_shifted > 18'sd32767) begin
+                    lhcp_arm <= 16'sd32767;
+                end else if (arm_shifted < -18'sd32767) begin
+                    lhcp_arm <= -16'sd32767;
+                end else begin
+                    lhcp_arm <= 16'(arm_shifted);
+                end
+            end
+            if (job[6]) begin
+                nr_step <= noise_difference >>> job_shift;
+            end
+            if (job[8]) begin
+                nl_step <= noise_difference >>> job_shift;
+            end
+            if (job[9]) begin
+                if (error_scaled > EX_W'(32767)) begin
+                    phi_step <= 16'sd32767;
+                end else if (error_scaled < -EX_W'(32767)) begin
+                    phi_step <= -16'sd32767;
+                end else begin
+                    phi_step <= 16'(error_scaled);
+                end
+            end
+        end
+    end
+
+    // The upper write must be granted before the next job's step 10, at least seven cycles on. The
+    // slot read and the write-back take two cycles of every seven, which leaves the engine five.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_full <= 1'b0;
+            result_raised <= 1'b0;
+            result_ch <= '0;
+            result_carr <= '0;
+            result_code <= '0;
+            result_ec <= '0;
+            result_ed <= '0;
+            result_phi <= '0;
+            result_count <= '0;
+            result_nr <= '0;
+            result_nl <= '0;
+        end else begin
+            if (job[10]) begin
+                result_full <= 1'b1;
+                result_ch <= job_ch;
+                result_carr <= job_carr;
+                result_code <= job_code;
+                result_ec <= job_ec;
+                result_ed <= job_ed;
+                result_phi <= job_phi + phi_step;
+                result_count <= job_count;
+                result_nr <= 32'(34'(job_nr) + nr_step);
+                result_nl <= 32'(34'(job_nl) + nl_step);
+            end else if (upper_granted || drop_upper) begin
+                result_full <= 1'b0;
+            end
+            if (pick_upper) begin
+                result_raised <= 1'b1;
+            end else if (upper_granted) begin
+                result_raised <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lower_full <= 1'b0;
+            lower_raised <= 1'b0;
+            lower_live <= 1'b0;
+            lower_ch <= '0;
+            lower_carr <= '0;
+            lower_code <= '0;
+        end else begin
+            if (upper_granted || drop_upper) begin
+                lower_full <= 1'b1;
+                lower_ch <= result_ch;
+                lower_carr <= result_carr;
+                lower_code <= result_code;
+            end else if (lower_granted || drop_lower) begin
+                lower_full <= 1'b0;
+            end
+            if (upper_granted || drop_upper) begin
+                lower_live <= upper_granted;
+            end
+            if (pick_lower) begin
+                lower_raised <= 1'b1;
+            end else if (lower_granted) begin
+                lower_raised <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_valid <= 1'b0;
+            done_ch <= '0;
+            done_judge <= 1'b0;
+        end else begin
+            done_valid <= lower_granted || drop_lower;
+            done_ch <= lower_ch;
+            done_judge <= lower_granted;
+        end
+    end
+
+    assign idle = queued == '0 && !(|job) && !result_full && !lower_full && !st_req;
+
+endmodule

@@ -1,0 +1,44 @@
+#!/bin/bash
+# Builds and runs the loop and test engine unit tests in Verilator.
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit_engines}
+mkdir -p "$build"
+
+build_bench() {
+    local top=$1
+    shift
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+        --Mdir "$build/$top" -o "$top" "$root/rtl/dpsd_pkg.sv" "$@" > "$build/$top.build.log" 2>&1 \
+        || { cat "$build/$top.build.log"; exit 1; }
+}
+
+failed=0
+passed=0
+
+run_case() {
+    local name=$1
+    shift
+    if "$@" > "$build/$name.log" 2>&1 && grep -q "^PASS" "$build/$name.log"; then
+        passed=$((passed + 1))
+        echo "pass $name: $(grep -E '^(loop_eng|test_eng):' "$build/$name.log")"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name"
+        grep -m 10 -E "ERROR|Error|FAIL" "$build/$name.log" || tail -5 "$build/$name.log"
+    fi
+}
+
+build_bench tb_loop_eng "$root/rtl/mul_pipe.sv" "$root/rtl/loop_eng.sv" "$here/tb_loop_eng.sv"
+for seed in 1 2 3 4; do
+    python3 "$here/gen_loop.py" "$seed" 600 > "$build/loop_$seed.txt"
+done
+run_case loop_seed1 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_1.txt" +busy_first=1 +busy_second=2
+run_case loop_seed2 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_2.txt" +busy_first=0 +busy_second=4
+run_case loop_seed3 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_3.txt" +busy_first=5 +busy_second=6 +stress=4
+run_case loop_seed4 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_4.txt" +busy_first=3 +busy_second=3
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
