@@ -153,9 +153,10 @@ module dpsd_tb;
     endtask
 
     // Calls send so that the first nibble is taken at the given rising edge of host_rx_clk
-    // after rst_n rises. The receive domain leaves reset at the second edge.
+    // after rst_n rises. The receive domain leaves reset at the second edge. An edge within
+    // 5 ns of the release is not counted, because a synchronizer may miss it.
     task automatic send_after_release(bytes_t packet, int edge_number);
-        realtime launch = host_edge_after(release_time);
+        realtime launch = host_edge_after(release_time + 5.0);
         launch += 20.0 * (edge_number - 2);
         if (launch - 5.0 > $realtime) #(launch - 5.0 - $realtime);
         send(packet);
