@@ -91,7 +91,8 @@
       "+test=lhcp_reset",
       "+test=rhcp_reset",
       "+test=handover",
-      "+test=lost_satellite"
+      "+test=lost_satellite",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

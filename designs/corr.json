@@ -76,7 +76,8 @@
       "+test=lhcp_reset",
       "+test=rhcp_reset",
       "+test=handover",
-      "+test=lost_satellite"
+      "+test=lost_satellite",
+      "+test=resets +seed=2"
     ],
     "instance": "dut.u_core.u_corr"
   },
