@@ -103,15 +103,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and scan_out is tied low in the RTL"
 
-# scan outputs drive the same board load as the other outputs
-[[timing.port]]
-name = ["scan_out*"]
-load_ff = 10000.0
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "sg13g2_dllrq_1 lockup latches, one where a chain passes between clock domains and one at each end of its pass through corr"
+
+# scan outputs drive the same board load as the other outputs
+[[timing.port]]
+name = ["scan_out*"]
+load_ff = 10000.0
 
 # shift-mode budgets at the tester, against clk_core at its pin
 [[timing.port]]
