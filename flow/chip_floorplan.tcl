@@ -18,7 +18,6 @@ set target_utilization 0.53
 set hold_budget 21000.0
 set cell_area 0.0
 set macro_area 0.0
-set partition_cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isCore]} {
@@ -201,14 +200,18 @@ odb::dbBlockage_create $block $keep_x0 $keep_y0 $keep_x1 $keep_y1
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     odb::dbObstruction_create $block [$tech findLayer $layer] $keep_x0 $keep_y0 $keep_x1 $keep_y1
 }
+# Rows stop one site short of the keep-out and the row below it stops too, so that no cell touches its
+# edge.
+set row_stop [expr {$keep_x0 - [ord::microns_to_dbu $site_width]}]
+set row_top [expr {$keep_y0 - [ord::microns_to_dbu $row_height]}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $keep_y0 || [$box xMax] <= $keep_x0} {
+    if {[$box yMax] <= $row_top || [$box xMax] <= $row_stop} {
         continue
     }
     set site [$row getSite]
     set site_step [$site getWidth]
-    set sites [expr {($keep_x0 - [$box xMin]) / $site_step}]
+    set sites [expr {($row_stop - [$box xMin]) / $site_step}]
     set name [$row getName]
     set origin [$row getOrigin]
     set orientation [$row getOrient]

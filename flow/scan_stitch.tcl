@@ -77,9 +77,34 @@ proc serpentine {insts axis strip} {
     return $ordered
 }
 
-# A chain must not end on the first stage of a synchronizer, so such a flop moves back until another
-# flop closes the chain.
+# The first stage of a synchronizer feeds only its second stage: in a chain the second stage follows
+# it straight, and no segment of a chain ends on a first stage.
+proc pair_synchronizers {flops} {
+    set ordered {}
+    set placed {}
+    foreach flop $flops {
+        if {[dict exists $placed $flop]} {
+            continue
+        }
+        lappend ordered $flop
+        dict set placed $flop 1
+        if {![string match */stage1* [$flop getName]]} {
+            continue
+        }
+        set link [[$flop findITerm Q] getNet]
+        foreach next $flops {
+            if {![dict exists $placed $next] && [string match */stage2* [$next getName]]
+                    && [[$next findITerm D] getNet] eq $link} {
+                lappend ordered $next
+                dict set placed $next 1
+                break
+            }
+        }
+    }
+    return $ordered
+}
 proc close_chain {flops} {
+    set flops [pair_synchronizers $flops]
     set last [expr {[llength $flops] - 1}]
     set index $last
     while {$index > 0 && [string match */stage1* [[lindex $flops $index] getName]]} {
@@ -170,7 +195,7 @@ proc clock_net {flop} {
     return [[$flop findITerm CLK] getNet]
 }
 proc link_segments {chain tail segments} {
-    global lockups last_flop
+    global lockups last_flop chain_order
     set previous ""
     foreach segment $segments {
         lassign $segment domain flops
@@ -181,7 +206,9 @@ proc link_segments {chain tail segments} {
             set tail [lockup_latch scan_lockup_${chain}_$lockups $tail [clock_net $last_flop] [location $last_flop]]
             incr lockups
         }
+        set flops [close_chain $flops]
         set tail [link_flops $tail $flops]
+        lappend chain_order {*}$flops
         set last_flop [lindex $flops end]
         set previous $domain
     }
@@ -202,6 +229,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_out [scan_terminal [format $::env(SCAN_OUT) $chain]]
     set tail [expr {[$scan_in getObjectType] eq "dbBTerm" ? [$scan_in getNet] : [net_of_output $scan_in]}]
     set lockups 0
+    set chain_order {}
 
     set domains {}
     foreach flop [lindex $columns $chain] {
@@ -225,11 +253,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set leading [lreverse [serpentine $upper y 40.0]]
         set following [lreverse [serpentine $lower y 40.0]]
     }
-    if {[llength $following] > 0} {
-        set following [close_chain $following]
-    } else {
-        set leading [close_chain $leading]
-    }
+    set following [close_chain $following]
 
     set segments {}
     foreach piece [slices $leading [expr {[llength $others] + 1}]] domain [concat $others [list {}]] {
@@ -251,7 +275,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     rewire_sink $scan_out $tail
 
-    set ordered [concat {*}[lmap segment $segments {lindex $segment 1}] $following]
+    set ordered [concat $chain_order $following]
     set length [expr {[llength $ordered] + [lindex $partition_lengths $chain]}]
     puts $report "$chain $length [llength $ordered] $lockups [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
 }
