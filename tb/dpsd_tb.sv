@@ -86,14 +86,14 @@ module dpsd_tb;
     );
 
     string test_name;
-    int seed;
+    int seed = 0;
     real period_ns = 6.982;
     real watchdog_us = 20000.0;
-    int errors;
+    int errors = 0;
 
     // clocks
 
-    bit clocks_started;
+    bit clocks_started = 0;
     realtime host_phase;
 
     initial begin
@@ -132,7 +132,7 @@ module dpsd_tb;
 
     chip_model chip = new();
     test_case active;
-    realtime release_time;
+    realtime release_time = 0;
 
     function automatic void report_problems();
         foreach (chip.problems[i]) fail(chip.problems[i]);
@@ -337,7 +337,7 @@ module dpsd_tb;
 
     // case runs
 
-    bit packets_done;
+    bit packets_done = 0;
 
     task automatic send_case_packets(test_case item);
         foreach (item.packets[i]) begin

@@ -12,13 +12,13 @@ module host_sender
     realtime launch_delay = 2.0;
 
     logic [3:0] waiting[$];
-    int requested;
-    int completed;
-    bit abort;
-    bit aborted;
-    int nibbles_sent;
-    realtime last_end;
-    bit verbose;
+    int requested = 0;
+    int completed = 0;
+    bit abort = 0;
+    bit aborted = 0;
+    int nibbles_sent = 0;
+    realtime last_end = 0;
+    bit verbose = 0;
 
     initial begin
         host_rx_d = 4'h0;

@@ -13,20 +13,20 @@ module report_monitor
 );
 
     report_log log = new();
-    int errors;
-    bit verbose;
-    longint cycle;
+    int errors = 0;
+    bit verbose = 0;
+    longint cycle = 0;
 
     // alarm pin changes not yet matched by an ALARM report
     bit alarm_changes[$];
-    bit alarm_ever;
-    bit other_irq_report;
+    bit alarm_ever = 0;
+    bit other_irq_report = 0;
 
     // set by the testbench while a STATUS_REQUEST may clear irq
-    realtime irq_clear_until;
+    realtime irq_clear_until = 0;
 
     // nothing is judged before the first release of rst_n
-    bit released;
+    bit released = 0;
     always @(posedge rst_n) released = 1;
 
     initial verbose = $test$plusargs("verbose");
@@ -39,20 +39,15 @@ module report_monitor
     // decoder
 
     logic [3:0] nibbles[$];
-    bit in_frame;
-    int gap;
-    realtime frame_start;
-    longint frame_cycle;
-    bit previous_alarm;
-    bit previous_irq;
-    longint irq_rise_cycle;
-    bit irq_rise_open;
-    longint irq_report_cycle;
-
-    initial begin
-        gap = 2;
-        irq_report_cycle = -100;
-    end
+    bit in_frame = 0;
+    int gap = 2;
+    realtime frame_start = 0;
+    longint frame_cycle = 0;
+    bit previous_alarm = 0;
+    bit previous_irq = 0;
+    longint irq_rise_cycle = 0;
+    bit irq_rise_open = 0;
+    longint irq_report_cycle = -100;
 
     always @(negedge rst_n) begin
         if (in_frame && verbose)

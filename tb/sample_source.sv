@@ -20,12 +20,12 @@ module sample_source (
 
     // line k of the case is presented for the third rising edge after rst_n rises, plus k
     logic [15:0] lines[$];
-    bit from_lines;
-    bit running;
-    bit stop_after_lines;
-    int index;
-    int edges;
-    realtime last_rise;
+    bit from_lines = 0;
+    bit running = 0;
+    bit stop_after_lines = 0;
+    int index = -1;
+    int edges = 0;
+    realtime last_rise = 0;
     logic clock;
     logic [15:0] word;
 
@@ -36,7 +36,6 @@ module sample_source (
     initial begin
         clock = 1'b0;
         word = FILLER;
-        index = -1;
     end
 
     always begin
