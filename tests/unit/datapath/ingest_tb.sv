@@ -2,6 +2,7 @@ module ingest_tb;
     import dpsd_pkg::*;
 
     localparam int INDEX_W = $clog2(BLOCK_SAMPLES);
+    localparam int LONG_RUN = 1680 / BLOCK_SAMPLES;
 
     logic clk = 1'b0;
     logic clk_r = 1'b0;
@@ -207,12 +208,12 @@ module ingest_tb;
         restart(48.875);
         @(posedge block_done);
         check_block(1'b0, 1'b1);
-        if (sample_r[7:0] != 8'd3 + 8'd24) begin
+        if (sample_r[7:0] != 8'(3 + LANES * (SLOT_CYCLES - 1))) begin
             $display("FAIL block 0 ends with rhcp value %0d", sample_r[7:0]);
             errors++;
         end
         run_blocks(20, 1'b1);
-        if (slips != 1 || zeros != 4) begin
+        if (slips != 1 || zeros != LANES) begin
             $display("FAIL in phase: %0d slips, %0d zero lanes", slips, zeros);
             errors++;
         end
@@ -220,7 +221,7 @@ module ingest_tb;
 
         // lhcp 0.4% fast: one sample dropped about every 250, besides the zero fill at the start
         restart(48.68);
-        run_blocks(60, 1'b0);
+        run_blocks(LONG_RUN, 1'b0);
         if (drops < 4 || repeats != 0 || slips < drops + 1 || slips > drops + 3) begin
             $display("FAIL fast lhcp: %0d drops, %0d repeats, %0d slips", drops, repeats, slips);
             errors++;
@@ -229,7 +230,7 @@ module ingest_tb;
 
         // lhcp 0.4% slow: samples repeated
         restart(49.07);
-        run_blocks(60, 1'b0);
+        run_blocks(LONG_RUN, 1'b0);
         if (repeats < 4 || drops != 0 || slips < repeats + 1 || slips > repeats + 3) begin
             $display("FAIL slow lhcp: %0d repeats, %0d drops, %0d slips", repeats, drops, slips);
             errors++;

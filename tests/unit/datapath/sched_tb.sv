@@ -2,6 +2,7 @@ module sched_tb;
     import dpsd_pkg::*;
 
     localparam int INDEX_W = $clog2(BLOCK_SAMPLES);
+    localparam int BLOCK_PERIOD = SLOT_CYCLES * BLOCK_SAMPLES;
 
     logic clk = 1'b0;
     logic clk_sample = 1'b0;
@@ -545,7 +546,7 @@ module sched_tb;
         $display("sweep %0d cycles, loop update %0d cycles", sweep_cycles, loop_update_cycles);
 
         // a slow loop update makes the slot read of its channel wait, within the block period
-        loop_delay[1] = 190;
+        loop_delay[1] = BLOCK_PERIOD - 6;
         wait (block_count == start + 40);
         if (loop_wait_cycles == 0 || lost_blocks != 0) begin
             $display("FAIL slow loop: wait %0d, lost %0d", loop_wait_cycles, lost_blocks);
@@ -554,7 +555,7 @@ module sched_tb;
         $display("slow loop: worst wait %0d cycles, sweep %0d", loop_wait_cycles, sweep_cycles);
 
         // slower still: frames overrun, blocks are lost and still run as frames, in step with the samples
-        loop_delay[1] = 260;
+        loop_delay[1] = BLOCK_PERIOD + 64;
         wait (block_count == start + 46);
         loop_delay[1] = 30;
         if (lost_blocks == 0 || dropped_samples != 16'd1 + 16'(BLOCK_SAMPLES) * lost_blocks) begin
