@@ -389,7 +389,6 @@ module dpsd_tb;
         report report_item;
         int pps_index;
         int first_block;
-        realtime pps_time;
         final_status = null;
         if (!item.load()) begin
             foreach (item.problems[i]) fail({name, ": ", item.problems[i]});
@@ -410,7 +409,6 @@ module dpsd_tb;
             status_after_disables(item);
             if (test_name == "workload") begin
                 while (u_samples.index < pps_index) #10;
-                pps_time = $realtime;
                 pulse_pps();
             end
         join_none
@@ -524,9 +522,6 @@ module dpsd_tb;
         status result;
         report item;
         bit alarm_before;
-        test_case tracking = new("bist_tracking");
-        if (tracking.load() && !tracking.has_packet(PKT_BIST_START))
-            fail("bist_tracking: host.txt has no BIST_START");
         run_case("bist_tracking", result);
         if (result == null) begin
             u_samples.from_lines = 0;

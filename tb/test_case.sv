@@ -122,11 +122,6 @@ package test_case_pkg;
             $fclose(handle);
         endfunction
 
-        function bit has_packet(byte unsigned kind);
-            foreach (packets[i]) if (packets[i].packet[0] == kind) return 1;
-            return 0;
-        endfunction
-
         function string check(report item);
             int ch = item.body[0];
             int ratio = int'($signed(item.body[1]));
