@@ -32,3 +32,23 @@ and routes, which it does not do yet.
      - not run
      - 0 (Metal2 and Metal3 only)
      - not run
+   * - `chip_scan_1 <chip_scan_1.rst>`_
+     - chip
+     - placement
+     - (test engine not yet in)
+     -
+     - +0.211
+     - 0
+     - not run
+     - not run
+     - not run
+   * - `chip_place_1 <chip_place_1.rst>`_
+     - chip
+     - placement
+     - 52,315, 46,070
+     - 885,073
+     - +0.310
+     - 0
+     - not run
+     - not run
+     - not run
