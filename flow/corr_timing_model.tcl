@@ -4,7 +4,6 @@ read_db $results/6_place.odb
 
 # The view is made without the driving cells of the constraints, which would be counted into every arc,
 # and without derates, which the top applies to the block as to any cell.
-rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
 read_sdc $::env(SDC_FILE)
 set_timing_derate -early 1.0
