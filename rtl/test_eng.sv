@@ -44,87 +44,65 @@ module test_eng
     input  logic                alarm_report_ready
 );
 
-    localparam int POWER_W = 36;
+    localparam int LEAD = HIST_READ_LATENCY + 1;
+    localparam int TICK_W = 7;
+    localparam int SUM_END = LEAD + 65;
+    localparam int POWER_W = 42;
     localparam int SIGNAL_W = 38;
-    localparam int CORDIC_W = 18;
-    localparam int CORDIC_STEPS = 12;
+    localparam int CROSS_W = 36;
+    localparam logic [CH_W-1:0] LAST_CH = CH_W'(CHANNELS - 1);
 
-    localparam logic [3:0] FLAG_JUDGED = 4'b0001;
-    localparam logic [3:0] FLAG_SPOOFED = 4'b0010;
-    localparam logic [3:0] FLAG_COMMON = 4'b0100;
-    localparam logic [3:0] FLAG_NOT_TRACKING = 4'b1000;
+    typedef enum logic [3:0] {
+        IDLE,
+        READ,
+        SUM,
+        TRACK,
+        ABS_I,
+        ABS_Q,
+        NORM,
+        SCALE,
+        ROTATE,
+        COMMON,
+        COMMIT
+    } state_t;
 
-    function automatic logic [15:0] cordic_angle(input int step);
-        case (step)
-            0: return 16'd8192;
-            1: return 16'd4836;
-            2: return 16'd2555;
-            3: return 16'd1297;
-            4: return 16'd651;
-            5: return 16'd326;
-            6: return 16'd163;
-            7: return 16'd81;
-            8: return 16'd41;
-            9: return 16'd20;
-            10: return 16'd10;
-            default: return 16'd5;
-        endcase
-    endfunction
+    state_t state;
 
-    // leading one and the four bits below it, in 1/16 octave
-    function automatic logic [9:0] log2_code(input logic [SIGNAL_W-1:0] value);
-        logic [5:0] lead;
-        logic [SIGNAL_W+3:0] widened;
-        logic [3:0] fraction;
-        lead = '0;
-        for (int bit_index = 0; bit_index < SIGNAL_W; bit_index++) begin
-            if (value[bit_index]) begin
-                lead = 6'(bit_index);
+    // configuration, with the reset values of the COMMON and THRESHOLD packets
+    logic [2:0]        elevation_bin [CHANNELS];
+    logic signed [7:0] threshold [8];
+    logic [7:0]        ratio_window;
+    logic [7:0]        phase_window;
+    logic [7:0]        minimum_count;
+    logic [3:0]        snr_multiple;
+
+    // Each elevation is kept as its bin, because nothing else reads it. Bin 7 takes 84 degrees and above.
+    function automatic logic [2:0] bin_of(input logic [6:0] degrees);
+        logic [2:0] bin;
+        bin = 3'd0;
+        for (int index = 1; index < 8; index++) begin
+            if (degrees >= 7'(12 * index)) begin
+                bin = 3'(index);
             end
         end
-        widened = {value, 4'b0} >> lead;
-        fraction = widened[3:0];
-        return {lead, fraction};
+        return bin;
     endfunction
-
-    function automatic logic [5:0] bit_length(input logic [POWER_W-1:0] value);
-        logic [5:0] length;
-        length = '0;
-        for (int bit_index = 0; bit_index < POWER_W; bit_index++) begin
-            if (value[bit_index]) begin
-                length = 6'(bit_index + 1);
-            end
-        end
-        return length;
-    endfunction
-
-    function automatic logic [POWER_W-1:0] magnitude(input logic signed [POWER_W-1:0] value);
-        return value[POWER_W-1] ? POWER_W'(-value) : POWER_W'(value);
-    endfunction
-
-    // configuration
-    logic [6:0] elevation [CHANNELS];
-    logic [7:0] threshold [8];
-    logic [7:0] ratio_window;
-    logic [7:0] phase_window;
-    logic [7:0] minimum_channels;
-    logic [3:0] snr_multiple;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int ch = 0; ch < CHANNELS; ch++) begin
-                elevation[ch] <= '0;
+                elevation_bin[ch] <= '0;
             end
             for (int bin = 0; bin < 8; bin++) begin
                 threshold[bin] <= '0;
             end
             ratio_window <= 8'd8;
             phase_window <= 8'd8;
-            minimum_channels <= 8'd4;
+            minimum_count <= 8'd4;
             snr_multiple <= 4'd2;
         end else begin
             if (cfg_elev_we) begin
-                elevation[cfg_elev_ch] <= cfg_elev;
+                elevation_bin[cfg_elev_ch] <= bin_of(cfg_elev);
             end
             if (cfg_thr_we) begin
                 threshold[cfg_thr_bin] <= cfg_thr;
@@ -132,526 +110,603 @@ module test_eng
             if (cfg_common_we) begin
                 ratio_window <= cfg_wr;
                 phase_window <= cfg_wp;
-                minimum_channels <= cfg_mc;
+                minimum_count <= cfg_mc;
                 snr_multiple <= cfg_m;
             end
         end
     end
 
-    // judgement sequence
-    typedef enum logic [3:0] {
-        IDLE,
-        STATE_REQUEST,
-        STATE_WAIT,
-        HISTORY,
-        SIGNAL,
-        TRACKING,
-        RATIO,
-        CORDIC,
-        DECIDE,
-        COMMON_SCAN,
-        REPORT
-    } phase_t;
-
-    phase_t state;
-    logic [CH_W-1:0] channel;
-    logic cancelled;
+    // requests and decisions
     logic [CHANNELS-1:0] pending;
+    logic [CHANNELS-1:0] judged;
+    logic [CHANNELS-1:0] spoofed;
+    logic [CHANNELS-1:0] common;
+    logic [CH_W-1:0]     next_ch;
+    logic [CH_W-1:0]     ch;
+    logic                take;
+    logic                start;
+    logic                aborted;
+    logic                clear_hit;
+    logic                commit;
+    logic                tracking;
+    logic                spoof_flag;
+    logic [4:0]          match_count;
+    logic signed [7:0]   ratio;
+    logic [7:0]          phase;
 
-    // lowest pending channel
-    logic pick_valid;
-    logic [CH_W-1:0] pick_ch;
-
+    // lowest pending channel first
     always_comb begin
-        pick_valid = 1'b0;
-        pick_ch = '0;
-        for (int ch = CHANNELS - 1; ch >= 0; ch--) begin
-            if (pending[ch]) begin
-                pick_valid = 1'b1;
-                pick_ch = CH_W'(ch);
+        next_ch = '0;
+        for (int index = CHANNELS - 1; index >= 0; index--) begin
+            if (pending[index]) begin
+                next_ch = CH_W'(index);
             end
         end
     end
 
-    logic start;
-    assign start = (state == IDLE) && pick_valid && !freeze;
-
-    logic clear_this;
-    assign clear_this = chan_clear_all || (chan_clear_valid && chan_clear_ch == channel);
+    assign take = state == IDLE && !freeze && |pending;
+    assign start = take && chan_enable[next_ch] && chan_fresh8[next_ch] && !chan_clear_all
+                   && !(chan_clear_valid && chan_clear_ch == next_ch);
+    assign clear_hit = chan_clear_all || (chan_clear_valid && chan_clear_ch == ch);
+    assign commit = state == COMMIT && !aborted && !clear_hit && !freeze && !rep_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= '0;
         end else begin
-            for (int ch = 0; ch < CHANNELS; ch++) begin
-                if (chan_clear_all || (chan_clear_valid && chan_clear_ch == CH_W'(ch))) begin
-                    pending[ch] <= 1'b0;
-                end else if (judge_valid && judge_ch == CH_W'(ch)) begin
-                    pending[ch] <= 1'b1;
-                end else if (start && pick_ch == CH_W'(ch)) begin
-                    pending[ch] <= 1'b0;
-                end
+            if (judge_valid) begin
+                pending[judge_ch] <= 1'b1;
+            end
+            if (take) begin
+                pending[next_ch] <= 1'b0;
+            end
+            if (chan_clear_valid) begin
+                pending[chan_clear_ch] <= 1'b0;
+            end
+            if (chan_clear_all) begin
+                pending <= '0;
             end
         end
     end
 
-    // noise powers of the channel
-    logic [31:0] noise_r;
-    logic [31:0] noise_l;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            judged <= '0;
+            spoofed <= '0;
+            common <= '0;
+        end else begin
+            if (commit) begin
+                judged[ch] <= tracking;
+                spoofed[ch] <= tracking && spoof_flag;
+                common[ch] <= tracking && 8'(match_count) >= minimum_count;
+            end
+            if (chan_clear_valid) begin
+                judged[chan_clear_ch] <= 1'b0;
+                spoofed[chan_clear_ch] <= 1'b0;
+                common[chan_clear_ch] <= 1'b0;
+            end
+            if (chan_clear_all) begin
+                judged <= '0;
+                spoofed <= '0;
+                common <= '0;
+            end
+        end
+    end
 
-    // history reads, one entry every four cycles
-    logic [3:0] read_count;
-    logic [1:0] read_spacing;
+    // noise count and noise powers of the upper word
+    logic [7:0]  read_count;
+    logic [31:0] read_nr;
+    logic [31:0] read_nl;
+    logic        unused_read_bits;
 
-    assign hist_ren = (state == HISTORY) && (read_count < 4'd8) && (read_spacing == 2'd0);
-    assign hist_addr = {channel, read_count[2:0]};
-
-    logic signed [15:0] entry_ri;
-    logic signed [15:0] entry_rq;
-    logic signed [15:0] entry_li;
-    logic signed [15:0] entry_lq;
-    logic [2:0] sequence_step;
-
-    // operands of the two multipliers: step 0 ri*ri, li*ri; 1 rq*rq, lq*rq; 2 li*li, lq*ri; 3 lq*lq, li*rq
-    logic signed [15:0] power_a;
-    logic signed [15:0] power_b;
-    logic signed [15:0] cross_a;
-    logic signed [15:0] cross_b;
-    logic [1:0] operand_kind;
-    logic operand_valid;
+    assign read_count = st_rdata[127:120];
+    assign read_nr = st_rdata[159:128];
+    assign read_nl = st_rdata[191:160];
+    assign unused_read_bits = ^st_rdata[119:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry_ri <= '0;
-            entry_rq <= '0;
-            entry_li <= '0;
-            entry_lq <= '0;
-            sequence_step <= 3'd4;
-            power_a <= '0;
-            power_b <= '0;
-            cross_a <= '0;
-            cross_b <= '0;
-            operand_kind <= '0;
-            operand_valid <= 1'b0;
+            st_req <= 1'b0;
+            st_ch <= '0;
+        end else if (start) begin
+            st_req <= 1'b1;
+            st_ch <= next_ch;
+        end else if (st_gnt) begin
+            st_req <= 1'b0;
+        end
+    end
+
+    // sums over the eight history words, one product a cycle
+    logic [TICK_W-1:0]      tick;
+    logic [5:0]             product_tick;
+    logic [2:0]             product_index;
+    logic                   product_live;
+    logic [2:0]             sum_index [2];
+    logic                   sum_live [2];
+    logic                   sum_first [2];
+    logic signed [15:0]     word_ri;
+    logic signed [15:0]     word_rq;
+    logic signed [15:0]     word_li;
+    logic signed [15:0]     word_lq;
+    logic signed [15:0]     mul_a;
+    logic signed [15:0]     mul_b;
+    logic signed [31:0]     product;
+    logic signed [POWER_W-1:0] power_r;
+    logic signed [SIGNAL_W-1:0] power_l;
+    logic signed [CROSS_W-1:0] cross_i;
+    logic signed [CROSS_W-1:0] cross_q;
+    logic [31:0]            noise_r;
+
+    assign product_tick = 6'(tick - TICK_W'(LEAD));
+    assign product_index = product_tick[2:0];
+    assign product_live = state == SUM && tick >= TICK_W'(LEAD) && tick < TICK_W'(LEAD + 64);
+
+    always_comb begin
+        case (product_index)
+            3'd0: begin
+                mul_a = word_ri;
+                mul_b = word_ri;
+            end
+            3'd1: begin
+                mul_a = word_rq;
+                mul_b = word_rq;
+            end
+            3'd2: begin
+                mul_a = word_li;
+                mul_b = word_li;
+            end
+            3'd3: begin
+                mul_a = word_lq;
+                mul_b = word_lq;
+            end
+            3'd4: begin
+                mul_a = word_li;
+                mul_b = word_ri;
+            end
+            3'd5: begin
+                mul_a = word_lq;
+                mul_b = word_rq;
+            end
+            3'd6: begin
+                mul_a = word_lq;
+                mul_b = word_ri;
+            end
+            default: begin
+                mul_a = word_li;
+                mul_b = word_rq;
+            end
+        endcase
+    end
+
+    // two-stage multiplier, products of the low and the high byte and then their sum
+    logic signed [24:0] product_low;
+    logic signed [23:0] product_high;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_low <= '0;
+            product_high <= '0;
+            product <= '0;
+        end else begin
+            product_low <= mul_a * $signed({1'b0, mul_b[7:0]});
+            product_high <= mul_a * $signed(mul_b[15:8]);
+            product <= ({{8{product_high[23]}}, product_high} <<< 8) + {{7{product_low[24]}}, product_low};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_ri <= '0;
+            word_rq <= '0;
+            word_li <= '0;
+            word_lq <= '0;
+            for (int stage = 0; stage < 2; stage++) begin
+                sum_index[stage] <= '0;
+                sum_live[stage] <= 1'b0;
+                sum_first[stage] <= 1'b0;
+            end
         end else begin
             if (hist_rvalid) begin
-                entry_ri <= hist_rdata_r[15:0];
-                entry_rq <= hist_rdata_r[31:16];
-                entry_li <= hist_rdata_l[15:0];
-                entry_lq <= hist_rdata_l[31:16];
-                sequence_step <= 3'd0;
-            end else if (sequence_step != 3'd4) begin
-                sequence_step <= sequence_step + 3'd1;
+                word_ri <= hist_rdata_r[15:0];
+                word_rq <= hist_rdata_r[31:16];
+                word_li <= hist_rdata_l[15:0];
+                word_lq <= hist_rdata_l[31:16];
             end
-            operand_valid <= (sequence_step != 3'd4);
-            operand_kind <= sequence_step[1:0];
-            case (sequence_step[1:0])
-                2'd0: begin
-                    power_a <= entry_ri;
-                    power_b <= entry_ri;
-                    cross_a <= entry_li;
-                    cross_b <= entry_ri;
-                end
-                2'd1: begin
-                    power_a <= entry_rq;
-                    power_b <= entry_rq;
-                    cross_a <= entry_lq;
-                    cross_b <= entry_rq;
-                end
-                2'd2: begin
-                    power_a <= entry_li;
-                    power_b <= entry_li;
-                    cross_a <= entry_lq;
-                    cross_b <= entry_ri;
-                end
-                default: begin
-                    power_a <= entry_lq;
-                    power_b <= entry_lq;
-                    cross_a <= entry_li;
-                    cross_b <= entry_rq;
-                end
-            endcase
+            sum_index[0] <= product_index;
+            sum_live[0] <= product_live;
+            sum_first[0] <= product_tick[5:3] == 3'd0;
+            sum_index[1] <= sum_index[0];
+            sum_live[1] <= sum_live[0];
+            sum_first[1] <= sum_first[0];
         end
     end
 
-    // two-stage multipliers: partial products by byte, then their sum
-    logic signed [24:0] power_low;
-    logic signed [23:0] power_high;
-    logic signed [24:0] cross_low;
-    logic signed [23:0] cross_high;
-    logic [1:0] partial_kind;
-    logic partial_valid;
+    // one adder serves the sums, the tracking check and the magnitudes
+    logic [1:0]              tick_track;
+    logic signed [POWER_W-1:0] adder_a;
+    logic signed [POWER_W-1:0] adder_b;
+    logic                    adder_carry;
+    logic signed [POWER_W-1:0] adder_sum;
+    logic signed [POWER_W-1:0] noise_scaled;
+    logic                    sum_subtract;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            power_low <= '0;
-            power_high <= '0;
-            cross_low <= '0;
-            cross_high <= '0;
-            partial_kind <= '0;
-            partial_valid <= 1'b0;
-        end else begin
-            power_low <= power_a * $signed({1'b0, power_b[7:0]});
-            power_high <= power_a * $signed(power_b[15:8]);
-            cross_low <= cross_a * $signed({1'b0, cross_b[7:0]});
-            cross_high <= cross_a * $signed(cross_b[15:8]);
-            partial_kind <= operand_kind;
-            partial_valid <= operand_valid;
-        end
-    end
-
-    logic signed [31:0] power_product;
-    logic signed [31:0] cross_product;
-    logic [1:0] product_kind;
-    logic product_valid;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            power_product <= '0;
-            cross_product <= '0;
-            product_kind <= '0;
-            product_valid <= 1'b0;
-        end else begin
-            power_product <= 32'($signed({power_high, 8'b0})) + 32'(power_low);
-            cross_product <= 32'($signed({cross_high, 8'b0})) + 32'(cross_low);
-            product_kind <= partial_kind;
-            product_valid <= partial_valid;
-        end
-    end
-
-    // eight-epoch sums
-    logic [POWER_W-1:0] power_r;
-    logic [POWER_W-1:0] power_l;
-    logic signed [POWER_W-1:0] cross_i;
-    logic signed [POWER_W-1:0] cross_q;
-    logic [5:0] product_count;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            power_r <= '0;
-            power_l <= '0;
-            cross_i <= '0;
-            cross_q <= '0;
-            product_count <= '0;
-        end else if (state == STATE_WAIT) begin
-            power_r <= '0;
-            power_l <= '0;
-            cross_i <= '0;
-            cross_q <= '0;
-            product_count <= '0;
-        end else if (product_valid && state == HISTORY) begin
-            product_count <= product_count + 6'd1;
-            case (product_kind)
-                2'd0, 2'd1: begin
-                    power_r <= power_r + POWER_W'($unsigned(power_product));
-                    cross_i <= cross_i + POWER_W'(cross_product);
-                end
-                2'd2: begin
-                    power_l <= power_l + POWER_W'($unsigned(power_product));
-                    cross_q <= cross_q + POWER_W'(cross_product);
-                end
-                default: begin
-                    power_l <= power_l + POWER_W'($unsigned(power_product));
-                    cross_q <= cross_q - POWER_W'(cross_product);
-                end
-            endcase
-        end
-    end
-
-    // signal powers and the tracking check
-    logic signed [SIGNAL_W-1:0] signal_r;
-    logic signed [SIGNAL_W-1:0] signal_l;
-    logic [SIGNAL_W+3:0] noise_floor;
-    logic tracking;
-
-    // ratio, phase and decision
-    logic [9:0] log_r;
-    logic [9:0] log_l;
-    logic signed [7:0] ratio;
-    logic signed [CORDIC_W-1:0] cordic_x;
-    logic signed [CORDIC_W-1:0] cordic_y;
-    logic [15:0] cordic_z;
-    logic [3:0] cordic_step;
-    logic [7:0] phase;
-    logic spoofed;
-    logic [4:0] scan_ch;
-    logic [5:0] match_count;
-    logic [3:0] result_flags;
-
-    // decisions kept for the common-mode test and the alarm
-    logic [CHANNELS-1:0] decided;
-    logic [CHANNELS-1:0] decided_alarm;
-    logic [7:0] decided_ratio [CHANNELS];
-    logic [7:0] decided_phase [CHANNELS];
-
-    logic signed [8:0] ratio_difference;
-    logic [7:0] phase_difference;
-    logic [7:0] phase_distance;
-    logic [8:0] ratio_distance;
-    logic scan_match;
+    assign sum_subtract = sum_index[1] == 3'd7;
+    assign noise_scaled = POWER_W'({noise_r, 4'b0}) <<< tick_track;
+    assign adder_sum = adder_a + adder_b + POWER_W'(adder_carry);
 
     always_comb begin
-        ratio_difference = $signed({decided_ratio[scan_ch][7], decided_ratio[scan_ch]}) - $signed({ratio[7], ratio});
-        ratio_distance = ratio_difference[8] ? 9'(-ratio_difference) : 9'(ratio_difference);
-        phase_difference = decided_phase[scan_ch] - phase;
-        phase_distance = phase_difference[7] ? 8'(-phase_difference) : phase_difference;
-        scan_match = decided[scan_ch]
-            && (ratio_distance <= {1'b0, ratio_window})
-            && (phase_distance <= phase_window);
+        adder_a = '0;
+        adder_b = '0;
+        adder_carry = 1'b0;
+        case (state)
+            TRACK: begin
+                adder_a = power_r;
+                adder_b = ~noise_scaled;
+                adder_carry = 1'b1;
+            end
+            ABS_I: begin
+                adder_b = cross_i[CROSS_W-1] ? ~POWER_W'(cross_i) : POWER_W'(cross_i);
+                adder_carry = cross_i[CROSS_W-1];
+            end
+            ABS_Q: begin
+                adder_b = cross_q[CROSS_W-1] ? ~POWER_W'(cross_q) : POWER_W'(cross_q);
+                adder_carry = cross_q[CROSS_W-1];
+            end
+            default: begin
+                case (sum_index[1][2:1])
+                    2'd0: adder_a = power_r;
+                    2'd1: adder_a = POWER_W'(power_l);
+                    2'd2: adder_a = POWER_W'(cross_i);
+                    default: adder_a = POWER_W'(cross_q);
+                endcase
+                adder_b = sum_subtract ? ~POWER_W'(product) : POWER_W'(product);
+                adder_carry = sum_subtract || (sum_first[1] && !sum_index[1][0] && !sum_index[1][2]);
+            end
+        endcase
     end
 
-    logic [2:0] elevation_bin;
+    // ratio, scale and phase
+    logic [34:0]             log_in;
+    logic [5:0]              log_msb;
+    logic [3:0]              log_frac;
+    logic [9:0]              log_sr;
+    logic [9:0]              log_sl;
+    logic signed [10:0]      log_difference;
+    logic [4:0]              scale;
+    logic                    cordic_start;
+    logic                    cordic_busy;
+    logic [7:0]              cordic_phase;
 
     always_comb begin
-        elevation_bin = 3'd7;
-        for (int bin = 6; bin >= 0; bin--) begin
-            if (elevation[channel] < 7'((bin + 1) * 12)) begin
-                elevation_bin = 3'(bin);
+        log_in = power_r[34:0];
+        if (state == TRACK && tick_track == 2'd1) begin
+            log_in = power_l[SIGNAL_W-1] || power_l == '0 ? 35'd1 : power_l[34:0];
+        end else if (state == NORM) begin
+            log_in = power_r[34:0] | power_l[34:0];
+        end
+    end
+
+    // L2 from the leading one and the four bits below it, zeros below bit 0
+    always_comb begin
+        log_msb = '0;
+        for (int bit_index = 0; bit_index < 35; bit_index++) begin
+            if (log_in[bit_index]) begin
+                log_msb = 6'(bit_index);
             end
         end
+        log_frac = 4'({log_in, 4'b0} >> log_msb);
     end
 
-    logic [POWER_W-1:0] largest;
-    logic [5:0] cordic_shift;
+    assign log_difference = $signed({1'b0, log_sl}) - $signed({1'b0, log_sr});
 
-    always_comb begin
-        largest = (magnitude(cross_i) > magnitude(cross_q)) ? magnitude(cross_i) : magnitude(cross_q);
-        cordic_shift = (bit_length(largest) > 6'd15) ? bit_length(largest) - 6'd15 : 6'd0;
-    end
+    // twelve CORDIC steps on the scaled sums, with atan(2^-i) in units of 2^-16 cycle
+    function automatic logic [13:0] angle(input logic [3:0] step);
+        case (step)
+            4'd0: return 14'd8192;
+            4'd1: return 14'd4836;
+            4'd2: return 14'd2555;
+            4'd3: return 14'd1297;
+            4'd4: return 14'd651;
+            4'd5: return 14'd326;
+            4'd6: return 14'd163;
+            4'd7: return 14'd81;
+            4'd8: return 14'd41;
+            4'd9: return 14'd20;
+            4'd10: return 14'd10;
+            default: return 14'd5;
+        endcase
+    endfunction
 
-    logic signed [POWER_W-1:0] shifted_i;
-    logic signed [POWER_W-1:0] shifted_q;
+    logic signed [17:0] cordic_x;
+    logic signed [17:0] cordic_y;
+    logic signed [16:0] cordic_z;
+    logic [3:0]         cordic_step;
+    logic signed [17:0] cordic_x_shifted;
+    logic signed [17:0] cordic_y_shifted;
+    logic signed [15:0] start_x;
+    logic signed [15:0] start_y;
 
-    assign shifted_i = cross_i >>> cordic_shift;
-    assign shifted_q = cross_q >>> cordic_shift;
-
-    logic signed [10:0] log_difference;
-
-    assign log_difference = $signed({1'b0, log_l}) - $signed({1'b0, log_r});
+    assign cordic_start = state == SCALE && scale == '0;
+    assign start_x = cross_i[15:0];
+    assign start_y = cross_q[15:0];
+    assign cordic_x_shifted = cordic_x >>> cordic_step;
+    assign cordic_y_shifted = cordic_y >>> cordic_step;
+    assign cordic_phase = 8'((cordic_z + 17'sd128) >>> 8);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= IDLE;
-            channel <= '0;
-            cancelled <= 1'b0;
-            noise_r <= '0;
-            noise_l <= '0;
-            read_count <= '0;
-            read_spacing <= '0;
-            signal_r <= '0;
-            signal_l <= '0;
-            noise_floor <= '0;
-            tracking <= 1'b0;
-            log_r <= '0;
-            log_l <= '0;
-            ratio <= '0;
             cordic_x <= '0;
             cordic_y <= '0;
             cordic_z <= '0;
             cordic_step <= '0;
-            phase <= '0;
-            spoofed <= 1'b0;
-            scan_ch <= '0;
-            match_count <= '0;
-            result_flags <= '0;
-        end else begin
-            if (state != IDLE && clear_this) begin
-                cancelled <= 1'b1;
+            cordic_busy <= 1'b0;
+        end else if (cordic_start) begin
+            // the left half plane turns by half a cycle first
+            cordic_x <= start_x[15] ? -18'(start_x) : 18'(start_x);
+            cordic_y <= start_x[15] ? -18'(start_y) : 18'(start_y);
+            cordic_z <= start_x[15] ? 17'sd32768 : 17'sd0;
+            cordic_step <= '0;
+            cordic_busy <= 1'b1;
+        end else if (cordic_busy) begin
+            if (cordic_y > 18'sd0) begin
+                cordic_x <= cordic_x + cordic_y_shifted;
+                cordic_y <= cordic_y - cordic_x_shifted;
+                cordic_z <= cordic_z + 17'(angle(cordic_step));
+            end else begin
+                cordic_x <= cordic_x - cordic_y_shifted;
+                cordic_y <= cordic_y + cordic_x_shifted;
+                cordic_z <= cordic_z - 17'(angle(cordic_step));
             end
+            cordic_step <= cordic_step + 4'd1;
+            cordic_busy <= cordic_step != 4'd11;
+        end
+    end
 
+    // common-mode test: the stored ratios and phases rotate past the new ones, one channel a cycle
+    logic signed [7:0] ring_ratio [CHANNELS];
+    logic [7:0]        ring_phase [CHANNELS];
+    logic [CH_W-1:0]   scan_step;
+    logic signed [7:0] other_ratio;
+    logic [7:0]        other_phase;
+    logic              other_judged;
+    logic signed [8:0] ratio_gap;
+    logic [7:0]        ratio_distance;
+    logic signed [7:0] phase_gap;
+    logic [7:0]        phase_distance;
+    logic              match;
+
+    assign other_ratio = scan_step == ch ? ratio : ring_ratio[0];
+    assign other_phase = scan_step == ch ? phase : ring_phase[0];
+    assign other_judged = scan_step == ch || judged[scan_step];
+    assign ratio_gap = 9'(other_ratio) - 9'(ratio);
+    assign ratio_distance = ratio_gap[8] ? 8'(-ratio_gap) : 8'(ratio_gap);
+    assign phase_gap = $signed(other_phase - phase);
+    assign phase_distance = phase_gap[7] ? 8'(-phase_gap) : 8'(phase_gap);
+    assign match = other_judged && ratio_distance <= ratio_window && phase_distance <= phase_window;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < CHANNELS; index++) begin
+                ring_ratio[index] <= '0;
+                ring_phase[index] <= '0;
+            end
+        end else if (state == COMMON) begin
+            for (int index = 0; index < CHANNELS - 1; index++) begin
+                ring_ratio[index] <= ring_ratio[index + 1];
+                ring_phase[index] <= ring_phase[index + 1];
+            end
+            ring_ratio[CHANNELS-1] <= other_ratio;
+            ring_phase[CHANNELS-1] <= other_phase;
+        end
+    end
+
+    // A clear of the channel or a freeze drops the judgement without a report. A state read in
+    // flight is still taken, so the port sees every granted read through to its data.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            ch <= '0;
+            aborted <= 1'b0;
+            tick <= '0;
+            tick_track <= '0;
+            hist_ren <= 1'b0;
+            hist_addr <= '0;
+            power_r <= '0;
+            power_l <= '0;
+            cross_i <= '0;
+            cross_q <= '0;
+            noise_r <= '0;
+            log_sr <= '0;
+            log_sl <= '0;
+            tracking <= 1'b0;
+            spoof_flag <= 1'b0;
+            ratio <= '0;
+            phase <= '0;
+            scale <= '0;
+            scan_step <= '0;
+            match_count <= '0;
+        end else begin
+            hist_ren <= 1'b0;
+            if (state != IDLE && (clear_hit || freeze)) begin
+                aborted <= 1'b1;
+            end
+            if (sum_live[1]) begin
+                case (sum_index[1][2:1])
+                    2'd0: power_r <= adder_sum;
+                    2'd1: power_l <= SIGNAL_W'(adder_sum);
+                    2'd2: cross_i <= CROSS_W'(adder_sum);
+                    default: cross_q <= CROSS_W'(adder_sum);
+                endcase
+            end
             case (state)
                 IDLE: begin
-                    cancelled <= 1'b0;
+                    aborted <= 1'b0;
                     if (start) begin
-                        channel <= pick_ch;
-                        if (chan_enable[pick_ch] && chan_fresh8[pick_ch]) begin
-                            state <= STATE_REQUEST;
-                        end
+                        ch <= next_ch;
+                        state <= READ;
                     end
                 end
-
-                STATE_REQUEST: begin
-                    if (st_gnt) begin
-                        state <= STATE_WAIT;
-                    end
-                end
-
-                STATE_WAIT: begin
+                READ: begin
                     if (st_rvalid) begin
-                        noise_r <= st_rdata[159:128];
-                        noise_l <= st_rdata[191:160];
-                        read_count <= '0;
-                        read_spacing <= '0;
-                        if (st_rdata[127:120] < 8'(NOISE_SETTLE) || cancelled) begin
+                        if (aborted || read_count < 8'(NOISE_SETTLE)) begin
                             state <= IDLE;
                         end else begin
-                            state <= HISTORY;
+                            // the sums start from minus sixteen times the noise, completed by the first carry
+                            power_r <= ~POWER_W'({read_nr, 4'b0});
+                            power_l <= ~SIGNAL_W'({read_nl, 4'b0});
+                            cross_i <= '0;
+                            cross_q <= '0;
+                            noise_r <= read_nr;
+                            tick <= '0;
+                            hist_ren <= 1'b1;
+                            hist_addr <= {ch, 3'd0};
+                            state <= SUM;
                         end
                     end
                 end
-
-                HISTORY: begin
-                    read_spacing <= read_spacing + 2'd1;
-                    if (hist_ren) begin
-                        read_count <= read_count + 4'd1;
+                SUM: begin
+                    tick <= tick + 1'b1;
+                    if (tick[2:0] == 3'd7 && tick < TICK_W'(56)) begin
+                        hist_ren <= 1'b1;
+                        hist_addr <= {ch, 3'(tick[5:3] + 3'd1)};
                     end
-                    if (product_count == 6'd32) begin
-                        state <= SIGNAL;
+                    if (aborted) begin
+                        state <= IDLE;
+                    end else if (tick == TICK_W'(SUM_END)) begin
+                        tick_track <= '0;
+                        state <= TRACK;
                     end
                 end
-
-                SIGNAL: begin
-                    signal_r <= $signed({2'b0, power_r}) - $signed({2'b0, noise_r, 4'b0});
-                    signal_l <= $signed({2'b0, power_l}) - $signed({2'b0, noise_l, 4'b0});
-                    noise_floor <= (SIGNAL_W + 4)'({noise_r, 4'b0}) * snr_multiple;
-                    state <= TRACKING;
+                TRACK: begin
+                    if (snr_multiple[tick_track]) begin
+                        power_r <= adder_sum;
+                    end
+                    if (tick_track == 2'd0) begin
+                        log_sr <= {log_msb, log_frac};
+                    end
+                    if (tick_track == 2'd1) begin
+                        log_sl <= {log_msb, log_frac};
+                    end
+                    tick_track <= tick_track + 1'b1;
+                    if (aborted) begin
+                        state <= IDLE;
+                    end else if (tick_track == 2'd3) begin
+                        state <= ABS_I;
+                    end
                 end
-
-                TRACKING: begin
-                    tracking <= !signal_r[SIGNAL_W-1]
-                        && ((SIGNAL_W + 4)'($unsigned(signal_r)) > noise_floor);
-                    log_r <= log2_code(signal_r);
-                    log_l <= log2_code((signal_l > 0) ? signal_l : SIGNAL_W'(1));
-                    cordic_x <= shifted_i[POWER_W-1] ? CORDIC_W'(-shifted_i) : CORDIC_W'(shifted_i);
-                    cordic_y <= shifted_i[POWER_W-1] ? CORDIC_W'(-shifted_q) : CORDIC_W'(shifted_q);
-                    cordic_z <= shifted_i[POWER_W-1] ? 16'd32768 : 16'd0;
-                    cordic_step <= '0;
-                    state <= RATIO;
-                end
-
-                RATIO: begin
+                ABS_I: begin
+                    tracking <= !power_r[POWER_W-1] && power_r != '0;
                     if (log_difference > 11'sd127) begin
                         ratio <= 8'sd127;
                     end else if (log_difference < -11'sd128) begin
                         ratio <= -8'sd128;
                     end else begin
-                        ratio <= log_difference[7:0];
+                        ratio <= 8'(log_difference);
                     end
-                    state <= tracking ? CORDIC : DECIDE;
-                end
-
-                CORDIC: begin
-                    if (cordic_y > 0) begin
-                        cordic_x <= cordic_x + (cordic_y >>> cordic_step);
-                        cordic_y <= cordic_y - (cordic_x >>> cordic_step);
-                        cordic_z <= cordic_z + cordic_angle(int'(cordic_step));
+                    power_l <= SIGNAL_W'(adder_sum);
+                    if (aborted) begin
+                        state <= IDLE;
+                    end else if (power_r[POWER_W-1] || power_r == '0) begin
+                        state <= COMMIT;
                     end else begin
-                        cordic_x <= cordic_x - (cordic_y >>> cordic_step);
-                        cordic_y <= cordic_y + (cordic_x >>> cordic_step);
-                        cordic_z <= cordic_z - cordic_angle(int'(cordic_step));
-                    end
-                    cordic_step <= cordic_step + 4'd1;
-                    if (cordic_step == 4'(CORDIC_STEPS - 1)) begin
-                        state <= DECIDE;
+                        state <= ABS_Q;
                     end
                 end
-
-                DECIDE: begin
-                    phase <= 8'((cordic_z + 16'd128) >> 8);
-                    spoofed <= $signed(ratio) > $signed(threshold[elevation_bin]);
-                    scan_ch <= '0;
+                ABS_Q: begin
+                    spoof_flag <= ratio > threshold[elevation_bin[ch]];
+                    power_r <= adder_sum;
+                    state <= aborted ? IDLE : NORM;
+                end
+                NORM: begin
+                    if (log_msb > 6'd14) begin
+                        scale <= 5'(log_msb - 6'd14);
+                    end else begin
+                        scale <= '0;
+                    end
+                    state <= aborted ? IDLE : SCALE;
+                end
+                SCALE: begin
+                    if (scale >= 5'd4) begin
+                        cross_i <= cross_i >>> 4;
+                        cross_q <= cross_q >>> 4;
+                        scale <= scale - 5'd4;
+                    end else if (scale != '0) begin
+                        cross_i <= cross_i >>> 1;
+                        cross_q <= cross_q >>> 1;
+                        scale <= scale - 5'd1;
+                    end else begin
+                        state <= ROTATE;
+                    end
+                    if (aborted) begin
+                        state <= IDLE;
+                    end
+                end
+                ROTATE: begin
+                    scan_step <= '0;
                     match_count <= '0;
-                    if (cancelled) begin
+                    phase <= cordic_phase;
+                    if (aborted) begin
                         state <= IDLE;
-                    end else if (tracking) begin
-                        state <= COMMON_SCAN;
-                    end else begin
-                        result_flags <= FLAG_NOT_TRACKING;
-                        state <= REPORT;
+                    end else if (!cordic_busy) begin
+                        state <= COMMON;
                     end
                 end
-
-                COMMON_SCAN: begin
-                    if (scan_match) begin
-                        match_count <= match_count + 6'd1;
+                COMMON: begin
+                    if (match) begin
+                        match_count <= match_count + 1'b1;
                     end
-                    scan_ch <= scan_ch + 5'd1;
-                    if (scan_ch == 5'(CHANNELS - 1)) begin
-                        state <= REPORT;
-                        result_flags <= FLAG_JUDGED
-                            | (spoofed ? FLAG_SPOOFED : 4'b0)
-                            | ((({2'b0, match_count} + (scan_match ? 8'd1 : 8'd0)) >= minimum_channels) ? FLAG_COMMON : 4'b0);
+                    scan_step <= scan_step + 1'b1;
+                    if (scan_step == LAST_CH) begin
+                        state <= COMMIT;
                     end
                 end
-
-                REPORT: begin
-                    if (rep_ready || cancelled) begin
-                        state <= IDLE;
-                    end
-                end
-
                 default: begin
-                    state <= IDLE;
+                    if (aborted || clear_hit || commit) begin
+                        state <= IDLE;
+                    end
                 end
             endcase
         end
     end
 
-    assign st_req = (state == STATE_REQUEST);
-    assign st_ch = channel;
-    assign idle = (state == IDLE);
-
-    assign rep_valid = (state == REPORT) && !cancelled;
-    assign rep_ch = channel;
-    assign rep_lr = tracking ? ratio : 8'd0;
-    assign rep_ph = tracking ? phase : 8'd0;
-    assign rep_flags = result_flags;
-
-    // decision records: written when a judgement enters the common-mode scan, so the scan counts the channel itself
-    logic record_now;
-    logic drop_now;
-
-    assign record_now = (state == DECIDE) && tracking && !cancelled && !clear_this;
-    assign drop_now = (state == DECIDE) && !tracking && !cancelled;
-
+    // reports
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            decided <= '0;
-            decided_alarm <= '0;
-            for (int ch = 0; ch < CHANNELS; ch++) begin
-                decided_ratio[ch] <= '0;
-                decided_phase[ch] <= '0;
-            end
-        end else begin
-            for (int ch = 0; ch < CHANNELS; ch++) begin
-                if (chan_clear_all || (chan_clear_valid && chan_clear_ch == CH_W'(ch))) begin
-                    decided[ch] <= 1'b0;
-                    decided_alarm[ch] <= 1'b0;
-                end else if (channel == CH_W'(ch)) begin
-                    if (record_now) begin
-                        decided[ch] <= 1'b1;
-                        decided_alarm[ch] <= $signed(ratio) > $signed(threshold[elevation_bin]);
-                        decided_ratio[ch] <= ratio;
-                        decided_phase[ch] <= 8'((cordic_z + 16'd128) >> 8);
-                    end else if (drop_now) begin
-                        decided[ch] <= 1'b0;
-                        decided_alarm[ch] <= 1'b0;
-                    end else if (state == COMMON_SCAN && scan_ch == 5'(CHANNELS - 1) && !cancelled && !clear_this) begin
-                        decided_alarm[ch] <= spoofed
-                            || (({2'b0, match_count} + (scan_match ? 8'd1 : 8'd0)) >= minimum_channels);
-                    end
-                end
-            end
+            rep_valid <= 1'b0;
+            rep_ch <= '0;
+            rep_lr <= '0;
+            rep_ph <= '0;
+            rep_flags <= '0;
+        end else if (commit) begin
+            rep_valid <= 1'b1;
+            rep_ch <= ch;
+            rep_lr <= tracking ? ratio : 8'd0;
+            rep_ph <= tracking ? phase : 8'd0;
+            rep_flags <= tracking ? {1'b0, 8'(match_count) >= minimum_count, spoof_flag, 1'b1} : 4'b1000;
+        end else if (rep_ready) begin
+            rep_valid <= 1'b0;
         end
     end
 
-    // alarm and its report
-    logic alarm_next;
+    // the alarm changes only when its report can be queued, so every change is reported
+    logic alarm_level;
 
-    assign alarm_next = |(decided & decided_alarm);
+    assign alarm_level = |(judged & (spoofed | common));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             alarm <= 1'b0;
             alarm_report_valid <= 1'b0;
-        end else begin
-            if (!freeze && state != COMMON_SCAN && alarm_next != alarm) begin
-                alarm <= alarm_next;
+        end else if (!alarm_report_valid) begin
+            if (!freeze && alarm != alarm_level) begin
+                alarm <= alarm_level;
                 alarm_report_valid <= 1'b1;
-            end else if (alarm_report_ready) begin
-                alarm_report_valid <= 1'b0;
             end
+        end else if (alarm_report_ready) begin
+            alarm_report_valid <= 1'b0;
         end
     end
+
+    assign idle = state == IDLE;
 
 endmodule
