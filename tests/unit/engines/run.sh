@@ -31,14 +31,30 @@ run_case() {
     fi
 }
 
-build_bench tb_loop_eng "$root/rtl/mul_pipe.sv" "$root/rtl/loop_eng.sv" "$here/tb_loop_eng.sv"
-for seed in 1 2 3 4; do
-    python3 "$here/gen_loop.py" "$seed" 600 > "$build/loop_$seed.txt"
-done
-run_case loop_seed1 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_1.txt" +busy_first=1 +busy_second=2
-run_case loop_seed2 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_2.txt" +busy_first=0 +busy_second=4
-run_case loop_seed3 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_3.txt" +busy_first=5 +busy_second=6 +stress=4
-run_case loop_seed4 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_4.txt" +busy_first=3 +busy_second=3
+unit=${1:-all}
+
+if [ "$unit" = all ] || [ "$unit" = loop ]; then
+    build_bench tb_loop_eng "$root/rtl/mul_pipe.sv" "$root/rtl/loop_eng.sv" "$here/tb_loop_eng.sv"
+    for seed in 1 2 3 4; do
+        python3 "$here/gen_loop.py" "$seed" 600 > "$build/loop_$seed.txt"
+    done
+    # the two cycles of each slot that the slot read and the write-back take, at several places
+    run_case loop_seed1 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_1.txt" +busy_first=1 +busy_second=2
+    run_case loop_seed2 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_2.txt" +busy_first=0 +busy_second=4
+    run_case loop_seed3 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_3.txt" +busy_first=5 +busy_second=6 +stress=4
+    run_case loop_seed4 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_4.txt" +busy_first=3 +busy_second=3
+fi
+
+if [ "$unit" = all ] || [ "$unit" = test ]; then
+    build_bench tb_test_eng "$root/rtl/test_eng.sv" "$here/tb_test_eng.sv"
+    for seed in 1 2 3 4; do
+        python3 "$here/gen_test.py" "$seed" > "$build/test_$seed.txt"
+    done
+    run_case test_seed1 "$build/tb_test_eng/tb_test_eng" +stim="$build/test_1.txt" +grant=60 +ready=70
+    run_case test_seed2 "$build/tb_test_eng/tb_test_eng" +stim="$build/test_2.txt" +grant=100 +ready=100
+    run_case test_seed3 "$build/tb_test_eng/tb_test_eng" +stim="$build/test_3.txt" +grant=20 +ready=30
+    run_case test_seed4 "$build/tb_test_eng/tb_test_eng" +stim="$build/test_4.txt" +grant=80 +ready=10
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
