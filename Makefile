@@ -27,42 +27,20 @@ $(BUILD)/kit/sg13g2_io_analog.lib: $(PLATFORM_DIR)/lib/sg13g2_io_dummy.lib
 	     !started || inside { print; depth += gsub(/{/, "{") - gsub(/}/, "}") } \
 	     END { if (depth > 0) print "}" }' $< > $@
 
-# sources
-RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(EXTRA_RTL)
-PACKAGE := rtl/dpsd_pkg.sv
-CONSTRAINTS ?= constraints
-
-# corr, the hardened band
+# levels: corr, the hardened band, and chip, with the pad ring, the memories and corr as a block
 CORR := $(BUILD)/corr
+CHIP := $(BUILD)/chip
+CONSTRAINTS ?= constraints
 corr_TOP := dpsd_corr
-corr_SOURCES = $(PACKAGE) $(foreach file,$(RTL_FILES),$(if $(filter corr_%,$(notdir $(file))),$(file))) \
-	$(filter %/dpsd_corr.sv,$(RTL_FILES))
 corr_SDC := $(CONSTRAINTS)/corr_func.sdc
 corr_CONSTRAINTS = $(wildcard $(CONSTRAINTS)/corr_*)
 corr_LEFS :=
 corr_LIBS := $(CELL_LIB)
-corr_FLOORPLAN_INPUTS :=
-corr_SCAN_ENABLE := scan_en
-corr_SCAN_IN := scan_in[%d]
-corr_SCAN_OUT := scan_out[%d]
-corr_PLACE_DENSITY := 0.60
-corr_PORT_BUFFERS := 1
-CORR_VIEWS := $(CORR)/dpsd_corr.lef $(CORR)/dpsd_corr_slow.lib $(CORR)/dpsd_corr_typ.lib $(CORR)/dpsd_corr_fast.lib
-
-# chip, with the pad ring, the memories and corr as a block
-CHIP := $(BUILD)/chip
 chip_TOP := dpsd_chip
-chip_SOURCES = $(PACKAGE) $(filter-out $(corr_SOURCES),$(RTL_FILES))
 chip_SDC := $(CONSTRAINTS)/chip_func.sdc
 chip_CONSTRAINTS = $(wildcard $(CONSTRAINTS)/chip_*)
 chip_LEFS := $(IO_LEFS) $(SRAM_LEFS) $(CORR)/dpsd_corr.lef
 chip_LIBS := $(CELL_LIB) $(IO_LIB) $(SRAM_LIBS) $(CORR)/dpsd_corr_slow.lib
-chip_FLOORPLAN_INPUTS := flow/pads.csv $(CORR_VIEWS) $(CORR)/reports/cell_area.txt $(CORR)/reports/scan_chains.txt
-chip_SCAN_ENABLE := u_pad_scan_en/p2c
-chip_SCAN_IN := u_pad_scan_in%d/p2c
-chip_SCAN_OUT := u_pad_scan_out%d/c2p
-chip_PLACE_DENSITY := 0.60
-chip_PORT_BUFFERS := 0
 
 # what every stage of a level sees
 environment = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) LEVEL=$(1) TOP=$($(1)_TOP) \
@@ -81,23 +59,35 @@ define stamp
 endef
 
 # synthesis
+RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(EXTRA_RTL)
+PACKAGE := rtl/dpsd_pkg.sv
+corr_SOURCES = $(PACKAGE) $(foreach file,$(RTL_FILES),$(if $(filter corr_%,$(notdir $(file))),$(file))) \
+	$(filter %/dpsd_corr.sv,$(RTL_FILES))
+chip_SOURCES = $(PACKAGE) $(filter-out $(corr_SOURCES),$(RTL_FILES))
 $(BUILD)/%/synth.stamp: tools/synth.tcl $$($$*_SOURCES) $$($$*_CONSTRAINTS) $$($$*_LIBS) FORCE
 	$(call stamp,$($*_SOURCES))
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	env $(call environment,$*) SOURCES='$($*_SOURCES)' $(SYNTHESIS) 2> $(BUILD)/$*/logs/synth.log
 
 # floorplan
+corr_FLOORPLAN_INPUTS :=
+chip_FLOORPLAN_INPUTS := flow/pads.csv $(CORR)/dpsd_corr.lef $(CORR)/reports/cell_area.txt
 $(BUILD)/%/1_floorplan.stamp: flow/common.tcl flow/$$*_floorplan.tcl $(BUILD)/%/synth.v $$($$*_CONSTRAINTS) \
 		$$($$*_FLOORPLAN_INPUTS) FORCE
 	$(call stamp)
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.stamp
 	$(call layout,$*,$*_floorplan)
 $(CORR)/reports/cell_area.txt: $(CORR)/1_floorplan.odb ;
-$(CORR)/reports/scan_chains.txt: $(CORR)/5_stitch.odb ;
 
 # scan flops
+corr_SCAN_ENABLE := scan_en
+corr_SCAN_IN := scan_in[%d]
+corr_SCAN_OUT := scan_out[%d]
+chip_SCAN_ENABLE := u_pad_scan_en/p2c
+chip_SCAN_IN := u_pad_scan_in%d/p2c
+chip_SCAN_OUT := u_pad_scan_out%d/c2p
 $(BUILD)/%/2_scan.stamp: flow/common.tcl flow/scan_swap.tcl $(BUILD)/%/1_floorplan.odb FORCE
-	$(call stamp,$($*_SCAN_ENABLE) $($*_SCAN_IN) $($*_SCAN_OUT))
+	$(call stamp,$($*_SCAN_ENABLE))
 $(BUILD)/%/2_scan.odb: $(BUILD)/%/2_scan.stamp
 	$(call layout,$*,scan_swap)
 
@@ -108,20 +98,27 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp
 	$(call layout,$*,$*_pdn)
 
 # first placement, for the order of the scan chains
+corr_PLACE_DENSITY := 0.60
+chip_PLACE_DENSITY := 0.60
 $(BUILD)/%/4_gpl.stamp: flow/common.tcl flow/global_place.tcl $(BUILD)/%/3_pdn.odb FORCE
-	$(call stamp,$($*_PLACE_DENSITY) $($*_PORT_BUFFERS))
+	$(call stamp,$($*_PLACE_DENSITY))
 $(BUILD)/%/4_gpl.odb: $(BUILD)/%/4_gpl.stamp
 	$(call layout,$*,global_place)
 
-# scan chains
-$(BUILD)/%/5_stitch.stamp: flow/common.tcl flow/scan_stitch.tcl $(BUILD)/%/4_gpl.odb FORCE
+# scan chains, counting corr's own chains at the top
+corr_STITCH_INPUTS :=
+chip_STITCH_INPUTS := $(CORR)/reports/scan_chains.txt
+$(BUILD)/%/5_stitch.stamp: flow/common.tcl flow/scan_stitch.tcl $(BUILD)/%/4_gpl.odb $$($$*_STITCH_INPUTS) FORCE
 	$(call stamp,$($*_SCAN_ENABLE) $($*_SCAN_IN) $($*_SCAN_OUT))
 $(BUILD)/%/5_stitch.odb: $(BUILD)/%/5_stitch.stamp
 	$(call layout,$*,scan_stitch)
+$(CORR)/reports/scan_chains.txt: $(CORR)/5_stitch.odb ;
 
-# placement
+# placement, with buffers at the ports of the block
+corr_PORT_BUFFERS := 1
+chip_PORT_BUFFERS := 0
 $(BUILD)/%/6_place.stamp: flow/common.tcl flow/place.tcl $(BUILD)/%/5_stitch.odb FORCE
-	$(call stamp,$($*_PLACE_DENSITY) $($*_PORT_BUFFERS))
+	$(call stamp,$($*_PLACE_DENSITY) $($*_PORT_BUFFERS) $($*_SCAN_ENABLE))
 $(BUILD)/%/6_place.odb: $(BUILD)/%/6_place.stamp
 	$(call layout,$*,place)
 $(BUILD)/%/place.def: $(BUILD)/%/6_place.odb ;
@@ -133,6 +130,7 @@ $(BUILD)/%/reports/place_timing.rpt: $(BUILD)/%/place_timing.stamp
 	$(call layout,$*,timing)
 
 # views of corr for the top, the timing one corner a session
+CORR_VIEWS := $(CORR)/dpsd_corr.lef $(CORR)/dpsd_corr_slow.lib $(CORR)/dpsd_corr_typ.lib $(CORR)/dpsd_corr_fast.lib
 $(CORR)/abstract.stamp: flow/common.tcl flow/corr_abstract.tcl $(CORR)/6_place.odb FORCE
 	$(call stamp)
 $(CORR)/dpsd_corr.lef: $(CORR)/abstract.stamp
@@ -148,15 +146,23 @@ $(CORR)/dpsd_corr_%.lib: $(CORR)/timing_model_%.stamp
 	$(call layout,corr,corr_timing_model,CORNER=$* LIBS='$(CORNER_LIBS_$*)')
 
 # checks of the placed block for CI, and its equivalence with the RTL
-$(BUILD)/%/reports/checks.txt: flow/common.tcl flow/checks.tcl $(BUILD)/%/6_place.odb $$($$*_CONSTRAINTS)
+$(BUILD)/%/checks.stamp: flow/common.tcl flow/checks.tcl $(BUILD)/%/6_place.odb $$($$*_CONSTRAINTS) FORCE
+	$(call stamp)
+$(BUILD)/%/reports/checks.txt: $(BUILD)/%/checks.stamp
 	$(call layout,$*,checks) > $@.part
 	mv $@.part $@
-$(CORR)/reports/equivalence.txt: tools/equivalence_netlist.tcl tools/equivalence.yaml $(CORR)/6_place.odb $$(corr_SOURCES)
+
+$(CORR)/equivalence.stamp: tools/equivalence_netlist.tcl tools/equivalence.yaml $(CORR)/6_place.odb \
+		$$(corr_SOURCES) FORCE
+	$(call stamp)
+$(CORR)/reports/equivalence.txt: $(CORR)/equivalence.stamp
 	$(check_equivalence)
 	tail -5 $(CORR)/logs/equivalence.log > $@
 
 # picture of the placed chip
-runs/chip_place.png: flow/picture.tcl $(CHIP)/place.def
+$(CHIP)/picture.stamp: flow/picture.tcl $(CHIP)/place.def FORCE
+	$(call stamp)
+runs/chip_place.png: $(CHIP)/picture.stamp
 	env $(call environment,chip) IMAGE=$@ $(PICTURE) flow/picture.tcl
 
 # targets
