@@ -25,7 +25,9 @@ module loop_eng
 
     localparam int QUEUE_DEPTH = 2;
     localparam int JOB_STEPS = 11;
-    localparam int CODE_W = 34 + (CODE_KP > 0 ? CODE_KP : 0) + (CODE_KI > 0 ? CODE_KI : 0);
+    localparam int CODE_GAIN_W = 21 + (CODE_KP > 0 ? CODE_KP : 0) > 20 + (CODE_KI > 0 ? CODE_KI : 0)
+                               ? 21 + (CODE_KP > 0 ? CODE_KP : 0) : 20 + (CODE_KI > 0 ? CODE_KI : 0);
+    localparam int CODE_W = (CODE_GAIN_W > 29 ? CODE_GAIN_W : 29) + 2;
     localparam int EX_W = 40 + (XPOL_K > 0 ? XPOL_K : 0);
     localparam logic [191:0] LOWER_MASK = {35'b0, {29{1'b1}}, 64'b0, {32{1'b1}}, 32'b0};
 
@@ -411,7 +413,8 @@ module loop_eng
     logic signed [7:0]  y_b;
     logic signed [24:0] y_product;
     logic signed [31:0] cross_sum;
-    logic signed [31:0] cross_q;
+    logic signed [31:0] cross_next;
+    logic signed [15:0] cross_q_high;
     logic signed [39:0] rotation;
     logic signed [15:0] lhcp_arm;
     logic signed [15:0] phi_step;
@@ -425,44 +428,83 @@ module loop_eng
     assign estimate_cos = cosine(estimate_sector);
     assign estimate_sin = cosine(estimate_sector - 4'd4);
 
+    // products land two steps after their operands
+    logic signed [24:0] arm_difference;
+    logic signed [17:0] arm_shifted;
+    logic signed [EX_W-1:0] error_scaled;
+    logic signed [39:0] rotation_error;
+    logic signed [33:0] noise_difference;
+
+    // the same subtraction serves NR at step 6 and NL at step 8
+    assign noise_difference = 34'(x_product) - $signed({2'b00, job[8] ? job_nl : job_nr});
+    assign cross_next = job[3] ? cross_sum - x_product : cross_sum + x_product;
+    assign arm_difference = 25'(rotation) - y_product;
+    assign arm_shifted = 18'(arm_difference >>> 7);
+    assign rotation_error = rotation - (40'(y_product) <<< 16);
+    assign error_scaled = EX_W'(gain(64'(rotation), XPOL_K));
+
     always_comb begin
-        x_a = lhcp_arm;
-        x_b = lhcp_arm;
-        if (job[0]) begin
-            x_a = lq;
-            x_b = ri;
-        end else if (job[1]) begin
-            x_a = li;
-            x_b = rq;
-        end else if (job[2]) begin
-            x_a = li;
-            x_b = ri;
-        end else if (job[3]) begin
-            x_a = lq;
-            x_b = rq;
-        end else if (job[4]) begin
-            x_a = rq;
-            x_b = rq;
+        if (arm_shifted > 18'sd32767) begin
+            lhcp_arm = 16'sd32767;
+        end else if (arm_shifted < -18'sd32767) begin
+            lhcp_arm = -16'sd32767;
+        end else begin
+            lhcp_arm = 16'(arm_shifted);
+        end
+        if (error_scaled > EX_W'(32767)) begin
+            phi_step = 16'sd32767;
+        end else if (error_scaled < -EX_W'(32767)) begin
+            phi_step = -16'sd32767;
+        end else begin
+            phi_step = 16'(error_scaled);
         end
     end
 
-    // the 32-bit cross products enter in an unsigned low and a signed high half
-    always_comb begin
-        y_a = 17'($signed(cross_sum[31:16]));
-        y_b = estimate_sin;
-        if (job[2]) begin
-            y_a = 17'(lq);
-            y_b = estimate_cos;
-        end else if (job[3]) begin
-            y_a = 17'(li);
-        end else if (job[4]) begin
-            y_a = {1'b0, cross_q[15:0]};
-            y_b = estimate_cos;
-        end else if (job[5]) begin
-            y_a = 17'($signed(cross_q[31:16]));
-            y_b = estimate_cos;
-        end else if (job[6]) begin
-            y_a = {1'b0, cross_sum[15:0]};
+    // Operands are registered a step ahead, so each multiplier starts from registers. Steps that
+    // use no product leave the operands free, which spares the registers an enable.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            x_a <= '0;
+            x_b <= '0;
+            y_a <= '0;
+            y_b <= '0;
+        end else begin
+            x_a <= lhcp_arm;
+            x_b <= lhcp_arm;
+            if (job_start) begin
+                x_a <= lq;
+                x_b <= ri;
+            end else if (job[0]) begin
+                x_a <= li;
+                x_b <= rq;
+            end else if (job[1]) begin
+                x_a <= li;
+                x_b <= ri;
+            end else if (job[2]) begin
+                x_a <= lq;
+                x_b <= rq;
+            end else if (job[3]) begin
+                x_a <= rq;
+                x_b <= rq;
+            end
+
+            // the 32-bit cross products enter in an unsigned low and a signed high half
+            y_a <= 17'($signed(cross_sum[31:16]));
+            y_b <= estimate_sin;
+            if (job[1]) begin
+                y_a <= 17'(lq);
+                y_b <= estimate_cos;
+            end else if (job[2]) begin
+                y_a <= 17'(li);
+            end else if (job[3]) begin
+                y_a <= {1'b0, cross_next[15:0]};
+                y_b <= estimate_cos;
+            end else if (job[4]) begin
+                y_a <= 17'(cross_q_high);
+                y_b <= estimate_cos;
+            end else if (job[5]) begin
+                y_a <= {1'b0, cross_next[15:0]};
+            end
         end
     end
 
@@ -488,29 +530,12 @@ module loop_eng
         .p    (y_product)
     );
 
-    // products land two steps after their operands
-    logic signed [24:0] arm_difference;
-    logic signed [17:0] arm_shifted;
-    logic signed [EX_W-1:0] error_scaled;
-    logic signed [39:0] rotation_error;
-
-    logic signed [33:0] noise_difference;
-
-    // the same subtraction serves NR at step 6 and NL at step 8
-    assign noise_difference = 34'(x_product) - $signed({2'b00, job[8] ? job_nl : job_nr});
-    assign arm_difference = 25'(rotation) - y_product;
-    assign arm_shifted = 18'(arm_difference >>> 7);
-    assign rotation_error = rotation - (40'(y_product) <<< 16);
-    assign error_scaled = EX_W'(gain(64'(rotation_error), XPOL_K));
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             estimate_sector <= '0;
             cross_sum <= '0;
-            cross_q <= '0;
+            cross_q_high <= '0;
             rotation <= '0;
-            lhcp_arm <= '0;
-            phi_step <= '0;
             nr_step <= '0;
             nl_step <= '0;
         end else begin
@@ -520,10 +545,10 @@ module loop_eng
             if (job[2] || job[4]) begin
                 cross_sum <= x_product;
             end else if (job[5]) begin
-                cross_sum <= cross_sum + x_product;
+                cross_sum <= cross_next;
             end
             if (job[3]) begin
-                cross_q <= cross_sum - x_product;
+                cross_q_high <= cross_next[31:16];
             end
             if (job[4] || job[6]) begin
                 rotation <= 40'(y_product);
@@ -531,30 +556,14 @@ module loop_eng
                 rotation <= rotation + (40'(y_product) <<< 16);
             end else if (job[8]) begin
                 rotation <= rotation - 40'(y_product);
-            end
-            if (job[5]) begin
-                if (arm_shifted > 18'sd32767) begin
-                    lhcp_arm <= 16'sd32767;
-                end else if (arm_shifted < -18'sd32767) begin
-                    lhcp_arm <= -16'sd32767;
-                end else begin
-                    lhcp_arm <= 16'(arm_shifted);
-                end
+            end else if (job[9]) begin
+                rotation <= rotation_error;
             end
             if (job[6]) begin
                 nr_step <= noise_difference >>> job_shift;
             end
             if (job[8]) begin
                 nl_step <= noise_difference >>> job_shift;
-            end
-            if (job[9]) begin
-                if (error_scaled > EX_W'(32767)) begin
-                    phi_step <= 16'sd32767;
-                end else if (error_scaled < -EX_W'(32767)) begin
-                    phi_step <= -16'sd32767;
-                end else begin
-                    phi_step <= 16'(error_scaled);
-                end
             end
         end
     end
@@ -584,8 +593,8 @@ module loop_eng
                 result_ed <= job_ed;
                 result_phi <= job_phi + phi_step;
                 result_count <= job_count;
-                result_nr <= 32'(34'(job_nr) + nr_step);
-                result_nl <= 32'(34'(job_nl) + nl_step);
+                result_nr <= 32'($signed({2'b00, job_nr}) + nr_step);
+                result_nl <= 32'($signed({2'b00, job_nl}) + nl_step);
             end else if (upper_granted || drop_upper) begin
                 result_full <= 1'b0;
             end
