@@ -462,9 +462,11 @@ module test_eng
         end
     end
 
-    // common-mode test: the stored ratios and phases rotate past the new ones, one channel a cycle
+    // The stored ratios and phases rotate every cycle, one channel a cycle past the head, which spares
+    // the store a hold path. The common-mode count takes any 24 consecutive cycles.
     logic signed [7:0] ring_ratio [CHANNELS];
     logic [7:0]        ring_phase [CHANNELS];
+    logic [CH_W-1:0]   ring_ch;
     logic [CH_W-1:0]   scan_step;
     logic signed [7:0] other_ratio;
     logic [7:0]        other_phase;
@@ -475,9 +477,9 @@ module test_eng
     logic [7:0]        phase_distance;
     logic              match;
 
-    assign other_ratio = scan_step == ch ? ratio : ring_ratio[0];
-    assign other_phase = scan_step == ch ? phase : ring_phase[0];
-    assign other_judged = scan_step == ch || judged[scan_step];
+    assign other_ratio = ring_ch == ch ? ratio : ring_ratio[0];
+    assign other_phase = ring_ch == ch ? phase : ring_phase[0];
+    assign other_judged = ring_ch == ch || judged[ring_ch];
     assign ratio_gap = 9'(other_ratio) - 9'(ratio);
     assign ratio_distance = ratio_gap[8] ? 8'(-ratio_gap) : 8'(ratio_gap);
     assign phase_gap = $signed(other_phase - phase);
@@ -490,13 +492,15 @@ module test_eng
                 ring_ratio[index] <= '0;
                 ring_phase[index] <= '0;
             end
-        end else if (state == COMMON) begin
+            ring_ch <= '0;
+        end else begin
             for (int index = 0; index < CHANNELS - 1; index++) begin
                 ring_ratio[index] <= ring_ratio[index + 1];
                 ring_phase[index] <= ring_phase[index + 1];
             end
-            ring_ratio[CHANNELS-1] <= other_ratio;
-            ring_phase[CHANNELS-1] <= other_phase;
+            ring_ratio[CHANNELS-1] <= state == COMMON ? other_ratio : ring_ratio[0];
+            ring_phase[CHANNELS-1] <= state == COMMON ? other_phase : ring_phase[0];
+            ring_ch <= ring_ch == LAST_CH ? '0 : ring_ch + 1'b1;
         end
     end
 
