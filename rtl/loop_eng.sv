@@ -195,14 +195,18 @@ module loop_eng
     logic [31:0]          lower_carr;
     logic [28:0]          lower_code;
 
+    // padded to every channel number, so that no index passes the end
+    logic [2**CH_W-1:0] enabled;
+
+    assign enabled = (2**CH_W)'(chan_enable);
     assign slot_free = !st_req || st_gnt;
-    assign lower_enabled = lower_live && chan_enable[lower_ch];
+    assign lower_enabled = lower_live && enabled[lower_ch];
     assign drop_lower = lower_full && !lower_raised && !lower_enabled;
     assign pick_lower = slot_free && !want_read && lower_full && !lower_raised && lower_enabled;
-    assign drop_upper = result_full && !result_raised && !lower_full && !chan_enable[result_ch];
+    assign drop_upper = result_full && !result_raised && !lower_full && !enabled[result_ch];
     // the next read may leave at step 0, because its data lands after step 3, the last use of the staged word
     assign want_read = (unread != '0 || dump_valid) && (!staged_reserved || job[0]);
-    assign pick_upper = slot_free && !want_read && !pick_lower && result_full && !result_raised && !lower_full && chan_enable[result_ch];
+    assign pick_upper = slot_free && !want_read && !pick_lower && result_full && !result_raised && !lower_full && enabled[result_ch];
     assign pick_read = slot_free && want_read;
     assign upper_granted = st_gnt && st_write && st_upper;
     assign lower_granted = st_gnt && st_write && !st_upper;

@@ -476,10 +476,24 @@ module test_eng
     logic signed [7:0] phase_gap;
     logic [7:0]        phase_distance;
     logic              match;
+    logic [2**CH_W-1:0] judged_padded;
+    logic [2:0]        channel_bin;
+
+    // padded to every channel number, so that no index passes the end
+    assign judged_padded = (2**CH_W)'(judged);
+
+    always_comb begin
+        channel_bin = '0;
+        for (int index = 0; index < CHANNELS; index++) begin
+            if (ch == CH_W'(index)) begin
+                channel_bin = elevation_bin[index];
+            end
+        end
+    end
 
     assign other_ratio = ring_ch == ch ? ratio : ring_ratio[0];
     assign other_phase = ring_ch == ch ? phase : ring_phase[0];
-    assign other_judged = ring_ch == ch || judged[ring_ch];
+    assign other_judged = ring_ch == ch || judged_padded[ring_ch];
     assign ratio_gap = 9'(other_ratio) - 9'(ratio);
     assign ratio_distance = ratio_gap[8] ? 8'(-ratio_gap) : 8'(ratio_gap);
     assign phase_gap = $signed(other_phase - phase);
@@ -617,7 +631,7 @@ module test_eng
                     end
                 end
                 ABS_Q: begin
-                    spoof_flag <= ratio > threshold[elevation_bin[ch]];
+                    spoof_flag <= ratio > threshold[channel_bin];
                     power_r <= adder_sum;
                     state <= aborted ? IDLE : NORM;
                 end

@@ -345,6 +345,34 @@ module tb_test_eng;
             $display("ERROR: alarm still high after the freeze");
             errors++;
         end
+        // a freeze in the middle of a judgement drops it without a report
+        chan_enable <= '1;
+        chan_fresh8 <= '1;
+        begin
+            int frozen_ch;
+            frozen_ch = -1;
+            for (int ch = 0; ch < CHANNELS; ch++) begin
+                if (frozen_ch < 0 && upper[ch][127:120] >= 8'(NOISE_SETTLE)) begin
+                    frozen_ch = ch;
+                end
+            end
+            if (frozen_ch >= 0) begin
+                request(frozen_ch);
+                while (idle) begin
+                    @(posedge clk);
+                end
+                repeat (20) @(posedge clk);
+                freeze <= 1'b1;
+                repeat (200) @(posedge clk);
+                if (!idle) begin
+                    $display("ERROR: judgement still running under freeze");
+                    errors++;
+                end
+                freeze <= 1'b0;
+                settle();
+            end
+        end
+
         if (reports_seen != reports_expected || alarms_seen != alarms_expected) begin
             $display("ERROR: %0d of %0d reports, %0d of %0d alarm reports", reports_seen, reports_expected, alarms_seen,
                      alarms_expected);
