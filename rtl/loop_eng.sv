@@ -151,9 +151,7 @@ module loop_eng
     logic                     staged_full;
     logic                     staged_reserved;
     logic [31:0]              staged_carr;
-    logic signed [20:0]       staged_dc;
     logic signed [CODE_W-1:0] staged_code;
-    logic signed [20:0]       staged_dd;
     logic [15:0]              staged_phi;
     logic [7:0]               staged_count;
     logic [3:0]               staged_shift;
@@ -164,52 +162,85 @@ module loop_eng
     // is used within seven steps of its job, so two jobs in flight never share one.
     assign job_start = (staged_full || st_rvalid) && !(|job[5:0]);
 
-    // request selection
-    logic slot_free;
-    logic pick_lower;
-    logic pick_upper;
-    logic pick_read;
-    logic want_read;
-    logic drop_lower;
-    logic drop_upper;
-    logic upper_granted;
-    logic lower_granted;
+    // job fields from step 3
+    logic [CH_W-1:0]          job_ch;
+    logic [31:0]              job_carr;
+    logic [28:0]              job_code;
+    logic signed [19:0]       job_ec;
+    logic signed [19:0]       job_ed;
+    logic [15:0]              job_phi;
+    logic [7:0]               job_count;
+    logic [3:0]               job_shift;
+    logic [31:0]              job_nr;
+    logic [31:0]              job_nl;
+    logic signed [33:0]       noise_step;
 
-    // result words
-    logic                 result_full;
-    logic                 result_raised;
-    logic [CH_W-1:0]      result_ch;
-    logic [31:0]          result_carr;
-    logic [28:0]          result_code;
-    logic signed [19:0]   result_ec;
-    logic signed [19:0]   result_ed;
-    logic [15:0]          result_phi;
-    logic [7:0]           result_count;
-    logic [31:0]          result_nr;
-    logic [31:0]          result_nl;
-    logic                 lower_full;
-    logic                 lower_raised;
-    logic                 lower_live;
-    logic                 lower_enabled;
-    logic [CH_W-1:0]      lower_ch;
-    logic [31:0]          lower_carr;
-    logic [28:0]          lower_code;
+    // request selection
+    typedef enum logic [2:0] {
+        LOWER_NONE,
+        LOWER_WAIT,
+        LOWER_RAISED,
+        LOWER_DONE,
+        LOWER_DROPPED
+    } lower_t;
+
+    logic   slot_free;
+    logic   want_read;
+    logic   pick_read;
+    logic   pick_job_lower;
+    logic   pick_result_lower;
+    logic   pick_upper;
+    logic   drop_job_lower;
+    logic   drop_result;
+    logic   result_idle;
+    logic   upper_raised;
+    logic   upper_granted;
+    logic   lower_granted;
+    logic   lower_from_result;
+    lower_t job_lower;
+    lower_t result_lower;
+    lower_t handed_lower;
+
+    // result word
+    logic               result_full;
+    logic [CH_W-1:0]    result_ch;
+    logic [31:0]        result_carr;
+    logic [28:0]        result_code;
+    logic signed [19:0] result_ec;
+    logic signed [19:0] result_ed;
+    logic [15:0]        result_phi;
+    logic [7:0]         result_count;
+    logic [31:0]        result_nr;
+    logic [31:0]        result_nl;
 
     // padded to every channel number, so that no index passes the end
     logic [2**CH_W-1:0] enabled;
 
     assign enabled = (2**CH_W)'(chan_enable);
     assign slot_free = !st_req || st_gnt;
-    assign lower_enabled = lower_live && enabled[lower_ch];
-    assign drop_lower = lower_full && !lower_raised && !lower_enabled;
-    assign pick_lower = slot_free && !want_read && lower_full && !lower_raised && lower_enabled;
-    assign drop_upper = result_full && !result_raised && !lower_full && !enabled[result_ch];
-    // the next read may leave at step 0, because its data lands after step 3, the last use of the staged word
-    assign want_read = (unread != '0 || dump_valid) && (!staged_reserved || job[0]);
-    assign pick_upper = slot_free && !want_read && !pick_lower && result_full && !result_raised && !lower_full && enabled[result_ch];
-    assign pick_read = slot_free && want_read;
     assign upper_granted = st_gnt && st_write && st_upper;
     assign lower_granted = st_gnt && st_write && !st_upper;
+
+    // the next read may leave at step 0, because its data lands after step 3, the last use of the staged word
+    assign want_read = (unread != '0 || dump_valid) && (!staged_reserved || job[0]);
+    assign pick_read = slot_free && want_read;
+
+    // The result word goes before the job's early lower write, because it must clear before the
+    // next job's step 10. A lower write not sent by step 10 passes to the result word with the job.
+    assign result_idle = result_full && !upper_raised && result_lower != LOWER_RAISED;
+    assign drop_result = result_idle && (result_lower == LOWER_DROPPED || !enabled[result_ch]);
+    assign pick_result_lower = slot_free && !want_read && result_idle && result_lower == LOWER_WAIT && enabled[result_ch];
+    assign pick_upper = slot_free && !want_read && result_idle && result_lower == LOWER_DONE && enabled[result_ch];
+    assign drop_job_lower = job_lower == LOWER_WAIT && !enabled[job_ch];
+    assign pick_job_lower = slot_free && !want_read && !pick_result_lower && !pick_upper && job_lower == LOWER_WAIT
+                            && enabled[job_ch] && !job[10];
+
+    always_comb begin
+        handed_lower = job_lower;
+        if (job_lower == LOWER_RAISED && lower_granted && !lower_from_result) begin
+            handed_lower = LOWER_DONE;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -218,13 +249,13 @@ module loop_eng
             st_upper <= 1'b0;
             st_ch <= '0;
         end else if (slot_free) begin
-            st_req <= pick_lower || pick_upper || pick_read;
-            st_write <= pick_lower || pick_upper;
-            st_upper <= !pick_lower;
-            if (pick_lower) begin
-                st_ch <= lower_ch;
-            end else if (pick_upper) begin
+            st_req <= pick_read || pick_job_lower || pick_result_lower || pick_upper;
+            st_write <= pick_job_lower || pick_result_lower || pick_upper;
+            st_upper <= !(pick_job_lower || pick_result_lower);
+            if (pick_result_lower || pick_upper) begin
                 st_ch <= result_ch;
+            end else if (pick_job_lower) begin
+                st_ch <= job_ch;
             end else if (unread == '0) begin
                 st_ch <= dump_ch;
             end else begin
@@ -233,12 +264,56 @@ module loop_eng
         end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            job_lower <= LOWER_NONE;
+            result_lower <= LOWER_NONE;
+            lower_from_result <= 1'b0;
+            upper_raised <= 1'b0;
+        end else begin
+            if (job[3]) begin
+                job_lower <= LOWER_WAIT;
+            end else if (job[10]) begin
+                job_lower <= LOWER_NONE;
+            end else if (drop_job_lower) begin
+                job_lower <= LOWER_DROPPED;
+            end else if (pick_job_lower) begin
+                job_lower <= LOWER_RAISED;
+            end else if (job_lower == LOWER_RAISED && lower_granted && !lower_from_result) begin
+                job_lower <= LOWER_DONE;
+            end
+
+            if (job[10]) begin
+                result_lower <= handed_lower;
+            end else if (pick_result_lower) begin
+                result_lower <= LOWER_RAISED;
+            end else if (result_lower == LOWER_RAISED && lower_granted && lower_from_result) begin
+                result_lower <= LOWER_DONE;
+            end
+
+            // the values in both places are equal, so a waiting write may change its source
+            if (pick_result_lower) begin
+                lower_from_result <= 1'b1;
+            end else if (pick_job_lower) begin
+                lower_from_result <= 1'b0;
+            end else if (job[10] && job_lower == LOWER_RAISED && !lower_granted) begin
+                lower_from_result <= 1'b1;
+            end
+
+            if (pick_upper) begin
+                upper_raised <= 1'b1;
+            end else if (upper_granted) begin
+                upper_raised <= 1'b0;
+            end
+        end
+    end
+
     // the lower write takes only the two rate fields
     always_comb begin
         st_wdata = {result_nl, result_nr, result_count, result_phi, result_ed, result_ec, 3'b0, result_code, result_carr};
         if (!st_upper) begin
-            st_wdata[63:32] = lower_carr;
-            st_wdata[156:128] = lower_code;
+            st_wdata[63:32] = lower_from_result ? result_carr : job_carr;
+            st_wdata[156:128] = lower_from_result ? result_code : job_code;
         end
     end
 
@@ -291,13 +366,15 @@ module loop_eng
         end
     end
 
-    // staged read data, with the rate sums begun
+    // staged read data, with the rate sums done
     logic [31:0]        read_carr;
     logic [28:0]        read_code;
     logic signed [19:0] read_ec_prev;
     logic signed [19:0] read_ed_prev;
     logic signed [19:0] reading_ec;
     logic signed [19:0] reading_ed;
+    logic signed [20:0] carr_step;
+    logic signed [20:0] code_step;
 
     logic unused_read_bits;
 
@@ -308,6 +385,8 @@ module loop_eng
     assign read_ed_prev = st_rdata[103:84];
     assign reading_ec = queue_ec[reading_slot];
     assign reading_ed = queue_ed[reading_slot];
+    assign carr_step = 21'(reading_ec) - 21'(read_ec_prev);
+    assign code_step = 21'(reading_ed) - 21'(read_ed_prev);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -326,19 +405,15 @@ module loop_eng
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             staged_carr <= '0;
-            staged_dc <= '0;
             staged_code <= '0;
-            staged_dd <= '0;
             staged_phi <= '0;
             staged_count <= '0;
             staged_shift <= '0;
             staged_nr <= '0;
             staged_nl <= '0;
         end else if (st_rvalid) begin
-            staged_carr <= read_carr + 32'(gain(64'(reading_ec), CARR_KI));
-            staged_dc <= 21'(reading_ec) - 21'(read_ec_prev);
-            staged_code <= CODE_W'(read_code) + CODE_W'(gain(64'(reading_ed), CODE_KI));
-            staged_dd <= 21'(reading_ed) - 21'(read_ed_prev);
+            staged_carr <= read_carr + 32'(gain(64'(carr_step), CARR_KP)) + 32'(gain(64'(reading_ec), CARR_KI));
+            staged_code <= CODE_W'(read_code) + CODE_W'(gain(64'(code_step), CODE_KP)) + CODE_W'(gain(64'(reading_ed), CODE_KI));
             staged_phi <= st_rdata[119:104];
             staged_count <= &st_rdata[127:120] ? 8'd255 : st_rdata[127:120] + 8'd1;
             staged_shift <= noise_shift(st_rdata[127:120]);
@@ -355,21 +430,7 @@ module loop_eng
         end
     end
 
-    // job step 3: rates final, fields taken from the staged word and the queue head
-    logic [CH_W-1:0]          job_ch;
-    logic [31:0]              job_carr;
-    logic [28:0]              job_code;
-    logic signed [19:0]       job_ec;
-    logic signed [19:0]       job_ed;
-    logic [15:0]              job_phi;
-    logic [7:0]               job_count;
-    logic [3:0]               job_shift;
-    logic [31:0]              job_nr;
-    logic [31:0]              job_nl;
-    logic signed [CODE_W-1:0] code_sum;
-
-    assign code_sum = staged_code + CODE_W'(gain(64'(staged_dd), CODE_KP));
-
+    // job step 3: fields taken from the staged word and the queue head, NR updated at step 7
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             job_ch <= '0;
@@ -384,13 +445,13 @@ module loop_eng
             job_nl <= '0;
         end else if (job[3]) begin
             job_ch <= queue_ch[head_slot];
-            job_carr <= staged_carr + 32'(gain(64'(staged_dc), CARR_KP));
-            if (code_sum < 0) begin
+            job_carr <= staged_carr;
+            if (staged_code < 0) begin
                 job_code <= '0;
-            end else if (code_sum > CODE_W'(2 ** 28)) begin
+            end else if (staged_code > CODE_W'(2 ** 28)) begin
                 job_code <= 29'(2 ** 28);
             end else begin
-                job_code <= 29'(code_sum);
+                job_code <= 29'(staged_code);
             end
             job_ec <= queue_ec[head_slot];
             job_ed <= queue_ed[head_slot];
@@ -399,6 +460,8 @@ module loop_eng
             job_shift <= staged_shift;
             job_nr <= staged_nr;
             job_nl <= staged_nl;
+        end else if (job[7]) begin
+            job_nr <= 32'($signed({2'b00, job_nr}) + noise_step);
         end
     end
 
@@ -422,8 +485,6 @@ module loop_eng
     logic signed [39:0] rotation;
     logic signed [15:0] lhcp_arm;
     logic signed [15:0] phi_step;
-    logic signed [33:0] nr_step;
-    logic signed [33:0] nl_step;
 
     assign ri = queue_ri[head_slot];
     assign rq = queue_rq[head_slot];
@@ -540,8 +601,7 @@ module loop_eng
             cross_sum <= '0;
             cross_q_high <= '0;
             rotation <= '0;
-            nr_step <= '0;
-            nl_step <= '0;
+            noise_step <= '0;
         end else begin
             if (job[0]) begin
                 estimate_sector <= staged_phi[15:12];
@@ -563,21 +623,17 @@ module loop_eng
             end else if (job[9]) begin
                 rotation <= rotation_error;
             end
-            if (job[6]) begin
-                nr_step <= noise_difference >>> job_shift;
-            end
-            if (job[8]) begin
-                nl_step <= noise_difference >>> job_shift;
+            if (job[6] || job[8]) begin
+                noise_step <= noise_difference >>> job_shift;
             end
         end
     end
 
-    // The upper write must be granted before the next job's step 10, at least seven cycles on. The
-    // slot read and the write-back take two cycles of every seven, which leaves the engine five.
+    // The result word must clear before the next job's step 10, at least seven cycles on. The slot
+    // read and the write-back take two cycles of every seven, which leaves the engine five.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_full <= 1'b0;
-            result_raised <= 1'b0;
             result_ch <= '0;
             result_carr <= '0;
             result_code <= '0;
@@ -587,54 +643,19 @@ module loop_eng
             result_count <= '0;
             result_nr <= '0;
             result_nl <= '0;
-        end else begin
-            if (job[10]) begin
-                result_full <= 1'b1;
-                result_ch <= job_ch;
-                result_carr <= job_carr;
-                result_code <= job_code;
-                result_ec <= job_ec;
-                result_ed <= job_ed;
-                result_phi <= job_phi + phi_step;
-                result_count <= job_count;
-                result_nr <= 32'($signed({2'b00, job_nr}) + nr_step);
-                result_nl <= 32'($signed({2'b00, job_nl}) + nl_step);
-            end else if (upper_granted || drop_upper) begin
-                result_full <= 1'b0;
-            end
-            if (pick_upper) begin
-                result_raised <= 1'b1;
-            end else if (upper_granted) begin
-                result_raised <= 1'b0;
-            end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            lower_full <= 1'b0;
-            lower_raised <= 1'b0;
-            lower_live <= 1'b0;
-            lower_ch <= '0;
-            lower_carr <= '0;
-            lower_code <= '0;
-        end else begin
-            if (upper_granted || drop_upper) begin
-                lower_full <= 1'b1;
-                lower_ch <= result_ch;
-                lower_carr <= result_carr;
-                lower_code <= result_code;
-            end else if (lower_granted || drop_lower) begin
-                lower_full <= 1'b0;
-            end
-            if (upper_granted || drop_upper) begin
-                lower_live <= upper_granted;
-            end
-            if (pick_lower) begin
-                lower_raised <= 1'b1;
-            end else if (lower_granted) begin
-                lower_raised <= 1'b0;
-            end
+        end else if (job[10]) begin
+            result_full <= 1'b1;
+            result_ch <= job_ch;
+            result_carr <= job_carr;
+            result_code <= job_code;
+            result_ec <= job_ec;
+            result_ed <= job_ed;
+            result_phi <= job_phi + phi_step;
+            result_count <= job_count;
+            result_nr <= job_nr;
+            result_nl <= 32'($signed({2'b00, job_nl}) + noise_step);
+        end else if (upper_granted || drop_result) begin
+            result_full <= 1'b0;
         end
     end
 
@@ -644,12 +665,12 @@ module loop_eng
             done_ch <= '0;
             done_judge <= 1'b0;
         end else begin
-            done_valid <= lower_granted || drop_lower;
-            done_ch <= lower_ch;
-            done_judge <= lower_granted;
+            done_valid <= upper_granted || drop_result;
+            done_ch <= result_ch;
+            done_judge <= upper_granted;
         end
     end
 
-    assign idle = queued == '0 && !(|job) && !result_full && !lower_full && !st_req;
+    assign idle = queued == '0 && !(|job) && !result_full && !st_req;
 
 endmodule

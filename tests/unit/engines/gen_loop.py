@@ -62,7 +62,7 @@ def main():
             elif roll < 0.06:
                 flag = 2
             new = g.loop_update(dump_r, dump_l, state[ch])
-            if flag != 1:
+            if flag == 0:
                 state[ch] = new
             packed_r = sum((v & 0xFFFFF) << (20 * i) for i, v in enumerate(dump_r))
             packed_l = sum((v & 0xFFFFF) << (20 * i) for i, v in enumerate(dump_l))

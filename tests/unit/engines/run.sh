@@ -43,6 +43,8 @@ if [ "$unit" = all ] || [ "$unit" = loop ]; then
     run_case loop_seed2 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_2.txt" +busy_first=0 +busy_second=4
     run_case loop_seed3 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_3.txt" +busy_first=5 +busy_second=6 +stress=4
     run_case loop_seed4 "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_4.txt" +busy_first=3 +busy_second=3
+    # random extra blocking, so that some lower writes pass to the result word
+    run_case loop_late "$build/tb_loop_eng/tb_loop_eng" +stim="$build/loop_2.txt" +busy_first=1 +busy_second=2 +stress=8
 fi
 
 if [ "$unit" = all ] || [ "$unit" = test ]; then

@@ -121,11 +121,14 @@ module tb_loop_eng;
                              st_wdata[63:32], st_wdata[156:128], expected_upper[index][31:0], expected_upper[index][60:32]);
                     errors++;
                 end
-                if (dump_flag[index] != 0) begin
+                if (dump_flag[index] == 1) begin
                     $display("ERROR cycle %0d: lower write for disabled channel %0d", cycle, st_ch);
                     errors++;
                 end
                 memory[{1'b0, st_ch}] <= (memory[{1'b0, st_ch}] & ~st_wmask) | (st_wdata & st_wmask);
+                if (dump_flag[index] == 2) begin
+                    chan_enable[st_ch] <= 1'b0;
+                end
             end else begin
                 if (st_wmask != '1) begin
                     $display("ERROR cycle %0d: upper write mask %h", cycle, st_wmask);
@@ -136,14 +139,11 @@ module tb_loop_eng;
                              st_wdata, expected_upper[index]);
                     errors++;
                 end
-                if (dump_flag[index] == 1) begin
+                if (dump_flag[index] != 0) begin
                     $display("ERROR cycle %0d: upper write for disabled channel %0d", cycle, st_ch);
                     errors++;
                 end
                 memory[{1'b1, st_ch}] <= st_wdata;
-                if (dump_flag[index] == 2) begin
-                    chan_enable[st_ch] <= 1'b0;
-                end
             end
         end
         if (dump_valid && dump_flag[pending_dump[dump_ch]] == 1) begin
@@ -177,7 +177,12 @@ module tb_loop_eng;
     // overflow checks inside the engine
     int worst_queue = 0;
 
+    int late_lower = 0;
+
     always_ff @(posedge clk) begin
+        if (dut.pick_result_lower) begin
+            late_lower <= late_lower + 1;
+        end
         if (dump_valid && int'(dut.queued) + 1 > worst_queue) begin
             worst_queue <= int'(dut.queued) + 1;
         end
@@ -185,7 +190,7 @@ module tb_loop_eng;
             $display("ERROR cycle %0d: dump queue overflow", cycle);
             errors++;
         end
-        if (rst_n && dut.job[10] && dut.result_full && !(dut.upper_granted || dut.drop_upper)) begin
+        if (rst_n && dut.job[10] && dut.result_full && !(dut.upper_granted || dut.drop_result)) begin
             $display("ERROR cycle %0d: result word overwritten", cycle);
             errors++;
         end
@@ -264,7 +269,8 @@ module tb_loop_eng;
             $display("ERROR: engine not idle at the end");
             errors++;
         end
-        $display("loop_eng: %0d dumps, worst dump to done %0d cycles, queue up to %0d, %0d errors", dumps, worst_latency, worst_queue, errors);
+        $display("loop_eng: %0d dumps, worst dump to done %0d cycles, queue up to %0d, %0d late lower writes, %0d errors", dumps,
+                 worst_latency, worst_queue, late_lower, errors);
         if (errors == 0) begin
             $display("PASS");
         end else begin
