@@ -41,6 +41,7 @@ module dpsd_core
     logic clk_hrx;
     logic clk_div4;
     logic rst_core_n;
+    logic rst_div4_n;
     logic rst_rhcp_n;
     logic rst_lhcp_n;
     logic rst_hrx_n;
@@ -65,6 +66,7 @@ module dpsd_core
         .clk_hrx       (clk_hrx),
         .clk_div4      (clk_div4),
         .rst_core_n    (rst_core_n),
+        .rst_div4_n    (rst_div4_n),
         .rst_rhcp_n    (rst_rhcp_n),
         .rst_lhcp_n    (rst_lhcp_n),
         .rst_hrx_n     (rst_hrx_n),
@@ -92,8 +94,8 @@ module dpsd_core
     logic                             feed_half;
     logic [LANES*8-1:0]               rhcp_sample;
     logic [LANES*8-1:0]               lhcp_sample;
-    logic                             rhcp_valid;
-    logic                             lhcp_valid;
+    logic [LANES-1:0]                 rhcp_valid;
+    logic [LANES-1:0]                 lhcp_valid;
     logic                             pair_reset;
 
     assign pair_reset = ingest_reset_r || ingest_reset_l;
@@ -678,7 +680,7 @@ module dpsd_core
 
     host_tx u_host_tx (
         .clk               (clk),
-        .rst_n             (rst_core_n),
+        .rst_n             (rst_div4_n),
         .clk_div4          (clk_div4),
         .block_count       (block_count),
         .status_req        (status_req),
@@ -709,7 +711,7 @@ module dpsd_core
         .reject_valid      (reject_valid),
         .reject_ready      (reject_ready),
         .reject_type       (reject_type),
-        .reject_ch         (reject_ch[CH_W-1:0]),
+        .reject_ch         (reject_ch),
         .pps_valid         (pps_valid),
         .pps_ready         (pps_ready),
         .pps_block         (pps_block),
@@ -726,12 +728,10 @@ module dpsd_core
         .bist_status_pin   (bist_status)
     );
 
-    // Left open on purpose: scan until stitching, the follower's strobe, the reference's pairing flag, the
-    // controller's run level (the scheduler's own bist state covers it) and the upper bits of a rejected
-    // channel number, which the report link takes as five bits.
+    // Left open on purpose: scan until stitching, the follower's strobe, the reference's pairing flag and the
+    // controller's run level (the scheduler's own bist state covers it).
     logic unused_signals;
 
-    assign unused_signals = ^{scan_in, corr_scan_out, sample_strobe_l, paired_r, bist_running, cfg_elev[7],
-                              reject_ch[7:CH_W]};
+    assign unused_signals = ^{scan_in, corr_scan_out, sample_strobe_l, paired_r, bist_running, cfg_elev[7]};
 
 endmodule

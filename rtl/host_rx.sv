@@ -45,15 +45,17 @@ module host_rx (
     logic        known_type;
     logic        packet_good;
 
-    // pin registers; frame_in starts high, so a frame already running at reset release is ignored
+    // The pin registers keep sampling through reset, so that a frame already running at the release
+    // is ignored until it ends while one that starts on the first edge after the release is taken.
+    always_ff @(posedge clk_hrx) begin
+        nibble_in <= rx_d;
+        frame_in <= rx_frame;
+    end
+
     always_ff @(posedge clk_hrx or negedge rst_hrx_n) begin
         if (!rst_hrx_n) begin
-            nibble_in <= '0;
-            frame_in <= 1'b1;
             frame_was_low <= 1'b0;
         end else begin
-            nibble_in <= rx_d;
-            frame_in <= rx_frame;
             frame_was_low <= ~frame_in;
         end
     end

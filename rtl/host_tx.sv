@@ -33,7 +33,7 @@ module host_tx
     input  logic                     reject_valid,
     output logic                     reject_ready,
     input  logic [7:0]               reject_type,
-    input  logic [CH_W-1:0]          reject_ch,
+    input  logic [7:0]               reject_ch,
     input  logic                     pps_valid,
     output logic                     pps_ready,
     input  logic [BLOCK_COUNT_W-1:0] pps_block,
@@ -79,7 +79,7 @@ module host_tx
     logic [8:0]               bist_report_fail;
     logic [15:0]              bist_report_cycles;
     logic [7:0]               reject_report_type;
-    logic [CH_W-1:0]          reject_report_ch;
+    logic [7:0]          reject_report_ch;
     logic [BLOCK_COUNT_W-1:0] pps_report_block;
     logic [7:0]               pps_report_cycle;
     logic [1:0]               ingest_report_ports;
@@ -280,7 +280,7 @@ module host_tx
             report_nibbles |= 6'd10;
         end
         if (kind[REJECT]) begin
-            report |= {8'h85, reject_report_type, (8 - CH_W)'(0), reject_report_ch, 160'b0};
+            report |= {8'h85, reject_report_type, reject_report_ch, 160'b0};
             report_nibbles |= 6'd6;
         end
         if (kind[INGEST]) begin

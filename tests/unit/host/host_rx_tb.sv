@@ -220,6 +220,7 @@ module host_rx_tb;
         host_period = 20.0;
 
         $display("frame already high when the receive reset ends");
+        repeat (2) @(posedge clk_hrx);
         rst_n = 0;
         rst_hrx_n = 0;
         expected.delete();
@@ -230,7 +231,7 @@ module host_rx_tb;
                 send_nibbles(nibbles);
             end
             begin
-                #70;
+                repeat (3) @(posedge clk_hrx);
                 @(posedge clk);
                 #1 rst_n = 1;
                 @(posedge clk_hrx);
