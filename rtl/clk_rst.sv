@@ -16,6 +16,7 @@ module clk_rst
     output logic clk_hrx,
     output logic clk_div4,
     output logic rst_core_n,
+    output logic rst_div4_n,
     output logic rst_rhcp_n,
     output logic rst_lhcp_n,
     output logic rst_hrx_n,
@@ -61,6 +62,20 @@ module clk_rst
             div_count <= div_count + 1'b1;
         end
     end
+
+    // The clk_div4 registers leave reset eight core cycles after the divider starts, so that
+    // they see clock edges while still in reset and never wake from an unreset state.
+    logic [7:0] div4_release;
+
+    always_ff @(posedge clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            div4_release <= '0;
+        end else begin
+            div4_release <= {div4_release[6:0], 1'b1};
+        end
+    end
+
+    assign rst_div4_n = test_mode ? rst_n : div4_release[7];
 
     clk_mux u_div4_mux (
         .clk0  (div_count[1]),

@@ -23,6 +23,7 @@ module clk_rst_tb;
     logic clk_hrx;
     logic clk_div4;
     logic rst_core_n;
+    logic rst_div4_n;
     logic rst_rhcp_n;
     logic rst_lhcp_n;
     logic rst_hrx_n;
@@ -120,6 +121,7 @@ module clk_rst_tb;
         check(!rst_core_n && !rst_rhcp_n && !rst_lhcp_n && !rst_hrx_n, "a domain left reset at the release itself");
         #200;
         check(rst_core_n && rst_rhcp_n && rst_lhcp_n && rst_hrx_n, "a domain still in reset 200 ns after release");
+        check(rst_div4_n, "the clk_div4 registers still in reset 200 ns after release");
     endtask
 
     realtime last_core;
