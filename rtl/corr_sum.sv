@@ -4,8 +4,8 @@ module corr_sum
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  first,
-    input  logic                  rhcp_valid,
-    input  logic                  lhcp_valid,
+    input  logic [LANES-1:0]      rhcp_valid,
+    input  logic [LANES-1:0]      lhcp_valid,
     input  logic [LANES-1:0]      lane_after,
     input  logic [LANES*36-1:0]   rhcp_half,
     input  logic [LANES*36-1:0]   lhcp_half,
@@ -20,7 +20,7 @@ module corr_sum
     localparam int VALID_STAGES = 5;
     localparam int AFTER_STAGES = 3;
 
-    logic [1:0]         valid_stage [VALID_STAGES];
+    logic [2*LANES-1:0] valid_stage [VALID_STAGES];
     logic [LANES-1:0]   after_stage [AFTER_STAGES];
     logic [LANES-1:0]   counted [2][2];
     logic [35:0]        half [2][LANES];
@@ -51,8 +51,8 @@ module corr_sum
     // set A before the epoch, set B from it on
     always_comb begin
         for (int port = 0; port < 2; port++) begin
-            counted[port][0] = {LANES{valid_stage[VALID_STAGES-1][port]}} & ~after_stage[AFTER_STAGES-1];
-            counted[port][1] = {LANES{valid_stage[VALID_STAGES-1][port]}} & after_stage[AFTER_STAGES-1];
+            counted[port][0] = valid_stage[VALID_STAGES-1][LANES*port +: LANES] & ~after_stage[AFTER_STAGES-1];
+            counted[port][1] = valid_stage[VALID_STAGES-1][LANES*port +: LANES] & after_stage[AFTER_STAGES-1];
         end
     end
 

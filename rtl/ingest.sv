@@ -22,7 +22,7 @@ module ingest
     input  logic [2:0]                       feed_group,
     input  logic                             feed_half,
     output logic [LANES*8-1:0]               lane_sample,
-    output logic                             lane_valid
+    output logic [LANES-1:0]                 lane_valid
 );
 
     localparam int DEPTH = 8;
@@ -215,10 +215,10 @@ module ingest
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_sample <= '0;
-            lane_valid <= 1'b0;
+            lane_valid <= '0;
         end else if (feed_load) begin
             lane_sample <= group_data[feed_group];
-            lane_valid <= feed_valid && (REFERENCE || &group_valid[feed_group]);
+            lane_valid <= {LANES{feed_valid}} & (REFERENCE ? {LANES{1'b1}} : group_valid[feed_group]);
         end
     end
 

@@ -44,4 +44,5 @@ $(TESTS): %: $(BUILD)/%/sim
 
 .SECONDEXPANSION:
 $(BUILD)/%/sim: %_tb.sv $$($$*_SOURCES)
+	mkdir -p $(BUILD)/$*
 	$(VERILATOR) $(BUILD)/$* -o sim --top-module $*_tb $($*_SOURCES) $< >$(BUILD)/$*_build.log

@@ -50,8 +50,8 @@ module ingest_tb;
     logic                     feed_half = 1'b0;
     logic [LANES*8-1:0]       sample_r;
     logic [LANES*8-1:0]       sample_l;
-    logic                     valid_r;
-    logic                     valid_l;
+    logic [LANES-1:0]         valid_r;
+    logic [LANES-1:0]         valid_l;
     logic                     port_reset_core = 1'b0;
 
     ingest #(.REFERENCE(1'b1)) u_ingest_r (
@@ -154,7 +154,7 @@ module ingest_tb;
                     errors++;
                 end
                 last_r = r;
-                if (!valid_l) begin
+                if (!valid_l[s]) begin
                     zeros++;
                 end else begin
                     if (in_phase && l != r - 8'd1) begin
@@ -213,7 +213,7 @@ module ingest_tb;
             errors++;
         end
         run_blocks(20, 1'b1);
-        if (slips != 1 || zeros != LANES) begin
+        if (slips != 1 || zeros != 1) begin
             $display("FAIL in phase: %0d slips, %0d zero lanes", slips, zeros);
             errors++;
         end

@@ -32,8 +32,8 @@ module sched_tb;
     logic                     feed_half;
     logic [LANES*8-1:0]       rhcp_sample;
     logic [LANES*8-1:0]       lhcp_sample;
-    logic                     rhcp_valid;
-    logic                     lhcp_valid;
+    logic [LANES-1:0]         rhcp_valid;
+    logic [LANES-1:0]         lhcp_valid;
 
     ingest #(.REFERENCE(1'b1)) u_ingest_r (
         .clk_sample(clk_sample), .rst_sample_n(sync_sample[1]), .sample_i(value[3:0]), .sample_q(value[7:4]),
@@ -271,12 +271,12 @@ module sched_tb;
                                              l, rhcp_sample[8*l +: 8], 8'(index + 3));
                                     errors++;
                                 end
-                                if (lhcp_valid && lhcp_sample[8*l +: 8] !== 8'(index + 2)) begin
+                                if (lhcp_valid[l] && lhcp_sample[8*l +: 8] !== 8'(index + 2)) begin
                                     $display("FAIL block %0d lane %0d: lhcp %0d", blk, l, lhcp_sample[8*l +: 8]);
                                     errors++;
                                 end
                             end
-                            if (!rhcp_valid) begin
+                            if (rhcp_valid != {LANES{1'b1}}) begin
                                 $display("FAIL rhcp invalid in block %0d", blk);
                                 errors++;
                             end
