@@ -23,11 +23,18 @@ module loop_eng
     output logic                idle
 );
 
+    function automatic int widest(input int first, input int second, input int third);
+        int width;
+        width = first > second ? first : second;
+        return width > third ? width : third;
+    endfunction
+
     localparam int QUEUE_DEPTH = 2;
+    localparam int SLOT_W = $clog2(QUEUE_DEPTH);
+    localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
+    localparam logic [SLOT_W-1:0] LAST_SLOT = SLOT_W'(QUEUE_DEPTH - 1);
     localparam int JOB_STEPS = 11;
-    localparam int CODE_GAIN_W = 21 + (CODE_KP > 0 ? CODE_KP : 0) > 20 + (CODE_KI > 0 ? CODE_KI : 0)
-                               ? 21 + (CODE_KP > 0 ? CODE_KP : 0) : 20 + (CODE_KI > 0 ? CODE_KI : 0);
-    localparam int CODE_W = (CODE_GAIN_W > 29 ? CODE_GAIN_W : 29) + 2;
+    localparam int CODE_W = 2 + widest(29, 21 + (CODE_KP > 0 ? CODE_KP : 0), 20 + (CODE_KI > 0 ? CODE_KI : 0));
     localparam int EX_W = 40 + (XPOL_K > 0 ? XPOL_K : 0);
     localparam logic [191:0] LOWER_MASK = {35'b0, {29{1'b1}}, 64'b0, {32{1'b1}}, 32'b0};
 
@@ -129,10 +136,6 @@ module loop_eng
     logic signed [15:0] queue_rq [QUEUE_DEPTH];
     logic signed [15:0] queue_li [QUEUE_DEPTH];
     logic signed [15:0] queue_lq [QUEUE_DEPTH];
-    localparam int SLOT_W = $clog2(QUEUE_DEPTH);
-    localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
-    localparam logic [SLOT_W-1:0] LAST_SLOT = SLOT_W'(QUEUE_DEPTH - 1);
-
     logic [SLOT_W-1:0]  write_slot;
     logic [SLOT_W-1:0]  read_slot;
     logic [SLOT_W-1:0]  reading_slot;
