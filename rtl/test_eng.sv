@@ -463,7 +463,7 @@ module test_eng
     end
 
     // The stored ratios and phases rotate every cycle, one channel a cycle past the head, which spares
-    // the store a hold path. The common-mode count takes any 24 consecutive cycles.
+    // the store a hold path. The common-mode count takes one full turn from any start.
     logic signed [7:0] ring_ratio [CHANNELS];
     logic [7:0]        ring_phase [CHANNELS];
     logic [CH_W-1:0]   ring_ch;
