@@ -7,6 +7,7 @@
     "rtl/clk_mux.sv",
     "rtl/sram_sp64x64.sv",
     "rtl/sram_dp256x32.sv",
+    "rtl/test_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/reset_stretch.sv",
     "rtl/byte_fifo_async.sv",

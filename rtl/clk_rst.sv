@@ -75,7 +75,12 @@ module clk_rst
         end
     end
 
-    assign rst_div4_n = test_mode ? rst_n : div4_release[7];
+    test_mux u_div4_bypass (
+        .functional(div4_release[7]),
+        .test      (rst_n),
+        .test_mode (test_mode),
+        .selected  (rst_div4_n)
+    );
 
     clk_mux u_div4_mux (
         .clk0  (div_count[1]),

@@ -19,7 +19,12 @@ module reset_sync (
         .q    (released_n)
     );
 
-    // scan controls every register from the rst_n pin
-    assign rst_sync_n = test_mode ? rst_n : released_n;
+    // scan controls every register from the rst_n pin; a cell mux, so that test_mode = 0 cuts the pin off
+    test_mux u_bypass (
+        .functional(released_n),
+        .test      (rst_n),
+        .test_mode (test_mode),
+        .selected  (rst_sync_n)
+    );
 
 endmodule

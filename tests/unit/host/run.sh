@@ -10,7 +10,7 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 tests=${*:-"clk_rst pps_tag host_rx host_tx bist_ctrl"}
 
 common="$rtl/dpsd_pkg.sv $rtl/sync2.sv $rtl/clk_mux.sv $here/sg13g2_mux2_2.sv"
-sources_clk_rst="$rtl/reset_sync.sv $rtl/reset_stretch.sv $rtl/clk_rst.sv"
+sources_clk_rst="$rtl/test_mux.sv $rtl/reset_sync.sv $rtl/reset_stretch.sv $rtl/clk_rst.sv"
 sources_host_rx="$rtl/byte_fifo_async.sv $rtl/host_rx.sv"
 sources_host_tx="$sources_clk_rst $rtl/host_tx.sv"
 sources_pps_tag="$rtl/pps_tag.sv"
