@@ -117,7 +117,31 @@ leaves 7·LANES cycles for dump transfers, configuration writes and clears.
      - 210
      - 245
 
-The design is built with ``LANES`` = 4. Every memory fits five lanes.
+Every memory fits five lanes. The design is built with ``LANES`` = 3, the
+lane count whose synthesized total comes nearest the 31,000-cell estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - ``chip`` standard cells
+     - ``corr`` cells
+     - Total
+   * - 3
+     - 35,554
+     - 6,201
+     - 41,755
+   * - 4
+     - 38,810
+     - 7,400
+     - 46,210
+
+Both rows are first syntheses of the same RTL, with buffers, at the slow
+corner and 6.982 ns (run ``synth-lanes`` in the run records). Five lanes would
+add another correlator lane and six channels, so it lies further off. Even at
+three lanes the design is about 35% over the estimate, mostly in the loop
+engine, the test engine and the scheduler's per-channel registers. No function
+is cut or padded to meet it.
 
 Clocks
 ------
@@ -626,9 +650,9 @@ result, the failing macros and the cycle count.
 Loop update window
 ------------------
 
-With ``LANES`` = 4, a channel's last accumulation (its accumulator write)
-comes ``CORR_LATENCY`` + 2 cycles after its slot starts. Its next slot read
-comes one frame later, at least 196 cycles on. The loop engine needs one
+A channel's last accumulation (its accumulator write) comes
+``CORR_LATENCY`` + 2 cycles after its slot starts. Its next slot read comes one
+frame later, at least 49·LANES cycles on (147 at three lanes). The loop engine needs one
 state read, the filter pipeline (with two-stage multipliers) and two writes,
 each waiting at most one slot for the port. The 112-cycle bound is therefore
 met with every channel at an epoch in one frame, at any lane count, and the

@@ -1,7 +1,7 @@
 package dpsd_pkg;
 
     // array size
-    localparam int LANES = 4;
+    localparam int LANES = 3;
     localparam int CHANNELS = 6 * LANES;
     localparam int BLOCK_SAMPLES = 7 * LANES;
     localparam int SLOT_CYCLES = 7;

@@ -580,12 +580,12 @@ module dpsd_tb;
         start = current_block() + 20;
         send(test_assign(3, start));
         send(test_assign(3, start));
-        send(test_assign(24, start));
+        send(test_assign(CHANNELS, start));
         send(test_assign(31, start));
         send(test_assign(255, start));
-        send(disable_packet(24));
-        send(elevation_packet(24, 10));
-        take_rejects("ASSIGN waiting and channel 24 and above");
+        send(disable_packet(CHANNELS));
+        send(elevation_packet(CHANNELS, 10));
+        take_rejects("ASSIGN waiting and channels beyond the last");
         if (irq !== 1'b1) fail("irq low after REJECT");
         request_status(result, "STATUS after REJECT");
 

@@ -21,9 +21,9 @@ package dpsd_tb_pkg;
     localparam byte unsigned REP_PPS = 8'h86;
     localparam byte unsigned REP_INGEST = 8'h87;
 
-    // chip sizes that the interface fixes
-    localparam int CHANNELS = 24;
-    localparam int BLOCK_SAMPLES = 28;
+    // chip sizes that the interface fixes, at three lanes
+    localparam int CHANNELS = 18;
+    localparam int BLOCK_SAMPLES = 21;
     localparam int BIST_LIMIT = 10000;
     localparam int LOOP_UPDATE_LIMIT = 112;
 
