@@ -307,11 +307,13 @@ Pairing starts with the first RHCP sample for which it is at least two, and
 that sample is paired with the oldest LHCP sample in the FIFO. Both FIFOs have
 the same synchronizer latency, so with the two sample clocks in phase, LHCP
 sample ``k`` is paired with RHCP sample ``k + 1`` and RHCP sample 0 with a
-zero. After a reset of either port the pairing restarts. Until the LHCP occupancy
-first reaches two, LHCP samples are counted as zero, and each zero sample
-increments the LHCP zero-fill counter. Dropped, repeated and zero-filled
-samples are all counted in ``dropped_samples`` of the STATUS report. With the
-sample clocks at equal nominal rates, no sample is dropped or repeated.
+zero. After a reset of either port the pairing restarts, and until the LHCP
+occupancy first reaches two, LHCP samples are counted as zero. Dropped and
+repeated samples and the samples of lost blocks are counted in
+``dropped_samples`` of the STATUS report. Zero-filled samples are not, because
+they lose no reference time, and STATUS flag bit 5 shows whether pairing runs.
+With the sample clocks at equal nominal rates, no sample is dropped or
+repeated.
 
 Pairs are written into a double block buffer of 7·LANES pairs. When the write
 half is full it is handed to the scheduler as the next block, and the writer
@@ -674,8 +676,7 @@ packet:
    * - ``loop_update_cycles``
      - worst cycles from a channel's last accumulation to its last state write
    * - ``dropped_samples``
-     - samples dropped, repeated or zero-filled by the pairing, and samples of
-       lost blocks
+     - samples dropped or repeated by the pairing, and samples of lost blocks
    * - ``bist_cycles``
      - cycles of the last March C- run
 

@@ -167,7 +167,7 @@ module ingest
             if (take_first || take_second) begin
                 last_sample <= pair_data;
             end
-            slip <= take_second || repeat_last || zero_fill;
+            slip <= take_second || repeat_last;
         end
     end
 

@@ -495,7 +495,7 @@ module dpsd_tb;
             fail($sformatf("workload: sweep cycles %0d, slots of %0d channels and %0d wait cycles", result.sweep_cycles,
                            6 * lanes, result.loop_wait_cycles));
         if (result.loop_update_cycles == 0) fail("workload: no loop update measured");
-        if (result.lost_blocks != 0 || result.dropped_samples > 1)
+        if (result.lost_blocks != 0 || result.dropped_samples > 0)
             fail($sformatf("workload: %0d lost blocks, %0d dropped samples", result.lost_blocks, result.dropped_samples));
         $display("FIGURE sweep_cycles %0d", result.sweep_cycles);
         $display("FIGURE block_samples %0d", block_samples);
@@ -510,7 +510,7 @@ module dpsd_tb;
         if (result == null) return;
         case (name)
             "lhcp_reset":
-                if (result.dropped_samples < 2) fail($sformatf("lhcp_reset: %0d dropped samples", result.dropped_samples));
+                if (result.dropped_samples > 2) fail($sformatf("lhcp_reset: %0d dropped samples", result.dropped_samples));
             "lost_satellite": begin
                 if (!u_reports.log.any_flag(REP_CHANNEL, 3, CHANNEL_NOT_TRACKING)) fail("lost_satellite: no CHANNEL report with the not-tracking flag");
             end
@@ -748,7 +748,7 @@ module dpsd_tb;
         send(soft_reset_packet(2));
         #5000;
         request_status(result, "after LHCP reset");
-        if (result != null && (result.dropped_samples <= dropped || result.dropped_samples > dropped + 64
+        if (result != null && (result.dropped_samples > dropped + 2
                                || !result.flags[STATUS_LHCP_PAIRED]))
             fail($sformatf("after LHCP reset: STATUS %s, %0d dropped before", result.text(), dropped));
         if (result != null && result.enable_mask != 24'h0000f0) fail("after LHCP reset: channels disabled");
