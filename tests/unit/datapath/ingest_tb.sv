@@ -213,7 +213,7 @@ module ingest_tb;
             errors++;
         end
         run_blocks(20, 1'b1);
-        if (slips != 1 || zeros != 1) begin
+        if (slips != 0 || zeros != 1) begin
             $display("FAIL in phase: %0d slips, %0d zero lanes", slips, zeros);
             errors++;
         end
@@ -222,7 +222,7 @@ module ingest_tb;
         // lhcp 0.4% fast: one sample dropped about every 250, besides the zero fill at the start
         restart(48.68);
         run_blocks(LONG_RUN, 1'b0);
-        if (drops < 4 || repeats != 0 || slips < drops + 1 || slips > drops + 3) begin
+        if (drops < 4 || repeats != 0 || slips != drops) begin
             $display("FAIL fast lhcp: %0d drops, %0d repeats, %0d slips", drops, repeats, slips);
             errors++;
         end
@@ -231,7 +231,7 @@ module ingest_tb;
         // lhcp 0.4% slow: samples repeated
         restart(49.07);
         run_blocks(LONG_RUN, 1'b0);
-        if (repeats < 4 || drops != 0 || slips < repeats + 1 || slips > repeats + 3) begin
+        if (repeats < 4 || drops != 0 || slips != repeats) begin
             $display("FAIL slow lhcp: %0d repeats, %0d drops, %0d slips", repeats, drops, slips);
             errors++;
         end
@@ -247,13 +247,14 @@ module ingest_tb;
         port_reset_core = 1'b0;
         port_reset_l = 1'b0;
         slips = 0;
+        zeros = 0;
         last_l = -1;
         run_blocks(6, 1'b0);
-        if (!paired_l || slips < 2 || slips > 12) begin
-            $display("FAIL lhcp reset: paired %0d, %0d zero-filled", paired_l, slips);
+        if (!paired_l || slips != 0 || zeros < 2 || zeros > 16) begin
+            $display("FAIL lhcp reset: paired %0d, %0d slips, %0d zero-filled", paired_l, slips, zeros);
             errors++;
         end
-        $display("lhcp reset: %0d zero-filled samples", slips);
+        $display("lhcp reset: %0d zero-filled samples", zeros);
 
         if (errors == 0) begin
             $display("PASS ingest: %0d blocks", blocks);
