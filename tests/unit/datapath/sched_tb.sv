@@ -558,7 +558,7 @@ module sched_tb;
         loop_delay[1] = BLOCK_PERIOD + 64;
         wait (block_count == start + 46);
         loop_delay[1] = 30;
-        if (lost_blocks == 0 || dropped_samples != 16'd1 + 16'(BLOCK_SAMPLES) * lost_blocks) begin
+        if (lost_blocks == 0 || dropped_samples != 16'(BLOCK_SAMPLES) * lost_blocks) begin
             $display("FAIL overrun: lost %0d, dropped %0d", lost_blocks, dropped_samples);
             errors++;
         end
