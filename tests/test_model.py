@@ -18,8 +18,9 @@ def test_package_gains():
     package = model.read_package()
     for name in ("CARR_KP", "CARR_KI", "CODE_KP", "CODE_KI", "XPOL_K", "NOISE_SETTLE"):
         assert name in package
-    assert package["CHANNELS"] == 24
-    assert package["BLOCK_SAMPLES"] == 28
+    assert 3 <= package["LANES"] <= 5
+    assert package["CHANNELS"] == 6 * package["LANES"] == model.CHANNELS
+    assert package["BLOCK_SAMPLES"] == 7 * package["LANES"] == model.BLOCK
 
 
 @pytest.mark.parametrize("value, rounded", [(524287, 32767), (524279, 32767), (524280, 32767), (-524287, -32767),
@@ -188,14 +189,15 @@ def test_block_against_reference():
 
 def test_blocks_in_one_call():
     generator = np.random.default_rng(8)
-    codes = generator.integers(0, 16, size=(40 * model.BLOCK, 4))
+    blocks = 1200 // model.BLOCK
+    codes = generator.integers(0, 16, size=(blocks * model.BLOCK, 4))
     streams = model.Streams(codes)
     prn = model.prn_state(9)
     g1, g2 = model.generator_state(prn, 99)
     assignment = model.Assignment(0, 0, prn, g1, g2, 100, 12345, model.CODE_ONE - 70000, 5, 880000, 0)
     whole = model.Channel.assign(assignment)
     single = model.Channel.assign(assignment)
-    taken, epoch_block, closing = model.correlate(whole, streams, 0, 40)
+    taken, epoch_block, closing = model.correlate(whole, streams, 0, blocks)
     frame = 0
     while frame < taken:
         _, block_epoch, block_closing = model.correlate(single, streams, frame * model.BLOCK, 1)
