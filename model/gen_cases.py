@@ -28,10 +28,18 @@ def thresholds(margin=28, floor=-28):
     return [max(round(ratio_units(signals.leakage(12 * b))) + margin, floor) for b in range(8)]
 
 
+def block_start(sample):
+    return model.BLOCK * (sample // model.BLOCK)
+
+
+def block_middle(sample):
+    return block_start(sample) + model.BLOCK // 2
+
+
 class Case:
     def __init__(self, name, length, seed, summary):
         self.name = name
-        self.length = length
+        self.length = -(-length // model.BLOCK) * model.BLOCK
         self.seed = seed
         self.summary = summary
         self.random = np.random.default_rng(seed)
@@ -195,34 +203,37 @@ def no_alarm(case, result):
 
 # cases
 
-# a full sky of 24 satellites that leaves room for thermal noise
-SKY_CN0 = np.array([38] * 8 + [41] * 6 + [44] * 5 + [47] * 3 + [50] * 2, dtype=float)
+# a full sky that leaves room for thermal noise, with the mix of 24 kept at any channel count
+SKY_MIX = np.array([38] * 8 + [41] * 6 + [44] * 5 + [47] * 3 + [50] * 2, dtype=float)
+SKY_CN0 = SKY_MIX[np.arange(model.CHANNELS) * len(SKY_MIX) // model.CHANNELS]
 
 def workload():
-    case = Case("workload", 36036, 101, "24 genuine satellites, 38 to 50 dB-Hz; every channel at an epoch "
-                                        "in one frame for a stretch; no alarm")
+    channels = model.CHANNELS
+    case = Case("workload", 36036, 101, f"{channels} genuine satellites, 38 to 50 dB-Hz; every channel at an "
+                                        "epoch in one frame for a stretch; no alarm")
     case.configure(common=(4, 4, 6, 1))
-    gather = 28 * 900 + 14
+    gather = block_middle(25200)
     cn0 = SKY_CN0
-    elevation = np.linspace(6, 86, 24)
-    order = case.random.permutation(24)
-    for channel in range(24):
+    elevation = np.linspace(6, 86, channels)
+    order = case.random.permutation(channels)
+    for channel in range(channels):
         prn = channel + 1
-        satellite = case.satellite(prn, float(cn0[order[channel]]), float(elevation[(7 * channel) % 24]),
-                                   15 * channel + 7, epoch_at=gather + int(case.random.integers(-8, 9)))
+        satellite = case.satellite(prn, float(cn0[order[channel]]), float(elevation[(7 * channel) % channels]),
+                                   round(360 * channel / channels) + 7,
+                                   epoch_at=gather + int(case.random.integers(-8, 9)))
         case.assign(channel, satellite, 40 + 30 * channel)
     case.send(26000, model.elevation_packet(5, int(min(90, case.satellites[5].elevation + 4))))
     case.send(26000, model.elevation_packet(17, int(max(0, case.satellites[17].elevation - 3))))
 
     def check(result):
         no_alarm(case, result)
-        all_tracking(case, result, range(24))
+        all_tracking(case, result, range(channels))
         frames = {}
         for dump in result.dumps:
             frames.setdefault(dump.frame, set()).add(dump.channel)
-        full = sorted(frame for frame, channels in frames.items() if len(channels) == 24)
+        full = sorted(frame for frame, dumped in frames.items() if len(dumped) == channels)
         expect(full, "workload: no frame with every channel at an epoch")
-        return f"all 24 channels at an epoch in frames {full[0]} to {full[-1]} ({len(full)} frames)"
+        return f"all {channels} channels at an epoch in frames {full[0]} to {full[-1]} ({len(full)} frames)"
     return case, check
 
 
@@ -238,14 +249,16 @@ def xpol():
         no_alarm(case, result)
         all_tracking(case, result, (0, 1))
         phases = []
+        truths = []
         for channel, satellite in ((0, first), (1, second)):
             values = [r[3] for r in reports_of(result, channel)]
             mean = math.degrees(np.angle(np.mean(np.exp(2j * np.pi * np.array(values) / 256))))
             phases.append(mean / 360 * 256 % 256)
             truth = satellite.xpol_phase * 256
+            truths.append(truth)
             error = (phases[-1] - truth + 128) % 256 - 128
             expect(abs(error) < 12, f"xpol: channel {channel} phase {phases[-1]:.0f} against {truth:.0f}")
-        return "mean phases " + ", ".join(f"{p:.0f}" for p in phases)
+        return "mean phases " + ", ".join(f"{p:.0f} against {q:.0f}" for p, q in zip(phases, truths))
     return case, check
 
 
@@ -260,7 +273,8 @@ def cn0_genuine():
     def check(result):
         no_alarm(case, result)
         all_tracking(case, result, range(8))
-        return ""
+        ratios = [r[2] for r in result.reports]
+        return f"channels 0 to 7 judged and unflagged, ratios {min(ratios)} to {max(ratios)}"
     return case, check
 
 
@@ -283,13 +297,14 @@ def cn0_spoof():
                "cn0_spoof: spoofed channels seldom common")
         genuine = [r for r in result.reports if r[1] >= 6 and r[4] & (model.SPOOFED | model.COMMON)]
         expect(not genuine, "cn0_spoof: a genuine channel flagged")
-        late = reports_of(result, 5, result.dumps[-1].frame - 150)
+        late = reports_of(result, 5, result.dumps[-1].frame - 4200 // model.BLOCK)
         return f"{len(common)} common judgements of spoofed channels, channel 5 late flags {late[-1][4]}"
     return case, check
 
 
 def reassign():
-    case = Case("reassign", 38024, 105, "channel 1 reassigned after its judgements, channel 23 reassigned "
+    last = model.CHANNELS - 1
+    case = Case("reassign", 38024, 105, f"channel 1 reassigned after its judgements, channel {last} reassigned "
                                         "with its dump in flight, an ASSIGN to a tracking channel rejected")
     case.configure(common=(8, 8, 4, 1))
     old = [case.satellite(prn, cn0, elevation, azimuth)
@@ -299,28 +314,28 @@ def reassign():
     case.assign(0, old[0], 40)
     start1 = case.assign(1, old[1], 70)
     case.assign(2, old[2], 100)
-    start23 = case.assign(23, old[3], 130)
+    start_last = case.assign(last, old[3], 130)
 
-    # channel 23: disable in the frame of its twelfth epoch, before it is judged, and reassign at once
-    epochs = old[3].epoch_samples(28 * start23, case.length)
-    target = next(e for e in epochs[11:] if 4 <= e % 28 <= 20)
-    disable23 = 28 * (target // 28) + 28
+    # last channel: disable in the frame of its twelfth epoch, before it is judged, and reassign at once
+    epochs = old[3].epoch_samples(model.BLOCK * start_last, case.length)
+    target = next(e for e in epochs[11:] if 4 <= e % model.BLOCK <= model.BLOCK - 8)
+    disable_last = block_start(target) + model.BLOCK
     # channel 1: disable half an epoch after its third judged epoch
-    epochs = old[1].epoch_samples(28 * start1, case.length)
+    epochs = old[1].epoch_samples(model.BLOCK * start1, case.length)
     quiet = epochs[19] + 500
-    first, second = sorted([(disable23, 23), (quiet, 1)])
+    first, second = sorted([(disable_last, last), (quiet, 1)])
 
-    rejected = case.send(first[0] - 300, signals.handover(new[0], 2, first[0] // 28 + 40).packet())
+    rejected = case.send(first[0] - 300, signals.handover(new[0], 2, first[0] // model.BLOCK + 40).packet())
     for sample, channel in (first, second):
         case.send(sample, model.disable_packet(channel))
         replacement = new[0] if channel == 1 else new[1]
         case.assign(channel, replacement, sample + 4)
-    case.reassigned = {23: disable23 // 28, 1: quiet // 28}
+    case.reassigned = {last: disable_last // model.BLOCK, 1: quiet // model.BLOCK}
 
     def check(result):
         no_alarm(case, result)
         expect(any(index == rejected for index, _, _ in result.rejects), "reassign: ASSIGN to channel 2 not rejected")
-        all_tracking(case, result, (0, 1, 2, 23))
+        all_tracking(case, result, (0, 1, 2, last))
         text = []
         for channel, frame in case.reassigned.items():
             later = reports_of(result, channel, frame)
@@ -335,32 +350,38 @@ def reassign():
 
 
 def bist_tracking():
-    case = Case("bist_tracking", 40012, 106, "24 channels tracking, BIST_START, every channel disabled, "
+    channels = model.CHANNELS
+    case = Case("bist_tracking", 40012, 106, f"{channels} channels tracking, BIST_START, every channel disabled, "
                                              "four reassigned and judged again; no alarm")
     case.configure(common=(4, 4, 6, 1))
     cn0 = SKY_CN0
+    elevation = np.linspace(6, 84, channels)
     satellites = []
-    gather = 28 * 40 + 14
-    for channel in range(24):
-        satellite = case.satellite(channel + 1, float(cn0[(5 * channel) % 24]), 6 + 3.4 * channel, 15 * channel,
+    gather = block_middle(1120)
+    for channel in range(channels):
+        satellite = case.satellite(channel + 1, float(cn0[(5 * channel) % channels]), float(elevation[channel]),
+                                   round(360 * channel / channels),
                                    epoch_at=gather + int(case.random.integers(-8, 9)))
         satellites.append(satellite)
         case.assign(channel, satellite, 40 + 30 * channel)
     case.bist_sample = gather + 1026 * 17 + 500
     case.send(case.bist_sample, model.bist_packet())
     after = case.bist_sample + 1600
-    for k, channel in enumerate((3, 9, 15, 22)):
-        case.assign(channel, satellites[(channel + 7) % 24], after + 30 * k)
+    reassigned = (3, 9, 15, channels - 1)
+    for k, channel in enumerate(reassigned):
+        case.assign(channel, satellites[(channel + 7) % channels], after + 30 * k)
 
     def check(result):
         no_alarm(case, result)
-        bist_frame = case.bist_sample // 28 + 2
+        bist_frame = case.bist_sample // model.BLOCK + 2
         before = [r for r in result.reports if r[0] < bist_frame]
-        expect(len({r[1] for r in before}) == 24, "bist_tracking: not every channel judged before BIST")
+        expect(len({r[1] for r in before}) == channels, "bist_tracking: not every channel judged before BIST")
+        expect(all(r[4] & model.JUDGED for r in before), "bist_tracking: a channel not tracking before BIST")
         after_reports = [r for r in result.reports if r[0] > bist_frame]
-        expect({r[1] for r in after_reports} == {3, 9, 15, 22}, "bist_tracking: wrong channels after BIST")
+        expect({r[1] for r in after_reports} == set(reassigned), "bist_tracking: wrong channels after BIST")
         expect(all(r[4] & model.JUDGED for r in after_reports), "bist_tracking: reassigned channel not tracking")
-        return f"{len(before)} judgements before BIST, {len(after_reports)} after"
+        return (f"all {channels} channels judged before BIST ({len(before)} judgements), "
+                f"channels {', '.join(map(str, reassigned))} after ({len(after_reports)})")
     return case, check
 
 
@@ -368,7 +389,7 @@ def lhcp_reset():
     case = Case("lhcp_reset", 24024, 107, "SOFT_RESET of LHCP while eight channels correlate, inside their "
                                           "first epoch; RHCP keeps lock and LHCP recovers")
     case.configure(common=(8, 8, 4, 1))
-    case.reset_sample = 28 * 90 + 2
+    case.reset_sample = block_start(2520) + 2
     sky = [(1, 48, 12, 20), (4, 46, 30, 70), (7, 50, 18, 120), (10, 44, 8, 170),
            (13, 47, 15, 220), (16, 49, 40, 270), (19, 45, 24, 320), (23, 50, 5, 350)]
     for channel, (prn, cn0, elevation, azimuth) in enumerate(sky):
@@ -384,7 +405,8 @@ def lhcp_reset():
         all_tracking(case, result, range(8))
         for episode in result.episodes:
             first = min(d.frame for d in episode.dumps)
-            expect(episode.start < case.reset_sample // 28 - 1 and 28 * first > case.reset_sample + 40,
+            expect(episode.start < case.reset_sample // model.BLOCK - 1
+                   and model.BLOCK * first > case.reset_sample + 40,
                    f"lhcp_reset: reset not inside the first epoch of channel {episode.assignment.channel}")
         return f"{len(result.reports)} judgements, all after the reset"
     return case, check
@@ -397,22 +419,23 @@ def rhcp_reset():
     sky = [(2, 47, 20, 40), (9, 44, 40, 100), (12, 50, 55, 160), (17, 45, 25, 220), (20, 48, 70, 280),
            (25, 46, 80, 330)]
     satellites = []
+    gather = block_start(2800) + 6
     for channel, (prn, cn0, elevation, azimuth) in enumerate(sky):
-        satellite = case.satellite(prn, cn0, elevation, azimuth, epoch_at=28 * 100 + 6 + 2 * channel)
+        satellite = case.satellite(prn, cn0, elevation, azimuth, epoch_at=gather + 2 * channel)
         satellites.append(satellite)
         case.assign(channel, satellite, 40 + 30 * channel)
-    case.reset_sample = 28 * 100 + 6 + 1026 * 19 + 480
+    case.reset_sample = gather + 1026 * 19 + 480
     case.send(case.reset_sample, model.soft_reset_packet(True, False))
     for k, channel in enumerate((0, 7, 15)):
         case.assign(channel, satellites[k + 2], case.reset_sample + 200 + 30 * k)
 
     def check(result):
         no_alarm(case, result)
-        frame = case.reset_sample // 28
+        frame = case.reset_sample // model.BLOCK
         expect(all(r[0] <= frame for r in result.reports), "rhcp_reset: judgement after the reset")
         expect(len({r[1] for r in result.reports}) == 6, "rhcp_reset: not every channel judged before the reset")
         expect(any(ports & 1 for _, ports in result.ingests), "rhcp_reset: no INGEST report")
-        return f"{len(result.reports)} judgements before the reset"
+        return f"{len(result.reports)} judgements of 6 channels before the reset, INGEST reported"
     return case, check
 
 
@@ -457,8 +480,8 @@ def lost_satellite():
     def check(result):
         no_alarm(case, result)
         all_tracking(case, result, (0, 2))
-        before = [r for r in reports_of(result, 1) if r[0] * 28 < case.loss]
-        after = [r for r in reports_of(result, 1) if r[0] * 28 > case.loss + 9 * 1030]
+        before = [r for r in reports_of(result, 1) if r[0] * model.BLOCK < case.loss]
+        after = [r for r in reports_of(result, 1) if r[0] * model.BLOCK > case.loss + 9 * 1030]
         expect(before and all(r[4] & model.JUDGED for r in before), "lost_satellite: channel 1 not judged before")
         expect(after and all(r[4] == model.NOT_TRACKING for r in after), "lost_satellite: channel 1 still tracking")
         return f"channel 1: {len(before)} judged, then {len(after)} not tracking"
