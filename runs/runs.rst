@@ -52,3 +52,43 @@ and routes, which it does not do yet.
      - not run
      - not run
      - not run
+   * - `synth_lanes <synth_lanes.rst>`_
+     - corr
+     - synthesis
+     - 6,201, 6,017
+     - 97,433
+     -
+     -
+     - not run
+     - not run
+     - not run
+   * - `synth_lanes <synth_lanes.rst>`_
+     - chip
+     - synthesis
+     - 35,554, 33,381
+     - 588,831
+     -
+     -
+     - not run
+     - not run
+     - not run
+   * - `chip_place_2 <chip_place_2.rst>`_
+     - corr
+     - placement
+     - 7,259, 6,129
+     - 118,847
+     - +0.363
+     - 0
+     - not run
+     - not run
+     - not run
+   * - `chip_place_2 <chip_place_2.rst>`_
+     - chip
+     - placement
+     - 41,977, 37,041
+     - 732,392
+     - +0.248
+     - 0
+     - not run
+     - not run
+     - not run
