@@ -764,7 +764,8 @@ module dpsd_tb;
         #10000;
         request_status(later, "10 us after RHCP reset");
         if (result != null && later != null
-            && (later.block_count - result.block_count < 5 || later.block_count - result.block_count > 9))
+            && (later.block_count - result.block_count < int'(10000.0 / (48.875 * BLOCK_SAMPLES)) - 2
+                || later.block_count - result.block_count > int'(10000.0 / (48.875 * BLOCK_SAMPLES)) + 2))
             fail($sformatf("after RHCP reset: block count %0d, then %0d 10 us later", result.block_count, later.block_count));
         enable_channels(24'h000004, "channel 2 after RHCP reset");
 
