@@ -1,5 +1,5 @@
 ROOT := $(abspath ../../..)
-LANES ?= 4
+LANES ?= 3
 SEED ?= 1
 BUILD := $(ROOT)/build/unit_corr/lanes$(LANES)
 RTL := $(ROOT)/rtl
