@@ -7,14 +7,14 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-proc area_of {master} {
-    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-}
-
 # core size
-# The core is square and sized for 53% utilization by the standard cells of both levels, a budget for the
-# hold buffers of the memory inputs, and the memories themselves.
+# The core is square and sized for 53% utilization in the final layout by the standard cells of both
+# levels and the SRAMs. The cells are the synthesized ones with the scan twins of their flops, and
+# allowances for the cells still to come: repair buffers and ties as a share of the synthesized area,
+# as measured at placement, the clock tree by register, and the hold buffers of the memory inputs.
 set target_utilization 0.53
+set repair_allowance 0.083
+set tree_allowance 3.2
 set hold_budget 21000.0
 set cell_area 0.0
 set macro_area 0.0
@@ -26,10 +26,17 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [area_of $master]}]
     }
 }
+lassign [scan_growth $block] flops scan_area
 set area_file [open $::env(PARTITION_AREA)]
-set partition_cell_area [string trim [read $area_file]]
+set partition [read $area_file]
 close $area_file
-set core_side [expr {sqrt(($cell_area + $partition_cell_area + $hold_budget + $macro_area) / $target_utilization)}]
+set synthesized [expr {$cell_area + [dict get $partition cells]}]
+set scan_area [expr {$scan_area + [dict get $partition scan]}]
+set flops [expr {$flops + [dict get $partition flops]}]
+set repair_area [expr {$repair_allowance * $synthesized}]
+set tree_area [expr {$tree_allowance * $flops}]
+set final_cells [expr {$synthesized + $scan_area + $repair_area + $tree_area + $hold_budget}]
+set core_side [expr {sqrt(($final_cells + $macro_area) / $target_utilization)}]
 
 # The two history strips lie side by side along the south edge with a channel between them for the host
 # link's wires, which sets the least core width.
@@ -49,11 +56,13 @@ set core_margin 35.0
 set die_side [expr {ceil(max($core_width, $core_height) + 2 * ($pad_offset + $pad_height + $core_margin))}]
 set core_x [expr {round(($die_side - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
-puts [format "core: cells %.0f um2 (block %.0f), hold budget %.0f, memories %.0f; side %.1f um, core %.2f x %.2f, die %.0f" \
-    $cell_area $partition_cell_area $hold_budget $macro_area $core_side $core_width $core_height $die_side]
+puts [format "core: cells %.0f um2 (block %.0f), scan twins %.0f, repair %.0f, tree %.0f, hold %.0f, memories %.0f" \
+    $synthesized [dict get $partition cells] $scan_area $repair_area $tree_area $hold_budget $macro_area]
+puts [format "core: side %.1f um, core %.2f x %.2f, die %.0f" $core_side $core_width $core_height $die_side]
 set size_file [open $results/reports/floorplan_size.txt w]
-puts $size_file "cell_area $cell_area\npartition_cell_area $partition_cell_area\nhold_budget $hold_budget\nmacro_area $macro_area"
-puts $size_file "core_side $core_side\ncore_width $core_width\ncore_height $core_height\ndie_side $die_side"
+foreach name {synthesized scan_area flops repair_area tree_area hold_budget final_cells macro_area core_side core_width core_height die_side} {
+    puts $size_file "$name [set $name]"
+}
 close $size_file
 
 initialize_floorplan -site CoreSite \

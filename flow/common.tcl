@@ -20,3 +20,29 @@ proc load_stage {name} {
     set_timing_derate -late 1.05
 }
 
+# scan twins of the kit's flip-flops
+set scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+proc area_of {master} {
+    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# flops of a netlist and the area that their scan twins add
+proc scan_growth {block} {
+    set flops 0
+    set growth 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[dict exists $::scan_twins [$master getName]]} {
+            set twin [[ord::get_db] findMaster [dict get $::scan_twins [$master getName]]]
+            set growth [expr {$growth + [area_of $twin] - [area_of $master]}]
+            incr flops
+        }
+    }
+    return [list $flops $growth]
+}

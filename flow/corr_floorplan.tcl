@@ -6,25 +6,27 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 # band size
-# The band spans the core between the two ingest ends. Its height follows from the cell area at the target
-# density, with room for the scan flops, which are larger than the plain ones.
+# The band spans the core between the two ingest ends. Its height follows from the cell area with the
+# scan twins of its flops at the target density.
 set band_width 1300.0
 set target_density 0.40
-set scan_growth 1.10
 set row_height 3.78
 set site_width 0.48
 set cell_area 0.0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + [area_of [$inst getMaster]]}]
 }
-set rows [expr {int(ceil($cell_area * $scan_growth / ($target_density * $band_width) / $row_height))}]
+lassign [scan_growth $block] flops scan_area
+set rows [expr {int(ceil(($cell_area + $scan_area) / ($target_density * $band_width) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($band_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-puts "band: cell area [format %.0f $cell_area] um2, $rows rows, core [format %.2f $core_width] x [format %.2f $core_height] um"
+puts [format "band: cells %.0f um2, scan twins %.0f um2 more for %d flops, %d rows, core %.2f x %.2f um" \
+    $cell_area $scan_area $flops $rows $core_width $core_height]
+
+# the top sizes its core from these
 set area_file [open $results/reports/cell_area.txt w]
-puts $area_file [format %.0f $cell_area]
+puts $area_file [format "cells %.0f\nscan %.0f\nflops %d" $cell_area $scan_area $flops]
 close $area_file
 
 # two rows of margin leave the pins room above and below the rails

@@ -4,14 +4,6 @@ load_stage 1_floorplan
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# scan twins of the kit's flip-flops
-set twins {
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-}
-
 # scan enable net, from a port or from the pad that receives it
 set enable_source $::env(SCAN_ENABLE)
 if {[llength [get_ports -quiet $enable_source]] > 0} {
@@ -24,7 +16,7 @@ if {[llength [get_ports -quiet $enable_source]] > 0} {
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![dict exists $twins $master_name]} {
+    if {![dict exists $scan_twins $master_name]} {
         continue
     }
     set name [$inst getName]
@@ -36,7 +28,7 @@ foreach inst [$block getInsts] {
         }
     }
     odb::dbInst_destroy $inst
-    set scan_flop [odb::dbInst_create $block [$db findMaster [dict get $twins $master_name]] $name]
+    set scan_flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
     foreach {pin net} $connections {
         [$scan_flop findITerm $pin] connect $net
     }
