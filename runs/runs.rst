@@ -92,3 +92,23 @@ and routes, which it does not do yet.
      - not run
      - not run
      - not run
+   * - `chip_place_3 <chip_place_3.rst>`_
+     - corr
+     - placement
+     - 7,294, 6,221
+     - 118,727
+     - +0.406
+     - 0
+     - not run
+     - not run
+     - not run
+   * - `chip_place_3 <chip_place_3.rst>`_
+     - chip
+     - placement
+     - 42,312, 36,887
+     - 738,457
+     - +0.256
+     - 0
+     - not run
+     - not run
+     - not run
