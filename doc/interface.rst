@@ -154,7 +154,10 @@ and sends one nibble on each rising edge of ``host_rx_clk``. Between packets
 ``host_rx_frame`` stays low for at least two clocks. The first byte is the
 packet type, and its payload length is fixed by the type. A packet with an
 unknown type, or whose frame ends after more or fewer nibbles than its type
-needs, is discarded and counts as a receive error. A channel number of 18 or
+needs, is discarded and counts as a receive error. A packet that finds the
+receive FIFO full is discarded whole and counts as a receive error too, and so
+does a packet whose frame was already high when the receive domain left
+reset. A channel number of 18 or
 more is rejected with a REJECT report. The receive FIFO holds 32 bytes.
 
 .. list-table::

@@ -635,9 +635,10 @@ BIST
 
 ``bist_ctrl`` runs March C- on all nine macros in parallel: ⇕(w0), ⇑(r0, w1),
 ⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0), ⇕(r0), with all-zero and all-one words. The
-history macros are tested through port A and then port B. A 64-word macro
-takes 640 operations and a 256-word port 2,560, so the run takes about 5,200
-cycles, within the 10,000 allowed. Read data is compared after the functional
+history macros are tested through port A, alongside the 64-word macros, and
+then through port B. A 64-word macro takes 640 operations and a 256-word port
+2,560, so with three cycles to start and three to drain the read pipeline a
+run takes exactly 5,126 cycles, within the 10,000 allowed. Read data is compared after the functional
 read register, so no gate sits between a read port and its first register.
 
 A BIST_START packet is taken at a frame boundary: slots stop, the loop engine
