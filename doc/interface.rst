@@ -155,9 +155,9 @@ and sends one nibble on each rising edge of ``host_rx_clk``. Between packets
 packet type, and its payload length is fixed by the type. A packet with an
 unknown type, or whose frame ends after more or fewer nibbles than its type
 needs, is discarded and counts as a receive error. A packet that finds the
-receive FIFO full is discarded whole and counts as a receive error too, and so
-does a packet whose frame was already high when the receive domain left
-reset. A channel number of 18 or
+receive FIFO full is discarded whole and counts as a receive error too. A
+frame that is already high when the receive domain leaves reset is ignored
+until it ends, and a packet may start on the first rising edge after that. A channel number of 18 or
 more is rejected with a REJECT report. The receive FIFO holds 32 bytes.
 
 .. list-table::
