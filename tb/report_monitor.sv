@@ -59,23 +59,46 @@ module report_monitor
         irq_rise_open = 0;
         previous_alarm = 0;
         previous_irq = 0;
+        launched = 0;
     end
 
-    // Sampled on the falling edge: the report registers and host_tx_clk change at the same
-    // rising edge, and the falling edge sees the nibble that the host takes at the next rising edge.
-    always @(negedge host_tx_clk) begin
+    // pins as launched at the last rising edge of host_tx_clk
+    localparam realtime OUTPUT_DELAY = 12.0;
+    logic [3:0] tx_d = 4'h0;
+    logic tx_frame = 1'b0;
+    logic tx_alarm = 1'b0;
+    logic tx_irq = 1'b0;
+    logic tx_bist_status = 1'b0;
+    bit launched = 0;
+    realtime last_rise = -1.0e9;
+
+    // The host takes at each rising edge what the previous one launched. The pins are read
+    // 1 ps after the edge, when the zero-delay launch has settled.
+    always @(posedge host_tx_clk) begin
+        last_rise = $realtime;
         cycle++;
-        if (rst_n === 1'b1 && released) begin
-            if (^{host_tx_d, host_tx_frame, alarm, irq, bist_status} === 1'bx)
+        if (rst_n === 1'b1 && released && launched) begin
+            if (^{tx_d, tx_frame, tx_alarm, tx_irq, tx_bist_status} === 1'bx)
                 fail($sformatf("unknown output: host_tx_d %b host_tx_frame %b alarm %b irq %b bist_status %b",
-                               host_tx_d, host_tx_frame, alarm, irq, bist_status));
+                               tx_d, tx_frame, tx_alarm, tx_irq, tx_bist_status));
             decode();
             watch_pins();
         end
+        #0.001;
+        {tx_d, tx_frame, tx_alarm, tx_irq, tx_bist_status} = {host_tx_d, host_tx_frame, alarm, irq, bist_status};
+        launched = rst_n === 1'b1;
+    end
+
+    // every report pin changes within the output delay after a rising edge
+    always @(host_tx_d or host_tx_frame or alarm or irq or bist_status) begin
+        #0.001;
+        if (rst_n === 1'b1 && released && !(host_tx_clk === 1'b1 && $realtime - last_rise <= OUTPUT_DELAY + 0.001))
+            fail($sformatf("pins changed %0.3f ns after a rising edge, host_tx_clk %b", $realtime - last_rise,
+                           host_tx_clk));
     end
 
     task automatic decode();
-        if (host_tx_frame === 1'b1) begin
+        if (tx_frame === 1'b1) begin
             if (!in_frame) begin
                 if (gap < 2) fail($sformatf("frame low for %0d cycles between reports", gap));
                 in_frame = 1;
@@ -84,7 +107,7 @@ module report_monitor
                 frame_cycle = cycle;
                 nibbles.delete();
             end
-            nibbles.push_back(host_tx_d);
+            nibbles.push_back(tx_d);
             if (nibbles.size() == 2 && raises_irq({nibbles[0], nibbles[1]})) begin
                 irq_report_cycle = frame_cycle;
                 if ({nibbles[0], nibbles[1]} != REP_ALARM) other_irq_report = 1;
@@ -138,14 +161,14 @@ module report_monitor
     endfunction
 
     task automatic watch_pins();
-        if (alarm !== previous_alarm) begin
-            alarm_changes.push_back(alarm);
-            if (alarm) alarm_ever = 1;
-            previous_alarm = alarm;
+        if (tx_alarm !== previous_alarm) begin
+            alarm_changes.push_back(tx_alarm);
+            if (tx_alarm) alarm_ever = 1;
+            previous_alarm = tx_alarm;
         end
 
         // irq rises with the start of an ALARM, BIST, REJECT or INGEST report
-        if (irq && !previous_irq) begin
+        if (tx_irq && !previous_irq) begin
             irq_rise_cycle = cycle;
             irq_rise_open = 1;
         end
@@ -155,12 +178,12 @@ module report_monitor
             fail("irq rose with no ALARM, BIST, REJECT or INGEST report starting");
             irq_rise_open = 0;
         end
-        if (irq_report_cycle == cycle - 3 && !irq && $realtime > irq_clear_until)
+        if (irq_report_cycle == cycle - 3 && !tx_irq && $realtime > irq_clear_until)
             fail("ALARM, BIST, REJECT or INGEST report started and irq stayed low");
 
         // only a STATUS_REQUEST clears irq
-        if (!irq && previous_irq && $realtime > irq_clear_until) fail("irq fell with no STATUS_REQUEST");
-        previous_irq = irq;
+        if (!tx_irq && previous_irq && $realtime > irq_clear_until) fail("irq fell with no STATUS_REQUEST");
+        previous_irq = tx_irq;
     endtask
 
 endmodule
