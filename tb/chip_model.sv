@@ -19,6 +19,7 @@ package chip_model_pkg;
         int ingest_optional;
         bit bist_running;
         int bist_cycles;
+        int bist_reports_seen;
         int rhcp_resets;
         report bist_reports[$];
         bit alarm_reports[$];
@@ -36,6 +37,7 @@ package chip_model_pkg;
             ingest_optional = 0;
             bist_running = 0;
             bist_cycles = 0;
+            bist_reports_seen = 0;
             rhcp_resets = 0;
             bist_reports.delete();
             alarm_reports.delete();
@@ -127,6 +129,7 @@ package chip_model_pkg;
 
         function void bist_report(report item);
             bist_reports.push_back(item);
+            bist_reports_seen++;
             bist_running = 0;
             check_bist(item);
         endfunction
@@ -135,8 +138,8 @@ package chip_model_pkg;
             if (item.body[0] != 8'h01 || item.get(1, 2) != 0)
                 problems.push_back($sformatf("BIST failed: %s", item.text()));
             bist_cycles = int'(item.get(3, 2));
-            if (bist_cycles == 0 || bist_cycles >= BIST_LIMIT)
-                problems.push_back($sformatf("BIST cycles %0d, limit %0d", bist_cycles, BIST_LIMIT));
+            if (bist_cycles != BIST_CYCLES)
+                problems.push_back($sformatf("BIST cycles %0d, a run takes %0d", bist_cycles, BIST_CYCLES));
         endfunction
 
         // The mask may differ only for a channel whose start block is next to the block count.
@@ -165,8 +168,8 @@ package chip_model_pkg;
             if (result.rejects != (expected_rejects > 255 ? 255 : expected_rejects))
                 problems.push_back($sformatf("%s: rejects, expected %0d", where, expected_rejects));
             // the count of a run in progress is not fixed by the interface
-            if (!bist_running && result.bist_cycles != bist_cycles)
-                problems.push_back($sformatf("%s: BIST cycles, expected %0d", where, bist_cycles));
+            if (!bist_running && result.bist_cycles != (bist_reports_seen > 0 ? BIST_CYCLES : 0))
+                problems.push_back($sformatf("%s: BIST cycles after %0d runs", where, bist_reports_seen));
             if (result.loop_update_cycles > LOOP_UPDATE_LIMIT)
                 problems.push_back($sformatf("%s: loop update cycles above %0d", where, LOOP_UPDATE_LIMIT));
         endfunction

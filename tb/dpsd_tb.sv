@@ -522,6 +522,7 @@ module dpsd_tb;
         status result;
         report item;
         bit alarm_before;
+        realtime bist_sent;
         run_case("bist_tracking", result);
         if (result == null) begin
             u_samples.from_lines = 0;
@@ -538,6 +539,7 @@ module dpsd_tb;
         #2000;
         alarm_before = alarm;
         send({PKT_BIST_START});
+        bist_sent = u_host.last_end;
         #1000;
         if (bist_status !== 1'b0) fail("BIST without sample clocks: bist_status still high during the run");
         request_status(result, "STATUS during BIST");
@@ -551,6 +553,9 @@ module dpsd_tb;
         take_rejects("BIST without sample clocks");
         if (alarm !== alarm_before) fail("alarm changed during BIST");
         wait_bist(100000.0, item, "BIST without sample clocks");
+        if (item != null && item.start - bist_sent < BIST_CYCLES * period_ns)
+            fail($sformatf("BIST without sample clocks: BIST report %0.1f ns after BIST_START, the run takes %0d cycles",
+                           item.start - bist_sent, BIST_CYCLES));
         if (alarm !== alarm_before) fail("alarm changed during BIST");
         #1000;
         if (bist_status !== 1'b1) fail("BIST without sample clocks: bist_status low after the run");

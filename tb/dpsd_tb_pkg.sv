@@ -24,7 +24,7 @@ package dpsd_tb_pkg;
     // chip sizes that the interface fixes, at three lanes
     localparam int CHANNELS = 18;
     localparam int BLOCK_SAMPLES = 21;
-    localparam int BIST_LIMIT = 10000;
+    localparam int BIST_CYCLES = 5126;
     localparam int LOOP_UPDATE_LIMIT = 112;
 
     // flags of STATUS and CHANNEL
