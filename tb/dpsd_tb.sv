@@ -32,6 +32,11 @@ module dpsd_tb;
     wire        irq;
     wire        bist_status;
 
+    // in test mode the host sends on clk_core and host_rx_clk is held low
+    bit core_timing = 0;
+    wire host_rx_pin = core_timing ? 1'b0 : host_rx_clk;
+    wire sender_clock = core_timing ? clk_core : host_rx_clk;
+
     dpsd_chip dut (
         .clk_core     (clk_core),
         .rst_n        (rst_n),
@@ -44,7 +49,7 @@ module dpsd_tb;
         .lhcp_q       (lhcp_q),
         .bist_status  (bist_status),
         .spare_e      (spare_e),
-        .host_rx_clk  (host_rx_clk),
+        .host_rx_clk  (host_rx_pin),
         .host_rx_d    (host_rx_d),
         .host_rx_frame(host_rx_frame),
         .host_tx_clk  (host_tx_clk),
@@ -60,17 +65,18 @@ module dpsd_tb;
     );
 
     sample_source u_samples (
-        .rst_n   (rst_n),
-        .rhcp_clk(rhcp_clk),
-        .rhcp_i  (rhcp_i),
-        .rhcp_q  (rhcp_q),
-        .lhcp_clk(lhcp_clk),
-        .lhcp_i  (lhcp_i),
-        .lhcp_q  (lhcp_q)
+        .rst_n     (rst_n),
+        .core_clock(clk_core),
+        .rhcp_clk  (rhcp_clk),
+        .rhcp_i    (rhcp_i),
+        .rhcp_q    (rhcp_q),
+        .lhcp_clk  (lhcp_clk),
+        .lhcp_i    (lhcp_i),
+        .lhcp_q    (lhcp_q)
     );
 
     host_sender u_host (
-        .host_rx_clk  (host_rx_clk),
+        .host_rx_clk  (sender_clock),
         .host_rx_d    (host_rx_d),
         .host_rx_frame(host_rx_frame)
     );
@@ -96,12 +102,24 @@ module dpsd_tb;
     bit clocks_started = 0;
     realtime host_phase;
 
+    bit core_stopped = 0;
+    int core_edges = 0;
+
     initial begin
         clk_core = 1'b0;
         void'($value$plusargs("period_ns=%f", period_ns));
         if (period_ns < 1.0) period_ns = 6.982;
-        forever #(period_ns / 2.0) clk_core = ~clk_core;
+        forever begin
+            #(period_ns / 2.0);
+            if (!clk_core && core_stopped) begin
+                wait (!core_stopped);
+                #(period_ns / 2.0);
+            end
+            clk_core = ~clk_core;
+        end
     end
+
+    always @(posedge clk_core) core_edges++;
 
     initial begin
         host_rx_clk = 1'b0;
@@ -680,8 +698,92 @@ module dpsd_tb;
         spare_n = ~spare_n;
         #1000;
         request_status(result, "STATUS after spare inputs change");
+        expect_quiet(1000.0, "spare inputs");
+
+        check_test_mode();
         expect_quiet(1000.0, "end of config");
     endtask
+
+    // With test_mode high every domain runs on clk_core and leaves reset with rst_n, so a
+    // packet taken at the first edge after the release is executed, and samples are taken at
+    // every edge while the sample clocks are stopped.
+    task automatic check_test_mode();
+        status first;
+        status later;
+        report item;
+        int released_at;
+        assert_reset();
+        u_samples.running = 0;
+        #1000;
+        test_mode = 1'b1;
+        core_timing = 1;
+        u_samples.core_timed = 1;
+        #1000;
+
+        // first nibble launched 1 ns after the release, taken at the next edge
+        @(posedge clk_core);
+        #3.0;
+        fork
+            send({PKT_STATUS_REQUEST});
+        join_none
+        @(posedge clk_core);
+        #1.0;
+        rst_n = 1'b1;
+        release_time = $realtime;
+        released_at = core_edges;
+        wait_report(REP_STATUS, 2000.0, item, "test mode, STATUS_REQUEST at the first edge after rst_n");
+        if (item != null) begin
+            chip.status_due--;
+            first = new(item);
+            check_test_status(first, "test mode, first STATUS", core_edges - released_at);
+        end
+
+        // host_tx_clk carries clk_core
+        repeat (20) begin
+            @(posedge clk_core);
+            #(period_ns / 4.0);
+            if (host_tx_clk !== 1'b1) fail("test mode: host_tx_clk low while clk_core is high");
+            @(negedge clk_core);
+            #(period_ns / 4.0);
+            if (host_tx_clk !== 1'b0) fail("test mode: host_tx_clk high while clk_core is low");
+        end
+
+        // Blocks fill every 21 core cycles, faster than a frame's slots, so blocks are lost.
+        #5000;
+        send({PKT_STATUS_REQUEST});
+        wait_report(REP_STATUS, 2000.0, item, "test mode, second STATUS");
+        if (item != null) begin
+            chip.status_due--;
+            later = new(item);
+            check_test_status(later, "test mode, second STATUS", core_edges - released_at);
+            if (first != null && later.block_count <= first.block_count)
+                fail($sformatf("test mode: block count %0d, then %0d after 5 us of samples on clk_core",
+                               first.block_count, later.block_count));
+            if (later.lost_blocks == 0 || later.dropped_samples < BLOCK_SAMPLES * (later.lost_blocks - 1))
+                fail($sformatf("test mode: STATUS %s, blocks must be lost and their samples counted", later.text()));
+            if (!later.flags[STATUS_LHCP_PAIRED]) fail($sformatf("test mode: STATUS %s, LHCP not paired", later.text()));
+        end
+        expect_quiet(1000.0, "test mode");
+
+        assert_reset();
+        #1000;
+        test_mode = 1'b0;
+        core_timing = 0;
+        u_samples.core_timed = 0;
+    endtask
+
+    function automatic void check_test_status(status result, string context_text, int samples);
+        string where = {context_text, ": STATUS ", result.text()};
+        if (result.block_count > samples / BLOCK_SAMPLES + 1)
+            fail($sformatf("%s: block count, %0d samples on clk_core since rst_n", where, samples));
+        if (result.enable_mask != 0 || result.rejects != 0 || result.receive_errors != 0 || result.bist_cycles != 0
+            || result.loop_update_cycles != 0 || result.loop_wait_cycles != 0)
+            fail({where, ": not as rst_n leaves it"});
+        if (result.flags[4:0] != {spare_n, spare_e, 3'b000} || result.flags[7:6] != 0)
+            fail($sformatf("%s: flags, spare_e %b spare_n %b", where, spare_e, spare_n));
+        if (alarm !== 1'b0 || irq !== 1'b0 || bist_status !== 1'b0)
+            fail($sformatf("%s: alarm %b irq %b bist_status %b", where, alarm, irq, bist_status));
+    endfunction
 
     // resets
 

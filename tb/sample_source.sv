@@ -2,6 +2,7 @@
 
 module sample_source (
     input  logic       rst_n,
+    input  logic       core_clock,
     output logic       rhcp_clk,
     output logic [3:0] rhcp_i,
     output logic [3:0] rhcp_q,
@@ -65,6 +66,16 @@ module sample_source (
                 else if (from_lines) word = FILLER;
                 else word = 16'($urandom);
             end
+        end
+    end
+
+    // test mode takes a sample at every rising edge of clk_core
+    bit core_timed = 0;
+
+    always @(posedge core_clock) begin
+        if (core_timed) begin
+            #(1.0);
+            word = 16'($urandom);
         end
     end
 
