@@ -115,8 +115,8 @@ def main():
     for ch in range(g.CHANNELS):
         random_channel(ch)
 
-    # a single antenna: channels 16 to 21 share one ratio and phase
-    for ch in range(16, 22):
+    # a single antenna: the last six channels share one ratio and phase
+    for ch in range(g.CHANNELS - 6, g.CHANNELS):
         set_channel(ch, prompts(rng, rng.choice([5000, 9000]), -6, 0.3, 40), 100, 1600, 1600)
     judge(list(range(g.CHANNELS)))
 
@@ -167,7 +167,7 @@ def main():
             out.append("E " + format(sum(1 << i for i, v in enumerate(enable) if v), "06x")
                        + " " + format(sum(1 << i for i, v in enumerate(fresh) if v), "06x"))
         else:
-            judge(sorted(rng.sample(range(g.CHANNELS), rng.randint(8, 24))))
+            judge(sorted(rng.sample(range(g.CHANNELS), rng.randint(8, g.CHANNELS))))
 
     for ch, lr, ph, flags in engine.reports:
         out.append(f"R {ch} {lr & 0xFF} {ph} {flags}")
