@@ -3,7 +3,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all corr-place corr-views chip-place ci-flow signoff clean FORCE
+.PHONY: all corr-place corr-views corr-cts corr-grt chip-place chip-cts chip-grt ci-flow signoff clean FORCE
 
 all: chip-place
 
@@ -123,15 +123,37 @@ $(BUILD)/%/6_place.odb: $(BUILD)/%/6_place.stamp
 	$(call layout,$*,place)
 $(BUILD)/%/place.def: $(BUILD)/%/6_place.odb ;
 
+# clock tree, with the SRAM clocks ahead of the registers at the top
+corr_MACRO_CLOCK_LEAD := 0
+chip_MACRO_CLOCK_LEAD := 0.4
+$(BUILD)/%/7_cts.stamp: flow/common.tcl flow/cts.tcl $(BUILD)/%/6_place.odb $$($$*_CONSTRAINTS) FORCE
+	$(call stamp,$($*_MACRO_CLOCK_LEAD))
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/7_cts.stamp
+	$(call layout,$*,cts,MACRO_CLOCK_LEAD=$($*_MACRO_CLOCK_LEAD))
+
+# global route: corr on Metal1 to Metal3, the top over it on Metal4 and Metal5
+corr_SIGNAL_LAYERS := Metal1-Metal3
+corr_CLOCK_LAYERS := Metal2-Metal3
+corr_LAYER_ADJUSTMENTS := Metal1 0.8 Metal2 0.5 Metal3 0.15
+chip_SIGNAL_LAYERS := Metal2-Metal5
+chip_CLOCK_LAYERS := Metal2-Metal5
+chip_LAYER_ADJUSTMENTS := Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05
+route_settings = SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
+	LAYER_ADJUSTMENTS='$($(1)_LAYER_ADJUSTMENTS)'
+$(BUILD)/%/8_grt.stamp: flow/common.tcl flow/global_route.tcl $(BUILD)/%/7_cts.odb $$($$*_CONSTRAINTS) FORCE
+	$(call stamp,$(call route_settings,$*))
+$(BUILD)/%/8_grt.odb: $(BUILD)/%/8_grt.stamp
+	$(call layout,$*,global_route,$(call route_settings,$*))
+
 # placed timing
 $(BUILD)/%/place_timing.stamp: flow/common.tcl flow/timing.tcl $(BUILD)/%/6_place.odb $$($$*_CONSTRAINTS) FORCE
 	$(call stamp)
 $(BUILD)/%/reports/place_timing.rpt: $(BUILD)/%/place_timing.stamp
 	$(call layout,$*,timing)
 
-# views of corr for the top, the timing one corner a session
+# views of corr for the top from its clock tree, the timing one corner a session
 CORR_VIEWS := $(CORR)/dpsd_corr.lef $(CORR)/dpsd_corr_slow.lib $(CORR)/dpsd_corr_typ.lib $(CORR)/dpsd_corr_fast.lib
-$(CORR)/abstract.stamp: flow/common.tcl flow/corr_abstract.tcl $(CORR)/6_place.odb FORCE
+$(CORR)/abstract.stamp: flow/common.tcl flow/corr_abstract.tcl $(CORR)/7_cts.odb FORCE
 	$(call stamp)
 $(CORR)/dpsd_corr.lef: $(CORR)/abstract.stamp
 	$(call layout,corr,corr_abstract)
@@ -139,7 +161,7 @@ $(CORR)/dpsd_corr.lef: $(CORR)/abstract.stamp
 CORNER_LIBS_slow := $(CELL_LIB)
 CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-$(CORR)/timing_model_%.stamp: flow/common.tcl flow/corr_timing_model.tcl $(CORR)/6_place.odb $$(corr_CONSTRAINTS) \
+$(CORR)/timing_model_%.stamp: flow/common.tcl flow/corr_timing_model.tcl $(CORR)/7_cts.odb $$(corr_CONSTRAINTS) \
 		$$(CORNER_LIBS_$$*) FORCE
 	$(call stamp)
 $(CORR)/dpsd_corr_%.lib: $(CORR)/timing_model_%.stamp
@@ -168,12 +190,16 @@ runs/chip_place.png: $(CHIP)/picture.stamp
 # targets
 corr-place: $(CORR)/place.def $(CORR)/reports/place_timing.rpt
 corr-views: $(CORR_VIEWS)
+corr-cts: $(CORR)/7_cts.odb
+corr-grt: $(CORR)/8_grt.odb
+chip-cts: $(CHIP)/7_cts.odb
+chip-grt: $(CHIP)/8_grt.odb
 ci-flow: $(CORR)/place.def $(CORR)/reports/checks.txt $(CORR)/reports/equivalence.txt
 chip-place: $(CHIP)/place.def $(CHIP)/reports/place_timing.rpt
 
-# Clock tree, routing, fill and the GDS are not in the flow yet, so no layout can be signed off.
+# Detailed routing, fill and the GDS are not in the flow yet, so no layout can be signed off.
 signoff: corr-place corr-views chip-place
-	@echo "signoff: the flow ends at placement; clock tree, routing and GDS are not built yet" >&2
+	@echo "signoff: the flow ends at global route; detailed routing and GDS are not built yet" >&2
 	@false
 
 clean:

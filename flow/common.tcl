@@ -12,12 +12,36 @@ foreach lib $::env(LIBS) {
 }
 
 # open the database of an earlier stage with its constraints and wire values
-proc load_stage {name} {
+# Behind a built tree the constraints count port delays from the tree's mean arrival, and the
+# clocks are propagated.
+proc load_stage {name {tree_built 0}} {
     read_db $::results/$name.odb
+    set ::clock_tree_built $tree_built
     read_sdc $::env(SDC_FILE)
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $::platform/setRC.tcl
     set_timing_derate -early 0.95
     set_timing_derate -late 1.05
+}
+
+# setup, hold and the clock tree of a stage, in its log and a report
+proc report_stage {name} {
+    set report $::results/reports/${name}_timing.rpt
+    report_design_area > $report
+    foreach delay {max min} {
+        report_worst_slack -$delay -digits 3 >> $report
+        report_tns -$delay -digits 3 >> $report
+        report_worst_slack -$delay -digits 3
+        report_tns -$delay -digits 3
+    }
+    report_clock_skew -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+    report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $report
+    report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $report
 }
 
 # scan twins of the kit's flip-flops
