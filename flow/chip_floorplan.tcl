@@ -48,11 +48,13 @@ set site_width 0.48
 set core_width [expr {ceil($core_side / $site_width) * $site_width}]
 set core_height [expr {ceil($core_side / $row_height) * $row_height}]
 
-# Around the core lie 35 um of margin, the 180 um pads, and the bond pads and seal ring in the outer
-# 140 um. The die is rounded to whole microns for the pad fillers.
+# Around the core lie 60 um of margin, the 180 um pads, and the bond pads and seal ring in the outer
+# 140 um. The strips stand flush with the core's west and east edges, so wires that pass their ends
+# take the margin, and 35 um left the global route overfull there. The die is rounded to whole
+# microns for the pad fillers.
 set pad_offset 140.0
 set pad_height 180.0
-set core_margin 35.0
+set core_margin 60.0
 set die_side [expr {ceil(max($core_width, $core_height) + 2 * ($pad_offset + $pad_height + $core_margin))}]
 set core_x [expr {round(($die_side - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
