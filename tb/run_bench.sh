@@ -9,7 +9,7 @@ period=$(python3 -c 'import json; print(json.load(open("designs/chip.json"))["cl
 
 tb/sources.sh "$build"
 
-verilator --binary --timing -j 4 --top-module dpsd_tb -Mdir "$build/obj" -o Vdpsd_tb \
+verilator --binary --timing --assert -j 4 --top-module dpsd_tb -Mdir "$build/obj" -o Vdpsd_tb \
     +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
     -f "$build/sources.f" > "$build/logs/build.log" 2>&1 || {
     tail -40 "$build/logs/build.log"
