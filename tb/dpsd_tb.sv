@@ -121,16 +121,19 @@ module dpsd_tb;
 
     always @(posedge clk_core) core_edges++;
 
+    realtime host_origin = 0;
+
     initial begin
         host_rx_clk = 1'b0;
         wait (clocks_started);
+        host_origin = $realtime + host_phase;
         #(host_phase);
         forever #10.0 host_rx_clk = ~host_rx_clk;
     end
 
     // first rising edge of host_rx_clk after a given time
     function automatic realtime host_edge_after(realtime at);
-        realtime rise = host_phase + 10.0;
+        realtime rise = host_origin + 10.0;
         if (at >= rise) rise += 20.0 * ($floor((at - rise) / 20.0) + 1);
         return rise;
     endfunction
@@ -181,10 +184,13 @@ module dpsd_tb;
     endtask
 
     // releases rst_n like release_reset, with a packet whose first nibble is taken at the given
-    // edge after the release, which may come before the receive domain leaves reset
+    // edge after the release, which may come before the receive domain leaves reset. The
+    // release is moved on by a sample period while it lies within 5 ns of an edge of host_rx_clk.
     task automatic release_with_packet(realtime hold, bytes_t packet, int edge_number);
         realtime at = u_samples.next_middle(hold);
-        realtime launch = host_edge_after(at) + 20.0 * (edge_number - 2);
+        realtime launch;
+        while (host_edge_after(at - 5.0) < at + 5.0) at += u_samples.high_time + u_samples.low_time;
+        launch = host_edge_after(at) + 20.0 * (edge_number - 2);
         fork
             begin
                 #(launch - 5.0 - $realtime);
