@@ -817,12 +817,55 @@ module dpsd_tb;
         request_status(result, context_text);
     endtask
 
+    // rising edge number n of rhcp_clk since rst_n, which takes sample n - 3
+    function automatic realtime sample_edge(longint n);
+        return u_samples.last_rise + (n - u_samples.edges) * (u_samples.high_time + u_samples.low_time);
+    endfunction
+
+    // start of the frame in which pps rises, less the fixed delay of the pps synchronizer
+    task automatic frame_by_pps(output realtime start, output int block, input string context_text);
+        report item;
+        realtime rise = $realtime;
+        start = rise;
+        block = 0;
+        pulse_pps();
+        wait_report(REP_PPS, 5000.0, item, context_text);
+        if (item == null) return;
+        if (item.body[3] == 255) fail($sformatf("%s: %s with no frame running", context_text, item.text()));
+        start = rise - item.body[3] * period_ns;
+        block = int'(item.get(0, 3));
+        @(negedge rhcp_clk);
+    endtask
+
+    // A frame starts a fixed time after the capture of its block's last sample, so the frame
+    // phase gives the edge that took the first sample after an RHCP reset. That edge is the
+    // third after the release, which comes 64 cycles after the SOFT_RESET is executed.
+    task automatic check_rhcp_release(realtime last_capture, realtime earliest, realtime latest);
+        realtime period = u_samples.high_time + u_samples.low_time;
+        longint last_edge = u_samples.edges + longint'($floor((last_capture - u_samples.last_rise) / period + 0.5));
+        bit found = 0;
+        if (last_capture - sample_edge(last_edge) > 3.0 * period_ns || sample_edge(last_edge) - last_capture > 3.0 * period_ns) begin
+            fail($sformatf("RHCP reset: frames start %0.1f ns off the sample edges", last_capture - sample_edge(last_edge)));
+            return;
+        end
+        for (longint first = last_edge - (BLOCK_SAMPLES - 1); sample_edge(first - 2) + 5.0 >= earliest; first -= BLOCK_SAMPLES)
+            if (sample_edge(first - 3) - 5.0 <= latest) found = 1;
+        if (!found)
+            fail($sformatf("RHCP reset: a block ends at the edge at %t, so the release was not between %t and %t",
+                           sample_edge(last_edge), earliest, latest));
+    endtask
+
     task automatic test_resets();
         status result;
         status later;
         report item;
         int dropped;
         int block;
+        realtime frame_before;
+        realtime frame_after;
+        realtime latency;
+        realtime executed_after;
+        realtime executed_before;
         u_samples.from_lines = 0;
         spare_e = 1'($urandom);
         spare_n = 1'($urandom);
@@ -868,10 +911,14 @@ module dpsd_tb;
         item = u_reports.log.take(REP_INGEST);
         if (item != null && item.body[0] != 8'h02) fail($sformatf("after LHCP reset: %s", item.text()));
 
-        // SOFT_RESET of RHCP alone
+        // SOFT_RESET of RHCP alone, with the frame phase before and after it
+        frame_by_pps(frame_before, block, "PPS before RHCP reset");
+        latency = frame_before - sample_edge(BLOCK_SAMPLES * block + BLOCK_SAMPLES - 1 + 3);
         send(soft_reset_packet(1));
+        executed_after = u_host.last_end - 2.0;
         wait_report(REP_INGEST, 5000.0, item, "RHCP reset");
         if (item != null && item.body[0] != 8'h01) fail($sformatf("RHCP reset: %s", item.text()));
+        executed_before = item != null ? item.start : $realtime;
         chip.ingest_due = 0;
         request_status(result, "after RHCP reset");
         #10000;
@@ -880,6 +927,9 @@ module dpsd_tb;
             && (later.block_count - result.block_count < int'(10000.0 / (48.875 * BLOCK_SAMPLES)) - 2
                 || later.block_count - result.block_count > int'(10000.0 / (48.875 * BLOCK_SAMPLES)) + 2))
             fail($sformatf("after RHCP reset: block count %0d, then %0d 10 us later", result.block_count, later.block_count));
+        frame_by_pps(frame_after, block, "PPS after RHCP reset");
+        check_rhcp_release(frame_after - latency, executed_after + SOFT_RESET_CYCLES * period_ns,
+                           executed_before + (SOFT_RESET_CYCLES + 3) * period_ns);
         enable_channels(24'h000004, "channel 2 after RHCP reset");
 
         // both soft resets together

@@ -25,6 +25,7 @@ package dpsd_tb_pkg;
     localparam int CHANNELS = 18;
     localparam int BLOCK_SAMPLES = 21;
     localparam int BIST_CYCLES = 5126;
+    localparam int SOFT_RESET_CYCLES = 64;
     localparam int LOOP_UPDATE_LIMIT = 112;
 
     // flags of STATUS and CHANNEL
