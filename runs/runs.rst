@@ -2,12 +2,14 @@ Runs
 ====
 
 Each row is a run of the flow that decided something, oldest first. Timing is
-at the slow corner (slow_1p08V_125C) with 5% on-chip variation and 0.21 ns of
-setup uncertainty, on placement with estimated wires and ideal clocks, scan
-flops and clock gates in. The memories are timed by the kit's Liberty, and the
-top times ``corr`` by the view written from its own placement. Hold, global
-route overflow and DRC are measured only once the flow builds the clock tree
-and routes, which it does not do yet.
+at the slow corner (slow_1p08V_125C) with 5% on-chip variation, 0.21 ns of
+setup and 0.05 ns of hold uncertainty, and scan flops and clock gates in.
+Placement is timed with estimated wires and ideal clocks, the clock tree with
+propagated clocks, and the global route with the wires of its routes. The
+memories are timed by the kit's Liberty, and the top times ``corr`` by the view
+written from its placement, and from its clock tree since run ``cts_grt_1``.
+Hold is measured from the clock tree on, at the slow corner only. DRC waits for
+detailed routing, which the flow does not build yet.
 
 .. list-table::
    :header-rows: 1
@@ -111,4 +113,44 @@ and routes, which it does not do yet.
      - 0
      - not run
      - not run
+     - not run
+   * - `cts_grt_1 <cts_grt_1.rst>`_
+     - corr
+     - clock tree
+     - 7,441, 6,367
+     - 120,736
+     - +0.327
+     - 0
+     - +0.216
+     - not run
+     - not run
+   * - `cts_grt_1 <cts_grt_1.rst>`_
+     - corr
+     - global route
+     - 7,441, 6,367
+     - 120,736
+     - +0.294
+     - 0
+     - +0.209
+     - 0
+     - not run
+   * - `cts_grt_1 <cts_grt_1.rst>`_
+     - chip
+     - clock tree
+     - 44,346, 37,952
+     - 762,962
+     - +0.407
+     - 0
+     - +0.092
+     - not run
+     - not run
+   * - `cts_grt_1 <cts_grt_1.rst>`_
+     - chip
+     - global route
+     - not kept
+     -
+     - +0.055
+     - 0
+     - +0.132
+     - 731 tracks
      - not run
