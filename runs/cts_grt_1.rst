@@ -252,7 +252,12 @@ band's 1,996 um2, against the 3.2 um2 a flop that the floorplan allows. With
 the tree, both levels hold 883,698 um2 of cells, which with the SRAMs is 52.2%
 of the 1,653.60 x 1,655.64 um core. The hold budget is still to be spent.
 
-Not checked: hold at the fast corner, which the flow does not load yet, the
-slew of the clock tree at every pin, antennas at the band's edge, and detailed
-routing. The timing of the band in the top rests on its view from the tree
+Hold at the fast corner (fast_1p32V_m40C, the SRAMs at fast_1p32V_m55C) was
+read once on the clock tree stage, in a session with the fast libraries and
+views alone. ``corr`` holds with 0.055 ns to spare and the chip with 0.005 ns,
+at the host transmit register ``irq_pin`` on ``clk_div4`` and the history
+address. The flow loads and repairs the slow corner only.
+
+Not checked: hold at the fast corner on the global route, the slew of the
+clock tree at every pin, antennas at the band's edge, and detailed routing. The timing of the band in the top rests on its view from the tree
 with estimated wires.
