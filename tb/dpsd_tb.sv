@@ -707,7 +707,41 @@ module dpsd_tb;
         expect_quiet(1000.0, "spare inputs");
 
         check_test_mode();
+        check_full_fifo();
         expect_quiet(1000.0, "end of config");
+    endtask
+
+    // With clk_core stopped nothing leaves the receive FIFO. Sixteen DISABLEs of channel 30
+    // fill its 32 bytes exactly, and the three packets behind them must be discarded and
+    // counted. Back-to-back REJECT reports are not all required, only the count.
+    task automatic check_full_fifo();
+        status result;
+        report item;
+        u_samples.running = 1;
+        #1000;
+        release_reset(0.0);
+        #2000;
+        u_samples.running = 0;
+        #1000;
+        request_status(result, "before a full receive FIFO");
+
+        core_stopped = 1;
+        #100;
+        for (int i = 0; i < 16; i++) send(disable_packet(30));
+        for (int i = 0; i < 3; i++) begin
+            u_host.send(disable_packet(31));
+            chip.expected_receive_errors++;
+        end
+        #500;
+        core_stopped = 0;
+        #10000;
+        chip.rejects_due.delete();
+        item = u_reports.log.take(REP_REJECT);
+        while (item != null) begin
+            if (item.get(0, 2) != {PKT_DISABLE, 8'd30}) fail($sformatf("full receive FIFO: %s", item.text()));
+            item = u_reports.log.take(REP_REJECT);
+        end
+        request_status(result, "after a full receive FIFO");
     endtask
 
     // With test_mode high every domain runs on clk_core and leaves reset with rst_n, so a
