@@ -26,6 +26,9 @@ foreach clock [all_clocks] {
             }
         }
         lappend roots [$net getName]
+        if {[get_name $clock] eq "clk_core"} {
+            set core_root $net
+        }
     }
 }
 foreach inst [$block getInsts] {
@@ -73,7 +76,7 @@ if {[llength $macros] > 0} {
     set aim [expr {$register_arrival - $::env(MACRO_CLOCK_LEAD)}]
     # branches of the tree in the clock's own polarity, with the places of their drivers
     set tree_nets {}
-    set pending [list [$block findNet [lindex $roots 0]] 0]
+    set pending [list $core_root 0]
     while {[llength $pending] > 0} {
         set pending [lassign $pending net inverted]
         foreach iterm [$net getITerms] {
@@ -137,7 +140,8 @@ if {[llength $macros] > 0} {
     }
     detailed_placement
 
-    # A second pass sees the load that the other feeds put on shared branches.
+    # The choice is made twice, so that the second sees the load that the other feeds put on shared
+    # branches.
     foreach pass {1 2} {
         foreach {buffer pin branches} $feeds {
             set input [$buffer findITerm A]
@@ -170,7 +174,7 @@ if {[llength $macros] > 0} {
     }
 }
 
-# repair against the built tree, hold into the memories with more margin
+# repair against the built tree
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 detailed_placement
