@@ -142,7 +142,7 @@ Second review
      - ELEVATION is a test-engine register written at once. ASSIGN to an
        enabled channel is rejected and reported. Only an ASSIGN to a disabled
        channel with a loop update in flight waits, at most 112 cycles, which
-       the 32-byte FIFO covers.
+       the 32-entry FIFO covers.
      - ``config``: ELEVATION while tracking, then BIST_START and
        STATUS_REQUEST are executed; REJECT for ASSIGN to an enabled channel
    * - S2

@@ -154,11 +154,17 @@ and sends one nibble on each rising edge of ``host_rx_clk``. Between packets
 ``host_rx_frame`` stays low for at least two clocks. The first byte is the
 packet type, and its payload length is fixed by the type. A packet with an
 unknown type, or whose frame ends after more or fewer nibbles than its type
-needs, is discarded and counts as a receive error. A packet that finds the
-receive FIFO full is discarded whole and counts as a receive error too. A
-frame that is already high when the receive domain leaves reset is ignored
-until it ends, and a packet may start on the first rising edge after that. A channel number of 18 or
-more is rejected with a REJECT report. The receive FIFO holds 32 bytes.
+needs, is discarded and counts as a receive error. A frame that is already
+high when the receive domain leaves reset is ignored until it ends, and a
+packet may start on the first rising edge after that. A channel number of 18
+or more is rejected with a REJECT report.
+
+The receive FIFO holds 32 entries: one for each byte and one for the end of
+each packet, so a run of packets of ``n`` bytes fills it after
+``floor(32 / (n + 1))`` packets. A packet that finds it full is discarded
+whole, and every packet discarded until the FIFO has room again counts
+together as one receive error. The core empties the FIFO far faster than the
+link fills it, so this happens only while ``clk_core`` is stopped.
 
 .. list-table::
    :header-rows: 1

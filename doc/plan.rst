@@ -627,7 +627,7 @@ clears the channel's decision in the test engine. ELEVATION, THRESHOLD and
 COMMON packets apply at once, whatever the channels are doing.
 
 Receive packets are executed in order. Only an ASSIGN can wait (for a
-loop-pending bit, at most 112 cycles), so the 32-byte receive FIFO covers any
+loop-pending bit, at most 112 cycles), so the 32-entry receive FIFO covers any
 wait at the highest host clock rate.
 
 BIST
