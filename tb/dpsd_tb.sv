@@ -711,9 +711,9 @@ module dpsd_tb;
         expect_quiet(1000.0, "end of config");
     endtask
 
-    // With clk_core stopped nothing leaves the receive FIFO. Sixteen DISABLEs of channel 30
-    // fill its 32 bytes exactly, and the three packets behind them must be discarded and
-    // counted. Back-to-back REJECT reports are not all required, only the count.
+    // With clk_core stopped nothing leaves the receive FIFO. Its 32 entries take ten DISABLEs
+    // of two bytes and an end entry each, and the nine packets behind them are discarded and
+    // count as one receive error. Back-to-back REJECT reports are not all required, only the count.
     task automatic check_full_fifo();
         status result;
         report item;
@@ -727,11 +727,10 @@ module dpsd_tb;
 
         core_stopped = 1;
         #100;
-        for (int i = 0; i < 16; i++) send(disable_packet(30));
-        for (int i = 0; i < 3; i++) begin
-            u_host.send(disable_packet(31));
-            chip.expected_receive_errors++;
-        end
+        for (int i = 0; i < 32 / 3; i++) send(disable_packet(30));
+        for (int i = 0; i < 6; i++) u_host.send(disable_packet(30));
+        for (int i = 0; i < 3; i++) u_host.send(disable_packet(31));
+        chip.expected_receive_errors++;
         #500;
         core_stopped = 0;
         #10000;
