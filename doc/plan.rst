@@ -618,8 +618,9 @@ the write is held until it clears, which takes at most 112 cycles. The
 assignment writes the lower and upper state words, clears the fresh-epoch and
 noise state, and arms the channel. The scheduler enables it at the frame whose
 block number equals the start block, so the host can hand over code and
-carrier phase to a fraction of a sample. Its first block then does not read
-its accumulator words.
+carrier phase to a fraction of a sample. A start block that lies in the past
+(less than half the counter's range behind it) starts the channel at the next
+frame boundary instead. Its first block does not read its accumulator words.
 
 A DISABLE takes effect at the next frame boundary. The correlator and the
 loop engine discard results for a channel that is not enabled, and a disable
