@@ -19,7 +19,7 @@ set_design_rules -same_polarity
 set_flatten_separator /
 
 read_rtl -top $top {*}$::env(SOURCES)
-# the constraints source the sign-off helper for port budgets
+# the constraints source the sign-off command's SDC procedures for port budgets
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Pads stay even where nothing reads them yet, as on the scan ports, whose chains the layout stitches.
