@@ -73,8 +73,9 @@ First review
      - high
      - ``corr`` routes on Metal1 to Metal3 with sparse Metal4 stripes, and
        the top crosses on Metal4.
-     - the top's global route without overflow, and the layer check of the
-       floorplan script on ``corr``
+     - the top's global route without overflow (open: the chip still
+       overflows between the SRAM strips, run ``cts_grt_1``), and the layer
+       check of the floorplan script on ``corr`` (passes)
    * - R7
      - A soft reset of LHCP flushed a block with no frame for it, so every
        replica fell 28 samples behind and lost lock.
@@ -120,7 +121,8 @@ First review
      - medium
      - Utilization is measured on the final layout, and the outline is set at
        RTL freeze from the first routed pass with its growth.
-     - the utilization check on the final routed chip
+     - the utilization check on the final routed chip (51.3% at placement,
+       run ``chip_place_3``; the routed chip does not exist yet)
 
 Second review
 -------------
