@@ -8,6 +8,9 @@ LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash -exit
 # equivalence
 EQUIVALENCE = eqcheck
 
+# GDS merge
+STREAM = klayout -zz -r
+
 # pictures
 PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp openroad -threads $(THREADS) -no_init -no_splash -exit
 
