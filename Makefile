@@ -3,7 +3,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all corr-place corr-views corr-cts corr-grt chip-place chip-cts chip-grt ci-flow signoff clean FORCE
+.PHONY: all corr-place corr-views corr-cts corr-grt corr-pins corr-route corr-fill corr-final corr-gds chip-place chip-cts chip-grt ci-flow signoff clean FORCE
 
 all: chip-place
 
@@ -134,7 +134,7 @@ $(BUILD)/%/7_cts.odb: $(BUILD)/%/7_cts.stamp
 # global route: corr on Metal1 to Metal3, the top over it on Metal4 and Metal5
 corr_SIGNAL_LAYERS := Metal1-Metal3
 corr_CLOCK_LAYERS := Metal2-Metal3
-corr_LAYER_ADJUSTMENTS := Metal1 0.8 Metal2 0.5 Metal3 0.15
+corr_LAYER_ADJUSTMENTS := Metal1 0.8 Metal2 0.45 Metal3 0.15
 chip_SIGNAL_LAYERS := Metal2-Metal5
 chip_CLOCK_LAYERS := Metal2-Metal5
 chip_LAYER_ADJUSTMENTS := Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05
@@ -145,15 +145,52 @@ $(BUILD)/%/8_grt.stamp: flow/common.tcl flow/global_route.tcl $(BUILD)/%/7_cts.o
 $(BUILD)/%/8_grt.odb: $(BUILD)/%/8_grt.stamp
 	$(call layout,$*,global_route,$(call route_settings,$*))
 
+# corr's pins: a buffer at each input that repair left bare, and a diode at each input
+$(CORR)/9_pins.stamp: flow/common.tcl flow/corr_pins.tcl $(CORR)/8_grt.odb $$(corr_CONSTRAINTS) FORCE
+	$(call stamp,$(call route_settings,corr))
+$(CORR)/9_pins.odb: $(CORR)/9_pins.stamp
+	$(call layout,corr,corr_pins,$(call route_settings,corr))
+
+# detailed route on the global route's layers, stopped after the time limit in seconds
+ROUTE_TIME_LIMIT := 1800
+$(CORR)/10_route.stamp: flow/common.tcl flow/detail_route.tcl $(CORR)/9_pins.odb $$(corr_CONSTRAINTS) FORCE
+	$(call stamp,$(call route_settings,corr) $(ROUTE_TIME_LIMIT))
+$(CORR)/10_route.odb: $(CORR)/10_route.stamp
+	$(call layout,corr,detail_route,$(call route_settings,corr) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT))
+
+# filler cells
+$(CORR)/11_fill.stamp: flow/common.tcl flow/fill.tcl $(CORR)/10_route.odb FORCE
+	$(call stamp)
+$(CORR)/11_fill.odb: $(CORR)/11_fill.stamp
+	$(call layout,corr,fill)
+
+# final checks and the DEF and netlist for sign-off
+$(CORR)/final.stamp: flow/common.tcl flow/final.tcl $(CORR)/11_fill.odb $$(corr_CONSTRAINTS) FORCE
+	$(call stamp)
+$(CORR)/final.def: $(CORR)/final.stamp
+	$(call layout,corr,final)
+$(CORR)/final.v: $(CORR)/final.def ;
+
+# GDS from the final DEF with the kit's layer map and cell layouts
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+$(CORR)/gds.stamp: flow/stream_gds.py $(CORR)/final.def $(KIT_KLAYOUT)/sg13g2.lyt $(KIT_KLAYOUT)/sg13g2.map $(CELL_GDS) FORCE
+	$(call stamp)
+$(CORR)/final.gds: $(CORR)/gds.stamp
+	$(STREAM) flow/stream_gds.py -rd design=$(CORR)/final.def -rd output=$@ \
+		-rd tech=$(KIT_KLAYOUT)/sg13g2.lyt -rd layer_map=$(KIT_KLAYOUT)/sg13g2.map -rd cell_gds=$(CELL_GDS) \
+		-rd lefs='$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef' \
+		> $(CORR)/logs/stream_gds.log 2>&1
+
 # placed timing
 $(BUILD)/%/place_timing.stamp: flow/common.tcl flow/timing.tcl $(BUILD)/%/6_place.odb $$($$*_CONSTRAINTS) FORCE
 	$(call stamp)
 $(BUILD)/%/reports/place_timing.rpt: $(BUILD)/%/place_timing.stamp
 	$(call layout,$*,timing)
 
-# views of corr for the top from its clock tree, the timing one corner a session
+# views of corr for the top from its routed layout, the timing one corner a session
 CORR_VIEWS := $(CORR)/dpsd_corr.lef $(CORR)/dpsd_corr_slow.lib $(CORR)/dpsd_corr_typ.lib $(CORR)/dpsd_corr_fast.lib
-$(CORR)/abstract.stamp: flow/common.tcl flow/corr_abstract.tcl $(CORR)/7_cts.odb FORCE
+$(CORR)/abstract.stamp: flow/common.tcl flow/corr_abstract.tcl $(CORR)/11_fill.odb FORCE
 	$(call stamp)
 $(CORR)/dpsd_corr.lef: $(CORR)/abstract.stamp
 	$(call layout,corr,corr_abstract)
@@ -161,7 +198,7 @@ $(CORR)/dpsd_corr.lef: $(CORR)/abstract.stamp
 CORNER_LIBS_slow := $(CELL_LIB)
 CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-$(CORR)/timing_model_%.stamp: flow/common.tcl flow/corr_timing_model.tcl $(CORR)/7_cts.odb $$(corr_CONSTRAINTS) \
+$(CORR)/timing_model_%.stamp: flow/common.tcl flow/corr_timing_model.tcl $(CORR)/11_fill.odb $$(corr_CONSTRAINTS) \
 		$$(CORNER_LIBS_$$*) FORCE
 	$(call stamp)
 $(CORR)/dpsd_corr_%.lib: $(CORR)/timing_model_%.stamp
@@ -192,14 +229,19 @@ corr-place: $(CORR)/place.def $(CORR)/reports/place_timing.rpt
 corr-views: $(CORR_VIEWS)
 corr-cts: $(CORR)/7_cts.odb
 corr-grt: $(CORR)/8_grt.odb
+corr-pins: $(CORR)/9_pins.odb
+corr-route: $(CORR)/10_route.odb
+corr-fill: $(CORR)/11_fill.odb
+corr-final: $(CORR)/final.def
+corr-gds: $(CORR)/final.gds
 chip-cts: $(CHIP)/7_cts.odb
 chip-grt: $(CHIP)/8_grt.odb
 ci-flow: $(CORR)/place.def $(CORR)/reports/checks.txt $(CORR)/reports/equivalence.txt
 chip-place: $(CHIP)/place.def $(CHIP)/reports/place_timing.rpt
 
-# Detailed routing, fill and the GDS are not in the flow yet, so no layout can be signed off.
-signoff: corr-place corr-views chip-place
-	@echo "signoff: the flow ends at global route; detailed routing and GDS are not built yet" >&2
+# corr is built to its GDS, but the chip's flow ends at global route, so its layout cannot be signed off.
+signoff: corr-gds corr-views chip-place
+	@echo "signoff: the chip's flow ends at global route; its detailed route and GDS are not built yet" >&2
 	@false
 
 clean:

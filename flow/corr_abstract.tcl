@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $results/7_cts.odb
+read_db $results/11_fill.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 

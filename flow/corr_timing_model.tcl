@@ -1,10 +1,10 @@
 source [file dirname [info script]]/common.tcl
 
-read_db $results/7_cts.odb
+read_db $results/11_fill.odb
 
 # The view is made without the driving cells of the constraints, which would be counted into every arc,
 # and without derates, which the top applies to the block as to any cell. It carries the tree's
-# insertion delay, which the top's tree allows for.
+# insertion delay on the routed wires, which the top's tree allows for.
 proc set_driving_cell {args} {}
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -12,6 +12,6 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 source $platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name dpsd_corr_$::env(CORNER) -cell_name dpsd_corr $results/dpsd_corr_$::env(CORNER).lib
