@@ -8,8 +8,9 @@ Placement is timed with estimated wires and ideal clocks, the clock tree with
 propagated clocks, and the global route with the wires of its routes. The
 memories are timed by the kit's Liberty, and the top times ``corr`` by the view
 written from its placement, and from its clock tree since run ``cts_grt_1``.
-Hold is measured from the clock tree on, at the slow corner only. DRC waits for
-detailed routing, which the flow does not build yet.
+Hold is measured from the clock tree on, at the slow corner only. The detailed
+route is timed on extracted wires, and its DRC count is the router's own. Only
+``corr`` is routed in detail so far.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +155,33 @@ detailed routing, which the flow does not build yet.
      - +0.132
      - 731 tracks
      - not run
+   * - `corr_route_1 <corr_route_1.rst>`_
+     - corr
+     - global route with pin diodes
+     - 7,443, 6,367
+     - 121,984
+     - +0.281
+     - 0
+     - +0.206
+     - 0
+     - not run
+   * - `corr_route_1 <corr_route_1.rst>`_
+     - corr
+     - detailed route and fill
+     - 7,443, 6,367
+     - 121,984
+     - +0.490
+     - 0
+     - +0.216
+     - 0
+     - 0
+   * - `signoff_corr_1 <signoff_corr_1.rst>`_
+     - corr
+     - sign-off of the final layout
+     - 7,443, 6,367
+     - 121,984
+     - +0.435
+     - 0
+     - +0.055 (fast corner)
+     - 0
+     - 0 (the kit's deck)
