@@ -26,6 +26,9 @@ empty = [cell.name for cell in masters if layout.cell(cell.name).is_empty()]
 if empty:
     raise RuntimeError("cells without a layout: " + " ".join(sorted(empty)))
 
-# the design's cell and what it holds, without the rest of the kit's library
-top.write(output)
+# the design's cell and what it holds, without the rest of the kit's library, and without time
+# stamps so that the same DEF always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+top.write(output, save)
 print("wrote %s with %d cells" % (output, len(list(top.each_child_cell()))))
