@@ -185,3 +185,13 @@ route is timed on extracted wires, and its DRC count is the router's own. Only
      - +0.055 (fast corner)
      - 0
      - 0 (the kit's deck)
+   * - `signoff_corr_2 <signoff_corr_2.rst>`_
+     - corr
+     - sign-off of the final layout, figures recorded
+     - 7,443, 6,367
+     - 121,984
+     - +0.435
+     - 0
+     - +0.055 (fast corner)
+     - 0
+     - 0 (the kit's deck)

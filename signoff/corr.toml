@@ -76,3 +76,9 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 load_ff = 20.0
+
+# test interface
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the band has no clock gate, clock mux or reset bypass, so nothing in it depends on test mode; the port stays so that the band's test interface matches the top's and a later gate can use it without a change of the abstract"
