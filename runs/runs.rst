@@ -195,3 +195,33 @@ route is timed on extracted wires, and its DRC count is the router's own. Only
      - +0.055 (fast corner)
      - 0
      - 0 (the kit's deck)
+   * - `grt_channel_1 <grt_channel_1.rst>`_
+     - chip
+     - global route, corners of the channel kept free of cells
+     - not kept
+     -
+     - +0.203
+     - 0
+     - +0.186
+     - 468 tracks
+     - not run
+   * - `grt_channel_1 <grt_channel_1.rst>`_
+     - chip
+     - global route, views of ``corr`` from its routed layout
+     - not kept
+     - 761,168
+     - -0.068
+     - -0.117
+     - +0.130
+     - 2,162 tracks
+     - not run
+   * - `grt_channel_1 <grt_channel_1.rst>`_
+     - chip
+     - global route, the same with the corners kept free
+     - not kept
+     - 762,204
+     - -0.429
+     - -1.602
+     - +0.178
+     - 1,943 tracks
+     - not run
