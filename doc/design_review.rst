@@ -74,7 +74,8 @@ First review
      - ``corr`` routes on Metal1 to Metal3 with sparse Metal4 stripes, and
        the top crosses on Metal4.
      - the top's global route without overflow (open: the chip still
-       overflows between the SRAM strips, run ``cts_grt_1``), and the layer
+       overflows between the SRAM strips, runs ``cts_grt_1`` and
+       ``grt_channel_1``), and the layer
        check of the floorplan script on ``corr`` (passes)
    * - R7
      - A soft reset of LHCP flushed a block with no frame for it, so every
