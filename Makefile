@@ -3,7 +3,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all corr-place corr-views corr-cts corr-grt corr-pins corr-route corr-fill corr-final corr-gds chip-place chip-cts chip-grt ci-flow signoff clean FORCE
+.PHONY: all corr-place corr-views corr-cts corr-grt corr-pins corr-route corr-fill corr-final corr-gds chip-place chip-cts chip-grt chip-pins chip-route chip-fill chip-final ci-flow signoff clean FORCE
 
 all: chip-place
 
@@ -145,31 +145,41 @@ $(BUILD)/%/8_grt.stamp: flow/common.tcl flow/global_route.tcl $(BUILD)/%/7_cts.o
 $(BUILD)/%/8_grt.odb: $(BUILD)/%/8_grt.stamp
 	$(call layout,$*,global_route,$(call route_settings,$*))
 
-# corr's pins: a buffer at each input that repair left bare, and a diode at each input
-$(CORR)/9_pins.stamp: flow/common.tcl flow/corr_pins.tcl $(CORR)/8_grt.odb $$(corr_CONSTRAINTS) FORCE
-	$(call stamp,$(call route_settings,corr))
-$(CORR)/9_pins.odb: $(CORR)/9_pins.stamp
-	$(call layout,corr,corr_pins,$(call route_settings,corr))
+# hold repair of the chip in shift mode, on the shift constraints
+SHIFT_HOLD_MARGIN := 0.15
+$(CHIP)/8_shift.stamp: flow/common.tcl flow/shift_hold.tcl $(CHIP)/8_grt.odb $$(chip_CONSTRAINTS) FORCE
+	$(call stamp,$(SHIFT_HOLD_MARGIN))
+$(CHIP)/8_shift.odb: $(CHIP)/8_shift.stamp
+	$(call layout,chip,shift_hold,SDC_FILE=$(CONSTRAINTS)/chip_shift.sdc HOLD_MARGIN=$(SHIFT_HOLD_MARGIN))
+$(CHIP)/9_pins.stamp: $(CHIP)/8_shift.odb
+
+# pins: at corr a buffer at each input that repair left bare and a diode at each input; at the chip a
+# diode at each of the band's inputs and at each gate that it drives, and antenna repair
+$(BUILD)/%/9_pins.stamp: flow/common.tcl flow/$$*_pins.tcl $(BUILD)/%/8_grt.odb $$($$*_CONSTRAINTS) FORCE
+	$(call stamp,$(call route_settings,$*))
+$(BUILD)/%/9_pins.odb: $(BUILD)/%/9_pins.stamp
+	$(call layout,$*,$*_pins,$(call route_settings,$*))
 
 # detailed route on the global route's layers, stopped after the time limit in seconds
-ROUTE_TIME_LIMIT := 1800
-$(CORR)/10_route.stamp: flow/common.tcl flow/detail_route.tcl $(CORR)/9_pins.odb $$(corr_CONSTRAINTS) FORCE
-	$(call stamp,$(call route_settings,corr) $(ROUTE_TIME_LIMIT))
-$(CORR)/10_route.odb: $(CORR)/10_route.stamp
-	$(call layout,corr,detail_route,$(call route_settings,corr) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT))
+corr_ROUTE_TIME_LIMIT := 1800
+chip_ROUTE_TIME_LIMIT := 7200
+$(BUILD)/%/10_route.stamp: flow/common.tcl flow/detail_route.tcl $(BUILD)/%/9_pins.odb $$($$*_CONSTRAINTS) FORCE
+	$(call stamp,$(call route_settings,$*) $($*_ROUTE_TIME_LIMIT))
+$(BUILD)/%/10_route.odb: $(BUILD)/%/10_route.stamp
+	$(call layout,$*,detail_route,$(call route_settings,$*) ROUTE_TIME_LIMIT=$($*_ROUTE_TIME_LIMIT))
 
 # filler cells
-$(CORR)/11_fill.stamp: flow/common.tcl flow/fill.tcl $(CORR)/10_route.odb FORCE
+$(BUILD)/%/11_fill.stamp: flow/common.tcl flow/fill.tcl $(BUILD)/%/10_route.odb FORCE
 	$(call stamp)
-$(CORR)/11_fill.odb: $(CORR)/11_fill.stamp
-	$(call layout,corr,fill)
+$(BUILD)/%/11_fill.odb: $(BUILD)/%/11_fill.stamp
+	$(call layout,$*,fill)
 
 # final checks and the DEF and netlist for sign-off
-$(CORR)/final.stamp: flow/common.tcl flow/final.tcl $(CORR)/11_fill.odb $$(corr_CONSTRAINTS) FORCE
+$(BUILD)/%/final.stamp: flow/common.tcl flow/final.tcl $(BUILD)/%/11_fill.odb $$($$*_CONSTRAINTS) FORCE
 	$(call stamp)
-$(CORR)/final.def: $(CORR)/final.stamp
-	$(call layout,corr,final)
-$(CORR)/final.v: $(CORR)/final.def ;
+$(BUILD)/%/final.def: $(BUILD)/%/final.stamp
+	$(call layout,$*,final)
+$(BUILD)/%/final.v: $(BUILD)/%/final.def ;
 
 # GDS from the final DEF with the kit's layer map and cell layouts
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -192,8 +202,10 @@ $(BUILD)/%/reports/place_timing.rpt: $(BUILD)/%/place_timing.stamp
 CORR_VIEWS := $(CORR)/dpsd_corr.lef $(CORR)/dpsd_corr_slow.lib $(CORR)/dpsd_corr_typ.lib $(CORR)/dpsd_corr_fast.lib
 $(CORR)/abstract.stamp: flow/common.tcl flow/corr_abstract.tcl $(CORR)/11_fill.odb FORCE
 	$(call stamp)
+$(CORR)/abstract.stamp: flow/clear_pin_obstructions.py
 $(CORR)/dpsd_corr.lef: $(CORR)/abstract.stamp
 	$(call layout,corr,corr_abstract)
+	python3 flow/clear_pin_obstructions.py $(CORR)/dpsd_corr_abstract.lef $@
 
 CORNER_LIBS_slow := $(CELL_LIB)
 CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -236,6 +248,10 @@ corr-final: $(CORR)/final.def
 corr-gds: $(CORR)/final.gds
 chip-cts: $(CHIP)/7_cts.odb
 chip-grt: $(CHIP)/8_grt.odb
+chip-pins: $(CHIP)/9_pins.odb
+chip-route: $(CHIP)/10_route.odb
+chip-fill: $(CHIP)/11_fill.odb
+chip-final: $(CHIP)/final.def
 ci-flow: $(CORR)/place.def $(CORR)/reports/checks.txt $(CORR)/reports/equivalence.txt
 chip-place: $(CHIP)/place.def $(CHIP)/reports/place_timing.rpt
 

@@ -111,27 +111,81 @@ foreach row [dict values $rows] {
 }
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 [get_cells -filter {ref_name =~ sg13g2_IOPad*} *] -offset [list 5.0 [expr {-$pad_offset / 2}]]
-remove_io_rows
-place_io_terminals [get_pins -of_objects [get_nets -of_objects [get_ports *]] -filter "name == pad"]
-
-# Memory strips and the band follow the height table of a 1,500 um core, scaled to this one. Strips lie
-# flush with the west or east core edge, those south of the band mirrored so that every pin edge faces
-# the band, and each keeps 40 um of halo on its pin edge.
-set scale [expr {$core_height / 1500.0}]
-set halo 40.0
-set height_table {
-    u_hist   177 south both
-    u_acc_l1 104 south east
-    u_acc_r1 104 south west
-    u_acc_l0 104 south east
-    u_acc_r0 104 south west
-    register  40 {} {}
-    band     280 {} {}
-    register  40 {} {}
-    u_state0 104 north west
-    u_state1 104 north east
-    u_state2 104 north west
+# The reserved pads have no port, so each gets a net of its own that joins it to its bond pad, which
+# it overlaps. The net is special, since the overlap is its only wire and the routers must leave it be.
+foreach inst [$block getInsts] {
+    set pad [$inst findITerm pad]
+    if {![[$inst getMaster] isPad] || $pad eq "NULL" || [$pad getNet] ne "NULL"} {
+        continue
+    }
+    set bond [$block findInst IO_BOND_[$inst getName]]
+    if {$bond eq "NULL"} {
+        continue
+    }
+    set net [odb::dbNet_create $block [$inst getName]_bond]
+    $net setSpecial
+    $pad connect $net
+    [$bond findITerm pad] connect $net
+    puts "bond net: [$net getName]"
 }
+remove_io_rows
+# Each signal port gets one terminal, on Metal5 over its pad cell's pad pin, which stacks every metal
+# there. The bond pads' terminals on TopMetal2 would put the port nets above the signal layers, and a
+# second terminal on a port stops the router's checker. Supply ports keep the bond pads' terminals.
+set terminal_layer [$tech findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set pad_pin NULL
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "pad"} {
+            set pad_pin $iterm
+        }
+    }
+    if {$pad_pin eq "NULL"} {
+        error "port [$bterm getName] reaches no pad cell"
+    }
+    set box [$pad_pin getBBox]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $terminal_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $bpin setPlacementStatus FIRM
+}
+
+# Memory strips and the band
+# Every single-port strip stands flush with the west core edge, so that the east part of the core, 866 um
+# wide, is free from the south stack to the north stack for the logic and the wires that pass the
+# stacks. Strips south of the band are mirrored and those north of it are not, so that every pin edge
+# faces the band. The strip next to the band faces a register region under or over the band; each other
+# strip faces a corridor between its pin edge and the back of its neighbour, which opens into the east
+# part at the strips' east end and carries only that strip's own wires (about 160 to 180 signal nets
+# each). The two history strips lie side by side along the south edge, the west one facing the corridor
+# under the last accumulator strip and the east one the east part. The band stands 40 um in from the
+# west edge, for the wires to its RHCP sample pins, and leaves 300 um at its east end, which joins the
+# east part south and north of it. Rows of the table, from the south edge, are a macro and the space on
+# its pin side: the corridor, the register region or the band's halos.
+set corridor 80.0
+set register_south 130.0
+set register_north 120.0
+set band_halo 20.0
+set band_west 40.0
+set pin_halo 3.78
+set pin_cells 18.9
+set mouth 20.16
+set layout_table [list \
+    u_hist   MX $corridor \
+    u_acc_l1 MX $corridor \
+    u_acc_l0 MX $corridor \
+    u_acc_r1 MX $corridor \
+    u_acc_r0 MX $register_south \
+    band     R0 $band_halo \
+    u_state0 R0 $register_north \
+    u_state1 R0 $corridor \
+    u_state2 R0 $corridor]
 proc find_macros {pattern} {
     set found {}
     foreach inst [$::block getInsts] {
@@ -145,62 +199,103 @@ proc place_strip {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
-# Rows of the table are whole cell rows, and strips stand on the row and site grid.
+# Strips stand on the row and site grid.
 proc snap {value step} {
     return [expr {floor($value / $step + 1e-6) * $step}]
 }
+proc up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+proc box_dbu {x0 y0 x1 y1} {
+    return [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+}
+# hard halos (no cells) and corridors (soft: no cells in global placement, buffers allowed)
 set halos {}
+set corridors {}
 set row_y $core_y
-foreach {item height stack side} $height_table {
-    set macros [find_macros $item]
+foreach {item orientation space} $layout_table {
     if {$item eq "band"} {
         set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] && ![string match RM_* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    } else {
+        set macros [find_macros $item]
     }
-    set needed [expr {$height * $scale}]
+    if {[llength $macros] == 0} {
+        error "no macro for $item"
+    }
+    set tall 0.0
     foreach inst $macros {
-        set tall [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-        set needed [expr {max($needed, $tall + ($item eq "band" ? 0 : $halo))}]
+        set tall [expr {max($tall, [ord::dbu_to_microns [[$inst getMaster] getHeight]])}]
     }
-    set row_height_here [expr {ceil($needed / $row_height - 1e-6) * $row_height}]
     foreach inst $macros {
         set master [$inst getMaster]
         set width [ord::dbu_to_microns [$master getWidth]]
-        set tall [ord::dbu_to_microns [$master getHeight]]
-        set west_x $core_x
-        set east_x [expr {$core_x + [snap [expr {$core_width - $width}] $site_width]}]
-        set x [expr {$side eq "east" || ($side eq "both" && [string match *_l* [$inst getName]]) ? $east_x : $west_x}]
+        set height [ord::dbu_to_microns [$master getHeight]]
+        set x $core_x
         if {$item eq "band"} {
-            set x [expr {$core_x + [snap [expr {($core_width - $width) / 2}] $site_width]}]
-            set y [expr {$row_y + [snap [expr {($row_height_here - $tall) / 2}] $row_height]}]
+            set x [expr {$core_x + [snap $band_west $site_width]}]
+        } elseif {$item eq "u_hist" && [string match *hist_l* [$inst getName]]} {
+            set x [expr {$core_x + [snap [expr {$core_width - $width}] $site_width]}]
+        }
+        if {$item eq "band"} {
+            set y [expr {$row_y + [up $band_halo $row_height]}]
             place_strip $inst $x $y R0
-            set box [$inst getBBox]
-            set band_halo [ord::microns_to_dbu 20.0]
-            lappend halos [list [$box xMin] [expr {[$box yMin] - $band_halo}] [$box xMax] [$box yMin]]
-            lappend halos [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band_halo}]]
-        } elseif {$stack eq "south"} {
-            place_strip $inst $x $row_y MX
-            lappend halos [list [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$row_y + $tall}]] \
-                                [ord::microns_to_dbu [expr {$x + $width}]] [ord::microns_to_dbu [expr {$row_y + $tall + $halo}]]]
+            lappend halos [box_dbu $x [expr {$y - $band_halo}] [expr {$x + $width}] $y]
+            lappend halos [box_dbu $x [expr {$y + $height}] [expr {$x + $width}] [expr {$y + $height + $band_halo}]]
+            continue
+        }
+        if {$orientation eq "MX"} {
+            # pins on the top edge, the space above
+            set y $row_y
+            set pin_y [expr {$y + $height}]
+            set sign 1
         } else {
-            set y [expr {$row_y + [snap [expr {$row_height_here - $tall}] $row_height]}]
-            place_strip $inst $x $y R0
-            lappend halos [list [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {$y - $halo}]] \
-                                [ord::microns_to_dbu [expr {$x + $width}]] [ord::microns_to_dbu $y]]
+            # pins on the bottom edge, the space below
+            set y [expr {$row_y + [up $space $row_height]}]
+            set pin_y $y
+            set sign -1
+        }
+        place_strip $inst $x $y $orientation
+        set halo_end [expr {$pin_y + $sign * $pin_halo}]
+        lappend halos [box_dbu $x [expr {min($pin_y, $halo_end)}] [expr {$x + $width}] [expr {max($pin_y, $halo_end)}]]
+        # The east history strip faces the open east part and has no corridor.
+        if {$space == $corridor && $x == $core_x} {
+            set cells_end [expr {$halo_end + $sign * $pin_cells}]
+            set far_end [expr {$pin_y + $sign * [up $space $row_height]}]
+            lappend corridors [box_dbu $x [expr {min($cells_end, $far_end)}] [expr {$x + $width}] [expr {max($cells_end, $far_end)}]]
+        }
+        # The corridor's wires turn north or south where it opens, beside the strip's east end, and the
+        # passing wires hug that end too. Cells there took the vertical tracks, so a strip of the east part
+        # beside each strip and its space is kept free of logic in global placement.
+        if {$x == $core_x} {
+            set row_top [expr {$row_y + $height + [up $space $row_height]}]
+            lappend corridors [box_dbu [expr {$x + $width}] $row_y [expr {$x + $width + $mouth}] $row_top]
         }
     }
-    set row_y [expr {$row_y + $row_height_here}]
+    if {$item eq "band"} {
+        set row_y [expr {$row_y + [up $band_halo $row_height] + $tall + [up $band_halo $row_height]}]
+    } else {
+        set row_y [expr {$row_y + $tall + [up $space $row_height]}]
+    }
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && ![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
-        error "[$inst getName] has no place in the height table"
+        error "[$inst getName] has no place in the layout table"
     }
 }
-puts [format "height table: %.1f um of %.1f used below the control logic" [expr {$row_y - $core_y}] $core_height]
+if {$row_y > $core_y + $core_height} {
+    error [format "the layout table needs %.1f um of a %.1f um core" [expr {$row_y - $core_y}] $core_height]
+}
+puts [format "layout table: %.1f um of %.1f used, %.1f left at the north edge" \
+    [expr {$row_y - $core_y}] $core_height [expr {$core_y + $core_height - $row_y}]]
 
-# halos and rows
+# halos, corridors and rows
 cut_rows
 foreach box $halos {
     odb::dbBlockage_create $block {*}$box
+}
+foreach box $corridors {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
 }
 
 # North-east keep-out for the next revision's sensors: no cells, no rows and no wires below TopMetal1.

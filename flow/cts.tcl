@@ -124,7 +124,7 @@ if {[llength $macros] > 0} {
             }
         }
 
-        set buffer [odb::dbInst_create $block [lindex $lead_buffers 0] macro_clock_$index]
+        set buffer [odb::dbInst_create $block [lindex $lead_buffers 0] macro_clock_buffer_$index]
         set feed [odb::dbNet_create $block macro_clock_$index]
         $feed setSigType CLOCK
         [$buffer findITerm X] connect $feed

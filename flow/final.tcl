@@ -15,14 +15,16 @@ set antennas [check_antennas -report_file $results/reports/final_antennas.rpt]
 check_placement
 puts "final: $violations route violations, $faults wiring faults, $loops rings, $antennas antenna violations"
 
+# Extraction drops the router's patches, so the layout is written first.
+write_def $results/final.def
+write_verilog $results/final.v
+
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
 report_stage final
 set report $results/reports/final_timing.rpt
 report_cell_usage >> $report
 report_wire_length -summary >> $report
-
-write_def $results/final.def
-write_verilog $results/final.v
 
 if {$violations > 0 || $faults > 0 || $antennas > 0} {
     error "the final layout has $violations route violations, $faults wiring faults and $antennas antenna violations"

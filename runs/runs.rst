@@ -9,8 +9,7 @@ propagated clocks, and the global route with the wires of its routes. The
 memories are timed by the kit's Liberty, and the top times ``corr`` by the view
 written from its placement, and from its clock tree since run ``cts_grt_1``.
 Hold is measured from the clock tree on, at the slow corner only. The detailed
-route is timed on extracted wires, and its DRC count is the router's own. Only
-``corr`` is routed in detail so far.
+route is timed on extracted wires, and its DRC count is the router's own.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +224,23 @@ route is timed on extracted wires, and its DRC count is the router's own. Only
      - +0.178
      - 1,943 tracks
      - not run
+   * - `chip_route_1 <chip_route_1.rst>`_
+     - chip
+     - global route, strips flush with the west edge
+     - 41,719, 36,768 (placed)
+     - 717,176 (placed)
+     - +0.608
+     - 0
+     - +0.110
+     - 0
+     - not run
+   * - `chip_route_1 <chip_route_1.rst>`_
+     - chip
+     - detailed route and fill, shift-mode hold repaired
+     - 43,935, 37,473
+     - 746,041
+     - +0.518
+     - 0
+     - +0.099
+     - 0
+     - 0

@@ -48,6 +48,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = "signoff/views/bondpad_70x70.lib"
+model = "signoff/views/bondpad_70x70.v"
 
 [[macro]]
 name = "dpsd_corr"
