@@ -8,6 +8,9 @@ LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash -exit
 # equivalence
 EQUIVALENCE = eqcheck
 
+# gate-level simulation
+GATE_SIMULATION = tools/poppy_gate.sh
+
 # GDS merge
 STREAM = klayout -zz -r
 
