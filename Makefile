@@ -266,3 +266,6 @@ clean:
 # a session on a level's settings, for a script of one's own: make chip-session SCRIPT=file.tcl
 %-session:
 	env $(call environment,$*) $(LAYOUT) $(SCRIPT)
+
+# gate-level checks of the final netlists
+include tb/gate.mk

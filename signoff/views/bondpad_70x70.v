@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module bondpad_70x70 (
     input wire pad
 );
