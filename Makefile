@@ -3,7 +3,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all corr-place corr-views corr-cts corr-grt corr-pins corr-route corr-fill corr-final corr-gds chip-place chip-cts chip-grt chip-pins chip-route chip-fill chip-final ci-flow signoff clean FORCE
+.PHONY: all corr-place corr-views corr-cts corr-grt corr-pins corr-route corr-fill corr-final corr-gds chip-place chip-cts chip-grt chip-pins chip-route chip-fill chip-final ci-flow handoff signoff clean FORCE
 
 all: chip-place
 
@@ -236,6 +236,28 @@ $(CHIP)/picture.stamp: flow/picture.tcl $(CHIP)/place.def FORCE
 runs/chip_place.png: $(CHIP)/picture.stamp
 	env $(call environment,chip) IMAGE=$@ $(PICTURE) flow/picture.tcl
 
+# hand-off views: layout, netlist, parasitics and constraints by mode of both levels, and corr's abstract
+# and timing views
+HANDOFF := $(BUILD)/handoff
+corr_MODES := func shift
+chip_MODES := func shift bist
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: flow/common.tcl flow/handoff_sdc.tcl $(BUILD)/$(1)/11_fill.odb $$($(1)_CONSTRAINTS)
+	mkdir -p $$(@D)
+	env $$(call environment,$(1)) SDC_FILE=$(CONSTRAINTS)/$(1)_$(2).sdc OUTPUT=$$@ \
+		$$(LAYOUT) -log $(BUILD)/$(1)/logs/handoff_$(2).log flow/handoff_sdc.tcl
+endef
+$(foreach level,corr chip,$(foreach mode,$($(level)_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+HANDOFF_COPIES := $(foreach file,final.gds final.def final.v final.spef,$(HANDOFF)/corr/$(file) $(HANDOFF)/chip/$(file)) \
+	$(foreach view,$(CORR_VIEWS),$(HANDOFF)/corr/$(notdir $(view)))
+$(HANDOFF)/corr/%: $(CORR)/%
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/chip/%: $(CHIP)/%
+	mkdir -p $(@D)
+	cp $< $@
+handoff: $(HANDOFF_COPIES) $(foreach level,corr chip,$(foreach mode,$($(level)_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+
 # targets
 corr-place: $(CORR)/place.def $(CORR)/reports/place_timing.rpt
 corr-views: $(CORR_VIEWS)
@@ -255,10 +277,20 @@ chip-final: $(CHIP)/final.def
 ci-flow: $(CORR)/place.def $(CORR)/reports/checks.txt $(CORR)/reports/equivalence.txt
 chip-place: $(CHIP)/place.def $(CHIP)/reports/place_timing.rpt
 
-# corr is built to its GDS, but the chip's flow ends at global route, so its layout cannot be signed off.
-signoff: corr-gds corr-views chip-place
-	@echo "signoff: the chip's flow ends at global route; its detailed route and GDS are not built yet" >&2
-	@false
+# Both levels are built to their GDS and hand-off views, then judged by the sign-off command, corr first
+# since the chip's run reads corr's, and by the project's own checks. Every step runs, and the target
+# fails at the end if any failed.
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff: corr-gds corr-views chip-gds handoff
+	status=0; \
+	signoff run signoff/corr.toml --out $(SIGNOFF_OUT)/corr || status=1; \
+	signoff run signoff/chip.toml --out $(SIGNOFF_OUT)/chip || status=1; \
+	python3 scripts/check_floorplan.py --corr $(CORR)/final.def --chip $(CHIP)/final.def || status=1; \
+	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory bist-sim || status=1; \
+	python3 -m pytest -q tests/test_gate_checks.py || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(CORR) $(CHIP) $(BUILD)/kit
@@ -269,3 +301,6 @@ clean:
 
 # gate-level checks of the final netlists
 include tb/gate.mk
+
+# the project's own checks of the finished layout
+include scripts/checks.mk

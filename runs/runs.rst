@@ -244,3 +244,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.099
      - 0
      - 0
+   * - `layout_checks_1 <layout_checks_1.rst>`_
+     - chip and ``corr``, flat
+     - the project's layout checks on the routed levels
+     -
+     -
+     - +0.490
+     - 0
+     - +0.023 (fast corner)
+     -
+     -

@@ -1,0 +1,90 @@
+.PHONY: layout-checks check-flat-timing check-clock-arrival check-clock-slew check-topmetal2 check-keep-out check-ir-drop
+
+# The checks read the finished layout and never build it: a missing file fails its check. The
+# inputs can be pointed elsewhere on the command line, such as CHIP_SPEF=... for a trial.
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 4
+PYTHON ?= python3
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHIP_NETLIST ?= $(CHIP)/final.v
+CHIP_SPEF ?= $(CHIP)/final.spef
+CHIP_DEF ?= $(CHIP)/final.def
+CHIP_GDS ?= $(CHIP)/final.gds
+CORR_NETLIST ?= $(CORR)/final.v
+CORR_SPEF ?= $(CORR)/final.spef
+CORR_DEF ?= $(CORR)/final.def
+CORR_INSTANCE := u_core/u_corr
+
+layout-checks: check-flat-timing check-clock-arrival check-clock-slew check-topmetal2 check-keep-out check-ir-drop
+
+layout-checks check-flat-timing check-clock-arrival check-clock-slew check-ir-drop $(CHECKS)/%: THREADS = $(CHECK_THREADS)
+
+# flat timing, one corner a session
+# Standard cells as the flow's corners, pads as signoff/chip.toml, memories by corner. The kit's pad
+# views hold the analog pad at every corner, so the flow's typical copy of it is left out. The
+# memories' fast view is characterized at -55 C, the only fast one that the kit has.
+FLAT_CORNERS := slow typ fast
+IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+flat_libs_slow = $(CELL_LIB) $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+flat_libs_typ = $(CORNER_LIBS_typ) $(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+flat_libs_fast = $(CORNER_LIBS_fast) $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+FLAT_MODES = func $(CONSTRAINTS)/chip_func.sdc shift $(CONSTRAINTS)/chip_shift.sdc bist $(CONSTRAINTS)/chip_bist.sdc
+flat_sessions = $(foreach corner,$(FLAT_CORNERS),$(CHECKS)/timing/$(corner)/session.log)
+
+# A session that stops leaves its tables unwritten, and the check that reads them then fails.
+$(CHECKS)/timing/%/session.log: FORCE
+	rm -rf $(@D) && mkdir -p $(@D)
+	-env $(call environment,chip) LIBS='$(flat_libs_$*)' \
+		NETLISTS='$(CHIP_NETLIST) $(CORR_NETLIST)' TOP_SPEF=$(CHIP_SPEF) BLOCK=$(CORR_INSTANCE) \
+		BLOCK_SPEF=$(CORR_SPEF) MODES='$(FLAT_MODES)' CLOCK=clk_core OUT=$(@D) \
+		$(LAYOUT) -log $@ scripts/flat_timing.tcl > /dev/null
+
+check-flat-timing: $(flat_sessions)
+	$(PYTHON) scripts/check_flat_timing.py $(CHECKS)/timing --corners $(FLAT_CORNERS) \
+		--modes $(filter-out %.sdc,$(FLAT_MODES))
+
+# the SRAM clocks' lead on the top's registers, judged at the slow corner
+SRAM_CLOCK_LEAD_WINDOW := 0.3 0.5
+check-clock-arrival: $(flat_sessions)
+	$(PYTHON) scripts/check_clock_arrival.py $(CHECKS)/timing --corners $(FLAT_CORNERS) --clock clk_core --lead-corner slow \
+		--lead-window $(SRAM_CLOCK_LEAD_WINDOW) --aim $(chip_MACRO_CLOCK_LEAD)
+
+check-clock-slew: $(flat_sessions)
+	$(PYTHON) scripts/check_clock_slew.py $(CHECKS)/timing --corners $(FLAT_CORNERS) \
+		--sdc $(filter %.sdc,$(FLAT_MODES))
+
+# static IR drop of each level at the typical corner, the chip fed at its supply pads and corr at
+# its own pins; corr's total power is drawn at its instance in the chip
+IR_VOLTS := 1.2
+ir_libs_corr = $(CORNER_LIBS_typ)
+ir_libs_chip = $(flat_libs_typ) $(CORR)/dpsd_corr_typ.lib
+ir_session = env $(call environment,$(1)) LIBS='$(ir_libs_$(1))' DEF=$(2) SPEF=$(3) BLOCK=$(4) BLOCK_POWER=$(5) \
+	SUPPLY_NETS='VDD VSS' SUPPLY_VOLTS=$(IR_VOLTS) OUT=$(@D) $(LAYOUT) -log $@ scripts/ir_drop.tcl > /dev/null
+
+$(CHECKS)/ir/corr/session.log: FORCE
+	rm -rf $(@D) && mkdir -p $(@D)
+	-$(call ir_session,corr,$(CORR_DEF),$(CORR_SPEF),,)
+
+$(CHECKS)/ir/chip/session.log: $(CHECKS)/ir/corr/session.log FORCE
+	rm -rf $(@D) && mkdir -p $(@D)
+	-$(call ir_session,chip,$(CHIP_DEF),$(CHIP_SPEF),$(CORR_INSTANCE),$(CHECKS)/ir/corr/power.tsv)
+
+check-ir-drop: $(CHECKS)/ir/chip/session.log
+	$(PYTHON) scripts/check_ir_drop.py --chip-session $(CHECKS)/ir/chip --corr-session $(CHECKS)/ir/corr \
+		--chip-signoff $(BUILD)/signoff/chip --corr-signoff $(BUILD)/signoff/corr --chip-def $(CHIP_DEF) \
+		--corr-def $(CORR_DEF) --chip-limits signoff/chip.limits.toml --corr-limits signoff/corr.limits.toml \
+		--block $(CORR_INSTANCE) --power VDD --ground VSS --volts $(IR_VOLTS)
+
+# TopMetal2 spacing and the keep-out, on the GDS or, until it is written, on the DEF
+layout_lefs = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(chip_LEFS)
+check-topmetal2:
+	$(LAYOUT_PYTHON) scripts/check_topmetal2.py --gds $(CHIP_GDS) --def $(CHIP_DEF) $(addprefix --lef ,$(layout_lefs)) \
+		--top $(chip_TOP) --lyp $(KIT_KLAYOUT)/sg13g2.lyp --rules $(KIT_KLAYOUT)/drc/rule_decks/sg13g2_tech_default.json \
+		--out $(CHECKS)/topmetal2
+
+check-keep-out:
+	$(LAYOUT_PYTHON) scripts/check_keep_out.py --def $(CHIP_DEF) --gds $(CHIP_GDS) $(addprefix --lef ,$(layout_lefs)) \
+		--map $(KIT_KLAYOUT)/sg13g2.map --lyp $(KIT_KLAYOUT)/sg13g2.lyp
