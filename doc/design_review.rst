@@ -183,3 +183,91 @@ Second review
      - While no frame runs, every cycle counts as a frame boundary for BIST
        start, disables and host writes.
      - ``bist``: BIST with both sample clocks stopped
+
+Third review
+------------
+
+The floorplan was changed after the chip's global route overflowed at the
+ends of the staggered strips (run ``grt_channel_1``): every 64-word strip now
+stands flush with the west core edge and faces a corridor or register region
+that opens into the free east part. At the same time the LHCP accumulators
+were made to keep their early and late sums, and the READ_SUMS packet and
+SUMS report were added to read one channel's epoch sums. Both changes were
+reviewed as the first two were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A READ_SUMS sent after a DISABLE of the same channel, but before the
+       frame boundary, armed a capture on a channel that then lost its
+       enable, and every later READ_SUMS was rejected as in progress.
+     - medium
+     - A READ_SUMS is rejected while its channel waits for a disable or a
+       BIST_START waits for its boundary. A DISABLE of the armed channel, a
+       SOFT_RESET of RHCP or a BIST_START cancels the capture when executed.
+     - ``sched`` unit test (cancel by each packet, rejects); ``sums``
+   * - T2
+     - Behind a 2.4 µs SUMS report, rejected packets arriving every 120 ns
+       waited for the one-entry REJECT queue, and the receive FIFO filled
+       while ``clk_core`` ran.
+     - medium
+     - Packet execution never waits for a report. A reject that finds the
+       REJECT report still waiting is only counted in STATUS.
+     - ``sched`` unit test: a second reject behind a held report completes
+       at once and is counted
+   * - T3
+     - The stack of strips, corridors, register regions and the band needs
+       1,616 µm of core height whatever the cell area, while the plan's first
+       estimate gave a 1,500 µm core.
+     - medium
+     - The core is sized from the synthesized cells and is 1,652 µm, which
+       the stack fits with 36 µm to spare. The floorplan section now gives
+       the measured figures. A smaller netlist could not shrink the core
+       below the stack's height.
+     - utilization on the routed chip, 52.3% (run ``chip_route_1``)
+   * - T4
+     - A capture armed on a channel that never reaches another epoch (code
+       rate 0, or no RHCP clock) blocks READ_SUMS with no sign of why.
+     - low
+     - STATUS flag bit 6 shows a READ_SUMS in progress. A DISABLE of the
+       channel releases it.
+     - ``sums``
+   * - T5
+     - The outcome of a dump in the same cycle as the READ_SUMS, or as a
+       cancelling packet, was not given.
+     - low
+     - A dump taken in the cycle of the READ_SUMS or before is not captured.
+       A dump taken in the cycle of a cancelling packet is captured and
+       reported. Rows added to the requests that meet.
+     - ``sched`` unit test
+   * - T6
+     - The capture needs all twelve sums of both ports. Placed across the
+       band from the accumulators, it would add about 112 nets over
+       ``corr``.
+     - low
+     - The capture takes the dump bus beside the accumulators. The placer
+       keeps it south of the band, and the crossing count stays within the
+       free Metal4 tracks over ``corr``.
+     - run ``chip_route_1`` (no overflow)
+   * - T7
+     - The grid's Metal1 rails and Metal5 stripes would cross the
+       north-east keep-out.
+     - low
+     - Rows, and with them the rails, are cut at the keep-out, and Metal5
+       straps exist only over the SRAMs. Only TopMetal1 and TopMetal2 pass
+       over it.
+     - keep-out check on the routed layout
+   * - T8
+     - The SRAMs' fast view is characterized at 1.32 V and -55 °C, not at
+       the fast corner's -40 °C.
+     - low
+     - The macros use that view at the fast corner, as the kit's nearest.
+       Noted in the plan.
+     - sign-off at the fast corner

@@ -209,6 +209,10 @@ link fills it, so this happens only while ``clk_core`` is stopped.
      - STATUS_REQUEST
      - 0
      - also clears ``irq``
+   * - 0x09
+     - READ_SUMS
+     - 1
+     - channel
 
 G1 and G2 are the generator state whose output is the chip before the prompt
 chip of the start block's first sample (see the code generator in
@@ -261,9 +265,16 @@ first byte is the report type.
      - INGEST
      - 4
      - ports reset (1, bit 0 RHCP, bit 1 LHCP), block count (3)
+   * - 0x88
+     - SUMS
+     - 41
+     - channel (1), block count (3), epoch count (1), then twelve sums of 3
+       bytes each: RHCP early I, early Q, prompt I, prompt Q, late I, late Q,
+       and LHCP early I, early Q, prompt I, prompt Q, late I, late Q
 
 STATUS flags: bit 0 ``alarm``, bit 1 ``bist_status``, bit 2 BIST running,
-bit 3 ``spare_e``, bit 4 ``spare_n``, bit 5 LHCP paired. CHANNEL flags: bit 0
+bit 3 ``spare_e``, bit 4 ``spare_n``, bit 5 LHCP paired, bit 6 READ_SUMS in
+progress. CHANNEL flags: bit 0
 judged, bit 1 spoofed, bit 2 common, bit 3 not tracking. Failing macros: bits
 0 to 2 ``u_state0`` to ``u_state2``, 3 ``u_acc_r0``, 4 ``u_acc_r1``, 5
 ``u_acc_l0``, 6 ``u_acc_l1``, 7 ``u_hist_r``, 8 ``u_hist_l``. Counters
@@ -271,10 +282,39 @@ saturate at their largest value and clear only at reset. The sweep, loop
 update and loop wait figures are the worst seen since reset.
 
 Reports wait in a queue of one entry per kind and leave in this priority
-order: BIST, ALARM, REJECT, INGEST, PPS, STATUS, CHANNEL. The test engine
-holds a CHANNEL report until it is taken, so no judgement is lost. ``irq``
+order: BIST, ALARM, REJECT, INGEST, PPS, STATUS, CHANNEL, SUMS. The test engine
+holds a CHANNEL report until it is taken, so no judgement is lost. Packet
+execution never waits for a report: a packet rejected while the REJECT entry
+is still occupied is counted in the STATUS rejects count and sends no REJECT
+report of its own, so a host that sends rejected packets faster than one a
+REJECT report cannot fill the receive FIFO. ``irq``
 rises when an ALARM, BIST, REJECT or INGEST report starts and falls when a
 STATUS_REQUEST is executed.
+
+Sums readout
+------------
+
+A READ_SUMS arms a capture of the channel's next full-epoch dump, that is the
+next dump that goes to the loop engine (the discarded partial epoch after an
+enable is skipped). The capture takes the closing sums of both ports, which
+are the values of the dump: the old accumulator word plus the block's set A
+sums, saturated to ±(2^19 - 1). The SUMS report then carries them with the
+block count of the frame whose slot closed the epoch and the channel's epoch
+count after the epoch (the count that addresses its history word). Each sum
+is the 20-bit value sign-extended to 24 bits. A SUMS report does not raise
+``irq``.
+
+Only one READ_SUMS is in progress at a time, from the packet until its
+report has left. A READ_SUMS is rejected with REJECT when its channel is 18
+or more, when the channel is not enabled (disabled, waiting for its start
+block, or with a disable pending), when a READ_SUMS is already in progress,
+or during a BIST run or while a BIST_START waits for its frame boundary.
+While the capture is armed, a DISABLE of the armed channel, a SOFT_RESET of
+RHCP or a BIST_START cancels it without a report when the packet is
+executed. These and the rejects above are every way in which the armed
+channel can lose its enable. Once the capture has been taken, its report is
+always sent. STATUS flag bit 6 is set while a READ_SUMS
+is in progress.
 
 State words
 -----------
@@ -411,5 +451,21 @@ Requests that meet
    * - SOFT_RESET of LHCP during tracking
      - channels keep tracking; LHCP samples count as zero until pairing
        resumes; the zero-filled samples are counted
+   * - READ_SUMS and the armed channel's epoch in the same frame
+     - the packet arms the capture when it is executed; a dump that the loop
+       engine takes in that cycle or before it is not captured
+   * - DISABLE, SOFT_RESET of RHCP or BIST_START executed in the cycle of the
+       armed channel's dump
+     - the dump is captured, and its report is sent
+   * - READ_SUMS after a DISABLE of the same channel, before the frame
+       boundary
+     - rejected with REJECT, because the disable is pending
+   * - READ_SUMS while another is in progress
+     - rejected with REJECT; the armed capture is unchanged
+   * - DISABLE of the armed channel
+     - the capture is cancelled without a report when the DISABLE is
+       executed, even if the channel's slot still runs in that frame
+   * - DISABLE, SOFT_RESET of RHCP or BIST after the capture was taken
+     - the SUMS report is still sent
    * - two reports due at once
      - sent in the priority order above, none lost

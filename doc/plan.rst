@@ -65,6 +65,9 @@ Levels and units
    * - ``host_rx``
      - ``u_host_rx``
      - receive framer, asynchronous FIFO, packet decode
+   * - ``sums_read``
+     - ``u_sums``
+     - capture of one channel's epoch dump for the host (READ_SUMS)
    * - ``host_tx``
      - ``u_host_tx``
      - report queue, transmit serializer, ``irq``
@@ -461,6 +464,19 @@ pair ``{Q[15:0], I[15:0]}`` of each port is written through port B to word
 is read by the test engine. The fresh-epoch count of the channel (a
 saturating count to 8 in flip-flops) increments at each history write.
 
+Sums readout
+~~~~~~~~~~~~
+
+``sums_read`` holds one capture for the host: the twelve 20-bit closing sums
+of both ports, the block count of the closing slot's frame and the epoch
+count after the epoch. A READ_SUMS arms it for one channel, and the next
+full-epoch dump of that channel is copied into it from the dump bus, in the
+cycle that the loop engine takes the dump. ``host_tx`` then sends it as a
+SUMS report at the lowest priority, and the capture is free again once the
+report has left. The LHCP early and late sums have no other reader, so this
+readout is what makes them, and the upper bits of the epoch count, visible
+at the pins.
+
 Loop engine
 ~~~~~~~~~~~
 
@@ -702,40 +718,54 @@ The outline is set at RTL freeze from the first routed pass, with its growth.
   edge and the sums leave at its south edge, RHCP in the west half and LHCP in
   the east half.
 * The strips lie horizontal with their pin edges toward the band: the state
-  strips north of it, the accumulator and history strips south of it. Each
-  stack is staggered west and east, so that each strip's pin edge faces a bay
-  beside the previous strip. Facing edges keep 40 µm of halo, and the strip
-  next to the band has a 40 µm register row besides.
+  strips north of it, the accumulator and history strips south of it. Every
+  64-word strip stands flush with the west core edge, so that the east part
+  of the core, 866 µm wide, is free of macros from the south stack to the
+  north stack. It holds most of the logic, and every wire that passes a
+  stack runs through it.
+* The strip next to the band faces a register region between it and the
+  band. Each other strip faces a corridor between its pin edge and the back
+  of its neighbour, which opens into the east part at the strips' east end.
+  A corridor carries only its own strip's wires, about 160 (accumulators) to
+  180 (state) signal nets. At 83 µm it has about 198 tracks on Metal3 and 198
+  on Metal5, of which the global route keeps back part for pin access. Each
+  pin edge keeps one cell row free. The next 19 µm of a corridor take the
+  strip's tie cells, hold buffers and read registers, and the rest is kept
+  free of logic in global placement, so that only repair buffers land there.
+* ``u_hist_r`` stands flush with the west edge under the last accumulator
+  strip, facing its corridor, and ``u_hist_l`` flush with the east edge,
+  facing the east part. The south pads' signals pass between them.
+* The band stands 40 µm in from the west edge, for the wires to its RHCP
+  sample pins, and leaves 300 µm at its east end, which joins the east part
+  south and north of it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item (from the south edge of a 1,500 µm core)
+   * - Item (from the south edge of the 1,652 µm core)
      - Height (µm)
      - y (µm)
-   * - ``u_hist_r`` (west) and ``u_hist_l`` (east), with halo
-     - 137 + 40
-     - 0 to 177
-   * - ``u_acc_l1`` (east), ``u_acc_r1`` (west), ``u_acc_l0`` (east),
-       ``u_acc_r0`` (west), each with halo
-     - 4 × 104
-     - 177 to 593
-   * - register row
-     - 40
-     - 593 to 633
-   * - ``corr`` band with halos
-     - 280
-     - 633 to 913
-   * - register row
-     - 40
-     - 913 to 953
-   * - ``u_state0`` (west), ``u_state1`` (east), ``u_state2`` (west), each
-       with halo
-     - 3 × 104
-     - 953 to 1,265
-   * - loop engine, configuration, BIST controller
-     - 235
-     - 1,265 to 1,500
+   * - ``u_hist_r`` (west) and ``u_hist_l`` (east), with the corridor
+     - 137 + 83
+     - 0 to 220
+   * - ``u_acc_l1``, ``u_acc_l0``, ``u_acc_r1`` (west), each with its corridor
+     - 3 × (64 + 83)
+     - 220 to 663
+   * - ``u_acc_r0`` (west) and the register region
+     - 64 + 132
+     - 663 to 859
+   * - ``corr`` band with halos of 23 µm
+     - 276
+     - 859 to 1,135
+   * - register region and ``u_state0`` (west)
+     - 121 + 64
+     - 1,135 to 1,321
+   * - ``u_state1``, ``u_state2`` (west), each with its corridor
+     - 2 × (83 + 64)
+     - 1,321 to 1,616
+   * - free to the north edge
+     - 36
+     - 1,616 to 1,652
 
 * The north-east keep-out is 1/5 of the core width by 1/5 of its height in the
   corner, with no cells and no routing below TopMetal1. It holds the next
