@@ -26,6 +26,7 @@
     "rtl/test_eng.sv",
     "rtl/host_rx.sv",
     "rtl/host_tx.sv",
+    "rtl/sums_read.sv",
     "rtl/bist_ctrl.sv",
     "rtl/pps_tag.sv",
     "rtl/corr_nco.sv",
@@ -91,8 +92,8 @@
       "+test=reassign",
       "+test=lhcp_reset",
       "+test=rhcp_reset",
-      "+test=handover",
-      "+test=lost_satellite",
+      "+test=tracking",
+      "+test=sums",
       "+test=resets +seed=2"
     ]
   },

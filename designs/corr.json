@@ -48,6 +48,7 @@
       "rtl/test_eng.sv",
       "rtl/host_rx.sv",
       "rtl/host_tx.sv",
+      "rtl/sums_read.sv",
       "rtl/bist_ctrl.sv",
       "rtl/pps_tag.sv",
       "rtl/dpsd_core.sv",
@@ -76,8 +77,8 @@
       "+test=reassign",
       "+test=lhcp_reset",
       "+test=rhcp_reset",
-      "+test=handover",
-      "+test=lost_satellite",
+      "+test=tracking",
+      "+test=sums",
       "+test=resets +seed=2"
     ],
     "instance": "dut.u_core.u_corr"

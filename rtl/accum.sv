@@ -1,44 +1,43 @@
 module accum
     import dpsd_pkg::*;
 #(
-    parameter bit EARLY_LATE = 1'b1,
     parameter int BUS_STAGES = 1
 ) (
-    input  logic                                     clk,
-    input  logic                                     rst_n,
-    input  logic                                     sum_valid,
-    input  logic [6*SUM_W-1:0]                       sum_a,
-    input  logic [6*SUM_W-1:0]                       sum_b,
-    input  logic                                     acc_read,
-    input  logic                                     acc_write,
-    input  logic [CH_W-1:0]                          acc_addr,
-    input  logic                                     acc_first,
-    input  logic                                     acc_restart,
-    input  logic                                     dump_load,
-    output logic [(EARLY_LATE ? 6 : 2)*ACC_W-1:0]    dump,
-    output logic [2*PROMPT_W-1:0]                    prompt,
-    input  logic                                     men_block,
-    input  logic                                     bist_en,
-    input  logic                                     bist_men,
-    input  logic                                     bist_wen,
-    input  logic                                     bist_ren,
-    input  logic [5:0]                               bist_addr,
-    input  logic                                     bist_data,
-    output logic [127:0]                             bist_rdata,
-    output logic                                     macro_men,
-    output logic                                     macro_wen,
-    output logic                                     macro_ren,
-    output logic [5:0]                               macro_addr,
-    output logic [63:0]                              macro_din_i,
-    output logic [63:0]                              macro_din_q,
-    input  logic [63:0]                              macro_dout_i,
-    input  logic [63:0]                              macro_dout_q,
-    output logic                                     macro_bist_en,
-    output logic                                     macro_bist_men,
-    output logic                                     macro_bist_wen,
-    output logic                                     macro_bist_ren,
-    output logic [5:0]                               macro_bist_addr,
-    output logic [63:0]                              macro_bist_din
+    input  logic                  clk,
+    input  logic                  rst_n,
+    input  logic                  sum_valid,
+    input  logic [6*SUM_W-1:0]    sum_a,
+    input  logic [6*SUM_W-1:0]    sum_b,
+    input  logic                  acc_read,
+    input  logic                  acc_write,
+    input  logic [CH_W-1:0]       acc_addr,
+    input  logic                  acc_first,
+    input  logic                  acc_restart,
+    input  logic                  dump_load,
+    output logic [6*ACC_W-1:0]    dump,
+    output logic [2*PROMPT_W-1:0] prompt,
+    input  logic                  men_block,
+    input  logic                  bist_en,
+    input  logic                  bist_men,
+    input  logic                  bist_wen,
+    input  logic                  bist_ren,
+    input  logic [5:0]            bist_addr,
+    input  logic                  bist_data,
+    output logic [127:0]          bist_rdata,
+    output logic                  macro_men,
+    output logic                  macro_wen,
+    output logic                  macro_ren,
+    output logic [5:0]            macro_addr,
+    output logic [63:0]           macro_din_i,
+    output logic [63:0]           macro_din_q,
+    input  logic [63:0]           macro_dout_i,
+    input  logic [63:0]           macro_dout_q,
+    output logic                  macro_bist_en,
+    output logic                  macro_bist_men,
+    output logic                  macro_bist_wen,
+    output logic                  macro_bist_ren,
+    output logic [5:0]            macro_bist_addr,
+    output logic [63:0]           macro_bist_din
 );
 
     localparam logic signed [ACC_W:0] ACC_MAX = (ACC_W + 1)'((1 << (ACC_W - 1)) - 1);
@@ -149,24 +148,14 @@ module accum
     assign macro_din_q = {4'b0, restart[5], restart[3], restart[1]};
 
     // dump and rounded prompts
-    if (EARLY_LATE) begin : g_dump_all
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                dump <= '0;
-            end else if (dump_load) begin
-                dump <= {closing[5], closing[4], closing[3], closing[2], closing[1], closing[0]};
-            end
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dump <= '0;
+        end else if (dump_load) begin
+            dump <= {closing[5], closing[4], closing[3], closing[2], closing[1], closing[0]};
         end
-        assign prompt = {round_prompt(dump[4*ACC_W-1:3*ACC_W]), round_prompt(dump[3*ACC_W-1:2*ACC_W])};
-    end else begin : g_dump_prompt
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                dump <= '0;
-            end else if (dump_load) begin
-                dump <= {closing[3], closing[2]};
-            end
-        end
-        assign prompt = {round_prompt(dump[2*ACC_W-1:ACC_W]), round_prompt(dump[ACC_W-1:0])};
     end
+
+    assign prompt = {round_prompt(dump[4*ACC_W-1:3*ACC_W]), round_prompt(dump[3*ACC_W-1:2*ACC_W])};
 
 endmodule

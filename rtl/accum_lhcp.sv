@@ -14,7 +14,7 @@ module accum_lhcp
     input  logic                   acc_first,
     input  logic                   acc_restart,
     input  logic                   dump_load,
-    output logic [2*ACC_W-1:0]     dump,
+    output logic [6*ACC_W-1:0]     dump,
     output logic [2*PROMPT_W-1:0]  prompt,
     input  logic                   men_block,
     input  logic                   bist_en,
@@ -42,7 +42,6 @@ module accum_lhcp
     logic [63:0] stage_din;
 
     accum #(
-        .EARLY_LATE(1'b0),
         .BUS_STAGES(BUS_STAGES)
     ) u_update (
         .clk            (clk),

@@ -42,7 +42,6 @@ module accum_rhcp
     logic [63:0] stage_din;
 
     accum #(
-        .EARLY_LATE(1'b1),
         .BUS_STAGES(BUS_STAGES)
     ) u_update (
         .clk            (clk),

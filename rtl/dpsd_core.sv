@@ -222,6 +222,7 @@ module dpsd_core
     logic [7:0]                hist_addr;
     logic                      dump_valid;
     logic [CH_W-1:0]           dump_ch;
+    logic [7:0]                dump_epoch;
     logic                      loop_st_req;
     logic                      loop_st_write;
     logic                      loop_st_upper;
@@ -260,6 +261,10 @@ module dpsd_core
     logic                      ingest_valid;
     logic                      ingest_ready;
     logic [1:0]                ingest_ports;
+    logic                      sums_arm;
+    logic                      sums_cancel;
+    logic                      sums_cancel_all;
+    logic                      sums_busy;
     logic                      bist_start;
     logic                      bist_done;
     logic                      bist_pass;
@@ -315,6 +320,7 @@ module dpsd_core
         .hist_addr         (hist_addr),
         .dump_valid        (dump_valid),
         .dump_ch           (dump_ch),
+        .dump_epoch        (dump_epoch),
         .loop_st_req       (loop_st_req),
         .loop_st_write     (loop_st_write),
         .loop_st_upper     (loop_st_upper),
@@ -355,6 +361,10 @@ module dpsd_core
         .ingest_valid      (ingest_valid),
         .ingest_ready      (ingest_ready),
         .ingest_ports      (ingest_ports),
+        .sums_arm          (sums_arm),
+        .sums_cancel       (sums_cancel),
+        .sums_cancel_all   (sums_cancel_all),
+        .sums_busy         (sums_busy),
         .bist_start        (bist_start),
         .bist_done         (bist_done),
         .bist_pass         (bist_pass),
@@ -453,7 +463,7 @@ module dpsd_core
     );
 
     logic [6*ACC_W-1:0]    dump_r;
-    logic [2*ACC_W-1:0]    dump_l;
+    logic [6*ACC_W-1:0]    dump_l;
     logic [2*PROMPT_W-1:0] prompt_r;
     logic [2*PROMPT_W-1:0] prompt_l;
 
@@ -548,7 +558,7 @@ module dpsd_core
         .dump_valid (dump_valid),
         .dump_ch    (dump_ch),
         .dump_r     (dump_r),
-        .dump_l     (dump_l),
+        .dump_l     (dump_l[4*ACC_W-1:2*ACC_W]),
         .chan_enable(chan_enable),
         .st_req     (loop_st_req),
         .st_write   (loop_st_write),
@@ -657,6 +667,37 @@ module dpsd_core
         .rep_cycle  (pps_cycle)
     );
 
+    // sums readout
+    logic                     sums_valid;
+    logic                     sums_sent;
+    logic [CH_W-1:0]          sums_ch;
+    logic [BLOCK_COUNT_W-1:0] sums_block;
+    logic [7:0]               sums_epoch;
+    logic [12*ACC_W-1:0]      sums_values;
+
+    sums_read u_sums (
+        .clk        (clk),
+        .rst_n      (rst_core_n),
+        .arm        (sums_arm),
+        .cancel     (sums_cancel),
+        .cancel_all (sums_cancel_all),
+        .channel    (cmd_payload[CH_W-1:0]),
+        .busy       (sums_busy),
+        .dump_valid (dump_valid),
+        .dump_ch    (dump_ch),
+        .dump_epoch (dump_epoch),
+        .dump_r     (dump_r),
+        .dump_l     (dump_l),
+        .block_count(block_count),
+        .frame_cycle(frame_cycle),
+        .rep_valid  (sums_valid),
+        .rep_sent   (sums_sent),
+        .rep_ch     (sums_ch),
+        .rep_block  (sums_block),
+        .rep_epoch  (sums_epoch),
+        .rep_sums   (sums_values)
+    );
+
     logic spare_e_sync;
     logic spare_n_sync;
 
@@ -676,7 +717,7 @@ module dpsd_core
 
     logic [7:0] status_flags;
 
-    assign status_flags = {2'b00, paired_l, spare_n_sync, spare_e_sync, bist_busy, bist_passed, alarm_level};
+    assign status_flags = {1'b0, sums_busy, paired_l, spare_n_sync, spare_e_sync, bist_busy, bist_passed, alarm_level};
 
     host_tx u_host_tx (
         .clk               (clk),
@@ -719,6 +760,12 @@ module dpsd_core
         .ingest_valid      (ingest_valid),
         .ingest_ready      (ingest_ready),
         .ingest_ports      (ingest_ports),
+        .sums_valid        (sums_valid),
+        .sums_sent         (sums_sent),
+        .sums_ch           (sums_ch),
+        .sums_block        (sums_block),
+        .sums_epoch        (sums_epoch),
+        .sums_values       (sums_values),
         .alarm_in          (alarm_level),
         .bist_status_in    (bist_passed),
         .tx_d              (host_tx_d),

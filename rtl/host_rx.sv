@@ -145,6 +145,7 @@ module host_rx (
             8'h06: expected_bytes = 5'd1;
             8'h07: expected_bytes = 5'd2;
             8'h08: expected_bytes = 5'd1;
+            8'h09: expected_bytes = 5'd2;
             default: begin
                 expected_bytes = 5'd0;
                 known_type = 1'b0;

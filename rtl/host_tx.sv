@@ -41,6 +41,12 @@ module host_tx
     input  logic                     ingest_valid,
     output logic                     ingest_ready,
     input  logic [1:0]               ingest_ports,
+    input  logic                     sums_valid,
+    output logic                     sums_sent,
+    input  logic [CH_W-1:0]          sums_ch,
+    input  logic [BLOCK_COUNT_W-1:0] sums_block,
+    input  logic [7:0]               sums_epoch,
+    input  logic [12*ACC_W-1:0]      sums_values,
     input  logic                     alarm_in,
     input  logic                     bist_status_in,
     output logic [3:0]               tx_d,
@@ -58,10 +64,12 @@ module host_tx
     localparam int PPS = 4;
     localparam int STATUS = 5;
     localparam int CHANNEL = 6;
-    localparam int KINDS = 7;
+    localparam int SUMS = 7;
+    localparam int KINDS = 8;
 
-    localparam int REPORT_BITS = 8 * 23;
+    localparam int REPORT_BITS = 8 * 42;
     localparam int STATUS_BITS = 8 * 22;
+    localparam int SUM_BITS = 24;
 
     // queue entries
     logic [KINDS-1:0]         pending;
@@ -84,6 +92,7 @@ module host_tx
     logic [7:0]               pps_report_cycle;
     logic [1:0]               ingest_report_ports;
     logic [BLOCK_COUNT_W-1:0] ingest_block;
+    logic [12*SUM_BITS-1:0]   sums_fields;
     logic [STATUS_BITS-1:0]   status_fields;
     logic                     status_locked;
     logic                     status_again;
@@ -106,9 +115,9 @@ module host_tx
 
     // serializer
     logic [REPORT_BITS-1:0]   report;
-    logic [255:0]             report_padded;
-    logic [5:0]               report_nibbles;
-    logic [5:0]               index;
+    logic [511:0]             report_padded;
+    logic [6:0]               report_nibbles;
+    logic [6:0]               index;
     logic [3:0]               nibble;
     logic                     start;
     logic                     more;
@@ -118,11 +127,12 @@ module host_tx
     // silicon and in a zero-delay simulation alike.
     assign handover = beat ^ beat_seen;
 
-    // queue
+    // queue; the SUMS entry is the capture in sums_read, which holds it until the report has left
     assign status_locked = active & kind[STATUS];
     assign finished = active & (request == ack);
     assign sent = (handover && finished) ? kind : '0;
     assign status_renew = sent[STATUS] & status_again;
+    assign sums_sent = sent[SUMS];
 
     assign take[BIST] = bist_valid & ~pending[BIST];
     assign take[ALARM] = alarm_valid & ~pending[ALARM];
@@ -131,6 +141,7 @@ module host_tx
     assign take[PPS] = pps_valid & ~pending[PPS];
     assign take[STATUS] = (status_req & ~status_locked) | status_renew;
     assign take[CHANNEL] = chan_valid & ~pending[CHANNEL];
+    assign take[SUMS] = sums_valid & ~pending[SUMS];
 
     assign bist_ready = ~pending[BIST];
     assign alarm_ready = ~pending[ALARM];
@@ -267,43 +278,54 @@ module host_tx
         end
     end
 
+    // sums sign-extended to three bytes, RHCP early I first
+    for (genvar k = 0; k < 12; k++) begin : g_sums
+        assign sums_fields[SUM_BITS*(11-k) +: SUM_BITS] = {{(SUM_BITS - ACC_W){sums_values[ACC_W*k+ACC_W-1]}},
+                                                           sums_values[ACC_W*k +: ACC_W]};
+    end
+
     // report of the granted kind, type byte in the top bits
     always_comb begin
         report = '0;
         report_nibbles = '0;
         if (kind[BIST]) begin
-            report |= {8'h84, 7'b0, bist_report_pass, 7'b0, bist_report_fail, bist_report_cycles, 136'b0};
-            report_nibbles |= 6'd12;
+            report |= {8'h84, 7'b0, bist_report_pass, 7'b0, bist_report_fail, bist_report_cycles,
+                       (REPORT_BITS - 48)'(0)};
+            report_nibbles |= 7'd12;
         end
         if (kind[ALARM]) begin
-            report |= {8'h83, 7'b0, alarm_report_level, alarm_block, 144'b0};
-            report_nibbles |= 6'd10;
+            report |= {8'h83, 7'b0, alarm_report_level, alarm_block, (REPORT_BITS - 40)'(0)};
+            report_nibbles |= 7'd10;
         end
         if (kind[REJECT]) begin
-            report |= {8'h85, reject_report_type, reject_report_ch, 160'b0};
-            report_nibbles |= 6'd6;
+            report |= {8'h85, reject_report_type, reject_report_ch, (REPORT_BITS - 24)'(0)};
+            report_nibbles |= 7'd6;
         end
         if (kind[INGEST]) begin
-            report |= {8'h87, 6'b0, ingest_report_ports, ingest_block, 144'b0};
-            report_nibbles |= 6'd10;
+            report |= {8'h87, 6'b0, ingest_report_ports, ingest_block, (REPORT_BITS - 40)'(0)};
+            report_nibbles |= 7'd10;
         end
         if (kind[PPS]) begin
-            report |= {8'h86, pps_report_block, pps_report_cycle, 144'b0};
-            report_nibbles |= 6'd10;
+            report |= {8'h86, pps_report_block, pps_report_cycle, (REPORT_BITS - 40)'(0)};
+            report_nibbles |= 7'd10;
         end
         if (kind[STATUS]) begin
-            report |= {8'h81, status_fields};
-            report_nibbles |= 6'd46;
+            report |= {8'h81, status_fields, (REPORT_BITS - 8 - STATUS_BITS)'(0)};
+            report_nibbles |= 7'd46;
         end
         if (kind[CHANNEL]) begin
             report |= {8'h82, (8 - CH_W)'(0), channel_ch, channel_lr, channel_ph, 4'b0, channel_flags,
-                       channel_block, 120'b0};
-            report_nibbles |= 6'd16;
+                       channel_block, (REPORT_BITS - 64)'(0)};
+            report_nibbles |= 7'd16;
+        end
+        if (kind[SUMS]) begin
+            report |= {8'h88, (8 - CH_W)'(0), sums_ch, sums_block, sums_epoch, sums_fields};
+            report_nibbles |= 7'd84;
         end
     end
 
-    assign report_padded = {report, (256 - REPORT_BITS)'(0)};
-    assign nibble = report_padded[255 - 4 * index -: 4];
+    assign report_padded = {report, (512 - REPORT_BITS)'(0)};
+    assign nibble = report_padded[511 - 4 * index -: 4];
 
     // serializer and pin registers; the hand-over back and forth keeps the frame low for two cycles
     assign start = ~tx_frame & (request ^ ack);

@@ -44,6 +44,7 @@ module sched
 
     output logic                             dump_valid,
     output logic [CH_W-1:0]                  dump_ch,
+    output logic [7:0]                       dump_epoch,
     input  logic                             loop_st_req,
     input  logic                             loop_st_write,
     input  logic                             loop_st_upper,
@@ -86,6 +87,10 @@ module sched
     output logic                             ingest_valid,
     input  logic                             ingest_ready,
     output logic [1:0]                       ingest_ports,
+    output logic                             sums_arm,
+    output logic                             sums_cancel,
+    output logic                             sums_cancel_all,
+    input  logic                             sums_busy,
 
     output logic                             bist_start,
     input  logic                             bist_done,
@@ -117,6 +122,7 @@ module sched
     localparam logic [7:0] CMD_BIST_START = 8'h06;
     localparam logic [7:0] CMD_SOFT_RESET = 8'h07;
     localparam logic [7:0] CMD_STATUS = 8'h08;
+    localparam logic [7:0] CMD_READ_SUMS = 8'h09;
 
     // corr's fields of a lower state word
     localparam logic [191:0] WRITE_BACK_MASK = {{17{1'b0}}, {8{1'b1}}, {39{1'b0}},
@@ -374,12 +380,15 @@ module sched
     logic            is_bist;
     logic            is_soft;
     logic            is_status;
+    logic            is_read_sums;
+    logic            has_channel;
     logic [7:0]      cmd_channel;
     logic [CH_W-1:0] cmd_ch;
     logic            channel_known;
     logic            channel_busy;
     logic            reject_needed;
     logic            reject_issue;
+    logic            reject_dropped;
     logic            report_stall;
     logic            simple_done;
     logic            assign_check;
@@ -397,6 +406,8 @@ module sched
     assign is_bist = cmd_type == CMD_BIST_START;
     assign is_soft = cmd_type == CMD_SOFT_RESET;
     assign is_status = cmd_type == CMD_STATUS;
+    assign is_read_sums = cmd_type == CMD_READ_SUMS;
+    assign has_channel = is_assign || is_disable || is_elevation || is_read_sums;
 
     assign cmd_channel = cmd_payload[7:0];
     assign cmd_ch = cmd_channel[CH_W-1:0];
@@ -404,10 +415,12 @@ module sched
     assign channel_busy = pick(enable, cmd_ch) || pick(start_pending, cmd_ch) || pick(disable_pending, cmd_ch);
 
     assign reject_needed = cmd_valid && (
-        ((is_assign || is_disable || is_soft || is_bist) && bist_busy)
-        || ((is_assign || is_disable || is_elevation) && !channel_known)
-        || (is_assign && channel_busy));
+        ((is_assign || is_disable || is_soft || is_bist || is_read_sums) && bist_busy)
+        || (has_channel && !channel_known)
+        || (is_assign && channel_busy)
+        || (is_read_sums && (sums_busy || !pick(enable, cmd_ch) || pick(disable_pending, cmd_ch))));
     assign reject_issue = reject_needed && !reject_valid;
+    assign reject_dropped = reject_needed && reject_valid;
 
     // a report of the same kind still waiting holds the packet back, so no report is lost
     assign report_stall = is_soft && cmd_payload[0] && ingest_valid;
@@ -415,7 +428,7 @@ module sched
     assign assign_check = cmd_valid && is_assign && !reject_needed && assign_state == ASSIGN_IDLE
                           && !pick(loop_pending, cmd_ch);
     assign assign_done = gnt_host && assign_state == ASSIGN_UPPER;
-    assign cmd_ready = reject_issue || simple_done || assign_done;
+    assign cmd_ready = reject_issue || reject_dropped || simple_done || assign_done;
 
     assign cfg_elev_we = assign_done || (simple_done && is_elevation);
     assign cfg_thr_we = simple_done && is_threshold;
@@ -424,6 +437,9 @@ module sched
     assign soft_reset_r = simple_done && is_soft && cmd_payload[0];
     assign soft_reset_l = simple_done && is_soft && cmd_payload[1];
     assign disable_all = soft_reset_r || bist_take;
+    assign sums_arm = simple_done && is_read_sums;
+    assign sums_cancel = simple_done && is_disable;
+    assign sums_cancel_all = soft_reset_r || (simple_done && is_bist);
     assign chan_clear_all = soft_reset_r || bist_finish;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -462,15 +478,17 @@ module sched
             bist_passed <= 1'b0;
             rejects <= '0;
         end else begin
+            // A reject that finds the REJECT report still waiting is only counted, so that packet
+            // execution never waits for the report link.
             if (reject_issue) begin
                 reject_valid <= 1'b1;
                 reject_type <= cmd_type;
-                reject_ch <= (is_assign || is_disable || is_elevation) ? cmd_channel : '0;
-                if (rejects != 8'hff) begin
-                    rejects <= rejects + 8'd1;
-                end
+                reject_ch <= has_channel ? cmd_channel : '0;
             end else if (reject_ready) begin
                 reject_valid <= 1'b0;
+            end
+            if ((reject_issue || reject_dropped) && rejects != 8'hff) begin
+                rejects <= rejects + 8'd1;
             end
             if (soft_reset_r) begin
                 ingest_valid <= 1'b1;
@@ -576,6 +594,7 @@ module sched
     assign dump_fire = stage3_full && pick(slot_live, stage3_ch);
     assign dump_valid = dump_fire;
     assign dump_ch = stage3_ch;
+    assign dump_epoch = back_epoch;
     assign hist_write = dump_fire;
     assign hist_addr = {stage3_ch, back_epoch[2:0]};
 

@@ -18,7 +18,7 @@ def test_correlator(lanes):
     assert "PASS" in output
 
 
-@pytest.mark.parametrize("unit", ["clk_rst", "pps_tag", "host_rx", "host_tx", "bist_ctrl"])
+@pytest.mark.parametrize("unit", ["clk_rst", "pps_tag", "host_rx", "host_tx", "sums_read", "bist_ctrl"])
 def test_host_unit(unit):
     output = run(["sh", str(HERE / "host" / "run.sh"), unit])
     assert f"PASS {unit}" in output and "FAIL" not in output

@@ -1,7 +1,8 @@
 ROOT := $(abspath ../../..)
 LANES ?= 3
 SEED ?= 1
-BUILD := $(ROOT)/build/unit_corr/lanes$(LANES)
+UNIT_BUILD ?= $(ROOT)/build
+BUILD := $(UNIT_BUILD)/unit_corr/lanes$(LANES)
 RTL := $(ROOT)/rtl
 SOURCES := $(BUILD)/dpsd_pkg.sv $(sort $(wildcard $(RTL)/corr_*.sv)) $(RTL)/dpsd_corr.sv
 

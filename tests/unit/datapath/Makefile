@@ -1,6 +1,7 @@
 # Unit tests of the datapath and a chip-level smoke run: make -C tests/unit/datapath [accum ingest sched smoke]
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/unit_datapath
+UNIT_BUILD ?= $(ROOT)/build
+BUILD := $(UNIT_BUILD)/unit_datapath
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -11,10 +12,12 @@ VERILATOR := verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno
 
 RTL = $(addprefix $(ROOT)/rtl/,$(1))
 
-accum_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv sram_sp64x64.sv accum.sv accum_rhcp.sv) $(SRAM_MODELS)
+accum_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv sram_sp64x64.sv accum.sv accum_rhcp.sv accum_lhcp.sv) \
+                 $(SRAM_MODELS)
 ingest_SOURCES := $(call RTL,dpsd_pkg.sv sync2.sv ingest.sv)
 sched_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv sync2.sv sram_sp64x64.sv sram_dp256x32.sv ingest.sv \
-                   sched.sv chan_state.sv accum.sv accum_rhcp.sv accum_lhcp.sv history.sv) $(SRAM_MODELS)
+                   sched.sv chan_state.sv accum.sv accum_rhcp.sv accum_lhcp.sv history.sv sums_read.sv) \
+                 $(SRAM_MODELS)
 
 ALL_RTL := $(ROOT)/rtl/dpsd_pkg.sv $(filter-out %/dpsd_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
 

@@ -58,6 +58,8 @@ module sched_tb;
     logic                     sum_epoch = 1'b0;
     logic [6*SUM_W-1:0]       sum_a = '0;
     logic [6*SUM_W-1:0]       sum_b = '0;
+    logic [6*SUM_W-1:0]       sum_l_a = '0;
+    logic [6*SUM_W-1:0]       sum_l_b = '0;
     logic [31:0]              nxt_carr_phase = '0;
     logic [9:0]               nxt_code_chip = '0;
     logic [27:0]              nxt_code_frac = '0;
@@ -81,6 +83,7 @@ module sched_tb;
     logic [7:0]               hist_addr;
     logic                     dump_valid;
     logic [CH_W-1:0]          dump_ch;
+    logic [7:0]               dump_epoch;
     logic                     loop_st_req = 1'b0;
     logic                     loop_st_write = 1'b0;
     logic                     loop_st_upper = 1'b0;
@@ -113,10 +116,15 @@ module sched_tb;
     logic                     soft_reset_r;
     logic                     soft_reset_l;
     logic                     reject_valid;
+    logic                     reject_hold = 1'b0;
     logic [7:0]               reject_type;
     logic [7:0]               reject_ch;
     logic                     ingest_valid;
     logic [1:0]               ingest_ports;
+    logic                     sums_arm;
+    logic                     sums_cancel;
+    logic                     sums_cancel_all;
+    logic                     sums_busy;
     logic                     bist_start;
     logic                     bist_done = 1'b0;
     logic                     bist_busy;
@@ -141,6 +149,7 @@ module sched_tb;
         .port_wdata(port_wdata), .port_wmask(port_wmask), .acc_read(acc_read), .acc_write(acc_write),
         .acc_addr(acc_addr), .acc_first(acc_first), .acc_restart(acc_restart), .dump_load(dump_load),
         .hist_write(hist_write), .hist_addr(hist_addr), .dump_valid(dump_valid), .dump_ch(dump_ch),
+        .dump_epoch(dump_epoch),
         .loop_st_req(loop_st_req), .loop_st_write(loop_st_write), .loop_st_upper(loop_st_upper),
         .loop_st_ch(loop_st_ch), .loop_st_wdata(loop_st_wdata), .loop_st_wmask(loop_st_wmask),
         .loop_st_gnt(loop_st_gnt), .loop_st_rvalid(loop_st_rvalid), .loop_done_valid(loop_done_valid),
@@ -150,9 +159,10 @@ module sched_tb;
         .chan_clear_valid(chan_clear_valid), .chan_clear_ch(chan_clear_ch), .chan_clear_all(chan_clear_all),
         .cmd_valid(cmd_valid), .cmd_type(cmd_type), .cmd_payload(cmd_payload), .cmd_ready(cmd_ready),
         .cfg_elev_we(cfg_elev_we), .cfg_thr_we(cfg_thr_we), .cfg_common_we(cfg_common_we), .status_req(status_req),
-        .soft_reset_r(soft_reset_r), .soft_reset_l(soft_reset_l), .reject_valid(reject_valid), .reject_ready(1'b1),
+        .soft_reset_r(soft_reset_r), .soft_reset_l(soft_reset_l), .reject_valid(reject_valid), .reject_ready(!reject_hold),
         .reject_type(reject_type), .reject_ch(reject_ch), .ingest_valid(ingest_valid), .ingest_ready(1'b1),
-        .ingest_ports(ingest_ports), .bist_start(bist_start), .bist_done(bist_done), .bist_pass(1'b1),
+        .ingest_ports(ingest_ports), .sums_arm(sums_arm), .sums_cancel(sums_cancel),
+        .sums_cancel_all(sums_cancel_all), .sums_busy(sums_busy), .bist_start(bist_start), .bist_done(bist_done), .bist_pass(1'b1),
         .bist_busy(bist_busy), .bist_passed(bist_passed), .bist_report_valid(bist_report_valid),
         .bist_report_ready(1'b1), .block_count(block_count), .frame_cycle(frame_cycle),
         .dropped_samples(dropped_samples), .lost_blocks(lost_blocks), .rejects(rejects), .sweep_cycles(sweep_cycles),
@@ -166,7 +176,7 @@ module sched_tb;
     );
 
     logic [6*ACC_W-1:0]    dump_r;
-    logic [2*ACC_W-1:0]    dump_l;
+    logic [6*ACC_W-1:0]    dump_l;
     logic [2*PROMPT_W-1:0] prompt_r;
     logic [2*PROMPT_W-1:0] prompt_l;
     logic [127:0]          acc_rdata_r;
@@ -180,7 +190,7 @@ module sched_tb;
     );
 
     accum_lhcp u_accum_l (
-        .clk(clk), .rst_n(rst_n), .sum_valid(sum_valid), .sum_a(sum_a), .sum_b(sum_b), .acc_read(acc_read),
+        .clk(clk), .rst_n(rst_n), .sum_valid(sum_valid), .sum_a(sum_l_a), .sum_b(sum_l_b), .acc_read(acc_read),
         .acc_write(acc_write), .acc_addr(acc_addr), .acc_first(acc_first), .acc_restart(acc_restart),
         .dump_load(dump_load), .dump(dump_l), .prompt(prompt_l), .men_block(1'b0), .bist_en(1'b0), .bist_men(1'b0),
         .bist_wen(1'b0), .bist_ren(1'b0), .bist_addr(6'd0), .bist_data(1'b0), .bist_rdata(acc_rdata_l)
@@ -202,6 +212,21 @@ module sched_tb;
         .bist_b_ren(1'b0), .bist_addr(8'd0), .bist_data(1'b0)
     );
 
+    logic                     sums_valid;
+    logic                     sums_sent = 1'b0;
+    logic [CH_W-1:0]          sums_ch;
+    logic [BLOCK_COUNT_W-1:0] sums_block;
+    logic [7:0]               sums_epoch;
+    logic [12*ACC_W-1:0]      sums_values;
+
+    sums_read u_sums (
+        .clk(clk), .rst_n(rst_n), .arm(sums_arm), .cancel(sums_cancel), .cancel_all(sums_cancel_all),
+        .channel(cmd_payload[CH_W-1:0]), .busy(sums_busy), .dump_valid(dump_valid), .dump_ch(dump_ch),
+        .dump_epoch(dump_epoch), .dump_r(dump_r), .dump_l(dump_l), .block_count(block_count),
+        .frame_cycle(frame_cycle), .rep_valid(sums_valid), .rep_sent(sums_sent), .rep_ch(sums_ch),
+        .rep_block(sums_block), .rep_epoch(sums_epoch), .rep_sums(sums_values)
+    );
+
     // expected state words
     logic [63:0] lower [CHANNELS][3];
     logic [63:0] upper [CHANNELS][3];
@@ -211,6 +236,10 @@ module sched_tb;
     int          dumps [CHANNELS];
     int          slot_count [CHANNELS];
     int          last_slot_cycle = -100;
+    int          epoch_block [CHANNELS];
+    int          epoch_count [CHANNELS];
+    int          first_epoch_block [CHANNELS];
+    bit          epoch_since_enable [CHANNELS];
     int          frame_first_slot = 0;
     logic [BLOCK_COUNT_W-1:0] slot_block;
 
@@ -292,6 +321,8 @@ module sched_tb;
                     for (int k = 0; k < 6; k++) begin
                         sum_a[SUM_W*k +: SUM_W] = SUM_W'(k + 1);
                         sum_b[SUM_W*k +: SUM_W] = SUM_W'(-k - 1);
+                        sum_l_a[SUM_W*k +: SUM_W] = SUM_W'(k + 7);
+                        sum_l_b[SUM_W*k +: SUM_W] = SUM_W'(-k - 7);
                     end
                     nxt_carr_phase = state[31:0] + state[63:32];
                     nxt_code_frac = state[91:64] + 28'd1;
@@ -299,6 +330,14 @@ module sched_tb;
                     nxt_g1 = state[111:102] + 10'd1;
                     nxt_g2 = state[121:112] + 10'd1;
                     nxt_epoch = state[174:167] + 8'(epoch);
+                    if (epoch) begin
+                        epoch_block[c] = int'(blk);
+                        epoch_count[c] = int'(nxt_epoch);
+                        if (!epoch_since_enable[c]) begin
+                            first_epoch_block[c] = int'(blk);
+                        end
+                        epoch_since_enable[c] = 1'b1;
+                    end
                     if (chan_enable[c]) begin
                         lower[c][0][31:0] = nxt_carr_phase;
                         lower[c][1][57:0] = {nxt_g2, nxt_g1, nxt_code_chip, nxt_code_frac};
@@ -325,9 +364,11 @@ module sched_tb;
                     errors++;
                 end
             end
-            if ($signed(dump_l[ACC_W-1:0]) != 6 || $signed(dump_l[2*ACC_W-1:ACC_W]) != 8) begin
-                $display("FAIL lhcp dump of channel %0d", dump_ch);
-                errors++;
+            for (int k = 0; k < 6; k++) begin
+                if ($signed(dump_l[ACC_W*k +: ACC_W]) != 2 * (k + 7)) begin
+                    $display("FAIL lhcp dump of channel %0d sum %0d: %0d", dump_ch, k, $signed(dump_l[ACC_W*k +: ACC_W]));
+                    errors++;
+                end
             end
             if (!hist_write || hist_addr[7:3] != dump_ch || prompt_r != {16'd1, 16'd0}) begin
                 $display("FAIL history write of channel %0d at %0d, prompt %h", dump_ch, hist_addr, prompt_r);
@@ -494,6 +535,118 @@ module sched_tb;
         upper[ch][0] = {3'b0, 29'h0800_0000 + 29'(ch), 32'(rate)};
         upper[ch][1] = '0;
         upper[ch][2] = '0;
+        epoch_since_enable[ch] = 1'b0;
+    endtask
+
+    // sums readout: the report queue takes the capture after a while, unless told to hold it
+    int          dump_seen [CHANNELS];
+    int          captures = 0;
+    int          late_captures = 0;
+    bit          hold_report = 1'b0;
+    bit          report_seen = 1'b0;
+    int          report_ch;
+    logic [7:0]  held_epoch;
+    logic [BLOCK_COUNT_W-1:0] held_block;
+    logic [12*ACC_W-1:0]      held_values;
+
+    always @(negedge clk) begin
+        if (rst_n && dump_valid) begin
+            dump_seen[dump_ch]++;
+        end
+        if (rst_n && u_sums.capture && frame_cycle <= 8'(CORR_LATENCY + 3)) begin
+            late_captures++;
+        end
+    end
+
+    // each capture holds the closing sums, block and epoch count of the dump, until the report has left
+    always @(negedge clk) begin
+        if (rst_n && sums_valid && !report_seen) begin
+            report_seen = 1'b1;
+            report_ch = int'(sums_ch);
+            held_epoch = sums_epoch;
+            held_block = sums_block;
+            held_values = sums_values;
+            captures++;
+            if (sums_block != BLOCK_COUNT_W'(epoch_block[report_ch]) || sums_epoch != 8'(epoch_count[report_ch])) begin
+                $display("FAIL sums of channel %0d: block %0d epoch %0d, expected block %0d epoch %0d", report_ch,
+                         sums_block, sums_epoch, epoch_block[report_ch], epoch_count[report_ch]);
+                errors++;
+            end
+            for (int k = 0; k < 12; k++) begin
+                // RHCP early I to late Q, then LHCP, from 2 to 24
+                if ($signed(sums_values[ACC_W*k +: ACC_W]) != 2 * (k + 1)) begin
+                    $display("FAIL sums of channel %0d word %0d: %0d", report_ch, k,
+                             $signed(sums_values[ACC_W*k +: ACC_W]));
+                    errors++;
+                end
+            end
+        end else if (sums_valid && (sums_ch != CH_W'(report_ch) || sums_epoch != held_epoch
+                                    || sums_block != held_block || sums_values != held_values)) begin
+            $display("FAIL sums capture of channel %0d changed before its report left", report_ch);
+            errors++;
+        end else if (!sums_valid) begin
+            report_seen = 1'b0;
+        end
+    end
+
+    initial forever begin
+        @(posedge clk);
+        if (sums_valid && !hold_report) begin
+            repeat ($urandom_range(300, 20)) @(posedge clk);
+            #0.1;
+            sums_sent = 1'b1;
+            @(posedge clk);
+            #0.1;
+            sums_sent = 1'b0;
+        end
+    end
+
+    task automatic expect_reject(input logic [7:0] kind, input int ch, input string what);
+        logic [7:0] previous;
+        previous = rejects;
+        send(kind, 232'(ch));
+        if (rejects != previous + 8'd1 || reject_type != kind || reject_ch != 8'(ch)) begin
+            $display("FAIL %s: rejects %0d to %0d, report %02x channel %0d", what, previous, rejects, reject_type,
+                     reject_ch);
+            errors++;
+        end
+    endtask
+
+    task automatic expect_accept(input logic [7:0] kind, input int ch, input string what);
+        logic [7:0] previous;
+        previous = rejects;
+        send(kind, 232'(ch));
+        if (rejects != previous) begin
+            $display("FAIL %s rejected", what);
+            errors++;
+        end
+    endtask
+
+    // a READ_SUMS is taken by the channel's first dump after the packet, and its report follows
+    task automatic read_sums(input int ch);
+        int previous;
+        int patience;
+        expect_accept(8'h09, ch, $sformatf("READ_SUMS of channel %0d", ch));
+        previous = dump_seen[ch];
+        if (!sums_busy) begin
+            $display("FAIL READ_SUMS of channel %0d not in progress", ch);
+            errors++;
+        end
+        patience = 12 * BLOCK_PERIOD;
+        while (!sums_valid && patience > 0) begin
+            @(negedge clk);
+            patience--;
+        end
+        if (!sums_valid || sums_ch != CH_W'(ch) || dump_seen[ch] != previous + 1) begin
+            $display("FAIL READ_SUMS of channel %0d: report %0d of channel %0d after %0d dumps", ch, sums_valid,
+                     sums_ch, dump_seen[ch] - previous);
+            errors++;
+        end
+        wait (!sums_busy);
+    endtask
+
+    task automatic wait_dump(input int ch);
+        do @(negedge clk); while (!(dump_valid && dump_ch == CH_W'(ch)));
     endtask
 
     int frames = 0;
@@ -513,6 +666,9 @@ module sched_tb;
 
     initial begin
         logic [BLOCK_COUNT_W-1:0] start;
+        logic [BLOCK_COUNT_W-1:0] mark;
+        logic [7:0]               rejects_before;
+        int                       previous;
         for (int c = 0; c < CHANNELS; c++) begin
             loop_delay[c] = 30;
             upper[c][0] = '0;
@@ -545,9 +701,67 @@ module sched_tb;
         end
         $display("sweep %0d cycles, loop update %0d cycles", sweep_cycles, loop_update_cycles);
 
+        // sums readout while tracking
+        read_sums(7);
+        read_sums(0);
+        read_sums(CHANNELS - 1);
+        // A reject behind a REJECT report that has not left is counted, and the packet does not wait.
+        reject_hold = 1'b1;
+        expect_reject(8'h02, CHANNELS + 1, "DISABLE of channel 19");
+        previous = rejects;
+        fork
+            send(8'h02, 232'(CHANNELS + 2));
+            begin
+                repeat (20) @(posedge clk);
+                $display("FAIL a reject waited behind the REJECT report");
+                errors++;
+            end
+        join_any
+        disable fork;
+        if (rejects != previous + 8'd1 || !reject_valid || reject_ch != 8'(CHANNELS + 1)) begin
+            $display("FAIL reject behind a waiting report: rejects %0d to %0d, report channel %0d", previous, rejects,
+                     reject_ch);
+            errors++;
+        end
+        reject_hold = 1'b0;
+        @(posedge clk);
+        #0.1;
+        if (reject_valid) begin
+            $display("FAIL the REJECT report was not taken");
+            errors++;
+        end
+
+        expect_reject(8'h09, CHANNELS, "READ_SUMS of channel 18");
+        expect_reject(8'h09, 8'h25, "READ_SUMS of channel 37");
+        expect_reject(8'h09, 2, "READ_SUMS of a disabled channel");
+
+        assign_channel(2, int'(block_count) + 1000, 0);
+        expect_reject(8'h09, 2, "READ_SUMS of a channel waiting for its start block");
+        expect_accept(8'h02, 2, "DISABLE of a channel waiting for its start block");
+
+        // one READ_SUMS at a time, from the packet until its report has left
+        wait_dump(7);
+        expect_accept(8'h09, 7, "READ_SUMS of channel 7");
+        expect_reject(8'h09, 0, "READ_SUMS while one is armed");
+        expect_accept(8'h02, 2, "DISABLE of another channel");
+        hold_report = 1'b1;
+        wait (sums_valid);
+        repeat (3 * BLOCK_PERIOD) @(posedge clk);
+        expect_reject(8'h09, 1, "READ_SUMS while a report waits");
+        if (!sums_valid || sums_ch != CH_W'(7) || captures != 4) begin
+            $display("FAIL capture of channel 7 after two rejected READ_SUMS: %0d channel %0d, %0d captures",
+                     sums_valid, sums_ch, captures);
+            errors++;
+        end
+        hold_report = 1'b0;
+        wait (!sums_busy);
+        read_sums(1);
+        $display("sums readout: %0d captures", captures);
+
         // a slow loop update makes the slot read of its channel wait, within the block period
+        mark = block_count;
         loop_delay[1] = BLOCK_PERIOD - 6;
-        wait (block_count == start + 40);
+        wait (block_count == mark + 10);
         if (loop_wait_cycles == 0 || lost_blocks != 0) begin
             $display("FAIL slow loop: wait %0d, lost %0d", loop_wait_cycles, lost_blocks);
             errors++;
@@ -555,25 +769,48 @@ module sched_tb;
         $display("slow loop: worst wait %0d cycles, sweep %0d", loop_wait_cycles, sweep_cycles);
 
         // slower still: frames overrun, blocks are lost and still run as frames, in step with the samples
+        // the last channel's dumps then come after the next frame has started
         loop_delay[1] = BLOCK_PERIOD + 64;
-        wait (block_count == start + 46);
+        while (block_count < mark + 16) begin
+            read_sums(CHANNELS - 1);
+        end
         loop_delay[1] = 30;
         if (lost_blocks == 0 || dropped_samples != 16'(BLOCK_SAMPLES) * lost_blocks) begin
             $display("FAIL overrun: lost %0d, dropped %0d", lost_blocks, dropped_samples);
             errors++;
         end
-        $display("overrun: %0d blocks lost, worst wait %0d", lost_blocks, loop_wait_cycles);
-        wait (block_count == start + 50);
+        $display("overrun: %0d blocks lost, worst wait %0d, %0d captures after the next frame started", lost_blocks,
+                 loop_wait_cycles, late_captures);
+        if (late_captures == 0) begin
+            $display("FAIL no capture after the next frame started");
+            errors++;
+        end
+        mark = block_count;
+        wait (block_count == mark + 4);
 
-        // disable at the next frame boundary
-        send(8'h02, 232'(5));
-        wait (block_count == start + 53);
+        // disable at the next frame boundary; it cancels the armed capture of the channel at once
+        wait_dump(5);
+        expect_accept(8'h09, 5, "READ_SUMS of channel 5");
+        previous = captures;
+        expect_accept(8'h02, 5, "DISABLE of channel 5");
+        if (sums_busy) begin
+            $display("FAIL READ_SUMS of channel 5 still in progress after its DISABLE");
+            errors++;
+        end
+        expect_reject(8'h09, 5, "READ_SUMS of a channel being disabled");
+        read_sums(0);
+        if (captures != previous + 1) begin
+            $display("FAIL %0d captures after the DISABLE, 1 expected", captures - previous);
+            errors++;
+        end
+        mark = block_count;
+        wait (block_count == mark + 3);
         if (chan_enable[5]) begin
             $display("FAIL channel 5 still enabled");
             errors++;
         end
         slot_count[5] = 0;
-        wait (block_count == start + 57);
+        wait (block_count == mark + 7);
         if (slot_count[5] != 0) begin
             $display("FAIL slots after disable");
             errors++;
@@ -586,23 +823,36 @@ module sched_tb;
             errors++;
         end
 
-        // bist while tracking: every channel disabled when it is taken, an assignment meanwhile rejected
+        // bist while tracking: every channel disabled when it is taken, an assignment meanwhile rejected. The
+        // BIST_START cancels an armed capture.
+        wait_dump(0);
+        expect_accept(8'h09, 0, "READ_SUMS of channel 0");
+        previous = captures;
         send(8'h06, '0);
+        if (sums_busy) begin
+            $display("FAIL READ_SUMS still in progress after BIST_START");
+            errors++;
+        end
+        rejects_before = rejects;
         send(8'h01, assign_packet(2, 0, 0));
-        if (rejects != 8'd2) begin
+        if (rejects != rejects_before + 8'd1) begin
             $display("FAIL no reject for an assignment during bist");
             errors++;
         end
+        expect_reject(8'h09, 1, "READ_SUMS during bist");
         wait (bist_report_valid);
         @(posedge clk);
-        if (chan_enable != '0 || !bist_passed) begin
-            $display("FAIL after bist: enables %h, passed %0d", chan_enable, bist_passed);
+        if (chan_enable != '0 || !bist_passed || captures != previous) begin
+            $display("FAIL after bist: enables %h, passed %0d, %0d captures", chan_enable, bist_passed,
+                     captures - previous);
             errors++;
         end
 
         // rhcp soft reset: every channel disabled, ingest report
         assign_channel(3, int'(block_count) + 3, 0);
         wait (chan_enable[3]);
+        expect_accept(8'h09, 3, "READ_SUMS of channel 3");
+        previous = captures;
         fork
             send(8'h07, 232'(1));
             begin
@@ -620,12 +870,27 @@ module sched_tb;
                      ingest_ports);
             errors++;
         end
+        repeat (4 * BLOCK_PERIOD) @(posedge clk);
+        if (sums_busy || captures != previous) begin
+            $display("FAIL READ_SUMS of channel 3 after the rhcp reset: busy %0d, %0d captures", sums_busy,
+                     captures - previous);
+            errors++;
+        end
 
         // a start block already passed starts the channel at the next frame boundary
         assign_channel(4, int'(block_count) - 5, 0);
         repeat (2 * SLOT_CYCLES * CHANNELS) @(posedge clk);
         if (!chan_enable[4]) begin
             $display("FAIL channel with a past start block not enabled");
+            errors++;
+        end
+
+        // the partial first epoch after the enable is not captured; the second one is, with epoch count 2
+        previous = dump_seen[4];
+        read_sums(4);
+        if (held_block != BLOCK_COUNT_W'(first_epoch_block[4] + 3) || held_epoch != 8'd2 || previous != 0) begin
+            $display("FAIL first capture of channel 4: block %0d epoch %0d, first epoch in block %0d, %0d dumps before",
+                     held_block, held_epoch, first_epoch_block[4], previous);
             errors++;
         end
 

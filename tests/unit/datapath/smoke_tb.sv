@@ -123,6 +123,33 @@ module smoke_tb;
         end
     end
 
+    // a dump leaves CORR_LATENCY + 3 cycles after its slot starts, which the sums readout counts on
+    int core_cycle = 0;
+    int slot_cycle [32];
+    int dumps = 0;
+    logic [119:0] last_dump_r [32];
+    logic [119:0] last_dump_l [32];
+    logic [7:0]   last_epoch [32];
+    logic [23:0]  last_block [32];
+
+    always @(negedge clk_core) begin
+        core_cycle++;
+        if (rst_n && dut.u_core.slot_start) begin
+            slot_cycle[dut.u_core.slot_ch] = core_cycle;
+        end
+        if (rst_n && dut.u_core.dump_valid) begin
+            dumps++;
+            last_dump_r[dut.u_core.dump_ch] = dut.u_core.dump_r;
+            last_dump_l[dut.u_core.dump_ch] = dut.u_core.dump_l;
+            last_epoch[dut.u_core.dump_ch] = dut.u_core.dump_epoch;
+            last_block[dut.u_core.dump_ch] = dut.u_core.block_count;
+            if (core_cycle - slot_cycle[dut.u_core.dump_ch] != dpsd_pkg::CORR_LATENCY + 3) begin
+                fail($sformatf("dump of channel %0d %0d cycles after its slot", dut.u_core.dump_ch,
+                               core_cycle - slot_cycle[dut.u_core.dump_ch]));
+            end
+        end
+    end
+
     task automatic expect_report(input logic [7:0] kind, output logic [7:0] body [$]);
         int waited;
         waited = 0;
@@ -253,6 +280,33 @@ module smoke_tb;
             fail("STATUS while tracking");
         end
 
+        // sums of channel 9: the report carries the channel's last dump, which is far older than the report
+        // because an epoch lasts about 49 blocks here
+        one[0] = 8'd9;
+        send(8'h09, one, 1);
+        expect_report(8'h88, body);
+        if (body.size() != 42 || body[1] != 8'd9 || take(body, 2, 3) != int'(last_block[9]) || body[5] != last_epoch[9]
+            || body[5] == 0) begin
+            fail($sformatf("SUMS of %0d bytes: channel %0d block %0d epoch %0d", body.size(), body[1], take(body, 2, 3),
+                           body[5]));
+        end else begin
+            for (int k = 0; k < 6; k++) begin
+                if (take(body, 6 + 3 * k, 3) != int'({8'h00, 24'($signed(last_dump_r[9][20*k +: 20]))})
+                    || take(body, 24 + 3 * k, 3) != int'({8'h00, 24'($signed(last_dump_l[9][20*k +: 20]))})) begin
+                    fail($sformatf("SUMS word %0d: RHCP %h, LHCP %h", k, take(body, 6 + 3 * k, 3), take(body, 24 + 3 * k, 3)));
+                end
+            end
+            $display("SUMS channel 9 block %0d epoch %0d: LHCP early %h %h, prompt %h %h, late %h %h", take(body, 2, 3),
+                     body[5], take(body, 24, 3), take(body, 27, 3), take(body, 30, 3), take(body, 33, 3),
+                     take(body, 36, 3), take(body, 39, 3));
+        end
+        one[0] = 8'd30;
+        send(8'h09, one, 1);
+        expect_report(8'h85, body);
+        if (body[1] != 8'h09 || body[2] != 8'd30) begin
+            fail("REJECT of READ_SUMS fields");
+        end
+
         // 1PPS
         pps = 1'b1;
         #1us;
@@ -304,6 +358,9 @@ module smoke_tb;
             fail("channels left after RHCP reset");
         end
 
+        if (dumps == 0) begin
+            fail("no dump");
+        end
         if (errors == 0) begin
             $display("PASS smoke");
         end else begin

@@ -4,7 +4,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-$root/build/unit_engines}
+build=${BUILD_DIR:-${UNIT_BUILD:-$root/build}/unit_engines}
 mkdir -p "$build"
 
 build_bench() {

@@ -65,6 +65,7 @@ module host_rx_tb;
             8'h06: return 0;
             8'h07: return 1;
             8'h08: return 0;
+            8'h09: return 1;
             default: return -1;
         endcase
     endfunction
@@ -162,16 +163,16 @@ module host_rx_tb;
     endtask
 
     task automatic traffic(int count);
-        bit [7:0] kinds[8] = '{8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08};
+        bit [7:0] kinds[9] = '{8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09};
         repeat (count) begin
             int choice = $urandom_range(0, 15);
-            bit [7:0] kind = kinds[$urandom_range(0, 7)];
+            bit [7:0] kind = kinds[$urandom_range(0, 8)];
             if (choice < 10) send(random_packet(kind));
             else if (choice == 10) send(random_packet(kind), -2);
             else if (choice == 11) send(random_packet(kind), 2);
             else if (choice == 12) send(random_packet(kind), $urandom_range(0, 1) ? 1 : -1);
             else if (choice == 13) send(random_packet(kind), 2 * $urandom_range(2, 40));
-            else if (choice == 14) send(random_packet(8'($urandom_range(9, 255))));
+            else if (choice == 14) send(random_packet(8'($urandom_range(10, 255))));
             else send(random_packet(8'h00));
         end
     endtask
@@ -194,7 +195,22 @@ module host_rx_tb;
         reset_both();
 
         $display("each type once at 50 MHz");
-        for (int kind = 1; kind <= 8; kind++) send(random_packet(8'(kind)));
+        for (int kind = 1; kind <= 9; kind++) send(random_packet(8'(kind)));
+        drain();
+
+        $display("READ_SUMS with its channel byte");
+        begin
+            packet item = new();
+            item.kind = 8'h09;
+            item.body.push_back(8'd17);
+            fork
+                send(item);
+                begin
+                    wait (cmd_valid && cmd_type == 8'h09);
+                    check(cmd_payload[7:0] == 8'd17, $sformatf("READ_SUMS channel %0d, 17 expected", cmd_payload[7:0]));
+                end
+            join
+        end
         drain();
 
         $display("short, long, odd and unknown packets");
@@ -202,7 +218,9 @@ module host_rx_tb;
         send(random_packet(8'h01), -1);
         send(random_packet(8'h05), 2);
         send(random_packet(8'h06), 1);
-        send(random_packet(8'h09));
+        send(random_packet(8'h09), -2);
+        send(random_packet(8'h09), 2);
+        send(random_packet(8'h0a));
         send(random_packet(8'h81));
         send(random_packet(8'h03));
         drain();

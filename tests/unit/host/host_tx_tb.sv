@@ -48,6 +48,12 @@ module host_tx_tb;
     logic        ingest_valid = 0;
     logic        ingest_ready;
     logic [1:0]  ingest_ports = 0;
+    logic        sums_valid = 0;
+    logic        sums_sent;
+    logic [4:0]  sums_ch = 0;
+    logic [23:0] sums_block = 0;
+    logic [7:0]  sums_epoch = 0;
+    logic [239:0] sums_values = 0;
     logic        alarm_in = 0;
     logic        bist_status_in = 0;
     logic [3:0]  tx_d;
@@ -237,6 +243,46 @@ module host_tx_tb;
         #0.5 pps_valid = 0;
     endtask
 
+    // the capture stays put until the report has left, as in sums_read
+    int sums_reports;
+
+    function automatic bytes_t sums_bytes(bit [4:0] ch, bit [23:0] block, bit [7:0] epoch, bit [239:0] values);
+        bytes_t data = '{8'h88, 8'(ch), block[23:16], block[15:8], block[7:0], epoch};
+        for (int k = 0; k < 12; k++) begin
+            bit [23:0] wide = 24'($signed(values[20*k +: 20]));
+            data.push_back(wide[23:16]);
+            data.push_back(wide[15:8]);
+            data.push_back(wide[7:0]);
+        end
+        return data;
+    endfunction
+
+    task automatic offer_sums(bit [4:0] ch, bit [23:0] block, bit [7:0] epoch, bit [239:0] values);
+        #0.5;
+        sums_valid = 1;
+        sums_ch = ch;
+        sums_block = block;
+        sums_epoch = epoch;
+        sums_values = values;
+        expected[8'h88].push_back(sums_bytes(ch, block, epoch, values));
+        do @(posedge clk); while (!sums_sent);
+        check(!tx_frame, "capture released before its report ended");
+        sums_reports++;
+        #0.5 sums_valid = 0;
+        sums_values = '1;
+        sums_block = '1;
+    endtask
+
+    function automatic bit [239:0] random_sums();
+        bit [239:0] values;
+        for (int k = 0; k < 12; k++) values[20*k +: 20] = 20'($urandom_range(0, 1048574) - 524287);
+        return values;
+    endfunction
+
+    always @(posedge clk) begin
+        if (sums_sent) check(sums_valid, "sums_sent without a capture");
+    end
+
     task automatic offer_ingest(bit [1:0] ports);
         #0.5;
         ingest_valid = 1;
@@ -337,7 +383,25 @@ module host_tx_tb;
         wait_idle();
         offer_bist(1, 9'h1a5, 16'd5126);
         wait_idle();
-        expect_order('{8'h82, 8'h86, 8'h81, 8'h83, 8'h85, 8'h87, 8'h84});
+        offer_sums(5'd17, 24'hfedcba, 8'd201, random_sums());
+        wait_idle();
+        expect_order('{8'h82, 8'h86, 8'h81, 8'h83, 8'h85, 8'h87, 8'h84, 8'h88});
+
+        $display("SUMS report bytes, sums sign-extended to 24 bits");
+        begin
+            bit [239:0] values;
+            bytes_t want;
+            values = {20'h7ffff, 20'h80001, 20'hfffff, 20'h00000, 20'h00001, 20'h004d2,
+                      20'hffb2e, 20'h12345, 20'hedcbb, 20'h40000, 20'hbffff, 20'h00010};
+            want = '{8'h88, 8'h0b, 8'h01, 8'h02, 8'h03, 8'h07,
+                     8'h00, 8'h00, 8'h10, 8'hfb, 8'hff, 8'hff, 8'h04, 8'h00, 8'h00, 8'hfe, 8'hdc, 8'hbb,
+                     8'h01, 8'h23, 8'h45, 8'hff, 8'hfb, 8'h2e, 8'h00, 8'h04, 8'hd2, 8'h00, 8'h00, 8'h01,
+                     8'h00, 8'h00, 8'h00, 8'hff, 8'hff, 8'hff, 8'hf8, 8'h00, 8'h01, 8'h07, 8'hff, 8'hff};
+            check(sums_bytes(5'd11, 24'h010203, 8'd7, values) == want, "SUMS bytes of the reference values");
+            offer_sums(5'd11, 24'h010203, 8'd7, values);
+            wait_idle();
+            expect_order('{8'h88});
+        end
 
         $display("irq cleared by STATUS_REQUEST");
         check(irq_pin, "irq low after ALARM, REJECT, INGEST and BIST reports");
@@ -349,14 +413,16 @@ module host_tx_tb;
         check(!irq_pin, "irq raised by a STATUS report");
         offer_pps(24'h000001, 8'd3);
         offer_channel(5'd1, 8'h01, 8'h02, 4'b0001);
+        offer_sums(5'd2, 24'h000002, 8'd9, random_sums());
         wait_idle();
-        check(!irq_pin, "irq raised by a PPS or CHANNEL report");
+        check(!irq_pin, "irq raised by a PPS, CHANNEL or SUMS report");
         sent_types.delete();
 
         $display("all kinds due at once");
         @(posedge clk);
         randomize_status();
         fork
+            offer_sums(5'd4, 24'h345678, 8'd255, random_sums());
             offer_channel(5'd7, 8'h11, 8'h22, 4'b0010);
             offer_alarm(0);
             offer_bist(0, 9'h100, 16'd5126);
@@ -366,7 +432,21 @@ module host_tx_tb;
             request_status(1);
         join
         wait_idle();
-        expect_order('{8'h84, 8'h83, 8'h85, 8'h87, 8'h86, 8'h81, 8'h82});
+        expect_order('{8'h84, 8'h83, 8'h85, 8'h87, 8'h86, 8'h81, 8'h82, 8'h88});
+
+        $display("SUMS behind CHANNEL reports and a REJECT that come while it waits");
+        fork
+            offer_sums(5'd9, 24'h000777, 8'd1, random_sums());
+            begin
+                for (int i = 0; i < 3; i++) offer_channel(5'(i + 10), 8'(i), 8'(i), 4'(i));
+            end
+            begin
+                repeat (30) @(posedge clk);
+                offer_reject(8'h09, 5'd18);
+            end
+        join
+        wait_idle();
+        expect_order('{8'h82, 8'h85, 8'h82, 8'h82, 8'h88});
 
         $display("reports queued while STATUS is on the link");
         request_status(1);
@@ -449,6 +529,7 @@ module host_tx_tb;
         wait_idle();
         sent_types.delete();
 
+        check(sums_reports == 5, $sformatf("%0d SUMS reports, 5 expected", sums_reports));
         if (errors == 0) $display("PASS host_tx (%0d reports)", sent_count);
         else $display("FAIL host_tx: %0d errors", errors);
         $finish;

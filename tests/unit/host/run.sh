@@ -1,18 +1,19 @@
 #!/bin/sh
-# Builds and runs the unit tests of the host link, BIST, clocks and resets, and the 1PPS tag.
+# Builds and runs the unit tests of the host link and sums readout, BIST, clocks and resets, and the 1PPS tag.
 # Usage: tests/unit/host/run.sh [test ...]
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/host
-build=$root/build/unit_host
+build=${UNIT_BUILD:-$root/build}/unit_host
 rtl=$root/rtl
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-tests=${*:-"clk_rst pps_tag host_rx host_tx bist_ctrl"}
+tests=${*:-"clk_rst pps_tag host_rx host_tx sums_read bist_ctrl"}
 
 common="$rtl/dpsd_pkg.sv $rtl/sync2.sv $rtl/clk_mux.sv $here/sg13g2_mux2_2.sv"
 sources_clk_rst="$rtl/test_mux.sv $rtl/reset_sync.sv $rtl/reset_stretch.sv $rtl/clk_rst.sv"
 sources_host_rx="$rtl/byte_fifo_async.sv $rtl/host_rx.sv"
 sources_host_tx="$sources_clk_rst $rtl/host_tx.sv"
+sources_sums_read="$sources_host_tx $rtl/sums_read.sv"
 sources_pps_tag="$rtl/pps_tag.sv"
 sources_bist_ctrl="$rtl/bist_march.sv $rtl/bist_ctrl.sv $rtl/sram_sp64x64.sv $rtl/sram_dp256x32.sv
     $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v

@@ -2,7 +2,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/unit_test_eng
+out=${UNIT_BUILD:-$root/build}/unit_test_eng
 mkdir -p "$out"
 python3 "$here/gen_vectors.py" "$out/vectors.txt"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tb_test_eng \
