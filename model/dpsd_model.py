@@ -58,8 +58,12 @@ COMMON_PACKET = 0x05
 BIST_START = 0x06
 SOFT_RESET = 0x07
 STATUS_REQUEST = 0x08
+READ_SUMS = 0x09
 PAYLOAD = {ASSIGN: 29, DISABLE: 1, ELEVATION: 2, THRESHOLD: 2, COMMON_PACKET: 4,
-           BIST_START: 0, SOFT_RESET: 1, STATUS_REQUEST: 0}
+           BIST_START: 0, SOFT_RESET: 1, STATUS_REQUEST: 0, READ_SUMS: 1}
+
+# a dump holds the early, prompt and late I and Q sums of RHCP and then LHCP, as the SUMS report does
+PROMPT_SUMS = (2, 3, 8, 9)
 
 
 def saturate(value, limit):
@@ -260,6 +264,10 @@ def soft_reset_packet(rhcp, lhcp):
     return bytes([SOFT_RESET, (1 if rhcp else 0) | (2 if lhcp else 0)])
 
 
+def read_sums_packet(channel):
+    return bytes([READ_SUMS, channel])
+
+
 @dataclass
 class Packet:
     sample: int
@@ -283,6 +291,9 @@ GAP = (2 * NIBBLE, 6 * NIBBLE)
 RHCP_READ = 1.2
 BIST_LENGTH = (5000 * CORE, 10000 * CORE + 30)
 SOFT_RESET_LENGTH = PACKAGE["SOFT_RESET_CYCLES"] * CORE
+
+# A SUMS report takes 84 nibbles of clk_div4 and can wait behind a burst of CHANNEL reports.
+SUMS_REPORT = (84 * 4 * CORE, 84 * 4 * CORE + 400)
 
 
 class Ambiguous(Exception):
@@ -337,6 +348,12 @@ class FrameMap:
         slot = channel * 7 * CORE + ACCUMULATION
         return start[0] + slot + LOOP_LANDING[0], start[1] + slot + LOOP_LANDING[1]
 
+    def take_time(self, frame, channel):
+        """When the loop engine can take the dump of a channel's slot, from the slot start on."""
+        start = self.start_time(frame)
+        slot = channel * 7 * CORE
+        return start[0] + slot, start[1] + slot + ACCUMULATION + LOOP_LANDING[1]
+
 
 # channel
 
@@ -345,6 +362,7 @@ class Dump:
     frame: int
     channel: int
     epoch: int
+    sums: tuple
     prompts: tuple
     history: tuple
     noise_r: int
@@ -376,7 +394,7 @@ class Channel:
     fresh: int = 0
     partial: bool = True
     previous_chip: int = 0
-    accumulators: list = field(default_factory=lambda: [0] * 8)
+    accumulators: list = field(default_factory=lambda: [0] * 12)
 
     @classmethod
     def assign(cls, assignment):
@@ -400,7 +418,8 @@ class Gains:
 
 
 def loop_update(channel, sums, gains):
-    rei, req, rpi, rpq, rli, rlq, lpi, lpq = sums
+    rei, req, rpi, rpq, rli, rlq = sums[:6]
+    lpi, lpq = sums[8], sums[9]
     ri, rq, li, lq = (round_prompt(value) for value in (rpi, rpq, lpi, lpq))
 
     # carrier
@@ -491,16 +510,17 @@ def correlate(channel, streams, first_sample, blocks):
     prompt = 1 - 2 * channel.generator.chips(steps)
     early = 1 - 2 * channel.generator.chips(early)
     late = 1 - 2 * channel.generator.chips(late)
-    rhcp_i = rhcp_i[:count]
-    rhcp_q = rhcp_q[:count]
-    products = np.stack([rhcp_i * early, rhcp_q * early, rhcp_i * prompt, rhcp_q * prompt,
-                         rhcp_i * late, rhcp_q * late, lhcp_i[:count] * prompt, lhcp_q[:count] * prompt])
+    products = []
+    for wiped_i, wiped_q in ((rhcp_i[:count], rhcp_q[:count]), (lhcp_i[:count], lhcp_q[:count])):
+        for chips in (early, prompt, late):
+            products += [wiped_i * chips, wiped_q * chips]
+    products = np.stack(products)
 
     # accumulators
     open_blocks = blocks if epoch_block is None else epoch_block
     accumulators = channel.accumulators
     if open_blocks:
-        block_sums = products[:, :open_blocks * BLOCK].reshape(8, open_blocks, BLOCK).sum(axis=2)
+        block_sums = products[:, :open_blocks * BLOCK].reshape(len(products), open_blocks, BLOCK).sum(axis=2)
         running = np.cumsum(block_sums, axis=1) + np.array(accumulators, dtype=np.int64)[:, None]
         if np.abs(running).max() <= ACC_MAX:
             accumulators = [int(value) for value in running[:, -1]]
@@ -569,13 +589,13 @@ def run_episode(assignment, start, stop, streams, frame_map, gains, ending):
                 raise Ambiguous(f"channel {channel.number} dump at frame {dump_frame} meets the RHCP reset")
         if dump_frame == ending.last_frame:
             lands = ending.last_lands
-        prompts = tuple(round_prompt(closing[i]) for i in (2, 3, 6, 7))
+        prompts = tuple(round_prompt(closing[i]) for i in PROMPT_SUMS)
         history[channel.epoch_count % 8] = prompts
         channel.fresh = min(8, channel.fresh + 1)
         if lands:
             loop_update(channel, closing, gains)
         judgeable = lands and channel.fresh == 8 and channel.noise_count >= gains.noise_settle
-        dumps.append(Dump(dump_frame, channel.number, channel.epoch_count, prompts,
+        dumps.append(Dump(dump_frame, channel.number, channel.epoch_count, tuple(closing), prompts,
                           tuple(history) if judgeable else None, channel.noise_r, channel.noise_l,
                           channel.noise_count, judgeable, channel.carrier_rate, channel.code_rate,
                           channel.code_phase, channel.carrier_phase, channel.phi))
@@ -667,6 +687,11 @@ class Result:
     ingests: list
     frame_map: FrameMap
     episodes: list
+    captures: list
+
+    def dump(self, channel, frame):
+        """The full-epoch dump that a SUMS report of this channel and block count carries."""
+        return next((d for d in self.dumps if d.channel == channel and d.frame == frame), None)
 
     @property
     def alarm_ever(self):
@@ -704,13 +729,17 @@ class Chip:
         self.rejects = []
         self.ingests = []
         self.zero = []
+        self.requests = []
+        self.cancels = []
         self._packets()
         dumps = self._channels()
+        captures = self._sums()
+        self.rejects.sort()
         judgements = [d for d in dumps if d.judgeable]
         self._order(judgements)
         reports, alarms = self._test(judgements)
         return Result(reports, alarms, dumps, self.options, self.rejects, self.ingests, self.frame_map,
-                      self.episodes)
+                      self.episodes, captures)
 
     def _pick(self, name, candidates):
         candidates = list(candidates)
@@ -747,10 +776,10 @@ class Chip:
                     busy = True
                 else:
                     raise Ambiguous(f"packet {index} meets the end of the BIST run")
-            if busy and kind in (ASSIGN, DISABLE, SOFT_RESET, BIST_START):
-                self.rejects.append((index, kind, data[1] if kind in (ASSIGN, DISABLE) else 0))
+            if busy and kind in (ASSIGN, DISABLE, SOFT_RESET, BIST_START, READ_SUMS):
+                self.rejects.append((index, kind, data[1] if kind in (ASSIGN, DISABLE, READ_SUMS) else 0))
                 continue
-            channel = data[1] if kind in (ASSIGN, DISABLE, ELEVATION) else None
+            channel = data[1] if kind in (ASSIGN, DISABLE, ELEVATION, READ_SUMS) else None
             if channel is not None and channel >= CHANNELS:
                 self.rejects.append((index, kind, channel))
                 continue
@@ -776,6 +805,7 @@ class Chip:
                 episode = current[channel]
                 if episode is None or episode.free is not None:
                     continue
+                self.cancels.append((index, window, {channel}))
                 start = frame_map.start_time(episode.start)
                 if start[0] > window[1]:
                     episode.stop = episode.start
@@ -813,6 +843,7 @@ class Chip:
                 # slots stop at the frame boundary and the loop and test engines drain
                 last = self._pick(f"{index}:frame", frame_map.running(window))
                 self._stop_all(current, last, Ending(last, True))
+                self.cancels.append((index, window, set(range(CHANNELS))))
                 bist = (window[0] + BIST_LENGTH[0], window[1] + BIST_LENGTH[1])
                 if self.bist_clears:
                     self.events.append(Event(index, "clear_all", after_frame=last))
@@ -833,6 +864,7 @@ class Chip:
                 if ports & 1:
                     last = max(running)
                     self._stop_all(current, last, Ending(reset_window=window))
+                    self.cancels.append((index, window, set(range(CHANNELS))))
                     restart = self._pick(f"{index}:restart",
                                          range(math.floor(window[0] + SOFT_RESET_LENGTH) + 2,
                                                math.floor(window[1] + SOFT_RESET_LENGTH) + 5))
@@ -840,6 +872,22 @@ class Chip:
                     frame_map.breaks.append((following, restart))
                     self.zero.append((restart, restart))
                     self.events.append(Event(index, "clear_all", after_frame=last))
+
+            elif kind == READ_SUMS:
+                episode = current[channel]
+                if episode is None:
+                    self.rejects.append((index, kind, channel))
+                    continue
+                if episode.free is not None:
+                    self.rejects.append((index, kind, channel))
+                    continue
+                start = frame_map.start_time(episode.start)
+                if start[0] > window[1]:
+                    self.rejects.append((index, kind, channel))
+                    continue
+                if start[1] >= window[0]:
+                    raise Ambiguous(f"READ_SUMS of channel {channel} meets its start block")
+                self.requests.append((index, channel, window, episode))
 
     def _channels(self):
         frame_map = self.frame_map
@@ -864,6 +912,44 @@ class Chip:
             dumps.extend(episode.dumps)
         dumps.sort(key=lambda d: (d.frame, d.channel))
         return dumps
+
+    def _sums(self):
+        """Captures of the READ_SUMS packets that range, BIST and enable let through.
+
+        A capture is in progress from its packet until its report has left. A cancelling packet
+        executed before the dump is taken frees it for the next packet, and one executed after
+        leaves the report to be sent."""
+        captures = []
+        left = (-math.inf, -math.inf)
+        free_from = 0
+        for index, channel, window, episode in self.requests:
+            if index < free_from or window[1] < left[0]:
+                self.rejects.append((index, READ_SUMS, channel))
+                continue
+            if window[0] <= left[1]:
+                raise Ambiguous(f"READ_SUMS {index} meets the SUMS report before it")
+
+            # first full-epoch dump that the loop engine can take after the packet
+            dump = None
+            for candidate in episode.dumps:
+                take = self.frame_map.take_time(candidate.frame, channel)
+                if take[1] >= window[0]:
+                    if take[0] <= window[1]:
+                        raise Ambiguous(f"READ_SUMS {index} meets the dump of frame {candidate.frame}")
+                    dump = candidate
+                    break
+            cancel = next((c for c in self.cancels if c[0] > index and channel in c[2]), None)
+
+            if dump is not None and (cancel is None or take[1] < cancel[1][0]):
+                left = (take[0] + SUMS_REPORT[0], take[1] + SUMS_REPORT[1])
+                captures.append((index, dump))
+            elif cancel is not None and (dump is None or cancel[1][1] < take[0]):
+                free_from = cancel[0] + 1
+            elif cancel is None:
+                free_from = math.inf
+            else:
+                raise Ambiguous(f"packet {cancel[0]} meets the capture of READ_SUMS {index}")
+        return captures
 
     def _order(self, judgements):
         """Place each test engine event among the judgements, taken in (frame, channel) order."""

@@ -110,6 +110,12 @@ class Case:
         self.channels.setdefault(channel, []).append((start, satellite))
         return start
 
+    def read_sums(self, channel, sample, delay=340):
+        """READ_SUMS a third of an epoch after the channel's last epoch before the sample, clear of its dumps."""
+        start, satellite = self.channels[channel][-1]
+        epochs = satellite.epoch_samples(start * model.BLOCK, sample)
+        return self.send(epochs[-1] + delay if epochs else sample, model.read_sums_packet(channel))
+
     @staticmethod
     def _epoch_at_start(satellite, start, code_error):
         # the chip's replica at its first sample would already sit on chip 0
@@ -151,15 +157,18 @@ def solve(case):
 
 
 def outcome_of(result):
+    captures = [(index, d.channel, d.frame, d.epoch, d.sums) for index, d in result.captures]
     return ([report[1:] for report in result.reports], result.alarm_ever, result.alarm_final,
-            result.first_decision)
+            result.first_decision, captures)
 
 
 def difference(one, other):
     for k, (a, b) in enumerate(zip(one[0], other[0])):
         if a != b:
             return f"judgement {k}: {a} against {b}"
-    return f"{len(one[0])} against {len(other[0])} judgements, alarm {one[1:]} against {other[1:]}"
+    if one[4] != other[4]:
+        return f"captures {one[4]} against {other[4]}"
+    return f"{len(one[0])} against {len(other[0])} judgements, alarm {one[1:4]} against {other[1:4]}"
 
 
 def write(case, codes, packets, result):
@@ -176,6 +185,7 @@ def write(case, codes, packets, result):
              f"ALARM_EVER {int(result.alarm_ever)}",
              f"FIRST_DECISION {result.first_decision}"]
     lines += [f"CHANNEL {channel} {ratio} {phase} {flags}" for _, channel, ratio, phase, flags in result.reports]
+    lines += [f"SUMS {d.channel} {d.frame} {d.epoch} {' '.join(map(str, d.sums))}" for _, d in result.captures]
     (folder / "expect.txt").write_text("\n".join(lines) + "\n")
 
 
@@ -210,7 +220,7 @@ SKY_CN0 = SKY_MIX[np.arange(model.CHANNELS) * len(SKY_MIX) // model.CHANNELS]
 def workload():
     channels = model.CHANNELS
     case = Case("workload", 36036, 101, f"{channels} genuine satellites, 38 to 50 dB-Hz; every channel at an "
-                                        "epoch in one frame for a stretch; no alarm")
+                                        "epoch in one frame for a stretch; sums of 13 channels read; no alarm")
     case.configure(common=(4, 4, 6, 1))
     gather = block_middle(25200)
     cn0 = SKY_CN0
@@ -222,8 +232,16 @@ def workload():
                                    round(360 * channel / channels) + 7,
                                    epoch_at=gather + int(case.random.integers(-8, 9)))
         case.assign(channel, satellite, 40 + 30 * channel)
+
+    # READ_SUMS 2,500 samples apart, so that each report has left before the next request;
+    # the last channel's request falls just before a frame in which every channel dumps
+    requests = list(zip((0, 3, 6, 9, 12, 15, 1, 4, 7, channels - 1, 10, 13, 16), range(2500, 35000, 2500)))
+    for channel, sample in requests[:10]:
+        case.read_sums(channel, sample)
     case.send(26000, model.elevation_packet(5, int(min(90, case.satellites[5].elevation + 4))))
     case.send(26000, model.elevation_packet(17, int(max(0, case.satellites[17].elevation - 3))))
+    for channel, sample in requests[10:]:
+        case.read_sums(channel, sample)
 
     def check(result):
         no_alarm(case, result)
@@ -233,7 +251,13 @@ def workload():
             frames.setdefault(dump.frame, set()).add(dump.channel)
         full = sorted(frame for frame, dumped in frames.items() if len(dumped) == channels)
         expect(full, "workload: no frame with every channel at an epoch")
-        return f"all {channels} channels at an epoch in frames {full[0]} to {full[-1]} ({len(full)} frames)"
+        captured = [dump.channel for _, dump in result.captures]
+        expect(captured == [channel for channel, _ in requests], f"workload: sums captured of channels {captured}")
+        expect(any(dump.frame in full for _, dump in result.captures),
+               "workload: no sums read in a frame where every channel dumps")
+        epochs = [dump.epoch for _, dump in result.captures]
+        return (f"all {channels} channels at an epoch in frames {full[0]} to {full[-1]} ({len(full)} frames), "
+                f"sums of {len(captured)} channels at epoch counts {min(epochs)} to {max(epochs)}")
     return case, check
 
 
@@ -488,8 +512,115 @@ def lost_satellite():
     return case, check
 
 
+def sums():
+    case = Case("sums", 40740, 111, "READ_SUMS rejected beyond the last channel, for disabled and waiting "
+                                    "channels, behind a DISABLE or BIST_START that waits for its frame boundary, "
+                                    "while one is in progress and during BIST; captures cancelled by DISABLE, "
+                                    "BIST_START and an RHCP reset, and one reported after a DISABLE; a slow strong "
+                                    "code saturates the sums of channel 0")
+    case.configure(common=(8, 8, 4, 1))
+    last = model.CHANNELS - 1
+
+    # a code at 1/32 chip a sample whose epoch of 32,736 samples saturates the prompt sums
+    rate = 1 / 32
+    slow_start = 12
+    slow_epoch = slow_start * model.BLOCK + 80
+    slow = signals.spoofed(20, 0, 1800.0, rate, (-rate * slow_epoch) % signals.EPOCH_CHIPS, 0.3, 45, 0.0, 0.78,
+                           amplitude=9.0)
+    case.satellites.append(slow)
+    first = case.satellite(5, 47, 30, 60, epoch_at=1500)
+    second = case.satellite(9, 46, 50, 150, epoch_at=2000)
+    waiting_start = 300
+    waiting = case.satellite(14, 45, 70, 240, epoch_at=waiting_start * model.BLOCK + 600)
+    case.assign(1, first, 8)
+    case.assign(last, second, 40)
+    case.assign(0, slow, 70, start=slow_start, code_error=0.0, doppler_error=0.0, carrier_error=0.05)
+    case.assign(3, waiting, 100, start=waiting_start)
+
+    def epoch_after(channel, sample):
+        start, satellite = case.channels[channel][-1]
+        return next(e for e in satellite.epoch_samples(start * model.BLOCK, case.length) if e > sample)
+
+    def frame_of(sample):
+        return sample // model.BLOCK
+
+    # rejected: beyond the last channel, never assigned, waiting for its start block
+    refused = [case.send(300, model.read_sums_packet(channel)) for channel in (model.CHANNELS, 255, 9, 3)]
+
+    # A DISABLE in the frame of the armed epoch, ahead of the last channel's slot, cancels the
+    # capture, and the READ_SUMS of that channel behind it finds the disable pending.
+    accepted = [case.read_sums(1, 3000)]
+    busy = [case.send(case.packets[-1].sample, model.read_sums_packet(last))]
+    cancelled = [case.read_sums(last, 4200, delay=100)]
+    cut_frame = frame_of(epoch_after(last, case.packets[-1].sample))
+    cut = case.send(model.BLOCK * (cut_frame + 1) + 4, model.disable_packet(last))
+    pending = [case.send(case.packets[-1].sample, model.read_sums_packet(last))]
+    accepted.append(case.send(case.packets[-1].sample, model.read_sums_packet(1)))
+    disabled = [case.send(6200, model.read_sums_packet(last))]
+
+    # The first full epoch after the start block is still reported after a DISABLE, which comes
+    # once the dump is taken, and the READ_SUMS behind it is rejected as in progress.
+    accepted.append(case.send(waiting_start * model.BLOCK + 200, model.read_sums_packet(3)))
+    late_frame = frame_of(epoch_after(3, epoch_after(3, waiting_start * model.BLOCK)))
+    late = case.send(model.BLOCK * (late_frame + 1) + 26, model.disable_packet(3))
+    busy.append(case.send(case.packets[-1].sample, model.read_sums_packet(1)))
+    case.assign(3, waiting, case.packets[-1].sample + 60)
+    accepted.append(case.send(9000, model.read_sums_packet(0)))
+    busy.append(case.read_sums(1, 15000))
+    busy.append(case.send(20000, model.read_sums_packet(3)))
+
+    # BIST_START cancels a capture. READ_SUMS is rejected while it waits for its frame boundary,
+    # during the run, and for the disabled channel after it.
+    cancelled.append(case.read_sums(1, 34500))
+    bist = block_start(case.packets[-1].sample + 200) + 4
+    bist_index = case.send(bist, model.bist_packet())
+    refused.append(case.send(bist, model.read_sums_packet(1)))
+    refused.append(case.send(bist + 100, model.read_sums_packet(1)))
+    disabled.append(case.send(bist + 1600, model.read_sums_packet(1)))
+    case.assign(1, first, bist + 1600)
+    accepted.append(case.send(bist + 1900, model.read_sums_packet(1)))
+
+    # An RHCP reset cancels a capture. The block count after it is uncertain by one, so the
+    # READ_SUMS on the reassigned channel is left in progress when the case ends, and the start
+    # block keeps a margin over the frames that the reset moves.
+    cancelled.append(case.read_sums(1, 39600))
+    reset = case.packets[-1].sample + 200
+    case.send(reset, model.soft_reset_packet(True, False))
+    restart = case.assign(1, first, reset + 300, start=frame_of(reset) + 20)
+    unanswered = case.send(model.BLOCK * (restart + 4), model.read_sums_packet(1))
+
+    def inside_frame(result, first, second, frame):
+        windows = model.packet_windows(case.packets)
+        start = result.frame_map.start_time(frame)
+        return windows[first][0] > start[1] and windows[second][1] < start[0] + model.SLOTS
+
+    def check(result):
+        no_alarm(case, result)
+        rejected = [index for index, kind, _ in result.rejects if kind == model.READ_SUMS]
+        expect(rejected == sorted(refused + busy + disabled + pending), f"sums: READ_SUMS rejected {rejected}")
+        captured = [index for index, _ in result.captures]
+        expect(captured == accepted, f"sums: captures of packets {captured}, expected {accepted}")
+        expect(not set(cancelled + [unanswered]) & set(rejected), f"sums: cancelled READ_SUMS {cancelled} rejected")
+        expect(inside_frame(result, cut, pending[0], cut_frame) and result.dump(last, cut_frame) is not None,
+               "sums: DISABLE and READ_SUMS of the last channel not inside the frame of its epoch")
+        expect(inside_frame(result, bist_index, bist_index + 1, frame_of(bist) - 1),
+               "sums: BIST_START and READ_SUMS not inside one frame")
+        saturated = result.captures[3][1]
+        expect(saturated.channel == 0 and model.ACC_MAX in saturated.sums and -model.ACC_MAX in saturated.sums
+               and any(abs(value) < model.ACC_MAX for value in saturated.sums),
+               f"sums: channel 0 sums {saturated.sums}")
+        waited = result.captures[2][1]
+        expect(waited.epoch == 2 and waited.frame == late_frame,
+               f"sums: channel 3 captured at frame {waited.frame}, epoch count {waited.epoch}")
+        windows = model.packet_windows(case.packets)
+        expect(result.frame_map.take_time(late_frame, 3)[1] < windows[late][0],
+               "sums: DISABLE of channel 3 not after its capture")
+        return f"{len(rejected)} READ_SUMS rejected, {len(captured)} captured, channel 0 {saturated.sums}"
+    return case, check
+
+
 BUILDERS = [workload, xpol, cn0_genuine, cn0_spoof, reassign, bist_tracking, lhcp_reset, rhcp_reset, handover,
-            lost_satellite]
+            lost_satellite, sums]
 
 
 def generate(builder):

@@ -51,6 +51,7 @@ class Satellite:
     xpol_phase: float
     first: int = 0
     last: int = None
+    amplitude: float = None
 
     def code_at(self, sample):
         return (self.code_phase + sample * self.code_rate) % EPOCH_CHIPS
@@ -88,7 +89,7 @@ def thermal_noise(satellites, level=LEVEL):
 
     The satellites add to the noise of one another, because with one chip a sample a
     satellite at 50 dB-Hz is only 10 dB below the noise."""
-    load = sum(epoch_snr(satellite.cn0) for satellite in satellites) / EPOCH_CHIPS
+    load = sum(epoch_snr(satellite.cn0) for satellite in satellites if satellite.amplitude is None) / EPOCH_CHIPS
     if load > 0.8:
         raise ValueError(f"satellites take {load:.0%} of the RHCP power")
     return level * math.sqrt(1 - load)
@@ -100,13 +101,16 @@ def synthesize(satellites, length, seed, level=LEVEL):
     Both ports share one gain, set so that RHCP noise and signals together have `level` per
     component. The chip pairs LHCP line k with RHCP line k + 1, so line k of LHCP carries the
     antenna's LHCP signal of sample k + 1. With one chip a sample, a one-sample skew would
-    otherwise put LHCP a whole chip off its replica."""
+    otherwise put LHCP a whole chip off its replica. A satellite with its own amplitude is added
+    on top and takes no share of that level."""
     noise = thermal_noise(satellites, level)
     n = np.arange(length + 1, dtype=np.float64)
     rhcp = np.zeros(length + 1, dtype=np.complex128)
     lhcp = np.zeros(length + 1, dtype=np.complex128)
     for satellite in satellites:
-        amplitude = level * math.sqrt(2 * epoch_snr(satellite.cn0) / EPOCH_CHIPS)
+        amplitude = satellite.amplitude
+        if amplitude is None:
+            amplitude = level * math.sqrt(2 * epoch_snr(satellite.cn0) / EPOCH_CHIPS)
         phase = satellite.code_phase + n * satellite.code_rate
         chips = ca_code(satellite.prn)[np.floor(phase).astype(np.int64) % EPOCH_CHIPS]
         carrier = np.exp(2j * np.pi * (satellite.carrier_phase + n * satellite.doppler / SAMPLE_RATE))

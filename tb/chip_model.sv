@@ -6,6 +6,11 @@ package chip_model_pkg;
     import decision_model_pkg::*;
     import test_case_pkg::*;
 
+    typedef struct {
+        int code;
+        realtime at;
+    } reject_t;
+
     // what the testbench expects of the chip from the packets it has sent since rst_n
     class chip_model;
         decision_model decisions = new();
@@ -13,7 +18,8 @@ package chip_model_pkg;
         int start_block[CHANNELS];
         int expected_rejects;
         int expected_receive_errors;
-        int rejects_due[$];
+        reject_t rejects_due[$];
+        realtime reject_report_start = -1.0;
         int status_due;
         int ingest_due;
         int ingest_optional;
@@ -24,6 +30,10 @@ package chip_model_pkg;
         report bist_reports[$];
         bit alarm_reports[$];
         int last_channel_block;
+        int sums_channel = -1;
+        int sums_changes;
+        realtime sums_changed_at;
+        int sums_flag_checks[2];
         string problems[$];
 
         function void forget();
@@ -32,6 +42,7 @@ package chip_model_pkg;
             expected_rejects = 0;
             expected_receive_errors = 0;
             rejects_due.delete();
+            reject_report_start = -1.0;
             status_due = 0;
             ingest_due = 0;
             ingest_optional = 0;
@@ -42,20 +53,54 @@ package chip_model_pkg;
             bist_reports.delete();
             alarm_reports.delete();
             last_channel_block = 0;
+            set_sums(-1);
         endfunction
 
-        function void expect_reject(byte unsigned kind, int channel);
+        function void expect_reject(byte unsigned kind, int channel, realtime at);
             expected_rejects++;
-            rejects_due.push_back({kind, 8'(channel)});
+            rejects_due.push_back('{{kind, 8'(channel)}, at});
         endfunction
 
-        function void disable_all();
+        // The entry is free for a reject whose packet ended after the last REJECT report started,
+        // because execution follows the end of the packet and the entry frees before the first nibble.
+        function bit reject_needs_report(realtime at);
+            return reject_report_start < 0.0 || at > reject_report_start;
+        endfunction
+
+        function void set_sums(int channel);
+            if (channel == sums_channel) return;
+            sums_channel = channel;
+            sums_changes++;
+            sums_changed_at = $realtime;
+        endfunction
+
+        // A cancelling packet disables the armed channel, so a later capture of it needs a new
+        // ASSIGN and a full epoch. The model's next capture is therefore this one, already taken
+        // and still to be reported, when it is of the same channel and near the current block.
+        function void cancel_sums(test_case active, int block);
+            sums want;
+            if (sums_channel < 0) return;
+            if (active != null && active.sums_taken < active.expected_sums.size()) begin
+                want = active.expected_sums[active.sums_taken];
+                if (want.channel == sums_channel && want.block_count < block + 24) return;
+            end
+            set_sums(-1);
+        endfunction
+
+        function void disable_all(test_case active, int block);
             armed = '{default: 0};
             decisions.clear('1);
+            cancel_sums(active, block);
         endfunction
 
-        // the chip's response to a packet that ended at the given time
-        function void note_packet(bytes_t packet, realtime at);
+        // The frame of the start block runs once that block is complete, so a channel is
+        // enabled from the block after it.
+        function bit enabled(int channel, int block);
+            return armed[channel] && block > start_block[channel];
+        endfunction
+
+        // the chip's response to a packet that ended at the given time, in the given block
+        function void note_packet(bytes_t packet, realtime at, int block, test_case active);
             byte unsigned kind = packet[0];
             int channel = packet.size() > 1 ? packet[1] : 0;
             if (packet_length(kind) != packet.size() - 1) begin
@@ -65,7 +110,7 @@ package chip_model_pkg;
             case (kind)
                 PKT_ASSIGN: begin
                     if (channel >= CHANNELS || bist_running || armed[channel]) begin
-                        expect_reject(kind, channel);
+                        expect_reject(kind, channel, at);
                     end else begin
                         armed[channel] = 1;
                         start_block[channel] = int'(field(packet, 2, 3));
@@ -74,30 +119,31 @@ package chip_model_pkg;
                 end
                 PKT_DISABLE: begin
                     if (channel >= CHANNELS || bist_running) begin
-                        expect_reject(kind, channel);
+                        expect_reject(kind, channel, at);
                     end else begin
                         armed[channel] = 0;
                         decisions.clear(64'(1) << channel);
+                        if (channel == sums_channel) cancel_sums(active, block);
                     end
                 end
                 PKT_ELEVATION: begin
-                    if (channel >= CHANNELS) expect_reject(kind, channel);
+                    if (channel >= CHANNELS) expect_reject(kind, channel, at);
                     else decisions.configure(packet, at);
                 end
                 PKT_THRESHOLD, PKT_COMMON: decisions.configure(packet, at);
                 PKT_BIST_START: begin
                     if (bist_running) begin
-                        expect_reject(kind, 0);
+                        expect_reject(kind, 0, at);
                     end else begin
                         bist_running = 1;
-                        disable_all();
+                        disable_all(active, block);
                     end
                 end
                 PKT_SOFT_RESET: begin
                     if (bist_running) begin
-                        expect_reject(kind, 0);
+                        expect_reject(kind, 0, at);
                     end else if (packet[1][0]) begin
-                        disable_all();
+                        disable_all(active, block);
                         ingest_due++;
                         rhcp_resets++;
                     end else if (packet[1][1]) begin
@@ -105,8 +151,47 @@ package chip_model_pkg;
                     end
                 end
                 PKT_STATUS_REQUEST: status_due++;
+                PKT_READ_SUMS: begin
+                    if (channel >= CHANNELS || bist_running || sums_channel >= 0 || !enabled(channel, block))
+                        expect_reject(kind, channel, at);
+                    else
+                        set_sums(channel);
+                end
                 default: ;
             endcase
+        endfunction
+
+        // A capture that the model places in some block has been reported 24 blocks later, the
+        // model's latest time for the report to leave. Past that it is given up, so that later
+        // READ_SUMS packets are judged on their own.
+        function void sums_overdue(test_case active, int block);
+            sums want;
+            if (sums_channel < 0 || active == null || active.sums_taken >= active.expected_sums.size()) return;
+            want = active.expected_sums[active.sums_taken];
+            if (block <= want.block_count + 24) return;
+            problems.push_back($sformatf("%s: no SUMS report by block %0d for READ_SUMS of channel %0d, expected %s",
+                                         active.name, block, sums_channel, want.text()));
+            active.sums_taken++;
+            set_sums(-1);
+        endfunction
+
+        // each SUMS report answers the READ_SUMS in progress, and matches the model's capture
+        function void sums_report(report item, test_case active);
+            sums got = sums::decode(item);
+            string problem;
+            if (!got.extended) problems.push_back({"SUMS report with a sum not sign-extended from bit 19: ", item.text()});
+            if (sums_channel < 0) begin
+                problems.push_back({"SUMS report with no READ_SUMS in progress: ", got.text()});
+                return;
+            end
+            if (got.channel != sums_channel)
+                problems.push_back($sformatf("SUMS report for channel %0d, READ_SUMS in progress for channel %0d",
+                                             got.channel, sums_channel));
+            set_sums(-1);
+            if (active != null) begin
+                problem = active.check_sums(got);
+                if (problem != "") problems.push_back(problem);
+            end
         endfunction
 
         function void channel_report(report item, test_case active, int block_now);
@@ -143,8 +228,9 @@ package chip_model_pkg;
         endfunction
 
         // The mask may differ only for a channel whose start block is next to the block count.
+        // The READ_SUMS flag is checked only when the caller knows it held still.
         function void check_status(status result, string context_text, int samples, bit alarm, bit bist_status,
-                                   bit spare_e, bit spare_n);
+                                   bit spare_e, bit spare_n, bit sums_known = 0);
             int block = samples / BLOCK_SAMPLES;
             longint unsigned mask_low = 0;
             longint unsigned mask_high = 0;
@@ -159,9 +245,16 @@ package chip_model_pkg;
                 problems.push_back($sformatf("%s: enable mask, expected %06x", where, mask_low));
             if (result.flags[STATUS_ALARM] != alarm || result.flags[STATUS_BIST_PASS] != bist_status
                 || result.flags[STATUS_BIST_RUNNING] != bist_running || result.flags[STATUS_SPARE_E] != spare_e
-                || result.flags[STATUS_SPARE_N] != spare_n || result.flags[7:6] != 0)
+                || result.flags[STATUS_SPARE_N] != spare_n || result.flags[7] != 0)
                 problems.push_back($sformatf("%s: flags, pins alarm %b bist_status %b spare_e %b spare_n %b, BIST running %0d",
                                              where, alarm, bist_status, spare_e, spare_n, bist_running));
+            if (sums_known) begin
+                sums_flag_checks[sums_channel >= 0]++;
+                if (result.flags[STATUS_READ_SUMS] != (sums_channel >= 0))
+                    problems.push_back($sformatf("%s: READ_SUMS flag, capture %s", where,
+                                                 sums_channel >= 0 ? $sformatf("of channel %0d in progress", sums_channel)
+                                                                   : "free"));
+            end
             if (expected_receive_errors >= 0
                 && result.receive_errors != (expected_receive_errors > 255 ? 255 : expected_receive_errors))
                 problems.push_back($sformatf("%s: receive errors, expected %0d", where, expected_receive_errors));

@@ -165,12 +165,14 @@ module dpsd_tb;
         u_reports.alarm_ever = 0;
     endfunction
 
+    // A SUMS report that has left frees the capture for this packet, so it is taken first.
     task automatic send(bytes_t packet);
         bit clears_irq = packet.size() == 1 && packet[0] == PKT_STATUS_REQUEST;
         if (clears_irq) u_reports.irq_clear_until = 1.0e15;
         u_host.send(packet);
         if (clears_irq) u_reports.irq_clear_until = u_host.last_end + 3000.0;
-        if (!u_host.aborted) chip.note_packet(packet, u_host.last_end);
+        take_sums();
+        if (!u_host.aborted) chip.note_packet(packet, u_host.last_end, current_block(), active);
     endtask
 
     // Calls send so that the first nibble is taken at the given rising edge of host_rx_clk
@@ -205,9 +207,19 @@ module dpsd_tb;
 
     // reports taken by a background process
 
+    function automatic void take_sums();
+        report item = u_reports.log.take(REP_SUMS);
+        while (item != null) begin
+            chip.sums_report(item, active);
+            item = u_reports.log.take(REP_SUMS);
+        end
+        chip.sums_overdue(active, current_block());
+    endfunction
+
     always begin
         report item;
         #100;
+        take_sums();
         item = u_reports.log.take(REP_CHANNEL);
         while (item != null) begin
             chip.channel_report(item, active, current_block());
@@ -304,10 +316,15 @@ module dpsd_tb;
 
     // STATUS
 
+    // The READ_SUMS flag is known when no capture was armed, cancelled or reported from 1 us
+    // before the request until the report is in.
     task automatic request_status(output status result, input string context_text);
         report item;
+        realtime asked = $realtime;
         realtime sent;
         int samples;
+        int sums_changes = chip.sums_changes;
+        bit sums_known;
         send({PKT_STATUS_REQUEST});
         sent = u_host.last_end;
         samples = samples_taken();
@@ -316,7 +333,9 @@ module dpsd_tb;
         if (item == null) return;
         chip.status_due--;
         result = new(item);
-        chip.check_status(result, context_text, samples, alarm, bist_status, spare_e, spare_n);
+        take_sums();
+        sums_known = chip.sums_changes == sums_changes && chip.sums_changed_at < asked - 1000.0;
+        chip.check_status(result, context_text, samples, alarm, bist_status, spare_e, spare_n, sums_known);
         if (irq && !u_reports.log.irq_report_since(sent)) fail({context_text, ": irq still high after STATUS_REQUEST"});
     endtask
 
@@ -329,15 +348,27 @@ module dpsd_tb;
         report_problems();
     endtask
 
-    // every REJECT in order, with the packet type and channel
+    // REJECT reports in the order of the rejects, with the packet type and channel. A reject that
+    // found the REJECT entry still holding the one before it may have no report, so a report that
+    // does not match it is left for the rejects after it.
     task automatic take_rejects(string context_text);
-        report item;
         while (chip.rejects_due.size() > 0) begin
-            int due;
-            due = chip.rejects_due.pop_front();
-            wait_report(REP_REJECT, 5000.0, item, context_text);
-            if (item != null && item.get(0, 2) != due)
-                fail($sformatf("%s: %s, expected REJECT %04x", context_text, item.text(), due));
+            reject_t due = chip.rejects_due.pop_front();
+            report item;
+            if (chip.reject_needs_report(due.at)) begin
+                wait_report(REP_REJECT, 5000.0, item, context_text);
+                if (item != null && item.get(0, 2) != due.code)
+                    fail($sformatf("%s: %s, expected REJECT %04x", context_text, item.text(), due.code));
+            end else begin
+                item = u_reports.log.peek(REP_REJECT);
+                while (item == null && $realtime < due.at + 5000.0) begin
+                    #50;
+                    item = u_reports.log.peek(REP_REJECT);
+                end
+                if (item != null && (item.get(0, 2) != due.code || item.start < due.at)) item = null;
+                if (item != null) void'(u_reports.log.take(REP_REJECT));
+            end
+            if (item != null) chip.reject_report_start = item.start;
         end
     endtask
 
@@ -362,13 +393,46 @@ module dpsd_tb;
     // case runs
 
     bit packets_done = 0;
+    int packets_sent = 0;
 
     task automatic send_case_packets(test_case item);
+        packets_sent = 0;
         foreach (item.packets[i]) begin
             while (u_samples.index < item.packets[i].index) #10;
             send(item.packets[i].packet);
+            packets_sent++;
         end
         packets_done = 1;
+    endtask
+
+    // A packet of the bench's own must not hold back one of the case, whose timing the model fixed.
+    function automatic bit case_packets_clear(test_case item, int samples);
+        return packets_sent >= item.packets.size() || item.packets[packets_sent].index > u_samples.index + samples;
+    endfunction
+
+    // A STATUS while a capture waits for a dump still blocks away, then one after a SUMS report has
+    // left, both at least 2 us after the capture last changed.
+    task automatic status_around_sums(test_case item);
+        status result;
+        int reported;
+        while (!u_samples.finished()) begin
+            if (chip.sums_channel >= 0 && chip.sums_changed_at < $realtime - 2000.0 && case_packets_clear(item, 40)
+                && item.sums_taken < item.expected_sums.size()
+                && item.expected_sums[item.sums_taken].block_count > current_block() + 4)
+                break;
+            #500;
+        end
+        if (u_samples.finished()) return;
+        request_status(result, $sformatf("%s: STATUS with a READ_SUMS in progress", item.name));
+        reported = item.sums_taken;
+        while (!u_samples.finished()) begin
+            if (item.sums_taken > reported && chip.sums_channel < 0 && chip.sums_changed_at < $realtime - 2000.0
+                && case_packets_clear(item, 40))
+                break;
+            #500;
+        end
+        if (u_samples.finished()) return;
+        request_status(result, $sformatf("%s: STATUS after a SUMS report", item.name));
     endtask
 
     // a STATUS after each BIST and INGEST report shows every channel disabled
@@ -431,6 +495,7 @@ module dpsd_tb;
             send_case_packets(item);
             watch_first_decision(item);
             status_after_disables(item);
+            if (name == "sums") status_around_sums(item);
             if (test_name == "workload") begin
                 while (u_samples.index < pps_index) #10;
                 pulse_pps();
@@ -538,6 +603,10 @@ module dpsd_tb;
             "lost_satellite": begin
                 if (!u_reports.log.any_flag(REP_CHANNEL, 3, CHANNEL_NOT_TRACKING)) fail("lost_satellite: no CHANNEL report with the not-tracking flag");
             end
+            "sums":
+                if (chip.sums_flag_checks[0] == 0 || chip.sums_flag_checks[1] == 0)
+                    fail($sformatf("sums: READ_SUMS flag checked %0d times free and %0d in progress, both needed",
+                                   chip.sums_flag_checks[0], chip.sums_flag_checks[1]));
             default: ;
         endcase
     endtask
@@ -653,7 +722,8 @@ module dpsd_tb;
         send({PKT_SOFT_RESET, 8'h01, 8'h00});
         send({PKT_COMMON, 8'd1, 8'd1, 8'd1});
         send({8'h00});
-        send({8'h09});
+        send({PKT_READ_SUMS});
+        send({PKT_READ_SUMS, 8'd1, 8'h00});
         send({8'h7f, 8'h01});
         send({8'h81});
         send({8'hff, 8'h01, 8'h02});
@@ -713,10 +783,9 @@ module dpsd_tb;
 
     // With clk_core stopped nothing leaves the receive FIFO. Its 32 entries take ten DISABLEs
     // of two bytes and an end entry each, and the nine packets behind them are discarded and
-    // count as one receive error. Back-to-back REJECT reports are not all required, only the count.
+    // count as one receive error.
     task automatic check_full_fifo();
         status result;
-        report item;
         u_samples.running = 1;
         #1000;
         release_reset(0.0);
@@ -734,12 +803,7 @@ module dpsd_tb;
         #500;
         core_stopped = 0;
         #10000;
-        chip.rejects_due.delete();
-        item = u_reports.log.take(REP_REJECT);
-        while (item != null) begin
-            if (item.get(0, 2) != {PKT_DISABLE, 8'd30}) fail($sformatf("full receive FIFO: %s", item.text()));
-            item = u_reports.log.take(REP_REJECT);
-        end
+        take_rejects("full receive FIFO");
         request_status(result, "after a full receive FIFO");
     endtask
 
@@ -1092,6 +1156,10 @@ module dpsd_tb;
             "cn0": begin
                 test_case_run("cn0_genuine");
                 test_case_run("cn0_spoof");
+            end
+            "tracking": begin
+                test_case_run("handover");
+                test_case_run("lost_satellite");
             end
             default: test_case_run(test_name);
         endcase

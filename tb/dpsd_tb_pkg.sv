@@ -11,6 +11,7 @@ package dpsd_tb_pkg;
     localparam byte unsigned PKT_BIST_START = 8'h06;
     localparam byte unsigned PKT_SOFT_RESET = 8'h07;
     localparam byte unsigned PKT_STATUS_REQUEST = 8'h08;
+    localparam byte unsigned PKT_READ_SUMS = 8'h09;
 
     // report types
     localparam byte unsigned REP_STATUS = 8'h81;
@@ -20,6 +21,7 @@ package dpsd_tb_pkg;
     localparam byte unsigned REP_REJECT = 8'h85;
     localparam byte unsigned REP_PPS = 8'h86;
     localparam byte unsigned REP_INGEST = 8'h87;
+    localparam byte unsigned REP_SUMS = 8'h88;
 
     // chip sizes that the interface fixes, at three lanes
     localparam int CHANNELS = 18;
@@ -27,6 +29,7 @@ package dpsd_tb_pkg;
     localparam int BIST_CYCLES = 5126;
     localparam int SOFT_RESET_CYCLES = 64;
     localparam int LOOP_UPDATE_LIMIT = 112;
+    localparam int SUM_COUNT = 12;
 
     // flags of STATUS and CHANNEL
     localparam int STATUS_ALARM = 0;
@@ -35,6 +38,7 @@ package dpsd_tb_pkg;
     localparam int STATUS_SPARE_E = 3;
     localparam int STATUS_SPARE_N = 4;
     localparam int STATUS_LHCP_PAIRED = 5;
+    localparam int STATUS_READ_SUMS = 6;
     localparam int CHANNEL_JUDGED = 0;
     localparam int CHANNEL_SPOOFED = 1;
     localparam int CHANNEL_COMMON = 2;
@@ -52,6 +56,7 @@ package dpsd_tb_pkg;
             PKT_BIST_START: return 0;
             PKT_SOFT_RESET: return 1;
             PKT_STATUS_REQUEST: return 0;
+            PKT_READ_SUMS: return 1;
             default: return -1;
         endcase
     endfunction
@@ -65,6 +70,7 @@ package dpsd_tb_pkg;
             REP_REJECT: return 2;
             REP_PPS: return 4;
             REP_INGEST: return 4;
+            REP_SUMS: return 41;
             default: return -1;
         endcase
     endfunction
@@ -78,6 +84,7 @@ package dpsd_tb_pkg;
             REP_REJECT: return "REJECT";
             REP_PPS: return "PPS";
             REP_INGEST: return "INGEST";
+            REP_SUMS: return "SUMS";
             default: return $sformatf("unknown 0x%02x", kind);
         endcase
     endfunction
@@ -196,6 +203,11 @@ package dpsd_tb_pkg;
             return null;
         endfunction
 
+        function report peek(byte unsigned kind);
+            foreach (items[i]) if (!items[i].claimed && items[i].kind == kind) return items[i];
+            return null;
+        endfunction
+
         function int count(byte unsigned kind);
             int total = 0;
             foreach (items[i]) total += items[i].kind == kind;
@@ -265,6 +277,40 @@ package dpsd_tb_pkg;
             string cycles = $sformatf("sweep %0d loop %0d wait %0d bist %0d", sweep_cycles, loop_update_cycles,
                                       loop_wait_cycles, bist_cycles);
             return $sformatf("block %0d mask %06x flags %02x %s %s", block_count, enable_mask, flags, counters, cycles);
+        endfunction
+    endclass
+
+    // fields of a SUMS report, or the model's line for one
+    class sums;
+        int channel;
+        int block_count;
+        int epoch_count;
+        int value[SUM_COUNT];
+        bit extended = 1;
+
+        static function sums decode(report source);
+            sums item = new();
+            item.channel = source.body[0];
+            item.block_count = int'(source.get(1, 3));
+            item.epoch_count = source.body[4];
+            for (int i = 0; i < SUM_COUNT; i++) begin
+                logic [23:0] word = 24'(source.get(5 + 3 * i, 3));
+                item.value[i] = int'($signed(word));
+                if (word[23:20] != {4{word[19]}}) item.extended = 0;
+            end
+            return item;
+        endfunction
+
+        function bit equals(sums other);
+            bit same = channel == other.channel && block_count == other.block_count && epoch_count == other.epoch_count;
+            foreach (value[i]) same &= value[i] == other.value[i];
+            return same;
+        endfunction
+
+        function string text();
+            string line = $sformatf("channel %0d block %0d epoch %0d sums", channel, block_count, epoch_count);
+            foreach (value[i]) line = {line, $sformatf(" %0d", value[i])};
+            return line;
         endfunction
     endclass
 

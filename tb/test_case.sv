@@ -31,6 +31,8 @@ package test_case_pkg;
         int counts[CHANNELS];
         int taken[CHANNELS];
         int reports;
+        sums expected_sums[$];
+        int sums_taken;
 
         host_line packets[$];
         logic [15:0] samples[$];
@@ -78,6 +80,7 @@ package test_case_pkg;
                             counts[ch]++;
                         end
                     end
+                    "SUMS": read_sums(line);
                     "TOLERANCE": void'($sscanf(line, "TOLERANCE %d %d", tolerance_ratio, tolerance_phase));
                     "ALARM_FINAL": void'($sscanf(line, "ALARM_FINAL %d", alarm_final));
                     "ALARM_EVER": void'($sscanf(line, "ALARM_EVER %d", alarm_ever));
@@ -86,6 +89,21 @@ package test_case_pkg;
                 endcase
             end
             $fclose(handle);
+        endfunction
+
+        function void read_sums(string line);
+            sums item = new();
+            int values[SUM_COUNT];
+            int fields = $sscanf(line, "SUMS %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", item.channel,
+                                 item.block_count, item.epoch_count, values[0], values[1], values[2], values[3],
+                                 values[4], values[5], values[6], values[7], values[8], values[9], values[10],
+                                 values[11]);
+            if (fields != 3 + SUM_COUNT || item.channel < 0 || item.channel >= CHANNELS) begin
+                problems.push_back({"bad line in expect.txt: ", line});
+                return;
+            end
+            item.value = values;
+            expected_sums.push_back(item);
         endfunction
 
         function void read_host();
@@ -146,7 +164,21 @@ package test_case_pkg;
             return "";
         endfunction
 
+        // SUMS reports come in the order of their READ_SUMS packets
+        function string check_sums(sums got);
+            sums want;
+            int number = sums_taken++;
+            if (number >= expected_sums.size())
+                return $sformatf("%s: SUMS report %0d not in the model: %s", name, number, got.text());
+            want = expected_sums[number];
+            if (!got.equals(want))
+                return $sformatf("%s: SUMS report %0d: expected %s, got %s", name, number, want.text(), got.text());
+            return "";
+        endfunction
+
         function void missing(ref string lines[$]);
+            for (int i = sums_taken; i < expected_sums.size(); i++)
+                lines.push_back($sformatf("%s: no SUMS report %0d, expected %s", name, i, expected_sums[i].text()));
             for (int ch = 0; ch < CHANNELS; ch++) begin
                 if (taken[ch] < counts[ch]) begin
                     judgement_t want;

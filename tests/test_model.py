@@ -117,7 +117,7 @@ def reference_block(state, rhcp, lhcp):
     before = (g1, g2)
     current = step(before)
     after = step(current)
-    sums = [[0] * 8, [0] * 8]
+    sums = [[0] * 12, [0] * 12]
     epoch = None
     floor = code >> 28
     for n in range(model.BLOCK):
@@ -136,8 +136,7 @@ def reference_block(state, rhcp, lhcp):
         (ri, rq), (li, lq) = rhcp[n], lhcp[n]
         wiped = (ri * cos + rq * sin, rq * cos - ri * sin, li * cos + lq * sin, lq * cos - li * sin)
         values = [1 - 2 * chip_of(g) for g in (early, current, late)]
-        products = (wiped[0] * values[0], wiped[1] * values[0], wiped[0] * values[1], wiped[1] * values[1],
-                    wiped[0] * values[2], wiped[1] * values[2], wiped[2] * values[1], wiped[3] * values[1])
+        products = [wiped[port + arm] * value for port in (0, 2) for value in values for arm in (0, 1)]
         target = sums[1] if epoch is not None else sums[0]
         for i, value in enumerate(products):
             target[i] += value
@@ -288,14 +287,130 @@ def test_assign_rejected_while_channel_busy():
     assert result.episodes[1].stop == result.episodes[1].start
 
 
+def test_sums_saturate():
+    # An all-zero generator stays at zero, so every chip correlates as +1. With constant samples and
+    # the carrier at table entry 0 each sum is the sample count times the wiped level, clamped.
+    codes = np.tile([8, 7, 15, 0], (66000, 1))
+    start = 10
+    rate = model.CODE_ONE // 64
+    assignment = model.Assignment(0, start, 0, 0, 0, 1022, 0, rate, 0, 0, 40)
+    packets = [model.Packet(8, assignment.packet()), model.Packet(1000, model.read_sums_packet(0))]
+    result = model.Chip(codes, packets).run()
+
+    # the partial epoch ends 64 samples after the start, the full one 1023 * 64 samples later
+    samples = 1023 * 64
+    last = start * model.BLOCK + 64 + samples - 1
+    rhcp_i, rhcp_q = 1 * 2 + -1 * 1, -1 * 2 - 1 * 1
+    lhcp_i, lhcp_q = 15 * 2 + -15 * 1, -15 * 2 - 15 * 1
+    assert (rhcp_i * samples, rhcp_q * samples) == (65472, -196416)
+    assert (lhcp_i * samples, lhcp_q * samples) == (982080, -2946240)
+    expected = (65472, -196416) * 3 + (524287, -524287) * 3
+
+    [(index, dump)] = result.captures
+    assert index == 1
+    assert (dump.channel, dump.frame, dump.epoch) == (0, last // model.BLOCK, 2)
+    assert dump.sums == expected
+    assert dump.prompts == (4092, -12276, 32767, -32767)
+    assert result.dump(0, dump.frame) is dump
+    assert result.dump(0, dump.frame - 1) is None
+
+
+def test_sums_hold_the_history_prompts():
+    satellite, _, dumps = single_channel(50, 3)
+    judged = 0
+    for k, dump in enumerate(dumps):
+        assert all(abs(value) <= model.ACC_MAX for value in dump.sums)
+        assert dump.prompts == tuple(model.round_prompt(dump.sums[i]) for i in model.PROMPT_SUMS)
+        if dump.judgeable:
+            judged += 1
+            for back in range(8):
+                assert dump.history[(dump.epoch - back) % 8] == dumps[k - back].prompts
+    assert judged > 5
+
+    # a tracked code peaks at the prompt in both ports
+    power = np.sum(np.square([d.sums for d in dumps[2:]], dtype=np.float64), axis=0)
+    early, prompt, late = (power[2 * k] + power[2 * k + 1] for k in range(3))
+    lhcp_early, lhcp_prompt, lhcp_late = (power[6 + 2 * k] + power[7 + 2 * k] for k in range(3))
+    assert prompt > 2 * max(early, late)
+    assert lhcp_prompt > 1.5 * max(lhcp_early, lhcp_late)
+
+
+def test_read_sums_rejects_and_cancels():
+    codes = np.full((7500, 4), 8)
+    prn = model.prn_state(4)
+
+    def assign(channel, start, chip):
+        return model.Assignment(channel, start, prn, *model.generator_state(prn, chip - 1), chip, 0, model.CODE_ONE,
+                                0, 0, 40).packet()
+
+    # epochs at one chip a sample, the first of each channel partial
+    third = [20 * model.BLOCK + 1013 + 1023 * k for k in range(6)]
+    fifth = [30 * model.BLOCK + 223 + 1023 * k for k in range(6)]
+    packets = [(8, assign(3, 20, 10)), (40, assign(5, 30, 800)),
+               (100, model.read_sums_packet(model.CHANNELS)), (110, model.read_sums_packet(4)),
+               (120, model.read_sums_packet(3)),
+               (third[0] + 300, model.read_sums_packet(3)), (third[0] + 350, model.read_sums_packet(3)),
+               (third[1] + 700, model.read_sums_packet(3)), (third[1] + 750, model.disable_packet(3)),
+               (third[1] + 750, model.read_sums_packet(5)), (third[1] + 1050, model.read_sums_packet(3)),
+               (fifth[3] + 700, model.bist_packet()), (fifth[3] + 800, model.read_sums_packet(5)),
+               (fifth[3] + 2600, model.read_sums_packet(5))]
+    result = model.Chip(codes, [model.Packet(*packet) for packet in packets]).run()
+    assert [(index, channel) for index, kind, channel in result.rejects] == \
+        [(2, model.CHANNELS), (3, 4), (4, 3), (6, 3), (10, 3), (12, 5), (13, 5)]
+    assert all(kind == model.READ_SUMS for _, kind, _ in result.rejects)
+    assert [(index, d.channel, d.frame, d.epoch) for index, d in result.captures] == \
+        [(5, 3, (third[1] - 1) // model.BLOCK, 2), (9, 5, (fifth[3] - 1) // model.BLOCK, 4)]
+
+
+
+def test_read_sums_cancelled_when_executed():
+    codes = np.full((7500, 4), 8)
+    prn = model.prn_state(4)
+    last = model.CHANNELS - 1
+
+    def assign(channel, chip):
+        return model.Assignment(channel, 20, prn, *model.generator_state(prn, chip - 1), chip, 0, model.CODE_ONE,
+                                0, 0, 40).packet()
+
+    def frame_start(epoch):
+        return model.BLOCK * (epoch // model.BLOCK + 1)
+
+    # epochs at one chip a sample, with the high channels' slots late in their frames
+    epochs = {channel: [20 * model.BLOCK + 1023 - chip + 1023 * k for k in range(7)]
+              for channel, chip in ((last, 10), (3, 500), (16, 700))}
+    disable = frame_start(epochs[last][2]) + 4
+    taken = frame_start(epochs[3][3]) + 26
+    bist = frame_start(epochs[16][4]) + 4
+    packets = [(8, assign(last, 10)), (40, assign(3, 500)), (70, assign(16, 700)),
+               (epochs[last][1] + 300, model.read_sums_packet(last)),
+               (disable, model.disable_packet(last)), (disable, model.read_sums_packet(last)),
+               (disable, model.read_sums_packet(3)),
+               (taken, model.disable_packet(3)), (taken, model.read_sums_packet(16)),
+               (bist - 200, model.read_sums_packet(16)), (bist, model.bist_packet()),
+               (bist, model.read_sums_packet(3)), (bist + 1700, model.read_sums_packet(16))]
+    result = model.Chip(codes, [model.Packet(*packet) for packet in packets]).run()
+
+    # A DISABLE ahead of the slot in the frame of the epoch cancels, though the slot still runs.
+    # The READ_SUMS behind it finds the disable pending, and one of another channel finds the capture free.
+    assert result.dump(last, epochs[last][2] // model.BLOCK) is not None
+    assert [(index, channel) for index, _, channel in result.rejects] == [(5, last), (8, 16), (11, 3), (12, 16)]
+
+    # A DISABLE after the dump is taken leaves the report to be sent, which holds off the next
+    # READ_SUMS. A BIST_START ahead of the slot cancels at once.
+    assert [(index, d.channel, d.frame, d.epoch) for index, d in result.captures] == \
+        [(6, 3, epochs[3][3] // model.BLOCK, 4)]
+
+
 def read_expect(path):
-    expected = {"reports": []}
+    expected = {"reports": [], "sums": []}
     for line in path.read_text().splitlines():
         if not line or line.startswith("#"):
             continue
         words = line.split()
         if words[0] == "CHANNEL":
             expected["reports"].append(tuple(int(w) for w in words[1:]))
+        elif words[0] == "SUMS":
+            expected["sums"].append(tuple(int(w) for w in words[1:]))
         else:
             expected[words[0]] = int(words[1])
     return expected
@@ -310,6 +425,7 @@ def test_committed_case(folder):
     result = model.Chip(codes, packets).run()
     assert expected["END"] == len(codes) and len(codes) % model.BLOCK == 0
     assert [r[1:] for r in result.reports] == expected["reports"]
+    assert [(d.channel, d.frame, d.epoch) + d.sums for _, d in result.captures] == expected["sums"]
     assert expected["ALARM_FINAL"] == int(result.alarm_final)
     assert expected["ALARM_EVER"] == int(result.alarm_ever)
     assert expected["FIRST_DECISION"] == result.first_decision
