@@ -227,8 +227,8 @@ reviewed as the first two were.
        1,616 µm of core height whatever the cell area, while the plan's first
        estimate gave a 1,500 µm core.
      - medium
-     - The core is sized from the synthesized cells and is 1,652 µm, which
-       the stack fits with 36 µm to spare. The floorplan section now gives
+     - The core is sized from the synthesized cells and is 1,678 µm high,
+       which the stack fits with 62 µm to spare. The floorplan section now gives
        the measured figures. A smaller netlist could not shrink the core
        below the stack's height.
      - utilization on the routed chip, 52.3% (run ``chip_route_1``)

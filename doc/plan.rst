@@ -709,9 +709,24 @@ over the whole core including the keep-out:
    side = sqrt((cells + hold buffers + macros) / 0.53)
 
 The first estimate, with 620,000 µm² of cells, 21,000 µm² of hold buffers and
-546,000 µm² of macros, is 1,500 µm. The pad ring (180 µm), bond pads (70 µm),
-seal ring and core margin add about 355 µm a side, so the die is about 2.2 mm.
-The outline is set at RTL freeze from the first routed pass, with its growth.
+546,000 µm² of macros, gave 1,500 µm. The outline was set at RTL freeze from
+the synthesized netlist of that commit: 722,062 µm² of cells of both levels,
+with allowances measured on the first routed pass for scan (113,582 µm²),
+repair (8.3% of the cells), the clock tree (3.2 µm² a flop) and hold buffers
+(21,000 µm²), gives a side of 1,675.3 µm. Around it lie 60 µm of margin, the
+180 µm pads and the outer 140 µm of bond pads and seal ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline, fixed at RTL freeze
+     - Size (µm)
+   * - core
+     - 1,675.68 × 1,678.32 (444 rows of 3.78 µm, 3,491 sites of 0.48 µm)
+   * - die
+     - 2,439 × 2,439
+   * - core origin
+     - (381.60, 381.78)
 
 * ``corr`` is a horizontal band across the core (about 1,300 × 240 µm), RHCP
   entering at its west end and LHCP at its east end. State enters at its north
@@ -720,7 +735,7 @@ The outline is set at RTL freeze from the first routed pass, with its growth.
 * The strips lie horizontal with their pin edges toward the band: the state
   strips north of it, the accumulator and history strips south of it. Every
   64-word strip stands flush with the west core edge, so that the east part
-  of the core, 866 µm wide, is free of macros from the south stack to the
+  of the core, 891 µm wide, is free of macros from the south stack to the
   north stack. It holds most of the logic, and every wire that passes a
   stack runs through it.
 * The strip next to the band faces a register region between it and the
@@ -736,13 +751,13 @@ The outline is set at RTL freeze from the first routed pass, with its growth.
   strip, facing its corridor, and ``u_hist_l`` flush with the east edge,
   facing the east part. The south pads' signals pass between them.
 * The band stands 40 µm in from the west edge, for the wires to its RHCP
-  sample pins, and leaves 300 µm at its east end, which joins the east part
+  sample pins, and leaves 326 µm at its east end, which joins the east part
   south and north of it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item (from the south edge of the 1,652 µm core)
+   * - Item (from the south edge of the 1,678 µm core)
      - Height (µm)
      - y (µm)
    * - ``u_hist_r`` (west) and ``u_hist_l`` (east), with the corridor
@@ -764,8 +779,8 @@ The outline is set at RTL freeze from the first routed pass, with its growth.
      - 2 × (83 + 64)
      - 1,321 to 1,616
    * - free to the north edge
-     - 36
-     - 1,616 to 1,652
+     - 62
+     - 1,616 to 1,678
 
 * The north-east keep-out is 1/5 of the core width by 1/5 of its height in the
   corner, with no cells and no routing below TopMetal1. It holds the next

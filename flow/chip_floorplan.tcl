@@ -56,6 +56,14 @@ set pad_offset 140.0
 set pad_height 180.0
 set core_margin 60.0
 set die_side [expr {ceil(max($core_width, $core_height) + 2 * ($pad_offset + $pad_height + $core_margin))}]
+# The outline is fixed at RTL freeze: the estimate above, made on the frozen netlist, gave this core and
+# die. Later netlists are reported against it and must not move it.
+set estimated [list $core_width $core_height $die_side]
+set core_width 1675.68
+set core_height 1678.32
+set die_side 2439.0
+puts [format "core: estimate %.2f x %.2f, die %.0f; frozen outline %.2f x %.2f, die %.0f" {*}$estimated \
+    $core_width $core_height $die_side]
 set core_x [expr {round(($die_side - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
 puts [format "core: cells %.0f um2 (block %.0f), scan twins %.0f, repair %.0f, tree %.0f, hold %.0f, memories %.0f" \

@@ -27,7 +27,16 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 5.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 6.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+# The TopMetal2 pairs are centred in the core's height, so that the last pair keeps 5 um from the ring
+# whatever the core's size. From the stock offset, one pair straddled the north edge 4.5 um from it.
+set core_box [$block getCoreArea]
+set core_height [ord::dbu_to_microns [expr {[$core_box yMax] - [$core_box yMin]}]]
+set strap_pitch 75.6
+set pair_height 14.0
+set pairs [expr {int(floor(($core_height - 2 * 13.6 - $pair_height) / $strap_pitch)) + 1}]
+set strap_offset [expr {round(($core_height - ($pairs - 1) * $strap_pitch - $pair_height) / 2 / 0.01) * 0.01}]
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 6.0 -pitch $strap_pitch -offset $strap_offset \
+    -number_of_straps $pairs -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

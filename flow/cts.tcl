@@ -65,10 +65,14 @@ set macros [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] && [string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
 if {[llength $macros] > 0} {
+    # The registers of the sample, host and divided domains also count as clk_core registers here, through
+    # their test clock muxes, and their later trees would pull the mean down, so only pins that clk_core
+    # alone reaches are counted.
     set arrivals {}
     foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
-        if {![[$inst getMaster] isBlock]} {
+        set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {![[$inst getMaster] isBlock] && $names eq "clk_core"} {
             lappend arrivals [get_property $pin arrival_max_rise]
         }
     }

@@ -254,3 +254,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.023 (fast corner)
      -
      -
+   * - `chip_route_2 <chip_route_2.rst>`_
+     - chip
+     - detailed route and fill, frozen RTL and outline
+     - 46,050, 39,724
+     - 788,038
+     - +0.441
+     - 0
+     - +0.040
+     - 0
+     - 0
