@@ -138,8 +138,12 @@ corr_LAYER_ADJUSTMENTS := Metal1 0.8 Metal2 0.45 Metal3 0.15
 chip_SIGNAL_LAYERS := Metal2-Metal5
 chip_CLOCK_LAYERS := Metal2-Metal5
 chip_LAYER_ADJUSTMENTS := Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05
+# The chip's hold margin at the slow corner also covers its fast corner, where scan hops between
+# registers on distant leaves of the tree came out 0.02 ns short with 0.05 ns.
+corr_HOLD_MARGIN := 0.05
+chip_HOLD_MARGIN := 0.1
 route_settings = SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
-	LAYER_ADJUSTMENTS='$($(1)_LAYER_ADJUSTMENTS)'
+	LAYER_ADJUSTMENTS='$($(1)_LAYER_ADJUSTMENTS)' HOLD_MARGIN=$($(1)_HOLD_MARGIN)
 $(BUILD)/%/8_grt.stamp: flow/common.tcl flow/global_route.tcl $(BUILD)/%/7_cts.odb $$($$*_CONSTRAINTS) FORCE
 	$(call stamp,$(call route_settings,$*))
 $(BUILD)/%/8_grt.odb: $(BUILD)/%/8_grt.stamp
@@ -168,11 +172,23 @@ $(BUILD)/%/10_route.stamp: flow/common.tcl flow/detail_route.tcl $(BUILD)/%/9_pi
 $(BUILD)/%/10_route.odb: $(BUILD)/%/10_route.stamp
 	$(call layout,$*,detail_route,$(call route_settings,$*) ROUTE_TIME_LIMIT=$($*_ROUTE_TIME_LIMIT))
 
-# filler cells
-$(BUILD)/%/11_fill.stamp: flow/common.tcl flow/fill.tcl $(BUILD)/%/10_route.odb FORCE
-	$(call stamp)
+# hold ECO of the routed chip at the fast corner
+FAST_LIBS = $(CORNER_LIBS_fast) $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(BUILD)/kit/sg13g2_io_analog.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CORR)/dpsd_corr_fast.lib
+ECO_HOLD_MARGIN := 0.06
+$(CHIP)/10_eco.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_route.odb $$(chip_CONSTRAINTS) $$(FAST_LIBS) FORCE
+	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN))
+$(CHIP)/10_eco.odb: $(CHIP)/10_eco.stamp
+	$(call layout,chip,eco_hold,$(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
+		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)')
+
+# filler cells, on the chip after its ECO
+corr_ROUTED := 10_route
+chip_ROUTED := 10_eco
+$(BUILD)/%/11_fill.stamp: flow/common.tcl flow/fill.tcl $(BUILD)/%/$$($$*_ROUTED).odb FORCE
+	$(call stamp,$($*_ROUTED))
 $(BUILD)/%/11_fill.odb: $(BUILD)/%/11_fill.stamp
-	$(call layout,$*,fill)
+	$(call layout,$*,fill,ROUTED=$($*_ROUTED))
 
 # final checks and the DEF and netlist for sign-off
 $(BUILD)/%/final.stamp: flow/common.tcl flow/final.tcl $(BUILD)/%/11_fill.odb $$($$*_CONSTRAINTS) FORCE

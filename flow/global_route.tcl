@@ -18,7 +18,7 @@ report_worst_slack -min -digits 3
 # repair on the routed wires, and the nets it touched routed again
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 set messages [utl::teeStringEnd]

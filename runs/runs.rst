@@ -264,3 +264,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.040
      - 0
      - 0
+   * - `chip_hold_1 <chip_hold_1.rst>`_
+     - chip
+     - hold ECO at the fast corner, sign-off timing
+     - 46,192, 39,724
+     - 789,182
+     - +0.303
+     - 0
+     - +0.024 (fast corner)
+     - 0
+     - 0
