@@ -315,6 +315,9 @@ clean:
 %-session:
 	env $(call environment,$*) $(LAYOUT) $(SCRIPT)
 
+# GDS of the chip
+include flow/gds.mk
+
 # gate-level checks of the final netlists
 include tb/gate.mk
 
