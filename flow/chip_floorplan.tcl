@@ -118,24 +118,14 @@ foreach row [dict values $rows] {
     place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 }
 connect_by_abutment
-place_bondpad -bond bondpad_70x70 [get_cells -filter {ref_name =~ sg13g2_IOPad*} *] -offset [list 5.0 [expr {-$pad_offset / 2}]]
-# The reserved pads have no port, so each gets a net of its own that joins it to its bond pad, which
-# it overlaps. The net is special, since the overlap is its only wire and the routers must leave it be.
-foreach inst [$block getInsts] {
+# The reserved pads have no port and their leads are not connected, so they get no bond pad. Supply
+# pads have no pad pin and are bonded.
+set bonded [lmap inst [$block getInsts] {
     set pad [$inst findITerm pad]
-    if {![[$inst getMaster] isPad] || $pad eq "NULL" || [$pad getNet] ne "NULL"} {
-        continue
-    }
-    set bond [$block findInst IO_BOND_[$inst getName]]
-    if {$bond eq "NULL"} {
-        continue
-    }
-    set net [odb::dbNet_create $block [$inst getName]_bond]
-    $net setSpecial
-    $pad connect $net
-    [$bond findITerm pad] connect $net
-    puts "bond net: [$net getName]"
-}
+    set unconnected [expr {$pad ne "NULL" && [$pad getNet] eq "NULL"}]
+    expr {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && !$unconnected ? [$inst getName] : [continue]}
+}]
+place_bondpad -bond bondpad_70x70 [get_cells $bonded] -offset [list 5.0 [expr {-$pad_offset / 2}]]
 remove_io_rows
 # Each signal port gets one terminal, on Metal5 over its pad cell's pad pin, which stacks every metal
 # there. The bond pads' terminals on TopMetal2 would put the port nets above the signal layers, and a

@@ -2,8 +2,11 @@ import sys
 
 # The abstract writer turns the pins' own wires into obstructions too, and the top's router then
 # reports its via on such a pin as a spacing fault. In a clean layout only the pin's own net lies
-# this close to a pin, so the obstructions of the pin's layer are cut back around each pin.
+# this close to a pin, so the obstructions of the pin's layer are cut back around each pin. The
+# vias next to the pin's layer are blocked over the same area instead: a via on the pin, 5 nm wider
+# than it, left a notch against the pin's own wire inside the block.
 CLEARANCE = 0.3
+CUTS = {"Metal1": ["Via1"], "Metal2": ["Via1", "Via2"], "Metal3": ["Via2", "Via3"], "Metal4": ["Via3", "Via4"]}
 
 
 def subtract(rect, hole):
@@ -73,6 +76,17 @@ def main(source, target):
         output.append(line)
     if not any(holes.values()):
         sys.exit("no pin rectangles found in " + source)
+
+    # via blockages over the cleared areas, at the end of the obstructions
+    obs_start = next(index for index, line in enumerate(output) if line.strip() == "OBS")
+    obs_end = next(index for index in range(obs_start, len(output)) if output[index].strip() == "END")
+    blocked = []
+    for layer, boxes in holes.items():
+        for via in CUTS.get(layer, []):
+            blocked.append("    LAYER %s ;" % via)
+            for box in boxes:
+                blocked.append("      RECT  " + " ".join("%.3f" % value for value in box) + " ;")
+    output[obs_end:obs_end] = blocked
     open(target, "w").write("\n".join(output))
     print("%s: %d obstructions cut back around %d pin shapes" % (target, cut, sum(map(len, holes.values()))))
 
