@@ -15,7 +15,7 @@ from the south-west corner and signal, is the table ``flow/pads.csv``, which
 the floorplan script reads to build the ring. The bond diagram follows it one
 to one: lead ``n`` of a side bonds to pad ``n`` of that side. The two sites
 marked ``NC`` hold an unconnected analog pad reserved for the next revision's
-sensors, and their leads must be left open.
+sensors. They have no bond pad, and their leads must be left open.
 
 All digital pads are the kit's 3.3 V I/O cells. Inputs have no pull-up or
 pull-down, so ``test_mode``, ``scan_en`` and ``scan_in`` must be tied low on
