@@ -797,6 +797,14 @@ repair (8.3% of the cells), the clock tree (3.2 µm² a flop) and hold buffers
   crossed by the top's TopMetal1 stripes. Static IR drop is shared 2% to
   ``chip`` and 1% to ``corr``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a307d0c``, which added the sums readout and the
+LHCP early and late sums. The outline in the table above is fixed with it.
+From then on an RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it.
+
 Timing budgets
 --------------
 

@@ -274,3 +274,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.024 (fast corner)
      - 0
      - 0
+   * - `signoff_corr_3 <signoff_corr_3.rst>`_
+     - corr
+     - sign-off of the final layout at RTL freeze, SIGNOFF PASS
+     - 7,669, 6,593
+     - 121,980
+     - +0.435
+     - 0
+     - +0.055 (fast corner)
+     - 0
+     - 0 (the kit's deck)

@@ -101,7 +101,7 @@ reason = "soft reset of one sample port, held 64 core cycles and released throug
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_core/u_corr/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and scan_out is tied low in the RTL"
 
