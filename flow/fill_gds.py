@@ -161,6 +161,18 @@ for metal, (number, side, pitch, space, direction) in METALS.items():
         count = fill_gaps(free_of(allowed_here, number, um(GAP_SPACE / 2), placed), number, direction)
         print("%s: %d bars in the routing's gaps" % (metal, count))
 
+# Each piece of free area gets its own raster, so squares of two pieces that meet can stand closer than
+# the fill rules' 0.42 um. Both shapes of every such pair are dropped.
+FILL_SPACE = 0.42
+for number, *_ in METALS.values():
+    shapes = top.shapes(layout.layer(number, FILL_DATATYPE))
+    markers = pya.Region(shapes).space_check(um(FILL_SPACE)).polygons(1)
+    close = pya.Region(shapes).interacting(markers)
+    doomed = {polygon.bbox() for polygon in close.each()}
+    for shape in [shape for shape in shapes.each() if shape.bbox() in doomed]:
+        shapes.erase(shape)
+    print("layer %d: %d fill shapes dropped for their space to other fill" % (number, len(doomed)))
+
 # every fill shape on the manufacturing grid
 for number in [ACTIV, GATPOLY] + [number for number, *_ in METALS.values()]:
     for shape in top.shapes(layout.layer(number, FILL_DATATYPE)).each():
