@@ -252,6 +252,12 @@ $(CHIP)/picture.stamp: flow/picture.tcl $(CHIP)/place.def FORCE
 runs/chip_place.png: $(CHIP)/picture.stamp
 	env $(call environment,chip) IMAGE=$@ $(PICTURE) flow/picture.tcl
 
+# picture of the routed chip
+$(CHIP)/picture_routed.stamp: flow/picture_routed.tcl $(CHIP)/final.def FORCE
+	$(call stamp)
+runs/chip_routed.png: $(CHIP)/picture_routed.stamp
+	env $(call environment,chip) IMAGE=$@ $(PICTURE) flow/picture_routed.tcl
+
 # hand-off views: layout, netlist, parasitics and constraints by mode of both levels, and corr's abstract
 # and timing views
 HANDOFF := $(BUILD)/handoff
