@@ -192,7 +192,9 @@ polarity, and the host samples on its rising edge.
 
 Uncertainty is 210 ps for setup and 50 ps for hold on every clock in every
 mode. Setup is signed off at slow_1p08V_125C and hold at slow_1p08V_125C and
-fast_1p32V_m40C, both with 5% on-chip variation.
+fast_1p32V_m40C, both with 5% on-chip variation. The kit characterizes the
+SRAMs' fast view at 1.32 V and -55 °C only, and that view stands for them at
+the fast corner.
 
 Modes
 ~~~~~
