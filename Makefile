@@ -150,7 +150,9 @@ $(BUILD)/%/8_grt.odb: $(BUILD)/%/8_grt.stamp
 	$(call layout,$*,global_route,$(call route_settings,$*))
 
 # hold repair of the chip in shift mode, on the shift constraints
-SHIFT_HOLD_MARGIN := 0.15
+# The shift-mode crossings' skew shrinks less than their delay at the fast corner, which 0.15 ns at the
+# slow corner left 0.048 ns short.
+SHIFT_HOLD_MARGIN := 0.25
 $(CHIP)/8_shift.stamp: flow/common.tcl flow/shift_hold.tcl $(CHIP)/8_grt.odb $$(chip_CONSTRAINTS) FORCE
 	$(call stamp,$(SHIFT_HOLD_MARGIN))
 $(CHIP)/8_shift.odb: $(CHIP)/8_shift.stamp

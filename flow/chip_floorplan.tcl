@@ -235,7 +235,11 @@ foreach {item orientation space} $layout_table {
             set x [expr {$core_x + [snap [expr {$core_width - $width}] $site_width]}]
         }
         if {$item eq "band"} {
-            set y [expr {$row_y + [up $band_halo $row_height]}]
+            # The band stands on the row grid, which is also the top's Metal3 and Metal5 track grid, so
+            # that the top's wires meet its side pins on their own tracks. Off the grid by 0.03 um, they
+            # came within 0.19 um of the pins' wires inside the band.
+            set y [expr {$core_y + [up [expr {$row_y + [up $band_halo $row_height] - $core_y}] $row_height]}]
+            set band_top [expr {$y + $height}]
             place_strip $inst $x $y R0
             lappend halos [box_dbu $x [expr {$y - $band_halo}] [expr {$x + $width}] $y]
             lappend halos [box_dbu $x [expr {$y + $height}] [expr {$x + $width}] [expr {$y + $height + $band_halo}]]
@@ -270,7 +274,7 @@ foreach {item orientation space} $layout_table {
         }
     }
     if {$item eq "band"} {
-        set row_y [expr {$row_y + [up $band_halo $row_height] + $tall + [up $band_halo $row_height]}]
+        set row_y [expr {$band_top + [up $band_halo $row_height]}]
     } else {
         set row_y [expr {$row_y + $tall + [up $space $row_height]}]
     }
