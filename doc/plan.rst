@@ -754,7 +754,9 @@ repair (8.3% of the cells), the clock tree (3.2 µm² a flop) and hold buffers
   facing the east part. The south pads' signals pass between them.
 * The band stands 40 µm in from the west edge, for the wires to its RHCP
   sample pins, and leaves 326 µm at its east end, which joins the east part
-  south and north of it.
+  south and north of it. It stands on the row grid, which is also the top's
+  Metal3 and Metal5 track grid, so that the top's wires meet its side pins on
+  their own tracks.
 
 .. list-table::
    :header-rows: 1
@@ -769,20 +771,20 @@ repair (8.3% of the cells), the clock tree (3.2 µm² a flop) and hold buffers
      - 3 × (64 + 83)
      - 220 to 663
    * - ``u_acc_r0`` (west) and the register region
-     - 64 + 132
-     - 663 to 859
+     - 64 + 135
+     - 663 to 862
    * - ``corr`` band with halos of 23 µm
      - 276
-     - 859 to 1,135
+     - 862 to 1,138
    * - register region and ``u_state0`` (west)
      - 121 + 64
-     - 1,135 to 1,321
+     - 1,138 to 1,323
    * - ``u_state1``, ``u_state2`` (west), each with its corridor
      - 2 × (83 + 64)
-     - 1,321 to 1,616
+     - 1,323 to 1,618
    * - free to the north edge
-     - 62
-     - 1,616 to 1,678
+     - 60
+     - 1,618 to 1,678
 
 * The north-east keep-out is 1/5 of the core width by 1/5 of its height in the
   corner, with no cells and no routing below TopMetal1. It holds the next

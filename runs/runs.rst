@@ -284,3 +284,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.055 (fast corner)
      - 0
      - 0 (the kit's deck)
+   * - `signoff_chip_1 <signoff_chip_1.rst>`_
+     - chip
+     - whole sign-off of the final layout, SIGNOFF FAIL (rtl, drc)
+     - 47,487, 39,897
+     - 798,955
+     - +0.140
+     - 0
+     - +0.047 (fast corner)
+     - 0
+     - 10 (the kit's deck)
