@@ -294,3 +294,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.047 (fast corner)
      - 0
      - 10 (the kit's deck)
+   * - `signoff_chip_2 <signoff_chip_2.rst>`_
+     - chip
+     - whole sign-off of the final layout, SIGNOFF FAIL (clocks), DRC and LVS clean
+     - 46,446, 39,914
+     - 794,607
+     - +0.131
+     - 0
+     - +0.058 (fast corner)
+     - 0
+     - 0 (the kit's deck)
