@@ -103,7 +103,9 @@ in shift mode through its test clock mux behind the sample clock's own tree,
 and on this layout its reset synchronizer's clock reaches 4.712 ns against
 the port registers' mean of 3.127 ns. The tree behind the mux has no bound on
 its insertion in shift mode; that bound, or the mux placed nearer the core
-clock's tree, is the next step. Listed open.
+clock's tree, is the next step. Listed open: a rerun of the clocks check with
+the row (``--only clocks``) ends OPEN, so every item that this run failed is
+now listed.
 
 The SRAM clock lead missed the plan's window by 11 ps on ``u_state1``
 (0.289 ns). Listed open.
