@@ -92,3 +92,8 @@ max = 30
 [[goal]]
 figure = "bench_bist_cycles"
 max = 10000
+
+# outline fixed at RTL freeze: core 1,675.68 x 1,678.32 um at 53% utilization, die 2,439 x 2,439 um
+[[goal]]
+figure = "die_area_um2"
+max = 5949000
