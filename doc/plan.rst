@@ -223,8 +223,10 @@ Modes
 clock is muxed to ``clk_core``, the reset synchronizers are bypassed (each
 domain reset follows ``rst_n`` directly) and the clock gates are opened by
 ``scan_en``. The three scan chains shift at 20 MHz through the ``clk_core``
-pad, their lengths within 2% of each other, and each passes once through
-``corr`` with a lockup latch at both crossings.
+pad, their lengths within 2% of each other. Each chain enters ``corr`` at
+its start, from its ``scan_in`` pad as the RTL connects it, and the top's
+registers follow ``corr``'s ``scan_out`` behind a lockup latch, with a lockup
+latch wherever the chain passes between clock domains.
 
 Resets
 ~~~~~~
@@ -808,6 +810,17 @@ The RTL is frozen at commit ``a307d0c``, which added the sums readout and the
 LHCP early and late sums. The outline in the table above is fixed with it.
 From then on an RTL change needs a reason from a report, a review or a
 failing test, and is recorded with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change after freeze
+     - Reason
+   * - ``corr``'s ``scan_in`` pins are driven from the ``scan_in`` pads in
+       ``dpsd_core`` instead of being tied low, so the chains enter ``corr``
+       first and the flow no longer rewires a pin of the block
+     - The equivalence and RTL checks of run signoff_chip_2 found these three
+       block inputs changed after synthesis
 
 Timing budgets
 --------------

@@ -225,9 +225,6 @@ proc slices {items count} {
 set report [open $results/reports/scan_chains.txt w]
 puts $report "chain length flops lockups first last"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set scan_in [scan_terminal [format $::env(SCAN_IN) $chain]]
-    set scan_out [scan_terminal [format $::env(SCAN_OUT) $chain]]
-    set tail [expr {[$scan_in getObjectType] eq "dbBTerm" ? [$scan_in getNet] : [net_of_output $scan_in]}]
     set lockups 0
     set chain_order {}
 
@@ -242,18 +239,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set others [lsort [lmap domain [dict keys $domains] {expr {$domain eq $main ? [continue] : $domain}}]]
     set flops [dict get $domains $main]
 
-    # the flops above the block lead into it, those below follow it
+    # Where the level holds the block, the RTL already feeds the block's chain from the scan input, so the
+    # top's registers follow the block's scan output, from the block's side of the column down.
     if {$partition eq "NULL"} {
+        set scan_in [scan_terminal [format $::env(SCAN_IN) $chain]]
+        set tail [expr {[$scan_in getObjectType] eq "dbBTerm" ? [$scan_in getNet] : [net_of_output $scan_in]}]
         set leading [serpentine $flops x 20.0]
-        set following {}
     } else {
-        set block_y [lindex [location $partition] 1]
-        set upper [lmap flop $flops {expr {[lindex [location $flop] 1] > $block_y ? $flop : [continue]}}]
-        set lower [lmap flop $flops {expr {[lindex [location $flop] 1] > $block_y ? [continue] : $flop}}]
-        set leading [lreverse [serpentine $upper y 40.0]]
-        set following [lreverse [serpentine $lower y 40.0]]
+        set leading [lreverse [serpentine $flops y 40.0]]
+        set pin_out [$partition findITerm scan_out\[$chain\]]
+        set block_clock [[$partition findITerm clk] getNet]
+        set tail [lockup_latch scan_lockup_out$chain [net_of_output $pin_out] $block_clock [location [lindex $leading 0]]]
+        incr lockups
     }
-    set following [close_chain $following]
 
     set segments {}
     foreach piece [slices $leading [expr {[llength $others] + 1}]] domain [concat $others [list {}]] {
@@ -263,21 +261,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     set tail [link_segments $chain $tail $segments]
+    rewire_sink [scan_terminal [format $::env(SCAN_OUT) $chain]] $tail
 
-    if {$partition ne "NULL"} {
-        set pin_in [$partition findITerm scan_in\[$chain\]]
-        set pin_out [$partition findITerm scan_out\[$chain\]]
-        rewire_sink $pin_in [lockup_latch scan_lockup_in$chain $tail [clock_net $last_flop] [location $last_flop]]
-        set block_clock [[$partition findITerm clk] getNet]
-        set tail [lockup_latch scan_lockup_out$chain [net_of_output $pin_out] $block_clock [location [lindex $following 0]]]
-        set tail [link_flops $tail $following]
-        incr lockups 2
-    }
-    rewire_sink $scan_out $tail
-
-    set ordered [concat $chain_order $following]
-    set length [expr {[llength $ordered] + [lindex $partition_lengths $chain]}]
-    puts $report "$chain $length [llength $ordered] $lockups [[lindex $ordered 0] getName] [[lindex $ordered end] getName]"
+    set length [expr {[llength $chain_order] + [lindex $partition_lengths $chain]}]
+    puts $report "$chain $length [llength $chain_order] $lockups [[lindex $chain_order 0] getName] [[lindex $chain_order end] getName]"
 }
 close $report
 

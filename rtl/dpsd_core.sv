@@ -76,7 +76,8 @@ module dpsd_core
 
     assign host_tx_clk = clk_div4;
 
-    // the flow stitches the scan chains into the netlist
+    // Each chain enters corr from its scan input. The flow stitches the top's registers behind corr's scan
+    // output and ends each chain on scan_out.
     assign scan_out = '0;
 
     // sample ingest
@@ -174,7 +175,7 @@ module dpsd_core
         .rst_n         (rst_core_n),
         .test_mode     (test_mode),
         .scan_en       (scan_en),
-        .scan_in       (3'b000),
+        .scan_in       (scan_in),
         .scan_out      (corr_scan_out),
         .slot_start    (slot_start),
         .slot_ch       (slot_ch),
@@ -775,10 +776,10 @@ module dpsd_core
         .bist_status_pin   (bist_status)
     );
 
-    // Left open on purpose: scan until stitching, the follower's strobe, the reference's pairing flag and the
+    // Left open on purpose: corr's scan output until stitching, the follower's strobe, the reference's pairing flag and the
     // controller's run level (the scheduler's own bist state covers it).
     logic unused_signals;
 
-    assign unused_signals = ^{scan_in, corr_scan_out, sample_strobe_l, paired_r, bist_running, cfg_elev[7]};
+    assign unused_signals = ^{corr_scan_out, sample_strobe_l, paired_r, bist_running, cfg_elev[7]};
 
 endmodule
