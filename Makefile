@@ -199,6 +199,20 @@ $(BUILD)/%/final.def: $(BUILD)/%/final.stamp
 	$(call layout,$*,final)
 $(BUILD)/%/final.v: $(BUILD)/%/final.def ;
 
+# Parasitics at each corner. The kit's extraction rules hold the nominal corner only, and its minimum
+# and maximum rule sets lie about 11% of capacitance either side, so the slow and fast files are the
+# nominal extraction with its capacitance unit scaled by 1.12 and 0.88, as sign-off reads them.
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1
+SPEF_SCALE_fast := 0.88
+define corner_spef
+$$(BUILD)/%/final_$(1).spef: $$(BUILD)/%/final.spef
+	sed '0,/^\*C_UNIT 1 PF$$$$/s//*C_UNIT $$(SPEF_SCALE_$(1)) PF/' $$< > $$@.part
+	grep -qx '\*C_UNIT $$(SPEF_SCALE_$(1)) PF' $$@.part
+	mv $$@.part $$@
+endef
+$(foreach corner,slow typ fast,$(eval $(call corner_spef,$(corner))))
+
 # GDS from the final DEF with the kit's layer map and cell layouts
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
