@@ -345,3 +345,6 @@ include tb/gate.mk
 
 # the project's own checks of the finished layout
 include scripts/checks.mk
+
+# pad list, bond diagram and the bond check
+include scripts/pads.mk
