@@ -113,7 +113,7 @@ def statements(handle, cut):
 def read_def(path):
     layout = Layout(path)
     units = None
-    section = None
+    ended = False
     try:
         handle = open(path, encoding="utf-8")
     except OSError as error:
@@ -132,14 +132,18 @@ def read_def(path):
                         raise InputError(f"{path}: unreadable DIEAREA (or no UNITS before it)")
                     layout.die = tuple(value / units for value in values)
                 elif words[0] in ("COMPONENTS", "NETS", "SPECIALNETS"):
-                    section = words[0]
-                    read_section(layout, handle, section, units)
+                    if not units:
+                        raise InputError(f"{path}: {words[0]} comes before UNITS")
+                    read_section(layout, handle, words[0], units)
                 elif words[0] == "END" and words[1:] == ["DESIGN"]:
+                    ended = True
                     break
         except UnicodeDecodeError as error:
             raise InputError(f"cannot read {path}: {error}") from error
         except (IndexError, ValueError) as error:
             raise InputError(f"{path}: unreadable line ({error})") from error
+    if not ended:
+        raise InputError(f"{path} does not end with END DESIGN")
     if not layout.die:
         raise InputError(f"{path} has no DIEAREA")
     if not layout.components:

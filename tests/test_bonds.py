@@ -170,7 +170,7 @@ def test_wire_bounds_fail(tmp_path):
     assert "FAIL wires: lead 64 (VDD): wire at 42.4 deg, outside 0 to 40 deg" in output
 
 
-@pytest.mark.parametrize("case", ["missing", "empty", "cut", "bad number"])
+@pytest.mark.parametrize("case", ["missing", "empty", "cut", "no end", "bad number"])
 def test_unreadable_def_fails(tmp_path, case):
     good = make_def(read_plan())
     design = tmp_path / "chip.def"
@@ -178,6 +178,8 @@ def test_unreadable_def_fails(tmp_path, case):
         design.write_text("")
     elif case == "cut":
         design.write_text(good[:good.index("END COMPONENTS")])
+    elif case == "no end":
+        design.write_text(good.replace("END DESIGN", ""))
     elif case == "bad number":
         design.write_text(good.replace("FIXED ( 140000 ", "FIXED ( 14o000 ", 1))
     code, output = run(tmp_path, design=design)
