@@ -10,6 +10,9 @@ from layout_checks import Report, TableError, read_table, session_error
 SOURCE_BESIDE = re.compile(r"^source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]$")
 SOURCE_PLAIN = re.compile(r"^source\s+([^\s\[\]$]+)$")
 PAD_CELL = re.compile(r"^(sg13g2_IOPad|bondpad_)")
+CORE_SIDE = ("/p2c", "/c2p")
+COLUMNS = ("pin", "kind", "cell", "mode", "slew", "clocks")
+SHOWN_PINS = 5
 
 
 class ConstraintError(Exception):
@@ -64,25 +67,23 @@ def commands(path, seen=None):
         yield path, number, line
 
 
-def transition_limits(sdc_files):
-    limits = {}
-    for sdc in sdc_files:
-        for path, number, line in commands(sdc):
-            if "set_max_transition" not in line:
-                continue
-            parts = words(line)
-            if parts[0] != "set_max_transition":
-                raise ConstraintError(f"{path}:{number}: set_max_transition inside another command: {line}")
-            options = [part for part in parts[1:] if part.startswith("-")]
-            rest = [part for part in parts[1:] if not part.startswith("-")]
-            try:
-                value = float(rest[0])
-            except (IndexError, ValueError):
-                raise ConstraintError(f"{path}:{number}: no number for the limit in: {line}") from None
-            where = f"{path}:{number}"
-            limits.setdefault(where, {"where": where, "value": value, "clock_path": "-clock_path" in options,
-                                      "objects": " ".join(rest[1:]), "modes": []})["modes"].append(sdc)
-    return list(limits.values())
+def clock_path_limits(sdc):
+    limits = []
+    for path, number, line in commands(sdc):
+        if "set_max_transition" not in line:
+            continue
+        parts = words(line)
+        if parts[0] != "set_max_transition":
+            raise ConstraintError(f"{path}:{number}: set_max_transition inside another command: {line}")
+        options = [part for part in parts[1:] if part.startswith("-")]
+        rest = [part for part in parts[1:] if not part.startswith("-")]
+        try:
+            value = float(rest[0])
+        except (IndexError, ValueError):
+            raise ConstraintError(f"{path}:{number}: no number for the limit in: {line}") from None
+        if "-clock_path" in options:
+            limits.append({"where": f"{path}:{number}", "value": value, "patterns": clock_patterns(" ".join(rest[1:]))})
+    return limits
 
 
 def clock_patterns(objects):
@@ -94,62 +95,115 @@ def clock_patterns(objects):
     return match.group(1).strip("{}").split()
 
 
-def worst(rows):
-    return max(rows, key=lambda row: row["slew"]) if rows else None
+def kind(row):
+    if PAD_CELL.match(row["cell"]) and not row["pin"].endswith(CORE_SIDE):
+        return "board"
+    if row["kind"] == "block":
+        return "block"
+    if row["kind"] == "sink":
+        return "sram" if row["cell"].startswith("RM_IHPSG13_") else "register"
+    if "mux" in row["cell"]:
+        return "mux"
+    if "gcp" in row["cell"]:
+        return "gate"
+    if PAD_CELL.match(row["cell"]):
+        return "pad"
+    if re.search(r"_(buf|inv|clkbuf|clkinv)", row["cell"]):
+        return "buffer"
+    return "other"
+
+
+CLASSES = (("buffer", "buffers and inverters"), ("gate", "clock gates"), ("mux", "muxes"), ("pad", "pads, core side"),
+           ("other", "other cells"), ("register", "register clock pins"), ("sram", "SRAM clock pins"),
+           ("block", "corr's clock pins"), ("board", "pads, board side"))
+
+
+def limit_of(row, limits):
+    names = row["clocks"].split(",")
+    values = [limit["value"] for limit in limits
+              if any(fnmatch.fnmatchcase(name, pattern) for name in names for pattern in limit["patterns"])]
+    return min(values) if values else None
+
+
+def check_mode(report, corner, mode, rows, limits):
+    item = f"clock-slew/{corner}/{mode}"
+    if not rows:
+        report.fail(item, f"no clock network pin read in mode {mode}")
+        return
+    classes = {name: [row for row in rows if kind(row) == name] for name, _ in CLASSES}
+    if not classes["register"] or not classes["buffer"]:
+        report.fail(item, f"{len(classes['register'])} register clock pins and {len(classes['buffer'])} buffer pins read")
+        return
+    print(f"corner {corner}, mode {mode}: worst slew, ns")
+    for name, title in CLASSES:
+        group = classes[name]
+        if group:
+            row = max(group, key=lambda row: row["slew"])
+            print(f"  {title:22} {len(group):6d} pins {row['slew']:7.3f} at {row['pin']} ({row['cell']}, {row['clocks']})")
+        else:
+            print(f"  {title:22}   none")
+    judged = [row for row in rows if kind(row) != "board"]
+    for row in sorted(judged, key=lambda row: -row["slew"])[:SHOWN_PINS]:
+        print(f"    {row['slew']:7.3f} {row['pin']} ({row['cell']}, {row['clocks']})")
+    if not limits:
+        report.fail(item, f"the constraints of mode {mode} set no clock path limit to judge {len(judged)} pins by")
+        return
+    problems = []
+    unlimited = 0
+    for row in sorted(judged, key=lambda row: -row["slew"]):
+        limit = limit_of(row, limits)
+        if limit is None:
+            unlimited += 1
+        elif row["slew"] > limit:
+            problems.append(f"{row['pin']} {row['slew']:.3f} ns over {limit} ns ({row['cell']}, {row['clocks']})")
+    least = min(limit["value"] for limit in limits)
+    free = f", {unlimited} on clocks that no limit names" if unlimited else ""
+    report.check(item, problems, f"{len(judged) - unlimited} clock path pins against {least} ns{free}; "
+                 f"{len(classes['board'])} board-side pad pins not judged")
+
+
+def mode_pairs(text):
+    if len(text) % 2 or not text:
+        raise argparse.ArgumentTypeError("--modes takes pairs of a mode and its constraints")
+    return list(zip(text[0::2], text[1::2]))
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Slew on the clock networks of the flat sessions.")
+    parser = argparse.ArgumentParser(description="Slew on the clock networks of the flat sessions, mode by mode.")
     parser.add_argument("folder", help="folder with one session folder per corner")
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--sdc", nargs="+", required=True, help="constraints of every mode")
+    parser.add_argument("--modes", nargs="+", required=True, metavar="MODE SDC", help="each mode and its constraints")
     arguments = parser.parse_args()
+    try:
+        modes = mode_pairs(arguments.modes)
+    except argparse.ArgumentTypeError as error:
+        parser.error(str(error))
 
     report = Report("check_clock_slew")
-    try:
-        limits = transition_limits(arguments.sdc)
-    except ConstraintError as error:
-        report.fail("clock-slew/constraints", str(error))
-        return report.finish()
-    clock_limits = [limit for limit in limits if limit["clock_path"]]
-    for limit in limits:
-        scope = " on their clock paths" if limit["clock_path"] else ""
-        report.note(f"{limit['where']}: {limit['value']} ns at {limit['objects']}{scope}, read by {len(limit['modes'])} modes")
-    report.check("clock-slew/constraints", [],
-                 f"{len(limits)} set_max_transition reached from {len(arguments.sdc)} constraint files, "
-                 f"{len(clock_limits)} of them with -clock_path")
+    limits = {}
+    for mode, sdc in modes:
+        try:
+            limits[mode] = clock_path_limits(sdc)
+        except ConstraintError as error:
+            report.fail(f"clock-slew/constraints/{mode}", str(error))
+            limits[mode] = None
+            continue
+        found = "; ".join(f"{limit['value']} ns on {' '.join(limit['patterns'])} ({limit['where']})" for limit in limits[mode])
+        report.check(f"clock-slew/constraints/{mode}", [] if limits[mode] else [f"{sdc} sets no set_max_transition -clock_path"],
+                     found or "clock path limit")
 
     for corner in arguments.corners:
         folder = os.path.join(arguments.folder, corner)
         try:
-            rows = read_table(os.path.join(folder, "slews.tsv"), ("pin", "kind", "cell", "slew", "clocks"), numeric=("slew",))
+            rows = read_table(os.path.join(folder, "slews.tsv"), COLUMNS, numeric=("slew",))
         except TableError as error:
             report.fail(f"clock-slew/{corner}", f"{error} {session_error(folder)}".strip())
             continue
-        sinks = [row for row in rows if row["kind"] == "sink"]
-        tree = [row for row in rows if row["kind"] == "tree" and not PAD_CELL.match(row["cell"])]
-        pads = [row for row in rows if row["kind"] == "tree" and PAD_CELL.match(row["cell"])]
-        if not sinks or not tree:
-            report.fail(f"clock-slew/{corner}", f"{len(sinks)} clock pins and {len(tree)} tree pins read")
-            continue
-        print(f"corner {corner}: worst slew, ns, over the modes")
-        for title, group in (("clock pins", sinks), ("tree pins", tree), ("pad pins", pads)):
-            if group:
-                row = worst(group)
-                print(f"  {title:10} {len(group):6d} pins {row['slew']:7.3f} at {row['pin']} ({row['cell']}, {row['clocks']})")
-        if not clock_limits:
-            report.check(f"clock-slew/{corner}", [], f"{len(rows)} clock network pins read, with no clock path limit to judge "
-                         "them by; the pad pins face the board's transition and load")
-            continue
-        problems = []
-        for limit in clock_limits:
-            patterns = clock_patterns(limit["objects"])
-            for row in sinks + tree + pads:
-                names = row["clocks"].split(",")
-                if any(fnmatch.fnmatchcase(name, pattern) for name in names for pattern in patterns) \
-                        and row["slew"] > limit["value"]:
-                    problems.append(f"{row['pin']} {row['slew']:.3f} ns over {limit['value']} ns ({limit['where']})")
-        report.check(f"clock-slew/{corner}", problems, f"{len(rows)} clock network pins against {len(clock_limits)} limits")
+        for mode, _ in modes:
+            if limits[mode] is None:
+                report.fail(f"clock-slew/{corner}/{mode}", "the constraints could not be read")
+                continue
+            check_mode(report, corner, mode, [row for row in rows if row["mode"] == mode], limits[mode])
     return report.finish()
 
 

@@ -14,6 +14,7 @@ CORR_NETLIST ?= $(CORR)/final.v
 CORR_SPEF ?= $(CORR)/final.spef
 CORR_DEF ?= $(CORR)/final.def
 CORR_INSTANCE := u_core/u_corr
+CLOCK_MUXES := *_mux/u_cell
 
 layout-checks: check-flat-timing check-clock-arrival check-clock-slew check-topmetal2 check-keep-out check-ir-drop
 
@@ -34,27 +35,39 @@ flat_libs_fast = $(CORNER_LIBS_fast) $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40
 FLAT_MODES = func $(CONSTRAINTS)/chip_func.sdc shift $(CONSTRAINTS)/chip_shift.sdc bist $(CONSTRAINTS)/chip_bist.sdc
 flat_sessions = $(foreach corner,$(FLAT_CORNERS),$(CHECKS)/timing/$(corner)/session.log)
 
+# each level's parasitics at the corner, as the Makefile scales them
+CHIP_SPEF_slow ?= $(CHIP)/final_slow.spef
+CHIP_SPEF_typ ?= $(CHIP)/final_typ.spef
+CHIP_SPEF_fast ?= $(CHIP)/final_fast.spef
+CORR_SPEF_slow ?= $(CORR)/final_slow.spef
+CORR_SPEF_typ ?= $(CORR)/final_typ.spef
+CORR_SPEF_fast ?= $(CORR)/final_fast.spef
+
 # A session that stops leaves its tables unwritten, and the check that reads them then fails.
 $(CHECKS)/timing/%/session.log: FORCE
 	rm -rf $(@D) && mkdir -p $(@D)
 	-env $(call environment,chip) LIBS='$(flat_libs_$*)' \
-		NETLISTS='$(CHIP_NETLIST) $(CORR_NETLIST)' TOP_SPEF=$(CHIP_SPEF) BLOCK=$(CORR_INSTANCE) \
-		BLOCK_SPEF=$(CORR_SPEF) MODES='$(FLAT_MODES)' CLOCK=clk_core OUT=$(@D) \
+		NETLISTS='$(CHIP_NETLIST) $(CORR_NETLIST)' TOP_SPEF=$(CHIP_SPEF_$*) BLOCK=$(CORR_INSTANCE) \
+		BLOCK_SPEF=$(CORR_SPEF_$*) MODES='$(FLAT_MODES)' CLOCK_MUXES='$(CLOCK_MUXES)' OUT=$(@D) \
 		$(LAYOUT) -log $@ scripts/flat_timing.tcl > /dev/null
 
 check-flat-timing: $(flat_sessions)
 	$(PYTHON) scripts/check_flat_timing.py $(CHECKS)/timing --corners $(FLAT_CORNERS) \
-		--modes $(filter-out %.sdc,$(FLAT_MODES))
+		--modes $(filter-out %.sdc,$(FLAT_MODES)) --scales $(foreach corner,$(FLAT_CORNERS),$(corner)=$(SPEF_SCALE_$(corner)))
 
 # the SRAM clocks' lead on the top's registers, judged at the slow corner
 SRAM_CLOCK_LEAD_WINDOW := 0.3 0.5
+# In shift mode every register behind a test clock mux must lie as close to the mean of the port
+# registers as sign-off holds the port registers: 3% of the period or 0.5 ns, whichever is larger,
+# because the chip has macros.
+SHIFT_ARRIVAL_SPREAD := 3 0.5
 check-clock-arrival: $(flat_sessions)
 	$(PYTHON) scripts/check_clock_arrival.py $(CHECKS)/timing --corners $(FLAT_CORNERS) --clock clk_core --lead-corner slow \
-		--lead-window $(SRAM_CLOCK_LEAD_WINDOW) --aim $(chip_MACRO_CLOCK_LEAD)
+		--lead-window $(SRAM_CLOCK_LEAD_WINDOW) --aim $(chip_MACRO_CLOCK_LEAD) --shift-mode shift \
+		--spread $(SHIFT_ARRIVAL_SPREAD)
 
 check-clock-slew: $(flat_sessions)
-	$(PYTHON) scripts/check_clock_slew.py $(CHECKS)/timing --corners $(FLAT_CORNERS) \
-		--sdc $(filter %.sdc,$(FLAT_MODES))
+	$(PYTHON) scripts/check_clock_slew.py $(CHECKS)/timing --corners $(FLAT_CORNERS) --modes $(FLAT_MODES)
 
 # static IR drop of each level at the typical corner, the chip fed at its supply pads and corr at
 # its own pins; corr's total power is drawn at its instance in the chip

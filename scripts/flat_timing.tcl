@@ -1,6 +1,5 @@
 set out $::env(OUT)
 set block $::env(BLOCK)
-set clock_name $::env(CLOCK)
 file mkdir $out
 
 proc write_table {name header rows} {
@@ -13,6 +12,20 @@ proc write_table {name header rows} {
     close $stream
 }
 
+proc printed {command} {
+    utl::redirectStringBegin
+    set failed [catch {uplevel 1 $command} message]
+    set text [utl::redirectStringEnd]
+    if {$failed} {
+        error $message
+    }
+    return $text
+}
+
+proc clock_names {pin} {
+    lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+
 # inputs
 set inputs {}
 foreach file [list {*}$::env(LIBS) {*}$::env(NETLISTS) $::env(TOP_SPEF) $::env(BLOCK_SPEF) {*}[dict values $::env(MODES)]] {
@@ -23,6 +36,30 @@ foreach file [list {*}$::env(LIBS) {*}$::env(NETLISTS) $::env(TOP_SPEF) $::env(B
 }
 write_table inputs.tsv {file bytes modified} $inputs
 
+# capacitance unit of each parasitics file
+# The corner files differ from the nominal one only in this unit, so it tells which corner was read.
+set parasitics {}
+foreach {instance file} [list top $::env(TOP_SPEF) $block $::env(BLOCK_SPEF)] {
+    set unit "none"
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value name]} {
+            set unit [switch -- [string toupper $name] {
+                PF {expr {$value * 1.0}}
+                FF {expr {$value * 0.001}}
+                default {string cat $value $name}
+            }]
+            break
+        }
+        if {[string match {\*D_NET*} $line]} {
+            break
+        }
+    }
+    close $stream
+    lappend parasitics [list $instance $file $unit]
+}
+write_table parasitics.tsv {instance file picofarads} $parasitics
+
 # both levels linked flat, corr as its netlist
 foreach lib $::env(LIBS) {
     read_liberty $lib
@@ -32,12 +69,10 @@ foreach netlist $::env(NETLISTS) {
 }
 link_design $::env(TOP)
 
-# one scene a mode, each with both parasitics files
-# Pin properties take the extremes over every scene, so the clock arrivals are read while the first
-# mode has the only scene.
+# one scene a mode, each with the corner's parasitics of both levels
 set ::clock_tree_built 1
 set libraries [lmap library [get_libs *] {get_name $library}]
-set measured 0
+set periods {}
 foreach {mode sdc} $::env(MODES) {
     read_sdc -mode $mode $sdc
     set_mode $mode
@@ -47,41 +82,18 @@ foreach {mode sdc} $::env(MODES) {
     define_scene $mode -mode $mode -liberty $libraries
     read_spef -corner $mode $::env(TOP_SPEF)
     read_spef -corner $mode -path $block $::env(BLOCK_SPEF)
-    if {$measured} {
-        continue
+    foreach clock [all_clocks] {
+        lappend periods [list $mode [get_name $clock] [get_property $clock period]]
     }
-
-    # clock arrival at the registers and memories of both levels
-    # The selection also holds registers of the domains behind the test clock muxes, whatever the case
-    # analysis, so each pin keeps the clocks that reach it and the arrival is read as theirs.
-    set arrivals {}
-    foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
-        set name [get_full_name $pin]
-        set cell [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match RM_IHPSG13_* $cell]} {
-            set level sram
-        } elseif {[string match $block/* $name]} {
-            set level corr
-        } else {
-            set level top
-        }
-        set clocks [join [lsort [lmap item [get_property $pin clocks] {get_name $item}]] ,]
-        lappend arrivals [list $name $level $cell $clocks [get_property $pin arrival_max_rise] \
-            [get_property $pin arrival_min_rise]]
-    }
-    write_table arrivals.tsv [list pin level cell clocks late_rise early_rise] $arrivals
-    puts "clock arrivals: [llength $arrivals] pins on $clock_name in mode $mode"
-    set measured 1
 }
+write_table clocks.tsv {mode clock period} $periods
 
 # Port nets and drivers without cell inputs to drive (unloaded, or only pad and bond pad pins) carry
 # no wire in either file. Any other driver without parasitics would be timed as if its wire were free.
 set drivers {}
 foreach {mode sdc} $::env(MODES) {
     set_scene $mode
-    utl::teeStringBegin
-    report_parasitic_annotation -report_unannotated
-    set annotation [utl::teeStringEnd]
+    set annotation [printed {report_parasitic_annotation -report_unannotated}]
     foreach line [split $annotation \n] {
         set name [string trim $line]
         if {$name eq "" || [string match "Found *" $name]} {
@@ -105,7 +117,14 @@ foreach {mode sdc} $::env(MODES) {
 write_table annotation.tsv {mode driver kind loads} $drivers
 
 # setup and hold, every endpoint of each mode
-set block_pins [get_pins $block/*]
+set block_inputs {}
+set block_outputs {}
+foreach pin [get_pins $block/*] {
+    switch [get_property $pin direction] {
+        input {lappend block_inputs $pin}
+        output {lappend block_outputs $pin}
+    }
+}
 set slacks {}
 set crossings {}
 foreach {mode sdc} $::env(MODES) {
@@ -129,38 +148,190 @@ foreach {mode sdc} $::env(MODES) {
         report_checks -scenes $mode -path_delay $delay -group_path_count 3 -format full_clock_expanded \
             -fields {slew cap fanout} -digits 3 > $out/paths_${mode}_$side.rpt
 
-        # paths through corr's pins, either way
-        set ends [find_timing_paths -scenes $mode -path_delay $delay -through $block_pins \
-            -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
-        set rows {}
-        foreach end $ends {
-            lappend rows [list $mode $side [get_property $end slack] \
-                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        # paths into, out of and through corr
+        # The direction of a path is told by where it starts and ends, so each search is wide enough
+        # that the paths of another direction through the same pins cannot crowd out its own.
+        foreach {direction through} [list into [list -through $block_inputs] \
+                                          out [list -through $block_outputs] \
+                                          through [list -through $block_inputs -through $block_outputs]] {
+            set rows {}
+            foreach end [find_timing_paths -scenes $mode -path_delay $delay {*}$through \
+                             -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+                set start [get_full_name [get_property $end startpoint]]
+                set stop [get_full_name [get_property $end endpoint]]
+                set inside [list [string match $block/* $start] [string match $block/* $stop]]
+                set found [dict get {{0 1} into {1 0} out {0 0} through {1 1} through} $inside]
+                if {$found eq $direction} {
+                    lappend rows [list $mode $side $direction [get_property $end slack] $start $stop]
+                }
+            }
+            lappend crossings {*}[lrange [lsort -real -index 3 $rows] 0 9]
         }
-        lappend crossings {*}[lrange [lsort -real -index 2 $rows] 0 9]
-        report_checks -scenes $mode -path_delay $delay -through $block_pins -group_path_count 3 \
-            -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/crossing_${mode}_$side.rpt
+        report_checks -scenes $mode -path_delay $delay -through [concat $block_inputs $block_outputs] \
+            -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+            > $out/crossing_${mode}_$side.rpt
         puts "$mode $side: worst $worst, total $total over $failing of $endpoints endpoints"
     }
 }
 write_table slack.tsv {mode side wns tns failing endpoints} $slacks
-write_table crossing.tsv {mode side slack startpoint endpoint} $crossings
+write_table crossing.tsv {mode side direction slack startpoint endpoint} $crossings
 
-# slew on every pin of the clock networks, the worst over the modes
+# registers behind each test clock mux
+# The netlist is followed from the mux output through buffers and inverters to the register clock
+# pins, so that no mode's case analysis hides a domain.
+set behind [dict create]
+set muxes {}
+foreach cell [get_cells -hierarchical *] {
+    set mux [get_full_name $cell]
+    if {![string match $::env(CLOCK_MUXES) $mux]} {
+        continue
+    }
+    set count 0
+    set queue [get_pins -of_objects $cell -filter "direction == output"]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue pin]
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set name [get_full_name $load]
+            if {[dict exists $seen $name]} {
+                continue
+            }
+            dict set seen $name 1
+            if {[get_property $load is_hierarchical]} {
+                error "the tree behind $mux enters $name, which this search does not follow"
+            }
+            if {[get_property $load is_register_clock]} {
+                dict set behind $name $mux
+                incr count
+                continue
+            }
+            set instance [get_cells -of_objects $load]
+            set registers [get_pins -quiet -of_objects $instance -filter "is_register_clock == 1"]
+            if {[llength $registers] == 0} {
+                lappend queue {*}[get_pins -of_objects $instance -filter "direction == output"]
+            }
+        }
+    }
+    lappend muxes [list $mux [get_property $cell ref_name] $count]
+}
+write_table muxes.tsv {mux cell registers} $muxes
+
+# clock arrival at every register and memory clock pin, mode by mode
+# Pin properties take the extremes over all scenes, so each scene's arrivals are read from its own
+# report. Registers on port paths are those that a path from a data input reaches or that launch a
+# path to an output.
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match RM_IHPSG13_* $cell]} {
+        set level sram
+    } elseif {[string match $block/* $name]} {
+        set level corr
+    } else {
+        set level top
+    }
+    set mux [expr {[dict exists $behind $name] ? [dict get $behind $name] : "none"}]
+    lappend registers [list $pin $name $level $cell $mux]
+}
+set arrivals {}
+foreach {mode sdc} $::env(MODES) {
+    set_scene $mode
+    set on_ports [dict create]
+    foreach end [find_timing_paths -scenes $mode -from [all_inputs -no_clocks] -path_delay max \
+                     -group_path_count 1000000 -endpoint_path_count 1] {
+        set pin [get_property $end endpoint]
+        if {![get_property $pin is_port]} {
+            dict set on_ports [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    foreach end [find_timing_paths -scenes $mode -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                     -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+        set pin [get_property $end startpoint]
+        if {![get_property $pin is_port]} {
+            dict set on_ports [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    foreach register $registers {
+        lassign $register pin name level cell mux
+        set clocks [clock_names $pin]
+        if {[llength $clocks] == 0} {
+            continue
+        }
+        set port [dict exists $on_ports [get_full_name [get_cells -of_objects $pin]]]
+        set report [printed {report_arrival -scene $mode -digits 4 $pin}]
+        foreach clock $clocks {
+            set late none
+            set early none
+            foreach line [split $report \n] {
+                if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> edge_clock rise_early rise_late \
+                        fall_early fall_late] && $edge_clock eq $clock} {
+                    foreach {low high} [list $rise_early $rise_late $fall_early $fall_late] {
+                        if {[string is double -strict $high]} {
+                            set late [expr {$late eq "none" ? $high : max($late, $high)}]
+                            set early [expr {$early eq "none" ? $low : min($early, $low)}]
+                        }
+                    }
+                }
+            }
+            lappend arrivals [list $name $level $cell $mux $port $mode $clock $late $early]
+        }
+    }
+    puts "clock arrivals: [llength $registers] register and memory clock pins in mode $mode"
+}
+write_table arrivals.tsv {pin level cell mux port mode clock late early} $arrivals
+
+# slew on every pin of the clock networks, mode by mode
+# corr's own clock pins are hierarchical and have no slew of their own; each gets the worst of the
+# cell pins on its net inside corr.
 set slews {}
-foreach pin [get_pins -hierarchical *] {
+set leaf_pins [lmap pin [get_pins -hierarchical *] {
     if {[get_property $pin is_hierarchical]} {
         continue
     }
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 0} {
-        continue
+    set pin
+}]
+foreach {mode sdc} $::env(MODES) {
+    set_scene $mode
+    set worst [dict create]
+    foreach pin $leaf_pins {
+        set clocks [clock_names $pin]
+        if {[llength $clocks] == 0} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set report [printed {report_slews -scenes $mode -digits 4 $pin}]
+        if {![regexp {\^ (\S+):(\S+) v (\S+):(\S+)\s*$} $report -> rise_low rise_high fall_low fall_high]} {
+            error "cannot read the slew at $name: $report"
+        }
+        set slew [expr {max($rise_high, $fall_high)}]
+        dict set worst $name [list $slew $clocks]
+        set kind [expr {[get_property $pin is_clock] ? "sink" : "tree"}]
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        lappend slews [list $name $kind $cell $mode $slew [join $clocks ,]]
     }
-    set kind [expr {[get_property $pin is_clock] ? "sink" : "tree"}]
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    set names [join [lsort -unique [lmap item $clocks {get_name $item}]] ,]
-    lappend slews [list [get_full_name $pin] $kind $cell [get_property $pin slew_max] $names]
+    foreach pin [get_pins $block/*] {
+        set slew none
+        set clocks {}
+        foreach inner [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+            set inner_name [get_full_name $inner]
+            if {[dict exists $worst $inner_name]} {
+                lassign [dict get $worst $inner_name] inner_slew inner_clocks
+                set slew [expr {$slew eq "none" ? $inner_slew : max($slew, $inner_slew)}]
+                set clocks [lsort -unique [concat $clocks $inner_clocks]]
+            }
+        }
+        if {[llength $clocks] > 0} {
+            lappend slews [list [get_full_name $pin] block [get_property [get_cells $block] ref_name] $mode $slew \
+                [join $clocks ,]]
+        }
+    }
 }
-write_table slews.tsv {pin kind cell slew clocks} $slews
-report_check_types -max_slew -violators > $out/slew_limits.rpt
-puts "clock network: [llength $slews] pins"
+write_table slews.tsv {pin kind cell mode slew clocks} $slews
+foreach {mode sdc} $::env(MODES) {
+    set stream [open $out/slew_limits.rpt a]
+    puts $stream "mode $mode"
+    close $stream
+    report_check_types -scenes $mode -max_slew -violators >> $out/slew_limits.rpt
+}
+puts "clock network: [llength $slews] pins over the modes"

@@ -1,98 +1,66 @@
 import os
 import shutil
 import subprocess
-import sys
 from pathlib import Path
 
 import pytest
 
-ROOT = Path(__file__).resolve().parent.parent
-SCRIPTS = ROOT / "scripts"
-MODES = ["func", "shift"]
-PROJECT_SDC = [ROOT / "constraints" / f"chip_{mode}.sdc" for mode in ("func", "shift", "bist")]
+from timing_tables import MODES, ROOT, SIDES, edit, run, session, table
+
 PLATFORM = Path(os.environ.get("PLATFORM_DIR", Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"))
 CELL_LIB = PLATFORM / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
+CROSSING = ["mode", "side", "direction", "slack", "startpoint", "endpoint"]
 
 
-def run(script, *arguments, env=None):
-    result = subprocess.run([sys.executable, str(SCRIPTS / script), *map(str, arguments)],
-                            capture_output=True, text=True, check=False, env=env)
-    return result.returncode, result.stdout + result.stderr
-
-
-def table(path, header, rows):
-    lines = ["\t".join(header)] + ["\t".join(str(value) for value in row) for row in rows] + [f"end\t{len(rows)}"]
-    path.write_text("\n".join(lines) + "\n")
-
-
-def session(folder, slack=None, crossing=None, annotation=None, arrivals=None, slews=None):
-    folder.mkdir(parents=True, exist_ok=True)
-    table(folder / "inputs.tsv", ["file", "bytes", "modified"], [["build/chip/final.v", 10, "2026-01-01T00:00:00"]])
-    table(folder / "annotation.tsv", ["mode", "driver", "kind", "loads"],
-          annotation if annotation is not None else [["func", "clk_core", "port", 0]])
-    table(folder / "slack.tsv", ["mode", "side", "wns", "tns", "failing", "endpoints"],
-          slack if slack is not None else [[mode, side, 0.2, 0.0, 0, 100] for mode in MODES for side in ("setup", "hold")])
-    table(folder / "crossing.tsv", ["mode", "side", "slack", "startpoint", "endpoint"],
-          crossing if crossing is not None else
-          [[mode, side, 0.3, "u_core/u_corr/a_reg/Q", "u_core/b_reg/D"] for mode in MODES for side in ("setup", "hold")])
-    table(folder / "arrivals.tsv", ["pin", "level", "cell", "clocks", "late_rise", "early_rise"],
-          arrivals if arrivals is not None else [
-              ["u_core/a_reg/CLK", "top", "sg13g2_sdfrbpq_1", "clk_core", 2.60, 2.40],
-              ["u_core/b_reg/CLK", "top", "sg13g2_sdfrbpq_1", "clk_core", 2.70, 2.50],
-              ["u_core/u_host_tx/c_reg/CLK", "top", "sg13g2_sdfrbpq_1", "clk_div4", 4.00, 3.70],
-              ["u_core/u_corr/d_reg/CLK", "corr", "sg13g2_sdfrbpq_1", "clk_core", 2.66, 2.45],
-              ["u_core/u_state0/u_macro/A_CLK", "sram", "RM_IHPSG13_1P_64x64_c2_bm_bist", "clk_core", 2.25, 2.05]])
-    table(folder / "slews.tsv", ["pin", "kind", "cell", "slew", "clocks"],
-          slews if slews is not None else [
-              ["u_core/a_reg/CLK", "sink", "sg13g2_sdfrbpq_1", 0.08, "clk_core"],
-              ["clkbuf_1/A", "tree", "sg13g2_buf_8", 0.20, "clk_core"],
-              ["u_pad_clk_core/pad", "tree", "sg13g2_IOPadIn", 1.00, "clk_core"]])
-    return folder
-
-
-def timing(folder, corners=("slow",)):
-    return run("check_flat_timing.py", folder, "--corners", *corners, "--modes", *MODES)
-
-
-def arrival(folder, corners=("slow",)):
-    return run("check_clock_arrival.py", folder, "--corners", *corners, "--clock", "clk_core", "--lead-corner", "slow",
-               "--lead-window", "0.3", "0.5", "--aim", "0.4")
+def timing(folder, corners=("slow",), scales=("slow=1.12",)):
+    return run("check_flat_timing.py", folder, "--corners", *corners, "--modes", *MODES, "--scales", *scales)
 
 
 def test_good_session_passes(tmp_path):
     session(tmp_path / "slow")
     code, output = timing(tmp_path)
     assert code == 0, output
-    assert "check_flat_timing: 5 passed, 0 failed" in output
+    assert "check_flat_timing: 6 passed, 0 failed" in output
+    assert "func   setup through corr  none" in output
 
 
-def edit(name, old, new):
+def no_paths(direction):
     def change(folder):
-        path = folder / name
-        text = path.read_text()
-        assert old in text
-        path.write_text(text.replace(old, new, 1))
+        rows = [line.split("\t") for line in (folder / "crossing.tsv").read_text().split("\n")[1:-2]]
+        table(folder / "crossing.tsv", CROSSING, [row for row in rows if row[2] != direction])
     return change
 
 
 TIMING_FAULTS = {
     "setup missed": (edit("slack.tsv", "func\tsetup\t0.2\t0.0\t0", "func\tsetup\t-0.05\t-0.1\t2"),
                      "FAIL flat-timing/slow/func/setup"),
-    "hold missed across corr": (
+    "hold missed out of corr": (
         lambda folder: (edit("slack.tsv", "shift\thold\t0.2\t0.0\t0", "shift\thold\t-0.3\t-0.3\t1")(folder),
-                        edit("crossing.tsv", "shift\thold\t0.3", "shift\thold\t-0.3")(folder)),
-        "-0.300 ns u_core/u_corr/a_reg/Q -> u_core/b_reg/D"),
-    "table missing": (lambda folder: (folder / "slack.tsv").unlink(), "slack.tsv is missing"),
-    "table cut short": (edit("crossing.tsv", "end\t4\n", ""), "has no closing row"),
-    "word for a number": (edit("crossing.tsv", "func\tsetup\t0.3", "func\tsetup\tINF?"), "is not a number"),
+                        edit("crossing.tsv", "shift\thold\tout\t0.4", "shift\thold\tout\t-0.3")(folder)),
+        "-0.300 ns out u_core/u_corr/a_reg/Q -> u_core/b_reg/D"),
+    "negative slack through corr": (
+        lambda folder: (edit("slack.tsv", "func\tsetup\t0.2\t0.0\t0", "func\tsetup\t-0.1\t-0.1\t1")(folder),
+                        (folder / "crossing.tsv").write_text((folder / "crossing.tsv").read_text().replace(
+                            "end\t8\n", "func\tsetup\tthrough\t-0.1\tu_core/b_reg/Q\tu_core/c_reg/D\nend\t9\n"))),
+        "-0.100 ns through u_core/b_reg/Q -> u_core/c_reg/D"),
+    "slack table missing": (lambda folder: (folder / "slack.tsv").unlink(), "slack.tsv is missing"),
+    "crossing table missing": (lambda folder: (folder / "crossing.tsv").unlink(), "crossing.tsv is missing"),
+    "parasitics table missing": (lambda folder: (folder / "parasitics.tsv").unlink(), "parasitics.tsv is missing"),
+    "table cut short": (edit("crossing.tsv", "end\t8\n", ""), "has no closing row"),
+    "word for a number": (edit("crossing.tsv", "func\tsetup\tinto\t0.3", "func\tsetup\tinto\tINF?"), "is not a number"),
+    "unknown direction": (edit("crossing.tsv", "func\tsetup\tinto", "func\tsetup\taround"), "unknown direction 'around'"),
     "no endpoint": (edit("slack.tsv", "func\thold\t0.2\t0.0\t0\t100", "func\thold\t\t0.0\t0\t0"), "no timed endpoint"),
-    "nothing crosses corr": (lambda folder: table(folder / "crossing.tsv", ["mode", "side", "slack", "startpoint", "endpoint"], []),
-                             "no timed path crosses corr's pins"),
+    "nothing enters corr": (no_paths("into"), "no timed path enters corr"),
+    "nothing leaves corr": (no_paths("out"), "no timed path leaves corr"),
     "mode missing": (lambda folder: table(folder / "slack.tsv", ["mode", "side", "wns", "tns", "failing", "endpoints"],
-                                          [["func", side, 0.2, 0.0, 0, 100] for side in ("setup", "hold")]),
+                                          [["func", side, 0.2, 0.0, 0, 100] for side in SIDES]),
                      "FAIL flat-timing/slow/shift/setup: the session reported 0 rows"),
     "wire without parasitics": (edit("annotation.tsv", "func\tclk_core\tport\t0", "func\t_123_/X\tmissing\t3"),
                                 "_123_/X drives 3 inputs in mode func"),
+    "nominal parasitics at the slow corner": (edit("parasitics.tsv", "final_slow.spef\t1.12", "final.spef\t1.0"),
+                                              "build/chip/final.spef at top counts capacitance in 1 pF, not 1.12 pF"),
+    "parasitics without a unit": (edit("parasitics.tsv", "final_slow.spef\t1.12", "final_slow.spef\tnone"),
+                                  "has no capacitance unit that can be read"),
 }
 
 
@@ -105,107 +73,44 @@ def test_timing_fault_fails(tmp_path, fault):
     assert "FAIL" in output and message in output, output
 
 
+def test_missing_corner_fails(tmp_path):
+    session(tmp_path / "slow")
+    code, output = timing(tmp_path, corners=("slow", "fast"), scales=("slow=1.12", "fast=0.88"))
+    assert code == 1, output
+    assert "FAIL flat-timing/fast:" in output and "fast/parasitics.tsv is missing" in output
+
+
 def test_session_that_never_ran_fails(tmp_path):
     folder = tmp_path / "slow"
     folder.mkdir()
-    (folder / "session.log").write_text("Error: flat_timing.tcl, 21 build/chip/final.spef is missing\n")
+    (folder / "session.log").write_text("Error: flat_timing.tcl, 21 build/chip/final_slow.spef is missing\n")
     code, output = timing(tmp_path)
     assert code == 1
-    assert "final.spef is missing" in output
+    assert "final_slow.spef is missing" in output
 
 
-def test_lead_within_window_passes_and_other_clocks_stay_out(tmp_path):
-    session(tmp_path / "slow")
-    code, output = arrival(tmp_path)
-    assert code == 0, output
-    assert "1 pins of other clocks left out" in output
-    assert "lead the top registers by 0.400 to 0.400 ns" in output
-
-
-ARRIVAL_FAULTS = {
-    "memory clock too early": (edit("arrivals.tsv", "clk_core\t2.25\t2.05", "clk_core\t2.0\t1.8"), "leads by 0.650 ns"),
-    "memory clock too late": (edit("arrivals.tsv", "clk_core\t2.25\t2.05", "clk_core\t2.5\t2.3"), "leads by 0.150 ns"),
-    "corr not linked": (edit("arrivals.tsv", "u_core/u_corr/d_reg/CLK\tcorr", "u_core/u_corr/d_reg/CLK\tother"),
-                        "no corr registers on the clock"),
-    "table missing": (lambda folder: (folder / "arrivals.tsv").unlink(), "arrivals.tsv is missing"),
-}
-
-
-@pytest.mark.parametrize("fault", sorted(ARRIVAL_FAULTS))
-def test_arrival_fault_fails(tmp_path, fault):
-    change, message = ARRIVAL_FAULTS[fault]
-    change(session(tmp_path / "slow"))
-    code, output = arrival(tmp_path)
-    assert code == 1, output
-    assert message in output, output
-
-
-def test_lead_is_judged_at_its_corner_only(tmp_path):
-    session(tmp_path / "slow")
-    edit("arrivals.tsv", "clk_core\t2.25\t2.05", "clk_core\t2.5\t2.3")(session(tmp_path / "fast"))
-    code, output = arrival(tmp_path, corners=("slow", "fast"))
-    assert code == 0, output
-    assert "(judged at the other corner)" in output
-
-
-def slew(folder, *sdc):
-    return run("check_clock_slew.py", folder, "--corners", "slow", "--sdc", *sdc)
-
-
-def test_project_constraints_set_no_clock_path_limit(tmp_path):
-    session(tmp_path / "slow")
-    code, output = slew(tmp_path, *PROJECT_SDC)
-    assert code == 0, output
-    assert "0 of them with -clock_path" in output
-    assert "0.080 at u_core/a_reg/CLK" in output
-
-
-@pytest.mark.parametrize("limit, failing", [(0.15, True), (0.25, False)])
-def test_clock_path_limit_is_checked_at_every_tree_pin(tmp_path, limit, failing):
-    main = tmp_path / "main.sdc"
-    main.write_text("create_clock -name clk_core -period 7 [get_ports clk_core]\n"
-                    "source [file join [file dirname [info script]] limits.tcl]\n")
-    (tmp_path / "limits.tcl").write_text(f"set_max_transition {limit} -clock_path [get_clocks {{clk_core}}]\n")
-    session(tmp_path / "slow", slews=[["u_core/a_reg/CLK", "sink", "sg13g2_sdfrbpq_1", 0.08, "clk_core"],
-                                      ["clkbuf_1/A", "tree", "sg13g2_buf_8", 0.20, "clk_core"]])
-    code, output = slew(tmp_path, main)
-    assert code == (1 if failing else 0), output
-    assert ("clkbuf_1/A 0.200 ns over" in output) == failing
-
-
-def test_constraints_that_cannot_be_followed_fail(tmp_path):
-    main = tmp_path / "main.sdc"
-    main.write_text("source [file join [file dirname [info script]] missing.tcl]\n")
-    session(tmp_path / "slow")
-    code, output = slew(tmp_path, main)
-    assert code == 1
-    assert "missing.tcl is missing" in output
-
-
-def test_empty_clock_network_fails(tmp_path):
-    session(tmp_path / "slow", slews=[])
-    code, output = slew(tmp_path, *PROJECT_SDC)
-    assert code == 1
-    assert "0 clock pins and 0 tree pins read" in output
-
-
-# a register in the top, one in the block between them, and the block's net files beside the top's
-TOP_NETLIST = """module top (clk, din, dout);
-  input clk; input din; output dout;
-  wire q1, y, one;
+# Registers in the top and one in the block between them, a path through the block from one top
+# register to another, and a register behind a clock mux.
+TOP_NETLIST = """module top (clk, din, tm, dout);
+  input clk; input din; input tm; output dout;
+  wire q1, y, z, one, mclk;
   sg13g2_tiehi tie (.L_HI(one));
   sg13g2_dfrbpq_1 first (.CLK(clk), .D(din), .RESET_B(one), .Q(q1));
-  blk u_blk (.clk(clk), .a(q1), .y(y));
+  blk u_blk (.clk(clk), .a(q1), .y(y), .b(q1), .z(z));
   sg13g2_dfrbpq_1 last (.CLK(clk), .D(y), .RESET_B(one), .Q(dout));
+  sg13g2_dfrbpq_1 beyond (.CLK(clk), .D(z), .RESET_B(one), .Q());
+  sg13g2_mux2_2 clock_mux (.A0(clk), .A1(clk), .S(tm), .X(mclk));
+  sg13g2_dfrbpq_1 muxed (.CLK(mclk), .D(din), .RESET_B(one), .Q());
 endmodule
 """
-BLOCK_NETLIST = """module blk (clk, a, y);
-  input clk; input a; output y;
+BLOCK_NETLIST = """module blk (clk, a, y, b, z);
+  input clk; input a; output y; input b; output z;
   wire n1, q2, one;
   sg13g2_tiehi tie (.L_HI(one));
   sg13g2_buf_1 in_buf (.A(a), .X(n1));
   sg13g2_dfrbpq_1 middle (.CLK(clk), .D(n1), .RESET_B(one), .Q(q2));
   sg13g2_buf_1 out_buf (.A(q2), .X(y));
+  sg13g2_buf_1 through_buf (.A(b), .X(z));
 endmodule
 """
 
@@ -226,23 +131,25 @@ def small_design(folder, period):
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "top.v").write_text(TOP_NETLIST)
     (folder / "blk.v").write_text(BLOCK_NETLIST)
-    (folder / "top.spef").write_text(spef("top", [("one", [("tie:L_HI", "O"), ("first:RESET_B", "I"), ("last:RESET_B", "I")]),
-                                                  ("q1", [("first:Q", "O"), ("u_blk:a", "I")]),
-                                                  ("y", [("u_blk:y", "O"), ("last:D", "I")])]))
+    (folder / "top.spef").write_text(spef("top", [
+        ("one", [("tie:L_HI", "O"), ("first:RESET_B", "I"), ("last:RESET_B", "I"), ("beyond:RESET_B", "I"),
+                 ("muxed:RESET_B", "I")]),
+        ("q1", [("first:Q", "O"), ("u_blk:a", "I"), ("u_blk:b", "I")]),
+        ("y", [("u_blk:y", "O"), ("last:D", "I")]),
+        ("z", [("u_blk:z", "O"), ("beyond:D", "I")]),
+        ("mclk", [("clock_mux:X", "O"), ("muxed:CLK", "I")])]))
     (folder / "blk.spef").write_text(spef("blk", [("one", [("tie:L_HI", "O"), ("middle:RESET_B", "I")]),
                                                   ("a", [("a", "I"), ("in_buf:A", "I")]),
                                                   ("n1", [("in_buf:X", "O"), ("middle:D", "I")]),
                                                   ("q2", [("middle:Q", "O"), ("out_buf:A", "I")]),
-                                                  ("y", [("out_buf:X", "O"), ("y", "O")])]))
+                                                  ("y", [("out_buf:X", "O"), ("y", "O")]),
+                                                  ("b", [("b", "I"), ("through_buf:A", "I")]),
+                                                  ("z", [("through_buf:X", "O"), ("z", "O")])]))
     sdc = folder / "func.sdc"
     sdc.write_text(f"create_clock -name clk_core -period {period} [get_ports clk]\n"
-                   "set_input_delay 0.1 -clock clk_core [get_ports din]\nset_output_delay 0.1 -clock clk_core [get_ports dout]\n")
+                   "set_input_delay 0.1 -clock clk_core [get_ports {din tm}]\n"
+                   "set_output_delay 0.1 -clock clk_core [get_ports dout]\n")
     return sdc
-
-
-def make_files():
-    makefile = (ROOT / "Makefile").read_text()
-    return ["-f", "Makefile"] + ([] if "scripts/checks.mk" in makefile else ["-f", "scripts/checks.mk"])
 
 
 def layout_tool():
@@ -256,13 +163,19 @@ NO_LAYOUT_TOOL = layout_tool() is None or not CELL_LIB.exists()
 
 
 # the check's own make rule on the small design, in place of the chip
-def flat_check(folder, sdc, top_spef):
+def flat_check(folder, sdc, top_spef, target="check-flat-timing"):
     result = subprocess.run(
-        ["make", "-s", *make_files(), "check-flat-timing", f"BUILD={folder}", "FLAT_CORNERS=slow", "CHECK_THREADS=1",
+        ["make", "-s", "-f", "Makefile", target, f"BUILD={folder}", "FLAT_CORNERS=slow", "CHECK_THREADS=1",
          "chip_TOP=top", f"flat_libs_slow={CELL_LIB}", f"CHIP_NETLIST={folder / 'top.v'}", f"CORR_NETLIST={folder / 'blk.v'}",
-         f"CHIP_SPEF={top_spef}", f"CORR_SPEF={folder / 'blk.spef'}", "CORR_INSTANCE=u_blk", f"FLAT_MODES=func {sdc} shift {sdc}"],
+         f"CHIP_SPEF_slow={top_spef}", f"CORR_SPEF_slow={folder / 'blk.spef'}", "SPEF_SCALE_slow=1", "CORR_INSTANCE=u_blk",
+         "CLOCK_MUXES=clock_mux", f"FLAT_MODES=func {sdc} shift {sdc}"],
         cwd=ROOT, capture_output=True, text=True, check=False, timeout=600)
     return result.returncode, result.stdout + result.stderr
+
+
+def session_rows(folder, name):
+    lines = (folder / "checks" / "timing" / "slow" / name).read_text().split("\n")
+    return [line.split("\t") for line in lines[1:] if line and not line.startswith("end\t")]
 
 
 @pytest.mark.skipif(NO_LAYOUT_TOOL, reason="needs the layout tool and the kit")
@@ -271,10 +184,19 @@ def test_session_times_both_levels(tmp_path, period, failing):
     sdc = small_design(tmp_path, period)
     code, output = flat_check(tmp_path, sdc, tmp_path / "top.spef")
     assert (code != 0) == failing, output
-    assert "first/Q -> u_blk/middle/D" in output or "u_blk/middle/Q -> last/D" in output
+    assert "first/Q -> u_blk/middle/D" in output and "u_blk/middle/Q -> last/D" in output
+    assert "through corr" in output and "first/Q -> beyond/D" in output
     assert ("FAIL flat-timing/slow/func/setup" in output) == failing
-    arrivals = (tmp_path / "checks" / "timing" / "slow" / "arrivals.tsv").read_text()
-    assert "u_blk/middle/CLK\tcorr" in arrivals and "first/CLK\ttop" in arrivals
+    assert "PASS flat-timing/slow/corner-parasitics" in output
+
+    arrivals = session_rows(tmp_path, "arrivals.tsv")
+    assert ["u_blk/middle/CLK", "corr"] in [row[:2] for row in arrivals]
+    assert ["muxed/CLK", "top", "sg13g2_dfrbpq_1", "clock_mux"] in [row[:4] for row in arrivals]
+    assert {row[5] for row in arrivals} == set(MODES)
+    assert session_rows(tmp_path, "muxes.tsv") == [["clock_mux", "sg13g2_mux2_2", "1"]]
+    slews = session_rows(tmp_path, "slews.tsv")
+    assert {(row[0], row[1], row[3]) for row in slews if row[1] == "block"} == {("u_blk/clk", "block", mode) for mode in MODES}
+    assert {row[3] for row in slews if row[0] == "clock_mux/X"} == set(MODES)
 
 
 @pytest.mark.skipif(NO_LAYOUT_TOOL, reason="needs the layout tool and the kit")
@@ -289,15 +211,31 @@ def test_session_without_parasitics_fails(tmp_path):
 def test_session_finds_a_net_without_parasitics(tmp_path):
     sdc = small_design(tmp_path, 10.0)
     top_spef = tmp_path / "top.spef"
-    top_spef.write_text(top_spef.read_text().replace("*D_NET q1", "*D_NET gone"))
+    text = top_spef.read_text()
+    start = text.index("*D_NET mclk ")
+    top_spef.write_text(text[:start] + text[text.index("*END", start) + len("*END"):])
     code, output = flat_check(tmp_path, sdc, top_spef)
     assert code != 0
-    assert "first/Q drives 1 inputs in mode func" in output
+    assert "clock_mux/X drives 1 inputs in mode func" in output
+
+
+@pytest.mark.skipif(NO_LAYOUT_TOOL, reason="needs the layout tool and the kit")
+def test_session_on_another_corner_parasitics_fails(tmp_path):
+    sdc = small_design(tmp_path, 10.0)
+    top_spef = tmp_path / "top.spef"
+    top_spef.write_text(top_spef.read_text().replace("*C_UNIT 1 PF", "*C_UNIT 1.12 PF"))
+    code, output = flat_check(tmp_path, sdc, top_spef)
+    assert code != 0
+    assert "FAIL flat-timing/slow/corner-parasitics" in output
+    assert "counts capacitance in 1.12 pF, not 1 pF" in output
 
 
 def test_every_check_has_a_make_target():
-    result = subprocess.run(["make", "-n", *make_files(), "layout-checks"], cwd=ROOT, capture_output=True, text=True, check=False)
+    result = subprocess.run(["make", "-n", "-f", "Makefile", "layout-checks"], cwd=ROOT, capture_output=True, text=True,
+                            check=False)
     assert result.returncode == 0, result.stderr
     for script in ("flat_timing.tcl", "check_flat_timing.py", "check_clock_arrival.py", "check_clock_slew.py",
                    "check_topmetal2.py", "check_keep_out.py", "ir_drop.tcl", "check_ir_drop.py"):
         assert script in result.stdout, script
+    for corner in ("slow", "typ", "fast"):
+        assert f"final_{corner}.spef" in result.stdout, corner
