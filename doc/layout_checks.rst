@@ -25,12 +25,12 @@ fails. Each check has a target of its own.
      - Reads
    * - ``check-flat-timing``
      - setup and hold of both levels, flat
-     - ``final.v`` and ``final.spef`` of both levels
+     - ``final.v`` and ``final_CORNER.spef`` of both levels
    * - ``check-clock-arrival``
-     - clock insertion and skew, the SRAM clock lead
+     - clock insertion and skew, the SRAM clock lead, shift-mode arrival behind the test clock muxes
      - the flat timing sessions
    * - ``check-clock-slew``
-     - slew limits on clock paths
+     - the clock path transition limit of each mode
      - the flat timing sessions and the SDCs
    * - ``check-topmetal2``
      - rule TM2.bR
@@ -44,19 +44,22 @@ fails. Each check has a target of its own.
 
 The inputs are the make variables ``CHIP_NETLIST``, ``CHIP_SPEF``,
 ``CHIP_DEF``, ``CHIP_GDS``, ``CORR_NETLIST``, ``CORR_SPEF`` and ``CORR_DEF``,
-so a trial layout is checked by naming its files on the command line. The
-sessions of the layout tool use four threads (``CHECK_THREADS``). A whole run
-takes about a minute.
+and for the timing sessions ``CHIP_SPEF_CORNER`` and ``CORR_SPEF_CORNER``
+(``CORNER`` is ``slow``, ``typ`` or ``fast``), so a trial layout is checked by
+naming its files on the command line. ``CHECKS`` moves the outputs and
+``CONSTRAINTS`` the SDCs. The sessions of the layout tool use four threads
+(``CHECK_THREADS``). A whole run takes one to two minutes.
 
 Flat timing
 -----------
 
 Each corner is timed in a session of its own. It reads the corner's Liberty
 for the standard cells, the pads and the SRAMs, but no view of ``corr``, and
-links the chip's final netlist with ``corr``'s as a module. Each mode is a
-scene with its SDC and both parasitics files, ``corr``'s read at
-``u_core/u_corr``, with propagated clocks and 5% early and late derates on
-cells and nets, as in the flow.
+links the chip's final netlist with ``corr``'s as a module. Each mode (func,
+shift and bist, with ``constraints/chip_MODE.sdc``) is a scene with its SDC,
+propagated clocks, 5% early and late derates on cells and nets as in the
+flow, and the corner's parasitics of both levels. The chip's file is read at
+the top and ``corr``'s at ``u_core/u_corr`` (``read_spef -path``).
 
 .. list-table::
    :header-rows: 1
@@ -65,56 +68,105 @@ cells and nets, as in the flow.
      - Standard cells
      - Pads
      - SRAMs
+     - Parasitics, capacitance unit
    * - slow
      - ``sg13g2_stdcell_slow_1p08V_125C``
      - ``sg13g2_io_slow_1p08V_3p0V_125C``
      - ``*_slow_1p08V_125C``
+     - ``final_slow.spef``, 1.12 pF
    * - typ
      - ``sg13g2_stdcell_typ_1p20V_25C``
      - ``sg13g2_io_typ_1p2V_3p3V_25C``
      - ``*_typ_1p20V_25C``
+     - ``final_typ.spef``, 1 pF
    * - fast
      - ``sg13g2_stdcell_fast_1p32V_m40C``
      - ``sg13g2_io_fast_1p32V_3p6V_m40C``
      - ``*_fast_1p32V_m55C``
+     - ``final_fast.spef``, 0.88 pF
 
 The pad views are those of ``signoff/chip.toml``. The SRAMs have no fast view
-at -40 C, so the one at -55 C stands in.
+at -40 C, so the one at -55 C stands in. The corner files are the nominal
+extraction with a scaled capacitance unit (``SPEF_SCALE_CORNER`` in the
+Makefile). The session records the unit of each file it read, and the check
+fails when it differs from the corner's scale. A nominal or wrong-corner
+file therefore fails the corner.
 
-Setup and hold are judged at every endpoint of the modes func, shift and bist
-at every corner, recovery and removal included, and any negative slack fails.
-The check also fails on a driven net that neither parasitics file annotates,
-and on a mode in which no timed path passes ``corr``'s pins. It gives WNS, TNS
-and the failing endpoints of each mode, side and corner, and the ten worst paths
-through ``corr``'s pins. The paths in full are in
-``build/checks/timing/CORNER/paths_MODE_SIDE.rpt`` and
-``crossing_MODE_SIDE.rpt``.
+Setup and hold are judged at every endpoint of every mode at every corner,
+recovery and removal included, and any negative slack fails. The check also
+fails on a driven net that neither parasitics file annotates. For each mode,
+side and corner it gives WNS, TNS and the failing endpoints, and lists the
+worst paths across the boundary of ``corr`` in three directions: into it (from
+the top to a register of ``corr``), out of it (from a register of ``corr`` to
+the top) and through it (from the top to the top). The direction of a path is
+taken from where it starts and ends. A mode with no timed path into or out of
+``corr`` fails, because ``corr`` would then not be timed as part of the chip.
+``corr`` has no path from an input to an output, so the list of paths through
+it is empty on the present layout. The ten worst paths of each direction are
+in ``CHECKS/timing/CORNER/crossing.tsv``, and the paths in full in
+``paths_MODE_SIDE.rpt`` and ``crossing_MODE_SIDE.rpt``.
 
 Clock arrival
 -------------
 
-The late rising arrival of ``clk_core`` is read in mode func at the clock pins
-of the top's registers, ``corr``'s registers and the SRAMs. The registers that
-the selection finds behind the test clock muxes, but which another clock
-reaches in func, are left out. For each group and for all together the check
-gives the least, greatest and mean arrival and the skew, the greatest less the
-least. These figures have no limit and are reported for information.
+The session reads the arrival of every clock at every register and SRAM clock
+pin in each mode from that mode's own scene. It also follows the netlist from
+the output of each test clock mux (``*_mux/u_cell``, set by ``CLOCK_MUXES``)
+through the buffers and inverters of its tree to the register clock pins, so
+that each register is known to lie behind a mux whatever the case analysis.
+A register is on a port path in a mode when a timed path from a data input
+ends at it or a timed path to an output starts at it.
+
+In mode func the late rising arrival of ``clk_core`` is taken at the clock
+pins of the top's registers, ``corr``'s registers and the SRAMs. Registers that
+another clock reaches in func, the domains behind the test clock muxes, are
+left out. For each group and for all together the check gives the least,
+greatest and mean arrival and the skew, the greatest less the least. These
+figures have no limit and are reported for information.
 
 The SRAM clock lead is the top registers' mean arrival less the arrival at an
 SRAM clock pin. At the slow corner it must lie between 0.3 and 0.5 ns at every
 pin (``SRAM_CLOCK_LEAD_WINDOW``). The clock tree aims at 0.4 ns
 (``chip_MACRO_CLOCK_LEAD``). The lead at the other corners is reported only.
 
+In shift mode (``test_mode`` = 1) the muxes pass ``clk_core`` to the sample,
+host and divided domains, so every register runs on ``clk_core`` and the
+scan chains cross between the domains. Sign-off holds the registers on port
+paths to a window about their mean arrival at every corner. With macros on
+the chip its half-width is the larger of 3% of the period and 0.5 ns, which at
+the 50 ns shift period is 1.5 ns (``SHIFT_ARRIVAL_SPREAD``). The check takes
+the mean of the late arrival over the port registers of both levels, SRAMs
+left out, and holds every register of both levels to the same window at all
+three corners, those behind a mux and ``clk_core``'s own alike. It gives each
+domain's least, mean and greatest arrival against the mean, and fails on any
+register outside the window. A tree behind a mux that arrives late is thereby
+found before sign-off, whichever of its registers lie on port paths. The
+check also fails when no mux is found, when a mux has no register behind it,
+or when a domain has no register clocked in shift mode.
+
 Clock slew
 ----------
 
-The SDCs are read with every file that they source. They hold one
-``set_max_transition``, 5.5 ns on the outputs, and none with ``-clock_path``,
-so the slew on clock paths has no limit of its own. The check reports, for each
-corner, the worst slew over the modes at the clock pins, on the tree and at the
-pads. A ``-clock_path`` limit, once added, is judged at every pin of the
-networks of the clocks that it names. Note that sign-off's clocks check holds
-clock-pin slew at the typical corner to 150 ps.
+Every mode's SDC must limit the transition on clock paths with
+``set_max_transition -clock_path LIMIT`` on ``[all_clocks]`` or on named clocks
+(``[get_clocks ...]``), in ns. The SDCs are read with every file that they
+source, and a mode whose SDC has no such limit fails, as does a limit that is
+not a plain number.
+
+The session reads, in each mode's scene, the worst rising or falling slew at
+every cell pin that a clock of that mode reaches: the buffers and inverters of
+the trees, clock gates, the test clock muxes, the core side of the clock pads,
+and the clock pins of registers, latches and SRAMs. ``corr``'s clock pin has
+no slew of its own in the flat netlist. It is given the worst slew of the cell
+pins on its net inside ``corr``. Each pin is judged at each corner and mode
+against the least limit that names one of its clocks. The check lists the
+worst pin of each kind and the five worst pins of each corner and mode.
+
+The board side of the pads (the ``pad`` pins and the bond pads) is reported and
+not judged. Its slew is set by the board's input transition at the clock
+inputs and by the 10 pF load at ``host_tx_clk``, and sign-off's electrical
+check holds it to the pad views' own limits. Note that sign-off's clocks check
+also holds clock-pin slew at the typical corner to 150 ps.
 
 TopMetal2 spacing
 -----------------
@@ -179,15 +231,74 @@ The default activities give more power than the workload (44 mW for ``corr``
 against 11.5 mW in its sign-off run), so a figure of the check's own session
 errs high.
 
+Results
+-------
+
+The figures below are from ``make -k layout-checks`` at commit ``e3d44bc`` on
+the layout of run ``signoff_chip_2``, with its corner parasitics. The clock
+slew figures are from a second run with ``set_max_transition 0.5 -clock_path
+[all_clocks]`` added to copies of the three chip SDCs, because the project's
+SDCs do not yet carry the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS, func and bist / shift (ns)
+     - Hold WNS, func and bist / shift (ns)
+     - Worst clock path slew (ns)
+     - Shift mode, farthest register from the port mean (ns)
+   * - slow
+     - +0.030 / +4.777
+     - +0.319 / +0.214
+     - 0.489
+     - +1.597 (window 1.5)
+   * - typ
+     - +1.403 / +8.590
+     - +0.164 / +0.121
+     - 0.363
+     - +0.986
+   * - fast
+     - +1.837 / +10.516
+     - +0.091 / +0.074
+     - 0.322
+     - +0.665
+
+Flat timing passes at every corner and mode. The worst setup path into
+``corr`` has +0.672 ns and the worst out of it +1.068 ns at the slow corner in
+func, and no path runs through ``corr``.
+
+The shift-mode window fails at the slow corner. The 91 registers behind
+``u_rhcp_mux`` arrive at 4.830 to 4.847 ns against the port registers' mean of
+3.250 ns, and the RHCP reset synchronizer
+(``u_core/u_clk_rst/u_rhcp_reset/u_sync/stage2``) is the farthest. The other
+muxed domains lie 0.63 to 0.78 ns late and ``clk_core``'s own registers
+-0.23 to +0.53 ns from the mean. The typical and fast corners pass.
+
+The SRAM clock lead at the slow corner is 0.277 to 0.474 ns and fails on
+``u_state1`` (0.277 ns). The worst clock path slew, at every corner, is at the
+input of a buffer of the upper tree (``macro_clock_buffer_5/A`` at the slow
+corner), and no register, SRAM or ``corr`` clock pin exceeds 0.086 ns. The
+board side of the ``host_tx_clk`` pad reaches 4.693 ns at the slow corner and
+is not judged.
+
 Tests
 -----
 
-``tests/test_flat_timing.py``, ``tests/test_layout_shapes.py`` and
+``tests/test_flat_timing.py``, ``tests/test_clock_arrival.py``,
+``tests/test_clock_slew.py``, ``tests/test_layout_shapes.py`` and
 ``tests/test_ir_drop.py`` run each check on good inputs and on faulty ones
-made in the test: missed slack, an unannotated net, a cut-short table, a word in
-place of a number, an SRAM clock outside the window, a clock-path slew limit, a
-TopMetal2 line too close to a wide one, a cell, a wire and a via in the
-keep-out, fill in it, a missing blockage and an IR drop over a share. The tests
-that run the layout tool use a small two-level netlist and a two-cell layout of
-their own, through the checks' make rules, and are skipped where the tool or
-the kit is missing.
+made in the test. The timing checks are fed session tables written by the
+test (``tests/timing_tables.py``) with one fault each: a negative slack, a
+missing table or corner, a cut-short table, a word in place of a number, a
+file of another corner, an unannotated net, no path into or out of ``corr``,
+an SRAM clock outside the window, a register outside the shift-mode window
+at a 50 ns and a 10 ns period, a mux with no register behind it, a slew over
+the limit at each kind of pin, and an SDC without the limit. The other tests
+cover a TopMetal2 line too close to a wide one, a cell, a wire and a via in
+the keep-out, fill in it, a missing blockage and an IR drop over a share.
+
+The tests that run the layout tool use a small two-level netlist, with a path
+into, out of and through the block and a register behind a clock mux, and a
+two-cell layout of their own, through the checks' make rules. They are skipped
+where the tool or the kit is missing.

@@ -190,7 +190,7 @@ def main():
             continue
         found = "; ".join(f"{limit['value']} ns on {' '.join(limit['patterns'])} ({limit['where']})" for limit in limits[mode])
         report.check(f"clock-slew/constraints/{mode}", [] if limits[mode] else [f"{sdc} sets no set_max_transition -clock_path"],
-                     found or "clock path limit")
+                     found or "no clock path limit")
 
     for corner in arguments.corners:
         folder = os.path.join(arguments.folder, corner)
