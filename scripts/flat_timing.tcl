@@ -160,7 +160,7 @@ foreach {mode sdc} $::env(MODES) {
                 set start [get_full_name [get_property $end startpoint]]
                 set stop [get_full_name [get_property $end endpoint]]
                 set inside [list [string match $block/* $start] [string match $block/* $stop]]
-                set found [dict get {{0 1} into {1 0} out {0 0} through {1 1} through} $inside]
+                set found [dict get {{0 1} into {1 0} out {0 0} through {1 1} within} $inside]
                 if {$found eq $direction} {
                     lappend rows [list $mode $side $direction [get_property $end slack] $start $stop]
                 }
@@ -282,8 +282,8 @@ foreach {mode sdc} $::env(MODES) {
 write_table arrivals.tsv {pin level cell mux port mode clock late early} $arrivals
 
 # slew on every pin of the clock networks, mode by mode
-# corr's own clock pins are hierarchical and have no slew of their own; each gets the worst of the
-# cell pins on its net inside corr.
+# corr's own clock pins are hierarchical and have no slew of their own. Each gets the worst slew of
+# the cell pins on its net inside corr.
 set slews {}
 set leaf_pins [lmap pin [get_pins -hierarchical *] {
     if {[get_property $pin is_hierarchical]} {
