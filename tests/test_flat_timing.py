@@ -193,6 +193,8 @@ def test_session_times_both_levels(tmp_path, period, failing):
     assert ["u_blk/middle/CLK", "corr"] in [row[:2] for row in arrivals]
     assert ["muxed/CLK", "top", "sg13g2_dfrbpq_1", "clock_mux"] in [row[:4] for row in arrivals]
     assert {row[5] for row in arrivals} == set(MODES)
+    ports = {row[0]: row[4] for row in arrivals if row[5] == "shift"}
+    assert ports == {"first/CLK": "1", "last/CLK": "1", "muxed/CLK": "1", "beyond/CLK": "0", "u_blk/middle/CLK": "0"}
     assert session_rows(tmp_path, "muxes.tsv") == [["clock_mux", "sg13g2_mux2_2", "1"]]
     slews = session_rows(tmp_path, "slews.tsv")
     assert {(row[0], row[1], row[3]) for row in slews if row[1] == "block"} == {("u_blk/clk", "block", mode) for mode in MODES}
