@@ -1,12 +1,11 @@
 # gate-level checks of the final netlists, chip with corr as an instance
-.PHONY: scan-sim bist-sim
+.PHONY: scan-sim bist-sim bist-sim-fault
 
 GATE = $(BUILD)/gate
 GATE_CHIP = $(CHIP)/final.v
 GATE_CORR = $(CORR)/final.v
 GATE_CHAINS = $(CHIP)/reports/scan_chains.txt
 GATE_CORR_CHAINS = $(CORR)/reports/scan_chains.txt
-
 
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -22,22 +21,39 @@ define netlists_present
 	done
 endef
 
-# Chains traced in the netlists and shifted at 50 ns in test mode, from the start and after rst_n. Both
-# parts run whatever the other finds.
+# The chains are traced from each scan_out pad, whichever way they pass corr, and the bench shifts them
+# at 50 ns in test mode. Both parts always run, so that a tracing fault still shows in simulation.
 scan-sim:
 	$(call netlists_present,$(GATE_CHAINS) $(GATE_CORR_CHAINS))
 	mkdir -p $(GATE)
 	python3 tb/gate/scan_chains.py --chip $(GATE_CHIP) --corr $(GATE_CORR) --report $(GATE_CHAINS) \
-		--partition-report $(GATE_CORR_CHAINS) --held $(GATE)/scan_held.txt --models $(GATE_MODELS); \
+		--partition-report $(GATE_CORR_CHAINS) --expected $(GATE)/scan_expected.txt --models $(GATE_MODELS); \
 	traced=$$?; \
 	$(GATE_SIMULATION) gate_scan_tb $(GATE)/scan.log $(GATE_NETLISTS) tb/gate/scan_tb.sv \
-		+chains=$(GATE_CHAINS) +held=$(GATE)/scan_held.txt; \
-	test $$traced -eq 0 -a $$? -eq 0
+		+expected=$(GATE)/scan_expected.txt +chains=$(GATE_CHAINS); \
+	simulated=$$?; \
+	test $$traced -eq 0 -a $$simulated -eq 0
 
 # March C- started by a BIST_START packet, with the sample clocks stopped
+BIST_SOURCES = $(GATE_NETLISTS) tb/dpsd_tb_pkg.sv tb/host_sender.sv tb/report_monitor.sv tb/gate/bist_tb.sv
+CORE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("designs/chip.json"))["clocks"][0]["period_ns"])')
+
 bist-sim:
 	$(call netlists_present)
 	mkdir -p $(GATE)
-	$(GATE_SIMULATION) gate_bist_tb $(GATE)/bist.log $(GATE_NETLISTS) \
-		tb/dpsd_tb_pkg.sv tb/host_sender.sv tb/report_monitor.sv tb/gate/bist_tb.sv \
-		+period_ns=$$(python3 -c 'import json; print(json.load(open("designs/chip.json"))["clocks"][0]["period_ns"])')
+	$(GATE_SIMULATION) gate_bist_tb $(GATE)/bist.log $(BIST_SOURCES) +period_ns=$(CORE_PERIOD)
+
+# The same run with one cell of u_acc_l0 stuck at 1, which must be reported as that macro failing alone.
+# BIST_FAULT_EXPECT names another macro only to see the check fail.
+BIST_FAULT_MACRO = u_acc_l0
+BIST_FAULT_WORD = 37
+BIST_FAULT_BIT = 45
+BIST_FAULT_VALUE = 1
+BIST_FAULT_EXPECT = $(BIST_FAULT_MACRO)
+
+bist-sim-fault:
+	$(call netlists_present)
+	mkdir -p $(GATE)
+	$(GATE_SIMULATION) gate_bist_tb $(GATE)/bist_fault.log $(BIST_SOURCES) +period_ns=$(CORE_PERIOD) \
+		+stuck_macro=$(BIST_FAULT_MACRO) +stuck_word=$(BIST_FAULT_WORD) +stuck_bit=$(BIST_FAULT_BIT) \
+		+stuck_value=$(BIST_FAULT_VALUE) +expect_macro=$(BIST_FAULT_EXPECT)

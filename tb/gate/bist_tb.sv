@@ -64,6 +64,70 @@ module gate_bist_tb;
     real period_ns = 6.982;
     int errors = 0;
 
+    // failing macro bits of the BIST report, from bit 0
+    string macros[9] = '{"u_state0", "u_state1", "u_state2", "u_acc_r0", "u_acc_r1", "u_acc_l0", "u_acc_l1", "u_hist_r",
+                         "u_hist_l"};
+    string stuck_macro = "";
+    int stuck_word = 0;
+    int stuck_bit = 0;
+    int stuck_value = 0;
+    bit stuck;
+    string expect_macro = "";
+    int expected_failing = 0;
+
+    function automatic string macro_names(int mask);
+        string names = "";
+        foreach (macros[i]) if (mask[i]) names = {names, names == "" ? "" : " ", macros[i]};
+        return names == "" ? "none" : names;
+    endfunction
+
+    function automatic int macro_index(string name);
+        foreach (macros[i]) if (macros[i] == name) return i;
+        $fatal(1, "FAIL no macro %s", name);
+    endfunction
+
+    // The planted cell is set again after every clock edge, so that a write cannot change it and every later
+    // read sees the stuck value. The kit's models are used unchanged.
+    task automatic hold_stuck_cell();
+        case (stuck_macro)
+            "u_state0":
+                dut.\u_core/u_chan_state/u_state0/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[stuck_word][stuck_bit] = stuck;
+            "u_state1":
+                dut.\u_core/u_chan_state/u_state1/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[stuck_word][stuck_bit] = stuck;
+            "u_state2":
+                dut.\u_core/u_chan_state/u_state2/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[stuck_word][stuck_bit] = stuck;
+            "u_acc_r0":
+                dut.\u_core/u_accum_r/u_acc_r0/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[stuck_word][stuck_bit] = stuck;
+            "u_acc_r1":
+                dut.\u_core/u_accum_r/u_acc_r1/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[stuck_word][stuck_bit] = stuck;
+            "u_acc_l0":
+                dut.\u_core/u_accum_l/u_acc_l0/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[stuck_word][stuck_bit] = stuck;
+            "u_acc_l1":
+                dut.\u_core/u_accum_l/u_acc_l1/u_macro .i_SRAM_1P_behavioral_bm_bist.memory[stuck_word][stuck_bit] = stuck;
+            "u_hist_r":
+                dut.\u_core/u_history/u_hist_r/u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[stuck_word][stuck_bit] = stuck;
+            "u_hist_l":
+                dut.\u_core/u_history/u_hist_l/u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[stuck_word][stuck_bit] = stuck;
+            default: ;
+        endcase
+    endtask
+
+    initial begin
+        if ($value$plusargs("stuck_macro=%s", stuck_macro)) begin
+            void'(macro_index(stuck_macro));
+            void'($value$plusargs("stuck_word=%d", stuck_word));
+            void'($value$plusargs("stuck_bit=%d", stuck_bit));
+            void'($value$plusargs("stuck_value=%d", stuck_value));
+            stuck = stuck_value[0];
+            expect_macro = stuck_macro;
+            void'($value$plusargs("expect_macro=%s", expect_macro));
+            expected_failing = 1 << macro_index(expect_macro);
+            $display("planted: %s word %0d bit %0d stuck at %0d", stuck_macro, stuck_word, stuck_bit, stuck);
+            hold_stuck_cell();
+            forever @(negedge clk_core) hold_stuck_cell();
+        end
+    end
+
     initial begin
         void'($value$plusargs("period_ns=%f", period_ns));
         forever #(period_ns / 2.0) clk_core = ~clk_core;
@@ -110,6 +174,8 @@ module gate_bist_tb;
         realtime sent;
         longint elapsed;
         int cycles;
+        int failing;
+        bit passed;
         string problems[$];
 
         // rst_n held for 500 ns with the clocks running
@@ -139,8 +205,13 @@ module gate_bist_tb;
                  elapsed);
         $display("FIGURE bist_cycles %0d", cycles);
 
-        if (!item.body[0][0]) fail($sformatf("BIST result 0x%02x, no pass", item.body[0]));
-        if (item.get(1, 2) != 0) fail($sformatf("failing macros 0x%03x", item.get(1, 2)));
+        failing = int'(item.get(1, 2));
+        passed = expected_failing == 0;
+        if (item.body[0][0] != passed)
+            fail($sformatf("BIST result 0x%02x, a %s expected", item.body[0], passed ? "pass" : "fail"));
+        if (failing != expected_failing)
+            fail($sformatf("failing macros 0x%03x (%s), expected 0x%03x (%s)", failing, macro_names(failing),
+                           expected_failing, macro_names(expected_failing)));
         if (cycles != BIST_CYCLES) fail($sformatf("BIST cycles %0d, a run takes %0d", cycles, BIST_CYCLES));
         // The run itself must last the cycles that it reports. The receive path and the report's launch add
         // about 24 cycles, and 64 are allowed.
@@ -148,12 +219,12 @@ module gate_bist_tb;
             fail($sformatf("BIST report %0d core cycles after BIST_START, for a run of %0d", elapsed, cycles));
 
         #1000.0;
-        if (bist_status !== 1'b1) fail($sformatf("bist_status %b after the run", bist_status));
+        if (bist_status !== passed) fail($sformatf("bist_status %b after the run", bist_status));
         request_status(result);
         if (result == null) begin
             fail("no STATUS after the run");
         end else begin
-            if (!result.flags[STATUS_BIST_PASS] || result.flags[STATUS_BIST_RUNNING])
+            if (result.flags[STATUS_BIST_PASS] != passed || result.flags[STATUS_BIST_RUNNING])
                 fail($sformatf("STATUS flags 0x%02x after the run", result.flags));
             if (result.bist_cycles != cycles)
                 fail($sformatf("STATUS gives %0d BIST cycles, the report %0d", result.bist_cycles, cycles));
@@ -165,7 +236,9 @@ module gate_bist_tb;
         errors += u_reports.errors;
 
         if (errors > 0) $error("FAIL BIST: %0d errors", errors);
-        else $display("PASS BIST: pass, no failing macro, %0d cycles", cycles);
+        else if (passed) $display("PASS BIST: pass, no failing macro, %0d cycles", cycles);
+        else $display("PASS BIST: fail reported for %s alone (failing macros 0x%03x), bist_status low, %0d cycles",
+                      macro_names(failing), failing, cycles);
         $finish;
     end
 

@@ -43,145 +43,212 @@ module gate_scan_tb;
         .spare_n      (1'b0)
     );
 
-    int lengths[CHAINS];
-    bit held[CHAINS][int];
+    always #(PERIOD / 2.0) clk_core = ~clk_core;
 
-    // lines that begin with a chain and a number: its length in the stitching report, or a position
-    // (from scan_in) in the list of flops that rst_n does not reset
-    task automatic read_pairs(string path, bit positions);
+    // traced chains and the stitching report
+    int traced[CHAINS];
+    bit inverted[CHAINS];
+    string after_reset[CHAINS];
+    int reported[CHAINS];
+
+    task automatic read_expected(string path);
         int file;
         string line;
         int chain;
-        int value;
+        int length;
+        int inversion;
+        string values;
         int found = 0;
         file = $fopen(path, "r");
         if (file == 0) $fatal(1, "FAIL cannot open %s", path);
         while ($fgets(line, file)) begin
-            if ($sscanf(line, "%d %d", chain, value) == 2 && chain >= 0 && chain < CHAINS) begin
-                if (positions) held[chain][value] = 1;
-                else lengths[chain] = value;
+            if ($sscanf(line, "%d %d %d %s", chain, length, inversion, values) != 4 || chain < 0 || chain >= CHAINS
+                    || values.len() != length)
+                $fatal(1, "FAIL %s: line not understood: %s", path, line);
+            traced[chain] = length;
+            inverted[chain] = inversion[0];
+            after_reset[chain] = values;
+            found++;
+        end
+        $fclose(file);
+        if (found != CHAINS) $fatal(1, "FAIL %s gives %0d chains, %0d expected", path, found, CHAINS);
+    endtask
+
+    task automatic read_report(string path);
+        int file;
+        string line;
+        int chain;
+        int length;
+        int found = 0;
+        file = $fopen(path, "r");
+        if (file == 0) $fatal(1, "FAIL cannot open %s", path);
+        void'($fgets(line, file));
+        while ($fgets(line, file)) begin
+            if ($sscanf(line, "%d %d", chain, length) == 2 && chain >= 0 && chain < CHAINS) begin
+                reported[chain] = length;
                 found++;
             end
         end
         $fclose(file);
-        if (!positions && found != CHAINS) $fatal(1, "FAIL %s gives %0d chains, %0d expected", path, found, CHAINS);
+        if (found != CHAINS) $fatal(1, "FAIL %s gives %0d chains, %0d expected", path, found, CHAINS);
     endtask
 
-    // one 32-bit xorshift a chain and pass, so that no two chains carry the same bits
-    bit pattern[2][CHAINS][$];
+    // every bit driven and seen, one entry a shift cycle
+    bit sent[CHAINS][$];
     logic seen[CHAINS][$];
+    int reset_cycle = -1;
 
-    function automatic void make_pattern(int pass, int chain, int count);
-        bit [31:0] state = 32'h9e3779b9 ^ (32'h01000193 * (CHAINS * pass + chain + 1));
-        pattern[pass][chain].delete();
-        for (int i = 0; i < count; i++) begin
-            state ^= state << 13;
-            state ^= state >> 17;
-            state ^= state << 5;
-            pattern[pass][chain].push_back(state[31]);
-        end
-    endfunction
-
-    // Inputs change 20 ns ahead of each rising edge, outputs are read 5 ns ahead of it. A pulse of rst_n
-    // can come first, while clk_core is low.
-    task automatic shift(int pass, int cycles, bit reset);
-        for (int chain = 0; chain < CHAINS; chain++) begin
-            make_pattern(pass, chain, cycles);
-            seen[chain].delete();
-        end
+    // Inputs change 20 ns ahead of each rising edge and outputs are read 5 ns ahead of it. A pulse of rst_n
+    // comes first where asked, while clk_core is low.
+    task automatic shift(bit bits[CHAINS][$], bit reset);
+        int cycles = bits[0].size();
         for (int cycle = 0; cycle < cycles; cycle++) begin
             if (reset && cycle == 0) begin
+                reset_cycle = sent[0].size();
                 rst_n = 1'b0;
                 #2.0 rst_n = 1'b1;
                 #(PERIOD / 2.0 - 22.0);
             end else begin
                 #(PERIOD / 2.0 - 20.0);
             end
-            for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = pattern[pass][chain][cycle];
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                scan_in[chain] = bits[chain][cycle];
+                sent[chain].push_back(bits[chain][cycle]);
+            end
             #15.0;
             for (int chain = 0; chain < CHAINS; chain++) seen[chain].push_back(scan_out[chain]);
             @(negedge clk_core);
         end
     endtask
 
-    // What a chain held comes out ahead of the pattern: unknown bits at the start, and after rst_n
-    // zeros, but for the flops without reset, which keep the first pass's bits.
-    function automatic logic held_bit(int pass, int chain, int cycle);
-        int position = lengths[chain] - 1 - cycle;
-        int first_cycles = pattern[0][chain].size();
-        if (pass == 0) return 1'bx;
-        if (held[chain].exists(position)) return pattern[0][chain][first_cycles - 1 - position];
-        return 1'b0;
+    // patterns
+    function automatic void flush_pattern(int run, ref bit bits[CHAINS][$]);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            bits[chain].delete();
+            for (int i = 0; i < run + 16; i++) bits[chain].push_back(i % 4 >= 2);
+            repeat (run) bits[chain].push_back(1'b1);
+            repeat (run) bits[chain].push_back(1'b0);
+        end
     endfunction
 
-    // the chain whose pattern the output repeats to the end, and the shortest delay at which it does
-    function automatic string source_found(int pass, int chain);
-        int cycles = seen[chain].size();
+    // one 32-bit xorshift a chain and pass, so that no two chains carry the same bits
+    function automatic void random_pattern(int pass, int cycles, ref bit bits[CHAINS][$]);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            bit [31:0] state = 32'h9e3779b9 ^ (32'h01000193 * (CHAINS * pass + chain + 1));
+            bits[chain].delete();
+            repeat (cycles) begin
+                state ^= state << 13;
+                state ^= state >> 17;
+                state ^= state << 5;
+                bits[chain].push_back(state[31]);
+            end
+        end
+    endfunction
+
+    // What scan_out must show in a cycle: unknown until the first bit has passed the chain, the reset value
+    // of each flop once after rst_n, and else the bit sent the chain's length earlier.
+    function automatic logic expected(int chain, int cycle);
+        int length = traced[chain];
+        if (cycle < length) return 1'bx;
+        if (reset_cycle >= 0 && cycle >= reset_cycle && cycle < reset_cycle + length) begin
+            byte value = after_reset[chain][length - 1 - (cycle - reset_cycle)];
+            if (value != "h") return logic'(value == "1");
+        end
+        return logic'(sent[chain][cycle - length] ^ inverted[chain]);
+    endfunction
+
+    // the chain whose bits the output repeats over a window, and at which delay and polarity
+    function automatic string source_found(int chain, int first, int last);
         for (int source = 0; source < CHAINS; source++) begin
-            for (int delay = 0; delay < cycles - 16; delay++) begin
-                bit same = 1;
-                for (int cycle = delay; cycle < cycles && same; cycle++)
-                    same = seen[chain][cycle] === logic'(pattern[pass][source][cycle - delay]);
-                if (same) return $sformatf("chain %0d's pattern comes back after %0d cycles", source, delay);
+            for (int flip = 0; flip < 2; flip++) begin
+                for (int delay = 0; delay < first; delay++) begin
+                    bit same = 1;
+                    for (int cycle = first; cycle < last && same; cycle++)
+                        same = seen[chain][cycle] === logic'(sent[source][cycle - delay] ^ flip[0]);
+                    if (same)
+                        return $sformatf("chain %0d's bits come back %safter %0d cycles", source,
+                                         flip ? "inverted " : "", delay);
+                end
             end
         end
         return "no pattern comes back";
     endfunction
 
-    function automatic int check(int pass, string ahead);
+    // cycles before the first known bit, which is the chain's length when it starts unknown
+    function automatic int first_known(int chain);
+        for (int cycle = 0; cycle < seen[chain].size(); cycle++)
+            if (seen[chain][cycle] !== 1'bx && seen[chain][cycle] !== 1'bz) return cycle;
+        return seen[chain].size();
+    endfunction
+
+    function automatic int check(string name, int first, int last, int random_first, int random_last);
         int failed = 0;
         for (int chain = 0; chain < CHAINS; chain++) begin
-            int cycles = seen[chain].size();
-            int early = 0;
             int wrong = 0;
-            int first_early = -1;
-            for (int cycle = 0; cycle < cycles; cycle++) begin
-                if (cycle >= lengths[chain]) begin
-                    wrong += seen[chain][cycle] !== logic'(pattern[pass][chain][cycle - lengths[chain]]);
-                end else if (seen[chain][cycle] !== held_bit(pass, chain, cycle)) begin
-                    if (first_early < 0) first_early = cycle;
-                    early++;
+            int first_wrong = -1;
+            for (int cycle = first; cycle < last; cycle++) begin
+                if (seen[chain][cycle] !== expected(chain, cycle)) begin
+                    if (first_wrong < 0) first_wrong = cycle - first;
+                    wrong++;
                 end
             end
-            if (early == 0 && wrong == 0) begin
-                $display("PASS pass %0d chain %0d: %0d cycles of %s, then %0d bits back after exactly %0d cycles",
-                         pass, chain, lengths[chain], ahead, cycles - lengths[chain], lengths[chain]);
+            if (wrong == 0) begin
+                $display("PASS chain %0d %s: %0d cycles as expected", chain, name, last - first);
                 continue;
             end
             failed++;
-            $display("FAIL pass %0d chain %0d: %0d of %0d bits wrong after %0d cycles; %s", pass, chain, wrong,
-                     cycles - lengths[chain], lengths[chain], source_found(pass, chain));
-            if (early > 0)
-                $display("FAIL pass %0d chain %0d: %0d of the %0d cycles ahead not %s, the first at cycle %0d", pass,
-                         chain, early, lengths[chain], ahead, first_early);
+            $display("FAIL chain %0d %s: %0d of %0d cycles wrong, the first at cycle %0d; %s", chain, name, wrong,
+                     last - first, first_wrong, source_found(chain, random_first, random_last));
         end
         return failed;
     endfunction
 
-    always #(PERIOD / 2.0) clk_core = ~clk_core;
+    initial begin : run
+        automatic string path;
+        automatic bit bits[CHAINS][$];
+        automatic int longest = 0;
+        automatic int failed = 0;
+        automatic int flush_end;
+        automatic int random_end;
 
-    initial begin
-        string path;
-        int longest = 0;
-        int failed = 0;
-
+        if (!$value$plusargs("expected=%s", path)) $fatal(1, "FAIL no +expected=FILE");
+        read_expected(path);
         if (!$value$plusargs("chains=%s", path)) $fatal(1, "FAIL no +chains=FILE");
-        read_pairs(path, 0);
-        if ($value$plusargs("held=%s", path)) read_pairs(path, 1);
-        foreach (lengths[chain]) if (lengths[chain] > longest) longest = lengths[chain];
+        read_report(path);
+        foreach (traced[chain]) if (traced[chain] > longest) longest = traced[chain];
 
-        // Twice the longest chain, so that every bit of each chain is filled from the pattern and then read
-        // out. rst_n stays high, because in test mode it resets the registers directly.
+        // Each run is as long as the longest chain, so every flop holds 0011, then ones, then zeros. rst_n
+        // stays high until the last pass, because in test mode it resets the registers directly.
         @(negedge clk_core);
-        shift(0, 2 * longest + 16, 0);
-        failed += check(0, "unknown bits");
+        flush_pattern(longest, bits);
+        shift(bits, 0);
+        flush_end = sent[0].size();
 
-        scan_in = 'x;
-        shift(1, longest + 16, 1);
-        failed += check(1, "zeros and held bits");
+        random_pattern(0, longest + 16, bits);
+        shift(bits, 0);
+        random_end = sent[0].size();
 
-        if (failed > 0) $error("FAIL scan shift: %0d of %0d chain passes wrong", failed, 2 * CHAINS);
-        else $display("PASS scan shift: %0d chains at %0.0f ns, from the start and after rst_n", CHAINS, PERIOD);
+        random_pattern(1, longest + 16, bits);
+        shift(bits, 1);
+
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            automatic int length = first_known(chain);
+            $display("FIGURE scan_chain_%0d %0d", chain, length);
+            if (length == traced[chain] && length == reported[chain]) begin
+                $display("PASS chain %0d length: first bit out after %0d cycles, as traced and reported, %s", chain,
+                         length, inverted[chain] ? "inverted" : "not inverted");
+            end else begin
+                failed++;
+                $display("FAIL chain %0d length: first bit out after %0d cycles, traced %0d, reported %0d", chain,
+                         length, traced[chain], reported[chain]);
+            end
+        end
+        failed += check("flush", 0, flush_end, flush_end, random_end);
+        failed += check("random", flush_end, random_end, flush_end, random_end);
+        failed += check("after rst_n", random_end, sent[0].size(), flush_end, random_end);
+
+        if (failed > 0) $error("FAIL scan shift: %0d of %0d chain checks wrong", failed, 4 * CHAINS);
+        else $display("PASS scan shift: %0d chains at %0.0f ns, flush, random and after rst_n", CHAINS, PERIOD);
         $finish;
     end
 
