@@ -1,9 +1,10 @@
 Integration notes
 =================
 
-These notes are for the board and system designer who places MACTRA-PSD
-beside a timing receiver. Ports, packets and registers are specified in
-:doc:`interface` and the behaviour in :doc:`plan`.
+These notes are for the board, system and test engineers who place
+MACTRA-PSD beside a timing receiver and test it. Ports, packets and
+registers are specified in :doc:`interface` and the behaviour in
+:doc:`plan`.
 
 Package and pads
 ----------------
@@ -13,31 +14,71 @@ four supplies (``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``), so every side has its
 own core and I/O supply pair. The pad list, with each pad's side, position
 from the south-west corner and signal, is the table ``flow/pads.csv``, which
 the floorplan script reads to build the ring. The bond diagram follows it one
-to one: lead ``n`` of a side bonds to pad ``n`` of that side. The two sites
-marked ``NC`` hold an unconnected analog pad reserved for the next revision's
-sensors. They have no bond pad, and their leads must be left open.
+to one: lead ``n`` of a side bonds to pad ``n`` of that side.
 
 All digital pads are the kit's 3.3 V I/O cells. Inputs have no pull-up or
 pull-down, so ``test_mode``, ``scan_en`` and ``scan_in`` must be tied low on
 the board in the application, and ``spare_e`` and ``spare_n`` must be driven
 or tied. Outputs are 16 mA drivers specified into 10 pF.
 
+Reserved pads and keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The north-east corner of the core is kept free for the next revision's
+process monitor and temperature sensor. The keep-out is one fifth of the
+core in each direction (335.1 x 335.7 µm of the 1,675.68 x 1,678.32 µm
+core) and holds no cell and no wire below TopMetal1.
+
+The two pad sites nearest that corner (east 16 and north 16, marked ``NC``)
+are reserved for the sensors' signals. They hold an unconnected analog pad
+without a bond pad, and their leads must be left open.
+
+Supplies
+--------
+
+``VDD`` supplies the core at 1.2 V and ``IOVDD`` the pad ring at 3.3 V.
+Setup is timed at 1.08 V and 125 °C, and hold also at 1.32 V and -40 °C,
+with ``IOVDD`` at 3.0 V and 3.6 V at those corners.
+The workload draws 96.7 mW at the top and 11.5 mW in ``corr`` at 1.20 V and
+25 °C (sign-off runs ``signoff_chip_2`` and ``signoff_corr_3``).
+
 Clocks
 ------
 
-``clk_core`` must be 143.22 MHz (7 times the sample rate). The two front-end
-clocks are 20.46 MHz and may come from different oscillators, but the
-discriminator assumes equal nominal rates: a rate difference shows up as LHCP
-slips, counted in STATUS. The host receive clock may run at any rate up to
-50 MHz. ``host_tx_clk`` is ``clk_core``/4 (35.805 MHz), and the host samples
-the report nibbles on its rising edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Notes
+   * - ``clk_core``
+     - 143.22 MHz (6.982 ns), 20 MHz in scan shift
+     - seven times the sample rate
+   * - ``rhcp_clk``, ``lhcp_clk``
+     - 20.46 MHz (48.875 ns)
+     - forwarded by each front end, asynchronous to the core and to each
+       other
+   * - ``host_rx_clk``
+     - up to 50 MHz (20 ns)
+     - asynchronous
+   * - ``host_tx_clk`` (output)
+     - 35.805 MHz (27.928 ns)
+     - ``clk_core`` / 4, same polarity
+
+The two front-end clocks may come from different oscillators, but the
+discriminator assumes equal nominal rates, and a rate difference shows up as
+LHCP slips counted in STATUS. The constraints allow 210 ps of uncertainty for
+setup and 50 ps for hold on every clock, which must cover the board clock's
+jitter. They assume 1 ns edges at every input pad, a 50% duty cycle and
+10 pF on every output.
 
 Reset and start-up
 ------------------
 
-1. Hold ``rst_n`` low for at least 400 ns with every clock running.
+1. Hold ``rst_n`` low while the supplies ramp, and for at least 400 ns after
+   they are in range with every clock running.
 2. Release it away from a rising edge of ``rhcp_clk`` if sample numbering
-   matters (for example in a test); sample 0 is then the value at the third
+   matters (for example in a test). Sample 0 is then the value at the third
    rising edge of ``rhcp_clk``.
 3. Send THRESHOLD packets for the eight elevation bins and a COMMON packet.
    The reset values (thresholds 0, windows 8, minimum channels 4, SNR multiple
@@ -49,25 +90,233 @@ Reset and start-up
 5. A channel is judged after eight fresh epochs and 16 noise epochs. ``alarm``
    and ``irq`` stay low until the first decision.
 
-Channels are changed by DISABLE and a new ASSIGN. An ASSIGN to a channel that
-is still enabled is rejected with a REJECT report, so the host disables first.
-Elevations are updated with ELEVATION packets at any time.
+After ``rst_n`` the outputs ``alarm``, ``irq``, ``bist_status`` and
+``host_tx_frame`` are low. Channels are changed by DISABLE and a new ASSIGN.
+An ASSIGN to a channel that is still enabled is rejected with a REJECT
+report, so the host disables first. Elevations are updated with ELEVATION
+packets at any time.
+
+Pin timing
+----------
+
+The budgets below are those of ``constraints/chip_func.sdc``, which takes
+them from the specification. Each is the delay from the clock edge at the
+chip's pin, board included. Inputs are captured at the rising edge after the
+one that launched them, and the host captures the report pins at the rising
+edge of ``host_tx_clk`` after the one that launched them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Reference at the pin
+     - Data may change from
+     - Data stable by
+   * - ``rhcp_i``, ``rhcp_q``
+     - rising ``rhcp_clk``
+     - 2 ns after
+     - 22 ns after
+   * - ``lhcp_i``, ``lhcp_q``
+     - rising ``lhcp_clk``
+     - 2 ns after
+     - 22 ns after
+   * - ``host_rx_d``, ``host_rx_frame``
+     - rising ``host_rx_clk``
+     - 1 ns after
+     - 9 ns after
+   * - ``host_tx_d``, ``host_tx_frame``, ``alarm``, ``irq``, ``bist_status``
+     - rising ``host_tx_clk``
+     - 0 ns after
+     - 12 ns before the next rising edge (15.9 ns after)
+
+The host therefore sees at least 12 ns of setup and 0 ns of hold on the
+report pins, and must need no more, board skew between ``host_tx_clk`` and
+its data included. ``rst_n``, ``pps``, ``spare_e`` and ``spare_n`` are
+asynchronous and pass a two-stage synchronizer.
+
+Modes and constraints
+---------------------
+
+Each use of the chip has its own mode and constraint file. The hand-off
+(``make handoff``) carries each file resolved against the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk_core``
+     - Chip constraints
+     - ``corr`` constraints
+   * - application
+     - 0
+     - 0
+     - 6.982 ns
+     - ``chip_func.sdc``
+     - ``corr_func.sdc``
+   * - BIST
+     - 0
+     - 0
+     - 6.982 ns
+     - ``chip_bist.sdc``
+     - ``corr_func.sdc``
+   * - scan shift and capture
+     - 1
+     - 1 to shift, 0 to capture
+     - 50 ns
+     - ``chip_shift.sdc``
+     - ``corr_shift.sdc``
 
 BIST
 ----
 
-A BIST_START packet runs March C- on all nine memories in about 5,100 core
-cycles. It needs only ``clk_core`` and ``host_rx_clk``. Every channel is
-disabled afterwards and must be reassigned. ``bist_status`` is high after a
-passing run, and the BIST report gives the failing memories and the cycle
-count.
+A BIST_START packet (type 0x06, no payload) runs March C- on all nine
+memories through their BIST ports. It needs only ``clk_core`` and
+``host_rx_clk``. The run starts at the next frame boundary, or at once when
+no frame runs, so the sample clocks may run or be stopped.
+
+1. Send BIST_START after ``rst_n`` with the clocks running.
+2. While the run lasts, STATUS flag bit 2 is set, ``alarm`` is frozen, and
+   ASSIGN, DISABLE, SOFT_RESET and BIST_START are rejected. STATUS_REQUEST,
+   ELEVATION, THRESHOLD and COMMON are executed.
+3. The run takes 5,126 core cycles (35.8 µs). The BIST report (0x84) then
+   raises ``irq``. It gives the result, the failing memories as a mask (bit
+   assignment in :doc:`interface`, Report link) and the cycle count. In the
+   gate-level bench it started 5,150 core cycles after the end of the
+   packet.
+4. ``bist_status`` is high after a passing run until the next run or reset,
+   and low after a failing one. STATUS flag bit 1 shows the same.
+5. Every channel is disabled afterwards and must be reassigned.
+
+The table gives the reports of the final netlists, in the gate-level BIST
+benches on the layout of run ``signoff_chip_2``. The second run holds bit 45
+of word 37 of ``u_acc_l0`` at 1 from the start (``make bist-sim-fault``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Failing memories
+     - BIST cycles
+     - ``bist_status``
+     - STATUS flags
+   * - ``make bist-sim``
+     - 0x01 (pass)
+     - 0x000 (none)
+     - 5,126
+     - high
+     - 0x02
+   * - ``make bist-sim-fault``
+     - 0x00 (fail)
+     - 0x020 (``u_acc_l0``)
+     - 5,126
+     - low
+     - 0x00
 
 Scan test
 ---------
 
-With ``test_mode`` high, every clock domain runs on ``clk_core`` and the reset
-synchronizers follow ``rst_n`` directly. The three chains are shifted at up to
-20 MHz through ``clk_core`` with ``scan_en`` high, entering at ``scan_in`` and
-leaving at ``scan_out``. Chain lengths are within 2% of each other, and each
-chain passes once through the correlator partition with a lockup latch at
-both crossings.
+With ``test_mode`` high, every clock domain runs on ``clk_core``, the reset
+synchronizers follow ``rst_n`` directly and the clock gates are opened by
+``scan_en``. Three chains run from ``scan_in[n]`` to ``scan_out[n]`` on the
+north side. Each passes ``corr`` once, with a lockup latch wherever it
+crosses between ``corr`` and the top or between clock domains.
+
+Tester timing
+~~~~~~~~~~~~~
+
+The shift timing is that of ``constraints/chip_shift.sdc``, relative to the
+rising edge of ``clk_core`` at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Timing
+   * - ``clk_core``
+     - 50 ns period (20 MHz), 50% duty cycle, for shift and capture
+   * - ``test_mode``
+     - high for the whole test
+   * - ``scan_en``, ``scan_in``, sample and host receive inputs
+     - driven from 5 ns to 15 ns after the edge
+   * - ``scan_out``, ``host_tx_clk``, ``host_tx_d``, ``host_tx_frame``,
+       ``alarm``, ``irq``, ``bist_status``
+     - valid from 40 ns after the edge until the next edge, strobed in that
+       window
+   * - ``rst_n``, ``pps``, ``spare_e``, ``spare_n``
+     - changed only while ``clk_core`` is stopped
+
+In test mode ``host_tx_clk`` carries ``clk_core``, so its falling edge also
+comes before the strobe window.
+
+Procedure
+~~~~~~~~~
+
+1. With ``clk_core`` stopped low, set ``test_mode`` high and pulse ``rst_n``
+   low for at least 400 ns. This clears every register but the five listed
+   below.
+2. Shift with ``scan_en`` high. A bit taken from ``scan_in[n]`` at rising
+   edge ``k`` is strobed on ``scan_out[n]`` before edge ``k + L``, where
+   ``L`` is the chain's length.
+3. Capture with ``scan_en`` low for one or more cycles at the same period,
+   then shift the response out while the next pattern is shifted in.
+
+Five registers of the host receive framer (``u_host_rx/nibble_in[3:0]`` and
+``u_host_rx/frame_in``) have no reset and keep their bits through ``rst_n``.
+They sit on chain 2 at positions 184 to 188 from ``scan_in`` in the layout of
+run ``signoff_chip_2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Length
+     - In ``corr``
+     - At the top
+     - Lockup latches
+   * - 0
+     - 2,608
+     - 304
+     - 2,304
+     - 4
+   * - 1
+     - 2,608
+     - 305
+     - 2,303
+     - 6
+   * - 2
+     - 2,609
+     - 305
+     - 2,304
+     - 6
+
+The lengths were measured by ``make scan-sim`` on the final netlists of run
+``signoff_chip_2``, which shifts a 0011 flush, runs of ones and of zeros, a
+random pattern and a pattern after ``rst_n`` through every chain. No chain
+inverts its data. In that
+layout each chain starts with top registers and passes ``corr`` in the
+middle. From the change after RTL freeze on (:doc:`plan`, RTL freeze), each
+chain enters ``corr`` first from its ``scan_in`` pad, and the top's registers
+follow ``corr``'s ``scan_out`` behind one lockup latch. The lengths stay the
+same, but the positions and the latch count change, so a tester program must
+be generated from the netlist of the layout that it tests.
+
+Known limits of this release
+----------------------------
+
+The chip is not signed off. These items are open:
+
+* In shift mode the clock skew at the port registers is 1.586 ns against
+  1.5 ns, because the RHCP domain's tree behind its test clock mux arrives
+  late (run ``signoff_chip_2``).
+* The same run's RTL and equivalence items on the three ``scan_in`` pins of
+  ``corr`` come from the chains being rewired through ``corr`` after
+  synthesis. The change after RTL freeze removes that rewiring from the next
+  layout on.
+* The SRAM clocks lead the registers by 0.289 to 0.454 ns against the planned
+  0.3 to 0.5 ns. Timing passes with these arrivals.
+* The gate-level scan and BIST benches run without delays, so they check
+  function only, and timing rests on static analysis. No capture pattern set
+  is delivered with the chip.
