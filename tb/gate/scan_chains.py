@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of the chip's and corr's final netlists from each scan_out pad back to its scan_in pad,
-compare them with the stitching reports, and write what the shift bench must see at each scan_out."""
+"""Scan chains of the chip's and corr's final netlists, traced back from each scan_out pad."""
 
 import argparse
 import re
