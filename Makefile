@@ -274,28 +274,6 @@ $(CHIP)/picture_routed.stamp: flow/picture_routed.tcl $(CHIP)/final.def FORCE
 runs/chip_routed.png: $(CHIP)/picture_routed.stamp
 	env $(call environment,chip) IMAGE=$@ $(PICTURE) flow/picture_routed.tcl
 
-# hand-off views: layout, netlist, parasitics and constraints by mode of both levels, and corr's abstract
-# and timing views
-HANDOFF := $(BUILD)/handoff
-corr_MODES := func shift
-chip_MODES := func shift bist
-define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: flow/common.tcl flow/handoff_sdc.tcl $(BUILD)/$(1)/11_fill.odb $$($(1)_CONSTRAINTS)
-	mkdir -p $$(@D)
-	env $$(call environment,$(1)) SDC_FILE=$(CONSTRAINTS)/$(1)_$(2).sdc OUTPUT=$$@ \
-		$$(LAYOUT) -log $(BUILD)/$(1)/logs/handoff_$(2).log flow/handoff_sdc.tcl
-endef
-$(foreach level,corr chip,$(foreach mode,$($(level)_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
-HANDOFF_COPIES := $(foreach file,final.gds final.def final.v final.spef,$(HANDOFF)/corr/$(file) $(HANDOFF)/chip/$(file)) \
-	$(foreach view,$(CORR_VIEWS),$(HANDOFF)/corr/$(notdir $(view)))
-$(HANDOFF)/corr/%: $(CORR)/%
-	mkdir -p $(@D)
-	cp $< $@
-$(HANDOFF)/chip/%: $(CHIP)/%
-	mkdir -p $(@D)
-	cp $< $@
-handoff: $(HANDOFF_COPIES) $(foreach level,corr chip,$(foreach mode,$($(level)_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
-
 # targets
 corr-place: $(CORR)/place.def $(CORR)/reports/place_timing.rpt
 corr-views: $(CORR_VIEWS)
@@ -350,3 +328,6 @@ include scripts/checks.mk
 
 # pad list, bond diagram and the bond check
 include scripts/pads.mk
+
+# hand-off views of both levels
+include flow/handoff.mk

@@ -1,0 +1,85 @@
+# Hand-off views of both levels. The sessions that write them run on four threads of their own, which
+# the layout stages that they read never inherit.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff-work
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := slow typ fast
+corr_MODES := func shift
+chip_MODES := func shift bist
+
+$(HANDOFF)/% $(HANDOFF_WORK)/%: private THREADS = $(HANDOFF_THREADS)
+
+# The hand-off takes both levels as they are built and never rebuilds them. Its rules name the
+# finished files by absolute path, which no rule of the flow matches, so make only compares their
+# dates, and a missing file stops it.
+FINISHED_corr := $(abspath $(CORR))
+FINISHED_chip := $(abspath $(CHIP))
+
+# constraints of each mode, with every sourced file and the mean clock arrival resolved
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: flow/common.tcl flow/handoff_sdc.tcl $(FINISHED_$(1))/11_fill.odb $$($(1)_CONSTRAINTS)
+	mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	env $$(call environment,$(1)) SDC_FILE=$(CONSTRAINTS)/$(1)_$(2).sdc OUTPUT=$$@ \
+		$$(LAYOUT) -log $(HANDOFF_WORK)/logs/$(1)_$(2)_sdc.log flow/handoff_sdc.tcl
+endef
+$(foreach level,corr chip,$(foreach mode,$($(level)_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# layouts, netlists and parasitics as built, and corr's views as the chip reads them
+corner_files = $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(1)))
+corr_COPIES := final.gds final.def final.v $(call corner_files,final_CORNER.spef) dpsd_corr.lef \
+	$(call corner_files,dpsd_corr_CORNER.lib)
+chip_COPIES := final.gds final.def final.v $(call corner_files,final_CORNER.spef)
+CORNER_SPEFS := $(foreach level,corr chip,$(call corner_files,$(BUILD)/$(level)/final_CORNER.spef))
+
+$(addprefix $(HANDOFF)/corr/,$(corr_COPIES)): $(HANDOFF)/corr/%: $(FINISHED_corr)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF)/chip/,$(chip_COPIES)): $(HANDOFF)/chip/%: $(FINISHED_chip)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# the chip's abstract: the die closed, the bond pads as pins
+$(HANDOFF)/chip/dpsd_chip.lef: flow/common.tcl flow/chip_abstract.tcl flow/clear_pin_obstructions.py $(FINISHED_chip)/11_fill.odb
+	mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	env $(call environment,chip) OUTPUT=$(HANDOFF_WORK)/dpsd_chip_abstract.lef \
+		$(LAYOUT) -log $(HANDOFF_WORK)/logs/chip_abstract.log flow/chip_abstract.tcl
+	python3 flow/clear_pin_obstructions.py $(HANDOFF_WORK)/dpsd_chip_abstract.lef $@
+
+# the chip's timing model, one corner a session, with the pads' views of sign-off and corr as its own
+# timing model
+chip_model_libs = $(flat_libs_$(1)) $(CORR)/dpsd_corr_$(1).lib
+$(HANDOFF)/chip/dpsd_chip_%.lib: flow/common.tcl flow/chip_timing_model.tcl $(FINISHED_chip)/11_fill.odb \
+		$(FINISHED_chip)/final_%.spef $(FINISHED_corr)/dpsd_corr_%.lib $$(chip_CONSTRAINTS)
+	mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	env $(call environment,chip) LIBS='$(call chip_model_libs,$*)' CORNER=$* SPEF=$(CHIP)/final_$*.spef OUTPUT=$@ \
+		$(LAYOUT) -log $(HANDOFF_WORK)/logs/chip_timing_model_$*.log flow/chip_timing_model.tcl
+
+# every file with the script or stage that wrote it
+HANDOFF_ENTRIES := \
+	corr/final.gds=flow/stream_gds.py \
+	corr/final.def=flow/final.tcl \
+	corr/final.v=flow/final.tcl \
+	$(call corner_files,corr/final_CORNER.spef=corner_spef) \
+	corr/dpsd_corr.lef=flow/corr_abstract.tcl,flow/clear_pin_obstructions.py \
+	$(call corner_files,corr/dpsd_corr_CORNER.lib=flow/corr_timing_model.tcl) \
+	$(foreach mode,$(corr_MODES),corr/corr_$(mode).sdc=flow/handoff_sdc.tcl) \
+	chip/final.gds=flow/gds.mk \
+	chip/final.def=flow/final.tcl \
+	chip/final.v=flow/final.tcl \
+	$(call corner_files,chip/final_CORNER.spef=corner_spef) \
+	chip/dpsd_chip.lef=flow/chip_abstract.tcl,flow/clear_pin_obstructions.py \
+	$(call corner_files,chip/dpsd_chip_CORNER.lib=flow/chip_timing_model.tcl) \
+	$(foreach mode,$(chip_MODES),chip/chip_$(mode).sdc=flow/handoff_sdc.tcl)
+HANDOFF_FILES := $(foreach entry,$(HANDOFF_ENTRIES),$(HANDOFF)/$(firstword $(subst =, ,$(entry))))
+
+# the manifest comes last, so that it lists what the folder holds
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
+	cd $(HANDOFF) && for entry in $(HANDOFF_ENTRIES); do \
+		file=$${entry%%=*}; printf '%s %s %s\n' $$file $${entry#*=} $$(sha256sum $$file | cut -c1-64); \
+	done > MANIFEST.part
+	mv $(HANDOFF)/MANIFEST.part $@
+
+# the corner parasitics are scaled from the nominal extraction first, which builds no layout
+handoff: $(CORNER_SPEFS)
+	$(MAKE) --no-print-directory $(HANDOFF)/MANIFEST
