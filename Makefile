@@ -329,5 +329,5 @@ include scripts/checks.mk
 # pad list, bond diagram and the bond check
 include scripts/pads.mk
 
-# hand-off views of both levels
+# hand-off views of both levels, and the check of corr's timing model against flat timing
 include flow/handoff.mk

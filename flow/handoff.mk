@@ -1,3 +1,5 @@
+.PHONY: check-block-arcs
+
 # Hand-off views of both levels. The sessions that write them run on four threads of their own, which
 # the layout stages that they read never inherit.
 HANDOFF := $(BUILD)/handoff
@@ -83,3 +85,34 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 # the corner parasitics are scaled from the nominal extraction first, which builds no layout
 handoff: $(CORNER_SPEFS)
 	$(MAKE) --no-print-directory $(HANDOFF)/MANIFEST
+
+# corr's timing model against flat timing of both final layouts, one session a corner and mode
+# An arc is sought in the modes in turn, so that one whose pin the chip holds still in func can be
+# found in shift.
+BLOCK_ARCS := $(CHECKS)/block_arcs
+BLOCK_ARC_MODES := func
+BLOCK_ARC_TOLERANCE := 0.025
+BLOCK_MODEL ?= $(CORR)/dpsd_corr_CORNER.lib
+BLOCK_ARC_CHIP_SPEF ?= $(CHIP)/final_CORNER.spef
+BLOCK_ARC_CORR_SPEF ?= $(CORR)/final_CORNER.spef
+block_arc_sessions = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(BLOCK_ARC_MODES),$(BLOCK_ARCS)/$(corner)/$(mode)/session.log))
+
+# A model that cannot be read leaves the list empty, and the check then fails on it.
+$(BLOCK_ARCS)/pairs.txt: FORCE
+	mkdir -p $(@D)
+	-$(PYTHON) scripts/check_block_arcs.py --pairs $(subst CORNER,$(firstword $(FLAT_CORNERS)),$(BLOCK_MODEL)) \
+		--cell $(corr_TOP) > $@
+
+$(BLOCK_ARCS)/%/session.log: $(BLOCK_ARCS)/pairs.txt FORCE
+	rm -rf $(@D) && mkdir -p $(@D)
+	-env $(call environment,chip) LIBS='$(flat_libs_$(word 1,$(subst /, ,$*)))' \
+		NETLISTS='$(CHIP_NETLIST) $(CORR_NETLIST)' BLOCK=$(CORR_INSTANCE) BLOCK_CLOCK=clk \
+		TOP_SPEF=$(subst CORNER,$(word 1,$(subst /, ,$*)),$(BLOCK_ARC_CHIP_SPEF)) \
+		BLOCK_SPEF=$(subst CORNER,$(word 1,$(subst /, ,$*)),$(BLOCK_ARC_CORR_SPEF)) \
+		SDC_FILE=$(CONSTRAINTS)/chip_$(word 2,$(subst /, ,$*)).sdc PAIRS=$(BLOCK_ARCS)/pairs.txt OUT=$(@D) \
+		$(LAYOUT) -log $@ scripts/block_arcs.tcl > /dev/null
+
+check-block-arcs: $(block_arc_sessions)
+	$(PYTHON) scripts/check_block_arcs.py $(BLOCK_ARCS) --model $(BLOCK_MODEL) --block-spef $(BLOCK_ARC_CORR_SPEF) \
+		--cell $(corr_TOP) --block $(CORR_INSTANCE) --corners $(FLAT_CORNERS) --modes $(BLOCK_ARC_MODES) \
+		--tolerance $(BLOCK_ARC_TOLERANCE)
