@@ -43,9 +43,11 @@ foreach inst [$block getInsts] {
 puts "clock roots: $roots"
 
 # The kit's fanout limit of 8 holds on clock nets too, so clusters take at most eight sinks.
-# The builder spends skew on timing unless it is bounded.
+# The builder spends skew on timing unless it is bounded. The leaves aim at 83.6 ps, the pace of the
+# kit's buffers at the slow corner that the builder takes without a clock-path limit, since it would
+# otherwise aim at the looser limit itself.
 clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -distance_between_buffers 150 -no_gate_clones \
-    -max_skew 0.1
+    -max_skew 0.1 -max_slew 0.0836
 
 # Port delays count from the tree's mean arrival once it is built, so the constraints are read again.
 set ::clock_tree_built 1
@@ -53,128 +55,262 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# memory clocks ahead of the logic
-# The SRAMs are sinks of the tree like the registers. Each then gets a buffer beside its clock pins, fed
-# from the branch, on its own way from the root or within 250 um, and of the size, that give the
-# arrival nearest to the registers' mean less the planned lead. Only branches in the clock's own
-# polarity are tried.
+# feeds from the core tree
+# An SRAM clock or a test clock mux input is taken off its leaf and given a buffer of its own, fed from
+# the branch, and of the cell, that bring the arrival that counts for it nearest to an aim. Only branches
+# in the clock's own polarity are tried, and delay cells let a branch higher up serve where its plain
+# buffers come too early. The buffer stands where its branch passes nearest the pin, so that the branch
+# gains no more than one input and the long wire, if any, is the buffer's own. A long wire hung on a
+# branch would slow the whole subtree below it.
 proc arrival_of {iterm} {
     return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
 }
+proc slew_of {iterm} {
+    set pin [sta::db_to_sta_pin $iterm]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set tree_nets {}
+set pending [list $core_root 0]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending net inverted]
+    foreach iterm [$net getITerms] {
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $cell]} {
+            continue
+        }
+        set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]]
+        set polarity [expr {[string match sg13g2_inv_* $cell] ? !$inverted : $inverted}]
+        lappend pending [$output getNet] $polarity
+        if {!$polarity} {
+            lappend tree_nets [$output getNet]
+        }
+    }
+}
+
+# branches within reach, each with the place of its cell nearest the pin
+proc candidate_branches {pin reach} {
+    set box [$pin getBBox]
+    set reach [ord::microns_to_dbu $reach]
+    set branches {}
+    foreach branch $::tree_nets {
+        set nearest ""
+        foreach iterm [$branch getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+            if {$distance < $reach && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+                set nearest [list $distance $x $y]
+            }
+        }
+        if {$nearest ne ""} {
+            lappend branches [list $branch {*}[lrange $nearest 1 2]]
+        }
+    }
+    return $branches
+}
+
+proc add_feed {name pins} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_8] ${name}_buffer]
+    set feed [odb::dbNet_create $::block $name]
+    $feed setSigType CLOCK
+    [$buffer findITerm X] connect $feed
+    set branch [[lindex $pins 0] getNet]
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $feed
+    }
+    set box [[lindex $pins 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $branch
+    return $buffer
+}
+
+proc tap_branch {buffer branch x y} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $branch
+    $buffer setLocation $x $y
+}
+
+# Branches are ranked by their driver's arrival plus the delay that the feed now adds, and the twelve
+# nearest the aim are tried, first with the strongest buffer, which a long wire may need. Every cell is
+# then tried on those that came within 0.15 ns of the best, since neighbouring cells differ by less than
+# that. A choice that leaves the feed's pin or the branch above the clock-path transition limit is
+# refused.
+set feed_cells [lmap name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {$db findMaster $name}]
+proc driver_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [arrival_of $iterm]
+        }
+    }
+    return ""
+}
+proc feed_error {buffer target measure aim} {
+    estimate_parasitics -placement
+    if {max([slew_of $target], [slew_of [$buffer findITerm A]]) > $::clock_slew_limit} {
+        return 1e9
+    }
+    return [expr {abs([{*}$measure] - $aim)}]
+}
+proc choose_feed {buffer target branches measure aim} {
+    set input [$buffer findITerm A]
+    set trial [$::db findMaster sg13g2_buf_16]
+    $buffer swapMaster $trial
+    estimate_parasitics -placement
+    set offset [expr {[{*}$measure] - [arrival_of $input]}]
+    set likely {}
+    foreach item $branches {
+        set arrival [driver_arrival [lindex $item 0]]
+        if {$arrival ne ""} {
+            lappend likely [list [expr {abs($arrival + $offset - $aim)}] $item]
+        }
+    }
+    set errors {}
+    foreach candidate [lrange [lsort -real -index 0 $likely] 0 11] {
+        set item [lindex $candidate 1]
+        tap_branch $buffer {*}$item
+        lappend errors [list [feed_error $buffer $target $measure $aim] $item]
+    }
+    set errors [lsort -real -index 0 $errors]
+    set closest [lindex $errors 0 0]
+    set best [list [lindex $errors 0 1] $trial]
+    set best_error $closest
+    foreach entry $errors {
+        lassign $entry error item
+        if {$error > $closest + 0.15} {
+            break
+        }
+        tap_branch $buffer {*}$item
+        foreach cell $::feed_cells {
+            $buffer swapMaster $cell
+            set error [feed_error $buffer $target $measure $aim]
+            if {$error < $best_error} {
+                set best [list $item $cell]
+                set best_error $error
+            }
+        }
+    }
+    tap_branch $buffer {*}[lindex $best 0]
+    $buffer swapMaster [lindex $best 1]
+    return $best_error
+}
+
+# the clock-path transition limit, from the constraints and the files they source
+set sdc_files [list $::env(SDC_FILE)]
+for {set index 0} {$index < [llength $sdc_files] && ![info exists clock_slew_limit]} {incr index} {
+    set file [lindex $sdc_files $index]
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    regexp {set_max_transition\s+-clock_path\s+([0-9.]+)} $text -> clock_slew_limit
+    foreach {match name} [regexp -all -inline {source \[file join \[file dirname \[info script\]\] (\S+)\]} $text] {
+        lappend sdc_files [file join [file dirname $file] $name]
+    }
+}
+if {![info exists clock_slew_limit]} {
+    error "the constraints set no clock-path transition limit"
+}
+
+# the registers' mean
+# The registers of the sample, host and divided domains also count as clk_core registers through their
+# test clock muxes, and their later trees would pull the mean down, so only pins that clk_core alone
+# reaches are counted.
+set core_pins {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {![[$inst getMaster] isBlock] && $names eq "clk_core"} {
+        lappend core_pins $pin
+    }
+}
+set register_arrival [mean_arrival $core_pins]
+
+# test clock muxes in shift mode
+# In shift mode each domain's registers are clocked by clk_core through the domain's test clock mux and
+# the tree behind it, and they must arrive with clk_core's own registers, since the port budgets count
+# from one mean. The mux's clk_core input is fed from the core tree so that the mean arrival of the
+# registers behind it, with test_mode set, comes nearest to that of clk_core's own registers.
+set muxes {}
+foreach inst [$block getInsts] {
+    if {[string match *_mux/u_cell [plain_name $inst]] && [[$inst getMaster] getName] eq "sg13g2_mux2_2"} {
+        set clocks [get_property [sta::db_to_sta_pin [$inst findITerm X]] clocks]
+        set pins {}
+        foreach clock $clocks {
+            lappend pins {*}[all_registers -clock $clock -edge_triggered -clock_pins]
+        }
+        lappend muxes $inst $pins
+    }
+}
+if {[llength $muxes] > 0} {
+    # Shift mode as the constraints give it: test_mode set and no divided or forwarded clock, so that the
+    # divided domain is clocked by clk_core through its mux. The constraints are read again afterwards.
+    set_case_analysis 1 [get_ports test_mode]
+    delete_generated_clock [get_clocks {clk_htx clk_div4}]
+    set index 0
+    set mux_feeds {}
+    foreach {inst pins} $muxes {
+        $inst setDoNotTouch 0
+        set input [$inst findITerm A1]
+        lappend mux_feeds [add_feed mux_clock_$index [list $input]] $inst $pins [candidate_branches $input 800]
+        incr index
+    }
+    detailed_placement
+    foreach {buffer inst pins branches} $mux_feeds {
+        choose_feed $buffer [$inst findITerm A1] $branches [list mean_arrival $pins] $register_arrival
+        $inst setDoNotTouch 1
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    foreach {buffer inst pins branches} $mux_feeds {
+        set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+        puts [format "test clock mux: %s registers %d at %.3f to %.3f ns, mean %.3f, in shift mode against clk_core's %.3f ns" \
+            [plain_name $inst] [llength $pins] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [mean_arrival $pins] [mean_arrival $core_pins]]
+    }
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+
+# memory clocks ahead of the logic
 set macros [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] && [string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
 if {[llength $macros] > 0} {
-    # The registers of the sample, host and divided domains also count as clk_core registers here, through
-    # their test clock muxes, and their later trees would pull the mean down, so only pins that clk_core
-    # alone reaches are counted.
-    set arrivals {}
-    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set names [lmap clock [get_property $pin clocks] {get_name $clock}]
-        if {![[$inst getMaster] isBlock] && $names eq "clk_core"} {
-            lappend arrivals [get_property $pin arrival_max_rise]
-        }
-    }
-    set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set aim [expr {$register_arrival - $::env(MACRO_CLOCK_LEAD)}]
-    # branches of the tree in the clock's own polarity, with the places of their drivers
-    set tree_nets {}
-    set pending [list $core_root 0]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending net inverted]
-        foreach iterm [$net getITerms] {
-            set cell [[[$iterm getInst] getMaster] getName]
-            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $cell]} {
-                continue
-            }
-            set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]]
-            set polarity [expr {[string match sg13g2_inv_* $cell] ? !$inverted : $inverted}]
-            lappend pending [$output getNet] $polarity
-            if {!$polarity} {
-                lappend tree_nets [$output getNet] {*}[[$iterm getInst] getLocation]
-            }
-        }
-    }
-    set reach [ord::microns_to_dbu 250]
-    set lead_buffers [lmap name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {$db findMaster $name}]
-    set index 0
+    set register_arrival [mean_arrival $core_pins]
+    set macro_aim [expr {$register_arrival - $::env(MACRO_CLOCK_LEAD)}]
     set feeds {}
+    set index 0
     foreach inst $macros {
         set pins [lmap iterm [$inst getITerms] {
             expr {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
         }]
-        set branches {}
-        set net [[lindex $pins 0] getNet]
-        set inverted 0
-        while {1} {
-            set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-            if {[llength $driver] != 1 || ![regexp {^sg13g2_(buf|inv)_} [[[[lindex $driver 0] getInst] getMaster] getName]]} {
-                break
-            }
-            set driver [lindex $driver 0]
-            if {!$inverted} {
-                lappend branches $net
-            }
-            if {[string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
-                set inverted [expr {!$inverted}]
-            }
-            set net [[[$driver getInst] findITerm A] getNet]
-        }
-        set box [[lindex $pins 0] getBBox]
-        foreach {branch x y} $tree_nets {
-            if {[lsearch -exact $branches $branch] < 0 && abs($x - [$box xMin]) + abs($y - [$box yMin]) < $reach} {
-                lappend branches $branch
-            }
-        }
-
-        set buffer [odb::dbInst_create $block [lindex $lead_buffers 0] macro_clock_buffer_$index]
-        set feed [odb::dbNet_create $block macro_clock_$index]
-        $feed setSigType CLOCK
-        [$buffer findITerm X] connect $feed
-        foreach pin $pins {
-            $pin disconnect
-            $pin connect $feed
-        }
-        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect [lindex $branches 0]
-        lappend feeds $buffer [lindex $pins 0] $branches
+        set branches [candidate_branches [lindex $pins 0] 800]
+        lappend feeds [add_feed macro_clock_$index $pins] [lindex $pins 0] $branches
         incr index
     }
     detailed_placement
 
-    # The choice is made twice, so that the second sees the load that the other feeds put on shared
-    # branches.
+    # The choice is made twice, so that the second sees the load that the other feeds put on shared branches.
     foreach pass {1 2} {
         foreach {buffer pin branches} $feeds {
-            set input [$buffer findITerm A]
-            set best ""
-            set best_error 1e9
-            foreach branch $branches {
-                $input disconnect
-                $input connect $branch
-                foreach size $lead_buffers {
-                    $buffer swapMaster $size
-                    estimate_parasitics -placement
-                    set error [expr {abs([arrival_of $pin] - $aim)}]
-                    if {$error < $best_error} {
-                        set best [list $branch $size]
-                        set best_error $error
-                    }
-                }
-            }
-            $input disconnect
-            $input connect [lindex $best 0]
-            $buffer swapMaster [lindex $best 1]
+            choose_feed $buffer $pin $branches [list arrival_of $pin] $macro_aim
         }
     }
     detailed_placement
     estimate_parasitics -placement
+    set mean [mean_arrival $core_pins]
     foreach inst $macros {
         set pin [lindex [lmap iterm [$inst getITerms] {expr {[string match *CLK [[$iterm getMTerm] getName]] ? $iterm : [continue]}}] 0]
-        puts [format "macro clock: %s %.3f ns ahead of the registers' mean of %.3f ns" [plain_name $inst] \
-            [expr {$register_arrival - [arrival_of $pin]}] $register_arrival]
+        puts [format "macro clock: %s %.3f ns ahead of the registers' mean of %.3f ns (%.3f ns before the memory feeds)" \
+            [plain_name $inst] [expr {$mean - [arrival_of $pin]}] $mean $register_arrival]
     }
 }
 
