@@ -19,3 +19,6 @@ create_generated_clock -name clk_htx -source [get_pins u_core/u_clk_rst/u_div4_m
 
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# clock tree transition
+set_max_transition -clock_path 0.35 [all_clocks]

@@ -5,6 +5,9 @@ create_clock -name clk_core -period $shift_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock tree transition
+set_max_transition -clock_path 0.35 [all_clocks]
+
 # test mode: the clock muxes select clk_core and the reset synchronizers are bypassed
 set_case_analysis 1 [get_ports test_mode]
 

@@ -5,6 +5,9 @@ create_clock -name clk_core -period 6.982 [get_ports clk]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock tree transition
+set_max_transition -clock_path 0.35 [all_clocks]
+
 # functional mode: scan shift off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

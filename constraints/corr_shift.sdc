@@ -7,6 +7,9 @@ create_clock -name clk_core -period $shift_period [get_ports clk]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clock tree transition
+set_max_transition -clock_path 0.35 [all_clocks]
+
 # test mode: the top's reset synchronizers are bypassed and scan_en opens the clock gates
 set_case_analysis 1 [get_ports test_mode]
 

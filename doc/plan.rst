@@ -196,6 +196,41 @@ fast_1p32V_m40C, both with 5% on-chip variation. The kit characterizes the
 SRAMs' fast view at 1.32 V and -55 °C only, and that view stands for them at
 the fast corner.
 
+Clock trees
+~~~~~~~~~~~
+
+``clk_core`` has one tree from the output of its pad to every register, SRAM
+and block clock pin of the core clock. Each test clock mux drives a tree of
+its own for the registers of its domain. The mux's ``clk_core`` input and
+every SRAM clock pin are taken off the leaves of the core tree and given a
+buffer of their own, tapped from the branch of the core tree, and of the
+cell, that bring their arrival nearest an aim at the slow corner:
+
+* An SRAM clock pin aims 0.4 ns ahead of the mean arrival at the registers
+  that ``clk_core`` alone clocks, the middle of the 0.3 to 0.5 ns lead that
+  the SRAM read path needs (see Timing budgets).
+* A test clock mux aims at the same mean for the registers behind it, with
+  ``test_mode`` set. In shift mode every domain is then clocked by
+  ``clk_core`` within the port registers' window of 1.5 ns (3% of the 50 ns
+  shift period), where the mux input on a leaf of the core tree put the
+  sample domains about 1.5 ns late.
+
+The buffer stands where its branch passes nearest the pin, so that the branch
+gains one input only and the long wire, if any, is the buffer's own.
+
+Every clock path is limited to a transition of 0.35 ns at the slow corner
+(``set_max_transition -clock_path`` in every mode's constraints). The SRAMs
+accept 0.595 ns at their clock pins at that corner (0.476 ns typical). The
+kit's buffers give about 1.54 times their typical output transition at the
+slow corner, so the 150 ps that sign-off allows at clock pins at the typical
+corner is about 0.23 ns there. The inner nets of the trees carry longer wires
+than the leaves, and 0.35 ns keeps their buffers where delay grows slowly with
+input transition, 40% below the SRAMs' limit. The leaves themselves aim at
+83.6 ps, the pace of the kit's buffers at the slow corner. The pads' board
+side (the clock input pads' pad pins at 1.0 ns board edges and the forwarded
+``host_tx_clk`` into 10 pF) lies outside the trees and is not held to the
+limit.
+
 Modes
 ~~~~~
 
