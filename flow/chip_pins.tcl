@@ -90,9 +90,12 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 utl::teeStringBegin
 global_route -allow_congestion -congestion_report_file $results/reports/pins_congestion.rpt -verbose
 set messages [utl::teeStringEnd]
-set overflow 0
+set overflow ""
 foreach line [split $messages \n] {
     regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $line -> overflow
+}
+if {$overflow eq ""} {
+    error "the global route printed no congestion summary"
 }
 repair_antennas -ratio_margin 30
 check_placement

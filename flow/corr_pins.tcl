@@ -76,9 +76,12 @@ report_stage pins
 
 write_db $results/9_pins.odb
 
-set overflow 0
+set overflow ""
 foreach line [split $messages \n] {
     regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $line -> overflow
+}
+if {$overflow eq ""} {
+    error "the global route printed no congestion summary"
 }
 if {$overflow > 0} {
     error "global route left an overflow of $overflow tracks"

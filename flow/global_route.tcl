@@ -30,9 +30,12 @@ report_stage grt
 write_db $results/8_grt.odb
 write_guides $results/route.guide
 
-set overflow 0
+set overflow ""
 foreach line [split $messages \n] {
     regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $line -> overflow
+}
+if {$overflow eq ""} {
+    error "the global route printed no congestion summary"
 }
 if {$overflow > 0} {
     error "global route left an overflow of $overflow tracks"
