@@ -198,6 +198,7 @@ $(BUILD)/%/final.stamp: flow/common.tcl flow/final.tcl $(BUILD)/%/11_fill.odb $$
 $(BUILD)/%/final.def: $(BUILD)/%/final.stamp
 	$(call layout,$*,final)
 $(BUILD)/%/final.v: $(BUILD)/%/final.def ;
+$(BUILD)/%/final.spef: $(BUILD)/%/final.def ;
 
 # Parasitics at each corner. The kit's extraction rules hold the nominal corner only, and its minimum
 # and maximum rule sets lie about 11% of capacitance either side, so the slow and fast files are the
@@ -242,8 +243,8 @@ $(CORR)/dpsd_corr.lef: $(CORR)/abstract.stamp
 CORNER_LIBS_slow := $(CELL_LIB)
 CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-$(CORR)/timing_model_%.stamp: flow/common.tcl flow/corr_timing_model.tcl $(CORR)/11_fill.odb $$(corr_CONSTRAINTS) \
-		$$(CORNER_LIBS_$$*) FORCE
+$(CORR)/timing_model_%.stamp: flow/common.tcl flow/corr_timing_model.tcl $(CORR)/11_fill.odb $(CORR)/final_%.spef \
+		$$(corr_CONSTRAINTS) $$(CORNER_LIBS_$$*) FORCE
 	$(call stamp)
 $(CORR)/dpsd_corr_%.lib: $(CORR)/timing_model_%.stamp
 	$(call layout,corr,corr_timing_model,CORNER=$* LIBS='$(CORNER_LIBS_$*)')

@@ -4,14 +4,13 @@ read_db $results/11_fill.odb
 
 # The view is made without the driving cells of the constraints, which would be counted into every arc,
 # and without derates, which the top applies to the block as to any cell. It carries the tree's
-# insertion delay on the routed wires, which the top's tree allows for.
+# insertion delay on the routed wires of its corner, which the top's tree allows for.
 proc set_driving_cell {args} {}
 set clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_spef $results/final_$::env(CORNER).spef
 
 write_timing_model -library_name dpsd_corr_$::env(CORNER) -cell_name dpsd_corr $results/dpsd_corr_$::env(CORNER).lib
