@@ -308,6 +308,7 @@ signoff: corr-gds corr-views chip-gds handoff
 	$(MAKE) --no-print-directory bist-sim || status=1; \
 	$(MAKE) --no-print-directory bist-sim-fault || status=1; \
 	$(MAKE) --no-print-directory check-bonds || status=1; \
+	$(MAKE) --no-print-directory check-block-arcs || status=1; \
 	python3 -m pytest -q tests/test_gate_checks.py || status=1; \
 	exit $$status
 
