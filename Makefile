@@ -114,10 +114,18 @@ $(BUILD)/%/5_stitch.odb: $(BUILD)/%/5_stitch.stamp
 	$(call layout,$*,scan_stitch)
 $(CORR)/reports/scan_chains.txt: $(CORR)/5_stitch.odb ;
 
+# spare cells for metal-only changes, as a share of the level's cell area; corr takes none
+corr_SPARE_AREA := 0
+chip_SPARE_AREA := 0.01
+$(BUILD)/%/5_spares.stamp: flow/common.tcl flow/spare_cells.tcl $(BUILD)/%/5_stitch.odb FORCE
+	$(call stamp,$($*_SPARE_AREA))
+$(BUILD)/%/5_spares.odb: $(BUILD)/%/5_spares.stamp
+	$(call layout,$*,spare_cells,SPARE_AREA=$($*_SPARE_AREA))
+
 # placement, with buffers at the ports of the block
 corr_PORT_BUFFERS := 1
 chip_PORT_BUFFERS := 0
-$(BUILD)/%/6_place.stamp: flow/common.tcl flow/place.tcl $(BUILD)/%/5_stitch.odb FORCE
+$(BUILD)/%/6_place.stamp: flow/common.tcl flow/place.tcl $(BUILD)/%/5_spares.odb FORCE
 	$(call stamp,$($*_PLACE_DENSITY) $($*_PORT_BUFFERS) $($*_SCAN_ENABLE))
 $(BUILD)/%/6_place.odb: $(BUILD)/%/6_place.stamp
 	$(call layout,$*,place)

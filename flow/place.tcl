@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-load_stage 5_stitch
+load_stage 5_spares
 set block [ord::get_db_block]
 
 proc location {inst} {
