@@ -89,9 +89,6 @@ proc nearest_module {x y} {
     set best_distance Inf
     set found_ring -1
     for {set ring 0} {$found_ring < 0 || $ring <= $found_ring + 1} {incr ring} {
-        if {$ring > 200} {
-            break
-        }
         for {set i -$ring} {$i <= $ring} {incr i} {
             for {set j -$ring} {$j <= $ring} {incr j} {
                 if {max(abs($i), abs($j)) != $ring || ![dict exists $::bins "[expr {$column + $i}] [expr {$row + $j}]"]} {
@@ -136,8 +133,8 @@ foreach item [lrange [lsort -real -decreasing -index 1 $shares] 0 [expr {$total_
 }
 
 # Each region is cut into as many parts of equal cell count as it has groups, across the longer
-# side each time. A group goes to the cell nearest its part's centroid, which lies where the
-# global placement put logic, clear of macros and corridors.
+# side each time. A group goes to the cell nearest its part's centroid, so that it stands among
+# the region's logic.
 proc split_points {points parts} {
     if {$parts <= 1} {
         return [list $points]
@@ -153,7 +150,8 @@ proc split_points {points parts} {
                    [split_points [lrange $sorted $cut end] [expr {$parts - $first}]]]
 }
 
-# The global placement leaves cells over macros and in blockages, which are no anchor.
+# The global placement leaves cells over macros and in blockages. An anchor keeps 10 um in x, more
+# than half a group's width, and 5 um in y from them, so that the legalized group stays beside it.
 proc microns {box} {
     return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
 }
