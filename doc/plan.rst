@@ -838,6 +838,244 @@ repair (8.3% of the cells), the clock tree (3.2 µm² a flop) and hold buffers
   crossed by the top's TopMetal1 stripes. Static IR drop is shared 2% to
   ``chip`` and 1% to ``corr``.
 
+Spare cells
+-----------
+
+The chip carries groups of spare logic cells, so that a late logic fix can be
+made in the metal layers alone. The flow places them in the stage
+``5_spares`` (``flow/spare_cells.tcl``), after the scan chains are stitched
+and before placement. ``corr`` takes none, because its layout is signed off
+at its own level.
+
+Each group is a row of four gates beside one ``sg13g2_tielo`` that ties all
+their inputs. A tie drives at most eight inputs, the kit's fanout limit, which
+sets the size of a group. The two kinds alternate within a region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells (``sg13g2_``)
+     - Tied inputs
+     - Area with the tie (µm²)
+   * - A
+     - ``inv_2``, ``nand2_2``, ``nor2_2``, ``a21oi_1``
+     - 8
+     - 45.36
+   * - B
+     - ``inv_1``, ``inv_2``, ``o21ai_1``, ``mux2_1``
+     - 8
+     - 47.17
+
+The outputs are left unconnected. Every spare cell and tie is placed firm and
+marked dont_touch, and so is each tie net, so that placement, repair, the
+clock tree and the hold ECO neither move, resize nor remove them, and tie
+repair leaves each group on its own tie. An instance is named
+``spare_REGION_N_CELL``, where REGION is the module and N counts the groups of
+that region (``spare_loop_3_nand2_2``, with its tie ``spare_loop_3_tielo``
+and the net ``spare_loop_3_tie``).
+
+No spare flip-flops are placed. A spare register needs a driven clock pin.
+Placed on a clock net under dont_touch, it stops the clock tree builder, and
+with its clock pin tied it is an unclocked register, which the sign-off clock
+and structure checks reject. A fix that needs a new register therefore needs
+a base-layer change.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage reads the globally placed and stitched database. The number of
+groups is 1% of the area of the level's standard cells divided by the mean
+area of a group, rounded. Synthesis flattens the netlist, and only registers
+and kept cells carry their module's name (``u_core/u_loop/...``). Each of them
+belongs to its module's region, and every other standard cell joins the
+region of the nearest named cell. The groups are shared among the regions in
+proportion to their cell counts, by largest remainder.
+
+A region's cells are cut into as many parts of equal count as the region has
+groups, each cut across the longer side. A group is placed at the cell
+nearest its part's centroid that lies at least 10 µm in x and 5 µm in y from
+every macro, halo and placement blockage, because the global placement also
+leaves cells over macros. The detailed placer then legalizes the groups, and
+the other cells go back to their global places, since the placement stage
+places them again around the spares. The stage writes each group's cells
+and place to ``reports/spare_cells.txt`` of the level's build folder.
+
+The table gives the regions of the chip, the mean place of their groups and
+the span of the groups' places, from the core origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (``u_core/``)
+     - Cells
+     - Groups
+     - Mean place x, y (µm)
+     - Span x (µm)
+     - Span y (µm)
+   * - ``u_loop``
+     - 7,906
+     - 33
+     - 810, 738
+     - 23 to 1,161
+     - 37 to 1,402
+   * - ``u_test``
+     - 6,659
+     - 27
+     - 1,353, 1,056
+     - 1,070 to 1,551
+     - 181 to 1,325
+   * - ``u_sched``
+     - 6,566
+     - 27
+     - 1,317, 732
+     - 444 to 1,646
+     - 433 to 1,216
+   * - ``u_accum_r``
+     - 2,763
+     - 11
+     - 524, 761
+     - 222 to 817
+     - 636 to 808
+   * - ``u_host_rx``
+     - 2,688
+     - 11
+     - 1,129, 606
+     - 234 to 1,508
+     - 231 to 1,332
+   * - ``u_ingest_l``
+     - 2,310
+     - 10
+     - 1,099, 1,536
+     - 884 to 1,297
+     - 1,425 to 1,625
+   * - ``u_accum_l``
+     - 2,066
+     - 9
+     - 751, 536
+     - 461 to 902
+     - 302 to 835
+   * - ``u_host_tx``
+     - 2,002
+     - 8
+     - 1,165, 584
+     - 1,031 to 1,299
+     - 498 to 662
+   * - ``u_ingest_r``
+     - 1,919
+     - 8
+     - 875, 1,572
+     - 356 to 1,186
+     - 1,422 to 1,643
+   * - ``u_sums``
+     - 1,357
+     - 6
+     - 990, 575
+     - 883 to 1,188
+     - 445 to 690
+   * - ``u_chan_state``
+     - 488
+     - 2
+     - 332, 1,196
+     - 141 to 522
+     - 1,143 to 1,248
+   * - ``u_history``
+     - 433
+     - 2
+     - 881, 150
+     - 556 to 1,206
+     - 149 to 151
+   * - ``u_bist``
+     - 361
+     - 1
+     - 750, 442
+     -
+     -
+   * - ``u_clk_rst``
+     - 335
+     - 1
+     - 1,361, 1,032
+     -
+     -
+   * - ``u_pps``
+     - 147
+     - 1
+     - 1,262, 498
+     -
+     -
+   * - ``u_spare_e_sync``, ``u_spare_n_sync``
+     - 2 each
+     - 0
+     -
+     -
+     -
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The figures are from the stage of commit ``9fbb14f``, run with placement and
+the clock tree on the stitched database of the layout of run
+``signoff_chip_2`` (``make build/chip/7_cts.odb``). The figures without
+spares are that layout's own.
+
+The chip has 157 groups (83 of kind A, 74 of kind B): 628 spare cells and 157
+ties, of which 157 ``inv_2``, 74 ``inv_1``, 83 each of ``nand2_2``,
+``nor2_2`` and ``a21oi_1``, and 74 each of ``o21ai_1`` and ``mux2_1``. They
+take 7,255.8 µm², which is 1.00% of the 725,524 µm² of standard cells at the
+stage's input and 0.26% of the core. Legalization moved no spare cell more
+than 12.6 µm. Every spare cell kept its place, master and tie through
+placement and the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Utilization
+     - Without spares
+     - With spares
+   * - design area at the clock tree, ``corr`` counted as a block
+     - 1,637,919 µm², 58.2%
+     - 1,645,012 µm², 58.5%
+   * - both levels' cells and the SRAMs at the clock tree, as in the floorplan
+     - 51.8%
+     - 52.1%
+   * - the same on the final layout
+     - 52.2% (``signoff_chip_2``)
+     - 52.4%, estimated with the spare area added
+
+The estimate stays 0.6 points under the limit of 53%. It holds only until the
+chip is routed again with the spares.
+
+At the clock tree the worst setup slack went from +0.477 to +0.595 ns and
+the worst hold slack from +0.096 to +0.106 ns (slow corner). The spare cells
+need no entry in the sign-off configuration. On the placed chip with spares,
+the sign-off command's early checks passed as they did without them (sdc,
+constrained and exceptions, 74,230 timed endpoints both times) and its
+structure check passed. Its equiv and rtl checks found only the items on
+``corr``'s scan inputs and the undecided registers that are already open, and
+none of their points names a spare cell.
+
+Using a spare in a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change takes spares as follows.
+
+#. The spare cells of the needed type are found by name
+   (``spare_*_nand2_2``, say), and the one nearest the changed logic is
+   taken.
+#. The inputs that the change uses are disconnected from the group's tie net.
+   Inputs left on the tie read 0. Where the function needs a 1 there, the input
+   is joined to a used input instead (a NAND2 serves as an inverter with its
+   input on both pins). The tie stays placed even when all its loads have left.
+#. The spare's pins are connected to the changed nets, and nets that lose
+   their last load are removed.
+#. Only the touched nets are routed again: their wires are removed, they are
+   global routed incrementally and then detail routed. Metal fill is made
+   again.
+#. The base layers stay as they were: no cell is added, removed, moved or
+   resized. The sign-off command's frozen check, with the layout before the
+   change as its start and ``base_layers`` kept, confirms this, and the
+   equivalence checks compare the result with the changed RTL.
+
 RTL freeze
 ----------
 
