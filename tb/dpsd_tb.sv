@@ -781,9 +781,9 @@ module dpsd_tb;
         expect_quiet(1000.0, "end of config");
     endtask
 
-    // With clk_core stopped nothing leaves the receive FIFO. Its 32 entries take ten DISABLEs
-    // of two bytes and an end entry each, and the nine packets behind them are discarded and
-    // count as one receive error.
+    // With clk_core stopped nothing leaves the receive FIFO. Ten DISABLEs of two bytes and an
+    // end entry each leave two of its 32 entries free, and eight ELEVATIONs of three bytes fill
+    // it exactly. Each time the packets behind are discarded and count as one receive error.
     task automatic check_full_fifo();
         status result;
         u_samples.running = 1;
@@ -805,6 +805,18 @@ module dpsd_tb;
         #10000;
         take_rejects("full receive FIFO");
         request_status(result, "after a full receive FIFO");
+
+        // exact fill
+        core_stopped = 1;
+        #100;
+        for (int i = 0; i < 32 / 4; i++) send(elevation_packet(CHANNELS + i, 10));
+        for (int i = 0; i < 3; i++) u_host.send(elevation_packet(CHANNELS, 20));
+        chip.expected_receive_errors++;
+        #500;
+        core_stopped = 0;
+        #10000;
+        take_rejects("receive FIFO filled exactly");
+        request_status(result, "after a receive FIFO filled exactly");
     endtask
 
     // With test_mode high every domain runs on clk_core and leaves reset with rst_n, so a
