@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb/verilator
+build=${BENCH_OUT:-build/tb/verilator}
 mkdir -p "$build/logs"
 period=$(python3 -c 'import json; print(json.load(open("designs/chip.json"))["clocks"][0]["period_ns"])')
 

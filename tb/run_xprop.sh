@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/tb/xprop
+out=${XPROP_OUT:-build/tb/xprop}
 tb/sources.sh "$out"
 simulator=${XPROP_SIMULATOR:-$(ls tools/*_xprop.sh)}
 period=$(python3 -c 'import json; print(json.load(open("designs/chip.json"))["clocks"][0]["period_ns"])')
