@@ -5,8 +5,17 @@ The plan was reviewed against the requirements by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives the failing case, its severity, the fix now in
-:doc:`plan`, and the testbench run, assertion or layout run that covers it.
-Runs are named by their plusargs (``+test=NAME``).
+:doc:`plan`, and the test or run that covers it. Bench runs are named by
+their plusargs (``+test=NAME``).
+
+Every entry names evidence that has passed on the final design, or says open
+where none has. The bench runs pass in the bench checks of both levels on the
+RTL as it now stands, with the scan inputs of ``corr`` driven from their pads
+(the RTL freeze section of :doc:`plan`). The layout entries rest on the last
+routed layout of each level, judged by the whole sign-off runs
+``signoff_chip_2`` and ``signoff_corr_3``. That layout was built before the
+scan inputs were rewired, and the floorplan and keep-out checks named below
+read the same layout.
 
 First review
 ------------
@@ -55,8 +64,9 @@ First review
      - Enables and fresh-epoch counts in flip-flops reset by ``rst_n``, first
        block of a channel does not read its accumulator, judgement after
        eight fresh epochs.
-     - four-state simulation after reset; every case run checks ``alarm``
-       and ``irq`` low until the first decision
+     - the four-state check (``tb/run_xprop.sh``): no control output unknown
+       after ``rst_n``, and unknown ones without it; every case run checks
+       ``alarm`` and ``irq`` low until the first decision
    * - R5
      - A BIST start during tracking let dumps write history words under test
        and let the test engine read March patterns, the single-antenna
@@ -73,10 +83,10 @@ First review
      - high
      - ``corr`` routes on Metal1 to Metal3 with sparse Metal4 stripes, and
        the top crosses on Metal4.
-     - the top's global route without overflow (open: the chip still
-       overflows between the SRAM strips, runs ``cts_grt_1`` and
-       ``grt_channel_1``), and the layer
-       check of the floorplan script on ``corr`` (passes)
+     - run ``signoff_chip_2``: the chip's global route without overflow, and
+       its routing check (no open, short or rule violation); the
+       ``corr-routing`` item of the floorplan check on ``corr``'s final DEF
+       (signal nets on Metal1 to Metal3)
    * - R7
      - A soft reset of LHCP flushed a block with no frame for it, so every
        replica fell 28 samples behind and lost lock.
@@ -88,8 +98,8 @@ First review
      - (524,287 + 8) >> 4 = 32,768 is -32,768 in 16 bits.
      - medium
      - Clamp to ±32,767 after rounding.
-     - the model's unit test and the accumulator unit test at +524,287,
-       524,279, 524,280 and -524,287
+     - ``tests/test_model.py`` and the ``accum`` unit test of
+       ``tests/unit/datapath`` at +524,287, 524,279, 524,280 and -524,287
    * - R9
      - With back-to-back frames at three lanes, or with packed slots, a
        channel's next state read came before its loop update's 112-cycle
@@ -98,32 +108,34 @@ First review
      - Fixed slots (slot index equal to channel number) and a loop-pending
        bit that stalls the state read until the update has landed.
      - ``workload`` reports ``loop_update_cycles`` at most 112 with every
-       channel at an epoch in one frame; an assertion in ``sched`` shows no
-       state read with an update pending
+       channel at an epoch in one frame; the assertion in ``sched`` that no
+       state read comes with an update pending holds in every run of
+       ``tb/run_bench.sh``
    * - R10
      - Assignments were applied in the tail of an arbitrary frame, so a
        channel's first block was uncertain by 28 samples.
      - medium
      - A free-running block counter, latched at 1PPS and reported, and a
        start block in the ASSIGN packet.
-     - ``handover``: the prompt peak is within the model's tolerance from the
-       first epoch
+     - ``tracking``, case ``handover``: the prompt peak is within the model's
+       tolerance from the first epoch
    * - R11
      - The north stack needed 667 µm above a band centred in a 1,480 µm core,
        which left 620 µm.
      - medium
      - The history strips move to the south edge, side by side, and the band
        sits at y 633 to 913 µm.
-     - the floorplan script places every macro inside the core, outside the
-       keep-out and without overlap; the floorplan check passes
+     - the macros check of run ``signoff_chip_2`` (every macro inside the die
+       and without overlap), and the ``macros`` and ``keep-out`` items of the
+       floorplan check on the final DEFs
    * - R12
      - Sizing the core from synthesized cells and macros alone gave exactly
        53%, and hold cells, tree and repair then pushed it over.
      - medium
      - Utilization is measured on the final layout, and the outline is set at
        RTL freeze from the first routed pass with its growth.
-     - the utilization check on the final routed chip (51.3% at placement,
-       run ``chip_place_3``; the routed chip does not exist yet)
+     - the ``utilization`` item of the floorplan check on the final routed
+       chip, 52.2% (run ``signoff_chip_2``)
 
 Second review
 -------------
@@ -165,7 +177,7 @@ Second review
      - A channel is judged only while its noise-corrected RHCP power exceeds
        the configured multiple of its noise power. Otherwise it is reported
        as not tracking and leaves the common-mode test.
-     - ``lost_satellite``
+     - ``tracking``, case ``lost_satellite``
    * - S4
      - After an assignment the long-run noise estimate had not settled, so a
        38 dB-Hz satellite with -15 dB leakage measured about -8 dB and could
@@ -212,7 +224,9 @@ reviewed as the first two were.
      - A READ_SUMS is rejected while its channel waits for a disable or a
        BIST_START waits for its boundary. A DISABLE of the armed channel, a
        SOFT_RESET of RHCP or a BIST_START cancels the capture when executed.
-     - ``sched`` unit test (cancel by each packet, rejects); ``sums``
+     - the ``sched`` unit test of ``tests/unit/datapath`` (cancel by each
+       packet, rejects), the ``sums_read`` unit test of ``tests/unit/host``,
+       and ``sums``
    * - T2
      - Behind a 2.4 µs SUMS report, rejected packets arriving every 120 ns
        waited for the one-entry REJECT queue, and the receive FIFO filled
@@ -220,8 +234,8 @@ reviewed as the first two were.
      - medium
      - Packet execution never waits for a report. A reject that finds the
        REJECT report still waiting is only counted in STATUS.
-     - ``sched`` unit test: a second reject behind a held report completes
-       at once and is counted
+     - the ``sched`` unit test of ``tests/unit/datapath``: a second reject
+       behind a held report completes at once and is counted
    * - T3
      - The stack of strips, corridors, register regions and the band needs
        1,616 µm of core height whatever the cell area, while the plan's first
@@ -231,7 +245,8 @@ reviewed as the first two were.
        which the stack fits with 62 µm to spare. The floorplan section now gives
        the measured figures. A smaller netlist could not shrink the core
        below the stack's height.
-     - utilization on the routed chip, 52.3% (run ``chip_route_1``)
+     - the ``utilization`` item of the floorplan check on the final routed
+       chip, 52.2% (run ``signoff_chip_2``)
    * - T4
      - A capture armed on a channel that never reaches another epoch (code
        rate 0, or no RHCP clock) blocks READ_SUMS with no sign of why.
@@ -246,7 +261,9 @@ reviewed as the first two were.
      - A dump taken in the cycle of the READ_SUMS or before is not captured.
        A dump taken in the cycle of a cancelling packet is captured and
        reported. Rows added to the requests that meet.
-     - ``sched`` unit test
+     - the ``sums_read`` unit test of ``tests/unit/host``: a dump in the cycle
+       of a cancelling DISABLE is captured and reported. Open: no test puts a
+       dump in the cycle of the READ_SUMS
    * - T6
      - The capture needs all twelve sums of both ports. Placed across the
        band from the accumulators, it would add about 112 nets over
@@ -255,7 +272,8 @@ reviewed as the first two were.
      - The capture takes the dump bus beside the accumulators. The placer
        keeps it south of the band, and the crossing count stays within the
        free Metal4 tracks over ``corr``.
-     - run ``chip_route_1`` (no overflow)
+     - run ``signoff_chip_2``: the chip's global route without overflow, and
+       its routing check
    * - T7
      - The grid's Metal1 rails and Metal5 stripes would cross the
        north-east keep-out.
@@ -263,11 +281,13 @@ reviewed as the first two were.
      - Rows, and with them the rails, are cut at the keep-out, and Metal5
        straps exist only over the SRAMs. Only TopMetal1 and TopMetal2 pass
        over it.
-     - keep-out check on the routed layout
+     - ``make check-keep-out`` on the final GDS and DEF, and the ``keep-out``
+       item of the floorplan check
    * - T8
      - The SRAMs' fast view is characterized at 1.32 V and -55 °C, not at
        the fast corner's -40 °C.
      - low
      - The macros use that view at the fast corner, as the kit's nearest.
        Noted in the plan.
-     - sign-off at the fast corner
+     - the slack checks of runs ``signoff_chip_2`` (hold +0.058 ns) and
+       ``signoff_corr_3`` (hold +0.055 ns), both at the fast corner
