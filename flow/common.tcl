@@ -70,3 +70,49 @@ proc scan_growth {block} {
     }
     return [list $flops $growth]
 }
+
+# clock arrivals and transitions
+proc arrival_of {iterm} {
+    return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+proc slew_of {iterm} {
+    set pin [sta::db_to_sta_pin $iterm]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The registers of the sample, host and divided domains also count as clk_core registers through their
+# test clock muxes, and their later trees would pull the mean down, so only the clock pins that clk_core
+# alone reaches count as the core's.
+proc core_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+        if {![[$inst getMaster] isBlock] && $names eq "clk_core"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# the clock-path transition limit, from the constraints and the files that they source
+proc clock_slew_limit {} {
+    set files [list $::env(SDC_FILE)]
+    for {set index 0} {$index < [llength $files]} {incr index} {
+        set file [lindex $files $index]
+        set channel [open $file]
+        set text [read $channel]
+        close $channel
+        if {[regexp {set_max_transition\s+-clock_path\s+([0-9.]+)} $text -> limit]} {
+            return $limit
+        }
+        foreach {match name} [regexp -all -inline {source \[file join \[file dirname \[info script\]\] (\S+)\]} $text] {
+            lappend files [file join [file dirname $file] $name]
+        }
+    }
+    error "the constraints set no clock-path transition limit"
+}

@@ -62,17 +62,6 @@ estimate_parasitics -placement
 # buffers come too early. The buffer stands where its branch passes nearest the pin, so that the branch
 # gains no more than one input and the long wire, if any, is the buffer's own. A long wire hung on a
 # branch would slow the whole subtree below it.
-proc arrival_of {iterm} {
-    return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-}
-proc slew_of {iterm} {
-    set pin [sta::db_to_sta_pin $iterm]
-    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
-proc mean_arrival {pins} {
-    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
 
 set tree_nets {}
 set pending [list $core_root 0]
@@ -202,34 +191,46 @@ proc choose_feed {buffer target branches measure aim} {
     return $best_error
 }
 
-# the clock-path transition limit, from the constraints and the files they source
-set sdc_files [list $::env(SDC_FILE)]
-for {set index 0} {$index < [llength $sdc_files] && ![info exists clock_slew_limit]} {incr index} {
-    set file [lindex $sdc_files $index]
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    regexp {set_max_transition\s+-clock_path\s+([0-9.]+)} $text -> clock_slew_limit
-    foreach {match name} [regexp -all -inline {source \[file join \[file dirname \[info script\]\] (\S+)\]} $text] {
-        lappend sdc_files [file join [file dirname $file] $name]
+set clock_slew_limit [clock_slew_limit]
+
+# clock-path transition
+# The builder sizes each tree for its leaves, and a trunk driven by a small cell over a long wire can
+# still come out above the limit. Each tree cell whose loads see over 80% of the limit takes the next
+# size, for at most four rounds; the rest is left for the router's wires to judge.
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 {}
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 {}}
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach inst [$block getInsts] {
+        set cell [[$inst getMaster] getName]
+        set index [lsearch -exact $sizes $cell]
+        set output [$inst findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]]
+        if {$index < 0 || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set worst 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set worst [expr {max($worst, [slew_of $iterm])}]
+            }
+        }
+        set larger [lindex $sizes [expr {$index + 1}]]
+        if {$worst > 0.8 * $clock_slew_limit && $larger ne ""} {
+            $inst swapMaster [$db findMaster $larger]
+            incr resized
+        }
+    }
+    puts "clock-path transition: $resized tree cells enlarged in round [expr {$round + 1}]"
+    if {$resized == 0} {
+        break
     }
 }
-if {![info exists clock_slew_limit]} {
-    error "the constraints set no clock-path transition limit"
-}
+detailed_placement
+estimate_parasitics -placement
 
 # the registers' mean
-# The registers of the sample, host and divided domains also count as clk_core registers through their
-# test clock muxes, and their later trees would pull the mean down, so only pins that clk_core alone
-# reaches are counted.
-set core_pins {}
-foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set names [lmap clock [get_property $pin clocks] {get_name $clock}]
-    if {![[$inst getMaster] isBlock] && $names eq "clk_core"} {
-        lappend core_pins $pin
-    }
-}
+set core_pins [core_clock_pins]
 set register_arrival [mean_arrival $core_pins]
 
 # test clock muxes in shift mode
