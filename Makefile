@@ -151,7 +151,7 @@ chip_LAYER_ADJUSTMENTS := Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05
 corr_HOLD_MARGIN := 0.05
 chip_HOLD_MARGIN := 0.1
 route_settings = SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
-	LAYER_ADJUSTMENTS='$($(1)_LAYER_ADJUSTMENTS)' HOLD_MARGIN=$($(1)_HOLD_MARGIN)
+	LAYER_ADJUSTMENTS='$($(1)_LAYER_ADJUSTMENTS)' HOLD_MARGIN=$($(1)_HOLD_MARGIN) MACRO_CLOCK_LEAD=$($(1)_MACRO_CLOCK_LEAD)
 $(BUILD)/%/8_grt.stamp: flow/common.tcl flow/global_route.tcl $(BUILD)/%/7_cts.odb $$($$*_CONSTRAINTS) FORCE
 	$(call stamp,$(call route_settings,$*))
 $(BUILD)/%/8_grt.odb: $(BUILD)/%/8_grt.stamp

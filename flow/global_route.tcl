@@ -17,6 +17,40 @@ report_worst_slack -min -digits 3
 
 # repair on the routed wires, and the nets it touched routed again
 global_route -start_incremental
+
+# memory clock leads on the routed wires
+# The placement's estimate prices the long wire of an SRAM's feed on average layers, and the route puts
+# it higher, so each feed takes again the cell that brings its lead nearest the aim on the global route.
+set feeds [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match macro_clock_*_buffer [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $feeds] > 0} {
+    set limit [clock_slew_limit]
+    set aim [expr {[mean_arrival [core_clock_pins]] - $::env(MACRO_CLOCK_LEAD)}]
+    set cells [lmap name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1
+        sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {[ord::get_db] findMaster $name}]
+    foreach buffer $feeds {
+        set pin [lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }] 0]
+        set best [$buffer getMaster]
+        set best_error [expr {abs([arrival_of $pin] - $aim)}]
+        set start $best_error
+        foreach cell $cells {
+            $buffer swapMaster $cell
+            estimate_parasitics -global_routing
+            set error [expr {abs([arrival_of $pin] - $aim)}]
+            if {$error < $best_error && max([slew_of $pin], [slew_of [$buffer findITerm A]]) <= $limit} {
+                set best $cell
+                set best_error $error
+            }
+        }
+        $buffer swapMaster $best
+        estimate_parasitics -global_routing
+        puts [format "memory clock feed %s: %s, %.3f ns from the aim, %.3f before" [$buffer getName] [$best getName] \
+            $best_error $start]
+    }
+}
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
