@@ -2,6 +2,14 @@ source [file dirname [info script]]/common.tcl
 
 load_stage 8_shift 1
 set block [ord::get_db_block]
+
+# The diodes join the global route of the stage before, so only the nets that they touch are routed
+# again. A route from scratch here left single edges over capacity.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
 
@@ -82,13 +90,9 @@ global_connect
 detailed_placement
 check_placement
 
-# global route again with the diodes in, and the antennas that it shows repaired
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# the diodes' nets routed, and the antennas that the route shows repaired
 utl::teeStringBegin
-global_route -allow_congestion -congestion_report_file $results/reports/pins_congestion.rpt -verbose
+global_route -end_incremental -verbose
 set messages [utl::teeStringEnd]
 set overflow ""
 foreach line [split $messages \n] {
