@@ -182,11 +182,18 @@ $(BUILD)/%/10_route.stamp: flow/common.tcl flow/detail_route.tcl $(BUILD)/%/9_pi
 $(BUILD)/%/10_route.odb: $(BUILD)/%/10_route.stamp
 	$(call layout,$*,detail_route,$(call route_settings,$*) ROUTE_TIME_LIMIT=$($*_ROUTE_TIME_LIMIT))
 
+# SRAM clock leads of the routed chip at the slow corner
+$(CHIP)/10_lead.stamp: flow/common.tcl flow/eco_lead.tcl $(CHIP)/10_route.odb $$(chip_CONSTRAINTS) FORCE
+	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(SPEF_SCALE_slow))
+$(CHIP)/10_lead.odb: $(CHIP)/10_lead.stamp
+	$(call layout,chip,eco_lead,$(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
+		CAPACITANCE_SCALE=$(SPEF_SCALE_slow))
+
 # hold ECO of the routed chip at the fast corner
 FAST_LIBS = $(CORNER_LIBS_fast) $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(BUILD)/kit/sg13g2_io_analog.lib \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CORR)/dpsd_corr_fast.lib
 ECO_HOLD_MARGIN := 0.06
-$(CHIP)/10_eco.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_route.odb $$(chip_CONSTRAINTS) $$(FAST_LIBS) FORCE
+$(CHIP)/10_eco.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_lead.odb $$(chip_CONSTRAINTS) $$(FAST_LIBS) FORCE
 	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN))
 $(CHIP)/10_eco.odb: $(CHIP)/10_eco.stamp
 	$(call layout,chip,eco_hold,$(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \

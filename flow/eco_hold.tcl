@@ -5,7 +5,7 @@ source [file dirname [info script]]/common.tcl
 # picoseconds short at the fast corner with minimum wires, which this extraction does not model. This
 # session has the fast corner's views loaded, adds hold buffers on the extracted wires up to a margin
 # that covers the minimum wires, and routes only the nets that they cut.
-load_stage 10_route 1
+load_stage 10_lead 1
 set block [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -min -digits 3

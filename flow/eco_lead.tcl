@@ -1,0 +1,105 @@
+source [file dirname [info script]]/common.tcl
+
+# memory clock leads, as an ECO on the routed chip
+# The feeds' cells were chosen on the global route's estimate, and the routed leads came out up to 0.1 ns
+# lower. This session times the routed wires at the slow corner, with the capacitance that sign-off
+# gives that corner, and gives each feed the cell that brings its lead nearest the aim. Only the nets of
+# the feeds that change are routed again.
+load_stage 10_route 1
+set block [ord::get_db_block]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set nominal $results/lead_nominal.spef
+write_spef $nominal
+set channel [open $nominal]
+set text [read $channel]
+close $channel
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(CAPACITANCE_SCALE) PF" text]} {
+    error "no capacitance unit in $nominal"
+}
+set scaled $results/lead_slow.spef
+set channel [open $scaled w]
+puts -nonewline $channel $text
+close $channel
+read_spef $scaled
+
+set limit [clock_slew_limit]
+set core_pins [core_clock_pins]
+set aim [expr {[mean_arrival $core_pins] - $::env(MACRO_CLOCK_LEAD)}]
+set cells [lmap name {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {[ord::get_db] findMaster $name}]
+
+# existing cells stay where they are
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+global_route -start_incremental
+set changed {}
+foreach buffer [$block getInsts] {
+    if {![string match macro_clock_*_buffer [$buffer getName]]} {
+        continue
+    }
+    set pin [lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0]
+    set start [$buffer getMaster]
+    set best $start
+    set best_error [expr {abs([arrival_of $pin] - $aim)}]
+    set before $best_error
+    foreach cell $cells {
+        $buffer swapMaster $cell
+        set error [expr {abs([arrival_of $pin] - $aim)}]
+        if {$error < $best_error && max([slew_of $pin], [slew_of [$buffer findITerm A]]) <= $limit} {
+            set best $cell
+            set best_error $error
+        }
+    }
+    $buffer swapMaster $best
+    puts [format "memory clock feed %s: %s, %.3f ns from the aim, %.3f before" [$buffer getName] [$best getName] \
+        $best_error $before]
+    if {$best ne $start} {
+        $buffer setPlacementStatus PLACED
+        lappend changed $buffer
+    }
+}
+detailed_placement
+foreach buffer $changed {
+    foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "lead ECO: [llength $changed] feeds changed"
+global_route -end_incremental
+check_placement
+global_connect
+
+set layers [split $::env(SIGNAL_LAYERS) -]
+detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
+    -droute_time_limit $::env(ROUTE_TIME_LIMIT) -output_drc $results/reports/lead_drc.rpt -verbose 1
+
+utl::teeStringBegin
+detailed_route -check_only -output_drc $results/reports/lead_drc.rpt
+check_wiring -verbose
+set messages [utl::teeStringEnd]
+regexp {Number of violations = (\d+)} $messages -> violations
+regexp {check_wiring: (\d+) faults} $messages -> faults
+set loops [regexp -all -line {^Loop } $messages]
+set faults [expr {$faults - $loops}]
+set antennas [check_antennas -report_file $results/reports/lead_antennas.rpt]
+puts "lead ECO: $violations route violations, $faults wiring faults, $antennas antenna violations"
+
+write_db $results/10_lead.odb
+
+if {$violations > 0 || $faults > 0 || $antennas > 0} {
+    error "the lead ECO left $violations route violations, $faults wiring faults and $antennas antenna violations"
+}
