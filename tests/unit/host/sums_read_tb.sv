@@ -378,7 +378,36 @@ module sums_read_tb;
         pulse_cancel(9, 1);
         wait_free();
 
-        check(reports == 8, $sformatf("%0d reports, 8 expected", reports));
+        $display("a dump in the cycle of the READ_SUMS is not captured");
+        rhcp = random_port();
+        lhcp = random_port();
+        fork
+            dump(11, 40, 300, 60, random_port(), random_port());
+            pulse_arm(11);
+        join
+        repeat (5) @(posedge clk);
+        check(busy && !sums_valid, "dump in the cycle of the READ_SUMS captured");
+        expected.push_back(sums_bytes(11, 301, 41, {lhcp, rhcp}));
+        dump(11, 41, 301, 60, rhcp, lhcp);
+        wait_free();
+
+        $display("a dump in the cycle before the READ_SUMS is not captured");
+        rhcp = random_port();
+        lhcp = random_port();
+        fork
+            dump(12, 70, 400, 67, random_port(), random_port());
+            begin
+                @(posedge clk);
+                pulse_arm(12);
+            end
+        join
+        repeat (5) @(posedge clk);
+        check(busy && !sums_valid, "dump in the cycle before the READ_SUMS captured");
+        expected.push_back(sums_bytes(12, 401, 71, {lhcp, rhcp}));
+        dump(12, 71, 401, 67, rhcp, lhcp);
+        wait_free();
+
+        check(reports == 10, $sformatf("%0d reports, 10 expected", reports));
         if (errors == 0) $display("PASS sums_read (%0d reports)", reports);
         else $display("FAIL sums_read: %0d errors", errors);
         $finish;
