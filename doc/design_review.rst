@@ -262,8 +262,9 @@ reviewed as the first two were.
        A dump taken in the cycle of a cancelling packet is captured and
        reported. Rows added to the requests that meet.
      - the ``sums_read`` unit test of ``tests/unit/host``: a dump in the cycle
-       of a cancelling DISABLE is captured and reported. Open: no test puts a
-       dump in the cycle of the READ_SUMS
+       of a cancelling DISABLE is captured and reported, and a dump of the
+       channel in the cycle of the READ_SUMS or the cycle before it is not
+       captured, while the channel's next dump is reported
    * - T6
      - The capture needs all twelve sums of both ports. Placed across the
        band from the accumulators, it would add about 112 nets over
