@@ -18,6 +18,12 @@ def test_correlator(lanes):
     assert "PASS" in output
 
 
+@pytest.mark.parametrize("lanes", [3, 4, 5])
+def test_correlator_every_cycle(lanes):
+    output = run(["make", "-s", "-C", str(HERE / "corr"), "cycles", f"LANES={lanes}"])
+    assert "PASS corr cycles" in output
+
+
 @pytest.mark.parametrize("unit", ["clk_rst", "pps_tag", "host_rx", "host_tx", "sums_read", "bist_ctrl"])
 def test_host_unit(unit):
     output = run(["sh", str(HERE / "host" / "run.sh"), unit])
