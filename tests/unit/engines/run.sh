@@ -5,13 +5,14 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-${UNIT_BUILD:-$root/build}/unit_engines}
+rtl=${UNIT_RTL:-$root/rtl}
 mkdir -p "$build"
 
 build_bench() {
     local top=$1
     shift
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
-        --Mdir "$build/$top" -o "$top" "$root/rtl/dpsd_pkg.sv" "$@" > "$build/$top.build.log" 2>&1 \
+        --Mdir "$build/$top" -o "$top" "$rtl/dpsd_pkg.sv" "$@" > "$build/$top.build.log" 2>&1 \
         || { cat "$build/$top.build.log"; exit 1; }
 }
 
@@ -34,7 +35,7 @@ run_case() {
 unit=${1:-all}
 
 if [ "$unit" = all ] || [ "$unit" = loop ]; then
-    build_bench tb_loop_eng "$root/rtl/mul_pipe.sv" "$root/rtl/loop_eng.sv" "$here/tb_loop_eng.sv"
+    build_bench tb_loop_eng "$rtl/mul_pipe.sv" "$rtl/loop_eng.sv" "$here/tb_loop_eng.sv"
     for seed in 1 2 3 4; do
         python3 "$here/gen_loop.py" "$seed" 600 > "$build/loop_$seed.txt"
     done
@@ -48,7 +49,7 @@ if [ "$unit" = all ] || [ "$unit" = loop ]; then
 fi
 
 if [ "$unit" = all ] || [ "$unit" = test ]; then
-    build_bench tb_test_eng "$root/rtl/test_eng.sv" "$here/tb_test_eng.sv"
+    build_bench tb_test_eng "$rtl/test_eng.sv" "$here/tb_test_eng.sv"
     for seed in 1 2 3 4; do
         python3 "$here/gen_test.py" "$seed" > "$build/test_$seed.txt"
     done

@@ -5,7 +5,7 @@ set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/host
 build=${UNIT_BUILD:-$root/build}/unit_host
-rtl=$root/rtl
+rtl=${UNIT_RTL:-$root/rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 tests=${*:-"clk_rst pps_tag host_rx host_tx sums_read bist_ctrl"}
 
