@@ -88,9 +88,9 @@ handoff: $(CORNER_SPEFS)
 
 # corr's timing model against flat timing of both final layouts, one session a corner and mode
 # An arc is sought in the modes in turn, so that one whose pin the chip holds still in func can be
-# found in shift.
+# found in shift. The scan_in pins of corr carry data only while scan_en is high.
 BLOCK_ARCS := $(CHECKS)/block_arcs
-BLOCK_ARC_MODES := func
+BLOCK_ARC_MODES := func shift
 BLOCK_ARC_TOLERANCE := 0.025
 BLOCK_MODEL ?= $(CORR)/dpsd_corr_CORNER.lib
 BLOCK_ARC_CHIP_SPEF ?= $(CHIP)/final_CORNER.spef
