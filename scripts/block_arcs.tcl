@@ -46,6 +46,7 @@ read_spef -path $block $::env(BLOCK_SPEF)
 
 # the block's pins, with the load that each output drives outside the block
 set pins {}
+set inside_loads {}
 set block_inputs {}
 set block_outputs {}
 foreach pin [get_pins $block/*] {
@@ -61,6 +62,7 @@ foreach pin [get_pins $block/*] {
         }
         if {[inside [get_full_name $load]]} {
             set within [expr {$within + [get_property $port capacitance]}]
+            lappend inside_loads [list $name [get_full_name $load] [get_property $port capacitance]]
         } else {
             set outside [expr {$outside + [get_property $port capacitance]}]
         }
@@ -74,6 +76,7 @@ foreach pin [get_pins $block/*] {
     }
 }
 write_table pins.tsv {pin direction net wire outside_pins inside_pins} $pins
+write_table inside.tsv {pin load capacitance} $inside_loads
 
 # The worst paths through each pin and edge go to one file in the timer's own report format, each
 # under a line that names the query. Path objects are not read in the script, because their
@@ -124,6 +127,35 @@ if {[info exists ::env(PAIRS)] && $::env(PAIRS) ne ""} {
 puts $stream "end\t$queries"
 close $stream
 
+# The timer reads an output table at the effective capacitance of the net that the pin drives, not
+# at its total, and it treats the block's pin in the same way. Its delay calculation of every arc
+# into each output's driver is kept, so that the model can be read at the load that the flat run
+# used.
+set_cmd_units -capacitance pF
+set stream [open $out/loads.txt w]
+set reports 0
+foreach pin $block_outputs {
+    set name [string range [get_full_name $pin] [string length $block/] end]
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet $block/$name] -filter "direction == output"]
+    foreach driver $drivers {
+        if {[get_property $driver is_hierarchical]} {
+            continue
+        }
+        foreach from [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+            foreach delay {max min} {
+                utl::redirectStringBegin
+                catch {report_dcalc -from $from -to $driver -$delay -digits 6}
+                set text [utl::redirectStringEnd]
+                puts $stream [join [list load $name [get_full_name $from] [get_full_name $driver] $delay] \t]
+                puts $stream [string trim $text]
+                incr reports
+            }
+        }
+    }
+}
+puts $stream "end\t$reports"
+close $stream
+
 # clock tree of the block: least and greatest delay from its clock pin to its registers
 set clock_pin [get_pins $block/$::env(BLOCK_CLOCK)]
 set tree {}
@@ -151,4 +183,4 @@ foreach edge {rise fall} {
     }
 }
 write_table tree.tsv {edge side value slew register} $tree
-puts "block arcs: $queries path queries, [llength $pins] pins, [llength $tree] clock tree figures"
+puts "block arcs: $queries path queries, $reports load reports, [llength $pins] pins, [llength $tree] clock tree figures"

@@ -174,9 +174,8 @@ def read_table_group(group, templates):
 
 
 class Arc:
-    def __init__(self, pin, kind, edge, side, table, related="", detail="", capacitance=0.0):
+    def __init__(self, pin, kind, edge, side, table, related="", detail=""):
         self.pin = pin
-        self.capacitance = capacitance
         self.kind = kind
         self.edge = edge
         self.side = side
@@ -275,21 +274,10 @@ def model_arcs(path, cell_name):
                     for table in group.find(f"cell_{edge}"):
                         arc_kind = "output" if kind in LAUNCHES else "combinational"
                         detail = kind if kind in LAUNCHES else group.attributes.get("timing_sense", "non_unate")
-                        arcs.append(Arc(name, arc_kind, edge, side, read_table_group(table, templates), related, detail,
-                                        pin_capacitance(pin, edge)))
+                        arcs.append(Arc(name, arc_kind, edge, side, read_table_group(table, templates), related, detail))
     if len(clocks) != 1:
         raise InputError(f"{path}: the model has {len(clocks)} clock pins, not one")
     return arcs, clocks[0], skipped
-
-
-# A timer adds the output pin's own capacitance to the load that it drives, and the model's writer
-# puts the block's wire inside the pin there.
-def pin_capacitance(pin, edge):
-    value = pin.attributes.get(f"{edge}_capacitance", pin.attributes.get("capacitance", "0"))
-    try:
-        return float(value)
-    except ValueError:
-        raise InputError(f"Liberty: capacitance '{value}' is not a number") from None
 
 
 def combinational_pairs(path, cell_name):
@@ -297,33 +285,90 @@ def combinational_pairs(path, cell_name):
     return sorted({(arc.related, arc.pin) for arc in arcs if arc.kind == "combinational"})
 
 
-# parasitics of the block's own port nets, in pF
+# parasitics of the block's own port nets: wire in pF and the RC tree below the pin
 
-def port_wires(path):
+class PortNet:
+    def __init__(self, pin, total):
+        self.pin = pin
+        self.total = total
+        self.capacitance = {}
+        self.branches = {}
+
+    def add_capacitance(self, node, value):
+        self.capacitance[node] = self.capacitance.get(node, 0.0) + value
+
+    def add_resistance(self, first, second, value):
+        self.branches.setdefault(first, []).append((second, value))
+        self.branches.setdefault(second, []).append((first, value))
+
+    # Elmore delay in ns from the pin to each node, with the given pin loads in pF at their nodes, as
+    # the timer gives a wire
+    def delays(self, loads):
+        capacitance = dict(self.capacitance)
+        for node, value in loads.items():
+            capacitance[node] = capacitance.get(node, 0.0) + value
+        order = [self.pin]
+        parent = {self.pin: (None, 0.0)}
+        for node in order:
+            for neighbour, resistance in self.branches.get(node, []):
+                if neighbour not in parent:
+                    parent[neighbour] = (node, resistance)
+                    order.append(neighbour)
+        below = {node: capacitance.get(node, 0.0) for node in order}
+        for node in reversed(order[1:]):
+            below[parent[node][0]] += below[node]
+        delay = {self.pin: 0.0}
+        for node in order[1:]:
+            upper, resistance = parent[node]
+            delay[node] = delay[upper] + resistance * below[node] * 1e-3
+        return delay
+
+
+def spef_node(name, names):
+    instance, _, pin = name.partition(":")
+    return (names.get(instance, instance) + (":" + pin if pin else "")).replace("\\", "")
+
+
+def port_nets(path):
     if not os.path.exists(path):
         raise InputError(f"{path} is missing")
     names = {}
-    wires = {}
-    unit = None
+    nets = {}
+    units = {}
+    net = None
+    section = None
     with open(path) as stream:
         for line in stream:
-            if line.startswith("*C_UNIT"):
-                words = line.split()
-                scale = {"PF": 1.0, "FF": 1e-3}.get(words[2].upper()) if len(words) == 3 else None
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("*C_UNIT", "*R_UNIT"):
+                scale = {"PF": 1.0, "FF": 1e-3, "OHM": 1.0, "KOHM": 1e3}.get(words[2].upper()) if len(words) == 3 else None
                 if scale is None:
                     raise InputError(f"{path}: unit line '{line.strip()}' is not understood")
-                unit = float(words[1]) * scale
-            elif line.startswith("*D_NET"):
-                words = line.split()
-                if len(words) != 3 or unit is None:
-                    raise InputError(f"{path}: '{line.strip()}' comes before a capacitance unit or is cut short")
-                wires[names.get(words[1], words[1]).replace("\\", "")] = float(words[2]) * unit
-            elif line.startswith("*") and len(line.split()) == 2 and line[1:2].isdigit() and not wires:
-                number, name = line.split()
-                names[number] = name
-    if not wires:
+                units[words[0]] = float(words[1]) * scale
+            elif words[0] == "*D_NET":
+                if len(words) != 3 or "*C_UNIT" not in units or "*R_UNIT" not in units:
+                    raise InputError(f"{path}: '{line.strip()}' comes before the units or is cut short")
+                name = spef_node(words[1], names)
+                net = PortNet(name, float(words[2]) * units["*C_UNIT"])
+                nets[name] = net
+                section = None
+            elif words[0] in ("*CONN", "*CAP", "*RES"):
+                section = words[0]
+            elif words[0] == "*END":
+                net = None
+                section = None
+            elif net is not None and section == "*CAP" and len(words) in (3, 4):
+                net.add_capacitance(spef_node(words[1], names), float(words[-1]) * units["*C_UNIT"])
+            elif net is not None and section == "*RES" and len(words) == 4:
+                net.add_resistance(spef_node(words[1], names), spef_node(words[2], names),
+                                   float(words[3]) * units["*R_UNIT"])
+            elif len(words) == 2 and words[0][:1] == "*" and words[0][1:2].isdigit() and not nets:
+                names[words[0]] = words[1]
+    if not nets:
         raise InputError(f"{path} holds no nets")
-    return wires
+    return nets
 
 
 # the flat run
@@ -363,6 +408,63 @@ def read_paths(path):
     return queries
 
 
+ARC_LINE = re.compile(r"^(\S+) ([\^v]) -> (\S+) ([\^v])$")
+EFFECTIVE = re.compile(r"\bCeff=([-+0-9.eE]+)")
+SYMBOLS = {"^": "rise", "v": "fall"}
+
+
+# effective capacitance of each arc into a driver of the block's outputs, in pF, by from pin, driver
+# pin, output edge and delay
+def read_loads(path):
+    if not os.path.exists(path):
+        raise InputError(f"{path} is missing")
+    with open(path) as stream:
+        lines = stream.read().rstrip("\n").split("\n")
+    closing = lines[-1].split("\t") if lines else []
+    if len(closing) != 2 or closing[0] != "end":
+        raise InputError(f"{path} has no closing line, so its session stopped early")
+    loads = {}
+    reports = 0
+    head = None
+    edge = None
+    for line in lines[:-1]:
+        fields = line.split("\t")
+        if fields[0] == "load":
+            if len(fields) != 5 or fields[4] not in ("max", "min"):
+                raise InputError(f"{path}: report line '{line}' does not name pin, from pin, driver and delay")
+            head = fields
+            edge = None
+            reports += 1
+            continue
+        if head is None:
+            raise InputError(f"{path} does not begin with a report line")
+        arc = ARC_LINE.match(line.strip())
+        if arc:
+            edge = SYMBOLS[arc.group(4)]
+            continue
+        found = EFFECTIVE.search(line)
+        if found:
+            if edge is None:
+                raise InputError(f"{path}: an effective capacitance under '{' '.join(head)}' before any arc")
+            try:
+                value = float(found.group(1))
+            except ValueError:
+                raise InputError(f"{path}: effective capacitance '{found.group(1)}' is not a number") from None
+            key = (head[2], head[3], edge, head[4])
+            loads[key] = max(value, loads.get(key, value))
+            edge = None
+    if str(reports) != closing[1]:
+        raise InputError(f"{path}: {reports} reports, but the closing line counts {closing[1]}")
+    return loads
+
+
+def effective_load(loads, before, driver, edge, delay):
+    key = (before, driver, edge, delay)
+    if key not in loads:
+        raise InputError(f"no effective capacitance for {before} to {driver} {edge} {delay} in the flat run")
+    return loads[key]
+
+
 def nanoseconds(value, what):
     if not isinstance(value, (int, float)):
         raise InputError(f"the report gives {what} as '{value}', not a number")
@@ -395,23 +497,38 @@ def exits(path):
 
 
 class Flat:
-    def __init__(self, side, value, conditions, through, mode):
+    def __init__(self, side, value, conditions, through, mode, total=None):
         self.side = side
         self.value = value
         self.conditions = conditions
         self.through = through
         self.mode = mode
+        self.total = total
 
 
 # Figures of the flat run as the model states them, counted from the block's clock pin. Setup is the
 # data delay from the input pin plus the register's setup time less the capture clock's delay from
 # the clock pin, and hold the reverse; a delay to an output counts from the launch clock at the pin.
 # The reports give a hold check's margin with the sign of the required time, the reverse of the
-# library's hold time.
-def flat_figures(queries, pins, wires, block, mode):
+# library's hold time. An output counts at the block's driver of the pin, and its table is read at the
+# effective capacitance that this driver saw, which is what the top's timer reads at the model's pin.
+def flat_figures(queries, pins, wires, loads, inside, block, mode):
     figures = {}
     combinational = {}
     nets = {row["net"]: row["pin"] for row in pins.values()}
+    delays = {}
+
+    # The flat path enters the block at the first cell behind the pin, so the block's wire from the pin
+    # to that cell is added back, as the model counts from the pin.
+    def from_pin(pin, point):
+        if pin not in delays:
+            if pin not in wires:
+                raise InputError(f"the block's parasitics have no net for its pin {pin}")
+            delays[pin] = wires[pin].delays(inside.get(pin, {}))
+        node = block_node(point.pin, block)
+        if node not in delays[pin]:
+            raise InputError(f"the block's parasitics of {pin} do not reach {point.pin}")
+        return delays[pin][node]
 
     def keep(key, figure):
         if key not in figures or figure.value > figures[key].value:
@@ -433,7 +550,7 @@ def flat_figures(queries, pins, wires, block, mode):
                     continue
                 entry = source[inward[-1]]
                 clock = capture[clock_entries[0]]
-                data = nanoseconds(check.get("data_arrival_time"), "the data arrival") - entry.arrival
+                data = nanoseconds(check.get("data_arrival_time"), "the data arrival") - entry.arrival + from_pin(pin, entry)
                 margin = nanoseconds(check.get("margin"), "the margin")
                 latency = capture[-1].arrival - clock.arrival
                 if delay == "max":
@@ -451,12 +568,15 @@ def flat_figures(queries, pins, wires, block, mode):
                 if not clock_entries:
                     continue
                 clock = launch[clock_entries[0]]
-                value = source[outward[0]].arrival - clock.arrival
+                driver = source[outward[0]]
+                before = source[outward[0] - 1].pin if outward[0] > 0 else launch[-1].pin
+                value = driver.arrival - clock.arrival
                 side = "late" if delay == "max" else "early"
                 conditions = {"input_net_transition": clock.slew,
-                              "total_output_net_capacitance": output_load(pins[pin], wires)}
+                              "total_output_net_capacitance": effective_load(loads, before, driver.pin, edge, delay)}
                 launch_edge = check.get("source_clock_edge", "rise")
-                keep(("output", pin, edge, side, launch_edge), Flat(side, value, conditions, check.get("startpoint"), mode))
+                keep(("output", pin, edge, side, launch_edge), Flat(side, value, conditions, check.get("startpoint"), mode,
+                                                                     net_load(pins[pin], wires)))
             elif kind in ("through", "pair"):
                 if source[0].inside or not inward:
                     continue
@@ -467,27 +587,35 @@ def flat_figures(queries, pins, wires, block, mode):
                 end = nets.get(source[after[0]].net)
                 if end is None or (kind == "pair" and end != pin.split()[1]):
                     continue
-                value = source[after[0]].arrival - entry.arrival
+                value = source[after[0]].arrival - entry.arrival + from_pin(pin.split()[0], entry)
                 side = "late" if delay == "max" else "early"
                 combinational.setdefault((pin.split()[0], end), []).append(value)
                 if kind == "pair":
                     start_edge, end_edge = edge.split()
-                    conditions = {"input_net_transition": entry.slew,
-                                  "total_output_net_capacitance": output_load(pins[end], wires)}
+                    driver = source[after[0]]
+                    load = effective_load(loads, source[after[0] - 1].pin, driver.pin, end_edge, delay)
+                    conditions = {"input_net_transition": entry.slew, "total_output_net_capacitance": load}
                     keep(("combinational", end, pin.split()[0], end_edge, side, start_edge),
-                         Flat(side, value, conditions, check.get("startpoint"), mode))
+                         Flat(side, value, conditions, check.get("startpoint"), mode, net_load(pins[end], wires)))
     return figures, combinational
 
 
-def output_load(row, wires):
+def block_node(name, block):
+    path, _, pin = name[len(block) + 1:].rpartition("/")
+    return f"{path}:{pin}"
+
+
+# Total capacitance of an output's flat net, shown beside the effective load. A flat net with less wire
+# than the block's own means that the block's parasitics were not read at its instance.
+def net_load(row, wires):
     name = row["pin"]
     if name not in wires:
         raise InputError(f"the block's parasitics have no net for its pin {name}")
-    outside = float(row["wire"]) - wires[name]
-    if outside < -1e-6:
-        raise InputError(f"the flat net of {name} holds less wire ({float(row['wire']):.5f} pF) than the block's own "
-                         f"({wires[name]:.5f} pF)")
-    return max(outside, 0.0) + float(row["outside_pins"])
+    wire = float(row["wire"])
+    if wire - wires[name].total < -1e-6:
+        raise InputError(f"the flat net of {name} holds less wire ({wire:.5f} pF) than the block's own "
+                         f"({wires[name].total:.5f} pF)")
+    return wire + float(row["outside_pins"]) + float(row["inside_pins"])
 
 
 def read_session(folder, block, wires, mode):
@@ -496,7 +624,11 @@ def read_session(folder, block, wires, mode):
     tree = read_table(os.path.join(folder, "tree.tsv"), ("edge", "side", "value", "slew", "register"),
                       numeric=("value", "slew"))
     queries = read_paths(os.path.join(folder, "paths.txt"))
-    figures, combinational = flat_figures(queries, pins, wires, block, mode)
+    loads = read_loads(os.path.join(folder, "loads.txt"))
+    inside = {}
+    for row in read_table(os.path.join(folder, "inside.tsv"), ("pin", "load", "capacitance"), numeric=("capacitance",)):
+        inside.setdefault(row["pin"], {})[block_node(row["load"], block)] = row["capacitance"]
+    figures, combinational = flat_figures(queries, pins, wires, loads, inside, block, mode)
     for row in tree:
         figures[("tree", row["edge"], row["side"])] = Flat(row["side"], row["value"],
                                                            {"input_net_transition": row["slew"]}, row["register"], mode)
@@ -559,11 +691,7 @@ def compare(arcs, clock, sessions, tolerance):
             missing.append(f"{arc.pin} {arc.detail} {arc.edge} {arc.side}: no such path in the flat run")
             continue
         for flat in found:
-            conditions = dict(flat.conditions)
-            if "total_output_net_capacitance" in conditions:
-                conditions["total_output_net_capacitance"] += arc.capacitance
-            model = arc.table(**conditions)
-            compared.append(Comparison(arc, model, flat, tolerance))
+            compared.append(Comparison(arc, arc.table(**flat.conditions), flat, tolerance))
     return compared, missing
 
 
@@ -583,6 +711,12 @@ def unmodelled(arcs, clock, figures, combinational):
     return problems
 
 
+def load_note(flat):
+    if flat.total is None:
+        return ""
+    return f", {flat.conditions['total_output_net_capacitance']:.4f} pF effective of {flat.total:.4f} pF"
+
+
 def show(comparisons, count):
     worst = sorted(comparisons, key=lambda item: abs(item.difference) - item.tolerance, reverse=True)[:count]
     print(f"  {'arc':40} {'model ns':>9} {'flat ns':>9} {'diff ps':>8}  {'mode':6} through")
@@ -597,7 +731,7 @@ def check_corner(report, corner, arguments):
     model = arguments.model.replace("CORNER", corner)
     spef = arguments.block_spef.replace("CORNER", corner)
     arcs, clock, skipped = model_arcs(model, arguments.cell)
-    wires = port_wires(spef)
+    wires = port_nets(spef)
     sessions = []
     unmatched = []
     for mode in arguments.modes:
@@ -621,7 +755,7 @@ def check_corner(report, corner, arguments):
         counts.setdefault(comparison.flat.mode, 0)
         counts[comparison.flat.mode] += 1
     print(f"corner {corner}: {len(arcs)} arcs in {model}, compared in " +
-          ", ".join(f"{mode} {count}" for mode, count in counts.items()))
+          ", ".join(f"{mode} {counts[mode]}" for mode in arguments.modes if mode in counts))
     if skipped:
         report.note(f"not compared, being checks without a path: {', '.join(skipped)}")
     show(compared, arguments.show)
@@ -633,7 +767,7 @@ def check_corner(report, corner, arguments):
         if not chosen and not any(arc.kind == kind for arc in arcs):
             continue
         over = [f"{item_.label}: model {item_.model:.4f} ns, flat {item_.flat.value:.4f} ns ({item_.flat.mode}, "
-                f"{item_.flat.through}), {item_.difference:+.4f} ns against {item_.tolerance:.4f}"
+                f"{item_.flat.through}{load_note(item_.flat)}), {item_.difference:+.4f} ns against {item_.tolerance:.4f}"
                 for item_ in sorted(chosen, key=lambda entry: abs(entry.difference) - entry.tolerance, reverse=True)
                 if item_.over]
         worst = max(chosen, key=lambda entry: abs(entry.difference), default=None)

@@ -129,11 +129,23 @@ def table(path, header, rows):
     path.write_text("\n".join(lines) + "\n")
 
 
-def session(folder, queries=None, tree=None, closing=True):
+# the driver of y sees 0.014 pF of its net's 0.018 pF, behind the top's wire resistance
+def load_report(effective=0.014):
+    text = ""
+    for delay in ("max", "min"):
+        text += f"load\ty\t{BLOCK}/ob/A\t{BLOCK}/ob/X\t{delay}\n"
+        for symbol in ("^", "v"):
+            text += f"A {symbol} -> X {symbol}\nPi model C2=0.004 Rpi=0.2 C1=0.014, Ceff={effective}\nDelay = 0.1\n\n"
+    return text + "end\t2\n"
+
+
+def session(folder, queries=None, tree=None, closing=True, loads=None):
     folder.mkdir(parents=True, exist_ok=True)
     table(folder / "pins.tsv", ["pin", "direction", "net", "wire", "outside_pins", "inside_pins"],
-          [["clk", "input", "ck_n", 0.01, 0.001, 0.0], ["a", "input", "n_a", 0.01, 0.001, 0.0],
-           ["y", "output", "n_y", 0.012, 0.002, 0.0]])
+          [["clk", "input", "ck_n", 0.01, 0.001, 0.0], ["a", "input", "n_a", 0.01, 0.001, 0.001],
+           ["y", "output", "n_y", 0.016, 0.002, 0.0]])
+    table(folder / "inside.tsv", ["pin", "load", "capacitance"], [["a", f"{BLOCK}/ib/A", 0.001]])
+    (folder / "loads.txt").write_text(loads if loads is not None else load_report())
     table(folder / "tree.tsv", ["edge", "side", "value", "slew", "register"],
           tree if tree is not None else [[edge, side, 0.3 if side == "early" else 0.32, 0.05, f"{BLOCK}/r1/CLK"]
                                          for edge in ("rise", "fall") for side in ("early", "late")])
@@ -152,6 +164,7 @@ def session(folder, queries=None, tree=None, closing=True):
     return folder
 
 
+# pin a reaches the input buffer through 500 ohm, 1.5 ps with the buffer's pin
 def spef(path, wire=0.002):
     path.write_text(f"""*SPEF "ieee 1481-1999"
 *DESIGN "blk"
@@ -162,6 +175,8 @@ def spef(path, wire=0.002):
 *NAME_MAP
 *1 y
 *2 q
+*3 a
+*4 ib
 
 *D_NET *1 {wire}
 *CONN
@@ -169,6 +184,17 @@ def spef(path, wire=0.002):
 *END
 
 *D_NET *2 0.004
+*END
+
+*D_NET *3 0.0025
+*CONN
+*P a I
+*I *4:A I
+*CAP
+1 a 0.0005
+2 *4:A 0.002
+*RES
+1 a *4:A 500
 *END
 """)
 
@@ -180,12 +206,23 @@ def inputs(tmp_path, model=None, **session_options):
     return tmp_path
 
 
-def check(folder):
+def check(folder, modes=("func",)):
     result = subprocess.run([sys.executable, str(SCRIPT), str(folder / "runs"), "--model", str(folder / "blk_CORNER.lib"),
                              "--block-spef", str(folder / "blk_CORNER.spef"), "--cell", "blk", "--block", BLOCK,
-                             "--corners", "slow", "--modes", "func", "--tolerance", "0.025"],
+                             "--corners", "slow", "--modes", *modes, "--tolerance", "0.025"],
                             capture_output=True, text=True, check=False)
     return result.returncode, result.stdout + result.stderr
+
+
+# queries of a session in which pin a carries no data, as scan_in does in func
+def queries_without_input(mode_checks=True):
+    queries = []
+    for edge in ("rise", "fall"):
+        for delay in ("max", "min"):
+            queries.append((["input", "a", edge, delay], []))
+            queries.append((["through", "a", edge, delay], []))
+            queries.append((["output", "y", edge, delay], [output_check(delay)] if mode_checks else []))
+    return queries
 
 
 def test_matching_model_passes(tmp_path):
@@ -240,7 +277,7 @@ def test_combinational_path_through_the_block_fails_without_an_arc(tmp_path):
     paths.write_text(text.replace(empty, "path\tthrough\ta\trise\tmax\n" + json.dumps({"checks": [through]}), 1))
     code, output = check(folder)
     assert code == 1, output
-    assert "a -> y: a combinational path of 0.290 ns that the model lacks" in output
+    assert "a -> y: a combinational path of 0.292 ns that the model lacks" in output
 
 
 def test_early_and_late_groups_need_a_mark(tmp_path):
@@ -256,6 +293,14 @@ def test_early_and_late_groups_need_a_mark(tmp_path):
     (lambda folder: (folder / "runs/slow/func/paths.txt").write_text(
         (folder / "runs/slow/func/paths.txt").read_text().replace('"checks"', '"check"', 1)), "has no list of checks"),
     (lambda folder: (folder / "runs/slow/func/pins.tsv").unlink(), "pins.tsv is missing"),
+    (lambda folder: (folder / "runs/slow/func/loads.txt").unlink(), "loads.txt is missing"),
+    (lambda folder: (folder / "runs/slow/func/inside.tsv").unlink(), "inside.tsv is missing"),
+    (lambda folder: (folder / "runs/slow/func/loads.txt").write_text(load_report().replace("end\t2", "end\t3")),
+     "2 reports, but the closing line counts 3"),
+    (lambda folder: (folder / "runs/slow/func/loads.txt").write_text(load_report().replace("A v -> X v\nPi model C2=0.004 Rpi=0.2 C1=0.014, Ceff=0.014", "A v -> X v", 1)),
+     "no effective capacitance for u_b/ob/A to u_b/ob/X fall max"),
+    (lambda folder: (folder / "blk_slow.spef").write_text((folder / "blk_slow.spef").read_text().replace("*4:A", "*4:B")),
+     "do not reach u_b/ib/A"),
     (lambda folder: (folder / "blk_slow.spef").unlink(), "blk_slow.spef is missing"),
     (lambda folder: (folder / "blk_slow.lib").write_text(liberty(setup_word="0.1, fast")), "holds a word"),
     (lambda folder: (folder / "blk_slow.lib").write_text(liberty()[:-20]), "ends inside"),
@@ -283,12 +328,17 @@ def test_figures_are_counted_from_the_clock_pin(tmp_path):
     pins = {row["pin"]: row for row in check_block_arcs.read_table(
         folder / "runs/slow/func/pins.tsv", ("pin", "direction", "net", "wire", "outside_pins", "inside_pins"))}
     queries = check_block_arcs.read_paths(folder / "runs/slow/func/paths.txt")
-    figures, combinational = check_block_arcs.flat_figures(queries, pins, {"y": 0.002}, BLOCK, "func")
-    assert figures[("setup", "a", "rise", "rise")].value == pytest.approx(0.4 + 0.1 - 0.3)
-    assert figures[("hold", "a", "rise", "rise")].value == pytest.approx(0.05 + 0.3 - 0.4)
+    loads = check_block_arcs.read_loads(folder / "runs/slow/func/loads.txt")
+    wires = check_block_arcs.port_nets(folder / "blk_slow.spef")
+    inside = {"a": {"ib:A": 0.001}}
+    figures, combinational = check_block_arcs.flat_figures(queries, pins, wires, loads, inside, BLOCK, "func")
+    wire = 500 * (0.002 + 0.001) * 1e-3
+    assert figures[("setup", "a", "rise", "rise")].value == pytest.approx(0.4 + wire + 0.1 - 0.3)
+    assert figures[("hold", "a", "rise", "rise")].value == pytest.approx(0.05 + 0.3 - 0.4 - wire)
     output = figures[("output", "y", "rise", "late", "rise")]
     assert output.value == pytest.approx(0.8)
-    assert output.conditions["total_output_net_capacitance"] == pytest.approx(0.010 + 0.002)
+    assert output.conditions["total_output_net_capacitance"] == pytest.approx(0.014)
+    assert output.total == pytest.approx(0.016 + 0.002)
     assert not combinational
 
 
@@ -303,3 +353,44 @@ def test_make_target_runs_the_check():
     assert result.returncode == 0, result.stderr
     assert "scripts/check_block_arcs.py" in result.stdout
     assert "scripts/block_arcs.tcl" in result.stdout
+
+
+def test_output_is_read_at_the_effective_load(tmp_path):
+    code, output = check(inputs(tmp_path))
+    assert code == 0, output
+    (tmp_path / "total").mkdir()
+    code, output = check(inputs(tmp_path / "total", loads=load_report(effective=0.018)))
+    assert code == 1, output
+    assert "FAIL block-arcs/slow/output" in output
+    assert "0.0180 pF effective of 0.0180 pF" in output
+
+
+def test_arc_missing_from_func_is_compared_in_shift(tmp_path):
+    folder = inputs(tmp_path, queries=queries_without_input())
+    session(folder / "runs" / "slow" / "shift")
+    code, output = check(folder, modes=("func",))
+    assert code == 1, output
+    assert "a setup_rising rise rise: no such path in the flat run" in output
+    code, output = check(folder, modes=("func", "shift"))
+    assert code == 0, output
+    assert "compared in func 8, shift 4" in output
+
+
+def test_arc_compared_in_shift_is_held_to_the_tolerance(tmp_path):
+    folder = inputs(tmp_path, queries=queries_without_input())
+    shifted = [(["input", "a", edge, delay], [input_check(delay, data=0.45, margin=0.1 if delay == "max" else 0.05)])
+               for edge in ("rise", "fall") for delay in ("max", "min")]
+    session(folder / "runs" / "slow" / "shift", queries=shifted)
+    code, output = check(folder, modes=("func", "shift"))
+    assert code == 1, output
+    assert "FAIL block-arcs/slow/setup" in output
+    assert "(shift, u_b/r1/D" in output
+
+
+def test_arc_missing_from_every_mode_fails(tmp_path):
+    folder = inputs(tmp_path, queries=queries_without_input())
+    session(folder / "runs" / "slow" / "shift", queries=queries_without_input(mode_checks=False))
+    code, output = check(folder, modes=("func", "shift"))
+    assert code == 1, output
+    assert "FAIL block-arcs/slow/found" in output
+    assert "a hold_rising fall rise: no such path in the flat run" in output
