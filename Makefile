@@ -311,12 +311,13 @@ chip-place: $(CHIP)/place.def $(CHIP)/reports/place_timing.rpt
 
 # Both levels are built to their GDS and hand-off views, then judged by the sign-off command, corr first
 # since the chip's run reads corr's, and by the project's own checks. Every step runs, and the target
-# fails at the end if any failed.
+# fails at the end if any failed. SIGNOFF_FLAGS=--release applies the release bars to both runs.
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 signoff: corr-gds corr-views chip-gds handoff
 	status=0; \
-	signoff run signoff/corr.toml --out $(SIGNOFF_OUT)/corr || status=1; \
-	signoff run signoff/chip.toml --out $(SIGNOFF_OUT)/chip || status=1; \
+	signoff run signoff/corr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corr || status=1; \
+	signoff run signoff/chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chip || status=1; \
 	python3 scripts/check_floorplan.py --corr $(CORR)/final.def --chip $(CHIP)/final.def || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
