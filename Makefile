@@ -189,7 +189,7 @@ $(CHIP)/10_lead.odb: $(CHIP)/10_lead.stamp
 	$(call layout,chip,eco_lead,$(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
 		CAPACITANCE_SCALE=$(SPEF_SCALE_slow))
 
-# hold ECO of the routed chip at the fast corner
+# hold ECO of the routed chip at the fast corner, on the functional constraints and then on the shift ones
 FAST_LIBS = $(CORNER_LIBS_fast) $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(BUILD)/kit/sg13g2_io_analog.lib \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CORR)/dpsd_corr_fast.lib
 ECO_HOLD_MARGIN := 0.06
@@ -197,11 +197,17 @@ $(CHIP)/10_eco.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_lead.odb $$(c
 	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN))
 $(CHIP)/10_eco.odb: $(CHIP)/10_eco.stamp
 	$(call layout,chip,eco_hold,$(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
-		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)')
+		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_lead ECO_TO=10_eco)
+$(CHIP)/10_eco_shift.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_eco.odb $$(chip_CONSTRAINTS) $$(FAST_LIBS) FORCE
+	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN))
+$(CHIP)/10_eco_shift.odb: $(CHIP)/10_eco_shift.stamp
+	env $(call environment,chip) $(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
+		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_eco ECO_TO=10_eco_shift \
+		SDC_FILE=$(CONSTRAINTS)/chip_shift.sdc $(LAYOUT) -log $(CHIP)/logs/eco_hold_shift.log flow/eco_hold.tcl
 
 # filler cells, on the chip after its ECO
 corr_ROUTED := 10_route
-chip_ROUTED := 10_eco
+chip_ROUTED := 10_eco_shift
 $(BUILD)/%/11_fill.stamp: flow/common.tcl flow/fill.tcl $(BUILD)/%/$$($$*_ROUTED).odb FORCE
 	$(call stamp,$($*_ROUTED))
 $(BUILD)/%/11_fill.odb: $(BUILD)/%/11_fill.stamp

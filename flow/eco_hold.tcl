@@ -4,8 +4,9 @@ source [file dirname [info script]]/common.tcl
 # The flow repairs hold at the slow corner only, and a few memory inputs and scan hops came out a few
 # picoseconds short at the fast corner with minimum wires, which this extraction does not model. This
 # session has the fast corner's views loaded, adds hold buffers on the extracted wires up to a margin
-# that covers the minimum wires, and routes only the nets that they cut.
-load_stage 10_lead 1
+# that covers the minimum wires, and routes only the nets that they cut. It runs once for each mode's
+# constraints, the functional mode's first.
+load_stage $::env(ECO_FROM) 1
 set block [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -min -digits 3
@@ -39,28 +40,28 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "hold ECO: $added cells added"
+puts "hold ECO, $::env(ECO_TO): $added cells added"
 global_route -end_incremental
 check_placement
 global_connect
 
 set layers [split $::env(SIGNAL_LAYERS) -]
 detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
-    -droute_time_limit $::env(ROUTE_TIME_LIMIT) -output_drc $results/reports/eco_drc.rpt -verbose 1
+    -droute_time_limit $::env(ROUTE_TIME_LIMIT) -output_drc $results/reports/$::env(ECO_TO)_drc.rpt -verbose 1
 
 utl::teeStringBegin
-detailed_route -check_only -output_drc $results/reports/eco_drc.rpt
+detailed_route -check_only -output_drc $results/reports/$::env(ECO_TO)_drc.rpt
 check_wiring -verbose
 set messages [utl::teeStringEnd]
 regexp {Number of violations = (\d+)} $messages -> violations
 regexp {check_wiring: (\d+) faults} $messages -> faults
 set loops [regexp -all -line {^Loop } $messages]
 set faults [expr {$faults - $loops}]
-set antennas [check_antennas -report_file $results/reports/eco_antennas.rpt]
-puts "hold ECO: $violations route violations, $faults wiring faults, $antennas antenna violations"
+set antennas [check_antennas -report_file $results/reports/$::env(ECO_TO)_antennas.rpt]
+puts "hold ECO, $::env(ECO_TO): $violations route violations, $faults wiring faults, $antennas antenna violations"
 
 # Extraction drops the router's patches, so the database is written first.
-write_db $results/10_eco.odb
+write_db $results/$::env(ECO_TO).odb
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -min -digits 3
