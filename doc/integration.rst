@@ -190,7 +190,7 @@ no frame runs, so the sample clocks may run or be stopped.
 5. Every channel is disabled afterwards and must be reassigned.
 
 The table gives the reports of the final netlists, in the gate-level BIST
-benches on the layout of run ``signoff_chip_2``. The second run holds bit 45
+benches on the layout of run ``signoff_chip_3``. The second run holds bit 45
 of word 37 of ``u_acc_l0`` at 1 from the start (``make bist-sim-fault``).
 
 .. list-table::
@@ -221,8 +221,9 @@ Scan test
 With ``test_mode`` high, every clock domain runs on ``clk_core``, the reset
 synchronizers follow ``rst_n`` directly and the clock gates are opened by
 ``scan_en``. Three chains run from ``scan_in[n]`` to ``scan_out[n]`` on the
-north side. Each passes ``corr`` once, with a lockup latch wherever it
-crosses between ``corr`` and the top or between clock domains.
+north side. Each enters ``corr`` first, and the top's registers follow
+``corr``'s ``scan_out`` behind a lockup latch, with a lockup latch wherever the
+chain passes between clock domains.
 
 Tester timing
 ~~~~~~~~~~~~~
@@ -265,8 +266,8 @@ Procedure
 
 Five registers of the host receive framer (``u_host_rx/nibble_in[3:0]`` and
 ``u_host_rx/frame_in``) have no reset and keep their bits through ``rst_n``.
-They sit on chain 2 at positions 184 to 188 from ``scan_in`` in the layout of
-run ``signoff_chip_2``.
+They sit on chain 0 at positions 1356 to 1358, 1430 and 1431 from ``scan_in``
+in the layout of run ``signoff_chip_3``.
 
 .. list-table::
    :header-rows: 1
@@ -280,43 +281,39 @@ run ``signoff_chip_2``.
      - 2,608
      - 304
      - 2,304
-     - 4
+     - 3
    * - 1
      - 2,608
      - 305
      - 2,303
-     - 6
+     - 7
    * - 2
      - 2,609
      - 305
      - 2,304
-     - 6
+     - 3
 
 The lengths were measured by ``make scan-sim`` on the final netlists of run
-``signoff_chip_2``, which shifts a 0011 flush, runs of ones and of zeros, a
+``signoff_chip_3``, which shifts a 0011 flush, runs of ones and of zeros, a
 random pattern and a pattern after ``rst_n`` through every chain. No chain
-inverts its data. In that
-layout each chain starts with top registers and passes ``corr`` in the
-middle. From the change after RTL freeze on (:doc:`plan`, RTL freeze), each
-chain enters ``corr`` first from its ``scan_in`` pad, and the top's registers
-follow ``corr``'s ``scan_out`` behind one lockup latch. The lengths stay the
-same, but the positions and the latch count change, so a tester program must
-be generated from the netlist of the layout that it tests.
+inverts its data. The positions and the latches follow the layout, so a
+tester program must be generated from the netlist of the layout that it
+tests.
 
 Known limits of this release
 ----------------------------
 
-The chip is not signed off. These items are open:
+Both levels pass sign-off in the functional, shift and BIST modes (runs
+``signoff_chip_3`` and ``signoff_corr_4``). These limits remain:
 
-* In shift mode the clock skew at the port registers is 1.586 ns against
-  1.5 ns, because the RHCP domain's tree behind its test clock mux arrives
-  late (run ``signoff_chip_2``).
-* The same run's RTL and equivalence items on the three ``scan_in`` pins of
-  ``corr`` come from the chains being rewired through ``corr`` after
-  synthesis. The change after RTL freeze removes that rewiring from the next
-  layout on.
-* The SRAM clocks lead the registers by 0.289 to 0.454 ns against the planned
-  0.3 to 0.5 ns. Timing passes with these arrivals.
 * The gate-level scan and BIST benches run without delays, so they check
   function only, and timing rests on static analysis. No capture pattern set
   is delivered with the chip.
+* The bond diagram and the bond check assume the nominal 9 x 9 mm QFN-64
+  outline with 0.5 mm lead pitch (see the pad list). The lead frame's own
+  drawing must be checked against them before assembly.
+* The chip's own Liberty view, for use as a block in a larger assembly, has
+  no arc for ``host_tx_clk`` (see the hand-off views).
+* Five mutants of ``corr`` change its outputs only in cycles that the chip
+  never samples. The unit test of ``corr`` catches them, but sign-off's mutant
+  check counts the chip's bench only.

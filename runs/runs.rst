@@ -304,3 +304,83 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.058 (fast corner)
      - 0
      - 0 (the kit's deck)
+   * - `chip_shift_skew_1 <chip_shift_skew_1.rst>`_
+     - chip
+     - clock tree: test clock mux feeds balanced in shift mode
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `chip_clock_slew_1 <chip_clock_slew_1.rst>`_
+     - chip and ``corr``
+     - clock-path transition limit in every mode, trees built to it
+     -
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - `chip_sram_lead_2 <chip_sram_lead_2.rst>`_
+     - chip
+     - SRAM feeds at the tree, at global route and by ECO on the routed chip
+     -
+     -
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+   * - `chip_spares_1 <chip_spares_1.rst>`_
+     - chip
+     - spare cells, through the final layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `flat_corners_1 <flat_corners_1.rst>`_
+     - chip and ``corr``, flat
+     - the project's flat timing on corner parasitics
+     -
+     -
+     - +0.210
+     - 0
+     - +0.082 (fast corner)
+     -
+     -
+   * - `mutants_4 <mutants_4.rst>`_
+     - chip and ``corr``
+     - mutant survivors: better tests and reasons
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `signoff_corr_4 <signoff_corr_4.rst>`_
+     - corr
+     - sign-off with the clock-path limit and corner views, SIGNOFF PASS
+     - 7,669, 6,593
+     - 121,984
+     - +0.435
+     - 0
+     - +0.055 (fast corner)
+     - 0
+     - 0 (the kit's deck)
+   * - `signoff_chip_3 <signoff_chip_3.rst>`_
+     - chip
+     - whole sign-off, SIGNOFF FAIL on a pending row that now passes
+     - 47,903
+     - 812,018
+     - +0.272
+     - 0
+     - +0.048 (fast corner, shift)
+     - 0
+     - 0 (the kit's deck)
