@@ -1040,10 +1040,10 @@ placement and the clock tree.
      - 52.1%
    * - the same on the final layout
      - 52.2% (``signoff_chip_2``)
-     - 52.4%, estimated with the spare area added
+     - 52.6% (``signoff_chip_3``)
 
-The estimate stays 0.6 points under the limit of 53%. It holds only until the
-chip is routed again with the spares.
+The routed chip with spares stays 0.4 points under the limit of 53%; the
+spares and the changes made with them (feeds, ECOs) together add 0.4 points.
 
 At the clock tree the worst setup slack went from +0.477 to +0.595 ns and
 the worst hold slack from +0.096 to +0.106 ns (slow corner). The spare cells
