@@ -153,10 +153,10 @@ meet. Standing flush with the west and east core edges, they leave an 86 um
 channel between them, and the bays in front of their pin edges open only
 there and at the core's edges. Few nets cross a stack (23 across the
 accumulators and 43 across the state strips, by the placed pins), so the
-overflow is the bays' own traffic round the strips::
-
-    Total          3687962        550598           14.93%             3 /  3 / 731
-    [INFO GRT-9011] Tightest area (1195.2, 1584.0) (1224.0, 1612.8) um: 151% of what detailed routing can fill; 1.2% of the die is above 100%.
+overflow is the bays' own traffic round the strips. The router's summary
+gave 731 tracks of overflow at 14.93% usage, and its tightest area, at
+(1195.2, 1584.0) to (1224.0, 1612.8) um, at 151% of what detailed routing
+can fill, with 1.2% of the die above 100%.
 
 .. list-table::
    :header-rows: 1
