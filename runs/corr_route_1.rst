@@ -76,11 +76,10 @@ The router started from 2,195 violations (1,590 of them shorts, mostly on
 Metal2) and had none left after its second iteration, in a few seconds. The
 stage is bounded at 1,800 s (``ROUTE_TIME_LIMIT``) and fails on any violation,
 open or antenna left, but tolerates a ring of wire, which joins nothing new.
-No ring is left in the kept route::
+No ring is left in the kept route, and the antenna check finds no net or pin
+violation::
 
     route violations: 0, wiring faults: 0, rings: 0
-    [INFO ANT-0002] Found 0 net violations.
-    [INFO ANT-0001] Found 0 pin violations.
 
 .. list-table::
    :header-rows: 1
