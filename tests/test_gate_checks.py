@@ -82,11 +82,13 @@ def shift_order(chain):
 
 
 def test_crossed_chains_fail(work):
-    # Flops at the same place of two chains of equal length trade their scan inputs, so that every length
-    # and every delay stays and only the chains' outputs are crossed.
-    first = shift_order(1)[100]
-    second = shift_order(2)[100]
-    assert not first.startswith(PARTITION) and not second.startswith(PARTITION)
+    # Flops at the same place of two chains trade their scan inputs, so that every length and every delay
+    # stays and only the chains' outputs are crossed. The place is taken at the top, past corr's flops,
+    # whichever end of the chains corr stands at.
+    orders = [shift_order(1), shift_order(2)]
+    place = next(index for index in range(100, len(orders[0]))
+                 if not any(order[index].startswith(PARTITION) for order in orders))
+    first, second = (order[place] for order in orders)
     text = INPUTS["GATE_CHIP"].read_text()
     spans = [connection(text, first, "SCD"), connection(text, second, "SCD")]
     nets = [text[start:end] for start, end in spans]
@@ -140,8 +142,29 @@ def test_report_off_by_one_fails(work):
 def test_chains_entering_corr_first_pass(work):
     # Each chain is rewired from scan_in straight into corr, then through the lockup latch behind corr, the
     # flops that followed corr and last the flops that led to it, which is how the chains are stitched from
-    # now on. Chain 1 also gains an inverter, so its data and reset values come out inverted.
+    # now on. A netlist whose chains already enter corr first is taken as it is. Chain 1 also gains an
+    # inverter, so its data and reset values come out inverted.
     text = INPUTS["GATE_CHIP"].read_text()
+    if all(shift_steps(chain)[0][0] == "enter" for chain in range(3)):
+        tail = connection(text, "u_pad_scan_out1", "c2p")
+        last_net = text[tail[0]:tail[1]]
+        text = replace_spans(text, [(tail, "scan_test_inverted")])
+        header_end = text.index(";") + 1
+        text = text[:header_end] + "\n wire scan_test_inverted;" + text[header_end:]
+        text = text[:text.rindex("endmodule")] + (
+            " sg13g2_inv_1 scan_test_inverter (.A(%s), .Y(scan_test_inverted));\n" % last_net) + "endmodule\n"
+        mutant = work / "corr_first.v"
+        mutant.write_text(text)
+        code, output = run_check("scan-sim", work / "gate", GATE_CHIP=mutant)
+        assert code == 0, output
+        for chain in range(3):
+            assert re.search(r"PASS chain %d: scan_in\[%d\], corr from scan_in\[%d\] to scan_out\[%d\], latch, " % (
+                (chain,) * 4), output), output
+        length = scan_chains.read_report(INPUTS["GATE_CHAINS"])[1]["length"]
+        assert "PASS chain 1 length: first bit out after %d cycles, as traced and reported, inverted" % length in output
+        assert "PASS chain 1 after rst_n" in output
+        assert "PASS scan shift" in output
+        return
     corr_pins = connection(text, PARTITION, "scan_in")
     corr_nets = [part.strip() for part in text[corr_pins[0] + 1:corr_pins[1] - 1].split(",")]
     changes = []
