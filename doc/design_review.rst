@@ -11,11 +11,10 @@ their plusargs (``+test=NAME``).
 Every entry names evidence that has passed on the final design, or says open
 where none has. The bench runs pass in the bench checks of both levels on the
 RTL as it now stands, with the scan inputs of ``corr`` driven from their pads
-(the RTL freeze section of :doc:`plan`). The layout entries rest on the last
-routed layout of each level, judged by the whole sign-off runs
-``signoff_chip_2`` and ``signoff_corr_3``. That layout was built before the
-scan inputs were rewired, and the floorplan and keep-out checks named below
-read the same layout.
+(the RTL freeze section of :doc:`plan`). The layout entries rest on the
+routed layouts of release 1.0, judged by the sign-off command at both levels
+and by the project's own checks in ``make signoff`` (run record
+``runs/release_1_0``).
 
 First review
 ------------
@@ -83,7 +82,7 @@ First review
      - high
      - ``corr`` routes on Metal1 to Metal3 with sparse Metal4 stripes, and
        the top crosses on Metal4.
-     - run ``signoff_chip_2``: the chip's global route without overflow, and
+     - the release 1.0 run: the chip's global route without overflow, and
        its routing check (no open, short or rule violation); the
        ``corr-routing`` item of the floorplan check on ``corr``'s final DEF
        (signal nets on Metal1 to Metal3)
@@ -125,7 +124,7 @@ First review
      - medium
      - The history strips move to the south edge, side by side, and the band
        sits at y 633 to 913 µm.
-     - the macros check of run ``signoff_chip_2`` (every macro inside the die
+     - the macros check of the release 1.0 run (every macro inside the die
        and without overlap), and the ``macros`` and ``keep-out`` items of the
        floorplan check on the final DEFs
    * - R12
@@ -135,7 +134,7 @@ First review
      - Utilization is measured on the final layout, and the outline is set at
        RTL freeze from the first routed pass with its growth.
      - the ``utilization`` item of the floorplan check on the final routed
-       chip, 52.2% (run ``signoff_chip_2``)
+       chip, 52.6% (release 1.0)
 
 Second review
 -------------
@@ -246,7 +245,7 @@ reviewed as the first two were.
        the measured figures. A smaller netlist could not shrink the core
        below the stack's height.
      - the ``utilization`` item of the floorplan check on the final routed
-       chip, 52.2% (run ``signoff_chip_2``)
+       chip, 52.6% (release 1.0)
    * - T4
      - A capture armed on a channel that never reaches another epoch (code
        rate 0, or no RHCP clock) blocks READ_SUMS with no sign of why.
@@ -273,7 +272,7 @@ reviewed as the first two were.
      - The capture takes the dump bus beside the accumulators. The placer
        keeps it south of the band, and the crossing count stays within the
        free Metal4 tracks over ``corr``.
-     - run ``signoff_chip_2``: the chip's global route without overflow, and
+     - the release 1.0 run: the chip's global route without overflow, and
        its routing check
    * - T7
      - The grid's Metal1 rails and Metal5 stripes would cross the
@@ -290,5 +289,5 @@ reviewed as the first two were.
      - low
      - The macros use that view at the fast corner, as the kit's nearest.
        Noted in the plan.
-     - the slack checks of runs ``signoff_chip_2`` (hold +0.058 ns) and
-       ``signoff_corr_3`` (hold +0.055 ns), both at the fast corner
+     - the slack checks of the release 1.0 run (chip hold +0.071 ns,
+       ``corr`` hold +0.055 ns, both at the fast corner)

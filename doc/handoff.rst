@@ -200,8 +200,8 @@ cannot carry:
 * Linear reading of the tables adds under 1 ps.
 
 These add up to about 20 ps on the worst input and 10 ps on an output, and the 25 ps are less than
-half of the chip's smallest margin, hold +0.058 ns at the fast corner (run
-``signoff_chip_2``).
+half of the chip's smallest margin, hold +0.071 ns at the fast corner
+(release 1.0).
 
 An earlier form of this derivation counted a difference of up to 21 ps
 between flat and model output delays as a limit of the model, caused by the

@@ -39,8 +39,8 @@ Supplies
 ``VDD`` supplies the core at 1.2 V and ``IOVDD`` the pad ring at 3.3 V.
 Setup is timed at 1.08 V and 125 °C, and hold also at 1.32 V and -40 °C,
 with ``IOVDD`` at 3.0 V and 3.6 V at those corners.
-The workload draws 96.7 mW at the top and 11.5 mW in ``corr`` at 1.20 V and
-25 °C (sign-off runs ``signoff_chip_2`` and ``signoff_corr_3``).
+The workload draws 96.0 mW at the top and 11.5 mW in ``corr`` at 1.20 V and
+25 °C (release 1.0).
 
 Clocks
 ------
@@ -303,8 +303,8 @@ tests.
 Known limits of this release
 ----------------------------
 
-Both levels pass sign-off in the functional, shift and BIST modes (runs
-``signoff_chip_3`` and ``signoff_corr_4``). These limits remain:
+Both levels pass sign-off in the functional, shift and BIST modes (release
+1.0, ``runs/release_1_0``). These limits remain:
 
 * The gate-level scan and BIST benches run without delays, so they check
   function only, and timing rests on static analysis. No capture pattern set

@@ -234,11 +234,8 @@ errs high.
 Results
 -------
 
-The figures below are from ``make -k layout-checks`` at commit ``e3d44bc`` on
-the layout of run ``signoff_chip_2``, with its corner parasitics. The clock
-slew figures are from a second run with ``set_max_transition 0.5 -clock_path
-[all_clocks]`` added to copies of the three chip SDCs, because the project's
-SDCs do not yet carry the limit.
+The figures below are from ``make signoff`` of release 1.0 (commit
+``fb37284``, ``runs/release_1_0``), with each level's corner parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -247,40 +244,38 @@ SDCs do not yet carry the limit.
      - Setup WNS, func and bist / shift (ns)
      - Hold WNS, func and bist / shift (ns)
      - Worst clock path slew (ns)
-     - Shift mode, farthest register from the port mean (ns)
+     - Shift mode, registers from the port mean (ns)
    * - slow
-     - +0.030 / +4.777
-     - +0.319 / +0.214
-     - 0.489
-     - +1.597 (window 1.5)
+     - +0.210 / +5.515
+     - +0.320 / +0.320
+     - 0.319
+     - -0.119 to +0.238
    * - typ
-     - +1.403 / +8.590
-     - +0.164 / +0.121
-     - 0.363
-     - +0.986
+     - +1.645 / +9.049
+     - +0.189 / +0.189
+     - 0.193
+     - -0.067 to +0.138
    * - fast
-     - +1.837 / +10.516
-     - +0.091 / +0.074
-     - 0.322
-     - +0.665
+     - +1.977 / +10.804
+     - +0.099 / +0.099
+     - 0.115
+     - -0.043 to +0.077
 
 Flat timing passes at every corner and mode. The worst setup path into
-``corr`` has +0.672 ns and the worst out of it +1.068 ns at the slow corner in
-func, and no path runs through ``corr``.
+``corr`` has +1.865 ns and the worst out of it +1.122 ns at the slow corner
+in func, and no path runs through ``corr``. Every register lies inside the
+shift-mode window at every corner; the registers behind the test clock muxes
+lie -0.079 to -0.043 ns from the port mean at the slow corner. The SRAM
+clock lead at the slow corner is 0.318 to 0.470 ns. The worst clock path
+slew, at every corner, is at the input of an inverter of the upper core tree
+(``clkbuf_7_0_0__01004_/A``), and no register clock pin exceeds 0.086 ns at
+the slow corner. The board side of the ``host_tx_clk`` pad reaches 4.693 ns at
+the slow corner and is not judged. The shared IR drop is 0.628% on ``VDD``.
 
-The shift-mode window fails at the slow corner. The 91 registers behind
-``u_rhcp_mux`` arrive at 4.830 to 4.847 ns against the port registers' mean of
-3.250 ns, and the RHCP reset synchronizer
-(``u_core/u_clk_rst/u_rhcp_reset/u_sync/stage2``) is the farthest. The other
-muxed domains lie 0.63 to 0.78 ns late and ``clk_core``'s own registers
--0.23 to +0.53 ns from the mean. The typical and fast corners pass.
-
-The SRAM clock lead at the slow corner is 0.277 to 0.474 ns and fails on
-``u_state1`` (0.277 ns). The worst clock path slew, at every corner, is at the
-input of a buffer of the upper tree (``macro_clock_buffer_5/A`` at the slow
-corner), and no register, SRAM or ``corr`` clock pin exceeds 0.086 ns. The
-board side of the ``host_tx_clk`` pad reaches 4.693 ns at the slow corner and
-is not judged.
+On the layout of run ``signoff_chip_2``, before the feeds of the test clock
+muxes, the same checks failed the shift-mode window at the slow corner
+(+1.597 ns, the RHCP domain) and the SRAM lead (0.277 ns on ``u_state1``), and
+the worst clock path slew was 0.489 ns.
 
 Tests
 -----

@@ -384,3 +384,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.048 (fast corner, shift)
      - 0
      - 0 (the kit's deck)
+   * - `release_1_0 <release_1_0.rst>`_
+     - chip and ``corr``
+     - ``make signoff`` with the release bars from a clean checkout, SIGNOFF PASS at both levels
+     - 47,935 and 7,669
+     - 812,251 and 121,984
+     - +0.272 and +0.435
+     - 0
+     - +0.071 and +0.055 (fast corner)
+     - 0
+     - 0 (the kit's deck)
