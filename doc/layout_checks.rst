@@ -338,8 +338,8 @@ Results
 
 ``make check-block-arcs`` compared all 2,574 arcs at each corner, 2,562 in
 func and the 12 setup and hold arcs of ``scan_in`` in shift, with the same
-figures on the layouts of run ``signoff_chip_3`` and of release 1.0. Differences are
-flat less model.
+figures on the layouts of run ``signoff_chip_3`` and of release 1.0.
+Differences are flat less model.
 
 .. list-table::
    :header-rows: 1

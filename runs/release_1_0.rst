@@ -17,6 +17,9 @@ added (32 buffers), and ``corr``'s is that of :doc:`signoff_corr_4`.
 Sign-off
 --------
 
+The two runs are :doc:`signoff_corr_5` and :doc:`signoff_chip_4`, which give
+the checks' lines.
+
 ::
 
     SIGNOFF PASS corr: 28 passed; not applicable: frozen, macros, rebuilt, levels,
