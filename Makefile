@@ -355,3 +355,6 @@ include scripts/pads.mk
 
 # hand-off views of both levels, and the check of corr's timing model against flat timing
 include flow/handoff.mk
+
+# revision 1.1 as a metal-only change of release 1.0
+include flow/eco.mk

@@ -1,0 +1,28 @@
+# Revision 1.1, a metal-only change of release 1.0. The RTL and bench of release 1.0 stay as they are,
+# so that the flow rebuilds its database, and the change is applied as patches to a copy.
+ECO := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TREES := rtl tb model
+ECO_TREE_FILES := $(shell find $(ECO_TREES) -type f ! -path '*/__pycache__/*' | sort)
+
+# patched copy of the RTL, bench and model
+$(ECO)/sources.stamp: $(ECO_PATCHES) $(ECO_TREE_FILES) FORCE
+	$(call stamp)
+$(ECO)/sources.done: $(ECO)/sources.stamp
+	rm -rf $(addprefix $(ECO)/,$(ECO_TREES))
+	cp -r $(ECO_TREES) $(ECO)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO) -p1 --batch --forward --quiet < $$patch || exit 1; done
+	touch $@
+$(ECO)/rtl/%.sv: $(ECO)/sources.done ;
+
+# synthesis of the patched RTL, against which the changed netlist is proved
+chip_ECO_SOURCES = $(patsubst rtl/%,$(ECO)/rtl/%,$(chip_SOURCES))
+$(ECO)/synth/synth.stamp: tools/synth.tcl $$(chip_ECO_SOURCES) $$(chip_CONSTRAINTS) $$(chip_LIBS) FORCE
+	$(call stamp,$(chip_ECO_SOURCES))
+$(ECO)/synth/synth.v: $(ECO)/synth/synth.stamp
+	env $(call environment,chip) RESULTS=$(ECO)/synth SOURCES='$(chip_ECO_SOURCES)' $(SYNTHESIS) \
+		2> $(ECO)/synth/logs/synth.log
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO)/sources.done
+eco-synth: $(ECO)/synth/synth.v
