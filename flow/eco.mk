@@ -26,3 +26,18 @@ $(ECO)/synth/synth.v: $(ECO)/synth/synth.stamp
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO)/sources.done
 eco-synth: $(ECO)/synth/synth.v
+
+# The change is derived from the patched RTL's synthesis against release 1.0's routed netlist, and the
+# committed description that the ECO stage reads must equal the derived one.
+ECO_BASE := $(BUILD)/chip_1_0
+ECO_CHANGE := eco/alarm_inhibit.change
+$(ECO)/change.stamp: scripts/eco_derive.py $(ECO)/synth/synth.v $(ECO_BASE)/final.v $$(chip_LIBS) FORCE
+	$(call stamp)
+$(ECO)/change.txt: $(ECO)/change.stamp
+	python3 scripts/eco_derive.py --reference $(ECO)/synth/synth.v --base $(ECO_BASE)/final.v \
+		--liberty $(chip_LIBS) --ignore '<port>/scan_out*' --source 'the synthesis of the RTL patched by eco/' \
+		--output $@ > $(ECO)/logs/derive.log || { tail -5 $(ECO)/logs/derive.log; exit 1; }
+
+.PHONY: check-eco-change
+check-eco-change: $(ECO)/change.txt
+	diff -u $(ECO_CHANGE) $< && echo "PASS check-eco-change: $(ECO_CHANGE) is the change derived from synthesis"
