@@ -21,6 +21,14 @@ pull-down, so ``test_mode``, ``scan_en`` and ``scan_in`` must be tied low on
 the board in the application, and ``spare_e`` and ``spare_n`` must be driven
 or tied. Outputs are 16 mA drivers specified into 10 pF.
 
+From revision 1.1 ``spare_e`` is the alarm inhibit: while it is high the
+``alarm`` pin is held low, and the reports, STATUS and ``irq`` still follow
+the test engine. The pad keeps the name ``spare_e``. Release 1.0 read the pin
+into STATUS flag bit 3 alone, so a board could tie it at either level. A
+board that holds ``spare_e`` high loses the alarm pin on revision 1.1, and
+must tie it low, or drive it from its maintenance switch, before it takes
+revision 1.1.
+
 Reserved pads and keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -62,7 +62,8 @@ Ports
      - in
      - east
      - async
-     - general-purpose input, reported in STATUS
+     - alarm inhibit from revision 1.1: ``alarm`` is held low while it is
+       high; reported in STATUS
    * - ``host_rx_clk``
      - in
      - south
@@ -88,7 +89,7 @@ Ports
      - out
      - north
      - ``clk_div4``
-     - spoofing alarm
+     - spoofing alarm, held low while ``spare_e`` is high (revision 1.1)
    * - ``irq``
      - out
      - north
@@ -145,6 +146,14 @@ Timing at the pins
      - rising ``host_tx_clk``, 10 pF load
      - 0 (output delay)
      - 12 (output delay)
+
+``pps``, ``spare_e`` and ``spare_n`` are asynchronous and pass a two-flop
+synchronizer on ``clk_core``. From revision 1.1 ``alarm`` is low while the
+synchronized ``spare_e`` is high. A ``spare_e`` edge reaches ``alarm`` at the
+second or third rising edge of ``host_tx_clk`` after it, 5 to 9 ``clk_core``
+cycles later, or 10 where the synchronizer resolves the edge late. While the
+inhibit is on the pin stays low throughout, and ALARM reports, STATUS flag
+bit 0 and ``irq`` follow the test engine as in release 1.0.
 
 Host receive link
 -----------------

@@ -646,6 +646,25 @@ Alarm
    report, and each failed tracking check a CHANNEL report with the
    not-tracking flag.
 
+Alarm inhibit (revision 1.1)
+   While ``spare_e``, synchronized to ``clk_core``, is high, the ``alarm``
+   pin is held low. A site in maintenance can so keep station equipment from
+   acting on the alarm while the antenna is serviced. The inhibit acts on the
+   pin alone. The test engine and its judgements, the ALARM report, STATUS
+   flag bit 0 and ``irq`` behave as in release 1.0, and STATUS flag bit 3
+   shows ``spare_e`` as before. When ``spare_e`` falls, the pin follows the
+   test engine's alarm again.
+
+   The engine's alarm is gated where ``u_host_tx`` takes it at the hand-over
+   into ``clk_div4`` (the ``clk_core`` cycle after each ``clk_div4`` edge).
+   The pin register on ``clk_div4`` still reads that hand-over register
+   alone, and the new path runs from ``clk_core`` to ``clk_core``. A
+   ``spare_e`` edge at the pin therefore reaches ``alarm`` at the second or
+   third rising edge of ``clk_div4`` after it, which is 5 to 9 ``clk_core``
+   cycles, or 10 where the synchronizer resolves an edge late. The pin never
+   rises while the inhibit is on, and a change of the engine's alarm while it
+   is on is not seen at the pin.
+
 Channel lifecycle and field owners
 ----------------------------------
 
@@ -1094,6 +1113,12 @@ failing test, and is recorded with it.
        first and the flow no longer rewires a pin of the block
      - The equivalence and RTL checks of run signoff_chip_2 found these three
        block inputs changed after synthesis
+   * - Revision 1.1: ``host_tx``'s hand-over of the engine's alarm is gated
+       by the synchronized ``spare_e`` (Alarm inhibit, above)
+     - A customer request after release 1.0, made as a metal-only change of
+       release 1.0's layout. The RTL of release 1.0 stays as it is, and the
+       change is the patch ``eco/alarm_inhibit.patch``, which make applies to
+       a copy (:doc:`handoff`, Revision 1.1)
 
 Timing budgets
 --------------
