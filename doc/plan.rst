@@ -1076,24 +1076,74 @@ none of their points names a spare cell.
 Using a spare in a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A change takes spares as follows.
+A metal-only change is made on the routed chip before fill (``10_eco_shift``)
+by the stage ``10_metal`` (``flow/eco_metal.tcl``), whose output takes the
+place of ``10_eco_shift`` for fill, the final checks and the views. The change
+is given as a text file (``ECO_CHANGE``) of one Tcl list a line, in which
+``#`` starts a comment line.
 
-#. The spare cells of the needed type are found by name
-   (``spare_*_nand2_2``, say), and the one nearest the changed logic is
-   taken.
-#. The inputs that the change uses are disconnected from the group's tie net.
-   Inputs left on the tie read 0. Where the function needs a 1 there, the input
-   is joined to a used input instead (a NAND2 serves as an inverter with its
-   input on both pins). The tie stays placed even when all its loads have left.
-#. The spare's pins are connected to the changed nets, and nets that lose
-   their last load are removed.
-#. Only the touched nets are routed again: their wires are removed, they are
-   global routed incrementally and then detail routed. Metal fill is made
-   again.
-#. The base layers stay as they were: no cell is added, removed, moved or
-   resized. The sign-off command's frozen check, with the layout before the
-   change as its start and ``base_layers`` kept, confirms this, and the
-   equivalence checks compare the result with the changed RTL.
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``register NAME``
+     - The register whose next state the change alters. It must exist, and
+       is named in the report.
+   * - ``cell ROLE MASTER``
+     - One spare cell of the master, called ROLE in the other lines.
+   * - ``connect INST PIN {SOURCE PIN}``
+     - The input INST/PIN, of a role or of an instance of the layout, leaves
+       its net for the net that SOURCE/PIN drives. The output of a role
+       drives a new net, ``eco_ROLE``.
+
+Instances are named as in the layout, where the flat netlist keeps the
+hierarchy as escaped slashes, in braces so that ``$`` and ``\`` stay as they
+are (``{u_core\/u_test\/alarm$_DFFE_PN0P_}``). Plain slashes are accepted as
+well. Flip-flops keep their names from synthesis through the scan swap.
+
+All roles are taken from one spare group: the nearest, among the groups that
+still have a free cell of every master that the change needs, to the centroid
+of the layout's pins that the change connects. A cell is free while its output
+is open and each input is on its group's tie. Distance is measured along x
+plus along y to the mean place of the group's cells. Only when no group has
+every master does each role take the nearest free cell of its own master.
+
+The inputs that the change uses leave the tie net. Inputs left on the tie
+read 0. Where the function needs a 1 there, the input is joined to a used
+input instead (a NAND2 serves as an inverter with its input on both pins). A
+net that loses its last load is removed, and the tie stays placed even when
+all its loads have left. No cell is added, moved, resized or removed: a master
+that the libraries lack, no free spare, a pin that does not exist, an output
+given as an input, an unknown name or a role that drives nothing stops the
+stage before anything changes.
+
+Only the ECO's nets are routed: the new nets, the nets that gained or lost a
+pin and the tie nets that lost pins. The router moves the wires of other nets
+to make way whatever their wire type or dont_touch flag, so these nets are
+routed in a session of their own, which reads the changed layout as DEF and
+holds every other net as special wiring made of its own wire, shape for
+shape. The routed wires are then rebuilt in the stage's database, and each
+net's length must come back as routed. Every other net keeps its wiring
+exactly, the clock trees and the SRAM clock feeds included, and so do the
+special nets.
+
+The stage checks the whole layout with the router's check and each ECO net
+for antenna violations, and fails when either finds one. Its report
+(``reports/eco_metal.txt``) gives the spares taken with their groups and
+places, each ECO net's wire length, setup and hold slack at the slow corner,
+the nets rerouted and their count, and both violation counts. The stage also
+writes DEFs of its input and output and the list of the ECO's nets
+(``reports/eco_metal_nets.txt``), which ``scripts/check_eco_wiring.py``
+compares. Components (masters, places, orientations and status), pins and
+special nets must be identical, every other net must have the same
+connections and wires, and every listed net must differ. The check fails on a
+missing file and on a DEF section that is cut short or miscounted.
+
+Metal fill is made again. The sign-off command's frozen check, with the layout
+before the change as its start and ``base_layers`` kept, confirms that the
+base layers stayed as they were, and the equivalence checks compare the
+result with the changed RTL.
 
 RTL freeze
 ----------
