@@ -394,3 +394,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.071 and +0.055 (fast corner)
      - 0
      - 0 (the kit's deck)
+   * - `chip_eco_metal_1 <chip_eco_metal_1.rst>`_
+     - chip
+     - metal ECO of revision 1.1 on release 1.0's routed chip, fill and final checks
+     - as release 1.0 (no cell added, moved or removed)
+     - as release 1.0
+     - +0.405 (final stage)
+     - 0
+     - +0.302 (final stage)
+     - 0 (the ECO's nets)
+     - 0
