@@ -205,9 +205,10 @@ $(CHIP)/10_eco_shift.odb: $(CHIP)/10_eco_shift.stamp
 		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_eco ECO_TO=10_eco_shift \
 		SDC_FILE=$(CONSTRAINTS)/chip_shift.sdc $(LAYOUT) -log $(CHIP)/logs/eco_hold_shift.log flow/eco_hold.tcl
 
-# filler cells, on the chip after its ECO
+# filler cells, on the chip after its metal-only change of revision 1.1 (flow/eco.mk); release 1.0's
+# own finish starts from 10_eco_shift
 corr_ROUTED := 10_route
-chip_ROUTED := 10_eco_shift
+chip_ROUTED := 10_metal
 $(BUILD)/%/11_fill.stamp: flow/common.tcl flow/fill.tcl $(BUILD)/%/$$($$*_ROUTED).odb FORCE
 	$(call stamp,$($*_ROUTED))
 $(BUILD)/%/11_fill.odb: $(BUILD)/%/11_fill.stamp

@@ -41,3 +41,13 @@ $(ECO)/change.txt: $(ECO)/change.stamp
 .PHONY: check-eco-change
 check-eco-change: $(ECO)/change.txt
 	diff -u $(ECO_CHANGE) $< && echo "PASS check-eco-change: $(ECO_CHANGE) is the change derived from synthesis"
+
+# the change on release 1.0's routed chip, before fill, with every other net's wiring held
+$(CHIP)/10_metal.stamp: flow/common.tcl flow/eco_metal.tcl flow/eco_metal_route.tcl $(CHIP)/10_eco_shift.odb \
+		$(ECO_CHANGE) FORCE
+	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT))
+$(CHIP)/10_metal.odb: $(CHIP)/10_metal.stamp
+	$(call layout,chip,eco_metal,$(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
+		ECO_CHANGE=$(ECO_CHANGE))
+	python3 scripts/check_eco_wiring.py --base $(CHIP)/10_eco_shift.def --changed $(CHIP)/10_metal.def \
+		--nets $(CHIP)/reports/eco_metal_nets.txt

@@ -2,9 +2,37 @@ include = "signoff/chip.limits.toml"
 design = "designs/chip.json"
 
 [files]
-synth = "build/chip/synth.v"
+synth = "build/eco/synth/synth.v"
 def = "build/chip/final.def"
 gds = "build/chip/final.gds"
+
+# revision 1.1 changes metal and vias alone on release 1.0's layout
+[frozen]
+start = "build/chip_1_0/final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "revision 1.1 is a metal-only change of release 1.0, made with its spare cells"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the change's own nets: the new one, its two sources, the input that it leaves and the spare's tie
+[[goal]]
+figure = "nets_rerouted"
+max = 5
 
 # the kit's cells and its pad ring
 [platform]
