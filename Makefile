@@ -1,5 +1,8 @@
 include tools/tools.mk
 
+# Python and its packages
+include scripts/python.mk
+
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
@@ -325,14 +328,14 @@ signoff: corr-gds corr-views chip-gds handoff
 	status=0; \
 	signoff run signoff/corr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corr || status=1; \
 	signoff run signoff/chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chip || status=1; \
-	python3 scripts/check_floorplan.py --corr $(CORR)/final.def --chip $(CHIP)/final.def || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --corr $(CORR)/final.def --chip $(CHIP)/final.def || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory bist-sim || status=1; \
 	$(MAKE) --no-print-directory bist-sim-fault || status=1; \
 	$(MAKE) --no-print-directory check-bonds || status=1; \
 	$(MAKE) --no-print-directory check-block-arcs || status=1; \
-	python3 -m pytest -q tests/test_gate_checks.py || status=1; \
+	$(PYTHON) -m pytest -q tests/test_gate_checks.py || status=1; \
 	exit $$status
 
 clean:
