@@ -362,3 +362,6 @@ include flow/handoff.mk
 
 # revision 1.1 as a metal-only change of release 1.0
 include flow/eco.mk
+
+# release 1.0's finished views, the reference of revision 1.1
+include flow/base.mk

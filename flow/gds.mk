@@ -7,30 +7,36 @@ CHIP_GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_
 CHIP_MACRO_GDS := $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
+# The rules take the folder of a finished chip, since release 1.0's chip is finished in a folder of
+# its own beside build/chip.
+define chip_gds
 # seal ring sized to the die of the DEF
-$(CHIP)/seal_ring.stamp: $(CHIP)/final.def $(KIT_KLAYOUT)/scripts/sealring.py FORCE
-	$(call stamp)
-$(CHIP)/seal_ring.gds: $(CHIP)/seal_ring.stamp
-	env $(SEAL_RING_ENV) $(STREAM) $(KIT_KLAYOUT)/scripts/sealring.py -n sg13g2 -rd output=$@ \
-		$$(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { printf "-rd width=%.3f -rd height=%.3f -rd offset_x=%.3f -rd offset_y=%.3f", \
-			($$7 - $$3) / units, ($$8 - $$4) / units, $$3 / units, $$4 / units; exit }' $(CHIP)/final.def) \
-		> $(CHIP)/logs/seal_ring.log 2>&1
+$(1)/seal_ring.stamp: $(1)/final.def $$(KIT_KLAYOUT)/scripts/sealring.py FORCE
+	$$(call stamp)
+$(1)/seal_ring.gds: $(1)/seal_ring.stamp
+	env $$(SEAL_RING_ENV) $$(STREAM) $$(KIT_KLAYOUT)/scripts/sealring.py -n sg13g2 -rd output=$$@ \
+		$$$$(awk '/^UNITS DISTANCE MICRONS/ { units = $$$$4 } /^DIEAREA/ { printf "-rd width=%.3f -rd height=%.3f -rd offset_x=%.3f -rd offset_y=%.3f", \
+			($$$$7 - $$$$3) / units, ($$$$8 - $$$$4) / units, $$$$3 / units, $$$$4 / units; exit }' $(1)/final.def) \
+		> $(1)/logs/seal_ring.log 2>&1
 
 # corr's own GDS is merged whole, so that sign-off finds it equal to the one it signed off
-$(CHIP)/stream.stamp: flow/stream_gds.py $(CHIP)/final.def $(CHIP)/seal_ring.gds $(KIT_KLAYOUT)/sg13g2.lyt \
-		$(KIT_KLAYOUT)/sg13g2.map $(CELL_GDS) $(CHIP_MACRO_GDS) $(CORR)/final.gds $(CHIP_GDS_LEFS) FORCE
-	$(call stamp)
-$(CHIP)/streamed.gds: $(CHIP)/stream.stamp
-	$(STREAM) flow/stream_gds.py -rd design=$(CHIP)/final.def -rd output=$@ \
-		-rd tech=$(KIT_KLAYOUT)/sg13g2.lyt -rd layer_map=$(KIT_KLAYOUT)/sg13g2.map -rd cell_gds=$(CELL_GDS) \
-		-rd lefs='$(CHIP_GDS_LEFS)' -rd macro_gds='$(CHIP_MACRO_GDS)' -rd block_gds=$(CORR)/final.gds \
-		-rd seal_ring=$(CHIP)/seal_ring.gds > $(CHIP)/logs/stream_gds.log 2>&1
+$(1)/stream.stamp: flow/stream_gds.py $(1)/final.def $(1)/seal_ring.gds $$(KIT_KLAYOUT)/sg13g2.lyt \
+		$$(KIT_KLAYOUT)/sg13g2.map $$(CELL_GDS) $$(CHIP_MACRO_GDS) $$(CORR)/final.gds $$(CHIP_GDS_LEFS) FORCE
+	$$(call stamp)
+$(1)/streamed.gds: $(1)/stream.stamp
+	$$(STREAM) flow/stream_gds.py -rd design=$(1)/final.def -rd output=$$@ \
+		-rd tech=$$(KIT_KLAYOUT)/sg13g2.lyt -rd layer_map=$$(KIT_KLAYOUT)/sg13g2.map -rd cell_gds=$$(CELL_GDS) \
+		-rd lefs='$$(CHIP_GDS_LEFS)' -rd macro_gds='$$(CHIP_MACRO_GDS)' -rd block_gds=$$(CORR)/final.gds \
+		-rd seal_ring=$(1)/seal_ring.gds > $(1)/logs/stream_gds.log 2>&1
 
 # fill, clear of the keep-out that the DEF blocks
-$(CHIP)/gds.stamp: flow/fill_gds.py $(CHIP)/streamed.gds $(CHIP)/final.def FORCE
-	$(call stamp,$(corr_TOP))
-$(CHIP)/final.gds: $(CHIP)/gds.stamp
-	$(STREAM) flow/fill_gds.py -rd input=$(CHIP)/streamed.gds -rd output=$@ -rd design=$(CHIP)/final.def \
-		-rd blocks=$(corr_TOP) -rd threads=$(THREADS) > $(CHIP)/logs/fill_gds.log 2>&1
+$(1)/gds.stamp: flow/fill_gds.py $(1)/streamed.gds $(1)/final.def FORCE
+	$$(call stamp,$$(corr_TOP))
+$(1)/final.gds: $(1)/gds.stamp
+	$$(STREAM) flow/fill_gds.py -rd input=$(1)/streamed.gds -rd output=$$@ -rd design=$(1)/final.def \
+		-rd blocks=$$(corr_TOP) -rd threads=$$(THREADS) > $(1)/logs/fill_gds.log 2>&1
+endef
+
+$(eval $(call chip_gds,$(CHIP)))
 
 chip-gds: $(CHIP)/final.gds
