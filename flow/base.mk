@@ -1,7 +1,7 @@
 # Release 1.0's finished views, rebuilt from its last routed stage with the release's scripts and
 # settings, beside build/chip. Revision 1.1 changes metal on top of the same stage, and is compared
 # with this layout.
-.PHONY: base check-base base-figures
+.PHONY: base check-base base-figures check-base-layers
 
 BASE := $(BUILD)/chip_1_0
 BASE_ROUTED := 10_eco_shift
@@ -47,3 +47,11 @@ base-figures:
 
 check-base:
 	$(PYTHON) scripts/check_base.py $(BASE_FIGURES) --folder chip=$(BASE) --folder corr=$(CORR)
+
+# Base layers of revision 1.1's GDS against release 1.0's, the Activ and GatPoly fill among them. The
+# sign-off command's frozen check compares the database with its start and never reads the GDS fill.
+BASE_LAYERS_GDS ?= $(CHIP)/final.gds
+BASE_LAYERS_REFERENCE ?= $(BASE)/final.gds
+check-base-layers:
+	$(LAYOUT_PYTHON) scripts/check_base_layers.py --gds $(BASE_LAYERS_GDS) --reference $(BASE_LAYERS_REFERENCE) \
+		--lyp $(KIT_KLAYOUT)/sg13g2.lyp --threads $(CHECK_THREADS)
