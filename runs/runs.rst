@@ -394,6 +394,16 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.071 and +0.055 (fast corner)
      - 0
      - 0 (the kit's deck)
+   * - `base_1_0_1 <base_1_0_1.rst>`_
+     - chip
+     - release 1.0 finished again from ``10_eco_shift`` in ``build/chip_1_0``, equal to the release byte for byte, so not timed again
+     - 47,935
+     - 812,251
+     -
+     -
+     -
+     -
+     -
    * - `chip_eco_metal_1 <chip_eco_metal_1.rst>`_
      - chip
      - metal ECO of revision 1.1 on release 1.0's routed chip, fill and final checks
