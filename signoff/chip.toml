@@ -6,11 +6,12 @@ synth = "build/eco/synth/synth.v"
 def = "build/chip/final.def"
 gds = "build/chip/final.gds"
 
-# revision 1.1 changes metal and vias alone on release 1.0's layout
+# Revision 1.1 reroutes its own nets on the signal layers, Metal1 to Metal5, and keeps release 1.0's
+# masks from TopVia1 up, which hold the power grid and the pads.
 [frozen]
 start = "build/chip_1_0/final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "revision 1.1 is a metal-only change of release 1.0, made with its spare cells"
 
 [[goal]]
