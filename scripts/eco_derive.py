@@ -7,12 +7,18 @@ import itertools
 import random
 import re
 
+# an input of a spare cell left on its tie cell, which reads 0
+TIE = "@tie"
+
 
 # liberty: pin directions, output functions and sequential cells
 def read_liberty(paths):
     cells = {}
     for path in paths:
         text = open(path).read()
+        fanout = re.search(r"\bdefault_max_fanout\s*:\s*([\d.]+)", text)
+        if fanout:
+            cells.setdefault("__max_fanout__", []).append(float(fanout.group(1)))
         for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
             name = match.group(1)
             body = block_body(text, match.end() - 1)
@@ -126,6 +132,8 @@ class Netlist:
                           if master in library and library[master]["sequential"] and "D" in self.instances[name][1]}
         self.functions = {}
         for master, cell in library.items():
+            if master.startswith("__"):
+                continue
             for pin, function in cell["functions"].items():
                 if not cell["sequential"]:
                     compiled = compile_function(function)
@@ -272,7 +280,10 @@ def apply_change(base, library, point, circuit):
         net = f"__eco_net_{index}"
         pins = {output: net}
         for pin, source in zip(inputs, choice):
-            pins[pin] = outputs[int(source[1:])] if source.startswith("@") else source
+            if source == TIE:
+                pins[pin] = "1'b0"
+            else:
+                pins[pin] = outputs[int(source[1:])] if source.startswith("@") else source
         base.instances[name] = (master, pins)
         base.driver[net] = (name, output)
         outputs.append(net)
@@ -364,6 +375,13 @@ def search(reference, base, library, register, masters, max_cells):
         output, _ = cell_inputs(library, master)
         source_nets.append((pins[output], name))
     source_nets = sorted(set(source_nets), key=lambda item: item[0])
+
+    # a source takes one more load, which the library's fanout limit must allow
+    limit = min(library.get("__max_fanout__", [float("inf")]))
+    full = sorted(net for net, _ in source_nets if len(base.loads.get(net, [])) >= limit)
+    if full:
+        print(f"{register}: left out as sources at the fanout limit of {limit:g}: {', '.join(full)}")
+    source_nets = [item for item in source_nets if item[0] not in full]
     base_values = {}
     base.evaluate(base_net, dict(leaves), mask, base_values)
     for key, net in net_of.items():
@@ -388,6 +406,32 @@ def search(reference, base, library, register, masters, max_cells):
             for load, _ in base.loads.get(pins[output], []):
                 stack.append(load)
         return blocked
+
+    # A point may move only where its cell feeds the changed register alone.
+    def feeds_register_alone(point):
+        name, _ = point
+        if name == register:
+            return True
+        seen = set()
+        stack = [name]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            master, pins = base.instances[current]
+            output, _ = cell_inputs(library, master)
+            for load, pin in base.loads.get(pins[output], []):
+                load_master = base.instances[load][0]
+                if load == register and pin == "D":
+                    continue
+                cell = library.get(load_master)
+                if cell is None or cell["sequential"] or not cell["functions"]:
+                    return False
+                stack.append(load)
+        return True
+
+    points = [point for point in points if feeds_register_alone(point)]
 
     gates = []
     for master in sorted(masters):
@@ -415,6 +459,7 @@ def search(reference, base, library, register, masters, max_cells):
 
 def circuits(gates, nets, cell_count):
     """Circuits of exactly cell_count spare cells on the given nets, the last cell's output the result."""
+    nets = nets + [TIE]
     if cell_count == 1:
         for master, output, inputs, function in gates:
             for choice in itertools.product(nets, repeat=len(inputs)):
@@ -438,10 +483,18 @@ def circuits(gates, nets, cell_count):
                            (second_master, second_output, second_inputs, second_function, list(choice_two))]
 
 
+def operand(net, outputs, values):
+    if net == TIE:
+        return 0
+    if net.startswith("@"):
+        return outputs[int(net[1:])]
+    return values[net]
+
+
 def evaluate_circuit(circuit, values, mask):
     outputs = []
     for master, output, inputs, function, choice in circuit:
-        operands = [outputs[int(net[1:])] if net.startswith("@") else values[net] for net in choice]
+        operands = [operand(net, outputs, values) for net in choice]
         outputs.append(function(operands) & mask)
     return outputs[-1]
 
@@ -478,7 +531,9 @@ def describe(register, point, circuit, base, library):
         lines.append(f"cell {role} {master}")
     for role, (master, output, inputs, function, choice) in zip(roles, circuit):
         for pin, net in zip(inputs, choice):
-            if net.startswith("@"):
+            if net == TIE:
+                lines.append(f"# {role} {pin} stays on its tie and reads 0")
+            elif net.startswith("@"):
                 source_role = roles[int(net[1:])]
                 source_output = circuit[int(net[1:])][1]
                 lines.append(f"connect {role} {pin} {{{source_role} {source_output}}}")

@@ -30,10 +30,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the change's own nets: the new one, its two sources, the input that it leaves and the spare's tie
+# the change's own nets: the new one, the engine's alarm and the synchronized spare_e that feed it, and
+# the spare's tie
 [[goal]]
 figure = "nets_rerouted"
-max = 5
+max = 4
 
 # the kit's cells and its pad ring
 [platform]

@@ -95,3 +95,40 @@ def test_fails_on_a_missing_netlist(tmp_path):
                              "--base", str(tmp_path / "absent.v"), "--liberty", str(LIBERTY),
                              "--output", str(tmp_path / "change.txt")], capture_output=True, text=True)
     assert result.returncode != 0
+
+
+# r3 takes NOT(q1 AND q2) AND NOT q4, which a multiplexer gives with one input left on its tie
+REFERENCE_GATED = HEADER + """ sg13g2_a21oi_1 g9 (.A1(q1), .A2(q2), .B1(q4), .Y(n9));
+ sg13g2_nor2_1 g8 (.A(n9), .B(q4), .Y(unused));
+ sg13g2_o21ai_1 g7 (.A1(q1), .A2(q4), .B1(q2), .Y(n7));
+ sg13g2_nand2b_1 g6 (.A_N(q4), .B(n6), .Y(n5));
+ sg13g2_nand2_1 g5 (.A(q1), .B(q2), .Y(n6));
+ sg13g2_inv_1 g4 (.A(n5), .Y(d3));
+endmodule
+"""
+
+BASE_MUX = BASE.replace(""" sg13g2_inv_2 spare_x_0_inv_2 (.A(tie));
+ sg13g2_nor2_2 spare_x_0_nor2_2 (.A(tie), .B(tie));
+""", """ sg13g2_mux2_1 spare_x_0_mux2_1 (.A0(tie), .A1(tie), .S(tie));
+""")
+
+
+def test_change_with_an_input_on_the_tie(tmp_path):
+    result, output = run(tmp_path, BASE_MUX, REFERENCE_GATED)
+    assert result.returncode == 0, result.stdout + result.stderr
+    lines = output.read_text().splitlines()
+    assert "cell mux2_0 sg13g2_mux2_1" in lines
+    assert "# mux2_0 A1 stays on its tie and reads 0" in lines
+    assert "connect mux2_0 A0 {{g1} Y}" in lines
+    assert "connect mux2_0 S {{r4} Q}" in lines
+    assert "connect {r3} D {mux2_0 X}" in lines
+
+
+def test_fails_where_the_source_is_at_the_fanout_limit(tmp_path):
+    loads = "".join(f" sg13g2_dfrbpq_1 f{index} (.CLK(clk), .D(d3), .RESET_B(rst_n), .Q(p{index}));\n"
+                    for index in range(7))
+    result, _ = run(tmp_path, BASE_MUX.replace("endmodule", loads + "endmodule"),
+                    REFERENCE_GATED.replace("endmodule", loads.replace("(d3)", "(n6)") + "endmodule"))
+    assert result.returncode != 0
+    assert "left out as sources at the fanout limit of 8: d3" in result.stdout
+    assert "no rewiring" in result.stderr
