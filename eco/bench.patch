@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index b161e20..0adbb8b 100644
+index b161e20..ddcc262 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -11,12 +11,14 @@ launch, and a report pin that changes later than the 12 ns output delay after
@@ -23,7 +23,7 @@ index b161e20..0adbb8b 100644
  
  The STATUS rejects count must equal the number of rejects that the bench
  predicts, saturated at 255. REJECT reports must name predicted rejects in
-@@ -47,6 +49,111 @@ interface does not say when the flags are sampled, so the bit is checked only
+@@ -47,6 +49,118 @@ interface does not say when the flags are sampled, so the bit is checked only
  when that state held from 1 µs before the STATUS_REQUEST until the STATUS
  report was taken. Bit 7 must always be 0.
  
@@ -59,25 +59,32 @@ index b161e20..0adbb8b 100644
 +Edges of ``spare_e`` are placed at random in the core cycle, at least 50 ps
 +from a rising edge of ``clk_core``, where a zero-delay synchronizer would
 +race. Each run that moved the pin prints the number of such edges and their
-+delay. The ``cn0`` run at its fixed seed gives:
++delay. The ``cn0`` run gives the figures below, once from ``run_bench.sh``
++and once in the sign-off bench check, which adds ``+verilator+seed+1`` and
++so draws other phases.
 +
 +.. list-table::
 +   :header-rows: 1
 +
 +   * - Figure
 +     - Bound
-+     - ``cn0``
++     - ``run_bench.sh``
++     - sign-off
 +   * - edges of ``spare_e`` that moved the pin
 +     -
++     - 50
 +     - 50
 +   * - delay in core cycles
 +     - 5 to 10
 +     - 5.06 to 8.97
++     - 5.26 to 8.94
 +   * - rising edge of ``clk_core`` after the edge of ``spare_e`` at which the
 +       pin changed
 +     -
 +     - 6th to 9th
++     - 6th to 9th
 +   * - edge of ``host_tx_clk`` after the edge of ``spare_e``
++     - 2nd or 3rd
 +     - 2nd or 3rd
 +     - 2nd or 3rd
 +
@@ -135,7 +142,7 @@ index b161e20..0adbb8b 100644
  Files
  -----
  
-@@ -62,7 +169,8 @@ Files
+@@ -62,7 +176,8 @@ Files
     * - ``dpsd_tb_pkg.sv``
       - packet and report formats, the report log
     * - ``sample_source.sv``, ``host_sender.sv``, ``report_monitor.sv``
@@ -145,7 +152,7 @@ index b161e20..0adbb8b 100644
     * - ``test_case.sv``, ``chip_model.sv``, ``decision_model.sv``
       - case files, the chip's expected state, the test engine's flags
     * - ``runs.txt``
-@@ -98,13 +206,14 @@ Runs
+@@ -98,13 +213,14 @@ Runs
         3 to 33, one of them in a frame where every channel dumps
     * - ``bist``
       - ``bist_tracking`` with BIST_START during tracking, every channel
@@ -164,7 +171,7 @@ index b161e20..0adbb8b 100644
         the sample clocks and ``host_rx_clk`` stopped, samples and a packet
         taken at the first ``clk_core`` edge after ``rst_n``, reports on
         ``host_tx_clk`` carrying ``clk_core``; last, with ``clk_core``
-@@ -118,7 +227,8 @@ Runs
+@@ -118,7 +234,8 @@ Runs
         and each nibble of an ASSIGN, packets on the edges around the end of
         the receive domain's reset, from a random start; the frame phase from
         PPS reports before and after the RHCP reset, which must place the
@@ -174,7 +181,7 @@ index b161e20..0adbb8b 100644
     * - ``sums``
       - READ_SUMS rejected for channels 18 and 255, a channel never assigned,
         one waiting for its start block, one whose DISABLE waits for the frame
-@@ -134,10 +244,12 @@ Runs
+@@ -134,10 +251,12 @@ Runs
         -524,287. STATUS flag bit 6 is checked set while a capture waits and
         at the end, and clear after a SUMS report and after BIST, and the run
         fails unless it was checked both ways.
@@ -191,6 +198,21 @@ index b161e20..0adbb8b 100644
         ``lost_satellite``)
  
  The four-state check runs ``+test=xprop`` after ``rst_n`` and must pass, and
+@@ -263,6 +382,14 @@ cycle of a dump, because the model refuses timing that could meet it. The
+ REJECT report for a reject that certainly found the entry occupied is not
+ flagged.
+ 
++The alarm rises and falls only in ``cn0``, so the delay from ``spare_e`` to
++the pin is measured there alone. The bench moves ``spare_e`` only while the
++test engine's alarm holds still. A change of the pin that an edge of
++``spare_e`` and a change of the alarm could both explain is taken as the
++inhibit's, and the ALARM report is then accepted without a change of the
++pin. Bit 3 of a STATUS whose request met an edge of ``spare_e`` is not
++checked.
++
+ Mutants that no run can catch
+ -----------------------------
+ 
 diff --git a/tb/chip_model.sv b/tb/chip_model.sv
 index 9d6075e..b8b7ad7 100644
 --- a/tb/chip_model.sv
