@@ -319,13 +319,16 @@ chip-final: $(CHIP)/final.def
 ci-flow: $(CORR)/place.def $(CORR)/reports/checks.txt $(CORR)/reports/equivalence.txt
 chip-place: $(CHIP)/place.def $(CHIP)/reports/place_timing.rpt
 
-# Both levels are built to their GDS and hand-off views, then judged by the sign-off command, corr first
-# since the chip's run reads corr's, and by the project's own checks. Every step runs, and the target
-# fails at the end if any failed. SIGNOFF_FLAGS=--release applies the release bars to both runs.
+# Both levels are built to their GDS and hand-off views, with release 1.0's finished chip as the
+# reference of revision 1.1's change, then judged by the sign-off command, corr first since the chip's
+# run reads corr's, and by the project's own checks. Every step runs, and the target fails at the end
+# if any failed. SIGNOFF_FLAGS=--release applies the release bars to both runs.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
-signoff: corr-gds corr-views chip-gds handoff
+signoff: corr-gds corr-views base chip-gds handoff
 	status=0; \
+	$(MAKE) --no-print-directory check-base || status=1; \
+	$(MAKE) --no-print-directory check-eco-change || status=1; \
 	signoff run signoff/corr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corr || status=1; \
 	signoff run signoff/chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chip || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --corr $(CORR)/final.def --chip $(CHIP)/final.def || status=1; \
@@ -335,6 +338,7 @@ signoff: corr-gds corr-views chip-gds handoff
 	$(MAKE) --no-print-directory bist-sim-fault || status=1; \
 	$(MAKE) --no-print-directory check-bonds || status=1; \
 	$(MAKE) --no-print-directory check-block-arcs || status=1; \
+	$(MAKE) --no-print-directory check-base-layers || status=1; \
 	$(PYTHON) -m pytest -q tests/test_gate_checks.py || status=1; \
 	exit $$status
 

@@ -51,3 +51,9 @@ $(CHIP)/10_metal.odb: $(CHIP)/10_metal.stamp
 		ECO_CHANGE=$(ECO_CHANGE))
 	python3 scripts/check_eco_wiring.py --base $(CHIP)/10_eco_shift.def --changed $(CHIP)/10_metal.def \
 		--nets $(CHIP)/reports/eco_metal_nets.txt
+
+# picture of the change's wires on the routed chip
+$(CHIP)/picture_eco.stamp: flow/picture_eco.tcl $(CHIP)/final.def $(CHIP)/10_metal.odb FORCE
+	$(call stamp)
+runs/chip_eco.png: $(CHIP)/picture_eco.stamp
+	env $(call environment,chip) IMAGE=$@ $(PICTURE) flow/picture_eco.tcl
