@@ -291,3 +291,92 @@ reviewed as the first two were.
        Noted in the plan.
      - the slack checks of the release 1.0 run (chip hold +0.071 ns,
        ``corr`` hold +0.055 ns, both at the fast corner)
+
+Revision 1.1 review
+-------------------
+
+The alarm inhibit of revision 1.1 (:doc:`plan`, Alarm inhibit) was worked
+through the same way before its change was made on release 1.0's layout.
+Bench runs here are those of the revision's bench, run by the chip's sign-off
+bench check on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Gating the ``clk_div4`` pin register's input with the synchronized
+       ``spare_e`` would change it in the ``clk_core`` cycle of a
+       ``clk_div4`` edge one time in four, so silicon and a zero-delay bench
+       could disagree by a ``clk_div4`` cycle.
+     - high
+     - The engine's alarm is gated where ``u_host_tx`` takes it at the
+       hand-over, a ``clk_core`` register. The pin register reads the
+       hand-over register alone, and the new path is timed from ``clk_core``
+       to ``clk_core``.
+     - equiv and rtl of the chip's sign-off run against the patched RTL;
+       the slack check in every mode and corner
+   * - E2
+     - A board built for release 1.0 may tie ``spare_e`` high, since
+       release 1.0 only reports it. On revision 1.1 such a board never sees
+       the alarm pin rise.
+     - high
+     - Stated in :doc:`integration` (Package and pads) and :doc:`pads`: a
+       board that holds ``spare_e`` high must change before it takes
+       revision 1.1.
+     - ``cn0``: with ``spare_e`` high from reset the pin stays low while the
+       ALARM 1 report arrives, and STATUS shows bits 0 and 3 set
+   * - E3
+     - ``spare_e`` changing in the cycle in which the engine's alarm rises
+       or falls could leave the pin at a level that neither input gives, or
+       pulse it.
+     - medium
+     - Both inputs are registers on ``clk_core`` and the gated value is
+       taken once per hand-over, so the pin takes the value of one hand-over
+       and holds it for a ``clk_div4`` cycle.
+     - ``cn0``: 40 edges of ``spare_e`` at random phases with the alarm high
+       and across the alarm's rise and fall, each within 5 to 10 core cycles
+   * - E4
+     - The pin could pulse high while the inhibit is on, as a report or an
+       alarm change passes.
+     - high
+     - The hand-over register is 0 throughout the inhibit, whatever the
+       engine's alarm does.
+     - the report monitor's check (and the bench's assertion) that the pin
+       is low from the third ``clk_div4`` edge after ``spare_e`` rises, in
+       every run
+   * - E5
+     - ``spare_e`` changing around ``rst_n``, or during a BIST run with the
+       alarm frozen, could leave STATUS bit 3 or the pin wrong.
+     - medium
+     - The synchronizer resets with the core and ``spare_e`` is taken again
+       two cycles after the reset ends. BIST freezes the engine's alarm, not
+       the inhibit.
+     - ``resets`` (both seeds): ``spare_e`` flips near each ``rst_n`` edge
+       and each STATUS after release shows the new bit 3; ``cn0``: three
+       ``spare_e`` pulses during BIST with the alarm frozen high, and
+       ``bist`` with it frozen low
+   * - E6
+     - In shift mode the chains pass the hand-over register, and in capture
+       mode it takes the gated value, so the change must keep the chains and
+       be testable.
+     - low
+     - The change adds no register and rewires no scan connection. The
+       spare multiplexer sits in the hand-over register's functional input,
+       which capture reaches.
+     - ``make scan-sim`` on the final netlists; the frozen check (clock tree
+       and placement unchanged)
+   * - E7
+     - A spare cell far from the hand-over register, or a source at its
+       fanout limit, would lengthen or overload the nets of the change.
+     - low
+     - The change is derived with the library's fanout limit of 8 and takes
+       the nearest spare group with a free cell of its type, 50 um from the
+       centre of its pins.
+     - the electrical and slack checks of the chip's sign-off run; the
+       change's report in ``build/chip/reports/eco_metal.txt``
