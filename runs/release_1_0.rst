@@ -122,3 +122,17 @@ Not judged
 The gate-level benches run without cell delays, so timing rests on the
 static checks. The package dimensions of the
 bond diagram are the nominal QFN-64 outline, not a lead frame drawing.
+
+Rebuilding release 1.0
+----------------------
+
+The same command on a fresh machine, from a clean checkout of commit
+``84680ab`` with an empty ``build/``, built both levels with every figure
+above and passed every sign-off and own check, then failed with status 2 at
+its last step, the tests of the gate-level checks: ``No module named
+pytest``. Only CI installed the Python packages, and the README did not say
+that ``make signoff`` needs them. Rebuilding release 1.0 needs pytest (and
+NumPy and KLayout's Python module) installed first, for example with
+``python3 -m pip install pytest numpy klayout``. Later commits list them in
+``requirements.txt`` and stop ``make signoff`` at its start, with the
+install command, when one is missing.
