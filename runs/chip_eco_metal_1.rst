@@ -4,7 +4,9 @@ Metal ECO of the alarm inhibit
 Revision 1.1 holds the alarm pin low while the synchronized ``spare_e`` is
 high, as a metal-only change of release 1.0. The stage ``10_metal``
 (``flow/eco_metal.tcl``) ran on the routed chip of release 1.0 before fill,
-``10_eco_shift`` of the release's build, with this description of the change:
+``10_eco_shift`` of the release's build, with a trial description of the
+change, written by hand before the change was derived from synthesis (the
+derived change is in ``chip_eco_metal_2``):
 
 .. code-block:: tcl
 
