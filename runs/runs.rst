@@ -414,3 +414,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.302 (final stage)
      - 0 (the ECO's nets)
      - 0
+   * - `chip_eco_metal_2 <chip_eco_metal_2.rst>`_
+     - chip
+     - revision 1.1's change derived from synthesis, stage ``10_metal``, GDS and sign-off without the release bars (runs ``chip11a``, ``chip11b``)
+     - 47,935
+     - 812,251
+     - +0.272 (sign-off)
+     - 0
+     - +0.071 (sign-off, fast corner)
+     - 0
+     - 0
