@@ -1080,7 +1080,9 @@ A metal-only change is made on the routed chip before fill (``10_eco_shift``)
 by the stage ``10_metal`` (``flow/eco_metal.tcl``), whose output takes the
 place of ``10_eco_shift`` for fill, the final checks and the views. The change
 is given as a text file (``ECO_CHANGE``) of one Tcl list a line, in which
-``#`` starts a comment line.
+``#`` starts a comment line. Revision 1.1's file, ``eco/alarm_inhibit.change``,
+is derived from the synthesis of the changed RTL by
+``scripts/eco_derive.py`` (:doc:`handoff`, Revision 1.1).
 
 .. list-table::
    :header-rows: 1
