@@ -14,7 +14,8 @@ RTL as it now stands, with the scan inputs of ``corr`` driven from their pads
 (the RTL freeze section of :doc:`plan`). The layout entries rest on the
 routed layouts of release 1.0, judged by the sign-off command at both levels
 and by the project's own checks in ``make signoff`` (run record
-``runs/release_1_0``).
+``runs/release_1_0``), and hold for release 1.1, whose layout differs only by
+its change's wires and passed the same checks (``runs/release_1_1``).
 
 First review
 ------------

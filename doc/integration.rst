@@ -312,7 +312,8 @@ Known limits of this release
 ----------------------------
 
 Both levels pass sign-off in the functional, shift and BIST modes (release
-1.0, ``runs/release_1_0``). These limits remain:
+1.1, ``runs/release_1_1``, as release 1.0 did in ``runs/release_1_0``). These
+limits remain:
 
 * The gate-level scan and BIST benches run without delays, so they check
   function only, and timing rests on static analysis. No capture pattern set
@@ -325,3 +326,6 @@ Both levels pass sign-off in the functional, shift and BIST modes (release
 * Five mutants of ``corr`` change its outputs only in cycles that the chip
   never samples. The unit test of ``corr`` catches them, but sign-off's mutant
   check counts the chip's bench only.
+* The alarm inhibit's delay is measured in the bench's ``cn0`` run alone, the
+  only run that raises the alarm. The bench does not check STATUS flag bit 3
+  for a request that meets a ``spare_e`` edge.

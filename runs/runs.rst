@@ -424,3 +424,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.071 (sign-off, fast corner)
      - 0
      - 0
+   * - `release_1_1 <release_1_1.rst>`_
+     - chip and ``corr``
+     - ``make signoff`` with the release bars from a clean checkout of revision 1.1, SIGNOFF PASS at both levels
+     - 47,935 and 7,669
+     - 812,251 and 121,984
+     - +0.272 and +0.435
+     - 0
+     - +0.071 and +0.055 (fast corner)
+     - 0
+     - 0 (the kit's deck)
