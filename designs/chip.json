@@ -1,41 +1,41 @@
 {
   "top": "dpsd_chip",
   "files": [
-    "build/eco/rtl/dpsd_pkg.sv",
-    "build/eco/rtl/sync2.sv",
-    "build/eco/rtl/icg.sv",
-    "build/eco/rtl/clk_mux.sv",
-    "build/eco/rtl/sram_sp64x64.sv",
-    "build/eco/rtl/sram_dp256x32.sv",
-    "build/eco/rtl/test_mux.sv",
-    "build/eco/rtl/reset_sync.sv",
-    "build/eco/rtl/reset_stretch.sv",
-    "build/eco/rtl/byte_fifo_async.sv",
-    "build/eco/rtl/delay_line.sv",
-    "build/eco/rtl/mul_pipe.sv",
-    "build/eco/rtl/bist_march.sv",
-    "build/eco/rtl/accum.sv",
-    "build/eco/rtl/clk_rst.sv",
-    "build/eco/rtl/ingest.sv",
-    "build/eco/rtl/sched.sv",
-    "build/eco/rtl/chan_state.sv",
-    "build/eco/rtl/accum_rhcp.sv",
-    "build/eco/rtl/accum_lhcp.sv",
-    "build/eco/rtl/history.sv",
-    "build/eco/rtl/loop_eng.sv",
-    "build/eco/rtl/test_eng.sv",
-    "build/eco/rtl/host_rx.sv",
-    "build/eco/rtl/host_tx.sv",
-    "build/eco/rtl/sums_read.sv",
-    "build/eco/rtl/bist_ctrl.sv",
-    "build/eco/rtl/pps_tag.sv",
-    "build/eco/rtl/corr_nco.sv",
-    "build/eco/rtl/corr_code.sv",
-    "build/eco/rtl/corr_lane.sv",
-    "build/eco/rtl/corr_sum.sv",
-    "build/eco/rtl/dpsd_corr.sv",
-    "build/eco/rtl/dpsd_core.sv",
-    "build/eco/rtl/dpsd_chip.sv"
+    "rtl/dpsd_pkg.sv",
+    "rtl/sync2.sv",
+    "rtl/icg.sv",
+    "rtl/clk_mux.sv",
+    "rtl/sram_sp64x64.sv",
+    "rtl/sram_dp256x32.sv",
+    "rtl/test_mux.sv",
+    "rtl/reset_sync.sv",
+    "rtl/reset_stretch.sv",
+    "rtl/byte_fifo_async.sv",
+    "rtl/delay_line.sv",
+    "rtl/mul_pipe.sv",
+    "rtl/bist_march.sv",
+    "rtl/accum.sv",
+    "rtl/clk_rst.sv",
+    "rtl/ingest.sv",
+    "rtl/sched.sv",
+    "rtl/chan_state.sv",
+    "rtl/accum_rhcp.sv",
+    "rtl/accum_lhcp.sv",
+    "rtl/history.sv",
+    "rtl/loop_eng.sv",
+    "rtl/test_eng.sv",
+    "rtl/host_rx.sv",
+    "rtl/host_tx.sv",
+    "rtl/sums_read.sv",
+    "rtl/bist_ctrl.sv",
+    "rtl/pps_tag.sv",
+    "rtl/corr_nco.sv",
+    "rtl/corr_code.sv",
+    "rtl/corr_lane.sv",
+    "rtl/corr_sum.sv",
+    "rtl/dpsd_corr.sv",
+    "rtl/dpsd_core.sv",
+    "rtl/dpsd_chip.sv"
   ],
   "inc": [],
   "clocks": [
@@ -68,14 +68,14 @@
   "bench": {
     "top": "dpsd_tb",
     "files": [
-      "build/eco/tb/dpsd_tb_pkg.sv",
-      "build/eco/tb/decision_model.sv",
-      "build/eco/tb/test_case.sv",
-      "build/eco/tb/chip_model.sv",
-      "build/eco/tb/sample_source.sv",
-      "build/eco/tb/host_sender.sv",
-      "build/eco/tb/report_monitor.sv",
-      "build/eco/tb/dpsd_tb.sv"
+      "tb/dpsd_tb_pkg.sv",
+      "tb/decision_model.sv",
+      "tb/test_case.sv",
+      "tb/chip_model.sv",
+      "tb/sample_source.sv",
+      "tb/host_sender.sv",
+      "tb/report_monitor.sv",
+      "tb/dpsd_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -98,7 +98,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/model/dpsd_model.py",
+  "model": "model/dpsd_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",

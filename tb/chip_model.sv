@@ -34,6 +34,7 @@ package chip_model_pkg;
         int sums_changes;
         realtime sums_changed_at;
         int sums_flag_checks[2];
+        int spare_e_checks[2];
         string problems[$];
 
         function void forget();
@@ -228,9 +229,10 @@ package chip_model_pkg;
         endfunction
 
         // The mask may differ only for a channel whose start block is next to the block count.
-        // The READ_SUMS flag is checked only when the caller knows it held still.
-        function void check_status(status result, string context_text, int samples, bit alarm, bit bist_status,
-                                   bit spare_e, bit spare_n, bit sums_known = 0);
+        // The READ_SUMS flag is checked only when the caller knows it held still. The caller gives
+        // each level that the test engine's alarm and spare_e may have had when the flags were taken.
+        function void check_status(status result, string context_text, int samples, bit [1:0] alarm_levels,
+                                   bit bist_status, bit [1:0] spare_e_levels, bit spare_n, bit sums_known = 0);
             int block = samples / BLOCK_SAMPLES;
             longint unsigned mask_low = 0;
             longint unsigned mask_high = 0;
@@ -243,11 +245,13 @@ package chip_model_pkg;
             end
             if ((result.enable_mask & ~mask_high) != 0 || (mask_low & ~result.enable_mask) != 0)
                 problems.push_back($sformatf("%s: enable mask, expected %06x", where, mask_low));
-            if (result.flags[STATUS_ALARM] != alarm || result.flags[STATUS_BIST_PASS] != bist_status
-                || result.flags[STATUS_BIST_RUNNING] != bist_running || result.flags[STATUS_SPARE_E] != spare_e
+            if (!alarm_levels[result.flags[STATUS_ALARM]] || result.flags[STATUS_BIST_PASS] != bist_status
+                || result.flags[STATUS_BIST_RUNNING] != bist_running || !spare_e_levels[result.flags[STATUS_SPARE_E]]
                 || result.flags[STATUS_SPARE_N] != spare_n || result.flags[7] != 0)
-                problems.push_back($sformatf("%s: flags, pins alarm %b bist_status %b spare_e %b spare_n %b, BIST running %0d",
-                                             where, alarm, bist_status, spare_e, spare_n, bist_running));
+                problems.push_back($sformatf("%s: flags, alarm %s bist_status %b spare_e %s spare_n %b, BIST running %0d",
+                                             where, levels_text(alarm_levels), bist_status, levels_text(spare_e_levels),
+                                             spare_n, bist_running));
+            if (spare_e_levels != 2'b11) spare_e_checks[spare_e_levels[1]]++;
             if (sums_known) begin
                 sums_flag_checks[sums_channel >= 0]++;
                 if (result.flags[STATUS_READ_SUMS] != (sums_channel >= 0))
@@ -273,6 +277,10 @@ package chip_model_pkg;
             if (result.lost_blocks != 0 || result.dropped_samples > 2 || result.loop_update_cycles != 0
                 || result.loop_wait_cycles != 0 || result.enable_mask != 0)
                 problems.push_back($sformatf("%s: STATUS %s after reset", context_text, result.text()));
+        endfunction
+
+        static function string levels_text(bit [1:0] levels);
+            return levels == 2'b11 ? "0 or 1" : levels[1] ? "1" : "0";
         endfunction
 
         function bit alarm_reports_match();

@@ -88,7 +88,8 @@ module dpsd_tb;
         .host_tx_frame(host_tx_frame),
         .alarm        (alarm),
         .irq          (irq),
-        .bist_status  (bist_status)
+        .bist_status  (bist_status),
+        .spare_e      (spare_e)
     );
 
     string test_name;
@@ -120,6 +121,37 @@ module dpsd_tb;
     end
 
     always @(posedge clk_core) core_edges++;
+
+    // spare_e
+
+    realtime spare_e_changed = -1.0e9;
+    always @(spare_e) spare_e_changed = $realtime;
+
+    // levels that STATUS flag bit 3 may show for flags taken after the given time
+    function automatic bit [1:0] spare_e_levels(realtime since);
+        if (spare_e_changed >= since) return 2'b11;
+        return spare_e ? 2'b10 : 2'b01;
+    endfunction
+
+    // An edge of spare_e at a random point of the core cycle. It keeps 50 ps from the rising edge
+    // of clk_core, where a zero-delay synchronizer would race.
+    task automatic drive_spare_e(bit level);
+        int span = int'(period_ns * 1000.0) - 100;
+        realtime offset = (50 + $urandom % span) / 1000.0;
+        @(posedge clk_core);
+        #(offset);
+        spare_e = level;
+    endtask
+
+    // spare_e flips while rst_n is low or just after its release
+    task automatic flip_spare_e_in_reset();
+        fork
+            begin
+                #($urandom % 460);
+                spare_e = ~spare_e;
+            end
+        join_none
+    endtask
 
     realtime host_origin = 0;
 
@@ -335,7 +367,8 @@ module dpsd_tb;
         result = new(item);
         take_sums();
         sums_known = chip.sums_changes == sums_changes && chip.sums_changed_at < asked - 1000.0;
-        chip.check_status(result, context_text, samples, alarm, bist_status, spare_e, spare_n, sums_known);
+        chip.check_status(result, context_text, samples, u_reports.alarm_levels(sent, item.start), bist_status,
+                          spare_e_levels(sent - 10.0), spare_n, sums_known);
         if (irq && !u_reports.log.irq_report_since(sent)) fail({context_text, ": irq still high after STATUS_REQUEST"});
     endtask
 
@@ -394,6 +427,7 @@ module dpsd_tb;
 
     bit packets_done = 0;
     int packets_sent = 0;
+    localparam int INHIBIT_EDGES = 40;
 
     task automatic send_case_packets(test_case item);
         packets_sent = 0;
@@ -472,6 +506,27 @@ module dpsd_tb;
         end
     endtask
 
+    // spare_e, raised during the power-up reset, holds the pin low across the rise of the alarm. It
+    // falls once a STATUS has shown the alarm, and the pin must then follow the alarm.
+    task automatic inhibit_across_rise(test_case item);
+        status result;
+        while (u_reports.reported_alarm != 1'b1 && !u_samples.finished()) #500;
+        if (u_reports.reported_alarm != 1'b1) begin
+            fail($sformatf("%s: no ALARM report with spare_e high", item.name));
+            return;
+        end
+        if (alarm !== 1'b0) fail($sformatf("%s: alarm %b with spare_e high", item.name, alarm));
+        while (!case_packets_clear(item, 40) && !u_samples.finished()) #500;
+        request_status(result, $sformatf("%s: STATUS with the alarm pin held low", item.name));
+        if (result != null && !result.flags[STATUS_ALARM])
+            fail($sformatf("%s: STATUS flags %02x with the alarm pin held low, bit 0 must show the alarm", item.name,
+                           result.flags));
+        drive_spare_e(1'b0);
+        #300;
+        if (u_reports.reported_alarm && alarm !== 1'b1)
+            fail($sformatf("%s: alarm %b 300 ns after spare_e fell, with the alarm high", item.name, alarm));
+    endtask
+
     task automatic run_case(string name, output status final_status);
         test_case item = new(name);
         report report_item;
@@ -487,6 +542,14 @@ module dpsd_tb;
         u_samples.from_lines = 1;
         u_samples.stop_after_lines = 1;
         if (rst_n === 1'b1) assert_reset();
+        if (name == "cn0_spoof") begin
+            fork
+                begin
+                    #(100 + $urandom % 300);
+                    spare_e = 1'b1;
+                end
+            join_none
+        end
         power_up();
         active = item;
         packets_done = 0;
@@ -496,6 +559,7 @@ module dpsd_tb;
             watch_first_decision(item);
             status_after_disables(item);
             if (name == "sums") status_around_sums(item);
+            if (name == "cn0_spoof") inhibit_across_rise(item);
             if (test_name == "workload") begin
                 while (u_samples.index < pps_index) #10;
                 pulse_pps();
@@ -512,10 +576,14 @@ module dpsd_tb;
             item.missing(lines);
             foreach (lines[i]) fail(lines[i]);
         end
-        if (item.alarm_final >= 0 && alarm !== item.alarm_final[0])
-            fail($sformatf("%s: alarm %b after the drain, expected %0d", name, alarm, item.alarm_final));
+        if (item.alarm_final >= 0 && u_reports.reported_alarm != item.alarm_final[0])
+            fail($sformatf("%s: last ALARM report at %0d after the drain, expected %0d", name, u_reports.reported_alarm,
+                           item.alarm_final));
+        if (item.alarm_final >= 0 && spare_e_changed < $realtime - 1000.0 && alarm !== (item.alarm_final[0] && !spare_e))
+            fail($sformatf("%s: alarm %b after the drain with spare_e %b, expected alarm %0d", name, alarm, spare_e,
+                           item.alarm_final));
         if (item.alarm_ever >= 0 && u_reports.alarm_ever != item.alarm_ever[0])
-            fail($sformatf("%s: alarm %s, expected ALARM_EVER %0d", name,
+            fail($sformatf("%s: ALARM reports %s, expected ALARM_EVER %0d", name,
                            u_reports.alarm_ever ? "rose" : "never rose", item.alarm_ever));
         if (u_reports.alarm_changes.size() != 0)
             fail($sformatf("%s: %0d changes of alarm without an ALARM report", name, u_reports.alarm_changes.size()));
@@ -611,6 +679,91 @@ module dpsd_tb;
         endcase
     endtask
 
+    // With the alarm high and the samples stopped, spare_e changes at random phases of clk_div4.
+    // It is then toggled during a BIST run, which freezes the alarm, and held high across the end
+    // of the run, after which the disabled channels let the alarm fall.
+    task automatic inhibit_after_case();
+        status result;
+        report item;
+        int measured = u_reports.latencies;
+        if (u_reports.reported_alarm != 1'b1 || alarm !== 1'b1 || spare_e !== 1'b0) begin
+            fail($sformatf("cn0_spoof: alarm %b, last ALARM report %0d and spare_e %b after the case", alarm,
+                           u_reports.reported_alarm, spare_e));
+            return;
+        end
+
+        // edges at every phase
+        repeat (INHIBIT_EDGES) begin
+            drive_spare_e(!spare_e);
+            #(100 + $urandom % 200);
+        end
+        if (u_reports.latencies - measured != INHIBIT_EDGES)
+            fail($sformatf("spare_e: %0d of %0d edges moved the alarm pin", u_reports.latencies - measured,
+                           INHIBIT_EDGES));
+        drive_spare_e(1'b1);
+        #300;
+        request_status(result, "STATUS with spare_e high and the alarm high");
+        drive_spare_e(1'b0);
+        #300;
+
+        // BIST with the alarm frozen high
+        send({PKT_BIST_START});
+        #1000;
+        for (int round = 0; round < 3; round++) begin
+            drive_spare_e(1'b1);
+            #(200 + $urandom % 200);
+            if (alarm !== 1'b0) fail("BIST: alarm pin high with spare_e high");
+            bist_flags($sformatf("BIST, spare_e high %0d", round));
+            drive_spare_e(1'b0);
+            #(200 + $urandom % 200);
+            if (alarm !== 1'b1) fail("BIST: alarm pin low with spare_e low and the alarm frozen high");
+        end
+        if (u_reports.reported_alarm != 1'b1) fail("BIST: ALARM report of a fall during the run");
+
+        // the alarm falls after the run, while spare_e holds the pin low
+        drive_spare_e(1'b1);
+        wait_bist(100000.0, item, "BIST with the alarm frozen high");
+        for (int wait_count = 0; wait_count < 100 && u_reports.reported_alarm; wait_count++) #100;
+        if (u_reports.reported_alarm) fail("BIST: no ALARM report of the fall within 10 us of the BIST report");
+        if (alarm !== 1'b0) fail("BIST: alarm pin high after the run");
+        request_status(result, "STATUS after BIST with spare_e high");
+        drive_spare_e(1'b0);
+        #300;
+        if (alarm !== 1'b0) fail("BIST: alarm pin high after spare_e fell, with the alarm low");
+        request_status(result, "STATUS after spare_e fell");
+        if (!chip.alarm_reports_match())
+            fail($sformatf("cn0: ALARM reports %p, the CHANNEL reports and the BIST give %p", chip.alarm_reports,
+                           chip.decisions.alarm_changes));
+        if (chip.spare_e_checks[0] == 0 || chip.spare_e_checks[1] == 0)
+            fail($sformatf("cn0: STATUS flag bit 3 checked %0d times low and %0d high, both needed", chip.spare_e_checks[0],
+                           chip.spare_e_checks[1]));
+        expect_quiet(1000.0, "after BIST with spare_e");
+    endtask
+
+    // The enable mask of a STATUS during BIST is not checked, because the channels are disabled
+    // only after the run.
+    task automatic bist_flags(string context_text);
+        report item;
+        status result;
+        realtime sent;
+        bit [1:0] alarm_levels;
+        bit [1:0] spare_levels;
+        send({PKT_STATUS_REQUEST});
+        sent = u_host.last_end;
+        wait_report(REP_STATUS, 5000.0, item, context_text);
+        if (item == null) return;
+        chip.status_due--;
+        result = new(item);
+        alarm_levels = u_reports.alarm_levels(sent, item.start);
+        spare_levels = spare_e_levels(sent - 10.0);
+        if (!alarm_levels[result.flags[STATUS_ALARM]] || !result.flags[STATUS_BIST_RUNNING]
+            || !spare_levels[result.flags[STATUS_SPARE_E]])
+            fail($sformatf("%s: STATUS %s, alarm %s, BIST running, spare_e %s", context_text, result.text(),
+                           chip_model::levels_text(alarm_levels), chip_model::levels_text(spare_levels)));
+        if (spare_levels != 2'b11) chip.spare_e_checks[spare_levels[1]]++;
+        if (irq && !u_reports.log.irq_report_since(sent)) fail({context_text, ": irq still high after STATUS_REQUEST"});
+    endtask
+
     task automatic test_bist();
         status result;
         report item;
@@ -633,6 +786,7 @@ module dpsd_tb;
         alarm_before = alarm;
         send({PKT_BIST_START});
         bist_sent = u_host.last_end;
+        drive_spare_e(1'b1);
         #1000;
         if (bist_status !== 1'b0) fail("BIST without sample clocks: bist_status still high during the run");
         request_status(result, "STATUS during BIST");
@@ -650,6 +804,7 @@ module dpsd_tb;
             fail($sformatf("BIST without sample clocks: BIST report %0.1f ns after BIST_START, the run takes %0d cycles",
                            item.start - bist_sent, BIST_CYCLES));
         if (alarm !== alarm_before) fail("alarm changed during BIST");
+        drive_spare_e(1'b0);
         #1000;
         if (bist_status !== 1'b1) fail("BIST without sample clocks: bist_status low after the run");
         request_status(result, "STATUS after BIST without sample clocks");
@@ -907,11 +1062,13 @@ module dpsd_tb;
         send_after_release({PKT_STATUS_REQUEST}, edge_number);
         begin
             report item;
+            realtime sent = u_host.last_end;
             wait_report(REP_STATUS, 5000.0, item, context_text);
             if (item != null) begin
                 chip.status_due--;
                 result = new(item);
-                chip.check_status(result, context_text, samples_taken(), alarm, bist_status, spare_e, spare_n);
+                chip.check_status(result, context_text, samples_taken(), u_reports.alarm_levels(sent, item.start),
+                                  bist_status, spare_e_levels(sent - 10.0), spare_n);
                 chip.check_fresh(result, context_text);
             end
         end
@@ -1065,6 +1222,7 @@ module dpsd_tb;
             @(posedge rhcp_clk);
             #(cycle * period_ns + ($urandom % 1000) * period_ns / 1000.0);
             assert_reset();
+            flip_spare_e_in_reset();
             release_reset(400.0);
             status_after_release(where, 3 + cycle % 2);
             block = current_block();
@@ -1099,6 +1257,7 @@ module dpsd_tb;
             while (u_host.nibbles_sent <= first + nibble) #1;
             #($urandom % 20);
             assert_reset();
+            flip_spare_e_in_reset();
             release_reset(400.0);
             status_after_release(where, 3);
             if (nibble % 10 == 9) begin
@@ -1107,6 +1266,9 @@ module dpsd_tb;
             end
         end
         expect_quiet(2000.0, "end of resets");
+        if (chip.spare_e_checks[0] == 0 || chip.spare_e_checks[1] == 0)
+            fail($sformatf("resets: STATUS flag bit 3 checked %0d times low and %0d high, both needed",
+                           chip.spare_e_checks[0], chip.spare_e_checks[1]));
     endtask
 
     // After rst_n every control output is known; with +no_reset they are not.
@@ -1144,7 +1306,7 @@ module dpsd_tb;
     initial begin
         rst_n = 1'b1;
         pps = 1'b0;
-        spare_e = 1'b1;
+        spare_e = 1'b0;
         spare_n = 1'b0;
         test_mode = 1'b0;
         scan_en = 1'b0;
@@ -1158,6 +1320,7 @@ module dpsd_tb;
         // rst_n falls once at the start, so that every register with an asynchronous reset
         // sees its edge whatever its start value
         #1;
+        u_reports.period_ns = period_ns;
 
         case (test_name)
             "workload": test_workload();
@@ -1168,6 +1331,7 @@ module dpsd_tb;
             "cn0": begin
                 test_case_run("cn0_genuine");
                 test_case_run("cn0_spoof");
+                inhibit_after_case();
             end
             "tracking": begin
                 test_case_run("handover");
@@ -1177,6 +1341,15 @@ module dpsd_tb;
         endcase
 
         expect_quiet(0.0, "end of run");
+        if (u_reports.alarm_changes.size() != 0)
+            fail($sformatf("%0d changes of alarm without an ALARM report at the end", u_reports.alarm_changes.size()));
+        if (u_reports.latencies > 0) begin
+            $display("spare_e to alarm pin: %0d edges, %0.2f to %0.2f core cycles", u_reports.latencies,
+                     u_reports.latency_min, u_reports.latency_max);
+            $display("spare_e to alarm pin: clk_core edge %0d to %0d and clk_div4 edge %0d to %0d after the edge",
+                     u_reports.latency_core_min, u_reports.latency_core_max, u_reports.latency_edges_min,
+                     u_reports.latency_edges_max);
+        end
         errors += u_reports.errors;
         if (errors == 0) begin
             $display("BENCH PASS");

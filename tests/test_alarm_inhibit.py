@@ -5,7 +5,7 @@ import shutil
 import subprocess
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-REVISION_BENCH = ROOT / "build" / "eco" / "tb"
+FAULT = ROOT / "tests" / "faults" / "no_alarm_inhibit.patch"
 
 # what the revision's bench reports when spare_e never reaches the pin
 INHIBIT_FAILURES = [
@@ -18,16 +18,16 @@ INHIBIT_FAILURES = [
 
 
 def release_tree(root):
-    """The revision's bench beside release 1.0's RTL, design description and cases."""
-    assert (REVISION_BENCH / "run_bench.sh").is_file(), "build/eco/tb is missing: make eco-sources first"
+    """The bench beside the RTL with the inhibit taken out, as release 1.0 had it."""
     root.mkdir()
-    shutil.copytree(REVISION_BENCH, root / "tb")
-    for name in ("rtl", "designs", "tests"):
+    shutil.copytree(ROOT / "rtl", root / "rtl")
+    subprocess.run(["patch", "-d", str(root), "-p1", "--batch", "--quiet", "-i", str(FAULT)], check=True)
+    for name in ("tb", "designs", "tests"):
         (root / name).symlink_to(ROOT / name)
     return root
 
 
-def test_release_rtl_fails_the_alarm_inhibit_checks(tmp_path):
+def test_rtl_without_the_inhibit_fails_its_checks(tmp_path):
     root = release_tree(tmp_path / "tree")
     build = tmp_path / "bench"
     environment = dict(os.environ, BENCH_OUT=str(build))

@@ -58,7 +58,8 @@ module gate_bist_tb;
         .host_tx_frame(host_tx_frame),
         .alarm        (alarm),
         .irq          (irq),
-        .bist_status  (bist_status)
+        .bist_status  (bist_status),
+        .spare_e      (1'b0)
     );
 
     real period_ns = 6.982;
