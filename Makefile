@@ -208,10 +208,11 @@ $(CHIP)/10_eco_shift.odb: $(CHIP)/10_eco_shift.stamp
 		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_eco ECO_TO=10_eco_shift \
 		SDC_FILE=$(CONSTRAINTS)/chip_shift.sdc $(LAYOUT) -log $(CHIP)/logs/eco_hold_shift.log flow/eco_hold.tcl
 
-# filler cells, on the chip after its metal-only change of revision 1.1 (flow/eco.mk); release 1.0's
-# own finish starts from 10_eco_shift
+# filler cells, on the chip after the hold ECO, or after a metal-only change where eco/ holds one
+# (flow/eco.mk)
+ECO_CHANGE ?= $(firstword $(wildcard eco/*.change))
 corr_ROUTED := 10_route
-chip_ROUTED := 10_metal
+chip_ROUTED := $(if $(ECO_CHANGE),10_metal,10_eco_shift)
 $(BUILD)/%/11_fill.stamp: flow/common.tcl flow/fill.tcl $(BUILD)/%/$$($$*_ROUTED).odb FORCE
 	$(call stamp,$($*_ROUTED))
 $(BUILD)/%/11_fill.odb: $(BUILD)/%/11_fill.stamp
@@ -319,16 +320,15 @@ chip-final: $(CHIP)/final.def
 ci-flow: $(CORR)/place.def $(CORR)/reports/checks.txt $(CORR)/reports/equivalence.txt
 chip-place: $(CHIP)/place.def $(CHIP)/reports/place_timing.rpt
 
-# Both levels are built to their GDS and hand-off views, with release 1.0's finished chip as the
-# reference of revision 1.1's change, then judged by the sign-off command, corr first since the chip's
-# run reads corr's, and by the project's own checks. Every step runs, and the target fails at the end
-# if any failed. SIGNOFF_FLAGS=--release applies the release bars to both runs.
+# Both levels are built to their GDS and hand-off views, then judged by the sign-off command, corr first
+# since the chip's run reads corr's, and by the project's own checks. A metal-only change adds the
+# released chip's own finish as its reference, and the checks of the change. Every step runs, and the
+# target fails at the end if any failed. SIGNOFF_FLAGS=--release applies the release bars to both runs.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
-signoff: corr-gds corr-views base chip-gds handoff
+signoff: corr-gds corr-views $(if $(ECO_CHANGE),base) chip-gds handoff
 	status=0; \
-	$(MAKE) --no-print-directory check-base || status=1; \
-	$(MAKE) --no-print-directory check-eco-change || status=1; \
+	$(if $(ECO_CHANGE),$(MAKE) --no-print-directory check-eco-change || status=1;) \
 	signoff run signoff/corr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corr || status=1; \
 	signoff run signoff/chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chip || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --corr $(CORR)/final.def --chip $(CHIP)/final.def || status=1; \
@@ -338,7 +338,7 @@ signoff: corr-gds corr-views base chip-gds handoff
 	$(MAKE) --no-print-directory bist-sim-fault || status=1; \
 	$(MAKE) --no-print-directory check-bonds || status=1; \
 	$(MAKE) --no-print-directory check-block-arcs || status=1; \
-	$(MAKE) --no-print-directory check-base-layers || status=1; \
+	$(if $(ECO_CHANGE),$(MAKE) --no-print-directory check-base-layers || status=1;) \
 	$(PYTHON) -m pytest -q tests/test_gate_checks.py || status=1; \
 	exit $$status
 
@@ -364,8 +364,6 @@ include scripts/pads.mk
 # hand-off views of both levels, and the check of corr's timing model against flat timing
 include flow/handoff.mk
 
-# revision 1.1 as a metal-only change of release 1.0
+# metal-only changes of the released chip
 include flow/eco.mk
 
-# release 1.0's finished views, the reference of revision 1.1
-include flow/base.mk

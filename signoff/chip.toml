@@ -2,39 +2,14 @@ include = "signoff/chip.limits.toml"
 design = "designs/chip.json"
 
 [files]
-synth = "build/eco/synth/synth.v"
+synth = "build/chip/synth.v"
 def = "build/chip/final.def"
 gds = "build/chip/final.gds"
 
-# Revision 1.1 reroutes its own nets on the signal layers, Metal1 to Metal5, and keeps release 1.0's
-# masks from TopVia1 up, which hold the power grid and the pads.
-[frozen]
-start = "build/chip_1_0/final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "revision 1.1 is a metal-only change of release 1.0, made with its spare cells"
-
+# the workload's power at the typical corner, with the clock gates of revision 2.0
 [[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# the change's own nets: the new one, the engine's alarm and the synchronized spare_e that feed it, and
-# the spare's tie
-[[goal]]
-figure = "nets_rerouted"
-max = 4
+figure = "power_mw"
+max = 72.0
 
 # the kit's cells and its pad ring
 [platform]
