@@ -367,3 +367,5 @@ include flow/handoff.mk
 # metal-only changes of the released chip
 include flow/eco.mk
 
+# power by unit, class and register bank of a sign-off run
+include scripts/power.mk
