@@ -5,6 +5,7 @@ module accum
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
     input  logic                  sum_valid,
     input  logic [6*SUM_W-1:0]    sum_a,
     input  logic [6*SUM_W-1:0]    sum_b,
@@ -89,11 +90,28 @@ module accum
 
     assign macro_bist_din = {64{stage_data}};
 
+    // Both gates are held open while rst_n is low, so that a simulation that starts with the reset already
+    // asserted still clocks it into the gated registers.
+    logic in_reset;
+
+    assign in_reset = !rst_n;
+
     // block sums, held until the next slot
     logic [6*SUM_W-1:0] set_a;
     logic [6*SUM_W-1:0] set_b;
+    logic               block_sums_enable;
+    logic               block_sums_clock;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign block_sums_enable = in_reset || sum_valid;
+
+    icg u_gate_block_sums (
+        .clk        (clk),
+        .enable     (block_sums_enable),
+        .test_enable(scan_en),
+        .gclk       (block_sums_clock)
+    );
+
+    always_ff @(posedge block_sums_clock or negedge rst_n) begin
         if (!rst_n) begin
             set_a <= '0;
             set_b <= '0;
@@ -103,7 +121,8 @@ module accum
         end
     end
 
-    // read registers, loaded every cycle straight from the pins
+    // Read registers, loaded every cycle straight from the pins. They stay on the free clock because the
+    // macro's output can change after any access.
     logic [63:0] word_i;
     logic [63:0] word_q;
 
@@ -148,7 +167,19 @@ module accum
     assign macro_din_q = {4'b0, restart[5], restart[3], restart[1]};
 
     // dump and rounded prompts
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic dump_enable;
+    logic dump_clock;
+
+    assign dump_enable = in_reset || dump_load;
+
+    icg u_gate_dump (
+        .clk        (clk),
+        .enable     (dump_enable),
+        .test_enable(scan_en),
+        .gclk       (dump_clock)
+    );
+
+    always_ff @(posedge dump_clock or negedge rst_n) begin
         if (!rst_n) begin
             dump <= '0;
         end else if (dump_load) begin

@@ -5,6 +5,7 @@ module accum_rhcp
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
+    input  logic                   scan_en,
     input  logic                   sum_valid,
     input  logic [6*SUM_W-1:0]     sum_a,
     input  logic [6*SUM_W-1:0]     sum_b,
@@ -46,6 +47,7 @@ module accum_rhcp
     ) u_update (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .sum_valid      (sum_valid),
         .sum_a          (sum_a),
         .sum_b          (sum_b),

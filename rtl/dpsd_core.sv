@@ -473,6 +473,7 @@ module dpsd_core
     ) u_accum_r (
         .clk        (clk),
         .rst_n      (rst_core_n),
+        .scan_en    (scan_en),
         .sum_valid  (sum_valid),
         .sum_a      (sum_r_a),
         .sum_b      (sum_r_b),
@@ -499,6 +500,7 @@ module dpsd_core
     ) u_accum_l (
         .clk        (clk),
         .rst_n      (rst_core_n),
+        .scan_en    (scan_en),
         .sum_valid  (sum_valid),
         .sum_a      (sum_l_a),
         .sum_b      (sum_l_b),

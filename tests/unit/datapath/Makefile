@@ -12,12 +12,15 @@ VERILATOR := verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno
 
 RTL = $(addprefix $(ROOT)/rtl/,$(1))
 
-accum_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv sram_sp64x64.sv accum.sv accum_rhcp.sv accum_lhcp.sv) \
-                 $(SRAM_MODELS)
+# the clock gate cell behind icg, modelled from its Liberty function
+GATE_MODEL := $(BUILD)/icg_cell.v
+
+accum_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv icg.sv sram_sp64x64.sv accum.sv accum_rhcp.sv accum_lhcp.sv) \
+                 $(GATE_MODEL) $(SRAM_MODELS)
 ingest_SOURCES := $(call RTL,dpsd_pkg.sv sync2.sv ingest.sv)
-sched_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv sync2.sv sram_sp64x64.sv sram_dp256x32.sv ingest.sv \
+sched_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv sync2.sv icg.sv sram_sp64x64.sv sram_dp256x32.sv ingest.sv \
                    sched.sv chan_state.sv accum.sv accum_rhcp.sv accum_lhcp.sv history.sv sums_read.sv) \
-                 $(SRAM_MODELS)
+                 $(GATE_MODEL) $(SRAM_MODELS)
 
 ALL_RTL := $(ROOT)/rtl/dpsd_pkg.sv $(filter-out %/dpsd_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
 
@@ -28,6 +31,11 @@ $(BUILD)/smoke/pads.v: $(ALL_RTL)
 	mkdir -p $(@D)
 	python3 $(ROOT)/tb/cell_models.py $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 		$$(grep -ho '\bsg13g2_IOPad[A-Za-z0-9_]*' $^ | sort -u) > $@
+
+$(GATE_MODEL): $(ROOT)/rtl/icg.sv
+	mkdir -p $(@D)
+	python3 $(ROOT)/tb/cell_models.py $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		$$(grep -ho '\bsg13g2_[A-Za-z0-9_]*' $^ | sort -u) > $@
 
 $(BUILD)/smoke/cells.v: $(ALL_RTL)
 	mkdir -p $(@D)

@@ -26,6 +26,7 @@ module accum_tb;
     accum_rhcp u_dut (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (1'b0),
         .sum_valid  (sum_valid),
         .sum_a      (sum_a),
         .sum_b      (sum_b),
@@ -51,6 +52,7 @@ module accum_tb;
     accum_lhcp u_dut_l (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (1'b0),
         .sum_valid  (sum_valid),
         .sum_a      (sum_l_a),
         .sum_b      (sum_l_b),

@@ -186,14 +186,16 @@ module sched_tb;
         .clk(clk), .rst_n(rst_n), .sum_valid(sum_valid), .sum_a(sum_a), .sum_b(sum_b), .acc_read(acc_read),
         .acc_write(acc_write), .acc_addr(acc_addr), .acc_first(acc_first), .acc_restart(acc_restart),
         .dump_load(dump_load), .dump(dump_r), .prompt(prompt_r), .men_block(1'b0), .bist_en(1'b0), .bist_men(1'b0),
-        .bist_wen(1'b0), .bist_ren(1'b0), .bist_addr(6'd0), .bist_data(1'b0), .bist_rdata(acc_rdata_r)
+        .bist_wen(1'b0), .bist_ren(1'b0), .bist_addr(6'd0), .bist_data(1'b0), .bist_rdata(acc_rdata_r),
+        .scan_en(1'b0)
     );
 
     accum_lhcp u_accum_l (
         .clk(clk), .rst_n(rst_n), .sum_valid(sum_valid), .sum_a(sum_l_a), .sum_b(sum_l_b), .acc_read(acc_read),
         .acc_write(acc_write), .acc_addr(acc_addr), .acc_first(acc_first), .acc_restart(acc_restart),
         .dump_load(dump_load), .dump(dump_l), .prompt(prompt_l), .men_block(1'b0), .bist_en(1'b0), .bist_men(1'b0),
-        .bist_wen(1'b0), .bist_ren(1'b0), .bist_addr(6'd0), .bist_data(1'b0), .bist_rdata(acc_rdata_l)
+        .bist_wen(1'b0), .bist_ren(1'b0), .bist_addr(6'd0), .bist_data(1'b0), .bist_rdata(acc_rdata_l),
+        .scan_en(1'b0)
     );
 
     logic [31:0] hist_r_a;
