@@ -285,6 +285,7 @@ module dpsd_core
     sched u_sched (
         .clk               (clk),
         .rst_n             (rst_core_n),
+        .scan_en           (scan_en),
         .pair_strobe       (pair_strobe),
         .ingest_reset_r    (ingest_reset_r),
         .slip              ({slip_l, slip_r}),

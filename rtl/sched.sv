@@ -3,6 +3,7 @@ module sched
 (
     input  logic                             clk,
     input  logic                             rst_n,
+    input  logic                             scan_en,
 
     input  logic                             pair_strobe,
     input  logic                             ingest_reset_r,
@@ -285,16 +286,11 @@ module sched
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_state <= FRAME_IDLE;
-            frame_lost <= 1'b0;
-            feed_half <= 1'b0;
-            frames_started <= 1'b0;
-            block_count <= '0;
             frame_cycle <= '0;
             seq_ch <= '0;
             seq_phase <= '0;
             release_due <= 1'b0;
             sweep_count <= '0;
-            sweep_cycles <= '0;
         end else begin
             release_due <= seq_last;
             if (frame_go) begin
@@ -306,10 +302,6 @@ module sched
                 FRAME_IDLE: begin
                     if (frame_go) begin
                         frame_state <= FRAME_START;
-                        frame_lost <= !block_ready;
-                        feed_half <= ready_half;
-                        frames_started <= 1'b1;
-                        block_count <= frames_started ? block_count + BLOCK_COUNT_W'(1) : '0;
                     end
                 end
                 FRAME_START: begin
@@ -330,12 +322,42 @@ module sched
                     end
                     if (seq_last) begin
                         frame_state <= FRAME_IDLE;
-                        if (sweep_count + 16'd1 > sweep_cycles) begin
-                            sweep_cycles <= sweep_count + 16'd1;
-                        end
                     end
                 end
             endcase
+        end
+    end
+
+    // Every gate is held open while rst_n is low, so that a simulation that starts with the reset already
+    // asserted still clocks it into the gated registers.
+    logic in_reset;
+
+    assign in_reset = !rst_n;
+
+    // frame counters, loaded as a frame starts
+    logic frame_enable;
+    logic frame_clock;
+
+    assign frame_enable = in_reset || frame_go;
+
+    icg u_gate_frame (
+        .clk        (clk),
+        .enable     (frame_enable),
+        .test_enable(scan_en),
+        .gclk       (frame_clock)
+    );
+
+    always_ff @(posedge frame_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_lost <= 1'b0;
+            feed_half <= 1'b0;
+            frames_started <= 1'b0;
+            block_count <= '0;
+        end else if (frame_go) begin
+            frame_lost <= !block_ready;
+            feed_half <= ready_half;
+            frames_started <= 1'b1;
+            block_count <= frames_started ? block_count + BLOCK_COUNT_W'(1) : '0;
         end
     end
 
@@ -470,29 +492,17 @@ module sched
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reject_valid <= 1'b0;
-            reject_type <= '0;
-            reject_ch <= '0;
             ingest_valid <= 1'b0;
-            ingest_ports <= '0;
             bist_report_valid <= 1'b0;
             bist_passed <= 1'b0;
-            rejects <= '0;
         end else begin
-            // A reject that finds the REJECT report still waiting is only counted, so that packet
-            // execution never waits for the report link.
             if (reject_issue) begin
                 reject_valid <= 1'b1;
-                reject_type <= cmd_type;
-                reject_ch <= has_channel ? cmd_channel : '0;
             end else if (reject_ready) begin
                 reject_valid <= 1'b0;
             end
-            if ((reject_issue || reject_dropped) && rejects != 8'hff) begin
-                rejects <= rejects + 8'd1;
-            end
             if (soft_reset_r) begin
                 ingest_valid <= 1'b1;
-                ingest_ports <= cmd_payload[1:0];
             end else if (ingest_ready) begin
                 ingest_valid <= 1'b0;
             end
@@ -505,6 +515,41 @@ module sched
                 bist_passed <= 1'b0;
             end else if (bist_finish) begin
                 bist_passed <= bist_pass;
+            end
+        end
+    end
+
+    // report contents, which change only while a packet waits
+    logic report_enable;
+    logic report_clock;
+
+    assign report_enable = in_reset || cmd_valid;
+
+    icg u_gate_report (
+        .clk        (clk),
+        .enable     (report_enable),
+        .test_enable(scan_en),
+        .gclk       (report_clock)
+    );
+
+    always_ff @(posedge report_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            reject_type <= '0;
+            reject_ch <= '0;
+            ingest_ports <= '0;
+            rejects <= '0;
+        end else begin
+            // A reject that finds the REJECT report still waiting is only counted, so that packet
+            // execution never waits for the report link.
+            if (reject_issue) begin
+                reject_type <= cmd_type;
+                reject_ch <= has_channel ? cmd_channel : '0;
+            end
+            if ((reject_issue || reject_dropped) && rejects != 8'hff) begin
+                rejects <= rejects + 8'd1;
+            end
+            if (soft_reset_r) begin
+                ingest_ports <= cmd_payload[1:0];
             end
         end
     end
@@ -644,6 +689,27 @@ module sched
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_back_pending <= 1'b0;
+        end else if (sum_valid) begin
+            write_back_pending <= sum_live && !sum_disabled;
+        end else if (gnt_write_back || back_disabled) begin
+            write_back_pending <= 1'b0;
+        end
+    end
+
+    logic write_back_enable;
+    logic write_back_clock;
+
+    assign write_back_enable = in_reset || sum_valid;
+
+    icg u_gate_write_back (
+        .clk        (clk),
+        .enable     (write_back_enable),
+        .test_enable(scan_en),
+        .gclk       (write_back_clock)
+    );
+
+    always_ff @(posedge write_back_clock or negedge rst_n) begin
+        if (!rst_n) begin
             back_carr_phase <= '0;
             back_code_chip <= '0;
             back_code_frac <= '0;
@@ -652,7 +718,6 @@ module sched
             back_epoch <= '0;
             back_ch <= '0;
         end else if (sum_valid) begin
-            write_back_pending <= sum_live && !sum_disabled;
             back_carr_phase <= nxt_carr_phase;
             back_code_chip <= nxt_code_chip;
             back_code_frac <= nxt_code_frac;
@@ -660,8 +725,6 @@ module sched
             back_g2 <= nxt_g2;
             back_epoch <= nxt_epoch;
             back_ch <= sum_ch;
-        end else if (gnt_write_back || back_disabled) begin
-            write_back_pending <= 1'b0;
         end
     end
 
@@ -800,65 +863,169 @@ module sched
         end
     end
 
+    // The pending flags stay on the free clock because they hold the lifecycle gate open.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            enable <= '0;
             start_pending <= '0;
             disable_pending <= '0;
-            slot_live <= '0;
             clear_pending <= '0;
         end else if (disable_all) begin
-            enable <= '0;
             start_pending <= '0;
             disable_pending <= '0;
-            slot_live <= '0;
             clear_pending <= '0;
         end else begin
-            enable <= (enable | start_fire) & ~disable_now;
             start_pending <= (start_pending & ~start_match & ~cancel) | arm;
             disable_pending <= (disable_pending & ~disable_now) | disable_request;
-            slot_live <= (slot_live | (gnt_slot ? one_hot(seq_ch) : '0)) & ~disable_now;
             clear_pending <= (clear_pending & ~clear_take) | start_fire | cancel | disable_now;
+        end
+    end
+
+    // enables and live slots
+    logic slot_read_cycle;
+    logic lifecycle_enable;
+    logic lifecycle_clock;
+
+    assign slot_read_cycle = frame_state == FRAME_SLOTS && seq_phase == 3'd0;
+    assign lifecycle_enable = in_reset || cmd_valid || bist_state == BIST_BOUNDARY || start_pending != '0
+                              || disable_pending != '0 || slot_read_cycle;
+
+    icg u_gate_lifecycle (
+        .clk        (clk),
+        .enable     (lifecycle_enable),
+        .test_enable(scan_en),
+        .gclk       (lifecycle_clock)
+    );
+
+    always_ff @(posedge lifecycle_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            enable <= '0;
+            slot_live <= '0;
+        end else if (disable_all) begin
+            enable <= '0;
+            slot_live <= '0;
+        end else begin
+            enable <= (enable | start_fire) & ~disable_now;
+            slot_live <= (slot_live | (gnt_slot ? one_hot(seq_ch) : '0)) & ~disable_now;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            acc_fresh <= '0;
-            epoch_seen <= '0;
             loop_pending <= '0;
         end else begin
-            acc_fresh <= (acc_fresh & ~(sum_live ? one_hot(sum_ch) : '0)) | start_fire;
-            epoch_seen <= (epoch_seen & ~start_fire) | ((sum_live && sum_epoch) ? one_hot(sum_ch) : '0);
             loop_pending <= (loop_pending | (dump_fire ? one_hot(stage3_ch) : '0))
                             & ~(loop_done_valid ? one_hot(loop_done_ch) : '0);
         end
     end
 
+    // first-block and epoch flags
+    logic sum_flags_enable;
+    logic sum_flags_clock;
+
+    assign sum_flags_enable = in_reset || sum_valid || start_pending != '0;
+
+    icg u_gate_sum_flags (
+        .clk        (clk),
+        .enable     (sum_flags_enable),
+        .test_enable(scan_en),
+        .gclk       (sum_flags_clock)
+    );
+
+    always_ff @(posedge sum_flags_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_fresh <= '0;
+            epoch_seen <= '0;
+        end else begin
+            acc_fresh <= (acc_fresh & ~(sum_live ? one_hot(sum_ch) : '0)) | start_fire;
+            epoch_seen <= (epoch_seen & ~start_fire) | ((sum_live && sum_epoch) ? one_hot(sum_ch) : '0);
+        end
+    end
+
     // fresh-epoch counts, start blocks and loop timestamps
     logic [7:0] cycle_count;
+    logic       fresh_count_enable;
+    logic       fresh_count_clock;
+    logic       start_block_enable;
+    logic       start_block_clock;
+    logic       dump_stamp_enable;
+    logic       dump_stamp_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cycle_count <= '0;
-            for (int c = 0; c < CHANNELS; c++) begin
-                fresh_count[c] <= '0;
-                start_block[c] <= '0;
-                start_late[c] <= 1'b0;
-                dump_stamp[c] <= '0;
-            end
         end else begin
             cycle_count <= cycle_count + 8'd1;
+        end
+    end
+
+    assign fresh_count_enable = in_reset || stage3_full || assign_state == ASSIGN_UPPER || cmd_valid
+                                || bist_state == BIST_RUN;
+
+    icg u_gate_fresh_count (
+        .clk        (clk),
+        .enable     (fresh_count_enable),
+        .test_enable(scan_en),
+        .gclk       (fresh_count_clock)
+    );
+
+    always_ff @(posedge fresh_count_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                fresh_count[c] <= '0;
+            end
+        end else begin
             for (int c = 0; c < CHANNELS; c++) begin
                 if (chan_clear_all || arm[c]) begin
                     fresh_count[c] <= '0;
                 end else if (dump_fire && stage3_ch == CH_W'(c) && fresh_count[c] != 4'd8) begin
                     fresh_count[c] <= fresh_count[c] + 4'd1;
                 end
+            end
+        end
+    end
+
+    // an assignment is written in its upper-word cycle
+    assign start_block_enable = in_reset || assign_state == ASSIGN_UPPER;
+
+    icg u_gate_start_block (
+        .clk        (clk),
+        .enable     (start_block_enable),
+        .test_enable(scan_en),
+        .gclk       (start_block_clock)
+    );
+
+    always_ff @(posedge start_block_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                start_block[c] <= '0;
+                start_late[c] <= 1'b0;
+            end
+        end else begin
+            for (int c = 0; c < CHANNELS; c++) begin
                 if (arm[c]) begin
                     start_block[c] <= assign_start;
                     start_late[c] <= start_distance[BLOCK_COUNT_W-1];
                 end
+            end
+        end
+    end
+
+    assign dump_stamp_enable = in_reset || stage3_full;
+
+    icg u_gate_dump_stamp (
+        .clk        (clk),
+        .enable     (dump_stamp_enable),
+        .test_enable(scan_en),
+        .gclk       (dump_stamp_clock)
+    );
+
+    always_ff @(posedge dump_stamp_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int c = 0; c < CHANNELS; c++) begin
+                dump_stamp[c] <= '0;
+            end
+        end else begin
+            for (int c = 0; c < CHANNELS; c++) begin
                 if (dump_fire && stage3_ch == CH_W'(c)) begin
                     dump_stamp[c] <= cycle_count;
                 end
@@ -891,21 +1058,46 @@ module sched
     // the stamp is taken with the dump, one cycle after the accumulator write
     assign update_elapsed = cycle_count - done_stamp + 8'd1;
 
+    // The wait run clears on every cycle without a wait, so it stays on the free clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             wait_run <= '0;
+        end else if (slot_wait) begin
+            wait_run <= add_saturated(wait_run, 16'd1);
+        end else begin
+            wait_run <= '0;
+        end
+    end
+
+    // statistics counters
+    logic statistics_enable;
+    logic statistics_clock;
+
+    assign statistics_enable = in_reset || seq_last || loop_done_valid || (slot_read_cycle && loop_pending != '0)
+                               || slip != 2'b00 || block_lost;
+
+    icg u_gate_statistics (
+        .clk        (clk),
+        .enable     (statistics_enable),
+        .test_enable(scan_en),
+        .gclk       (statistics_clock)
+    );
+
+    always_ff @(posedge statistics_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_cycles <= '0;
             loop_wait_cycles <= '0;
             loop_update_cycles <= '0;
             dropped_samples <= '0;
             lost_blocks <= '0;
         end else begin
+            if (seq_last && sweep_count + 16'd1 > sweep_cycles) begin
+                sweep_cycles <= sweep_count + 16'd1;
+            end
             if (slot_wait) begin
-                wait_run <= add_saturated(wait_run, 16'd1);
                 if (add_saturated(wait_run, 16'd1) > loop_wait_cycles) begin
                     loop_wait_cycles <= add_saturated(wait_run, 16'd1);
                 end
-            end else begin
-                wait_run <= '0;
             end
             if (loop_done_valid && loop_done_judge && 16'(update_elapsed) > loop_update_cycles) begin
                 loop_update_cycles <= 16'(update_elapsed);

@@ -141,6 +141,7 @@ module sched_tb;
 
     sched u_sched (
         .clk(clk), .rst_n(rst_n), .pair_strobe(pair_strobe), .ingest_reset_r(1'b0), .slip({slip_l, slip_r}),
+        .scan_en(1'b0),
         .pair_index(pair_index), .pair_half(pair_half), .feed_load(feed_load), .feed_valid(feed_valid),
         .feed_group(feed_group), .feed_half(feed_half), .slot_start(slot_start), .slot_ch(slot_ch),
         .sum_valid(sum_valid), .sum_ch(sum_ch), .sum_epoch(sum_epoch), .nxt_carr_phase(nxt_carr_phase),
