@@ -123,7 +123,8 @@ module dpsd_core
         .feed_group   (feed_group),
         .feed_half    (feed_half),
         .lane_sample  (rhcp_sample),
-        .lane_valid   (rhcp_valid)
+        .lane_valid   (rhcp_valid),
+        .scan_en      (scan_en)
     );
 
     ingest #(
@@ -148,7 +149,8 @@ module dpsd_core
         .feed_group   (feed_group),
         .feed_half    (feed_half),
         .lane_sample  (lhcp_sample),
-        .lane_valid   (lhcp_valid)
+        .lane_valid   (lhcp_valid),
+        .scan_en      (scan_en)
     );
 
     // correlator

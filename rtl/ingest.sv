@@ -22,10 +22,12 @@ module ingest
     input  logic [2:0]                       feed_group,
     input  logic                             feed_half,
     output logic [LANES*8-1:0]               lane_sample,
-    output logic [LANES-1:0]                 lane_valid
+    output logic [LANES-1:0]                 lane_valid,
+    input  logic                             scan_en
 );
 
     localparam int DEPTH = 8;
+    localparam int INDEX_W = $clog2(BLOCK_SAMPLES);
 
     function automatic logic [3:0] to_gray(input logic [3:0] count);
         return count ^ (count >> 1);
@@ -61,21 +63,39 @@ module ingest
     logic [3:0] read_gray_sample;
     logic       fifo_full;
     logic       fifo_write;
+    logic [DEPTH-1:0] fifo_enable;
+    logic [DEPTH-1:0] fifo_clock;
 
     assign fifo_full = (write_count ^ from_gray(read_gray_sample)) == 4'b1000;
     assign fifo_write = capture_valid && !fifo_full;
 
     always_ff @(posedge clk_sample or negedge rst_sample_n) begin
         if (!rst_sample_n) begin
-            for (int i = 0; i < DEPTH; i++) begin
-                fifo_data[i] <= '0;
-            end
             write_count <= '0;
             write_gray <= '0;
         end else if (fifo_write) begin
-            fifo_data[write_count[2:0]] <= capture;
             write_count <= write_count + 4'd1;
             write_gray <= to_gray(write_count + 4'd1);
+        end
+    end
+
+    // fifo entries, each clocked at the write pointer
+    for (genvar i = 0; i < DEPTH; i++) begin : g_fifo_entry
+        assign fifo_enable[i] = capture_valid && write_count[2:0] == 3'(i);
+
+        icg u_gate_fifo (
+            .clk        (clk_sample),
+            .enable     (fifo_enable[i]),
+            .test_enable(scan_en),
+            .gclk       (fifo_clock[i])
+        );
+
+        always_ff @(posedge fifo_clock[i] or negedge rst_sample_n) begin
+            if (!rst_sample_n) begin
+                fifo_data[i] <= '0;
+            end else if (fifo_write && write_count[2:0] == 3'(i)) begin
+                fifo_data[i] <= capture;
+            end
         end
     end
 
@@ -174,28 +194,41 @@ module ingest
     // double block buffer
     logic [7:0]               block_data [2][BLOCK_SAMPLES];
     logic [BLOCK_SAMPLES-1:0] block_valid [2];
+    logic [BLOCK_SAMPLES-1:0] block_enable [2];
+    logic [BLOCK_SAMPLES-1:0] block_clock [2];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int h = 0; h < 2; h++) begin
-                for (int s = 0; s < BLOCK_SAMPLES; s++) begin
+    // A port reset opens every entry's gate, because it clears the valid bits without a write.
+    for (genvar h = 0; h < 2; h++) begin : g_block_half
+        for (genvar s = 0; s < BLOCK_SAMPLES; s++) begin : g_block_entry
+            logic entry_write;
+
+            assign entry_write = pair_strobe && pair_half == 1'(h) && pair_index == INDEX_W'(s);
+            assign block_enable[h][s] = port_reset || entry_write;
+
+            icg u_gate_block (
+                .clk        (clk),
+                .enable     (block_enable[h][s]),
+                .test_enable(scan_en),
+                .gclk       (block_clock[h][s])
+            );
+
+            always_ff @(posedge block_clock[h][s] or negedge rst_n) begin
+                if (!rst_n) begin
                     block_data[h][s] <= '0;
+                end else if (entry_write) begin
+                    block_data[h][s] <= pair_data;
                 end
             end
-        end else if (pair_strobe) begin
-            block_data[pair_half][pair_index] <= pair_data;
-        end
-    end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            block_valid[0] <= '0;
-            block_valid[1] <= '0;
-        end else if (port_reset) begin
-            block_valid[0] <= '0;
-            block_valid[1] <= '0;
-        end else if (pair_strobe) begin
-            block_valid[pair_half][pair_index] <= !zero_fill;
+            always_ff @(posedge block_clock[h][s] or negedge rst_n) begin
+                if (!rst_n) begin
+                    block_valid[h][s] <= 1'b0;
+                end else if (port_reset) begin
+                    block_valid[h][s] <= 1'b0;
+                end else if (entry_write) begin
+                    block_valid[h][s] <= !zero_fill;
+                end
+            end
         end
     end
 

@@ -17,7 +17,7 @@ GATE_MODEL := $(BUILD)/icg_cell.v
 
 accum_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv icg.sv sram_sp64x64.sv accum.sv accum_rhcp.sv accum_lhcp.sv) \
                  $(GATE_MODEL) $(SRAM_MODELS)
-ingest_SOURCES := $(call RTL,dpsd_pkg.sv sync2.sv ingest.sv)
+ingest_SOURCES := $(call RTL,dpsd_pkg.sv sync2.sv icg.sv ingest.sv) $(GATE_MODEL)
 sched_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv sync2.sv icg.sv sram_sp64x64.sv sram_dp256x32.sv ingest.sv \
                    sched.sv chan_state.sv accum.sv accum_rhcp.sv accum_lhcp.sv history.sv sums_read.sv) \
                  $(GATE_MODEL) $(SRAM_MODELS)

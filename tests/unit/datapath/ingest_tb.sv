@@ -74,7 +74,8 @@ module ingest_tb;
         .feed_group   (feed_group),
         .feed_half    (feed_half),
         .lane_sample  (sample_r),
-        .lane_valid   (valid_r)
+        .lane_valid   (valid_r),
+        .scan_en      (1'b0)
     );
 
     ingest #(.REFERENCE(1'b0)) u_ingest_l (
@@ -97,7 +98,8 @@ module ingest_tb;
         .feed_group   (feed_group),
         .feed_half    (feed_half),
         .lane_sample  (sample_l),
-        .lane_valid   (valid_l)
+        .lane_valid   (valid_l),
+        .scan_en      (1'b0)
     );
 
     // block position as the scheduler keeps it

@@ -40,7 +40,7 @@ module sched_tb;
         .clk(clk), .rst_n(rst_n), .port_reset(1'b0), .pair_reset(1'b0), .sample_strobe(pair_strobe),
         .pair_strobe(pair_strobe), .pair_index(pair_index), .pair_half(pair_half), .slip(slip_r), .paired(paired_r),
         .feed_load(feed_load), .feed_valid(feed_valid), .feed_group(feed_group), .feed_half(feed_half),
-        .lane_sample(rhcp_sample), .lane_valid(rhcp_valid)
+        .lane_sample(rhcp_sample), .lane_valid(rhcp_valid), .scan_en(1'b0)
     );
 
     ingest #(.REFERENCE(1'b0)) u_ingest_l (
@@ -48,7 +48,7 @@ module sched_tb;
         .clk(clk), .rst_n(rst_n), .port_reset(1'b0), .pair_reset(1'b0), .sample_strobe(strobe_l),
         .pair_strobe(pair_strobe), .pair_index(pair_index), .pair_half(pair_half), .slip(slip_l), .paired(paired_l),
         .feed_load(feed_load), .feed_valid(feed_valid), .feed_group(feed_group), .feed_half(feed_half),
-        .lane_sample(lhcp_sample), .lane_valid(lhcp_valid)
+        .lane_sample(lhcp_sample), .lane_valid(lhcp_valid), .scan_en(1'b0)
     );
 
     logic                     slot_start;
