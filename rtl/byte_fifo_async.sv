@@ -5,13 +5,15 @@ module byte_fifo_async #(
     input  logic                     clk_write,
     input  logic                     rst_write_n,
     input  logic                     write,
+    input  logic                     write_request,
     input  logic [WIDTH-1:0]         write_data,
     output logic [$clog2(DEPTH):0]   write_level,
     input  logic                     clk_read,
     input  logic                     rst_read_n,
     input  logic                     read,
     output logic [WIDTH-1:0]         read_data,
-    output logic                     empty
+    output logic                     empty,
+    input  logic                     scan_en
 );
 
     localparam int ADDR_W = $clog2(DEPTH);
@@ -26,6 +28,8 @@ module byte_fifo_async #(
     logic [ADDR_W:0]   read_gray;
     logic [ADDR_W:0]   read_gray_sync;
     logic [ADDR_W:0]   read_seen;
+    logic [DEPTH-1:0]  word_enable;
+    logic [DEPTH-1:0]  word_clock;
 
     // write side
     assign write_next = write_pointer + 1'b1;
@@ -40,13 +44,24 @@ module byte_fifo_async #(
         end
     end
 
-    always_ff @(posedge clk_write or negedge rst_write_n) begin
-        if (!rst_write_n) begin
-            for (int i = 0; i < DEPTH; i++) begin
+    // The word gates take write_request, which covers every write, because write itself waits for the
+    // fill level, a long path from the synchronized read pointer.
+    for (genvar i = 0; i < DEPTH; i++) begin : gen_word
+        assign word_enable[i] = write_request && write_pointer[ADDR_W-1:0] == ADDR_W'(i);
+
+        icg u_gate_word (
+            .clk        (clk_write),
+            .enable     (word_enable[i]),
+            .test_enable(scan_en),
+            .gclk       (word_clock[i])
+        );
+
+        always_ff @(posedge word_clock[i] or negedge rst_write_n) begin
+            if (!rst_write_n) begin
                 words[i] <= '0;
+            end else if (write && write_pointer[ADDR_W-1:0] == ADDR_W'(i)) begin
+                words[i] <= write_data;
             end
-        end else if (write) begin
-            words[write_pointer[ADDR_W-1:0]] <= write_data;
         end
     end
 

@@ -653,7 +653,8 @@ module dpsd_core
         .cmd_ready  (cmd_ready),
         .cmd_type   (cmd_type),
         .cmd_payload(cmd_payload),
-        .rx_errors  (rx_errors)
+        .rx_errors  (rx_errors),
+        .scan_en    (scan_en)
     );
 
     logic                     pps_valid;

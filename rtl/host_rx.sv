@@ -9,7 +9,8 @@ module host_rx (
     input  logic         cmd_ready,
     output logic [7:0]   cmd_type,
     output logic [231:0] cmd_payload,
-    output logic [7:0]   rx_errors
+    output logic [7:0]   rx_errors,
+    input  logic         scan_en
 );
 
     localparam int FIFO_DEPTH = 32;
@@ -32,6 +33,7 @@ module host_rx (
     logic        end_write;
     logic        room;
     logic        fifo_write;
+    logic        fifo_request;
     logic [8:0]  fifo_write_data;
     logic [LEVEL_W-1:0] fifo_level;
     logic        fifo_read;
@@ -44,6 +46,8 @@ module host_rx (
     logic [4:0]  expected_bytes;
     logic        known_type;
     logic        packet_good;
+    logic        decode_enable;
+    logic        decode_clock;
 
     // The pin registers keep sampling through reset, so that a frame already running at the release
     // is ignored until it ends while one that starts on the first edge after the release is taken.
@@ -98,6 +102,7 @@ module host_rx (
     end
 
     assign fifo_write = byte_write | end_write;
+    assign fifo_request = byte_done | frame_end | owed;
     assign fifo_write_data = end_write ? {1'b1, 6'b0, lost | owed, half & frame_end}
                                        : {1'b0, high_nibble, nibble_in};
 
@@ -105,30 +110,46 @@ module host_rx (
         .WIDTH(9),
         .DEPTH(FIFO_DEPTH)
     ) u_fifo (
-        .clk_write  (clk_hrx),
-        .rst_write_n(rst_hrx_n),
-        .write      (fifo_write),
-        .write_data (fifo_write_data),
-        .write_level(fifo_level),
-        .clk_read   (clk),
-        .rst_read_n (rst_n),
-        .read       (fifo_read),
-        .read_data  (fifo_read_data),
-        .empty      (fifo_empty)
+        .clk_write    (clk_hrx),
+        .rst_write_n  (rst_hrx_n),
+        .write        (fifo_write),
+        .write_request(fifo_request),
+        .write_data   (fifo_write_data),
+        .write_level  (fifo_level),
+        .clk_read     (clk),
+        .rst_read_n   (rst_n),
+        .read         (fifo_read),
+        .read_data    (fifo_read_data),
+        .empty        (fifo_empty),
+        .scan_en      (scan_en)
     );
 
     // entry register; a decoded packet blocks the next entry until it is taken
     assign consume = entry_valid & ~cmd_valid;
     assign fifo_read = ~fifo_empty & (~entry_valid | consume);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // decode bank, clocked when an entry is read or consumed
+    assign decode_enable = fifo_read | consume;
+
+    icg u_gate_decode (
+        .clk        (clk),
+        .enable     (decode_enable),
+        .test_enable(scan_en),
+        .gclk       (decode_clock)
+    );
+
+    always_ff @(posedge decode_clock or negedge rst_n) begin
         if (!rst_n) begin
             entry <= '0;
+        end else if (fifo_read) begin
+            entry <= fifo_read_data;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             entry_valid <= 1'b0;
         end else begin
-            if (fifo_read) begin
-                entry <= fifo_read_data;
-            end
             entry_valid <= fifo_read | (entry_valid & ~consume);
         end
     end
@@ -156,17 +177,13 @@ module host_rx (
     assign packet_good = known_type & (byte_count == expected_bytes) & (entry[1:0] == 2'b00);
 
     // decoder
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge decode_clock or negedge rst_n) begin
         if (!rst_n) begin
             byte_count <= '0;
-            cmd_type <= '0;
         end else if (consume) begin
             if (entry[8]) begin
                 byte_count <= '0;
             end else begin
-                if (byte_count == 5'd0) begin
-                    cmd_type <= entry[7:0];
-                end
                 if (byte_count != 5'd31) begin
                     byte_count <= byte_count + 1'b1;
                 end
@@ -174,8 +191,25 @@ module host_rx (
         end
     end
 
-    for (genvar i = 0; i < PAYLOAD_BYTES; i++) begin : gen_payload
-        always_ff @(posedge clk or negedge rst_n) begin
+    // The type and payload byte 0 stay on clk, because the write strobes of other units decode them.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_type <= '0;
+        end else if (consume && !entry[8] && byte_count == 5'd0) begin
+            cmd_type <= entry[7:0];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_payload[7:0] <= '0;
+        end else if (consume && !entry[8] && byte_count == 5'd1) begin
+            cmd_payload[7:0] <= entry[7:0];
+        end
+    end
+
+    for (genvar i = 1; i < PAYLOAD_BYTES; i++) begin : gen_payload
+        always_ff @(posedge decode_clock or negedge rst_n) begin
             if (!rst_n) begin
                 cmd_payload[8*i+:8] <= '0;
             end else if (consume && !entry[8] && byte_count == 5'(i + 1)) begin
@@ -187,15 +221,22 @@ module host_rx (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cmd_valid <= 1'b0;
-            rx_errors <= '0;
         end else if (consume && entry[8]) begin
             if (packet_good) begin
                 cmd_valid <= 1'b1;
-            end else if (rx_errors != 8'hff) begin
-                rx_errors <= rx_errors + 1'b1;
             end
         end else if (cmd_ready) begin
             cmd_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge decode_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            rx_errors <= '0;
+        end else if (consume && entry[8]) begin
+            if (!packet_good && rx_errors != 8'hff) begin
+                rx_errors <= rx_errors + 1'b1;
+            end
         end
     end
 

@@ -42,7 +42,8 @@ module host_rx_tb;
         .cmd_ready  (cmd_ready),
         .cmd_type   (cmd_type),
         .cmd_payload(cmd_payload),
-        .rx_errors  (rx_errors)
+        .rx_errors  (rx_errors),
+        .scan_en    (1'b0)
     );
 
     always #(CORE_PERIOD / 2) clk = ~clk;

@@ -6,10 +6,16 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/host
 build=${UNIT_BUILD:-$root/build}/unit_host
 rtl=${UNIT_RTL:-$root/rtl}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+sram=$kit/sg13g2_sram/verilog
 tests=${*:-"clk_rst pps_tag host_rx host_tx sums_read bist_ctrl"}
 
-common="$rtl/dpsd_pkg.sv $rtl/sync2.sv $rtl/clk_mux.sv $here/sg13g2_mux2_2.sv"
+# clock gate model from the kit's Liberty, made by the testbench's script
+mkdir -p "$build"
+python3 "$root/tb/cell_models.py" "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" sg13g2_slgcp_1 \
+    > "$build/cells.v"
+
+common="$rtl/dpsd_pkg.sv $rtl/sync2.sv $rtl/clk_mux.sv $rtl/icg.sv $here/sg13g2_mux2_2.sv $build/cells.v"
 sources_clk_rst="$rtl/test_mux.sv $rtl/reset_sync.sv $rtl/reset_stretch.sv $rtl/clk_rst.sv"
 sources_host_rx="$rtl/byte_fifo_async.sv $rtl/host_rx.sv"
 sources_host_tx="$sources_clk_rst $rtl/host_tx.sv"
