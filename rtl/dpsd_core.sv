@@ -780,7 +780,8 @@ module dpsd_core
         .tx_frame          (host_tx_frame),
         .alarm_pin         (alarm),
         .irq_pin           (irq),
-        .bist_status_pin   (bist_status)
+        .bist_status_pin   (bist_status),
+        .scan_en           (scan_en)
     );
 
     // Left open on purpose: corr's scan output until stitching, the follower's strobe, the reference's pairing flag and the

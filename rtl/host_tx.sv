@@ -53,7 +53,8 @@ module host_tx
     output logic                     tx_frame,
     output logic                     alarm_pin,
     output logic                     irq_pin,
-    output logic                     bist_status_pin
+    output logic                     bist_status_pin,
+    input  logic                     scan_en
 );
 
     // report kinds in order of priority, lowest index first
@@ -97,6 +98,8 @@ module host_tx
     logic                     status_locked;
     logic                     status_again;
     logic                     status_renew;
+    logic                     report_enable;
+    logic                     report_clock;
 
     // hand-over between clk and clk_div4
     logic                     beat;
@@ -143,6 +146,18 @@ module host_tx
     assign take[CHANNEL] = chan_valid & ~pending[CHANNEL];
     assign take[SUMS] = sums_valid & ~pending[SUMS];
 
+    // The STATUS terms are status_req and status_again, which cover take[STATUS] without reading kind,
+    // a register behind this gate.
+    assign report_enable = take[BIST] | take[ALARM] | take[REJECT] | take[INGEST] | take[PPS] | take[CHANNEL]
+                           | status_req | status_again | (handover & ~active & (pending != '0));
+
+    icg u_gate_report (
+        .clk        (clk),
+        .enable     (report_enable),
+        .test_enable(scan_en),
+        .gclk       (report_clock)
+    );
+
     assign bist_ready = ~pending[BIST];
     assign alarm_ready = ~pending[ALARM];
     assign reject_ready = ~pending[REJECT];
@@ -161,7 +176,7 @@ module host_tx
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge report_clock or negedge rst_n) begin
         if (!rst_n) begin
             bist_report_pass <= 1'b0;
             bist_report_fail <= '0;
@@ -173,7 +188,7 @@ module host_tx
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge report_clock or negedge rst_n) begin
         if (!rst_n) begin
             alarm_report_level <= 1'b0;
             alarm_block <= '0;
@@ -183,7 +198,7 @@ module host_tx
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge report_clock or negedge rst_n) begin
         if (!rst_n) begin
             reject_report_type <= '0;
             reject_report_ch <= '0;
@@ -193,7 +208,7 @@ module host_tx
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge report_clock or negedge rst_n) begin
         if (!rst_n) begin
             ingest_report_ports <= '0;
             ingest_block <= '0;
@@ -203,7 +218,7 @@ module host_tx
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge report_clock or negedge rst_n) begin
         if (!rst_n) begin
             pps_report_block <= '0;
             pps_report_cycle <= '0;
@@ -213,7 +228,7 @@ module host_tx
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge report_clock or negedge rst_n) begin
         if (!rst_n) begin
             status_fields <= '0;
         end else if (take[STATUS]) begin
@@ -223,7 +238,7 @@ module host_tx
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge report_clock or negedge rst_n) begin
         if (!rst_n) begin
             channel_ch <= '0;
             channel_lr <= '0;
@@ -246,7 +261,6 @@ module host_tx
         if (!rst_n) begin
             beat_seen <= 1'b0;
             active <= 1'b0;
-            kind <= '0;
             request <= 1'b0;
             irq_clear <= 1'b0;
             alarm_hold <= 1'b0;
@@ -263,9 +277,18 @@ module host_tx
                     active <= 1'b0;
                 end else if (!active && pending != '0) begin
                     active <= 1'b1;
-                    kind <= grant;
                     request <= ~request;
                 end
+            end
+        end
+    end
+
+    always_ff @(posedge report_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            kind <= '0;
+        end else if (handover) begin
+            if (!finished && !active && pending != '0) begin
+                kind <= grant;
             end
         end
     end

@@ -98,7 +98,8 @@ module host_tx_tb;
     );
 
     host_tx dut (
-        .rst_n(rst_core_n),
+        .rst_n  (rst_core_n),
+        .scan_en(1'b0),
         .*
     );
 

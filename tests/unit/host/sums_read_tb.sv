@@ -152,7 +152,8 @@ module sums_read_tb;
         .tx_frame          (tx_frame),
         .alarm_pin         (alarm_pin),
         .irq_pin           (irq_pin),
-        .bist_status_pin   (bist_status_pin)
+        .bist_status_pin   (bist_status_pin),
+        .scan_en           (1'b0)
     );
 
     always #(CORE_PERIOD / 2) clk_core = ~clk_core;
