@@ -702,7 +702,8 @@ module dpsd_core
         .rep_ch     (sums_ch),
         .rep_block  (sums_block),
         .rep_epoch  (sums_epoch),
-        .rep_sums   (sums_values)
+        .rep_sums   (sums_values),
+        .scan_en    (scan_en)
     );
 
     logic spare_e_sync;

@@ -20,7 +20,8 @@ module sums_read
     output logic [CH_W-1:0]          rep_ch,
     output logic [BLOCK_COUNT_W-1:0] rep_block,
     output logic [7:0]               rep_epoch,
-    output logic [12*ACC_W-1:0]      rep_sums
+    output logic [12*ACC_W-1:0]      rep_sums,
+    input  logic                     scan_en
 );
 
     // cycles from a slot start to its dump
@@ -30,6 +31,8 @@ module sums_read
     logic                     capture;
     logic                     drop;
     logic [BLOCK_COUNT_W-1:0] slot_block;
+    logic                     report_enable;
+    logic                     report_clock;
 
     assign capture = armed & dump_valid & (dump_ch == rep_ch);
     assign drop = armed & (cancel_all | (cancel & (channel == rep_ch)));
@@ -40,23 +43,37 @@ module sums_read
     // before it.
     assign slot_block = frame_cycle <= 8'(DUMP_DELAY) ? block_count - 1'b1 : block_count;
 
+    // report bank, clocked at an arm and at every dump while armed
+    assign report_enable = arm | (armed & dump_valid);
+
+    icg u_gate_report (
+        .clk        (clk),
+        .enable     (report_enable),
+        .test_enable(scan_en),
+        .gclk       (report_clock)
+    );
+
     // arming and hand-over to the report queue
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             armed <= 1'b0;
             rep_valid <= 1'b0;
-            rep_ch <= '0;
         end else begin
             armed <= (armed & ~capture & ~drop) | arm;
             rep_valid <= (rep_valid & ~rep_sent) | capture;
-            if (arm) begin
-                rep_ch <= channel;
-            end
+        end
+    end
+
+    always_ff @(posedge report_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            rep_ch <= '0;
+        end else if (arm) begin
+            rep_ch <= channel;
         end
     end
 
     // capture, held until the report has left
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge report_clock or negedge rst_n) begin
         if (!rst_n) begin
             rep_block <= '0;
             rep_epoch <= '0;

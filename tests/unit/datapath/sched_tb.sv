@@ -227,7 +227,7 @@ module sched_tb;
         .channel(cmd_payload[CH_W-1:0]), .busy(sums_busy), .dump_valid(dump_valid), .dump_ch(dump_ch),
         .dump_epoch(dump_epoch), .dump_r(dump_r), .dump_l(dump_l), .block_count(block_count),
         .frame_cycle(frame_cycle), .rep_valid(sums_valid), .rep_sent(sums_sent), .rep_ch(sums_ch),
-        .rep_block(sums_block), .rep_epoch(sums_epoch), .rep_sums(sums_values)
+        .rep_block(sums_block), .rep_epoch(sums_epoch), .rep_sums(sums_values), .scan_en(1'b0)
     );
 
     // expected state words

@@ -95,7 +95,8 @@ module sums_read_tb;
         .rep_ch     (sums_ch),
         .rep_block  (sums_block),
         .rep_epoch  (sums_epoch),
-        .rep_sums   (sums_values)
+        .rep_sums   (sums_values),
+        .scan_en    (1'b0)
     );
 
     // the report link with every other kind idle
