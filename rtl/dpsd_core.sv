@@ -671,7 +671,8 @@ module dpsd_core
         .rep_valid  (pps_valid),
         .rep_ready  (pps_ready),
         .rep_block  (pps_block),
-        .rep_cycle  (pps_cycle)
+        .rep_cycle  (pps_cycle),
+        .scan_en    (scan_en)
     );
 
     // sums readout

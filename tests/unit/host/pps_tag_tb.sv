@@ -13,6 +13,7 @@ module pps_tag_tb;
     logic        rep_ready = 1;
     logic [23:0] rep_block;
     logic [7:0]  rep_cycle;
+    logic        scan_en = 0;
 
     int errors;
     int reports;
