@@ -27,7 +27,8 @@ module bist_ctrl (
     input  logic [31:0]  hist_r_a,
     input  logic [31:0]  hist_r_b,
     input  logic [31:0]  hist_l_a,
-    input  logic [31:0]  hist_l_b
+    input  logic [31:0]  hist_l_b,
+    input  logic         scan_en
 );
 
     // bus register, macro and functional read register
@@ -58,6 +59,19 @@ module bist_ctrl (
     logic [BIST_READ_DELAY-1:0] hr_b_check;
     logic [BIST_READ_DELAY-1:0] hr_expect;
     logic [8:0] mismatch;
+    logic       run_enable;
+    logic       run_clock;
+
+    // Unit gate, opened by the start request and held for the run. Nothing behind it moves while the
+    // controller is idle, so done, which falls in the first idle cycle, needs no term.
+    assign run_enable = start | running;
+
+    icg u_gate_run (
+        .clk        (clk),
+        .enable     (run_enable),
+        .test_enable(scan_en),
+        .gclk       (run_clock)
+    );
 
     // sequencers: 64 words for the single-port macros, 256 for each history port in turn
     assign sp_start = phase == ENTER;
@@ -66,7 +80,7 @@ module bist_ctrl (
     bist_march #(
         .ADDR_W(6)
     ) u_sp_march (
-        .clk    (clk),
+        .clk    (run_clock),
         .rst_n  (rst_n),
         .start  (sp_start),
         .active (sp_active),
@@ -79,7 +93,7 @@ module bist_ctrl (
     bist_march #(
         .ADDR_W(8)
     ) u_hr_march (
-        .clk    (clk),
+        .clk    (run_clock),
         .rst_n  (rst_n),
         .start  (hr_start),
         .active (hr_active),
@@ -102,21 +116,17 @@ module bist_ctrl (
     // Run control. men_block rises one cycle ahead of bist_en and falls two cycles after it, so
     // that MEN is clear of the BIST_EN change whether men_block reaches the macros through the
     // bus register or directly.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge run_clock or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
             drain_count <= '0;
-            running <= 1'b0;
-            done <= 1'b0;
             men_block <= 1'b0;
             bist_en <= 1'b0;
         end else begin
-            done <= 1'b0;
             case (phase)
                 IDLE: begin
                     if (start) begin
                         phase <= ENTER;
-                        running <= 1'b1;
                         men_block <= 1'b1;
                     end
                 end
@@ -147,8 +157,6 @@ module bist_ctrl (
                 LEAVE: begin
                     if (drain_count == '0) begin
                         phase <= IDLE;
-                        running <= 1'b0;
-                        done <= 1'b1;
                         men_block <= 1'b0;
                     end else begin
                         drain_count <= drain_count - 1'b1;
@@ -161,19 +169,43 @@ module bist_ctrl (
         end
     end
 
-    // reads in flight to the compare
+    // run level and end pulse, which open the gate
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            running <= 1'b0;
+            done <= 1'b0;
+        end else begin
+            done <= 1'b0;
+            if (phase == IDLE && start) begin
+                running <= 1'b1;
+            end else if (phase == LEAVE && drain_count == '0) begin
+                running <= 1'b0;
+                done <= 1'b1;
+            end
+        end
+    end
+
+    // reads in flight to the compare
+    always_ff @(posedge run_clock or negedge rst_n) begin
+        if (!rst_n) begin
             sp_check <= '0;
-            sp_expect <= '0;
             hr_a_check <= '0;
             hr_b_check <= '0;
-            hr_expect <= '0;
         end else begin
             sp_check <= {sp_check[BIST_READ_DELAY-2:0], sp_ren};
-            sp_expect <= {sp_expect[BIST_READ_DELAY-2:0], ~sp_data};
             hr_a_check <= {hr_a_check[BIST_READ_DELAY-2:0], hr_a_ren};
             hr_b_check <= {hr_b_check[BIST_READ_DELAY-2:0], hr_b_ren};
+        end
+    end
+
+    // The expected data stays on clk, because it fills with ones from the idle sequencers after reset
+    // with no event to open a gate.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sp_expect <= '0;
+            hr_expect <= '0;
+        end else begin
+            sp_expect <= {sp_expect[BIST_READ_DELAY-2:0], ~sp_data};
             hr_expect <= {hr_expect[BIST_READ_DELAY-2:0], ~hr_data};
         end
     end
@@ -195,7 +227,7 @@ module bist_ctrl (
     end
 
     // result, held until the next run
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge run_clock or negedge rst_n) begin
         if (!rst_n) begin
             fail <= '0;
             pass <= 1'b0;

@@ -441,7 +441,8 @@ module dpsd_core
         .hist_r_a   (hist_r_a),
         .hist_r_b   (hist_r_b),
         .hist_l_a   (hist_l_a),
-        .hist_l_b   (hist_l_b)
+        .hist_l_b   (hist_l_b),
+        .scan_en    (scan_en)
     );
 
     // memories

@@ -34,6 +34,7 @@ module bist_ctrl_tb;
     logic [31:0]  hist_r_b;
     logic [31:0]  hist_l_a;
     logic [31:0]  hist_l_b;
+    logic         scan_en = 0;
 
     int errors;
 
