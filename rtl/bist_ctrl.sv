@@ -62,9 +62,9 @@ module bist_ctrl (
     logic       run_enable;
     logic       run_clock;
 
-    // Unit gate, opened by the start request and held for the run. Nothing behind it moves while the
-    // controller is idle, so done, which falls in the first idle cycle, needs no term.
-    assign run_enable = start | running;
+    // Unit gate, opened by the start request and held for the run. The phase and sequencer terms are
+    // redundant with running after reset, and are kept so that the enable covers every load from any state.
+    assign run_enable = start | running | (phase != IDLE) | sp_active | hr_active;
 
     icg u_gate_run (
         .clk        (clk),
@@ -80,27 +80,29 @@ module bist_ctrl (
     bist_march #(
         .ADDR_W(6)
     ) u_sp_march (
-        .clk    (run_clock),
-        .rst_n  (rst_n),
-        .start  (sp_start),
-        .active (sp_active),
-        .write  (sp_write),
-        .address(sp_addr),
-        .data   (sp_data),
-        .last   (unused_sp_last)
+        .clk       (clk),
+        .step_clock(run_clock),
+        .rst_n     (rst_n),
+        .start     (sp_start),
+        .active    (sp_active),
+        .write     (sp_write),
+        .address   (sp_addr),
+        .data      (sp_data),
+        .last      (unused_sp_last)
     );
 
     bist_march #(
         .ADDR_W(8)
     ) u_hr_march (
-        .clk    (run_clock),
-        .rst_n  (rst_n),
-        .start  (hr_start),
-        .active (hr_active),
-        .write  (hr_write),
-        .address(hr_addr),
-        .data   (hr_data),
-        .last   (hr_last)
+        .clk       (clk),
+        .step_clock(run_clock),
+        .rst_n     (rst_n),
+        .start     (hr_start),
+        .active    (hr_active),
+        .write     (hr_write),
+        .address   (hr_addr),
+        .data      (hr_data),
+        .last      (hr_last)
     );
 
     assign sp_men = sp_active;
@@ -116,17 +118,21 @@ module bist_ctrl (
     // Run control. men_block rises one cycle ahead of bist_en and falls two cycles after it, so
     // that MEN is clear of the BIST_EN change whether men_block reaches the macros through the
     // bus register or directly.
-    always_ff @(posedge run_clock or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= IDLE;
             drain_count <= '0;
+            running <= 1'b0;
+            done <= 1'b0;
             men_block <= 1'b0;
             bist_en <= 1'b0;
         end else begin
+            done <= 1'b0;
             case (phase)
                 IDLE: begin
                     if (start) begin
                         phase <= ENTER;
+                        running <= 1'b1;
                         men_block <= 1'b1;
                     end
                 end
@@ -157,6 +163,8 @@ module bist_ctrl (
                 LEAVE: begin
                     if (drain_count == '0) begin
                         phase <= IDLE;
+                        running <= 1'b0;
+                        done <= 1'b1;
                         men_block <= 1'b0;
                     end else begin
                         drain_count <= drain_count - 1'b1;
@@ -169,43 +177,19 @@ module bist_ctrl (
         end
     end
 
-    // run level and end pulse, which open the gate
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            running <= 1'b0;
-            done <= 1'b0;
-        end else begin
-            done <= 1'b0;
-            if (phase == IDLE && start) begin
-                running <= 1'b1;
-            end else if (phase == LEAVE && drain_count == '0) begin
-                running <= 1'b0;
-                done <= 1'b1;
-            end
-        end
-    end
-
     // reads in flight to the compare
-    always_ff @(posedge run_clock or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sp_check <= '0;
+            sp_expect <= '0;
             hr_a_check <= '0;
             hr_b_check <= '0;
-        end else begin
-            sp_check <= {sp_check[BIST_READ_DELAY-2:0], sp_ren};
-            hr_a_check <= {hr_a_check[BIST_READ_DELAY-2:0], hr_a_ren};
-            hr_b_check <= {hr_b_check[BIST_READ_DELAY-2:0], hr_b_ren};
-        end
-    end
-
-    // The expected data stays on clk, because it fills with ones from the idle sequencers after reset
-    // with no event to open a gate.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sp_expect <= '0;
             hr_expect <= '0;
         end else begin
+            sp_check <= {sp_check[BIST_READ_DELAY-2:0], sp_ren};
             sp_expect <= {sp_expect[BIST_READ_DELAY-2:0], ~sp_data};
+            hr_a_check <= {hr_a_check[BIST_READ_DELAY-2:0], hr_a_ren};
+            hr_b_check <= {hr_b_check[BIST_READ_DELAY-2:0], hr_b_ren};
             hr_expect <= {hr_expect[BIST_READ_DELAY-2:0], ~hr_data};
         end
     end

@@ -2,6 +2,7 @@ module bist_march #(
     parameter int ADDR_W = 6
 ) (
     input  logic              clk,
+    input  logic              step_clock,
     input  logic              rst_n,
     input  logic              start,
     output logic              active,
@@ -29,14 +30,23 @@ module bist_march #(
     assign data = element[0];
     assign last = active && element == 3'd5 && end_address;
 
+    // The active bit stays on clk, because it opens the gate of step_clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
+        end else if (start) begin
+            active <= 1'b1;
+        end else if (last) begin
+            active <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge step_clock or negedge rst_n) begin
+        if (!rst_n) begin
             element <= '0;
             second <= 1'b0;
             address <= '0;
         end else if (start) begin
-            active <= 1'b1;
             element <= '0;
             second <= 1'b0;
             address <= '0;
@@ -47,9 +57,7 @@ module bist_march #(
                 second <= 1'b0;
                 if (!end_address) begin
                     address <= down ? address - 1'b1 : address + 1'b1;
-                end else if (element == 3'd5) begin
-                    active <= 1'b0;
-                end else begin
+                end else if (element != 3'd5) begin
                     element <= element + 1'b1;
                     address <= next_down ? '1 : '0;
                 end
