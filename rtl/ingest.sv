@@ -153,6 +153,7 @@ module ingest
     logic [2:0] take_slot;
     logic [7:0] last_sample;
     logic [7:0] pair_data;
+    logic       last_clock;
 
     assign pairing = REFERENCE || (paired_flag && !pair_reset);
     assign pairing_start = !REFERENCE && !paired_flag && !pair_reset && at_least_two;
@@ -169,7 +170,6 @@ module ingest
             paired_flag <= 1'b0;
             read_count <= '0;
             read_gray <= '0;
-            last_sample <= '0;
             slip <= 1'b0;
         end else begin
             if (pair_reset) begin
@@ -184,10 +184,32 @@ module ingest
                 read_count <= read_count + {2'b0, take_second, take_first};
                 read_gray <= to_gray(read_count + {2'b0, take_second, take_first});
             end
-            if (take_first || take_second) begin
-                last_sample <= pair_data;
-            end
             slip <= take_second || repeat_last;
+        end
+    end
+
+    // The follower's last sample is clocked through a gate, opened by every pair strobe. The reference
+    // never reads its own, which synthesis removes, so it keeps clk and no gate.
+    if (REFERENCE) begin : g_last_reference
+        assign last_clock = clk;
+    end else begin : g_last_follower
+        logic last_enable;
+
+        assign last_enable = pair_strobe;
+
+        icg u_gate_last (
+            .clk        (clk),
+            .enable     (last_enable),
+            .test_enable(scan_en),
+            .gclk       (last_clock)
+        );
+    end
+
+    always_ff @(posedge last_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            last_sample <= '0;
+        end else if (take_first || take_second) begin
+            last_sample <= pair_data;
         end
     end
 
