@@ -16,6 +16,7 @@ module loop_port_check
 );
 
     logic       rst_n = 1'b0;
+    logic       scan_en;
     logic [3:0] since_dump = '0;
     logic [3:0] since_read = '0;
     logic [3:0] since_sum = '0;
@@ -62,6 +63,7 @@ module loop_port_check
     logic         idle;
 
     assign st_gnt = st_req && !read_busy && !write_back_pending;
+    assign scan_en = 1'b0;
 
     always_ff @(posedge clk) begin
         read_pending <= {read_pending[0], st_gnt && !st_write};

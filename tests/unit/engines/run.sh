@@ -8,11 +8,15 @@ build=${BUILD_DIR:-${UNIT_BUILD:-$root/build}/unit_engines}
 rtl=${UNIT_RTL:-$root/rtl}
 mkdir -p "$build"
 
+# the clock gate's cell, modelled from its Liberty function
+python3 "$root/tb/cell_models.py" "${PDK_ROOT:?}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
+    sg13g2_slgcp_1 > "$build/cells.v"
+
 build_bench() {
     local top=$1
     shift
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
-        --Mdir "$build/$top" -o "$top" "$rtl/dpsd_pkg.sv" "$@" > "$build/$top.build.log" 2>&1 \
+        --Mdir "$build/$top" -o "$top" "$rtl/dpsd_pkg.sv" "$build/cells.v" "$rtl/icg.sv" "$@" > "$build/$top.build.log" 2>&1 \
         || { cat "$build/$top.build.log"; exit 1; }
 }
 

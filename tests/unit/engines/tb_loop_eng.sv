@@ -5,7 +5,8 @@ module tb_loop_eng;
     localparam logic [191:0] LOWER_MASK = {35'b0, {29{1'b1}}, 64'b0, {32{1'b1}}, 32'b0};
 
     logic                clk = 1'b0;
-    logic                rst_n = 1'b0;
+    logic                rst_n = 1'b1;
+    logic                scan_en = 1'b0;
     logic                dump_valid = 1'b0;
     logic [CH_W-1:0]     dump_ch = '0;
     logic [119:0]        dump_r = '0;
@@ -237,14 +238,16 @@ module tb_loop_eng;
     end
 
     initial begin
-        repeat (5) @(posedge clk);
+        // a falling edge at time 0 resets the registers behind closed clock gates
+        rst_n = 1'b0;
+        repeat (5) @(negedge clk);
         rst_n <= 1'b1;
-        repeat (3) @(posedge clk);
+        repeat (3) @(negedge clk);
         for (int index = 0; index < dumps; index++) begin
             automatic int ch = dump_channel[index];
-            repeat (dump_gap[index] - 1) @(posedge clk);
+            repeat (dump_gap[index] - 1) @(negedge clk);
             while (channel_busy[ch] && cycle < 200 * dumps + 1000) begin
-                @(posedge clk);
+                @(negedge clk);
             end
             pending_dump[ch] = index;
             issue_cycle[index] = cycle;
@@ -253,18 +256,18 @@ module tb_loop_eng;
             dump_ch <= CH_W'(ch);
             dump_r <= dump_r_word[index];
             dump_l <= dump_l_word[index];
-            @(posedge clk);
+            @(negedge clk);
             dump_valid <= 1'b0;
         end
         while (done_count < dumps) begin
-            @(posedge clk);
+            @(negedge clk);
             if (cycle > 200 * dumps + 1000) begin
                 $display("ERROR: %0d of %0d dumps done", done_count, dumps);
                 errors++;
                 break;
             end
         end
-        repeat (4) @(posedge clk);
+        repeat (4) @(negedge clk);
         if (!idle) begin
             $display("ERROR: engine not idle at the end");
             errors++;

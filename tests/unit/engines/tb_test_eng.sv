@@ -4,7 +4,8 @@ module tb_test_eng;
     localparam int MAX_REPORTS = 2048;
 
     logic                clk = 1'b0;
-    logic                rst_n = 1'b0;
+    logic                rst_n = 1'b1;
+    logic                scan_en = 1'b0;
     logic                judge_valid = 1'b0;
     logic [CH_W-1:0]     judge_ch = '0;
     logic [CHANNELS-1:0] chan_enable = '1;
@@ -166,7 +167,7 @@ module tb_test_eng;
         int quiet;
         quiet = 0;
         while (quiet < 60) begin
-            @(posedge clk);
+            @(negedge clk);
             if (idle && !rep_valid && !alarm_report_valid) begin
                 quiet++;
             end else begin
@@ -181,14 +182,14 @@ module tb_test_eng;
     task automatic request(input int ch);
         judge_valid <= 1'b1;
         judge_ch <= CH_W'(ch);
-        @(posedge clk);
+        @(negedge clk);
         judge_valid <= 1'b0;
     endtask
 
     task automatic clear(input int ch);
         chan_clear_valid <= 1'b1;
         chan_clear_ch <= CH_W'(ch);
-        @(posedge clk);
+        @(negedge clk);
         chan_clear_valid <= 1'b0;
     endtask
 
@@ -236,9 +237,11 @@ module tb_test_eng;
         end
         $fclose(file);
 
-        repeat (5) @(posedge clk);
+        // a falling edge at time 0 resets the registers behind closed clock gates
+        rst_n = 1'b0;
+        repeat (5) @(negedge clk);
         rst_n <= 1'b1;
-        repeat (5) @(posedge clk);
+        repeat (5) @(negedge clk);
         file = $fopen(path, "r");
         while ($fgets(line, file) > 0) begin
             code = $sscanf(line, "%s", kind);
@@ -267,7 +270,7 @@ module tb_test_eng;
                 end
                 foreach (list[index]) begin
                     request(list[index]);
-                    repeat (6) @(posedge clk);
+                    repeat (6) @(negedge clk);
                 end
                 settle();
             end else if (kind == "C") begin
@@ -277,12 +280,12 @@ module tb_test_eng;
             end else if (kind == "X") begin
                 code = $sscanf(line, "X %d %d", a, b);
                 request(a);
-                repeat (b) @(posedge clk);
+                repeat (b) @(negedge clk);
                 clear(a);
                 settle();
             end else if (kind == "A") begin
                 chan_clear_all <= 1'b1;
-                @(posedge clk);
+                @(negedge clk);
                 chan_clear_all <= 1'b0;
                 settle();
             end else if (kind == "ELEV") begin
@@ -290,14 +293,14 @@ module tb_test_eng;
                 cfg_elev_we <= 1'b1;
                 cfg_elev_ch <= CH_W'(a);
                 cfg_elev <= 7'(b);
-                @(posedge clk);
+                @(negedge clk);
                 cfg_elev_we <= 1'b0;
             end else if (kind == "THR") begin
                 code = $sscanf(line, "THR %d %d", a, b);
                 cfg_thr_we <= 1'b1;
                 cfg_thr_bin <= 3'(a);
                 cfg_thr <= 8'(b);
-                @(posedge clk);
+                @(negedge clk);
                 cfg_thr_we <= 1'b0;
             end else if (kind == "COM") begin
                 code = $sscanf(line, "COM %d %d %d %d", a, b, c, d);
@@ -306,13 +309,13 @@ module tb_test_eng;
                 cfg_wp <= 8'(b);
                 cfg_mc <= 8'(c);
                 cfg_m <= 4'(d);
-                @(posedge clk);
+                @(negedge clk);
                 cfg_common_we <= 1'b0;
             end else if (kind == "E") begin
                 code = $sscanf(line, "E %h %h", word_r, word_l);
                 chan_enable <= CHANNELS'(word_r);
                 chan_fresh8 <= CHANNELS'(word_l);
-                @(posedge clk);
+                @(negedge clk);
             end
         end
         $fclose(file);
@@ -322,9 +325,9 @@ module tb_test_eng;
         freeze <= 1'b1;
         request(0);
         chan_clear_all <= 1'b1;
-        @(posedge clk);
+        @(negedge clk);
         chan_clear_all <= 1'b0;
-        repeat (300) @(posedge clk);
+        repeat (300) @(negedge clk);
         if (!idle || rep_valid || alarm_report_valid) begin
             $display("ERROR: activity while frozen");
             errors++;
@@ -359,11 +362,11 @@ module tb_test_eng;
             if (frozen_ch >= 0) begin
                 request(frozen_ch);
                 while (idle) begin
-                    @(posedge clk);
+                    @(negedge clk);
                 end
-                repeat (20) @(posedge clk);
+                repeat (20) @(negedge clk);
                 freeze <= 1'b1;
-                repeat (200) @(posedge clk);
+                repeat (200) @(negedge clk);
                 if (!idle) begin
                     $display("ERROR: judgement still running under freeze");
                     errors++;

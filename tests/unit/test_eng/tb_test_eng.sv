@@ -3,7 +3,7 @@ module tb_test_eng;
     import dpsd_pkg::*;
 
     logic clk = 0;
-    logic rst_n = 0;
+    logic rst_n = 1;
     always #3.5 clk = ~clk;
 
     logic judge_valid = 0;
@@ -72,18 +72,20 @@ module tb_test_eng;
     integer values [24];
 
     initial begin
+        // a falling edge at time 0 resets the registers behind closed clock gates
+        rst_n = 0;
         errors = 0;
         count = 0;
         file = $fopen("vectors.txt", "r");
-        repeat (5) @(posedge clk);
+        repeat (5) @(negedge clk);
         rst_n = 1;
-        @(posedge clk);
+        @(negedge clk);
         for (int bin = 0; bin < 8; bin++) begin
             items = $fscanf(file, "%h", values[bin]);
             cfg_thr_we <= 1;
             cfg_thr_bin <= 3'(bin);
             cfg_thr <= 8'(values[bin]);
-            @(posedge clk);
+            @(negedge clk);
         end
         cfg_thr_we <= 0;
         items = $fscanf(file, "%h %h %h %h", values[0], values[1], values[2], values[3]);
@@ -92,14 +94,14 @@ module tb_test_eng;
         cfg_wp <= 8'(values[1]);
         cfg_mc <= 8'(values[2]);
         cfg_m <= 4'(values[3]);
-        @(posedge clk);
+        @(negedge clk);
         cfg_common_we <= 0;
         for (int c = 0; c < CHANNELS; c++) begin
             items = $fscanf(file, "%h", values[c]);
             cfg_elev_we <= 1;
             cfg_elev_ch <= 5'(c);
             cfg_elev <= 7'(values[c]);
-            @(posedge clk);
+            @(negedge clk);
         end
         cfg_elev_we <= 0;
         while (!$feof(file)) begin
@@ -111,16 +113,16 @@ module tb_test_eng;
             items = $fscanf(file, "%h %h %h %h", lr, ph, flags, alarm_expected);
             judge_valid <= 1;
             judge_ch <= 5'(ch);
-            @(posedge clk);
+            @(negedge clk);
             judge_valid <= 0;
-            while (!rep_valid) @(posedge clk);
+            while (!rep_valid) @(negedge clk);
             if (rep_ch != 5'(ch) || rep_lr != 8'(lr) || rep_ph != 8'(ph) || rep_flags != 4'(flags)) begin
                 $display("MISMATCH %0d: ch %0d got lr %0d ph %0d flags %0h, expected lr %0d ph %0d flags %0h",
                          count, ch, $signed(rep_lr), rep_ph, rep_flags, $signed(8'(lr)), ph, flags);
                 errors++;
             end
-            @(posedge clk);
-            repeat (3) @(posedge clk);
+            @(negedge clk);
+            repeat (3) @(negedge clk);
             if (alarm != alarm_expected[0]) begin
                 $display("ALARM MISMATCH %0d: got %0d expected %0d", count, alarm, alarm_expected);
                 errors++;
