@@ -562,6 +562,7 @@ module dpsd_core
     loop_eng u_loop (
         .clk        (clk),
         .rst_n      (rst_core_n),
+        .scan_en    (scan_en),
         .dump_valid (dump_valid),
         .dump_ch    (dump_ch),
         .dump_r     (dump_r),

@@ -3,6 +3,7 @@ module loop_eng
 (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                scan_en,
     input  logic                dump_valid,
     input  logic [CH_W-1:0]     dump_ch,
     input  logic [119:0]        dump_r,
@@ -323,7 +324,19 @@ module loop_eng
     assign st_wmask = LOWER_MASK | {192{st_upper}};
 
     // queue
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic queue_enable;
+    logic queue_clock;
+
+    assign queue_enable = dump_valid;
+
+    icg u_gate_queue (
+        .clk        (clk),
+        .enable     (queue_enable),
+        .test_enable(scan_en),
+        .gclk       (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock or negedge rst_n) begin
         if (!rst_n) begin
             for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
                 queue_ch[slot] <= '0;
@@ -405,7 +418,19 @@ module loop_eng
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic staged_enable;
+    logic staged_clock;
+
+    assign staged_enable = st_rvalid;
+
+    icg u_gate_staged (
+        .clk        (clk),
+        .enable     (staged_enable),
+        .test_enable(scan_en),
+        .gclk       (staged_clock)
+    );
+
+    always_ff @(posedge staged_clock or negedge rst_n) begin
         if (!rst_n) begin
             staged_carr <= '0;
             staged_code <= '0;
@@ -434,7 +459,19 @@ module loop_eng
     end
 
     // job step 3: fields taken from the staged word and the queue head, NR updated at step 7
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic job_enable;
+    logic job_clock;
+
+    assign job_enable = job[3] || job[7];
+
+    icg u_gate_job (
+        .clk        (clk),
+        .enable     (job_enable),
+        .test_enable(scan_en),
+        .gclk       (job_clock)
+    );
+
+    always_ff @(posedge job_clock or negedge rst_n) begin
         if (!rst_n) begin
             job_ch <= '0;
             job_carr <= '0;
@@ -528,14 +565,36 @@ module loop_eng
         end
     end
 
+    // The prompt products of a job's last operands land two cycles after step 10, while the result
+    // word is still full or has just been handed over, so those two keep the gate open.
+    logic prompt_multiplier_enable;
+    logic prompt_multiplier_clock;
+    logic rotate_multiplier_enable;
+    logic rotate_multiplier_clock;
+
+    assign prompt_multiplier_enable = job_start || |job || result_full || done_valid;
+    assign rotate_multiplier_enable = |job[8:1];
+
+    icg u_gate_prompt_multiplier (
+        .clk        (clk),
+        .enable     (prompt_multiplier_enable),
+        .test_enable(scan_en),
+        .gclk       (prompt_multiplier_clock)
+    );
+
+    icg u_gate_rotate_multiplier (
+        .clk        (clk),
+        .enable     (rotate_multiplier_enable),
+        .test_enable(scan_en),
+        .gclk       (rotate_multiplier_clock)
+    );
+
     // Operands are registered a step ahead, so each multiplier starts from registers. Steps that
     // use no product leave the operands free, which spares the registers an enable.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge prompt_multiplier_clock or negedge rst_n) begin
         if (!rst_n) begin
             x_a <= '0;
             x_b <= '0;
-            y_a <= '0;
-            y_b <= '0;
         end else begin
             x_a <= lhcp_arm;
             x_b <= lhcp_arm;
@@ -555,7 +614,14 @@ module loop_eng
                 x_a <= rq;
                 x_b <= rq;
             end
+        end
+    end
 
+    always_ff @(posedge rotate_multiplier_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            y_a <= '0;
+            y_b <= '0;
+        end else begin
             // the 32-bit cross products enter in an unsigned low and a signed high half
             y_a <= 17'($signed(cross_sum[31:16]));
             y_b <= estimate_sin;
@@ -580,7 +646,7 @@ module loop_eng
         .A_W(16),
         .B_W(16)
     ) u_mul_prompt (
-        .clk  (clk),
+        .clk  (prompt_multiplier_clock),
         .rst_n(rst_n),
         .a    (x_a),
         .b    (x_b),
@@ -591,7 +657,7 @@ module loop_eng
         .A_W(17),
         .B_W(8)
     ) u_mul_rotate (
-        .clk  (clk),
+        .clk  (rotate_multiplier_clock),
         .rst_n(rst_n),
         .a    (y_a),
         .b    (y_b),
@@ -601,14 +667,51 @@ module loop_eng
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             estimate_sector <= '0;
-            cross_sum <= '0;
-            cross_q_high <= '0;
-            rotation <= '0;
-            noise_step <= '0;
         end else begin
             if (job[0]) begin
                 estimate_sector <= staged_phi[15:12];
             end
+        end
+    end
+
+    // cross sum, rotation and noise gates
+    logic cross_enable;
+    logic cross_clock;
+    logic rotation_enable;
+    logic rotation_clock;
+    logic noise_enable;
+    logic noise_clock;
+
+    assign cross_enable = job[2] || job[3] || job[4] || job[5];
+    assign rotation_enable = job[4] || job[6] || job[7] || job[8] || job[9];
+    assign noise_enable = job[6] || job[8];
+
+    icg u_gate_cross (
+        .clk        (clk),
+        .enable     (cross_enable),
+        .test_enable(scan_en),
+        .gclk       (cross_clock)
+    );
+
+    icg u_gate_rotation (
+        .clk        (clk),
+        .enable     (rotation_enable),
+        .test_enable(scan_en),
+        .gclk       (rotation_clock)
+    );
+
+    icg u_gate_noise (
+        .clk        (clk),
+        .enable     (noise_enable),
+        .test_enable(scan_en),
+        .gclk       (noise_clock)
+    );
+
+    always_ff @(posedge cross_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            cross_sum <= '0;
+            cross_q_high <= '0;
+        end else begin
             if (job[2] || job[4]) begin
                 cross_sum <= x_product;
             end else if (job[5]) begin
@@ -617,6 +720,13 @@ module loop_eng
             if (job[3]) begin
                 cross_q_high <= cross_next[31:16];
             end
+        end
+    end
+
+    always_ff @(posedge rotation_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            rotation <= '0;
+        end else begin
             if (job[4] || job[6]) begin
                 rotation <= 40'(y_product);
             end else if (job[7]) begin
@@ -626,6 +736,13 @@ module loop_eng
             end else if (job[9]) begin
                 rotation <= rotation_error;
             end
+        end
+    end
+
+    always_ff @(posedge noise_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            noise_step <= '0;
+        end else begin
             if (job[6] || job[8]) begin
                 noise_step <= noise_difference >>> job_shift;
             end
@@ -637,6 +754,27 @@ module loop_eng
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_full <= 1'b0;
+        end else if (job[10]) begin
+            result_full <= 1'b1;
+        end else if (upper_granted || drop_result) begin
+            result_full <= 1'b0;
+        end
+    end
+
+    logic result_enable;
+    logic result_clock;
+
+    assign result_enable = job[10];
+
+    icg u_gate_result (
+        .clk        (clk),
+        .enable     (result_enable),
+        .test_enable(scan_en),
+        .gclk       (result_clock)
+    );
+
+    always_ff @(posedge result_clock or negedge rst_n) begin
+        if (!rst_n) begin
             result_ch <= '0;
             result_carr <= '0;
             result_code <= '0;
@@ -647,7 +785,6 @@ module loop_eng
             result_nr <= '0;
             result_nl <= '0;
         end else if (job[10]) begin
-            result_full <= 1'b1;
             result_ch <= job_ch;
             result_carr <= job_carr;
             result_code <= job_code;
@@ -657,8 +794,6 @@ module loop_eng
             result_count <= job_count;
             result_nr <= job_nr;
             result_nl <= 32'($signed({2'b00, job_nl}) + noise_step);
-        end else if (upper_granted || drop_result) begin
-            result_full <= 1'b0;
         end
     end
 
