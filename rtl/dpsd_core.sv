@@ -600,6 +600,7 @@ module dpsd_core
     test_eng u_test (
         .clk               (clk),
         .rst_n             (rst_core_n),
+        .scan_en           (scan_en),
         .judge_valid       (loop_done_valid && loop_done_judge),
         .judge_ch          (loop_done_ch),
         .chan_enable       (chan_enable),

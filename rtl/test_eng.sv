@@ -3,6 +3,7 @@ module test_eng
 (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                scan_en,
     input  logic                judge_valid,
     input  logic [CH_W-1:0]     judge_ch,
     input  logic [CHANNELS-1:0] chan_enable,
@@ -88,25 +89,71 @@ module test_eng
         return bin;
     endfunction
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Each bank has a gate of its own on its write strobe, because the packets arrive while the
+    // engine is idle.
+    logic elevation_enable;
+    logic elevation_clock;
+    logic threshold_enable;
+    logic threshold_clock;
+    logic common_test_enable;
+    logic common_test_clock;
+
+    assign elevation_enable = cfg_elev_we;
+    assign threshold_enable = cfg_thr_we;
+    assign common_test_enable = cfg_common_we;
+
+    icg u_gate_elevation (
+        .clk        (clk),
+        .enable     (elevation_enable),
+        .test_enable(scan_en),
+        .gclk       (elevation_clock)
+    );
+
+    icg u_gate_threshold (
+        .clk        (clk),
+        .enable     (threshold_enable),
+        .test_enable(scan_en),
+        .gclk       (threshold_clock)
+    );
+
+    icg u_gate_common_test (
+        .clk        (clk),
+        .enable     (common_test_enable),
+        .test_enable(scan_en),
+        .gclk       (common_test_clock)
+    );
+
+    always_ff @(posedge elevation_clock or negedge rst_n) begin
         if (!rst_n) begin
             for (int ch = 0; ch < CHANNELS; ch++) begin
                 elevation_bin[ch] <= '0;
             end
+        end else begin
+            if (cfg_elev_we) begin
+                elevation_bin[cfg_elev_ch] <= bin_of(cfg_elev);
+            end
+        end
+    end
+
+    always_ff @(posedge threshold_clock or negedge rst_n) begin
+        if (!rst_n) begin
             for (int bin = 0; bin < 8; bin++) begin
                 threshold[bin] <= '0;
             end
+        end else begin
+            if (cfg_thr_we) begin
+                threshold[cfg_thr_bin] <= cfg_thr;
+            end
+        end
+    end
+
+    always_ff @(posedge common_test_clock or negedge rst_n) begin
+        if (!rst_n) begin
             ratio_window <= 8'd8;
             phase_window <= 8'd8;
             minimum_count <= 8'd4;
             snr_multiple <= 4'd2;
         end else begin
-            if (cfg_elev_we) begin
-                elevation_bin[cfg_elev_ch] <= bin_of(cfg_elev);
-            end
-            if (cfg_thr_we) begin
-                threshold[cfg_thr_bin] <= cfg_thr;
-            end
             if (cfg_common_we) begin
                 ratio_window <= cfg_wr;
                 phase_window <= cfg_wp;
@@ -169,7 +216,19 @@ module test_eng
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic decision_enable;
+    logic decision_clock;
+
+    assign decision_enable = commit || chan_clear_valid || chan_clear_all;
+
+    icg u_gate_decision (
+        .clk        (clk),
+        .enable     (decision_enable),
+        .test_enable(scan_en),
+        .gclk       (decision_clock)
+    );
+
+    always_ff @(posedge decision_clock or negedge rst_n) begin
         if (!rst_n) begin
             judged <= '0;
             spoofed <= '0;
@@ -237,6 +296,21 @@ module test_eng
     logic signed [CROSS_W-1:0] cross_q;
     logic [31:0]            noise_r;
 
+    // The window gate stays open in IDLE while sums are still landing, the CORDIC is still running
+    // or a history word arrives, because all three can follow an abort.
+    logic cordic_busy;
+    logic window_enable;
+    logic window_clock;
+
+    assign window_enable = state != IDLE || aborted || sum_live[1] || cordic_busy || hist_rvalid;
+
+    icg u_gate_window (
+        .clk        (clk),
+        .enable     (window_enable),
+        .test_enable(scan_en),
+        .gclk       (window_clock)
+    );
+
     assign product_tick = 6'(tick - TICK_W'(LEAD));
     assign product_index = product_tick[2:0];
     assign product_live = state == SUM && tick >= TICK_W'(LEAD) && tick < TICK_W'(LEAD + 64);
@@ -294,17 +368,12 @@ module test_eng
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge window_clock or negedge rst_n) begin
         if (!rst_n) begin
             word_ri <= '0;
             word_rq <= '0;
             word_li <= '0;
             word_lq <= '0;
-            for (int stage = 0; stage < 2; stage++) begin
-                sum_index[stage] <= '0;
-                sum_live[stage] <= 1'b0;
-                sum_first[stage] <= 1'b0;
-            end
         end else begin
             if (hist_rvalid) begin
                 word_ri <= hist_rdata_r[15:0];
@@ -312,6 +381,17 @@ module test_eng
                 word_li <= hist_rdata_l[15:0];
                 word_lq <= hist_rdata_l[31:16];
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int stage = 0; stage < 2; stage++) begin
+                sum_index[stage] <= '0;
+                sum_live[stage] <= 1'b0;
+                sum_first[stage] <= 1'b0;
+            end
+        end else begin
             sum_index[0] <= product_index;
             sum_live[0] <= product_live;
             sum_first[0] <= product_tick[5:3] == 3'd0;
@@ -374,7 +454,6 @@ module test_eng
     logic signed [10:0]      log_difference;
     logic [4:0]              scale;
     logic                    cordic_start;
-    logic                    cordic_busy;
     logic [7:0]              cordic_phase;
 
     always_comb begin
@@ -435,18 +514,26 @@ module test_eng
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            cordic_busy <= 1'b0;
+        end else if (cordic_start) begin
+            cordic_busy <= 1'b1;
+        end else if (cordic_busy) begin
+            cordic_busy <= cordic_step != 4'd11;
+        end
+    end
+
+    always_ff @(posedge window_clock or negedge rst_n) begin
+        if (!rst_n) begin
             cordic_x <= '0;
             cordic_y <= '0;
             cordic_z <= '0;
             cordic_step <= '0;
-            cordic_busy <= 1'b0;
         end else if (cordic_start) begin
             // the left half plane turns by half a cycle first
             cordic_x <= start_x[15] ? -18'(start_x) : 18'(start_x);
             cordic_y <= start_x[15] ? -18'(start_y) : 18'(start_y);
             cordic_z <= start_x[15] ? 17'sd32768 : 17'sd0;
             cordic_step <= '0;
-            cordic_busy <= 1'b1;
         end else if (cordic_busy) begin
             if (cordic_y > 18'sd0) begin
                 cordic_x <= cordic_x + cordic_y_shifted;
@@ -458,7 +545,6 @@ module test_eng
                 cordic_z <= cordic_z - 17'(angle(cordic_step));
             end
             cordic_step <= cordic_step + 4'd1;
-            cordic_busy <= cordic_step != 4'd11;
         end
     end
 
@@ -525,6 +611,87 @@ module test_eng
             state <= IDLE;
             ch <= '0;
             aborted <= 1'b0;
+        end else begin
+            if (state != IDLE && (clear_hit || freeze)) begin
+                aborted <= 1'b1;
+            end
+            case (state)
+                IDLE: begin
+                    aborted <= 1'b0;
+                    if (start) begin
+                        ch <= next_ch;
+                        state <= READ;
+                    end
+                end
+                READ: begin
+                    if (st_rvalid) begin
+                        if (aborted || read_count < 8'(NOISE_SETTLE)) begin
+                            state <= IDLE;
+                        end else begin
+                            state <= SUM;
+                        end
+                    end
+                end
+                SUM: begin
+                    if (aborted) begin
+                        state <= IDLE;
+                    end else if (tick == TICK_W'(SUM_END)) begin
+                        state <= TRACK;
+                    end
+                end
+                TRACK: begin
+                    if (aborted) begin
+                        state <= IDLE;
+                    end else if (tick_track == 2'd3) begin
+                        state <= ABS_I;
+                    end
+                end
+                ABS_I: begin
+                    if (aborted) begin
+                        state <= IDLE;
+                    end else if (power_r[POWER_W-1] || power_r == '0) begin
+                        state <= COMMIT;
+                    end else begin
+                        state <= ABS_Q;
+                    end
+                end
+                ABS_Q: begin
+                    state <= aborted ? IDLE : NORM;
+                end
+                NORM: begin
+                    state <= aborted ? IDLE : SCALE;
+                end
+                SCALE: begin
+                    if (scale == '0) begin
+                        state <= ROTATE;
+                    end
+                    if (aborted) begin
+                        state <= IDLE;
+                    end
+                end
+                ROTATE: begin
+                    if (aborted) begin
+                        state <= IDLE;
+                    end else if (!cordic_busy) begin
+                        state <= COMMON;
+                    end
+                end
+                COMMON: begin
+                    if (scan_step == LAST_CH) begin
+                        state <= COMMIT;
+                    end
+                end
+                default: begin
+                    if (aborted || clear_hit || commit) begin
+                        state <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge window_clock or negedge rst_n) begin
+        if (!rst_n) begin
             tick <= '0;
             tick_track <= '0;
             hist_ren <= 1'b0;
@@ -545,9 +712,6 @@ module test_eng
             match_count <= '0;
         end else begin
             hist_ren <= 1'b0;
-            if (state != IDLE && (clear_hit || freeze)) begin
-                aborted <= 1'b1;
-            end
             if (sum_live[1]) begin
                 case (sum_index[1][2:1])
                     2'd0: power_r <= adder_sum;
@@ -557,29 +721,17 @@ module test_eng
                 endcase
             end
             case (state)
-                IDLE: begin
-                    aborted <= 1'b0;
-                    if (start) begin
-                        ch <= next_ch;
-                        state <= READ;
-                    end
-                end
                 READ: begin
-                    if (st_rvalid) begin
-                        if (aborted || read_count < 8'(NOISE_SETTLE)) begin
-                            state <= IDLE;
-                        end else begin
-                            // the sums start from minus sixteen times the noise, completed by the first carry
-                            power_r <= ~POWER_W'({read_nr, 4'b0});
-                            power_l <= ~SIGNAL_W'({read_nl, 4'b0});
-                            cross_i <= '0;
-                            cross_q <= '0;
-                            noise_r <= read_nr;
-                            tick <= '0;
-                            hist_ren <= 1'b1;
-                            hist_addr <= {ch, 3'd0};
-                            state <= SUM;
-                        end
+                    if (st_rvalid && !aborted && read_count >= 8'(NOISE_SETTLE)) begin
+                        // the sums start from minus sixteen times the noise, completed by the first carry
+                        power_r <= ~POWER_W'({read_nr, 4'b0});
+                        power_l <= ~SIGNAL_W'({read_nl, 4'b0});
+                        cross_i <= '0;
+                        cross_q <= '0;
+                        noise_r <= read_nr;
+                        tick <= '0;
+                        hist_ren <= 1'b1;
+                        hist_addr <= {ch, 3'd0};
                     end
                 end
                 SUM: begin
@@ -588,11 +740,8 @@ module test_eng
                         hist_ren <= 1'b1;
                         hist_addr <= {ch, 3'(tick[5:3] + 3'd1)};
                     end
-                    if (aborted) begin
-                        state <= IDLE;
-                    end else if (tick == TICK_W'(SUM_END)) begin
+                    if (!aborted && tick == TICK_W'(SUM_END)) begin
                         tick_track <= '0;
-                        state <= TRACK;
                     end
                 end
                 TRACK: begin
@@ -606,11 +755,6 @@ module test_eng
                         log_sl <= {log_msb, log_frac};
                     end
                     tick_track <= tick_track + 1'b1;
-                    if (aborted) begin
-                        state <= IDLE;
-                    end else if (tick_track == 2'd3) begin
-                        state <= ABS_I;
-                    end
                 end
                 ABS_I: begin
                     tracking <= !power_r[POWER_W-1] && power_r != '0;
@@ -622,18 +766,10 @@ module test_eng
                         ratio <= 8'(log_difference);
                     end
                     power_l <= SIGNAL_W'(adder_sum);
-                    if (aborted) begin
-                        state <= IDLE;
-                    end else if (power_r[POWER_W-1] || power_r == '0) begin
-                        state <= COMMIT;
-                    end else begin
-                        state <= ABS_Q;
-                    end
                 end
                 ABS_Q: begin
                     spoof_flag <= ratio > threshold[channel_bin];
                     power_r <= adder_sum;
-                    state <= aborted ? IDLE : NORM;
                 end
                 NORM: begin
                     if (log_msb > 6'd14) begin
@@ -641,7 +777,6 @@ module test_eng
                     end else begin
                         scale <= '0;
                     end
-                    state <= aborted ? IDLE : SCALE;
                 end
                 SCALE: begin
                     if (scale >= 5'd4) begin
@@ -652,37 +787,20 @@ module test_eng
                         cross_i <= cross_i >>> 1;
                         cross_q <= cross_q >>> 1;
                         scale <= scale - 5'd1;
-                    end else begin
-                        state <= ROTATE;
-                    end
-                    if (aborted) begin
-                        state <= IDLE;
                     end
                 end
                 ROTATE: begin
                     scan_step <= '0;
                     match_count <= '0;
                     phase <= cordic_phase;
-                    if (aborted) begin
-                        state <= IDLE;
-                    end else if (!cordic_busy) begin
-                        state <= COMMON;
-                    end
                 end
                 COMMON: begin
                     if (match) begin
                         match_count <= match_count + 1'b1;
                     end
                     scan_step <= scan_step + 1'b1;
-                    if (scan_step == LAST_CH) begin
-                        state <= COMMIT;
-                    end
                 end
-                default: begin
-                    if (aborted || clear_hit || commit) begin
-                        state <= IDLE;
-                    end
-                end
+                default: ;
             endcase
         end
     end
@@ -691,18 +809,36 @@ module test_eng
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rep_valid <= 1'b0;
+        end else if (commit) begin
+            rep_valid <= 1'b1;
+        end else if (rep_ready) begin
+            rep_valid <= 1'b0;
+        end
+    end
+
+    logic report_enable;
+    logic report_clock;
+
+    assign report_enable = commit;
+
+    icg u_gate_report (
+        .clk        (clk),
+        .enable     (report_enable),
+        .test_enable(scan_en),
+        .gclk       (report_clock)
+    );
+
+    always_ff @(posedge report_clock or negedge rst_n) begin
+        if (!rst_n) begin
             rep_ch <= '0;
             rep_lr <= '0;
             rep_ph <= '0;
             rep_flags <= '0;
         end else if (commit) begin
-            rep_valid <= 1'b1;
             rep_ch <= ch;
             rep_lr <= tracking ? ratio : 8'd0;
             rep_ph <= tracking ? phase : 8'd0;
             rep_flags <= tracking ? {1'b0, 8'(match_count) >= minimum_count, spoof_flag, 1'b1} : 4'b1000;
-        end else if (rep_ready) begin
-            rep_valid <= 1'b0;
         end
     end
 

@@ -33,7 +33,7 @@ module tb_test_eng;
     logic [3:0] rep_flags;
 
     test_eng dut (
-        .clk, .rst_n, .judge_valid, .judge_ch,
+        .clk, .rst_n, .scan_en(1'b0), .judge_valid, .judge_ch,
         .chan_enable({CHANNELS{1'b1}}), .chan_fresh8({CHANNELS{1'b1}}),
         .chan_clear_valid(1'b0), .chan_clear_ch('0), .chan_clear_all(1'b0),
         .st_req, .st_ch, .st_gnt, .st_rdata, .st_rvalid,
