@@ -145,6 +145,18 @@ found before sign-off, whichever of its registers lie on port paths. The
 check also fails when no mux is found, when a mux has no register behind it,
 or when a domain has no register clocked in shift mode.
 
+Clock gates are the cells whose Liberty marks them as integrated clock gates.
+The session follows each gate from its output through buffers and inverters
+to the register clock pins, as for the muxes, and a gate behind a mux counts
+its registers as the mux's too. In func and shift mode the check lists every
+gate at every corner with its registers, the arrival at its clock input, the
+registers' least, mean and greatest arrival, the latency of its subtree (the
+mean less the input) and the mean against that of the top's registers on the
+same clock. The figures have no limit, since every register is judged with
+the others above. The item fails when a gate has no clock at its input, no
+register behind it or no arrival, or when the gates of a mode are missing.
+A design without gates passes with a note.
+
 Clock slew
 ----------
 
@@ -519,8 +531,10 @@ test (``tests/timing_tables.py``) with one fault each: a negative slack, a
 missing table or corner, a cut-short table, a word in place of a number, a
 file of another corner, an unannotated net, no path into or out of ``corr``,
 an SRAM clock outside the window, a register outside the shift-mode window
-at a 50 ns and a 10 ns period, a mux with no register behind it, a slew over
-the limit at each kind of pin, and an SDC without the limit. The other tests
+at a 50 ns and a 10 ns period, a mux with no register behind it, a missing
+gate table, a gate without a clock, a register or an arrival, gates of one
+mode only, a slew over the limit at each kind of pin (the clock input and
+output of a gate among them), and an SDC without the limit. The other tests
 cover a TopMetal2 line too close to a wide one, a cell, a wire and a via in
 the keep-out, fill in it, a missing blockage and an IR drop over a share.
 
@@ -534,6 +548,7 @@ and unreadable files and a layer table without the metals. Moved Metal1 fill
 must pass. These tests need the kit's layer properties and never skip.
 
 The tests that run the layout tool use a small two-level netlist, with a path
-into, out of and through the block and a register behind a clock mux, and a
-two-cell layout of their own, through the checks' make rules. They are skipped
+into, out of and through the block, a register behind a clock mux and one
+behind a clock gate after the mux, and a two-cell layout of their own, through
+the checks' make rules. They are skipped
 where the tool or the kit is missing.

@@ -8,6 +8,7 @@ from layout_checks import Report, TableError, read_table, session_error
 
 GROUPS = (("top", "top registers"), ("corr", "corr registers"), ("sram", "SRAM clock pins"))
 COLUMNS = ("pin", "level", "cell", "mux", "port", "mode", "clock", "late", "early")
+GATE_COLUMNS = ("gate", "cell", "mode", "clock", "registers", "input", "mean", "least", "most")
 REGISTER_LEVELS = ("top", "corr")
 
 
@@ -112,6 +113,54 @@ def check_shift(report, corner, folder, table, mode, clock, spread):
                  f"the port registers' mean {mean:.3f} ns")
 
 
+def check_gates(report, corner, folder, table, modes):
+    rows = read_table(os.path.join(folder, "gates.tsv"), GATE_COLUMNS)
+    if not rows:
+        report.note(f"corner {corner}: no clock gates")
+        return
+    for mode in modes:
+        item = f"clock-arrival/{corner}/{mode}-gates"
+        gates = [row for row in rows if row["mode"] == mode]
+        if not gates:
+            report.fail(item, f"no clock gate read in mode {mode}")
+            continue
+        problems = []
+        figures = []
+        for row in gates:
+            if row["clock"] == "none":
+                problems.append(f"{row['gate']} has no clock at its input")
+                continue
+            if row["mean"] == "none" or row["registers"] == "0":
+                problems.append(f"{row['gate']} clocks no register on {row['clock']}")
+                continue
+            try:
+                registers = int(row["registers"])
+                values = [float(row[column]) for column in ("input", "mean", "least", "most")]
+            except ValueError:
+                problems.append(f"{row['gate']} has no arrival on {row['clock']}")
+                continue
+            clock_rows = [other["late"] for other in table
+                          if other["mode"] == mode and other["clock"] == row["clock"] and other["level"] == "top"]
+            if not clock_rows:
+                problems.append(f"no top register of {row['clock']} for {row['gate']} to be compared with")
+                continue
+            figures.append((row["gate"], registers, *values, statistics.fmean(clock_rows)))
+        if figures:
+            print(f"corner {corner}, mode {mode}: clock gates, late rising arrival in ns")
+            print(f"  {'gate':60} {'regs':>5} {'input':>7} {'mean':>7} {'subtree':>8} {'least':>7} {'most':>7} "
+                  f"{'from the clock mean':>20}")
+            for gate, registers, arrival, mean, least, most, clock_mean in sorted(figures):
+                print(f"  {gate:60} {registers:5d} {arrival:7.3f} {mean:7.3f} {mean - arrival:8.3f} {least:7.3f} "
+                      f"{most:7.3f} {mean - clock_mean:+20.3f}")
+            subtrees = [mean - arrival for _, _, arrival, mean, _, _, _ in figures]
+            offsets = [mean - clock_mean for _, _, _, mean, _, _, clock_mean in figures]
+            detail = (f"{len(figures)} clock gates, subtree latency {min(subtrees):.3f} to {max(subtrees):.3f} ns, "
+                      f"their registers' means {min(offsets):+.3f} to {max(offsets):+.3f} ns from their clocks' means")
+        else:
+            detail = "no clock gate with registers"
+        report.check(item, problems, detail)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Clock insertion and skew across both levels, the SRAM clock lead, "
                                      "and the registers behind the test clock muxes in shift mode.")
@@ -137,6 +186,7 @@ def main():
             check_lead(report, corner, table, arguments.lead_mode, arguments.clock, arguments.lead_window, arguments.aim,
                        corner == arguments.lead_corner)
             check_shift(report, corner, folder, table, arguments.shift_mode, arguments.clock, arguments.spread)
+            check_gates(report, corner, folder, table, (arguments.lead_mode, arguments.shift_mode))
         except TableError as error:
             report.fail(f"clock-arrival/{corner}", f"{error} {session_error(folder)}".strip())
     return report.finish()

@@ -100,12 +100,12 @@ def kind(row):
         return "board"
     if row["kind"] == "block":
         return "block"
+    if "gcp" in row["cell"]:
+        return "gate"
     if row["kind"] == "sink":
         return "sram" if row["cell"].startswith("RM_IHPSG13_") else "register"
     if "mux" in row["cell"]:
         return "mux"
-    if "gcp" in row["cell"]:
-        return "gate"
     if PAD_CELL.match(row["cell"]):
         return "pad"
     if re.search(r"_(buf|inv|clkbuf|clkinv)", row["cell"]):

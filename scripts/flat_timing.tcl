@@ -235,6 +235,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lappend registers [list $pin $name $level $cell $mux]
 }
 set arrivals {}
+set late_at [dict create]
 foreach {mode sdc} $::env(MODES) {
     set_scene $mode
     set on_ports [dict create]
@@ -275,11 +276,93 @@ foreach {mode sdc} $::env(MODES) {
                 }
             }
             lappend arrivals [list $name $level $cell $mux $port $mode $clock $late $early]
+            dict set late_at [list $mode $name $clock] $late
         }
     }
     puts "clock arrivals: [llength $registers] register and memory clock pins in mode $mode"
 }
 write_table arrivals.tsv {pin level cell mux port mode clock late early} $arrivals
+
+# clock gates and the registers behind each, mode by mode
+# Gates are the cells that their Liberty marks as clock gates. Each is followed from its output through
+# buffers and inverters to the register clock pins, as for the muxes. The subtree's latency is the mean
+# arrival at those registers less the arrival at the gate's clock input.
+set gates {}
+set gate_kinds [dict create]
+foreach cell [get_cells -hierarchical *] {
+    set kind [get_property $cell ref_name]
+    if {![dict exists $gate_kinds $kind]} {
+        set library_cell [get_lib_cells -quiet $kind]
+        dict set gate_kinds $kind [expr {[llength $library_cell] > 0 && [get_property [lindex $library_cell 0] is_clock_gate]}]
+    }
+    if {![dict get $gate_kinds $kind]} {
+        continue
+    }
+    set sinks {}
+    set queue [get_pins -of_objects $cell -filter "direction == output"]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue pin]
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            if {[get_property $load is_hierarchical]} {
+                error "the tree behind [get_full_name $cell] enters [get_full_name $load], which this search does not follow"
+            }
+            if {[get_property $load is_register_clock]} {
+                lappend sinks [get_full_name $load]
+                continue
+            }
+            set instance [get_cells -of_objects $load]
+            if {[llength [get_pins -quiet -of_objects $instance -filter "is_register_clock == 1"]] == 0} {
+                lappend queue {*}[get_pins -of_objects $instance -filter "direction == output"]
+            }
+        }
+    }
+    set input [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"]
+    lappend gates [list [get_full_name $cell] [get_property $cell ref_name] $input $sinks]
+}
+set gate_rows {}
+foreach {mode sdc} $::env(MODES) {
+    set_scene $mode
+    foreach gate $gates {
+        lassign $gate name cell input sinks
+        if {[llength $input] != 1} {
+            lappend gate_rows [list $name $cell $mode none [llength $sinks] none none none none]
+            continue
+        }
+        set clocks [clock_names $input]
+        if {[llength $clocks] == 0} {
+            lappend gate_rows [list $name $cell $mode none [llength $sinks] none none none none]
+            continue
+        }
+        set report [printed {report_arrival -scene $mode -digits 4 $input}]
+        foreach clock $clocks {
+            set arrival none
+            foreach line [split $report \n] {
+                if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f} $line -> edge_clock rise_early rise_late] && $edge_clock eq $clock
+                        && [string is double -strict $rise_late]} {
+                    set arrival $rise_late
+                }
+            }
+            set lates {}
+            foreach sink $sinks {
+                if {[dict exists $late_at [list $mode $sink $clock]]} {
+                    set late [dict get $late_at [list $mode $sink $clock]]
+                    if {$late ne "none"} {
+                        lappend lates $late
+                    }
+                }
+            }
+            if {[llength $lates] == 0} {
+                lappend gate_rows [list $name $cell $mode $clock [llength $sinks] $arrival none none none]
+                continue
+            }
+            set mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+            lappend gate_rows [list $name $cell $mode $clock [llength $lates] $arrival $mean \
+                [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
+        }
+    }
+}
+write_table gates.tsv {gate cell mode clock registers input mean least most} $gate_rows
+puts "clock gates: [llength $gates]"
 
 # slew on every pin of the clock networks, mode by mode
 # corr's own clock pins are hierarchical and have no slew of their own. Each gets the worst slew of

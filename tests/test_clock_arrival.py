@@ -1,6 +1,6 @@
 import pytest
 
-from timing_tables import MUXES, edit, run, session, table
+from timing_tables import GATE, GATE_COLUMNS, MUXES, edit, run, session, table
 
 ARRIVAL_COLUMNS = ["pin", "level", "cell", "mux", "port", "mode", "clock", "late", "early"]
 
@@ -18,6 +18,7 @@ def test_good_session_passes(tmp_path):
     assert "lead the top registers by 0.400 to 0.400 ns" in output
     assert "port registers: 2, mean 2.850; window 1.350 to 4.350" in output
     assert "5 of 5 registers within 1.500 ns" in output
+    assert "1 clock gates, subtree latency 0.500 to 0.500 ns, their registers' means -0.050 to -0.050 ns" in output
 
 
 def move(pin, mode, late):
@@ -64,6 +65,18 @@ ARRIVAL_FAULTS = {
         "no register lies on a port path in mode shift"),
     "shift clock unknown": (edit("clocks.tsv", "shift\tclk_core\t50.0", "shift\tclk_test\t50.0"),
                             "mode shift has 0 clocks named clk_core"),
+    "gates table missing": (lambda folder: (folder / "gates.tsv").unlink(), "gates.tsv is missing"),
+    "gate with nothing behind it": (edit("gates.tsv", "func\tclk_core\t1\t2.1\t2.6", "func\tclk_core\t0\t2.1\tnone"),
+                                    f"{GATE} clocks no register on clk_core"),
+    "gate without a clock": (edit("gates.tsv", "shift\tclk_core\t1", "shift\tnone\t1"),
+                             f"{GATE} has no clock at its input"),
+    "gate without an arrival": (edit("gates.tsv", "func\tclk_core\t1\t2.1", "func\tclk_core\t1\tnone"),
+                                f"{GATE} has no arrival on clk_core"),
+    "gate on a clock without top registers": (edit("gates.tsv", "func\tclk_core", "func\tclk_lhcp"),
+                                              f"no top register of clk_lhcp for {GATE} to be compared with"),
+    "gates of one mode only": (lambda folder: table(folder / "gates.tsv", GATE_COLUMNS,
+                                                    [[GATE, "sg13g2_slgcp_1", "func", "clk_core", 1, 2.1, 2.6, 2.6, 2.6]]),
+                               "no clock gate read in mode shift"),
 }
 
 
@@ -101,3 +114,10 @@ def test_shift_window_is_judged_at_every_corner(tmp_path):
     code, output = arrival(tmp_path, corners=("slow", "fast"))
     assert code == 1, output
     assert "PASS clock-arrival/slow/shift-window" in output and "FAIL clock-arrival/fast/shift-window" in output
+
+
+def test_design_without_gates_passes(tmp_path):
+    session(tmp_path / "slow", gates=[])
+    code, output = arrival(tmp_path)
+    assert code == 0, output
+    assert "corner slow: no clock gates" in output

@@ -1,6 +1,6 @@
 import pytest
 
-from timing_tables import MODES, MUXES, ROOT, run, session
+from timing_tables import GATE, MODES, MUXES, ROOT, run, session
 
 PROJECT_SDC = [ROOT / "constraints" / f"chip_{mode}.sdc" for mode in ("func", "shift", "bist")]
 LIMIT = "set_max_transition {value} -clock_path [all_clocks]\n"
@@ -42,12 +42,13 @@ def test_limit_met_in_every_mode_passes(tmp_path):
     session(tmp_path / "slow")
     code, output = slew(tmp_path, constraints(tmp_path, {mode: LIMIT.format(value=0.5) for mode in MODES}))
     assert code == 0, output
-    assert "PASS clock-slew/slow/func: 7 clock path pins against 0.5 ns; 1 board-side pad pins not judged" in output
+    assert "PASS clock-slew/slow/func: 9 clock path pins against 0.5 ns; 1 board-side pad pins not judged" in output
     assert "corr's clock pins" in output and "0.230 u_pad_clk_core/p2c" in output
+    assert f"clock gates                 2 pins   0.110 at {GATE}/GCLK" in output
 
 
 @pytest.mark.parametrize("pin", ["clkbuf_1/A", "u_core/a_reg/CLK", "u_core/u_state0/u_macro/A_CLK", "u_core/u_corr/clk",
-                                 MUXES[0] + "/X", "u_pad_clk_core/p2c"])
+                                 MUXES[0] + "/X", "u_pad_clk_core/p2c", GATE + "/CLK", GATE + "/GCLK"])
 def test_slew_over_the_limit_fails(tmp_path, pin):
     raise_slew(pin, "shift", 0.62)(session(tmp_path / "slow"))
     code, output = slew(tmp_path, constraints(tmp_path, {mode: LIMIT.format(value=0.5) for mode in MODES}))
@@ -72,7 +73,7 @@ def test_limit_on_one_clock_judges_its_pins(tmp_path):
     code, output = slew(tmp_path, pairs)
     assert code == 1, output
     assert f"{MUXES[0]}/X 0.100 ns over 0.05 ns" in output
-    assert "6 on clocks that no limit names" in output
+    assert "8 on clocks that no limit names" in output
 
 
 def test_limit_in_a_sourced_file_is_found(tmp_path):

@@ -90,10 +90,10 @@ def test_session_that_never_ran_fails(tmp_path):
 
 
 # Registers in the top and one in the block between them, a path through the block from one top
-# register to another, and a register behind a clock mux.
+# register to another, a register behind a clock mux and one behind a clock gate after the mux.
 TOP_NETLIST = """module top (clk, din, tm, dout);
   input clk; input din; input tm; output dout;
-  wire q1, y, z, one, mclk;
+  wire q1, y, z, one, mclk, gclk, gq, gd;
   sg13g2_tiehi tie (.L_HI(one));
   sg13g2_dfrbpq_1 first (.CLK(clk), .D(din), .RESET_B(one), .Q(q1));
   blk u_blk (.clk(clk), .a(q1), .y(y), .b(q1), .z(z));
@@ -101,6 +101,9 @@ TOP_NETLIST = """module top (clk, din, tm, dout);
   sg13g2_dfrbpq_1 beyond (.CLK(clk), .D(z), .RESET_B(one), .Q());
   sg13g2_mux2_2 clock_mux (.A0(clk), .A1(clk), .S(tm), .X(mclk));
   sg13g2_dfrbpq_1 muxed (.CLK(mclk), .D(din), .RESET_B(one), .Q());
+  sg13g2_slgcp_1 clock_gate (.CLK(mclk), .GATE(q1), .SCE(tm), .GCLK(gclk));
+  sg13g2_dfrbpq_1 gated (.CLK(gclk), .D(gd), .RESET_B(one), .Q(gq));
+  sg13g2_inv_1 toggle (.A(gq), .Y(gd));
 endmodule
 """
 BLOCK_NETLIST = """module blk (clk, a, y, b, z);
@@ -133,11 +136,14 @@ def small_design(folder, period):
     (folder / "blk.v").write_text(BLOCK_NETLIST)
     (folder / "top.spef").write_text(spef("top", [
         ("one", [("tie:L_HI", "O"), ("first:RESET_B", "I"), ("last:RESET_B", "I"), ("beyond:RESET_B", "I"),
-                 ("muxed:RESET_B", "I")]),
-        ("q1", [("first:Q", "O"), ("u_blk:a", "I"), ("u_blk:b", "I")]),
+                 ("muxed:RESET_B", "I"), ("gated:RESET_B", "I")]),
+        ("q1", [("first:Q", "O"), ("u_blk:a", "I"), ("u_blk:b", "I"), ("clock_gate:GATE", "I")]),
+        ("gq", [("gated:Q", "O"), ("toggle:A", "I")]),
+        ("gd", [("toggle:Y", "O"), ("gated:D", "I")]),
         ("y", [("u_blk:y", "O"), ("last:D", "I")]),
         ("z", [("u_blk:z", "O"), ("beyond:D", "I")]),
-        ("mclk", [("clock_mux:X", "O"), ("muxed:CLK", "I")])]))
+        ("mclk", [("clock_mux:X", "O"), ("muxed:CLK", "I"), ("clock_gate:CLK", "I")]),
+        ("gclk", [("clock_gate:GCLK", "O"), ("gated:CLK", "I")])]))
     (folder / "blk.spef").write_text(spef("blk", [("one", [("tie:L_HI", "O"), ("middle:RESET_B", "I")]),
                                                   ("a", [("a", "I"), ("in_buf:A", "I")]),
                                                   ("n1", [("in_buf:X", "O"), ("middle:D", "I")]),
@@ -147,7 +153,7 @@ def small_design(folder, period):
                                                   ("z", [("through_buf:X", "O"), ("z", "O")])]))
     sdc = folder / "func.sdc"
     sdc.write_text(f"create_clock -name clk_core -period {period} [get_ports clk]\n"
-                   "set_input_delay 0.1 -clock clk_core [get_ports {din tm}]\n"
+                   "set_input_delay 0.3 -clock clk_core [get_ports {din tm}]\n"
                    "set_output_delay 0.1 -clock clk_core [get_ports dout]\n")
     return sdc
 
@@ -194,8 +200,13 @@ def test_session_times_both_levels(tmp_path, period, failing):
     assert ["muxed/CLK", "top", "sg13g2_dfrbpq_1", "clock_mux"] in [row[:4] for row in arrivals]
     assert {row[5] for row in arrivals} == set(MODES)
     ports = {row[0]: row[4] for row in arrivals if row[5] == "shift"}
-    assert ports == {"first/CLK": "1", "last/CLK": "1", "muxed/CLK": "1", "beyond/CLK": "0", "u_blk/middle/CLK": "0"}
-    assert session_rows(tmp_path, "muxes.tsv") == [["clock_mux", "sg13g2_mux2_2", "1"]]
+    assert ports == {"first/CLK": "1", "last/CLK": "1", "muxed/CLK": "1", "gated/CLK": "0", "beyond/CLK": "0",
+                     "u_blk/middle/CLK": "0"}
+    assert ["gated/CLK", "top", "sg13g2_dfrbpq_1", "clock_mux"] in [row[:4] for row in arrivals]
+    assert session_rows(tmp_path, "muxes.tsv") == [["clock_mux", "sg13g2_mux2_2", "2"]]
+    gates = session_rows(tmp_path, "gates.tsv")
+    assert [row[:5] for row in gates] == [["clock_gate", "sg13g2_slgcp_1", mode, "clk_core", "1"] for mode in MODES]
+    assert all(float(row[6]) > float(row[5]) for row in gates)
     slews = session_rows(tmp_path, "slews.tsv")
     assert {(row[0], row[1], row[3]) for row in slews if row[1] == "block"} == {("u_blk/clk", "block", mode) for mode in MODES}
     assert {row[3] for row in slews if row[0] == "clock_mux/X"} == set(MODES)
@@ -218,7 +229,7 @@ def test_session_finds_a_net_without_parasitics(tmp_path):
     top_spef.write_text(text[:start] + text[text.index("*END", start) + len("*END"):])
     code, output = flat_check(tmp_path, sdc, top_spef)
     assert code != 0
-    assert "clock_mux/X drives 1 inputs in mode func" in output
+    assert "clock_mux/X drives 2 inputs in mode func" in output
 
 
 @pytest.mark.skipif(NO_LAYOUT_TOOL, reason="needs the layout tool and the kit")

@@ -8,6 +8,8 @@ MODES = ["func", "shift"]
 SIDES = ["setup", "hold"]
 DIRECTIONS = ["into", "out", "through"]
 MUXES = ["u_core/u_clk_rst/u_rhcp_mux/u_cell", "u_core/u_clk_rst/u_hrx_mux/u_cell"]
+GATE = "u_core/u_loop/u_gate_queue/u_cell"
+GATE_COLUMNS = ["gate", "cell", "mode", "clock", "registers", "input", "mean", "least", "most"]
 
 
 def run(script, *arguments):
@@ -60,12 +62,19 @@ def slew_rows():
             ["u_core/u_corr/clk", "block", "dpsd_corr", mode, 0.09, "clk_core"],
             ["u_pad_clk_core/p2c", "tree", "sg13g2_IOPadIn", mode, 0.23, "clk_core"],
             ["u_pad_clk_core/pad", "tree", "sg13g2_IOPadIn", mode, 1.37, "clk_core"],
+            [GATE + "/CLK", "sink", "sg13g2_slgcp_1", mode, 0.09, "clk_core"],
+            [GATE + "/GCLK", "tree", "sg13g2_slgcp_1", mode, 0.11, "clk_core"],
         ]
     return rows
 
 
+# one gate whose subtree puts its register 0.5 ns after its clock input
+def gate_rows():
+    return [[GATE, "sg13g2_slgcp_1", mode, "clk_core", 1, 2.10, 2.60, 2.60, 2.60] for mode in MODES]
+
+
 def session(folder, slack=None, crossing=None, annotation=None, arrivals=None, slews=None, parasitics=None,
-            clocks=None, muxes=None):
+            clocks=None, muxes=None, gates=None):
     folder.mkdir(parents=True, exist_ok=True)
     table(folder / "inputs.tsv", ["file", "bytes", "modified"], [["build/chip/final.v", 10, "2026-01-01T00:00:00"]])
     table(folder / "parasitics.tsv", ["instance", "file", "picofarads"],
@@ -88,4 +97,5 @@ def session(folder, slack=None, crossing=None, annotation=None, arrivals=None, s
           arrivals if arrivals is not None else arrival_rows())
     table(folder / "slews.tsv", ["pin", "kind", "cell", "mode", "slew", "clocks"],
           slews if slews is not None else slew_rows())
+    table(folder / "gates.tsv", GATE_COLUMNS, gates if gates is not None else gate_rows())
     return folder
