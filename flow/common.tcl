@@ -52,6 +52,23 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# integrated clock gates, found by their Liberty cells whatever their instance names
+proc clock_gates {block} {
+    set gates {}
+    set kinds [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $kinds $master]} {
+            set cell [get_lib_cells -quiet $master]
+            dict set kinds $master [expr {[llength $cell] > 0 && [get_property [lindex $cell 0] is_clock_gate]}]
+        }
+        if {[dict get $kinds $master]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
 proc area_of {master} {
     return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }

@@ -37,4 +37,28 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flip-flops swapped to scan cells"
 
+# Synthesis ties the test enable of the clock gates that it infers. Each such gate takes the scan
+# enable, so that shift opens it. Gates written in the RTL have it already.
+set opened 0
+foreach gate [clock_gates $block] {
+    set test_enable [$gate findITerm SCE]
+    set net [$test_enable getNet]
+    set tied [expr {$net eq "NULL"}]
+    if {!$tied} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+    }
+    if {$tied} {
+        if {$net ne "NULL"} {
+            $test_enable disconnect
+        }
+        $test_enable connect $enable_net
+        incr opened
+    }
+}
+puts "scan: [llength [clock_gates $block]] clock gates, $opened of them given the scan enable"
+
 write_db $results/2_scan.odb
