@@ -134,13 +134,22 @@ $(BUILD)/%/6_place.odb: $(BUILD)/%/6_place.stamp
 	$(call layout,$*,place)
 $(BUILD)/%/place.def: $(BUILD)/%/6_place.odb ;
 
-# clock tree, with the SRAM clocks ahead of the registers at the top
+# clock gates of the chip split by region, each copy with its own enable; corr has none
+CLOCK_GATE_SPAN := 300
+$(CHIP)/6_gates.stamp: flow/common.tcl flow/clock_gates.tcl $(CHIP)/6_place.odb FORCE
+	$(call stamp,$(CLOCK_GATE_SPAN))
+$(CHIP)/6_gates.odb: $(CHIP)/6_gates.stamp
+	$(call layout,chip,clock_gates,CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN))
+
+# clock tree, with the SRAM clocks and the clock gates fed to their aims at the top
+corr_PLACED := 6_place
+chip_PLACED := 6_gates
 corr_MACRO_CLOCK_LEAD := 0
 chip_MACRO_CLOCK_LEAD := 0.4
-$(BUILD)/%/7_cts.stamp: flow/common.tcl flow/cts.tcl $(BUILD)/%/6_place.odb $$($$*_CONSTRAINTS) FORCE
-	$(call stamp,$($*_MACRO_CLOCK_LEAD))
+$(BUILD)/%/7_cts.stamp: flow/common.tcl flow/cts.tcl $(BUILD)/%/$$($$*_PLACED).odb $$($$*_CONSTRAINTS) FORCE
+	$(call stamp,$($*_MACRO_CLOCK_LEAD) $($*_PLACED))
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/7_cts.stamp
-	$(call layout,$*,cts,MACRO_CLOCK_LEAD=$($*_MACRO_CLOCK_LEAD))
+	$(call layout,$*,cts,MACRO_CLOCK_LEAD=$($*_MACRO_CLOCK_LEAD) PLACED=$($*_PLACED))
 
 # global route: corr on Metal1 to Metal3, the top over it on Metal4 and Metal5
 corr_SIGNAL_LAYERS := Metal1-Metal3

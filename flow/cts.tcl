@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-load_stage 6_place
+load_stage $::env(PLACED)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
