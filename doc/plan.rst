@@ -201,10 +201,11 @@ Clock trees
 
 ``clk_core`` has one tree from the output of its pad to every register, SRAM
 and block clock pin of the core clock. Each test clock mux drives a tree of
-its own for the registers of its domain. The mux's ``clk_core`` input and
-every SRAM clock pin are taken off the leaves of the core tree and given a
-buffer of their own, tapped from the branch of the core tree, and of the
-cell, that bring their arrival nearest an aim at the slow corner:
+its own for the registers of its domain, and so does each clock gate (see
+Clock gates). The mux's ``clk_core`` input, each gate's clock input and
+every SRAM clock pin are taken off the leaves of the tree and given a buffer
+of their own, tapped from the branch of the tree, and of the cell, that bring
+their arrival nearest an aim at the slow corner:
 
 * An SRAM clock pin aims 0.4 ns ahead of the mean arrival at the registers
   that ``clk_core`` alone clocks, the middle of the 0.3 to 0.5 ns lead that
@@ -213,7 +214,12 @@ cell, that bring their arrival nearest an aim at the slow corner:
   ``test_mode`` set. In shift mode every domain is then clocked by
   ``clk_core`` within the port registers' window of 1.5 ns (3% of the 50 ns
   shift period), where the mux input on a leaf of the core tree put the
-  sample domains about 1.5 ns late.
+  sample domains about 1.5 ns late. Every branch of the core tree is a
+  candidate, because a domain whose registers spread far has a deep tree
+  behind its mux and needs a branch near the root. The pad's own net is left
+  out, since a long feed there would slow its edge.
+* A clock gate aims its registers' mean at the mean of all registers of its
+  clock, from the branches of the tree that reaches it within 800 µm.
 
 The buffer stands where its branch passes nearest the pin, so that the branch
 gains one input only and the long wire, if any, is the buffer's own.
@@ -229,7 +235,57 @@ input transition, 40% below the SRAMs' limit. The leaves themselves aim at
 83.6 ps, the pace of the kit's buffers at the slow corner. The pads' board
 side (the clock input pads' pad pins at 1.0 ns board edges and the forwarded
 ``host_tx_clk`` into 10 pF) lies outside the trees and is not held to the
-limit.
+limit. A pad, a test clock mux or a clock gate at the root of a tree cannot be
+resized, so where the loads on its own net see over 80% of the limit after
+the tree is built, an ``sg13g2_buf_16`` beside it (at the core edge for a
+pad) drives the net.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an ``sg13g2_slgcp_1``, written in the RTL through ``icg``
+or inferred by synthesis from the enable of a bank of at least eight
+registers. The flow finds the gates by their Liberty cell, which is marked as
+an integrated clock gate, whatever their instance names. The test enable
+(``SCE``) is ``scan_en``, so shift opens every gate. Synthesis ties the test
+enable of a gate that it infers, and the scan stage connects it to the scan
+enable.
+
+One gate's registers can lie far apart, across the ``corr`` band or over most
+of the core, and a single subtree over them would be deep enough to either
+delay the whole tree or skew them. Stage ``6_gates``
+(``flow/clock_gates.tcl``) therefore parts each gate's sinks into regions
+after placement:
+
+* sinks on both sides of the band are parted at its middle;
+* a region wider or taller than 300 µm (``CLOCK_GATE_SPAN``) is cut across
+  its longer side at the widest gap in its middle half, as long as both parts
+  keep eight sinks.
+
+The gate keeps its largest region. Each other region gets a copy of the gate
+(``NAME_copyN``) with the same clock and test enable, its own clock net
+(``NAME_clockN``) and its own enable (``NAME_enableN``). The enable is a copy
+of the last logic cell of the gate's enable where every input of that cell
+can take one more load within the fanout limit of 8, and a buffer otherwise.
+The gate, each copy and each copied enable stand at the mean place of their
+region's sinks. The stage lists every gate's regions in
+``reports/clock_gates_split.txt``.
+
+At the clock tree each gate and copy drives a tree of its own with at most
+eight loads a cell. The builder does not balance such trees against the rest,
+so the gate's registers first arrive later than the free ones by the latency
+of its subtree. The clock input of the gate is then fed like a mux input (see
+Clock trees), so that a small bank is fed from a branch near its registers
+and a wide one from a branch nearer the root.
+
+The gate samples its enable at its own clock input, which is earlier than
+its registers by the subtree's latency, so the path from the register that
+launches the enable to the gate has that much less than a period. The enable
+budget is therefore taken from the measured latency: the clock tree and global route stages write, for every
+gate, the arrival at its clock input, its registers' least, mean and
+greatest arrival, the subtree's latency, the registers' mean against the
+mean of their clock and the worst setup slack at its enable pin at the slow
+corner (``reports/cts_clock_gates.txt`` and ``reports/grt_clock_gates.txt``).
 
 Modes
 ~~~~~

@@ -102,18 +102,96 @@ proc mean_arrival {pins} {
 }
 
 # The registers of the sample, host and divided domains also count as clk_core registers through their
-# test clock muxes, and their later trees would pull the mean down, so only the clock pins that clk_core
-# alone reaches count as the core's.
-proc core_clock_pins {} {
+# test clock muxes, and their later trees would pull the mean down, so only the clock pins that a clock
+# alone reaches count as its own.
+proc clock_pins {name} {
     set pins {}
-    foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         set names [lmap clock [get_property $pin clocks] {get_name $clock}]
-        if {![[$inst getMaster] isBlock] && $names eq "clk_core"} {
+        if {![[$inst getMaster] isBlock] && $names eq $name} {
             lappend pins $pin
         }
     }
     return $pins
+}
+proc core_clock_pins {} {
+    return [clock_pins clk_core]
+}
+
+# register clock pins behind a clock gate, through the buffers and inverters of its subtree
+proc gated_clock_pins {gate} {
+    set pins {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+                lappend pins [sta::db_to_sta_pin $iterm]
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "clock gate [$gate getName] clocks no register"
+    }
+    return $pins
+}
+
+# each clock gate's clock input, its registers and the worst setup slack at its enable, once the tree
+# is built: the subtree's latency is the registers' mean less the gate's own arrival
+proc report_clock_gates {name} {
+    set gates [clock_gates [ord::get_db_block]]
+    set report [open $::results/reports/${name}_clock_gates.txt w]
+    puts $report "arrivals and slack in ns at the slow corner: the gate's clock input, its registers' least, mean and"
+    puts $report "greatest arrival, the subtree's latency, the mean against that of all registers of the clock, and the"
+    puts $report "worst setup slack at the enable"
+    puts $report [format "%-62s %5s %7s %7s %7s %7s %7s %8s %7s" gate regs clock first mean last subtree "to mean" enable]
+    set latencies {}
+    set offsets {}
+    set slacks {}
+    set means [dict create]
+    set order [lsort -index 0 [lmap gate $gates {list [string map {\\ ""} [$gate getName]] $gate}]]
+    foreach item $order {
+        set gate [lindex $item 1]
+        set pins [gated_clock_pins $gate]
+        set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+        set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+        if {![dict exists $means $clock]} {
+            dict set means $clock [mean_arrival [clock_pins $clock]]
+        }
+        set input [arrival_of [$gate findITerm CLK]]
+        set mean [mean_arrival $pins]
+        set slack [get_property [sta::db_to_sta_pin [$gate findITerm GATE]] slack_max]
+        lappend latencies [expr {$mean - $input}]
+        lappend offsets [expr {$mean - [dict get $means $clock]}]
+        lappend slacks $slack
+        puts $report [format "%-62s %5d %7.3f %7.3f %7.3f %7.3f %7.3f %+8.3f %7.3f" [lindex $item 0] \
+            [llength $pins] $input [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
+            [expr {$mean - $input}] [expr {$mean - [dict get $means $clock]}] $slack]
+    }
+    if {[llength $gates] > 0} {
+        set summary [format "%d clock gates: subtree latency %.3f to %.3f ns, registers' means %+.3f to %+.3f ns from their clocks' means, worst enable slack %.3f ns" \
+            [llength $gates] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::min {*}$slacks]]
+    } else {
+        set summary "no clock gates"
+    }
+    dict for {clock mean} $means {
+        puts $report [format "mean arrival of %s registers: %.3f ns" $clock $mean]
+    }
+    puts $report $summary
+    close $report
+    puts $summary
 }
 
 # the clock-path transition limit, from the constraints and the files that they source

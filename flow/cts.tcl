@@ -10,8 +10,9 @@ proc plain_name {object} {
 
 # tree roots
 # Each clock port gets its tree on its own net, or on the output of the pad that receives it. The test
-# clock muxes stay as placed and each gets a tree of its own behind it, so that no gate of the clock
-# network is copied or moved.
+# clock muxes and the clock gates stay as placed and each gets a tree of its own behind it, so that the
+# builder copies or moves no gate of the clock network. The gate stage has made the copies that the
+# clock gates need.
 set roots {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -40,7 +41,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "clock roots: $roots"
+set gates [clock_gates $block]
+foreach gate $gates {
+    lappend roots [[[$gate findITerm GCLK] getNet] getName]
+}
+puts "clock roots: [llength $roots], [llength $gates] of them behind clock gates"
 
 # The kit's fanout limit of 8 holds on clock nets too, so clusters take at most eight sinks.
 # The builder spends skew on timing unless it is bounded. The leaves aim at 83.6 ps, the pace of the
@@ -48,6 +53,37 @@ puts "clock roots: $roots"
 # otherwise aim at the looser limit itself.
 clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -distance_between_buffers 150 -no_gate_clones \
     -max_skew 0.1 -max_slew 0.0836
+
+# a buffer after the driver of a root net, which may be a dont_touch mux
+proc buffer_root {net args} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set kept [expr {$driver ne "" && [$driver isDoNotTouch]}]
+    if {$kept} {
+        $driver setDoNotTouch 0
+    }
+    insert_buffer -net [get_nets [$net getName]] {*}$args
+    if {$kept} {
+        $driver setDoNotTouch 1
+    }
+}
+
+# The builder may leave a clock of ten sinks or fewer without a buffer, and sign-off wants a built tree
+# on every clock, so a bare root net gets one.
+foreach name $roots {
+    set net [$block findNet $name]
+    set cells [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}
+    }]
+    if {[llength $cells] == 0 && [llength [$net getITerms]] > 1} {
+        buffer_root $net -buffer_cell sg13g2_buf_4 -buffer_name clock_bare -net_name clock_bare
+        puts "clock roots: $name had no tree and gets a buffer"
+    }
+}
 
 # Port delays count from the tree's mean arrival once it is built, so the constraints are read again.
 set ::clock_tree_built 1
@@ -63,30 +99,38 @@ estimate_parasitics -placement
 # gains no more than one input and the long wire, if any, is the buffer's own. A long wire hung on a
 # branch would slow the whole subtree below it.
 
-set tree_nets {}
-set pending [list $core_root 0]
-while {[llength $pending] > 0} {
-    set pending [lassign $pending net inverted]
-    foreach iterm [$net getITerms] {
-        set cell [[[$iterm getInst] getMaster] getName]
-        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $cell]} {
-            continue
-        }
-        set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]]
-        set polarity [expr {[string match sg13g2_inv_* $cell] ? !$inverted : $inverted}]
-        lappend pending [$output getNet] $polarity
-        if {!$polarity} {
-            lappend tree_nets [$output getNet]
+# branches of a tree in its root's polarity
+proc branches_of {root} {
+    set nets {}
+    set pending [list $root 0]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net inverted]
+        foreach iterm [$net getITerms] {
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $cell]} {
+                continue
+            }
+            set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]]
+            set polarity [expr {[string match sg13g2_inv_* $cell] ? !$inverted : $inverted}]
+            lappend pending [$output getNet] $polarity
+            if {!$polarity} {
+                lappend nets [$output getNet]
+            }
         }
     }
+    return $nets
 }
+set tree_nets [branches_of $core_root]
 
 # branches within reach, each with the place of its cell nearest the pin
-proc candidate_branches {pin reach} {
+proc candidate_branches {pin reach {nets ""}} {
     set box [$pin getBBox]
     set reach [ord::microns_to_dbu $reach]
     set branches {}
-    foreach branch $::tree_nets {
+    if {$nets eq ""} {
+        set nets $::tree_nets
+    }
+    foreach branch $nets {
         set nearest ""
         foreach iterm [$branch getITerms] {
             lassign [[$iterm getInst] getLocation] x y
@@ -226,12 +270,109 @@ for {set round 0} {$round < 4} {incr round} {
         break
     }
 }
+
+# A pad, a test clock mux or a clock gate at the root of a tree can't be resized. Where the loads on its
+# own net see over 80% of the limit, a strong buffer beside it drives the net instead.
+estimate_parasitics -placement
+set strengthened 0
+foreach name $roots {
+    set net [$block findNet $name]
+    set driver NULL
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [slew_of $iterm])}]
+        }
+    }
+    if {$driver eq "NULL" || $worst <= 0.8 * $clock_slew_limit} {
+        continue
+    }
+    set box [[$driver getInst] getBBox]
+    set place [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[[[$driver getInst] getMaster] isPad]} {
+        set core [$block getCoreArea]
+        set place [list [expr {min(max([lindex $place 0], [ord::dbu_to_microns [$core xMin]]), [ord::dbu_to_microns [$core xMax]])}] \
+                        [expr {min(max([lindex $place 1], [ord::dbu_to_microns [$core yMin]]), [ord::dbu_to_microns [$core yMax]])}]]
+    }
+    buffer_root $net -buffer_cell sg13g2_buf_16 -location $place -buffer_name clock_drive_$strengthened \
+        -net_name clock_drive_$strengthened
+    puts [format "clock-path transition: %s drives %s through a buffer, its loads saw %.3f ns" \
+        [plain_name [$driver getInst]] $name $worst]
+    incr strengthened
+}
 detailed_placement
 estimate_parasitics -placement
+set tree_nets [branches_of $core_root]
 
 # the registers' mean
 set core_pins [core_clock_pins]
 set register_arrival [mean_arrival $core_pins]
+
+# clock gates
+# A gate's registers see the clock later than its clock input by the latency of its subtree. Each
+# gate's input is therefore taken off its leaf and fed, like a mux input, from the branch of the tree
+# that reaches it, and with the cell, that bring the mean arrival at its registers nearest the mean of
+# all registers of their clock. A small bank, whose subtree is shallow, is fed from a branch near its
+# registers, and a wide one from a branch nearer the root. Two passes let each choice see the load that
+# the other feeds put on shared branches.
+proc tree_root {net} {
+    while 1 {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+if {[llength $gates] > 0} {
+    set gate_feeds {}
+    set branch_lists [dict create]
+    set index 0
+    set offsets {}
+    foreach gate $gates {
+        set pins [gated_clock_pins $gate]
+        set clock [lindex [get_property [lindex $pins 0] clocks] 0]
+        lappend offsets [expr {[mean_arrival $pins] - [mean_arrival [clock_pins [get_name $clock]]]}]
+    }
+    puts [format "clock gates: %d, their registers' means %+.3f to %+.3f ns from their clocks' means as built" \
+        [llength $gates] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    foreach gate $gates {
+        set input [$gate findITerm CLK]
+        set root [tree_root [$input getNet]]
+        if {![dict exists $branch_lists [$root getName]]} {
+            dict set branch_lists [$root getName] [branches_of $root]
+        }
+        set pins [gated_clock_pins $gate]
+        set clock [lindex [get_property [lindex $pins 0] clocks] 0]
+        set aim_pins [clock_pins [get_name $clock]]
+        set branches [candidate_branches $input 800 [dict get $branch_lists [$root getName]]]
+        lappend gate_feeds [add_feed gate_clock_$index [list $input]] $gate $pins $aim_pins $branches
+        incr index
+    }
+    detailed_placement
+    foreach pass {1 2} {
+        foreach {buffer gate pins aim_pins branches} $gate_feeds {
+            choose_feed $buffer [$gate findITerm CLK] $branches [list mean_arrival $pins] [mean_arrival $aim_pins]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set offsets {}
+    foreach {buffer gate pins aim_pins branches} $gate_feeds {
+        lappend offsets [expr {[mean_arrival $pins] - [mean_arrival $aim_pins]}]
+    }
+    puts [format "clock gates: %d fed, their registers' means %+.3f to %+.3f ns from their clocks' means" \
+        [llength $gates] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    set register_arrival [mean_arrival $core_pins]
+}
 
 # test clock muxes in shift mode
 # In shift mode each domain's registers are clocked by clk_core through the domain's test clock mux and
@@ -254,12 +395,16 @@ if {[llength $muxes] > 0} {
     # divided domain is clocked by clk_core through its mux. The constraints are read again afterwards.
     set_case_analysis 1 [get_ports test_mode]
     delete_generated_clock [get_clocks {clk_htx clk_div4}]
+    # A domain that spreads far has a deep tree behind its mux and may need a branch near the root, so
+    # every branch of the core tree is within reach. The pad's own net is left out, whose slew a long
+    # feed would raise.
     set index 0
     set mux_feeds {}
     foreach {inst pins} $muxes {
         $inst setDoNotTouch 0
         set input [$inst findITerm A1]
-        lappend mux_feeds [add_feed mux_clock_$index [list $input]] $inst $pins [candidate_branches $input 800]
+        lappend mux_feeds [add_feed mux_clock_$index [list $input]] $inst $pins \
+            [candidate_branches $input 3400]
         incr index
     }
     detailed_placement
@@ -323,5 +468,6 @@ estimate_parasitics -placement
 check_placement
 global_connect
 report_stage cts
+report_clock_gates cts
 
 write_db $results/7_cts.odb

@@ -18,6 +18,36 @@ report_worst_slack -min -digits 3
 # repair on the routed wires, and the nets it touched routed again
 global_route -start_incremental
 
+# clock gate feeds on the routed wires
+# Each gate's feed takes again the cell that brings its registers' mean nearest the mean of their clock.
+set limit [clock_slew_limit]
+foreach buffer [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match gate_clock_*_buffer [$inst getName]] ? $inst : [continue]}
+}] {
+    set pin [lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0]
+    set pins [gated_clock_pins [$pin getInst]]
+    set aim_pins [clock_pins [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]]
+    set best [$buffer getMaster]
+    set best_error [expr {abs([mean_arrival $pins] - [mean_arrival $aim_pins])}]
+    set start $best_error
+    foreach cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+            sg13g2_dlygate4sd3_1} {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -global_routing
+        set error [expr {abs([mean_arrival $pins] - [mean_arrival $aim_pins])}]
+        if {$error < $best_error && max([slew_of $pin], [slew_of [$buffer findITerm A]]) <= $limit} {
+            set best [[ord::get_db] findMaster $cell]
+            set best_error $error
+        }
+    }
+    $buffer swapMaster $best
+    estimate_parasitics -global_routing
+    puts [format "clock gate feed %s: %s, %.3f ns from the aim, %.3f before" [$buffer getName] [$best getName] \
+        $best_error $start]
+}
+
 # memory clock leads on the routed wires
 # The placement's estimate prices the long wire of an SRAM's feed on average layers, and the route puts
 # it higher, so each feed takes again the cell that brings its lead nearest the aim on the global route.
@@ -60,6 +90,7 @@ estimate_parasitics -global_routing
 check_placement
 global_connect
 report_stage grt
+report_clock_gates grt
 
 write_db $results/8_grt.odb
 write_guides $results/route.guide
