@@ -260,6 +260,21 @@ $(CORR)/final.gds: $(CORR)/gds.stamp
 		-rd lefs='$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef' \
 		> $(CORR)/logs/stream_gds.log 2>&1
 
+# netlist and estimated parasitics of the chip at the clock tree or the global route, for the layout
+# checks of a trial: make build/chip/8_grt_estimate_slow.spef and the like, then name the files
+ESTIMATED_STAGES := 7_cts 8_grt
+$(foreach stage,$(ESTIMATED_STAGES),$(CHIP)/$(stage)_estimate.v): $(CHIP)/%_estimate.v: $(CHIP)/%.odb flow/common.tcl \
+		flow/estimate_views.tcl
+	$(call layout,chip,estimate_views,STAGE=$*)
+$(CHIP)/%_estimate.spef $(CHIP)/%_estimate.def: $(CHIP)/%_estimate.v ;
+define estimate_spef
+$$(CHIP)/%_estimate_$(1).spef: $$(CHIP)/%_estimate.spef
+	sed '0,/^\*C_UNIT 1 PF$$$$/s//*C_UNIT $$(SPEF_SCALE_$(1)) PF/' $$< > $$@.part
+	grep -qx '\*C_UNIT $$(SPEF_SCALE_$(1)) PF' $$@.part
+	mv $$@.part $$@
+endef
+$(foreach corner,slow typ fast,$(eval $(call estimate_spef,$(corner))))
+
 # placed timing
 $(BUILD)/%/place_timing.stamp: flow/common.tcl flow/timing.tcl $(BUILD)/%/6_place.odb $$($$*_CONSTRAINTS) FORCE
 	$(call stamp)

@@ -51,6 +51,14 @@ naming its files on the command line. ``CHECKS`` moves the outputs and
 ``CONSTRAINTS`` the SDCs. The sessions of the layout tool use four threads
 (``CHECK_THREADS``). A whole run takes one to two minutes.
 
+The clock tree and global route of the chip can be judged the same way
+before the detailed route. ``make build/chip/7_cts_estimate.v`` (or
+``8_grt``) writes the stage's netlist, its DEF and its parasitics as the
+stage estimates them (``flow/estimate_views.tcl``), and
+``build/chip/STAGE_estimate_CORNER.spef`` scales them for each corner. The
+estimates of a global route read some clock-path transitions higher than the
+extracted wires do, so only the final layout is held to the limits.
+
 Flat timing
 -----------
 
