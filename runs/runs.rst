@@ -434,3 +434,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.071 and +0.055 (fast corner)
      - 0
      - 0 (the kit's deck)
+   * - `chip_gates_1 <chip_gates_1.rst>`_
+     - chip
+     - clock gates split by region and fed from the tree, through the final layout, on the RTL with gates inferred by synthesis
+     - 46,670
+     - 804,057
+     - +0.130 (sign-off)
+     - 0
+     - +0.067 (sign-off, fast corner)
+     - 0
+     - 0 (router)
