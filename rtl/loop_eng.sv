@@ -565,36 +565,14 @@ module loop_eng
         end
     end
 
-    // The prompt products of a job's last operands land two cycles after step 10, while the result
-    // word is still full or has just been handed over, so those two keep the gate open.
-    logic prompt_multiplier_enable;
-    logic prompt_multiplier_clock;
-    logic rotate_multiplier_enable;
-    logic rotate_multiplier_clock;
-
-    assign prompt_multiplier_enable = job_start || |job || result_full || done_valid;
-    assign rotate_multiplier_enable = |job[8:1];
-
-    icg u_gate_prompt_multiplier (
-        .clk        (clk),
-        .enable     (prompt_multiplier_enable),
-        .test_enable(scan_en),
-        .gclk       (prompt_multiplier_clock)
-    );
-
-    icg u_gate_rotate_multiplier (
-        .clk        (clk),
-        .enable     (rotate_multiplier_enable),
-        .test_enable(scan_en),
-        .gclk       (rotate_multiplier_clock)
-    );
-
     // Operands are registered a step ahead, so each multiplier starts from registers. Steps that
     // use no product leave the operands free, which spares the registers an enable.
-    always_ff @(posedge prompt_multiplier_clock or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             x_a <= '0;
             x_b <= '0;
+            y_a <= '0;
+            y_b <= '0;
         end else begin
             x_a <= lhcp_arm;
             x_b <= lhcp_arm;
@@ -614,14 +592,7 @@ module loop_eng
                 x_a <= rq;
                 x_b <= rq;
             end
-        end
-    end
 
-    always_ff @(posedge rotate_multiplier_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            y_a <= '0;
-            y_b <= '0;
-        end else begin
             // the 32-bit cross products enter in an unsigned low and a signed high half
             y_a <= 17'($signed(cross_sum[31:16]));
             y_b <= estimate_sin;
@@ -646,7 +617,7 @@ module loop_eng
         .A_W(16),
         .B_W(16)
     ) u_mul_prompt (
-        .clk  (prompt_multiplier_clock),
+        .clk  (clk),
         .rst_n(rst_n),
         .a    (x_a),
         .b    (x_b),
@@ -657,7 +628,7 @@ module loop_eng
         .A_W(17),
         .B_W(8)
     ) u_mul_rotate (
-        .clk  (rotate_multiplier_clock),
+        .clk  (clk),
         .rst_n(rst_n),
         .a    (y_a),
         .b    (y_b),
