@@ -218,8 +218,10 @@ their arrival nearest an aim at the slow corner:
   candidate, because a domain whose registers spread far has a deep tree
   behind its mux and needs a branch near the root. The pad's own net is left
   out, since a long feed there would slow its edge.
-* A clock gate aims its registers' mean at the mean of all registers of its
-  clock, from the branches of the tree that reaches it within 800 µm.
+* A clock gate aims its registers' mean at the mean of the registers of its
+  clock that no gate drives, from the branches of the tree that reaches it
+  within 800 µm. Where gates drive most of a domain, the mean of all its
+  registers would aim the feeds at themselves.
 
 The buffer stands where its branch passes nearest the pin, so that the branch
 gains one input only and the long wire, if any, is the buffer's own.
@@ -276,16 +278,20 @@ eight loads a cell. The builder does not balance such trees against the rest,
 so the gate's registers first arrive later than the free ones by the latency
 of its subtree. The clock input of the gate is then fed like a mux input (see
 Clock trees), so that a small bank is fed from a branch near its registers
-and a wide one from a branch nearer the root.
+and a wide one from a branch nearer the root. A gate whose subtree is deeper
+than the path from its tree's root to the free registers cannot be fed early
+enough, and its registers stay late by the difference. The reports below show
+it as the registers' mean against that of the free ones.
 
-The gate samples its enable at its own clock input, which is earlier than
-its registers by the subtree's latency, so the path from the register that
+The gate samples its enable at its own clock input, which is earlier than its
+registers by the subtree's latency, so the path from the register that
 launches the enable to the gate has that much less than a period. The enable
-budget is therefore taken from the measured latency: the clock tree and global route stages write, for every
-gate, the arrival at its clock input, its registers' least, mean and
-greatest arrival, the subtree's latency, the registers' mean against the
-mean of their clock and the worst setup slack at its enable pin at the slow
-corner (``reports/cts_clock_gates.txt`` and ``reports/grt_clock_gates.txt``).
+budget is therefore taken from the measured latency: the clock tree and global
+route stages write, for every gate, the arrival at its clock input, its
+registers' least, mean and greatest arrival, the subtree's latency, the
+registers' mean against the mean of their clock's registers behind no gate and
+the worst setup slack at its enable pin at the slow corner
+(``reports/cts_clock_gates.txt`` and ``reports/grt_clock_gates.txt``).
 
 Modes
 ~~~~~

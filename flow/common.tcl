@@ -147,14 +147,27 @@ proc gated_clock_pins {gate} {
     return $pins
 }
 
+# register clock pins of a clock that no gate drives, the aim of the gates' feeds; where a gate drives
+# most of a clock's registers, their own mean would aim the feeds at themselves
+proc free_clock_pins {name} {
+    set gated [dict create]
+    foreach gate [clock_gates [ord::get_db_block]] {
+        foreach pin [gated_clock_pins $gate] {
+            dict set gated [get_full_name $pin] 1
+        }
+    }
+    set pins [lmap pin [clock_pins $name] {expr {[dict exists $gated [get_full_name $pin]] ? [continue] : $pin}}]
+    return [expr {[llength $pins] > 0 ? $pins : [clock_pins $name]}]
+}
+
 # each clock gate's clock input, its registers and the worst setup slack at its enable, once the tree
 # is built: the subtree's latency is the registers' mean less the gate's own arrival
 proc report_clock_gates {name} {
     set gates [clock_gates [ord::get_db_block]]
     set report [open $::results/reports/${name}_clock_gates.txt w]
     puts $report "arrivals and slack in ns at the slow corner: the gate's clock input, its registers' least, mean and"
-    puts $report "greatest arrival, the subtree's latency, the mean against that of all registers of the clock, and the"
-    puts $report "worst setup slack at the enable"
+    puts $report "greatest arrival, the subtree's latency, the mean against that of the clock's registers behind no gate,"
+    puts $report "and the worst setup slack at the enable"
     puts $report [format "%-62s %5s %7s %7s %7s %7s %7s %8s %7s" gate regs clock first mean last subtree "to mean" enable]
     set latencies {}
     set offsets {}
@@ -167,7 +180,7 @@ proc report_clock_gates {name} {
         set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
         set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
         if {![dict exists $means $clock]} {
-            dict set means $clock [mean_arrival [clock_pins $clock]]
+            dict set means $clock [mean_arrival [free_clock_pins $clock]]
         }
         set input [arrival_of [$gate findITerm CLK]]
         set mean [mean_arrival $pins]
@@ -180,14 +193,15 @@ proc report_clock_gates {name} {
             [expr {$mean - $input}] [expr {$mean - [dict get $means $clock]}] $slack]
     }
     if {[llength $gates] > 0} {
-        set summary [format "%d clock gates: subtree latency %.3f to %.3f ns, registers' means %+.3f to %+.3f ns from their clocks' means, worst enable slack %.3f ns" \
+        set summary [format "%d clock gates: subtree latency %.3f to %.3f ns, registers' means %+.3f to %+.3f ns\
+            from their clocks' free registers, worst enable slack %.3f ns" \
             [llength $gates] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
             [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::min {*}$slacks]]
     } else {
         set summary "no clock gates"
     }
     dict for {clock mean} $means {
-        puts $report [format "mean arrival of %s registers: %.3f ns" $clock $mean]
+        puts $report [format "mean arrival of %s registers behind no gate: %.3f ns" $clock $mean]
     }
     puts $report $summary
     close $report

@@ -77,7 +77,8 @@ proc buffer_root {net args} {
 foreach name $roots {
     set net [$block findNet $name]
     set cells [lmap iterm [$net getITerms] {
-        expr {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}
+        set master [[[$iterm getInst] getMaster] getName]
+        expr {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} $master] ? 1 : [continue]}
     }]
     if {[llength $cells] == 0 && [llength [$net getITerms]] > 1} {
         buffer_root $net -buffer_cell sg13g2_buf_4 -buffer_name clock_bare -net_name clock_bare
@@ -294,8 +295,11 @@ foreach name $roots {
                     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     if {[[[$driver getInst] getMaster] isPad]} {
         set core [$block getCoreArea]
-        set place [list [expr {min(max([lindex $place 0], [ord::dbu_to_microns [$core xMin]]), [ord::dbu_to_microns [$core xMax]])}] \
-                        [expr {min(max([lindex $place 1], [ord::dbu_to_microns [$core yMin]]), [ord::dbu_to_microns [$core yMax]])}]]
+        lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+            ord::dbu_to_microns $value
+        }] low_x low_y high_x high_y
+        set place [list [expr {min(max([lindex $place 0], $low_x), $high_x)}] \
+                        [expr {min(max([lindex $place 1], $low_y), $high_y)}]]
     }
     buffer_root $net -buffer_cell sg13g2_buf_16 -location $place -buffer_name clock_drive_$strengthened \
         -net_name clock_drive_$strengthened
@@ -315,9 +319,10 @@ set register_arrival [mean_arrival $core_pins]
 # A gate's registers see the clock later than its clock input by the latency of its subtree. Each
 # gate's input is therefore taken off its leaf and fed, like a mux input, from the branch of the tree
 # that reaches it, and with the cell, that bring the mean arrival at its registers nearest the mean of
-# all registers of their clock. A small bank, whose subtree is shallow, is fed from a branch near its
-# registers, and a wide one from a branch nearer the root. Two passes let each choice see the load that
-# the other feeds put on shared branches.
+# the registers of their clock that no gate drives. A small bank, whose subtree is shallow, is fed from
+# a branch near its registers, and a wide one from a branch nearer the root, or from the root itself
+# where a mux drives it. Two passes let each choice see the load that the other feeds put on shared
+# branches.
 proc tree_root {net} {
     while 1 {
         set driver NULL
@@ -335,24 +340,38 @@ proc tree_root {net} {
 if {[llength $gates] > 0} {
     set gate_feeds {}
     set branch_lists [dict create]
+    set aims [dict create]
     set index 0
     set offsets {}
     foreach gate $gates {
         set pins [gated_clock_pins $gate]
-        set clock [lindex [get_property [lindex $pins 0] clocks] 0]
-        lappend offsets [expr {[mean_arrival $pins] - [mean_arrival [clock_pins [get_name $clock]]]}]
+        set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+        if {![dict exists $aims $clock]} {
+            dict set aims $clock [free_clock_pins $clock]
+        }
+        lappend offsets [expr {[mean_arrival $pins] - [mean_arrival [dict get $aims $clock]]}]
     }
-    puts [format "clock gates: %d, their registers' means %+.3f to %+.3f ns from their clocks' means as built" \
+    puts [format "clock gates: %d, their registers' means %+.3f to %+.3f ns from their clocks' free\
+        registers as built" \
         [llength $gates] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     foreach gate $gates {
         set input [$gate findITerm CLK]
         set root [tree_root [$input getNet]]
         if {![dict exists $branch_lists [$root getName]]} {
-            dict set branch_lists [$root getName] [branches_of $root]
+            set nets [branches_of $root]
+            set pad 0
+            foreach iterm [$root getITerms] {
+                if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isPad]} {
+                    set pad 1
+                }
+            }
+            if {!$pad} {
+                set nets [linsert $nets 0 $root]
+            }
+            dict set branch_lists [$root getName] $nets
         }
         set pins [gated_clock_pins $gate]
-        set clock [lindex [get_property [lindex $pins 0] clocks] 0]
-        set aim_pins [clock_pins [get_name $clock]]
+        set aim_pins [dict get $aims [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]]
         set branches [candidate_branches $input 800 [dict get $branch_lists [$root getName]]]
         lappend gate_feeds [add_feed gate_clock_$index [list $input]] $gate $pins $aim_pins $branches
         incr index
@@ -369,7 +388,7 @@ if {[llength $gates] > 0} {
     foreach {buffer gate pins aim_pins branches} $gate_feeds {
         lappend offsets [expr {[mean_arrival $pins] - [mean_arrival $aim_pins]}]
     }
-    puts [format "clock gates: %d fed, their registers' means %+.3f to %+.3f ns from their clocks' means" \
+    puts [format "clock gates: %d fed, their registers' means %+.3f to %+.3f ns from their clocks' free registers" \
         [llength $gates] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     set register_arrival [mean_arrival $core_pins]
 }

@@ -19,8 +19,10 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 
 # clock gate feeds on the routed wires
-# Each gate's feed takes again the cell that brings its registers' mean nearest the mean of their clock.
+# Each gate's feed takes again the cell that brings its registers' mean nearest the mean of the registers
+# of their clock that no gate drives.
 set limit [clock_slew_limit]
+set aims [dict create]
 foreach buffer [lmap inst [[ord::get_db_block] getInsts] {
     expr {[string match gate_clock_*_buffer [$inst getName]] ? $inst : [continue]}
 }] {
@@ -28,7 +30,11 @@ foreach buffer [lmap inst [[ord::get_db_block] getInsts] {
         expr {[$iterm isInputSignal] ? $iterm : [continue]}
     }] 0]
     set pins [gated_clock_pins [$pin getInst]]
-    set aim_pins [clock_pins [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]]
+    set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+    if {![dict exists $aims $clock]} {
+        dict set aims $clock [free_clock_pins $clock]
+    }
+    set aim_pins [dict get $aims $clock]
     set best [$buffer getMaster]
     set best_error [expr {abs([mean_arrival $pins] - [mean_arrival $aim_pins])}]
     set start $best_error
