@@ -101,6 +101,18 @@ foreach line [split $messages \n] {
 if {$overflow eq ""} {
     error "the global route printed no congestion summary"
 }
+
+# Where the incremental route leaves an edge over capacity, the whole chip is routed again. This is not
+# the first choice, since from scratch release 1.0 kept single edges over, but on one gated layout it
+# cleared the one edge that the incremental route left.
+if {$overflow > 0} {
+    utl::teeStringBegin
+    global_route -allow_congestion -verbose
+    set messages [utl::teeStringEnd]
+    foreach line [split $messages \n] {
+        regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)} $line -> overflow
+    }
+}
 repair_antennas -ratio_margin 30
 check_placement
 global_connect
