@@ -9,8 +9,9 @@ gated 415 registers on one enable, the accumulator update registers of both
 ports and the scheduler's write-back registers, with 53 gates of seven or
 eight registers, and tied their test enables low. For the run the gates of
 each module were joined into one, as the RTL's bank gates will be, which
-left three gates of 103 to 157 registers. That netlist was not committed.
-``corr`` is unchanged and came out byte for byte as released.
+left three gates of 103 to 157 registers. That netlist was not committed. The
+figures are from the flow of commit ``92c833f``. ``corr`` is unchanged and
+came out byte for byte as released.
 
 Cause
 -----
@@ -21,7 +22,7 @@ raised the rest of the tree to meet them: ``clk_core``'s registers arrived at
 5.448 ns on average, against 3.365 ns in release 1.1, and the RHCP domain
 0.68 ns after them in shift mode. With the gates' outputs among the roots
 every gate got a tree, but the builder does not balance such trees against
-the rest, and the gated registers arrived 0.29 to 0.58 ns late.
+the rest, and the gated registers arrived 0.32 to 0.61 ns late.
 
 The scheduler's gate also served registers on both sides of the ``corr``
 band, over 1,019 x 612 um, and the left port's over 472 x 556 um.
@@ -34,17 +35,21 @@ Fix
   keeping eight registers a part. The gate keeps the largest region and each
   other region gets a copy with its own enable, a copy of the enable's last
   cell where its inputs have room within the fanout limit, else a buffer.
-  The three gates became 14, with 5 to 69 registers each.
+  Every gate and copy stands at the mean place of its registers. The three
+  gates became 14, with 5 to 69 registers each.
 * The clock tree stage feeds each gate's clock input, like a test clock mux
   input, from the branch and with the cell that bring its registers' mean
-  nearest the mean of ``clk_core``'s registers, and the global route stage
-  takes each feed's cell again on the route's wires.
+  nearest the mean of the registers that no gate drives, and the global route
+  stage takes each feed's cell again on the route's wires.
 * A pad, mux or gate at a root whose loads see over 80% of the clock-path
   limit drives through a buffer beside it. This took the host receive pad's
   net from 0.441 to 0.329 ns at global route.
 * A mux feed may tap any branch of the core tree. The shorter core tree left
   the RHCP domain 0.74 ns late in shift mode with branches within 800 um, and
   0.10 ns late with all of them.
+* The pins stage's incremental route of the band's diodes left one Metal2
+  edge over capacity on this layout. Where that happens the stage now routes
+  the chip again, which left none.
 
 From ``reports/clock_gates_split.txt`` (places from the core origin)::
 
@@ -57,8 +62,8 @@ From ``reports/clock_gates_split.txt`` (places from the core origin)::
 
 The clock tree stage's log::
 
-    clock gates: 14, their registers' means +0.290 to +0.577 ns from their clocks' means as built
-    clock gates: 14 fed, their registers' means -0.013 to +0.010 ns from their clocks' means
+    clock gates: 14, their registers' means +0.324 to +0.611 ns from their clocks' free registers as built
+    clock gates: 14 fed, their registers' means -0.009 to +0.024 ns from their clocks' free registers
 
 Gates
 -----
@@ -66,8 +71,8 @@ Gates
 Slow corner, from ``reports/cts_clock_gates.txt`` and
 ``reports/grt_clock_gates.txt``: the arrival at the gate's clock input, the
 subtree's latency (its registers' mean less that arrival), the registers'
-mean against the mean of all ``clk_core`` registers, and the worst setup
-slack at the enable, in ns.
+mean against the mean of the ``clk_core`` registers that no gate drives, and
+the worst setup slack at the enable, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -85,136 +90,144 @@ slack at the enable, in ns.
      - 63
      - 1.516
      - 0.588
-     - -0.014
-     - 3.621
-     - 0.604
-     - +0.044
-     - 3.939
+     - -0.012
+     - 3.636
+     - 0.596
+     - +0.036
+     - 3.976
    * - ``..._copy1``
      - 34
-     - 1.660
-     - 0.481
-     - +0.023
-     - 4.903
-     - 0.475
-     - -0.011
-     - 5.004
+     - 1.657
+     - 0.468
+     - +0.009
+     - 4.915
+     - 0.471
+     - +0.037
+     - 5.052
    * - ``..._copy2``
      - 26
-     - 1.588
-     - 0.508
-     - -0.023
-     - 4.835
-     - 0.505
-     - -0.052
-     - 4.951
+     - 1.631
+     - 0.513
+     - +0.028
+     - 4.891
+     - 0.502
+     - +0.034
+     - 5.033
    * - ``..._copy3``
      - 22
      - 1.678
      - 0.421
-     - -0.019
-     - 4.365
-     - 0.424
-     - +0.003
-     - 4.519
+     - -0.018
+     - 4.381
+     - 0.422
+     - +0.008
+     - 4.534
    * - ``..._copy4``
      - 12
-     - 1.507
-     - 0.601
-     - -0.010
-     - 4.205
-     - 0.600
-     - +0.000
-     - 4.352
+     - 1.503
+     - 0.604
+     - -0.009
+     - 4.217
+     - 0.608
+     - -0.003
+     - 4.351
    * - ``u_accum_r/u_update/u_gate_bank``
      - 69
-     - 1.551
+     - 1.541
      - 0.563
-     - -0.005
-     - 4.203
-     - 0.571
-     - +0.017
-     - 4.530
+     - -0.012
+     - 4.210
+     - 0.572
+     - +0.018
+     - 4.557
    * - ``..._copy1``
      - 35
-     - 1.650
-     - 0.493
-     - +0.025
-     - 4.234
-     - 0.495
-     - +0.025
-     - 4.525
+     - 1.576
+     - 0.516
+     - -0.024
+     - 4.185
+     - 0.531
+     - +0.007
+     - 4.502
    * - ``..._copy2``
      - 35
-     - 1.593
-     - 0.523
-     - -0.003
-     - 4.239
-     - 0.520
-     - +0.010
-     - 4.539
+     - 1.640
+     - 0.515
+     - +0.039
+     - 4.246
+     - 0.486
+     - -0.026
+     - 4.504
    * - ``..._copy3``
      - 17
-     - 1.685
-     - 0.458
-     - +0.025
-     - 5.015
-     - 0.459
+     - 1.715
+     - 0.451
+     - +0.050
+     - 4.990
+     - 0.453
      - +0.079
-     - 5.175
+     - 5.111
    * - ``u_sched/u_gate_bank``
      - 43
-     - 1.551
-     - 0.557
-     - -0.010
-     - 3.439
-     - 0.561
-     - -0.001
-     - 3.864
+     - 1.558
+     - 0.556
+     - -0.002
+     - 3.482
+     - 0.571
+     - +0.008
+     - 3.947
    * - ``..._copy1``
      - 29
-     - 1.682
-     - 0.462
-     - +0.026
-     - 3.600
-     - 0.467
-     - +0.082
-     - 4.048
+     - 1.658
+     - 0.458
+     - -0.000
+     - 3.592
+     - 0.470
+     - +0.084
+     - 4.097
    * - ``..._copy2``
      - 17
-     - 1.675
-     - 0.478
-     - +0.035
-     - 3.461
-     - 0.497
-     - +0.070
-     - 3.911
+     - 1.668
+     - 0.456
+     - +0.008
+     - 3.534
+     - 0.486
+     - +0.115
+     - 4.091
    * - ``..._copy3``
      - 9
-     - 1.711
-     - 0.424
-     - +0.017
-     - 3.562
-     - 0.409
-     - +0.024
-     - 4.009
+     - 1.744
+     - 0.408
+     - +0.035
+     - 3.538
+     - 0.416
+     - +0.069
+     - 4.036
    * - ``..._copy4``
      - 5
      - 1.797
      - 0.316
-     - -0.005
-     - 4.491
+     - -0.002
+     - 4.507
      - 0.329
-     - +0.018
-     - 4.761
+     - +0.017
+     - 4.763
 
 The enables come straight from a register of ``corr``, so their slack is
-large. The latency, 0.32 to 0.60 ns here, is what an enable of the RTL loses
-from its period. The same flow on the 53 gates as synthesis made them (one
-copy added, 54 gates of three to eight registers) put their registers' means
--0.034 to +0.104 ns from the mean at the tree and -0.038 to +0.213 ns at
-global route, with subtree latencies of 0.30 to 0.61 ns. Feeding 54 gates took
-about five minutes of the clock tree stage, against one for 14.
+large. The latency, 0.32 to 0.61 ns here, is what an enable of the RTL loses
+from its period.
+
+Two more netlists were taken to global route with the same flow. On the 53
+gates as synthesis made them (one copy added, 54 gates of three to eight
+registers) the gated registers' means lay -0.021 to +0.121 ns from the free
+registers' at the tree and -0.064 to +0.355 ns at global route, where the feeds
+of two gates of the right port's accumulator grew by 0.17 ns and no cell
+brought them back. Feeding 54 gates took about five minutes of the clock tree
+stage, against one for 14. A gate added to a copy of the netlist on the host
+receive FIFO's 288 word registers, on ``clk_hrx`` behind its mux, kept one
+region and was fed from the mux's own net, but its registers stayed 0.44 ns
+after the domain's 40 free registers at the tree and 0.40 ns at global route,
+because its subtree of 0.66 ns is deeper than the domain's own tree.
 
 Results
 -------
@@ -242,30 +255,30 @@ the project's flat timing on both levels.
      - 3.592
      - 3.592
      -
-     - 2.191
-     - 2.210
-     - 2.000
+     - 2.188
+     - 2.172
+     - 2.002
    * - SRAM clock lead (ns)
      - 0.322 to 0.474
      - 0.316 to 0.434
      - 0.318 to 0.470
-     - 0.405 to 0.435
-     - 0.366 to 0.430
-     - 0.378 to 0.435
-   * - gated registers' means from the mean (ns)
+     - 0.408 to 0.435
+     - 0.381 to 0.457
+     - 0.364 to 0.452
+   * - gated registers' means from the top's (ns)
      -
      -
      -
-     - -0.029 to +0.029
-     - -0.061 to +0.074
-     - -0.042 to +0.077
+     - -0.029 to +0.039
+     - -0.042 to +0.112
+     - -0.031 to +0.116
    * - muxed domains from the port mean, shift (ns)
      - -0.032 to +0.029
      - -0.087 to +0.037
      - -0.079 to -0.043
-     - -0.021 to +0.102
-     - -0.100 to +0.197
-     - -0.163 to +0.167
+     - -0.017 to +0.106
+     - -0.097 to +0.183
+     - -0.162 to +0.176
    * - worst clock-path transition (ns, limit 0.35)
      - 0.430
      - 0.359
@@ -277,45 +290,49 @@ the project's flat timing on both levels.
      - +0.369
      - +0.337
      - +0.210
-     - +0.216
-     - +0.309
-     - +0.088
+     - +0.369
+     - +0.369
+     - +0.028
    * - hold, fast corner (ns)
      - -0.158
      - -0.010
      - +0.099
      - -0.066
-     - +0.025
-     - +0.073
+     - +0.030
+     - +0.088
    * - utilization, floorplan check
      - 52.2%
      - 52.4%
      - 52.6%
-     - 52.1%
      - 52.2%
-     - 52.3%
+     - 52.5%
+     - 52.6%
 
 The scan chains are 2,608, 2,608 and 2,609 bits and pass through the gated
 banks, the chip has 156 spare groups (1.00% of its cell area), and the global
 route has no overflow. The routed layout has no router violation, wiring
 fault or antenna fault, and every item of the flat timing, clock-arrival and
-clock-slew checks passes at every corner. Sign-off's slack, clocks and
-electrical checks pass on it (a run of its own configuration with the
-layout's files): setup +0.130 ns, hold +0.067 ns, port registers in shift
-mode within 0.269 ns of their mean, clock-pin transition 54.1 ps at the
-typical corner.
+clock-slew checks passes at every corner. On its final netlists the scan
+shift simulation passes (three chains at 50 ns, flush, random and after
+``rst_n``), and fails on chain 0 once the scheduler gate's test enable is
+tied low in a copy of the netlist. BIST passes in 5,126 cycles. Sign-off's
+slack, clocks and electrical checks pass on the routed layout (a run of its
+own configuration with the layout's files): setup +0.061 ns, hold +0.069 ns,
+port registers in shift mode within 0.247 ns of their mean, clock-pin
+transition 53.7 ps at the typical corner.
 
 The transitions over the limit at the tree stage are the host receive pad's
 net on the placement's estimate, as on release 1.1. The core tree of this
 netlist is about 1.4 ns shorter than release 1.1's, as the builder made it,
-and the cause was not found. The worst setup path at the final layout runs
-from the RHCP accumulator's dump to the loop engine's queue, between
-registers that no gate drives.
+and the cause was not found. The worst setup path of the final layout runs
+from the right port's accumulator read register into its SRAM's write data,
+between registers that no gate drives, with the SRAM clocked 0.4 ns early.
 
 Not checked
 -----------
 
 The RTL's own gates, with enables of a few levels of logic, have not been
 laid out, and every figure here rests on synthesis's gates. Gate feeds are
-not aimed again on the extracted wires, as the SRAM feeds are. Power, the
-proof of the gated RTL, DRC, LVS and the whole sign-off were not run.
+chosen again only by cell at global route and not at all on the extracted
+wires, where the SRAM feeds are. Power, the proof of the gated RTL, DRC, LVS
+and the whole sign-off were not run.

@@ -437,10 +437,10 @@ route is timed on extracted wires, and its DRC count is the router's own.
    * - `chip_gates_1 <chip_gates_1.rst>`_
      - chip
      - clock gates split by region and fed from the tree, through the final layout, on the RTL with gates inferred by synthesis
-     - 46,670
-     - 804,057
-     - +0.130 (sign-off)
+     - 47,550
+     - 812,450
+     - +0.061 (sign-off)
      - 0
-     - +0.067 (sign-off, fast corner)
+     - +0.069 (sign-off, fast corner)
      - 0
      - 0 (router)
