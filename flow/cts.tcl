@@ -51,8 +51,12 @@ puts "clock roots: [llength $roots], [llength $gates] of them behind clock gates
 # The builder spends skew on timing unless it is bounded. The leaves aim at 83.6 ps, the pace of the
 # kit's buffers at the slow corner that the builder takes without a clock-path limit, since it would
 # otherwise aim at the looser limit itself.
+# With clock gates, each gate's tree is built as shallow as its registers allow, since the gate's own
+# feed sets its arrival below. Left to wait for the core tree, the builder gave a gate of 190 registers
+# a tree 20 cells deep.
+set balance [expr {[llength $gates] > 0 ? "-no_tree_balance" : ""}]
 clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -distance_between_buffers 150 -no_gate_clones \
-    -max_skew 0.1 -max_slew 0.0836
+    -max_skew 0.1 -max_slew 0.0836 {*}$balance
 
 # a buffer after the driver of a root net, which may be a dont_touch mux
 proc buffer_root {net args} {
@@ -317,12 +321,14 @@ set register_arrival [mean_arrival $core_pins]
 
 # clock gates
 # A gate's registers see the clock later than its clock input by the latency of its subtree. Each
-# gate's input is therefore taken off its leaf and fed, like a mux input, from the branch of the tree
-# that reaches it, and with the cell, that bring the mean arrival at its registers nearest the mean of
-# the registers of their clock that no gate drives. A small bank, whose subtree is shallow, is fed from
-# a branch near its registers, and a wide one from a branch nearer the root, or from the root itself
-# where a mux drives it. Two passes let each choice see the load that the other feeds put on shared
-# branches.
+# gate's input is therefore taken off its leaf and fed from the branch of the tree that brings the mean
+# arrival at its registers nearest the mean of the registers of their clock that no gate drives: a
+# small bank, whose subtree is shallow, from a branch near the leaves, and a wide one from a branch
+# nearer the root, or from the root itself where a mux drives it. With over two hundred gates a trial of
+# each branch is too slow, so every round times the whole tree once, and each gate then takes the
+# branch whose arrival, plus its feed's delay and its subtree's latency as just measured, lands nearest
+# the aim, where that gains over 0.02 ns. A gate that gains nothing from another branch steps its feed
+# through the delay cells, later or earlier by one.
 proc tree_root {net} {
     while 1 {
         set driver NULL
@@ -354,6 +360,9 @@ if {[llength $gates] > 0} {
     puts [format "clock gates: %d, their registers' means %+.3f to %+.3f ns from their clocks' free\
         registers as built" \
         [llength $gates] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    foreach clock [dict keys $aims] {
+        dict set aims $clock [mean_arrival [dict get $aims $clock]]
+    }
     foreach gate $gates {
         set input [$gate findITerm CLK]
         set root [tree_root [$input getNet]]
@@ -371,22 +380,82 @@ if {[llength $gates] > 0} {
             dict set branch_lists [$root getName] $nets
         }
         set pins [gated_clock_pins $gate]
-        set aim_pins [dict get $aims [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]]
+        set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
         set branches [candidate_branches $input 800 [dict get $branch_lists [$root getName]]]
-        lappend gate_feeds [add_feed gate_clock_$index [list $input]] $gate $pins $aim_pins $branches
+        lappend gate_feeds [add_feed gate_clock_$index [list $input]] $gate $pins $clock $branches
         incr index
     }
     detailed_placement
-    foreach pass {1 2} {
-        foreach {buffer gate pins aim_pins branches} $gate_feeds {
-            choose_feed $buffer [$gate findITerm CLK] $branches [list mean_arrival $pins] [mean_arrival $aim_pins]
+
+    # Long feed wires crowd the channels along the SRAM strips, so a branch's distance counts against
+    # it at 0.1 ns per 200 um.
+    set ::feed_wire_cost 0.0005
+    set delay_cells [lmap name {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} \
+        {$db findMaster $name}]
+    for {set round 1} {$round <= 8} {incr round} {
+        estimate_parasitics -placement
+        set moves {}
+        set worst 0
+        foreach {buffer gate pins clock branches} $gate_feeds {
+            set input [$buffer findITerm A]
+            set clock_input [$gate findITerm CLK]
+            set mean [mean_arrival $pins]
+            set error [expr {$mean - [dict get $aims $clock]}]
+            set worst [expr {max($worst, abs($error))}]
+            if {abs($error) <= 0.03} {
+                continue
+            }
+            set want [expr {[arrival_of $input] - $error}]
+            set box [$clock_input getBBox]
+            set best ""
+            foreach item $branches {
+                lassign $item branch x y
+                set arrival [driver_arrival $branch]
+                if {$arrival eq ""} {
+                    continue
+                }
+                set distance [ord::dbu_to_microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]]
+                set cost [expr {abs($arrival - $want) + $::feed_wire_cost * $distance}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $arrival $item]
+                }
+            }
+            set cell [lsearch -exact $delay_cells [$buffer getMaster]]
+            set current [[$input getNet] getName]
+            if {$best ne "" && [[lindex $best 2 0] getName] ne $current
+                    && abs([lindex $best 1] - $want) < abs($error) - 0.02} {
+                lappend moves $buffer [lindex $best 2] [$buffer getMaster]
+            } elseif {$error < -0.05 && $cell + 1 < [llength $delay_cells]} {
+                lappend moves $buffer "" [lindex $delay_cells [expr {$cell + 1}]]
+            } elseif {$error > 0.05 && $cell > 0} {
+                lappend moves $buffer "" [lindex $delay_cells [expr {$cell - 1}]]
+            }
+        }
+        puts [format "clock gates: round %d, worst %.3f ns from the aim, %d feeds moved" $round $worst \
+            [expr {[llength $moves] / 3}]]
+        if {[llength $moves] == 0} {
+            break
+        }
+        foreach {buffer item cell} $moves {
+            if {$item ne ""} {
+                tap_branch $buffer {*}$item
+            }
+            $buffer swapMaster $cell
+        }
+        detailed_placement
+    }
+
+    # a feed whose long wire breaks the clock-path limit takes the strongest buffer
+    estimate_parasitics -placement
+    foreach {buffer gate pins clock branches} $gate_feeds {
+        if {[slew_of [$gate findITerm CLK]] > 0.8 * $clock_slew_limit && [[$buffer getMaster] getName] eq "sg13g2_buf_8"} {
+            $buffer swapMaster [$db findMaster sg13g2_buf_16]
         }
     }
-    detailed_placement
     estimate_parasitics -placement
     set offsets {}
-    foreach {buffer gate pins aim_pins branches} $gate_feeds {
-        lappend offsets [expr {[mean_arrival $pins] - [mean_arrival $aim_pins]}]
+    foreach {buffer gate pins clock branches} $gate_feeds {
+        lappend offsets [expr {[mean_arrival $pins] - [dict get $aims $clock]}]
     }
     puts [format "clock gates: %d fed, their registers' means %+.3f to %+.3f ns from their clocks' free registers" \
         [llength $gates] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]

@@ -8,6 +8,22 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Between the chip's core and its pad ring no cell has a pin, so the space there keeps its whole
+# capacity. Nets that pass around the corners of the SRAM strips run there.
+if {$::env(LEVEL) eq "chip"} {
+    set die [[ord::get_db_block] getDieArea]
+    set core [[ord::get_db_block] getCoreArea]
+    set bands [list \
+        [list [$die xMin] [$die yMin] [$core xMin] [$die yMax]] [list [$core xMax] [$die yMin] [$die xMax] [$die yMax]] \
+        [list [$core xMin] [$die yMin] [$core xMax] [$core yMin]] [list [$core xMin] [$core yMax] [$core xMax] [$die yMax]]]
+    foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+        foreach band $bands {
+            set_global_routing_region_adjustment [lmap value $band {ord::dbu_to_microns $value}] -layer $layer \
+                -adjustment 0
+        }
+    }
+}
+
 # A route with overflow is kept for its reports, and the stage fails at the end.
 utl::teeStringBegin
 global_route -allow_congestion -congestion_report_file $results/reports/congestion.rpt -verbose
@@ -19,9 +35,13 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 
 # clock gate feeds on the routed wires
-# Each gate's feed takes again the cell that brings its registers' mean nearest the mean of the registers
-# of their clock that no gate drives.
+# A feed whose gate's registers now lie over 0.05 ns from the mean of the registers of their clock that
+# no gate drives steps to the next slower or faster cell, for at most three rounds of one timing update
+# each. One whose wire breaks the clock-path limit takes the strongest buffer.
 set limit [clock_slew_limit]
+set steps [lmap name {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd3_1} {[ord::get_db] findMaster $name}]
+set gate_feeds {}
 set aims [dict create]
 foreach buffer [lmap inst [[ord::get_db_block] getInsts] {
     expr {[string match gate_clock_*_buffer [$inst getName]] ? $inst : [continue]}
@@ -32,27 +52,37 @@ foreach buffer [lmap inst [[ord::get_db_block] getInsts] {
     set pins [gated_clock_pins [$pin getInst]]
     set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
     if {![dict exists $aims $clock]} {
-        dict set aims $clock [free_clock_pins $clock]
+        dict set aims $clock [mean_arrival [free_clock_pins $clock]]
     }
-    set aim_pins [dict get $aims $clock]
-    set best [$buffer getMaster]
-    set best_error [expr {abs([mean_arrival $pins] - [mean_arrival $aim_pins])}]
-    set start $best_error
-    foreach cell {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
-            sg13g2_dlygate4sd3_1} {
-        $buffer swapMaster [[ord::get_db] findMaster $cell]
-        estimate_parasitics -global_routing
-        set error [expr {abs([mean_arrival $pins] - [mean_arrival $aim_pins])}]
-        if {$error < $best_error && max([slew_of $pin], [slew_of [$buffer findITerm A]]) <= $limit} {
-            set best [[ord::get_db] findMaster $cell]
-            set best_error $error
+    lappend gate_feeds $buffer $pin $pins $clock
+}
+for {set round 1} {$round <= 3 && [llength $gate_feeds] > 0} {incr round} {
+    estimate_parasitics -global_routing
+    set moves {}
+    set worst 0
+    foreach {buffer pin pins clock} $gate_feeds {
+        set error [expr {[mean_arrival $pins] - [dict get $aims $clock]}]
+        set worst [expr {max($worst, abs($error))}]
+        set index [lsearch -exact $steps [$buffer getMaster]]
+        set slow [expr {max([slew_of $pin], [slew_of [$buffer findITerm A]]) > $limit}]
+        if {$slow && $index != 0} {
+            lappend moves $buffer [lindex $steps 0]
+        } elseif {$error < -0.05 && !$slow && $index + 1 < [llength $steps]} {
+            lappend moves $buffer [lindex $steps [expr {$index + 1}]]
+        } elseif {$error > 0.05 && $index > 0} {
+            lappend moves $buffer [lindex $steps [expr {$index - 1}]]
         }
     }
-    $buffer swapMaster $best
-    estimate_parasitics -global_routing
-    puts [format "clock gate feed %s: %s, %.3f ns from the aim, %.3f before" [$buffer getName] [$best getName] \
-        $best_error $start]
+    puts [format "clock gate feeds: round %d, worst %.3f ns from the aim, %d cells changed" $round $worst \
+        [expr {[llength $moves] / 2}]]
+    foreach {buffer cell} $moves {
+        $buffer swapMaster $cell
+    }
+    if {[llength $moves] == 0} {
+        break
+    }
 }
+estimate_parasitics -global_routing
 
 # memory clock leads on the routed wires
 # The placement's estimate prices the long wire of an SRAM's feed on average layers, and the route puts
