@@ -392,10 +392,16 @@ if {[llength $gates] > 0} {
     set ::feed_wire_cost 0.0005
     set delay_cells [lmap name {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} \
         {$db findMaster $name}]
+    # At most two feeds hang on one branch, since each adds a load to it and many small gates in one
+    # place all chose the same branch and slowed it.
     for {set round 1} {$round <= 8} {incr round} {
         estimate_parasitics -placement
         set moves {}
         set worst 0
+        set taken [dict create]
+        foreach {buffer gate pins clock branches} $gate_feeds {
+            dict incr taken [[[$buffer findITerm A] getNet] getName]
+        }
         foreach {buffer gate pins clock branches} $gate_feeds {
             set input [$buffer findITerm A]
             set clock_input [$gate findITerm CLK]
@@ -411,7 +417,8 @@ if {[llength $gates] > 0} {
             foreach item $branches {
                 lassign $item branch x y
                 set arrival [driver_arrival $branch]
-                if {$arrival eq ""} {
+                if {$arrival eq "" || ([dict exists $taken [$branch getName]] && [dict get $taken [$branch getName]] >= 2
+                        && [$branch getName] ne [[$input getNet] getName])} {
                     continue
                 }
                 set distance [ord::dbu_to_microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]]
@@ -425,6 +432,8 @@ if {[llength $gates] > 0} {
             if {$best ne "" && [[lindex $best 2 0] getName] ne $current
                     && abs([lindex $best 1] - $want) < abs($error) - 0.02} {
                 lappend moves $buffer [lindex $best 2] [$buffer getMaster]
+                dict incr taken $current -1
+                dict incr taken [[lindex $best 2 0] getName]
             } elseif {$error < -0.05 && $cell + 1 < [llength $delay_cells]} {
                 lappend moves $buffer "" [lindex $delay_cells [expr {$cell + 1}]]
             } elseif {$error > 0.05 && $cell > 0} {
