@@ -121,6 +121,16 @@ report_stage pins
 
 write_db $results/9_pins.odb
 
-if {$overflow > 0} {
+# overflow into the layer adjustments' reserve alone is left to the detailed router, as at global route
+set spare ""
+foreach line [split $messages \n] {
+    if {[string match "*GRT-9010*" $line]} {
+        set spare [string match "*all have free tracks*" $line]
+    }
+}
+if {$overflow > 0 && $spare ne "1"} {
     error "global route left an overflow of $overflow tracks"
+}
+if {$overflow > 0} {
+    puts "global route: $overflow tracks over the reserve of the layer adjustments, every such edge with free tracks"
 }
