@@ -8,6 +8,9 @@ LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash -exit
 # equivalence
 EQUIVALENCE = eqcheck
 
+# proof of one unit of the gated RTL against release 1.1
+GATING_PROOF_UNIT = tools/gating_unit.sh
+
 # gate-level simulation
 GATE_SIMULATION = tools/poppy_gate.sh
 

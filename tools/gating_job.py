@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+import time
+
+# both designs from their reset, with free registers, where eqcheck also takes an x of the golden as don't care
+FROM_RESET = {"mode": "reset", "registers": "free", "golden_x": "dont_care", "reset_cycles": "2"}
+EXITS = {
+    1: "not equivalent",
+    2: "no answer",
+    3: "candidate refused",
+    4: "job, library or golden refused",
+    5: "eqcheck could not run",
+    124: "time-out",
+    137: "time-out, killed",
+}
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def write_job(arguments):
+    keys = {}
+    for number, line in enumerate(open(arguments.template), start=1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        key, separator, value = line.partition(":")
+        if not separator or not value.strip():
+            sys.exit(f"{arguments.template} line {number}: not a key and value: {line.strip()}")
+        keys[key.strip()] = value.strip()
+    facts = json.load(open(arguments.facts))
+    if arguments.from_reset:
+        if not facts["resets"]:
+            sys.exit(f"{facts['golden_top']} has no reset input to start from")
+        keys.update(FROM_RESET)
+        keys["reset"] = "{" + ", ".join(f"{name}: {value}" for name, value in facts["resets"].items()) + "}"
+
+    libraries = [f"in/{name}" for name in arguments.library]
+    print("input_paths:")
+    print(f"  - {quoted(facts['golden_files'] + [name + '.boxes' for name in facts['golden_files'][:1]])}")
+    print(f"  - {quoted(facts['candidate_files'] + [arguments.boxes])}")
+    print(f"verilog_design1_top: '{facts['golden_top']}'")
+    print(f"verilog_design2_top: '{facts['candidate_top']}'")
+    print(f"liberty_files: {quoted(libraries)}")
+    for key, value in keys.items():
+        print(f"{key}: {value}")
+    print(f"clock: {quoted(facts['clocks'])}")
+    # with several clocks the control rule stops at every crossing; crossings are not what this proves
+    if len(facts["clocks"]) > 1:
+        print("control_rule: off")
+    if facts["held"]:
+        print("constants: {" + ", ".join(f"{name}: {value}" for name, value in facts["held"].items()) + "}")
+    print(f"threads: {arguments.threads}")
+    print(f"budget_wall_s: {arguments.budget}")
+    print(f"report_json: '{arguments.report}'")
+    print(f"log_file: '{arguments.log}'")
+    return 0
+
+
+def read_report(path):
+    try:
+        return json.load(open(path))
+    except (OSError, ValueError):
+        return {}
+
+
+def register_names(report):
+    names = []
+    for difference in (report.get("comparison") or {}).get("differences") or []:
+        name = re.sub(r"\$_\w+_$", "", difference.get("candidate", "").split(":")[0])
+        if name and name not in names:
+            names.append(name)
+    return names
+
+
+def describe(status, report):
+    if status == 0:
+        registers = report.get("registers") or {}
+        if registers.get("paired") is not None:
+            opened = (report.get("opened") or [[], []])[-1]
+            return (f"equivalent register by register, {registers['paired']} registers paired, "
+                    f"{len(opened)} clock gates taken as enables")
+        stores = (report.get("counted") or {}).get("stores") or ["?", "?"]
+        return f"equivalent from reset, {stores[0]} and {stores[1]} registers and latches"
+    text = EXITS.get(status, "failed")
+    if status == 1:
+        names = register_names(report)
+        return text + (f" at {', '.join(names)}" if names else "") + f" ({report.get('why', 'no report')})"
+    return f"{text}: {report.get('why') or 'no report'}"
+
+
+def write_result(arguments):
+    paired = read_report(arguments.report)
+    status = arguments.exit
+    verdict = describe(status, paired)
+    if arguments.reset_exit is not None:
+        status = arguments.reset_exit
+        verdict = (describe(status, read_report(arguments.reset_report)) +
+                   f"; register by register no answer: {paired.get('why') or 'no report'}")
+    result = {
+        "name": arguments.name,
+        "module": arguments.module,
+        "exit": status,
+        "passed": status == 0,
+        "verdict": verdict,
+        "check_seconds": round(time.time() - arguments.check_start, 1),
+        "unit_seconds": round(time.time() - arguments.start, 1),
+    }
+    json.dump(result, sys.stdout, indent=1)
+    print()
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    job = commands.add_parser("job")
+    job.add_argument("--template", required=True)
+    job.add_argument("--facts", required=True)
+    job.add_argument("--boxes", required=True)
+    job.add_argument("--library", action="append", default=[])
+    job.add_argument("--threads", type=int, required=True)
+    job.add_argument("--budget", type=int, required=True)
+    job.add_argument("--report", required=True)
+    job.add_argument("--log", required=True)
+    job.add_argument("--from-reset", action="store_true")
+
+    result = commands.add_parser("result")
+    result.add_argument("--name", required=True)
+    result.add_argument("--module", required=True)
+    result.add_argument("--exit", type=int, required=True)
+    result.add_argument("--report", required=True)
+    result.add_argument("--reset-exit", type=int)
+    result.add_argument("--reset-report")
+    result.add_argument("--check-start", type=float, required=True)
+    result.add_argument("--start", type=float, required=True)
+
+    arguments = parser.parse_args()
+    if arguments.command == "job":
+        return write_job(arguments)
+    return write_result(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
