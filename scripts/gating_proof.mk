@@ -1,0 +1,50 @@
+.PHONY: prove-gating prove-gating-core
+
+GATING_PROOF ?= $(BUILD)/gating_proof
+GATING_RTL ?= rtl
+GATING_THREADS ?= 4
+GATING_BUDGET ?= 600
+GATING_CORE_BUDGET ?= 1800
+GATING_TIMEOUT ?=
+GATING_TOP := dpsd_core
+GATING_BOXES := dpsd_corr
+
+# Release 1.1 is the RTL of its commit with the revision's patch applied. The result must equal rtl/ of
+# the commit that folded the patch in, or the golden is not the release.
+GATING_RELEASE ?= 6535c4c
+GATING_RELEASE_PATCH := eco/alarm_inhibit.patch
+GATING_FOLD ?= 15a9f91
+GATING_GOLDEN := $(GATING_PROOF)/golden
+$(GATING_GOLDEN)/rtl.done:
+	@for commit in $(GATING_RELEASE) $(GATING_FOLD); do \
+		git cat-file -e "$$commit^{commit}" 2> /dev/null || { echo "commit $$commit is not in this clone, \
+		so release 1.1 cannot be rebuilt: fetch the whole history (git fetch --unshallow)"; exit 1; }; \
+	done
+	rm -rf $(GATING_GOLDEN) && mkdir -p $(GATING_GOLDEN)/fold
+	git archive $(GATING_RELEASE) rtl $(GATING_RELEASE_PATCH) | tar -x -C $(GATING_GOLDEN)
+	patch -d $(GATING_GOLDEN) -p1 --batch --forward --quiet < $(GATING_GOLDEN)/$(GATING_RELEASE_PATCH)
+	git archive $(GATING_FOLD) rtl | tar -x -C $(GATING_GOLDEN)/fold
+	diff -r $(GATING_GOLDEN)/rtl $(GATING_GOLDEN)/fold/rtl || { echo "release 1.1 rebuilt from \
+	$(GATING_RELEASE) and $(GATING_RELEASE_PATCH) differs from rtl/ of $(GATING_FOLD)"; exit 1; }
+	touch $@
+
+# Each unit runs even when one before it failed, and the summary fails if any unit has no passing result.
+GATING_RUN = env GOLDEN_RTL=$(GATING_GOLDEN)/rtl CANDIDATE_RTL=$(GATING_RTL) PACKAGE=$(notdir $(PACKAGE)) \
+	LIBS='$(CELL_LIB) $(SRAM_LIBS)' THREADS=$(GATING_THREADS) PYTHON=$(PYTHON)
+define prove_gating
+	rm -rf $(1) && mkdir -p $(1)
+	$(PYTHON) scripts/gating_proof.py units --rtl $(GATING_RTL) --golden $(GATING_GOLDEN)/rtl --top $(GATING_TOP) \
+		$(addprefix --box ,$(GATING_BOXES)) $(2) --output $(1)/units.tsv
+	grep -v '^#' $(1)/units.tsv | while IFS="$$(printf '\t')" read -r name module parameters boxes; do \
+		$(GATING_RUN) BUDGET=$(3) $(if $(GATING_TIMEOUT),TIMEOUT=$(GATING_TIMEOUT)) $(GATING_PROOF_UNIT) $$name $$module "$$parameters" "$$boxes" $(1)/$$name; \
+	done; \
+	$(PYTHON) scripts/gating_proof.py summary --units $(1)/units.tsv --results $(1) --rtl $(GATING_RTL) \
+		--golden "release 1.1: rtl/ of $(GATING_RELEASE) with $(GATING_RELEASE_PATCH), equal to rtl/ of $(GATING_FOLD)" \
+		--output $(4)
+endef
+
+prove-gating: $(GATING_GOLDEN)/rtl.done
+	$(call prove_gating,$(GATING_PROOF)/units,$(if $(UNITS),--only '$(UNITS)'),$(GATING_BUDGET),$(GATING_PROOF)/summary.txt)
+
+prove-gating-core: $(GATING_GOLDEN)/rtl.done
+	$(call prove_gating,$(GATING_PROOF)/core,--whole,$(GATING_CORE_BUDGET),$(GATING_PROOF)/core_summary.txt)
