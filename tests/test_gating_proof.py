@@ -89,7 +89,12 @@ def test_check_that_outlives_its_time_fails(tmp_path):
 
 
 def test_units_without_a_gate_are_not_compared(tmp_path):
-    result, log, summary = prove(tmp_path, ROOT / "rtl", "UNITS=pps_tag sched")
+    # release 1.1 itself, where no unit holds a gate
+    release = tmp_path / "release"
+    release.mkdir()
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", "15a9f91", "rtl"], capture_output=True, check=True)
+    subprocess.run(["tar", "-x", "-C", str(release)], input=archive.stdout, check=True)
+    result, log, summary = prove(tmp_path, release / "rtl", "UNITS=pps_tag sched")
     assert result.returncode == 0, log[-3000:]
     assert "not compared, no clock gate: sched (u_sched), pps_tag (u_pps)" in log
     assert "no unit holds a clock gate: nothing compared" in summary
