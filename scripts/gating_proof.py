@@ -179,7 +179,7 @@ def list_units(arguments):
     golden = Tree(arguments.golden, arguments.top)
     released = {name: (module, parameters) for name, module, parameters in golden.units()}
     wanted = set(arguments.only.split())
-    unknown = wanted - {module for _, module, _ in candidate.units()} - {arguments.top}
+    unknown = wanted - {word for name, module, _ in candidate.units() for word in (name, module)} - {arguments.top}
     if unknown:
         raise ProofError(f"no unit of {arguments.top} is named {', '.join(sorted(unknown))}")
 
@@ -190,7 +190,7 @@ def list_units(arguments):
         print(f"{arguments.top}: clock gates {', '.join(own_gates)} of its own, proved whole")
         rows.append((arguments.top, arguments.top, [], arguments.box))
     for name, module, parameters in candidate.units():
-        if wanted and module not in wanted:
+        if wanted and module not in wanted and name not in wanted:
             continue
         gates = candidate.gates(module)
         if not gates:
