@@ -10,6 +10,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import gating_proof  # noqa: E402
 
 FIXTURE = ROOT / "tests" / "cases" / "gating" / "pps_tag_gate.patch"
+FEED_FIXTURE = ROOT / "tests" / "cases" / "gating" / "ingest_feed_gate.patch"
 FAULT = ROOT / "tests" / "faults" / "report_gate_misses_handshake.patch"
 
 
@@ -86,6 +87,22 @@ def test_check_that_outlives_its_time_fails(tmp_path):
     result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree"), "GATING_TIMEOUT=0.01")
     assert result.returncode != 0
     assert "FAIL pps_tag (u_pps): exit 124, time-out" in summary, log[-3000:]
+
+
+def test_gate_behind_a_read_past_the_end_is_proved_from_reset(tmp_path):
+    # group_data[7] of the lane feed is x in release 1.1, which stops the proof register by register
+    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree", FEED_FIXTURE), "UNITS=u_ingest_l")
+    assert result.returncode == 0, log[-3000:]
+    assert "ingest (u_ingest_l): clock gates u_gate_feed" in log
+    assert "PASS ingest (u_ingest_l): exit 0, equivalent from reset" in summary
+    assert "register by register no answer" in summary and "[REFERENCE=0]" in summary
+
+
+def test_unit_without_an_answer_fails(tmp_path):
+    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree", FEED_FIXTURE), "UNITS=u_ingest_r",
+                                 "GATING_BUDGET=20")
+    assert result.returncode != 0
+    assert "FAIL ingest (u_ingest_r): exit 2, no answer" in summary, log[-3000:]
 
 
 def test_units_without_a_gate_are_not_compared(tmp_path):
