@@ -76,7 +76,52 @@ def register_names(report):
     return names
 
 
-def describe(status, report):
+# the reference's registers by cell, as the output that each drives and its width
+def reference_registers(path):
+    registers = {}
+    width = 1
+    cell = None
+    try:
+        lines = open(path).read().splitlines()
+    except OSError:
+        return registers
+    for line in lines:
+        match = re.match(r"\s*\.WIDTH\(32'd(\d+)\)", line)
+        if match:
+            width = int(match.group(1))
+        match = re.match(r"\s*\) (\S+) \($", line)
+        if match:
+            cell = match.group(1)
+        match = re.match(r"\s*\.Q\((.*)\)$", line)
+        if match and cell:
+            registers[cell] = (match.group(1).replace("\\", "").strip(), width)
+        if line.strip() == ");":
+            cell, width = None, 1
+    return registers
+
+
+# eqcheck names the golden's registers that differ by their cells, as u_release._12_[3]:data
+def differing_registers(log, reference):
+    try:
+        text = open(log).read()
+    except OSError:
+        return [], 0
+    match = re.search(r"points that differ[^:]*\((\d+)\): (.*)", text)
+    if not match:
+        return [], 0
+    registers = reference_registers(reference)
+    names = []
+    for point in re.split(r", | and ", match.group(2)):
+        found = re.search(r"(?:^|\.)(_\d+_)\[(\d+)\]:", point)
+        if found and found.group(1) in registers:
+            output, width = registers[found.group(1)]
+            name = f"{output}[{found.group(2)}]" if width > 1 else output
+            if name not in names:
+                names.append(name)
+    return names, int(match.group(1))
+
+
+def describe(status, report, registers):
     if status == 0:
         registers = report.get("registers") or {}
         if registers.get("paired") is not None:
@@ -88,17 +133,23 @@ def describe(status, report):
     text = EXITS.get(status, "failed")
     if status == 1:
         names = register_names(report)
-        return text + (f" at {', '.join(names)}" if names else "") + f" ({report.get('why', 'no report')})"
+        text += (f" at {', '.join(names)}" if names else "") + f" ({report.get('why', 'no report')})"
+        names, count = registers
+        if names:
+            text += f"; {count} points differ, among them the registers {', '.join(names)}"
+        return text
     return f"{text}: {report.get('why') or 'no report'}"
 
 
 def write_result(arguments):
-    paired = read_report(arguments.report)
+    reference = f"{arguments.folder}/in/golden.v"
+    paired = read_report(f"{arguments.folder}/report.json")
     status = arguments.exit
-    verdict = describe(status, paired)
+    verdict = describe(status, paired, differing_registers(f"{arguments.folder}/logs/check.log", reference))
     if arguments.reset_exit is not None:
         status = arguments.reset_exit
-        verdict = (describe(status, read_report(arguments.reset_report)) +
+        registers = differing_registers(f"{arguments.folder}/logs/check_reset.log", reference)
+        verdict = (describe(status, read_report(f"{arguments.folder}/report_reset.json"), registers) +
                    f"; register by register no answer: {paired.get('why') or 'no report'}")
     result = {
         "name": arguments.name,
@@ -132,10 +183,9 @@ def main():
     result = commands.add_parser("result")
     result.add_argument("--name", required=True)
     result.add_argument("--module", required=True)
+    result.add_argument("--folder", required=True)
     result.add_argument("--exit", type=int, required=True)
-    result.add_argument("--report", required=True)
     result.add_argument("--reset-exit", type=int)
-    result.add_argument("--reset-report")
     result.add_argument("--check-start", type=float, required=True)
     result.add_argument("--start", type=float, required=True)
 

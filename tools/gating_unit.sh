@@ -63,7 +63,7 @@ check() {
 check_start=$(date +%s.%N)
 check job.yaml check
 status=$?
-result_options=(--exit "$status" --report "$folder/report.json")
+result_options=(--folder "$folder" --exit "$status")
 
 # Register by register, a gate whose enable rests on a state that only reset reaches, or an x of the
 # release (a read past the end of an array), leaves no answer. Such a unit is proved again from reset.
@@ -71,7 +71,7 @@ if [ "$status" -eq 2 ]; then
     $PYTHON tools/gating_job.py job "${job_options[@]}" --from-reset --report report_reset.json \
         --log logs/check_reset.log > "$folder/job_reset.yaml" || fail "no job"
     check job_reset.yaml check_reset
-    result_options+=(--reset-exit $? --reset-report "$folder/report_reset.json")
+    result_options+=(--reset-exit $?)
 fi
 
 $PYTHON tools/gating_job.py result --name "$name" --module "$module" "${result_options[@]}" \
