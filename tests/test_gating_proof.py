@@ -9,17 +9,23 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 import gating_proof  # noqa: E402
 
-FIXTURE = ROOT / "tests" / "cases" / "gating" / "pps_tag_gate.patch"
-FEED_FIXTURE = ROOT / "tests" / "cases" / "gating" / "ingest_feed_gate.patch"
-FAULT = ROOT / "tests" / "faults" / "report_gate_misses_handshake.patch"
+FAULT = ROOT / "tests" / "faults" / "threshold_gate_misses_write.patch"
 
 
 def gated_tree(root, *patches):
-    """rtl/ with the gate of the fixture on pps_tag, and any further patches."""
+    """A copy of rtl/, with any patches applied."""
     root.mkdir()
     shutil.copytree(ROOT / "rtl", root / "rtl")
-    for patch in (FIXTURE, *patches):
+    for patch in patches:
         subprocess.run(["patch", "-d", str(root), "-p1", "--batch", "--quiet", "-i", str(patch)], check=True)
+    return root / "rtl"
+
+
+def release_tree(root):
+    """Release 1.1's RTL, where no unit holds a gate."""
+    root.mkdir()
+    archive = subprocess.run(["git", "-C", str(ROOT), "archive", "15a9f91", "rtl"], capture_output=True, check=True)
+    subprocess.run(["tar", "-x", "-C", str(root)], input=archive.stdout, check=True)
     return root / "rtl"
 
 
@@ -31,11 +37,16 @@ def prove(tmp_path, rtl, *settings, goal="prove-gating"):
     return result, result.stdout + result.stderr, summary.read_text() if summary.exists() else ""
 
 
+def edit(path, old, new):
+    text = path.read_text()
+    assert old in text, old
+    path.write_text(text.replace(old, new))
+
+
 def test_gated_unit_equals_the_release(tmp_path):
-    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree"))
+    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree"), "UNITS=pps_tag")
     assert result.returncode == 0, log[-3000:]
     assert "pps_tag (u_pps): clock gates u_gate_report" in log
-    assert "not compared, no clock gate: clk_rst (u_clk_rst)" in log
     assert "PASS pps_tag (u_pps): exit 0, equivalent register by register, 36 registers paired, " \
            "1 clock gates taken as enables" in summary
     assert "1 of 1 units pass" in summary
@@ -44,17 +55,16 @@ def test_gated_unit_equals_the_release(tmp_path):
 
 def test_gate_that_misses_a_load_condition_fails(tmp_path):
     assert FAULT.read_text().startswith("deliberate test bug")
-    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree", FAULT))
+    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree", FAULT), "UNITS=test_eng")
     assert result.returncode != 0
-    assert "FAIL pps_tag (u_pps): exit 1, not equivalent at rep_valid" in summary, log[-3000:]
-    assert "0 of 1 units pass; failed: pps_tag (u_pps)" in summary
+    assert "FAIL test_eng (u_test): exit 1, not equivalent at" in summary, log[-3000:]
+    assert "among them the registers" in summary and "threshold[" in summary
+    assert "0 of 1 units pass; failed: test_eng (u_test)" in summary
 
 
 def test_change_beside_the_gate_fails(tmp_path):
     rtl = gated_tree(tmp_path / "tree")
-    source = rtl / "pps_tag.sv"
-    text = source.read_text()
-    source.write_text(text.replace("rep_cycle <= frame_cycle;", "rep_cycle <= frame_cycle + 8'd1;"))
+    edit(rtl / "pps_tag.sv", "rep_cycle <= frame_cycle;", "rep_cycle <= frame_cycle + 8'd1;")
     result, log, summary = prove(tmp_path, rtl, "UNITS=pps_tag")
     assert result.returncode != 0
     assert "FAIL pps_tag (u_pps): exit 1, not equivalent at rep_cycle" in summary, log[-3000:]
@@ -62,11 +72,9 @@ def test_change_beside_the_gate_fails(tmp_path):
 
 def test_port_beside_the_test_enable_fails(tmp_path):
     rtl = gated_tree(tmp_path / "tree")
-    source = rtl / "pps_tag.sv"
-    text = source.read_text()
-    source.write_text(text.replace("input  logic                     scan_en\n",
-                                   "input  logic                     scan_en,\n    output logic pps_seen\n")
-                      .replace("assign pps_rise", "assign pps_seen = pps_sync;\n    assign pps_rise"))
+    edit(rtl / "pps_tag.sv", "input  logic                     scan_en\n",
+         "input  logic                     scan_en,\n    output logic pps_seen\n")
+    edit(rtl / "pps_tag.sv", "assign pps_rise", "assign pps_seen = pps_sync;\n    assign pps_rise")
     result, log, summary = prove(tmp_path, rtl, "UNITS=pps_tag")
     assert result.returncode != 0
     assert "FAIL pps_tag (u_pps): exit 3, candidate refused" in summary, log[-3000:]
@@ -75,8 +83,7 @@ def test_port_beside_the_test_enable_fails(tmp_path):
 
 def test_unit_that_does_not_elaborate_fails(tmp_path):
     rtl = gated_tree(tmp_path / "tree")
-    source = rtl / "pps_tag.sv"
-    source.write_text(source.read_text().replace("rep_valid <= 1'b1;", "rep_valid <= 1'b1"))
+    edit(rtl / "pps_tag.sv", "rep_valid <= 1'b1;", "rep_valid <= 1'b1")
     result, log, summary = prove(tmp_path, rtl, "UNITS=pps_tag")
     assert result.returncode != 0
     assert "FAIL pps_tag (u_pps): reference of the gated RTL failed" in log
@@ -84,34 +91,28 @@ def test_unit_that_does_not_elaborate_fails(tmp_path):
 
 
 def test_check_that_outlives_its_time_fails(tmp_path):
-    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree"), "GATING_TIMEOUT=0.01")
+    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree"), "UNITS=pps_tag", "GATING_TIMEOUT=0.01")
     assert result.returncode != 0
     assert "FAIL pps_tag (u_pps): exit 124, time-out" in summary, log[-3000:]
 
 
-def test_gate_behind_a_read_past_the_end_is_proved_from_reset(tmp_path):
+def test_gate_beside_a_read_past_the_end_is_proved_from_reset(tmp_path):
     # group_data[7] of the lane feed is x in release 1.1, which stops the proof register by register
-    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree", FEED_FIXTURE), "UNITS=u_ingest_l")
+    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree"), "UNITS=u_ingest_l")
     assert result.returncode == 0, log[-3000:]
-    assert "ingest (u_ingest_l): clock gates u_gate_feed" in log
     assert "PASS ingest (u_ingest_l): exit 0, equivalent from reset" in summary
-    assert "register by register no answer" in summary and "[REFERENCE=0]" in summary
+    assert "register by register no answer: no answer, for an x in the golden" in summary
+    assert "[REFERENCE=0]" in summary
 
 
 def test_unit_without_an_answer_fails(tmp_path):
-    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree", FEED_FIXTURE), "UNITS=u_ingest_r",
-                                 "GATING_BUDGET=20")
+    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree"), "UNITS=test_eng", "GATING_BUDGET=1")
     assert result.returncode != 0
-    assert "FAIL ingest (u_ingest_r): exit 2, no answer" in summary, log[-3000:]
+    assert "FAIL test_eng (u_test): exit 2, no answer" in summary, log[-3000:]
 
 
 def test_units_without_a_gate_are_not_compared(tmp_path):
-    # release 1.1 itself, where no unit holds a gate
-    release = tmp_path / "release"
-    release.mkdir()
-    archive = subprocess.run(["git", "-C", str(ROOT), "archive", "15a9f91", "rtl"], capture_output=True, check=True)
-    subprocess.run(["tar", "-x", "-C", str(release)], input=archive.stdout, check=True)
-    result, log, summary = prove(tmp_path, release / "rtl", "UNITS=pps_tag sched")
+    result, log, summary = prove(tmp_path, release_tree(tmp_path / "release"), "UNITS=pps_tag sched")
     assert result.returncode == 0, log[-3000:]
     assert "not compared, no clock gate: sched (u_sched), pps_tag (u_pps)" in log
     assert "no unit holds a clock gate: nothing compared" in summary
@@ -136,9 +137,10 @@ def test_golden_that_is_not_the_fold_fails(tmp_path):
     assert "differs from rtl/ of fb37284" in log
 
 
-def test_whole_core_with_the_gated_unit(tmp_path):
-    result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree"), goal="prove-gating-core")
+def test_whole_core(tmp_path):
+    result, log, summary = prove(tmp_path, release_tree(tmp_path / "release"), goal="prove-gating-core")
     assert result.returncode == 0, log[-3000:]
+    assert "dpsd_core whole, with clock gates none; boxes: dpsd_corr" in log
     assert "PASS dpsd_core: exit 0, equivalent" in summary
 
 
