@@ -48,9 +48,6 @@ def write_job(arguments):
     for key, value in keys.items():
         print(f"{key}: {value}")
     print(f"clock: {quoted(facts['clocks'])}")
-    # with several clocks the control rule stops at every crossing; crossings are not what this proves
-    if len(facts["clocks"]) > 1:
-        print("control_rule: off")
     if facts["held"]:
         print("constants: {" + ", ".join(f"{name}: {value}" for name, value in facts["held"].items()) + "}")
     print(f"threads: {arguments.threads}")
