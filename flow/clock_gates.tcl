@@ -103,7 +103,7 @@ proc copy_enable {enable name place} {
     }
     set net [odb::dbNet_create $block $name]
     if {$copyable} {
-        set copy [odb::dbInst_create $block $master $name]
+        set copy [odb::dbInst_create $block $master ${name}_cell]
         foreach iterm [$cell getITerms] {
             if {[$iterm isInputSignal]} {
                 [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
@@ -112,7 +112,7 @@ proc copy_enable {enable name place} {
         [$copy findITerm [[$driver getMTerm] getName]] connect $net
         set kind "copy of [$master getName]"
     } else {
-        set copy [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+        set copy [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${name}_cell]
         [$copy findITerm A] connect $enable
         [$copy findITerm X] connect $net
         set kind "buffer"
