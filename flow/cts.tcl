@@ -51,10 +51,11 @@ puts "clock roots: [llength $roots], [llength $gates] of them behind clock gates
 # The builder spends skew on timing unless it is bounded. The leaves aim at 83.6 ps, the pace of the
 # kit's buffers at the slow corner that the builder takes without a clock-path limit, since it would
 # otherwise aim at the looser limit itself.
-# With clock gates, each gate's tree is built as shallow as its registers allow, since the gate's own
-# feed sets its arrival below. Left to wait for the core tree, the builder gave a gate of 190 registers
-# a tree 20 cells deep.
-set balance [expr {[llength $gates] > 0 ? "-no_tree_balance" : ""}]
+# With clock gates, each gate's tree is built as shallow as its registers allow, and the core tree
+# takes no account of the latency behind the gates, since each gate's own feed sets its arrival below.
+# Left to balance them, the builder gave a gate of 190 registers a tree 20 cells deep, and the core
+# tree 2,279 buffers for 2,600 sinks, which drew 12.7 mW on the workload.
+set balance [expr {[llength $gates] > 0 ? {-no_tree_balance -no_insertion_delay} : ""}]
 clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -distance_between_buffers 150 -no_gate_clones \
     -max_skew 0.1 -max_slew 0.0836 {*}$balance
 
@@ -392,13 +393,15 @@ if {[llength $gates] > 0} {
     set ::feed_wire_cost 0.0005
     set delay_cells [lmap name {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} \
         {$db findMaster $name}]
-    # At most two feeds hang on one branch, since each adds a load to it and many small gates in one
-    # place all chose the same branch and slowed it.
+    # A feed takes a branch only while the branch drives fewer than eight loads, the kit's fanout limit,
+    # and at most two feeds hang on one branch, since many small gates in one place all chose the same
+    # branch and slowed it.
     for {set round 1} {$round <= 8} {incr round} {
         estimate_parasitics -placement
         set moves {}
         set worst 0
         set taken [dict create]
+        set loads [dict create]
         foreach {buffer gate pins clock branches} $gate_feeds {
             dict incr taken [[[$buffer findITerm A] getNet] getName]
         }
@@ -417,8 +420,14 @@ if {[llength $gates] > 0} {
             foreach item $branches {
                 lassign $item branch x y
                 set arrival [driver_arrival $branch]
-                if {$arrival eq "" || ([dict exists $taken [$branch getName]] && [dict get $taken [$branch getName]] >= 2
-                        && [$branch getName] ne [[$input getNet] getName])} {
+                set name [$branch getName]
+                if {![dict exists $loads $name]} {
+                    dict set loads $name [llength [lmap iterm [$branch getITerms] {
+                        expr {[$iterm isInputSignal] ? 1 : [continue]}
+                    }]]
+                }
+                if {$arrival eq "" || ($name ne [[$input getNet] getName] && (([dict exists $taken $name]
+                        && [dict get $taken $name] >= 2) || [dict get $loads $name] >= 8))} {
                     continue
                 }
                 set distance [ord::dbu_to_microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]]
@@ -434,6 +443,10 @@ if {[llength $gates] > 0} {
                 lappend moves $buffer [lindex $best 2] [$buffer getMaster]
                 dict incr taken $current -1
                 dict incr taken [[lindex $best 2 0] getName]
+                if {[dict exists $loads $current]} {
+                    dict incr loads $current -1
+                }
+                dict incr loads [[lindex $best 2 0] getName]
             } elseif {$error < -0.05 && $cell + 1 < [llength $delay_cells]} {
                 lappend moves $buffer "" [lindex $delay_cells [expr {$cell + 1}]]
             } elseif {$error > 0.05 && $cell > 0} {

@@ -23,37 +23,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-# A driver over its capacitance limit in this mode takes the next size of its cell. In shift mode one
-# inverter of a scan path's repair tree drove 306 fF on its routed wire, against 300.
-utl::teeStringBegin
-report_check_types -max_capacitance -violators
-set violations [utl::teeStringEnd]
-set resized {}
-foreach line [split $violations \n] {
-    if {![regexp {^\s*(\S+)/(\S+)\s.*VIOLATED} $line -> name pin]} {
-        continue
-    }
-    set inst [$block findInst [string map {\\ ""} $name]]
-    if {$inst eq "NULL" || [lsearch -exact $resized $inst] >= 0} {
-        continue
-    }
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(sg13g2_\w+_)(\d+)$} $master -> stem size]} {
-        continue
-    }
-    set larger [[ord::get_db] findMaster $stem[expr {$size * 2}]]
-    if {$larger ne "NULL"} {
-        $inst swapMaster $larger
-        $inst setPlacementStatus PLACED
-        lappend resized $inst
-        puts "capacitance: $name $master to [$larger getName]"
-    }
-}
 detailed_placement
 set added 0
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [lsearch -exact $resized $inst] < 0} {
+    if {[dict exists $before [$inst getName]]} {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
@@ -67,7 +40,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "hold ECO, $::env(ECO_TO): $added cells added or resized"
+puts "hold ECO, $::env(ECO_TO): $added cells added"
 global_route -end_incremental
 check_placement
 global_connect

@@ -64,6 +64,61 @@ foreach buffer [$block getInsts] {
         lappend changed $buffer
     }
 }
+
+# A driver over its capacitance limit at this corner, in the functional or the shift constraints, takes
+# the next size of its cell. In shift mode one inverter of a scan path's repair tree drove 306 fF on its
+# routed wire at the slow corner, against 300.
+set shift_sdc [string map {_func.sdc _shift.sdc} $::env(SDC_FILE)]
+foreach sdc [list $::env(SDC_FILE) $shift_sdc] {
+    read_sdc $sdc
+    utl::teeStringBegin
+    report_check_types -max_capacitance -violators
+    set violations [utl::teeStringEnd]
+    foreach line [split $violations \n] {
+        if {![regexp {^\s*(\S+)/(\S+)\s.*VIOLATED} $line -> name pin]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $name]]
+        }
+        if {$inst eq "NULL" || [lsearch -exact $changed $inst] >= 0} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(sg13g2_\w+_)(\d+)$} $master -> stem size]
+                && [set larger [[ord::get_db] findMaster $stem[expr {$size * 2}]]] ne "NULL"} {
+            $inst swapMaster $larger
+            $inst setPlacementStatus PLACED
+            lappend changed $inst
+            puts "capacitance: $name $master to [$larger getName] in [file tail $sdc]"
+        }
+    }
+}
+read_sdc $::env(SDC_FILE)
+read_spef $scaled
+
+# setup on the routed wires
+# The gated registers' spread left a few paths a few picoseconds short on the routed wires. Timing
+# repair sizes and buffers them here, and every cell that it adds or resizes has its nets routed again.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves \
+    -skip_remap
+report_worst_slack -max -digits 3
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]
+            || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus PLACED
+        if {[lsearch -exact $changed $inst] < 0} {
+            lappend changed $inst
+        }
+    }
+}
 detailed_placement
 foreach buffer $changed {
     foreach iterm [$buffer getITerms] {
@@ -78,7 +133,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-puts "lead ECO: [llength $changed] feeds changed"
+puts "lead ECO: [llength $changed] feeds changed or cells resized"
 global_route -end_incremental
 check_placement
 global_connect
