@@ -96,29 +96,6 @@ foreach sdc [list $::env(SDC_FILE) $shift_sdc] {
     }
 }
 read_sdc $::env(SDC_FILE)
-read_spef $scaled
-
-# setup on the routed wires
-# The gated registers' spread left a few paths a few picoseconds short on the routed wires. Timing
-# repair sizes and buffers them here, and every cell that it adds or resizes has its nets routed again.
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-report_worst_slack -max -digits 3
-repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves \
-    -skip_remap
-report_worst_slack -max -digits 3
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]
-            || [dict get $masters $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        $inst setPlacementStatus PLACED
-        if {[lsearch -exact $changed $inst] < 0} {
-            lappend changed $inst
-        }
-    }
-}
 detailed_placement
 foreach buffer $changed {
     foreach iterm [$buffer getITerms] {
