@@ -206,15 +206,15 @@ FAST_LIBS = $(CORNER_LIBS_fast) $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m4
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CORR)/dpsd_corr_fast.lib
 ECO_HOLD_MARGIN := 0.06
 $(CHIP)/10_eco.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_lead.odb $$(chip_CONSTRAINTS) $$(FAST_LIBS) FORCE
-	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN))
+	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN) $(SPEF_SCALE_slow))
 $(CHIP)/10_eco.odb: $(CHIP)/10_eco.stamp
 	$(call layout,chip,eco_hold,$(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
-		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_lead ECO_TO=10_eco)
+		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_lead ECO_TO=10_eco CAPACITANCE_SCALE=$(SPEF_SCALE_slow))
 $(CHIP)/10_eco_shift.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_eco.odb $$(chip_CONSTRAINTS) $$(FAST_LIBS) FORCE
 	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN))
 $(CHIP)/10_eco_shift.odb: $(CHIP)/10_eco_shift.stamp
 	env $(call environment,chip) $(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
-		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_eco ECO_TO=10_eco_shift \
+		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_eco ECO_TO=10_eco_shift CAPACITANCE_SCALE=$(SPEF_SCALE_slow) \
 		SDC_FILE=$(CONSTRAINTS)/chip_shift.sdc $(LAYOUT) -log $(CHIP)/logs/eco_hold_shift.log flow/eco_hold.tcl
 
 # filler cells, on the chip after the hold ECO, or after a metal-only change where eco/ holds one

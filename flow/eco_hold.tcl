@@ -23,10 +23,52 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# capacitance on the slow corner's wires
+# Hold buffers add loads, and in shift mode one repair buffer of a scan path came to 303 fF at the slow
+# corner, against 300. The kit's limits are the same at every corner, so the session reads its wires
+# with the slow corner's capacitance and gives each driver over its limit the next size.
+set nominal $results/$::env(ECO_TO)_nominal.spef
+write_spef $nominal
+set channel [open $nominal]
+set text [read $channel]
+close $channel
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(CAPACITANCE_SCALE) PF" text]} {
+    error "no capacitance unit in $nominal"
+}
+set scaled $results/$::env(ECO_TO)_slow.spef
+set channel [open $scaled w]
+puts -nonewline $channel $text
+close $channel
+read_spef $scaled
+utl::teeStringBegin
+report_check_types -max_capacitance -violators
+set violations [utl::teeStringEnd]
+set resized {}
+foreach line [split $violations \n] {
+    if {![regexp {^\s*(\S+)/(\S+)\s.*VIOLATED} $line -> name pin]} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL" || [lsearch -exact $resized $inst] >= 0} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(sg13g2_\w+_)(\d+)$} $master -> stem size]
+            && [set larger [[ord::get_db] findMaster $stem[expr {$size * 2}]]] ne "NULL"} {
+        $inst swapMaster $larger
+        $inst setPlacementStatus PLACED
+        lappend resized $inst
+        puts "capacitance: $name $master to [$larger getName]"
+    }
+}
 detailed_placement
 set added 0
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    if {[dict exists $before [$inst getName]] && [lsearch -exact $resized $inst] < 0} {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }

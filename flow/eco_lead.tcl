@@ -35,6 +35,50 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the branches of a clock tree in its root's polarity, each with its driver's arrival
+proc tree_root {net} {
+    while 1 {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+proc tree_branches {root} {
+    set nets {}
+    set pending [list $root 0]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net inverted]
+        foreach iterm [$net getITerms] {
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $cell]} {
+                continue
+            }
+            set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]]
+            set polarity [expr {[string match sg13g2_inv_* $cell] ? !$inverted : $inverted}]
+            lappend pending [$output getNet] $polarity
+            if {!$polarity} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+proc branch_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [arrival_of $iterm]
+        }
+    }
+    return ""
+}
+
 global_route -start_incremental
 set changed {}
 foreach buffer [$block getInsts] {
@@ -57,6 +101,58 @@ foreach buffer [$block getInsts] {
         }
     }
     $buffer swapMaster $best
+    set input [$buffer findITerm A]
+    if {$best_error > 0.08} {
+        # No cell brings the lead near the aim on the present branch, so the feed also tries the branches of
+        # its tree within 800 um that arrive nearest what it needs, with every cell.
+        set want [expr {[arrival_of $input] + $aim - [arrival_of $pin]}]
+        set old_branch [$input getNet]
+        set box [$pin getBBox]
+        set choices {}
+        foreach branch [tree_branches [tree_root $old_branch]] {
+            set arrival [branch_arrival $branch]
+            if {$arrival eq ""} {
+                continue
+            }
+            foreach iterm [$branch getITerms] {
+                lassign [[$iterm getInst] getLocation] x y
+                if {abs($x - [$box xMin]) + abs($y - [$box yMin]) < [ord::microns_to_dbu 800]} {
+                    lappend choices [list [expr {abs($arrival - $want)}] $branch $x $y]
+                    break
+                }
+            }
+        }
+        set place [list {*}[$buffer getLocation]]
+        set best_place [list $old_branch {*}$place]
+        foreach choice [lrange [lsort -real -index 0 $choices] 0 5] {
+            lassign $choice gap branch x y
+            $input disconnect
+            $input connect $branch
+            $buffer setLocation $x $y
+            foreach cell $cells {
+                $buffer swapMaster $cell
+                set error [expr {abs([arrival_of $pin] - $aim)}]
+                if {$error < $best_error && max([slew_of $pin], [slew_of $input]) <= $limit} {
+                    set best $cell
+                    set best_error $error
+                    set best_place [list $branch $x $y]
+                }
+            }
+        }
+        lassign $best_place branch x y
+        $input disconnect
+        $input connect $branch
+        $buffer setLocation $x $y
+        $buffer swapMaster $best
+        if {$branch ne $old_branch} {
+            foreach net [list $old_branch $branch] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            set start ""
+        }
+    }
     puts [format "memory clock feed %s: %s, %.3f ns from the aim, %.3f before" [$buffer getName] [$best getName] \
         $best_error $before]
     if {$best ne $start} {
