@@ -12,10 +12,10 @@ Every entry names evidence that has passed on the final design, or says open
 where none has. The bench runs pass in the bench checks of both levels on the
 RTL as it now stands, with the scan inputs of ``corr`` driven from their pads
 (the RTL freeze section of :doc:`plan`). The layout entries rest on the
-routed layouts of release 1.0, judged by the sign-off command at both levels
+routed layouts of release 2.0, judged by the sign-off command at both levels
 and by the project's own checks in ``make signoff`` (run record
-``runs/release_1_0``), and hold for release 1.1, whose layout differs only by
-its change's wires and passed the same checks (``runs/release_1_1``).
+``runs/release_2_0``). The rows of the revision 1.1 review that name its
+frozen check rest on release 1.1's own run (``runs/release_1_1``).
 
 First review
 ------------
@@ -381,3 +381,81 @@ bench check on the patched RTL.
        centre of its pins.
      - the electrical and slack checks of the chip's sign-off run; the
        change's report in ``build/chip/reports/eco_metal.txt``
+
+Revision 2.0 review
+-------------------
+
+The clock gating of revision 2.0 (:doc:`plan`, Clock gating) was worked
+through against the released RTL before any gate was written. The bench is
+release 1.1's, unchanged, and runs here are its runs in the chip's sign-off
+bench check on the gated RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The test engine's configuration registers (elevation bins,
+       thresholds, common-test windows) under its window gate would load
+       only while a window is judged. The workload's THRESHOLD, COMMON and
+       ASSIGN packets arrive while the engine is idle, so every write would
+       be lost and every decision would use the reset thresholds.
+     - high
+     - Each configuration bank has a gate of its own, opened by its packet's
+       write strobe and outside the window gate (``u_gate_elevation``,
+       ``u_gate_threshold``, ``u_gate_common_test``).
+     - ``workload``, ``config`` and ``cn0``; ``make prove-gating`` on
+       ``test_eng``, and its failure on a threshold gate that misses the
+       THRESHOLD write (``tests/test_gating_proof.py``)
+   * - G2
+     - ``host_tx``'s hand-over bank loads on every hand-over, not only with
+       a report pending. Under the report builder's gate a ``spare_e`` rise
+       with no report queued would leave the alarm pin high, and
+       ``bist_status`` would stay high through a second BIST.
+     - high
+     - The hand-over bank and the pin registers stay on the free clock.
+     - ``cn0`` (inhibit latency, no pulse while inhibited) and ``bist``;
+       ``make prove-gating`` on ``host_tx``
+   * - G3
+     - Enables built from "queued or busy" miss cycles in which a gated
+       register must change: the loop engine writes its queue in the arrival
+       cycle of ``dump_valid``, ``rep_valid`` waits for ``rep_ready`` long
+       after the work, and ``port_reset`` clears the block buffer's valid
+       bits outside a write. A lost dump would leave a channel's loop-pending
+       bit set and the scheduler waiting forever.
+     - high
+     - Each enable is the OR of arrival-cycle events, held handshakes and
+       synchronous clears, or the bank stays ungated. The gated RTL is proved
+       equal to release 1.1's unit by unit with gates taken as enables.
+     - ``make prove-gating`` (every gated unit), and the proof's failures on
+       an enable that misses one load condition; ``lhcp_reset`` and
+       ``rhcp_reset``; the four-state reset check
+   * - G4
+     - A single gate for a unit spread over 1,100 by 1,350 um would need 1.2
+       to 1.8 ns of tree below it, which either raises the whole tree or
+       skews its registers, and its enable loses the same.
+     - high
+     - Gates are written by bank and split by region in the layout, each
+       copy with its own enable cell. Every gate drives a shallow tree of its
+       own and is fed from the branch of the core tree that brings its
+       registers to the mean of the ungated ones. Enable slack is read from
+       the measured subtree latency.
+     - the clock-arrival, clock-slew and flat-timing checks of ``make
+       signoff`` (gate latencies and enable slack in
+       ``reports/final_clock_gates.txt``), and sign-off's slack (gating
+       checks included) and clocks checks
+   * - G5
+     - The 72 mW target had no shown margin: about 41 mW cannot be gated,
+       the idle units alone give about 25 mW at best, and the busy units draw
+       more than their share.
+     - high
+     - Bank gates in the busy units too (the scheduler's tables, the
+       accumulator update registers, the block buffer entries), each group
+       budgeted from release 1.1's sign-off run before any RTL was written.
+     - run records ``power_budget_1_1`` and ``release_2_0`` (power by unit
+       and class before and after); sign-off's power goal

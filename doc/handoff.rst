@@ -67,63 +67,31 @@ Files
 script or make stage that wrote it and its SHA-256. A copied file names the
 script that made the original.
 
-Revision 1.1
-------------
+Revisions
+---------
 
-Revision 1.1 adds the alarm inhibit (:doc:`plan`, Alarm inhibit) to release
-1.0 as a metal-only change. The RTL, bench and flow scripts of release 1.0
-stay in the repository as they are, so that make rebuilds release 1.0's
-database, and the revision is a set of files beside them.
+Revision 1.1 added the alarm inhibit (:doc:`plan`, Alarm inhibit) to release
+1.0 as a metal-only change: one spare multiplexer and four nets rerouted on
+release 1.0's routed chip, with release 1.0's RTL, bench and scripts left as
+they were and the change kept as patches and a change file in ``eco/``.
+Release 1.1 is rebuilt from its own commit, ``6535c4c``, whose ``make
+signoff`` finishes release 1.0 beside it as the change's reference.
 
-.. list-table::
-   :header-rows: 1
+Revision 2.0 folds the alarm inhibit into ``rtl/`` and ``tb/`` and adds
+clock gates (:doc:`plan`, Clock gating). It is a new layout on the same
+outline, pads, floorplan and ``corr``, whose views are byte for byte those of
+releases 1.0 and 1.1. Every chip view changes. The netlist holds the 164
+gates of the RTL (``sg13g2_slgcp_1``), the copies that the layout adds where
+a gate's registers spread (``u_cell_copyN``, each with its own enable cell,
+``u_cell_enableN_cell``) and a feed buffer for each gate's clock input
+(``gate_clock_N_buffer``). The constraints and the chip's LEF are unchanged.
 
-   * - File
-     - Use
-   * - ``eco/alarm_inhibit.patch``
-     - the RTL change, which make applies to a copy of ``rtl/`` in
-       ``build/eco`` (``make eco-sources``)
-   * - ``eco/bench.patch``
-     - the testbench's change, applied after it to a copy of ``tb/``
-   * - ``build/eco/synth/synth.v``
-     - the synthesis of the patched RTL (``make eco-synth``), the chip's
-       reference for the equivalence checks
-   * - ``eco/alarm_inhibit.change``
-     - the change on the routed netlist, derived from that synthesis by
-       ``scripts/eco_derive.py``; ``make check-eco-change`` derives it again
-       and compares
-   * - ``flow/eco_metal.tcl``, ``flow/eco_metal_route.tcl``
-     - stage ``10_metal``, which makes the change on ``10_eco_shift.odb``
-   * - ``flow/base.mk``
-     - release 1.0's finished chip in ``build/chip_1_0``, the change's
-       reference, checked against the release's checksums by ``make
-       check-base``
-
-``corr`` and every stage of the chip up to ``10_eco_shift`` are release 1.0's.
-The chip's fill, final stage, GDS and views then start from ``10_metal``, so
-``build/chip`` and ``build/handoff/chip`` hold revision 1.1. ``corr``'s views,
-the chip's pads and pins and its base layers are those of release 1.0, so the
-chip's LEF is release 1.0's, and its GDS differs from release 1.0's on Metal1
-to Metal5 and Via1 to Via4 alone, where the change's four nets run.
-
-The change derivation simulates the synthesis of the patched RTL against
-release 1.0's routed netlist on random values of every register, port and
-macro output, and finds the registers whose next state differs (one, the
-alarm's hand-over register ``u_core/u_host_tx/alarm_hold``). For that
-register it takes the function of the reference exactly over its inputs and
-searches the rewirings of its fan-in in the routed netlist with the fewest
-unused spare cells that give the same function. A moved input must feed that
-register alone, and a source must stay within the library's fanout limit of
-8. The chosen change is a spare ``sg13g2_mux2_1`` that passes the engine's
-alarm while the synchronized ``spare_e`` is low and its tied input, a 0,
-while it is high, into input ``B1`` of the hand-over gate. The whole netlist
-with the change is then simulated against the reference again.
-
-The chip's sign-off configuration holds the revision to release 1.0 by its
-frozen table: the base layers, placement, clock tree, pins, pin order and
-outline of ``build/chip_1_0/final.def``, and the masks from TopVia1 up. Its
-goals allow no added, removed, resized or moved cell and at most four
-rerouted nets.
+The metal-only ECO stage stays in the flow for a later change of revision
+2.0 (:doc:`plan`, Using a spare in a metal-only change): its patches and
+change file go in ``eco/``, and ``make signoff`` then also finishes the
+unchanged chip in ``build/chip_base`` as the change's reference and checks
+the change against it. A frozen table in the chip's sign-off configuration,
+as revision 1.1 had, then holds the layout to that reference.
 
 The chip's abstract
 -------------------

@@ -27,7 +27,8 @@ the test engine. The pad keeps the name ``spare_e``. Release 1.0 read the pin
 into STATUS flag bit 3 alone, so a board could tie it at either level. A
 board that holds ``spare_e`` high loses the alarm pin on revision 1.1, and
 must tie it low, or drive it from its maintenance switch, before it takes
-revision 1.1.
+revision 1.1. Revision 2.0 keeps every pin and function of revision 1.1, so a
+board built for revision 1.1 takes it unchanged.
 
 Reserved pads and keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,8 +313,8 @@ Known limits of this release
 ----------------------------
 
 Both levels pass sign-off in the functional, shift and BIST modes (release
-1.1, ``runs/release_1_1``, as release 1.0 did in ``runs/release_1_0``). These
-limits remain:
+2.0, ``runs/release_2_0``, as releases 1.0 and 1.1 did in
+``runs/release_1_0`` and ``runs/release_1_1``). These limits remain:
 
 * The gate-level scan and BIST benches run without delays, so they check
   function only, and timing rests on static analysis. No capture pattern set
@@ -329,3 +330,18 @@ limits remain:
 * The alarm inhibit's delay is measured in the bench's ``cn0`` run alone, the
   only run that raises the alarm. The bench does not check STATUS flag bit 3
   for a request that meets a ``spare_e`` edge.
+* The workload power is a bound on field power, not an estimate of it: the
+  workload runs the code at up to one chip per sample, so its epochs come
+  about 20 times more often than in the field, and the gated banks open more
+  often than in service. The activity comes from a run without cell delays,
+  so glitch power is left out.
+* Three gated units, the two ingest ports and the test engine, are proved
+  equal to release 1.1 from reset and not register by register, since some
+  of their registers load on every cycle in release 1.1 and hold behind a
+  gate in release 2.0 (``make prove-gating``). The whole core is not proved
+  in one piece within the proof's time budget.
+* No bench run depends on a COMMON packet's values, so a mutant that loses
+  every COMMON write at the test engine's gate survives the bench. The bench
+  is locked for release 2.0 and was not extended. The proof against release
+  1.1 compares those registers, as it does the threshold registers whose lost
+  write it is seen to fail on.

@@ -485,45 +485,39 @@ muxes, the same checks failed the shift-mode window at the slow corner
 (+1.597 ns, the RHCP domain) and the SRAM lead (0.277 ns on ``u_state1``), and
 the worst clock path slew was 0.489 ns.
 
-Release 1.0 base
-----------------
+Metal-only change base
+----------------------
 
-Revision 1.1 changes metal alone, on release 1.0's routed stage
-``10_eco_shift``. ``make base`` finishes that stage again in
-``build/chip_1_0`` with the release's fill, final, parasitics and GDS steps,
-so that release 1.0's views stand beside the revision's in ``build/chip``. Two
-checks compare them.
+A metal-only change (:doc:`plan`, Using a spare in a metal-only change) is
+made on the released chip's routed stage ``10_eco_shift``. ``make base``
+finishes that stage again, without the change, in ``build/chip_base`` with the
+release's fill, final, parasitics and GDS steps, so that the released views
+stand beside the changed ones in ``build/chip``. ``make signoff`` builds it
+and runs the check below only when ``eco/`` holds a change file.
 
-``make check-base`` compares the SHA-256 of the rebuilt views with
-``runs/release_1_0.sha256``. The figures come from the build of commit
-``fb37284`` and are written by ``make base-figures RELEASE_BUILD=folder``. The
-chip's ``final.gds``, ``final.def`` and ``final.v`` are read from
-``build/chip_1_0``, and ``corr``'s final views, LEF and Liberty at each corner
-from ``build/corr``, which the revision keeps. A missing or differing file
-fails, and so do a line that does not parse and a level without a folder.
+``make check-base-layers`` compares the base layers of the changed GDS
+(``BASE_LAYERS_GDS``, by default ``build/chip/final.gds``) with the released
+one (``BASE_LAYERS_REFERENCE``, by default ``build/chip_base/final.gds``).
+Layers are named from the kit's layer properties (``sg13g2.lyp``). Every
+layer is a base layer except Metal1 to Metal5, Via1 to Via4, TopMetal1,
+TopMetal2, TopVia1 and TopVia2, in every purpose. For each base layer drawn
+in either file, the merged shapes of the whole hierarchy are compared by XOR,
+the texts by string and place, and the shape counts as numbers. The check
+prints every compared layer with its count and names the metal and via
+layers that it left out. It fails on a difference, giving the layer and up to
+three places, and on a layer that the kit does not name or a file that is
+missing or cannot be read. The sign-off command's frozen check compares the
+database with its start, so this check is the one that sees the Activ and
+GatPoly fill and every other shape that the GDS steps write.
 
-``make check-base-layers`` compares the base layers of the revision's GDS
-(``BASE_LAYERS_GDS``, by default ``build/chip/final.gds``) with the release's
-(``BASE_LAYERS_REFERENCE``, by default ``build/chip_1_0/final.gds``). Layers
-are named from the kit's layer properties (``sg13g2.lyp``). Every layer is a
-base layer except Metal1 to Metal5, Via1 to Via4, TopMetal1, TopMetal2,
-TopVia1 and TopVia2, in every purpose. For each base layer drawn in either
-file, the merged shapes of the whole hierarchy are compared by XOR, the texts
-by string and place, and the shape counts as numbers. The check prints every
-compared layer with its count and names the metal and via layers that it left
-out. It fails on a difference, giving the layer and up to three places, and
-on a layer that the kit does not name or a file that is missing or cannot be
-read. The sign-off command's frozen check compares the database with its start,
-so this check is the one that sees the Activ and GatPoly fill and every other
-shape that the GDS steps write.
+Revision 1.1 also compared its rebuild of release 1.0 with the released
+views' checksums; that check is rebuilt with revision 1.1 from its commit.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result (run ``base_1_0_1``)
-   * - ``check-base``
-     - 10 of 10, and a fail on a missing and on a changed file
    * - ``check-base-layers``, release 1.0 against its rebuild
      - 22 of 22 base layers in 41 s, 35 metal and via layers left out, and a
        fail on an Activ fill square moved by 0.5 um
@@ -546,9 +540,7 @@ output of a gate among them), and an SDC without the limit. The other tests
 cover a TopMetal2 line too close to a wide one, a cell, a wire and a via in
 the keep-out, fill in it, a missing blockage and an IR drop over a share.
 
-``tests/test_check_base.py`` feeds the checksum check a changed file, a
-missing one, a level without a folder, a line that does not parse and empty
-or missing figures. ``tests/test_base_layers.py`` writes small GDS files with
+``tests/test_base_layers.py`` writes small GDS files with
 KLayout's module and feeds the base layer check a moved Activ fill square, a
 widened contact inside a cell, a second shape on top of another, a changed
 label, a layer in one file only, a layer that the kit does not name, missing

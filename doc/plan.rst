@@ -293,6 +293,229 @@ registers' mean against the mean of their clock's registers behind no gate and
 the worst setup slack at its enable pin at the slow corner
 (``reports/cts_clock_gates.txt`` and ``reports/grt_clock_gates.txt``).
 
+Clock gating
+~~~~~~~~~~~~
+
+Revision 2.0 gates the clock of every register bank that loads on a minority
+of the workload's cycles. Releases 1.0 and 1.1 clocked every register on
+every edge and held each value with a recirculating multiplexer, and drew
+96.0 mW on the workload at the typical corner, of which 37.0 mW was
+sequential and 16.1 mW the clock tree. The banks were chosen from release
+1.1's sign-off power by unit, class and bank (run record
+``power_budget_1_1``): a bank gets a gate where it has at least eight
+registers and its estimated saving exceeds the gate's own cost. Gating adds no
+function and changes no port, pad, outline or floorplan region.
+
+Every gate is an instance of ``icg`` (``sg13g2_slgcp_1``) written in the RTL,
+named ``u_gate_BANK`` in the unit that holds its registers, with its enable
+``BANK_enable`` and its clock ``BANK_clock``. Synthesis infers none. The
+registers behind a gate keep their own load conditions and multiplexers, so a
+gate only removes edges on which none of them could change.
+
+A gate's enable is the OR of every condition under which a register behind
+it changes: input events in their arrival cycle (``dump_valid``, a PPS edge,
+a write strobe), handshakes still held after the unit's own work ends,
+synchronous clears (``port_reset``, channel clears) and the unit's busy
+state. Each enable is launched by ungated registers through a few levels of
+logic and is known from reset. The scheduler's and the accumulators' enables
+also hold their gates open while the unit is in reset, so that their
+registers take the reset value in a simulation whose reset never has a
+falling edge (a two-state start with ``rst_n`` already low).
+
+Every gate's test enable is ``scan_en``, so shift mode opens every gate and
+the chains pass through the gated banks. Capture and BIST run on the
+functional enables. The BIST controller's gate is opened by the start
+request, so BIST_START is taken exactly as before.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 24 8 36 32
+
+   * - Gate (under ``u_core``)
+     - Clock
+     - Registers (bits)
+     - Enable
+   * - ``u_loop/u_gate_queue``
+     - core
+     - ``queue_*``, both slots (218)
+     - ``dump_valid`` in its arrival cycle
+   * - ``u_loop/u_gate_staged``
+     - core
+     - ``staged_*`` (155)
+     - state read data arriving (``st_rvalid``)
+   * - ``u_loop/u_gate_job``
+     - core
+     - ``job_*`` but ``job`` (198)
+     - job steps 3 and 7
+   * - ``u_loop/u_gate_cross``
+     - core
+     - ``cross_sum``, ``cross_q_high`` (48)
+     - job steps 2 to 5
+   * - ``u_loop/u_gate_rotation``
+     - core
+     - ``rotation`` (40)
+     - job steps 4 and 6 to 9
+   * - ``u_loop/u_gate_noise``
+     - core
+     - ``noise_step`` (34)
+     - job steps 6 and 8
+   * - ``u_loop/u_gate_result``
+     - core
+     - ``result_*`` (194)
+     - job step 10
+   * - ``u_test/u_gate_elevation``
+     - core
+     - ``elevation_bin`` (54)
+     - an ELEVATION or ASSIGN packet executed
+   * - ``u_test/u_gate_threshold``
+     - core
+     - ``threshold`` (64)
+     - a THRESHOLD packet executed
+   * - ``u_test/u_gate_common_test``
+     - core
+     - ``ratio_window``, ``phase_window``, ``minimum_count``,
+       ``snr_multiple`` (28)
+     - a COMMON packet executed
+   * - ``u_test/u_gate_decision``
+     - core
+     - ``judged``, ``spoofed``, ``common`` (54)
+     - a window committed, a channel clear, a clear of all channels
+   * - ``u_test/u_gate_report``
+     - core
+     - ``rep_ch``, ``rep_lr``, ``rep_ph``, ``rep_flags`` (25)
+     - a window committed
+   * - ``u_test/u_gate_window``
+     - core
+     - the window datapath: ``tick``, ``hist_*``, ``power_*``, ``cross_*``,
+       ``noise_r``, ``log_*``, ``ratio``, ``phase``, ``scale``,
+       ``scan_step``, ``match_count``, ``word_*``, ``cordic_*``,
+       ``tracking``, ``spoof_flag`` (376)
+     - a window judged, an aborted window returning to idle, sums still
+       landing, the CORDIC running, a history word arriving
+   * - ``u_sched/u_gate_start_block``
+     - core
+     - ``start_block``, ``start_late`` (450)
+     - reset, the upper-word cycle of an assignment
+   * - ``u_sched/u_gate_dump_stamp``
+     - core
+     - ``dump_stamp`` (144)
+     - reset, a dump (``stage3_full``)
+   * - ``u_sched/u_gate_fresh_count``
+     - core
+     - ``fresh_count`` (72)
+     - reset, a dump, an assignment, a packet, the BIST run
+   * - ``u_sched/u_gate_write_back``
+     - core
+     - ``back_*`` (103)
+     - reset, a slot result (``sum_valid``)
+   * - ``u_sched/u_gate_statistics``
+     - core
+     - ``sweep_cycles``, ``loop_wait_cycles``, ``loop_update_cycles``,
+       ``dropped_samples``, ``lost_blocks`` (80)
+     - reset, the end of a sweep, a loop update done, a slot waiting for the
+       loop, a slip, a lost block
+   * - ``u_sched/u_gate_lifecycle``
+     - core
+     - ``enable``, ``slot_live`` (36)
+     - reset, a packet, the BIST boundary, a start or disable pending, the
+       slot-read cycle
+   * - ``u_sched/u_gate_sum_flags``
+     - core
+     - ``acc_fresh``, ``epoch_seen`` (36)
+     - reset, a slot result, a start pending
+   * - ``u_sched/u_gate_frame``
+     - core
+     - ``block_count``, ``frame_lost``, ``feed_half``, ``frames_started``
+       (27)
+     - reset, a frame start
+   * - ``u_sched/u_gate_report``
+     - core
+     - ``reject_type``, ``reject_ch``, ``ingest_ports``, ``rejects`` (26)
+     - reset, a packet waiting (``cmd_valid``)
+   * - ``u_accum_r`` and ``u_accum_l``: ``u_update/u_gate_block_sums``
+     - core
+     - ``set_a``, ``set_b`` (156 a port)
+     - reset, a slot result
+   * - ``u_accum_r`` and ``u_accum_l``: ``u_update/u_gate_dump``
+     - core
+     - ``dump`` (120 a port)
+     - reset, an epoch dump (``dump_load``)
+   * - ``u_ingest_r`` and ``u_ingest_l``: ``u_gate_block`` of each block
+       buffer entry (42 a port)
+     - core
+     - ``block_data`` and ``block_valid`` of the entry (9)
+     - the entry's write (``pair_strobe`` at its half and index), or the
+       port's reset
+   * - ``u_ingest_r`` and ``u_ingest_l``: ``u_gate_fifo`` of each FIFO entry
+       (8 a port)
+     - port sample clock
+     - ``fifo_data`` of the entry (8)
+     - a captured sample at the write pointer
+   * - ``u_ingest_l/u_gate_last``
+     - core
+     - ``last_sample`` (8)
+     - every pair strobe
+   * - ``u_host_rx/u_fifo``: ``u_gate_word`` of each FIFO word (32)
+     - host receive clock
+     - ``words`` of the entry (9)
+     - a byte, a frame end or an owed end entry at the write pointer
+   * - ``u_host_rx/u_gate_decode``
+     - core
+     - ``entry``, ``byte_count``, ``cmd_payload`` above its first byte,
+       ``rx_errors`` (246)
+     - an entry read from the FIFO or consumed
+   * - ``u_host_tx/u_gate_report``
+     - core
+     - the report builder: ``status_fields``, the BIST, alarm, reject,
+       ingest, PPS and channel report registers, ``kind`` (358)
+     - a report of any kind taken, a STATUS request or one owed, a grant at
+       a hand-over
+   * - ``u_sums/u_gate_report``
+     - core
+     - ``rep_ch``, ``rep_block``, ``rep_epoch``, ``rep_sums`` (277)
+     - a READ_SUMS arm, and every dump while armed
+   * - ``u_pps/u_gate_report``
+     - core
+     - ``rep_block``, ``rep_cycle`` (32)
+     - the synchronized PPS edge
+   * - ``u_bist/u_gate_run``
+     - core
+     - ``fail``, ``pass``, ``cycles`` and both march sequencers' element,
+       second and address (48)
+     - the start request, and the controller running
+
+That is 164 gates. In the layout 5,076 of the top's 6,911 registers stand
+behind a gate or one of its copies (run record ``release_2_0``). The rest stay
+on their free clocks:
+
+* synchronizers, reset synchronizers, FIFO pointers and their Gray copies,
+  and the ``clk_div4`` divider;
+* ``host_tx``'s hand-over bank (``beat_seen``, ``alarm_hold``,
+  ``bist_hold``, ``irq_clear``), which carries the alarm inhibit, and every
+  pin register;
+* every register that feeds an enable: the host command registers
+  (``cmd_valid``, ``cmd_type`` and the first payload byte), the engines'
+  step and state registers, the scheduler's pending flags, slot sequencer
+  and result pipeline;
+* banks that load on most cycles: the test engine's rings, the free-running
+  counters, ingest's lane registers, the loop engine's multiplier operands
+  and pipelines, the test engine's products, and the registers that sample
+  an SRAM's output on every cycle (``u_chan_state`` ``rdata``, the
+  accumulators' ``word_i`` and ``word_q``, ``u_history``'s read and port
+  registers), whose gate could not be shown to keep their function;
+* every bank of fewer than eight registers, which keeps its multiplexer.
+
+The gated RTL is proved equal to release 1.1's, unit by unit, with each gate
+taken as an enable (``make prove-gating``, :doc:`layout_checks`).
+
+In the layout a gate whose registers spread over more than 300 um, or lie on
+both sides of ``corr``, is split into copies by region, each with its own
+copy of the enable's last cell or a buffer. Each gate or copy drives a
+buffer tree of its own, built as shallow as its registers allow, and its
+clock input is fed from the branch of the core tree, and through the cell,
+that bring its registers' mean arrival nearest that of the registers of
+their clock that no gate drives (Clock trees).
+
 Modes
 ~~~~~
 
@@ -1141,10 +1364,14 @@ Using a spare in a metal-only change
 A metal-only change is made on the routed chip before fill (``10_eco_shift``)
 by the stage ``10_metal`` (``flow/eco_metal.tcl``), whose output takes the
 place of ``10_eco_shift`` for fill, the final checks and the views. The change
-is given as a text file (``ECO_CHANGE``) of one Tcl list a line, in which
-``#`` starts a comment line. Revision 1.1's file, ``eco/alarm_inhibit.change``,
-is derived from the synthesis of the changed RTL by
-``scripts/eco_derive.py`` (:doc:`handoff`, Revision 1.1).
+is given as a text file in ``eco/`` (``ECO_CHANGE``, by default the one
+change file there) of one Tcl list a line, in which ``#`` starts a comment
+line, and the stage runs only when there is one. It is derived from the
+synthesis of the RTL as patched by ``eco/*.patch`` by
+``scripts/eco_derive.py``, against the released chip finished without the
+change in ``build/chip_base`` (``make base``). Revision 1.1's change, made
+this way on release 1.0, is rebuilt from its own commit (:doc:`handoff`,
+Revision 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -1230,9 +1457,15 @@ failing test, and is recorded with it.
    * - Revision 1.1: ``host_tx``'s hand-over of the engine's alarm is gated
        by the synchronized ``spare_e`` (Alarm inhibit, above)
      - A customer request after release 1.0, made as a metal-only change of
-       release 1.0's layout. The RTL of release 1.0 stays as it is, and the
-       change is the patch ``eco/alarm_inhibit.patch``, which make applies to
-       a copy (:doc:`handoff`, Revision 1.1)
+       release 1.0's layout. The RTL of release 1.0 stayed as it was, and the
+       change was the patch ``eco/alarm_inhibit.patch``, which make applied
+       to a copy (:doc:`handoff`, Revision 1.1). Revision 2.0 folds it into
+       ``rtl/`` and ``tb/``.
+   * - Revision 2.0: clock gates on 164 register banks (Clock gating, above)
+     - Release 1.1's sign-off power of 96.0 mW on the workload, with no
+       register clock-gated: ``icg`` was compiled but never instantiated, so
+       the test rule for clock gates governed nothing, and every load enable
+       was a recirculating multiplexer (run record ``power_budget_1_1``)
 
 Timing budgets
 --------------

@@ -444,3 +444,23 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.069 (sign-off, fast corner)
      - 0
      - 0 (router)
+   * - `power_budget_1_1 <power_budget_1_1.rst>`_
+     - chip and ``corr``
+     - release 1.1's workload power by unit, class and register bank, and the gates worth their cost
+     - 47,935 and 7,669
+     - 812,251 and 121,984
+     -
+     -
+     -
+     -
+     -
+   * - `chip_gates_2 <chip_gates_2.rst>`_
+     - chip
+     - the gated RTL's 164 gates split by region and fed from the core tree, through the final layout and sign-off (``build4``, 67.8 mW)
+     - 38,555 at synthesis
+     - 880,590
+     - +0.074 (sign-off)
+     - 0
+     - +0.095 (sign-off)
+     - 0
+     - 0
