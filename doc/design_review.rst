@@ -12,10 +12,11 @@ Every entry names evidence that has passed on the final design, or says open
 where none has. The bench runs pass in the bench checks of both levels on the
 RTL as it now stands, with the scan inputs of ``corr`` driven from their pads
 (the RTL freeze section of :doc:`plan`). The layout entries rest on the
-routed layouts of release 2.0, judged by the sign-off command at both levels
+routed layouts of release 1.1, judged by the sign-off command at both levels
 and by the project's own checks in ``make signoff`` (run record
-``runs/release_2_0``). The rows of the revision 1.1 review that name its
-frozen check rest on release 1.1's own run (``runs/release_1_1``).
+``runs/release_1_1``), and for revision 2.0 on its layout of run record
+``runs/chip_gates_2``, whose sign-off has not completed (README, What is
+closed and what is open).
 
 First review
 ------------
@@ -457,5 +458,5 @@ bench check on the gated RTL.
      - Bank gates in the busy units too (the scheduler's tables, the
        accumulator update registers, the block buffer entries), each group
        budgeted from release 1.1's sign-off run before any RTL was written.
-     - run records ``power_budget_1_1`` and ``release_2_0`` (power by unit
+     - run records ``power_budget_1_1`` and ``power_budget_2_0`` (power by unit
        and class before and after); sign-off's power goal

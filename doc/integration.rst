@@ -313,8 +313,8 @@ Known limits of this release
 ----------------------------
 
 Both levels pass sign-off in the functional, shift and BIST modes (release
-2.0, ``runs/release_2_0``, as releases 1.0 and 1.1 did in
-``runs/release_1_0`` and ``runs/release_1_1``). These limits remain:
+1.1, ``runs/release_1_1``, as release 1.0 did in ``runs/release_1_0``).
+Revision 2.0 is not yet signed off (README). These limits remain:
 
 * The gate-level scan and BIST benches run without delays, so they check
   function only, and timing rests on static analysis. No capture pattern set

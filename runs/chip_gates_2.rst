@@ -90,8 +90,7 @@ From the clock tree stage's log::
 The hold ECO at the fast corner added or resized 1,064 cells in func mode and
 172 in shift mode, against a few in release 1.1: the gated registers' spread
 of about 0.8 ns around the free ones is paid there. The router left no
-violation, wiring fault or antenna fault. Sign-off of this layout is run
-``release_2_0``.
+violation, wiring fault or antenna fault.
 
 Core tree and power
 -------------------
