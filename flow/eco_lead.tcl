@@ -103,8 +103,9 @@ foreach buffer [$block getInsts] {
     $buffer swapMaster $best
     set input [$buffer findITerm A]
     if {$best_error > 0.08} {
-        # No cell brings the lead near the aim on the present branch, so the feed also tries the branches of
-        # its tree within 800 um that arrive nearest what it needs, with every cell.
+        # No cell brings the lead near the aim on the present branch, so the feed also tries the three
+        # branches of its tree within 800 um that arrive nearest what it needs, with its best cell. Each
+        # trial retimes the routed chip, which took minutes with every cell on six branches.
         set want [expr {[arrival_of $input] + $aim - [arrival_of $pin]}]
         set old_branch [$input getNet]
         set box [$pin getBBox]
@@ -124,19 +125,15 @@ foreach buffer [$block getInsts] {
         }
         set place [list {*}[$buffer getLocation]]
         set best_place [list $old_branch {*}$place]
-        foreach choice [lrange [lsort -real -index 0 $choices] 0 5] {
+        foreach choice [lrange [lsort -real -index 0 $choices] 0 2] {
             lassign $choice gap branch x y
             $input disconnect
             $input connect $branch
             $buffer setLocation $x $y
-            foreach cell $cells {
-                $buffer swapMaster $cell
-                set error [expr {abs([arrival_of $pin] - $aim)}]
-                if {$error < $best_error && max([slew_of $pin], [slew_of $input]) <= $limit} {
-                    set best $cell
-                    set best_error $error
-                    set best_place [list $branch $x $y]
-                }
+            set error [expr {abs([arrival_of $pin] - $aim)}]
+            if {$error < $best_error && max([slew_of $pin], [slew_of $input]) <= $limit} {
+                set best_error $error
+                set best_place [list $branch $x $y]
             }
         }
         lassign $best_place branch x y
