@@ -464,3 +464,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.095 (sign-off)
      - 0
      - 0
+   * - `chip_gates_3 <chip_gates_3.rst>`_
+     - chip
+     - the gated RTL through the final layout on the flow of ``chip_gates_1``, which sign-off fails on fanout at feed taps, at 55.5% utilization, and four trials of the tree stage
+     - 52,926
+     - 891,975
+     - +0.186 (sign-off)
+     - 0
+     - +0.063 (sign-off, fast corner)
+     - 0
+     - 0 (router)
