@@ -10,7 +10,7 @@ ports and the scheduler's write-back registers, with 53 gates of seven or
 eight registers, and tied their test enables low. For the run the gates of
 each module were joined into one, as the RTL's bank gates will be, which
 left three gates of 103 to 157 registers. That netlist was not committed. The
-figures are from the flow of commit ``92c833f``. ``corr`` is unchanged and
+figures are from the flow of commit ``e5e32fb``. ``corr`` is unchanged and
 came out byte for byte as released.
 
 Cause
