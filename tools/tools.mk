@@ -5,6 +5,10 @@ REFERENCE = gatesyn ref
 # layout, with a fixed thread count so that runs repeat exactly
 LAYOUT = laypnr -threads $(THREADS) -no_init -no_splash -exit
 
+# Hold repair adds cells only at ends that miss the margin. By default the router also pads every end
+# that meets it narrowly, which cost the gated chip 2,150 buffers in its hold ECO for 57 ends.
+HOLD_REPAIR_OPTIONS = -hold_missed_only
+
 # equivalence
 EQUIVALENCE = eqcheck
 
