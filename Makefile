@@ -50,7 +50,7 @@ environment = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) LEVEL=$(1) TOP=$($
 	RESULTS=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) LIBS='$($(1)_LIBS)' MACRO_LEFS='$($(1)_LEFS)' \
 	PARTITION_AREA=$(CORR)/reports/cell_area.txt PARTITION_CHAINS=$(CORR)/reports/scan_chains.txt \
 	SCAN_ENABLE='$($(1)_SCAN_ENABLE)' SCAN_IN='$($(1)_SCAN_IN)' SCAN_OUT='$($(1)_SCAN_OUT)' \
-	PLACE_DENSITY=$($(1)_PLACE_DENSITY) PORT_BUFFERS=$($(1)_PORT_BUFFERS)
+	PLACE_DENSITY=$($(1)_PLACE_DENSITY) PORT_BUFFERS=$($(1)_PORT_BUFFERS) HOLD_REPAIR='$($(1)_HOLD_REPAIR)'
 layout = env $(call environment,$(1)) $(3) $(LAYOUT) -log $(BUILD)/$(1)/logs/$(2).log flow/$(2).tcl
 
 # A stage reruns only when the content of its inputs changes: its stamp holds their hash and is
@@ -146,10 +146,17 @@ corr_PLACED := 6_place
 chip_PLACED := 6_gates
 corr_MACRO_CLOCK_LEAD := 0
 chip_MACRO_CLOCK_LEAD := 0.4
+# Leaves aim at this slew at the slow corner. corr keeps the 83.6 ps of its release layout. At the chip
+# the clock gates' registers lie in small groups, and leaves held to 83.6 ps drove four of them each
+# on average, with 8-fold inverters where 4-fold buffers had served the ungated tree.
+corr_CLOCK_LEAF_SLEW := 0.0836
+chip_CLOCK_LEAF_SLEW := 0.15
+# The gated chip's hold is paid where it is missed, corr keeps its release layout.
+chip_HOLD_REPAIR := $(HOLD_REPAIR_OPTIONS)
 $(BUILD)/%/7_cts.stamp: flow/common.tcl flow/cts.tcl $(BUILD)/%/$$($$*_PLACED).odb $$($$*_CONSTRAINTS) FORCE
-	$(call stamp,$($*_MACRO_CLOCK_LEAD) $($*_PLACED))
+	$(call stamp,$($*_MACRO_CLOCK_LEAD) $($*_PLACED) $(if $(filter chip,$*),$($*_CLOCK_LEAF_SLEW) $($*_HOLD_REPAIR)))
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/7_cts.stamp
-	$(call layout,$*,cts,MACRO_CLOCK_LEAD=$($*_MACRO_CLOCK_LEAD) PLACED=$($*_PLACED))
+	$(call layout,$*,cts,MACRO_CLOCK_LEAD=$($*_MACRO_CLOCK_LEAD) PLACED=$($*_PLACED) CLOCK_LEAF_SLEW=$($*_CLOCK_LEAF_SLEW))
 
 # global route: corr on Metal1 to Metal3, the top over it on Metal4 and Metal5
 corr_SIGNAL_LAYERS := Metal1-Metal3
@@ -163,7 +170,8 @@ chip_LAYER_ADJUSTMENTS := Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05
 corr_HOLD_MARGIN := 0.05
 chip_HOLD_MARGIN := 0.1
 route_settings = SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
-	LAYER_ADJUSTMENTS='$($(1)_LAYER_ADJUSTMENTS)' HOLD_MARGIN=$($(1)_HOLD_MARGIN) MACRO_CLOCK_LEAD=$($(1)_MACRO_CLOCK_LEAD)
+	LAYER_ADJUSTMENTS='$($(1)_LAYER_ADJUSTMENTS)' HOLD_MARGIN=$($(1)_HOLD_MARGIN) MACRO_CLOCK_LEAD=$($(1)_MACRO_CLOCK_LEAD) \
+	$(if $($(1)_HOLD_REPAIR),HOLD_REPAIR='$($(1)_HOLD_REPAIR)')
 $(BUILD)/%/8_grt.stamp: flow/common.tcl flow/global_route.tcl $(BUILD)/%/7_cts.odb $$($$*_CONSTRAINTS) FORCE
 	$(call stamp,$(call route_settings,$*))
 $(BUILD)/%/8_grt.odb: $(BUILD)/%/8_grt.stamp
@@ -174,7 +182,7 @@ $(BUILD)/%/8_grt.odb: $(BUILD)/%/8_grt.stamp
 # slow corner left 0.048 ns short.
 SHIFT_HOLD_MARGIN := 0.25
 $(CHIP)/8_shift.stamp: flow/common.tcl flow/shift_hold.tcl $(CHIP)/8_grt.odb $$(chip_CONSTRAINTS) FORCE
-	$(call stamp,$(SHIFT_HOLD_MARGIN))
+	$(call stamp,$(SHIFT_HOLD_MARGIN) $(chip_HOLD_REPAIR))
 $(CHIP)/8_shift.odb: $(CHIP)/8_shift.stamp
 	$(call layout,chip,shift_hold,SDC_FILE=$(CONSTRAINTS)/chip_shift.sdc HOLD_MARGIN=$(SHIFT_HOLD_MARGIN))
 $(CHIP)/9_pins.stamp: $(CHIP)/8_shift.odb

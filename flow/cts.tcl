@@ -48,16 +48,15 @@ foreach gate $gates {
 puts "clock roots: [llength $roots], [llength $gates] of them behind clock gates"
 
 # The kit's fanout limit of 8 holds on clock nets too, so clusters take at most eight sinks.
-# The builder spends skew on timing unless it is bounded. The leaves aim at 83.6 ps, the pace of the
-# kit's buffers at the slow corner that the builder takes without a clock-path limit, since it would
-# otherwise aim at the looser limit itself.
+# The builder spends skew on timing unless it is bounded. The leaves aim at the level's own slew, since
+# the builder would otherwise aim at the looser clock-path limit itself.
 # With clock gates, each gate's tree is built as shallow as its registers allow, and the core tree
 # takes no account of the latency behind the gates, since each gate's own feed sets its arrival below.
 # Left to balance them, the builder gave a gate of 190 registers a tree 20 cells deep, and the core
 # tree 2,279 buffers for 2,600 sinks, which drew 12.7 mW on the workload.
 set balance [expr {[llength $gates] > 0 ? {-no_tree_balance -no_insertion_delay} : ""}]
 clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -distance_between_buffers 150 -no_gate_clones \
-    -max_skew 0.1 -max_slew 0.0836 {*}$balance
+    -max_skew 0.1 -max_slew $::env(CLOCK_LEAF_SLEW) {*}$balance
 
 # a buffer after the driver of a root net, which may be a dont_touch mux
 proc buffer_root {net args} {
@@ -572,7 +571,7 @@ if {[llength $macros] > 0} {
 
 # repair against the built tree
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.05 {*}$::env(HOLD_REPAIR)
 detailed_placement
 estimate_parasitics -placement
 check_placement

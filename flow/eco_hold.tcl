@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR)
 
 # capacitance on the slow corner's wires
 # Hold buffers add loads, and in shift mode one repair buffer of a scan path came to 303 fF at the slow

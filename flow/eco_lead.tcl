@@ -125,6 +125,7 @@ foreach buffer [$block getInsts] {
         }
         set place [list {*}[$buffer getLocation]]
         set best_place [list $old_branch {*}$place]
+        $buffer setPlacementStatus PLACED
         foreach choice [lrange [lsort -real -index 0 $choices] 0 2] {
             lassign $choice gap branch x y
             $input disconnect
@@ -148,6 +149,8 @@ foreach buffer [$block getInsts] {
                 }
             }
             set start ""
+        } else {
+            $buffer setPlacementStatus LOCKED
         }
     }
     puts [format "memory clock feed %s: %s, %.3f ns from the aim, %.3f before" [$buffer getName] [$best getName] \

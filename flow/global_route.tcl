@@ -98,7 +98,7 @@ if {[llength $feeds] > 0} {
     }
 }
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR)
 detailed_placement
 global_route -end_incremental
 set messages [utl::teeStringEnd]

@@ -8,7 +8,7 @@ source [file dirname [info script]]/common.tcl
 load_stage 8_grt 1
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR)
 detailed_placement
 check_placement
 estimate_parasitics -placement
