@@ -439,7 +439,7 @@ module loop_eng
             staged_shift <= '0;
             staged_nr <= '0;
             staged_nl <= '0;
-        end else if (st_rvalid) begin
+        end else begin
             staged_carr <= read_carr + 32'(gain(64'(carr_step), CARR_KP)) + 32'(gain(64'(reading_ec), CARR_KI));
             staged_code <= CODE_W'(read_code) + CODE_W'(gain(64'(code_step), CODE_KP)) + CODE_W'(gain(64'(reading_ed), CODE_KI));
             staged_phi <= st_rdata[119:104];
@@ -500,7 +500,7 @@ module loop_eng
             job_shift <= staged_shift;
             job_nr <= staged_nr;
             job_nl <= staged_nl;
-        end else if (job[7]) begin
+        end else begin
             job_nr <= 32'($signed({2'b00, job_nr}) + noise_step);
         end
     end
@@ -704,7 +704,7 @@ module loop_eng
                 rotation <= rotation + (40'(y_product) <<< 16);
             end else if (job[8]) begin
                 rotation <= rotation - 40'(y_product);
-            end else if (job[9]) begin
+            end else begin
                 rotation <= rotation_error;
             end
         end
@@ -714,9 +714,7 @@ module loop_eng
         if (!rst_n) begin
             noise_step <= '0;
         end else begin
-            if (job[6] || job[8]) begin
-                noise_step <= noise_difference >>> job_shift;
-            end
+            noise_step <= noise_difference >>> job_shift;
         end
     end
 
@@ -755,7 +753,7 @@ module loop_eng
             result_count <= '0;
             result_nr <= '0;
             result_nl <= '0;
-        end else if (job[10]) begin
+        end else begin
             result_ch <= job_ch;
             result_carr <= job_carr;
             result_code <= job_code;

@@ -154,12 +154,10 @@ module test_eng
             minimum_count <= 8'd4;
             snr_multiple <= 4'd2;
         end else begin
-            if (cfg_common_we) begin
-                ratio_window <= cfg_wr;
-                phase_window <= cfg_wp;
-                minimum_count <= cfg_mc;
-                snr_multiple <= cfg_m;
-            end
+            ratio_window <= cfg_wr;
+            phase_window <= cfg_wp;
+            minimum_count <= cfg_mc;
+            snr_multiple <= cfg_m;
         end
     end
 
@@ -834,7 +832,7 @@ module test_eng
             rep_lr <= '0;
             rep_ph <= '0;
             rep_flags <= '0;
-        end else if (commit) begin
+        end else begin
             rep_ch <= ch;
             rep_lr <= tracking ? ratio : 8'd0;
             rep_ph <= tracking ? phase : 8'd0;
