@@ -247,7 +247,7 @@ module ingest
                     block_valid[h][s] <= 1'b0;
                 end else if (port_reset) begin
                     block_valid[h][s] <= 1'b0;
-                end else if (entry_write) begin
+                end else begin
                     block_valid[h][s] <= !zero_fill;
                 end
             end

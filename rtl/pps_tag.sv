@@ -64,7 +64,7 @@ module pps_tag
         if (!rst_n) begin
             rep_block <= '0;
             rep_cycle <= '0;
-        end else if (pps_rise) begin
+        end else begin
             rep_block <= block_count;
             rep_cycle <= frame_cycle;
         end
