@@ -308,9 +308,60 @@ function and changes no port, pad, outline or floorplan region.
 
 Every gate is an instance of ``icg`` (``sg13g2_slgcp_1``) written in the RTL,
 named ``u_gate_BANK`` in the unit that holds its registers, with its enable
-``BANK_enable`` and its clock ``BANK_clock``. Synthesis infers none. The
-registers behind a gate keep their own load conditions and multiplexers, so a
-gate only removes edges on which none of them could change.
+``BANK_enable`` and its clock ``BANK_clock``. Synthesis infers none.
+
+A register whose gate opens only on edges where it loads has no hold path.
+Its last branch loads unconditionally, and the gate alone keeps its value
+between loads. That is true of the registers below (624 bits). In shift mode
+the scan flops take SCD, so their D input does not matter there.
+
+.. list-table:: Gated registers without a hold multiplexer
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Gate (under ``u_core``)
+     - Registers
+     - Bits
+   * - ``u_loop/u_gate_staged``
+     - ``staged_*``
+     - 155
+   * - ``u_loop/u_gate_job``
+     - ``job_nr``
+     - 32
+   * - ``u_loop/u_gate_rotation``
+     - ``rotation``
+     - 40
+   * - ``u_loop/u_gate_noise``
+     - ``noise_step``
+     - 34
+   * - ``u_loop/u_gate_result``
+     - ``result_*``
+     - 194
+   * - ``u_test/u_gate_common_test``
+     - ``ratio_window``, ``phase_window``, ``minimum_count``,
+       ``snr_multiple``
+     - 28
+   * - ``u_test/u_gate_report``
+     - ``rep_ch``, ``rep_lr``, ``rep_ph``, ``rep_flags``
+     - 25
+   * - ``u_pps/u_gate_report``
+     - ``rep_block``, ``rep_cycle``
+     - 32
+   * - ``u_ingest_r`` and ``u_ingest_l``: ``u_gate_block``
+     - ``block_valid`` of the entry (the clear stays first)
+     - 42 a port
+
+Every other register behind a gate keeps its own load condition and
+multiplexer, because its gate also opens on edges where it holds. Either the
+gate serves registers that load on other conditions (the other ``job_*``
+registers, ``cross_sum``, the report builder, the BIST run bank), or the
+register is written by index or address inside its bank (the loop queue, the
+configuration tables, the scheduler's per-channel tables), or its load
+condition is narrower than the enable (a FIFO word on a full FIFO, a pair
+strobe that repeats the last sample). The banks of the scheduler and the
+accumulators keep theirs as well. Their enables also hold the gate open while
+``rst_n`` is low, which no load condition covers, and the proof against
+release 1.1 finds a difference at the edge that releases the reset.
 
 A gate's enable is the OR of every condition under which a register behind
 it changes: input events in their arrival cycle (``dump_valid``, a PPS edge,
