@@ -147,6 +147,23 @@ proc gated_clock_pins {gate} {
     return $pins
 }
 
+# the clock gate that a feed drives, through the delay cells in front of it
+proc fed_gate {buffer} {
+    set inst $buffer
+    while 1 {
+        set load NULL
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load [$iterm getInst]
+            }
+        }
+        if {$load eq "NULL" || [$load findITerm GCLK] ne "NULL"} {
+            return $load
+        }
+        set inst $load
+    }
+}
+
 # register clock pins of a clock that no gate drives, the aim of the gates' feeds; where a gate drives
 # most of a clock's registers, their own mean would aim the feeds at themselves
 proc free_clock_pins {name} {

@@ -360,9 +360,16 @@ if {[llength $gates] > 0} {
     puts [format "clock gates: %d, their registers' means %+.3f to %+.3f ns from their clocks' free\
         registers as built" \
         [llength $gates] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-    foreach clock [dict keys $aims] {
-        dict set aims $clock [mean_arrival [dict get $aims $clock]]
+    # The free registers' mean moves as feeds load the branches, so the aims are taken again in every round.
+    set free_pins $aims
+    proc take_aims {} {
+        dict for {clock pins} $::free_pins {
+            dict set ::aims $clock [mean_arrival $pins]
+        }
     }
+    take_aims
+    set gate_pins [dict create]
+    set small {}
     foreach gate $gates {
         set input [$gate findITerm CLK]
         set root [tree_root [$input getNet]]
@@ -380,11 +387,50 @@ if {[llength $gates] > 0} {
             dict set branch_lists [$root getName] $nets
         }
         set pins [gated_clock_pins $gate]
+        dict set gate_pins [$gate getName] $pins
         set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
-        set branches [candidate_branches $input 800 [dict get $branch_lists [$root getName]]]
-        lappend gate_feeds [add_feed gate_clock_$index [list $input]] $gate $pins $clock $branches
+        lassign [$gate getLocation] x y
+        lappend small [list $gate [$root getName] $clock [llength $pins] $x $y]
+    }
+
+    # Small gates close together share one feed: the block buffer's entries, 42 a port in a small
+    # area, all wanted the few branches that arrive early enough there, and those were full.
+    set groups {}
+    set grouped [dict create]
+    set reach [ord::microns_to_dbu 150]
+    foreach item [lsort -integer -index 4 $small] {
+        lassign $item gate root clock count x y
+        if {[dict exists $grouped [$gate getName]]} {
+            continue
+        }
+        set group [list $gate]
+        dict set grouped [$gate getName] 1
+        if {$count <= 16} {
+            foreach other [lsort -integer -index 4 $small] {
+                lassign $other mate mate_root mate_clock mate_count mate_x mate_y
+                if {[llength $group] >= 6} {
+                    break
+                }
+                if {[dict exists $grouped [$mate getName]] || $mate_count > 16 || $mate_root ne $root
+                        || $mate_clock ne $clock || abs($mate_x - $x) + abs($mate_y - $y) > $reach} {
+                    continue
+                }
+                lappend group $mate
+                dict set grouped [$mate getName] 1
+            }
+        }
+        lappend groups [list $group $root $clock]
+    }
+    foreach item $groups {
+        lassign $item group root clock
+        set inputs [lmap gate $group {$gate findITerm CLK}]
+        set pins [concat {*}[lmap gate $group {dict get $gate_pins [$gate getName]}]]
+        set branches [candidate_branches [lindex $inputs 0] 800 [dict get $branch_lists $root]]
+        set buffer [add_feed gate_clock_$index $inputs]
+        lappend gate_feeds $buffer $group $pins $clock $branches
         incr index
     }
+    puts "clock gates: [llength $gates] fed by [llength $groups] feeds"
     detailed_placement
 
     # Long feed wires crowd the channels along the SRAM strips, so a branch's distance counts against
@@ -392,11 +438,93 @@ if {[llength $gates] > 0} {
     set ::feed_wire_cost 0.0005
     set delay_cells [lmap name {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} \
         {$db findMaster $name}]
+
+    # Once the branches are chosen, each gate's delay is trimmed alone, which moves no branch's load:
+    # a gate still early with the slowest feed cell gets delay cells in front of its clock input, and
+    # one late loses them again, a size at a time. On the lean core tree the branches late enough for
+    # shallow subtrees are mostly full.
+    set ::chains [dict create]
+    set ::chain_cells [lmap name {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {$db findMaster $name}]
+    proc lengthen_feed {gate master} {
+        set input [$gate findITerm CLK]
+        set net [$input getNet]
+        set name [string map {/ _ \\ ""} [$gate getName]]_delay[incr ::feed_delays]
+        set cell [odb::dbInst_create $::block $master $name]
+        set output [odb::dbNet_create $::block $name]
+        $output setSigType CLOCK
+        $input disconnect
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $output
+        $input connect $output
+        $cell setLocation {*}[$gate getLocation]
+        $cell setPlacementStatus PLACED
+        return $cell
+    }
+    proc shorten_feed {gate cell} {
+        set input [$gate findITerm CLK]
+        set output [$input getNet]
+        set net [[$cell findITerm A] getNet]
+        $input disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        $input connect $net
+    }
+    set ::feed_delays 0
+    proc trim_feeds {rounds} {
+        for {set round 1} {$round <= $rounds} {incr round} {
+            estimate_parasitics -placement
+            take_aims
+            set moves 0
+            set worst 0
+            foreach {buffer group group_pins clock branches} $::gate_feeds {
+              foreach gate $group {
+                set pins [dict get $::gate_pins [$gate getName]]
+                set error [expr {[mean_arrival $pins] - [dict get $::aims $clock]}]
+                set worst [expr {max($worst, abs($error))}]
+                set cell [lsearch -exact $::delay_cells [$buffer getMaster]]
+                set name [$gate getName]
+                set chain [expr {[dict exists $::chains $name] ? [dict get $::chains $name] : {}}]
+                if {$error < -0.1} {
+                    if {[llength $chain] > 0 && [set size [lsearch -exact $::chain_cells [[lindex $chain end] getMaster]]] + 1 < 3
+                            && $error > -0.3} {
+                        [lindex $chain end] swapMaster [lindex $::chain_cells [expr {$size + 1}]]
+                    } else {
+                        set size [expr {$error < -0.5 ? 2 : ($error < -0.3 ? 1 : 0)}]
+                        dict lappend ::chains $name [lengthen_feed $gate [lindex $::chain_cells $size]]
+                    }
+                    incr moves
+                } elseif {$error > 0.1} {
+                    if {[llength $chain] > 0} {
+                        set last [lindex $chain end]
+                        set size [lsearch -exact $::chain_cells [$last getMaster]]
+                        if {$size > 0} {
+                            $last swapMaster [lindex $::chain_cells [expr {$size - 1}]]
+                        } else {
+                            shorten_feed $gate $last
+                            if {[llength $chain] > 1} {
+                                dict set ::chains $name [lrange $chain 0 end-1]
+                            } else {
+                                dict unset ::chains $name
+                            }
+                        }
+                        incr moves
+                    }
+                }
+              }
+            }
+            puts [format "clock gates: trim %d, worst %.3f ns from the aim, %d feeds trimmed" $round $worst $moves]
+            if {$moves == 0} {
+                break
+            }
+            detailed_placement
+        }
+    }
     # A feed takes a branch only while the branch drives fewer than eight loads, the kit's fanout limit,
     # and at most two feeds hang on one branch, since many small gates in one place all chose the same
     # branch and slowed it.
-    for {set round 1} {$round <= 8} {incr round} {
+    for {set round 1} {$round <= 6} {incr round} {
         estimate_parasitics -placement
+        take_aims
         set moves {}
         set worst 0
         set taken [dict create]
@@ -404,9 +532,9 @@ if {[llength $gates] > 0} {
         foreach {buffer gate pins clock branches} $gate_feeds {
             dict incr taken [[[$buffer findITerm A] getNet] getName]
         }
-        foreach {buffer gate pins clock branches} $gate_feeds {
+        foreach {buffer group pins clock branches} $gate_feeds {
             set input [$buffer findITerm A]
-            set clock_input [$gate findITerm CLK]
+            set clock_input [[lindex $group 0] findITerm CLK]
             set mean [mean_arrival $pins]
             set error [expr {$mean - [dict get $aims $clock]}]
             set worst [expr {max($worst, abs($error))}]
@@ -437,8 +565,11 @@ if {[llength $gates] > 0} {
             }
             set cell [lsearch -exact $delay_cells [$buffer getMaster]]
             set current [[$input getNet] getName]
-            if {$best ne "" && [[lindex $best 2 0] getName] ne $current
-                    && abs([lindex $best 1] - $want) < abs($error) - 0.02} {
+            set gain 0
+            if {$best ne "" && [[lindex $best 2 0] getName] ne $current} {
+                set gain [expr {abs($error) - abs([lindex $best 1] - $want)}]
+            }
+            if {$gain > 0.02} {
                 lappend moves $buffer [lindex $best 2] [$buffer getMaster]
                 dict incr taken $current -1
                 dict incr taken [[lindex $best 2 0] getName]
@@ -446,10 +577,6 @@ if {[llength $gates] > 0} {
                     dict incr loads $current -1
                 }
                 dict incr loads [[lindex $best 2 0] getName]
-            } elseif {$error < -0.05 && $cell + 1 < [llength $delay_cells]} {
-                lappend moves $buffer "" [lindex $delay_cells [expr {$cell + 1}]]
-            } elseif {$error > 0.05 && $cell > 0} {
-                lappend moves $buffer "" [lindex $delay_cells [expr {$cell - 1}]]
             }
         }
         puts [format "clock gates: round %d, worst %.3f ns from the aim, %d feeds moved" $round $worst \
@@ -465,17 +592,24 @@ if {[llength $gates] > 0} {
         }
         detailed_placement
     }
+    trim_feeds 8
 
     # a feed whose long wire breaks the clock-path limit takes the strongest buffer
     estimate_parasitics -placement
-    foreach {buffer gate pins clock branches} $gate_feeds {
-        if {[slew_of [$gate findITerm CLK]] > 0.8 * $clock_slew_limit && [[$buffer getMaster] getName] eq "sg13g2_buf_8"} {
+    foreach {buffer group pins clock branches} $gate_feeds {
+        set load [lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }] 0]
+        if {[slew_of $load] > 0.8 * $clock_slew_limit && [[$buffer getMaster] getName] eq "sg13g2_buf_8"} {
             $buffer swapMaster [$db findMaster sg13g2_buf_16]
         }
     }
     estimate_parasitics -placement
     set offsets {}
-    foreach {buffer gate pins clock branches} $gate_feeds {
+    take_aims
+    foreach gate $gates {
+        set pins [dict get $gate_pins [$gate getName]]
+        set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
         lappend offsets [expr {[mean_arrival $pins] - [dict get $aims $clock]}]
     }
     puts [format "clock gates: %d fed, their registers' means %+.3f to %+.3f ns from their clocks' free registers" \
@@ -569,9 +703,30 @@ if {[llength $macros] > 0} {
     }
 }
 
+# the gates again, after the memory and mux feeds have loaded their branches
+# Repair keeps off the feeds and their delay cells, which it would take for data path cells.
+if {[llength $gates] > 0} {
+    trim_feeds 3
+    set kept {}
+    foreach {buffer group pins clock branches} $gate_feeds {
+        lappend kept $buffer
+    }
+    dict for {name chain} $chains {
+        lappend kept {*}$chain
+    }
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
+}
+
 # repair against the built tree
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05 {*}$::env(HOLD_REPAIR)
+if {[llength $gates] > 0} {
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 check_placement
