@@ -169,7 +169,10 @@ chip_LAYER_ADJUSTMENTS := Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05
 # registers on distant leaves of the tree came out 0.02 ns short with 0.05 ns.
 corr_HOLD_MARGIN := 0.05
 chip_HOLD_MARGIN := 0.1
-route_settings = SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
+# At the chip, cells on paths with more slack than this at global route are made smaller, which took
+# 5,300 um2 and left setup 0.35 ns in hand. corr keeps its release layout.
+chip_RECOVERY_MARGIN := 0.25
+route_settings = SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) RECOVERY_MARGIN=$($(1)_RECOVERY_MARGIN) \
 	LAYER_ADJUSTMENTS='$($(1)_LAYER_ADJUSTMENTS)' HOLD_MARGIN=$($(1)_HOLD_MARGIN) MACRO_CLOCK_LEAD=$($(1)_MACRO_CLOCK_LEAD) \
 	$(if $($(1)_HOLD_REPAIR),HOLD_REPAIR='$($(1)_HOLD_REPAIR)')
 $(BUILD)/%/8_grt.stamp: flow/common.tcl flow/global_route.tcl $(BUILD)/%/7_cts.odb $$($$*_CONSTRAINTS) FORCE
@@ -213,11 +216,21 @@ $(CHIP)/10_lead.odb: $(CHIP)/10_lead.stamp
 FAST_LIBS = $(CORNER_LIBS_fast) $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(BUILD)/kit/sg13g2_io_analog.lib \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CORR)/dpsd_corr_fast.lib
 ECO_HOLD_MARGIN := 0.06
-$(CHIP)/10_eco.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_lead.odb $$(chip_CONSTRAINTS) $$(FAST_LIBS) FORCE
+# setup and hold of the routed chip at the slow corner, on the functional constraints and the wires as
+# sign-off scales them, ahead of the fast corner's hold
+ECO_SETUP_MARGIN := 0.05
+ECO_SLOW_HOLD_MARGIN := 0.03
+$(CHIP)/10_eco_slow.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_lead.odb $$(chip_CONSTRAINTS) $$(chip_LIBS) FORCE
+	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_SLOW_HOLD_MARGIN) $(SPEF_SCALE_slow))
+$(CHIP)/10_eco_slow.odb: $(CHIP)/10_eco_slow.stamp
+	env $(call environment,chip) $(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
+		HOLD_MARGIN=$(ECO_SLOW_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FROM=10_lead ECO_TO=10_eco_slow \
+		CAPACITANCE_SCALE=$(SPEF_SCALE_slow) $(LAYOUT) -log $(CHIP)/logs/eco_slow.log flow/eco_hold.tcl
+$(CHIP)/10_eco.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_eco_slow.odb $$(chip_CONSTRAINTS) $$(FAST_LIBS) FORCE
 	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN) $(SPEF_SCALE_slow))
 $(CHIP)/10_eco.odb: $(CHIP)/10_eco.stamp
 	$(call layout,chip,eco_hold,$(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
-		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_lead ECO_TO=10_eco CAPACITANCE_SCALE=$(SPEF_SCALE_slow))
+		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_eco_slow ECO_TO=10_eco CAPACITANCE_SCALE=$(SPEF_SCALE_slow))
 $(CHIP)/10_eco_shift.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_eco.odb $$(chip_CONSTRAINTS) $$(FAST_LIBS) FORCE
 	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN))
 $(CHIP)/10_eco_shift.odb: $(CHIP)/10_eco_shift.stamp

@@ -1,46 +1,64 @@
 source [file dirname [info script]]/common.tcl
 
-# hold at the fast corner, as an ECO on the routed chip
+# hold, and at the slow corner setup, as an ECO on the routed chip
 # The flow repairs hold at the slow corner only, and a few memory inputs and scan hops came out a few
 # picoseconds short at the fast corner with minimum wires, which this extraction does not model. This
-# session has the fast corner's views loaded, adds hold buffers on the extracted wires up to a margin
-# that covers the minimum wires, and routes only the nets that they cut. It runs once for each mode's
-# constraints, the functional mode's first.
+# session has one corner's views loaded, repairs on the extracted wires up to a margin that covers the
+# wires' spread, and routes only the nets that it cut. At the slow corner it reads the wires with the
+# capacitance that sign-off gives that corner, and also repairs setup: after routing, the slow corner's
+# wires left one adder path 0.2 ns short and three input ports of the sample and host domains 0.1 ns
+# short of hold, whose trees had grown on their routed wires.
 load_stage $::env(ECO_FROM) 1
 set block [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# the extracted wires with their capacitance scaled, as sign-off reads a corner
+proc read_scaled_spef {scale tag} {
+    set nominal $::results/$::env(ECO_TO)_nominal.spef
+    write_spef $nominal
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+        error "no capacitance unit in $nominal"
+    }
+    set scaled $::results/$::env(ECO_TO)_$tag.spef
+    set channel [open $scaled w]
+    puts -nonewline $channel $text
+    close $channel
+    read_spef $scaled
+}
+set setup_repair [expr {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""}]
+if {$setup_repair} {
+    read_scaled_spef $::env(CAPACITANCE_SCALE) slow
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+}
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 # existing cells stay where they are
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
 
 global_route -start_incremental
+if {$setup_repair} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR)
 
 # capacitance on the slow corner's wires
 # Hold buffers add loads, and in shift mode one repair buffer of a scan path came to 303 fF at the slow
 # corner, against 300. The kit's limits are the same at every corner, so the session reads its wires
 # with the slow corner's capacitance and gives each driver over its limit the next size.
-set nominal $results/$::env(ECO_TO)_nominal.spef
-write_spef $nominal
-set channel [open $nominal]
-set text [read $channel]
-close $channel
-if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(CAPACITANCE_SCALE) PF" text]} {
-    error "no capacitance unit in $nominal"
+if {!$setup_repair} {
+    read_scaled_spef $::env(CAPACITANCE_SCALE) slow
 }
-set scaled $results/$::env(ECO_TO)_slow.spef
-set channel [open $scaled w]
-puts -nonewline $channel $text
-close $channel
-read_spef $scaled
 utl::teeStringBegin
 report_check_types -max_capacitance -violators
 set violations [utl::teeStringEnd]
@@ -65,10 +83,16 @@ foreach line [split $violations \n] {
         puts "capacitance: $name $master to [$larger getName]"
     }
 }
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 set added 0
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [lsearch -exact $resized $inst] < 0} {
+    if {[dict exists $before [$inst getName]] && [lsearch -exact $resized $inst] < 0
+            && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
         }
@@ -82,7 +106,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "hold ECO, $::env(ECO_TO): $added cells added"
+puts "ECO, $::env(ECO_TO): $added cells added or resized"
 global_route -end_incremental
 check_placement
 global_connect
@@ -100,7 +124,7 @@ regexp {check_wiring: (\d+) faults} $messages -> faults
 set loops [regexp -all -line {^Loop } $messages]
 set faults [expr {$faults - $loops}]
 set antennas [check_antennas -report_file $results/reports/$::env(ECO_TO)_antennas.rpt]
-puts "hold ECO, $::env(ECO_TO): $violations route violations, $faults wiring faults, $antennas antenna violations"
+puts "ECO, $::env(ECO_TO): $violations route violations, $faults wiring faults, $antennas antenna violations"
 
 # Extraction drops the router's patches, so the database is written first.
 write_db $results/$::env(ECO_TO).odb
@@ -110,5 +134,5 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
 if {$violations > 0 || $faults > 0 || $antennas > 0} {
-    error "the hold ECO left $violations route violations, $faults wiring faults and $antennas antenna violations"
+    error "the ECO left $violations route violations, $faults wiring faults and $antennas antenna violations"
 }

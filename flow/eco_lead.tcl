@@ -103,9 +103,8 @@ foreach buffer [$block getInsts] {
     $buffer swapMaster $best
     set input [$buffer findITerm A]
     if {$best_error > 0.08} {
-        # No cell brings the lead near the aim on the present branch, so the feed also tries the three
-        # branches of its tree within 800 um that arrive nearest what it needs, with its best cell. Each
-        # trial retimes the routed chip, which took minutes with every cell on six branches.
+        # No cell brings the lead near the aim on the present branch, so the feed also tries every cell on
+        # the eight branches of its tree within 800 um that arrive nearest what it needs.
         set want [expr {[arrival_of $input] + $aim - [arrival_of $pin]}]
         set old_branch [$input getNet]
         set box [$pin getBBox]
@@ -126,15 +125,19 @@ foreach buffer [$block getInsts] {
         set place [list {*}[$buffer getLocation]]
         set best_place [list $old_branch {*}$place]
         $buffer setPlacementStatus PLACED
-        foreach choice [lrange [lsort -real -index 0 $choices] 0 2] {
+        foreach choice [lrange [lsort -real -index 0 $choices] 0 7] {
             lassign $choice gap branch x y
             $input disconnect
             $input connect $branch
             $buffer setLocation $x $y
-            set error [expr {abs([arrival_of $pin] - $aim)}]
-            if {$error < $best_error && max([slew_of $pin], [slew_of $input]) <= $limit} {
-                set best_error $error
-                set best_place [list $branch $x $y]
+            foreach cell $cells {
+                $buffer swapMaster $cell
+                set error [expr {abs([arrival_of $pin] - $aim)}]
+                if {$error < $best_error && max([slew_of $pin], [slew_of $input]) <= $limit} {
+                    set best_error $error
+                    set best_place [list $branch $x $y]
+                    set best $cell
+                }
             }
         }
         lassign $best_place branch x y

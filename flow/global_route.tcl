@@ -33,7 +33,7 @@ foreach buffer [lmap inst [[ord::get_db_block] getInsts] {
     set pin [lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
         expr {[$iterm isInputSignal] ? $iterm : [continue]}
     }] 0]
-    set pins [gated_clock_pins [$pin getInst]]
+    set pins [gated_clock_pins [fed_gate $buffer]]
     set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
     if {![dict exists $aims $clock]} {
         dict set aims $clock [mean_arrival [free_clock_pins $clock]]
@@ -98,6 +98,9 @@ if {[llength $feeds] > 0} {
     }
 }
 repair_timing -setup
+if {$::env(RECOVERY_MARGIN) ne ""} {
+    repair_timing -recover_power 100 -setup_margin $::env(RECOVERY_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR)
 detailed_placement
 global_route -end_incremental
