@@ -151,8 +151,8 @@ proc candidate_branches {pin reach {nets ""}} {
     return $branches
 }
 
-proc add_feed {name pins} {
-    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_8] ${name}_buffer]
+proc add_feed {name pins {master sg13g2_buf_8}} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] ${name}_buffer]
     set feed [odb::dbNet_create $::block $name]
     $feed setSigType CLOCK
     [$buffer findITerm X] connect $feed
@@ -426,7 +426,7 @@ if {[llength $gates] > 0} {
         set inputs [lmap gate $group {$gate findITerm CLK}]
         set pins [concat {*}[lmap gate $group {dict get $gate_pins [$gate getName]}]]
         set branches [candidate_branches [lindex $inputs 0] 800 [dict get $branch_lists $root]]
-        set buffer [add_feed gate_clock_$index $inputs]
+        set buffer [add_feed gate_clock_$index $inputs sg13g2_buf_4]
         lappend gate_feeds $buffer $group $pins $clock $branches
         incr index
     }
@@ -592,18 +592,21 @@ if {[llength $gates] > 0} {
         }
         detailed_placement
     }
-    trim_feeds 8
-
-    # a feed whose long wire breaks the clock-path limit takes the strongest buffer
-    estimate_parasitics -placement
-    foreach {buffer group pins clock branches} $gate_feeds {
-        set load [lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
-            expr {[$iterm isInputSignal] ? $iterm : [continue]}
-        }] 0]
-        if {[slew_of $load] > 0.8 * $clock_slew_limit && [[$buffer getMaster] getName] eq "sg13g2_buf_8"} {
-            $buffer swapMaster [$db findMaster sg13g2_buf_16]
+    # A gate's feed starts as a 4-fold buffer, and one whose wire comes near the clock-path limit takes
+    # the next size, before the delays are trimmed.
+    foreach larger {sg13g2_buf_8 sg13g2_buf_16} {
+        estimate_parasitics -placement
+        foreach {buffer group pins clock branches} $gate_feeds {
+            set load [lindex [lmap iterm [[[$buffer findITerm X] getNet] getITerms] {
+                expr {[$iterm isInputSignal] ? $iterm : [continue]}
+            }] 0]
+            if {[slew_of $load] > 0.8 * $clock_slew_limit} {
+                $buffer swapMaster [$db findMaster $larger]
+            }
         }
     }
+    trim_feeds 8
+
     estimate_parasitics -placement
     set offsets {}
     take_aims
