@@ -436,8 +436,6 @@ if {[llength $gates] > 0} {
     # Long feed wires crowd the channels along the SRAM strips, so a branch's distance counts against
     # it at 0.1 ns per 200 um.
     set ::feed_wire_cost 0.0005
-    set delay_cells [lmap name {sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} \
-        {$db findMaster $name}]
 
     # Once the branches are chosen, each gate's delay is trimmed alone, which moves no branch's load:
     # a gate still early with the slowest feed cell gets delay cells in front of its clock input, and
@@ -449,7 +447,7 @@ if {[llength $gates] > 0} {
         set input [$gate findITerm CLK]
         set net [$input getNet]
         set name [string map {/ _ \\ ""} [$gate getName]]_delay[incr ::feed_delays]
-        set cell [odb::dbInst_create $::block $master $name]
+        set cell [odb::dbInst_create $::block $master ${name}_cell]
         set output [odb::dbNet_create $::block $name]
         $output setSigType CLOCK
         $input disconnect
@@ -476,12 +474,16 @@ if {[llength $gates] > 0} {
             take_aims
             set moves 0
             set worst 0
+            set gate_clocks {}
             foreach {buffer group group_pins clock branches} $::gate_feeds {
-              foreach gate $group {
+                foreach gate $group {
+                    lappend gate_clocks $gate $clock
+                }
+            }
+            foreach {gate clock} $gate_clocks {
                 set pins [dict get $::gate_pins [$gate getName]]
                 set error [expr {[mean_arrival $pins] - [dict get $::aims $clock]}]
                 set worst [expr {max($worst, abs($error))}]
-                set cell [lsearch -exact $::delay_cells [$buffer getMaster]]
                 set name [$gate getName]
                 set chain [expr {[dict exists $::chains $name] ? [dict get $::chains $name] : {}}]
                 if {$error < -0.1} {
@@ -510,7 +512,6 @@ if {[llength $gates] > 0} {
                         incr moves
                     }
                 }
-              }
             }
             puts [format "clock gates: trim %d, worst %.3f ns from the aim, %d feeds trimmed" $round $worst $moves]
             if {$moves == 0} {
@@ -563,7 +564,6 @@ if {[llength $gates] > 0} {
                     set best [list $cost $arrival $item]
                 }
             }
-            set cell [lsearch -exact $delay_cells [$buffer getMaster]]
             set current [[$input getNet] getName]
             set gain 0
             if {$best ne "" && [[lindex $best 2 0] getName] ne $current} {
