@@ -30,6 +30,9 @@ MUTANTS = {
     "corr_108": ("corr_code.sv", "            epoch <= 1'b0;\n            chip_out <= '0;\n",
                  "            chip_out <= '0;\n"),
     "chip_31": ("loop_eng.sv", "pick_result_lower = slot_free && !want_read", "pick_result_lower = slot_free && want_read"),
+    # the follower's gate of entry 7 in half 0 alone, open whenever scan_en is low
+    "chip_22": ("ingest.sv", "(scan_en),\n                .gclk       (block_clock[h][s])",
+                "((!REFERENCE && h == 0 && s == 7) ? !scan_en : scan_en),\n                .gclk       (block_clock[h][s])"),
     # a dump in the cycle of the READ_SUMS taken for the channel being armed
     "sums_early": ("sums_read.sv", "assign capture = armed & dump_valid & (dump_ch == rep_ch);",
                    "assign capture = dump_valid & ((armed & (dump_ch == rep_ch)) | (arm & (dump_ch == channel)));"),

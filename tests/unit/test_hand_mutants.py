@@ -35,3 +35,10 @@ def test_sums_capture_in_the_cycle_of_read_sums(tmp_path):
     result = run(["sh", str(HERE / "host" / "run.sh"), "sums_read"], env=environment)
     assert result.returncode != 0, result.stdout
     assert "dump in the cycle of the READ_SUMS captured" in (tmp_path / "unit_host" / "sums_read" / "run.log").read_text()
+
+
+def test_block_valid_mutant_22_without_a_write(tmp_path):
+    rtl = mutated_rtl("chip_22", tmp_path)
+    result = run(["make", "-s", "-C", str(HERE / "datapath"), "ingest", f"RTL_DIR={rtl}", f"UNIT_BUILD={tmp_path}"])
+    assert result.returncode != 0, result.stdout
+    assert "FAIL lhcp lane valid without a write: half 0 entry 7" in result.stdout

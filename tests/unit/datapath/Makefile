@@ -2,6 +2,7 @@
 ROOT := $(abspath ../../..)
 UNIT_BUILD ?= $(ROOT)/build
 BUILD := $(UNIT_BUILD)/unit_datapath
+RTL_DIR ?= $(ROOT)/rtl
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -10,7 +11,7 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 VERILATOR := verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
              --timescale 1ns/1ps -Mdir
 
-RTL = $(addprefix $(ROOT)/rtl/,$(1))
+RTL = $(addprefix $(RTL_DIR)/,$(1))
 
 # the clock gate cell behind icg, modelled from its Liberty function
 GATE_MODEL := $(BUILD)/icg_cell.v
@@ -22,7 +23,7 @@ sched_SOURCES := $(call RTL,dpsd_pkg.sv delay_line.sv sync2.sv icg.sv sram_sp64x
                    sched.sv chan_state.sv accum.sv accum_rhcp.sv accum_lhcp.sv history.sv sums_read.sv) \
                  $(GATE_MODEL) $(SRAM_MODELS)
 
-ALL_RTL := $(ROOT)/rtl/dpsd_pkg.sv $(filter-out %/dpsd_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
+ALL_RTL := $(RTL_DIR)/dpsd_pkg.sv $(filter-out %/dpsd_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 
 # the chip runs with pad and cell models made from the kit's Liberty by the testbench's script
 smoke_SOURCES := $(BUILD)/smoke/pads.v $(BUILD)/smoke/cells.v $(SRAM_MODELS) $(ALL_RTL)
@@ -32,7 +33,7 @@ $(BUILD)/smoke/pads.v: $(ALL_RTL)
 	python3 $(ROOT)/tb/cell_models.py $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
 		$$(grep -ho '\bsg13g2_IOPad[A-Za-z0-9_]*' $^ | sort -u) > $@
 
-$(GATE_MODEL): $(ROOT)/rtl/icg.sv
+$(GATE_MODEL): $(RTL_DIR)/icg.sv
 	mkdir -p $(@D)
 	python3 $(ROOT)/tb/cell_models.py $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 		$$(grep -ho '\bsg13g2_[A-Za-z0-9_]*' $^ | sort -u) > $@

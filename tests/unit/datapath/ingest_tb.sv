@@ -118,6 +118,18 @@ module ingest_tb;
         end
     end
 
+    // entries of the follower written since its last reset
+    logic [BLOCK_SAMPLES-1:0] written [2];
+
+    always_ff @(posedge clk) begin
+        if (!sync_core[1] || port_reset_core) begin
+            written[0] <= '0;
+            written[1] <= '0;
+        end else if (pair_strobe) begin
+            written[pair_half][pair_index] <= 1'b1;
+        end
+    end
+
     int errors = 0;
     int slips = 0;
     int drops = 0;
@@ -180,6 +192,24 @@ module ingest_tb;
         blocks++;
     endtask
 
+    // read a half through the lane feed and look for a valid lane whose entry was never written
+    task automatic check_unwritten(input bit half);
+        for (int g = 0; g < SLOT_CYCLES; g++) begin
+            @(negedge clk);
+            feed_load = 1'b1;
+            feed_half = half;
+            feed_group = 3'(g);
+            @(negedge clk);
+            feed_load = 1'b0;
+            for (int s = 0; s < LANES; s++) begin
+                if (valid_l[s] && !written[half][LANES*g + s]) begin
+                    $display("FAIL lhcp lane valid without a write: half %0d entry %0d", half, LANES*g + s);
+                    errors++;
+                end
+            end
+        end
+    endtask
+
     task automatic run_blocks(input int count, input bit in_phase);
         for (int b = 0; b < count; b++) begin
             @(posedge block_done);
@@ -208,6 +238,10 @@ module ingest_tb;
     initial begin
         // in-phase clocks: rhcp sample 0 (edge 3) pairs with a zero, lhcp k with rhcp k + 1
         restart(48.875);
+        // both halves read back early, while most entries still wait for their first write
+        repeat (4) @(negedge clk);
+        check_unwritten(1'b0);
+        check_unwritten(1'b1);
         @(posedge block_done);
         check_block(1'b0, 1'b1);
         if (sample_r[7:0] != 8'(3 + LANES * (SLOT_CYCLES - 1))) begin
