@@ -192,7 +192,18 @@ polarity, and the host samples on its rising edge.
 
 Uncertainty is 210 ps for setup and 50 ps for hold on every clock in every
 mode. Setup is signed off at slow_1p08V_125C and hold at slow_1p08V_125C and
-fast_1p32V_m40C, both with 5% on-chip variation. The kit characterizes the
+fast_1p32V_m40C, both with 5% on-chip variation.
+
+The flow repairs at the slow corner up to global route, where the chip's
+cells on paths with more than 0.25 ns of setup slack are also made smaller.
+Hold repair adds cells only at ends that miss its margin (0.1 ns at the chip,
+0.25 ns in shift mode), not at ends that meet it narrowly. The routed chip
+then gets three ECO stages, each on the extracted wires, routing only the
+nets that it changed: setup to a margin of 0.05 ns and hold to 0.03 ns at the
+slow corner, with the capacitance scaled by 1.12 as sign-off reads that
+corner (``10_eco_slow``), then hold to 0.06 ns at the fast corner in the
+functional and the shift constraints (``10_eco`` and ``10_eco_shift``),
+which covers the fast corner's minimum wires. The kit characterizes the
 SRAMs' fast view at 1.32 V and -55 °C only, and that view stands for them at
 the fast corner.
 
@@ -233,8 +244,10 @@ kit's buffers give about 1.54 times their typical output transition at the
 slow corner, so the 150 ps that sign-off allows at clock pins at the typical
 corner is about 0.23 ns there. The inner nets of the trees carry longer wires
 than the leaves, and 0.35 ns keeps their buffers where delay grows slowly with
-input transition, 40% below the SRAMs' limit. The leaves themselves aim at
-83.6 ps, the pace of the kit's buffers at the slow corner. The pads' board
+input transition, 40% below the SRAMs' limit. The leaves of ``corr`` aim at
+83.6 ps, the pace of the kit's buffers at the slow corner, and those of the
+chip at 0.15 ns, since the gated registers lie in small groups and leaves held
+to 83.6 ps drove four of them each with 8-fold inverters. The pads' board
 side (the clock input pads' pad pins at 1.0 ns board edges and the forwarded
 ``host_tx_clk`` into 10 pF) lies outside the trees and is not held to the
 limit. A pad, a test clock mux or a clock gate at the root of a tree cannot be
@@ -278,10 +291,27 @@ eight loads a cell. The builder does not balance such trees against the rest,
 so the gate's registers first arrive later than the free ones by the latency
 of its subtree. The clock input of the gate is then fed like a mux input (see
 Clock trees), so that a small bank is fed from a branch near its registers
-and a wide one from a branch nearer the root. A gate whose subtree is deeper
-than the path from its tree's root to the free registers cannot be fed early
-enough, and its registers stay late by the difference. The reports below show
-it as the registers' mean against that of the free ones.
+and a wide one from a branch nearer the root:
+
+* Gates of at most 16 registers that lie within 150 µm of each other, on the
+  same clock, share one feed, six at most. The block buffer's 84 entry gates
+  otherwise all wanted the few branches that arrive early enough near them,
+  and a branch takes at most two feeds and eight loads.
+* The feed is a 4-fold buffer, and takes the next size where its wire brings
+  its load near the clock-path limit.
+* Six rounds move each feed to the branch that brings its registers' mean
+  nearest the mean of the free registers, as it stands in that round.
+* Once the branches are chosen, each gate's delay is trimmed alone: a gate
+  more than 0.1 ns early gets a delay cell (``sg13g2_dlygate4sd1_1`` to
+  ``sd3_1``) in front of its clock input, or a larger one, and a gate more
+  than 0.1 ns late loses one. Eight rounds run after the feeds, and three
+  after the SRAM and mux feeds. Repair leaves the feeds and delay cells
+  alone.
+
+A gate whose subtree is deeper than the path from its tree's root to the free
+registers cannot be fed early enough, and its registers stay late by the
+difference. The reports below show it as the registers' mean against that of
+the free ones.
 
 The gate samples its enable at its own clock input, which is earlier than its
 registers by the subtree's latency, so the path from the register that
