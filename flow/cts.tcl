@@ -446,7 +446,7 @@ if {[llength $gates] > 0} {
     proc lengthen_feed {gate master} {
         set input [$gate findITerm CLK]
         set net [$input getNet]
-        set name [string map {/ _ \\ ""} [$gate getName]]_delay[incr ::feed_delays]
+        set name gate_delay_[incr ::feed_delays]
         set cell [odb::dbInst_create $::block $master ${name}_cell]
         set output [odb::dbNet_create $::block $name]
         $output setSigType CLOCK
