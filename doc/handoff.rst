@@ -83,8 +83,10 @@ outline, pads, floorplan and ``corr``, whose views are byte for byte those of
 releases 1.0 and 1.1. Every chip view changes. The netlist holds the 164
 gates of the RTL (``sg13g2_slgcp_1``), the copies that the layout adds where
 a gate's registers spread (``u_cell_copyN``, each with its own enable cell,
-``u_cell_enableN_cell``) and a feed buffer for each gate's clock input
-(``gate_clock_N_buffer``). The constraints and the chip's LEF are unchanged.
+``u_cell_enableN_cell``), a feed buffer for each gate's clock input or for a
+few small gates together (``gate_clock_N_buffer``) and, where a gate would
+clock its registers early, delay cells in front of its clock input
+(``gate_delay_N_cell``). The constraints and the chip's LEF are unchanged.
 
 The metal-only ECO stage stays in the flow for a later change of revision
 2.0 (:doc:`plan`, Using a spare in a metal-only change): its patches and
