@@ -564,41 +564,47 @@ class Level:
         memo = {}
 
         def walk(net):
+            # a net is gated when a clock gate drives it or any net above it
             if net in memo:
                 return memo[net]
             path = []
+            gates = []
             root = None
-            gated = False
-            while root is None:
+            above = False
+            while True:
                 if net in memo:
-                    known_root, known_gated = memo[net]
-                    root, gated = known_root, gated or known_gated
+                    root, above = memo[net]
                     break
                 path.append(net)
                 clock_nets.add(net)
                 source = self.driver.get(net)
                 if source is None or source[0] is None:
                     root = ("port", net)
+                    gates.append(False)
                     break
                 instance, pin = source
                 if not self.standard(instance) or self.sequential(instance):
                     root = ("pin", f"{instance}/{pin}")
+                    gates.append(False)
                     break
                 inputs, is_gate = self.clock_inputs(instance)
                 if not inputs:
                     root = ("pin", f"{instance}/{pin}")
+                    gates.append(False)
                     break
                 self.clock_cells.add(instance)
-                gated = gated or is_gate
+                gates.append(is_gate)
                 pins = self.instances[instance][1]
                 chosen = inputs[0] if len(inputs) == 1 else self.selected(instance, inputs)
                 for other in inputs:
                     if other != chosen:
                         walk(pins[other])
                 net = pins[chosen]
-            for step in path:
+            gated = above
+            for step, is_gate in zip(reversed(path), reversed(gates)):
+                gated = gated or is_gate
                 memo[step] = (root, gated)
-            return memo[path[0]] if path else (root, gated)
+            return memo[path[0]] if path else (root, above)
 
         for instance, (cell, pins) in self.instances.items():
             if not self.standard(instance):

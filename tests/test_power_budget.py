@@ -112,7 +112,7 @@ def escape(name):
 
 class Design:
     # a clock pad and its buffer, a bank of eight enabled registers, a two-bit counter, a block and fill
-    def __init__(self, gated=False):
+    def __init__(self, gated=False, gate_last=False):
         self.cells = []
         self.cells.append(("padin", "u_pad_clk", {"pad": "clk", "p2c": "clk_core"}))
         self.cells.append(("buf", "clkbuf_0", {"A": "clk_core", "X": "clknet_0"}))
@@ -134,6 +134,9 @@ class Design:
             self.cells.append(("inv", f"_{40 + bit}_", {"A": f"u_core/u_count/count[{bit}]", "Y": f"flip[{bit}]"}))
         self.cells.append(("blk", "u_core/u_blk", {"clk": "clknet_0", "a": "u_core/u_ctrl/word[0]", "y": "block_out"}))
         self.cells.append(("buf", "_50_", {"A": "block_out", "X": "dout"}))
+        if gate_last:
+            gate = [cell for cell in self.cells if cell[1] in ("u_core/u_ctrl/u_gate/u_cell", "clkbuf_1")]
+            self.cells = [cell for cell in self.cells if cell not in gate] + gate
         self.power = {"padin": 1e-4, "buf": 2e-6, "inv": 1e-6, "mux": 1e-6, "flop": 1e-5, "sg13g2_slgcp_1": 3e-6,
                       "blk": 0.0, "fill": 1e-9}
 
@@ -202,8 +205,8 @@ def write_run(folder, netlist, table, activity, report):
     (folder / "report.json").write_text(json.dumps({"top": report.pop("top"), "figures": report, "checks": {}}))
 
 
-def make_runs(root, gated=False, enable_duty=0.25):
-    design = Design(gated)
+def make_runs(root, gated=False, enable_duty=0.25, gate_last=False):
+    design = Design(gated, gate_last)
     # 2 uW clock buffer (a second one and 3 uW of gate when gated), 10 flops of 10 uW, 8 muxes and 2 inverters of
     # 1 uW, 2 buffers of 2 uW, a 100 uW pad, a block of 0.034 mW by its own run, 1 nW of fill
     clock = 0.002 + (0.005 if gated else 0.0)
@@ -387,3 +390,15 @@ def test_second_run_counts_gated_registers(tmp_path):
     assert units["clock tree"][:2] == ["1", "3"]
     assert units["``u_core/u_count``"][4:6] == ["0", "0"]
     assert units["clock tree"][6:] == ["0.002", "0.007", "+0.005"]
+
+
+def test_registers_above_a_gate_are_not_gated(tmp_path):
+    # the gated bank is traced first, through the gate to the root that the counter shares
+    before = make_runs(tmp_path / "before")
+    after = make_runs(tmp_path / "after", gated=True, gate_last=True)
+    code, output, out = run(before, "--compare", after / "chip", "--compare-block", f"u_core/u_blk={after / 'corr'}",
+                            "--label", "1.1", "--compare-label", "2.0")
+    assert code == 0, output
+    units = {row[0]: row[1:] for row in rows(out.read_text(), "Before and after")}
+    assert units["``u_core/u_ctrl``"][4:6] == ["0", "8"]
+    assert units["``u_core/u_count``"][4:6] == ["0", "0"]
