@@ -5,20 +5,20 @@ chip,bench_channels,18
 chip,bench_dropped_samples,0
 chip,bench_loop_update_cycles,18
 chip,bench_sweep_cycles,126
-chip,cell_area_um2,880594
+chip,cell_area_um2,821702
 chip,core_area_um2,2.81233e+06
 chip,die_area_um2,5.94872e+06
-chip,excepted_endpoints,16914
+chip,excepted_endpoints,16904
 chip,exceptions,23
-chip,hold_slack_ns,0.094505
+chip,hold_slack_ns,0.020543
 chip,max_delays_ns,56.982
 chip,period_ns,6.982
-chip,power_mw,67.7656
-chip,setup_slack_ns,0.074038
+chip,power_mw,63.9496
+chip,setup_slack_ns,0.224147
 chip,sweep_cycles_per_sample,6
-chip,synth_cells,38555
-chip,timed_endpoints,75158
-chip,wire_length_um,3.90003e+06
+chip,synth_cells,36906
+chip,timed_endpoints,75118
+chip,wire_length_um,3.61804e+06
 corr,bench_bist_cycles,5126
 corr,bench_block_samples,21
 corr,bench_channels,18
