@@ -312,9 +312,18 @@ tests.
 Known limits of this release
 ----------------------------
 
-Both levels pass sign-off in the functional, shift and BIST modes (release
-1.1, ``runs/release_1_1``, as release 1.0 did in ``runs/release_1_0``).
-Revision 2.0 is not yet signed off (README). These limits remain:
+Both levels of release 1.1 pass sign-off in the functional, shift and BIST
+modes (``runs/release_1_1``, as release 1.0 did in ``runs/release_1_0``).
+Revision 2.0 passes every sign-off check at both levels but the chip's
+mutant score (``runs/release_2_0``). These limits remain:
+
+* The chip's mutant score is 80% against 85%. Two mutants that sign-off
+  proved equivalent before the hold multiplexers behind the rotation and
+  block-valid gates were removed now change those registers, and the locked
+  bench does not observe them (``runs/mutants_5``). One of them changes no
+  output of the loop engine by the argument given there; the other leaves an
+  entry of the block buffer valid before its write, which the ingest unit
+  bench catches.
 
 * The gate-level scan and BIST benches run without delays, so they check
   function only, and timing rests on static analysis. No capture pattern set

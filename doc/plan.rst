@@ -566,7 +566,7 @@ request, so BIST_START is taken exactly as before.
      - the start request, and the controller running
 
 That is 164 gates. In the layout 5,076 of the top's 6,911 registers stand
-behind a gate or one of its copies (run record ``chip_gates_2``). The rest stay
+behind a gate or one of its copies (run record ``chip_gates_4``). The rest stay
 on their free clocks:
 
 * synchronizers, reset synchronizers, FIFO pointers and their Gray copies,

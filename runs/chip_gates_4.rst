@@ -122,8 +122,19 @@ which costs about 4,000 µm².
 Final layout
 ------------
 
-Commit ``ced115e``, build folder ``build4``; commit ``b91ffa0`` gives the same
-layout with the gate delay cells renamed.
+Commit ``ced115e`` made the layout, and commit ``6d9c3ff`` the same layout
+with the gate delay cells renamed. The first sign-off run of it stopped its
+netlist readers on the delay cells' names: a cell carried its net's name,
+then the brackets of the gate's generate block, and 33 and then 23 nets were
+left without parasitics. Named ``gate_delay_N_cell`` on nets
+``gate_delay_N``, the layout passes every sign-off check at both levels but
+the chip's mutant score (:doc:`mutants_5`):
+
+.. code-block:: text
+
+   SIGNOFF PASS corr: 27 passed
+   SIGNOFF OPEN chip (not signed off): 29 passed; open: mutants
+   figures: ... power_mw=63.95 period_ns=6.982 setup_slack_ns=0.22415 hold_slack_ns=0.020543 ...
 
 ::
 

@@ -474,3 +474,23 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.063 (sign-off, fast corner)
      - 0
      - 0 (router)
+   * - `chip_gates_4 <chip_gates_4.rst>`_
+     - chip
+     - hold repair only where missed, shared and trimmed gate feeds, 624 registers without their hold multiplexer, power recovery and the slow corner's ECO: utilization 55.1% to 52.96%, through sign-off (63.95 mW)
+     - 36,906 at synthesis
+     - 821,702
+     - +0.224 (sign-off)
+     - 0
+     - +0.021 (sign-off)
+     - 0
+     - 0
+   * - `mutants_5 <mutants_5.rst>`_
+     - chip
+     - the mutant check on revision 2.0's RTL: 24 of 30, two survivors that were equivalent before the hold multiplexers went
+     -
+     -
+     -
+     -
+     -
+     -
+     -
