@@ -494,3 +494,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      -
      -
      -
+   * - `release_2_0 <release_2_0.rst>`_
+     - chip and ``corr``
+     - revision 2.0 from a clean checkout under the release bars: ``corr`` passes, the chip passes 30 checks and fails on its mutant score alone
+     - 36,906 and 6,201 at synthesis
+     - 821,702 and 121,984
+     - +0.224 and +0.435
+     - 0
+     - +0.021 and +0.055
+     - 0
+     - 0 (the kit's deck)
