@@ -3,6 +3,11 @@ include tools/tools.mk
 # Python and its packages
 include scripts/python.mk
 
+define newline
+
+
+endef
+
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
@@ -367,25 +372,25 @@ chip-place: $(CHIP)/place.def $(CHIP)/reports/place_timing.rpt
 
 # Both levels are built to their GDS and hand-off views, then judged by the sign-off command, corr first
 # since the chip's run reads corr's, and by the project's own checks. A metal-only change adds the
-# released chip's own finish as its reference, and the checks of the change. Every step runs, and the
-# target fails at the end if any failed. SIGNOFF_FLAGS=--release applies the release bars to both runs.
+# released chip's own finish as its reference, and the checks of the change. Every step runs, each
+# failure is listed, and the target fails at the end if any failed. SIGNOFF_FLAGS=--release applies the
+# release bars to both runs.
+# The checks are made through SUBMAKE, not the MAKE variable itself, because a line that names MAKE is
+# run even under make -n, and a dry run must start nothing.
+SUBMAKE = $(MAKE) --no-print-directory
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 SIGNOFF_FLAGS ?=
+signoff_step = $(1) || echo '$(2)' >> $(SIGNOFF_FAILED)
 signoff: corr-gds corr-views $(if $(ECO_CHANGE),base) chip-gds handoff
-	status=0; \
-	$(if $(ECO_CHANGE),$(MAKE) --no-print-directory check-eco-change || status=1;) \
-	signoff run signoff/corr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corr || status=1; \
-	signoff run signoff/chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chip || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --corr $(CORR)/final.def --chip $(CHIP)/final.def || status=1; \
-	$(MAKE) --no-print-directory layout-checks || status=1; \
-	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory bist-sim || status=1; \
-	$(MAKE) --no-print-directory bist-sim-fault || status=1; \
-	$(MAKE) --no-print-directory check-bonds || status=1; \
-	$(MAKE) --no-print-directory check-block-arcs || status=1; \
-	$(if $(ECO_CHANGE),$(MAKE) --no-print-directory check-base-layers || status=1;) \
-	$(PYTHON) -m pytest -q tests/test_gate_checks.py || status=1; \
-	exit $$status
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
+	$(if $(ECO_CHANGE),$(call signoff_step,$(SUBMAKE) check-eco-change,check-eco-change))
+	$(call signoff_step,signoff run signoff/corr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corr,signoff corr)
+	$(call signoff_step,signoff run signoff/chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chip,signoff chip)
+	$(call signoff_step,$(PYTHON) scripts/check_floorplan.py --corr $(CORR)/final.def --chip $(CHIP)/final.def,floorplan)
+	$(foreach check,layout-checks scan-sim bist-sim bist-sim-fault check-bonds check-block-arcs $(if $(ECO_CHANGE),check-base-layers),		$(call signoff_step,$(SUBMAKE) $(check),$(check))$(newline))
+	$(call signoff_step,$(PYTHON) -m pytest -q tests/test_gate_checks.py,gate check tests)
+	@if [ -s $(SIGNOFF_FAILED) ]; then sed 's/^/failed: /' $(SIGNOFF_FAILED); exit 1; fi
 
 clean:
 	rm -rf $(CORR) $(CHIP) $(BUILD)/kit
