@@ -1303,6 +1303,88 @@ module dpsd_tb;
         #20000;
     endtask
 
+    // LHCP front end stopped
+
+    // one chip a sample, so that an epoch lasts 1,023 samples
+    function automatic bytes_t fast_assign(int channel, int start);
+        int prn = channel + 1;
+        return assign_packet(channel, start, prn, 10'h3ff, prn, 900, 0, 29'h1000_0000,
+                             32'h1000_0000 * channel, 1000 * channel - 9000, 15 + 3 * channel);
+    endfunction
+
+    // first SUMS report that started after the given time
+    task automatic wait_sums(realtime after, realtime timeout, output sums result, input string context_text);
+        realtime limit = $realtime + timeout;
+        result = null;
+        while (result == null && $realtime < limit) begin
+            #500;
+            foreach (u_reports.log.items[i])
+                if (result == null && u_reports.log.items[i].kind == REP_SUMS && u_reports.log.items[i].start > after)
+                    result = sums::decode(u_reports.log.items[i]);
+        end
+        if (result == null) fail($sformatf("%s: no SUMS report within %0.1f us", context_text, timeout / 1000.0));
+    endtask
+
+    function automatic void check_lhcp_zero(sums got, int channel, string context_text);
+        bit zero = 1;
+        if (got == null) return;
+        $display("%t %s: %s", $realtime, context_text, got.text());
+        for (int i = SUM_COUNT / 2; i < SUM_COUNT; i++) zero &= got.value[i] == 0;
+        if (got.channel != channel || !zero)
+            fail($sformatf("%s: %s, expected channel %0d with every LHCP sum 0", context_text, got.text(), channel));
+    endfunction
+
+    // A SOFT_RESET of LHCP sent 12 samples into a block is executed about three samples later,
+    // so that its 64 cycles span the end of the block and the frame that reads it.
+    task automatic lhcp_reset_across_block_end();
+        int block = current_block() + 1;
+        while (samples_taken() < BLOCK_SAMPLES * block + 12) #10;
+        send(soft_reset_packet(2));
+    endtask
+
+    // With lhcp_clk held low from rst_n the LHCP port never pairs, so every LHCP sample is
+    // zero-filled and counts as zero. A SOFT_RESET of LHCP finds no valid sample to clear, and
+    // the capture across two of them, one at the end of each half of the block buffer, must
+    // still show every LHCP sum at 0.
+    task automatic lhcp_stopped();
+        sums got;
+        report item;
+        realtime asked;
+        int start;
+        if (rst_n === 1'b1) assert_reset();
+        force lhcp_clk = 1'b0;
+        u_samples.from_lines = 0;
+        u_samples.stop_after_lines = 0;
+        power_up();
+        #2000;
+
+        // first full epoch
+        start = current_block() + 3;
+        send(fast_assign(2, start));
+        wait_block(start + 2);
+        asked = $realtime;
+        send({PKT_READ_SUMS, 8'd2});
+        wait_sums(asked, 150000.0, got, "lhcp_clk stopped");
+        check_lhcp_zero(got, 2, "lhcp_clk stopped");
+
+        // the next epoch, across two SOFT_RESETs of LHCP
+        asked = $realtime;
+        send({PKT_READ_SUMS, 8'd2});
+        wait_block(current_block() + 2);
+        lhcp_reset_across_block_end();
+        wait_block(current_block() + 2);
+        lhcp_reset_across_block_end();
+        wait_sums(asked, 100000.0, got, "LHCP resets with lhcp_clk stopped");
+        check_lhcp_zero(got, 2, "LHCP resets with lhcp_clk stopped");
+        item = u_reports.log.take(REP_INGEST);
+        while (item != null) begin
+            if (item.body[0] != 8'h02) fail($sformatf("LHCP resets with lhcp_clk stopped: %s", item.text()));
+            item = u_reports.log.take(REP_INGEST);
+        end
+        expect_quiet(1000.0, "lhcp_clk stopped");
+        release lhcp_clk;
+    endtask
+
     initial begin
         rst_n = 1'b1;
         pps = 1'b0;
@@ -1336,6 +1418,10 @@ module dpsd_tb;
             "tracking": begin
                 test_case_run("handover");
                 test_case_run("lost_satellite");
+            end
+            "lhcp_reset": begin
+                test_case_run("lhcp_reset");
+                lhcp_stopped();
             end
             default: test_case_run(test_name);
         endcase
