@@ -1342,13 +1342,56 @@ module dpsd_tb;
         send(soft_reset_packet(2));
     endtask
 
+    // Channel 17 has the last slot of a frame. At one chip a sample from chip 918.5, its first
+    // epoch starts with the first sample of block start + 5.
+    function automatic bytes_t epoch_assign(int start);
+        return assign_packet(17, start, 18, 10'h3ff, 18, 918, 28'h800_0000, 29'h1000_0000, 0, 0, 20);
+    endfunction
+
+    // With LHCP paired, lhcp_clk stops a block before channel 17's epoch starts, and a SOFT_RESET
+    // of LHCP is executed early in the next block, after the epoch's first block is complete and
+    // before the frame reaches channel 17. The reset clears every LHCP sample of that block and
+    // the port never pairs again, so the epoch's LHCP sums must be 0. The parity gives the half
+    // of the block buffer that holds the epoch's first block.
+    task automatic lhcp_reset_before_slot(int parity, string context_text);
+        sums got;
+        realtime asked;
+        int start;
+        int epoch_block;
+        @(negedge rhcp_clk);
+        release lhcp_clk;
+        wait_block(current_block() + 3);
+        start = current_block() + 3;
+        if ((start + 5) % 2 != parity) start++;
+        epoch_block = start + 5;
+        send(epoch_assign(start));
+        wait_block(start + 2);
+        asked = $realtime;
+        send({PKT_READ_SUMS, 8'd17});
+        wait_block(epoch_block);
+        @(negedge rhcp_clk);
+        force lhcp_clk = 1'b0;
+        while (samples_taken() < BLOCK_SAMPLES * (epoch_block + 1)) #10;
+        send(soft_reset_packet(2));
+        wait_sums(asked, 100000.0, got, context_text);
+        check_lhcp_zero(got, 17, context_text);
+        send(disable_packet(17));
+    endtask
+
+    function automatic void take_lhcp_ingest(string context_text);
+        report item = u_reports.log.take(REP_INGEST);
+        while (item != null) begin
+            if (item.body[0] != 8'h02) fail($sformatf("%s: %s", context_text, item.text()));
+            item = u_reports.log.take(REP_INGEST);
+        end
+    endfunction
+
     // With lhcp_clk held low from rst_n the LHCP port never pairs, so every LHCP sample is
     // zero-filled and counts as zero. A SOFT_RESET of LHCP finds no valid sample to clear, and
     // the capture across two of them, one at the end of each half of the block buffer, must
     // still show every LHCP sum at 0.
     task automatic lhcp_stopped();
         sums got;
-        report item;
         realtime asked;
         int start;
         if (rst_n === 1'b1) assert_reset();
@@ -1376,11 +1419,11 @@ module dpsd_tb;
         lhcp_reset_across_block_end();
         wait_sums(asked, 100000.0, got, "LHCP resets with lhcp_clk stopped");
         check_lhcp_zero(got, 2, "LHCP resets with lhcp_clk stopped");
-        item = u_reports.log.take(REP_INGEST);
-        while (item != null) begin
-            if (item.body[0] != 8'h02) fail($sformatf("LHCP resets with lhcp_clk stopped: %s", item.text()));
-            item = u_reports.log.take(REP_INGEST);
-        end
+
+        // an epoch that starts just before an LHCP reset, once in each half
+        lhcp_reset_before_slot(0, "LHCP reset before the slot, even block");
+        lhcp_reset_before_slot(1, "LHCP reset before the slot, odd block");
+        take_lhcp_ingest("LHCP resets");
         expect_quiet(1000.0, "lhcp_clk stopped");
         release lhcp_clk;
     endtask
