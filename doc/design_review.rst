@@ -14,9 +14,9 @@ RTL as it now stands, with the scan inputs of ``corr`` driven from their pads
 (the RTL freeze section of :doc:`plan`). The layout entries rest on the
 routed layouts of release 1.1, judged by the sign-off command at both levels
 and by the project's own checks in ``make signoff`` (run record
-``runs/release_1_1``), and for revision 2.0 on its layout of run record ``runs/chip_gates_4``,
-which passes every sign-off check but the chip's mutant score (README, What
-is closed and what is open).
+``runs/release_1_1``), and for release 2.0 on its layout of run record
+``runs/chip_gates_4``, which passes every sign-off check at both levels
+under the release bars (run record ``runs/release_2_0_signoff``).
 
 First review
 ------------

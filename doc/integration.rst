@@ -312,19 +312,14 @@ tests.
 Known limits of this release
 ----------------------------
 
-Both levels of release 1.1 pass sign-off in the functional, shift and BIST
-modes (``runs/release_1_1``, as release 1.0 did in ``runs/release_1_0``).
-Revision 2.0 passes every sign-off check at both levels but the chip's
-mutant score (``runs/release_2_0``). These limits remain:
+Both levels of release 2.0 pass sign-off in the functional, shift and BIST
+modes under the release bars (``runs/release_2_0_signoff``), as release 1.1
+did (``runs/release_1_1``). These limits remain:
 
-* The chip's mutant score is 80% against 85%. Two mutants that sign-off
-  proved equivalent before the hold multiplexers behind the rotation and
-  block-valid gates were removed now change those registers, and the locked
-  bench does not observe them (``runs/mutants_5``). One of them changes no
-  output of the loop engine by the argument given there; the other leaves an
-  entry of the block buffer valid before its write, which the ingest unit
-  bench catches.
-
+* Four of the chip's 30 drawn mutants survive the bench. Each is argued in
+  the testbench's README to change no pin: one by a proof on the loop engine
+  alone, which takes the multipliers' products as free values, and three by
+  written reasons with no proof or unit test behind them.
 * The gate-level scan and BIST benches run without delays, so they check
   function only, and timing rests on static analysis. No capture pattern set
   is delivered with the chip.

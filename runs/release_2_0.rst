@@ -8,7 +8,8 @@ built both levels and the hand-off views in 29 minutes at eight threads.
 ``corr`` passes under the release bars. The chip passes 30 checks and fails
 one, the mutant score, which stands open in ``tb/pending``; the release bars
 allow nothing open, so the chip is not signed off and the target exited
-with status 2:
+with status 2. Release 2.0 itself is commit ``78bf6f8``, which adds checks
+to the bench and passes at both levels (:doc:`release_2_0_signoff`):
 
 .. code-block:: text
 

@@ -504,3 +504,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.021 and +0.055
      - 0
      - 0 (the kit's deck)
+   * - `release_2_0_signoff <release_2_0_signoff.rst>`_
+     - chip and ``corr``
+     - release 2.0, commit ``78bf6f8``: the bench's new ``lhcp_reset`` checks catch mutants 1, 22 and 93, and both levels pass under the release bars (chip mutants 26 of 30 and 17 of 20); every figure and hand-off view equals revision 2.0's
+     - 36,906 and 6,201 at synthesis
+     - 821,702 and 121,984
+     - +0.224 and +0.435
+     - 0
+     - +0.021 and +0.055
+     - 0
+     - 0 (the kit's deck)
