@@ -1,4 +1,8 @@
-module dpsd_chip (
+`ifndef DPSD_CHIP
+`define DPSD_CHIP dpsd_chip
+`endif
+
+module `DPSD_CHIP (
     input  logic       clk_core,
     input  logic       rst_n,
     input  logic       pps,

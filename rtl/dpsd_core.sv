@@ -1,3 +1,7 @@
+`ifndef DPSD_CORR
+`define DPSD_CORR dpsd_corr
+`endif
+
 module dpsd_core
     import dpsd_pkg::*;
 (
@@ -172,7 +176,7 @@ module dpsd_core
     logic [7:0]            nxt_epoch;
     logic [2:0]            corr_scan_out;
 
-    dpsd_corr u_corr (
+    `DPSD_CORR u_corr (
         .clk           (clk),
         .rst_n         (rst_core_n),
         .test_mode     (test_mode),

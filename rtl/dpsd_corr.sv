@@ -1,4 +1,8 @@
-module dpsd_corr
+`ifndef DPSD_CORR
+`define DPSD_CORR dpsd_corr
+`endif
+
+module `DPSD_CORR
     import dpsd_pkg::*;
 (
     input  logic                 clk,

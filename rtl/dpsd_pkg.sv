@@ -1,7 +1,11 @@
 package dpsd_pkg;
 
-    // array size
+    // array size, four lanes in the 24-channel part
+`ifdef DPSD_LANES
+    localparam int LANES = `DPSD_LANES;
+`else
     localparam int LANES = 3;
+`endif
     localparam int CHANNELS = 6 * LANES;
     localparam int BLOCK_SAMPLES = 7 * LANES;
     localparam int SLOT_CYCLES = 7;
