@@ -18,7 +18,14 @@ set_keep_registers
 set_design_rules -same_polarity
 set_flatten_separator /
 
-read_rtl -top $top {*}$::env(SOURCES)
+# part defines, such as DPSD_LANES=4, one -define each
+set defines {}
+if {[info exists ::env(DEFINES)]} {
+    foreach define $::env(DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines {*}$::env(SOURCES)
 # the constraints source the sign-off command's SDC procedures for port budgets
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
