@@ -11,7 +11,7 @@ endef
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: all corr-place corr-views corr-cts corr-grt corr-pins corr-route corr-fill corr-final corr-gds chip-place chip-cts chip-grt chip-pins chip-route chip-fill chip-final ci-flow handoff signoff clean FORCE
+.PHONY: all corr-place corr-views corr-cts corr-grt corr-pins corr-route corr-fill corr-final corr-gds chip-place chip-cts chip-grt chip-pins chip-route chip-fill chip-final ci-flow handoff signoff signoff-24 clean FORCE
 
 all: chip-place
 
@@ -20,6 +20,18 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 THREADS := 8
 BUILD := build
+
+# parts: the 18-channel part by default, and with PART=24 the 24-channel derivative at four lanes, built in
+# a folder of its own under the same stages, with its own top names and sign-off configurations
+PART ?=
+ifneq ($(filter-out 24,$(PART)),)
+$(error PART is empty for the 18-channel part or 24 for the derivative, not $(PART))
+endif
+ifneq ($(PART),)
+override BUILD := $(BUILD)/$(PART)
+endif
+DEFINES_24 := DPSD_LANES=4 DPSD_CHIP=dpsd_chip24 DPSD_CORR=dpsd_corr24
+DEFINES := $(DEFINES_$(PART))
 CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IO_LIB := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(BUILD)/kit/sg13g2_io_analog.lib
 IO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
@@ -39,23 +51,24 @@ $(BUILD)/kit/sg13g2_io_analog.lib: $(PLATFORM_DIR)/lib/sg13g2_io_dummy.lib
 CORR := $(BUILD)/corr
 CHIP := $(BUILD)/chip
 CONSTRAINTS ?= constraints
-corr_TOP := dpsd_corr
+corr_TOP := dpsd_corr$(PART)
 corr_SDC := $(CONSTRAINTS)/corr_func.sdc
 corr_CONSTRAINTS = $(wildcard $(CONSTRAINTS)/corr_*)
 corr_LEFS :=
 corr_LIBS := $(CELL_LIB)
-chip_TOP := dpsd_chip
+chip_TOP := dpsd_chip$(PART)
 chip_SDC := $(CONSTRAINTS)/chip_func.sdc
 chip_CONSTRAINTS = $(wildcard $(CONSTRAINTS)/chip_*)
-chip_LEFS := $(IO_LEFS) $(SRAM_LEFS) $(CORR)/dpsd_corr.lef
-chip_LIBS := $(CELL_LIB) $(IO_LIB) $(SRAM_LIBS) $(CORR)/dpsd_corr_slow.lib
+chip_LEFS := $(IO_LEFS) $(SRAM_LEFS) $(CORR)/$(corr_TOP).lef
+chip_LIBS := $(CELL_LIB) $(IO_LIB) $(SRAM_LIBS) $(CORR)/$(corr_TOP)_slow.lib
 
 # what every stage of a level sees
 environment = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) LEVEL=$(1) TOP=$($(1)_TOP) \
 	RESULTS=$(BUILD)/$(1) SDC_FILE=$($(1)_SDC) LIBS='$($(1)_LIBS)' MACRO_LEFS='$($(1)_LEFS)' \
-	PARTITION_AREA=$(CORR)/reports/cell_area.txt PARTITION_CHAINS=$(CORR)/reports/scan_chains.txt \
+	PARTITION_CELL=$(corr_TOP) PARTITION_AREA=$(CORR)/reports/cell_area.txt PARTITION_CHAINS=$(CORR)/reports/scan_chains.txt \
 	SCAN_ENABLE='$($(1)_SCAN_ENABLE)' SCAN_IN='$($(1)_SCAN_IN)' SCAN_OUT='$($(1)_SCAN_OUT)' \
-	PLACE_DENSITY=$($(1)_PLACE_DENSITY) PORT_BUFFERS=$($(1)_PORT_BUFFERS) HOLD_REPAIR='$($(1)_HOLD_REPAIR)'
+	PLACE_DENSITY=$($(1)_PLACE_DENSITY) PORT_BUFFERS=$($(1)_PORT_BUFFERS) HOLD_REPAIR='$($(1)_HOLD_REPAIR)' \
+	DEFINES='$(DEFINES)'
 layout = env $(call environment,$(1)) $(3) $(LAYOUT) -log $(BUILD)/$(1)/logs/$(2).log flow/$(2).tcl
 
 # A stage reruns only when the content of its inputs changes: its stamp holds their hash and is
@@ -73,13 +86,13 @@ corr_SOURCES = $(PACKAGE) $(foreach file,$(RTL_FILES),$(if $(filter corr_%,$(not
 	$(filter %/dpsd_corr.sv,$(RTL_FILES))
 chip_SOURCES = $(PACKAGE) $(filter-out $(corr_SOURCES),$(RTL_FILES))
 $(BUILD)/%/synth.stamp: tools/synth.tcl $$($$*_SOURCES) $$($$*_CONSTRAINTS) $$($$*_LIBS) FORCE
-	$(call stamp,$($*_SOURCES))
+	$(call stamp,$($*_SOURCES) $(DEFINES))
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	env $(call environment,$*) SOURCES='$($*_SOURCES)' $(SYNTHESIS) 2> $(BUILD)/$*/logs/synth.log
 
 # floorplan
 corr_FLOORPLAN_INPUTS :=
-chip_FLOORPLAN_INPUTS := flow/pads.csv $(CORR)/dpsd_corr.lef $(CORR)/reports/cell_area.txt
+chip_FLOORPLAN_INPUTS := flow/pads.csv $(CORR)/$(corr_TOP).lef $(CORR)/reports/cell_area.txt
 $(BUILD)/%/1_floorplan.stamp: flow/common.tcl flow/$$*_floorplan.tcl $(BUILD)/%/synth.v $$($$*_CONSTRAINTS) \
 		$$($$*_FLOORPLAN_INPUTS) FORCE
 	$(call stamp)
@@ -219,7 +232,7 @@ $(CHIP)/10_lead.odb: $(CHIP)/10_lead.stamp
 
 # hold ECO of the routed chip at the fast corner, on the functional constraints and then on the shift ones
 FAST_LIBS = $(CORNER_LIBS_fast) $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(BUILD)/kit/sg13g2_io_analog.lib \
-	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CORR)/dpsd_corr_fast.lib
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CORR)/$(corr_TOP)_fast.lib
 ECO_HOLD_MARGIN := 0.06
 # setup and hold of the routed chip at the slow corner, on the functional constraints and the wires as
 # sign-off scales them, ahead of the fast corner's hold
@@ -245,7 +258,8 @@ $(CHIP)/10_eco_shift.odb: $(CHIP)/10_eco_shift.stamp
 
 # filler cells, on the chip after the hold ECO, or after a metal-only change where eco/ holds one
 # (flow/eco.mk)
-ECO_CHANGE ?= $(firstword $(wildcard eco/*.change))
+# The derivative has no released layout to change.
+ECO_CHANGE ?= $(if $(PART),,$(firstword $(wildcard eco/*.change)))
 corr_ROUTED := 10_route
 chip_ROUTED := $(if $(ECO_CHANGE),10_metal,10_eco_shift)
 $(BUILD)/%/11_fill.stamp: flow/common.tcl flow/fill.tcl $(BUILD)/%/$$($$*_ROUTED).odb FORCE
@@ -308,13 +322,13 @@ $(BUILD)/%/reports/place_timing.rpt: $(BUILD)/%/place_timing.stamp
 	$(call layout,$*,timing)
 
 # views of corr for the top from its routed layout, the timing one corner a session
-CORR_VIEWS := $(CORR)/dpsd_corr.lef $(CORR)/dpsd_corr_slow.lib $(CORR)/dpsd_corr_typ.lib $(CORR)/dpsd_corr_fast.lib
+CORR_VIEWS := $(CORR)/$(corr_TOP).lef $(foreach corner,slow typ fast,$(CORR)/$(corr_TOP)_$(corner).lib)
 $(CORR)/abstract.stamp: flow/common.tcl flow/corr_abstract.tcl $(CORR)/11_fill.odb FORCE
 	$(call stamp)
 $(CORR)/abstract.stamp: flow/clear_pin_obstructions.py
-$(CORR)/dpsd_corr.lef: $(CORR)/abstract.stamp
+$(CORR)/$(corr_TOP).lef: $(CORR)/abstract.stamp
 	$(call layout,corr,corr_abstract)
-	python3 flow/clear_pin_obstructions.py $(CORR)/dpsd_corr_abstract.lef $@
+	python3 flow/clear_pin_obstructions.py $(CORR)/$(corr_TOP)_abstract.lef $@
 
 CORNER_LIBS_slow := $(CELL_LIB)
 CORNER_LIBS_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -322,7 +336,7 @@ CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 $(CORR)/timing_model_%.stamp: flow/common.tcl flow/corr_timing_model.tcl $(CORR)/11_fill.odb $(CORR)/final_%.spef \
 		$$(corr_CONSTRAINTS) $$(CORNER_LIBS_$$*) FORCE
 	$(call stamp)
-$(CORR)/dpsd_corr_%.lib: $(CORR)/timing_model_%.stamp
+$(CORR)/$(corr_TOP)_%.lib: $(CORR)/timing_model_%.stamp
 	$(call layout,corr,corr_timing_model,CORNER=$* LIBS='$(CORNER_LIBS_$*)')
 
 # checks of the placed block for CI, and its equivalence with the RTL
@@ -385,12 +399,17 @@ signoff_step = $(1) || echo '$(2)' >> $(SIGNOFF_FAILED)
 signoff: corr-gds corr-views $(if $(ECO_CHANGE),base) chip-gds handoff
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED)
 	$(if $(ECO_CHANGE),$(call signoff_step,$(SUBMAKE) check-eco-change,check-eco-change))
-	$(call signoff_step,signoff run signoff/corr.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corr,signoff corr)
-	$(call signoff_step,signoff run signoff/chip.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chip,signoff chip)
+	$(call signoff_step,signoff run signoff/corr$(PART).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corr,signoff corr)
+	$(call signoff_step,signoff run signoff/chip$(PART).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chip,signoff chip)
 	$(call signoff_step,$(PYTHON) scripts/check_floorplan.py --corr $(CORR)/final.def --chip $(CHIP)/final.def,floorplan)
 	$(foreach check,layout-checks scan-sim bist-sim bist-sim-fault check-bonds check-block-arcs $(if $(ECO_CHANGE),check-base-layers),		$(call signoff_step,$(SUBMAKE) $(check),$(check))$(newline))
 	$(call signoff_step,$(PYTHON) -m pytest -q tests/test_gate_checks.py,gate check tests)
 	@if [ -s $(SIGNOFF_FAILED) ]; then sed 's/^/failed: /' $(SIGNOFF_FAILED); exit 1; fi
+
+# The 24-channel part is built and judged in build/24 as signoff does the 18-channel part. This line names
+# MAKE, so make -n runs it with -n passed on, and the dry run prints the derivative's steps and starts none.
+signoff-24:
+	$(MAKE) --no-print-directory PART=24 signoff
 
 clean:
 	rm -rf $(CORR) $(CHIP) $(BUILD)/kit

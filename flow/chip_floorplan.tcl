@@ -56,14 +56,20 @@ set pad_offset 140.0
 set pad_height 180.0
 set core_margin 60.0
 set die_side [expr {ceil(max($core_width, $core_height) + 2 * ($pad_offset + $pad_height + $core_margin))}]
-# The outline is fixed at RTL freeze: the estimate above, made on the frozen netlist, gave this core and
-# die. Later netlists are reported against it and must not move it.
+# A part's outline is frozen once it is set: the 18-channel part's at RTL freeze from the estimate above,
+# made on the frozen netlist. Later netlists are reported against it and must not move it. A part
+# without a frozen outline takes the estimate.
+set frozen_outlines {
+    dpsd_chip {1675.68 1678.32 2439.0}
+}
 set estimated [list $core_width $core_height $die_side]
-set core_width 1675.68
-set core_height 1678.32
-set die_side 2439.0
-puts [format "core: estimate %.2f x %.2f, die %.0f; frozen outline %.2f x %.2f, die %.0f" {*}$estimated \
-    $core_width $core_height $die_side]
+if {[dict exists $frozen_outlines $::env(TOP)]} {
+    lassign [dict get $frozen_outlines $::env(TOP)] core_width core_height die_side
+    puts [format "core: estimate %.2f x %.2f, die %.0f; frozen outline %.2f x %.2f, die %.0f" {*}$estimated \
+        $core_width $core_height $die_side]
+} else {
+    puts [format "core: estimate %.2f x %.2f, die %.0f, no frozen outline" {*}$estimated]
+}
 set core_x [expr {round(($die_side - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
 puts [format "core: cells %.0f um2 (block %.0f), scan twins %.0f, repair %.0f, tree %.0f, hold %.0f, memories %.0f" \

@@ -73,7 +73,7 @@ foreach {macro straps} $strap_plan {
 }
 
 # the band's Metal5 pins meet the TopMetal1 straps that cross it
-define_pdn_grid -name band -voltage_domains CORE -macro -cells dpsd_corr
+define_pdn_grid -name band -voltage_domains CORE -macro -cells $::env(PARTITION_CELL)
 add_pdn_connect -grid band -layers {Metal5 TopMetal1}
 
 pdngen

@@ -11,4 +11,4 @@ foreach layer {Metal1 Metal2 Metal3} {
     odb::dbObstruction_create $block [$tech findLayer $layer] [$core xMin] [$core yMin] [$core xMax] [$core yMax]
 }
 
-write_abstract_lef $results/dpsd_corr_abstract.lef
+write_abstract_lef $results/$::env(TOP)_abstract.lef

@@ -7,8 +7,13 @@ set block [ord::get_db_block]
 
 # band size
 # The band spans the core between the two ingest ends. Its height follows from the cell area with the
-# scan twins of its flops at the target density.
-set band_width 1300.0
+# scan twins of its flops at the target density. The 24-channel part's band keeps the 57 rows of the
+# 18-channel one and is longer by the area of the fourth lane, whose samples enter at each port's end.
+set band_widths {
+    dpsd_corr 1300.0
+    dpsd_corr24 1530.0
+}
+set band_width [dict get $band_widths $::env(TOP)]
 set target_density 0.40
 set row_height 3.78
 set site_width 0.48

@@ -13,4 +13,5 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 read_spef $results/final_$::env(CORNER).spef
 
-write_timing_model -library_name dpsd_corr_$::env(CORNER) -cell_name dpsd_corr $results/dpsd_corr_$::env(CORNER).lib
+set top $::env(TOP)
+write_timing_model -library_name ${top}_$::env(CORNER) -cell_name $top $results/${top}_$::env(CORNER).lib
