@@ -15,8 +15,9 @@ EQUIVALENCE = eqcheck
 # proof of one unit of the gated RTL against release 1.1
 GATING_PROOF_UNIT = tools/gating_unit.sh
 
-# gate-level simulation
+# gate-level simulation, and a define for its sources
 GATE_SIMULATION = tools/poppy_gate.sh
+simulation_define = +define+$(1)
 
 # GDS merge
 STREAM = klayout -zz -r
