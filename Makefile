@@ -401,9 +401,11 @@ signoff: corr-gds corr-views $(if $(ECO_CHANGE),base) chip-gds handoff
 	$(if $(ECO_CHANGE),$(call signoff_step,$(SUBMAKE) check-eco-change,check-eco-change))
 	$(call signoff_step,signoff run signoff/corr$(PART).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corr,signoff corr)
 	$(call signoff_step,signoff run signoff/chip$(PART).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chip,signoff chip)
-	$(call signoff_step,$(PYTHON) scripts/check_floorplan.py --corr $(CORR)/final.def --chip $(CHIP)/final.def,floorplan)
+	$(call signoff_step,$(PYTHON) scripts/check_floorplan.py --corr $(CORR)/final.def --chip $(CHIP)/final.def --corr-top $(corr_TOP),floorplan)
 	$(foreach check,layout-checks scan-sim bist-sim bist-sim-fault check-bonds check-block-arcs $(if $(ECO_CHANGE),check-base-layers),		$(call signoff_step,$(SUBMAKE) $(check),$(check))$(newline))
-	$(call signoff_step,$(PYTHON) -m pytest -q tests/test_gate_checks.py,gate check tests)
+	$(call signoff_step,env GATE_CHIP=$(GATE_CHIP) GATE_CORR=$(GATE_CORR) GATE_CHAINS=$(GATE_CHAINS) \
+		GATE_CORR_CHAINS=$(GATE_CORR_CHAINS) GATE_TESTS=$(GATE)/tests CHIP_TOP=$(chip_TOP) CORR_TOP=$(corr_TOP) \
+		$(PYTHON) -m pytest -q tests/test_gate_checks.py,gate check tests)
 	@if [ -s $(SIGNOFF_FAILED) ]; then sed 's/^/failed: /' $(SIGNOFF_FAILED); exit 1; fi
 
 # The 24-channel part is built and judged in build/24 as signoff does the 18-channel part. This line names

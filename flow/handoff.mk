@@ -28,8 +28,8 @@ $(foreach level,corr chip,$(foreach mode,$($(level)_MODES),$(eval $(call handoff
 
 # layouts, netlists and parasitics as built, and corr's views as the chip reads them
 corner_files = $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(1)))
-corr_COPIES := final.gds final.def final.v $(call corner_files,final_CORNER.spef) dpsd_corr.lef \
-	$(call corner_files,dpsd_corr_CORNER.lib)
+corr_COPIES := final.gds final.def final.v $(call corner_files,final_CORNER.spef) $(corr_TOP).lef \
+	$(call corner_files,$(corr_TOP)_CORNER.lib)
 chip_COPIES := final.gds final.def final.v $(call corner_files,final_CORNER.spef)
 CORNER_SPEFS := $(foreach level,corr chip,$(call corner_files,$(BUILD)/$(level)/final_CORNER.spef))
 
@@ -42,17 +42,17 @@ $(addprefix $(HANDOFF)/chip/,$(chip_COPIES)): $(HANDOFF)/chip/%: $(FINISHED_chip
 	cp $< $@
 
 # the chip's abstract: the die closed, the bond pads as pins
-$(HANDOFF)/chip/dpsd_chip.lef: flow/common.tcl flow/chip_abstract.tcl flow/clear_pin_obstructions.py $(FINISHED_chip)/11_fill.odb
+$(HANDOFF)/chip/$(chip_TOP).lef: flow/common.tcl flow/chip_abstract.tcl flow/clear_pin_obstructions.py $(FINISHED_chip)/11_fill.odb
 	mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	env $(call environment,chip) OUTPUT=$(HANDOFF_WORK)/dpsd_chip_abstract.lef \
+	env $(call environment,chip) OUTPUT=$(HANDOFF_WORK)/$(chip_TOP)_abstract.lef \
 		$(LAYOUT) -log $(HANDOFF_WORK)/logs/chip_abstract.log flow/chip_abstract.tcl
-	python3 flow/clear_pin_obstructions.py $(HANDOFF_WORK)/dpsd_chip_abstract.lef $@
+	python3 flow/clear_pin_obstructions.py $(HANDOFF_WORK)/$(chip_TOP)_abstract.lef $@
 
 # the chip's timing model, one corner a session, with the pads' views of sign-off and corr as its own
 # timing model
-chip_model_libs = $(flat_libs_$(1)) $(CORR)/dpsd_corr_$(1).lib
-$(HANDOFF)/chip/dpsd_chip_%.lib: flow/common.tcl flow/chip_timing_model.tcl $(FINISHED_chip)/11_fill.odb \
-		$(FINISHED_chip)/final_%.spef $(FINISHED_corr)/dpsd_corr_%.lib $$(chip_CONSTRAINTS)
+chip_model_libs = $(flat_libs_$(1)) $(CORR)/$(corr_TOP)_$(1).lib
+$(HANDOFF)/chip/$(chip_TOP)_%.lib: flow/common.tcl flow/chip_timing_model.tcl $(FINISHED_chip)/11_fill.odb \
+		$(FINISHED_chip)/final_%.spef $(FINISHED_corr)/$(corr_TOP)_%.lib $$(chip_CONSTRAINTS)
 	mkdir -p $(@D) $(HANDOFF_WORK)/logs
 	env $(call environment,chip) LIBS='$(call chip_model_libs,$*)' CORNER=$* SPEF=$(CHIP)/final_$*.spef OUTPUT=$@ \
 		$(LAYOUT) -log $(HANDOFF_WORK)/logs/chip_timing_model_$*.log flow/chip_timing_model.tcl
@@ -63,15 +63,15 @@ HANDOFF_ENTRIES := \
 	corr/final.def=flow/final.tcl \
 	corr/final.v=flow/final.tcl \
 	$(call corner_files,corr/final_CORNER.spef=corner_spef) \
-	corr/dpsd_corr.lef=flow/corr_abstract.tcl,flow/clear_pin_obstructions.py \
-	$(call corner_files,corr/dpsd_corr_CORNER.lib=flow/corr_timing_model.tcl) \
+	corr/$(corr_TOP).lef=flow/corr_abstract.tcl,flow/clear_pin_obstructions.py \
+	$(call corner_files,corr/$(corr_TOP)_CORNER.lib=flow/corr_timing_model.tcl) \
 	$(foreach mode,$(corr_MODES),corr/corr_$(mode).sdc=flow/handoff_sdc.tcl) \
 	chip/final.gds=flow/gds.mk \
 	chip/final.def=flow/final.tcl \
 	chip/final.v=flow/final.tcl \
 	$(call corner_files,chip/final_CORNER.spef=corner_spef) \
-	chip/dpsd_chip.lef=flow/chip_abstract.tcl,flow/clear_pin_obstructions.py \
-	$(call corner_files,chip/dpsd_chip_CORNER.lib=flow/chip_timing_model.tcl) \
+	chip/$(chip_TOP).lef=flow/chip_abstract.tcl,flow/clear_pin_obstructions.py \
+	$(call corner_files,chip/$(chip_TOP)_CORNER.lib=flow/chip_timing_model.tcl) \
 	$(foreach mode,$(chip_MODES),chip/chip_$(mode).sdc=flow/handoff_sdc.tcl)
 HANDOFF_FILES := $(foreach entry,$(HANDOFF_ENTRIES),$(HANDOFF)/$(firstword $(subst =, ,$(entry))))
 
@@ -92,7 +92,7 @@ handoff: $(CORNER_SPEFS)
 BLOCK_ARCS := $(CHECKS)/block_arcs
 BLOCK_ARC_MODES := func shift
 BLOCK_ARC_TOLERANCE := 0.025
-BLOCK_MODEL ?= $(CORR)/dpsd_corr_CORNER.lib
+BLOCK_MODEL ?= $(CORR)/$(corr_TOP)_CORNER.lib
 BLOCK_ARC_CHIP_SPEF ?= $(CHIP)/final_CORNER.spef
 BLOCK_ARC_CORR_SPEF ?= $(CORR)/final_CORNER.spef
 block_arc_sessions = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(BLOCK_ARC_MODES),$(BLOCK_ARCS)/$(corner)/$(mode)/session.log))

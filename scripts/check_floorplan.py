@@ -16,6 +16,7 @@ METAL_BELOW_TOP = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CORR_SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3"}
 CHAIN_COUNT = 3
 CHAIN_SPREAD = 0.02
+# module of the corr partition, dpsd_corr24 in the 24-channel part (--corr-top)
 CORR_TOP = "dpsd_corr"
 
 # signal pads of each side, from the end nearer the south-west corner
@@ -699,13 +700,16 @@ def default_lefs():
 
 
 def main():
+    global CORR_TOP
     parser = argparse.ArgumentParser(description="Check placed layouts against the floorplan and scan targets.")
     parser.add_argument("--chip", help="DEF of the chip", default=None)
     parser.add_argument("--corr", help="DEF of the corr partition", default=None)
     parser.add_argument("--lef", action="append", help="LEF files, in place of the kit's")
+    parser.add_argument("--corr-top", default=CORR_TOP, help="module of the corr partition")
     parser.add_argument("--pending", default=os.path.join(os.path.dirname(__file__), "..", "signoff", "pending"),
                         help="list of open items, whose floorplan/CHECK rows let those checks fail")
     arguments = parser.parse_args()
+    CORR_TOP = arguments.corr_top
     if not arguments.chip and not arguments.corr:
         parser.error("name --chip, --corr or both")
     for path in (arguments.chip, arguments.corr):

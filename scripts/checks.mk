@@ -21,7 +21,7 @@ layout-checks: check-flat-timing check-clock-arrival check-clock-slew check-topm
 layout-checks check-flat-timing check-clock-arrival check-clock-slew check-ir-drop $(CHECKS)/%: THREADS = $(CHECK_THREADS)
 
 # flat timing, one corner a session
-# Standard cells as the flow's corners, pads as signoff/chip.toml, memories by corner. The kit's pad
+# Standard cells as the flow's corners, pads as the chip's sign-off configuration, memories by corner. The kit's pad
 # views hold the analog pad at every corner, so the flow's typical copy of it is left out. The
 # memories' fast view is characterized at -55 C, the only fast one that the kit has.
 FLAT_CORNERS := slow typ fast
@@ -73,7 +73,7 @@ check-clock-slew: $(flat_sessions)
 # its own pins; corr's total power is drawn at its instance in the chip
 IR_VOLTS := 1.2
 ir_libs_corr = $(CORNER_LIBS_typ)
-ir_libs_chip = $(flat_libs_typ) $(CORR)/dpsd_corr_typ.lib
+ir_libs_chip = $(flat_libs_typ) $(CORR)/$(corr_TOP)_typ.lib
 ir_session = env $(call environment,$(1)) LIBS='$(ir_libs_$(1))' DEF=$(2) SPEF=$(3) BLOCK=$(4) BLOCK_POWER=$(5) \
 	SUPPLY_NETS='VDD VSS' SUPPLY_VOLTS=$(IR_VOLTS) OUT=$(@D) $(LAYOUT) -log $@ scripts/ir_drop.tcl > /dev/null
 
@@ -88,7 +88,7 @@ $(CHECKS)/ir/chip/session.log: $(CHECKS)/ir/corr/session.log FORCE
 check-ir-drop: $(CHECKS)/ir/chip/session.log
 	$(PYTHON) scripts/check_ir_drop.py --chip-session $(CHECKS)/ir/chip --corr-session $(CHECKS)/ir/corr \
 		--chip-signoff $(BUILD)/signoff/chip --corr-signoff $(BUILD)/signoff/corr --chip-def $(CHIP_DEF) \
-		--corr-def $(CORR_DEF) --chip-limits signoff/chip.limits.toml --corr-limits signoff/corr.limits.toml \
+		--corr-def $(CORR_DEF) --chip-limits signoff/chip$(PART).limits.toml --corr-limits signoff/corr$(PART).limits.toml \
 		--block $(CORR_INSTANCE) --power VDD --ground VSS --volts $(IR_VOLTS)
 
 # TopMetal2 spacing and the keep-out, on the GDS or, until it is written, on the DEF

@@ -9,10 +9,10 @@ CASES = ROOT / "tests" / "cases"
 SCRIPT = ROOT / "scripts" / "check_floorplan.py"
 
 
-def run(chip, corr, pending="/dev/null"):
+def run(chip, corr, pending="/dev/null", options=()):
     result = subprocess.run(
         [sys.executable, str(SCRIPT), "--chip", str(chip), "--corr", str(corr), "--lef", str(CASES / "cells.lef"),
-         "--pending", str(pending)],
+         "--pending", str(pending), *options],
         capture_output=True, text=True, check=False)
     return result.returncode, result.stdout
 
@@ -106,3 +106,24 @@ def test_pending_row_opens_its_failure_and_must_go_once_it_passes(tmp_path):
     code, output = run(chip, CASES / "floorplan_corr.def", pending)
     assert code == 0, output
     assert "6 passed, 0 failed, 1 open" in output
+
+
+# the same layouts with corr named as in the 24-channel part
+def renamed_layouts(folder):
+    chip = folder / "chip.def"
+    chip.write_text((CASES / "floorplan_chip.def").read_text().replace(" dpsd_corr + FIXED", " dpsd_corr24 + FIXED"))
+    corr = folder / "corr.def"
+    corr.write_text((CASES / "floorplan_corr.def").read_text().replace("DESIGN dpsd_corr ;", "DESIGN dpsd_corr24 ;"))
+    return chip, corr
+
+
+def test_derivative_partition_name_passes(tmp_path):
+    code, output = run(*renamed_layouts(tmp_path), options=["--corr-top", "dpsd_corr24"])
+    assert code == 0, output
+    assert "7 passed, 0 failed, 0 open" in output
+
+
+def test_wrong_partition_name_fails(tmp_path):
+    code, output = run(*renamed_layouts(tmp_path))
+    assert code == 1, output
+    assert "the corr partition is missing or not placed" in output

@@ -37,4 +37,44 @@ def test_dry_run_starts_nothing(target, tmp_path):
 
 
 def test_targets_found():
-    assert {"signoff", "handoff", "layout-checks", "scan-sim"} <= set(phony_targets())
+    assert {"signoff", "signoff-24", "handoff", "layout-checks", "scan-sim"} <= set(phony_targets())
+
+
+def dry_run(arguments, build):
+    return subprocess.run(["make", "-n", *arguments, f"BUILD={build}"], cwd=ROOT, capture_output=True, text=True,
+                          timeout=60)
+
+
+# the derivative's steps use its own folder, top names, views and limits, and none of the 18-channel part's
+def test_derivative_names(tmp_path):
+    build = tmp_path / "build"
+    result = dry_run(["signoff-24"], build)
+    assert result.returncode == 0, result.stderr
+    for name in ("signoff/chip24.toml", "signoff/corr24.toml", "dpsd_corr24_typ.lib", "--corr-top dpsd_corr24",
+                 "CHIP_TOP=dpsd_chip24", f"{build}/24/chip/final.def"):
+        assert name in result.stdout, name
+    checks = dry_run(["PART=24", "check-ir-drop", "check-topmetal2", "scan-sim", "bist-sim", "check-block-arcs"], build)
+    assert checks.returncode == 0, checks.stderr
+    for name in ("chip24.limits.toml", "corr24.limits.toml", "--top dpsd_chip24", "--top dpsd_chip24 --partition dpsd_corr24",
+                 "DPSD_CHIP=dpsd_chip24", "--cell dpsd_corr24"):
+        assert name in checks.stdout, name
+    for output in (result.stdout, checks.stdout):
+        assert f"{build}/chip/" not in output and f"{build}/corr/" not in output
+        assert "signoff/chip.toml" not in output and "dpsd_corr_" not in output and "chip.limits" not in output
+    assert not build.exists()
+
+
+def test_derivative_synthesis_defines(tmp_path):
+    build = tmp_path / "build"
+    result = dry_run(["PART=24", f"{build}/24/corr/synth.v"], build)
+    assert result.returncode == 0, result.stderr
+    assert "TOP=dpsd_corr24" in result.stdout
+    assert "DEFINES='DPSD_LANES=4 DPSD_CHIP=dpsd_chip24 DPSD_CORR=dpsd_corr24'" in result.stdout
+    result = dry_run([f"{build}/corr/synth.v"], build)
+    assert "TOP=dpsd_corr " in result.stdout and "DEFINES='' " in result.stdout
+
+
+def test_unknown_part_stops(tmp_path):
+    result = dry_run(["PART=25", "signoff"], tmp_path / "build")
+    assert result.returncode != 0
+    assert "not 25" in result.stderr

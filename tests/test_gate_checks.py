@@ -20,6 +20,10 @@ INPUTS = {
 }
 INPUTS = {name: Path(os.environ.get(name, default)) for name, default in INPUTS.items()}
 PARTITION = "u_core/u_corr"
+# module names of the part, dpsd_chip24 and dpsd_corr24 in the 24-channel one
+CHIP_TOP = os.environ.get("CHIP_TOP", "dpsd_chip")
+CORR_TOP = os.environ.get("CORR_TOP", "dpsd_corr")
+WORK = Path(os.environ.get("GATE_TESTS", ROOT / "build" / "gate" / "tests"))
 
 
 # These tests need the routed netlists, so make signoff runs them after the layout and CI leaves them out.
@@ -33,7 +37,7 @@ def final_netlists():
 # mutants and bench output go under the build folder, one folder a test
 @pytest.fixture
 def work(request):
-    folder = ROOT / "build" / "gate" / "tests" / request.node.name
+    folder = WORK / request.node.name
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     return folder
@@ -69,10 +73,10 @@ def shift_steps(chain):
     """The steps of a chain in shift order, corr's flops with the instance name in front."""
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
     outputs = scan_chains.cell_outputs(sorted(kit.glob("sg13g2_*/verilog/*.v")))
-    partition = scan_chains.Netlist(INPUTS["GATE_CORR"].read_text(), "dpsd_corr", outputs)
-    outputs["dpsd_corr"] = {port for port, direction in partition.ports.items() if direction == "output"}
-    chip = scan_chains.Netlist(INPUTS["GATE_CHIP"].read_text(), "dpsd_chip", outputs)
-    trace = scan_chains.Trace(chip, partition, "dpsd_corr")
+    partition = scan_chains.Netlist(INPUTS["GATE_CORR"].read_text(), CORR_TOP, outputs)
+    outputs[CORR_TOP] = {port for port, direction in partition.ports.items() if direction == "output"}
+    chip = scan_chains.Netlist(INPUTS["GATE_CHIP"].read_text(), CHIP_TOP, outputs)
+    trace = scan_chains.Trace(chip, partition, CORR_TOP)
     assert trace.walk(chip, "scan_out[%d]" % chain) == "scan_in[%d]" % chain, trace.error
     return [step[:2] for step in reversed(trace.steps)]
 

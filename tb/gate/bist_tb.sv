@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DPSD_CHIP
+`define DPSD_CHIP dpsd_chip
+`endif
+
 module gate_bist_tb;
 
     import dpsd_tb_pkg::*;
@@ -18,7 +22,7 @@ module gate_bist_tb;
     wire        irq;
 
     // both sample clocks stay low, so that every core cycle is a frame boundary
-    dpsd_chip dut (
+    `DPSD_CHIP dut (
         .clk_core     (clk_core),
         .rst_n        (rst_n),
         .pps          (1'b0),

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DPSD_CHIP
+`define DPSD_CHIP dpsd_chip
+`endif
+
 module gate_scan_tb;
 
     localparam int CHAINS = 3;
@@ -16,7 +20,7 @@ module gate_scan_tb;
     wire        alarm;
     wire        irq;
 
-    dpsd_chip dut (
+    `DPSD_CHIP dut (
         .clk_core     (clk_core),
         .rst_n        (rst_n),
         .pps          (1'b0),
