@@ -356,13 +356,13 @@ $(CORR)/reports/equivalence.txt: $(CORR)/equivalence.stamp
 # picture of the placed chip
 $(CHIP)/picture.stamp: flow/picture.tcl $(CHIP)/place.def FORCE
 	$(call stamp)
-runs/chip_place.png: $(CHIP)/picture.stamp
+runs/chip$(PART)_place.png: $(CHIP)/picture.stamp
 	env $(call environment,chip) IMAGE=$@ $(PICTURE) flow/picture.tcl
 
 # picture of the routed chip
 $(CHIP)/picture_routed.stamp: flow/picture_routed.tcl $(CHIP)/final.def FORCE
 	$(call stamp)
-runs/chip_routed.png: $(CHIP)/picture_routed.stamp
+runs/chip$(PART)_routed.png: $(CHIP)/picture_routed.stamp
 	env $(call environment,chip) IMAGE=$@ $(PICTURE) flow/picture_routed.tcl
 
 # targets
