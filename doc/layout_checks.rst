@@ -59,6 +59,11 @@ stage estimates them (``flow/estimate_views.tcl``), and
 estimates of a global route read some clock-path transitions higher than the
 extracted wires do, so only the final layout is held to the limits.
 
+With ``PART=24`` every check reads the 24-channel part's files in
+``build/24`` and writes to ``build/24/checks``. The tops are then
+``dpsd_chip24`` and ``dpsd_corr24``, and the IR shares come from the limits
+of ``chip24`` and ``corr24``. The other bars are the same for both parts.
+
 Flat timing
 -----------
 

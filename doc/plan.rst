@@ -1517,6 +1517,121 @@ before the change as its start and ``base_layers`` kept, confirms that the
 base layers stayed as they were, and the equivalence checks compare the
 result with the changed RTL.
 
+The 24-channel part
+-------------------
+
+The 24-channel part is the same design at ``LANES`` = 4, pin-compatible with
+revision 2.0. It has two levels of its own, built from the same RTL with the
+defines below, so that the views of both parts can sit in one library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Top module
+     - Contents
+   * - ``chip24``
+     - ``dpsd_chip24``
+     - ``dpsd_chip``'s contents at four lanes, with ``u_corr`` an instance of
+       ``dpsd_corr24``
+   * - ``corr24``
+     - ``dpsd_corr24``
+     - ``dpsd_corr`` at four lanes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Define
+     - 18-channel part
+     - 24-channel part
+   * - ``DPSD_LANES``
+     - not set (3)
+     - 4
+   * - ``DPSD_CHIP``
+     - not set (``dpsd_chip``)
+     - ``dpsd_chip24``
+   * - ``DPSD_CORR``
+     - not set (``dpsd_corr``)
+     - ``dpsd_corr24``
+
+``make PART=24 TARGET`` builds any target of the flow for this part, in
+``build/24/corr`` and ``build/24/chip`` through the same stages, and ``make
+signoff-24`` builds both levels and runs the sign-off command and the
+project's checks on them, as ``make signoff`` does for the 18-channel part.
+The levels are signed off by their own configurations, whose limits are those
+of the released levels. ``corr24``'s views are named after its module
+(``dpsd_corr24.lef``, ``dpsd_corr24_slow.lib`` and so on). The part has no
+metal-only change stage, since it has no released layout.
+
+Floorplan of the 24-channel part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is that of revision 2.0 on a larger core: the SRAM strips flush
+with the west edge in the same layout table, the band 40 µm in from the west
+edge, the keep-out one fifth of the core's width and height in the north-east
+corner with the nearest north and east pads reserved, and the pads of
+``flow/pads.csv`` spread evenly over each side in the same order.
+
+The band keeps the 57 rows of the 18-channel part and is lengthened instead,
+because the fourth lane's samples enter at each port's end. Its cells and
+scan twins take 130,209 µm² (114,808 and 15,401 for 1,061 flops), against
+110,700 µm² at three lanes, so at the same rows and density of 0.40 the band
+grows from 1,300 to 1,530 µm of core. Its die is 1,539.84 x 230.58 µm. The
+band then leaves 158.9 µm at its east end (326.4 µm in the 18-channel part),
+and more of the wires between the state strips and the south part pass its
+west end: the global route of the first routed layout exceeded the reserve
+of its layer adjustments by 14 tracks on 12 gcell edges in the margin beside
+``u_state0``'s pin edge, each with free tracks, and the detailed route was
+clean.
+
+The core was first sized by the floorplan's estimate, with the allowances of
+the 18-channel part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (µm²)
+   * - synthesized cells, ``corr24`` included (114,808)
+     - 791,469
+   * - scan twins
+     - 125,354
+   * - repair, 8.3% of the synthesized cells
+     - 65,692
+   * - clock tree, 3.2 µm² a flop
+     - 27,635
+   * - hold buffers
+     - 21,000
+   * - SRAMs
+     - 545,957
+
+At 53% that gives a side of 1,725.0 µm: a core of 1,725.12 x 1,727.46 µm and
+a die of 2,488 µm. On that core the first routed layout has 1,050,643 µm² of
+cells in both levels, 1.9% more than the estimate, and takes 53.6%. The
+outline was then fixed from that layout: 1,596,600 µm² of cells and SRAMs at
+53%, with 0.3% for the cells' growth, need a side of 1,738.5 µm. The core and
+die are rounded up to whole sites and rows and to whole microns, as in the
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline of the 24-channel part
+     - Size (µm)
+   * - core
+     - 1,738.56 x 1,738.80 (460 rows of 3.78 µm, 3,622 sites of 0.48 µm)
+   * - die
+     - 2,499 x 2,499 (6,245,001 µm²)
+   * - core origin
+     - (381.60, 381.78)
+   * - keep-out
+     - 347.71 x 347.76 in the north-east corner of the core
+
+The layout table uses 1,618.1 µm of the core's height, as in the 18-channel
+part, and leaves 120.7 µm free at the north edge. On the fixed outline the
+final layout takes 52.3% (1,036,090 µm² of cells and the SRAMs), since repair
+took 14,500 µm² less on the larger core (run ``flow24_1``).
+
 RTL freeze
 ----------
 

@@ -504,3 +504,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.021 and +0.055
      - 0
      - 0 (the kit's deck)
+   * - `flow24_1 <flow24_1.rst>`_
+     - ``chip24`` and ``corr24``
+     - the 24-channel part through the final layout at both levels, on the estimated core (53.6%) and on the outline fixed from it (52.3%), with sign-off's slack and electrical checks
+     - 40,447 and 7,400 at synthesis
+     - 893,568 and 142,521
+     - +0.249 and +0.366 (sign-off)
+     - 0
+     - +0.014 and +0.057 (sign-off)
+     - 0 (8 tracks over the reserve at global route)
+     - 0 (router)
