@@ -37,11 +37,11 @@ same layout served both chip layouts.
 Placement
 ---------
 
-The placed chip on the estimated core met setup by +0.659 ns at the slow
-corner with scan, clock gates, 5% on-chip variation and 0.21 ns of
-uncertainty (``reports/place_timing.rpt``). The sign-off command's early run
-on its ``place.def`` passed sdc, constrained and exceptions in every mode and
-corner (81,683 timed endpoints, 19,088 of them under exceptions).
+The placed chip met setup at the slow corner with scan, clock gates, 5%
+on-chip variation and 0.21 ns of uncertainty (``reports/place_timing.rpt``):
++0.659 ns on the estimated core and +0.523 ns on the fixed outline. The
+sign-off command's early run on each ``place.def`` passed sdc, constrained
+and exceptions in every mode and corner (81,683 and 81,677 timed endpoints).
 
 Two outlines
 ------------
@@ -172,6 +172,17 @@ that it keeps when it parts a wide region, and this gate's eight registers
 lie north of the band while the lockup latch behind the last of them was
 placed south of it. The first layout had the same case on
 ``u_ingest_l``'s entry 23.
+
+The 18-channel part
+-------------------
+
+``make corr-gds chip-gds`` at commit ``e22a581``, in a build folder of its
+own, gave the same synthesis netlists, final DEFs, final netlists and GDS of
+both levels, byte for byte, as an unchanged build of commit ``4a4a2bb``, the
+branch's start. ``corr``'s final DEF (SHA-256 ``d52ce5c16dc5b4f3...``) and GDS
+also equal those of the layout in ``build4``. The chip's final DEF differs
+from ``build4``'s only in the names of 29 gate feed delay cells and their
+nets, which commit ``6d9c3ff`` renamed after that layout was made.
 
 Open
 ----
