@@ -256,7 +256,8 @@ def test_missing_netlist_fails(work):
 
 def test_stopped_bench_fails(work):
     environment = dict(os.environ, GATE_TIME_LIMIT="2")
-    command = ["make", "--no-print-directory", "scan-sim", "GATE=%s" % (work / "gate")]
+    command = ["make", "--no-print-directory", "scan-sim", "GATE=%s" % (work / "gate")] + [
+        "%s=%s" % (name, path) for name, path in INPUTS.items()]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, check=False, env=environment,
                             timeout=600)
     assert result.returncode != 0, result.stdout
