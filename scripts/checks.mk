@@ -21,9 +21,9 @@ layout-checks: check-flat-timing check-clock-arrival check-clock-slew check-topm
 layout-checks check-flat-timing check-clock-arrival check-clock-slew check-ir-drop $(CHECKS)/%: THREADS = $(CHECK_THREADS)
 
 # flat timing, one corner a session
-# Standard cells as the flow's corners, pads as the chip's sign-off configuration, memories by corner. The kit's pad
-# views hold the analog pad at every corner, so the flow's typical copy of it is left out. The
-# memories' fast view is characterized at -55 C, the only fast one that the kit has.
+# Standard cells as the flow's corners, pads as the chip's sign-off configuration, memories by corner.
+# The kit's pad views hold the analog pad at every corner, so the flow's typical copy of it is left
+# out. The memories' fast view is characterized at -55 C, the only fast one that the kit has.
 FLAT_CORNERS := slow typ fast
 IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 flat_libs_slow = $(CELL_LIB) $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
