@@ -163,6 +163,9 @@ The project's checks, with ``PART=24``:
    * - bist-sim, bist-sim-fault
      - PASS: 5,126 cycles; the planted fault is reported on ``u_acc_l0``
        alone
+   * - tests of the gate-level checks on the part's netlists
+     - PASS, 9 tests: crossed, cut and misreported chains, a stuck BIST bit,
+       a wrong macro and a missing report fail as they should
 
 The clock arrival failure is a copy of the gate
 ``u_ingest_r/g_block_half[0].g_block_entry[27].u_gate_block`` that clocks a
