@@ -3,7 +3,7 @@
 .PHONY: chip-gds
 
 SEAL_RING_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-CHIP_GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(abspath $(chip_LEFS))
+CHIP_GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(chip_LEFS)
 CHIP_MACRO_GDS := $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
@@ -26,7 +26,7 @@ $(1)/stream.stamp: flow/stream_gds.py $(1)/final.def $(1)/seal_ring.gds $$(KIT_K
 $(1)/streamed.gds: $(1)/stream.stamp
 	$$(STREAM) flow/stream_gds.py -rd design=$(1)/final.def -rd output=$$@ \
 		-rd tech=$$(KIT_KLAYOUT)/sg13g2.lyt -rd layer_map=$$(KIT_KLAYOUT)/sg13g2.map -rd cell_gds=$$(CELL_GDS) \
-		-rd lefs='$$(CHIP_GDS_LEFS)' -rd macro_gds='$$(CHIP_MACRO_GDS)' -rd block_gds=$$(CORR)/final.gds \
+		-rd lefs='$$(abspath $$(CHIP_GDS_LEFS))' -rd macro_gds='$$(CHIP_MACRO_GDS)' -rd block_gds=$$(CORR)/final.gds \
 		-rd seal_ring=$(1)/seal_ring.gds > $(1)/logs/stream_gds.log 2>&1
 
 # fill, clear of the keep-out that the DEF blocks
