@@ -272,7 +272,10 @@ delay the whole tree or skew them. Stage ``6_gates``
 (``flow/clock_gates.tcl``) therefore parts each gate's sinks into regions
 after placement:
 
-* sinks on both sides of the band are parted at its middle;
+* sinks on both sides of the band are parted at its middle, unless one side
+  holds no register, as when a scan lockup latch behind the gate's last
+  register is placed across the band. That side then stays with the other,
+  so that no copy clocks latches alone;
 * a region wider or taller than 300 µm (``CLOCK_GATE_SPAN``) is cut across
   its longer side at the widest gap in its middle half, as long as both parts
   keep eight sinks.
@@ -283,8 +286,8 @@ The gate keeps its largest region. Each other region gets a copy of the gate
 of the last logic cell of the gate's enable where every input of that cell
 can take one more load within the fanout limit of 8, and a buffer otherwise.
 The gate, each copy and each copied enable stand at the mean place of their
-region's sinks. The stage lists every gate's regions in
-``reports/clock_gates_split.txt``.
+region's sinks, or of its registers where the region still spans the band.
+The stage lists every gate's regions in ``reports/clock_gates_split.txt``.
 
 At the clock tree each gate and copy drives a tree of its own with at most
 eight loads a cell. The builder does not balance such trees against the rest,

@@ -38,9 +38,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# latches take their clock on GATE or GATE_N, registers and memories on a clock pin
+proc holds_register {sinks} {
+    foreach sink $sinks {
+        if {[[[lindex $sink 2] getMTerm] getName] ni {GATE GATE_N}} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Regions of one gate's sinks. Sinks on both sides of the band are parted at its middle first. A
 # region wider or taller than the limit is then cut across its longer side at the widest gap in its
 # middle half, while both parts keep the least bank size.
+# A side that holds no register stays with the other side. A scan lockup latch is placed between the
+# last register of its domain and the next flop of the chain, and can land across the band from the
+# gate's registers, where a copy of its own would clock the latch alone.
 proc split_sides {sinks} {
     global band
     if {$band eq ""} {
@@ -54,7 +67,22 @@ proc split_sides {sinks} {
     set middle [expr {($bottom + $top) / 2.0}]
     set south [lmap sink $sinks {expr {[lindex $sink 1] < $middle ? $sink : [continue]}}]
     set north [lmap sink $sinks {expr {[lindex $sink 1] >= $middle ? $sink : [continue]}}]
+    if {![holds_register $south] || ![holds_register $north]} {
+        return [list $sinks]
+    }
     return [list $south $north]
+}
+
+# A region that still spans the band holds registers on one side alone, and its gate stands with them.
+proc place_of {region} {
+    global band
+    if {$band ne ""} {
+        set ys [lmap sink $region {lindex $sink 1}]
+        if {[tcl::mathfunc::min {*}$ys] < [lindex $band 0] && [tcl::mathfunc::max {*}$ys] > [lindex $band 1]} {
+            return [mean_place [lmap sink $region {expr {[holds_register [list $sink]] ? $sink : [continue]}}]]
+        }
+    }
+    return [mean_place $region]
 }
 
 proc split_span {sinks} {
@@ -173,7 +201,7 @@ foreach gate $gates {
     set enable [[$gate findITerm GATE] getNet]
     set index 0
     foreach region $regions {
-        set place [mean_place $region]
+        set place [place_of $region]
         lassign [span_of $region] width height
         if {$index == 0} {
             place_at $gate $place
