@@ -171,10 +171,18 @@ corr_CLOCK_LEAF_SLEW := 0.0836
 chip_CLOCK_LEAF_SLEW := 0.15
 # The gated chip's hold is paid where it is missed, corr keeps its release layout.
 chip_HOLD_REPAIR := $(HOLD_REPAIR_OPTIONS)
+# The 24-channel chip sizes its tree cells again once the gate and SRAM feeds hang on the branches. A
+# 2-fold buffer that took two of each came to 0.362 ns at the slow corner after routing. The 18-channel
+# part keeps its release layout.
+RESIZE_AFTER_FEEDS_24 := 1
+chip_RESIZE_AFTER_FEEDS := $(or $(RESIZE_AFTER_FEEDS_$(PART)),0)
+corr_RESIZE_AFTER_FEEDS := 0
 $(BUILD)/%/7_cts.stamp: flow/common.tcl flow/cts.tcl $(BUILD)/%/$$($$*_PLACED).odb $$($$*_CONSTRAINTS) FORCE
-	$(call stamp,$($*_MACRO_CLOCK_LEAD) $($*_PLACED) $(if $(filter chip,$*),$($*_CLOCK_LEAF_SLEW) $($*_HOLD_REPAIR)))
+	$(call stamp,$($*_MACRO_CLOCK_LEAD) $($*_PLACED) $(if $(filter chip,$*),$($*_CLOCK_LEAF_SLEW) $($*_HOLD_REPAIR)) \
+		$(filter-out 0,$($*_RESIZE_AFTER_FEEDS)))
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/7_cts.stamp
-	$(call layout,$*,cts,MACRO_CLOCK_LEAD=$($*_MACRO_CLOCK_LEAD) PLACED=$($*_PLACED) CLOCK_LEAF_SLEW=$($*_CLOCK_LEAF_SLEW))
+	$(call layout,$*,cts,MACRO_CLOCK_LEAD=$($*_MACRO_CLOCK_LEAD) PLACED=$($*_PLACED) CLOCK_LEAF_SLEW=$($*_CLOCK_LEAF_SLEW) \
+		RESIZE_AFTER_FEEDS=$($*_RESIZE_AFTER_FEEDS))
 
 # global route: corr on Metal1 to Metal3, the top over it on Metal4 and Metal5
 corr_SIGNAL_LAYERS := Metal1-Metal3

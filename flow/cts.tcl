@@ -248,33 +248,38 @@ set clock_slew_limit [clock_slew_limit]
 # size, for at most four rounds; the rest is left for the router's wires to judge.
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 {}
     sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 {}}
-for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set resized 0
-    foreach inst [$block getInsts] {
-        set cell [[$inst getMaster] getName]
-        set index [lsearch -exact $sizes $cell]
-        set output [$inst findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]]
-        if {$index < 0 || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-            continue
-        }
-        set worst 0
-        foreach iterm [[$output getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set worst [expr {max($worst, [slew_of $iterm])}]
+proc enlarge_tree_cells {{kept {}}} {
+    global block db sizes clock_slew_limit
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set resized 0
+        foreach inst [$block getInsts] {
+            set cell [[$inst getMaster] getName]
+            set index [lsearch -exact $sizes $cell]
+            set output [$inst findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]]
+            if {$index < 0 || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"
+                    || [dict exists $kept [$inst getName]]} {
+                continue
+            }
+            set worst 0
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set worst [expr {max($worst, [slew_of $iterm])}]
+                }
+            }
+            set larger [lindex $sizes [expr {$index + 1}]]
+            if {$worst > 0.8 * $clock_slew_limit && $larger ne ""} {
+                $inst swapMaster [$db findMaster $larger]
+                incr resized
             }
         }
-        set larger [lindex $sizes [expr {$index + 1}]]
-        if {$worst > 0.8 * $clock_slew_limit && $larger ne ""} {
-            $inst swapMaster [$db findMaster $larger]
-            incr resized
+        puts "clock-path transition: $resized tree cells enlarged in round [expr {$round + 1}]"
+        if {$resized == 0} {
+            break
         }
     }
-    puts "clock-path transition: $resized tree cells enlarged in round [expr {$round + 1}]"
-    if {$resized == 0} {
-        break
-    }
 }
+enlarge_tree_cells
 
 # A pad, a test clock mux or a clock gate at the root of a tree can't be resized. Where the loads on its
 # own net see over 80% of the limit, a strong buffer beside it drives the net instead.
@@ -704,6 +709,21 @@ if {[llength $macros] > 0} {
         puts [format "macro clock: %s %.3f ns ahead of the registers' mean of %.3f ns (%.3f ns before the memory feeds)" \
             [plain_name $inst] [expr {$mean - [arrival_of $pin]}] $mean $register_arrival]
     }
+}
+
+# The feeds hang on branches that were sized without them, and a branch can end above the limit once
+# routed. Where the level asks for it, the tree cells are sized again under the feeds, and the feed
+# cells keep the sizes that they were chosen with.
+if {$::env(RESIZE_AFTER_FEEDS)} {
+    set feed_names [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(gate|mux|macro)_clock_[0-9]+_buffer$} [$inst getName]]} {
+            dict set feed_names [$inst getName] 1
+        }
+    }
+    enlarge_tree_cells $feed_names
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # the gates again, after the memory and mux feeds have loaded their branches
