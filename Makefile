@@ -113,10 +113,15 @@ $(BUILD)/%/2_scan.odb: $(BUILD)/%/2_scan.stamp
 	$(call layout,$*,scan_swap)
 
 # power grid
+# The 24-channel chip's TopMetal2 pairs stand at a third of the pitch. At 75.6 um its VDD drop on the
+# timer's default activities came to 2.09% against the chip's share of 2.0%, in the north-east of the
+# core, farthest from the four VDD pads.
+TOPMETAL2_PITCH_24 := 25.2
+chip_TOPMETAL2_PITCH := $(or $(TOPMETAL2_PITCH_$(PART)),75.6)
 $(BUILD)/%/3_pdn.stamp: flow/common.tcl flow/$$*_pdn.tcl $(BUILD)/%/2_scan.odb FORCE
-	$(call stamp)
+	$(call stamp,$($*_TOPMETAL2_PITCH))
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp
-	$(call layout,$*,$*_pdn)
+	$(call layout,$*,$*_pdn,TOPMETAL2_PITCH=$($*_TOPMETAL2_PITCH))
 
 # first placement, for the order of the scan chains
 corr_PLACE_DENSITY := 0.60

@@ -31,7 +31,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 4.0 -pitch 75.6 -
 # whatever the core's size. From the stock offset, one pair straddled the north edge 4.5 um from it.
 set core_box [$block getCoreArea]
 set core_height [ord::dbu_to_microns [expr {[$core_box yMax] - [$core_box yMin]}]]
-set strap_pitch 75.6
+set strap_pitch $::env(TOPMETAL2_PITCH)
 set pair_height 14.0
 set pairs [expr {int(floor(($core_height - 2 * 13.6 - $pair_height) / $strap_pitch)) + 1}]
 set strap_offset [expr {round(($core_height - ($pairs - 1) * $strap_pitch - $pair_height) / 2 / 0.01) * 0.01}]
