@@ -361,7 +361,7 @@ $(BUILD)/%/reports/checks.txt: $(BUILD)/%/checks.stamp
 
 $(CORR)/equivalence.stamp: tools/equivalence_netlist.tcl tools/equivalence.yaml $(CORR)/6_place.odb \
 		$$(corr_SOURCES) FORCE
-	$(call stamp)
+	$(call stamp,$(DEFINES))
 $(CORR)/reports/equivalence.txt: $(CORR)/equivalence.stamp
 	$(check_equivalence)
 	tail -5 $(CORR)/logs/equivalence.log > $@

@@ -78,3 +78,17 @@ def test_unknown_part_stops(tmp_path):
     result = dry_run(["PART=25", "signoff"], tmp_path / "build")
     assert result.returncode != 0
     assert "not 25" in result.stderr
+
+
+# corr's equivalence check takes the part's top and defines, and the 18-channel part's stays as it was
+def test_equivalence_follows_the_part(tmp_path):
+    build = tmp_path / "build"
+    part = dry_run(["PART=24", "ci-flow"], build)
+    assert part.returncode == 0, part.stderr
+    assert "--top dpsd_corr24 -D DPSD_LANES=4 -D DPSD_CHIP=dpsd_chip24 -D DPSD_CORR=dpsd_corr24 --lib" in part.stdout
+    assert "s/@TOP@/dpsd_corr24/" in part.stdout
+    base = dry_run(["ci-flow"], build)
+    assert base.returncode == 0, base.stderr
+    assert "--top dpsd_corr  --lib" in base.stdout and "s/@TOP@/dpsd_corr/" in base.stdout
+    assert not build.exists()
+
