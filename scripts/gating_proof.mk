@@ -6,6 +6,9 @@ GATING_THREADS ?= 4
 GATING_BUDGET ?= 600
 GATING_CORE_BUDGET ?= 1800
 GATING_TIMEOUT ?=
+# The proof compares with release 1.1, which exists at three lanes alone, so it proves the 18-channel
+# part's dpsd_core with dpsd_corr as a box, and a PART=24 call stops. The 24-channel part shares the RTL
+# and differs in its defines only.
 GATING_TOP := dpsd_core
 GATING_BOXES := dpsd_corr
 
@@ -43,8 +46,13 @@ define prove_gating
 		--output $(4)
 endef
 
+ifneq ($(PART),)
+prove-gating prove-gating-core:
+	$(error the gating proof compares the 18-channel part with release 1.1 and is run without PART)
+else
 prove-gating: $(GATING_GOLDEN)/rtl.done
 	$(call prove_gating,$(GATING_PROOF)/units,$(if $(UNITS),--only '$(UNITS)'),$(GATING_BUDGET),$(GATING_PROOF)/summary.txt)
 
 prove-gating-core: $(GATING_GOLDEN)/rtl.done
 	$(call prove_gating,$(GATING_PROOF)/core,--whole,$(GATING_CORE_BUDGET),$(GATING_PROOF)/core_summary.txt)
+endif

@@ -92,3 +92,10 @@ def test_equivalence_follows_the_part(tmp_path):
     assert "--top dpsd_corr  --lib" in base.stdout and "s/@TOP@/dpsd_corr/" in base.stdout
     assert not build.exists()
 
+
+# the gating proof compares with release 1.1, which has three lanes alone
+def test_gating_proof_refuses_the_derivative(tmp_path):
+    for target in ("prove-gating", "prove-gating-core"):
+        result = dry_run(["PART=24", target], tmp_path / "build")
+        assert result.returncode != 0
+        assert "run without PART" in result.stderr
