@@ -6,6 +6,11 @@ synth = "build/24/chip/synth.v"
 def = "build/24/chip/final.def"
 gds = "build/24/chip/final.gds"
 
+# outline frozen from the first routed layout: core 1,738.56 x 1,738.80 um, die 2,499 x 2,499 um
+[[goal]]
+figure = "die_area_um2"
+max = 6245001
+
 # the kit's cells and its pad ring
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
