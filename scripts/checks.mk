@@ -13,6 +13,8 @@ CHIP_GDS ?= $(CHIP)/final.gds
 CORR_NETLIST ?= $(CORR)/final.v
 CORR_SPEF ?= $(CORR)/final.spef
 CORR_DEF ?= $(CORR)/final.def
+CHIP_SIGNOFF ?= $(BUILD)/signoff/chip
+CORR_SIGNOFF ?= $(BUILD)/signoff/corr
 CORR_INSTANCE := u_core/u_corr
 CLOCK_MUXES := *_mux/u_cell
 
@@ -87,7 +89,7 @@ $(CHECKS)/ir/chip/session.log: $(CHECKS)/ir/corr/session.log FORCE
 
 check-ir-drop: $(CHECKS)/ir/chip/session.log
 	$(PYTHON) scripts/check_ir_drop.py --chip-session $(CHECKS)/ir/chip --corr-session $(CHECKS)/ir/corr \
-		--chip-signoff $(BUILD)/signoff/chip --corr-signoff $(BUILD)/signoff/corr --chip-def $(CHIP_DEF) \
+		--chip-signoff $(CHIP_SIGNOFF) --corr-signoff $(CORR_SIGNOFF) --chip-def $(CHIP_DEF) \
 		--corr-def $(CORR_DEF) --chip-limits signoff/chip$(PART).limits.toml --corr-limits signoff/corr$(PART).limits.toml \
 		--block $(CORR_INSTANCE) --power VDD --ground VSS --volts $(IR_VOLTS)
 
