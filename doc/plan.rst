@@ -1635,6 +1635,28 @@ part, and leaves 120.7 µm free at the north edge. On the fixed outline the
 final layout takes 52.3% (1,036,090 µm² of cells and the SRAMs), since repair
 took 14,500 µm² less on the larger core (run ``flow24_1``).
 
+Power grid and clock tree of the 24-channel part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is that of revision 2.0 but for the TopMetal2 pairs, which stand at
+25.2 µm instead of 75.6 µm. The four VDD pads lie near the south-west and
+north-west corners, in the middle of the south side and low on the east side,
+and the north-east of the larger core is farthest from all of them. On the
+first routed layout the project's IR session found 2.09% on VDD there against
+the chip's share of 2.0%, about half of it in the ring. Rebuilding that
+layout's grid gave 1.93% with the pairs at 37.8 µm, 1.87% with both ring
+layers 20 µm wide and 1.63% with the pairs at 25.2 µm (run ``flow24_2``).
+Closer TopMetal2 pairs add only TopMetal1 to TopMetal2 vias, where a wider
+TopMetal1 ring or wider TopMetal1 straps would also widen the via stacks that
+cross the signal layers.
+
+The chip's tree cells are sized a second time once the gate, mux and SRAM
+feeds hang on the branches, with the same rule of 80% of the clock-path limit
+at the slow corner. The feed cells keep the sizes that they were chosen with.
+On the first layout a 2-fold buffer whose branch took two SRAM feeds and two
+gate feeds after the sizing came to 0.362 ns once routed. The 18-channel part
+keeps its release layout and sizes its tree once.
+
 RTL freeze
 ----------
 

@@ -514,3 +514,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - +0.014 and +0.057 (sign-off)
      - 0 (8 tracks over the reserve at global route)
      - 0 (router)
+   * - `flow24_2 <flow24_2.rst>`_
+     - ``chip24`` and ``corr24``
+     - the own checks of the finished layout closed: no gate copy for a lockup latch alone, the tree sized again under its feeds, TopMetal2 pairs at 25.2 µm; sign-off's hold misses by 4.8 ps at the fast corner
+     - 40,447 and 7,400 at synthesis
+     - 889,862 and 142,521
+     - +0.236 and +0.366 (sign-off)
+     - 0
+     - -0.005 and +0.057 (sign-off)
+     - 0
+     - 0 (router)
