@@ -246,7 +246,10 @@ $(CHIP)/10_lead.odb: $(CHIP)/10_lead.stamp
 # hold ECO of the routed chip at the fast corner, on the functional constraints and then on the shift ones
 FAST_LIBS = $(CORNER_LIBS_fast) $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(BUILD)/kit/sg13g2_io_analog.lib \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CORR)/$(corr_TOP)_fast.lib
-ECO_HOLD_MARGIN := 0.06
+# The 24-channel chip's one memory input at 0.06 ns came out 4.8 ps short at sign-off's fast corner,
+# whose wires are 12% lighter than these.
+ECO_HOLD_MARGIN_24 := 0.08
+ECO_HOLD_MARGIN := $(or $(ECO_HOLD_MARGIN_$(PART)),0.06)
 # setup and hold of the routed chip at the slow corner, on the functional constraints and the wires as
 # sign-off scales them, ahead of the fast corner's hold
 ECO_SETUP_MARGIN := 0.05
