@@ -1,4 +1,5 @@
 import math
+import os
 import re
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -8,8 +9,36 @@ import numpy as np
 PACKAGE_FILE = Path(__file__).resolve().parent.parent / "rtl" / "dpsd_pkg.sv"
 
 
-def read_package(path=PACKAGE_FILE):
-    text = Path(path).read_text()
+def build_defines():
+    """The RTL's defines for the part being modelled: DPSD_LANES from the environment, else none."""
+    lanes = os.environ.get("DPSD_LANES", "")
+    return {"DPSD_LANES": lanes} if lanes else {}
+
+
+def preprocess(text, defines):
+    """The lines that `ifdef, `ifndef, `else and `endif keep, with each `NAME replaced by its value."""
+    kept = []
+    taking = [True]
+    for line in text.splitlines():
+        words = line.split()
+        directive = words[0] if words else ""
+        if directive in ("`ifdef", "`ifndef"):
+            present = words[1] in defines
+            taking.append(taking[-1] and present == (directive == "`ifdef"))
+        elif directive == "`else":
+            taking[-1] = taking[-2] and not taking[-1]
+        elif directive == "`endif":
+            taking.pop()
+        elif taking[-1]:
+            kept.append(re.sub(r"`(\w+)", lambda match: str(defines[match.group(1)]), line))
+    if len(taking) != 1:
+        raise ValueError("unbalanced `ifdef in the package")
+    return "\n".join(kept)
+
+
+def read_package(path=PACKAGE_FILE, defines=None):
+    defines = build_defines() if defines is None else defines
+    text = preprocess(Path(path).read_text(), defines)
     params = {}
     for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
         if not re.fullmatch(r"[\w\s+*()-]+", expression):

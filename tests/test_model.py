@@ -1,4 +1,5 @@
 import math
+import shutil
 import sys
 from pathlib import Path
 
@@ -9,9 +10,10 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import dpsd_model as model  # noqa: E402
+import gen_cases  # noqa: E402
 import signals  # noqa: E402
 
-CASES = ROOT / "tests" / "cases"
+CASES = gen_cases.CASES
 
 
 def test_package_gains():
@@ -21,6 +23,16 @@ def test_package_gains():
     assert 3 <= package["LANES"] <= 5
     assert package["CHANNELS"] == 6 * package["LANES"] == model.CHANNELS
     assert package["BLOCK_SAMPLES"] == 7 * package["LANES"] == model.BLOCK
+
+
+def test_package_lanes_by_define(tmp_path):
+    assert model.read_package(defines={})["CHANNELS"] == 18
+    four = model.read_package(defines={"DPSD_LANES": "4"})
+    assert (four["LANES"], four["CHANNELS"], four["BLOCK_SAMPLES"]) == (4, 24, 28)
+    broken = tmp_path / "pkg.sv"
+    broken.write_text(model.PACKAGE_FILE.read_text().replace("`endif", "", 1))
+    with pytest.raises(ValueError):
+        model.read_package(broken, defines={})
 
 
 @pytest.mark.parametrize("value, rounded", [(524287, 32767), (524279, 32767), (524280, 32767), (-524287, -32767),
@@ -416,16 +428,37 @@ def read_expect(path):
     return expected
 
 
-@pytest.mark.parametrize("folder", sorted(p for p in CASES.iterdir() if (p / "expect.txt").exists()),
-                         ids=lambda p: p.name)
-def test_committed_case(folder):
+def case_differences(folder):
     codes = model.read_samples(folder / "samples.hex")
     packets = model.read_host(folder / "host.txt")
     expected = read_expect(folder / "expect.txt")
     result = model.Chip(codes, packets).run()
-    assert expected["END"] == len(codes) and len(codes) % model.BLOCK == 0
-    assert [r[1:] for r in result.reports] == expected["reports"]
-    assert [(d.channel, d.frame, d.epoch) + d.sums for _, d in result.captures] == expected["sums"]
-    assert expected["ALARM_FINAL"] == int(result.alarm_final)
-    assert expected["ALARM_EVER"] == int(result.alarm_ever)
-    assert expected["FIRST_DECISION"] == result.first_decision
+    found = {"END": len(codes), "reports": [r[1:] for r in result.reports],
+             "sums": [(d.channel, d.frame, d.epoch) + d.sums for _, d in result.captures],
+             "ALARM_FINAL": int(result.alarm_final), "ALARM_EVER": int(result.alarm_ever),
+             "FIRST_DECISION": result.first_decision}
+    differences = [name for name, value in found.items() if expected.get(name) != value]
+    if len(codes) % model.BLOCK:
+        differences.append("block")
+    return differences
+
+
+@pytest.mark.parametrize("folder", sorted(p for p in CASES.iterdir() if (p / "expect.txt").exists()),
+                         ids=lambda p: p.name)
+def test_committed_case(folder):
+    assert case_differences(folder) == []
+
+
+def test_every_case_committed():
+    assert {builder.__name__ for builder in gen_cases.BUILDERS} <= {p.name for p in CASES.iterdir()}
+
+
+def test_changed_case_is_seen(tmp_path):
+    folder = tmp_path / "xpol"
+    shutil.copytree(CASES / "xpol", folder)
+    text = (folder / "expect.txt").read_text()
+    line = next(line for line in text.splitlines() if line.startswith("CHANNEL "))
+    words = line.split()
+    words[2] = str(int(words[2]) + 1)
+    (folder / "expect.txt").write_text(text.replace(line, " ".join(words), 1))
+    assert case_differences(folder) == ["reports"]
