@@ -84,7 +84,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases24"
     ],
     "seconds": 40,
     "plusargs": [

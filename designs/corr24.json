@@ -69,7 +69,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases24"
     ],
     "seconds": 40,
     "plusargs": [

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DPSD_CHIP
+`define DPSD_CHIP dpsd_chip
+`endif
+
 module dpsd_tb;
 
     import dpsd_tb_pkg::*;
@@ -37,7 +41,7 @@ module dpsd_tb;
     wire host_rx_pin = core_timing ? 1'b0 : host_rx_clk;
     wire sender_clock = core_timing ? clk_core : host_rx_clk;
 
-    dpsd_chip dut (
+    `DPSD_CHIP dut (
         .clk_core     (clk_core),
         .rst_n        (rst_n),
         .pps          (pps),
@@ -1018,7 +1022,7 @@ module dpsd_tb;
             if (host_tx_clk !== 1'b0) fail("test mode: host_tx_clk high while clk_core is low");
         end
 
-        // Blocks fill every 21 core cycles, faster than a frame's slots, so blocks are lost.
+        // Blocks fill every BLOCK_SAMPLES core cycles, faster than a frame's slots, so blocks are lost.
         #5000;
         send({PKT_STATUS_REQUEST});
         wait_report(REP_STATUS, 2000.0, item, "test mode, second STATUS");

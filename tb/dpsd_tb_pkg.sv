@@ -23,9 +23,14 @@ package dpsd_tb_pkg;
     localparam byte unsigned REP_INGEST = 8'h87;
     localparam byte unsigned REP_SUMS = 8'h88;
 
-    // chip sizes that the interface fixes, at three lanes
-    localparam int CHANNELS = 18;
-    localparam int BLOCK_SAMPLES = 21;
+    // chip sizes that the interface fixes, by the part's lane count
+`ifdef DPSD_LANES
+    localparam int LANES = `DPSD_LANES;
+`else
+    localparam int LANES = 3;
+`endif
+    localparam int CHANNELS = 6 * LANES;
+    localparam int BLOCK_SAMPLES = 7 * LANES;
     localparam int BIST_CYCLES = 5126;
     localparam int SOFT_RESET_CYCLES = 64;
     localparam int LOOP_UPDATE_LIMIT = 112;
@@ -45,6 +50,11 @@ package dpsd_tb_pkg;
     localparam int CHANNEL_NOT_TRACKING = 3;
 
     typedef byte unsigned bytes_t[$];
+
+    // cases of the part, as model/gen_cases.py names their folder
+    function automatic string case_folder();
+        return CHANNELS == 18 ? "tests/cases" : $sformatf("tests/cases%0d", CHANNELS);
+    endfunction
 
     function automatic int packet_length(byte unsigned kind);
         case (kind)

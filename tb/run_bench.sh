@@ -1,16 +1,25 @@
 #!/usr/bin/env bash
 # usage: tb/run_bench.sh [WORD...], to run only the lines of tb/runs.txt that contain a WORD
+# BENCH_DESIGN=designs/chip24.json builds the bench for that part
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 build=${BENCH_OUT:-build/tb/verilator}
+design=${BENCH_DESIGN:-designs/chip.json}
 mkdir -p "$build/logs"
-period=$(python3 -c 'import json; print(json.load(open("designs/chip.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
+
+# the part's defines, the design's and then the bench's
+defines=$(python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+values = {**design.get("defines", {}), **design["bench"].get("defines", {})}
+print(" ".join(f"+define+{name}={value}" for name, value in values.items()))' "$design")
 
 tb/sources.sh "$build"
 
 verilator --binary --timing --assert -j 4 --top-module dpsd_tb -Mdir "$build/obj" -o Vdpsd_tb \
-    +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+    +define+FUNCTIONAL $defines -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
     -f "$build/sources.f" > "$build/logs/build.log" 2>&1 || {
     tail -40 "$build/logs/build.log"
     exit 1

@@ -39,7 +39,7 @@ package test_case_pkg;
 
         function new(string case_name);
             name = case_name;
-            folder = {"tests/cases/", case_name};
+            folder = {case_folder(), "/", case_name};
         endfunction
 
         static function bit comment(string line);
