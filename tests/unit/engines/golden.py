@@ -1,17 +1,19 @@
 """Bit-exact model of the loop and test engine equations."""
 
 import math
-import re
+import sys
 from pathlib import Path
 
-PACKAGE = Path(__file__).resolve().parents[3] / "rtl" / "dpsd_pkg.sv"
+ROOT = Path(__file__).resolve().parents[3]
+PACKAGE = ROOT / "rtl" / "dpsd_pkg.sv"
+
+# the model's reader follows the package's lane define
+sys.path.insert(0, str(ROOT / "model"))
+from dpsd_model import read_package  # noqa: E402
 
 
 def package_constants():
-    values = {}
-    for name, text in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", PACKAGE.read_text()):
-        values[name] = int(eval(text, {}, dict(values)))
-    return values
+    return read_package(PACKAGE)
 
 
 PKG = package_constants()
