@@ -1122,6 +1122,21 @@ packet:
    * - ``bist_cycles``
      - cycles of the last March C- run
 
+Verification
+------------
+
+The reference model reads ``LANES`` and the loop constants from ``dpsd_pkg``
+and generates the cases that the testbench plays, one set for each part, so
+that every expected report is made at the part's own channel count and block
+size. The testbench drives the chip at its pins only. It is built for a part
+by the defines that build the RTL (``DPSD_LANES``, ``DPSD_CHIP`` and
+``DPSD_CORR``), never by a parameter override, and plays that part's cases.
+Both parts run the same twelve runs. The workload run enables every channel
+at the fast code, brings every channel to an epoch in one frame at least
+once, and reports the throughput figures above, which sign-off holds to the
+part's limits. The correlator array is tested where it stands in the chip.
+The build of each part's bench is given in Testbench, section Parts.
+
 Floorplan
 ---------
 
