@@ -30,7 +30,7 @@ endif
 ifneq ($(PART),)
 override BUILD := $(BUILD)/$(PART)
 endif
-DEFINES_24 := DPSD_LANES=4 DPSD_CHIP=dpsd_chip24 DPSD_CORR=dpsd_corr24
+DEFINES_24 := DPSD_LANES=4 DPSD_PART24=1
 DEFINES := $(DEFINES_$(PART))
 CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IO_LIB := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(BUILD)/kit/sg13g2_io_analog.lib

@@ -67,8 +67,7 @@
   },
   "defines": {
     "DPSD_LANES": "4",
-    "DPSD_CHIP": "dpsd_chip24",
-    "DPSD_CORR": "dpsd_corr24"
+    "DPSD_PART24": "1"
   },
   "bench": {
     "top": "dpsd_tb",

@@ -1132,8 +1132,8 @@ The reference model reads ``LANES`` and the loop constants from ``dpsd_pkg``
 and generates the cases that the testbench plays, one set for each part, so
 that every expected report is made at the part's own channel count and block
 size. The testbench drives the chip at its pins only. It is built for a part
-by the defines that build the RTL (``DPSD_LANES``, ``DPSD_CHIP`` and
-``DPSD_CORR``), never by a parameter override, and plays that part's cases.
+by the defines that build the RTL (``DPSD_LANES`` and ``DPSD_PART24``), never
+by a parameter override, and plays that part's cases.
 Both parts run the same twelve runs. The workload run enables every channel
 at the fast code, brings every channel to an epoch in one frame at least
 once, and reports the throughput figures above, which sign-off holds to the
@@ -1565,12 +1565,13 @@ defines below, so that the views of both parts can sit in one library.
    * - ``DPSD_LANES``
      - not set (3)
      - 4
-   * - ``DPSD_CHIP``
-     - not set (``dpsd_chip``)
-     - ``dpsd_chip24``
-   * - ``DPSD_CORR``
-     - not set (``dpsd_corr``)
-     - ``dpsd_corr24``
+   * - ``DPSD_PART24``
+     - not set (tops ``dpsd_chip`` and ``dpsd_corr``)
+     - 1 (tops ``dpsd_chip24`` and ``dpsd_corr24``)
+
+The two tops' module names are written out in full in each branch of an
+``ifdef``, because sign-off recognizes a module by the name in its header: a
+name given by a macro there hid the module from its design and mutant checks.
 
 ``make PART=24 TARGET`` builds any target of the flow for this part, in
 ``build/24/corr`` and ``build/24/chip`` through the same stages, and ``make

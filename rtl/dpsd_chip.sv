@@ -1,8 +1,8 @@
-`ifndef DPSD_CHIP
-`define DPSD_CHIP dpsd_chip
+`ifdef DPSD_PART24
+module dpsd_chip24 (
+`else
+module dpsd_chip (
 `endif
-
-module `DPSD_CHIP (
     input  logic       clk_core,
     input  logic       rst_n,
     input  logic       pps,

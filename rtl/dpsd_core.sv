@@ -1,7 +1,3 @@
-`ifndef DPSD_CORR
-`define DPSD_CORR dpsd_corr
-`endif
-
 module dpsd_core
     import dpsd_pkg::*;
 (
@@ -176,7 +172,11 @@ module dpsd_core
     logic [7:0]            nxt_epoch;
     logic [2:0]            corr_scan_out;
 
-    `DPSD_CORR u_corr (
+`ifdef DPSD_PART24
+    dpsd_corr24 u_corr (
+`else
+    dpsd_corr u_corr (
+`endif
         .clk           (clk),
         .rst_n         (rst_core_n),
         .test_mode     (test_mode),

@@ -1,8 +1,8 @@
-`ifndef DPSD_CORR
-`define DPSD_CORR dpsd_corr
+`ifdef DPSD_PART24
+module dpsd_corr24
+`else
+module dpsd_corr
 `endif
-
-module `DPSD_CORR
     import dpsd_pkg::*;
 (
     input  logic                 clk,

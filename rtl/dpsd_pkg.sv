@@ -1,6 +1,6 @@
 package dpsd_pkg;
 
-    // array size, four lanes in the 24-channel part
+    // array size, four lanes in the 24-channel part, whose tops are dpsd_chip24 and dpsd_corr24
 `ifdef DPSD_LANES
     localparam int LANES = `DPSD_LANES;
 `else

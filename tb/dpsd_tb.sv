@@ -1,9 +1,5 @@
 `timescale 1ns/1ps
 
-`ifndef DPSD_CHIP
-`define DPSD_CHIP dpsd_chip
-`endif
-
 module dpsd_tb;
 
     import dpsd_tb_pkg::*;
@@ -41,7 +37,11 @@ module dpsd_tb;
     wire host_rx_pin = core_timing ? 1'b0 : host_rx_clk;
     wire sender_clock = core_timing ? clk_core : host_rx_clk;
 
-    `DPSD_CHIP dut (
+`ifdef DPSD_PART24
+    dpsd_chip24 dut (
+`else
+    dpsd_chip dut (
+`endif
         .clk_core     (clk_core),
         .rst_n        (rst_n),
         .pps          (pps),

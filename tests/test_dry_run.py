@@ -69,7 +69,7 @@ def test_derivative_synthesis_defines(tmp_path):
     result = dry_run(["PART=24", f"{build}/24/corr/synth.v"], build)
     assert result.returncode == 0, result.stderr
     assert "TOP=dpsd_corr24" in result.stdout
-    assert "DEFINES='DPSD_LANES=4 DPSD_CHIP=dpsd_chip24 DPSD_CORR=dpsd_corr24'" in result.stdout
+    assert "DEFINES='DPSD_LANES=4 DPSD_PART24=1'" in result.stdout
     result = dry_run([f"{build}/corr/synth.v"], build)
     assert "TOP=dpsd_corr " in result.stdout and "DEFINES='' " in result.stdout
 
@@ -85,7 +85,7 @@ def test_equivalence_follows_the_part(tmp_path):
     build = tmp_path / "build"
     part = dry_run(["PART=24", "ci-flow"], build)
     assert part.returncode == 0, part.stderr
-    assert "--top dpsd_corr24 -D DPSD_LANES=4 -D DPSD_CHIP=dpsd_chip24 -D DPSD_CORR=dpsd_corr24 --lib" in part.stdout
+    assert "--top dpsd_corr24 -D DPSD_LANES=4 -D DPSD_PART24=1 --lib" in part.stdout
     assert "s/@TOP@/dpsd_corr24/" in part.stdout
     base = dry_run(["ci-flow"], build)
     assert base.returncode == 0, base.stderr

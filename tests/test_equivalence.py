@@ -2,7 +2,7 @@ import pathlib
 import subprocess
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-DEFINES_24 = "DPSD_LANES=4 DPSD_CHIP=dpsd_chip24 DPSD_CORR=dpsd_corr24"
+DEFINES_24 = "DPSD_LANES=4 DPSD_PART24=1"
 
 
 def make(build, *arguments):

@@ -31,7 +31,7 @@ def test_default_defines_give_release_2_0(released):
 
 # four lanes change the lane count and the two module names, and nothing else
 def test_four_lanes_change_only_lanes_and_names(released):
-    derivative = preprocessed(ROOT, ["DPSD_LANES=4", "DPSD_CHIP=dpsd_chip24", "DPSD_CORR=dpsd_corr24"])
+    derivative = preprocessed(ROOT, ["DPSD_LANES=4", "DPSD_PART24=1"])
     original = preprocessed(released)
     changed = [(old, new) for old, new in zip(original, derivative) if old != new]
     assert len(derivative) == len(original)
