@@ -166,7 +166,7 @@ unknown type, or whose frame ends after more or fewer nibbles than its type
 needs, is discarded and counts as a receive error. A frame that is already
 high when the receive domain leaves reset is ignored until it ends, and a
 packet may start on the first rising edge after that. A channel number of 18
-or more is rejected with a REJECT report.
+or more (24 or more in the 24-channel part) is rejected with a REJECT report.
 
 The receive FIFO holds 32 entries: one for each byte and one for the end of
 each packet, so a run of packets of ``n`` bytes fills it after
@@ -315,7 +315,7 @@ is the 20-bit value sign-extended to 24 bits. A SUMS report does not raise
 
 Only one READ_SUMS is in progress at a time, from the packet until its
 report has left. A READ_SUMS is rejected with REJECT when its channel is 18
-or more, when the channel is not enabled (disabled, waiting for its start
+or more (24 in the 24-channel part), when the channel is not enabled (disabled, waiting for its start
 block, or with a disable pending), when a READ_SUMS is already in progress,
 or during a BIST run or while a BIST_START waits for its frame boundary.
 While the capture is armed, a DISABLE of the armed channel, a SOFT_RESET of

@@ -1582,6 +1582,80 @@ of the released levels. ``corr24``'s views are named after its module
 (``dpsd_corr24.lef``, ``dpsd_corr24_slow.lib`` and so on). The part has no
 metal-only change stage, since it has no released layout.
 
+Schedule and loads of the 24-channel part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At four lanes a block holds 28 samples of each port and lasts 196 core
+cycles. A frame runs 24 slots of 7 cycles, 168 cycles in all, which leaves a
+tail of 28 cycles for configuration writes, clears, disables and the dump
+transfers that the slots leave, against 21 at three lanes. The sweep takes 6
+core cycles a sample at both lane counts (168/28 and 126/21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 18 channels
+     - 24 channels
+   * - block samples
+     - 21
+     - 28
+   * - block period (cycles)
+     - 147
+     - 196
+   * - slots (cycles)
+     - 126
+     - 168
+   * - frame tail (cycles)
+     - 21
+     - 28
+
+Every load that follows the channel count grows by a third, with the same
+spacing between its events, so no unit needs a faster path:
+
+* The loop engine takes at most one dump a slot, 7 cycles apart, at either
+  part, and a frame can bring 24 dumps instead of 18. The loop update bound
+  of 112 cycles (Loop update window) does not depend on the channel count.
+* The history takes one write a dump through port B of each macro, at most
+  24 a frame, while port A serves the test engine.
+* The test engine judges a channel once it has 8 fresh epochs. With every
+  channel at an epoch in the same frame, 24 judgements of about 124 cycles
+  each queue up, 2,976 cycles in all, well inside the 1 ms epoch (143,220
+  cycles).
+* The host link carries up to 24 CHANNEL reports a round of judgements
+  instead of 18. A CHANNEL report takes 16 nibbles and two idle cycles of
+  ``clk_div4``, 72 core cycles, shorter than a judgement, and the test engine
+  holds each report until it is taken, so none is lost.
+* The scheduler's frame tail grows from 21 to 28 cycles, with the same
+  writes to place in it.
+
+Memory word maps at 24 channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nine macros are those of the 18-channel part, and the word maps keep
+their rules (:doc:`interface`, State words and History words):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Words used at 24 channels
+     - Map
+   * - ``u_state0`` to ``u_state2`` (64 words)
+     - 48 of 64
+     - lower words at ``ch`` (0 to 23), upper words at ``32 + ch`` (32 to
+       55)
+   * - ``u_acc_r0``, ``u_acc_r1``, ``u_acc_l0``, ``u_acc_l1`` (64 words)
+     - 24 of 64
+     - word ``ch``
+   * - ``u_hist_r``, ``u_hist_l`` (256 words)
+     - 192 of 256
+     - word ``ch·8 + (e mod 8)``
+
+A channel number of 24 or more is rejected with a REJECT report, in place of
+18 or more. The enable mask of the STATUS report has a bit for each of the 24
+channels.
+
 Floorplan of the 24-channel part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1338,23 +1338,24 @@ module dpsd_tb;
             fail($sformatf("%s: %s, expected channel %0d with every LHCP sum 0", context_text, got.text(), channel));
     endfunction
 
-    // A SOFT_RESET of LHCP sent 12 samples into a block is executed about three samples later,
-    // so that its 64 cycles span the end of the block and the frame that reads it.
+    // A SOFT_RESET of LHCP sent nine samples before a block's end is executed about three samples
+    // later, so that its 64 cycles span the end of the block and the frame that reads it.
     task automatic lhcp_reset_across_block_end();
         int block = current_block() + 1;
-        while (samples_taken() < BLOCK_SAMPLES * block + 12) #10;
+        while (samples_taken() < BLOCK_SAMPLES * block + BLOCK_SAMPLES - 9) #10;
         send(soft_reset_packet(2));
     endtask
 
-    // Channel 17 has the last slot of a frame. At one chip a sample from chip 918.5, its first
-    // epoch starts with the first sample of block start + 5.
+    // The last channel has the last slot of a frame. At one chip a sample from chip 0.5 plus five
+    // blocks before the wrap, its first epoch starts with the first sample of block start + 5.
     function automatic bytes_t epoch_assign(int start);
-        return assign_packet(17, start, 18, 10'h3ff, 18, 918, 28'h800_0000, 29'h1000_0000, 0, 0, 20);
+        return assign_packet(CHANNELS - 1, start, CHANNELS, 10'h3ff, CHANNELS, 1023 - 5 * BLOCK_SAMPLES, 28'h800_0000,
+                             29'h1000_0000, 0, 0, 20);
     endfunction
 
-    // With LHCP paired, lhcp_clk stops a block before channel 17's epoch starts, and a SOFT_RESET
-    // of LHCP is executed early in the next block, after the epoch's first block is complete and
-    // before the frame reaches channel 17. The reset clears every LHCP sample of that block and
+    // With LHCP paired, lhcp_clk stops a block before the last channel's epoch starts, and a
+    // SOFT_RESET of LHCP is executed early in the next block, after the epoch's first block is
+    // complete and before the frame reaches that channel. The reset clears every LHCP sample of that block and
     // the port never pairs again, so the epoch's LHCP sums must be 0. The parity gives the half
     // of the block buffer that holds the epoch's first block.
     task automatic lhcp_reset_before_slot(int parity, string context_text);
@@ -1371,15 +1372,15 @@ module dpsd_tb;
         send(epoch_assign(start));
         wait_block(start + 2);
         asked = $realtime;
-        send({PKT_READ_SUMS, 8'd17});
+        send({PKT_READ_SUMS, byte'(CHANNELS - 1)});
         wait_block(epoch_block);
         @(negedge rhcp_clk);
         force lhcp_clk = 1'b0;
         while (samples_taken() < BLOCK_SAMPLES * (epoch_block + 1)) #10;
         send(soft_reset_packet(2));
         wait_sums(asked, 100000.0, got, context_text);
-        check_lhcp_zero(got, 17, context_text);
-        send(disable_packet(17));
+        check_lhcp_zero(got, CHANNELS - 1, context_text);
+        send(disable_packet(CHANNELS - 1));
     endtask
 
     function automatic void take_lhcp_ingest(string context_text);
