@@ -460,3 +460,53 @@ bench check on the gated RTL.
        budgeted from release 1.1's sign-off run before any RTL was written.
      - run records ``power_budget_1_1`` and ``power_budget_2_0`` (power by unit
        and class before and after); sign-off's power goal
+
+24-channel part review
+----------------------
+
+The plan of the 24-channel part (:doc:`plan`, The 24-channel part) was
+reviewed against the requirements and against what release 2.0 had left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A first draft of the 24-channel chip's limits set ``cells`` to twice
+       the derivative's corrected estimate, 82,000 where the released chip
+       has 42,000. Sign-off bars synthesized cells at 1.5 times the setting,
+       so a top of twice the planned size would have passed.
+     - high
+     - ``cells`` is 42,000 for ``chip24`` and 20,000 for ``corr24``, twice
+       the plan's four-lane estimates of 21,000 and 10,000, which is the
+       setting of the released levels. The die area joins the chip's
+       configuration as a goal once the outline is fixed.
+     - sign-off's size and goals checks at both levels of the 24-channel
+       part (run record ``release_2_0_24``)
+   * - D2
+     - The derivative reuses revision 2.0's gates and bench, whose chip
+       failed sign-off on its mutant score alone, so ``chip24`` would fail
+       the same check.
+     - high
+     - The derivative starts from release 2.0's bench, with the
+       ``lhcp_reset`` checks that catch those survivors, placed by the part's
+       block size and channel count. Its own survivors are answered in the
+       testbench's README.
+     - sign-off's mutant check at ``chip24`` and ``corr24``
+   * - D3
+     - Two parts in one repository double what ``make signoff`` rebuilds and
+       could leave the README and the hand-off unclear about which part a
+       figure or view belongs to.
+     - medium
+     - ``make signoff`` builds the 18-channel part as released, ``make
+       signoff-24`` builds the derivative in ``build/24``, the README gives a
+       column for each part with the run behind each figure, and each part's
+       hand-off views sit in a folder of their own with a manifest.
+     - the derivative's release run from a clean checkout, and ``make
+       signoff`` at head with the 18-channel part's views equal to release
+       2.0's
