@@ -95,6 +95,19 @@ unchanged chip in ``build/chip_base`` as the change's reference and checks
 the change against it. A frozen table in the chip's sign-off configuration,
 as revision 1.1 had, then holds the layout to that reference.
 
+The 24-channel part
+-------------------
+
+``make PART=24 handoff`` writes the same views of the 24-channel part's two
+levels into ``build/24/handoff/``, with a manifest of its own. Each view is
+named after its part's module (``dpsd_corr24.lef``, ``dpsd_corr24_slow.lib``,
+``dpsd_chip24.lef``, ``dpsd_chip24_CORNER.lib``), so the views of both parts
+can sit in one library. At the pins the two parts do not differ: the chip's
+LEF has the same pins in the same order on a larger outline (2,499 x 2,499
+µm), and the constraints of each mode are the same files. The part differs in
+its channel count, its die size and its power (:doc:`integration`, The
+24-channel part).
+
 The chip's abstract
 -------------------
 

@@ -30,6 +30,38 @@ must tie it low, or drive it from its maintenance switch, before it takes
 revision 1.1. Revision 2.0 keeps every pin and function of revision 1.1, so a
 board built for revision 1.1 takes it unchanged.
 
+The 24-channel part
+~~~~~~~~~~~~~~~~~~~
+
+The 24-channel part (``dpsd_chip24``) has the pins, pad order, package,
+bonding, clocks, modes, pin timing and test procedures of release 2.0, so a
+board built for release 2.0 takes it unchanged. Inside the part three
+things differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - 24-channel part
+   * - channels, and the first channel number rejected
+     - 18, 18
+     - 24, 24
+   * - block of samples, and frame
+     - 21 samples, 147 core cycles
+     - 28 samples, 196 core cycles
+   * - die
+     - 2,439 x 2,439 µm
+     - 2,499 x 2,499 µm
+   * - power on the workload at the typical corner
+     - 63.95 mW
+     - given in the part's release record (``runs/release_2_0_24``)
+
+A host that sends channel numbers 18 to 23 uses the extra channels, and
+STATUS's enable mask then has bits 18 to 23 set. The part's keep-out is one
+fifth of its own core, 347.7 x 347.8 µm in the north-east corner of the
+1,738.56 x 1,738.80 µm core, with the same reserved pads.
+
 Reserved pads and keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -26,6 +26,8 @@ MACRO_HEIGHT = 10.0
 TILE = 250.0
 
 threads = int(globals().get("threads", 4))
+metal2_side = float(globals().get("metal2_side", 4.4))
+METALS["Metal2"] = (10, metal2_side) + METALS["Metal2"][2:]
 blocks = globals().get("blocks", "").split()
 layout = pya.Layout()
 layout.read(input)
@@ -119,6 +121,48 @@ def fill(free, squares, pitch):
     layout.delete_cell(pattern.cell_index())
     return len(boxes)
 
+
+# Where a top wire meets a hardened block's pin from the side and the block's via overhangs the pin by a
+# grid step, the joined shape has a notch narrower than the layer's spacing, which the router does not
+# see in the block's abstract. Each such notch next to a block's edge is filled on the top's layer.
+NOTCH_SPACE = {"Metal1": 0.18, "Metal2": 0.21, "Metal3": 0.21, "Metal4": 0.21, "Metal5": 0.21}
+EDGE_REACH = 1.0
+block_edges = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name in blocks:
+        for place in instance.cell_inst.each_cplx_trans():
+            box = instance.cell.bbox().transformed(place)
+            block_edges += pya.Region(box.enlarged(um(EDGE_REACH), um(EDGE_REACH))) - pya.Region(box.enlarged(-um(EDGE_REACH), -um(EDGE_REACH)))
+
+
+def notch_patch(pair):
+    first, second = pair.first, pair.second
+    if first.dy() == 0 and second.dy() == 0:
+        low, high = max(min(first.x1, first.x2), min(second.x1, second.x2)), min(max(first.x1, first.x2), max(second.x1, second.x2))
+        if low < high:
+            return pya.Box(low, min(first.y1, second.y1), high, max(first.y1, second.y1))
+    if first.dx() == 0 and second.dx() == 0:
+        low, high = max(min(first.y1, first.y2), min(second.y1, second.y2)), min(max(first.y1, first.y2), max(second.y1, second.y2))
+        if low < high:
+            return pya.Box(min(first.x1, second.x1), low, max(first.x1, second.x1), high)
+    return pair.bbox()
+
+
+for metal, (number, *_) in METALS.items():
+    if block_edges.is_empty():
+        break
+    index = layout.layer(number, 0)
+    near = pya.Region(top.begin_shapes_rec_touching(index, block_edges.bbox())).interacting(block_edges).merged()
+    notches = [pair for pair in near.notch_check(um(NOTCH_SPACE[metal])).each() if block_edges.interacting(pya.Region(pair.bbox())).count() > 0]
+    for pair in notches:
+        patch = notch_patch(pair)
+        top.shapes(index).insert(patch)
+        print("%s: notch at the block's edge filled with %s" % (metal, patch.to_dtype(dbu)))
+    if notches:
+        near = pya.Region(top.begin_shapes_rec_touching(index, block_edges.bbox())).interacting(block_edges).merged()
+        left = [pair for pair in near.notch_check(um(NOTCH_SPACE[metal])).each() if block_edges.interacting(pya.Region(pair.bbox())).count() > 0]
+        if left:
+            raise RuntimeError("%s: %d notches left at the block's edge, the first at %s" % (metal, len(left), left[0].bbox().to_dtype(dbu)))
 
 # Activ and GatPoly in stacks, each poly square covering its Activ square by 0.2 um all round
 count = fill(inside - outlines.sized(um(CELL_CLEARANCE)), [(GATPOLY, POLY_SQUARE), (ACTIV, ACTIV_SQUARE)], FRONT_PITCH)

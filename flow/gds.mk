@@ -7,6 +7,11 @@ CHIP_GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_
 CHIP_MACRO_GDS := $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
+# The 24-channel chip's 800 um window over the north-east corner holds its keep-out and two sides of
+# the pad ring, and its Metal2 came to 24.98% against the density rule's 25% with squares of 4.4 um.
+FILL_METAL2_SIDE_24 := 4.5
+FILL_METAL2_SIDE := $(or $(FILL_METAL2_SIDE_$(PART)),4.4)
+
 # The rules take the folder of a finished chip, since release 1.0's chip is finished in a folder of
 # its own beside build/chip.
 define chip_gds
@@ -31,10 +36,10 @@ $(1)/streamed.gds: $(1)/stream.stamp
 
 # fill, clear of the keep-out that the DEF blocks
 $(1)/gds.stamp: flow/fill_gds.py $(1)/streamed.gds $(1)/final.def FORCE
-	$$(call stamp,$$(corr_TOP))
+	$$(call stamp,$$(corr_TOP) $$(FILL_METAL2_SIDE))
 $(1)/final.gds: $(1)/gds.stamp
 	$$(STREAM) flow/fill_gds.py -rd input=$(1)/streamed.gds -rd output=$$@ -rd design=$(1)/final.def \
-		-rd blocks=$$(corr_TOP) -rd threads=$$(THREADS) > $(1)/logs/fill_gds.log 2>&1
+		-rd blocks=$$(corr_TOP) -rd threads=$$(THREADS) -rd metal2_side=$$(FILL_METAL2_SIDE) > $(1)/logs/fill_gds.log 2>&1
 endef
 
 $(eval $(call chip_gds,$(CHIP)))
