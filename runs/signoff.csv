@@ -19,6 +19,26 @@ chip,sweep_cycles_per_sample,6
 chip,synth_cells,36906
 chip,timed_endpoints,75118
 chip,wire_length_um,3.61804e+06
+chip24,bench_bist_cycles,5126
+chip24,bench_block_samples,28
+chip24,bench_channels,24
+chip24,bench_dropped_samples,0
+chip24,bench_loop_update_cycles,18
+chip24,bench_sweep_cycles,168
+chip24,cell_area_um2,890843
+chip24,core_area_um2,3.02301e+06
+chip24,die_area_um2,6.245e+06
+chip24,excepted_endpoints,19134
+chip24,exceptions,23
+chip24,hold_slack_ns,0.018714
+chip24,max_delays_ns,56.982
+chip24,period_ns,6.982
+chip24,power_mw,54.3516
+chip24,setup_slack_ns,0.238844
+chip24,sweep_cycles_per_sample,6
+chip24,synth_cells,40419
+chip24,timed_endpoints,81943
+chip24,wire_length_um,3.94214e+06
 corr,bench_bist_cycles,5126
 corr,bench_block_samples,21
 corr,bench_channels,18
@@ -38,3 +58,22 @@ corr,setup_slack_ns,0.435473
 corr,synth_cells,6201
 corr,timed_endpoints,7239
 corr,wire_length_um,275021
+corr24,bench_bist_cycles,5126
+corr24,bench_block_samples,28
+corr24,bench_channels,24
+corr24,bench_dropped_samples,0
+corr24,bench_loop_update_cycles,18
+corr24,bench_sweep_cycles,168
+corr24,cell_area_um2,142521
+corr24,core_area_um2,329706
+corr24,die_area_um2,355056
+corr24,excepted_endpoints,2124
+corr24,exceptions,5
+corr24,hold_slack_ns,0.056797
+corr24,max_delays_ns,50
+corr24,period_ns,6.982
+corr24,power_mw,13.5645
+corr24,setup_slack_ns,0.36591
+corr24,synth_cells,7400
+corr24,timed_endpoints,8268
+corr24,wire_length_um,362540
