@@ -1540,7 +1540,10 @@ The 24-channel part
 
 The 24-channel part is the same design at ``LANES`` = 4, pin-compatible with
 revision 2.0. It has two levels of its own, built from the same RTL with the
-defines below, so that the views of both parts can sit in one library.
+defines below, so that the views of both parts can sit in one library. At
+synthesis ``chip24`` has 40,419 standard cells and ``corr24`` 7,400, against
+the estimates of about 40,200 and 7,400, which stand (release run of the
+part, run record ``release_2_0_24``).
 
 .. list-table::
    :header-rows: 1

@@ -33,7 +33,7 @@ chip24,exceptions,23
 chip24,hold_slack_ns,0.018714
 chip24,max_delays_ns,56.982
 chip24,period_ns,6.982
-chip24,power_mw,54.3516
+chip24,power_mw,67.916
 chip24,setup_slack_ns,0.238844
 chip24,sweep_cycles_per_sample,6
 chip24,synth_cells,40419
