@@ -534,3 +534,23 @@ route is timed on extracted wires, and its DRC count is the router's own.
      - -0.005 and +0.057 (sign-off)
      - 0
      - 0 (router)
+   * - `release_2_0_24 <release_2_0_24.rst>`_
+     - ``chip24`` and ``corr24``
+     - release 2.0-24 from a clean checkout under the release bars, with the tops written out, the part's ``lhcp_reset`` placement, hold ECO to 0.08 ns, the GDS notch fill and 4.5 µm Metal2 fill: 67.92 mW, 52.2%
+     - 40,419 and 7,400 at synthesis
+     - 890,843 and 142,521
+     - +0.239 and +0.366
+     - 0
+     - +0.019 and +0.057
+     - 0
+     - 0 (the kit's deck)
+   * - `power_budget_2_0_24 <power_budget_2_0_24.rst>`_
+     - chip and ``chip24``
+     - power by unit and class of both parts on their own workloads: 63.95 and 67.92 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
