@@ -92,3 +92,8 @@ max = 24
 [[goal]]
 figure = "bench_bist_cycles"
 max = 10000
+
+# outline fixed from the first routed layout: core 1,738.56 x 1,738.80 um at 53% utilization, die 2,499 x 2,499 um
+[[goal]]
+figure = "die_area_um2"
+max = 6245001
