@@ -1,5 +1,6 @@
 # synthesis
 SYNTHESIS = gatesyn tools/synth.tcl
+AREA_SYNTHESIS = gatesyn tools/area_by_unit.tcl
 REFERENCE = gatesyn ref
 
 # layout, with a fixed thread count so that runs repeat exactly
