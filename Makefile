@@ -457,5 +457,8 @@ include flow/eco.mk
 # power by unit, class and register bank of a sign-off run
 include scripts/power.mk
 
+# cells and area by unit
+include scripts/area.mk
+
 # proof of the gated RTL against release 1.1's function
 include scripts/gating_proof.mk

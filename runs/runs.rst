@@ -554,3 +554,13 @@ route is timed on extracted wires, and its DRC count is the router's own.
      -
      -
      -
+   * - `area_2_0 <area_2_0.rst>`_
+     - chip and ``chip24``
+     - cells, area and registers by unit at synthesis, and the final layouts' cells by class, of releases 2.0 and 2.0-24
+     - 36,906 and 40,419 at synthesis
+     -
+     -
+     -
+     -
+     -
+     -
