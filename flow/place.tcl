@@ -16,6 +16,60 @@ if {$::env(PORT_BUFFERS)} {
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
+# SRAM ties
+# The unused inputs of an SRAM lie side by side on one edge, so up to eight of them in a row share one
+# tie, within the kit's fanout limit. Their nets are dont_touch, or later repair would split them again.
+proc macro_edge {iterm} {
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set distances [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+    set side [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    return [list [lindex {south north west east} $side] [expr {$side < 2 ? $x : $y}]]
+}
+set shared_ties 0
+set removed_ties 0
+set memories [lmap inst [$block getInsts] {expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+foreach inst $memories {
+    set tied [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set drivers [lmap driver [$net getITerms] {expr {[$driver isOutputSignal] ? $driver : [continue]}}]
+        if {[llength $drivers] != 1 || [llength [$net getITerms]] != 2} {
+            continue
+        }
+        set tie [[lindex $drivers 0] getInst]
+        set tie_master [[$tie getMaster] getName]
+        if {![string match sg13g2_tie* $tie_master]} {
+            continue
+        }
+        lassign [macro_edge $iterm] side position
+        dict lappend tied "$tie_master $side" [list $position $iterm $tie]
+    }
+    dict for {key pins} $tied {
+        set pins [lsort -real -index 0 $pins]
+        for {set first 0} {$first < [llength $pins]} {incr first 8} {
+            set group [lrange $pins $first [expr {$first + 7}]]
+            set kept [lindex $group 0 2]
+            set kept_net [[lindex $group 0 1] getNet]
+            foreach pin [lrange $group 1 end] {
+                lassign $pin position iterm tie
+                set old_net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $kept_net
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $old_net
+                incr removed_ties
+            }
+            $kept_net setDoNotTouch 1
+            incr shared_ties
+        }
+    }
+}
+puts "SRAM ties: $shared_ties ties shared by their inputs, $removed_ties removed"
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # scan enable tree
