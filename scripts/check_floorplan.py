@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -446,6 +447,27 @@ def check_utilization(report, chip, corr):
                  f"+/- {UTILIZATION_TOLERANCE})")
 
 
+# The square core at which the cells of both levels and the SRAMs fill the target share, on the site and
+# row grid, and the die around it with the floorplan's ring of 60 um margin, 180 um pads and 140 um of bond
+# pads and seal ring on each side.
+SITE_WIDTH = 0.48
+RING_WIDTH = 380.0
+
+
+def outline_at_target(chip, corr, site_height):
+    problems = []
+    cells = cell_area(chip, problems) + cell_area(corr, problems)
+    memories = sum(chip.macros[c["master"]].width * chip.macros[c["master"]].height
+                   for c in chip.components.values() if c["master"].startswith("RM_IHPSG13"))
+    if problems:
+        raise ValueError("; ".join(problems))
+    side = math.sqrt((cells + memories) / (TARGET_UTILIZATION / 100.0))
+    width = math.ceil(side / SITE_WIDTH - 1e-9) * SITE_WIDTH
+    height = math.ceil(side / site_height - 1e-9) * site_height
+    die = math.ceil(max(width, height) + 2 * RING_WIDTH)
+    return cells, memories, width, height, die
+
+
 def check_keep_out(report, chip):
     core = chip.core()
     width, height = core[2] - core[0], core[3] - core[1]
@@ -706,6 +728,8 @@ def main():
     parser.add_argument("--corr", help="DEF of the corr partition", default=None)
     parser.add_argument("--lef", action="append", help="LEF files, in place of the kit's")
     parser.add_argument("--corr-top", default=CORR_TOP, help="module of the corr partition")
+    parser.add_argument("--outline", action="store_true",
+                        help="print the square outline at the target utilization from the DEFs of both levels")
     parser.add_argument("--pending", default=os.path.join(os.path.dirname(__file__), "..", "signoff", "pending"),
                         help="list of open items, whose floorplan/CHECK rows let those checks fail")
     arguments = parser.parse_args()
@@ -738,6 +762,13 @@ def main():
     else:
         report.skip("utilization", "needs the DEFs of both levels")
         report.skip("scan-chains", "needs the DEFs of both levels")
+
+    if arguments.outline:
+        if chip is None or corr is None:
+            parser.error("--outline needs the DEFs of both levels")
+        cells, memories, width, height, die = outline_at_target(chip, corr, site_height)
+        print(f"outline at {TARGET_UTILIZATION:.0f}%: {cells:.0f} um2 of cells in both levels and {memories:.0f} um2 "
+              f"of SRAMs give a core of {width:.2f} x {height:.2f} um and a die of {die} x {die} um")
 
     report.stale()
     print(f"check_floorplan: {report.passed} passed, {report.failed} failed, {report.opened} open")

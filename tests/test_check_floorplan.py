@@ -127,3 +127,20 @@ def test_wrong_partition_name_fails(tmp_path):
     code, output = run(*renamed_layouts(tmp_path))
     assert code == 1, output
     assert "the corr partition is missing or not placed" in output
+
+
+def test_outline_at_target_from_both_levels():
+    code, output = run(CASES / "floorplan_chip.def", CASES / "floorplan_corr.def", options=["--outline"])
+    assert code == 0, output
+    line = next(line for line in output.splitlines() if line.startswith("outline at 53%"))
+    assert "654127 um2 of cells" in line and "545957 um2 of SRAMs" in line
+    side = ((654127 + 545957) / 0.53) ** 0.5
+    assert "core of 1504.80 x 1508.22 um" in line and 1504.80 - 0.48 < side <= 1504.80
+    assert "die of 2269 x 2269 um" in line
+
+
+def test_outline_needs_both_levels():
+    result = subprocess.run([sys.executable, str(SCRIPT), "--chip", str(CASES / "floorplan_chip.def"),
+                             "--lef", str(CASES / "cells.lef"), "--outline"], capture_output=True, text=True)
+    assert result.returncode == 2
+    assert "--outline needs the DEFs of both levels" in result.stderr
