@@ -31,6 +31,11 @@ $(GATING_GOLDEN)/rtl.done:
 	$(GATING_RELEASE) and $(GATING_RELEASE_PATCH) differs from rtl/ of $(GATING_FOLD)"; exit 1; }
 	touch $@
 
+# Units that revision 3.0 changed beyond their gates differ from release 1.1 by construction. They are
+# left out here and proved against release 2.0 with their gates (prove-recovery).
+GATING_CHANGED ?=
+GATING_SKIP = $(if $(GATING_CHANGED),--skip '$(GATING_CHANGED)' --skip-reason 'changed in revision 3.0 and proved against release 2.0 (make prove-recovery)')
+
 # Each unit runs even when one before it failed, and the summary fails if any unit has no passing result.
 GATING_RUN = env GOLDEN_RTL=$(GATING_GOLDEN)/rtl CANDIDATE_RTL=$(GATING_RTL) PACKAGE=$(notdir $(PACKAGE)) \
 	LIBS='$(CELL_LIB) $(SRAM_LIBS)' THREADS=$(GATING_THREADS) PYTHON=$(PYTHON)
@@ -51,7 +56,7 @@ prove-gating prove-gating-core:
 	$(error the gating proof compares the 18-channel part with release 1.1 and is run without PART)
 else
 prove-gating: $(GATING_GOLDEN)/rtl.done
-	$(call prove_gating,$(GATING_PROOF)/units,$(if $(UNITS),--only '$(UNITS)'),$(GATING_BUDGET),$(GATING_PROOF)/summary.txt)
+	$(call prove_gating,$(GATING_PROOF)/units,$(if $(UNITS),--only '$(UNITS)') $(GATING_SKIP),$(GATING_BUDGET),$(GATING_PROOF)/summary.txt)
 
 prove-gating-core: $(GATING_GOLDEN)/rtl.done
 	$(call prove_gating,$(GATING_PROOF)/core,--whole,$(GATING_CORE_BUDGET),$(GATING_PROOF)/core_summary.txt)

@@ -179,18 +179,26 @@ def list_units(arguments):
     golden = Tree(arguments.golden, arguments.top)
     released = {name: (module, parameters) for name, module, parameters in golden.units()}
     wanted = set(arguments.only.split())
-    unknown = wanted - {word for name, module, _ in candidate.units() for word in (name, module)} - {arguments.top}
+    skipped = set(arguments.skip.split())
+    known = {word for name, module, _ in candidate.units() for word in (name, module)} | {arguments.top}
+    unknown = (wanted | skipped) - known
     if unknown:
         raise ProofError(f"no unit of {arguments.top} is named {', '.join(sorted(unknown))}")
+    if skipped and not arguments.skip_reason:
+        raise ProofError("units left out need a reason")
 
     rows = []
     ungated = []
+    left_out = []
     own_gates = [path for path in candidate.gates(arguments.top) if "/" not in path]
     if own_gates and (not wanted or arguments.top in wanted):
         print(f"{arguments.top}: clock gates {', '.join(own_gates)} of its own, proved whole")
         rows.append((arguments.top, arguments.top, [], arguments.box))
     for name, module, parameters in candidate.units():
         if wanted and module not in wanted and name not in wanted:
+            continue
+        if module in skipped or name in skipped:
+            left_out.append(f"{module} ({name})")
             continue
         gates = candidate.gates(module)
         if not gates:
@@ -204,6 +212,8 @@ def list_units(arguments):
         print(f"{module} ({name}): clock gates {', '.join(gates)}")
         rows.append((name, module, parameters, []))
     notes = [f"not compared, no clock gate: {', '.join(ungated)}"] if ungated else []
+    if left_out:
+        notes.append(f"not compared, {arguments.skip_reason}: {', '.join(left_out)}")
     for note in notes:
         print(note)
     return write_units(arguments.output, rows, notes)
@@ -341,6 +351,8 @@ def main():
     units.add_argument("--top", required=True)
     units.add_argument("--box", action="append", default=[])
     units.add_argument("--only", default="")
+    units.add_argument("--skip", default="")
+    units.add_argument("--skip-reason", default="")
     units.add_argument("--whole", action="store_true")
     units.add_argument("--output", required=True)
 

@@ -290,3 +290,28 @@ def test_summary_fails_on_a_line_it_cannot_read(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "line 1: not a unit line" in result.stderr
+
+
+def test_changed_units_are_left_out_with_their_reason(tmp_path):
+    result, log, summary = prove(tmp_path, release_tree(tmp_path / "release"), "UNITS=pps_tag sched",
+                                 "GATING_CHANGED=sched")
+    assert result.returncode == 0, log[-3000:]
+    assert "not compared, changed in revision 3.0 and proved against release 2.0 (make prove-recovery): " \
+           "sched (u_sched)" in summary
+    assert "not compared, no clock gate: pps_tag (u_pps)" in summary
+
+
+def test_unknown_changed_unit_fails(tmp_path):
+    result, log, _ = prove(tmp_path, gated_tree(tmp_path / "tree"), "UNITS=pps_tag", "GATING_CHANGED=schedule")
+    assert result.returncode != 0
+    assert "no unit of dpsd_core is named schedule" in log
+
+
+def test_units_left_out_need_a_reason(tmp_path):
+    folder = tmp_path / "units"
+    folder.mkdir()
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "gating_proof.py"), "units", "--rtl",
+                             str(ROOT / "rtl"), "--golden", str(ROOT / "rtl"), "--top", "dpsd_core", "--skip", "sched",
+                             "--output", str(folder / "units.tsv")], capture_output=True, text=True)
+    assert result.returncode != 0
+    assert "units left out need a reason" in result.stdout + result.stderr
