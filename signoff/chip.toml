@@ -11,6 +11,11 @@ gds = "build/chip/final.gds"
 figure = "power_mw"
 max = 72.0
 
+# cells at synthesis after the area recovery of revision 3.0 (36,906 at release 2.0)
+[[goal]]
+figure = "synth_cells"
+max = 35500
+
 # the kit's cells and its pad ring
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
