@@ -162,7 +162,9 @@ module ingest
     assign repeat_last = pair_strobe && !REFERENCE && pairing && empty;
     assign zero_fill = pair_strobe && !pairing && !pairing_start;
     assign take_slot = read_count[2:0] + {2'b0, take_second};
-    assign pair_data = (take_first || take_second) ? fifo_data[take_slot] : last_sample;
+    // The reference port reads its fifo on every pair strobe, so its pair data is the fifo word alone.
+    // Synthesis cannot see that through the block data's gates, and would keep its last sample.
+    assign pair_data = (REFERENCE || take_first || take_second) ? fifo_data[take_slot] : last_sample;
     assign paired = pairing;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -219,12 +221,30 @@ module ingest
     logic [BLOCK_SAMPLES-1:0] block_enable [2];
     logic [BLOCK_SAMPLES-1:0] block_clock [2];
 
-    // A port reset opens every entry's gate, because it clears the valid bits without a write.
+    // An entry's data is clocked on its write alone. Its valid bit has a gate of its own, which a port
+    // reset also opens, because the reset clears the bit and must leave the data as it was.
     for (genvar h = 0; h < 2; h++) begin : g_block_half
         for (genvar s = 0; s < BLOCK_SAMPLES; s++) begin : g_block_entry
             logic entry_write;
+            logic data_clock;
 
             assign entry_write = pair_strobe && pair_half == 1'(h) && pair_index == INDEX_W'(s);
+
+            icg u_gate_data (
+                .clk        (clk),
+                .enable     (entry_write),
+                .test_enable(scan_en),
+                .gclk       (data_clock)
+            );
+
+            always_ff @(posedge data_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    block_data[h][s] <= '0;
+                end else begin
+                    block_data[h][s] <= pair_data;
+                end
+            end
+
             assign block_enable[h][s] = port_reset || entry_write;
 
             icg u_gate_block (
@@ -233,14 +253,6 @@ module ingest
                 .test_enable(scan_en),
                 .gclk       (block_clock[h][s])
             );
-
-            always_ff @(posedge block_clock[h][s] or negedge rst_n) begin
-                if (!rst_n) begin
-                    block_data[h][s] <= '0;
-                end else if (entry_write) begin
-                    block_data[h][s] <= pair_data;
-                end
-            end
 
             always_ff @(posedge block_clock[h][s] or negedge rst_n) begin
                 if (!rst_n) begin
