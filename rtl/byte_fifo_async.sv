@@ -5,7 +5,6 @@ module byte_fifo_async #(
     input  logic                     clk_write,
     input  logic                     rst_write_n,
     input  logic                     write,
-    input  logic                     write_request,
     input  logic [WIDTH-1:0]         write_data,
     output logic [$clog2(DEPTH):0]   write_level,
     input  logic                     clk_read,
@@ -44,10 +43,11 @@ module byte_fifo_async #(
         end
     end
 
-    // The word gates take write_request, which covers every write, because write itself waits for the
-    // fill level, a long path from the synchronized read pointer.
+    // A word's gate opens on the write itself, which waits for room, so that a full fifo never loads the
+    // word at its write pointer, the oldest one unread. The enable is timed from the synchronized read
+    // pointer through the fill level within one clk_write period.
     for (genvar i = 0; i < DEPTH; i++) begin : gen_word
-        assign word_enable[i] = write_request && write_pointer[ADDR_W-1:0] == ADDR_W'(i);
+        assign word_enable[i] = write && write_pointer[ADDR_W-1:0] == ADDR_W'(i);
 
         icg u_gate_word (
             .clk        (clk_write),
@@ -59,7 +59,7 @@ module byte_fifo_async #(
         always_ff @(posedge word_clock[i] or negedge rst_write_n) begin
             if (!rst_write_n) begin
                 words[i] <= '0;
-            end else if (write && write_pointer[ADDR_W-1:0] == ADDR_W'(i)) begin
+            end else begin
                 words[i] <= write_data;
             end
         end

@@ -33,7 +33,6 @@ module host_rx (
     logic        end_write;
     logic        room;
     logic        fifo_write;
-    logic        fifo_request;
     logic [8:0]  fifo_write_data;
     logic [LEVEL_W-1:0] fifo_level;
     logic        fifo_read;
@@ -102,7 +101,6 @@ module host_rx (
     end
 
     assign fifo_write = byte_write | end_write;
-    assign fifo_request = byte_done | frame_end | owed;
     assign fifo_write_data = end_write ? {1'b1, 6'b0, lost | owed, half & frame_end}
                                        : {1'b0, high_nibble, nibble_in};
 
@@ -113,7 +111,6 @@ module host_rx (
         .clk_write    (clk_hrx),
         .rst_write_n  (rst_hrx_n),
         .write        (fifo_write),
-        .write_request(fifo_request),
         .write_data   (fifo_write_data),
         .write_level  (fifo_level),
         .clk_read     (clk),
