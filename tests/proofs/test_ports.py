@@ -8,8 +8,10 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 PROOFS = ROOT / "tests" / "proofs"
 FAULTS = ROOT / "tests" / "faults"
 INGEST_FAULT = FAULTS / "ingest_data_gate_on_port_reset.patch"
+FIFO_FAULT = FAULTS / "fifo_word_gate_on_write_request.patch"
 INGEST_JOBS = ["ingest_lanes3_reference1", "ingest_lanes3_reference0", "ingest_lanes4_reference1",
                "ingest_lanes4_reference0"]
+FIFO_JOBS = ["byte_fifo_async", "host_rx"]
 
 
 def run(proof, out, *words, environment=None):
@@ -20,8 +22,9 @@ def run(proof, out, *words, environment=None):
 
 
 def patched_copy(root, patch):
-    """rtl/ copied to root, with the fault applied"""
+    """rtl/ and the fifo harness copied to root, with the fault applied"""
     shutil.copytree(ROOT / "rtl", root / "rtl")
+    shutil.copytree(PROOFS / "fifo", root / "tests" / "proofs" / "fifo", ignore=shutil.ignore_patterns("__pycache__"))
     assert patch.read_text().startswith("deliberate test bug")
     subprocess.run(["patch", "-d", str(root), "-p1", "--batch", "--quiet", "-i", str(patch)], check=True)
     return root
@@ -43,6 +46,23 @@ def test_ingest_data_gate_opened_by_port_reset_fails(tmp_path):
         assert f"FAIL {job}: exit 1, not equivalent at lane_sample[" in log, log[-3000:]
     assert "among them the registers block_data[" in log
     assert "ingest is not proved equal to release 2.0" in log
+
+
+def test_fifo_equals_release(tmp_path):
+    result, log = run("fifo", tmp_path / "proof")
+    assert result.returncode == 0, log[-3000:]
+    assert "PASS byte_fifo_async: exit 0, equivalent register by register, 336 registers paired" in log, log[-3000:]
+    assert "PASS host_rx: exit 0, equivalent register by register, 614 registers paired" in log, log[-3000:]
+
+
+def test_fifo_word_gate_on_write_request_fails(tmp_path):
+    copy = patched_copy(tmp_path / "copy", FIFO_FAULT)
+    result, log = run("fifo", tmp_path / "proof", "--rtl", str(copy / "rtl"),
+                      "--harness", str(copy / "tests" / "proofs" / "fifo"))
+    assert result.returncode != 0
+    for job in FIFO_JOBS:
+        assert f"FAIL {job}: exit 1, not equivalent at" in log, log[-3000:]
+    assert log.count("among them the registers u_fifo.words[") == 2
 
 
 def test_proof_out_of_time_fails(tmp_path):
