@@ -343,10 +343,10 @@ Every gate is an instance of ``icg`` (``sg13g2_slgcp_1``) written in the RTL,
 named ``u_gate_BANK`` in the unit that holds its registers, with its enable
 ``BANK_enable`` and its clock ``BANK_clock``. Synthesis infers none.
 
-A register whose gate opens only on edges where it loads has no hold path.
-Its last branch loads unconditionally, and the gate alone keeps its value
-between loads. That is true of the registers below (624 bits). In shift mode
-the scan flops take SCD, so their D input does not matter there.
+A register whose gate opens only on edges where it loads has no hold path. Its
+last branch loads unconditionally, and the gate alone keeps its value between
+loads. That is true of the registers below (1,584 bits). In shift mode the
+scan flops take SCD, so their D input does not matter there.
 
 .. list-table:: Gated registers without a hold multiplexer
    :header-rows: 1
@@ -380,9 +380,15 @@ the scan flops take SCD, so their D input does not matter there.
    * - ``u_pps/u_gate_report``
      - ``rep_block``, ``rep_cycle``
      - 32
+   * - ``u_ingest_r`` and ``u_ingest_l``: ``u_gate_data``
+     - ``block_data`` of the entry
+     - 336 a port
    * - ``u_ingest_r`` and ``u_ingest_l``: ``u_gate_block``
      - ``block_valid`` of the entry (the clear stays first)
      - 42 a port
+   * - ``u_host_rx/u_fifo``: ``u_gate_word``
+     - ``words`` of the entry
+     - 288
 
 Every other register behind a gate keeps its own load condition and
 multiplexer, because its gate also opens on edges where it holds. Either the
@@ -390,11 +396,11 @@ gate serves registers that load on other conditions (the other ``job_*``
 registers, ``cross_sum``, the report builder, the BIST run bank), or the
 register is written by index or address inside its bank (the loop queue, the
 configuration tables, the scheduler's per-channel tables), or its load
-condition is narrower than the enable (a FIFO word on a full FIFO, a pair
-strobe that repeats the last sample). The banks of the scheduler and the
-accumulators keep theirs as well. Their enables also hold the gate open while
-``rst_n`` is low, which no load condition covers, and the proof against
-release 1.1 finds a difference at the edge that releases the reset.
+condition is narrower than the enable (a pair strobe that repeats the last
+sample). The banks of the scheduler and the accumulators keep theirs as well.
+Their enables also hold the gate open while ``rst_n`` is low, which no load
+condition covers, and the proof against release 1.1 finds a difference at the
+edge that releases the reset.
 
 A gate's enable is the OR of every condition under which a register behind
 it changes: input events in their arrival cycle (``dump_valid``, a PPS edge,
@@ -524,12 +530,16 @@ request, so BIST_START is taken exactly as before.
      - core
      - ``dump`` (120 a port)
      - reset, an epoch dump (``dump_load``)
+   * - ``u_ingest_r`` and ``u_ingest_l``: ``u_gate_data`` of each block
+       buffer entry (42 a port)
+     - core
+     - ``block_data`` of the entry (8)
+     - the entry's write (``pair_strobe`` at its half and index)
    * - ``u_ingest_r`` and ``u_ingest_l``: ``u_gate_block`` of each block
        buffer entry (42 a port)
      - core
-     - ``block_data`` and ``block_valid`` of the entry (9)
-     - the entry's write (``pair_strobe`` at its half and index), or the
-       port's reset
+     - ``block_valid`` of the entry (1)
+     - the entry's write, or the port's reset
    * - ``u_ingest_r`` and ``u_ingest_l``: ``u_gate_fifo`` of each FIFO entry
        (8 a port)
      - port sample clock
@@ -542,7 +552,8 @@ request, so BIST_START is taken exactly as before.
    * - ``u_host_rx/u_fifo``: ``u_gate_word`` of each FIFO word (32)
      - host receive clock
      - ``words`` of the entry (9)
-     - a byte, a frame end or an owed end entry at the write pointer
+     - a write at the write pointer: a byte, a frame end or an owed end
+       entry that finds room
    * - ``u_host_rx/u_gate_decode``
      - core
      - ``entry``, ``byte_count``, ``cmd_payload`` above its first byte,
@@ -568,9 +579,12 @@ request, so BIST_START is taken exactly as before.
        second and address (48)
      - the start request, and the controller running
 
-That is 164 gates. In the layout 5,076 of the top's 6,911 registers stand
-behind a gate or one of its copies (run record ``chip_gates_4``). The rest stay
-on their free clocks:
+That is 248 gates in the RTL. Release 2.0 had 164, with one gate for each
+block buffer entry's data and valid bit (Loads without hold multiplexers,
+below). Synthesis removes the reference port's valid bits, which nothing
+reads, with their 42 gates. In the layout of release 2.0, 5,076 of the top's
+6,911 registers stand behind a gate or one of its copies (run record
+``chip_gates_4``). The rest stay on their free clocks:
 
 * synchronizers, reset synchronizers, FIFO pointers and their Gray copies,
   and the ``clk_div4`` divider;
@@ -599,6 +613,90 @@ buffer tree of its own, built as shallow as its registers allow, and its
 clock input is fed from the branch of the core tree, and through the cell,
 that bring its registers' mean arrival nearest that of the registers of
 their clock that no gate drives (Clock trees).
+
+Loads without hold multiplexers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block buffers of both ingest ports and the words of the host receive
+FIFO load on every edge of their gated clocks, and each gate opens exactly on
+the edges where its registers load, so the gate alone holds their value.
+Release 2.0 opened these gates on wider conditions and kept a hold
+multiplexer on every bit. Every output of ``ingest`` and ``host_rx`` is the
+same in every cycle as in release 2.0, at both parts.
+
+Each block buffer entry has two gates on the core clock (Clock gating,
+above). ``u_gate_data`` clocks the entry's data on its write alone, and
+``u_gate_block`` its valid bit on the write or the port's reset.
+
+A port reset clears the valid bits and must leave the data. If the data shared
+the valid bit's gate, a port reset would load the pair data into every entry,
+and ``lane_sample`` would differ from release 2.0 after the reset (``corr``
+masks those lanes, so the pins would not show it). A hold multiplexer on the
+valid bit, on the free clock in place of its gate, takes more cells (table
+below). The reference port writes an entry only on a pair strobe that reads
+its FIFO, so its pair data is the FIFO word alone, and its last sample and
+valid bits, which nothing reads, are removed by synthesis.
+
+A receive FIFO word's gate ``u_gate_word`` opens on ``write`` at the write
+pointer. ``write`` already waits for room (``room`` in ``host_rx``, from the
+fill level against the synchronized read pointer), so a byte or end entry that
+finds the FIFO full opens no gate. On a full FIFO the word at the write
+pointer is the oldest unread one, and must not load. The FIFO has no
+``write_request`` input any more.
+
+The word gates' enable runs from the second stage of the read pointer's
+synchronizers through the Gray decode, the fill level, ``room`` and the word
+decode to the gate, within ``clk_hrx``. The constraints time it as a
+clock-gating check at the 20 ns period, and none of their exceptions covers
+it, since those of the receive FIFO run between ``clk_hrx`` and ``clk_core``.
+On the synthesized chip of commit ``011f497`` (functional mode, slow corner,
+ideal clocks) the worst of these paths meets setup by 15.244 ns and hold by
+0.554 ns.
+
+The chip level's cells at synthesis are sign-off's ``synth_cells`` after
+``make build/chip/synth.v`` and ``make PART=24 build/24/chip/synth.v``, with
+``corr``'s released views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - 18 channels
+     - 24 channels
+   * - release 2.0 (``78bf6f8``)
+     - 36,906
+     - 40,419
+   * - block buffers (``9ada4fe``)
+     - 35,324
+     - 38,018
+   * - block buffers with the valid bits held by a multiplexer on the free
+       clock (``9ada4fe`` so changed)
+     - 36,036
+     - 38,194
+   * - receive FIFO alone, on release 2.0
+     - 36,589
+     - 39,413
+   * - both (``011f497``)
+     - 34,960
+     - 37,198
+
+Synthesis is timing-driven and misses the core clock at this stage, so a
+change also moves the count in logic that it does not touch. The FIFO is the
+same at both parts, and its change alone saves 317 cells at 18 channels and
+1,006 at 24.
+
+Each unit is proved equal to release 2.0's RTL with every gate taken as the
+enable of its registers and ``scan_en`` held low.
+``tests/proofs/ingest/run.py`` proves ``ingest`` at ``REFERENCE`` 1 and 0 and
+at three and four lanes, from reset, since register by register it gives no
+answer, as in the proof against release 1.1. ``tests/proofs/fifo/run.py``
+proves ``host_rx`` register by register, and ``byte_fifo_async`` in a harness
+that drives release 2.0's ``write_request`` as ``host_rx`` did, on every write
+and on every entry refused for want of room. Each proof fails on a planted
+fault of its unit in ``tests/faults``: data gates that a port reset also
+opens, and word gates opened by ``write_request``, after which ``host_rx``'s
+``cmd_type`` differs once the FIFO has been full.
+``tests/proofs/test_ports.py`` runs both proofs and both faults.
 
 Modes
 ~~~~~
