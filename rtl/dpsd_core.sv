@@ -230,6 +230,7 @@ module dpsd_core
     logic                      dump_valid;
     logic [CH_W-1:0]           dump_ch;
     logic [7:0]                dump_epoch;
+    logic [7:0]                dump_stamp;
     logic                      loop_st_req;
     logic                      loop_st_write;
     logic                      loop_st_upper;
@@ -241,6 +242,7 @@ module dpsd_core
     logic                      loop_done_valid;
     logic [CH_W-1:0]           loop_done_ch;
     logic                      loop_done_judge;
+    logic [7:0]                loop_done_stamp;
     logic                      loop_idle;
     logic                      test_st_req;
     logic [CH_W-1:0]           test_st_ch;
@@ -329,6 +331,7 @@ module dpsd_core
         .dump_valid        (dump_valid),
         .dump_ch           (dump_ch),
         .dump_epoch        (dump_epoch),
+        .dump_stamp        (dump_stamp),
         .loop_st_req       (loop_st_req),
         .loop_st_write     (loop_st_write),
         .loop_st_upper     (loop_st_upper),
@@ -340,6 +343,7 @@ module dpsd_core
         .loop_done_valid   (loop_done_valid),
         .loop_done_ch      (loop_done_ch),
         .loop_done_judge   (loop_done_judge),
+        .loop_done_stamp   (loop_done_stamp),
         .loop_idle         (loop_idle),
         .test_st_req       (test_st_req),
         .test_st_ch        (test_st_ch),
@@ -569,6 +573,7 @@ module dpsd_core
         .scan_en    (scan_en),
         .dump_valid (dump_valid),
         .dump_ch    (dump_ch),
+        .dump_stamp (dump_stamp),
         .dump_r     (dump_r),
         .dump_l     (dump_l[4*ACC_W-1:2*ACC_W]),
         .chan_enable(chan_enable),
@@ -584,6 +589,7 @@ module dpsd_core
         .done_valid (loop_done_valid),
         .done_ch    (loop_done_ch),
         .done_judge (loop_done_judge),
+        .done_stamp (loop_done_stamp),
         .idle       (loop_idle)
     );
 

@@ -6,6 +6,7 @@ module loop_eng
     input  logic                scan_en,
     input  logic                dump_valid,
     input  logic [CH_W-1:0]     dump_ch,
+    input  logic [7:0]          dump_stamp,
     input  logic [119:0]        dump_r,
     input  logic [39:0]         dump_l,
     input  logic [CHANNELS-1:0] chan_enable,
@@ -21,6 +22,7 @@ module loop_eng
     output logic                done_valid,
     output logic [CH_W-1:0]     done_ch,
     output logic                done_judge,
+    output logic [7:0]          done_stamp,
     output logic                idle
 );
 
@@ -131,6 +133,7 @@ module loop_eng
 
     // dump queue
     logic [CH_W-1:0]    queue_ch [QUEUE_DEPTH];
+    logic [7:0]         queue_stamp [QUEUE_DEPTH];
     logic signed [19:0] queue_ec [QUEUE_DEPTH];
     logic signed [19:0] queue_ed [QUEUE_DEPTH];
     logic signed [15:0] queue_ri [QUEUE_DEPTH];
@@ -168,6 +171,7 @@ module loop_eng
 
     // job fields from step 3
     logic [CH_W-1:0]          job_ch;
+    logic [7:0]               job_stamp;
     logic [31:0]              job_carr;
     logic [28:0]              job_code;
     logic signed [19:0]       job_ec;
@@ -208,6 +212,7 @@ module loop_eng
     // result word
     logic               result_full;
     logic [CH_W-1:0]    result_ch;
+    logic [7:0]         result_stamp;
     logic [31:0]        result_carr;
     logic [28:0]        result_code;
     logic signed [19:0] result_ec;
@@ -340,6 +345,7 @@ module loop_eng
         if (!rst_n) begin
             for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
                 queue_ch[slot] <= '0;
+                queue_stamp[slot] <= '0;
                 queue_ec[slot] <= '0;
                 queue_ed[slot] <= '0;
                 queue_ri[slot] <= '0;
@@ -349,6 +355,7 @@ module loop_eng
             end
         end else if (dump_valid) begin
             queue_ch[write_slot] <= dump_ch;
+            queue_stamp[write_slot] <= dump_stamp;
             queue_ec[write_slot] <= new_ec;
             queue_ed[write_slot] <= new_ed;
             queue_ri[write_slot] <= round_prompt(prompt_i);
@@ -474,6 +481,7 @@ module loop_eng
     always_ff @(posedge job_clock or negedge rst_n) begin
         if (!rst_n) begin
             job_ch <= '0;
+            job_stamp <= '0;
             job_carr <= '0;
             job_code <= '0;
             job_ec <= '0;
@@ -485,6 +493,7 @@ module loop_eng
             job_nl <= '0;
         end else if (job[3]) begin
             job_ch <= queue_ch[head_slot];
+            job_stamp <= queue_stamp[head_slot];
             job_carr <= staged_carr;
             if (staged_code < 0) begin
                 job_code <= '0;
@@ -745,6 +754,7 @@ module loop_eng
     always_ff @(posedge result_clock or negedge rst_n) begin
         if (!rst_n) begin
             result_ch <= '0;
+            result_stamp <= '0;
             result_carr <= '0;
             result_code <= '0;
             result_ec <= '0;
@@ -755,6 +765,7 @@ module loop_eng
             result_nl <= '0;
         end else begin
             result_ch <= job_ch;
+            result_stamp <= job_stamp;
             result_carr <= job_carr;
             result_code <= job_code;
             result_ec <= job_ec;
@@ -771,10 +782,12 @@ module loop_eng
             done_valid <= 1'b0;
             done_ch <= '0;
             done_judge <= 1'b0;
+            done_stamp <= '0;
         end else begin
             done_valid <= upper_granted || drop_result;
             done_ch <= result_ch;
             done_judge <= upper_granted;
+            done_stamp <= result_stamp;
         end
     end
 

@@ -46,6 +46,7 @@ module sched
     output logic                             dump_valid,
     output logic [CH_W-1:0]                  dump_ch,
     output logic [7:0]                       dump_epoch,
+    output logic [7:0]                       dump_stamp,
     input  logic                             loop_st_req,
     input  logic                             loop_st_write,
     input  logic                             loop_st_upper,
@@ -57,6 +58,7 @@ module sched
     input  logic                             loop_done_valid,
     input  logic [CH_W-1:0]                  loop_done_ch,
     input  logic                             loop_done_judge,
+    input  logic [7:0]                       loop_done_stamp,
     input  logic                             loop_idle,
 
     input  logic                             test_st_req,
@@ -185,7 +187,6 @@ module sched
     logic [CHANNELS-1:0]      clear_pending;
     logic [3:0]               fresh_count [CHANNELS];
     logic [BLOCK_COUNT_W-1:0] start_block [CHANNELS];
-    logic [7:0]               dump_stamp [CHANNELS];
     logic [CHANNELS-1:0]      start_late;
     logic [CHANNELS-1:0]      start_match;
     logic [CHANNELS-1:0]      start_fire;
@@ -941,14 +942,12 @@ module sched
         end
     end
 
-    // fresh-epoch counts, start blocks and loop timestamps
+    // loop timestamps, fresh-epoch counts and start blocks
     logic [7:0] cycle_count;
     logic       fresh_count_enable;
     logic       fresh_count_clock;
     logic       start_block_enable;
     logic       start_block_clock;
-    logic       dump_stamp_enable;
-    logic       dump_stamp_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -957,6 +956,8 @@ module sched
             cycle_count <= cycle_count + 8'd1;
         end
     end
+
+    assign dump_stamp = cycle_count;
 
     assign fresh_count_enable = in_reset || stage3_full || assign_state == ASSIGN_UPPER || cmd_valid
                                 || bist_state == BIST_RUN;
@@ -1010,29 +1011,6 @@ module sched
         end
     end
 
-    assign dump_stamp_enable = in_reset || stage3_full;
-
-    icg u_gate_dump_stamp (
-        .clk        (clk),
-        .enable     (dump_stamp_enable),
-        .test_enable(scan_en),
-        .gclk       (dump_stamp_clock)
-    );
-
-    always_ff @(posedge dump_stamp_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int c = 0; c < CHANNELS; c++) begin
-                dump_stamp[c] <= '0;
-            end
-        end else begin
-            for (int c = 0; c < CHANNELS; c++) begin
-                if (dump_fire && stage3_ch == CH_W'(c)) begin
-                    dump_stamp[c] <= cycle_count;
-                end
-            end
-        end
-    end
-
     always_comb begin
         for (int c = 0; c < CHANNELS; c++) begin
             chan_fresh8[c] = fresh_count[c] == 4'd8;
@@ -1044,19 +1022,11 @@ module sched
     // throughput figures
     logic [15:0] wait_run;
     logic [7:0]  update_elapsed;
-    logic [7:0]  done_stamp;
 
-    always_comb begin
-        done_stamp = '0;
-        for (int c = 0; c < CHANNELS; c++) begin
-            if (loop_done_ch == CH_W'(c)) begin
-                done_stamp = dump_stamp[c];
-            end
-        end
-    end
-
-    // the stamp is taken with the dump, one cycle after the accumulator write
-    assign update_elapsed = cycle_count - done_stamp + 8'd1;
+    // The stamp leaves with the dump, one cycle after the accumulator write, and the loop engine hands it
+    // back with the job's done. A channel has one job in flight at most, because its slot waits on
+    // loop_pending.
+    assign update_elapsed = cycle_count - loop_done_stamp + 8'd1;
 
     // The wait run clears on every cycle without a wait, so it stays on the free clock.
     always_ff @(posedge clk or negedge rst_n) begin

@@ -6,6 +6,7 @@ module loop_port_check
     input logic                clk,
     input logic                dump_request,
     input logic [CH_W-1:0]     dump_ch,
+    input logic [7:0]          dump_stamp,
     input logic [119:0]        dump_r,
     input logic [39:0]         dump_l,
     input logic [CHANNELS-1:0] chan_enable,
@@ -29,6 +30,7 @@ module loop_port_check
     logic            done_valid;
     logic [CH_W-1:0] done_ch;
     logic            done_judge;
+    logic [7:0]      done_stamp;
     logic            idle;
 
     assign scan_en = 1'b0;

@@ -7,6 +7,7 @@ module loop_rotation_check
     input logic                clk,
     input logic                dump_request,
     input logic [CH_W-1:0]     dump_ch,
+    input logic [7:0]          dump_stamp,
     input logic [119:0]        dump_r,
     input logic [39:0]         dump_l,
     input logic [CHANNELS-1:0] chan_enable,
@@ -62,6 +63,7 @@ module loop_rotation_check
         .scan_en    (scan_en),
         .dump_valid (dump_valid),
         .dump_ch    (dump_ch),
+        .dump_stamp (dump_stamp),
         .dump_r     (dump_r),
         .dump_l     (dump_l),
         .chan_enable(chan_enable),
@@ -77,6 +79,7 @@ module loop_rotation_check
         .done_valid (original.done_valid),
         .done_ch    (original.done_ch),
         .done_judge (original.done_judge),
+        .done_stamp (),
         .idle       (original.idle)
     );
 
@@ -86,6 +89,7 @@ module loop_rotation_check
         .scan_en    (scan_en),
         .dump_valid (dump_valid),
         .dump_ch    (dump_ch),
+        .dump_stamp (dump_stamp),
         .dump_r     (dump_r),
         .dump_l     (dump_l),
         .chan_enable(chan_enable),
@@ -101,6 +105,7 @@ module loop_rotation_check
         .done_valid (mutant.done_valid),
         .done_ch    (mutant.done_ch),
         .done_judge (mutant.done_judge),
+        .done_stamp (),
         .idle       (mutant.idle)
     );
 

@@ -9,6 +9,7 @@ module tb_loop_eng;
     logic                scan_en = 1'b0;
     logic                dump_valid = 1'b0;
     logic [CH_W-1:0]     dump_ch = '0;
+    logic [7:0]          dump_stamp = '0;
     logic [119:0]        dump_r = '0;
     logic [39:0]         dump_l = '0;
     logic [CHANNELS-1:0] chan_enable = '1;
@@ -24,6 +25,7 @@ module tb_loop_eng;
     logic                done_valid;
     logic [CH_W-1:0]     done_ch;
     logic                done_judge;
+    logic [7:0]          done_stamp;
     logic                idle;
 
     loop_eng dut (.*);
@@ -62,7 +64,11 @@ module tb_loop_eng;
 
     assign st_gnt = st_req && !higher_priority && !random_block;
 
-    // per-dump bookkeeping
+    // per-dump bookkeeping, with a stamp for each dump that its done must hand back
+    function automatic logic [7:0] stamp_of(input int index);
+        return 8'(index * 29 + 7);
+    endfunction
+
     int pending_dump [CHANNELS];
     logic [CHANNELS-1:0] channel_busy = '0;
     int errors = 0;
@@ -167,6 +173,11 @@ module tb_loop_eng;
                 $display("ERROR cycle %0d: channel %0d done_judge %0d, flag %0d", cycle, done_ch, done_judge, dump_flag[index]);
                 errors++;
             end
+            if (done_stamp != stamp_of(index)) begin
+                $display("ERROR cycle %0d: channel %0d dump %0d done_stamp %0d, expected %0d", cycle, done_ch, index,
+                         done_stamp, stamp_of(index));
+                errors++;
+            end
             if (latency > worst_latency) begin
                 worst_latency = latency;
             end
@@ -254,6 +265,7 @@ module tb_loop_eng;
             channel_busy[ch] = 1'b1;
             dump_valid <= 1'b1;
             dump_ch <= CH_W'(ch);
+            dump_stamp <= stamp_of(index);
             dump_r <= dump_r_word[index];
             dump_l <= dump_l_word[index];
             @(negedge clk);
