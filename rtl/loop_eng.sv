@@ -8,7 +8,8 @@ module loop_eng
     input  logic [CH_W-1:0]     dump_ch,
     input  logic [7:0]          dump_stamp,
     input  logic [119:0]        dump_r,
-    input  logic [39:0]         dump_l,
+    input  logic [31:0]         prompt_r,
+    input  logic [31:0]         prompt_l,
     input  logic [CHANNELS-1:0] chan_enable,
     output logic                st_req,
     output logic                st_write,
@@ -47,20 +48,6 @@ module loop_eng
             return value <<< shift;
         end
         return value >>> (-shift);
-    endfunction
-
-    function automatic logic signed [15:0] round_prompt(input logic signed [19:0] sum);
-        logic signed [20:0] biased;
-        logic signed [16:0] shifted;
-        biased = 21'(sum) + 21'sd8;
-        shifted = 17'(biased >>> 4);
-        if (shifted > 17'sd32767) begin
-            return 16'sd32767;
-        end
-        if (shifted < -17'sd32767) begin
-            return -16'sd32767;
-        end
-        return 16'(shifted);
     endfunction
 
     function automatic logic signed [19:0] sat20(input logic signed [21:0] value);
@@ -103,15 +90,14 @@ module loop_eng
         return 4'd0;
     endfunction
 
-    // dump fields
+    // Dump fields. The prompt pairs come rounded from the accumulators, which round the same dump register
+    // for the history. The raw prompt sums still give the carrier arm.
     logic signed [19:0] early_i;
     logic signed [19:0] early_q;
     logic signed [19:0] prompt_i;
     logic signed [19:0] prompt_q;
     logic signed [19:0] late_i;
     logic signed [19:0] late_q;
-    logic signed [19:0] lhcp_i;
-    logic signed [19:0] lhcp_q;
     logic signed [20:0] carrier_arm;
     logic signed [21:0] code_error;
     logic signed [19:0] new_ec;
@@ -123,9 +109,10 @@ module loop_eng
     assign prompt_q = dump_r[79:60];
     assign late_i = dump_r[99:80];
     assign late_q = dump_r[119:100];
-    assign lhcp_i = dump_l[19:0];
-    assign lhcp_q = dump_l[39:20];
 
+    logic unused_prompt_bits;
+
+    assign unused_prompt_bits = ^prompt_i[18:0];
     assign carrier_arm = prompt_i[19] ? -21'(prompt_q) : 21'(prompt_q);
     assign code_error = 22'(magnitude(early_i)) + 22'(magnitude(early_q)) - 22'(magnitude(late_i)) - 22'(magnitude(late_q));
     assign new_ec = sat20(22'(carrier_arm));
@@ -358,10 +345,10 @@ module loop_eng
             queue_stamp[write_slot] <= dump_stamp;
             queue_ec[write_slot] <= new_ec;
             queue_ed[write_slot] <= new_ed;
-            queue_ri[write_slot] <= round_prompt(prompt_i);
-            queue_rq[write_slot] <= round_prompt(prompt_q);
-            queue_li[write_slot] <= round_prompt(lhcp_i);
-            queue_lq[write_slot] <= round_prompt(lhcp_q);
+            queue_ri[write_slot] <= prompt_r[15:0];
+            queue_rq[write_slot] <= prompt_r[31:16];
+            queue_li[write_slot] <= prompt_l[15:0];
+            queue_lq[write_slot] <= prompt_l[31:16];
         end
     end
 

@@ -65,8 +65,10 @@ def main():
             if flag == 0:
                 state[ch] = new
             packed_r = sum((v & 0xFFFFF) << (20 * i) for i, v in enumerate(dump_r))
-            packed_l = sum((v & 0xFFFFF) << (20 * i) for i, v in enumerate(dump_l))
-            lines.append(f"D {gap} {ch} {flag} {packed_r:030x} {packed_l:010x} {g.pack_upper(new):048x}")
+            # the prompt pairs as the accumulators round them
+            prompt_r = (g.round16(dump_r[2]) & 0xFFFF) | (g.round16(dump_r[3]) & 0xFFFF) << 16
+            prompt_l = (g.round16(dump_l[0]) & 0xFFFF) | (g.round16(dump_l[1]) & 0xFFFF) << 16
+            lines.append(f"D {gap} {ch} {flag} {packed_r:030x} {prompt_r:08x} {prompt_l:08x} {g.pack_upper(new):048x}")
             produced += 1
     print("\n".join(lines))
 

@@ -11,7 +11,8 @@ module tb_loop_eng;
     logic [CH_W-1:0]     dump_ch = '0;
     logic [7:0]          dump_stamp = '0;
     logic [119:0]        dump_r = '0;
-    logic [39:0]         dump_l = '0;
+    logic [31:0]         prompt_r = '0;
+    logic [31:0]         prompt_l = '0;
     logic [CHANNELS-1:0] chan_enable = '1;
     logic                st_req;
     logic                st_write;
@@ -37,7 +38,8 @@ module tb_loop_eng;
     int unsigned dump_channel [MAX_DUMPS];
     int unsigned dump_flag [MAX_DUMPS];
     logic [119:0] dump_r_word [MAX_DUMPS];
-    logic [39:0]  dump_l_word [MAX_DUMPS];
+    logic [31:0]  prompt_r_word [MAX_DUMPS];
+    logic [31:0]  prompt_l_word [MAX_DUMPS];
     logic [191:0] expected_upper [MAX_DUMPS];
     logic [191:0] memory [64];
     int dumps = 0;
@@ -237,8 +239,8 @@ module tb_loop_eng;
                 memory[32 + channel] = upper;
                 memory[channel] = lower;
             end else begin
-                code = $fscanf(file, "%d %d %d %h %h %h", dump_gap[dumps], dump_channel[dumps], dump_flag[dumps],
-                               dump_r_word[dumps], dump_l_word[dumps], expected_upper[dumps]);
+                code = $fscanf(file, "%d %d %d %h %h %h %h", dump_gap[dumps], dump_channel[dumps], dump_flag[dumps],
+                               dump_r_word[dumps], prompt_r_word[dumps], prompt_l_word[dumps], expected_upper[dumps]);
                 dumps++;
             end
         end
@@ -267,7 +269,8 @@ module tb_loop_eng;
             dump_ch <= CH_W'(ch);
             dump_stamp <= stamp_of(index);
             dump_r <= dump_r_word[index];
-            dump_l <= dump_l_word[index];
+            prompt_r <= prompt_r_word[index];
+            prompt_l <= prompt_l_word[index];
             @(negedge clk);
             dump_valid <= 1'b0;
         end
