@@ -6,8 +6,10 @@ module loop_eng
     input  logic                scan_en,
     input  logic                dump_valid,
     input  logic [CH_W-1:0]     dump_ch,
+    input  logic [7:0]          dump_stamp,
     input  logic [119:0]        dump_r,
-    input  logic [39:0]         dump_l,
+    input  logic [31:0]         prompt_r,
+    input  logic [31:0]         prompt_l,
     input  logic [CHANNELS-1:0] chan_enable,
     output logic                st_req,
     output logic                st_write,
@@ -21,6 +23,7 @@ module loop_eng
     output logic                done_valid,
     output logic [CH_W-1:0]     done_ch,
     output logic                done_judge,
+    output logic [7:0]          done_stamp,
     output logic                idle
 );
 
@@ -45,20 +48,6 @@ module loop_eng
             return value <<< shift;
         end
         return value >>> (-shift);
-    endfunction
-
-    function automatic logic signed [15:0] round_prompt(input logic signed [19:0] sum);
-        logic signed [20:0] biased;
-        logic signed [16:0] shifted;
-        biased = 21'(sum) + 21'sd8;
-        shifted = 17'(biased >>> 4);
-        if (shifted > 17'sd32767) begin
-            return 16'sd32767;
-        end
-        if (shifted < -17'sd32767) begin
-            return -16'sd32767;
-        end
-        return 16'(shifted);
     endfunction
 
     function automatic logic signed [19:0] sat20(input logic signed [21:0] value);
@@ -101,15 +90,14 @@ module loop_eng
         return 4'd0;
     endfunction
 
-    // dump fields
+    // Dump fields. The prompt pairs come rounded from the accumulators, which round the same dump register
+    // for the history. The raw prompt sums still give the carrier arm.
     logic signed [19:0] early_i;
     logic signed [19:0] early_q;
     logic signed [19:0] prompt_i;
     logic signed [19:0] prompt_q;
     logic signed [19:0] late_i;
     logic signed [19:0] late_q;
-    logic signed [19:0] lhcp_i;
-    logic signed [19:0] lhcp_q;
     logic signed [20:0] carrier_arm;
     logic signed [21:0] code_error;
     logic signed [19:0] new_ec;
@@ -121,9 +109,10 @@ module loop_eng
     assign prompt_q = dump_r[79:60];
     assign late_i = dump_r[99:80];
     assign late_q = dump_r[119:100];
-    assign lhcp_i = dump_l[19:0];
-    assign lhcp_q = dump_l[39:20];
 
+    logic unused_prompt_bits;
+
+    assign unused_prompt_bits = ^prompt_i[18:0];
     assign carrier_arm = prompt_i[19] ? -21'(prompt_q) : 21'(prompt_q);
     assign code_error = 22'(magnitude(early_i)) + 22'(magnitude(early_q)) - 22'(magnitude(late_i)) - 22'(magnitude(late_q));
     assign new_ec = sat20(22'(carrier_arm));
@@ -131,6 +120,7 @@ module loop_eng
 
     // dump queue
     logic [CH_W-1:0]    queue_ch [QUEUE_DEPTH];
+    logic [7:0]         queue_stamp [QUEUE_DEPTH];
     logic signed [19:0] queue_ec [QUEUE_DEPTH];
     logic signed [19:0] queue_ed [QUEUE_DEPTH];
     logic signed [15:0] queue_ri [QUEUE_DEPTH];
@@ -168,6 +158,7 @@ module loop_eng
 
     // job fields from step 3
     logic [CH_W-1:0]          job_ch;
+    logic [7:0]               job_stamp;
     logic [31:0]              job_carr;
     logic [28:0]              job_code;
     logic signed [19:0]       job_ec;
@@ -208,6 +199,7 @@ module loop_eng
     // result word
     logic               result_full;
     logic [CH_W-1:0]    result_ch;
+    logic [7:0]         result_stamp;
     logic [31:0]        result_carr;
     logic [28:0]        result_code;
     logic signed [19:0] result_ec;
@@ -340,6 +332,7 @@ module loop_eng
         if (!rst_n) begin
             for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
                 queue_ch[slot] <= '0;
+                queue_stamp[slot] <= '0;
                 queue_ec[slot] <= '0;
                 queue_ed[slot] <= '0;
                 queue_ri[slot] <= '0;
@@ -349,12 +342,13 @@ module loop_eng
             end
         end else if (dump_valid) begin
             queue_ch[write_slot] <= dump_ch;
+            queue_stamp[write_slot] <= dump_stamp;
             queue_ec[write_slot] <= new_ec;
             queue_ed[write_slot] <= new_ed;
-            queue_ri[write_slot] <= round_prompt(prompt_i);
-            queue_rq[write_slot] <= round_prompt(prompt_q);
-            queue_li[write_slot] <= round_prompt(lhcp_i);
-            queue_lq[write_slot] <= round_prompt(lhcp_q);
+            queue_ri[write_slot] <= prompt_r[15:0];
+            queue_rq[write_slot] <= prompt_r[31:16];
+            queue_li[write_slot] <= prompt_l[15:0];
+            queue_lq[write_slot] <= prompt_l[31:16];
         end
     end
 
@@ -474,6 +468,7 @@ module loop_eng
     always_ff @(posedge job_clock or negedge rst_n) begin
         if (!rst_n) begin
             job_ch <= '0;
+            job_stamp <= '0;
             job_carr <= '0;
             job_code <= '0;
             job_ec <= '0;
@@ -485,6 +480,7 @@ module loop_eng
             job_nl <= '0;
         end else if (job[3]) begin
             job_ch <= queue_ch[head_slot];
+            job_stamp <= queue_stamp[head_slot];
             job_carr <= staged_carr;
             if (staged_code < 0) begin
                 job_code <= '0;
@@ -745,6 +741,7 @@ module loop_eng
     always_ff @(posedge result_clock or negedge rst_n) begin
         if (!rst_n) begin
             result_ch <= '0;
+            result_stamp <= '0;
             result_carr <= '0;
             result_code <= '0;
             result_ec <= '0;
@@ -755,6 +752,7 @@ module loop_eng
             result_nl <= '0;
         end else begin
             result_ch <= job_ch;
+            result_stamp <= job_stamp;
             result_carr <= job_carr;
             result_code <= job_code;
             result_ec <= job_ec;
@@ -771,10 +769,12 @@ module loop_eng
             done_valid <= 1'b0;
             done_ch <= '0;
             done_judge <= 1'b0;
+            done_stamp <= '0;
         end else begin
             done_valid <= upper_granted || drop_result;
             done_ch <= result_ch;
             done_judge <= upper_granted;
+            done_stamp <= result_stamp;
         end
     end
 

@@ -7,8 +7,10 @@ module loop_rotation_check
     input logic                clk,
     input logic                dump_request,
     input logic [CH_W-1:0]     dump_ch,
+    input logic [7:0]          dump_stamp,
     input logic [119:0]        dump_r,
-    input logic [39:0]         dump_l,
+    input logic [31:0]         prompt_r,
+    input logic [31:0]         prompt_l,
     input logic [CHANNELS-1:0] chan_enable,
     input logic [191:0]        st_rdata,
     input logic                read_request,
@@ -62,8 +64,10 @@ module loop_rotation_check
         .scan_en    (scan_en),
         .dump_valid (dump_valid),
         .dump_ch    (dump_ch),
+        .dump_stamp (dump_stamp),
         .dump_r     (dump_r),
-        .dump_l     (dump_l),
+        .prompt_r   (prompt_r),
+        .prompt_l   (prompt_l),
         .chan_enable(chan_enable),
         .st_req     (original.st_req),
         .st_write   (original.st_write),
@@ -77,6 +81,7 @@ module loop_rotation_check
         .done_valid (original.done_valid),
         .done_ch    (original.done_ch),
         .done_judge (original.done_judge),
+        .done_stamp (),
         .idle       (original.idle)
     );
 
@@ -86,8 +91,10 @@ module loop_rotation_check
         .scan_en    (scan_en),
         .dump_valid (dump_valid),
         .dump_ch    (dump_ch),
+        .dump_stamp (dump_stamp),
         .dump_r     (dump_r),
-        .dump_l     (dump_l),
+        .prompt_r   (prompt_r),
+        .prompt_l   (prompt_l),
         .chan_enable(chan_enable),
         .st_req     (mutant.st_req),
         .st_write   (mutant.st_write),
@@ -101,6 +108,7 @@ module loop_rotation_check
         .done_valid (mutant.done_valid),
         .done_ch    (mutant.done_ch),
         .done_judge (mutant.done_judge),
+        .done_stamp (),
         .idle       (mutant.idle)
     );
 
