@@ -125,8 +125,9 @@ module host_rx (
     assign consume = entry_valid & ~cmd_valid;
     assign fifo_read = ~fifo_empty & (~entry_valid | consume);
 
-    // decode bank, clocked when an entry is read or consumed
-    assign decode_enable = fifo_read | consume;
+    // The decode bank is clocked when an entry is read or consumed, and held open while rst_n is low, so
+    // that a simulation that starts with the reset already asserted still clocks it into the bank.
+    assign decode_enable = ~rst_n | fifo_read | consume;
 
     icg u_gate_decode (
         .clk        (clk),
