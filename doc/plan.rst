@@ -407,10 +407,11 @@ it changes: input events in their arrival cycle (``dump_valid``, a PPS edge,
 a write strobe), handshakes still held after the unit's own work ends,
 synchronous clears (``port_reset``, channel clears) and the unit's busy
 state. Each enable is launched by ungated registers through a few levels of
-logic and is known from reset. The scheduler's and the accumulators' enables
-also hold their gates open while the unit is in reset, so that their
-registers take the reset value in a simulation whose reset never has a
-falling edge (a two-state start with ``rst_n`` already low).
+logic and is known from reset. The enables of the scheduler, the
+accumulators and the host receive decode bank also hold their gates open
+while the unit is in reset, so that their registers take the reset value in a
+simulation whose reset never has a falling edge (a two-state start with
+``rst_n`` already low).
 
 Every gate's test enable is ``scan_en``, so shift mode opens every gate and
 the chains pass through the gated banks. Capture and BIST run on the
@@ -558,7 +559,7 @@ request, so BIST_START is taken exactly as before.
      - core
      - ``entry``, ``byte_count``, ``cmd_payload`` above its first byte,
        ``rx_errors`` (246)
-     - an entry read from the FIFO or consumed
+     - reset, an entry read from the FIFO or consumed
    * - ``u_host_tx/u_gate_report``
      - core
      - the report builder: ``status_fields``, the BIST, alarm, reject,
@@ -679,11 +680,16 @@ The chip level's cells at synthesis are sign-off's ``synth_cells`` after
    * - both (``011f497``)
      - 34,960
      - 37,198
+   * - both, with the decode gate of ``host_rx`` held open in reset
+       (``9a6d062``)
+     - 34,860
+     - 37,239
 
 Synthesis is timing-driven and misses the core clock at this stage, so a
 change also moves the count in logic that it does not touch. The FIFO is the
 same at both parts, and its change alone saves 317 cells at 18 channels and
-1,006 at 24.
+1,006 at 24. Holding the decode gate open in reset adds one input to its
+enable, and the totals moved by -100 and +41.
 
 Each unit is proved equal to release 2.0's RTL with every gate taken as the
 enable of its registers and ``scan_en`` held low.
