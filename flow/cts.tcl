@@ -197,6 +197,7 @@ proc feed_error {buffer target measure aim} {
     }
     return [expr {abs([{*}$measure] - $aim)}]
 }
+# A branch that already drives eight loads, the kit's fanout limit, takes no feed.
 proc choose_feed {buffer target branches measure aim} {
     set input [$buffer findITerm A]
     set trial [$::db findMaster sg13g2_buf_16]
@@ -205,6 +206,12 @@ proc choose_feed {buffer target branches measure aim} {
     set offset [expr {[{*}$measure] - [arrival_of $input]}]
     set likely {}
     foreach item $branches {
+        set loads [lmap iterm [[lindex $item 0] getITerms] {
+            expr {[$iterm isInputSignal] && $iterm ne $input ? $iterm : [continue]}
+        }]
+        if {[llength $loads] >= 8} {
+            continue
+        }
         set arrival [driver_arrival [lindex $item 0]]
         if {$arrival ne ""} {
             lappend likely [list [expr {abs($arrival + $offset - $aim)}] $item]
