@@ -64,7 +64,9 @@ module bist_ctrl (
 
     // Unit gate, opened by the start request and held for the run. The phase and sequencer terms are
     // redundant with running after reset, and are kept so that the enable covers every load from any state.
-    assign run_enable = start | running | (phase != IDLE) | sp_active | hr_active;
+    // It is also held open while rst_n is low, so that a simulation that starts with the reset already
+    // asserted still clocks the reset into the unit's registers.
+    assign run_enable = ~rst_n | start | running | (phase != IDLE) | sp_active | hr_active;
 
     icg u_gate_run (
         .clk        (clk),
