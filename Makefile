@@ -246,10 +246,7 @@ $(CHIP)/10_lead.odb: $(CHIP)/10_lead.stamp
 # hold ECO of the routed chip at the fast corner, on the functional constraints and then on the shift ones
 FAST_LIBS = $(CORNER_LIBS_fast) $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(BUILD)/kit/sg13g2_io_analog.lib \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib) $(CORR)/$(corr_TOP)_fast.lib
-# The 24-channel chip's one memory input at 0.06 ns came out 4.8 ps short at sign-off's fast corner,
-# whose wires are 12% lighter than these.
-ECO_HOLD_MARGIN_24 := 0.08
-ECO_HOLD_MARGIN := $(or $(ECO_HOLD_MARGIN_$(PART)),0.06)
+ECO_HOLD_MARGIN := 0.06
 # setup and hold of the routed chip at the slow corner, on the functional constraints and the wires as
 # sign-off scales them, ahead of the fast corner's hold
 ECO_SETUP_MARGIN := 0.05
@@ -261,15 +258,17 @@ $(CHIP)/10_eco_slow.odb: $(CHIP)/10_eco_slow.stamp
 		HOLD_MARGIN=$(ECO_SLOW_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FROM=10_lead ECO_TO=10_eco_slow \
 		CAPACITANCE_SCALE=$(SPEF_SCALE_slow) $(LAYOUT) -log $(CHIP)/logs/eco_slow.log flow/eco_hold.tcl
 $(CHIP)/10_eco.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_eco_slow.odb $$(chip_CONSTRAINTS) $$(FAST_LIBS) FORCE
-	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN) $(SPEF_SCALE_slow))
+	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN) $(SPEF_SCALE_slow) $(SPEF_SCALE_fast))
 $(CHIP)/10_eco.odb: $(CHIP)/10_eco.stamp
 	$(call layout,chip,eco_hold,$(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
-		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_eco_slow ECO_TO=10_eco CAPACITANCE_SCALE=$(SPEF_SCALE_slow))
+		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_eco_slow ECO_TO=10_eco CAPACITANCE_SCALE=$(SPEF_SCALE_slow) \
+		HOLD_CAPACITANCE_SCALE=$(SPEF_SCALE_fast))
 $(CHIP)/10_eco_shift.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_eco.odb $$(chip_CONSTRAINTS) $$(FAST_LIBS) FORCE
-	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN))
+	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN) $(SPEF_SCALE_fast))
 $(CHIP)/10_eco_shift.odb: $(CHIP)/10_eco_shift.stamp
 	env $(call environment,chip) $(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
 		HOLD_MARGIN=$(ECO_HOLD_MARGIN) LIBS='$(FAST_LIBS)' ECO_FROM=10_eco ECO_TO=10_eco_shift CAPACITANCE_SCALE=$(SPEF_SCALE_slow) \
+		HOLD_CAPACITANCE_SCALE=$(SPEF_SCALE_fast) \
 		SDC_FILE=$(CONSTRAINTS)/chip_shift.sdc $(LAYOUT) -log $(CHIP)/logs/eco_hold_shift.log flow/eco_hold.tcl
 
 # filler cells, on the chip after the hold ECO, or after a metal-only change where eco/ holds one

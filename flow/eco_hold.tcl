@@ -13,9 +13,13 @@ set block [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # the extracted wires with their capacitance scaled, as sign-off reads a corner
+# The extraction is written once, so that every corner's copy is scaled from the same wires.
 proc read_scaled_spef {scale tag} {
     set nominal $::results/$::env(ECO_TO)_nominal.spef
-    write_spef $nominal
+    if {![info exists ::nominal_written]} {
+        write_spef $nominal
+        set ::nominal_written 1
+    }
     set channel [open $nominal]
     set text [read $channel]
     close $channel
@@ -44,6 +48,14 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
+}
+
+# At the fast corner the session reads the wires with that corner's capacitance too. On nominal wires,
+# a shift-mode hop from a core register into an RHCP pointer synchronizer met hold by 0.061 ns here and
+# missed it by 0.010 ns at sign-off, where the two clock trees' wires are 12% lighter.
+if {!$setup_repair && [info exists ::env(HOLD_CAPACITANCE_SCALE)]} {
+    read_scaled_spef $::env(HOLD_CAPACITANCE_SCALE) fast
+    report_worst_slack -min -digits 3
 }
 
 global_route -start_incremental
