@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# logic_unit.sh MODULE GOLDEN_FOLDER CANDIDATE_FOLDER OUT_FOLDER
-# Proves a unit without registers equal to its golden over all inputs. Each folder holds the package first
-# named by PACKAGE and the unit's sources. Only exit 0 passes.
 set -u
 module=$1
 golden=$2
