@@ -1,11 +1,16 @@
 import pathlib
+import re
 import shutil
 import subprocess
 import sys
 
+import pytest
+
 HERE = pathlib.Path(__file__).parent
 ROOT = HERE.parents[1]
+STAMP = HERE / "stamp" / "prove.py"
 ROUNDING = HERE / "rounding" / "prove.py"
+STAMP_TASKS = ["schedule", "engine", "live", "miter"]
 
 
 def faulty_rtl(patch, folder):
@@ -15,6 +20,49 @@ def faulty_rtl(patch, folder):
                              stdin=open(ROOT / "tests" / "faults" / patch), capture_output=True, text=True)
     assert applied.returncode == 0, applied.stdout + applied.stderr
     return folder / "rtl"
+
+
+def start(script, *arguments):
+    return subprocess.Popen([sys.executable, str(script), *arguments], cwd=ROOT, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+
+
+@pytest.fixture(scope="module")
+def stamp_runs(tmp_path_factory):
+    # The three runs take one solver thread each and go side by side.
+    folder = tmp_path_factory.mktemp("stamp")
+    rtl = faulty_rtl("stamp_taken_late.patch", folder / "fault")
+    runs = {
+        3: start(STAMP, "--lanes", "3", "--out", str(folder / "lanes3")),
+        4: start(STAMP, "--lanes", "4", "--out", str(folder / "lanes4")),
+        "late": start(STAMP, "--lanes", "3", "--task", "miter", "--rtl", str(rtl), "--out", str(folder / "late")),
+    }
+    results = {}
+    for name, run in runs.items():
+        output, _ = run.communicate(timeout=3600)
+        results[name] = (run.returncode, output)
+    return results
+
+
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_carried_stamp_equals_release(stamp_runs, lanes):
+    status, output = stamp_runs[lanes]
+    assert status == 0, output[-4000:]
+    for task in STAMP_TASKS:
+        assert re.search(rf"^PASS stamp {task} lanes={lanes} ", output, flags=re.M), output[-4000:]
+
+
+def test_stamp_taken_late_fails_the_miter(stamp_runs):
+    status, output = stamp_runs["late"]
+    assert status != 0, output[-4000:]
+    assert re.search(r"^(FAIL|UNKNOWN) stamp miter lanes=3 ", output, flags=re.M), output[-4000:]
+    # the stamp invariant or the STATUS output itself is what fails
+    failed = re.findall(r"failed assertion \S+ at \S*stamp_check\.sv:(\d+)", output)
+    lines = (HERE / "stamp" / "stamp_check.sv").read_text().splitlines()
+    checks = {number for number, line in enumerate(lines, 1)
+              if line.strip() in ("assert (candidate_stamp[i] == release_stamp[i]);",
+                                  "assert (release_out == candidate_out);")}
+    assert failed and set(map(int, failed)) <= checks, output[-4000:]
 
 
 def test_rounding_equals_release(tmp_path):
