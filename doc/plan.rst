@@ -899,8 +899,9 @@ Results for a channel that is no longer enabled are discarded, and its
 pending bit is still cleared.
 
 Inputs, from the dump: RHCP early, prompt and late (``REI``, ``REQ``, ``RPI``,
-``RPQ``, ``RLI``, ``RLQ``, 20-bit) and LHCP prompt (``LPI``, ``LPQ``). The
-16-bit rounded prompts are ``ri``, ``rq``, ``li``, ``lq``. ``sat20`` clamps to
+``RPQ``, ``RLI``, ``RLQ``, 20-bit) and the rounded prompt pairs of both ports
+(``ri``, ``rq``, ``li``, ``lq``, 16-bit), which the accumulators form from the
+same dump (see Update stamp and prompt pairs). ``sat20`` clamps to
 ±(2^19 - 1). A gain ``2^s`` is a left shift for ``s`` ≥ 0 and an arithmetic
 right shift by ``-s`` otherwise. The shifts are constants in ``dpsd_pkg``
 (``CARR_KP``, ``CARR_KI``, ``CODE_KP``, ``CODE_KI``, ``XPOL_K``).
@@ -957,6 +958,32 @@ The assignment write initializes the upper word with the assigned carrier and
 code rates and zero filter state, so a channel starts from the host's rates.
 When the last write of a dump lands, the loop engine signals the test engine
 with the channel number.
+
+Update stamp and prompt pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler counts cycles in 8 bits and sends the count with every dump as
+``dump_stamp``, one cycle after the accumulator write. The loop engine keeps
+the stamp with the job, in the dump queue entry, the job word and the result
+word, and returns it as ``done_stamp`` with the job's done. At a done that
+passes to the test engine, the scheduler forms the update time as the count
+minus ``done_stamp`` plus one, and ``loop_update_cycles`` keeps the largest.
+Release 2.0 held one stamp per channel in the scheduler and read the done
+channel's. Both give the same figure in every cycle, because a channel has one
+job in flight at most. Its loop-pending bit is set with the dump and cleared
+by the job's done, its next slot read waits for the bit, and the stamp is read
+only at that done.
+
+The engine takes ``ri``, ``rq``, ``li`` and ``lq`` from the accumulators'
+rounded pairs (``prompt_r`` and ``prompt_l``, ``{Q, I}``), which are the
+history's words. They round the accumulators' dump register, which the engine
+reads in the cycle of the dump, so the values are those that release 2.0's
+engine rounded itself. The raw ``RPI`` and ``RPQ`` still form ``ec``.
+
+Both changes are proved against the RTL of release 2.0 (commit ``78bf6f8``),
+the stamp by a miter of the scheduler and the loop engine at three and four
+lanes (``tests/proofs/stamp``), the rounding for every 20-bit sum
+(``tests/proofs/rounding``).
 
 Test engine
 ~~~~~~~~~~~
