@@ -94,7 +94,6 @@ module test_eng
     logic elevation_enable;
     logic elevation_clock;
     logic threshold_enable;
-    logic threshold_clock;
     logic common_test_enable;
     logic common_test_clock;
 
@@ -107,13 +106,6 @@ module test_eng
         .enable     (elevation_enable),
         .test_enable(scan_en),
         .gclk       (elevation_clock)
-    );
-
-    icg u_gate_threshold (
-        .clk        (clk),
-        .enable     (threshold_enable),
-        .test_enable(scan_en),
-        .gclk       (threshold_clock)
     );
 
     icg u_gate_common_test (
@@ -135,14 +127,25 @@ module test_eng
         end
     end
 
-    always_ff @(posedge threshold_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int bin = 0; bin < 8; bin++) begin
+    // Each bin's threshold has a gate of its own, so that a packet loads it without a hold path.
+    for (genvar bin = 0; bin < 8; bin++) begin : gen_threshold
+        logic bin_enable;
+        logic bin_clock;
+
+        assign bin_enable = threshold_enable && cfg_thr_bin == 3'(bin);
+
+        icg u_gate_bin (
+            .clk        (clk),
+            .enable     (bin_enable),
+            .test_enable(scan_en),
+            .gclk       (bin_clock)
+        );
+
+        always_ff @(posedge bin_clock or negedge rst_n) begin
+            if (!rst_n) begin
                 threshold[bin] <= '0;
-            end
-        end else begin
-            if (cfg_thr_we) begin
-                threshold[cfg_thr_bin] <= cfg_thr;
+            end else begin
+                threshold[bin] <= cfg_thr;
             end
         end
     end
@@ -152,11 +155,18 @@ module test_eng
             ratio_window <= 8'd8;
             phase_window <= 8'd8;
             minimum_count <= 8'd4;
-            snr_multiple <= 4'd2;
         end else begin
             ratio_window <= cfg_wr;
             phase_window <= cfg_wp;
             minimum_count <= cfg_mc;
+        end
+    end
+
+    // The SNR multiple stays on the free clock, because the gate of power_r opens on its bits.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            snr_multiple <= 4'd2;
+        end else if (cfg_common_we) begin
             snr_multiple <= cfg_m;
         end
     end
@@ -294,8 +304,9 @@ module test_eng
     logic signed [CROSS_W-1:0] cross_q;
     logic [31:0]            noise_r;
 
-    // The window gate stays open in IDLE while sums are still landing, the CORDIC is still running
-    // or a history word arrives, because all three can follow an abort.
+    // The window gate keeps release 2.0's enable, although its registers now load only in a window and
+    // in the idle cycle after an abort, so that they keep the release's next values in every state and
+    // the proof pairs them one to one.
     logic cordic_busy;
     logic window_enable;
     logic window_clock;
@@ -366,19 +377,29 @@ module test_eng
         end
     end
 
-    always_ff @(posedge window_clock or negedge rst_n) begin
+    logic word_enable;
+    logic word_clock;
+
+    assign word_enable = hist_rvalid;
+
+    icg u_gate_word (
+        .clk        (clk),
+        .enable     (word_enable),
+        .test_enable(scan_en),
+        .gclk       (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
         if (!rst_n) begin
             word_ri <= '0;
             word_rq <= '0;
             word_li <= '0;
             word_lq <= '0;
         end else begin
-            if (hist_rvalid) begin
-                word_ri <= hist_rdata_r[15:0];
-                word_rq <= hist_rdata_r[31:16];
-                word_li <= hist_rdata_l[15:0];
-                word_lq <= hist_rdata_l[31:16];
-            end
+            word_ri <= hist_rdata_r[15:0];
+            word_rq <= hist_rdata_r[31:16];
+            word_li <= hist_rdata_l[15:0];
+            word_lq <= hist_rdata_l[31:16];
         end
     end
 
@@ -407,8 +428,17 @@ module test_eng
     logic signed [POWER_W-1:0] adder_sum;
     logic signed [POWER_W-1:0] noise_scaled;
     logic                    sum_subtract;
+    logic [3:0]              landing;
 
     assign sum_subtract = sum_index[1] == 3'd7;
+
+    // the sum that lands: power_r, power_l, cross_i or cross_q
+    always_comb begin
+        for (int target = 0; target < 4; target++) begin
+            landing[target] = sum_live[1] && sum_index[1][2:1] == 2'(target);
+        end
+    end
+
     assign noise_scaled = POWER_W'({noise_r, 4'b0}) <<< tick_track;
     assign adder_sum = adder_a + adder_b + POWER_W'(adder_carry);
 
@@ -520,7 +550,19 @@ module test_eng
         end
     end
 
-    always_ff @(posedge window_clock or negedge rst_n) begin
+    logic cordic_enable;
+    logic cordic_clock;
+
+    assign cordic_enable = cordic_start || cordic_busy;
+
+    icg u_gate_cordic (
+        .clk        (clk),
+        .enable     (cordic_enable),
+        .test_enable(scan_en),
+        .gclk       (cordic_clock)
+    );
+
+    always_ff @(posedge cordic_clock or negedge rst_n) begin
         if (!rst_n) begin
             cordic_x <= '0;
             cordic_y <= '0;
@@ -532,7 +574,7 @@ module test_eng
             cordic_y <= start_x[15] ? -18'(start_y) : 18'(start_y);
             cordic_z <= start_x[15] ? 17'sd32768 : 17'sd0;
             cordic_step <= '0;
-        end else if (cordic_busy) begin
+        end else begin
             if (cordic_y > 18'sd0) begin
                 cordic_x <= cordic_x + cordic_y_shifted;
                 cordic_y <= cordic_y - cordic_x_shifted;
@@ -688,86 +730,242 @@ module test_eng
         end
     end
 
-    always_ff @(posedge window_clock or negedge rst_n) begin
+    // Each bank of the window has a gate of its own, opened on the cycles where it loads, and needs no
+    // hold path. The window gate keeps the read request, the spoof flag and the common-mode count.
+    logic sums_start;
+    logic word_step;
+    logic address_enable;
+    logic address_clock;
+    logic noise_enable;
+    logic noise_clock;
+    logic power_r_enable;
+    logic power_r_clock;
+    logic power_l_enable;
+    logic power_l_clock;
+    logic scale_step;
+    logic cross_i_enable;
+    logic cross_i_clock;
+    logic cross_q_enable;
+    logic cross_q_clock;
+    logic log_r_enable;
+    logic log_r_clock;
+    logic log_l_enable;
+    logic log_l_clock;
+    logic ratio_enable;
+    logic ratio_clock;
+    logic phase_enable;
+    logic phase_clock;
+
+    assign sums_start = state == READ && st_rvalid && !aborted && read_count >= 8'(NOISE_SETTLE);
+    assign scale_step = state == SCALE && scale != '0;
+    assign word_step = state == SUM && tick[2:0] == 3'd7 && tick < TICK_W'(56);
+    assign address_enable = sums_start || word_step;
+    assign noise_enable = sums_start;
+    assign power_r_enable = sums_start || landing[0] || (state == TRACK && snr_multiple[tick_track])
+                            || state == ABS_Q;
+    assign power_l_enable = sums_start || landing[1] || state == ABS_I;
+    assign cross_i_enable = sums_start || landing[2] || scale_step;
+    assign cross_q_enable = sums_start || landing[3] || scale_step;
+    assign log_r_enable = state == TRACK && tick_track == 2'd0;
+    assign log_l_enable = state == TRACK && tick_track == 2'd1;
+    assign ratio_enable = state == ABS_I;
+    assign phase_enable = state == ROTATE;
+
+    icg u_gate_address (
+        .clk        (clk),
+        .enable     (address_enable),
+        .test_enable(scan_en),
+        .gclk       (address_clock)
+    );
+
+    icg u_gate_noise (
+        .clk        (clk),
+        .enable     (noise_enable),
+        .test_enable(scan_en),
+        .gclk       (noise_clock)
+    );
+
+    icg u_gate_power_r (
+        .clk        (clk),
+        .enable     (power_r_enable),
+        .test_enable(scan_en),
+        .gclk       (power_r_clock)
+    );
+
+    icg u_gate_power_l (
+        .clk        (clk),
+        .enable     (power_l_enable),
+        .test_enable(scan_en),
+        .gclk       (power_l_clock)
+    );
+
+    icg u_gate_cross_i (
+        .clk        (clk),
+        .enable     (cross_i_enable),
+        .test_enable(scan_en),
+        .gclk       (cross_i_clock)
+    );
+
+    icg u_gate_cross_q (
+        .clk        (clk),
+        .enable     (cross_q_enable),
+        .test_enable(scan_en),
+        .gclk       (cross_q_clock)
+    );
+
+    icg u_gate_log_r (
+        .clk        (clk),
+        .enable     (log_r_enable),
+        .test_enable(scan_en),
+        .gclk       (log_r_clock)
+    );
+
+    icg u_gate_log_l (
+        .clk        (clk),
+        .enable     (log_l_enable),
+        .test_enable(scan_en),
+        .gclk       (log_l_clock)
+    );
+
+    icg u_gate_ratio (
+        .clk        (clk),
+        .enable     (ratio_enable),
+        .test_enable(scan_en),
+        .gclk       (ratio_clock)
+    );
+
+    icg u_gate_phase (
+        .clk        (clk),
+        .enable     (phase_enable),
+        .test_enable(scan_en),
+        .gclk       (phase_clock)
+    );
+
+    always_ff @(posedge address_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            hist_addr <= '0;
+        end else if (sums_start) begin
+            hist_addr <= {ch, 3'd0};
+        end else begin
+            hist_addr <= {ch, 3'(tick[5:3] + 3'd1)};
+        end
+    end
+
+    always_ff @(posedge noise_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            noise_r <= '0;
+        end else begin
+            noise_r <= read_nr;
+        end
+    end
+
+    // the sums start from minus sixteen times the noise, completed by the first carry
+    always_ff @(posedge power_r_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            power_r <= '0;
+        end else if (sums_start) begin
+            power_r <= ~POWER_W'({read_nr, 4'b0});
+        end else begin
+            power_r <= adder_sum;
+        end
+    end
+
+    always_ff @(posedge power_l_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            power_l <= '0;
+        end else if (sums_start) begin
+            power_l <= ~SIGNAL_W'({read_nl, 4'b0});
+        end else begin
+            power_l <= SIGNAL_W'(adder_sum);
+        end
+    end
+
+    always_ff @(posedge cross_i_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            cross_i <= '0;
+        end else if (sums_start) begin
+            cross_i <= '0;
+        end else if (scale_step) begin
+            cross_i <= scale >= 5'd4 ? cross_i >>> 4 : cross_i >>> 1;
+        end else begin
+            cross_i <= CROSS_W'(adder_sum);
+        end
+    end
+
+    always_ff @(posedge cross_q_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            cross_q <= '0;
+        end else if (sums_start) begin
+            cross_q <= '0;
+        end else if (scale_step) begin
+            cross_q <= scale >= 5'd4 ? cross_q >>> 4 : cross_q >>> 1;
+        end else begin
+            cross_q <= CROSS_W'(adder_sum);
+        end
+    end
+
+    always_ff @(posedge log_r_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            log_sr <= '0;
+        end else begin
+            log_sr <= {log_msb, log_frac};
+        end
+    end
+
+    always_ff @(posedge log_l_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            log_sl <= '0;
+        end else begin
+            log_sl <= {log_msb, log_frac};
+        end
+    end
+
+    always_ff @(posedge ratio_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            tracking <= 1'b0;
+            ratio <= '0;
+        end else begin
+            tracking <= !power_r[POWER_W-1] && power_r != '0;
+            if (log_difference > 11'sd127) begin
+                ratio <= 8'sd127;
+            end else if (log_difference < -11'sd128) begin
+                ratio <= -8'sd128;
+            end else begin
+                ratio <= 8'(log_difference);
+            end
+        end
+    end
+
+    always_ff @(posedge phase_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= '0;
+        end else begin
+            phase <= cordic_phase;
+        end
+    end
+
+    // The window's counters stay on the free clock, because the gates of the addresses, the logarithms
+    // and the cross sums open on them.
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tick <= '0;
             tick_track <= '0;
-            hist_ren <= 1'b0;
-            hist_addr <= '0;
-            power_r <= '0;
-            power_l <= '0;
-            cross_i <= '0;
-            cross_q <= '0;
-            noise_r <= '0;
-            log_sr <= '0;
-            log_sl <= '0;
-            tracking <= 1'b0;
-            spoof_flag <= 1'b0;
-            ratio <= '0;
-            phase <= '0;
             scale <= '0;
-            scan_step <= '0;
-            match_count <= '0;
         end else begin
-            hist_ren <= 1'b0;
-            if (sum_live[1]) begin
-                case (sum_index[1][2:1])
-                    2'd0: power_r <= adder_sum;
-                    2'd1: power_l <= SIGNAL_W'(adder_sum);
-                    2'd2: cross_i <= CROSS_W'(adder_sum);
-                    default: cross_q <= CROSS_W'(adder_sum);
-                endcase
-            end
             case (state)
                 READ: begin
-                    if (st_rvalid && !aborted && read_count >= 8'(NOISE_SETTLE)) begin
-                        // the sums start from minus sixteen times the noise, completed by the first carry
-                        power_r <= ~POWER_W'({read_nr, 4'b0});
-                        power_l <= ~SIGNAL_W'({read_nl, 4'b0});
-                        cross_i <= '0;
-                        cross_q <= '0;
-                        noise_r <= read_nr;
+                    if (sums_start) begin
                         tick <= '0;
-                        hist_ren <= 1'b1;
-                        hist_addr <= {ch, 3'd0};
                     end
                 end
                 SUM: begin
                     tick <= tick + 1'b1;
-                    if (tick[2:0] == 3'd7 && tick < TICK_W'(56)) begin
-                        hist_ren <= 1'b1;
-                        hist_addr <= {ch, 3'(tick[5:3] + 3'd1)};
-                    end
                     if (!aborted && tick == TICK_W'(SUM_END)) begin
                         tick_track <= '0;
                     end
                 end
                 TRACK: begin
-                    if (snr_multiple[tick_track]) begin
-                        power_r <= adder_sum;
-                    end
-                    if (tick_track == 2'd0) begin
-                        log_sr <= {log_msb, log_frac};
-                    end
-                    if (tick_track == 2'd1) begin
-                        log_sl <= {log_msb, log_frac};
-                    end
                     tick_track <= tick_track + 1'b1;
-                end
-                ABS_I: begin
-                    tracking <= !power_r[POWER_W-1] && power_r != '0;
-                    if (log_difference > 11'sd127) begin
-                        ratio <= 8'sd127;
-                    end else if (log_difference < -11'sd128) begin
-                        ratio <= -8'sd128;
-                    end else begin
-                        ratio <= 8'(log_difference);
-                    end
-                    power_l <= SIGNAL_W'(adder_sum);
-                end
-                ABS_Q: begin
-                    spoof_flag <= ratio > threshold[channel_bin];
-                    power_r <= adder_sum;
                 end
                 NORM: begin
                     if (log_msb > 6'd14) begin
@@ -778,19 +976,31 @@ module test_eng
                 end
                 SCALE: begin
                     if (scale >= 5'd4) begin
-                        cross_i <= cross_i >>> 4;
-                        cross_q <= cross_q >>> 4;
                         scale <= scale - 5'd4;
                     end else if (scale != '0) begin
-                        cross_i <= cross_i >>> 1;
-                        cross_q <= cross_q >>> 1;
                         scale <= scale - 5'd1;
                     end
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    always_ff @(posedge window_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            hist_ren <= 1'b0;
+            spoof_flag <= 1'b0;
+            scan_step <= '0;
+            match_count <= '0;
+        end else begin
+            hist_ren <= address_enable;
+            case (state)
+                ABS_Q: begin
+                    spoof_flag <= ratio > threshold[channel_bin];
                 end
                 ROTATE: begin
                     scan_step <= '0;
                     match_count <= '0;
-                    phase <= cordic_phase;
                 end
                 COMMON: begin
                     if (match) begin
