@@ -345,7 +345,7 @@ named ``u_gate_BANK`` in the unit that holds its registers, with its enable
 
 A register whose gate opens only on edges where it loads has no hold path.
 Its last branch loads unconditionally, and the gate alone keeps its value
-between loads. That is true of the registers below (624 bits). In shift mode
+between loads. That is true of the registers below (1,034 bits). In shift mode
 the scan flops take SCD, so their D input does not matter there.
 
 .. list-table:: Gated registers without a hold multiplexer
@@ -371,12 +371,15 @@ the scan flops take SCD, so their D input does not matter there.
      - ``result_*``
      - 194
    * - ``u_test/u_gate_common_test``
-     - ``ratio_window``, ``phase_window``, ``minimum_count``,
-       ``snr_multiple``
-     - 28
+     - ``ratio_window``, ``phase_window``, ``minimum_count``
+     - 24
    * - ``u_test/u_gate_report``
      - ``rep_ch``, ``rep_lr``, ``rep_ph``, ``rep_flags``
      - 25
+   * - ``u_test``: the window's bank gates and the eight threshold gates
+       (Test engine registers)
+     - the window's banks, ``threshold``
+     - 414
    * - ``u_pps/u_gate_report``
      - ``rep_block``, ``rep_cycle``
      - 32
@@ -451,14 +454,13 @@ request, so BIST_START is taken exactly as before.
      - core
      - ``elevation_bin`` (54)
      - an ELEVATION or ASSIGN packet executed
-   * - ``u_test/u_gate_threshold``
+   * - ``u_test/gen_threshold[b].u_gate_bin``, eight gates
      - core
-     - ``threshold`` (64)
-     - a THRESHOLD packet executed
+     - ``threshold[b]`` (8 each)
+     - a THRESHOLD packet for bin ``b`` executed
    * - ``u_test/u_gate_common_test``
      - core
-     - ``ratio_window``, ``phase_window``, ``minimum_count``,
-       ``snr_multiple`` (28)
+     - ``ratio_window``, ``phase_window``, ``minimum_count`` (24)
      - a COMMON packet executed
    * - ``u_test/u_gate_decision``
      - core
@@ -470,12 +472,16 @@ request, so BIST_START is taken exactly as before.
      - a window committed
    * - ``u_test/u_gate_window``
      - core
-     - the window datapath: ``tick``, ``hist_*``, ``power_*``, ``cross_*``,
-       ``noise_r``, ``log_*``, ``ratio``, ``phase``, ``scale``,
-       ``scan_step``, ``match_count``, ``word_*``, ``cordic_*``,
-       ``tracking``, ``spoof_flag`` (376)
+     - ``hist_ren``, ``spoof_flag``, ``scan_step``, ``match_count`` (12)
      - a window judged, an aborted window returning to idle, sums still
        landing, the CORDIC running, a history word arriving
+   * - ``u_test``: ``u_gate_word``, ``u_gate_address``, ``u_gate_noise``,
+       ``u_gate_power_r``, ``u_gate_power_l``, ``u_gate_cross_i``,
+       ``u_gate_cross_q``, ``u_gate_log_r``, ``u_gate_log_l``,
+       ``u_gate_ratio``, ``u_gate_phase``, ``u_gate_cordic``
+     - core
+     - the window's banks (350, Test engine registers)
+     - each bank's own loads
    * - ``u_sched/u_gate_start_block``
      - core
      - ``start_block``, ``start_late`` (450)
@@ -568,9 +574,9 @@ request, so BIST_START is taken exactly as before.
        second and address (48)
      - the start request, and the controller running
 
-That is 164 gates. In the layout 5,076 of the top's 6,911 registers stand
-behind a gate or one of its copies (run record ``chip_gates_4``). The rest stay
-on their free clocks:
+That is 183 gates, against 164 in release 2.0. In release 2.0's layout 5,076
+of the top's 6,911 registers stand behind a gate or one of its copies (run
+record ``chip_gates_4``). The rest stay on their free clocks:
 
 * synchronizers, reset synchronizers, FIFO pointers and their Gray copies,
   and the ``clk_div4`` divider;
@@ -579,8 +585,8 @@ on their free clocks:
   pin register;
 * every register that feeds an enable: the host command registers
   (``cmd_valid``, ``cmd_type`` and the first payload byte), the engines'
-  step and state registers, the scheduler's pending flags, slot sequencer
-  and result pipeline;
+  step and state registers, the test engine's ``snr_multiple``, the
+  scheduler's pending flags, slot sequencer and result pipeline;
 * banks that load on most cycles: the test engine's rings, the free-running
   counters, ingest's lane registers, the loop engine's multiplier operands
   and pipelines, the test engine's products, and the registers that sample
@@ -1033,6 +1039,101 @@ Alarm inhibit (revision 1.1)
    cycles, or 10 where the synchronizer resolves an edge late. The pin never
    rises while the inhibit is on, and a change of the engine's alarm while it
    is on is not seen at the pin.
+
+Test engine registers
+~~~~~~~~~~~~~~~~~~~~~
+
+In revision 3.0 each register bank of the test engine's window, and the
+threshold of each elevation bin, has a clock gate of its own that opens only
+on the cycles where the bank loads, so the bank needs no hold multiplexer. In
+release 2.0 the window's registers stood behind ``u_gate_window``, which is
+open for the whole judgement, and the thresholds behind one write-strobe gate,
+and every register held its value through a multiplexer. The unit's outputs
+are those of release 2.0 in every cycle at both parts. A judgement takes the
+same number of cycles, and every report leaves in the same cycle.
+
+.. list-table:: Banks of the test engine on gates of their own
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Gate (under ``u_core/u_test``)
+     - Registers (bits)
+     - Opened by
+   * - ``u_gate_word``
+     - ``word_ri``, ``word_rq``, ``word_li``, ``word_lq`` (64)
+     - a history word arriving
+   * - ``u_gate_address``
+     - ``hist_addr`` (8)
+     - the start of the window's sums, and each later history read
+   * - ``u_gate_noise``
+     - ``noise_r`` (32)
+     - the start of the sums
+   * - ``u_gate_power_r``
+     - ``power_r`` (42)
+     - the start of the sums, an RHCP square landing, a step of the tracking
+       check where the SNR multiple has a bit, ``ABS_Q``
+   * - ``u_gate_power_l``
+     - ``power_l`` (38)
+     - the start of the sums, an LHCP square landing, ``ABS_I``
+   * - ``u_gate_cross_i``, ``u_gate_cross_q``
+     - ``cross_i``, ``cross_q`` (36 each)
+     - the start of the sums, a product of its own sum landing, each scaling
+       step
+   * - ``u_gate_log_r``, ``u_gate_log_l``
+     - ``log_sr``, ``log_sl`` (10 each)
+     - the first and the second step of the tracking check
+   * - ``u_gate_ratio``
+     - ``ratio``, ``tracking`` (9)
+     - ``ABS_I``
+   * - ``u_gate_phase``
+     - ``phase`` (8)
+     - ``ROTATE``
+   * - ``u_gate_cordic``
+     - ``cordic_x``, ``cordic_y``, ``cordic_z``, ``cordic_step`` (57)
+     - the CORDIC's start, and the CORDIC running
+   * - ``gen_threshold[b].u_gate_bin``
+     - ``threshold[b]`` (8 each, eight gates)
+     - a THRESHOLD packet for bin ``b``
+
+Every enable is launched by ungated registers, so ``tick``, ``tick_track``
+and ``scale``, which the address, logarithm and cross-sum gates decode, move
+from the window gate to the free clock with their multiplexers, and so does
+``snr_multiple``, which the gate of ``power_r`` decodes. ``u_gate_window``
+keeps ``hist_ren``, ``spoof_flag``, ``scan_step`` and ``match_count``. These
+load only in a window and in the idle cycle after an abort, but the gate keeps
+release 2.0's enable, so that every register of the unit keeps the release's
+next value in every state.
+
+``tests/proofs/test_eng/prove.py`` proves the unit equal to ``test_eng`` of
+release 2.0 (``rtl/`` of commit ``78bf6f8``) at three and at four lanes. It
+pairs every register with the release's (1,022 at three lanes, 1,160 at four)
+and shows that each takes the same next value and every output the same value,
+with clock gates taken as enables and ``scan_en`` held at 0, so the outputs
+are equal in every cycle from reset. The four-lane golden is the release's RTL
+with ``LANES`` set to 4 in its package. ``tests/proofs/test_test_eng.py`` runs
+the proof at both lane counts and sees it fail on
+``tests/faults/test_eng_log_gate_early.patch``, which opens the gate of
+``log_sl`` one step early. With the window gate's enable narrowed to the
+window and the idle cycle after an abort, the registers no longer pair, and
+the proof from reset found no answer within 600 s.
+
+.. list-table:: Cells of the chip level at synthesis (sign-off's ``synth_cells``)
+   :header-rows: 1
+
+   * - Part
+     - Release 2.0
+     - Commit ``59681e3``
+   * - 18 channels
+     - 36,906
+     - 36,478
+   * - 24 channels
+     - 40,419
+     - 39,705
+
+Sharing registers between the window's banks was tried as well, with the
+CORDIC's x and y in the low bits of the cross sums and its angle in
+``power_r``. Those registers no longer pair with the release's, and the proof
+found no answer within 600 s, so the banks stay apart.
 
 Channel lifecycle and field owners
 ----------------------------------
