@@ -94,6 +94,7 @@ module test_eng
     logic elevation_enable;
     logic elevation_clock;
     logic threshold_enable;
+    logic threshold_clock;
     logic common_test_enable;
     logic common_test_clock;
 
@@ -106,6 +107,13 @@ module test_eng
         .enable     (elevation_enable),
         .test_enable(scan_en),
         .gclk       (elevation_clock)
+    );
+
+    icg u_gate_threshold (
+        .clk        (clk),
+        .enable     (threshold_enable),
+        .test_enable(scan_en),
+        .gclk       (threshold_clock)
     );
 
     icg u_gate_common_test (
@@ -127,25 +135,14 @@ module test_eng
         end
     end
 
-    // Each bin's threshold has a gate of its own, so that a packet loads it without a hold path.
-    for (genvar bin = 0; bin < 8; bin++) begin : gen_threshold
-        logic bin_enable;
-        logic bin_clock;
-
-        assign bin_enable = threshold_enable && cfg_thr_bin == 3'(bin);
-
-        icg u_gate_bin (
-            .clk        (clk),
-            .enable     (bin_enable),
-            .test_enable(scan_en),
-            .gclk       (bin_clock)
-        );
-
-        always_ff @(posedge bin_clock or negedge rst_n) begin
-            if (!rst_n) begin
+    always_ff @(posedge threshold_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int bin = 0; bin < 8; bin++) begin
                 threshold[bin] <= '0;
-            end else begin
-                threshold[bin] <= cfg_thr;
+            end
+        end else begin
+            if (cfg_thr_we) begin
+                threshold[cfg_thr_bin] <= cfg_thr;
             end
         end
     end
