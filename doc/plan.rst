@@ -345,7 +345,7 @@ named ``u_gate_BANK`` in the unit that holds its registers, with its enable
 
 A register whose gate opens only on edges where it loads has no hold path.
 Its last branch loads unconditionally, and the gate alone keeps its value
-between loads. That is true of the registers below (1,034 bits). In shift mode
+between loads. That is true of the registers below (970 bits). In shift mode
 the scan flops take SCD, so their D input does not matter there.
 
 .. list-table:: Gated registers without a hold multiplexer
@@ -376,10 +376,9 @@ the scan flops take SCD, so their D input does not matter there.
    * - ``u_test/u_gate_report``
      - ``rep_ch``, ``rep_lr``, ``rep_ph``, ``rep_flags``
      - 25
-   * - ``u_test``: the window's bank gates and the eight threshold gates
-       (Test engine registers)
-     - the window's banks, ``threshold``
-     - 414
+   * - ``u_test``: the window's bank gates (Test engine registers)
+     - the window's banks
+     - 350
    * - ``u_pps/u_gate_report``
      - ``rep_block``, ``rep_cycle``
      - 32
@@ -454,10 +453,10 @@ request, so BIST_START is taken exactly as before.
      - core
      - ``elevation_bin`` (54)
      - an ELEVATION or ASSIGN packet executed
-   * - ``u_test/gen_threshold[b].u_gate_bin``, eight gates
+   * - ``u_test/u_gate_threshold``
      - core
-     - ``threshold[b]`` (8 each)
-     - a THRESHOLD packet for bin ``b`` executed
+     - ``threshold`` (64)
+     - a THRESHOLD packet executed
    * - ``u_test/u_gate_common_test``
      - core
      - ``ratio_window``, ``phase_window``, ``minimum_count`` (24)
@@ -574,7 +573,7 @@ request, so BIST_START is taken exactly as before.
        second and address (48)
      - the start request, and the controller running
 
-That is 183 gates, against 164 in release 2.0. In release 2.0's layout 5,076
+That is 176 gates, against 164 in release 2.0. In release 2.0's layout 5,076
 of the top's 6,911 registers stand behind a gate or one of its copies (run
 record ``chip_gates_4``). The rest stay on their free clocks:
 
@@ -1043,14 +1042,13 @@ Alarm inhibit (revision 1.1)
 Test engine registers
 ~~~~~~~~~~~~~~~~~~~~~
 
-In revision 3.0 each register bank of the test engine's window, and the
-threshold of each elevation bin, has a clock gate of its own that opens only
-on the cycles where the bank loads, so the bank needs no hold multiplexer. In
-release 2.0 the window's registers stood behind ``u_gate_window``, which is
-open for the whole judgement, and the thresholds behind one write-strobe gate,
-and every register held its value through a multiplexer. The unit's outputs
-are those of release 2.0 in every cycle at both parts. A judgement takes the
-same number of cycles, and every report leaves in the same cycle.
+In revision 3.0 each register bank of the test engine's window has a clock
+gate of its own that opens only on the cycles where the bank loads, so the
+bank needs no hold multiplexer. In release 2.0 the window's registers stood
+behind ``u_gate_window``, which is open for the whole judgement, and every
+register held its value through a multiplexer. The unit's outputs are those of
+release 2.0 in every cycle at both parts. A judgement takes the same number of
+cycles, and every report leaves in the same cycle.
 
 .. list-table:: Banks of the test engine on gates of their own
    :header-rows: 1
@@ -1091,9 +1089,6 @@ same number of cycles, and every report leaves in the same cycle.
    * - ``u_gate_cordic``
      - ``cordic_x``, ``cordic_y``, ``cordic_z``, ``cordic_step`` (57)
      - the CORDIC's start, and the CORDIC running
-   * - ``gen_threshold[b].u_gate_bin``
-     - ``threshold[b]`` (8 each, eight gates)
-     - a THRESHOLD packet for bin ``b``
 
 Every enable is launched by ungated registers, so ``tick``, ``tick_track``
 and ``scale``, which the address, logarithm and cross-sum gates decode, move
@@ -1122,13 +1117,16 @@ the proof from reset found no answer within 600 s.
 
    * - Part
      - Release 2.0
-     - Commit ``59681e3``
+     - Commit ``3ef990a``
    * - 18 channels
      - 36,906
-     - 36,478
+     - 36,137
    * - 24 channels
      - 40,419
-     - 39,705
+     - 38,868
+
+The synthesis of the whole chip also moves with the logic of the other units,
+so these figures show the test engine's share only roughly.
 
 Sharing registers between the window's banks was tried as well, with the
 CORDIC's x and y in the low bits of the cross sums and its angle in
