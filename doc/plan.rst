@@ -345,7 +345,7 @@ named ``u_gate_BANK`` in the unit that holds its registers, with its enable
 
 A register whose gate opens only on edges where it loads has no hold path. Its
 last branch loads unconditionally, and the gate alone keeps its value between
-loads. That is true of the registers below (1,584 bits). In shift mode the
+loads. That is true of the registers below (1,930 bits). In shift mode the
 scan flops take SCD, so their D input does not matter there.
 
 .. list-table:: Gated registers without a hold multiplexer
@@ -371,12 +371,14 @@ scan flops take SCD, so their D input does not matter there.
      - ``result_*``
      - 194
    * - ``u_test/u_gate_common_test``
-     - ``ratio_window``, ``phase_window``, ``minimum_count``,
-       ``snr_multiple``
-     - 28
+     - ``ratio_window``, ``phase_window``, ``minimum_count``
+     - 24
    * - ``u_test/u_gate_report``
      - ``rep_ch``, ``rep_lr``, ``rep_ph``, ``rep_flags``
      - 25
+   * - ``u_test``: the window's bank gates (Test engine registers)
+     - the window's banks
+     - 350
    * - ``u_pps/u_gate_report``
      - ``rep_block``, ``rep_cycle``
      - 32
@@ -464,8 +466,7 @@ request, so BIST_START is taken exactly as before.
      - a THRESHOLD packet executed
    * - ``u_test/u_gate_common_test``
      - core
-     - ``ratio_window``, ``phase_window``, ``minimum_count``,
-       ``snr_multiple`` (28)
+     - ``ratio_window``, ``phase_window``, ``minimum_count`` (24)
      - a COMMON packet executed
    * - ``u_test/u_gate_decision``
      - core
@@ -477,12 +478,16 @@ request, so BIST_START is taken exactly as before.
      - a window committed
    * - ``u_test/u_gate_window``
      - core
-     - the window datapath: ``tick``, ``hist_*``, ``power_*``, ``cross_*``,
-       ``noise_r``, ``log_*``, ``ratio``, ``phase``, ``scale``,
-       ``scan_step``, ``match_count``, ``word_*``, ``cordic_*``,
-       ``tracking``, ``spoof_flag`` (376)
+     - ``hist_ren``, ``spoof_flag``, ``scan_step``, ``match_count`` (12)
      - a window judged, an aborted window returning to idle, sums still
        landing, the CORDIC running, a history word arriving
+   * - ``u_test``: ``u_gate_word``, ``u_gate_address``, ``u_gate_noise``,
+       ``u_gate_power_r``, ``u_gate_power_l``, ``u_gate_cross_i``,
+       ``u_gate_cross_q``, ``u_gate_log_r``, ``u_gate_log_l``,
+       ``u_gate_ratio``, ``u_gate_phase``, ``u_gate_cordic``
+     - core
+     - the window's banks (350, Test engine registers)
+     - each bank's own loads
    * - ``u_sched/u_gate_start_block``
      - core
      - ``start_block``, ``start_late`` (450)
@@ -580,12 +585,14 @@ request, so BIST_START is taken exactly as before.
        second and address (48)
      - the start request, and the controller running
 
-That is 248 gates in the RTL. Release 2.0 had 164, with one gate for each
-block buffer entry's data and valid bit (Loads without hold multiplexers,
-below). Synthesis removes the reference port's valid bits, which nothing
-reads, with their 42 gates. In the layout of release 2.0, 5,076 of the top's
-6,911 registers stand behind a gate or one of its copies (run record
-``chip_gates_4``). The rest stay on their free clocks:
+That is GATES_RTL gates in the RTL. Release 2.0 had 164. Revision 3.0 adds one
+gate for each block buffer entry's data beside its valid bit's (Loads without
+hold multiplexers, below) and the twelve bank gates of the test engine's
+judgement window, and the scheduler's stamp gate goes with the stamp array
+(Update stamp and prompt pairs, below). Synthesis removes the reference
+port's valid bits, which nothing reads, with their 42 gates. In the layout of
+release 2.0, 5,076 of the top's 6,911 registers stand behind a gate or one of
+its copies (run record ``chip_gates_4``). The rest stay on their free clocks:
 
 * synchronizers, reset synchronizers, FIFO pointers and their Gray copies,
   and the ``clk_div4`` divider;
@@ -594,8 +601,8 @@ reads, with their 42 gates. In the layout of release 2.0, 5,076 of the top's
   pin register;
 * every register that feeds an enable: the host command registers
   (``cmd_valid``, ``cmd_type`` and the first payload byte), the engines'
-  step and state registers, the scheduler's pending flags, slot sequencer
-  and result pipeline;
+  step and state registers, the test engine's ``snr_multiple``, the
+  scheduler's pending flags, slot sequencer and result pipeline;
 * banks that load on most cycles: the test engine's rings, the free-running
   counters, ingest's lane registers, the loop engine's multiplier operands
   and pipelines, the test engine's products, and the registers that sample
@@ -1003,8 +1010,9 @@ Results for a channel that is no longer enabled are discarded, and its
 pending bit is still cleared.
 
 Inputs, from the dump: RHCP early, prompt and late (``REI``, ``REQ``, ``RPI``,
-``RPQ``, ``RLI``, ``RLQ``, 20-bit) and LHCP prompt (``LPI``, ``LPQ``). The
-16-bit rounded prompts are ``ri``, ``rq``, ``li``, ``lq``. ``sat20`` clamps to
+``RPQ``, ``RLI``, ``RLQ``, 20-bit) and the rounded prompt pairs of both ports
+(``ri``, ``rq``, ``li``, ``lq``, 16-bit), which the accumulators form from the
+same dump (see Update stamp and prompt pairs). ``sat20`` clamps to
 ±(2^19 - 1). A gain ``2^s`` is a left shift for ``s`` ≥ 0 and an arithmetic
 right shift by ``-s`` otherwise. The shifts are constants in ``dpsd_pkg``
 (``CARR_KP``, ``CARR_KI``, ``CODE_KP``, ``CODE_KI``, ``XPOL_K``).
@@ -1061,6 +1069,32 @@ The assignment write initializes the upper word with the assigned carrier and
 code rates and zero filter state, so a channel starts from the host's rates.
 When the last write of a dump lands, the loop engine signals the test engine
 with the channel number.
+
+Update stamp and prompt pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler counts cycles in 8 bits and sends the count with every dump as
+``dump_stamp``, one cycle after the accumulator write. The loop engine keeps
+the stamp with the job, in the dump queue entry, the job word and the result
+word, and returns it as ``done_stamp`` with the job's done. At a done that
+passes to the test engine, the scheduler forms the update time as the count
+minus ``done_stamp`` plus one, and ``loop_update_cycles`` keeps the largest.
+Release 2.0 held one stamp per channel in the scheduler and read the done
+channel's. Both give the same figure in every cycle, because a channel has one
+job in flight at most. Its loop-pending bit is set with the dump and cleared
+by the job's done, its next slot read waits for the bit, and the stamp is read
+only at that done.
+
+The engine takes ``ri``, ``rq``, ``li`` and ``lq`` from the accumulators'
+rounded pairs (``prompt_r`` and ``prompt_l``, ``{Q, I}``), which are the
+history's words. They round the accumulators' dump register, which the engine
+reads in the cycle of the dump, so the values are those that release 2.0's
+engine rounded itself. The raw ``RPI`` and ``RPQ`` still form ``ec``.
+
+Both changes are proved against the RTL of release 2.0 (commit ``78bf6f8``),
+the stamp by a miter of the scheduler and the loop engine at three and four
+lanes (``tests/proofs/stamp``), the rounding for every 20-bit sum
+(``tests/proofs/rounding``).
 
 Test engine
 ~~~~~~~~~~~
@@ -1137,6 +1171,100 @@ Alarm inhibit (revision 1.1)
    cycles, or 10 where the synchronizer resolves an edge late. The pin never
    rises while the inhibit is on, and a change of the engine's alarm while it
    is on is not seen at the pin.
+
+Test engine registers
+~~~~~~~~~~~~~~~~~~~~~
+
+In revision 3.0 each register bank of the test engine's window has a clock
+gate of its own that opens only on the cycles where the bank loads, so the
+bank needs no hold multiplexer. In release 2.0 the window's registers stood
+behind ``u_gate_window``, which is open for the whole judgement, and every
+register held its value through a multiplexer. The unit's outputs are those of
+release 2.0 in every cycle at both parts. A judgement takes the same number of
+cycles, and every report leaves in the same cycle.
+
+.. list-table:: Banks of the test engine on gates of their own
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Gate (under ``u_core/u_test``)
+     - Registers (bits)
+     - Opened by
+   * - ``u_gate_word``
+     - ``word_ri``, ``word_rq``, ``word_li``, ``word_lq`` (64)
+     - a history word arriving
+   * - ``u_gate_address``
+     - ``hist_addr`` (8)
+     - the start of the window's sums, and each later history read
+   * - ``u_gate_noise``
+     - ``noise_r`` (32)
+     - the start of the sums
+   * - ``u_gate_power_r``
+     - ``power_r`` (42)
+     - the start of the sums, an RHCP square landing, a step of the tracking
+       check where the SNR multiple has a bit, ``ABS_Q``
+   * - ``u_gate_power_l``
+     - ``power_l`` (38)
+     - the start of the sums, an LHCP square landing, ``ABS_I``
+   * - ``u_gate_cross_i``, ``u_gate_cross_q``
+     - ``cross_i``, ``cross_q`` (36 each)
+     - the start of the sums, a product of its own sum landing, each scaling
+       step
+   * - ``u_gate_log_r``, ``u_gate_log_l``
+     - ``log_sr``, ``log_sl`` (10 each)
+     - the first and the second step of the tracking check
+   * - ``u_gate_ratio``
+     - ``ratio``, ``tracking`` (9)
+     - ``ABS_I``
+   * - ``u_gate_phase``
+     - ``phase`` (8)
+     - ``ROTATE``
+   * - ``u_gate_cordic``
+     - ``cordic_x``, ``cordic_y``, ``cordic_z``, ``cordic_step`` (57)
+     - the CORDIC's start, and the CORDIC running
+
+Every enable is launched by ungated registers, so ``tick``, ``tick_track``
+and ``scale``, which the address, logarithm and cross-sum gates decode, move
+from the window gate to the free clock with their multiplexers, and so does
+``snr_multiple``, which the gate of ``power_r`` decodes. ``u_gate_window``
+keeps ``hist_ren``, ``spoof_flag``, ``scan_step`` and ``match_count``. These
+load only in a window and in the idle cycle after an abort, but the gate keeps
+release 2.0's enable, so that every register of the unit keeps the release's
+next value in every state.
+
+``tests/proofs/test_eng/prove.py`` proves the unit equal to ``test_eng`` of
+release 2.0 (``rtl/`` of commit ``78bf6f8``) at three and at four lanes. It
+pairs every register with the release's (1,022 at three lanes, 1,160 at four)
+and shows that each takes the same next value and every output the same value,
+with clock gates taken as enables and ``scan_en`` held at 0, so the outputs
+are equal in every cycle from reset. The four-lane golden is the release's RTL
+with ``LANES`` set to 4 in its package. ``tests/proofs/test_test_eng.py`` runs
+the proof at both lane counts and sees it fail on
+``tests/faults/test_eng_log_gate_early.patch``, which opens the gate of
+``log_sl`` one step early. With the window gate's enable narrowed to the
+window and the idle cycle after an abort, the registers no longer pair, and
+the proof from reset found no answer within 600 s.
+
+.. list-table:: Cells of the chip level at synthesis (sign-off's ``synth_cells``)
+   :header-rows: 1
+
+   * - Part
+     - Release 2.0
+     - Commit ``3ef990a``
+   * - 18 channels
+     - 36,906
+     - 36,137
+   * - 24 channels
+     - 40,419
+     - 38,868
+
+The synthesis of the whole chip also moves with the logic of the other units,
+so these figures show the test engine's share only roughly.
+
+Sharing registers between the window's banks was tried as well, with the
+CORDIC's x and y in the low bits of the cross sums and its angle in
+``power_r``. Those registers no longer pair with the release's, and the proof
+found no answer within 600 s, so the banks stay apart.
 
 Channel lifecycle and field owners
 ----------------------------------
