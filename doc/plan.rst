@@ -492,10 +492,6 @@ request, so BIST_START is taken exactly as before.
      - core
      - ``start_block``, ``start_late`` (450)
      - reset, the upper-word cycle of an assignment
-   * - ``u_sched/u_gate_dump_stamp``
-     - core
-     - ``dump_stamp`` (144)
-     - reset, a dump (``stage3_full``)
    * - ``u_sched/u_gate_fresh_count``
      - core
      - ``fresh_count`` (72)
@@ -585,7 +581,7 @@ request, so BIST_START is taken exactly as before.
        second and address (48)
      - the start request, and the controller running
 
-That is GATES_RTL gates in the RTL. Release 2.0 had 164. Revision 3.0 adds one
+That is 259 gates in the RTL. Release 2.0 had 164. Revision 3.0 adds one
 gate for each block buffer entry's data beside its valid bit's (Loads without
 hold multiplexers, below) and the twelve bank gates of the test engine's
 judgement window, and the scheduler's stamp gate goes with the stamp array
