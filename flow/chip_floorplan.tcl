@@ -56,13 +56,13 @@ set pad_offset 140.0
 set pad_height 180.0
 set core_margin 60.0
 set die_side [expr {ceil(max($core_width, $core_height) + 2 * ($pad_offset + $pad_height + $core_margin))}]
-# A part's outline is frozen once it is set: the 18-channel part's at RTL freeze from the estimate above,
-# made on the frozen netlist, and the 24-channel part's from its first routed layout, whose cells of both
-# levels and SRAMs took 53.6% of the estimated core. Later netlists are reported against it and must not
-# move it. A part without a frozen outline takes the estimate.
+# A part's outline is frozen once it is set. Revision 3.0 sets each part's from its first routed layout
+# on the outline of release 2.0 or 2.0-24: the square core, on the site and row grid, at which the routed
+# cells of both levels and the SRAMs fill 53%. Later netlists are reported against it and must not move
+# it. A part without a frozen outline takes the estimate.
 set frozen_outlines {
-    dpsd_chip {1675.68 1678.32 2439.0}
-    dpsd_chip24 {1738.56 1738.80 2499.0}
+    dpsd_chip {1659.84 1663.20 2424.0}
+    dpsd_chip24 {1714.56 1716.12 2477.0}
 }
 set estimated [list $core_width $core_height $die_side]
 if {[dict exists $frozen_outlines $::env(TOP)]} {

@@ -16,6 +16,11 @@ max = 72.0
 figure = "synth_cells"
 max = 35500
 
+# outline of revision 3.0, set from its first routed layout: core 1,659.84 x 1,663.20 um, die 2,424 x 2,424 um
+[[goal]]
+figure = "die_area_um2"
+max = 5875776
+
 # the kit's cells and its pad ring
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",

@@ -6,10 +6,10 @@ synth = "build/24/chip/synth.v"
 def = "build/24/chip/final.def"
 gds = "build/24/chip/final.gds"
 
-# outline frozen from the first routed layout: core 1,738.56 x 1,738.80 um, die 2,499 x 2,499 um
+# outline of revision 3.0, set from its first routed layout: core 1,714.56 x 1,716.12 um, die 2,477 x 2,477 um
 [[goal]]
 figure = "die_area_um2"
-max = 6245001
+max = 6135529
 
 # the kit's cells and its pad ring
 [platform]
