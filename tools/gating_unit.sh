@@ -33,10 +33,10 @@ for box in $boxes; do
     reference_options+=(--blackbox "$box")
 done
 
-# references of release 1.1's unit and of the gated one
+# references of the golden unit and of the gated one
 gatesyn ref --top "$module" "${reference_options[@]}" --findings "$folder/golden.findings" \
     -o "$folder/in/golden.v" $(sources "$GOLDEN_RTL") 2> "$folder/logs/golden_reference.log" \
-    || fail "reference of release 1.1 failed: $(tail -1 "$folder/logs/golden_reference.log")"
+    || fail "reference of the golden unit failed: $(tail -1 "$folder/logs/golden_reference.log")"
 gatesyn ref --top "$module" "${reference_options[@]}" --findings "$folder/candidate.findings" \
     -o "$folder/in/candidate.v" $(sources "$CANDIDATE_RTL") 2> "$folder/logs/candidate_reference.log" \
     || fail "reference of the gated RTL failed: $(tail -1 "$folder/logs/candidate_reference.log")"
