@@ -317,6 +317,7 @@ foreach connection $connections {
 
 # nets without loads are removed, their driver kept
 set removed {}
+set kept {}
 foreach net $eco_nets {
     set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
     foreach bterm [$net getBTerms] {
@@ -328,9 +329,11 @@ foreach net $eco_nets {
         lappend removed [$net getName]
         $net setDoNotTouch 0
         odb::dbNet_destroy $net
+    } else {
+        lappend kept $net
     }
 }
-set eco_nets [lmap net $eco_nets {expr {[$net getName] in $removed ? [continue] : $net}}]
+set eco_nets $kept
 foreach net $eco_nets {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -140,6 +140,16 @@ def test_nearest_complete_group(base, tmp_path):
     assert "eco_nor0: new" in check.stdout and "spare_test_0_tie: connections and wires changed" in check.stdout
 
 
+# the register's D input leaves _31773_, whose only load it was, so that net goes and its driver stays
+def test_net_that_loses_its_last_load_is_removed(base, tmp_path):
+    change = CHANGE.replace("connect _10_ B1 {nor0 Y}", f"connect {{{HOLD}}} D {{nor0 Y}}")
+    code, output = run_stage(base, tmp_path, change)
+    assert code == 0, output
+    report = (tmp_path / "corr" / "reports" / "eco_metal.txt").read_text()
+    assert "_31773_\tremoved" in report
+    assert "removed 1" in report and "router violations 0" in report
+
+
 def test_plain_slashes(base, tmp_path):
     code, output = run_stage(base, tmp_path, CHANGE.replace("\\/", "/"))
     assert code == 0, output
