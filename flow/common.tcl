@@ -11,6 +11,48 @@ foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 
+# extraction of the routed wires
+# The platform's wire settings give each via a tenth of the technology LEF's resistance, and the
+# database keeps that from the stage that read them. Sign-off extracts with the LEF's, so the cuts get
+# theirs back first. Timed with a tenth, a clock feed through stacked vias came out 140 ohms light, and
+# the fast corner's hold 0.08 ns better than at sign-off.
+proc cut_resistances {} {
+    set channel [open $::platform/lef/sg13g2_tech.lef]
+    set found {}
+    set layer ""
+    while {[gets $channel line] >= 0} {
+        set words [regexp -all -inline {[^\s;]+} $line]
+        switch -- [lindex $words 0] {
+            LAYER {
+                set layer [lindex $words 1]
+                set cut 0
+            }
+            TYPE {
+                set cut [expr {[lindex $words 1] eq "CUT"}]
+            }
+            RESISTANCE {
+                if {$layer ne "" && $cut && [string is double -strict [lindex $words 1]]} {
+                    lappend found $layer [lindex $words 1]
+                }
+            }
+            END {
+                set layer ""
+            }
+        }
+    }
+    close $channel
+    if {[llength $found] == 0} {
+        error "no cut layer with a resistance in the technology LEF"
+    }
+    return $found
+}
+proc extract_routed {} {
+    foreach {layer ohms} [cut_resistances] {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+}
+
 # open the database of an earlier stage with its constraints and wire values
 # Behind a built tree the constraints count port delays from the tree's mean arrival, and the
 # clocks are propagated.

@@ -39,7 +39,7 @@ puts "antenna violations: $antennas"
 write_db $results/10_route.odb
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 report_stage route
 
 if {$violations > 0 || $faults > 0 || $antennas > 0} {

@@ -10,7 +10,7 @@ source [file dirname [info script]]/common.tcl
 # short of hold, whose trees had grown on their routed wires.
 load_stage $::env(ECO_FROM) 1
 set block [ord::get_db_block]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 
 # the extracted wires with their capacitance scaled, as sign-off reads a corner
 # The extraction is written once, so that every corner's copy is scaled from the same wires.
@@ -141,7 +141,7 @@ puts "ECO, $::env(ECO_TO): $violations route violations, $faults wiring faults, 
 # Extraction drops the router's patches, so the database is written first.
 write_db $results/$::env(ECO_TO).odb
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 

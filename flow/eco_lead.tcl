@@ -7,7 +7,7 @@ source [file dirname [info script]]/common.tcl
 # the feeds that change are routed again.
 load_stage 10_route 1
 set block [ord::get_db_block]
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 set nominal $results/lead_nominal.spef
 write_spef $nominal
 set channel [open $nominal]

@@ -459,7 +459,7 @@ write_db $results/10_metal.odb
 write_def $results/10_metal.def
 
 # timing through the change, on extracted wires at the slow corner
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 set slacks [dict create]
 foreach net $eco_nets {
     set pin [sta::db_to_sta_pin [lindex [$net getITerms] 0]]

@@ -19,7 +19,7 @@ puts "final: $violations route violations, $faults wiring faults, $loops rings, 
 write_def $results/final.def
 write_verilog $results/final.v
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 write_spef $results/final.spef
 report_stage final
 set report $results/reports/final_timing.rpt
