@@ -400,7 +400,8 @@ ci-flow: $(CORR)/place.def $(CORR)/reports/checks.txt $(CORR)/reports/equivalenc
 chip-place: $(CHIP)/place.def $(CHIP)/reports/place_timing.rpt
 
 # Both levels are built to their GDS and hand-off views, then judged by the sign-off command, corr first
-# since the chip's run reads corr's, and by the project's own checks. A metal-only change adds the
+# since the chip's run reads corr's, and by the project's own checks, with the proofs of revision 3.0's
+# changed units against release 2.0 at both lane counts, once, with the 18-channel part. A metal-only change adds the
 # released chip's own finish as its reference, and the checks of the change. Every step runs, each
 # failure is listed, and the target fails at the end if any failed. SIGNOFF_FLAGS=--release applies the
 # release bars to both runs.
@@ -417,7 +418,8 @@ signoff: corr-gds corr-views $(if $(ECO_CHANGE),base) chip-gds handoff
 	$(call signoff_step,signoff run signoff/corr$(PART).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/corr,signoff corr)
 	$(call signoff_step,signoff run signoff/chip$(PART).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/chip,signoff chip)
 	$(call signoff_step,$(PYTHON) scripts/check_floorplan.py --corr $(CORR)/final.def --chip $(CHIP)/final.def --corr-top $(corr_TOP),floorplan)
-	$(foreach check,layout-checks scan-sim bist-sim bist-sim-fault check-bonds check-block-arcs $(if $(ECO_CHANGE),check-base-layers),		$(call signoff_step,$(SUBMAKE) $(check),$(check))$(newline))
+	$(foreach check,layout-checks scan-sim bist-sim bist-sim-fault check-bonds check-block-arcs $(if $(ECO_CHANGE),check-base-layers) \
+		$(if $(PART),,prove-recovery),		$(call signoff_step,$(SUBMAKE) $(check),$(check))$(newline))
 	$(call signoff_step,env GATE_CHIP=$(GATE_CHIP) GATE_CORR=$(GATE_CORR) GATE_CHAINS=$(GATE_CHAINS) \
 		GATE_CORR_CHAINS=$(GATE_CORR_CHAINS) GATE_TESTS=$(GATE)/tests CHIP_TOP=$(chip_TOP) CORR_TOP=$(corr_TOP) \
 		$(PYTHON) -m pytest -q tests/test_gate_checks.py,gate check tests)

@@ -27,21 +27,17 @@ def start(script, *arguments):
                             stderr=subprocess.STDOUT, text=True)
 
 
+def finish(run):
+    output, _ = run.communicate(timeout=3600)
+    return run.returncode, output
+
+
+# The two lane counts take one solver thread each and go side by side.
 @pytest.fixture(scope="module")
 def stamp_runs(tmp_path_factory):
-    # The three runs take one solver thread each and go side by side.
     folder = tmp_path_factory.mktemp("stamp")
-    rtl = faulty_rtl("stamp_taken_late.patch", folder / "fault")
-    runs = {
-        3: start(STAMP, "--lanes", "3", "--out", str(folder / "lanes3")),
-        4: start(STAMP, "--lanes", "4", "--out", str(folder / "lanes4")),
-        "late": start(STAMP, "--lanes", "3", "--task", "miter", "--rtl", str(rtl), "--out", str(folder / "late")),
-    }
-    results = {}
-    for name, run in runs.items():
-        output, _ = run.communicate(timeout=3600)
-        results[name] = (run.returncode, output)
-    return results
+    runs = {lanes: start(STAMP, "--lanes", str(lanes), "--out", str(folder / f"lanes{lanes}")) for lanes in (3, 4)}
+    return {lanes: finish(run) for lanes, run in runs.items()}
 
 
 @pytest.mark.parametrize("lanes", [3, 4])
@@ -52,8 +48,10 @@ def test_carried_stamp_equals_release(stamp_runs, lanes):
         assert re.search(rf"^PASS stamp {task} lanes={lanes} ", output, flags=re.M), output[-4000:]
 
 
-def test_stamp_taken_late_fails_the_miter(stamp_runs):
-    status, output = stamp_runs["late"]
+def test_stamp_taken_late_fails_the_miter(tmp_path):
+    rtl = faulty_rtl("stamp_taken_late.patch", tmp_path / "fault")
+    status, output = finish(start(STAMP, "--lanes", "3", "--task", "miter", "--rtl", str(rtl),
+                                  "--out", str(tmp_path / "late")))
     assert status != 0, output[-4000:]
     assert re.search(r"^(FAIL|UNKNOWN) stamp miter lanes=3 ", output, flags=re.M), output[-4000:]
     # the stamp invariant or the STATUS output itself is what fails
