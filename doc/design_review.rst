@@ -510,3 +510,103 @@ reviewed against the requirements and against what release 2.0 had left.
      - the derivative's release run from a clean checkout, and ``make
        signoff`` at head with the 18-channel part's views equal to release
        2.0's
+
+Revision 3.0 review
+-------------------
+
+The plan of revision 3.0 (:doc:`plan`, Revision 3.0: area recovery) was
+reviewed against the released design, its RTL and its run records before any
+RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The receive FIFO's word gates open on ``write_request``, while a word
+       loads only on ``write``, which also needs room. Without the hold
+       multiplexers, a byte that arrives while the FIFO is full overwrites
+       the word at the write pointer, the oldest unread one.
+     - high
+     - The word gates take ``write`` itself, timed from the synchronized
+       read pointer through the fill level on ``clk_hrx`` (20 ns), with no
+       exception on that path.
+     - the FIFO's and ``host_rx``'s proofs against release 2.0, which fail on
+       a word gate on ``write_request``; the bench's full-FIFO check
+   * - A2
+     - A target at both levels counted the tie cells, which come after
+       synthesis, and a shared start-block comparison that saves 100 to 200
+       cells for a new hazard.
+     - high
+     - The shared comparison is not taken. The target is the chip level's own
+       ``synth_cells`` at most 35,500, and the ties count as placed area.
+     - sign-off's goals at the chip; run record ``area_2_0``
+   * - A3
+     - The gating proof against release 1.1 pairs registers one to one, so it
+       fails a scheduler without ``dump_stamp`` and a loop engine that
+       carries the stamp by construction.
+     - high
+     - ``sched`` and ``loop_eng`` are left out of that proof with their reason
+       (``GATING_CHANGED``), and every changed unit is proved against release
+       2.0 with its gates (``make prove-recovery``).
+     - ``make prove-gating`` and ``make prove-recovery``, each proof seen to
+       fail on a planted fault of its unit (``tests/proofs``)
+   * - A4
+     - The chip's bench caught 26 of 30 mutants against a bar of 25.5, so one
+       new survivor in the changed RTL's draw fails the release bars, and the
+       testbench is locked.
+     - high
+     - None within this revision. A miss stays in the testbench's pending list
+       with its figure and survivors, each classed as made by a recovery or
+       beyond the locked bench, and the revision lands not signed off.
+     - sign-off's mutant check at both parts
+   * - A5
+     - With the block buffers' hold multiplexers removed, a port reset opens
+       each entry's gate and loads ``last_sample`` where release 2.0 holds
+       the old data, which changes the unit's outputs.
+     - medium
+     - Each entry's data has a gate of its own on the entry's write alone, and
+       its valid bit keeps its gate on ``port_reset`` or the write.
+     - ``ingest``'s proof against release 2.0 at three and four lanes, both
+       ports, which fails when the data gate also opens on ``port_reset``; the
+       bench's ``lhcp_reset`` and ``rhcp_reset`` runs
+   * - A6
+     - The bench only bounds ``loop_update_cycles``, a miter of ``sched`` alone
+       no longer applies once its ports change, and plain k-induction on a
+       changed encoding fails spuriously.
+     - medium
+     - The miter covers ``sched`` with ``loop_eng`` against release 2.0 in
+       every cycle, with the invariants that tie the carried stamp to the
+       release's array written in the proof.
+     - ``tests/proofs/stamp`` at three and four lanes, which fails on a stamp
+       taken one cycle late
+   * - A7
+     - One tie for up to eight SRAM inputs was tried before and split again by
+       the tie fanout repair.
+     - medium
+     - The ties are shared after that repair, eight inputs in a row on one
+       macro edge at most, on dont_touch nets. The saving counts as placed
+       area.
+     - sign-off's electrical, LVS and DRC checks on the tie nets
+   * - A8
+     - Letting the judgement stretch to within one block contradicts keeping
+       every output cycle for cycle.
+     - medium
+     - The judgement's cycle count and every report cycle stay as in release
+       2.0 at each part. The test engine's window banks get gates of their
+       own in place of their hold multiplexers.
+     - ``test_eng``'s proof against release 2.0 register by register at three
+       and four lanes, which fails on a log gate opened one step early
+   * - A9
+     - Release 2.0-24's layout took 52.3%, so a die merely below 2,499 um
+       shows nothing about the recovered area.
+     - medium
+     - Each part's die is the one at which 53% of its own routed cells and
+       SRAMs fill a square core, set from its first routed layout.
+     - ``scripts/check_floorplan.py --outline``, the floorplan check and the
+       die-area goals of both parts

@@ -88,8 +88,16 @@ few small gates together (``gate_clock_N_buffer``) and, where a gate would
 clock its registers early, delay cells in front of its clock input
 (``gate_delay_N_cell``). The constraints and the chip's LEF are unchanged.
 
+Revision 3.0 takes cells out of the chip level for the same function
+(:doc:`plan`, Revision 3.0: area recovery) and has a smaller outline at both
+parts. Every view of both levels changes, and the pins, their order, the
+constraints of each mode and the chip's LEF pins stay. The chip's netlist
+holds 217 gates of the RTL (the reference port's 42 valid-bit gates are
+removed by synthesis) and the SRAMs' unused inputs share their ties, up to
+eight to a tie.
+
 The metal-only ECO stage stays in the flow for a later change of revision
-2.0 (:doc:`plan`, Using a spare in a metal-only change): its patches and
+3.0 (:doc:`plan`, Using a spare in a metal-only change): its patches and
 change file go in ``eco/``, and ``make signoff`` then also finishes the
 unchanged chip in ``build/chip_base`` as the change's reference and checks
 the change against it. A frozen table in the chip's sign-off configuration,
@@ -103,7 +111,7 @@ levels into ``build/24/handoff/``, with a manifest of its own. Each view is
 named after its part's module (``dpsd_corr24.lef``, ``dpsd_corr24_slow.lib``,
 ``dpsd_chip24.lef``, ``dpsd_chip24_CORNER.lib``), so the views of both parts
 can sit in one library. At the pins the two parts do not differ: the chip's
-LEF has the same pins in the same order on a larger outline (2,499 x 2,499
+LEF has the same pins in the same order on a larger outline (2,477 x 2,477
 µm), and the constraints of each mode are the same files. The part differs in
 its channel count, its die size and its power (:doc:`integration`, The
 24-channel part).
@@ -111,7 +119,7 @@ its channel count, its die size and its power (:doc:`integration`, The
 The chip's abstract
 -------------------
 
-The abstract is 2,439 x 2,439 um, the die. Metal1 to TopMetal1 are closed
+The abstract is 2,424 x 2,424 um, the die. Metal1 to TopMetal1 are closed
 over the whole die, and TopMetal2 over the area that it occupies, from 70 um
 inside the die's edge. Each signal pin is the 70 x 70 um
 bond pad of its pad on TopMetal2, and each supply pin is the set of its bond

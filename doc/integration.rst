@@ -28,21 +28,25 @@ into STATUS flag bit 3 alone, so a board could tie it at either level. A
 board that holds ``spare_e`` high loses the alarm pin on revision 1.1, and
 must tie it low, or drive it from its maintenance switch, before it takes
 revision 1.1. Revision 2.0 keeps every pin and function of revision 1.1, so a
-board built for revision 1.1 takes it unchanged.
+board built for revision 1.1 takes it unchanged. Revision 3.0 keeps every pin,
+function, report and timing of revision 2.0 on a smaller die (2,424 x 2,424 µm
+in place of 2,439 x 2,439 µm, and 2,477 in place of 2,499 µm for the
+24-channel part), so the package, the lead frame and the board are those of
+revision 2.0.
 
 The 24-channel part
 ~~~~~~~~~~~~~~~~~~~
 
 The 24-channel part (``dpsd_chip24``) has the pins, pad order, package,
-bonding, clocks, modes, pin timing and test procedures of release 2.0, so a
-board built for release 2.0 takes it unchanged. Inside the part three
-things differ:
+bonding, clocks, modes, pin timing and test procedures of the 18-channel part,
+so a board built for either takes it unchanged. Inside the part three things
+differ (revision 3.0 figures):
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.0
+     - 18-channel part
      - 24-channel part
    * - channels, and the first channel number rejected
      - 18, 18
@@ -51,23 +55,23 @@ things differ:
      - 21 samples, 147 core cycles
      - 28 samples, 196 core cycles
    * - die
-     - 2,439 x 2,439 µm
-     - 2,499 x 2,499 µm
+     - 2,424 x 2,424 µm
+     - 2,477 x 2,477 µm
    * - power on the workload at the typical corner
-     - 63.95 mW
-     - given in the part's release record (``runs/release_2_0_24``)
+     - given in the release record (``runs/release_3_0``)
+     - given in the release record (``runs/release_3_0``)
 
 A host that sends channel numbers 18 to 23 uses the extra channels, and
 STATUS's enable mask then has bits 18 to 23 set. The part's keep-out is one
-fifth of its own core, 347.7 x 347.8 µm in the north-east corner of the
-1,738.56 x 1,738.80 µm core, with the same reserved pads.
+fifth of its own core, 342.9 x 343.2 µm in the north-east corner of the
+1,714.56 x 1,716.12 µm core, with the same reserved pads.
 
 Reserved pads and keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The north-east corner of the core is kept free for the next revision's
 process monitor and temperature sensor. The keep-out is one fifth of the
-core in each direction (335.1 x 335.7 µm of the 1,675.68 x 1,678.32 µm
+core in each direction (332.0 x 332.6 µm of the 1,659.84 x 1,663.20 µm
 core) and holds no cell and no wire below TopMetal1.
 
 The two pad sites nearest that corner (east 16 and north 16, marked ``NC``)

@@ -1398,6 +1398,9 @@ repair (8.3% of the cells), the clock tree (3.2 µm² a flop) and hold buffers
    * - core origin
      - (381.60, 381.78)
 
+Revision 3.0 sets a smaller outline from its first routed layout (Revision
+3.0: area recovery): core 1,659.84 × 1,663.20 µm, die 2,424 × 2,424 µm.
+
 * ``corr`` is a horizontal band across the core (about 1,300 × 240 µm), RHCP
   entering at its west end and LHCP at its east end. State enters at its north
   edge and the sums leave at its south edge, RHCP in the west half and LHCP in
@@ -1951,6 +1954,10 @@ estimate.
    * - keep-out
      - 347.71 x 347.76 in the north-east corner of the core
 
+Revision 3.0 sets the part's outline again from its first routed layout
+(Revision 3.0: area recovery): core 1,714.56 x 1,716.12 µm, die 2,477 x 2,477
+µm, keep-out 342.91 x 343.22 µm.
+
 The layout table uses 1,618.1 µm of the core's height, as in the 18-channel
 part, and leaves 120.7 µm free at the north edge. On the fixed outline the
 final layout takes 52.3% (1,036,090 µm² of cells and the SRAMs), since repair
@@ -1977,6 +1984,87 @@ at the slow corner. The feed cells keep the sizes that they were chosen with.
 On the first layout a 2-fold buffer whose branch took two SRAM feeds and two
 gate feeds after the sizing came to 0.362 ns once routed. The 18-channel part
 keeps its release layout and sizes its tree once.
+
+Revision 3.0: area recovery
+---------------------------
+
+Releases 2.0 and 2.0-24 synthesized to 36,906 and 40,419 cells at the chip
+level, far over the plan's 31,000 at both levels. Revision 3.0 takes cells out
+of the top for the same function at both parts, and gives each part a smaller
+outline at 53%. Nothing seen at the pins changes: ports, pads, packets, report
+contents and report cycles, register and word maps, the loop update, the
+judgement's cycle count, BIST, modes, clocks, the keep-out and the pad order.
+
+Each recovery was sized from the count of cells, area and registers by unit
+(run record ``area_2_0``) and keeps every output of its unit equal in every
+cycle to release 2.0's at three and four lanes, which a proof against release
+2.0's RTL shows (``make prove-recovery``).
+
+.. list-table:: Recoveries, with the change of each unit's cells at synthesis
+   :header-rows: 1
+
+   * - Recovery
+     - Unit
+     - 18 channels
+     - 24 channels
+   * - block buffer data clocked on the entry's write alone, without hold
+       multiplexers, the valid bit keeping its gate on ``port_reset`` or the
+       write (Loads without hold multiplexers)
+     - ``u_ingest_r``, ``u_ingest_l``
+     - -1,592
+     - -2,191
+   * - receive FIFO words gated on ``write`` and loaded without hold
+       multiplexers (Loads without hold multiplexers)
+     - ``u_host_rx``
+     - -736
+     - -810
+   * - ``dump_stamp`` carried with the loop job, and the loop engine's second
+       rounding of the prompt pair gone (Update stamp and prompt pairs)
+     - ``u_sched``, ``u_loop``
+     - -587
+     - -1,300
+   * - bank gates in place of the judgement window's hold multiplexers (Test
+       engine registers)
+     - ``u_test``
+     - -517
+     - -799
+
+The figures are from the synthesis that keeps every module (run record
+``release_3_0``), whose totals lie within 1% of the flat netlist's. Other
+units move by up to a few hundred cells either way between runs of the same
+RTL, since synthesis draws the cells anew where the netlist changes. The
+rounding saves no cell alone: synthesis already shared the two roundings of
+the same register bits. The SRAMs' unused inputs share a tie for each run of
+up to eight on one macro edge (Placement), so 1,063 ties become 143, which
+counts as placed area only.
+
+At the chip level the 18-channel part synthesizes to 32,940 cells (goal 35,500)
+and the 24-channel part to 36,008. The outline of each part was set from its
+first routed layout with the frozen RTL on release 2.0's outline: the square
+core on the site and row grid at which the routed cells of both levels and
+the SRAMs fill 53% (``scripts/check_floorplan.py --outline``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells and SRAMs of the first routed layout
+     - Core
+     - Die
+   * - 18 channels
+     - 913,596 and 545,957 µm²
+     - 1,659.84 x 1,663.20 µm
+     - 2,424 µm (2,439 at release 2.0)
+   * - 24 channels
+     - 1,011,515 and 545,957 µm²
+     - 1,714.56 x 1,716.12 µm
+     - 2,477 µm (2,499 at release 2.0-24)
+
+The floorplan is release 2.0's on the smaller core. The stacks of strips keep
+their 83 µm corridors and take 1,618 µm of the core's height, which leaves
+45 µm at the north edge of the 18-channel core. The band stays 40 µm in from
+the west edge and the keep-out is the north-east fifth of the new core in
+each direction.
 
 RTL freeze
 ----------
@@ -2008,6 +2096,14 @@ failing test, and is recorded with it.
        register clock-gated: ``icg`` was compiled but never instantiated, so
        the test rule for clock gates governed nothing, and every load enable
        was a recirculating multiplexer (run record ``power_budget_1_1``)
+   * - Revision 3.0: the area recoveries (Revision 3.0: area recovery,
+       above), and the BIST controller's and host receive decode bank's gates
+       held open while ``rst_n`` is low
+     - Releases 2.0 and 2.0-24 synthesized to 36,906 and 40,419 cells at the
+       chip level (run record ``area_2_0``). A simulation that starts with the
+       reset asserted left the decode bank's and the BIST controller's
+       registers at random values, which sign-off's random-start bench run
+       showed on the changed netlist
 
 Timing budgets
 --------------
