@@ -5,40 +5,40 @@ chip,bench_channels,18
 chip,bench_dropped_samples,0
 chip,bench_loop_update_cycles,18
 chip,bench_sweep_cycles,126
-chip,cell_area_um2,821702
-chip,core_area_um2,2.81233e+06
-chip,die_area_um2,5.94872e+06
-chip,excepted_endpoints,16904
+chip,cell_area_um2,787433
+chip,core_area_um2,2.76065e+06
+chip,die_area_um2,5.87578e+06
+chip,excepted_endpoints,16694
 chip,exceptions,23
-chip,hold_slack_ns,0.020543
+chip,hold_slack_ns,0.032601
 chip,max_delays_ns,56.982
 chip,period_ns,6.982
-chip,power_mw,63.9496
-chip,setup_slack_ns,0.224147
+chip,power_mw,62.9552
+chip,setup_slack_ns,0.120226
 chip,sweep_cycles_per_sample,6
-chip,synth_cells,36906
-chip,timed_endpoints,75118
-chip,wire_length_um,3.61804e+06
+chip,synth_cells,33181
+chip,timed_endpoints,74272
+chip,wire_length_um,3.39275e+06
 chip24,bench_bist_cycles,5126
 chip24,bench_block_samples,28
 chip24,bench_channels,24
 chip24,bench_dropped_samples,0
 chip24,bench_loop_update_cycles,18
 chip24,bench_sweep_cycles,168
-chip24,cell_area_um2,890843
-chip24,core_area_um2,3.02301e+06
-chip24,die_area_um2,6.245e+06
-chip24,excepted_endpoints,19134
+chip24,cell_area_um2,874055
+chip24,core_area_um2,2.94239e+06
+chip24,die_area_um2,6.13553e+06
+chip24,excepted_endpoints,18858
 chip24,exceptions,23
-chip24,hold_slack_ns,0.018714
+chip24,hold_slack_ns,0.052952
 chip24,max_delays_ns,56.982
 chip24,period_ns,6.982
-chip24,power_mw,67.916
-chip24,setup_slack_ns,0.238844
+chip24,power_mw,69.8784
+chip24,setup_slack_ns,0.08607
 chip24,sweep_cycles_per_sample,6
-chip24,synth_cells,40419
-chip24,timed_endpoints,81943
-chip24,wire_length_um,3.94214e+06
+chip24,synth_cells,35724
+chip24,timed_endpoints,80714
+chip24,wire_length_um,4.03106e+06
 corr,bench_bist_cycles,5126
 corr,bench_block_samples,21
 corr,bench_channels,18
