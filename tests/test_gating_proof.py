@@ -112,7 +112,7 @@ def test_unit_without_an_answer_fails(tmp_path):
 
 
 def test_units_without_a_gate_are_not_compared(tmp_path):
-    result, log, summary = prove(tmp_path, release_tree(tmp_path / "release"), "UNITS=pps_tag sched")
+    result, log, summary = prove(tmp_path, release_tree(tmp_path / "release"), "UNITS=pps_tag sched", "GATING_CHANGED=")
     assert result.returncode == 0, log[-3000:]
     assert "not compared, no clock gate: sched (u_sched), pps_tag (u_pps)" in log
     assert "no unit holds a clock gate: nothing compared" in summary
