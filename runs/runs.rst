@@ -564,3 +564,33 @@ route is timed on extracted wires, and its DRC count is the router's own.
      -
      -
      -
+   * - `release_3_0 <release_3_0.rst>`_
+     - chip, ``corr``, ``chip24`` and ``corr24``
+     - revision 3.0: area recovery at both parts, smaller outlines, shared SRAM ties, feeds within the fanout limit, extraction with the LEF's via resistance; the 18-channel part from a clean checkout under the release bars, the 24-channel part with two own checks open: 62.96 and 69.88 mW, 52.7% and 53.1%
+     - 33,181 and 35,724 at synthesis
+     - 787,433 and 874,055
+     - +0.120 and +0.086
+     - 0
+     - +0.033 and +0.053
+     - 1 track on one edge at global route, each part
+     - 0 (the kit's deck)
+   * - `power_budget_3_0 <power_budget_3_0.rst>`_
+     - chip
+     - power by unit and class of revision 3.0 beside release 2.0: 62.96 against 63.95 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `power_budget_3_0_24 <power_budget_3_0_24.rst>`_
+     - ``chip24``
+     - power by unit and class of revision 3.0-24 beside release 2.0-24: 69.88 against 67.92 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     -
