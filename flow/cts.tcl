@@ -54,8 +54,12 @@ puts "clock roots: [llength $roots], [llength $gates] of them behind clock gates
 # takes no account of the latency behind the gates, since each gate's own feed sets its arrival below.
 # Left to balance them, the builder gave a gate of 190 registers a tree 20 cells deep, and the core
 # tree 2,279 buffers for 2,600 sinks, which drew 12.7 mW on the workload.
+# The builder picks its own spacing of tree cells. Bounded at 150 um, it kept the bound on revision 3.0's
+# final placements, and the core tree came out 38 levels deep at 18 channels and 48 at 24 (781 and 991
+# cells, 3.0 and 3.9 ns of latency), where unbounded it is 8 levels deep (428 and 459 cells, 1.4 and
+# 1.3 ns).
 set balance [expr {[llength $gates] > 0 ? {-no_tree_balance -no_insertion_delay} : ""}]
-clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -distance_between_buffers 150 -no_gate_clones \
+clock_tree_synthesis -clk_nets $roots -sink_clustering_size 8 -no_gate_clones \
     -max_skew 0.1 -max_slew $::env(CLOCK_LEAF_SLEW) {*}$balance
 
 # a buffer after the driver of a root net, which may be a dont_touch mux
@@ -244,6 +248,73 @@ proc choose_feed {buffer target branches measure aim} {
     }
     tap_branch $buffer {*}[lindex $best 0]
     $buffer swapMaster [lindex $best 1]
+    return $best_error
+}
+
+
+# A second search for a feed that the first left more than `limit` from its aim. The feed's delay on
+# its present branch, with the strongest buffer and with the slowest delay cell, bounds the arrival
+# that each other branch can give. The twelve branches whose bounds come nearest the aim, the nearer
+# of two alike first (0.02 ns per 200 um), are tried with every cell. Branches that already drive
+# eight loads, and feeds of other memories, are left out. The feed keeps its first choice unless this
+# one comes nearer.
+proc widen_feed {buffer target branches measure aim limit} {
+    set input [$buffer findITerm A]
+    set start_net [$input getNet]
+    set start_place [$buffer getLocation]
+    set start_cell [$buffer getMaster]
+    set start_error [feed_error $buffer $target $measure $aim]
+    if {$start_error <= $limit} {
+        return $start_error
+    }
+    set offsets {}
+    foreach name {sg13g2_buf_16 sg13g2_dlygate4sd3_1} {
+        $buffer swapMaster [$::db findMaster $name]
+        estimate_parasitics -placement
+        lappend offsets [expr {[{*}$measure] - [arrival_of $input]}]
+    }
+    lassign $offsets fastest slowest
+    set box [$target getBBox]
+    set ranked {}
+    foreach item $branches {
+        lassign $item net x y
+        if {[string match macro_clock_* [$net getName]]} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] && $iterm ne $input ? $iterm : [continue]}
+        }]
+        set arrival [driver_arrival $net]
+        if {[llength $loads] >= 8 || $arrival eq ""} {
+            continue
+        }
+        set early [expr {$arrival + $fastest}]
+        set late [expr {$arrival + $slowest}]
+        set gap [expr {$aim < $early ? $early - $aim : ($aim > $late ? $aim - $late : 0.0)}]
+        set distance [expr {[ord::dbu_to_microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]]}]
+        lappend ranked [list [expr {$gap + 0.0001 * $distance}] $item]
+    }
+    set best [list $start_net {*}$start_place]
+    set best_cell $start_cell
+    set best_error $start_error
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 11] {
+        set item [lindex $candidate 1]
+        tap_branch $buffer {*}$item
+        foreach cell $::feed_cells {
+            $buffer swapMaster $cell
+            set error [feed_error $buffer $target $measure $aim]
+            if {$error < $best_error} {
+                set best $item
+                set best_cell $cell
+                set best_error $error
+            }
+        }
+    }
+    tap_branch $buffer {*}$best
+    $buffer swapMaster $best_cell
+    estimate_parasitics -placement
+    puts [format "memory clock feed %s: %.3f ns from the aim after the first choice, %.3f after the second" \
+        [$buffer getName] $start_error $best_error]
     return $best_error
 }
 
@@ -707,6 +778,14 @@ if {[llength $macros] > 0} {
         foreach {buffer pin branches} $feeds {
             choose_feed $buffer $pin $branches [list arrival_of $pin] $macro_aim
         }
+    }
+    # The choice ranks the branches by the strongest buffer's delay, which passes over a branch that
+    # arrives early and that a delay cell would bring to the aim. At 24 channels three feeds ended 0.16 ns
+    # from their aims so, on the lean core tree, where every branch near them late enough was full.
+    # A feed left more than 0.08 ns from its aim tries again the branches whose arrival, between
+    # its fastest and its slowest cell, comes nearest the aim.
+    foreach {buffer pin branches} $feeds {
+        widen_feed $buffer $pin $branches [list arrival_of $pin] $macro_aim 0.08
     }
     detailed_placement
     estimate_parasitics -placement
