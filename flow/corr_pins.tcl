@@ -12,29 +12,59 @@ proc inside_core {bterm master} {
                  [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]]
 }
 
-# buffers at the inputs that repair left bare
+# buffers at the inputs that repair left bare, or whose buffers lie far inside
 # Placement buffers every input, but timing repair takes some buffers out again, and scan_en is skipped
 # since it is held by case analysis. An input that meets logic then gets a buffer beside its pin.
+# Placement also pulls an input's buffer towards its loads, and at 24 channels two sample inputs on
+# the east edge had theirs 1.2 mm inside. The top's driver then drove the band's long wire through
+# the pin, which the band's timing view models as a lumped load, and the view's arcs came out 30 ps
+# from flat timing. An input whose nearest buffer lies more than 200 um from its pin, and an output
+# whose driver does, gets a buffer of four beside its pin, so that the wire across the edge is short.
+set far [ord::microns_to_dbu 200]
+proc distance_from {bterm inst} {
+    set box [$bterm getBBox]
+    lassign [$inst getLocation] x y
+    return [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+}
 set buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set index 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$bterm getIoType] ni {INPUT OUTPUT}} {
         continue
     }
     set bare 0
+    set nearest ""
     foreach iterm [$net getITerms] {
-        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set bare 1
+        set inst [$iterm getInst]
+        if {[$bterm getIoType] eq "INPUT"} {
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set bare 1
+            }
+        } elseif {![$iterm isOutputSignal]} {
+            continue
+        }
+        set distance [distance_from $bterm $inst]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
         }
     }
     if {$bare} {
-        set location [lmap value [inside_core $bterm $buffer] {ord::dbu_to_microns $value}]
-        insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -location $location \
-            -buffer_name pin_buffer_$index -net_name pin_buffer_$index
-        puts "pin buffer: [$bterm getName]"
-        incr index
+        set cell sg13g2_buf_2
+    } elseif {$nearest ne "" && $nearest > $far} {
+        set cell sg13g2_buf_4
+    } else {
+        continue
     }
+    set location [lmap value [inside_core $bterm $buffer] {ord::dbu_to_microns $value}]
+    insert_buffer -buffer_cell $cell -net [$net getName] -location $location \
+        -buffer_name pin_buffer_$index -net_name pin_buffer_$index
+    if {$bare} {
+        puts "pin buffer: [$bterm getName]"
+    } else {
+        puts [format "pin buffer: %s, whose nearest cell lay %.0f um from it" [$bterm getName] [ord::dbu_to_microns $nearest]]
+    }
+    incr index
 }
 
 # diodes at the input pins
