@@ -236,12 +236,19 @@ $(BUILD)/%/10_route.stamp: flow/common.tcl flow/detail_route.tcl $(BUILD)/%/9_pi
 $(BUILD)/%/10_route.odb: $(BUILD)/%/10_route.stamp
 	$(call layout,$*,detail_route,$(call route_settings,$*) ROUTE_TIME_LIMIT=$($*_ROUTE_TIME_LIMIT))
 
-# SRAM clock leads of the routed chip at the slow corner
+# SRAM clock leads of the routed chip at the slow corner, in two rounds: the first may move a feed to
+# another branch, and the second sizes every feed again on its routed wires
 $(CHIP)/10_lead.stamp: flow/common.tcl flow/eco_lead.tcl $(CHIP)/10_route.odb $$(chip_CONSTRAINTS) FORCE
 	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(SPEF_SCALE_slow))
 $(CHIP)/10_lead.odb: $(CHIP)/10_lead.stamp
 	$(call layout,chip,eco_lead,$(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
-		CAPACITANCE_SCALE=$(SPEF_SCALE_slow))
+		CAPACITANCE_SCALE=$(SPEF_SCALE_slow) LEAD_FROM=10_route LEAD_TO=10_lead LEAD_MOVES=1)
+$(CHIP)/10_lead_2.stamp: flow/common.tcl flow/eco_lead.tcl $(CHIP)/10_lead.odb $$(chip_CONSTRAINTS) FORCE
+	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(SPEF_SCALE_slow))
+$(CHIP)/10_lead_2.odb: $(CHIP)/10_lead_2.stamp
+	env $(call environment,chip) $(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
+		CAPACITANCE_SCALE=$(SPEF_SCALE_slow) LEAD_FROM=10_lead LEAD_TO=10_lead_2 LEAD_MOVES=0 \
+		$(LAYOUT) -log $(CHIP)/logs/eco_lead_2.log flow/eco_lead.tcl
 
 # hold ECO of the routed chip at the fast corner, on the functional constraints and then on the shift ones
 FAST_LIBS = $(CORNER_LIBS_fast) $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(BUILD)/kit/sg13g2_io_analog.lib \
@@ -251,11 +258,11 @@ ECO_HOLD_MARGIN := 0.06
 # sign-off scales them, ahead of the fast corner's hold
 ECO_SETUP_MARGIN := 0.05
 ECO_SLOW_HOLD_MARGIN := 0.03
-$(CHIP)/10_eco_slow.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_lead.odb $$(chip_CONSTRAINTS) $$(chip_LIBS) FORCE
+$(CHIP)/10_eco_slow.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_lead_2.odb $$(chip_CONSTRAINTS) $$(chip_LIBS) FORCE
 	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_SETUP_MARGIN) $(ECO_SLOW_HOLD_MARGIN) $(SPEF_SCALE_slow))
 $(CHIP)/10_eco_slow.odb: $(CHIP)/10_eco_slow.stamp
 	env $(call environment,chip) $(call route_settings,chip) ROUTE_TIME_LIMIT=$(chip_ROUTE_TIME_LIMIT) \
-		HOLD_MARGIN=$(ECO_SLOW_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FROM=10_lead ECO_TO=10_eco_slow \
+		HOLD_MARGIN=$(ECO_SLOW_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FROM=10_lead_2 ECO_TO=10_eco_slow \
 		CAPACITANCE_SCALE=$(SPEF_SCALE_slow) $(LAYOUT) -log $(CHIP)/logs/eco_slow.log flow/eco_hold.tcl
 $(CHIP)/10_eco.stamp: flow/common.tcl flow/eco_hold.tcl $(CHIP)/10_eco_slow.odb $$(chip_CONSTRAINTS) $$(FAST_LIBS) FORCE
 	$(call stamp,$(call route_settings,chip) $(chip_ROUTE_TIME_LIMIT) $(ECO_HOLD_MARGIN) $(SPEF_SCALE_slow) $(SPEF_SCALE_fast))

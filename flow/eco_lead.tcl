@@ -5,10 +5,16 @@ source [file dirname [info script]]/common.tcl
 # lower. This session times the routed wires at the slow corner, with the capacitance that sign-off
 # gives that corner, and gives each feed the cell that brings its lead nearest the aim. Only the nets of
 # the feeds that change are routed again.
-load_stage 10_route 1
+# A feed that moves to another branch is timed on its old wire until it is routed, and at 18 channels
+# two feeds so moved ended 0.08 and 0.13 ns from where this session put them. The ECO therefore runs
+# twice: the second round (LEAD_MOVES=0) sizes every feed again on its routed wires, and moves none.
+set from $::env(LEAD_FROM)
+set to $::env(LEAD_TO)
+set moves $::env(LEAD_MOVES)
+load_stage $from 1
 set block [ord::get_db_block]
 extract_routed
-set nominal $results/lead_nominal.spef
+set nominal $results/${to}_nominal.spef
 write_spef $nominal
 set channel [open $nominal]
 set text [read $channel]
@@ -16,7 +22,7 @@ close $channel
 if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $::env(CAPACITANCE_SCALE) PF" text]} {
     error "no capacitance unit in $nominal"
 }
-set scaled $results/lead_slow.spef
+set scaled $results/${to}_slow.spef
 set channel [open $scaled w]
 puts -nonewline $channel $text
 close $channel
@@ -102,25 +108,48 @@ foreach buffer [$block getInsts] {
     }
     $buffer swapMaster $best
     set input [$buffer findITerm A]
-    if {$best_error > 0.08} {
+    if {$moves && $best_error > 0.08} {
         # No cell brings the lead near the aim on the present branch, so the feed also tries every cell on
-        # the eight branches of its tree within 800 um that arrive nearest what it needs.
-        set want [expr {[arrival_of $input] + $aim - [arrival_of $pin]}]
+        # the eight branches of its tree within 800 um whose arrival, between the feed's fastest and its
+        # slowest cell, comes nearest the aim, the nearer of two alike first (0.02 ns per 200 um). Ranked
+        # by the present cell's delay alone, the branches that arrive early and that a delay cell would
+        # serve were passed over. Branches that drive eight loads, and other memories' feeds, are left out.
+        set offsets {}
+        foreach name {sg13g2_buf_16 sg13g2_dlygate4sd3_1} {
+            $buffer swapMaster [[ord::get_db] findMaster $name]
+            lappend offsets [expr {[arrival_of $pin] - [arrival_of $input]}]
+        }
+        $buffer swapMaster $best
+        lassign $offsets fastest slowest
         set old_branch [$input getNet]
         set box [$pin getBBox]
         set choices {}
         foreach branch [tree_branches [tree_root $old_branch]] {
             set arrival [branch_arrival $branch]
-            if {$arrival eq ""} {
+            if {$arrival eq "" || [string match macro_clock_* [$branch getName]]} {
                 continue
             }
+            set loads 0
+            set near ""
             foreach iterm [$branch getITerms] {
+                if {![$iterm isInputSignal] || $iterm eq $input} {
+                    continue
+                }
+                incr loads
                 lassign [[$iterm getInst] getLocation] x y
-                if {abs($x - [$box xMin]) + abs($y - [$box yMin]) < [ord::microns_to_dbu 800]} {
-                    lappend choices [list [expr {abs($arrival - $want)}] $branch $x $y]
-                    break
+                set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+                if {$distance < [ord::microns_to_dbu 800] && ($near eq "" || $distance < [lindex $near 0])} {
+                    set near [list $distance $x $y]
                 }
             }
+            if {$near eq "" || $loads >= 8} {
+                continue
+            }
+            lassign $near distance x y
+            set early [expr {$arrival + $fastest}]
+            set late [expr {$arrival + $slowest}]
+            set gap [expr {$aim < $early ? $early - $aim : ($aim > $late ? $aim - $late : 0.0)}]
+            lappend choices [list [expr {$gap + 0.0001 * [ord::dbu_to_microns $distance]}] $branch $x $y]
         }
         set place [list {*}[$buffer getLocation]]
         set best_place [list $old_branch {*}$place]
@@ -216,20 +245,20 @@ global_connect
 
 set layers [split $::env(SIGNAL_LAYERS) -]
 detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
-    -droute_time_limit $::env(ROUTE_TIME_LIMIT) -output_drc $results/reports/lead_drc.rpt -verbose 1
+    -droute_time_limit $::env(ROUTE_TIME_LIMIT) -output_drc $results/reports/${to}_drc.rpt -verbose 1
 
 utl::teeStringBegin
-detailed_route -check_only -output_drc $results/reports/lead_drc.rpt
+detailed_route -check_only -output_drc $results/reports/${to}_drc.rpt
 check_wiring -verbose
 set messages [utl::teeStringEnd]
 regexp {Number of violations = (\d+)} $messages -> violations
 regexp {check_wiring: (\d+) faults} $messages -> faults
 set loops [regexp -all -line {^Loop } $messages]
 set faults [expr {$faults - $loops}]
-set antennas [check_antennas -report_file $results/reports/lead_antennas.rpt]
+set antennas [check_antennas -report_file $results/reports/${to}_antennas.rpt]
 puts "lead ECO: $violations route violations, $faults wiring faults, $antennas antenna violations"
 
-write_db $results/10_lead.odb
+write_db $results/$to.odb
 
 if {$violations > 0 || $faults > 0 || $antennas > 0} {
     error "the lead ECO left $violations route violations, $faults wiring faults and $antennas antenna violations"
