@@ -103,7 +103,8 @@ $(BLOCK_ARCS)/pairs.txt: FORCE
 	-$(PYTHON) scripts/check_block_arcs.py --pairs $(subst CORNER,$(firstword $(FLAT_CORNERS)),$(BLOCK_MODEL)) \
 		--cell $(corr_TOP) > $@
 
-$(BLOCK_ARCS)/%/session.log: $(BLOCK_ARCS)/pairs.txt FORCE
+# Each session reads its corner's model, which is made first if it is out of date.
+$(BLOCK_ARCS)/%/session.log: $(BLOCK_ARCS)/pairs.txt $$(subst CORNER,$$(firstword $$(subst /, ,$$*)),$$(BLOCK_MODEL)) FORCE
 	rm -rf $(@D) && mkdir -p $(@D)
 	-env $(call environment,chip) LIBS='$(flat_libs_$(word 1,$(subst /, ,$*)))' \
 		NETLISTS='$(CHIP_NETLIST) $(CORR_NETLIST)' BLOCK=$(CORR_INSTANCE) BLOCK_CLOCK=clk \
