@@ -5,75 +5,75 @@ chip,bench_channels,18
 chip,bench_dropped_samples,0
 chip,bench_loop_update_cycles,18
 chip,bench_sweep_cycles,126
-chip,cell_area_um2,787433
+chip,cell_area_um2,789019
 chip,core_area_um2,2.76065e+06
 chip,die_area_um2,5.87578e+06
-chip,excepted_endpoints,16694
+chip,excepted_endpoints,16714
 chip,exceptions,23
-chip,hold_slack_ns,0.032601
+chip,hold_slack_ns,0.057139
 chip,max_delays_ns,56.982
 chip,period_ns,6.982
-chip,power_mw,62.9552
-chip,setup_slack_ns,0.120226
+chip,power_mw,62.6287
+chip,setup_slack_ns,0.216632
 chip,sweep_cycles_per_sample,6
-chip,synth_cells,33181
-chip,timed_endpoints,74272
-chip,wire_length_um,3.39275e+06
+chip,synth_cells,33707
+chip,timed_endpoints,74281
+chip,wire_length_um,3.53627e+06
 chip24,bench_bist_cycles,5126
 chip24,bench_block_samples,28
 chip24,bench_channels,24
 chip24,bench_dropped_samples,0
 chip24,bench_loop_update_cycles,18
 chip24,bench_sweep_cycles,168
-chip24,cell_area_um2,874055
+chip24,cell_area_um2,842700
 chip24,core_area_um2,2.94239e+06
 chip24,die_area_um2,6.13553e+06
-chip24,excepted_endpoints,18858
+chip24,excepted_endpoints,18864
 chip24,exceptions,23
-chip24,hold_slack_ns,0.052952
+chip24,hold_slack_ns,0.036781
 chip24,max_delays_ns,56.982
 chip24,period_ns,6.982
-chip24,power_mw,69.8784
-chip24,setup_slack_ns,0.08607
+chip24,power_mw,67.3296
+chip24,setup_slack_ns,0.104531
 chip24,sweep_cycles_per_sample,6
-chip24,synth_cells,35724
-chip24,timed_endpoints,80714
-chip24,wire_length_um,4.03106e+06
+chip24,synth_cells,35597
+chip24,timed_endpoints,80673
+chip24,wire_length_um,3.82846e+06
 corr,bench_bist_cycles,5126
 corr,bench_block_samples,21
 corr,bench_channels,18
 corr,bench_dropped_samples,0
 corr,bench_loop_update_cycles,18
 corr,bench_sweep_cycles,126
-corr,cell_area_um2,121984
+corr,cell_area_um2,121871
 corr,core_area_um2,280064
 corr,die_area_um2,301931
 corr,excepted_endpoints,1830
 corr,exceptions,5
-corr,hold_slack_ns,0.055327
+corr,hold_slack_ns,0.057581
 corr,max_delays_ns,50
 corr,period_ns,6.982
-corr,power_mw,11.5387
-corr,setup_slack_ns,0.435473
+corr,power_mw,11.469
+corr,setup_slack_ns,0.40791
 corr,synth_cells,6201
 corr,timed_endpoints,7239
-corr,wire_length_um,275021
+corr,wire_length_um,275682
 corr24,bench_bist_cycles,5126
 corr24,bench_block_samples,28
 corr24,bench_channels,24
 corr24,bench_dropped_samples,0
 corr24,bench_loop_update_cycles,18
 corr24,bench_sweep_cycles,168
-corr24,cell_area_um2,142521
+corr24,cell_area_um2,142537
 corr24,core_area_um2,329706
 corr24,die_area_um2,355056
 corr24,excepted_endpoints,2124
 corr24,exceptions,5
-corr24,hold_slack_ns,0.056797
+corr24,hold_slack_ns,0.060578
 corr24,max_delays_ns,50
 corr24,period_ns,6.982
-corr24,power_mw,13.5645
-corr24,setup_slack_ns,0.36591
+corr24,power_mw,13.5532
+corr24,setup_slack_ns,0.40841
 corr24,synth_cells,7400
 corr24,timed_endpoints,8268
-corr24,wire_length_um,362540
+corr24,wire_length_um,363220
