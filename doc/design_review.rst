@@ -610,3 +610,57 @@ RTL was changed.
        SRAMs fill a square core, set from its first routed layout.
      - ``scripts/check_floorplan.py --outline``, the floorplan check and the
        die-area goals of both parts
+
+Revision 3.0 closure findings
+-----------------------------
+
+Four faults of the flow came to light while the 24-channel part of revision
+3.0 was closed, after its first layout (commit ``97513a9``) had failed two of
+the project's own checks. Each is fixed in the flow for both parts, and both
+parts were laid out and signed off again (``runs/release_3_0``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The clock tree's SRAM feed search ranked the branches by the strongest
+       buffer's delay alone, so a branch that arrives early and that a delay
+       cell would serve was never tried; at 24 channels three feeds ended
+       0.16 ns from their aims, and one SRAM led by 0.187 ns.
+     - high
+     - A feed left more than 0.08 ns from its aim searches again over the
+       branches whose arrival between its fastest and slowest cell comes
+       nearest the aim; the lead ECO ranks its branches the same way and
+       runs a second round that sizes every feed on its routed wires and
+       moves none.
+     - ``make check-clock-arrival`` (SRAM lead) at both parts
+   * - F2
+     - Placement pulled the buffers of two ``corr24`` inputs 1.2 mm inside,
+       so the top's driver met a long band wire across the edge, and the
+       band's timing views differed from flat timing by up to 32.8 ps.
+     - medium
+     - An input whose buffers, or an output whose driver, lie more than
+       200 µm inside gets a buffer beside its pin.
+     - ``make check-block-arcs`` at both parts
+   * - F3
+     - The tree builder, held to 150 µm between cells, made the core tree
+       38 and 48 levels deep (3.0 and 3.9 ns) on placements that differed
+       from the first layout's only by synthesis's pick between two builds.
+     - medium
+     - The builder picks its own spacing; the trees are 7 and 8 levels deep.
+     - the tree stage's log (``CTS-0102``) and sign-off's clock and power
+       checks
+   * - F4
+     - The block-arc and IR sessions did not depend on ``corr``'s corner
+       views, and run alone after a change to ``corr`` they read a stale
+       typical view.
+     - low
+     - Each session depends on the view that it reads.
+     - ``make -n check-block-arcs`` after a change to ``corr`` lists the views'
+       steps

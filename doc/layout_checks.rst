@@ -340,6 +340,14 @@ cannot carry:
 * The timer reports times to 1 ps, and four of them can enter one figure.
 * Linear reading of the tables adds under 1 ps.
 
+The first item grows with the wire. At 24 channels, on revision 3.0's first
+layout, two sample inputs had their first cell 1.2 mm inside ``corr24``
+(0.2 pF) and a scan output its driver 0.74 mm inside, and the arcs differed by
+up to 32.8 ps. The band's flow therefore puts a buffer beside any input pin
+whose first cell, and any output pin whose driver, lies more than 200 µm
+inside (``flow/corr_pins.tcl``), which keeps the wire across the edge short;
+with it both parts' largest difference is 19.6 ps.
+
 These add up to about 20 ps on the worst input and 10 ps on an output, and
 the 25 ps are less than half of the chip's smallest margin, hold +0.071 ns at the fast corner
 (release 1.0).

@@ -235,7 +235,22 @@ their arrival nearest an aim at the slow corner:
   registers would aim the feeds at themselves.
 
 The buffer stands where its branch passes nearest the pin, so that the branch
-gains one input only and the long wire, if any, is the buffer's own.
+gains one input only and the long wire, if any, is the buffer's own. The
+first search ranks the branches by the strongest buffer's delay; an SRAM
+feed that it leaves more than 0.08 ns from its aim searches again over the
+branches whose arrival, between the feed's fastest and slowest cell (an
+``sg13g2_buf_16`` and an ``sg13g2_dlygate4sd3_1``), comes nearest the aim,
+so that an early branch that a delay cell serves is found. After routing,
+the lead ECO sizes every SRAM feed again on the routed wires at the slow
+corner and, where no cell brings it within 0.08 ns, moves it to another
+branch; a second round then sizes every feed again on its new routed wires
+and moves none, since a moved feed is timed on its old wire until it is
+routed.
+
+The tree builder chooses its own spacing of tree cells. Bounded to 150 µm,
+it made the core tree 38 and 48 levels deep on revision 3.0's final
+placements, with 3.0 and 3.9 ns of latency; unbounded, the tree is 7 or 8
+levels deep with about 1.3 ns.
 
 Every clock path is limited to a transition of 0.35 ns at the slow corner
 (``set_max_transition -clock_path`` in every mode's constraints). The SRAMs
