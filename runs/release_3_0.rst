@@ -1,33 +1,39 @@
-Revision 3.0
-============
+Releases 3.0 and 3.0-24
+=======================
 
 Revision 3.0 takes standard cells out of the chip level of both parts for the
 same function and gives each part a smaller outline. The 18-channel chip
-synthesizes to 33,181 cells (sign-off's count, 36,906 at release 2.0, goal
-35,500) and the 24-channel chip to 35,724 (40,419 at release 2.0-24). The dies
+synthesizes to 33,707 cells (sign-off's count, 36,906 at release 2.0, goal
+35,500) and the 24-channel chip to 35,597 (40,419 at release 2.0-24). The dies
 are 2,424 and 2,477 µm square, against 2,439 and 2,499.
 
-The 18-channel part was built from a clean clone of commit ``d668686`` with
-an empty ``build`` by ``make signoff SIGNOFF_FLAGS=--release``, which ended
-without a failure in 2,512 s. Both levels passed under the release bars,
-every own check passed, and the proofs of ``make prove-recovery`` passed
-again. The build's synthesized netlist, final DEF and all 25 hand-off views
-equal those of the work tree's run of commit ``97513a9`` byte for byte, so
-that run's figures are the release run's:
+Releases 3.0 and 3.0-24 are commit ``5814a93``. Each part was built from a
+clean clone of that commit with an empty ``build``, side by side, by ``make
+signoff SIGNOFF_FLAGS="--release -j 7"`` (2,978 s) and ``make signoff-24
+SIGNOFF_FLAGS="--release -j 7"`` (2,692 s), and both ended without a failure.
+All four levels passed under the release bars, every own check passed, and
+at 18 channels the proofs of ``make prove-recovery`` passed again. Each
+build's synthesized netlists and final DEF and GDS of both levels equal those
+of the work tree's recorded runs of commit ``27b1d30`` byte for byte.
 
 .. code-block:: text
 
+   PASS  lvs          9 of 9 items passed, 77 s
+   PASS  drc          3 of 3 items passed, 485 s
+   PASS  mutants      2 of 2 items passed, 692 s
+   PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS corr: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
-   PASS  mutants      2 of 2 items passed, 894 s
-   PASS  lvs          26 of 26 items passed, 1029 s
+   PASS  drc          3 of 3 items passed, 702 s
+   PASS  lvs          26 of 26 items passed, 789 s
+   PASS  mutants      2 of 2 items passed, 1386 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        10 of 10 items passed, 0 s
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
-   PASS utilization: 52.7% (909417 um2 of cells in both levels, 545957 um2 of SRAMs, core 1660 x 1663 um; target 53% +/- 2.5)
+   PASS utilization: 52.8% (910890 um2 of cells in both levels, 545957 um2 of SRAMs, core 1660 x 1663 um; target 53% +/- 2.5)
    check_floorplan: 7 passed, 0 failed, 0 open
    check_flat_timing: 24 passed, 0 failed
-   PASS clock-arrival/slow/sram-lead: SRAM clocks lead the top registers by 0.352 to 0.417 ns (window 0.3 to 0.5 ns)
+   PASS clock-arrival/slow/sram-lead: SRAM clocks lead the top registers by 0.326 to 0.407 ns (window 0.3 to 0.5 ns)
    check_clock_arrival: 10 passed, 0 failed
    check_clock_slew: 12 passed, 0 failed
    check_topmetal2: 1 passed, 0 failed
@@ -45,11 +51,42 @@ that run's figures are the release run's:
    PASS stamp_4
    PASS test_eng_3
    PASS test_eng_4
-   9 passed in 78.47s (0:01:18)
+   9 passed in 69.65s (0:01:09)
 
-The sign-off goals include the chip's 35,500 cells at synthesis and its die
-area of 5,875,776 µm², and the record check compares the run with the rows
-of ``runs/signoff.csv`` recorded from the work tree's run.
+.. code-block:: text
+
+   PASS  lvs          9 of 9 items passed, 367 s
+   PASS  drc          3 of 3 items passed, 457 s
+   PASS  mutants      2 of 2 items passed, 739 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS corr24: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   PASS  lvs          25 of 25 items passed, 812 s
+   PASS  drc          3 of 3 items passed, 946 s
+   PASS  mutants      2 of 2 items passed, 1492 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS chip24: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS utilization: 52.0% (985237 um2 of cells in both levels, 545957 um2 of SRAMs, core 1715 x 1716 um; target 53% +/- 2.5)
+   check_floorplan: 7 passed, 0 failed, 0 open
+   check_flat_timing: 24 passed, 0 failed
+   PASS clock-arrival/slow/sram-lead: SRAM clocks lead the top registers by 0.362 to 0.439 ns (window 0.3 to 0.5 ns)
+   check_clock_arrival: 10 passed, 0 failed
+   check_clock_slew: 12 passed, 0 failed
+   check_topmetal2: 1 passed, 0 failed
+   check_keep_out: 4 passed, 0 failed
+   check_ir_drop: 6 passed, 0 failed
+   PASS scan shift: 3 chains at 50 ns, flush, random and after rst_n
+   PASS BIST: pass, no failing macro, 5126 cycles
+   PASS BIST: fail reported for u_acc_l0 alone (failing macros 0x020), bist_status low, 5126 cycles
+   check-bonds: PASS, 0 failures
+   check_block_arcs: 18 passed, 0 failed
+   9 passed in 81.19s (0:01:21)
+
+The sign-off goals include the chip's 35,500 cells at synthesis and both
+parts' die areas, and the record check compares each run with the rows of
+``runs/signoff.csv`` recorded from the work tree's runs of the same layouts
+(``--record``).
 
 .. image:: chip_routed.png
    :width: 320
@@ -59,40 +96,19 @@ of ``runs/signoff.csv`` recorded from the work tree's run.
    :width: 320
    :alt: routed 24-channel chip of revision 3.0
 
-The 24-channel part passes sign-off at both of its levels on the layout of
-commit ``97513a9`` (``make signoff-24 SIGNOFF_FLAGS=--record`` in a work
-tree, not under the release bars), and two of its own checks fail, so
-revision 3.0 is not released:
+The first layout of revision 3.0 (commit ``97513a9``) passed every release
+bar at 18 channels, from a clean clone of commit ``d668686`` in 2,512 s, but
+at 24 channels it failed two of the project's own checks:
 
 .. code-block:: text
 
-   SIGNOFF PASS corr24: 26 passed; not applicable: lock, frozen, macros, rebuilt, levels, goals, faults, record
-   SIGNOFF PASS chip24: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
    FAIL clock-arrival/slow/sram-lead: SRAM clocks lead the top registers by 0.187 to 0.398 ns (window 0.3 to 0.5 ns)
    FAIL block-arcs/slow/setup: 481 arcs within 25 ps, largest difference +29.8 ps (lhcp_sample[23] setup fall)
    FAIL block-arcs/slow/output: 1680 arcs within 25 ps, largest difference -32.8 ps (scan_out[2] output rise late)
 
-Neither was answered in this revision, and the cause of neither was
-established:
-
-* The SRAM feed of one ``u_state`` strip (``macro_clock_4_buffer``) ends
-  0.21 ns from its aim after the lead ECO, and 0.24 ns after the clock
-  tree. The clock tree now gives a memory feed no branch that already drives
-  eight loads, the kit's fanout limit, after three SRAM feeds had joined one
-  branch of the 18-channel chip with six loads (nine, which sign-off's
-  fanout check failed). Whether that limit is what leaves this feed short at
-  24 channels was not checked.
-* ``corr24``'s timing view differs from flat timing by up to 32.8 ps on its
-  east-end LHCP inputs and a scan output, against the check's 25 ps. It was
-  within 25 ps at release 2.0-24. Since then the flow's extraction gives
-  each via the technology LEF's resistance, as sign-off's does, which moves
-  both the views and the flat figures. At 18 channels the largest
-  difference is 14.1 ps.
-
-Neither check is sign-off's, and sign-off's slack at the chip, which times
-``corr24`` through the same view, passes (setup +0.086 ns, hold +0.053 ns).
-The release run of the 24-channel part from a clean checkout was not made,
-since the part cannot be released with these two checks open.
+Their causes, and what else the fixes brought to light, are under What the
+closure needed. The fixes change the flow of both parts, so both were laid
+out again and released from one commit.
 
 Where the area was and went
 ---------------------------
@@ -101,8 +117,9 @@ The table by unit comes from a synthesis of each part that keeps every
 module and optimises across their borders (``make area-table``), beside the
 flat netlists' totals and the final layouts' cells by class. Release 2.0's
 and 2.0-24's columns are run record ``area_2_0``'s, and revision 3.0's are
-from the synthesis and final layout of commit ``97513a9``, which the release
-run repeats byte for byte.
+from the synthesis and final layout of commit ``27b1d30``, which the release
+runs repeat byte for byte. The tables were generated by
+``scripts/area_table.py``.
 
 .. list-table:: Standard cells at synthesis by unit, pads and macros left out
    :header-rows: 1
@@ -124,203 +141,203 @@ run repeats byte for byte.
      - 7,434
      - 116,361
      - 1,140
-     - 7,473
-     - 119,005
+     - 7,765
+     - 120,946
      - 1,180
      - 7,757
      - 118,801
      - 1,140
-     - 7,487
-     - 118,879
+     - 7,528
+     - 119,046
      - 1,180
    * - ``u_test``
      - 6,356
      - 100,151
      - 1,022
-     - 5,838
-     - 95,679
+     - 6,027
+     - 96,769
      - 1,022
      - 6,951
      - 110,147
      - 1,160
-     - 6,152
-     - 104,083
+     - 6,120
+     - 103,640
      - 1,160
    * - ``u_sched``
      - 5,269
      - 97,314
      - 1,179
-     - 4,624
-     - 85,785
+     - 4,763
+     - 85,787
      - 1,035
      - 6,717
      - 120,351
      - 1,449
-     - 5,687
-     - 105,355
+     - 5,677
+     - 105,277
      - 1,257
    * - ``u_host_tx``
      - 2,756
      - 42,221
      - 392
-     - 2,749
-     - 41,905
+     - 2,401
+     - 38,409
      - 392
      - 2,431
      - 38,903
      - 392
-     - 3,403
-     - 49,216
+     - 3,010
+     - 44,939
      - 392
    * - ``u_ingest_l``
      - 2,046
      - 40,811
      - 520
-     - 1,297
-     - 35,094
+     - 1,345
+     - 35,292
      - 520
      - 2,624
      - 50,916
      - 655
-     - 1,578
-     - 43,852
+     - 1,581
+     - 43,894
      - 655
    * - ``u_host_rx``
      - 2,500
      - 45,587
      - 580
-     - 1,764
-     - 39,617
+     - 1,797
+     - 39,685
      - 580
      - 2,578
      - 45,977
      - 580
-     - 1,768
-     - 39,587
+     - 1,763
+     - 39,784
      - 580
    * - ``u_ingest_r``
      - 1,910
      - 37,404
      - 470
-     - 1,064
-     - 30,046
+     - 1,090
+     - 30,066
      - 470
      - 2,436
      - 46,677
      - 591
-     - 1,291
-     - 37,429
+     - 1,292
+     - 37,462
      - 591
    * - u_core (glue)
      - 1,710
      - 12,880
      - 0
-     - 1,584
-     - 12,215
+     - 1,651
+     - 12,848
      - 0
      - 1,942
      - 15,163
      - 0
-     - 1,780
-     - 13,938
+     - 1,833
+     - 14,319
      - 0
    * - ``u_accum_r``
      - 1,870
      - 34,679
      - 416
-     - 1,854
-     - 34,533
+     - 1,866
+     - 34,296
      - 416
      - 1,894
      - 34,604
      - 416
-     - 1,828
-     - 34,245
+     - 1,805
+     - 33,937
      - 416
    * - ``u_accum_l``
      - 1,869
      - 34,611
      - 416
-     - 1,831
-     - 34,321
+     - 1,844
+     - 34,245
      - 416
      - 1,881
      - 34,432
      - 416
-     - 1,872
-     - 34,543
+     - 1,839
+     - 34,102
      - 416
    * - ``u_sums``
      - 1,277
      - 24,255
      - 279
-     - 1,182
-     - 22,945
+     - 1,052
+     - 20,748
      - 279
      - 1,098
      - 21,161
      - 279
-     - 1,243
-     - 23,731
+     - 1,207
+     - 23,224
      - 279
    * - ``u_bist``
      - 851
      - 11,306
      - 74
-     - 871
-     - 11,365
+     - 1,021
+     - 12,795
      - 74
      - 1,038
      - 12,911
      - 74
-     - 873
-     - 11,480
+     - 893
+     - 11,806
      - 74
    * - ``u_chan_state``
      - 941
      - 16,607
      - 204
-     - 933
-     - 16,562
+     - 962
+     - 16,760
      - 204
      - 968
      - 16,867
      - 204
-     - 922
-     - 16,442
+     - 938
+     - 16,593
      - 204
    * - ``u_history``
      - 238
      - 7,840
      - 147
-     - 247
-     - 7,889
+     - 258
+     - 7,953
      - 147
      - 238
      - 7,842
      - 147
-     - 243
-     - 7,871
+     - 238
+     - 7,840
      - 147
    * - ``u_clk_rst``
      - 89
      - 2,181
      - 32
-     - 89
-     - 2,172
+     - 90
+     - 2,168
      - 32
      - 90
      - 2,172
      - 32
-     - 88
-     - 2,159
+     - 89
+     - 2,170
      - 32
    * - ``u_pps``
      - 40
      - 1,822
      - 36
-     - 40
-     - 1,822
+     - 42
+     - 1,836
      - 36
      - 40
      - 1,822
@@ -371,27 +388,27 @@ run repeats byte for byte.
      - 37,161
      - 626,233
      - 6,911
-     - 33,445
-     - 591,159
+     - 33,979
+     - 590,805
      - 6,807
      - 40,688
      - 678,948
      - 7,575
-     - 36,260
-     - 644,834
+     - 35,858
+     - 640,059
      - 7,423
    * - total, flat synthesis
      - 36,860
      - 624,048
      - 6,911
-     - 33,135
-     - 588,909
+     - 33,661
+     - 588,504
      - 6,807
      - 40,373
      - 676,661
      - 7,575
-     - 35,678
-     - 638,382
+     - 35,551
+     - 637,814
      - 7,423
 
 .. list-table:: Standard cells of the final layout by class, pads and macros left out
@@ -409,71 +426,62 @@ run repeats byte for byte.
    * - filler
      - 88,888
      - 903,847
-     - 86,108
-     - 888,835
+     - 85,546
+     - 887,249
      - 95,113
      - 973,612
-     - 88,048
-     - 912,770
+     - 89,945
+     - 944,125
    * - synthesized logic and registers
      - 33,962
      - 696,488
-     - 31,145
-     - 668,262
+     - 31,207
+     - 666,170
      - 36,693
      - 753,780
-     - 33,555
-     - 727,627
+     - 33,384
+     - 724,864
    * - timing repair
      - 7,041
      - 48,717
-     - 6,633
-     - 46,454
+     - 6,622
+     - 48,515
      - 7,567
      - 52,218
-     - 8,098
-     - 59,761
+     - 7,302
+     - 50,927
    * - clock tree
      - 2,064
      - 38,554
-     - 1,643
-     - 34,835
+     - 1,761
+     - 33,862
      - 1,910
      - 38,721
-     - 1,866
-     - 53,380
+     - 1,832
+     - 37,039
    * - hold buffers
      - 405
      - 4,235
-     - 1,241
-     - 12,781
+     - 1,409
+     - 13,896
      - 911
      - 9,241
-     - 1,210
-     - 12,882
-   * - slew, load and fanout repair
-     - 793
-     - 6,824
-     - 1,374
-     - 11,024
-     - 818
-     - 7,192
-     - 798
-     - 7,675
+     - 1,066
+     - 10,520
    * - remapped logic
      - 864
      - 7,675
-     - 199
-     - 1,990
+     - 793
+     - 7,109
      - 1,097
      - 9,927
-     - 0
-     - 0
+     - 42
+     - 417
    * - spare cells
      - 785
      - 7,258
      - 745
-     - 6,887
+     - 6,886
      - 850
      - 7,858
      - 805
@@ -487,24 +495,33 @@ run repeats byte for byte.
      - 7,715
      - 143
      - 1,038
+   * - slew, load and fanout repair
+     - 793
+     - 6,824
+     - 757
+     - 7,497
+     - 818
+     - 7,192
+     - 737
+     - 6,218
    * - antenna diodes
      - 669
      - 3,642
+     - 662
+     - 3,603
+     - 686
+     - 3,734
      - 682
      - 3,712
-     - 686
-     - 3,734
-     - 686
-     - 3,734
    * - scan lockups
      - 30
      - 544
+     - 20
+     - 385
      - 21
      - 392
-     - 21
-     - 392
-     - 24
-     - 457
+     - 25
+     - 464
    * - other ties
      - 7
      - 51
@@ -515,13 +532,18 @@ run repeats byte for byte.
      - 8
      - 58
 
-
 Recoveries
 ----------
 
 Each recovery's saving is its units' change of cells in the kept-module
-synthesis. Units that a recovery does not touch move by up to a few hundred
-cells between the two runs, since synthesis draws the cells anew.
+synthesis of revision 3.0's first layout (commit ``97513a9``), against
+release 2.0's. Units that a recovery does not touch move by up to a few
+hundred cells between two runs, since synthesis draws the cells anew: on the
+released layouts, whose chip synthesis read ``corr``'s new views and took
+the other of its two builds at 18 channels, the same units give -1,521 and
+-2,187 (ingest), -703 and -815 (receive FIFO), -175 and -1,269 (scheduler
+and loop engine) and -329 and -831 (test engine), while the flat chip comes
+to 33,707 and 35,597 cells at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -588,8 +610,10 @@ RTL on release 2.0's or 2.0-24's outline (``scripts/check_floorplan.py
 
 The floorplan is release 2.0's on the smaller cores, and its table of strips
 uses 1,618.1 µm of the 18-channel core's 1,663.2 µm. Global routing of each
-part ended with one track of overflow on one edge, which detailed routing
-resolved with no violation left. The final layouts fill 52.7% and 53.1%.
+part's first layout ended with one track of overflow on one edge; on the
+released layouts it ends with none at 18 channels and two tracks at 24.
+Detailed routing left no violation in any of them. The first layouts filled 52.7% and 53.1%, and
+the released ones fill 52.8% and 52.0%.
 
 Beside releases 2.0 and 2.0-24
 ------------------------------
@@ -614,49 +638,59 @@ Beside releases 2.0 and 2.0-24
      - 1,714.56 x 1,716.12
    * - utilization
      - 52.96%
-     - 52.7%
+     - 52.8%
      - 52.2%
-     - 53.1%
+     - 52.0%
    * - cells at synthesis, chip (sign-off)
      - 36,906
-     - 33,181
+     - 33,707
      - 40,419
-     - 35,724
+     - 35,597
    * - placed cells of the chip, fill left out
      - 47,683
-     - 43,834
+     - 44,127
      - 51,625
-     - 47,193
+     - 46,026
    * - setup, chip and ``corr`` (ns)
      - +0.224 and +0.435
-     - +0.120 and +0.435
+     - +0.217 and +0.408
      - +0.239 and +0.366
-     - +0.086 and +0.366
+     - +0.105 and +0.408
    * - hold, chip and ``corr`` (ns)
      - +0.021 and +0.055
-     - +0.033 and +0.055
+     - +0.057 and +0.058
      - +0.019 and +0.057
-     - +0.053 and +0.057
+     - +0.037 and +0.061
    * - flat setup and hold, slow corner (ns)
      - +0.242 and +0.083
-     - +0.062 and +0.051
+     - +0.210 and +0.050
      - +0.198 and +0.124
-     - +0.017 and +0.062
+     - +0.103 and +0.172
+   * - flat hold, fast corner (ns)
+     - not recorded
+     - +0.047
+     - not recorded
+     - +0.048
    * - IR drop, chip and ``corr``
      - 0.353% and 0.080%
-     - 0.367% and 0.080%
+     - 0.341% and 0.082%
      - 0.344% and 0.083%
-     - 0.337% and 0.083%
+     - 0.326% and 0.080%
    * - power on the workload, typical corner
      - 63.95 mW
-     - 62.96 mW
+     - 62.63 mW
      - 67.92 mW
-     - 69.88 mW
+     - 67.33 mW
+   * - clock tree power
+     - 9.04 mW
+     - 7.63 mW
+     - 9.45 mW
+     - 8.73 mW
    * - SRAM clock lead, slow corner (ns)
      - 0.328 to 0.406
-     - 0.352 to 0.417
+     - 0.326 to 0.407
      - 0.339 to 0.465
-     - 0.187 to 0.398 (fails)
+     - 0.362 to 0.439
    * - scan chains (bits)
      - 2,608, 2,608, 2,609
      - 2,573, 2,574, 2,574
@@ -679,9 +713,9 @@ Beside releases 2.0 and 2.0-24
      - 27 of 30, 17 of 20
    * - block views against flat timing
      - within 25 ps
-     - within 14.1 ps
+     - within 19.6 ps
      - within 25 ps
-     - up to 32.8 ps (fails)
+     - within 17.2 ps
 
 The chip's survivors are the mutations that survived at release 2.0, renumbered
 by the new draw (0, 5, 14 and 16, and 93, 102 and 108 in control logic), so no
@@ -691,6 +725,8 @@ table names release 2.0's numbers. Power by unit and class is in run records
 
 What the closure needed
 -----------------------
+
+At the first layout:
 
 * The clock tree's memory and test clock mux feeds take no branch that
   already drives eight loads. Three SRAM feeds of the first trial at the
@@ -711,85 +747,122 @@ What the closure needed
   ``spare_sched_2``, rerouted five nets, removed one, and left no router
   or antenna violation, and the wiring check passed (that change was made
   only to try the stage and is not in the design).
+  On the released 18-channel layout the same change, on the same gate of the
+  alarm hand-over (``_54499_`` there), took ``spare_host_rx_10``, rerouted
+  five nets, removed one, left no router or antenna violation, and the
+  wiring check against the unchanged layout passed 5 of 5.
+
+After the first layout, for the 24-channel part's two open checks, each
+fixed in the flow for both parts (``doc/design_review.rst``, findings F1 to
+F4):
+
+* The clock tree's SRAM feed search ranked branches by the strongest
+  buffer's delay alone and never tried a branch that arrives early and that
+  a delay cell would serve. On the lean 24-channel core tree every branch
+  near three of the feeds that was late enough held eight loads, and those
+  feeds ended 0.16 ns from their aims. A feed left more than 0.08 ns from
+  its aim now searches again over the branches whose arrival, between its
+  fastest and slowest cell, comes nearest the aim, and the lead ECO ranks
+  its branches the same way.
+* A feed that the lead ECO moves is timed on its old wire until it is
+  routed, and two feeds so moved at 18 channels ended 0.08 and 0.13 ns from
+  where the ECO put them (lead 0.274 ns). The ECO now runs a second round,
+  ``10_lead_2``, that sizes every feed on its routed wires and moves none.
+* Placement had pulled the buffers of two east-edge LHCP inputs of
+  ``corr24`` 1.2 mm inside the band, and the driver of ``scan_out[2]``
+  0.74 mm, so the top's drivers met long band wires across the edge. The
+  band's flow now puts a buffer beside any pin whose first cell or driver
+  lies more than 200 µm inside: six pins at 24 channels and two
+  (``scan_in[1]``, ``scan_in[2]``) at 18. The views then agree with flat
+  timing within 17.2 and 19.6 ps.
+* With ``corr``'s new views, chip synthesis at 18 channels took the other of
+  its two builds (33,707 cells at sign-off), and on both parts' new
+  placements the tree builder, held to 150 µm between tree cells, made the
+  core tree 38 and 48 levels deep (781 and 991 cells, 3.0 and 3.9 ns of
+  latency). The builder now picks its own spacing, as the older trees had
+  in effect (cells up to 387 µm apart): the core trees are 7 and 8 levels
+  deep with 464 and 454 cells and about 1.3 ns.
+* The block-arc and IR sessions now make ``corr``'s corner views first; run
+  alone after ``corr`` changed, they had read a stale typical view.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the 18-channel part's views to ``build/handoff``
 and ``make PART=24 handoff`` the 24-channel part's to ``build/24/handoff``.
-Their SHA-256, from the ``MANIFEST`` of the release run and of the work
-tree's run of the 24-channel part:
+Their SHA-256, from the ``MANIFEST`` of each release run:
 
 .. code-block:: text
 
-   corr/final.gds          bbaf3f8effc057b142d3b6da1182e373ed074eb9e98b13e0df0538dbdf5afdc5
-   corr/final.def          d52ce5c16dc5b4f32c5aaf4ddfcfa880565a3235e9eaf05b2ab2a73dc2085720
-   corr/final.v            957f28efabc4358be638a505fb65796006007991640860b73c8b4c9b8084646c
-   corr/final_slow.spef    8f08da831e1c24f24e4033d47b444a0160ca4128ce65eaceb9a805a3a4c3b821
-   corr/final_typ.spef     a2f37f02539122ac0fad6e38ab5d834bc756fe7be0af65a0fd76dc4f22c1f802
-   corr/final_fast.spef    61870b4b60f944379efe064e35afd58c108980f65b7ce2caf364518302b700ee
-   corr/dpsd_corr.lef      6d8fbe91736669758e776bda9498eb81b1f0ca9d7e427f130fa04d400a89ed1e
-   corr/dpsd_corr_slow.lib 855adc9ac9893c1cf6922186e90d3aee2a7ee01ec48b641ed02b39965106bb0a
-   corr/dpsd_corr_typ.lib  e75458bc7d8c5b3a87ebf161de3f54c04ea7336765f41de1cea436917763d065
-   corr/dpsd_corr_fast.lib ba8e143cc97bba3566e09808708fdc5b33950feb9a3fd9482d882455264f6ff8
-   corr/corr_func.sdc      72042d2bd10eaa686d3c63c2546f89c89674fc00325bc66dd7901e7a190cfca1
-   corr/corr_shift.sdc     6a68f81d919a4807560127a7f3c748f2eac0a0b8911f58269a3a5490a196ccb2
-   chip/final.gds          8922f2799923ba789de99506f2035ee45fc86c88f1fea987f35446ed665701b8
-   chip/final.def          ffe476ca9b8ace110a775b26b9fbdc6f019cd311975e82e962081539033c0a62
-   chip/final.v            ff640cfb51598c41fa96c6d77c93a038c6a9649ec9c63c1fb60ac5b5abca21f1
-   chip/final_slow.spef    0534d64b6cbaffe478c54f0dce82a03ef8f1c36d685a5d60da682c432b1acf9b
-   chip/final_typ.spef     ec95c15aaf632e5fa086622bb049b5d6397673f0541658d7d8f57d39cdf07cab
-   chip/final_fast.spef    b15d1cda4ac1ab6e45af1860cda20e22bcc599641b9ffb90e0a5340d27455fb3
+   corr/final.gds          2f01469cc87e9e0845693e34de9ef567045a7db45053247a2efa98f9f39b10a8
+   corr/final.def          a9e2de27e9e5b304f530547dd6e68fca2581610598639b524edcc0d665a74264
+   corr/final.v            6398bc02151fc845f9c4aab5cb8a603f275097286e52fdbd403b7607a9a0726b
+   corr/final_slow.spef    8651d1fe6b58fb59e9248b095e2f7cd3c0693dd53b5166bfa7cdc073ed4cf7cf
+   corr/final_typ.spef     b2a45ee788b026a1baf5d1f16a6dcc2dfdce732cac355170dd4482aafb1fe478
+   corr/final_fast.spef    af86369a711434cea42203a8ef7872cba33052abe322751af27a680c82279f98
+   corr/dpsd_corr.lef      f1f17efc73b3811145c5d4e0de193a3e3d7fc084ed32d5c053123c479c719917
+   corr/dpsd_corr_slow.lib e6b058d3da33ca870bf0de4777fe5efe9bb611b58574666c760ae03467c1d0c7
+   corr/dpsd_corr_typ.lib  bef954fe16f08333ebc877d9db992ea0843ea2492de52e8742f5a5864e7a9e10
+   corr/dpsd_corr_fast.lib 98a8b79a6a885965f24e9eb9270195ed823c22fa1d0932d74a4a4522b081d23d
+   corr/corr_func.sdc      3c068164f6e8ca1676f9062e72718960e12df792aa9a1c68572c712a0e1bff7d
+   corr/corr_shift.sdc     46b96f68c41de82a779a5619c2653c209395dc1a577cf8ee919216a3219142d2
+   chip/final.gds          e4a91bcd6381d32fb7efa1f20f59a71effe5254c1f2f4b6096197fde82d70a76
+   chip/final.def          194bd9738a64bb15b9e6e0d71a083ac98523fef21efcd79e0eb2d8e8ef1aff65
+   chip/final.v            a2a00f308e1e57cf43cd72c831a6c597805336b1c26bcf02d24d15126dac49c2
+   chip/final_slow.spef    c1486e67c5f1593879c2f9ebb4a55a9662001946333739d3319d0ba745451fd2
+   chip/final_typ.spef     54214a00a5f46c5bc5d8a7120be846016fd7a477f190c44570b3d32250f3e0bf
+   chip/final_fast.spef    a63679d71c315279fda841e05ef4f1a56d060adae22eb6548599c29dbbb8836d
    chip/dpsd_chip.lef      d7c3c6a840d83b1778ac61315fe527d6e72ec4f893b1f9cc8d0d283d7257d37e
-   chip/dpsd_chip_slow.lib 21ab4bf9fb472208a5f0ce24d99dc83a1efcbf5baf036b2bbe22af7e16b6ea68
-   chip/dpsd_chip_typ.lib  484a4a12e39e59e12d3b567787454150a8f35e2001353fe7bb532af0a538e071
-   chip/dpsd_chip_fast.lib 58a35157ad045822f561710a24235fc1f0122e197a0898da79a2486aa4054401
+   chip/dpsd_chip_slow.lib fe24d6a82367505bf48f7647fb5f138e485e4fa8a8baf37f8ee547e6d729bc6d
+   chip/dpsd_chip_typ.lib  b9561485bc31de85d700e73e18fedbec324e547d7bd342f80cb9554e68acfd0c
+   chip/dpsd_chip_fast.lib e8870da0cff7f109dc994c0cd17bdfebd6b95dbf5ff0b1fcda3b2bd21808eb34
    chip/chip_func.sdc      45379874ac75aa7d77a8edc70e501155636ac21999f0ed2170fd0e0635a06534
    chip/chip_shift.sdc     79732e6755a72cd477f226fc883d2079c7d9c9571efab70acf5fa221afcfbb53
    chip/chip_bist.sdc      45379874ac75aa7d77a8edc70e501155636ac21999f0ed2170fd0e0635a06534
 
 .. code-block:: text
 
-   corr/final.gds            7cd14c3d28d84fc6991b12574d31ba6f36cbc986dd32a3dcb531d21b1efccfd2
-   corr/final.def            72536456725abfbbfe8fca7c67fc212114851221713486c9c71e7c43d8b8e78d
-   corr/final.v              94b0a35b87ff8a5bdabc4a14dd47e4ce6291d7bc7a3823a9b2d54af014c7423d
-   corr/final_slow.spef      eb4afa6b7f8ee41e3d52f2d48c63d493da488725eb335e5b95db125dd9920efa
-   corr/final_typ.spef       a8ee9557e9255c39e6271d77579cbad8ba2bc9ac386755315effc0bd2d3dbe3e
-   corr/final_fast.spef      af16b914134aa59dbaf5781e848e33e62d8118a5bab85d13eb1860c834c5a4c3
-   corr/dpsd_corr24.lef      c22aa3dbb487b48da93a784738bb33bf80582a420913d57e61c09ca4ffff76e3
-   corr/dpsd_corr24_slow.lib d5e98a5c3f7eccd8851385a9797d95a8a59b4add66b418e84793d7276ebb7a56
-   corr/dpsd_corr24_typ.lib  485bbe11d5752ffab650e91468f6d9d3106b0149a718ea5f138157f525ee5670
-   corr/dpsd_corr24_fast.lib 03d8ce6c984f4cbaaf4ee4ff95d04e362d490e079cd658fac81ec2cb24714fb6
-   corr/corr_func.sdc        2027a1e7072ad2b5bcd211f6bd8f9b92a6c7059cca899d05dde8b52c09491c70
-   corr/corr_shift.sdc       f238296a473915683c5605ff365b5b673deb933dcb176fa137dad15c4fdbb5b1
-   chip/final.gds            904348ddedd2d1f67e7162a22c10ac65ed4041cef39771c9026ca61883871f71
-   chip/final.def            f2692f7473c1b9c03076985bd07e0d797c22997bf7d1fd2fd4df8acd7c60bbe1
-   chip/final.v              b0bd833f567a94b7b6061ff0b234daeac6fbe8715c9af124932df50d7114284b
-   chip/final_slow.spef      472fa397a86612a94c8025c3b91c91555daa3466cb8f0928964d8a38b87b6f7d
-   chip/final_typ.spef       75c5ed4f075de6308083554696f9baef8398ef04d0cf4e305dfec899b06ee57e
-   chip/final_fast.spef      37022386c0ca0da41c7edea91758c5e4285609718883cb9c77524c531dbf1fe4
+   corr/final.gds            df17c0755cef313c0a1622c08f18c1e8db830902ce6ada81c2a45cbe1eece25b
+   corr/final.def            26781d00fa01853345fda5cfb21211b6c5d1a2eb8f7621b9af330505d69c303a
+   corr/final.v              c87d63cf3d58707fe4d448edd9567e0fb59f60fb2795db8dff189d315a7ce513
+   corr/final_slow.spef      701d91e4f2a87126c2d6a4951b5db684cc7858e439fe4a3ec426d2684d21b971
+   corr/final_typ.spef       9a6ecdc43fe8c9fd1fae370d8d6c7bd422b28a8dd8c395e53c0ec6b76b9eedb7
+   corr/final_fast.spef      1b6ed1b5440a3da1fcf3db954047007f7cb2f7a7ae27c8cdf49344cec0d02ae5
+   corr/dpsd_corr24.lef      2161336fb79922536cc7523ce25e248135c074ff3ce88d91ad2e67b254ce6085
+   corr/dpsd_corr24_slow.lib 72b7c384675a0584989a82dcafa42ac73ce646765dc50b997d28a93dcd8ad26b
+   corr/dpsd_corr24_typ.lib  a2639921b29ca8419ad8c165f48a091ee0064c0816ed9948f60b9e3f54588654
+   corr/dpsd_corr24_fast.lib c2fe5389be6c073d0276164ebdab947434304cf458dd1b4be59d25a796dbc5b3
+   corr/corr_func.sdc        c2a916af6901418f4d1ce2866901324053a86735330db88ad26969b4c70327c1
+   corr/corr_shift.sdc       b5b5246a7335d542702a4921835bac0411f509568bffd5438b14952cbec6bd93
+   chip/final.gds            2d5363eafcfb0a1c16995c5daf6432691704919b77ca51978ac68a76346397ae
+   chip/final.def            5baf9744c8485e0abe121c6e968f1fd517923bfe160e8bc1ad87449b6b477dfe
+   chip/final.v              0b91e720166fdf1c32632986892b2fb7881dc8f21632fe116e35ca0928e7a4d5
+   chip/final_slow.spef      e44cf7e85dc43db415a0698401cdc215a77b524f5de776fbd4f6c04d6353e8c8
+   chip/final_typ.spef       e06dffcc1eacc003c83bddc9afc86d65dc36d6723683748c3f978df00780ce0a
+   chip/final_fast.spef      b24d42d0444f581f87909e4811f3ea35b9403c6c4f6f5e9e931423dd75146bcc
    chip/dpsd_chip24.lef      4819cdd584a13628f026ffbead6f2b828a10d1c5a7b0a93a35dcc8d398810947
-   chip/dpsd_chip24_slow.lib 7b1b92dfe23f824cd0816c384a5a080c18fd80ed056e8b16f06f50001c797dbe
-   chip/dpsd_chip24_typ.lib  1a71b9573d1f6c58f8dc1f41220dbca5b22d3324b61198cf07adfcb2c82a079f
-   chip/dpsd_chip24_fast.lib 7e90e6238640107924124758905d98adc955d004b738154b2345fd57704ea7bc
+   chip/dpsd_chip24_slow.lib c89b83612812785d8ed53041d24fc313598c988ec17213b9643913a27723bcce
+   chip/dpsd_chip24_typ.lib  dcb798c9a1f78910e8873524c39004d6ab7a35c0ee08404a1e150404b3a587cc
+   chip/dpsd_chip24_fast.lib 50320d3fb6efeaa792e363cb4a46af9a84888181852de7ccf6d0fb5af57d0b48
    chip/chip_func.sdc        eb8056c804639d16c5c8aeda2894b385f931e2b0ffd016fc1f49612014632ee5
    chip/chip_shift.sdc       366ba75a7fcb07b40038b87de48b260ac1ebdce53ab29a36bfd8e82c930cece8
    chip/chip_bist.sdc        eb8056c804639d16c5c8aeda2894b385f931e2b0ffd016fc1f49612014632ee5
 
-``corr24``'s GDS, DEF, netlist and LEF equal release 2.0-24's, and so do
-``corr``'s at 18 channels against release 2.0. Their parasitics and Liberty
-views change with the extraction's via resistance.
+Every view of both levels differs from release 2.0's and 2.0-24's: ``corr``
+has its new pin buffers and clock tree, and the chip its smaller outline,
+recovered cells and new trees. The chip's LEF at 18 channels is unchanged
+from revision 3.0's first layout.
 
 Not checked
 -----------
 
 The gate-level runs have no delays, and workload power has no glitch power.
-The bench's twelve runs took 56.6 s in the 24-channel chip's sign-off run,
-over the 40 s that the runs should stay within, while the 18-channel part's
-sign-off ran beside it. The carried stamp's proof takes the multipliers'
-products as free values and assumes that the host link holds a packet until
-it is taken. The proofs against release 2.0 cover the changed units, and the
-gating proof against release 1.1 the other gated units at three lanes. The
-24-channel part's two open checks are above. The metal-only change tried on
-revision 3.0's layout was checked by the stage's wiring check alone, and was
-not finished to GDS or signed off.
+The 24-channel chip's twelve bench runs took 39.9 s in its release run and
+``corr24``'s 43.8 s, over the 40 s that the runs should stay within, while
+the 18-channel part's release run shared the machine. The carried stamp's proof takes the multipliers' products as free values and
+assumes that the host link holds a packet until it is taken. The proofs
+against release 2.0 cover the changed units, and the gating proof against
+release 1.1 the other gated units at three lanes. The 24-channel chip's hold
+slack at sign-off is +0.037 ns at the fast corner. The metal-only changes
+tried on revision 3.0's layouts were checked by the stage's wiring check
+alone, and were not finished to GDS or signed off.

@@ -566,17 +566,17 @@ route is timed on extracted wires, and its DRC count is the router's own.
      -
    * - `release_3_0 <release_3_0.rst>`_
      - chip, ``corr``, ``chip24`` and ``corr24``
-     - revision 3.0: area recovery at both parts, smaller outlines, shared SRAM ties, feeds within the fanout limit, extraction with the LEF's via resistance; the 18-channel part from a clean checkout under the release bars, the 24-channel part with two own checks open: 62.96 and 69.88 mW, 52.7% and 53.1%
-     - 33,181 and 35,724 at synthesis
-     - 787,433 and 874,055
-     - +0.120 and +0.086
+     - releases 3.0 and 3.0-24: area recovery at both parts, smaller outlines, shared SRAM ties, feeds within the fanout limit, extraction with the LEF's via resistance, a second SRAM feed search and lead ECO round, buffers beside far band pins, tree spacing left to the builder; both parts from clean checkouts under the release bars: 62.63 and 67.33 mW, 52.8% and 52.0% (the first layout, ``97513a9``, left two own checks open at 24 channels)
+     - 33,707 and 35,597 at synthesis
+     - 789,019 and 842,700
+     - +0.217 and +0.105
      - 0
-     - +0.033 and +0.053
-     - 1 track on one edge at global route, each part
+     - +0.057 and +0.037
+     - none at 18 channels, 2 tracks at 24 at global route; 0 after detailed routing
      - 0 (the kit's deck)
    * - `power_budget_3_0 <power_budget_3_0.rst>`_
      - chip
-     - power by unit and class of revision 3.0 beside release 2.0: 62.96 against 63.95 mW
+     - power by unit and class of release 3.0 beside release 2.0: 62.63 against 63.95 mW
      -
      -
      -
@@ -586,7 +586,7 @@ route is timed on extracted wires, and its DRC count is the router's own.
      -
    * - `power_budget_3_0_24 <power_budget_3_0_24.rst>`_
      - ``chip24``
-     - power by unit and class of revision 3.0-24 beside release 2.0-24: 69.88 against 67.92 mW
+     - power by unit and class of release 3.0-24 beside release 2.0-24: 67.33 against 67.92 mW
      -
      -
      -
