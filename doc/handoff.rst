@@ -94,7 +94,10 @@ parts. Every view of both levels changes, and the pins, their order, the
 constraints of each mode and the chip's LEF pins stay. The chip's netlist
 holds 217 gates of the RTL (the reference port's 42 valid-bit gates are
 removed by synthesis) and the SRAMs' unused inputs share their ties, up to
-eight to a tie.
+eight to a tie. In releases 3.0 and 3.0-24 ``corr`` also has a buffer beside
+each pin whose first cell, or whose driver, would otherwise lie more than
+200 µm inside (two pins at 18 channels, six at 24), so its netlist, layout
+and views differ from release 2.0's while its pins and constraints stay.
 
 The metal-only ECO stage stays in the flow for a later change of revision
 3.0 (:doc:`plan`, Using a spare in a metal-only change): its patches and

@@ -350,22 +350,17 @@ Known limits of this release
 
 Both levels of release 2.0 pass sign-off in the functional, shift and BIST
 modes under the release bars (``runs/release_2_0_signoff``), as release 1.1
-did (``runs/release_1_1``). Revision 3.0's 18-channel part passes them too,
-and its 24-channel part passes sign-off with two of the project's own checks
-open (``runs/release_3_0``). These limits remain:
+did (``runs/release_1_1``), and so do both parts of release 3.0, with every
+one of the project's own checks (``runs/release_3_0``). These limits remain:
 
-* At 24 channels in revision 3.0, one SRAM's clock leads the registers by
-  0.187 ns at the slow corner, outside the plan's 0.3 to 0.5 ns, and
-  ``corr24``'s timing views differ from flat timing by up to 32.8 ps on its
-  east-end LHCP inputs, against the check's 25 ps. Sign-off's timing of the
-  chip, through those views, passes.
 * The proof that the carried loop stamp keeps every output of release 2.0
   takes the multipliers' products as free values tied where their operands
   agree, and assumes that the host link holds a packet until it is taken,
   as ``host_rx`` does, which that proof does not show. With ``corr`` as a
   plain black box the claim does not hold, so the proof keeps ``corr``'s
   timing logic and leaves its lanes and sums free.
-* The 24-channel chip's slow-corner setup slack in flat timing is +0.017 ns.
+* The 24-channel chip's hold slack at sign-off is +0.037 ns at the fast
+  corner, and its slow-corner setup slack in flat timing +0.103 ns.
 
 * Four of the chip's 30 drawn mutants survive the bench. Each is argued in
   the testbench's README to change no pin: one by a proof on the loop engine
