@@ -83,8 +83,9 @@ $(CHECKS)/ir/corr/session.log: FORCE
 	rm -rf $(@D) && mkdir -p $(@D)
 	-$(call ir_session,corr,$(CORR_DEF),$(CORR_SPEF),,)
 
-# the chip's session reads corr's typical view, which is made first if it is out of date
-$(CHECKS)/ir/chip/session.log: $(CHECKS)/ir/corr/session.log $(CORR)/$(corr_TOP)_typ.lib FORCE
+# the chip's session reads its libraries, corr's typical view among them, which is made first if it is
+# out of date
+$(CHECKS)/ir/chip/session.log: $(CHECKS)/ir/corr/session.log $(ir_libs_chip) FORCE
 	rm -rf $(@D) && mkdir -p $(@D)
 	-$(call ir_session,chip,$(CHIP_DEF),$(CHIP_SPEF),$(CORR_INSTANCE),$(CHECKS)/ir/corr/power.tsv)
 
