@@ -148,6 +148,12 @@ def write_result(arguments):
         registers = differing_registers(f"{arguments.folder}/logs/check_reset.log", reference)
         verdict = (describe(status, read_report(f"{arguments.folder}/report_reset.json"), registers) +
                    f"; register by register no answer: {paired.get('why') or 'no report'}")
+        # Whether the register-by-register run finds a trace for the points that it sees differ depends on
+        # its random runs, and so on the load; the points themselves do not, and name the faulty register
+        # more closely than the run from reset, whose points lie where the fault first shows.
+        names, count = differing_registers(f"{arguments.folder}/logs/check.log", reference)
+        if names and status != 0:
+            verdict += f"; there {count} points differ, among them the registers {', '.join(names)}"
     result = {
         "name": arguments.name,
         "module": arguments.module,
