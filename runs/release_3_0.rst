@@ -7,28 +7,32 @@ synthesizes to 33,707 cells (sign-off's count, 36,906 at release 2.0, goal
 35,500) and the 24-channel chip to 35,597 (40,419 at release 2.0-24). The dies
 are 2,424 and 2,477 µm square, against 2,439 and 2,499.
 
-Releases 3.0 and 3.0-24 are commit ``1aee062``. Each part was built from a
+Releases 3.0 and 3.0-24 are commit ``a8b34b4``. Each part was built from a
 clean clone of that commit with an empty ``build``, side by side, by ``make
-signoff SIGNOFF_FLAGS="--release -j 7"`` (3,239 s) and ``make signoff-24
-SIGNOFF_FLAGS="--release -j 7"`` (2,856 s), and both ended without a failure.
+signoff SIGNOFF_FLAGS="--release -j 7"`` (3,718 s) and ``make signoff-24
+SIGNOFF_FLAGS="--release -j 7"`` (3,198 s), and both ended without a failure.
 All four levels passed under the release bars, every own check passed, and
 at 18 channels the proofs of ``make prove-recovery`` passed again. Each
 build's synthesized and final netlists and final DEF and GDS of both levels
 equal those of the work tree's recorded runs of commit ``27b1d30`` byte for
-byte. The same pair of runs at commit ``5814a93`` had passed too, with the
-same views; the release commit adds only a fix to the IR check's make rule,
-whose own test had failed in CI.
+byte, and all 25 hand-off views of each part have the SHA-256 listed below.
+The same pair of runs had passed at commits ``5814a93`` and ``1aee062``, with
+the same views. Commit ``1aee062`` fixed the IR check's make rule, whose own
+test had failed in CI. Commit ``a8b34b4`` changes only how the gating proof
+summarises a unit that fails: the test of its planted threshold-gate fault
+had failed in CI under load, where the register-by-register job found no
+trace and the job from reset named other registers (``tools/README.rst``).
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 372 s
-   PASS  lvs          9 of 9 items passed, 382 s
-   PASS  mutants      2 of 2 items passed, 717 s
+   PASS  lvs          9 of 9 items passed, 181 s
+   PASS  drc          3 of 3 items passed, 323 s
+   PASS  mutants      2 of 2 items passed, 750 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS corr: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
-   PASS  lvs          26 of 26 items passed, 854 s
-   PASS  drc          3 of 3 items passed, 878 s
-   PASS  mutants      2 of 2 items passed, 1470 s
+   PASS  drc          3 of 3 items passed, 879 s
+   PASS  lvs          26 of 26 items passed, 1077 s
+   PASS  mutants      2 of 2 items passed, 1733 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        10 of 10 items passed, 0 s
    PASS  record       22 of 22 items passed, 0 s
@@ -54,18 +58,18 @@ whose own test had failed in CI.
    PASS stamp_4
    PASS test_eng_3
    PASS test_eng_4
-   9 passed in 77.55s (0:01:17)
+   9 passed in 86.28s (0:01:26)
 
 .. code-block:: text
 
-   PASS  lvs          9 of 9 items passed, 178 s
-   PASS  drc          3 of 3 items passed, 584 s
-   PASS  mutants      2 of 2 items passed, 801 s
+   PASS  lvs          9 of 9 items passed, 367 s
+   PASS  drc          3 of 3 items passed, 567 s
+   PASS  mutants      2 of 2 items passed, 818 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS corr24: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
-   PASS  drc          3 of 3 items passed, 927 s
-   PASS  lvs          25 of 25 items passed, 1250 s
-   PASS  mutants      2 of 2 items passed, 1561 s
+   PASS  drc          3 of 3 items passed, 1088 s
+   PASS  lvs          25 of 25 items passed, 1097 s
+   PASS  mutants      2 of 2 items passed, 1779 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        8 of 8 items passed, 0 s
    PASS  record       22 of 22 items passed, 0 s
@@ -84,7 +88,7 @@ whose own test had failed in CI.
    PASS BIST: fail reported for u_acc_l0 alone (failing macros 0x020), bist_status low, 5126 cycles
    check-bonds: PASS, 0 failures
    check_block_arcs: 18 passed, 0 failed
-   9 passed in 85.47s (0:01:25)
+   9 passed in 112.83s (0:01:52)
 
 The sign-off goals include the chip's 35,500 cells at synthesis and both
 parts' die areas, and the record check compares each run with the rows of
@@ -860,10 +864,11 @@ Not checked
 -----------
 
 The gate-level runs have no delays, and workload power has no glitch power.
-The 24-channel chip's twelve bench runs took 41.0 s in its release run and
-``corr24``'s 42.3 s (39.9 and 43.8 s in the runs at ``5814a93``), over the
-40 s that the runs should stay within, while the 18-channel part's release
-run shared the machine. The carried stamp's proof takes the multipliers' products as free values and
+The twelve bench runs took 44 s at the 18-channel chip, 47 s at the
+24-channel chip and 57 s at ``corr24`` in the release runs of ``a8b34b4``
+(41.0 and 42.3 s at the 24-channel levels in those of ``1aee062``), over the
+40 s that the runs should stay within, while the two release runs shared the
+machine; ``corr``'s stayed within it. The carried stamp's proof takes the multipliers' products as free values and
 assumes that the host link holds a packet until it is taken. The proofs
 against release 2.0 cover the changed units, and the gating proof against
 release 1.1 the other gated units at three lanes. The 24-channel chip's hold

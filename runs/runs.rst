@@ -566,7 +566,7 @@ route is timed on extracted wires, and its DRC count is the router's own.
      -
    * - `release_3_0 <release_3_0.rst>`_
      - chip, ``corr``, ``chip24`` and ``corr24``
-     - releases 3.0 and 3.0-24: area recovery at both parts, smaller outlines, shared SRAM ties, feeds within the fanout limit, extraction with the LEF's via resistance, a second SRAM feed search and lead ECO round, buffers beside far band pins, tree spacing left to the builder; both parts from clean checkouts under the release bars: 62.63 and 67.33 mW, 52.8% and 52.0% (the first layout, ``97513a9``, left two own checks open at 24 channels)
+     - releases 3.0 and 3.0-24, commit ``a8b34b4``: area recovery at both parts, smaller outlines, shared SRAM ties, feeds within the fanout limit, extraction with the LEF's via resistance, a second SRAM feed search and lead ECO round, buffers beside far band pins, tree spacing left to the builder; both parts from clean checkouts under the release bars: 62.63 and 67.33 mW, 52.8% and 52.0% (the first layout, ``97513a9``, left two own checks open at 24 channels)
      - 33,707 and 35,597 at synthesis
      - 789,019 and 842,700
      - +0.217 and +0.105
