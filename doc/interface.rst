@@ -168,12 +168,22 @@ high when the receive domain leaves reset is ignored until it ends, and a
 packet may start on the first rising edge after that. A channel number of 18
 or more (24 or more in the 24-channel part) is rejected with a REJECT report.
 
+Packets are executed in order. A packet that waits for no earlier one is
+executed in the core cycle that ends two host clocks and 4 to 5 core cycles
+after the rising edge of ``host_rx_clk`` that samples its last nibble, or 6
+core cycles where the receive FIFO's synchronizer resolves late. At 50 MHz
+this is 9.7 to 11.7 core cycles after that edge, and a STATUS_REQUEST clears
+``irq`` 13.7 to 18.7 core cycles after it.
+
 The receive FIFO holds 32 entries: one for each byte and one for the end of
 each packet, so a run of packets of ``n`` bytes fills it after
-``floor(32 / (n + 1))`` packets. A packet that finds it full is discarded
-whole, and every packet discarded until the FIFO has room again counts
-together as one receive error. The core empties the FIFO far faster than the
-link fills it, so this happens only while ``clk_core`` is stopped.
+``floor(32 / (n + 1))`` packets. A packet that does not fit in the free
+entries is discarded whole. Every later packet that ends before the FIFO has
+room for that packet's end is discarded with it, and together they count as
+one receive error. A later packet in progress when room returns loses its
+first bytes and counts as a second error. The core empties the FIFO far
+faster than the link fills it, so this happens only while ``clk_core`` is
+stopped.
 
 .. list-table::
    :header-rows: 1
