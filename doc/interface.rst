@@ -223,7 +223,8 @@ stopped.
    * - 0x07
      - SOFT_RESET
      - 1
-     - bit 0 resets the RHCP ingest, bit 1 the LHCP ingest
+     - bit 0 resets the RHCP ingest, bit 1 the LHCP ingest, and a byte with
+       neither bit set has no effect
    * - 0x08
      - STATUS_REQUEST
      - 0

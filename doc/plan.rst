@@ -777,11 +777,13 @@ alone by a SOFT_RESET packet.
      - 64 ``clk_core`` cycles (447 ns), generated on chip
      - RHCP capture register, FIFO and block buffer; every channel is
        disabled at once and its fresh-epoch count cleared; an INGEST report
-       is sent
+       is sent unless one is still waiting in the report queue
    * - SOFT_RESET of LHCP ingest
      - 64 ``clk_core`` cycles, generated on chip
      - LHCP capture register, FIFO and its half of the block buffer; channels
-       keep tracking with LHCP samples counted as zero until pairing resumes
+       keep tracking with LHCP samples counted as zero until pairing resumes.
+       A reset of LHCP alone sends no INGEST report. A SOFT_RESET of both
+       ports sends one, with both bits set.
 
 The soft reset is held for 64 core cycles, which covers nine sample periods:
 two for the write-side synchronizer to see the assertion, two for the release,
