@@ -222,9 +222,9 @@ memories through their BIST ports. It needs only ``clk_core`` and
 no frame runs, so the sample clocks may run or be stopped.
 
 1. Send BIST_START after ``rst_n`` with the clocks running.
-2. While the run lasts, STATUS flag bit 2 is set, ``alarm`` is frozen, and
-   ASSIGN, DISABLE, SOFT_RESET and BIST_START are rejected. STATUS_REQUEST,
-   ELEVATION, THRESHOLD and COMMON are executed.
+2. From the BIST_START's execution until the run ends, ASSIGN, DISABLE,
+   SOFT_RESET, BIST_START and READ_SUMS are rejected and STATUS flag bit 2 is
+   set. STATUS_REQUEST, ELEVATION, THRESHOLD and COMMON are executed.
 3. The run takes 5,126 core cycles (35.8 µs). The BIST report (0x84) then
    raises ``irq``. It gives the result, the failing memories as a mask (bit
    assignment in :doc:`interface`, Report link) and the cycle count. In the
@@ -232,7 +232,11 @@ no frame runs, so the sample clocks may run or be stopped.
    packet.
 4. ``bist_status`` is high after a passing run until the next run or reset,
    and low after a failing one. STATUS flag bit 1 shows the same.
-5. Every channel is disabled afterwards and must be reassigned.
+5. At the frame boundary every channel is disabled (the STATUS enable mask
+   reads 0 during the run) and ``alarm`` is frozen. The loop engine finishes,
+   and the test engine drops the judgement in progress and every waiting
+   request without a CHANNEL report. The decisions are cleared, and ``alarm``
+   follows them, when the run ends. Every channel must then be reassigned.
 
 The table gives the reports of the final netlists, in the gate-level BIST
 benches on the layout of run ``signoff_chip_3``. The second run holds bit 45

@@ -460,11 +460,15 @@ Requests that meet
      - cannot meet, because a judgement ends within one block and the next
        epoch of that channel is at least 1,023 samples later
    * - BIST_START during tracking
-     - taken at the next frame boundary (at once when no frame runs);
-       channels disabled afterwards; ``alarm`` frozen during the run
-   * - ASSIGN, DISABLE, SOFT_RESET or BIST_START during a BIST run
-     - rejected with REJECT
-   * - STATUS_REQUEST, ELEVATION, THRESHOLD, COMMON during a BIST run
+     - taken at the next frame boundary (at once when no frame runs), where
+       every channel is disabled and ``alarm`` is frozen. The loop engine
+       finishes, and the test engine drops the judgement in progress and
+       every waiting request without a CHANNEL report. The decisions are
+       cleared, and ``alarm`` follows them, when the run ends.
+   * - ASSIGN, DISABLE, SOFT_RESET, BIST_START or READ_SUMS from a
+       BIST_START's execution until its run ends
+     - rejected with REJECT, and STATUS flag bit 2 is set meanwhile
+   * - STATUS_REQUEST, ELEVATION, THRESHOLD or COMMON in that time
      - executed
    * - SOFT_RESET of RHCP during tracking
      - every channel disabled at once, fresh counts cleared, INGEST report

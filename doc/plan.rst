@@ -1330,12 +1330,16 @@ then through port B. A 64-word macro takes 640 operations and a 256-word port
 run takes exactly 5,126 cycles, within the 10,000 allowed. Read data is compared after the functional
 read register, so no gate sits between a read port and its first register.
 
-A BIST_START packet is taken at a frame boundary: slots stop, the loop engine
-and test engine drain, and the test engine and ``alarm`` are frozen. The
-functional ``MEN`` of every macro is held low from one cycle before
-``BIST_EN`` changes to one cycle after, and ``BIST_EN`` covers both ports of
-each history macro for the whole run. Afterwards every channel is disabled and
-its fresh-epoch count cleared, because the macros hold test patterns.
+A BIST_START packet is taken at a frame boundary. There every channel is
+disabled, pending starts included, so the STATUS enable mask reads 0 during
+the run, and the test engine and ``alarm`` are frozen. The loop engine
+finishes its updates, and the test engine drops the judgement in progress and
+every waiting request without a CHANNEL report. The run starts once both
+engines are idle. The functional ``MEN`` of every macro is held low from one
+cycle before ``BIST_EN`` changes to one cycle after, and ``BIST_EN`` covers
+both ports of each history macro for the whole run. When the run ends, the
+decisions and fresh-epoch counts are cleared, because the macros hold test
+patterns, and ``alarm`` follows the cleared decisions.
 ``bist_status`` is high only after a passing run, and a BIST report gives the
 result, the failing macros and the cycle count.
 
@@ -1368,7 +1372,8 @@ packet:
    * - ``dropped_samples``
      - samples dropped or repeated by the pairing, and samples of lost blocks
    * - ``bist_cycles``
-     - cycles of the last March C- run
+     - cycles of the last March C- run, or, while a run lasts, its cycles so
+       far
 
 Verification
 ------------
