@@ -447,6 +447,8 @@ Requests that meet
        and every later write-back or loop update for the channel is discarded
    * - DISABLE of a channel waiting for its start block
      - the pending start is cancelled at once
+   * - DISABLE of a disabled channel
+     - no effect, no report
    * - two ASSIGNs to one channel
      - the second is rejected
    * - ELEVATION, THRESHOLD or COMMON during tracking

@@ -1307,13 +1307,16 @@ assignment writes the lower and upper state words, clears the fresh-epoch and
 noise state, and arms the channel. The scheduler enables it at the frame whose
 block number equals the start block, so the host can hand over code and
 carrier phase to a fraction of a sample. A start block that lies in the past
-(less than half the counter's range behind it) starts the channel at the next
-frame boundary instead. Its first block does not read its accumulator words.
+(less than half the counter's range behind it), or equals the frame running
+when the ASSIGN is executed, starts the channel at the next frame boundary
+instead. Its first block does not read its accumulator words.
 
 A DISABLE takes effect at the next frame boundary. The correlator and the
 loop engine discard results for a channel that is not enabled, and a disable
-clears the channel's decision in the test engine. ELEVATION, THRESHOLD and
-COMMON packets apply at once, whatever the channels are doing.
+clears the channel's decision in the test engine and drops the channel's
+judgement, waiting or in progress, without a report when the disable takes
+effect. ELEVATION, THRESHOLD and COMMON packets apply at once, whatever the
+channels are doing.
 
 Receive packets are executed in order. Only an ASSIGN can wait (for a
 loop-pending bit, at most 112 cycles), so the 32-entry receive FIFO covers any
