@@ -311,6 +311,9 @@ REJECT report cannot fill the receive FIFO. ``irq``
 rises when an ALARM, BIST, REJECT or INGEST report starts and falls when a
 STATUS_REQUEST is executed.
 
+The block count of an ALARM, CHANNEL or INGEST report is the counter's value
+when the report enters its queue entry.
+
 Sums readout
 ------------
 
@@ -476,7 +479,8 @@ Requests that meet
      - every channel disabled at once, fresh counts cleared, INGEST report
    * - SOFT_RESET of LHCP during tracking
      - channels keep tracking; LHCP samples count as zero until pairing
-       resumes; the zero-filled samples are counted
+       resumes; the zero-filled samples are not counted in
+       ``dropped_samples``
    * - READ_SUMS and the armed channel's epoch in the same frame
      - the packet arms the capture when it is executed; a dump that the loop
        engine takes in that cycle or before it is not captured

@@ -1369,7 +1369,9 @@ packet:
    * - Figure
      - Meaning
    * - ``sweep_cycles``
-     - worst cycles from the first to the last lane cycle of a frame
+     - worst cycles from the first to the last lane cycle of a frame, idle
+       slots included, so 42·LANES once a frame has run, more where a slot
+       waited for a loop update, and 0 before
    * - ``loop_update_cycles``
      - worst cycles from a channel's last accumulation to its last state write
    * - ``dropped_samples``
