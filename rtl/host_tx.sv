@@ -57,14 +57,15 @@ module host_tx
     input  logic                     scan_en
 );
 
-    // report kinds in order of priority, lowest index first
+    // Report kinds in order of priority, lowest index first. The kinds that the chip raises from its own
+    // events rank above those that a host packet can make due, so no packet flood holds back a CHANNEL report.
     localparam int BIST = 0;
     localparam int ALARM = 1;
-    localparam int REJECT = 2;
-    localparam int INGEST = 3;
-    localparam int PPS = 4;
-    localparam int STATUS = 5;
-    localparam int CHANNEL = 6;
+    localparam int CHANNEL = 2;
+    localparam int PPS = 3;
+    localparam int REJECT = 4;
+    localparam int INGEST = 5;
+    localparam int STATUS = 6;
     localparam int SUMS = 7;
     localparam int KINDS = 8;
 
@@ -386,7 +387,7 @@ module host_tx
             clear_seen <= irq_clear;
             alarm_pin <= alarm_hold;
             bist_status_pin <= bist_hold;
-            if (start && kind[INGEST:BIST] != '0) begin
+            if (start && (kind[BIST] || kind[ALARM] || kind[REJECT] || kind[INGEST])) begin
                 irq_pin <= 1'b1;
             end else if (irq_clear != clear_seen) begin
                 irq_pin <= 1'b0;

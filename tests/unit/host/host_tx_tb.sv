@@ -433,7 +433,7 @@ module host_tx_tb;
             request_status(1);
         join
         wait_idle();
-        expect_order('{8'h84, 8'h83, 8'h85, 8'h87, 8'h86, 8'h81, 8'h82, 8'h88});
+        expect_order('{8'h84, 8'h83, 8'h82, 8'h86, 8'h85, 8'h87, 8'h81, 8'h88});
 
         $display("SUMS behind CHANNEL reports and a REJECT that come while it waits");
         fork
@@ -447,7 +447,7 @@ module host_tx_tb;
             end
         join
         wait_idle();
-        expect_order('{8'h82, 8'h85, 8'h82, 8'h82, 8'h88});
+        expect_order('{8'h82, 8'h82, 8'h82, 8'h85, 8'h88});
 
         $display("reports queued while STATUS is on the link");
         request_status(1);
@@ -458,7 +458,26 @@ module host_tx_tb;
             offer_alarm(1);
         join
         wait_idle();
-        expect_order('{8'h81, 8'h83, 8'h86, 8'h82});
+        expect_order('{8'h81, 8'h83, 8'h82, 8'h86});
+
+        $display("CHANNEL report ahead of a STATUS_REQUEST flood");
+        counting = 0;
+        request_status(1);
+        wait_sending(8'h81);
+        offer_channel(5'd6, 8'h55, 8'h66, 4'b0001);
+        request_status(1);
+        // requests every 12 cycles until the first STATUS has left and for 40 cycles after it
+        while (sent_types.size() == 0) begin
+            repeat (11) @(posedge clk);
+            request_status(0);
+        end
+        repeat (4) begin
+            repeat (9) @(posedge clk);
+            request_status(0);
+        end
+        wait_idle();
+        expect_order('{8'h81, 8'h82, 8'h81});
+        counting = 1;
 
         $display("CHANNEL reports back to back");
         fork
