@@ -412,7 +412,7 @@ module sched
     logic            reject_needed;
     logic            reject_issue;
     logic            reject_dropped;
-    logic            report_stall;
+    logic            ingest_issue;
     logic            simple_done;
     logic            assign_check;
     logic            assign_done;
@@ -442,12 +442,13 @@ module sched
         || (has_channel && !channel_known)
         || (is_assign && channel_busy)
         || (is_read_sums && (sums_busy || !pick(enable, cmd_ch) || pick(disable_pending, cmd_ch))));
-    assign reject_issue = reject_needed && !reject_valid;
-    assign reject_dropped = reject_needed && reject_valid;
-
-    // a report of the same kind still waiting holds the packet back, so no report is lost
-    assign report_stall = is_soft && cmd_payload[0] && ingest_valid;
-    assign simple_done = cmd_valid && !reject_needed && !is_assign && !report_stall;
+    // A REJECT or INGEST report goes straight into the report queue's entry, and only while that entry
+    // is free. The entry takes it one cycle after the issue, so a report issued in the cycle before also
+    // counts as occupying it. A reject that finds it occupied is only counted, and a soft reset sends no
+    // report of its own, so no packet waits for the report link.
+    assign reject_issue = reject_needed && reject_ready && !reject_valid;
+    assign reject_dropped = reject_needed && !reject_issue;
+    assign simple_done = cmd_valid && !reject_needed && !is_assign;
     assign assign_check = cmd_valid && is_assign && !reject_needed && assign_state == ASSIGN_IDLE
                           && !pick(loop_pending, cmd_ch);
     assign assign_done = gnt_host && assign_state == ASSIGN_UPPER;
@@ -459,6 +460,7 @@ module sched
     assign status_req = simple_done && is_status;
     assign soft_reset_r = simple_done && is_soft && cmd_payload[0];
     assign soft_reset_l = simple_done && is_soft && cmd_payload[1];
+    assign ingest_issue = soft_reset_r && ingest_ready && !ingest_valid;
     assign disable_all = soft_reset_r || bist_take;
     assign sums_arm = simple_done && is_read_sums;
     assign sums_cancel = simple_done && is_disable;
@@ -497,16 +499,8 @@ module sched
             bist_report_valid <= 1'b0;
             bist_passed <= 1'b0;
         end else begin
-            if (reject_issue) begin
-                reject_valid <= 1'b1;
-            end else if (reject_ready) begin
-                reject_valid <= 1'b0;
-            end
-            if (soft_reset_r) begin
-                ingest_valid <= 1'b1;
-            end else if (ingest_ready) begin
-                ingest_valid <= 1'b0;
-            end
+            reject_valid <= reject_issue;
+            ingest_valid <= ingest_issue;
             if (bist_finish) begin
                 bist_report_valid <= 1'b1;
             end else if (bist_report_ready) begin
@@ -540,8 +534,6 @@ module sched
             ingest_ports <= '0;
             rejects <= '0;
         end else begin
-            // A reject that finds the REJECT report still waiting is only counted, so that packet
-            // execution never waits for the report link.
             if (reject_issue) begin
                 reject_type <= cmd_type;
                 reject_ch <= has_channel ? cmd_channel : '0;
@@ -549,7 +541,7 @@ module sched
             if ((reject_issue || reject_dropped) && rejects != 8'hff) begin
                 rejects <= rejects + 8'd1;
             end
-            if (soft_reset_r) begin
+            if (ingest_issue) begin
                 ingest_ports <= cmd_payload[1:0];
             end
         end

@@ -117,6 +117,7 @@ module sched_tb;
     logic                     soft_reset_l;
     logic                     reject_valid;
     logic                     reject_hold = 1'b0;
+    logic                     ingest_hold = 1'b0;
     logic [7:0]               reject_type;
     logic [7:0]               reject_ch;
     logic                     ingest_valid;
@@ -161,7 +162,7 @@ module sched_tb;
         .cmd_valid(cmd_valid), .cmd_type(cmd_type), .cmd_payload(cmd_payload), .cmd_ready(cmd_ready),
         .cfg_elev_we(cfg_elev_we), .cfg_thr_we(cfg_thr_we), .cfg_common_we(cfg_common_we), .status_req(status_req),
         .soft_reset_r(soft_reset_r), .soft_reset_l(soft_reset_l), .reject_valid(reject_valid), .reject_ready(!reject_hold),
-        .reject_type(reject_type), .reject_ch(reject_ch), .ingest_valid(ingest_valid), .ingest_ready(1'b1),
+        .reject_type(reject_type), .reject_ch(reject_ch), .ingest_valid(ingest_valid), .ingest_ready(!ingest_hold),
         .ingest_ports(ingest_ports), .sums_arm(sums_arm), .sums_cancel(sums_cancel),
         .sums_cancel_all(sums_cancel_all), .sums_busy(sums_busy), .bist_start(bist_start), .bist_done(bist_done), .bist_pass(1'b1),
         .bist_busy(bist_busy), .bist_passed(bist_passed), .bist_report_valid(bist_report_valid),
@@ -652,6 +653,15 @@ module sched_tb;
         do @(negedge clk); while (!(dump_valid && dump_ch == CH_W'(ch)));
     endtask
 
+    // reports issued into the queue's entries, each a one-cycle strobe
+    int reject_reports = 0;
+    int ingest_reports = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && reject_valid) reject_reports++;
+        if (rst_n && ingest_valid) ingest_reports++;
+    end
+
     int frames = 0;
     int slot_gap_errors = 0;
     int prev_ch = -1;
@@ -672,6 +682,7 @@ module sched_tb;
         logic [BLOCK_COUNT_W-1:0] mark;
         logic [7:0]               rejects_before;
         int                       previous;
+        int                       reports_before;
         for (int c = 0; c < CHANNELS; c++) begin
             loop_delay[c] = 30;
             upper[c][0] = '0;
@@ -708,10 +719,12 @@ module sched_tb;
         read_sums(7);
         read_sums(0);
         read_sums(CHANNELS - 1);
-        // A reject behind a REJECT report that has not left is counted, and the packet does not wait.
-        reject_hold = 1'b1;
+        // A reject that finds the REJECT entry occupied is only counted, and the packet does not wait.
         expect_reject(8'h02, CHANNELS + 1, "DISABLE of channel 19");
+        repeat (2) @(posedge clk);
+        reject_hold = 1'b1;
         previous = rejects;
+        reports_before = reject_reports;
         fork
             send(8'h02, 232'(CHANNELS + 2));
             begin
@@ -721,16 +734,32 @@ module sched_tb;
             end
         join_any
         disable fork;
-        if (rejects != previous + 8'd1 || !reject_valid || reject_ch != 8'(CHANNELS + 1)) begin
-            $display("FAIL reject behind a waiting report: rejects %0d to %0d, report channel %0d", previous, rejects,
-                     reject_ch);
+        repeat (2) @(posedge clk);
+        if (rejects != previous + 8'd1 || reject_reports != reports_before || reject_ch != 8'(CHANNELS + 1)) begin
+            $display("FAIL reject behind an occupied entry: rejects %0d to %0d, %0d reports, report channel %0d",
+                     previous, rejects, reject_reports - reports_before, reject_ch);
             errors++;
         end
         reject_hold = 1'b0;
+
+        // of two rejects in consecutive cycles only the first is issued, as the entry takes it a cycle later
+        previous = rejects;
+        reports_before = reject_reports;
         @(posedge clk);
         #0.1;
-        if (reject_valid) begin
-            $display("FAIL the REJECT report was not taken");
+        cmd_valid = 1'b1;
+        cmd_type = 8'h02;
+        cmd_payload = 232'(CHANNELS + 3);
+        @(posedge clk);
+        #0.1;
+        cmd_payload = 232'(CHANNELS + 4);
+        @(posedge clk);
+        #0.1;
+        cmd_valid = 1'b0;
+        repeat (2) @(posedge clk);
+        if (rejects != previous + 8'd2 || reject_reports != reports_before + 1 || reject_ch != 8'(CHANNELS + 3)) begin
+            $display("FAIL rejects in consecutive cycles: rejects %0d to %0d, %0d reports, report channel %0d",
+                     previous, rejects, reject_reports - reports_before, reject_ch);
             errors++;
         end
 
@@ -879,6 +908,25 @@ module sched_tb;
                      captures - previous);
             errors++;
         end
+
+        // a reset that finds the INGEST entry occupied is executed at once and sends no report
+        ingest_hold = 1'b1;
+        reports_before = ingest_reports;
+        fork
+            send(8'h07, 232'(1));
+            begin
+                repeat (20) @(posedge clk);
+                $display("FAIL a reset waited behind the INGEST report");
+                errors++;
+            end
+        join_any
+        disable fork;
+        repeat (2) @(posedge clk);
+        if (ingest_reports != reports_before) begin
+            $display("FAIL reset behind an occupied INGEST entry sent %0d reports", ingest_reports - reports_before);
+            errors++;
+        end
+        ingest_hold = 1'b0;
 
         // a start block already passed starts the channel at the next frame boundary
         assign_channel(4, int'(block_count) - 5, 0);
