@@ -1047,7 +1047,8 @@ module test_eng
         end
     end
 
-    // the alarm changes only when its report can be queued, so every change is reported
+    // The alarm changes only while the ALARM entry of the report queue is free, and its report goes
+    // straight into that entry, so every change is reported and no second ALARM report waits here.
     logic alarm_level;
 
     assign alarm_level = |(judged & (spoofed | common));
@@ -1057,7 +1058,7 @@ module test_eng
             alarm <= 1'b0;
             alarm_report_valid <= 1'b0;
         end else if (!alarm_report_valid) begin
-            if (!freeze && alarm != alarm_level) begin
+            if (alarm_report_ready && !freeze && alarm != alarm_level) begin
                 alarm <= alarm_level;
                 alarm_report_valid <= 1'b1;
             end
