@@ -19,10 +19,11 @@ package chip_model_pkg;
         int expected_rejects;
         int expected_receive_errors;
         reject_t rejects_due[$];
-        realtime reject_report_start = -1.0;
+        realtime reject_report_stop = -1.0;
         int status_due;
         int ingest_due;
         int ingest_optional;
+        realtime ingest_due_at = -1.0;
         bit bist_running;
         int bist_cycles;
         int bist_reports_seen;
@@ -43,10 +44,11 @@ package chip_model_pkg;
             expected_rejects = 0;
             expected_receive_errors = 0;
             rejects_due.delete();
-            reject_report_start = -1.0;
+            reject_report_stop = -1.0;
             status_due = 0;
             ingest_due = 0;
             ingest_optional = 0;
+            ingest_due_at = -1.0;
             bist_running = 0;
             bist_cycles = 0;
             bist_reports_seen = 0;
@@ -62,10 +64,10 @@ package chip_model_pkg;
             rejects_due.push_back('{{kind, 8'(channel)}, at});
         endfunction
 
-        // The entry is free for a reject whose packet ended after the last REJECT report started,
-        // because execution follows the end of the packet and the entry frees before the first nibble.
+        // The entry is free for a reject whose packet ended after the last REJECT report ended,
+        // because the entry frees as its report leaves and execution follows the end of the packet.
         function bit reject_needs_report(realtime at);
-            return reject_report_start < 0.0 || at > reject_report_start;
+            return reject_report_stop < 0.0 || at > reject_report_stop;
         endfunction
 
         function void set_sums(int channel);
@@ -145,8 +147,15 @@ package chip_model_pkg;
                         expect_reject(kind, 0, at);
                     end else if (packet[1][0]) begin
                         disable_all(active, block);
-                        ingest_due++;
                         rhcp_resets++;
+                        // A reset may find the INGEST entry still holding the report of the one before,
+                        // and then sends none of its own. That report leaves within 5 us.
+                        if (ingest_due_at < 0.0 || at > ingest_due_at + 5000.0) begin
+                            ingest_due++;
+                            ingest_due_at = at;
+                        end else begin
+                            ingest_optional++;
+                        end
                     end else if (packet[1][1]) begin
                         ingest_optional++;
                     end

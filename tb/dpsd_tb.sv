@@ -405,7 +405,7 @@ module dpsd_tb;
                 if (item != null && (item.get(0, 2) != due.code || item.start < due.at)) item = null;
                 if (item != null) void'(u_reports.log.take(REP_REJECT));
             end
-            if (item != null) chip.reject_report_start = item.start;
+            if (item != null) chip.reject_report_stop = item.stop;
         end
     endtask
 
