@@ -291,14 +291,21 @@ saturate at their largest value and clear only at reset. The sweep, loop
 update and loop wait figures are the worst seen since reset.
 
 Reports wait in a queue of one entry per kind and leave in this priority
-order: BIST, ALARM, REJECT, INGEST, PPS, STATUS, CHANNEL, SUMS. The test engine
-holds a CHANNEL report until it is taken, so no judgement is lost. Packet
-execution never waits for a report: a packet rejected while the REJECT entry
-is still occupied is counted in the STATUS rejects count and sends no REJECT
-report of its own, so a host that sends rejected packets faster than one a
-REJECT report cannot fill the receive FIFO. ``irq``
-rises when an ALARM, BIST, REJECT or INGEST report starts and falls when a
-STATUS_REQUEST is executed.
+order: BIST, ALARM, CHANNEL, PPS, REJECT, INGEST, STATUS, SUMS. The kinds that
+the chip raises from its own bounded events rank above every kind that a host
+packet can make due, so no flood of packets can hold back a CHANNEL report.
+The test engine holds a CHANNEL report until it is taken, so no judgement is
+lost.
+
+An entry stays occupied until its report has left. A REJECT, INGEST or ALARM
+report is placed in its entry only while the entry is free, and packet
+execution never waits for a report. A packet rejected while the REJECT entry
+is occupied is counted in the STATUS rejects count and sends no REJECT report
+of its own. A SOFT_RESET that finds the INGEST entry occupied is executed all
+the same and sends no INGEST report of its own. The test engine's alarm
+changes only while the ALARM entry is free, so every change still has its
+report. ``irq`` rises when an ALARM, BIST, REJECT or INGEST report starts and
+falls when a STATUS_REQUEST is executed.
 
 Sums readout
 ------------
@@ -446,8 +453,10 @@ Requests that meet
    * - ``corr`` write-back and loop update to the same lower word
      - disjoint bit masks; both land
    * - history write and test engine read of the same channel
-     - cannot meet, because a judgement ends within one block and the next
-       epoch of that channel is at least 1,023 samples later
+     - cannot meet, because a judgement reads the history words in its first
+       block, and every judgement of a frame starts long before the next
+       epoch of that channel, at least 1,023 samples later, whatever the
+       host sends
    * - BIST_START during tracking
      - taken at the next frame boundary (at once when no frame runs);
        channels disabled afterwards; ``alarm`` frozen during the run
@@ -457,6 +466,7 @@ Requests that meet
      - executed
    * - SOFT_RESET of RHCP during tracking
      - every channel disabled at once, fresh counts cleared, INGEST report
+       unless the INGEST entry is occupied
    * - SOFT_RESET of LHCP during tracking
      - channels keep tracking; LHCP samples count as zero until pairing
        resumes; the zero-filled samples are counted
