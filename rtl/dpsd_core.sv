@@ -98,6 +98,8 @@ module dpsd_core
     logic [LANES-1:0]                 rhcp_valid;
     logic [LANES-1:0]                 lhcp_valid;
     logic                             pair_reset;
+    logic                             rhcp_ready;
+    logic                             lhcp_ready;
 
     assign pair_reset = ingest_reset_r || ingest_reset_l;
 
@@ -112,6 +114,8 @@ module dpsd_core
         .rst_n        (rst_core_n),
         .port_reset   (ingest_reset_r),
         .pair_reset   (pair_reset),
+        .sample_ready (rhcp_ready),
+        .pair_ready   (1'b1),
         .sample_strobe(pair_strobe),
         .pair_strobe  (pair_strobe),
         .pair_index   (pair_index),
@@ -138,6 +142,8 @@ module dpsd_core
         .rst_n        (rst_core_n),
         .port_reset   (ingest_reset_l),
         .pair_reset   (pair_reset),
+        .sample_ready (lhcp_ready),
+        .pair_ready   (rhcp_ready),
         .sample_strobe(sample_strobe_l),
         .pair_strobe  (pair_strobe),
         .pair_index   (pair_index),
@@ -804,6 +810,6 @@ module dpsd_core
     // controller's run level (the scheduler's own bist state covers it).
     logic unused_signals;
 
-    assign unused_signals = ^{corr_scan_out, sample_strobe_l, paired_r, bist_running, cfg_elev[7]};
+    assign unused_signals = ^{corr_scan_out, sample_strobe_l, lhcp_ready, paired_r, bist_running, cfg_elev[7]};
 
 endmodule

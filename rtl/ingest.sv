@@ -11,6 +11,8 @@ module ingest
     input  logic                             rst_n,
     input  logic                             port_reset,
     input  logic                             pair_reset,
+    output logic                             sample_ready,
+    input  logic                             pair_ready,
     output logic                             sample_strobe,
     input  logic                             pair_strobe,
     input  logic [$clog2(BLOCK_SAMPLES)-1:0] pair_index,
@@ -122,16 +124,21 @@ module ingest
     end
 
     // occupancy as seen by the core, nothing while the port is in reset
+    logic [3:0] write_count_core;
     logic [3:0] read_count;
+    logic [3:0] read_next;
+    logic [3:0] read_pointer;
     logic [3:0] occupancy;
     logic       empty;
     logic       at_least_two;
     logic       over_four;
 
-    assign occupancy = port_reset ? 4'd0 : from_gray(write_gray_core) - read_count;
+    assign write_count_core = from_gray(write_gray_core);
+    assign occupancy = port_reset ? 4'd0 : write_count_core - read_count;
     assign empty = occupancy == 4'd0;
     assign at_least_two = occupancy >= 4'd2;
     assign over_four = occupancy >= 4'd5;
+    assign sample_ready = !empty;
 
     // the reference port reads one sample whenever one is there
     always_ff @(posedge clk or negedge rst_n) begin
@@ -144,6 +151,8 @@ module ingest
 
     // pairing with the reference
     logic       paired_flag;
+    logic       restart_wait;
+    logic       drain;
     logic       pairing;
     logic       pairing_start;
     logic       take_first;
@@ -155,6 +164,9 @@ module ingest
     logic [7:0] pair_data;
     logic       last_clock;
 
+    // From a pair reset until the reference shows its first sample, the follower's read side follows its
+    // write side. Its fifo would otherwise fill, lose samples at the writer and restart the pairing late.
+    assign drain = !REFERENCE && (pair_reset || (restart_wait && !pair_ready));
     assign pairing = REFERENCE || (paired_flag && !pair_reset);
     assign pairing_start = !REFERENCE && !paired_flag && !pair_reset && at_least_two;
     assign take_first = pair_strobe && (REFERENCE || pairing_start || (pairing && !empty && !over_four));
@@ -167,9 +179,25 @@ module ingest
     assign pair_data = (REFERENCE || take_first || take_second) ? fifo_data[take_slot] : last_sample;
     assign paired = pairing;
 
+    always_comb begin
+        if (port_reset) begin
+            read_next = '0;
+        end else if (drain) begin
+            read_next = write_count_core;
+        end else begin
+            read_next = read_count + {2'b0, take_second, take_first};
+        end
+    end
+
+    // The crossing pointer steps one count a cycle after the read count, so that read_gray changes in one
+    // bit at a time. It lags after a double read, a drain or a port reset, which only makes the writer's
+    // full test more cautious.
+    assign read_pointer = from_gray(read_gray);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             paired_flag <= 1'b0;
+            restart_wait <= 1'b0;
             read_count <= '0;
             read_gray <= '0;
             slip <= 1'b0;
@@ -179,12 +207,14 @@ module ingest
             end else if (pairing_start && pair_strobe) begin
                 paired_flag <= 1'b1;
             end
-            if (port_reset) begin
-                read_count <= '0;
-                read_gray <= '0;
-            end else if (take_first || take_second) begin
-                read_count <= read_count + {2'b0, take_second, take_first};
-                read_gray <= to_gray(read_count + {2'b0, take_second, take_first});
+            if (pair_reset) begin
+                restart_wait <= 1'b1;
+            end else if (pair_ready) begin
+                restart_wait <= 1'b0;
+            end
+            read_count <= read_next;
+            if (read_pointer != read_next) begin
+                read_gray <= to_gray(read_pointer + 4'd1);
             end
             slip <= take_second || repeat_last;
         end
