@@ -34,10 +34,12 @@ module sched_tb;
     logic [LANES*8-1:0]       lhcp_sample;
     logic [LANES-1:0]         rhcp_valid;
     logic [LANES-1:0]         lhcp_valid;
+    logic                     ready_r;
 
     ingest #(.REFERENCE(1'b1)) u_ingest_r (
         .clk_sample(clk_sample), .rst_sample_n(sync_sample[1]), .sample_i(value[3:0]), .sample_q(value[7:4]),
-        .clk(clk), .rst_n(rst_n), .port_reset(1'b0), .pair_reset(1'b0), .sample_strobe(pair_strobe),
+        .clk(clk), .rst_n(rst_n), .port_reset(1'b0), .pair_reset(1'b0), .sample_ready(ready_r),
+        .pair_ready(1'b1), .sample_strobe(pair_strobe),
         .pair_strobe(pair_strobe), .pair_index(pair_index), .pair_half(pair_half), .slip(slip_r), .paired(paired_r),
         .feed_load(feed_load), .feed_valid(feed_valid), .feed_group(feed_group), .feed_half(feed_half),
         .lane_sample(rhcp_sample), .lane_valid(rhcp_valid), .scan_en(1'b0)
@@ -45,7 +47,8 @@ module sched_tb;
 
     ingest #(.REFERENCE(1'b0)) u_ingest_l (
         .clk_sample(clk_sample), .rst_sample_n(sync_sample[1]), .sample_i(value[3:0]), .sample_q(value[7:4]),
-        .clk(clk), .rst_n(rst_n), .port_reset(1'b0), .pair_reset(1'b0), .sample_strobe(strobe_l),
+        .clk(clk), .rst_n(rst_n), .port_reset(1'b0), .pair_reset(1'b0), .sample_ready(),
+        .pair_ready(ready_r), .sample_strobe(strobe_l),
         .pair_strobe(pair_strobe), .pair_index(pair_index), .pair_half(pair_half), .slip(slip_l), .paired(paired_l),
         .feed_load(feed_load), .feed_valid(feed_valid), .feed_group(feed_group), .feed_half(feed_half),
         .lane_sample(lhcp_sample), .lane_valid(lhcp_valid), .scan_en(1'b0)
