@@ -56,6 +56,26 @@ module host_rx_tb;
         end
     endtask
 
+    // fifo pointers, one bit at most for every edge of their own clock
+    logic [5:0] write_gray_last;
+    logic [5:0] read_gray_last;
+
+    always @(posedge clk_hrx) begin
+        if (rst_n && rst_hrx_n) begin
+            check($countones(dut.u_fifo.write_gray ^ write_gray_last) <= 1,
+                  $sformatf("write_gray %b after %b", dut.u_fifo.write_gray, write_gray_last));
+        end
+        write_gray_last = dut.u_fifo.write_gray;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && rst_hrx_n) begin
+            check($countones(dut.u_fifo.read_gray ^ read_gray_last) <= 1,
+                  $sformatf("read_gray %b after %b", dut.u_fifo.read_gray, read_gray_last));
+        end
+        read_gray_last = dut.u_fifo.read_gray;
+    end
+
     function automatic int payload_bytes(bit [7:0] kind);
         case (kind)
             8'h01: return 29;
