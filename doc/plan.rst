@@ -841,12 +841,27 @@ that sample is paired with the oldest LHCP sample in the FIFO. Both FIFOs have
 the same synchronizer latency, so with the two sample clocks in phase, LHCP
 sample ``k`` is paired with RHCP sample ``k + 1`` and RHCP sample 0 with a
 zero. After a reset of either port the pairing restarts, and until the LHCP
-occupancy first reaches two, LHCP samples are counted as zero. Dropped and
+occupancy first reaches two, LHCP samples are counted as zero. While RHCP is
+held in reset, and until its first sample after the reset reaches the core,
+the LHCP read side follows its write side, so that the LHCP FIFO neither fills
+nor drops samples. The restart then pairs exactly as after ``rst_n``: with the
+sample clocks in phase, the first RHCP sample is paired with a zero and LHCP
+sample ``k`` with RHCP sample ``k + 1``, and nothing is counted. Dropped and
 repeated samples and the samples of lost blocks are counted in
 ``dropped_samples`` of the STATUS report. Zero-filled samples are not, because
 they lose no reference time, and STATUS flag bit 5 shows whether pairing runs.
 With the sample clocks at equal nominal rates, no sample is dropped or
 repeated.
+
+Every Gray pointer that crosses to the other domain steps at most one count
+a cycle, so each of its changes is a one-bit change. The LHCP read count can
+advance by two in one cycle, and its Gray pointer follows it one count a
+cycle, a cycle or two behind. The LHCP writer thus sees the core's reads about
+two sample periods late. The core leaves at most three entries after a read,
+and at most three samples are written before the writer sees that read, so
+the writer sees at most six of the eight entries in normal operation and never
+finds the FIFO full. A soft reset clears the port's write pointer at once,
+while the core holds the port's occupancy at zero.
 
 Pairs are written into a double block buffer of 7·LANES pairs. When the write
 half is full it is handed to the scheduler as the next block, and the writer
