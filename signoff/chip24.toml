@@ -84,12 +84,12 @@ reason = "outside pins with no clock, each caught by a sync2 on clk_core"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core/u_ingest_r/write_gray", "u_core/u_ingest_l/write_gray", "u_core/u_host_rx/u_fifo/write_gray"]
-reason = "Gray write pointers of the asynchronous fifos, each bit caught by a sync2 on clk_core"
+reason = "Gray write pointers of the asynchronous fifos, each stepping at most one count a write clock cycle and each bit caught by a sync2 on clk_core; a sample port's soft reset clears its pointer at once while the core holds that port's occupancy at zero"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core/u_ingest_r/read_gray", "u_core/u_ingest_l/read_gray", "u_core/u_host_rx/u_fifo/read_gray"]
-reason = "Gray read pointers of the asynchronous fifos, each bit caught by a sync2 in the writer's domain"
+reason = "Gray read pointers of the asynchronous fifos, each stepping at most one count a core cycle so that it changes in one bit, and each bit caught by a sync2 in the writer's domain"
 
 [[crossing]]
 scheme = "qualified"
