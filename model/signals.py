@@ -8,6 +8,9 @@ import dpsd_model as model
 SAMPLE_RATE = 20.46e6
 EPOCH_CHIPS = 1023
 
+# the L1 C/A code at 1.023 Mchip/s
+FIELD_CODE_RATE = 1 / 20
+
 # RHCP level per component at the quantizer (noise and signals), in units of the odd levels
 LEVEL = 5.0
 
@@ -21,8 +24,16 @@ def ca_code(prn):
 
 
 def epoch_snr(cn0):
-    """Post-correlation SNR of one 1,023-chip epoch, taken as that of a 1 ms epoch at this C/N0."""
+    """Post-correlation SNR of a 1 ms epoch at this C/N0, taken as that of every 1,023-chip epoch."""
     return 10 ** (cn0 / 10) * 1e-3
+
+
+def samples_per_chip(code_rate):
+    """Whole samples a chip: 1 for the fast code, 20 at the field code rate.
+
+    An epoch's SNR is spread over this many times 1,023 samples. Rounding keeps the fast code at
+    exactly 1,023, so its samples do not depend on its small offset from one chip a sample."""
+    return max(1, round(1 / code_rate))
 
 
 def fast_code_rate(random):
@@ -89,7 +100,8 @@ def thermal_noise(satellites, level=LEVEL):
 
     The satellites add to the noise of one another, because with one chip a sample a
     satellite at 50 dB-Hz is only 10 dB below the noise."""
-    load = sum(epoch_snr(satellite.cn0) for satellite in satellites if satellite.amplitude is None) / EPOCH_CHIPS
+    load = sum(epoch_snr(satellite.cn0) / samples_per_chip(satellite.code_rate)
+               for satellite in satellites if satellite.amplitude is None) / EPOCH_CHIPS
     if load > 0.8:
         raise ValueError(f"satellites take {load:.0%} of the RHCP power")
     return level * math.sqrt(1 - load)
@@ -110,7 +122,8 @@ def synthesize(satellites, length, seed, level=LEVEL):
     for satellite in satellites:
         amplitude = satellite.amplitude
         if amplitude is None:
-            amplitude = level * math.sqrt(2 * epoch_snr(satellite.cn0) / EPOCH_CHIPS)
+            samples = EPOCH_CHIPS * samples_per_chip(satellite.code_rate)
+            amplitude = level * math.sqrt(2 * epoch_snr(satellite.cn0) / samples)
         phase = satellite.code_phase + n * satellite.code_rate
         chips = ca_code(satellite.prn)[np.floor(phase).astype(np.int64) % EPOCH_CHIPS]
         carrier = np.exp(2j * np.pi * (satellite.carrier_phase + n * satellite.doppler / SAMPLE_RATE))
