@@ -1036,17 +1036,75 @@ right shift by ``-s`` otherwise. The shifts are constants in ``dpsd_pkg``
      - ``CODE_KP``
      - ``CODE_KI``
      - ``XPOL_K``
-   * - 6
-     - 3
-     - 3
-     - -1
+   * - 1
+     - -2
+     - -4
      - -9
+     - -14
 
-With these gains the reference model holds every channel locked from 38 to
-50 dB-Hz with the handed-over Doppler within 30 Hz and code phase within 0.2
-chip. The cross-polar step scales with the product of both prompt amplitudes,
-so it settles within 16 epochs only while the LHCP prompt is at least about
-38 dB-Hz, and more slowly below.
+The gains are set for the field signal, whose 1 ms epoch holds ``N`` = 20,460
+samples at 1/20 chip a sample. At a given C/N0 the prompt sum ``P`` grows as
+the square root of ``N`` (about 12,400 at 45 dB-Hz), the discriminators grow
+with ``P``, and a rate step moves the phase by ``N`` times itself over the next
+epoch. A carrier phase error ``θ`` (radians) therefore steps the phase advance
+of an epoch by ``a·θ`` through the proportional term and ``b·θ`` through the
+integral term, with ``a = 2π·N·P·2^CARR_KP / 2^32`` and
+``b = 2π·N·P·2^CARR_KI / 2^32``. The code loop has the same form, with the
+early minus late slope of ``2P`` per chip, ``a = 2·N·P·2^CODE_KP / 2^28`` and
+``b = 2·N·P·2^CODE_KI / 2^28``. Damping ``ζ = a / (2·√b)`` and noise bandwidth
+``B_L = √b·(ζ + 1/(4ζ)) / (2·1 ms)`` are the usual continuous approximations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C/N0
+     - carrier ``a``, ``b``
+     - carrier ``ζ``, ``B_L``
+     - code ``a``, ``b``
+     - code ``ζ``, ``B_L``
+   * - 38 dB-Hz
+     - 0.33, 0.041
+     - 0.81, 114 Hz
+     - 0.053, 0.0016
+     - 0.65, 21 Hz
+   * - 45 dB-Hz
+     - 0.74, 0.093
+     - 1.22, 217 Hz
+     - 0.118, 0.0037
+     - 0.97, 37 Hz
+   * - 50 dB-Hz
+     - 1.32, 0.165
+     - 1.62, 361 Hz
+     - 0.210, 0.0066
+     - 1.30, 60 Hz
+
+The carrier loop must pull in a Doppler error of 30 Hz (0.19 rad an epoch)
+before the phase slips, which takes ``a`` of about 0.3 at 38 dB-Hz. ``a`` grows
+fourfold over the range, and the loop becomes unstable where it passes about
+1.7 (52.5 dB-Hz), so ``CARR_KP`` = 1 is the only shift that serves both ends.
+The hand-over gives the code rate without error, so the code loop needs no
+pull-in, and its narrower bandwidth holds the code jitter near 0.06 chip rms at
+38 dB-Hz.
+
+In the reference model at the field epoch, with the handed-over Doppler within
+30 Hz, code phase within 0.2 chip and carrier phase within 10°, channels from
+41 to 50 dB-Hz pass the test engine's tracking test (multiple 1) at every
+judgement of 60 runs of 45 epochs, with the code error below 0.2 chip and the
+carrier phase error 7° to 8° rms. At 38 dB-Hz, 15 of 1,860 judgements fail, in
+6 of 60 runs, each with a Doppler error above 10 Hz and each miss among the
+channel's first ten judgements, whose noise power still holds the phase errors
+of the pull-in. With the Doppler error within 10 Hz, 3 of 1,860 fail.
+
+The cross-polar step corrects ``g = 2π·127·R·L·2^XPOL_K / 2^16`` of a phase
+error per epoch, where ``R`` and ``L`` are the rounded RHCP and LHCP prompt
+amplitudes (``R`` is about 775 at 45 dB-Hz). ``g`` is 1.41 with both prompts at
+50 dB-Hz, so the loop is stable (``g`` below 2) over the whole range. It
+settles within 16 epochs while ``R·L`` exceeds about 2.7·10^5 (for example
+RHCP at 45 dB-Hz and LHCP at 38 dB-Hz), and more slowly below.
+
+At the fast code's epochs of 1,023 samples the carrier and code gains are
+about 90 times smaller and the cross-polar gain 20 times, so a channel there
+keeps nearly its handed-over rates over the few dozen epochs of a case.
 
 Carrier loop (Costas PLL)
    ``ec = sat20(RPI >= 0 ? RPQ : -RPQ)``.

@@ -23,11 +23,11 @@ package dpsd_pkg;
     localparam int HIST_READ_LATENCY = 2;
 
     // loop gains as powers of two, negative for a right shift
-    localparam int CARR_KP = 6;
-    localparam int CARR_KI = 3;
-    localparam int CODE_KP = 3;
-    localparam int CODE_KI = -1;
-    localparam int XPOL_K = -9;
+    localparam int CARR_KP = 1;
+    localparam int CARR_KI = -2;
+    localparam int CODE_KP = -4;
+    localparam int CODE_KI = -9;
+    localparam int XPOL_K = -14;
 
     // test engine and resets
     localparam int NOISE_SETTLE = 16;
