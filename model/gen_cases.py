@@ -62,8 +62,8 @@ class Case:
 
     # sky
 
-    def satellite(self, prn, cn0, elevation, azimuth, epoch_at=None, **extra):
-        rate = signals.fast_code_rate(self.random)
+    def satellite(self, prn, cn0, elevation, azimuth, epoch_at=None, code_rate=None, **extra):
+        rate = signals.fast_code_rate(self.random) if code_rate is None else code_rate
         if epoch_at is None:
             code_phase = self.random.uniform(0, signals.EPOCH_CHIPS)
         else:
@@ -195,8 +195,9 @@ def write(case, codes, packets, result):
              f"END {len(codes)}",
              "TOLERANCE 0 0",
              f"ALARM_FINAL {int(result.alarm_final)}",
-             f"ALARM_EVER {int(result.alarm_ever)}",
-             f"FIRST_DECISION {result.first_decision}"]
+             f"ALARM_EVER {int(result.alarm_ever)}"]
+    if result.first_decision is not None:
+        lines.append(f"FIRST_DECISION {result.first_decision}")
     lines += [f"CHANNEL {channel} {ratio} {phase} {flags}" for _, channel, ratio, phase, flags in result.reports]
     lines += [f"SUMS {d.channel} {d.frame} {d.epoch} {' '.join(map(str, d.sums))}" for _, d in result.captures]
     (folder / "expect.txt").write_text("\n".join(lines) + "\n")
@@ -632,8 +633,50 @@ def sums():
     return case, check
 
 
+def field_code():
+    case = Case("field_code", 43300, 112, "three satellites at the field code rate of 1/20 chip a sample, handed over "
+                                          "exactly; sums of each channel's second full epoch of 20,460 samples")
+    case.configure(common=(8, 8, 4, 1))
+    samples = signals.EPOCH_CHIPS * signals.samples_per_chip(signals.FIELD_CODE_RATE)
+
+    # epochs 700 samples apart, so that each SUMS report leaves before the next channel's request
+    first_epoch = 450
+    satellites = []
+    for channel, (prn, cn0, elevation, azimuth) in enumerate(((7, 44, 35, 80), (18, 47, 55, 200), (26, 50, 20, 310))):
+        satellite = case.satellite(prn, cn0, elevation, azimuth, epoch_at=first_epoch + 700 * channel,
+                                   code_rate=signals.FIELD_CODE_RATE)
+        case.assign(channel, satellite, 40 + 30 * channel, code_error=0.0, doppler_error=0.0, carrier_error=0.0)
+        satellites.append(satellite)
+    case.read_sums(0, first_epoch + samples + 100)
+    for channel in (1, 2):
+        case.send(first_epoch + 2 * samples + 700 * channel - 180, model.read_sums_packet(channel))
+
+    def check(result):
+        no_alarm(case, result)
+        captured = [(dump.channel, dump.epoch) for _, dump in result.captures]
+        expect(captured == [(0, 3), (1, 3), (2, 3)], f"field_code: sums captured of {captured}")
+        text = []
+        for channel, satellite in enumerate(satellites):
+            dumps = [d for d in result.dumps if d.channel == channel]
+            before, last = dumps[-2], dumps[-1]
+            code_error, carrier_error = signals.tracking_errors(satellite, last, before.code_rate,
+                                                                before.carrier_rate, result.frame_map)
+            amplitude = signals.LEVEL * math.sqrt(2 * signals.epoch_snr(satellite.cn0) / samples)
+            peak = (amplitude * samples * math.sqrt(5) * math.sin(math.pi / 8) / (math.pi / 8) / 16) ** 2
+            noise = 2 * signals.LEVEL ** 2 * 5 * samples / 256
+            power = last.prompts[0] ** 2 + last.prompts[1] ** 2 - noise
+            expect(power > 0.5 * peak, f"field_code: channel {channel} prompt power {power / peak:.2f} of the peak")
+            expect(abs(code_error) < 0.1, f"field_code: channel {channel} code error {code_error:.2f} chip")
+            expect(abs(carrier_error) < 30 / 360,
+                   f"field_code: channel {channel} carrier error {360 * carrier_error:.0f} degrees")
+            text.append(f"channel {channel} prompt {power / peak:.2f} code {code_error:+.3f} chip "
+                        f"carrier {360 * carrier_error:+.0f} degrees")
+        return ", ".join(text)
+    return case, check
+
+
 BUILDERS = [workload, xpol, cn0_genuine, cn0_spoof, reassign, bist_tracking, lhcp_reset, rhcp_reset, handover,
-            lost_satellite, sums]
+            lost_satellite, sums, field_code]
 
 
 def generate(builder):

@@ -152,6 +152,18 @@ def quantize(values):
     return np.clip(np.floor(values / 2) + 8, 0, 15).astype(np.int64)
 
 
+def tracking_errors(satellite, dump, code_rate, carrier_rate, frame_map):
+    """Code error (chips) and carrier error (cycles, modulo half a cycle, as a Costas loop sees it)
+    of a full-epoch dump at the middle of its epoch, from the rates that ran through the epoch."""
+    half = EPOCH_CHIPS * samples_per_chip(satellite.code_rate) // 2
+    middle = frame_map.first_sample(dump.frame + 1) - half
+    code = (dump.code_phase - code_rate * half) / model.CODE_ONE
+    carrier = ((dump.carrier_phase - carrier_rate * half) & model.MASK32) / 2 ** 32
+    code_error = (code - satellite.code_at(middle) + EPOCH_CHIPS / 2) % EPOCH_CHIPS - EPOCH_CHIPS / 2
+    carrier_error = (carrier - satellite.carrier_at(middle) + 0.25) % 0.5 - 0.25
+    return code_error, carrier_error
+
+
 def handover(satellite, channel, start_block, code_error=0.0, doppler_error=0.0, carrier_error=0.0,
              elevation=None):
     """ASSIGN for the start block's first sample, from the satellite's truth and the given errors."""

@@ -1466,6 +1466,7 @@ module dpsd_tb;
             "tracking": begin
                 test_case_run("handover");
                 test_case_run("lost_satellite");
+                test_case_run("field_code");
             end
             "lhcp_reset": begin
                 test_case_run("lhcp_reset");
