@@ -8,6 +8,9 @@ import dpsd_model as model
 SAMPLE_RATE = 20.46e6
 EPOCH_CHIPS = 1023
 
+# the L1 C/A code at 1.023 Mchip/s
+FIELD_CODE_RATE = 1 / 20
+
 # RHCP level per component at the quantizer (noise and signals), in units of the odd levels
 LEVEL = 5.0
 
@@ -21,8 +24,16 @@ def ca_code(prn):
 
 
 def epoch_snr(cn0):
-    """Post-correlation SNR of one 1,023-chip epoch, taken as that of a 1 ms epoch at this C/N0."""
+    """Post-correlation SNR of a 1 ms epoch at this C/N0, taken as that of every 1,023-chip epoch."""
     return 10 ** (cn0 / 10) * 1e-3
+
+
+def samples_per_chip(code_rate):
+    """Whole samples a chip: 1 for the fast code, 20 at the field code rate.
+
+    An epoch's SNR is spread over this many times 1,023 samples. Rounding keeps the fast code at
+    exactly 1,023, so its samples do not depend on its small offset from one chip a sample."""
+    return max(1, round(1 / code_rate))
 
 
 def fast_code_rate(random):
@@ -89,7 +100,8 @@ def thermal_noise(satellites, level=LEVEL):
 
     The satellites add to the noise of one another, because with one chip a sample a
     satellite at 50 dB-Hz is only 10 dB below the noise."""
-    load = sum(epoch_snr(satellite.cn0) for satellite in satellites if satellite.amplitude is None) / EPOCH_CHIPS
+    load = sum(epoch_snr(satellite.cn0) / samples_per_chip(satellite.code_rate)
+               for satellite in satellites if satellite.amplitude is None) / EPOCH_CHIPS
     if load > 0.8:
         raise ValueError(f"satellites take {load:.0%} of the RHCP power")
     return level * math.sqrt(1 - load)
@@ -110,7 +122,8 @@ def synthesize(satellites, length, seed, level=LEVEL):
     for satellite in satellites:
         amplitude = satellite.amplitude
         if amplitude is None:
-            amplitude = level * math.sqrt(2 * epoch_snr(satellite.cn0) / EPOCH_CHIPS)
+            samples = EPOCH_CHIPS * samples_per_chip(satellite.code_rate)
+            amplitude = level * math.sqrt(2 * epoch_snr(satellite.cn0) / samples)
         phase = satellite.code_phase + n * satellite.code_rate
         chips = ca_code(satellite.prn)[np.floor(phase).astype(np.int64) % EPOCH_CHIPS]
         carrier = np.exp(2j * np.pi * (satellite.carrier_phase + n * satellite.doppler / SAMPLE_RATE))
@@ -137,6 +150,18 @@ def synthesize(satellites, length, seed, level=LEVEL):
 def quantize(values):
     """Nearest odd level -15 to +15, as the code 0 to 15."""
     return np.clip(np.floor(values / 2) + 8, 0, 15).astype(np.int64)
+
+
+def tracking_errors(satellite, dump, code_rate, carrier_rate, frame_map):
+    """Code error (chips) and carrier error (cycles, modulo half a cycle, as a Costas loop sees it)
+    of a full-epoch dump at the middle of its epoch, from the rates that ran through the epoch."""
+    half = EPOCH_CHIPS * samples_per_chip(satellite.code_rate) // 2
+    middle = frame_map.first_sample(dump.frame + 1) - half
+    code = (dump.code_phase - code_rate * half) / model.CODE_ONE
+    carrier = ((dump.carrier_phase - carrier_rate * half) & model.MASK32) / 2 ** 32
+    code_error = (code - satellite.code_at(middle) + EPOCH_CHIPS / 2) % EPOCH_CHIPS - EPOCH_CHIPS / 2
+    carrier_error = (carrier - satellite.carrier_at(middle) + 0.25) % 0.5 - 0.25
+    return code_error, carrier_error
 
 
 def handover(satellite, channel, start_block, code_error=0.0, doppler_error=0.0, carrier_error=0.0,
