@@ -1433,6 +1433,64 @@ module dpsd_tb;
         release lhcp_clk;
     endtask
 
+    // RHCP reset with LHCP one sample ahead
+
+    // LHCP sample k carries RHCP sample k + 1, so with that pairing both ports correlate the
+    // same samples and each LHCP sum of the capture equals its RHCP sum.
+    task automatic capture_paired(string context_text);
+        sums got;
+        realtime asked;
+        bit equal = 1;
+        bit moved = 0;
+        int start = current_block() + 3;
+        send(fast_assign(2, start));
+        wait_block(start + 4);
+        asked = $realtime;
+        send({PKT_READ_SUMS, 8'd2});
+        wait_sums(asked, 150000.0, got, context_text);
+        if (got == null) return;
+        $display("%t %s: %s", $realtime, context_text, got.text());
+        for (int i = 0; i < SUM_COUNT / 2; i++) begin
+            equal &= got.value[i] == got.value[i + SUM_COUNT / 2];
+            moved |= got.value[i] != 0;
+        end
+        if (got.channel != 2 || !equal || !moved)
+            fail($sformatf("%s: %s, expected channel 2 with each LHCP sum equal to its RHCP sum (LHCP sample k paired with RHCP sample k + 1)",
+                           context_text, got.text()));
+    endtask
+
+    // After the case, rst_n with LHCP one sample ahead of RHCP and a capture, then a SOFT_RESET
+    // of RHCP, channel 2 assigned again and a second capture. Pairing must restart as after
+    // rst_n, with no sample dropped.
+    task automatic rhcp_reset_pairing();
+        string where = "RHCP reset with LHCP one sample ahead";
+        status earlier;
+        status after;
+        report item;
+        if (rst_n === 1'b1) assert_reset();
+        u_samples.from_lines = 0;
+        u_samples.stop_after_lines = 0;
+        u_samples.lhcp_leads = 1;
+        power_up();
+        #2000;
+        capture_paired("LHCP one sample ahead after rst_n");
+
+        request_status(earlier, {where, ", STATUS before"});
+        send(soft_reset_packet(1));
+        wait_report(REP_INGEST, 5000.0, item, where);
+        if (item != null && item.body[0] != 8'h01) fail($sformatf("%s: %s", where, item.text()));
+        chip.ingest_due = 0;
+        #5000;
+        capture_paired(where);
+        request_status(after, {where, ", STATUS after"});
+        if (earlier != null && after != null
+            && (after.dropped_samples != earlier.dropped_samples || !after.flags[STATUS_LHCP_PAIRED]))
+            fail($sformatf("%s: STATUS %s, %0d dropped samples before, expected none dropped and LHCP paired", where,
+                           after.text(), earlier.dropped_samples));
+        u_samples.lhcp_leads = 0;
+        expect_quiet(1000.0, where);
+    endtask
+
     initial begin
         rst_n = 1'b1;
         pps = 1'b0;
@@ -1470,6 +1528,10 @@ module dpsd_tb;
             "lhcp_reset": begin
                 test_case_run("lhcp_reset");
                 lhcp_stopped();
+            end
+            "rhcp_reset": begin
+                test_case_run("rhcp_reset");
+                rhcp_reset_pairing();
             end
             default: test_case_run(test_name);
         endcase

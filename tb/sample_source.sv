@@ -24,6 +24,8 @@ module sample_source (
     bit from_lines = 0;
     bit running = 0;
     bit stop_after_lines = 0;
+    bit lhcp_leads = 0;
+    logic [7:0] ahead = FILLER[7:0];
     int index = -1;
     int edges = 0;
     realtime last_rise = 0;
@@ -64,7 +66,13 @@ module sample_source (
                 #(launch_delay);
                 if (from_lines && index >= 0 && index < lines.size()) word = lines[index];
                 else if (from_lines) word = FILLER;
-                else word = 16'($urandom);
+                else if (!lhcp_leads) word = 16'($urandom);
+                else begin
+                    // LHCP shows now the random sample that RHCP shows at the next edge
+                    word[15:8] = ahead;
+                    ahead = 8'($urandom);
+                    word[7:0] = ahead;
+                end
             end
         end
     end
