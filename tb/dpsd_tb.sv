@@ -896,6 +896,8 @@ module dpsd_tb;
         expect_quiet(3000.0, "bad packets");
         request_status(result, "STATUS after bad packets");
 
+        rejects_behind_status();
+
         // counters saturate at 255
         for (int i = 0; i < 260; i++) begin
             send(disable_packet(30));
@@ -937,7 +939,99 @@ module dpsd_tb;
 
         check_test_mode();
         check_full_fifo();
+        resets_back_to_back();
         expect_quiet(1000.0, "end of config");
+    endtask
+
+    // Both DISABLEs are executed while the STATUS report holds the link. The first reject waits
+    // in the REJECT entry and the second finds it occupied, so it is only counted.
+    task automatic rejects_behind_status();
+        string where = "two rejects behind a STATUS report";
+        report item;
+        report answer;
+        status result;
+        realtime sent;
+        expect_quiet(2000.0, where);
+        send({PKT_STATUS_REQUEST});
+        for (int count = 0; count < 200 && host_tx_frame !== 1'b1; count++) #5;
+        send(disable_packet(CHANNELS));
+        send(disable_packet(CHANNELS + 3));
+        sent = u_host.last_end;
+        wait_report(REP_STATUS, 5000.0, answer, where);
+        chip.status_due--;
+        if (answer != null && answer.stop < sent + 500.0)
+            fail($sformatf("%s: STATUS report ended %0.1f ns after the second DISABLE, too early for the check", where,
+                           answer.stop - sent));
+
+        wait_report(REP_REJECT, 5000.0, item, where);
+        if (item != null && item.get(0, 2) != {PKT_DISABLE, 8'(CHANNELS)})
+            fail($sformatf("%s: %s, expected REJECT %02x%02x", where, item.text(), PKT_DISABLE, CHANNELS));
+        chip.reject_report_start = item != null ? item.start : $realtime;
+        chip.rejects_due.delete();
+        #3000;
+        item = u_reports.log.take(REP_REJECT);
+        while (item != null) begin
+            fail($sformatf("%s: %s, but the reject found the REJECT entry occupied and must only be counted", where,
+                           item.text()));
+            item = u_reports.log.take(REP_REJECT);
+        end
+        request_status(result, where);
+    endtask
+
+    // SOFT_RESETs of RHCP back to back at 50 MHz, with clk_core running and the link idle. A
+    // reset that finds the INGEST entry occupied is executed without a report of its own, so no
+    // packet waits and none is lost. The STATUS_REQUEST behind them waits at most as long as an
+    // ASSIGN held for a loop update, and its report at most for an INGEST report on the link and
+    // one in the queue, plus a cycle of host_tx_clk either side.
+    localparam int RESET_BURST = 24;
+    localparam int PACKET_WAIT_CYCLES = 112;
+    localparam int INGEST_REPORT_CYCLES = 48;
+
+    task automatic resets_back_to_back();
+        string where = $sformatf("%0d SOFT_RESETs of RHCP back to back", RESET_BURST);
+        int bound = PACKET_WAIT_CYCLES + 2 * INGEST_REPORT_CYCLES + 8;
+        status earlier;
+        status result;
+        report item;
+        realtime first_end;
+        realtime asked;
+        real cycles;
+        int reports = 0;
+        u_samples.running = 1;
+        expect_quiet(2000.0, where);
+        request_status(earlier, {where, ", STATUS before"});
+        for (int i = 0; i < RESET_BURST; i++) begin
+            send(soft_reset_packet(1));
+            if (i == 0) first_end = u_host.last_end;
+        end
+        send({PKT_STATUS_REQUEST});
+        asked = u_host.last_end;
+        wait_report(REP_STATUS, 20000.0, item, where);
+        if (item != null) begin
+            chip.status_due--;
+            result = new(item);
+            cycles = (item.start - asked) / period_ns;
+            $display("%t %s: STATUS report %0.1f core cycles after the STATUS_REQUEST", $realtime, where, cycles);
+            if (cycles > bound)
+                fail($sformatf("%s: STATUS report %0.1f core cycles after the STATUS_REQUEST behind them, bound %0d",
+                               where, cycles, bound));
+        end
+        if (earlier != null && result != null && result.receive_errors != earlier.receive_errors)
+            fail($sformatf("%s: receive errors %0d, %0d before, with clk_core running", where, result.receive_errors,
+                           earlier.receive_errors));
+
+        #2000;
+        item = u_reports.log.take(REP_INGEST);
+        if (item == null || item.start > first_end + 1000.0)
+            fail($sformatf("%s: no INGEST report within 1 us of the first", where));
+        while (item != null) begin
+            reports++;
+            if (item.body[0] != 8'h01) fail($sformatf("%s: %s", where, item.text()));
+            item = u_reports.log.take(REP_INGEST);
+        end
+        chip.ingest_due = 0;
+        $display("%t %s: %0d INGEST reports", $realtime, where, reports);
+        request_status(result, {where, ", STATUS after"});
     endtask
 
     // With clk_core stopped nothing leaves the receive FIFO. Ten DISABLEs of two bytes and an
