@@ -568,6 +568,7 @@ module dpsd_tb;
                 while (u_samples.index < pps_index) #10;
                 pulse_pps();
             end
+            if (test_name == "workload") report_floods(item);
         join_none
 
         while (!(u_samples.finished() && packets_done)) #100;
@@ -633,6 +634,97 @@ module dpsd_tb;
         if (final_status != null && !final_status.flags[STATUS_LHCP_PAIRED])
             fail($sformatf("%s: STATUS %s, LHCP not paired", name, final_status.text()));
         expect_quiet(0.0, name);
+    endtask
+
+    // report floods
+
+    localparam int FLOOD_CYCLES = 10000;
+    localparam int EPOCH_SAMPLES = 1023;
+    localparam int FLOOD_CHANNELS = 6;
+
+    // A flood waits until every channel has been judged for two epochs, with no capture in
+    // progress and no case packet due before it ends, so that the model's timing still holds.
+    task automatic wait_flood(test_case item, output bit found);
+        int samples = int'(FLOOD_CYCLES * period_ns / (u_samples.high_time + u_samples.low_time)) + 40;
+        found = 0;
+        while (u_samples.index + samples < item.end_count) begin
+            if (u_samples.index > item.first_decision + 2 * EPOCH_SAMPLES && chip.sums_channel < 0
+                && case_packets_clear(item, samples)) begin
+                found = 1;
+                return;
+            end
+            #500;
+        end
+    endtask
+
+    // Packets back to back at 50 MHz for longer than an epoch. CHANNEL ranks above every kind
+    // that a packet makes due, so every channel, judged once an epoch, must report during the
+    // flood. STATUS and REJECT reports merge while their entry is occupied, so the bench counts
+    // them instead of expecting one a packet.
+    task automatic flood(bit rejected, string context_text);
+        realtime start = $realtime;
+        realtime stop;
+        byte unsigned kind = rejected ? REP_REJECT : REP_STATUS;
+        int sent = 0;
+        int answers = 0;
+        int reported[CHANNELS];
+        int heard = 0;
+        string silent = "";
+        report item;
+        if (!rejected) u_reports.irq_clear_until = 1.0e15;
+        while ($realtime < start + FLOOD_CYCLES * period_ns) begin
+            bytes_t packet;
+            if (rejected) packet = disable_packet(CHANNELS + sent % FLOOD_CHANNELS);
+            else packet = {PKT_STATUS_REQUEST};
+            u_host.send(packet);
+            sent++;
+        end
+        stop = u_host.last_end;
+        if (rejected) chip.expected_rejects += sent;
+        else u_reports.irq_clear_until = stop + 3000.0;
+
+        // The last report of the flood can wait behind CHANNEL reports, and the case runs on
+        // meanwhile, so the reports are taken well after it.
+        #10000;
+
+        item = u_reports.log.take(kind);
+        while (item != null) begin
+            answers++;
+            if (rejected && (item.body[0] != PKT_DISABLE || item.body[1] < CHANNELS
+                             || item.body[1] >= CHANNELS + FLOOD_CHANNELS))
+                fail($sformatf("%s: %s, only DISABLEs of channels %0d to %0d were rejected", context_text, item.text(),
+                               CHANNELS, CHANNELS + FLOOD_CHANNELS - 1));
+            item = u_reports.log.take(kind);
+        end
+        foreach (u_reports.log.items[i]) begin
+            item = u_reports.log.items[i];
+            if (item.kind == REP_CHANNEL && item.start >= start && item.start <= stop && item.body[0] < CHANNELS)
+                reported[item.body[0]]++;
+        end
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+            if (reported[ch] > 0) heard++;
+            else silent = {silent, $sformatf(" %0d", ch)};
+        end
+        $display("%t %s: %0d packets in %0.1f us, %0d %s reports, CHANNEL reports of %0d channels", $realtime,
+                 context_text, sent, (stop - start) / 1000.0, answers, report_name(kind), heard);
+        if (answers == 0) fail($sformatf("%s: no %s report", context_text, report_name(kind)));
+        if (silent != "")
+            fail($sformatf("%s: no CHANNEL report of channels%s in %0d core cycles, though every channel is judged each epoch and CHANNEL outranks %s",
+                           context_text, silent, FLOOD_CYCLES, report_name(kind)));
+    endtask
+
+    task automatic report_floods(test_case item);
+        bit found;
+        for (int round = 0; round < 2; round++) begin
+            string name = round == 0 ? "STATUS_REQUEST flood" : "rejected DISABLE flood";
+            wait_flood(item, found);
+            if (!found) begin
+                fail($sformatf("%s: %s: no stretch of %0d core cycles clear of case packets and captures", item.name,
+                               name, FLOOD_CYCLES));
+                return;
+            end
+            flood(round == 1, name);
+        end
     endtask
 
     // tests
