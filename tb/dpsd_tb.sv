@@ -568,6 +568,7 @@ module dpsd_tb;
                 while (u_samples.index < pps_index) #10;
                 pulse_pps();
             end
+            if (test_name == "workload") report_floods(item);
         join_none
 
         while (!(u_samples.finished() && packets_done)) #100;
@@ -633,6 +634,97 @@ module dpsd_tb;
         if (final_status != null && !final_status.flags[STATUS_LHCP_PAIRED])
             fail($sformatf("%s: STATUS %s, LHCP not paired", name, final_status.text()));
         expect_quiet(0.0, name);
+    endtask
+
+    // report floods
+
+    localparam int FLOOD_CYCLES = 10000;
+    localparam int EPOCH_SAMPLES = 1023;
+    localparam int FLOOD_CHANNELS = 6;
+
+    // A flood waits until every channel has been judged for two epochs, with no capture in
+    // progress and no case packet due before it ends, so that the model's timing still holds.
+    task automatic wait_flood(test_case item, output bit found);
+        int samples = int'(FLOOD_CYCLES * period_ns / (u_samples.high_time + u_samples.low_time)) + 40;
+        found = 0;
+        while (u_samples.index + samples < item.end_count) begin
+            if (u_samples.index > item.first_decision + 2 * EPOCH_SAMPLES && chip.sums_channel < 0
+                && case_packets_clear(item, samples)) begin
+                found = 1;
+                return;
+            end
+            #500;
+        end
+    endtask
+
+    // Packets back to back at 50 MHz for longer than an epoch. CHANNEL ranks above every kind
+    // that a packet makes due, so every channel, judged once an epoch, must report during the
+    // flood. STATUS and REJECT reports merge while their entry is occupied, so the bench counts
+    // them instead of expecting one a packet.
+    task automatic flood(bit rejected, string context_text);
+        realtime start = $realtime;
+        realtime stop;
+        byte unsigned kind = rejected ? REP_REJECT : REP_STATUS;
+        int sent = 0;
+        int answers = 0;
+        int reported[CHANNELS];
+        int heard = 0;
+        string silent = "";
+        report item;
+        if (!rejected) u_reports.irq_clear_until = 1.0e15;
+        while ($realtime < start + FLOOD_CYCLES * period_ns) begin
+            bytes_t packet;
+            if (rejected) packet = disable_packet(CHANNELS + sent % FLOOD_CHANNELS);
+            else packet = {PKT_STATUS_REQUEST};
+            u_host.send(packet);
+            sent++;
+        end
+        stop = u_host.last_end;
+        if (rejected) chip.expected_rejects += sent;
+        else u_reports.irq_clear_until = stop + 3000.0;
+
+        // The last report of the flood can wait behind CHANNEL reports, and the case runs on
+        // meanwhile, so the reports are taken well after it.
+        #10000;
+
+        item = u_reports.log.take(kind);
+        while (item != null) begin
+            answers++;
+            if (rejected && (item.body[0] != PKT_DISABLE || item.body[1] < CHANNELS
+                             || item.body[1] >= CHANNELS + FLOOD_CHANNELS))
+                fail($sformatf("%s: %s, only DISABLEs of channels %0d to %0d were rejected", context_text, item.text(),
+                               CHANNELS, CHANNELS + FLOOD_CHANNELS - 1));
+            item = u_reports.log.take(kind);
+        end
+        foreach (u_reports.log.items[i]) begin
+            item = u_reports.log.items[i];
+            if (item.kind == REP_CHANNEL && item.start >= start && item.start <= stop && item.body[0] < CHANNELS)
+                reported[item.body[0]]++;
+        end
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+            if (reported[ch] > 0) heard++;
+            else silent = {silent, $sformatf(" %0d", ch)};
+        end
+        $display("%t %s: %0d packets in %0.1f us, %0d %s reports, CHANNEL reports of %0d channels", $realtime,
+                 context_text, sent, (stop - start) / 1000.0, answers, report_name(kind), heard);
+        if (answers == 0) fail($sformatf("%s: no %s report", context_text, report_name(kind)));
+        if (silent != "")
+            fail($sformatf("%s: no CHANNEL report of channels%s in %0d core cycles, though every channel is judged each epoch and CHANNEL outranks %s",
+                           context_text, silent, FLOOD_CYCLES, report_name(kind)));
+    endtask
+
+    task automatic report_floods(test_case item);
+        bit found;
+        for (int round = 0; round < 2; round++) begin
+            string name = round == 0 ? "STATUS_REQUEST flood" : "rejected DISABLE flood";
+            wait_flood(item, found);
+            if (!found) begin
+                fail($sformatf("%s: %s: no stretch of %0d core cycles clear of case packets and captures", item.name,
+                               name, FLOOD_CYCLES));
+                return;
+            end
+            flood(round == 1, name);
+        end
     endtask
 
     // tests
@@ -896,6 +988,8 @@ module dpsd_tb;
         expect_quiet(3000.0, "bad packets");
         request_status(result, "STATUS after bad packets");
 
+        rejects_behind_status();
+
         // counters saturate at 255
         for (int i = 0; i < 260; i++) begin
             send(disable_packet(30));
@@ -937,7 +1031,99 @@ module dpsd_tb;
 
         check_test_mode();
         check_full_fifo();
+        resets_back_to_back();
         expect_quiet(1000.0, "end of config");
+    endtask
+
+    // Both DISABLEs are executed while the STATUS report holds the link. The first reject waits
+    // in the REJECT entry and the second finds it occupied, so it is only counted.
+    task automatic rejects_behind_status();
+        string where = "two rejects behind a STATUS report";
+        report item;
+        report answer;
+        status result;
+        realtime sent;
+        expect_quiet(2000.0, where);
+        send({PKT_STATUS_REQUEST});
+        for (int count = 0; count < 200 && host_tx_frame !== 1'b1; count++) #5;
+        send(disable_packet(CHANNELS));
+        send(disable_packet(CHANNELS + 3));
+        sent = u_host.last_end;
+        wait_report(REP_STATUS, 5000.0, answer, where);
+        chip.status_due--;
+        if (answer != null && answer.stop < sent + 500.0)
+            fail($sformatf("%s: STATUS report ended %0.1f ns after the second DISABLE, too early for the check", where,
+                           answer.stop - sent));
+
+        wait_report(REP_REJECT, 5000.0, item, where);
+        if (item != null && item.get(0, 2) != {PKT_DISABLE, 8'(CHANNELS)})
+            fail($sformatf("%s: %s, expected REJECT %02x%02x", where, item.text(), PKT_DISABLE, CHANNELS));
+        chip.reject_report_start = item != null ? item.start : $realtime;
+        chip.rejects_due.delete();
+        #3000;
+        item = u_reports.log.take(REP_REJECT);
+        while (item != null) begin
+            fail($sformatf("%s: %s, but the reject found the REJECT entry occupied and must only be counted", where,
+                           item.text()));
+            item = u_reports.log.take(REP_REJECT);
+        end
+        request_status(result, where);
+    endtask
+
+    // SOFT_RESETs of RHCP back to back at 50 MHz, with clk_core running and the link idle. A
+    // reset that finds the INGEST entry occupied is executed without a report of its own, so no
+    // packet waits and none is lost. The STATUS_REQUEST behind them waits at most as long as an
+    // ASSIGN held for a loop update, and its report at most for an INGEST report on the link and
+    // one in the queue, plus a cycle of host_tx_clk either side.
+    localparam int RESET_BURST = 24;
+    localparam int PACKET_WAIT_CYCLES = 112;
+    localparam int INGEST_REPORT_CYCLES = 48;
+
+    task automatic resets_back_to_back();
+        string where = $sformatf("%0d SOFT_RESETs of RHCP back to back", RESET_BURST);
+        int bound = PACKET_WAIT_CYCLES + 2 * INGEST_REPORT_CYCLES + 8;
+        status earlier;
+        status result;
+        report item;
+        realtime first_end;
+        realtime asked;
+        real cycles;
+        int reports = 0;
+        u_samples.running = 1;
+        expect_quiet(2000.0, where);
+        request_status(earlier, {where, ", STATUS before"});
+        for (int i = 0; i < RESET_BURST; i++) begin
+            send(soft_reset_packet(1));
+            if (i == 0) first_end = u_host.last_end;
+        end
+        send({PKT_STATUS_REQUEST});
+        asked = u_host.last_end;
+        wait_report(REP_STATUS, 20000.0, item, where);
+        if (item != null) begin
+            chip.status_due--;
+            result = new(item);
+            cycles = (item.start - asked) / period_ns;
+            $display("%t %s: STATUS report %0.1f core cycles after the STATUS_REQUEST", $realtime, where, cycles);
+            if (cycles > bound)
+                fail($sformatf("%s: STATUS report %0.1f core cycles after the STATUS_REQUEST behind them, bound %0d",
+                               where, cycles, bound));
+        end
+        if (earlier != null && result != null && result.receive_errors != earlier.receive_errors)
+            fail($sformatf("%s: receive errors %0d, %0d before, with clk_core running", where, result.receive_errors,
+                           earlier.receive_errors));
+
+        #2000;
+        item = u_reports.log.take(REP_INGEST);
+        if (item == null || item.start > first_end + 1000.0)
+            fail($sformatf("%s: no INGEST report within 1 us of the first", where));
+        while (item != null) begin
+            reports++;
+            if (item.body[0] != 8'h01) fail($sformatf("%s: %s", where, item.text()));
+            item = u_reports.log.take(REP_INGEST);
+        end
+        chip.ingest_due = 0;
+        $display("%t %s: %0d INGEST reports", $realtime, where, reports);
+        request_status(result, {where, ", STATUS after"});
     endtask
 
     // With clk_core stopped nothing leaves the receive FIFO. Ten DISABLEs of two bytes and an
@@ -1433,6 +1619,64 @@ module dpsd_tb;
         release lhcp_clk;
     endtask
 
+    // RHCP reset with LHCP one sample ahead
+
+    // LHCP sample k carries RHCP sample k + 1, so with that pairing both ports correlate the
+    // same samples and each LHCP sum of the capture equals its RHCP sum.
+    task automatic capture_paired(string context_text);
+        sums got;
+        realtime asked;
+        bit equal = 1;
+        bit moved = 0;
+        int start = current_block() + 3;
+        send(fast_assign(2, start));
+        wait_block(start + 4);
+        asked = $realtime;
+        send({PKT_READ_SUMS, 8'd2});
+        wait_sums(asked, 150000.0, got, context_text);
+        if (got == null) return;
+        $display("%t %s: %s", $realtime, context_text, got.text());
+        for (int i = 0; i < SUM_COUNT / 2; i++) begin
+            equal &= got.value[i] == got.value[i + SUM_COUNT / 2];
+            moved |= got.value[i] != 0;
+        end
+        if (got.channel != 2 || !equal || !moved)
+            fail($sformatf("%s: %s, expected channel 2 with each LHCP sum equal to its RHCP sum (LHCP sample k paired with RHCP sample k + 1)",
+                           context_text, got.text()));
+    endtask
+
+    // After the case, rst_n with LHCP one sample ahead of RHCP and a capture, then a SOFT_RESET
+    // of RHCP, channel 2 assigned again and a second capture. Pairing must restart as after
+    // rst_n, with no sample dropped.
+    task automatic rhcp_reset_pairing();
+        string where = "RHCP reset with LHCP one sample ahead";
+        status earlier;
+        status after;
+        report item;
+        if (rst_n === 1'b1) assert_reset();
+        u_samples.from_lines = 0;
+        u_samples.stop_after_lines = 0;
+        u_samples.lhcp_leads = 1;
+        power_up();
+        #2000;
+        capture_paired("LHCP one sample ahead after rst_n");
+
+        request_status(earlier, {where, ", STATUS before"});
+        send(soft_reset_packet(1));
+        wait_report(REP_INGEST, 5000.0, item, where);
+        if (item != null && item.body[0] != 8'h01) fail($sformatf("%s: %s", where, item.text()));
+        chip.ingest_due = 0;
+        #5000;
+        capture_paired(where);
+        request_status(after, {where, ", STATUS after"});
+        if (earlier != null && after != null
+            && (after.dropped_samples != earlier.dropped_samples || !after.flags[STATUS_LHCP_PAIRED]))
+            fail($sformatf("%s: STATUS %s, %0d dropped samples before, expected none dropped and LHCP paired", where,
+                           after.text(), earlier.dropped_samples));
+        u_samples.lhcp_leads = 0;
+        expect_quiet(1000.0, where);
+    endtask
+
     initial begin
         rst_n = 1'b1;
         pps = 1'b0;
@@ -1471,6 +1715,10 @@ module dpsd_tb;
             "lhcp_reset": begin
                 test_case_run("lhcp_reset");
                 lhcp_stopped();
+            end
+            "rhcp_reset": begin
+                test_case_run("rhcp_reset");
+                rhcp_reset_pairing();
             end
             default: test_case_run(test_name);
         endcase
