@@ -2,6 +2,7 @@ source [file dirname [info script]]/common.tcl
 
 load_stage 2_scan
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
 proc min_width {box} {
     lassign $box x0 y0 x1 y1
@@ -37,7 +38,19 @@ set pairs [expr {int(floor(($core_height - 2 * 13.6 - $pair_height) / $strap_pit
 set strap_offset [expr {round(($core_height - ($pairs - 1) * $strap_pitch - $pair_height) / 2 / 0.01) * 0.01}]
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 6.0 -pitch $strap_pitch -offset $strap_offset \
     -number_of_straps $pairs -extend_to_core_ring
+
+# Metal5 pairs at the TopMetal1 pitch, each line on a track between two rails. Lines centred on rails
+# left pdngen unable to join the rails around them (PDN-0179).
+# The pairs start three rows up, at least 24 um from every SRAM pin edge on the side of its wires. Half
+# a pitch up, a pair ran along u_state0's pin edge and out through the west margin, where the 24-channel
+# global route then exceeded its reserve on 4 gcell edges. The keep-out's obstructions cut the lines.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set track_pitch [ord::dbu_to_microns [[$tech findLayer Metal5] getPitchY]]
+set metal5_width 0.8
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -spacing [expr {$row_height - $metal5_width}] \
+    -pitch [expr {20 * $row_height}] -offset [expr {3 * $row_height + 4 * $track_pitch}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Memory straps. The memories take their supplies on Metal4 columns along the pin edge: VDD! and VSS!
