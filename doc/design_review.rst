@@ -280,9 +280,9 @@ reviewed as the first two were.
      - The grid's Metal1 rails and Metal5 stripes would cross the
        north-east keep-out.
      - low
-     - Rows, and with them the rails, are cut at the keep-out, and Metal5
-       straps exist only over the SRAMs. Only TopMetal1 and TopMetal2 pass
-       over it.
+     - Rows, and with them the rails, are cut at the keep-out, and its
+       Metal5 obstruction cuts the core's Metal5 lines at its edge. Only
+       TopMetal1 and TopMetal2 pass over it.
      - ``make check-keep-out`` on the final GDS and DEF, and the ``keep-out``
        item of the floorplan check
    * - T8

@@ -1487,6 +1487,38 @@ Revision 3.0 sets a smaller outline from its first routed layout (Revision
   crossed by the top's TopMetal1 stripes. Static IR drop is shared 2% to
   ``chip`` and 1% to ``corr``.
 
+Core grid
+~~~~~~~~~
+
+The Metal1 rails of the rows are joined to the TopMetal1 straps above them by
+stacks of vias. The straps stand in VDD and VSS pairs, 3 µm wide, at a pitch of
+75.6 µm, and join the TopMetal2 pairs and the ring. Metal5 lines run across the
+core in VDD and VSS pairs at the same pitch of 75.6 µm (20 rows), with the two
+lines of a pair one row apart. Each line is 0.8 µm wide and joins every
+TopMetal1 strap of its net that crosses it.
+
+A line reaches the rails only through the straps, so it carries at most the
+current of the cells in its 75.6 µm band between two straps of its net, half of
+it to each strap. At the IR check's current density (0.22 W over the
+18-channel core and 0.26 W over the 24-channel core, at 1.2 V) that is about
+0.2 mA, where the kit allows 2 mA per µm of Metal5 width, so the current sets
+no width. The width is set by the vias and the tracks instead. One row of
+TopVia1 cuts needs 0.62 µm of Metal5, and a line of up to 0.9 µm centred on a
+Metal5 track blocks only that track and its two neighbours, because the next
+track keeps its spacing for a wire and a Via4 pad. A pair thus takes 6 of the
+180 Metal5 tracks of a pitch (3.3%). The global route counts the lines as
+blockage, so the Metal5 layer adjustment stays at 0.05.
+
+Each line lies on the fourth Metal5 track above a rail, between two rails.
+With the lines centred on rails, pdngen could not join the rails around each
+pair to the straps. The first pair stands three rows and four tracks (13.02
+µm) above the core's south edge, which keeps every pair at least 24 µm from
+each SRAM pin edge on the side of its wires. Lines end where they would meet
+an SRAM's own Metal5 straps or the band's obstructions, and at the keep-out,
+whose Metal5 obstruction cuts them. Over the band, two pairs pass between its
+Metal5 pins, at least 2.1 µm from them, and join the TopMetal1 straps there as
+its pins do.
+
 Spare cells
 -----------
 
@@ -1981,7 +2013,7 @@ took 14,500 µm² less on the larger core (run ``flow24_1``).
 Power grid and clock tree of the 24-channel part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grid is that of revision 2.0 but for the TopMetal2 pairs, which stand at
+The grid is the 18-channel part's but for the TopMetal2 pairs, which stand at
 25.2 µm instead of 75.6 µm. The four VDD pads lie near the south-west and
 north-west corners, in the middle of the south side and low on the east side,
 and the north-east of the larger core is farthest from all of them. On the
