@@ -1058,7 +1058,7 @@ module dpsd_tb;
         wait_report(REP_REJECT, 5000.0, item, where);
         if (item != null && item.get(0, 2) != {PKT_DISABLE, 8'(CHANNELS)})
             fail($sformatf("%s: %s, expected REJECT %02x%02x", where, item.text(), PKT_DISABLE, CHANNELS));
-        chip.reject_report_start = item != null ? item.start : $realtime;
+        chip.reject_report_stop = item != null ? item.stop : $realtime;
         chip.rejects_due.delete();
         #3000;
         item = u_reports.log.take(REP_REJECT);
