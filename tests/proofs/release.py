@@ -8,8 +8,10 @@ import tarfile
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
-# release 2.0, the golden of every proof of revision 3.0
+# Release 2.0 is the golden of every proof of revision 3.0. Release 3.1's functional changes, ported to
+# its RTL, are applied to it, so that the units that 3.1 changed meet a golden with the same change.
 RELEASE = "78bf6f8"
+FIXES = pathlib.Path(__file__).resolve().parent / "release_2_0_with_3_1.patch"
 PREFIX = "release_"
 
 
@@ -18,7 +20,7 @@ class ProofError(Exception):
 
 
 def release_rtl(folder, commit=RELEASE):
-    """rtl/ of the release commit, extracted into folder/rtl"""
+    """rtl/ of the release commit with release 3.1's fixes, extracted into folder/rtl"""
     found = subprocess.run(["git", "-C", str(ROOT), "cat-file", "-e", f"{commit}^{{commit}}"], capture_output=True)
     if found.returncode != 0:
         raise ProofError(f"commit {commit} is not in this clone, so the release cannot be rebuilt: "
@@ -28,6 +30,13 @@ def release_rtl(folder, commit=RELEASE):
     folder.mkdir(parents=True, exist_ok=True)
     with tarfile.open(fileobj=io.BytesIO(archive.stdout)) as tar:
         tar.extractall(folder, filter="data")
+
+    # every hunk must apply exactly, or the golden is not the release with the fixes
+    applied = subprocess.run(["patch", "-d", str(folder), "-p1", "--batch", "--forward", "--fuzz=0", "--quiet",
+                              "-i", str(FIXES)], capture_output=True, text=True)
+    if applied.returncode != 0:
+        raise ProofError(f"{FIXES.name} does not apply exactly to rtl/ of {commit}: "
+                         f"{(applied.stdout + applied.stderr).strip()}")
     return folder / "rtl"
 
 

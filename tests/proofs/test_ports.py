@@ -4,6 +4,8 @@ import shutil
 import subprocess
 import sys
 
+import pytest
+
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 PROOFS = ROOT / "tests" / "proofs"
 FAULTS = ROOT / "tests" / "faults"
@@ -35,7 +37,7 @@ def test_ingest_equals_release_at_both_lane_counts(tmp_path):
     assert result.returncode == 0, log[-3000:]
     for job in INGEST_JOBS:
         assert f"PASS {job}: exit 0, equivalent" in log, log[-3000:]
-    assert log.rstrip().endswith("ingest equals release 2.0")
+    assert log.rstrip().endswith("ingest equals release 2.0 with release 3.1's fixes")
 
 
 def test_ingest_data_gate_opened_by_port_reset_fails(tmp_path):
@@ -45,7 +47,7 @@ def test_ingest_data_gate_opened_by_port_reset_fails(tmp_path):
     for job in INGEST_JOBS:
         assert f"FAIL {job}: exit 1, not equivalent at lane_sample[" in log, log[-3000:]
     assert "among them the registers block_data[" in log
-    assert "ingest is not proved equal to release 2.0" in log
+    assert "ingest is not proved equal to release 2.0 with release 3.1's fixes" in log
 
 
 def test_fifo_equals_release(tmp_path):
@@ -65,6 +67,14 @@ def test_fifo_word_gate_on_write_request_fails(tmp_path):
     assert log.count("among them the registers u_fifo.words[") == 2
 
 
+def test_fixes_that_do_not_apply_exactly_fail(tmp_path, monkeypatch):
+    sys.path.insert(0, str(PROOFS))
+    import release
+    monkeypatch.setattr(release, "FIXES", INGEST_FAULT)
+    with pytest.raises(release.ProofError, match=f"{INGEST_FAULT.name} does not apply exactly to rtl/ of 78bf6f8"):
+        release.release_rtl(tmp_path / "release")
+
+
 def test_proof_out_of_time_fails(tmp_path):
     result, log = run("ingest", tmp_path / "proof", "--lanes", "3", environment={"TIMEOUT": "0.01"})
     assert result.returncode != 0
@@ -79,4 +89,4 @@ def test_unit_missing_from_the_sources_fails(tmp_path):
     result, log = run("ingest", tmp_path / "proof", "--rtl", str(rtl), "--lanes", "3")
     assert result.returncode != 0
     assert "FAIL ingest_lanes3_reference1: exit 1, no result" in log, log[-3000:]
-    assert "ingest is not proved equal to release 2.0" in log
+    assert "ingest is not proved equal to release 2.0 with release 3.1's fixes" in log

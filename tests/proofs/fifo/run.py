@@ -8,8 +8,10 @@ import subprocess
 import sys
 
 HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent))
+import release  # noqa: E402
+
 ROOT = HERE.parents[2]
-RELEASE = "78bf6f8"
 PACKAGE = "dpsd_pkg.sv"
 HARNESS = "fifo_proof"
 PROOF_UNIT = os.environ.get("GATING_PROOF_UNIT", "tools/gating_unit.sh")
@@ -19,15 +21,6 @@ CELL_LIB = os.environ.get("CELL_LIB", os.path.join(os.environ.get("FLOW_HOME", "
 
 class ProofError(Exception):
     pass
-
-
-def release_rtl(folder):
-    folder.mkdir(parents=True)
-    archive = subprocess.run(["git", "-C", str(ROOT), "archive", RELEASE, "rtl"], capture_output=True)
-    if archive.returncode != 0:
-        raise ProofError(f"release 2.0 ({RELEASE}) is not in this clone: {archive.stderr.decode().strip()}")
-    subprocess.run(["tar", "-x", "-C", str(folder)], input=archive.stdout, check=True)
-    return folder / "rtl"
 
 
 # the unit's sources with the harness that sets the fifo's writer beside them
@@ -70,12 +63,12 @@ def main():
     lines = []
     passed = True
     try:
-        release = release_rtl(out / "release")
+        release_folder = release.release_rtl(out / "release")
         candidate = arguments.rtl.resolve()
         jobs = [
-            ("byte_fifo_async", HARNESS, with_harness(release, out / "fifo" / "golden", HERE / "release.sv"),
+            ("byte_fifo_async", HARNESS, with_harness(release_folder, out / "fifo" / "golden", HERE / "release.sv"),
              with_harness(candidate, out / "fifo" / "candidate", arguments.harness.resolve() / "revision.sv")),
-            ("host_rx", "host_rx", release, candidate),
+            ("host_rx", "host_rx", release_folder, candidate),
         ]
         for name, module, golden, revision in jobs:
             result = prove({"name": name, "module": module}, golden, revision, out / name, arguments)
@@ -85,15 +78,16 @@ def main():
             lines.append(f"{'PASS' if result['passed'] else 'FAIL'} {name}: exit {result['exit']}, "
                          f"{result['verdict']}{timing}")
             print(lines[-1], flush=True)
-    except (ProofError, OSError, subprocess.CalledProcessError) as error:
+    except (ProofError, release.ProofError, OSError, subprocess.CalledProcessError) as error:
         lines.append(f"FAIL: {error}")
         print(lines[-1])
         passed = False
 
-    verdict = ("the receive fifo and host_rx equal release 2.0" if passed
-               else "the receive fifo is not proved equal to release 2.0")
+    verdict = ("the receive fifo and host_rx equal release 2.0 with release 3.1's fixes" if passed
+               else "the receive fifo is not proved equal to release 2.0 with release 3.1's fixes")
     out.mkdir(parents=True, exist_ok=True)
-    (out / "summary.txt").write_text("\n".join([f"golden: rtl/ of {RELEASE}", f"revision: {arguments.rtl}"]
+    header = f"golden: rtl/ of {release.RELEASE} with {release.FIXES.name}"
+    (out / "summary.txt").write_text("\n".join([header, f"revision: {arguments.rtl}"]
                                                + lines + [verdict, ""]))
     print(verdict)
     return 0 if passed else 1

@@ -8,8 +8,10 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+import release  # noqa: E402
+
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-RELEASE = "78bf6f8"
 PACKAGE = "dpsd_pkg.sv"
 RELEASE_LANES = "localparam int LANES = 3;"
 PROOF_UNIT = os.environ.get("GATING_PROOF_UNIT", "tools/gating_unit.sh")
@@ -19,15 +21,6 @@ CELL_LIB = os.environ.get("CELL_LIB", os.path.join(os.environ.get("FLOW_HOME", "
 
 class ProofError(Exception):
     pass
-
-
-def release_rtl(folder):
-    folder.mkdir(parents=True)
-    archive = subprocess.run(["git", "-C", str(ROOT), "archive", RELEASE, "rtl"], capture_output=True)
-    if archive.returncode != 0:
-        raise ProofError(f"release 2.0 ({RELEASE}) is not in this clone: {archive.stderr.decode().strip()}")
-    subprocess.run(["tar", "-x", "-C", str(folder)], input=archive.stdout, check=True)
-    return folder / "rtl"
 
 
 # Release 2.0 knows three lanes alone, so its four-lane copy sets LANES in the package, the one line
@@ -99,9 +92,9 @@ def main():
     lines = []
     passed = True
     try:
-        release = release_rtl(out / "release")
+        release_folder = release.release_rtl(out / "release")
         for lanes in arguments.lanes:
-            golden = lane_copy(release, out / f"lanes{lanes}" / "golden", lanes, release=True)
+            golden = lane_copy(release_folder, out / f"lanes{lanes}" / "golden", lanes, release=True)
             candidate = lane_copy(arguments.rtl.resolve(), out / f"lanes{lanes}" / "candidate", lanes, release=False)
             for reference in (1, 0):
                 job = {"name": f"ingest_lanes{lanes}_reference{reference}", "module": "ingest",
@@ -116,14 +109,16 @@ def main():
                 lines.append(f"{'PASS' if result['passed'] else 'FAIL'} {job['name']}: exit {result['exit']}, "
                              f"{result['verdict']}{timing}")
                 print(lines[-1], flush=True)
-    except (ProofError, OSError, subprocess.CalledProcessError) as error:
+    except (ProofError, release.ProofError, OSError, subprocess.CalledProcessError) as error:
         lines.append(f"FAIL: {error}")
         print(lines[-1])
         passed = False
 
-    verdict = "ingest equals release 2.0" if passed else "ingest is not proved equal to release 2.0"
+    verdict = ("ingest equals release 2.0 with release 3.1's fixes" if passed
+               else "ingest is not proved equal to release 2.0 with release 3.1's fixes")
     out.mkdir(parents=True, exist_ok=True)
-    (out / "summary.txt").write_text("\n".join([f"golden: rtl/ of {RELEASE}", f"revision: {arguments.rtl}"]
+    header = f"golden: rtl/ of {release.RELEASE} with {release.FIXES.name}"
+    (out / "summary.txt").write_text("\n".join([header, f"revision: {arguments.rtl}"]
                                                + lines + [verdict, ""]))
     print(verdict)
     return 0 if passed else 1

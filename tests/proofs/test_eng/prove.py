@@ -8,8 +8,10 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
+import release  # noqa: E402
+
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-RELEASE = "78bf6f8"
 MODULE = "test_eng"
 PACKAGE = "dpsd_pkg.sv"
 RELEASE_LANES = "    localparam int LANES = 3;\n"
@@ -18,18 +20,6 @@ PART_DEFINE = "DPSD_LANES"
 
 class ProofError(Exception):
     pass
-
-
-def release_tree(folder):
-    """rtl/ of release 2.0, from the repository's history"""
-    found = subprocess.run(["git", "-C", str(ROOT), "cat-file", "-e", f"{RELEASE}^{{commit}}"], capture_output=True)
-    if found.returncode != 0:
-        raise ProofError(f"commit {RELEASE} is not in this clone, so release 2.0 cannot be rebuilt: "
-                         "fetch the whole history (git fetch --unshallow)")
-    folder.mkdir(parents=True)
-    archive = subprocess.run(["git", "-C", str(ROOT), "archive", RELEASE, "rtl"], capture_output=True, check=True)
-    subprocess.run(["tar", "-x", "-C", str(folder)], input=archive.stdout, check=True)
-    return folder / "rtl"
 
 
 def with_lanes(source, folder, lanes, release):
@@ -94,7 +84,8 @@ def prove(golden, candidate, folder, lanes, arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=f"proves {MODULE} equal to release 2.0's in every cycle from reset")
+    parser = argparse.ArgumentParser(description=f"proves {MODULE} equal to release 2.0's with release 3.1's fixes "
+                                                 "in every cycle from reset")
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl")
     parser.add_argument("--lanes", type=int, choices=(3, 4), action="append")
     parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build" / "proofs" / MODULE)
@@ -109,13 +100,13 @@ def main():
             raise ProofError(f"{arguments.rtl} holds no {MODULE}.sv")
         pin(arguments.threads)
         shutil.rmtree(work, ignore_errors=True)
-        release = release_tree(work / "release")
+        release_folder = release.release_rtl(work / "release")
         passed = True
         for lanes in arguments.lanes or [3, 4]:
-            golden = with_lanes(release, work / f"golden_{lanes}", lanes, release=True)
+            golden = with_lanes(release_folder, work / f"golden_{lanes}", lanes, release=True)
             candidate = with_lanes(arguments.rtl.resolve(), work / f"candidate_{lanes}", lanes, release=False)
             passed = prove(golden, candidate, work / f"proof_{lanes}", lanes, arguments) and passed
-    except (ProofError, OSError, subprocess.CalledProcessError) as error:
+    except (ProofError, release.ProofError, OSError, subprocess.CalledProcessError) as error:
         print(f"FAIL {MODULE}: {error}", flush=True)
         return 1
     return 0 if passed else 1
