@@ -13,12 +13,14 @@ GATING_TOP := dpsd_core
 GATING_BOXES := dpsd_corr
 
 # Release 1.1 is the RTL of its commit with the revision's patch applied. The result must equal rtl/ of
-# the commit that folded the patch in, or the golden is not the release.
+# the commit that folded the patch in, or the golden is not the release. Release 3.1's functional changes,
+# ported to release 1.1's RTL, then go on top, and every hunk must apply exactly.
 GATING_RELEASE ?= 6535c4c
 GATING_RELEASE_PATCH := eco/alarm_inhibit.patch
 GATING_FOLD ?= 15a9f91
+GATING_FIXES := scripts/release_1_1_with_3_1.patch
 GATING_GOLDEN := $(GATING_PROOF)/golden
-$(GATING_GOLDEN)/rtl.done:
+$(GATING_GOLDEN)/rtl.done: $(GATING_FIXES)
 	@for commit in $(GATING_RELEASE) $(GATING_FOLD); do \
 		git cat-file -e "$$commit^{commit}" 2> /dev/null || { echo "commit $$commit is not in this clone, \
 		so release 1.1 cannot be rebuilt: fetch the whole history (git fetch --unshallow)"; exit 1; }; \
@@ -29,12 +31,17 @@ $(GATING_GOLDEN)/rtl.done:
 	git archive $(GATING_FOLD) rtl | tar -x -C $(GATING_GOLDEN)/fold
 	diff -r $(GATING_GOLDEN)/rtl $(GATING_GOLDEN)/fold/rtl || { echo "release 1.1 rebuilt from \
 	$(GATING_RELEASE) and $(GATING_RELEASE_PATCH) differs from rtl/ of $(GATING_FOLD)"; exit 1; }
+	patch -d $(GATING_GOLDEN) -p1 --batch --forward --fuzz=0 --quiet < $(GATING_FIXES) || { echo "$(GATING_FIXES) \
+	does not apply exactly to release 1.1"; exit 1; }
 	touch $@
 
 # Units that revision 3.0 changed beyond their gates differ from release 1.1 by construction. They are
 # left out here and proved against release 2.0 with their gates (prove-recovery).
 GATING_CHANGED ?= sched loop_eng
 GATING_SKIP = $(if $(GATING_CHANGED),--skip '$(GATING_CHANGED)' --skip-reason 'changed in revision 3.0 and proved against release 2.0 (make prove-recovery)')
+
+GATING_CLAIM = release 1.1 (rtl/ of $(GATING_RELEASE) with $(GATING_RELEASE_PATCH), equal to rtl/ of $(GATING_FOLD)) \
+	with release 3.1's fixes ($(GATING_FIXES))
 
 # Each unit runs even when one before it failed, and the summary fails if any unit has no passing result.
 GATING_RUN = env GOLDEN_RTL=$(GATING_GOLDEN)/rtl CANDIDATE_RTL=$(GATING_RTL) PACKAGE=$(notdir $(PACKAGE)) \
@@ -47,7 +54,7 @@ define prove_gating
 		$(GATING_RUN) BUDGET=$(3) $(if $(GATING_TIMEOUT),TIMEOUT=$(GATING_TIMEOUT)) $(GATING_PROOF_UNIT) $$name $$module "$$parameters" "$$boxes" $(1)/$$name; \
 	done; \
 	$(PYTHON) scripts/gating_proof.py summary --units $(1)/units.tsv --results $(1) --rtl $(GATING_RTL) \
-		--golden "release 1.1: rtl/ of $(GATING_RELEASE) with $(GATING_RELEASE_PATCH), equal to rtl/ of $(GATING_FOLD)" \
+		--golden "$(GATING_CLAIM)" \
 		--output $(4)
 endef
 

@@ -10,6 +10,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import gating_proof  # noqa: E402
 
 FAULT = ROOT / "tests" / "faults" / "threshold_gate_misses_write.patch"
+FIXES = ROOT / "scripts" / "release_1_1_with_3_1.patch"
 
 
 def gated_tree(root, *patches):
@@ -22,10 +23,12 @@ def gated_tree(root, *patches):
 
 
 def release_tree(root):
-    """Release 1.1's RTL, where no unit holds a gate."""
+    """Release 1.1's RTL with release 3.1's fixes, the golden itself, where no unit holds a gate."""
     root.mkdir()
     archive = subprocess.run(["git", "-C", str(ROOT), "archive", "15a9f91", "rtl"], capture_output=True, check=True)
     subprocess.run(["tar", "-x", "-C", str(root)], input=archive.stdout, check=True)
+    subprocess.run(["patch", "-d", str(root), "-p1", "--batch", "--forward", "--fuzz=0", "--quiet", "-i", str(FIXES)],
+                   check=True)
     return root / "rtl"
 
 
@@ -50,7 +53,8 @@ def test_gated_unit_equals_the_release(tmp_path):
     assert "PASS pps_tag (u_pps): exit 0, equivalent register by register, 36 registers paired, " \
            "1 clock gates taken as enables" in summary
     assert "1 of 1 units pass" in summary
-    assert "golden: release 1.1: rtl/ of 6535c4c with eco/alarm_inhibit.patch, equal to rtl/ of 15a9f91" in summary
+    assert "golden: release 1.1 (rtl/ of 6535c4c with eco/alarm_inhibit.patch, equal to rtl/ of 15a9f91) with " \
+           "release 3.1's fixes (scripts/release_1_1_with_3_1.patch)" in summary
 
 
 def test_gate_that_misses_a_load_condition_fails(tmp_path):
@@ -97,11 +101,11 @@ def test_check_that_outlives_its_time_fails(tmp_path):
 
 
 def test_gate_beside_a_read_past_the_end_is_proved_from_reset(tmp_path):
-    # group_data[7] of the lane feed is x in release 1.1, which stops the proof register by register
+    # group_data[7] of the lane feed is x in release 1.1, and the proof register by register gives no answer
     result, log, summary = prove(tmp_path, gated_tree(tmp_path / "tree"), "UNITS=u_ingest_l")
     assert result.returncode == 0, log[-3000:]
     assert "PASS ingest (u_ingest_l): exit 0, equivalent from reset" in summary
-    assert "register by register no answer: no answer, for an x in the golden" in summary
+    assert "register by register no answer: registers do not pair one to one: lane_sample[" in summary
     assert "[REFERENCE=0]" in summary
 
 
@@ -128,6 +132,14 @@ def test_release_missing_from_history_fails(tmp_path):
     result, log, _ = prove(tmp_path, gated_tree(tmp_path / "tree"), "GATING_RELEASE=0123456789abcdef")
     assert result.returncode != 0
     assert "commit 0123456789abcdef is not in this clone" in log
+
+
+def test_fixes_that_do_not_apply_exactly_fail(tmp_path):
+    # the fault is written against the gated test engine, which release 1.1 lacks
+    result, log, _ = prove(tmp_path, gated_tree(tmp_path / "tree"), "UNITS=pps_tag", f"GATING_FIXES={FAULT}")
+    assert result.returncode != 0
+    assert f"{FAULT} does not apply exactly to release 1.1" in log
+    assert "PASS" not in log
 
 
 def test_golden_that_is_not_the_fold_fails(tmp_path):
