@@ -318,25 +318,48 @@ def cn0_genuine():
 
 def cn0_spoof():
     case = Case("cn0_spoof", 28028, 104, "one antenna spoofing six PRNs at 45 dB-Hz (-3 dB, one phase) beside "
-                                         "two genuine satellites; elevation of one spoofed channel changed; alarm")
+                                         "two genuine satellites; elevation of one spoofed channel changed; two PRNs "
+                                         "spoofed in phase with RHCP, flagged by their own elevation bins; alarm")
     case.configure()
     fakes = case.spoofer((2, 5, 8, 13, 17, 26), 45, (30, 44, 55, 66, 72, 80), -3.0, 0.35)
     for channel, satellite in enumerate(fakes):
         case.assign(channel, satellite, 40 + 30 * channel)
     case.assign(6, case.satellite(10, 45, 25, 200), 220)
     case.assign(7, case.satellite(29, 45, 70, 300), 250)
+
+    # A second spoofer in phase with the RHCP carrier gives channels 8 and 9 a ratio between the
+    # thresholds of bin 0 and of bins 3 to 7. The last channel sits in bin 0, so that a channel
+    # judged in any bin but its own loses the spoofed flag.
+    last = model.CHANNELS - 1
+    bins = thresholds()
+    band = (max(bins[3:]), bins[0])
+    in_phase = case.spoofer((15, 22), 50, (40, 65), -3.0, 0.0)
+    for channel, satellite in zip((8, 9), in_phase):
+        case.assign(channel, satellite, 280 + 30 * (channel - 8))
+    case.assign(last, case.satellite(31, 45, 6, 162), 340)
     case.send(23000, model.elevation_packet(5, 6))
 
     def check(result):
         expect(result.alarm_ever and result.alarm_final, "cn0_spoof: no alarm")
-        all_tracking(case, result, range(8))
+        all_tracking(case, result, (*range(10), last))
         common = [r for r in result.reports if r[1] < 6 and r[4] & model.COMMON]
         expect(len(common) > len([r for r in result.reports if r[1] < 6]) // 2,
                "cn0_spoof: spoofed channels seldom common")
-        genuine = [r for r in result.reports if r[1] >= 6 and r[4] & (model.SPOOFED | model.COMMON)]
+        genuine = [r for r in result.reports if r[1] in (6, 7, last) and r[4] & (model.SPOOFED | model.COMMON)]
         expect(not genuine, "cn0_spoof: a genuine channel flagged")
         late = reports_of(result, 5, result.dumps[-1].frame - 4200 // model.BLOCK)
-        return f"{len(common)} common judgements of spoofed channels, channel 5 late flags {late[-1][4]}"
+
+        # bin checks
+        ratios = [r[2] for r in result.reports if r[1] in (8, 9)]
+        expect(min(ratios) >= band[0] + 6 and max(ratios) <= band[1] - 6,
+               f"cn0_spoof: ratios of channels 8 and 9 from {min(ratios)} to {max(ratios)}, band {band}")
+        expect(all(r[4] == model.JUDGED | model.SPOOFED for r in result.reports if r[1] in (8, 9)),
+               "cn0_spoof: channels 8 and 9 not flagged spoofed alone")
+        last_ratios = [r[2] for r in reports_of(result, last)]
+        expect(max(last_ratios) <= bins[0] - 6, f"cn0_spoof: channel {last} ratio up to {max(last_ratios)}")
+        return (f"{len(common)} common judgements of spoofed channels, channel 5 late flags {late[-1][4]}, "
+                f"channels 8 and 9 spoofed at ratios {min(ratios)} to {max(ratios)} between {band[0]} and "
+                f"{band[1]}, channel {last} up to {max(last_ratios)}")
     return case, check
 
 
