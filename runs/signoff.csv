@@ -5,20 +5,20 @@ chip,bench_channels,18
 chip,bench_dropped_samples,0
 chip,bench_loop_update_cycles,18
 chip,bench_sweep_cycles,126
-chip,cell_area_um2,789019
+chip,cell_area_um2,793827
 chip,core_area_um2,2.76065e+06
 chip,die_area_um2,5.87578e+06
-chip,excepted_endpoints,16714
+chip,excepted_endpoints,16744
 chip,exceptions,23
-chip,hold_slack_ns,0.057139
+chip,hold_slack_ns,0.058864
 chip,max_delays_ns,56.982
 chip,period_ns,6.982
-chip,power_mw,62.6287
-chip,setup_slack_ns,0.216632
+chip,power_mw,63.7483
+chip,setup_slack_ns,0.137734
 chip,sweep_cycles_per_sample,6
-chip,synth_cells,33707
-chip,timed_endpoints,74281
-chip,wire_length_um,3.53627e+06
+chip,synth_cells,33006
+chip,timed_endpoints,74339
+chip,wire_length_um,3.69309e+06
 chip24,bench_bist_cycles,5126
 chip24,bench_block_samples,28
 chip24,bench_channels,24
@@ -53,7 +53,7 @@ corr,exceptions,5
 corr,hold_slack_ns,0.057581
 corr,max_delays_ns,50
 corr,period_ns,6.982
-corr,power_mw,11.469
+corr,power_mw,11.4712
 corr,setup_slack_ns,0.40791
 corr,synth_cells,6201
 corr,timed_endpoints,7239
@@ -72,7 +72,7 @@ corr24,exceptions,5
 corr24,hold_slack_ns,0.060578
 corr24,max_delays_ns,50
 corr24,period_ns,6.982
-corr24,power_mw,13.5532
+corr24,power_mw,13.5494
 corr24,setup_slack_ns,0.40841
 corr24,synth_cells,7400
 corr24,timed_endpoints,8268
