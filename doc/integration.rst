@@ -354,8 +354,27 @@ Known limits of this release
 
 Both levels of release 2.0 pass sign-off in the functional, shift and BIST
 modes under the release bars (``runs/release_2_0_signoff``), as release 1.1
-did (``runs/release_1_1``), and so do both parts of release 3.0, with every
-one of the project's own checks (``runs/release_3_0``). These limits remain:
+did (``runs/release_1_1``), and so do both parts of releases 3.0 and 3.1, with
+every one of the project's own checks (``runs/release_3_0``,
+``runs/release_3_1``). These limits remain:
+
+* The loop gains are fixed shifts, so the loops' bandwidth follows the
+  prompt amplitude, which grows fourfold from 38 to 50 dB-Hz. At the field
+  epoch the carrier loop becomes unstable above about 52.5 dB-Hz. At 38 dB-Hz
+  with a handed-over Doppler error above 10 Hz, a channel's first judgements
+  can read not tracking while its noise power still holds the phase errors of
+  the pull-in (15 of 1,860 judgements in the reference model's 60 runs; plan,
+  Loop engine).
+* At one chip a sample, the code rate of nearly every bench case, the
+  cross-polar loop settles about 600 times more slowly than at the field
+  epoch. Its LHCP noise power then still holds LHCP signal, and most bench
+  judgements read a ratio of -128. The ``cn0`` run's spoofed channels in phase
+  with RHCP, and the field-rate channels of the model's own tests, are what
+  exercise the ratio and the elevation bins.
+* The fast corner's hold ECO holds that corner's views alone, so a delay cell
+  that it puts on a trunk shared with a scan hop can cost that hop slow-corner
+  setup that the session does not see. Sign-off's slack check catches it
+  (``runs/chip_grid_m5_1``).
 
 * The proof that the carried loop stamp keeps every output of release 2.0
   takes the multipliers' products as free values tied where their operands
@@ -387,15 +406,15 @@ one of the project's own checks (``runs/release_3_0``). These limits remain:
 * The workload power is a bound on field power, not an estimate of it: the
   workload runs the code at up to one chip per sample, so its epochs come
   about 20 times more often than in the field, and the gated banks open more
-  often than in service. The activity comes from a run without cell delays,
-  so glitch power is left out.
+  often than in service. The run also sends two floods of packets of 10,000
+  core cycles each. The activity comes from a run without cell delays, so
+  glitch power is left out.
 * Three gated units, the two ingest ports and the test engine, are proved
   equal to release 1.1 from reset and not register by register, since some
   of their registers load on every cycle in release 1.1 and hold behind a
   gate in release 2.0 (``make prove-gating``). The whole core is not proved
   in one piece within the proof's time budget.
 * No bench run depends on a COMMON packet's values, so a mutant that loses
-  every COMMON write at the test engine's gate survives the bench. The bench
-  is locked for release 2.0 and was not extended. The proof against release
-  1.1 compares those registers, as it does the threshold registers whose lost
-  write it is seen to fail on.
+  every COMMON write at the test engine's gate survives the bench. The proof
+  against release 1.1 compares those registers, as it does the threshold
+  registers whose lost write it is seen to fail on.

@@ -25,20 +25,20 @@ chip24,bench_channels,24
 chip24,bench_dropped_samples,0
 chip24,bench_loop_update_cycles,18
 chip24,bench_sweep_cycles,168
-chip24,cell_area_um2,842700
+chip24,cell_area_um2,837779
 chip24,core_area_um2,2.94239e+06
 chip24,die_area_um2,6.13553e+06
-chip24,excepted_endpoints,18864
+chip24,excepted_endpoints,18856
 chip24,exceptions,23
-chip24,hold_slack_ns,0.036781
+chip24,hold_slack_ns,0.054721
 chip24,max_delays_ns,56.982
 chip24,period_ns,6.982
-chip24,power_mw,67.3296
-chip24,setup_slack_ns,0.104531
+chip24,power_mw,67.8135
+chip24,setup_slack_ns,0.243442
 chip24,sweep_cycles_per_sample,6
-chip24,synth_cells,35597
-chip24,timed_endpoints,80673
-chip24,wire_length_um,3.82846e+06
+chip24,synth_cells,35426
+chip24,timed_endpoints,80718
+chip24,wire_length_um,3.78541e+06
 corr,bench_bist_cycles,5126
 corr,bench_block_samples,21
 corr,bench_channels,18
