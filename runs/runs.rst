@@ -594,3 +594,23 @@ route is timed on extracted wires, and its DRC count is the router's own.
      -
      -
      -
+   * - `chip_grid_m5_1 <chip_grid_m5_1.rst>`_
+     - chip and ``chip24``
+     - Metal5 VDD and VSS pairs in the core grid on release 3.0's RTL: three placements of the pairs, the one between rails kept; the 24-channel layout missed setup by 0.043 ns on one scan hop behind a fast-corner hold cell
+     -
+     -
+     - +0.232 and -0.043
+     -
+     - +0.059 and +0.034
+     - 0 and 3 edges over reserve at global route; 0 after detailed routing
+     - 0 (router)
+   * - `release_3_1 <release_3_1.rst>`_
+     - chip, ``corr``, ``chip24`` and ``corr24``
+     - releases 3.1 and 3.1-24, commit ``29e43e1``: loop gains for the 1 ms epoch, report priority and hand-over, LHCP restart and one-count Gray pointers, Metal5 pairs in the core grid; both parts from clean checkouts under the release bars: 63.75 and 67.81 mW
+     - 33,006 and 35,426 at synthesis
+     - 793,827 and 837,779
+     - +0.138 and +0.243
+     - 0
+     - +0.059 and +0.055
+     - 0 after detailed routing
+     - 0 (the kit's deck)
