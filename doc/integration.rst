@@ -377,13 +377,14 @@ every one of the project's own checks (``runs/release_3_0``,
   (``runs/chip_grid_m5_1``).
 
 * The proof that the carried loop stamp keeps every output of release 2.0
-  takes the multipliers' products as free values tied where their operands
-  agree, and assumes that the host link holds a packet until it is taken,
+  with release 3.1's fixes takes the multipliers' products as free values
+  tied where their operands agree, and assumes that the host link holds a packet until it is taken,
   as ``host_rx`` does, which that proof does not show. With ``corr`` as a
   plain black box the claim does not hold, so the proof keeps ``corr``'s
   timing logic and leaves its lanes and sums free.
-* The 24-channel chip's hold slack at sign-off is +0.037 ns at the fast
-  corner, and its slow-corner setup slack in flat timing +0.103 ns.
+* The thinnest margins at sign-off are the hold slack of +0.059 ns (18
+  channels) and +0.055 ns (24 channels), and the 18-channel chip's setup slack
+  of +0.138 ns at the slow corner (+0.094 ns in flat timing).
 
 * Four of the chip's 30 drawn mutants survive the bench. Each is argued in
   the testbench's README to change no pin: one by a proof on the loop engine
