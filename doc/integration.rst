@@ -382,6 +382,11 @@ every one of the project's own checks (``runs/release_3_0``,
   as ``host_rx`` does, which that proof does not show. With ``corr`` as a
   plain black box the claim does not hold, so the proof keeps ``corr``'s
   timing logic and leaves its lanes and sums free.
+* The bench's twelve runs take about 38 s at 18 channels and 50 s at 24
+  channels, run one after another on one core, and up to 74 s when two
+  sign-off runs share the machine. That is over the 40 s that sign-off's
+  bench check asks the runs to stay within, which slows its gate-level and
+  mutant checks (``runs/release_3_1``).
 * The thinnest margins at sign-off are the hold slack of +0.059 ns (18
   channels) and +0.055 ns (24 channels), and the 18-channel chip's setup slack
   of +0.138 ns at the slow corner (+0.094 ns in flat timing).
