@@ -664,3 +664,74 @@ parts were laid out and signed off again (``runs/release_3_0``).
      - Each session depends on the view that it reads.
      - ``make -n check-block-arcs`` after a change to ``corr`` lists the views'
        steps
+
+Release 3.1 review
+------------------
+
+A review of release 3.0's RTL and grid against the requirements and the plan
+found the faults below. Each was mended where it arose, each has a check that
+fails on release 3.0, and both parts were laid out and signed off again
+(``runs/release_3_1``). Row L6 came to light while the new gains were tested.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - One satellite at 45 dB-Hz, 150 Hz and 1/20 chip a sample, handed over
+       exactly, loses its code by over a chip within four epochs: the gains
+       suited epochs of 1,023 samples, and the loop gain grows with the
+       square of the epoch length.
+     - high
+     - Gains for the 1 ms epoch of 20,460 samples (:doc:`plan`, Loop
+       engine).
+     - ``tests/test_field_loops.py``; bench case ``field_code`` in
+       ``+test=tracking``
+   * - L2
+     - A host that sends STATUS_REQUEST or rejected packets back to back holds
+       every CHANNEL report back, and the test engine's one request bit per
+       channel then merges two judgements.
+     - high
+     - The kinds that the chip raises rank above every kind that a packet
+       makes due (:doc:`interface`, Report link).
+     - the floods of ``+test=workload``; ``host_tx`` unit test
+   * - L3
+     - Two rejects behind a STATUS report send two REJECT reports, and 24
+       SOFT_RESET packets back to back overflow the receive FIFO while
+       ``clk_core`` runs: the scheduler kept a waiting copy of each report
+       and held a reset until its INGEST report had left. A DISABLE left a
+       second ALARM report waiting in the test engine the same way.
+     - medium
+     - REJECT, INGEST and ALARM reports go straight into a free queue entry
+       or are not sent, and no packet waits for a report.
+     - ``+test=config``; ``sched`` unit test
+   * - L4
+     - After a SOFT_RESET of RHCP, LHCP sample k pairs with RHCP sample
+       k + 3 and ``dropped_samples`` grows by 2, because the LHCP FIFO
+       filled while RHCP was held.
+     - medium
+     - The LHCP read side follows its write side until RHCP shows its first
+       sample again (:doc:`plan`, Ingest).
+     - ``+test=rhcp_reset``; ``ingest`` unit test
+   * - L5
+     - The LHCP read pointer stepped two counts in one cycle, so two bits of
+       its Gray code crossed at once, against the crossing scheme's reason.
+       The core grid had no Metal5 stripes, against the requirements.
+     - medium
+     - Each crossing pointer steps one count a cycle. Metal5 pairs join the
+       core grid (row T7).
+     - ``ingest`` and ``host_rx`` unit tests; sign-off's grid and ir checks
+       (``runs/chip_grid_m5_1``)
+   * - L6
+     - With the new cross-polar gain the loop barely moves at one chip a
+       sample, so most bench judgements read a ratio of -128, and two
+       mutants of the elevation bins survived the bench.
+     - medium
+     - ``cn0_spoof`` judges spoofed channels in phase with RHCP against
+       their own elevation bins. The limit stands in the integration notes.
+     - ``+test=cn0``; sign-off's mutant check at both parts
