@@ -382,6 +382,11 @@ every one of the project's own checks (``runs/release_3_0``,
   as ``host_rx`` does, which that proof does not show. With ``corr`` as a
   plain black box the claim does not hold, so the proof keeps ``corr``'s
   timing logic and leaves its lanes and sums free.
+* A ``pps`` edge that finds the PPS entry of the report queue occupied keeps
+  its time tag in ``pps_tag`` until the entry frees, and a later edge
+  overwrites it, so two PPS reports can wait at once and the later one
+  carries the latest edge. It takes two ``pps`` edges within one report's
+  time, and ``pps`` is a 1 Hz input.
 * The bench's twelve runs take about 38 s at 18 channels and 50 s at 24
   channels, run one after another on one core, and up to 74 s when two
   sign-off runs share the machine. That is over the 40 s that sign-off's
